@@ -345,3 +345,298 @@ register one cycle ahead, so that a gate near a root still meets setup at
 Full scan uses 4 chains in each partition and 4 in the top, 36 in all, each
 stitched by location inside its own level. No chain ends on a synchronizer's
 first stage. Before stitching, the RTL ties ``scan_out`` low.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Lane words enter a partition at the die
+edge, cells leave it toward the middle of the die, the banks in the middle band
+bin them, and the histogram leaves at the east edge.
+
+Partition
+~~~~~~~~~
+
+A partition holds about 25,000 cells, 5,300 of them flops. The kit's scan flop
+(SDFHx1, 1.35 x 0.27 um) takes 0.36 um2, so the flops alone need 1,932 um2 and
+all cells about 3,900 um2 after synthesis without xp cells. Scan, repair and
+the clock tree are expected to bring this to 4,200 to 4,800 um2, and we plan
+for 4,500 um2. At the specification's limit of 58% utilization that needs
+4,500 / 0.58 = 7,760 um2, a core near 96 x 81 um. The height is 300 rows of
+0.27 um. The outline is a little wider than square so that four partitions and
+three channels fill the width of the 2:1 top.
+
+Inside a partition, lane data flows from the outer edge to the inner edge. The
+lane pins sit on the outer edge in four groups, lane 0 at the west, each with
+its word, frame flag and ``rx_clk``. The input registers and the elastic buffer
+of a lane lie along the outer edge under its pins, with the lane's pointer
+registers next to the synchronizers that receive them. Deskew and unpack come
+next, then the geometry tables and the two conversion pipes, pipe 0 under
+lanes 0 and 1 and pipe 1 under lanes 2 and 3. The pipes end at the stream pins
+on the inner edge, which also carries the clocks, ``rst``, ``bx_release``,
+``bx_tag``, the ring and the test ports.
+
+Top
+~~~
+
+The top is 2:1. Its size follows from the partitions, the channels and the
+middle band:
+
+=========  ============================================  ========
+Axis       Sum                                           Size
+=========  ============================================  ========
+width      4 x 96 um + 3 x 12 um + 2 x 2 um at the ends  424 um
+height     2 x 81 um + 50 um band                        212 um
+=========  ============================================  ========
+
+==============================  ==================================================
+Object                          Place
+==============================  ==================================================
+``u_port_0`` to ``u_port_3``    north row, west to east, lane pins on the die edge
+``u_port_4`` to ``u_port_7``    south row, west to east, mirrored about the x axis
+banks 0 to 15                   middle band, phi order, west to east
+stream queues                   band edge, at their partition's stream pins
+``cfg_hub``, ``bx_timing``      west end of the band
+``hist_out``                    east end of the band
+==============================  ==================================================
+
+The south row is mirrored (MX), so every partition has its lane pins on the die
+edge and its inner edge on the band. The channels between partitions are 12 um
+wide and hold no logic.
+
+Each bank is a column 26.16 um wide. RAM 0 stands at its west side mirrored
+about the y axis (MY), so that its pins face east, the bank pipeline fills a
+14 um channel, and RAM 1 stands upright (R0) with its pins facing west. The
+``fakeregfile_32x46`` is 6.08 x 16.8 um with all signal pins on one edge, on
+M4. Neighbouring banks meet back to back, so the 16 banks take
+16 x 26.16 = 418.6 um and leave 2.7 um at each end of the band. The RAMs form
+one row in the middle of the band (y = 97.6 to 114.4 um), with strips of
+16.6 um above and below for the queues, the crossbar and the rest of the bank
+pipelines. Bank 0's channel is centred at x = 15.8 um and bank 15's at 408.2 um,
+so a cell can travel nearly 400 um from its queue to its bank.
+
+Rows stop 2 um short of every RAM, which leaves 10 um of rows in a channel. The
+stock tap step skips rows shorter than 14 um next to a macro, so the tap script
+must place the channel taps itself. The RAM inputs need about 50 ps of hold
+fixing at each corner, a few buffers per pin, and the channel has room for them.
+
+The top's own cells, 25,000 to 28,000 planned, take about 5,000 um2 after the
+clock tree at the partition's 0.18 um2 per cell. The band has about 16,000 um2
+of rows, so it is near 30% utilized. We keep it that low for the crossbar. Each
+bank chooses among two slots of each of the 16 queues at 21 bits a slot, so
+672 slot wires run the length of the band, next to the 256 histogram bits going
+east and the requests and grants, about 1,000 long horizontal wires in all. The
+strips give about 690 horizontal tracks on M4 (33.2 um / 0.048 um) and the band
+about 780 on M6 (50 um / 0.064 um) less the supply straps, so the crossbar fills
+about 70% of them. M6 over the partitions belongs to the top and takes any
+overflow. A narrower band would push the crossbar out over the partitions.
+
+Pins
+~~~~
+
+=======  ===========================================  ============================================
+Edge     Placement                                    Ports
+=======  ===========================================  ============================================
+north    directly above the partition's lane pins     lanes 0 to 15 with their ``rx_clk_N``
+south    directly below the partition's lane pins     lanes 16 to 31 with their ``rx_clk_N``
+east     centred on the band, next to ``hist_out``    ``hist_data``, ``hist_bx``, ``hist_valid``
+west     centred on the band, next to ``cfg_hub``     ``cfg_req_*``, ``cfg_rsp_*``, ``bx_strobe``,
+         and ``bx_timing``                            ``rst``, ``core_clk``, ``scan_clk``,
+                                                      ``test_mode``, ``scan_en``, ``scan_in``,
+                                                      ``scan_out``
+=======  ===========================================  ============================================
+
+Routing layers
+~~~~~~~~~~~~~~
+
+===============  ==================  ======================================
+Level            Signals             Supply
+===============  ==================  ======================================
+``tcb_port``     M1 to M5            M1 and M2 rails, M5 straps (the pins)
+``bassoon_tcb``  M1 to M7            as the partition in the band, M6 and
+                                     M7 straps over the whole die
+===============  ==================  ======================================
+
+Over a partition the top routes on M6 and M7 only.
+
+Clock plan
+----------
+
+Roots
+~~~~~
+
+Every clock root has a clock mux (``clock_mux``) that selects ``scan_clk`` when
+``test_mode`` is 1. That is one mux in the top and five in each partition, 41
+in all.
+
+============================  ====================================  ==========================================
+Root                          Enters                                Clocks
+============================  ====================================  ==========================================
+top ``core_clk``              west edge                             the partitions' ``core_clk`` pins, the
+                                                                    top's registers and the 64 RAM clock pins
+partition ``core_clk``        inner edge, from the top's tree       the partition's core side
+``rx_clk_N``                  outer die edge, over the partition    the write side of lane N
+``scan_clk``                  west edge                             every clock mux, in ``shift`` only
+============================  ====================================  ==========================================
+
+A partition's ``core_clk`` pin is driven by the top's tree after the top's mux,
+and the partition's own mux selects its ``scan_clk`` pin in ``shift``. The scan
+chains stay inside their level, so ``shift`` has no paths across a boundary
+other than those of the scan ports.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The specification's limits at the slow corner:
+
+=========================  ==============================  ===================================
+Clock                      Insertion delay                 Skew
+=========================  ==============================  ===================================
+``core_clk``, whole block  595 ps from the top's root      100 ps across a partition boundary
+``core_clk``, partition    350 ps from the partition pin   80 ps
+``rx_clk_N``               350 ps                          80 ps
+=========================  ==============================  ===================================
+
+The top's tree may take 595 - 350 = 245 ps from its root to a partition's
+``core_clk`` pin. Inside a partition, 350 ps at most with 80 ps of skew put the
+mean arrival at 310 ps or less, so partition registers see the edge near
+245 + 310 = 555 ps after the top's root. We hold the eight partition pins
+within 20 ps of each other, so the partitions' registers lie within 50 ps of
+their mean. The top's own registers (queues, banks, ``hist_out``, ``cfg_hub``
+and ``bx_timing``) talk to them across the boundary, so they must land within
+50 ps of that mean to keep the boundary skew at 100 ps. We give the top's own
+registers the partition's skew target of 80 ps, which fits.
+
+Left alone, the tree would reach the top's registers after 250 to 300 ps. The
+top's register branch therefore starts with a chain of delay buffers of about
+250 ps, which moves its taps onto the partitions' mean arrival. That mean comes
+from the routed partition's abstract. An abstract taken right after the
+partition's clock tree can be 40 ps off the routed one on this kit, which is
+enough to cost hold at the top. The RAM clock pins hang on the bank's register
+branch, not on a tree of their own, because read data goes straight into the
+bank's add stage. Port budgets count from the mean arrival at each level's
+registers, so the registers on port paths must also sit close to that mean.
+
+Each ``rx_clk_N`` reaches its partition pin over a few um of wire and drives
+about 600 registers of one lane's write side, well within 350 ps.
+
+Clock gates and the idle budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gates are the kit's integrated clock gate behind ``clock_gate``. We gate
+the groups that idle frames leave still:
+
+============  ==================================  =====================================
+Level         Group                               Enabled by
+============  ==================================  =====================================
+partition     geometry tables and gains           a configuration write to that lane
+partition     elastic-buffer entries              a write of that entry, on ``rx_clk_N``
+partition     conversion pipes                    a valid cell in the pipe
+top           stream queue slots                  a cell entering or leaving the slot
+top           bank pipelines                      an update in flight
+top           counters                            an increment
+============  ==================================  =====================================
+
+A gate near the top's root sees the edge at about 150 ps, while the register
+driving its enable sees it at about 555 ps. The enable then has
+831.6 + 150 - 555 - 25 = 400 ps, less the gate's setup, which leaves no room for
+logic. So every enable comes straight from a register one cycle ahead.
+
+Idle means that every lane sends idle frames. The standard-cell power in idle
+must be at most 15% of the workload's (the specification's limit). Every root still runs
+in idle, the lane write sides still write idle frames, and the readout still
+sends a histogram of zeros for every BX. We share the 15% as follows:
+
+=====================  ===========================================================
+Share of full load     Part that runs in idle
+=====================  ===========================================================
+6%                     roots, muxes and the tree above the gates
+6%                     ungated registers (lane write and read sides,
+                       synchronizers, ``bx_timing``, the bank schedule, the
+                       readout and ``hist_out``)
+3%                     leakage
+=====================  ===========================================================
+
+The readout registers hold zeros in idle, so they cost clock power but little
+data power. Any group that is not in this table must be gated.
+
+Gray pointers and other crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bit of a Gray pointer must reach its first synchronizer flop within
+800 ps, and the bits of one bus must arrive within 250 ps of each other, at
+both corners (the specification's limits). We place each pointer register next
+to the synchronizer that receives it, so a bit's path is a clock-to-output and
+a few um of wire, near 100 ps at the slow corner. Each bit carries a maximum
+delay of 800 ps that ignores clock latency, with its hold check false. The
+elastic-buffer words, the lane reset handshake and the lock bit get the same
+bound. The spread is the part at risk, because repair may buffer one bit of a
+bus much more than the others. The project's Gray report gives both figures for
+every bus from flat timing.
+
+Power plan
+----------
+
+The block has one supply domain, ``VDD`` and ``VSS``. Static IR drop is judged
+at the typical corner (0.7 V) with the workload's power. The specification's
+limit is 3% per rail, shared as 1% (7 mV) in a partition and 2% (14 mV) in the
+top, with 1.5 mW counted for each RAM.
+
+Grid
+~~~~
+
+===============  ======  ===========  ======================  =================================
+Level            Layer   Direction    Width, pitch per net    Use
+===============  ======  ===========  ======================  =================================
+both             M1, M2  horizontal   0.018 um, 0.54 um       rails on every row
+both             M5      vertical     0.12 um, 2.976 um       straps, the partition's supply pins
+top              M5      vertical     0.12 um, 1.488 um       over each RAM, on its M4 pins
+top              M6      horizontal   0.288 um, 8.64 um       over the whole die
+top              M6      horizontal   0.288 um, 4.32 um       over the RAM row
+top              M7      vertical     0.288 um, 8.64 um       the top's supply pins
+===============  ======  ===========  ======================  =================================
+
+The top's M6 straps land on the partitions' M5 straps. The vias between M6 and
+M7 need their cuts 45 nm apart for the DRC deck, wider than the grid
+generator's default of 34 nm.
+
+IR drop
+~~~~~~~
+
+We size the grid for 10 mW per partition and 10 mW for the top's own cells,
+about twice our first estimate, plus 48 mW in the 32 RAMs, 138 mW in all
+(1.5 W/mm2). A partition then draws 14.3 mA and a RAM 2.1 mA. Resistances are
+the platform's extraction values (0.46 ohm/sq on M5 and 0.38 on M6, 17.2 ohm a
+cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6), and we count one cut at each
+crossing, two on V6. The worst paths are these:
+
+==========================  =========  =======================================================
+Path                        Drop (mV)  Arithmetic
+==========================  =========  =======================================================
+partition rails             0.03       1 uA/um on 28 ohm/um (M1 and M2), straps 2.976 um apart
+partition rail to strap     0.14       3 uA a crossing through V2 to V4 (46 ohm)
+partition M5 strap          0.20       5.5 uA/um on 3.9 ohm/um, M6 straps 8.64 um apart
+**partition total**         **0.4**    against 7 mV
+top M7 to M6                0.56       104 crossings over a partition, 0.14 mA at 4.1 ohm
+top M6                      0.20       16 uA/um on 1.3 ohm/um, M7 straps 8.64 um apart
+top M6 to M5                0.56       303 crossings, 47 uA at 11.8 ohm
+**top to a partition**      **1.3**    against 14 mV
+RAM M5 to M4 pins           0.57       44 cuts in parallel (0.27 ohm) at 2.1 mA
+RAM M6 to M5                1.6        16 crossings (0.74 ohm)
+RAM row M6                  0.51       41 uA/um between M7 straps
+RAM row M7 to M6            1.5        6 crossings of two cuts (0.68 ohm)
+**top to a RAM**            **4.1**    against 14 mV
+==========================  =========  =======================================================
+
+The RAMs set the top's grid, because they draw about a third of the block's
+power in 4% of its area. The worst total, 4.1 mV in the top, leaves room
+for the power estimate to be three times too low. These figures are estimates
+until the IR check runs on the routed levels with the workload's power.
+
+Idle power and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Idle power is budgeted in the clock plan. SLVT cells may be at most 25% of the
+cells of each level (the specification's limit). Synthesis mixes LVT, RVT and
+SLVT, and SLVT leaks most, so we use it only where a path needs it. The clock
+tree and the storage flops of the elastic buffers, tables and queues stay in
+LVT or RVT, which also keeps idle leakage down.
