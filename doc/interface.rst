@@ -99,3 +99,85 @@ Address        Name                Access  Reset    Contents
                                                     2 ``LATE``, 3 ``MISTAG``
 0x120+l        ``MODULE_SUM`` l    R       0        bits 7:0, module sum of the last frame read
 =============  ==================  ======  =======  ==========================================
+
+Where requests meet
+-------------------
+
+Requests from the configuration stream, the lanes and ``bx_strobe`` can meet on
+one register, table entry, queue or RAM. The table gives what the ports show in
+each case. Where the order is free, a testbench must accept either outcome.
+
+Writes are posted, so the port does not show the cycle in which a write takes
+effect. A write has taken effect once a later read of the same hop has returned,
+because a read sees every earlier write to its own partition and to the top.
+
+==============================  ================================================================
+Meeting                         Outcome
+==============================  ================================================================
+table write and a cell of       A cell converted while a ``GEOMETRY`` write to its lane and index
+that entry                      takes effect uses the old or the new entry, never a mix of
+                                their fields. The order is free for the BX in conversion at that
+                                time, so its cells may differ. Every BX released after the write
+                                has taken effect uses the new entry. A change to or from a
+                                masking row (28 to 31) moves the cell in or out of the offered
+                                cells in the same way.
+gain write and a live cell      Each cell is scaled by the old or the new ``GAIN`` whole. The
+                                order is free for the BX in conversion, and every BX released
+                                after the write has taken effect uses the new gain.
+counter read and its            The rule under 'Top registers' holds for every counter, so no
+increment                       event is lost or counted twice. Whether a read includes the
+                                events of a BX still in flight is free.
+configuration and ``rst``       While the core domain is in reset, ``cfg_req_ready`` is low and
+                                no word moves. ``rst`` reaches the partitions through registers,
+                                so ready stays low until every ring node has left reset, a few
+                                cycles after ``rst`` falls at the port. The first word offered
+                                then is taken and handled as usual. A write still in the hub or
+                                on the ring when ``rst`` rises may or may not take effect. A
+                                read in flight gives no response, and a response cut by ``rst``
+                                can leave a header without its body, which the receiver drops
+                                when the next header comes. Tables and gains keep the writes
+                                that took effect.
+configuration and a lane reset  A lane reset touches no table, gain or counter, so writes to a
+                                lane in reset take effect and reads return the lane's counts.
+drops at the window edge        A cell is binned if its bank grants it before grants stop for
+                                its window, and dropped and counted otherwise. Which cells of a
+                                crowded BX fall on either side is free. The ports show that
+                                binned plus dropped equals offered for every bank and BX. Every
+                                drop of a BX is counted by the time its last histogram row
+                                leaves (R+76), and a ``DROPS`` read before then may or may not
+                                include them. A queued cell of a later BX waits for its own
+                                window and is not dropped at an earlier close.
+lane reset mid-frame            Setting a lane's soft reset bit, or clearing its enable, while
+                                it reads a frame ends that frame. Cells of the words already
+                                read may or may not reach the stream, and those that do are
+                                offered as usual. The rest of the frame is lost and counted
+                                nowhere. The reset lasts at least 16 core cycles however short
+                                the request, and the lane then locks and aligns again. Other
+                                lanes go on unaffected.
+release-offset change           A write takes effect at an accepted strobe, which with the two
+                                after it releases nothing (see 'BX timing' in the
+                                specification). A write that meets a strobe applies at that
+                                strobe or the next one, and the order is free. Every write
+                                starts a hold, also one of the value in force. A write during a
+                                hold starts a new hold of three strobes at the next accepted
+                                strobe. Windows and readouts already running finish as usual.
+``BX_LOAD`` and a strobe        The load is taken by exactly one accepted strobe. A strobe
+                                accepted after the write has taken effect takes it, and a write
+                                that meets a strobe applies at that strobe or the next one. A
+                                second write before then replaces the pending value, and a
+                                strobe ignored as too early takes nothing. ``BX_LAST`` must be
+                                written before ``BX_LOAD``, because the count's path from a
+                                value above ``BX_LAST`` is not defined.
+two banks and one queue         A slot holds one cell of one phi column, so only one bank can
+                                grant it. Two banks that grant in one cycle name different
+                                slots, and both slots are freed in the next cycle.
+cell at a full queue            The cell is dropped and counted in the ``DROPS`` of its phi
+                                column. Whether a slot freed in the same cycle counts as free
+                                for it is left to the design, and the ports show only the
+                                identity above.
+reads of the top and of a       The hub takes one packet at a time, so a read of the top waits
+partition                       until an earlier read's response has left on ``cfg_rsp``.
+                                Responses leave in request order, each header followed by its
+                                body. A read of the top can overtake a posted write to a
+                                partition that is still on the ring.
+==============================  ================================================================
