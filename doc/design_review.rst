@@ -1,0 +1,207 @@
+Bassoon-TCB design review
+=========================
+
+The plan of Bassoon-TCB was reviewed before design work began. Concrete cases
+were worked through it step by step: areas and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Every fault that a case could show is
+listed below with its severity, its fix and the test or run that covers it.
+Cases R1 to R11 come from the first review of the plan. Cases S1 to S4 come from
+a second review of the plan, and their fixes are now part of the
+specification, in the section named in each row.
+
+The tests are the runs of the top-level testbench (``workload``, ``idle``,
+``conflict``, ``skew``, ``resets`` and ``config``) and the synthesis and
+placement runs recorded in ``runs/``. A status stays 'planned' until a run
+shows the case covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 23 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - The streams have no ready and the pipes keep the word schedule. With
+       every cell on bank 0, each 8-slot queue is served once in 16 cycles
+       and is full near R+21, so about 10 cells per stream are lost uncounted
+       and binned plus dropped falls short of the 288 offered.
+     - serious
+     - A cell that meets a full queue is dropped and counted in its bank's
+       ``DROPS``, so binned plus dropped equals offered for every bank and BX.
+     - ``conflict`` with one, two and four hot banks, checking the identity
+       per bank and BX. Assertion that every push into a full queue adds to a
+       drop count.
+     - planned
+   * - R2
+     - Word 1 is read at R+4, so no cell reaches a bank before about R+13. A
+       window of R+10 to R+40 wasted three of its slots, and a bank given 28
+       to 30 cells of one BX dropped some.
+     - serious
+     - The window is R+14 to R+43 and the readout R+46 to R+73, with the last
+       histogram word at R+76 against the limit of 80.
+     - ``conflict`` with 30 cells of one BX on one bank, expecting no drop.
+       ``FIGURE latency_cycles`` at most 80 in ``workload``.
+     - planned
+   * - R3
+     - A cell granted at R+38 or R+39 began its read-modify-write after the
+       close, and its write met the readout's clear on the single write port.
+       Its energy was lost uncounted, or row 0 kept a stale sum into BX n+2.
+     - serious
+     - Grants stop at the close less the grant-to-read latency, and later
+       cells are dropped and counted.
+     - ``conflict`` case keeping bank 0 busy to its last slot. Assertions of
+       at most one write per RAM per cycle and of no update to a RAM whose
+       readout has begun.
+     - planned
+   * - R4
+     - With 18 cells per bank but the first six cells of every stream on
+       banks 0 to 5, the two visible slots of every queue block banks 6 to
+       15, and only 244 of 288 cells are binned. About 5 to 6% of seeded
+       random even tables lose cells.
+     - serious
+     - The two-slot look-ahead stays, because a bank choosing among every slot
+       of 16 queues costs more than the top's whole budget. The ``workload``
+       table is fixed (cell j of lane L to bank (9L + j) mod 16),
+       ``cells_per_bx`` is the least over the BXs, and the specification gives
+       the drop rate of random even tables.
+     - ``workload`` expecting 288 cells in every BX. ``conflict`` with seeded
+       random even tables and the late-heavy table, counting every drop.
+     - planned
+   * - R5
+     - From a queue at x = 355 um to bank 0 at x = 14 um, clock to output,
+       340 um of wire, the bank match, a 32-input round robin, the grant wire
+       back and the pop select add up to about 1,230 ps at the slow corner,
+       against a period of 831.6 ps.
+     - serious
+     - Queues with fixed slots and a valid bit per slot, registered grants,
+       and a two-cycle loop in which a bank masks the slot that it granted in
+       the cycle before.
+     - Assertion that no slot is granted twice and every granted cell is
+       popped once. Top synthesis and placement run, reporting the
+       queue-to-bank and bank-to-queue paths at the slow corner.
+     - planned
+   * - R6
+     - At a depth of 12 the reflected Gray code wraps from 1110 to 0000, three
+       bits at once. With 250 ps of spread, a core edge falls inside the change
+       on up to 30% of wraps, and the synchronizer can capture a pointer that
+       never existed. Neither simulation nor the crossing check shows it.
+       Depths 20 and 24 fail alike.
+     - serious
+     - ``EB_DEPTH`` is even, and the pointers run through a cyclic code of
+       exactly ``EB_DEPTH`` states, trimmed equally at both ends of the
+       reflected code.
+     - ``skew`` with the assertion that a pointer bus changes at most one bit
+       per edge, the wrap included, at depths 12, 16, 20 and 24.
+     - planned
+   * - R7
+     - With the release offset held in the partitions, a change of 8 cycles
+       reaches one partition at a time over the ring. For several BXs some
+       partitions' cells land in the wrong window or meet a RAM in readout.
+     - moderate
+     - One ``RELEASE_OFFSET`` register in ``bx_timing``, sent as
+       ``bx_release`` and ``bx_tag`` through equal register depth and changed
+       at a BX boundary.
+     - ``config`` moving the offset up and down by 8 in mid-traffic, checking
+       histograms and the drop identity. Assertion that every granted cell's
+       BX parity matches the open window.
+     - planned
+   * - R8
+     - ``rst`` at R+25 of a full BX left partial sums in one RAM and unread
+       rows in the other. The first two histograms after reset left with
+       ``hist_valid`` high and old data, or X after power-up.
+     - moderate
+     - The first two readouts after ``rst`` clear both RAMs and are not marked
+       valid, and ``hist_data`` is zero while ``hist_valid`` is low.
+     - ``resets`` with ``rst`` at R+25 of a full BX. Four-state power-up run
+       in which ``hist_data`` holds no X while ``hist_valid`` is high.
+     - planned
+   * - R9
+     - A header is accepted, ``rst`` drops the packet, and the body word that
+       follows is decoded as a header and writes a register that no packet
+       addressed.
+     - moderate
+     - Header words have bit 31 set and body words have it clear. After
+       ``rst`` the hub and every ring node discard words until the next
+       header.
+     - ``resets`` with ``rst`` between a write's header and body and during a
+       read response, then a read-back of every table and register.
+     - planned
+   * - R10
+     - The top's estimate of 17,000 cells left out the crossbar. Queues, a
+       32-input select of 21 bits per bank, arbiters, bank pipelines,
+       ``hist_out``, counters and ``cfg_hub`` come to about 28,000.
+     - serious
+     - The planned size is 25,000 to 28,000 cells. The first synthesis counts
+       it, and the plan is corrected if it stays off, without padding or
+       cutting function. The specification's ceiling of 34,000 cells holds
+       it.
+     - First top synthesis, reporting synthesized cells against the planned
+       size.
+     - planned
+   * - R11
+     - 5,300 scan flops take 1,932 um2 and xp cells are barred, so the cells
+       need about 3,900 um2 after synthesis and 4,200 to 4,800 um2 after scan,
+       repair and the tree, 70 to 80% of an 85 x 71 um core. Resetting every
+       storage flop would add about 4,400 cells.
+     - moderate
+     - About 7,800 um2 per partition (near 96 x 81 um) and a die near
+       424 x 212 um ('Floorplan'). Only control flops are reset, and lanes
+       start disabled until their tables are loaded.
+     - Early scan synthesis of ``tcb_port`` compared with the outline, and the
+       floorplan check of placed utilization in CI.
+     - planned
+   * - S1
+     - With a row cleared in the cycle it is read, the read and write ports of
+       one RAM use one row at one edge, and the result depends on which of the
+       RAM's two clock pins sees the edge first.
+     - serious
+     - Row r is read at R+46+r and cleared at R+47+r through the write stage,
+       so forwarding covers the clears. The row-27 clear at R+74 meets the
+       next window's first read on that RAM, which takes zero from the
+       forwarding path ('Accumulator banks').
+     - ``workload`` and ``conflict`` with row 27 hit in consecutive BXs of one
+       RAM, so that its clear meets the next window's read. Assertion of at
+       most one write per RAM per cycle.
+     - planned
+   * - S2
+     - A one-cycle ``rst`` or soft reset can pass the lane's synchronizer
+       unseen, and a stopped ``rx_clk_N`` takes no reset at all. The read side
+       then leaves reset against a write side that never entered it.
+     - serious
+     - A lane is held in reset while it is disabled, every request is held for
+       at least 16 core cycles, and the read side is released only after it
+       has seen the write side enter reset and then leave it. A lane with a
+       stopped clock stays in reset and shows it in ``LANE_STATUS``
+       ('Resets').
+     - ``resets`` with a one-cycle ``rst`` and a soft reset set and cleared by
+       two short packets. ``skew`` with a stopped ``rx_clk``.
+     - planned
+   * - S3
+     - Moving the release offset earlier opens a window on a RAM whose
+       previous BX is still accumulating or in readout, so accumulation and
+       readout collide in one RAM.
+     - moderate
+     - The strobe that applies a new offset and the two after it release
+       nothing. They advance the count, are counted in ``BX_SKIPPED`` and
+       have no histogram, and the next release comes at least 91 cycles after
+       the last one ('BX timing').
+     - ``config`` moving the offset earlier by 1 and by 10, and up and down by
+       8, checking the hold, ``BX_SKIPPED`` and the histograms.
+     - planned
+   * - S4
+     - Nothing aligns the BX count with the link tags, either at the start or
+       at the orbit's end, where the tag goes from 11 to 0. The lanes then
+       never align, or lose alignment at every orbit.
+     - serious
+     - ``BX_LOAD`` sets the count at the next accepted strobe and ``BX_LAST``
+       gives the last count before 0. ``bx_tag`` is the tag of the next
+       release ('BX timing', 'Release and deskew').
+     - ``config`` with ``BX_LOAD`` and ``BX_LAST`` across an orbit wrap
+       (count 3,563 to 0, tag 11 to 0). The setup of every run uses
+       ``BX_LOAD``.
+     - planned
