@@ -1,0 +1,148 @@
+# Bassoon-TCB build: synthesis, floorplan and placement of both levels
+#
+# A stage is redone when the content of one of its inputs changes. Each
+# stage has a stamp file with the SHA-256 sums of its inputs, which is
+# rewritten only when a sum changes, so dates alone never start a run.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD_DIR ?= build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+.PHONY: help
+help:
+	@sed -n '/^Make targets/,/^$$/p' tools/README.rst
+
+# Kit views used by synthesis: slow corner, three thresholds
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SLOW_LIBS = $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Barred cells: the platform's congested ones, DFFHQx4 (no scan twin),
+# and scan flops and clock gates, which only the RTL and the scan swap place
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SDC_tcb_port ?= constraints/tcb_port.func.sdc
+SDC_bassoon_tcb ?= constraints/bassoon_tcb.func.sdc
+BLACKBOXES_tcb_port =
+BLACKBOXES_bassoon_tcb = tcb_port
+CLOCKS_tcb_port = core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 scan_clk
+
+# Hooks of each flow stage, as named in flow/LEVEL/config.mk
+HOOKS_1_synth =
+HOOKS_2_1_floorplan = flow/common/outline.tcl flow/common/scan_swap.tcl
+HOOKS_2_2_floorplan_macro =
+HOOKS_2_3_floorplan_tapcell = flow/common/tapcell.tcl
+HOOKS_2_4_floorplan_pdn = flow/common/pdn.tcl
+HOOKS_3_1_place_gp_skip_io = flow/common/scan_stitch.tcl
+HOOKS_3_2_place_iop = flow/common/pins.tcl
+HOOKS_3_3_place_gp =
+HOOKS_3_4_place_resized =
+HOOKS_3_5_place_dp =
+HOOKS_4_1_cts = flow/common/post_cts.tcl
+
+# Stock copies that follow a stage
+COPIES_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc
+COPIES_3_5_place_dp = do-3_place do-3_place.sdc
+COPIES_4_1_cts = do-4_cts
+
+STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
+  2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
+  3_4_place_resized 3_5_place_dp 4_1_cts
+
+# $(call stamp,FILES,TEXT): write the sums of FILES and TEXT to $@ if they differ
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# $(call timed,NAME,COMMAND): run COMMAND and log its wall time
+define timed
+	@start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/times.txt
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Rules of one level: synthesis, then the stock flow stage by stage
+define level_rules
+$(1)_DIR = $(BUILD_DIR)/$(1)
+$(1)_RESULTS = $$($(1)_DIR)/orfs/results/asap7/$(1)/base
+$(1)_CONFIG = flow/$(1)/config.mk
+$(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+  WORK_HOME=$(abspath $(BUILD_DIR)/$(1)/orfs) FLOW_VARIANT=base \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
+  SDC_FILE=$(abspath $(SDC_$(1))) FUNC_SDC_FILE=$(abspath $(SDC_$(1))) \
+  SYNTH_NETLIST_FILES=$(abspath $(BUILD_DIR)/$(1)/synth/$(1).v) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth-$(1)
+synth-$(1): $$($(1)_DIR)/synth/$(1).v
+
+$$($(1)_DIR)/hash/synth: FORCE
+	$$(call stamp,$(RTL) $(SDC_$(1)) tools/synth.tcl,$(SLOW_LIBS) $(DONT_USE) $(BLACKBOXES_$(1)))
+
+$$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/hash/synth
+	@mkdir -p $$(@D)
+	$$(call timed,$(1)/synth,SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_LIBS="$(SLOW_LIBS)" \
+	  SYNTH_LEFS="$(CELL_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	  SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RTL="$(RTL)" \
+	  SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
+	  $(SYNTH_CMD) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; })
+
+# The first flow stage reads the netlist and constraints from the results
+$$($(1)_DIR)/hash/1_synth: $$($(1)_DIR)/synth/$(1).v FORCE
+	$$(call stamp,$$< $(SDC_$(1)) $$($(1)_CONFIG))
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_DIR)/hash/1_synth
+	@mkdir -p $$(@D)
+	cp $$($(1)_DIR)/synth/$(1).v $$(@D)/1_2_yosys.v
+	cp $(SDC_$(1)) $$(@D)/1_2_yosys.sdc
+	$$(call timed,$(1)/1_synth,$$($(1)_FLOW) do-1_synth)
+
+.PHONY: floorplan-$(1) place-$(1) gp-$(1) cts-$(1)
+floorplan-$(1): $$($(1)_RESULTS)/2_4_floorplan_pdn.odb
+gp-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
+place-$(1): $$($(1)_RESULTS)/3_5_place_dp.odb
+cts-$(1): $$($(1)_RESULTS)/4_1_cts.odb
+
+.PHONY: clean-$(1)
+clean-$(1):
+	rm -rf $$($(1)_DIR)
+endef
+
+# $(call stage_rules,LEVEL,STAGE,PREVIOUS STAGE)
+define stage_rules
+$$($(1)_DIR)/hash/$(2): $$($(1)_RESULTS)/$(3).odb FORCE
+	$$(call stamp,$$($(1)_RESULTS)/$(3).odb $$(wildcard $$($(1)_RESULTS)/$(3).sdc) \
+	  $$($(1)_CONFIG) $(HOOKS_$(2)) $(if $(filter 4_1_cts,$(2)),$(SDC_$(1))))
+
+$$($(1)_RESULTS)/$(2).odb: $$($(1)_DIR)/hash/$(2)
+	$$(call timed,$(1)/$(2),$$($(1)_FLOW) do-$(2) $(COPIES_$(2)))
+endef
+
+LEVELS = tcb_port bassoon_tcb
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+STAGE_PAIRS = $(join $(wordlist 2,99,$(STAGES)),$(addprefix :,$(STAGES)))
+$(foreach level,$(LEVELS),$(foreach pair,$(filter-out :%,$(STAGE_PAIRS)),\
+  $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
+
+.PHONY: clean
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)) $(BUILD_DIR)/times.txt

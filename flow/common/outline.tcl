@@ -1,0 +1,40 @@
+# Partition outline from the cell area after the scan swap
+#
+# The stock sizing by CORE_UTILIZATION counts the flops before they become
+# scan flops, which are a quarter larger. We add that growth first, then
+# hand the flow an explicit die and core.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regsub {^DFF([HL])QN(x[0-9]+)_} [$master getName] {SDF\1\2_} twin_name]} {
+    set master [$db findMaster $twin_name]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Core rows come in pairs and the width in steps of two sites
+set site [[$db findMaster $::env(TAP_CELL_NAME)] getSite]
+set row_height [expr {2.0 * [$site getHeight] / $dbu}]
+set site_width [expr {2.0 * [$site getWidth] / $dbu}]
+
+set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+set aspect $::env(CORE_ASPECT_RATIO)
+set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+puts [format "Outline: cells after scan swap %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $core_width $core_height $die_width $die_height]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+unset ::env(CORE_UTILIZATION)
