@@ -578,7 +578,7 @@ Power plan
 
 The block has one supply domain, ``VDD`` and ``VSS``. Static IR drop is judged
 at the typical corner (0.7 V) with the workload's power. The specification's
-limit is 3% per rail, shared as 1% (7 mV) in a partition and 2% (14 mV) in the
+limit is 3% per rail, split as 1% (7 mV) in a partition and 2% (14 mV) in the
 top, with 1.5 mW counted for each RAM.
 
 Grid
@@ -595,7 +595,8 @@ top              M6      horizontal   0.288 um, 4.32 um       over the RAM row
 top              M7      vertical     0.288 um, 8.64 um       the top's supply pins
 ===============  ======  ===========  ======================  =================================
 
-The top's M6 straps land on the partitions' M5 straps. The vias between M6 and
+The top's M6 straps land on the partitions' M5 straps, and the M7 straps, as
+the top's supply pins, are fed along their whole length. The vias between M6 and
 M7 need their cuts 45 nm apart for the DRC deck, wider than the grid
 generator's default of 34 nm.
 
