@@ -388,6 +388,10 @@ width      4 x 96 um + 3 x 12 um + 2 x 2 um at the ends  424 um
 height     2 x 81 um + 50 um band                        212 um
 =========  ============================================  ========
 
+A margin around the partition core adds four times as much to the width as to
+the height, so the ratio stays 2:1. A margin of 1.08 um, for example, gives a die
+of 432.6 x 216.3 um.
+
 ==============================  ==================================================
 Object                          Place
 ==============================  ==================================================
@@ -588,7 +592,7 @@ Grid
 Level            Layer   Direction    Width, pitch per net    Use
 ===============  ======  ===========  ======================  =================================
 both             M1, M2  horizontal   0.018 um, 0.54 um       rails on every row
-both             M5      vertical     0.12 um, 2.976 um       straps, the partition's supply pins
+both             M5      vertical     0.12 um, 5.4 um         straps, the partition's supply pins
 top              M5      vertical     0.12 um, 1.488 um       over each RAM, on its M4 pins
 top              M6      horizontal   0.288 um, 8.64 um       over the whole die
 top              M6      horizontal   0.288 um, 4.32 um       over the RAM row
@@ -613,14 +617,14 @@ crossing, two on V6. The worst paths are these:
 ==========================  =========  =======================================================
 Path                        Drop (mV)  Arithmetic
 ==========================  =========  =======================================================
-partition rails             0.03       1 uA/um on 28 ohm/um (M1 and M2), straps 2.976 um apart
-partition rail to strap     0.14       3 uA a crossing through V2 to V4 (46 ohm)
-partition M5 strap          0.20       5.5 uA/um on 3.9 ohm/um, M6 straps 8.64 um apart
-**partition total**         **0.4**    against 7 mV
+partition rails             0.10       1 uA/um on 28 ohm/um (M1 and M2), straps 5.4 um apart
+partition rail to strap     0.25       5.3 uA a crossing through V2 to V4 (46 ohm)
+partition M5 strap          0.36       9.9 uA/um on 3.9 ohm/um, M6 straps 8.64 um apart
+**partition total**         **0.7**    against 7 mV
 top M7 to M6                0.56       104 crossings over a partition, 0.14 mA at 4.1 ohm
 top M6                      0.20       16 uA/um on 1.3 ohm/um, M7 straps 8.64 um apart
-top M6 to M5                0.56       303 crossings, 47 uA at 11.8 ohm
-**top to a partition**      **1.3**    against 14 mV
+top M6 to M5                1.0        167 crossings, 86 uA at 11.8 ohm
+**top to a partition**      **1.8**    against 14 mV
 RAM M5 to M4 pins           0.57       44 cuts in parallel (0.27 ohm) at 2.1 mA
 RAM M6 to M5                1.6        16 crossings (0.74 ohm)
 RAM row M6                  0.51       41 uA/um between M7 straps
