@@ -12,7 +12,7 @@ Port                    Dir    Width        Clock       Use
 ======================  =====  ===========  ==========  ===============================
 ``core_clk``            in     1                        core clock, 1.2024 GHz
 ``scan_clk``            in     1                        scan clock, ``shift`` only
-``rx_clk_0`` .. ``_31`` in     1 each                   lane clocks, 320.63 MHz
+``rx_clk_N``            in     1 each                   lane clocks, 320.63 MHz, N = 0 to 31
 ``lane_data_N``         in     32           rx_clk_N    lane word
 ``lane_frame_N``        in     1            rx_clk_N    1 on word 0 of a frame
 ``rst``                 in     1            core_clk    synchronous reset, active high
@@ -42,9 +42,9 @@ Port                   Dir    Width  Clock       Use
 =====================  =====  =====  ==========  ===========================================
 ``core_clk``           in     1                  core clock
 ``scan_clk``           in     1                  scan clock
-``rx_clk_0`` .. ``_3`` in     1                  lane clocks
-``lane_data_0`` ..     in     32     rx_clk_N    lane word
-``lane_frame_0`` ..    in     1      rx_clk_N    frame flag
+``rx_clk_N``           in     1                  lane clocks, N = 0 to 3
+``lane_data_N``        in     32     rx_clk_N    lane word
+``lane_frame_N``       in     1      rx_clk_N    frame flag
 ``rst``                in     1      core_clk    the top's registered copy of ``rst``
 ``bx_release``         in     1      core_clk    release strobe, high in the cycle before R
 ``bx_tag``             in     4      core_clk    tag that the next release expects
