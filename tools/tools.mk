@@ -15,3 +15,34 @@ REF_CMD = $(GATESYN) ref --threads $(THREADS) --remove-port scan_out
 PNR_EXE = $(LAYPNR)
 
 EQUIV_CMD = $(EQCHECK) --config
+
+# $(call equivalence_check,LEVEL,FOLDER,SOURCES,BOXES,LIBRARIES,CLOCKS)
+# FOLDER is a real path, not through a link, and holds the reference
+# in/ref.v, the netlist in/net.v and the stages of synthesis in/stages.
+define equivalence_check
+	$(GATESYN) ref --threads $(THREADS) --top $(1) $(foreach lib,$(5),--lib $(lib)) \
+	  $(foreach box,$(4),--blackbox $(box)) --remove-port scan_out \
+	  -o $(2)/in/ref.v $(3) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(5)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(strip $(6)))]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(2)/job.yaml
+	cd $(2) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -20 run.log; \
+	  echo "equivalence check of $(1): exit $$status"; exit $$status
+endef
+
+comma := ,
+EQUIV_BUDGET_S ?= 900
