@@ -11,13 +11,14 @@ SHELL := /bin/bash
 
 BUILD_DIR ?= build
 THREADS ?= 4
+BUILD_REAL := $(shell mkdir -p $(BUILD_DIR) && readlink -f $(BUILD_DIR))
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
 .PHONY: help
 help:
-	@sed -n '/^Make targets/,/^$$/p' tools/README.rst
+	@sed -n '/^Make targets/,/^Each stage/p' tools/README.rst
 
 # Kit views used by synthesis: slow corner, three thresholds
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -122,6 +123,26 @@ gp-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
 place-$(1): $$($(1)_RESULTS)/3_5_place_dp.odb
 cts-$(1): $$($(1)_RESULTS)/4_1_cts.odb
 
+.PHONY: check-flow-$(1)
+check-flow-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/check_flow.tcl) RUN_LOG_NAME_STEM=check_flow \
+	  CHECK_ODB=$$(abspath $$<) CHECK_SDC=$$(abspath $$(or $$(CHECK_SDC),$(SDC_$(1)))) \
+	  $$(if $$(CHECK_FAULTS),CHECK_FAULTS=$$(abspath $$(CHECK_FAULTS)))
+
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$$(abspath $$<) $$(if $$(CHECK_FAULTS),CHECK_FAULTS=$$(abspath $$(CHECK_FAULTS)))
+
+.PHONY: eqcheck-$(1)
+eqcheck-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DIR)/synth/$(1).v
+	rm -rf $$($(1)_DIR)/eqcheck
+	mkdir -p $$($(1)_DIR)/eqcheck/in
+	cp -r $$($(1)_DIR)/synth/stages $$($(1)_DIR)/eqcheck/in/stages
+	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=equivalence_netlist \
+	  CHECK_ODB=$$(abspath $$<) EQUIV_NETLIST=$(BUILD_REAL)/$(1)/eqcheck/in/net.v > $$($(1)_DIR)/eqcheck/netlist.log
+	$$(call equivalence_check,$(1),$(BUILD_REAL)/$(1)/eqcheck,$(RTL),$(BLACKBOXES_$(1)),$(SLOW_LIBS),$(CLOCKS_$(1)))
+
 .PHONY: clean-$(1)
 clean-$(1):
 	rm -rf $$($(1)_DIR)
@@ -142,6 +163,33 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 STAGE_PAIRS = $(join $(wordlist 2,99,$(STAGES)),$(addprefix :,$(STAGES)))
 $(foreach level,$(LEVELS),$(foreach pair,$(filter-out :%,$(STAGE_PAIRS)),\
   $(eval $(call stage_rules,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
+
+# Continuous integration: the partition through global placement, its
+# checks, the equivalence of the placed netlist and the checks' own tests
+.PHONY: ci
+ci:
+	$(MAKE) gp-tcb_port
+	$(MAKE) check-flow-tcb_port
+	$(MAKE) check-floorplan-tcb_port
+	$(MAKE) eqcheck-tcb_port
+	$(MAKE) test-checks
+
+# Each check must fail on its bad input from tests/cases
+.PHONY: test-checks
+test-checks: $(tcb_port_RESULTS)/3_3_place_gp.odb
+	! $(MAKE) check-flow-tcb_port CHECK_SDC=tests/cases/flow_faults.sdc \
+	  CHECK_FAULTS=tests/cases/flow_faults.tcl > $(tcb_port_DIR)/test_check_flow.log 2>&1
+	grep '^Check: [a-z]' $(tcb_port_DIR)/test_check_flow.log
+	grep -q '^Check: constraint matches nothing' $(tcb_port_DIR)/test_check_flow.log
+	grep -q '^Check: unconstrained endpoint' $(tcb_port_DIR)/test_check_flow.log
+	grep -q '^Check: supply pin not connected' $(tcb_port_DIR)/test_check_flow.log
+	! $(MAKE) check-floorplan-tcb_port CHECK_FAULTS=tests/cases/floorplan_faults.tcl \
+	  > $(tcb_port_DIR)/test_check_floorplan.log 2>&1
+	grep '^Check: [a-z]' $(tcb_port_DIR)/test_check_floorplan.log
+	grep -q '^Check: setting off its target' $(tcb_port_DIR)/test_check_floorplan.log
+	grep -q '^Check: pin on the wrong edge' $(tcb_port_DIR)/test_check_floorplan.log
+	grep -q '^Check: chain broken' $(tcb_port_DIR)/test_check_floorplan.log
+	@echo "Both checks fail on their bad inputs"
 
 .PHONY: clean
 clean:
