@@ -39,7 +39,7 @@ foreach flop $flops {
 set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match {SDF*} [$master getName]] && ![string match {ICG*} [$master getName]]} {
+  if {[$master isSequential] && ![$master isBlock] && ![string match {SDF*} [$master getName]] && ![string match {ICG*} [$master getName]]} {
     puts "Scan swap: no scan twin for [$inst getName] ([$master getName])"
     incr plain
   }
