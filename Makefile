@@ -41,6 +41,8 @@ SDC_tcb_port ?= constraints/tcb_port.func.sdc
 SDC_bassoon_tcb ?= constraints/bassoon_tcb.func.sdc
 BLACKBOXES_tcb_port =
 BLACKBOXES_bassoon_tcb = tcb_port
+MACRO_LIBS_tcb_port =
+MACRO_LIBS_bassoon_tcb = $(LIB_DIR)/fakeregfile_32x46.lib
 CLOCKS_tcb_port = core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 scan_clk
 
 # Hooks of each flow stage, as named in flow/LEVEL/config.mk
@@ -54,16 +56,18 @@ HOOKS_3_2_place_iop = flow/common/pins.tcl
 HOOKS_3_3_place_gp =
 HOOKS_3_4_place_resized =
 HOOKS_3_5_place_dp =
+HOOKS_3_6_place_repair_timing = flow/common/dont_use.tcl
 HOOKS_4_1_cts = flow/common/post_cts.tcl
 
 # Stock copies that follow a stage
 COPIES_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc
 COPIES_3_5_place_dp = do-3_place do-3_place.sdc
+AFTER_3_6_place_repair_timing = && cp $(1)/3_6_place_repair_timing.odb $(1)/3_place.odb
 COPIES_4_1_cts = do-4_cts
 
 STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
   2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
-  3_4_place_resized 3_5_place_dp 4_1_cts
+  3_4_place_resized 3_5_place_dp 3_6_place_repair_timing 4_1_cts
 
 # $(call stamp,FILES,TEXT): write the sums of FILES and TEXT to $@ if they differ
 define stamp
@@ -97,11 +101,11 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth-$(1): $$($(1)_DIR)/synth/$(1).v
 
 $$($(1)_DIR)/hash/synth: FORCE
-	$$(call stamp,$(RTL) $(SDC_$(1)) tools/synth.tcl,$(SLOW_LIBS) $(DONT_USE) $(BLACKBOXES_$(1)))
+	$$(call stamp,$(RTL) $(SDC_$(1)) tools/synth.tcl,$(SLOW_LIBS) $$(MACRO_LIBS_$(1)) $(DONT_USE) $(BLACKBOXES_$(1)))
 
 $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/hash/synth
 	@mkdir -p $$(@D)
-	$$(call timed,$(1)/synth,SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_LIBS="$(SLOW_LIBS)" \
+	$$(call timed,$(1)/synth,SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_LIBS="$(SLOW_LIBS) $$(MACRO_LIBS_$(1))" \
 	  SYNTH_LEFS="$(CELL_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
 	  SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RTL="$(RTL)" \
 	  SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
@@ -120,7 +124,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_DIR)/hash/1_synth
 .PHONY: floorplan-$(1) place-$(1) gp-$(1) cts-$(1)
 floorplan-$(1): $$($(1)_RESULTS)/2_4_floorplan_pdn.odb
 gp-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
-place-$(1): $$($(1)_RESULTS)/3_5_place_dp.odb
+place-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
 cts-$(1): $$($(1)_RESULTS)/4_1_cts.odb
 
 .PHONY: check-flow-$(1)
@@ -133,6 +137,19 @@ check-flow-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
 check-floorplan-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
 	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$$(abspath $$<) $$(if $$(CHECK_FAULTS),CHECK_FAULTS=$$(abspath $$(CHECK_FAULTS)))
+
+.PHONY: report-place-$(1)
+report-place-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) RUN_LOG_NAME_STEM=report_place \
+	  CHECK_ODB=$$(abspath $$<) CHECK_SDC=$$(abspath $(SDC_$(1))) REPORT_DIR=$(abspath $(BUILD_DIR)/$(1)/reports/place)
+
+# Picture of the placed level, drawn from its DEF
+.PHONY: picture-$(1)
+picture-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) RUN_LOG_NAME_STEM=write_def \
+	  CHECK_ODB=$$(abspath $$<) DEF_FILE=$(abspath $(BUILD_DIR)/$(1)/$(1)_placed.def) > /dev/null
+	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(BUILD_DIR)/$(1)/$(1)_placed.def PICTURE_PNG=runs/$(1)_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD_DIR)/$(1)/picture.log 2>&1
 
 .PHONY: eqcheck-$(1)
 eqcheck-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DIR)/synth/$(1).v
@@ -155,7 +172,7 @@ $$($(1)_DIR)/hash/$(2): $$($(1)_RESULTS)/$(3).odb FORCE
 	  $$($(1)_CONFIG) $(HOOKS_$(2)) $(if $(filter 4_1_cts,$(2)),$(SDC_$(1))))
 
 $$($(1)_RESULTS)/$(2).odb: $$($(1)_DIR)/hash/$(2)
-	$$(call timed,$(1)/$(2),$$($(1)_FLOW) do-$(2) $(COPIES_$(2)))
+	$$(call timed,$(1)/$(2),$$($(1)_FLOW) do-$(2) $(COPIES_$(2)) $(call AFTER_$(2),$$($(1)_RESULTS)))
 endef
 
 LEVELS = tcb_port bassoon_tcb

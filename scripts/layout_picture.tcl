@@ -1,11 +1,12 @@
-# Picture of a layout from its DEF, for the run records
+# Picture of a layout from its DEF, without the supply grid and the taps
 
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1600 $::env(PICTURE_PNG)
+save_image -width 1400 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(PICTURE_PNG)

@@ -4,6 +4,10 @@
 # scan flops, which are a quarter larger. We add that growth first, then
 # hand the flow an explicit die and core.
 
+# The stock floorplan step repairs timing without the dont-use list, and
+# would take the platform's congested cells
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,35 +1,43 @@
 # Scan chains stitched by location after the first global placement
 #
-# The scan flops are cut into one vertical stripe per chain, with equal
-# counts. A chain climbs the west half of its stripe and comes down the
-# east half, row band by row band, so that both of its ends sit at the
-# bottom edge, where the scan ports are. SDFH has only QN, so each chain
-# inverts at every stage.
+# Each chain keeps to as few clock domains as it can, because a scan hop
+# from one domain to another is a crossing in the functional mode and a
+# hop between two clock trees in shift. The flops of every smaller domain
+# (a lane's rx_clk) go whole to a chain, west to east by their centres,
+# and the largest
+# domain fills the chains up to equal length in vertical stripes, west to
+# east. Within a chain each domain is walked from the bottom edge up, row
+# band by row band. SDFH has only QN, so each chain inverts at every stage.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
 set band_height [expr {round(2.16 * $dbu)}]
+set die [$block getDieArea]
 
-set flops {}
+# Scan flops by clock domain
+set domains [dict create]
 foreach inst [$block getInsts] {
-  if {[string match {SDF*} [[$inst getMaster] getName]]} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+  if {![string match {SDF*} [[$inst getMaster] getName]]} {
+    continue
   }
+  set clocks [get_property [sta::find_pin "[$inst getName]/CLK"] clocks]
+  set domain [expr {[llength $clocks] > 0 ? [get_name [lindex $clocks 0]] : "none"}]
+  lassign [$inst getLocation] x y
+  dict lappend domains $domain [list $inst $x $y]
 }
-set flops [lsort -integer -index 1 $flops]
-set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+set flop_count 0
+dict for {domain flops} $domains {
+  incr flop_count [llength $flops]
+}
+set per_chain [expr {($flop_count + $chain_count - 1) / $chain_count}]
 
 # Order a list of {inst x y} by row band, west to east and back again
-proc serpentine {flops band_height upward} {
+proc serpentine {flops band_height} {
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y
     set band [expr {$y / $band_height}]
-    if {!$upward} {
-      set band [expr {-$band}]
-    }
     set along [expr {($band % 2 == 0) ? $x : -$x}]
     lappend keyed [list $band $along $inst]
   }
@@ -40,12 +48,50 @@ proc serpentine {flops band_height upward} {
   return $ordered
 }
 
+proc centre_x {flops} {
+  set sum 0.0
+  foreach flop $flops {
+    set sum [expr {$sum + [lindex $flop 1]}]
+  }
+  return [expr {$sum / [llength $flops]}]
+}
+
+# The largest domain is split, the others go whole to a chain
+set by_size [lsort -integer -decreasing -index 1 [lmap {domain flops} $domains {list $domain [llength $flops]}]]
+set main [lindex $by_size 0 0]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set half [expr {[llength $stripe] / 2}]
-  set order [concat \
-    [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band_height 1] \
-    [serpentine [lrange $stripe $half end] $band_height 0]]
+  set members($chain) {}
+  set load($chain) 0
+}
+set others [lmap item [lrange $by_size 1 end] {lindex $item 0}]
+set others [lsort -real -index 1 [lmap domain $others {list $domain [centre_x [dict get $domains $domain]]}]]
+set rank 0
+foreach item $others {
+  lassign $item domain centre
+  set flops [dict get $domains $domain]
+  set chain [expr {$rank * $chain_count / [llength $others]}]
+  if {$load($chain) + [llength $flops] > $per_chain} {
+    for {set other 0} {$other < $chain_count} {incr other} {
+      if {$load($other) < $load($chain)} {
+        set chain $other
+      }
+    }
+  }
+  lappend members($chain) [serpentine $flops $band_height]
+  incr load($chain) [llength $flops]
+  incr rank
+}
+set main_flops [lsort -integer -index 1 [dict get $domains $main]]
+set taken 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set count [expr {$chain == $chain_count - 1 ? [llength $main_flops] - $taken : max(0, $per_chain - $load($chain))}]
+  set stripe [lrange $main_flops $taken [expr {$taken + $count - 1}]]
+  set members($chain) [linsert $members($chain) 0 [serpentine $stripe $band_height]]
+  incr taken $count
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [concat {*}$members($chain)]
 
   # A chain must not end on the first stage of a synchronizer, which would
   # face the scan output with a metastable value: move the last such flops
@@ -86,7 +132,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
 
-  puts "Scan stitch: chain $chain has [llength $order] flops, ends on [[lindex $order end] getName]"
+  puts "Scan stitch: chain $chain has [llength $order] flops in [llength $members($chain)] domain groups, ends on [[lindex $order end] getName]"
 }
 
 # Supplies of the new buffers
