@@ -27,6 +27,12 @@ read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Instantiated clock gates stay, also one whose enable is constant
+set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+if {[llength $clock_gates] > 0} {
+  set_dont_touch $clock_gates
+}
+
 synthesize -stages $out/stages
 
 # Reports and netlist
