@@ -84,12 +84,14 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# Rules of one level: synthesis, then the stock flow stage by stage
+# Rules of one level: synthesis, then the stock flow stage by stage. Runs
+# of the flow on one level take turns on a lock, since the build folder is
+# shared.
 define level_rules
 $(1)_DIR = $(BUILD_DIR)/$(1)
 $(1)_RESULTS = $$($(1)_DIR)/orfs/results/asap7/$(1)/base
 $(1)_CONFIG = flow/$(1)/config.mk
-$(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(1)_FLOW = flock $(BUILD_DIR)/$(1)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$(abspath $(BUILD_DIR)/$(1)/orfs) FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
@@ -148,7 +150,7 @@ report-place-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
 picture-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
 	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) RUN_LOG_NAME_STEM=write_def \
 	  CHECK_ODB=$$(abspath $$<) DEF_FILE=$(abspath $(BUILD_DIR)/$(1)/$(1)_placed.def) > /dev/null
-	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(BUILD_DIR)/$(1)/$(1)_placed.def PICTURE_PNG=runs/$(1)_placed.png \
+	PICTURE_LEFS="$(CELL_LEFS) $$(MACRO_LEFS_$(1))" PICTURE_DEF=$(BUILD_DIR)/$(1)/$(1)_placed.def PICTURE_PNG=runs/$(1)_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD_DIR)/$(1)/picture.log 2>&1
 
 .PHONY: eqcheck-$(1)

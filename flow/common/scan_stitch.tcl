@@ -4,10 +4,10 @@
 # from one domain to another is a crossing in the functional mode and a
 # hop between two clock trees in shift. The flops of every smaller domain
 # (a lane's rx_clk) go whole to a chain, west to east by their centres,
-# and the largest
-# domain fills the chains up to equal length in vertical stripes, west to
-# east. Within a chain each domain is walked from the bottom edge up, row
-# band by row band. SDFH has only QN, so each chain inverts at every stage.
+# and the largest domain fills the chains up to equal length in vertical
+# stripes, west to east. Within a chain each domain is walked from the
+# bottom edge up, row band by row band. SDFH has only QN, so each chain
+# inverts at every stage.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
