@@ -1,0 +1,249 @@
+// Conversion pipe for two lanes.
+// Up to four cells wait in fixed slots and leave one per cycle, lowest slot
+// first. Each cell then passes the lane's geometry table, the float decode,
+// the gain multiply and the saturation, one register stage each, and every
+// stage is clocked only when it holds a cell.
+module cell_convert (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             rst,
+  input  logic             bx_parity,
+  input  logic [1:0][12:0] cell_a,
+  input  logic [1:0][12:0] cell_b,
+  input  logic [1:0]       load_a,
+  input  logic [1:0]       load_b,
+
+  input  logic [1:0]       table_lane_write,
+  input  logic [3:0]       table_group_select,
+  input  logic [15:0]      table_column_select,
+  input  logic [1:0]       gain_write,
+  input  logic [9:0]       write_data,
+  input  logic [6:0]       table_read_address,
+  output logic [8:0]       table_read_data,
+  output logic [1:0][9:0]  gain,
+
+  output logic             cell_valid,
+  output logic             cell_bx_parity,
+  output logic [23:0]      cell_data
+);
+
+  import tcb_pkg::*;
+
+  localparam logic [4:0] FIRST_MASKED_ROW = 5'(ROWS);
+
+  // Geometry tables and gains, written by configuration only
+  logic [8:0] geometry [2][64];
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic       table_clk;
+    logic       gain_clk;
+    logic [9:0] lane_gain;
+
+    clock_gate u_table_gate (
+      .clk        (clk),
+      .enable     (table_lane_write[l]),
+      .test_enable(scan_en),
+      .gated_clk  (table_clk)
+    );
+
+    for (genvar i = 0; i < 64; i++) begin : g_entry
+      logic       entry_clk;
+      logic [8:0] entry;
+
+      clock_gate u_entry_gate (
+        .clk        (table_clk),
+        .enable     (table_group_select[i / 16] && table_column_select[i % 16]),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= write_data[8:0];
+      end
+
+      assign geometry[l][i] = entry;
+    end
+
+    clock_gate u_gain_gate (
+      .clk        (clk),
+      .enable     (gain_write[l]),
+      .test_enable(scan_en),
+      .gated_clk  (gain_clk)
+    );
+
+    always_ff @(posedge gain_clk) begin
+      lane_gain <= write_data;
+    end
+
+    assign gain[l] = lane_gain;
+  end
+
+  assign table_read_data = geometry[table_read_address[6]][table_read_address[5:0]];
+
+  // Cell slots: lane 0 A and B, then lane 1 A and B
+  logic [3:0]       slot_valid;
+  logic [3:0]       slot_load;
+  logic [3:0]       slot_pick;
+  logic [3:0][12:0] slot_cell;
+  logic             slots_busy;
+
+  assign slot_load = {load_b[1], load_a[1], load_b[0], load_a[0]};
+  assign slot_cell = {cell_b[1], cell_a[1], cell_b[0], cell_a[0]};
+  assign slot_pick = slot_valid & (~slot_valid + 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= 4'd0;
+      slots_busy <= 1'b0;
+    end else begin
+      slot_valid <= (slot_valid & ~slot_pick) | slot_load;
+      slots_busy <= |((slot_valid & ~slot_pick) | slot_load);
+    end
+  end
+
+  // Stage A: picked cell
+  logic       pick_clk;
+  logic       a_valid;
+  logic       a_lane;
+  logic [5:0] a_index;
+  logic [3:0] a_exponent;
+  logic [2:0] a_mantissa;
+  logic       a_parity;
+  logic [12:0] picked_cell;
+
+  always_comb begin
+    picked_cell = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (slot_pick[s]) begin
+        picked_cell = slot_cell[s];
+      end
+    end
+  end
+
+  clock_gate u_pick_gate (
+    .clk        (clk),
+    .enable     (slots_busy),
+    .test_enable(scan_en),
+    .gated_clk  (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    a_lane <= slot_pick[2] || slot_pick[3];
+    a_index <= picked_cell[12:7];
+    a_exponent <= picked_cell[6:3];
+    a_mantissa <= picked_cell[2:0];
+    a_parity <= bx_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+    end else begin
+      a_valid <= |slot_valid;
+    end
+  end
+
+  // Stage B: geometry and decode
+  logic        b_clk;
+  logic        b_valid;
+  logic [4:0]  b_row;
+  logic [3:0]  b_phi;
+  logic [17:0] b_linear;
+  logic [9:0]  b_gain;
+  logic        b_parity;
+  logic [8:0]  a_geometry;
+  logic [17:0] a_linear;
+
+  assign a_geometry = geometry[a_lane][a_index];
+
+  always_comb begin
+    if (a_exponent == 4'd0) begin
+      a_linear = 18'(a_mantissa);
+    end else begin
+      a_linear = 18'({1'b1, a_mantissa}) << (a_exponent - 4'd1);
+    end
+  end
+
+  clock_gate u_b_gate (
+    .clk        (clk),
+    .enable     (a_valid),
+    .test_enable(scan_en),
+    .gated_clk  (b_clk)
+  );
+
+  always_ff @(posedge b_clk) begin
+    b_row <= a_geometry[8:4];
+    b_phi <= a_geometry[3:0];
+    b_linear <= a_linear;
+    b_gain <= gain[a_lane];
+    b_parity <= a_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= a_valid && (a_geometry[8:4] < FIRST_MASKED_ROW);
+    end
+  end
+
+  // Stage C: calibration multiply, keeping the bits above the shift
+  logic        c_clk;
+  logic        c_valid;
+  logic [4:0]  c_row;
+  logic [3:0]  c_phi;
+  logic [19:0] c_scaled;
+  logic        c_parity;
+  logic [27:0] b_product;
+
+  assign b_product = b_linear * b_gain;
+
+  clock_gate u_c_gate (
+    .clk        (clk),
+    .enable     (b_valid),
+    .test_enable(scan_en),
+    .gated_clk  (c_clk)
+  );
+
+  always_ff @(posedge c_clk) begin
+    c_row <= b_row;
+    c_phi <= b_phi;
+    c_scaled <= b_product[27:8];
+    c_parity <= b_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_valid <= 1'b0;
+    end else begin
+      c_valid <= b_valid;
+    end
+  end
+
+  // Output: saturated energy
+  logic        out_clk;
+  logic [14:0] c_energy;
+
+  assign c_energy = (c_scaled[19:15] != 5'd0) ? 15'h7fff : c_scaled[14:0];
+
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (c_valid),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    cell_data <= {c_row, c_phi, c_energy};
+    cell_bx_parity <= c_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cell_valid <= 1'b0;
+    end else begin
+      cell_valid <= c_valid;
+    end
+  end
+
+endmodule

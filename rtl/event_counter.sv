@@ -1,0 +1,32 @@
+// Wrapping 16-bit event counter, clocked only in the cycle after an event
+module event_counter (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        rst,
+  input  logic        event_in,
+  output logic [15:0] count
+);
+
+  logic pending;
+  logic counter_clk;
+
+  always_ff @(posedge clk) begin
+    pending <= event_in && !rst;
+  end
+
+  clock_gate u_gate (
+    .clk        (clk),
+    .enable     (pending || rst),
+    .test_enable(scan_en),
+    .gated_clk  (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    if (rst) begin
+      count <= 16'd0;
+    end else begin
+      count <= count + 16'd1;
+    end
+  end
+
+endmodule

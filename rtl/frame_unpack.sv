@@ -1,0 +1,113 @@
+// Cell extraction from the words that the deskew takes.
+// Word 0 gives each lane's module sum and the mask of valid cells (data frame
+// and cell number below the count). Words 1 to 6 are split into an A cell in
+// bits 12:0 and, in words 1, 3 and 5, a B cell in bits 25:13. The cell
+// registers are clocked only in take slots, and a load strobe marks each cell
+// that the conversion pipe must pick up.
+module frame_unpack (
+  input  logic             clk,
+  input  logic             scan_en,
+  input  logic             rst,
+  input  logic             release_now,
+  input  logic             cell_slot_a,
+  input  logic             cell_slot_b,
+  input  logic [3:0]       take,
+  input  logic [2:0]       word_index,
+  input  logic [3:0][32:0] head_word,
+  output logic [3:0][12:0] cell_a,
+  output logic [3:0][12:0] cell_b,
+  output logic [3:0]       load_a,
+  output logic [3:0]       load_b,
+  output logic [3:0][7:0]  module_sum
+);
+
+  import tcb_pkg::*;
+
+  // Cell numbers of the A and B positions of words 1 to 6
+  function automatic logic [3:0] cell_number_a(input logic [2:0] word);
+    logic [3:0] number;
+    case (word)
+      3'd1:    number = 4'd0;
+      3'd2:    number = 4'd2;
+      3'd3:    number = 4'd3;
+      3'd4:    number = 4'd5;
+      3'd5:    number = 4'd6;
+      default: number = 4'd8;
+    endcase
+    return number;
+  endfunction
+
+  function automatic logic [3:0] cell_number_b(input logic [2:0] word);
+    logic [3:0] number;
+    case (word)
+      3'd1:    number = 4'd1;
+      3'd3:    number = 4'd4;
+      default: number = 4'd7;
+    endcase
+    return number;
+  endfunction
+
+  logic header_clk;
+  logic cell_a_clk;
+  logic cell_b_clk;
+
+  clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (release_now || rst),
+    .test_enable(scan_en),
+    .gated_clk  (header_clk)
+  );
+
+  clock_gate u_cell_a_gate (
+    .clk        (clk),
+    .enable     (cell_slot_a),
+    .test_enable(scan_en),
+    .gated_clk  (cell_a_clk)
+  );
+
+  clock_gate u_cell_b_gate (
+    .clk        (clk),
+    .enable     (cell_slot_b),
+    .test_enable(scan_en),
+    .gated_clk  (cell_b_clk)
+  );
+
+  logic has_a;
+  logic has_b;
+
+  assign has_a = (word_index != 3'd0) && (word_index != 3'd7);
+  assign has_b = word_index[0] && (word_index != 3'd7);
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic [CELLS_PER_FRAME-1:0] cell_mask;
+    logic                       data_frame;
+    logic [3:0]                 cell_count;
+
+    assign data_frame = (head_word[l][31:30] == 2'b10);
+    assign cell_count = head_word[l][17:14];
+
+    // Header fields, loaded at the release
+    always_ff @(posedge header_clk) begin
+      if (rst) begin
+        module_sum[l] <= 8'd0;
+      end else if (take[l] && (word_index == 3'd0)) begin
+        module_sum[l] <= head_word[l][25:18];
+        for (int n = 0; n < CELLS_PER_FRAME; n++) begin
+          cell_mask[n] <= data_frame && (4'(n) < cell_count);
+        end
+      end
+    end
+
+    always_ff @(posedge cell_a_clk) begin
+      cell_a[l] <= head_word[l][12:0];
+    end
+
+    always_ff @(posedge cell_b_clk) begin
+      cell_b[l] <= head_word[l][25:13];
+    end
+
+    assign load_a[l] = take[l] && has_a && cell_mask[cell_number_a(word_index)];
+    assign load_b[l] = take[l] && has_b && cell_mask[cell_number_b(word_index)];
+  end
+
+endmodule

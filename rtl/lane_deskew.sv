@@ -1,0 +1,203 @@
+// Deskew of the four lanes on the release schedule.
+// Each lane is in Reset, Align or Run. In Align it drops words until its head
+// is a header of the expected BX or of one of the next two, and at a release
+// with the expected one it enters Run. In Run it takes word k in cycle
+// R + ceil(3.75 k), and any fault sends it back to Align and is counted.
+module lane_deskew (
+  input  logic                  clk,
+  input  logic                  scan_en,
+  input  logic                  rst,
+  input  logic                  release_now,
+  input  logic [3:0]            expected_tag,
+  input  logic [3:0]            lane_in_reset,
+  input  logic [3:0]            head_valid,
+  input  logic [3:0][32:0]      head_word,
+  output logic [3:0]            pop,
+  output logic [3:0]            take,
+  output logic [2:0]            word_index,
+  output logic                  cell_slot_a,
+  output logic                  cell_slot_b,
+  output logic [3:0]            in_run,
+  output logic [3:0][3:0][15:0] counters
+);
+
+  import tcb_pkg::*;
+
+  typedef enum logic [1:0] {
+    LANE_RESET = 2'd0,
+    LANE_ALIGN = 2'd1,
+    LANE_RUN   = 2'd2
+  } lane_state_t;
+
+  // Cycles since the last release, saturating
+  logic [5:0] cycle_count;
+  logic [5:0] cycle_count_next;
+
+  assign cycle_count_next = release_now ? 6'd1 : (cycle_count == 6'd63) ? 6'd63 : cycle_count + 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycle_count <= 6'd63;
+    end else begin
+      cycle_count <= cycle_count_next;
+    end
+  end
+
+  // Word slots 1 to 7, decoded a cycle ahead
+  logic       slot_active;
+  logic [2:0] slot_word;
+  logic       slot_next;
+  logic [2:0] slot_word_next;
+
+  always_comb begin
+    slot_next = 1'b0;
+    slot_word_next = 3'd0;
+    for (int k = 1; k < WORDS_PER_FRAME; k++) begin
+      if (cycle_count_next == 6'(word_cycle(k))) begin
+        slot_next = 1'b1;
+        slot_word_next = 3'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_active <= 1'b0;
+      slot_word <= 3'd0;
+      cell_slot_a <= 1'b0;
+      cell_slot_b <= 1'b0;
+    end else begin
+      slot_active <= slot_next;
+      slot_word <= slot_word_next;
+      cell_slot_a <= slot_next && (slot_word_next <= 3'd6);
+      cell_slot_b <= slot_next && slot_word_next[0] && (slot_word_next <= 3'd5);
+    end
+  end
+
+  assign word_index = release_now ? 3'd0 : slot_word;
+
+  // Lane states
+  lane_state_t [3:0] state;
+  logic [3:0]        missing;
+  logic [3:0]        mistag;
+  logic [3:0]        late;
+  logic [3:0]        frame_done;
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic        is_header;
+    logic [3:0]  tag_lead;
+    logic        tag_match;
+    logic        tag_ahead;
+    logic        expected_header;
+    lane_state_t state_next;
+
+    assign is_header = head_word[l][32];
+    assign tag_lead = head_word[l][29:26] - expected_tag;
+    assign tag_match = (tag_lead == 4'd0);
+    assign expected_header = head_valid[l] && is_header && tag_match;
+
+    // An early lane can hold the next BX's header before bx_tag moves on,
+    // so Align keeps a header up to two BXs ahead instead of dropping it.
+    assign tag_ahead = (tag_lead == 4'd1) || (tag_lead == 4'd2);
+
+    always_comb begin
+      state_next = state[l];
+      pop[l] = 1'b0;
+      take[l] = 1'b0;
+      missing[l] = 1'b0;
+      mistag[l] = 1'b0;
+      late[l] = 1'b0;
+      frame_done[l] = 1'b0;
+      case (state[l])
+        LANE_ALIGN: begin
+          if (release_now && expected_header) begin
+            state_next = LANE_RUN;
+            take[l] = 1'b1;
+          end
+          pop[l] = head_valid[l] && !(is_header && (tag_match || tag_ahead));
+        end
+        LANE_RUN: begin
+          if (release_now) begin
+            if (!head_valid[l]) begin
+              missing[l] = 1'b1;
+              state_next = LANE_ALIGN;
+            end else if (!expected_header) begin
+              mistag[l] = 1'b1;
+              state_next = LANE_ALIGN;
+            end else begin
+              take[l] = 1'b1;
+            end
+          end else if (slot_active) begin
+            if (!head_valid[l]) begin
+              late[l] = 1'b1;
+              state_next = LANE_ALIGN;
+            end else if (is_header) begin
+              mistag[l] = 1'b1;
+              state_next = LANE_ALIGN;
+            end else begin
+              take[l] = 1'b1;
+              frame_done[l] = (slot_word == 3'(WORDS_PER_FRAME - 1));
+            end
+          end else if (cycle_count == 6'(RELEASE_IDLE_LIMIT)) begin
+            state_next = LANE_ALIGN;
+          end
+        end
+        default: begin
+          state_next = LANE_ALIGN;
+        end
+      endcase
+      if (take[l]) begin
+        pop[l] = 1'b1;
+      end
+      if (lane_in_reset[l]) begin
+        state_next = LANE_RESET;
+        pop[l] = 1'b0;
+        take[l] = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        state[l] <= LANE_RESET;
+      end else begin
+        state[l] <= state_next;
+      end
+    end
+
+    assign in_run[l] = (state[l] == LANE_RUN);
+
+    // Counters: FRAMES, MISSING, LATE, MISTAG
+    event_counter u_frames (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .rst     (rst),
+      .event_in(frame_done[l]),
+      .count   (counters[l][0])
+    );
+
+    event_counter u_missing (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .rst     (rst),
+      .event_in(missing[l]),
+      .count   (counters[l][1])
+    );
+
+    event_counter u_late (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .rst     (rst),
+      .event_in(late[l]),
+      .count   (counters[l][2])
+    );
+
+    event_counter u_mistag (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .rst     (rst),
+      .event_in(mistag[l]),
+      .count   (counters[l][3])
+    );
+  end
+
+endmodule

@@ -1,0 +1,272 @@
+// Lane receiver, with frame lock and the elastic buffer from rx_clk to core_clk.
+// The write side locks on the frame flag and then writes every word. Both
+// pointers step through a Gray code of exactly EB_DEPTH states, so the buffer
+// holds at most EB_DEPTH - 1 words to tell full from empty. The read side
+// leaves a lane reset only after the write side has been seen entering and
+// leaving it.
+module lane_rx #(
+  parameter int EB_DEPTH = 16
+) (
+  input  logic        write_clk,
+  input  logic [31:0] lane_data,
+  input  logic        lane_frame,
+
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        reset_request,
+  input  logic        pop,
+  output logic        in_reset,
+  output logic        locked,
+  output logic        head_valid,
+  output logic [32:0] head_word
+);
+
+  import tcb_pkg::*;
+
+  localparam int POINTER_BITS = $clog2(EB_DEPTH);
+  localparam int GRAY_OFFSET = ((1 << POINTER_BITS) - EB_DEPTH) / 2;
+  localparam logic [POINTER_BITS-1:0] LAST_INDEX = POINTER_BITS'(EB_DEPTH - 1);
+
+  typedef logic [POINTER_BITS-1:0] pointer_t;
+
+  // Reflected code of the next power of two, trimmed at both ends
+  function automatic pointer_t to_gray(input pointer_t index);
+    pointer_t shifted;
+    shifted = index + POINTER_BITS'(GRAY_OFFSET);
+    return shifted ^ (shifted >> 1);
+  endfunction
+
+  function automatic pointer_t next_index(input pointer_t index);
+    pointer_t result;
+    if (index == LAST_INDEX) begin
+      result = '0;
+    end else begin
+      result = index + 1'b1;
+    end
+    return result;
+  endfunction
+
+  // Core side: reset request
+  logic [4:0] hold_count;
+  logic       request_held;
+  logic       reset_to_write;
+  logic       write_reset_seen;
+  logic       write_entered;
+
+  always_ff @(posedge clk) begin
+    if (reset_request) begin
+      hold_count <= 5'(LANE_RESET_CYCLES - 1);
+    end else if (hold_count != 5'd0) begin
+      hold_count <= hold_count - 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_held <= reset_request || (hold_count != 5'd0);
+  end
+
+  // Read side leaves reset after the write side has been seen in and out
+  always_ff @(posedge clk) begin
+    if (request_held) begin
+      in_reset <= 1'b1;
+      write_entered <= write_entered || write_reset_seen;
+    end else if (in_reset) begin
+      write_entered <= write_entered || write_reset_seen;
+      if (write_entered && !write_reset_seen) begin
+        in_reset <= 1'b0;
+      end
+    end else begin
+      write_entered <= 1'b0;
+    end
+  end
+
+  // The request stays up until the write side has shown it, so that a lane
+  // whose rx_clk was stopped during the request still resets when it restarts.
+  always_ff @(posedge clk) begin
+    reset_to_write <= request_held || (in_reset && !write_entered);
+  end
+
+  // Write side
+
+  logic          write_reset;
+  logic [31:0]   data_in;
+  logic          frame_in;
+  logic [2:0]    word_gap;
+  logic          framed;
+  logic [1:0]    good_count;
+  logic          bad_once;
+  logic          lock;
+  pointer_t      write_index;
+  pointer_t      write_gray;
+  pointer_t      read_gray;
+  pointer_t      read_gray_sync;
+  logic [EB_DEPTH-1:0] entry_enable;
+
+  bit_sync u_reset_sync (
+    .clk(write_clk),
+    .d  (reset_to_write),
+    .q  (write_reset)
+  );
+
+  bit_sync u_reset_back_sync (
+    .clk(clk),
+    .d  (write_reset),
+    .q  (write_reset_seen)
+  );
+
+  bit_sync #(.WIDTH(POINTER_BITS)) u_read_pointer_sync (
+    .clk(write_clk),
+    .d  (read_gray),
+    .q  (read_gray_sync)
+  );
+
+  always_ff @(posedge write_clk) begin
+    data_in <= lane_data;
+    frame_in <= lane_frame;
+  end
+
+  // Frame check: the flag is due exactly 8 words after the last one
+  logic frame_due;
+  logic frame_good;
+  logic frame_bad;
+
+  assign frame_due = (word_gap == 3'd7);
+  assign frame_good = framed && frame_in && frame_due;
+  assign frame_bad = framed && (frame_in != frame_due);
+
+  // Lock after 4 good frames, lose it after 2 bad ones
+  logic       lock_next;
+  logic [1:0] good_count_next;
+  logic       bad_once_next;
+
+  always_comb begin
+    lock_next = lock;
+    good_count_next = good_count;
+    bad_once_next = bad_once;
+    if (frame_good) begin
+      bad_once_next = 1'b0;
+      if (good_count == 2'd3) begin
+        lock_next = 1'b1;
+      end else begin
+        good_count_next = good_count + 2'd1;
+      end
+    end else if (frame_bad) begin
+      good_count_next = 2'd0;
+      if (lock && bad_once) begin
+        lock_next = 1'b0;
+        bad_once_next = 1'b0;
+      end else begin
+        bad_once_next = lock;
+      end
+    end
+  end
+
+  // Write while locked and not full
+  logic     buffer_full;
+  logic     write_word;
+  pointer_t write_index_next;
+  logic     write_armed_next;
+
+  assign buffer_full = (to_gray(next_index(write_index)) == read_gray_sync);
+  assign write_word = lock_next && !buffer_full;
+  assign write_index_next = write_word ? next_index(write_index) : write_index;
+
+  // The entry at write_index is clocked whenever a write may come, and a
+  // word that is then dropped leaves only the free entry changed.
+  assign write_armed_next = lock_next || (good_count_next == 2'd3);
+
+  always_ff @(posedge write_clk) begin
+    if (write_reset) begin
+      word_gap <= 3'd0;
+      framed <= 1'b0;
+      good_count <= 2'd0;
+      bad_once <= 1'b0;
+      lock <= 1'b0;
+      write_index <= '0;
+      write_gray <= to_gray('0);
+      entry_enable <= '0;
+    end else begin
+      if (frame_in) begin
+        word_gap <= 3'd0;
+        framed <= 1'b1;
+      end else begin
+        word_gap <= word_gap + 3'd1;
+      end
+      good_count <= good_count_next;
+      bad_once <= bad_once_next;
+      lock <= lock_next;
+      if (write_word) begin
+        write_index <= next_index(write_index);
+        write_gray <= to_gray(next_index(write_index));
+      end
+      for (int i = 0; i < EB_DEPTH; i++) begin
+        entry_enable[i] <= write_armed_next && (write_index_next == POINTER_BITS'(i));
+      end
+    end
+  end
+
+  // Buffer entries, one clock gate each
+  logic [32:0] entry [EB_DEPTH];
+
+  for (genvar i = 0; i < EB_DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [32:0] word;
+
+    clock_gate u_gate (
+      .clk        (write_clk),
+      .enable     (entry_enable[i]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= {frame_in, data_in};
+    end
+
+    assign entry[i] = word;
+  end
+
+  // Read side
+
+  pointer_t read_index;
+  pointer_t write_gray_sync;
+  logic     lock_sync;
+
+  bit_sync #(.WIDTH(POINTER_BITS)) u_write_pointer_sync (
+    .clk(clk),
+    .d  (write_gray),
+    .q  (write_gray_sync)
+  );
+
+  bit_sync u_lock_sync (
+    .clk(clk),
+    .d  (lock),
+    .q  (lock_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (in_reset) begin
+      read_index <= '0;
+      read_gray <= to_gray('0);
+    end else if (pop) begin
+      read_index <= next_index(read_index);
+      read_gray <= to_gray(next_index(read_index));
+    end
+  end
+
+  assign head_valid = !in_reset && (read_gray != write_gray_sync);
+  assign head_word = entry[read_index];
+  assign locked = lock_sync && !in_reset;
+
+  // Checks
+
+  // Each pointer bus moves by at most one bit per edge, the wrap included
+  write_gray_step : assert property (
+    @(posedge write_clk) !$past(write_reset) |-> $onehot0(write_gray ^ $past(write_gray))
+  );
+
+  read_gray_step : assert property (
+    @(posedge clk) !$past(in_reset) |-> $onehot0(read_gray ^ $past(read_gray))
+  );
+
+endmodule

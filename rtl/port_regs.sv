@@ -1,0 +1,248 @@
+// Configuration ring node and the partition's registers.
+// Every header that passes has its hop decremented, and hop 0 passes
+// unchanged. The node takes a packet of hop 1: a write applies its body word,
+// and a read is answered with a hop-0 header and a data word. After rst, and
+// after a taken packet, body words are dropped until the next header.
+module port_regs (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  rst_early,
+
+  input  logic [31:0]           cfg_in_data,
+  input  logic                  cfg_in_valid,
+  output logic                  cfg_in_ready,
+  output logic [31:0]           cfg_out_data,
+  output logic                  cfg_out_valid,
+  input  logic                  cfg_out_ready,
+
+  output logic [3:0]            lane_enable,
+  output logic [3:0]            lane_soft_reset,
+  output logic [3:0]            table_lane_write,
+  output logic [3:0]            table_group_select,
+  output logic [15:0]           table_column_select,
+  output logic [3:0]            gain_write,
+  output logic [9:0]            write_data,
+  output logic [7:0]            table_read_address,
+
+  input  logic [3:0]            lane_locked,
+  input  logic [3:0]            lane_in_run,
+  input  logic [3:0]            lane_in_reset,
+  input  logic [3:0][3:0][15:0] counters,
+  input  logic [3:0][7:0]       module_sum,
+  input  logic [1:0][8:0]       table_read_data,
+  input  logic [3:0][9:0]       gain
+);
+
+  import tcb_pkg::*;
+
+  localparam logic [11:0] GAIN_BASE = 12'h100;
+  localparam logic [11:0] LANE_CONTROL = 12'h104;
+  localparam logic [11:0] LANE_STATUS = 12'h105;
+  localparam logic [11:0] COUNTER_BASE = 12'h110;
+  localparam logic [11:0] MODULE_SUM_BASE = 12'h120;
+
+  typedef enum logic [1:0] {
+    DISCARD    = 2'd0,
+    FORWARD    = 2'd1,
+    WRITE_BODY = 2'd2,
+    READ_REPLY = 2'd3
+  } mode_t;
+
+  // Input stage: one word, so ready can be registered. Ready drops already
+  // when rst reaches the pin, so that no word is accepted into the reset.
+  logic        in_valid;
+  logic [31:0] in_data;
+  logic        in_consume;
+  logic        in_transfer;
+  logic        in_valid_next;
+
+  assign in_transfer = cfg_in_valid && cfg_in_ready;
+  assign in_valid_next = in_transfer || (in_valid && !in_consume);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      cfg_in_ready <= 1'b0;
+    end else begin
+      in_valid <= in_valid_next;
+      cfg_in_ready <= !in_valid_next && !rst_early;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_transfer) begin
+      in_data <= cfg_in_data;
+    end
+  end
+
+  // Header fields
+  logic                     is_header;
+  logic                     is_write;
+  logic [CFG_HOP_BITS-1:0]  hop;
+  logic [CFG_ADDR_BITS-1:0] address;
+  logic [31:0]              forwarded_header;
+
+  assign is_header = in_data[CFG_HEADER_BIT];
+  assign is_write = in_data[CFG_WRITE_BIT];
+  assign hop = in_data[CFG_HOP_LSB +: CFG_HOP_BITS];
+  assign address = in_data[CFG_ADDR_BITS-1:0];
+
+  always_comb begin
+    forwarded_header = in_data;
+    if (hop != '0) begin
+      forwarded_header[CFG_HOP_LSB +: CFG_HOP_BITS] = hop - 1'b1;
+    end
+  end
+
+  // Packet handling
+  mode_t                    mode;
+  logic [CFG_ADDR_BITS-1:0] packet_address;
+  logic                     reply_ready;
+  logic [30:0]              read_data;
+  logic                     out_free;
+  logic                     apply_write;
+
+  assign out_free = !cfg_out_valid || cfg_out_ready;
+
+  always_comb begin
+    in_consume = 1'b0;
+    apply_write = 1'b0;
+    if (in_valid && (mode != READ_REPLY)) begin
+      if (is_header) begin
+        in_consume = out_free || ((hop == 4'd1) && is_write);
+      end else if (mode == FORWARD) begin
+        in_consume = out_free;
+      end else begin
+        in_consume = 1'b1;
+        apply_write = (mode == WRITE_BODY);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode <= DISCARD;
+      cfg_out_valid <= 1'b0;
+      reply_ready <= 1'b0;
+    end else begin
+      if (cfg_out_valid && cfg_out_ready) begin
+        cfg_out_valid <= 1'b0;
+      end
+      reply_ready <= (mode == READ_REPLY);
+      if (mode == READ_REPLY) begin
+        if (reply_ready && out_free) begin
+          cfg_out_valid <= 1'b1;
+          mode <= DISCARD;
+        end
+      end else if (in_consume) begin
+        if (is_header) begin
+          if (hop != 4'd1) begin
+            cfg_out_valid <= 1'b1;
+            mode <= FORWARD;
+          end else if (is_write) begin
+            mode <= WRITE_BODY;
+          end else begin
+            cfg_out_valid <= 1'b1;
+            mode <= READ_REPLY;
+          end
+        end else if (mode == FORWARD) begin
+          cfg_out_valid <= 1'b1;
+        end else begin
+          mode <= DISCARD;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mode == READ_REPLY) begin
+      if (reply_ready && out_free) begin
+        cfg_out_data <= {1'b0, read_data};
+      end
+    end else if (in_consume) begin
+      if (is_header) begin
+        if (hop != 4'd1) begin
+          cfg_out_data <= forwarded_header;
+        end else if (!is_write) begin
+          cfg_out_data <= {2'b10, 4'd0, 14'd0, address};
+        end
+      end else if (mode == FORWARD) begin
+        cfg_out_data <= in_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_consume && is_header) begin
+      packet_address <= address;
+    end
+  end
+
+  // Register writes
+  logic [3:0] lane_of_write;
+  logic [5:0] index_of_write;
+
+  assign lane_of_write = 4'd1 << packet_address[7:6];
+  assign index_of_write = packet_address[5:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_lane_write <= 4'd0;
+      gain_write <= 4'd0;
+      lane_enable <= 4'd0;
+      lane_soft_reset <= 4'd0;
+    end else begin
+      table_lane_write <= 4'd0;
+      gain_write <= 4'd0;
+      if (apply_write) begin
+        if (packet_address < GAIN_BASE) begin
+          table_lane_write <= lane_of_write;
+        end else if (packet_address < LANE_CONTROL) begin
+          gain_write <= 4'd1 << packet_address[1:0];
+        end else if (packet_address == LANE_CONTROL) begin
+          lane_enable <= in_data[3:0];
+          lane_soft_reset <= in_data[7:4];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply_write) begin
+      table_group_select <= 4'd1 << index_of_write[5:4];
+      table_column_select <= 16'd1 << index_of_write[3:0];
+      write_data <= in_data[9:0];
+    end
+  end
+
+  // Register reads, captured while the reply header waits
+  logic [30:0] read_value;
+  logic [1:0]  read_lane;
+
+  assign table_read_address = packet_address[7:0];
+  assign read_lane = packet_address[3:2];
+
+  always_comb begin
+    read_value = '0;
+    if (packet_address < GAIN_BASE) begin
+      read_value[8:0] = table_read_data[packet_address[7]];
+    end else if (packet_address < LANE_CONTROL) begin
+      read_value[9:0] = gain[packet_address[1:0]];
+    end else if (packet_address == LANE_CONTROL) begin
+      read_value[7:0] = {lane_soft_reset, lane_enable};
+    end else if (packet_address == LANE_STATUS) begin
+      read_value[11:0] = {lane_in_reset, lane_in_run, lane_locked};
+    end else if (packet_address[11:4] == COUNTER_BASE[11:4]) begin
+      read_value[15:0] = counters[read_lane][packet_address[1:0]];
+    end else if (packet_address[11:2] == MODULE_SUM_BASE[11:2]) begin
+      read_value[7:0] = module_sum[packet_address[1:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((mode == READ_REPLY) && !reply_ready) begin
+      read_data <= read_value;
+    end
+  end
+
+endmodule
