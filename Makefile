@@ -36,7 +36,14 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # and scan flops and clock gates, which only the RTL and the scan swap place
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
 
-RTL ?= $(sort $(wildcard rtl/*.sv))
+# RTL of each level, as its design description for sign-off lists it
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+ifndef RTL_tcb_port
+RTL_tcb_port := $(call design_files,designs/tcb_port.json)
+endif
+ifndef RTL_bassoon_tcb
+RTL_bassoon_tcb := $(call design_files,design.json)
+endif
 SDC_tcb_port ?= constraints/tcb_port.func.sdc
 SDC_bassoon_tcb ?= constraints/bassoon_tcb.func.sdc
 BLACKBOXES_tcb_port =
@@ -103,13 +110,13 @@ $(1)_FLOW = flock $(BUILD_DIR)/$(1)/.lock $(MAKE) --no-print-directory -f $(FLOW
 synth-$(1): $$($(1)_DIR)/synth/$(1).v
 
 $$($(1)_DIR)/hash/synth: FORCE
-	$$(call stamp,$(RTL) $(SDC_$(1)) tools/synth.tcl,$(SLOW_LIBS) $$(MACRO_LIBS_$(1)) $(DONT_USE) $(BLACKBOXES_$(1)))
+	$$(call stamp,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl,$(SLOW_LIBS) $$(MACRO_LIBS_$(1)) $(DONT_USE) $(BLACKBOXES_$(1)))
 
 $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/hash/synth
 	@mkdir -p $$(@D)
 	$$(call timed,$(1)/synth,SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_LIBS="$(SLOW_LIBS) $$(MACRO_LIBS_$(1))" \
 	  SYNTH_LEFS="$(CELL_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) \
-	  SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RTL="$(RTL)" \
+	  SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RTL="$(RTL_$(1))" \
 	  SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=/opt/signoff \
 	  $(SYNTH_CMD) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; })
 
@@ -160,7 +167,7 @@ eqcheck-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DIR)/synth/$(1).v
 	cp -r $$($(1)_DIR)/synth/stages $$($(1)_DIR)/eqcheck/in/stages
 	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=equivalence_netlist \
 	  CHECK_ODB=$$(abspath $$<) EQUIV_NETLIST=$(BUILD_REAL)/$(1)/eqcheck/in/net.v > $$($(1)_DIR)/eqcheck/netlist.log
-	$$(call equivalence_check,$(1),$(BUILD_REAL)/$(1)/eqcheck,$(RTL),$(BLACKBOXES_$(1)),$(SLOW_LIBS),$(CLOCKS_$(1)))
+	$$(call equivalence_check,$(1),$(BUILD_REAL)/$(1)/eqcheck,$(RTL_$(1)),$(BLACKBOXES_$(1)),$(SLOW_LIBS),$(CLOCKS_$(1)))
 
 .PHONY: clean-$(1)
 clean-$(1):
