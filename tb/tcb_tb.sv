@@ -1,0 +1,971 @@
+// Self-checking top-level testbench of Bassoon-TCB
+module tcb_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tcb_model_pkg::*;
+
+  localparam int FIRST_STROBE = 40;
+  localparam int POWER_UP_RESET = 24;
+  localparam int HOLD_WRITES = 4;
+  localparam int READ_TIMEOUT = 600;
+
+  typedef enum int {
+    TRAFFIC_IDLE,
+    TRAFFIC_WORKLOAD,
+    TRAFFIC_HOT1,
+    TRAFFIC_HOT2,
+    TRAFFIC_HOT4,
+    TRAFFIC_LATE_HEAVY,
+    TRAFFIC_THIRTY,
+    TRAFFIC_BUSY,
+    TRAFFIC_RANDOM,
+    TRAFFIC_KINDS
+  } traffic_e;
+
+  // Design ports
+  logic core_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rx_clk [LANES];
+  logic [31:0] lane_data [LANES];
+  logic lane_frame [LANES];
+  logic rst = 1'b1;
+  logic bx_strobe = 1'b0;
+  logic [31:0] cfg_req_data = '0;
+  logic cfg_req_valid = 1'b0;
+  logic cfg_req_ready;
+  logic [31:0] cfg_rsp_data;
+  logic cfg_rsp_valid;
+  logic cfg_rsp_ready = 1'b1;
+  logic [255:0] hist_data;
+  logic [11:0] hist_bx;
+  logic hist_valid;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  bassoon_tcb dut (
+    .core_clk(core_clk),
+    .scan_clk(scan_clk),
+    .rx_clk_0(rx_clk[0]),
+    .rx_clk_1(rx_clk[1]),
+    .rx_clk_2(rx_clk[2]),
+    .rx_clk_3(rx_clk[3]),
+    .rx_clk_4(rx_clk[4]),
+    .rx_clk_5(rx_clk[5]),
+    .rx_clk_6(rx_clk[6]),
+    .rx_clk_7(rx_clk[7]),
+    .rx_clk_8(rx_clk[8]),
+    .rx_clk_9(rx_clk[9]),
+    .rx_clk_10(rx_clk[10]),
+    .rx_clk_11(rx_clk[11]),
+    .rx_clk_12(rx_clk[12]),
+    .rx_clk_13(rx_clk[13]),
+    .rx_clk_14(rx_clk[14]),
+    .rx_clk_15(rx_clk[15]),
+    .rx_clk_16(rx_clk[16]),
+    .rx_clk_17(rx_clk[17]),
+    .rx_clk_18(rx_clk[18]),
+    .rx_clk_19(rx_clk[19]),
+    .rx_clk_20(rx_clk[20]),
+    .rx_clk_21(rx_clk[21]),
+    .rx_clk_22(rx_clk[22]),
+    .rx_clk_23(rx_clk[23]),
+    .rx_clk_24(rx_clk[24]),
+    .rx_clk_25(rx_clk[25]),
+    .rx_clk_26(rx_clk[26]),
+    .rx_clk_27(rx_clk[27]),
+    .rx_clk_28(rx_clk[28]),
+    .rx_clk_29(rx_clk[29]),
+    .rx_clk_30(rx_clk[30]),
+    .rx_clk_31(rx_clk[31]),
+    .lane_data_0(lane_data[0]),
+    .lane_data_1(lane_data[1]),
+    .lane_data_2(lane_data[2]),
+    .lane_data_3(lane_data[3]),
+    .lane_data_4(lane_data[4]),
+    .lane_data_5(lane_data[5]),
+    .lane_data_6(lane_data[6]),
+    .lane_data_7(lane_data[7]),
+    .lane_data_8(lane_data[8]),
+    .lane_data_9(lane_data[9]),
+    .lane_data_10(lane_data[10]),
+    .lane_data_11(lane_data[11]),
+    .lane_data_12(lane_data[12]),
+    .lane_data_13(lane_data[13]),
+    .lane_data_14(lane_data[14]),
+    .lane_data_15(lane_data[15]),
+    .lane_data_16(lane_data[16]),
+    .lane_data_17(lane_data[17]),
+    .lane_data_18(lane_data[18]),
+    .lane_data_19(lane_data[19]),
+    .lane_data_20(lane_data[20]),
+    .lane_data_21(lane_data[21]),
+    .lane_data_22(lane_data[22]),
+    .lane_data_23(lane_data[23]),
+    .lane_data_24(lane_data[24]),
+    .lane_data_25(lane_data[25]),
+    .lane_data_26(lane_data[26]),
+    .lane_data_27(lane_data[27]),
+    .lane_data_28(lane_data[28]),
+    .lane_data_29(lane_data[29]),
+    .lane_data_30(lane_data[30]),
+    .lane_data_31(lane_data[31]),
+    .lane_frame_0(lane_frame[0]),
+    .lane_frame_1(lane_frame[1]),
+    .lane_frame_2(lane_frame[2]),
+    .lane_frame_3(lane_frame[3]),
+    .lane_frame_4(lane_frame[4]),
+    .lane_frame_5(lane_frame[5]),
+    .lane_frame_6(lane_frame[6]),
+    .lane_frame_7(lane_frame[7]),
+    .lane_frame_8(lane_frame[8]),
+    .lane_frame_9(lane_frame[9]),
+    .lane_frame_10(lane_frame[10]),
+    .lane_frame_11(lane_frame[11]),
+    .lane_frame_12(lane_frame[12]),
+    .lane_frame_13(lane_frame[13]),
+    .lane_frame_14(lane_frame[14]),
+    .lane_frame_15(lane_frame[15]),
+    .lane_frame_16(lane_frame[16]),
+    .lane_frame_17(lane_frame[17]),
+    .lane_frame_18(lane_frame[18]),
+    .lane_frame_19(lane_frame[19]),
+    .lane_frame_20(lane_frame[20]),
+    .lane_frame_21(lane_frame[21]),
+    .lane_frame_22(lane_frame[22]),
+    .lane_frame_23(lane_frame[23]),
+    .lane_frame_24(lane_frame[24]),
+    .lane_frame_25(lane_frame[25]),
+    .lane_frame_26(lane_frame[26]),
+    .lane_frame_27(lane_frame[27]),
+    .lane_frame_28(lane_frame[28]),
+    .lane_frame_29(lane_frame[29]),
+    .lane_frame_30(lane_frame[30]),
+    .lane_frame_31(lane_frame[31]),
+    .rst(rst),
+    .bx_strobe(bx_strobe),
+    .cfg_req_data(cfg_req_data),
+    .cfg_req_valid(cfg_req_valid),
+    .cfg_req_ready(cfg_req_ready),
+    .cfg_rsp_data(cfg_rsp_data),
+    .cfg_rsp_valid(cfg_rsp_valid),
+    .cfg_rsp_ready(cfg_rsp_ready),
+    .hist_data(hist_data),
+    .hist_bx(hist_bx),
+    .hist_valid(hist_valid),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ---------------------------------------------------------------
+  // Run settings
+  // ---------------------------------------------------------------
+
+  string test_name;
+  int seed;
+  real period_ns;
+  real rx_period_ns;
+  int offset_base;
+  real lead_low;
+  int skew_words [LANES];
+  real lane_phase [LANES];
+  longint header_slot [LANES];
+  bit unit_gains;
+  int gain_value [LANES];
+  int first_number;
+  int loaded_entries = 16;
+  int watchdog_cycles;
+  bit settings_ready = 1'b0;
+  tcb_model model;
+
+  // Cycle under way, and the event that follows each sampling edge
+  int cycle = 0;
+  event tick;
+
+  // Random numbers that are the same in every simulator
+  function automatic int unsigned mix(input int unsigned a, input int unsigned b, input int unsigned c,
+                                      input int unsigned d);
+    int unsigned h;
+    h = 32'h9e37_79b9 ^ a;
+    h = (h ^ (h >> 15)) * 32'h2c1b_3c6d;
+    h = h ^ b;
+    h = (h ^ (h >> 12)) * 32'h297a_2d39;
+    h = h ^ c;
+    h = (h ^ (h >> 15)) * 32'h2c1b_3c6d;
+    h = h ^ d;
+    h = (h ^ (h >> 13)) * 32'h297a_2d39;
+    return h ^ (h >> 16);
+  endfunction
+
+  function automatic int unsigned next_random(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int floor_div(input longint a, input int b);
+    if (a >= 0) return int'(a / b);
+    return int'(-((-a + b - 1) / b));
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Stimulus plan, by period (period p owns the strobe at FIRST_STROBE + 30p)
+  // ---------------------------------------------------------------
+
+  traffic_e traffic [int];
+  bit lane_quiet [longint];
+  int forced_index [longint];
+  bit spurious_flag [longint];
+  int stop_from [LANES][$];
+  int stop_to [LANES][$];
+  int number_of [int];
+  int load_plan [int];
+  int last_plan [int];
+  int numbered_to = -16;
+  int offset_plan [int];
+  bit held_plan [int];
+  int strobes_end_period = 1 << 30;
+  int extra_strobe [int];
+  int numbering_from = 1 << 30;
+  bit status_exception [LANES];
+
+  function automatic longint key(input int lane, input int frame_period, input int part);
+    return (longint'(lane) << 48) | (longint'(frame_period + 1024) << 8) | longint'(part);
+  endfunction
+
+  function automatic int strobe_cycle(input int p);
+    return FIRST_STROBE + 30 * p;
+  endfunction
+
+  function automatic int period_now();
+    return floor_div(cycle - FIRST_STROBE, 30);
+  endfunction
+
+  function automatic int offset_for(input int p);
+    int value;
+    value = offset_base;
+    foreach (offset_plan[q]) if (q <= p) value = offset_plan[q];
+    return value;
+  endfunction
+
+  function automatic int release_cycle(input int p);
+    return strobe_cycle(p) + offset_for(p) + 6;
+  endfunction
+
+  function automatic int last_in_force(input int p);
+    int value;
+    value = 3563;
+    foreach (last_plan[q]) if (q <= p) value = last_plan[q];
+    return value;
+  endfunction
+
+  // BX number that the frames of a period carry, following the planned loads and wraps
+  function automatic int bx_number(input int frame_period);
+    if (frame_period < -16) return 0;
+    if (!number_of.exists(-16)) number_of[-16] = 0;
+    while (numbered_to < frame_period) begin
+      int next_period;
+      int value;
+      next_period = numbered_to + 1;
+      if (load_plan.exists(next_period)) value = load_plan[next_period];
+      else if (number_of[numbered_to] == last_in_force(next_period)) value = 0;
+      else value = (number_of[numbered_to] + 1) % 4096;
+      number_of[next_period] = value;
+      numbered_to = next_period;
+    end
+    return number_of[frame_period];
+  endfunction
+
+  function automatic void plan_load(input int p, input int value);
+    if (p <= numbered_to) model.stimulus($sformatf("load planned for period %0d after its frames were built", p));
+    load_plan[p] = value;
+  endfunction
+
+  function automatic void plan_last(input int p, input int value);
+    if (p <= numbered_to) model.stimulus($sformatf("BX_LAST planned for period %0d after its frames were built", p));
+    last_plan[p] = value;
+  endfunction
+
+  function automatic void plan_traffic(input int first, input int last, input traffic_e kind);
+    for (int p = first; p <= last; p++) traffic[p] = kind;
+  endfunction
+
+  function automatic void plan_quiet(input int lane, input int first, input int last);
+    for (int p = first; p <= last; p++) lane_quiet[key(lane, p, 0)] = 1'b1;
+  endfunction
+
+  // Stop the lane clock from one word slot to another
+  function automatic void plan_stop(input int lane, input int from_period, input int from_word, input int to_period,
+                                    input int to_word);
+    stop_from[lane].push_back(int'(header_slot[lane]) + 8 * from_period + from_word);
+    stop_to[lane].push_back(int'(header_slot[lane]) + 8 * to_period + to_word);
+  endfunction
+
+  // Geometry of the standard table: phi from the index, rows spread over lanes. Cell 0 of
+  // lanes 0, 5, 9, 14, 18, 23 and 27 lands on row 27, so that row's clear meets the next
+  // window's first read on the same RAM.
+  function automatic int table_entry(input int lane, input int index);
+    int phi;
+    int row;
+    phi = index & 15;
+    row = (7 * (index >> 4) + phi + 3 * lane + 27) % 28;
+    return (row << 4) | phi;
+  endfunction
+
+  // Bank of cell j of a lane, or -1 where the frame carries fewer cells
+  function automatic int bank_of(input traffic_e kind, input int lane, input int j, input int frame_period);
+    int shuffled [288];
+    int unsigned state;
+    case (kind)
+      TRAFFIC_HOT1: return 0;
+      TRAFFIC_HOT2: return 8 * ((lane + j) % 2);
+      TRAFFIC_HOT4: return 4 * ((lane + j) % 4);
+      TRAFFIC_LATE_HEAVY: return j < 5 ? (9 * lane + j) % 16 : (lane + j) % 4;
+      TRAFFIC_THIRTY: return (lane % 2 == 0 && lane <= 28 && j < 2) ? 5 : -1;
+      TRAFFIC_BUSY: begin
+        if (j == 8 || (j == 0 && lane % 2 == 0)) return 0;
+        return (9 * lane + j) % 16;
+      end
+      TRAFFIC_RANDOM: begin
+        state = mix(seed, frame_period, 77, 5) | 1;
+        foreach (shuffled[i]) shuffled[i] = i % 16;
+        for (int i = 287; i > 0; i--) begin
+          int other;
+          int swap;
+          other = next_random(state) % (i + 1);
+          swap = shuffled[i];
+          shuffled[i] = shuffled[other];
+          shuffled[other] = swap;
+        end
+        return shuffled[9 * lane + j];
+      end
+      default: return (9 * lane + j) % 16;
+    endcase
+  endfunction
+
+  function automatic bit unit_energy(input traffic_e kind);
+    return kind inside {TRAFFIC_HOT1, TRAFFIC_HOT2, TRAFFIC_HOT4, TRAFFIC_LATE_HEAVY, TRAFFIC_THIRTY,
+                        TRAFFIC_BUSY, TRAFFIC_RANDOM};
+  endfunction
+
+  // The eight words of a lane's frame for one period
+  function automatic void build_frame(input int lane, input int frame_period, output logic [31:0] words [8]);
+    traffic_e kind;
+    logic [3:0] tag;
+    logic [12:0] cells [9];
+    logic [1:0] frame_kind;
+    logic [7:0] module_sum;
+    int count;
+    int unsigned state;
+    state = mix(seed, lane, frame_period + 4096, 11) | 1;
+    kind = traffic.exists(frame_period) ? traffic[frame_period] : TRAFFIC_IDLE;
+    if (lane_quiet.exists(key(lane, frame_period, 0))) kind = TRAFFIC_IDLE;
+    tag = 4'(bx_number(frame_period));
+
+    if (kind == TRAFFIC_IDLE) begin
+      foreach (words[w]) words[w] = '0;
+      words[0] = {2'b01, tag, 8'h00, 4'h0, 14'h0};
+    end else begin
+      foreach (words[w]) words[w] = next_random(state);
+      count = 0;
+      for (int j = 0; j < 9; j++) begin
+        int bank;
+        int index;
+        int exponent;
+        int mantissa;
+        bank = bank_of(kind, lane, j, frame_period);
+        cells[j] = 13'(next_random(state));
+        if (bank < 0) continue;
+        if (count == j) count++;
+        index = bank + 16 * (next_random(state) % (loaded_entries / 16));
+        if (forced_index.exists(key(lane, frame_period, j))) index = forced_index[key(lane, frame_period, j)];
+        if (unit_energy(kind)) begin
+          exponent = 0;
+          mantissa = 1;
+        end else begin
+          exponent = next_random(state) % 16;
+          mantissa = next_random(state) % 8;
+        end
+        cells[j] = {6'(index), 4'(exponent), 3'(mantissa)};
+      end
+      frame_kind = 2'b10;
+      module_sum = 8'(next_random(state));
+
+      // Header kinds other than data carry no cells, and counts above 9 mean 9
+      if (kind == TRAFFIC_KINDS) begin
+        case (lane % 8)
+          0: frame_kind = 2'b00;
+          1: frame_kind = 2'b11;
+          2: count = 10 + lane % 6;
+          4: frame_kind = 2'b01;
+          default: ;
+        endcase
+      end
+      words[0] = {frame_kind, tag, module_sum, 4'(count), 14'h0};
+      words[1][25:0] = {cells[1], cells[0]};
+      words[2][12:0] = cells[2];
+      words[3][25:0] = {cells[4], cells[3]};
+      words[4][12:0] = cells[5];
+      words[5][25:0] = {cells[7], cells[6]};
+      words[6][12:0] = cells[8];
+    end
+
+    // A flag on a data word, with a tag that no release expects soon
+    for (int w = 1; w < 8; w++) begin
+      if (spurious_flag.exists(key(lane, frame_period, w))) words[w][31:26] = {2'b01, tag + 4'd8};
+    end
+  endfunction
+
+  function automatic bit lane_running(input int lane, input longint slot);
+    foreach (stop_from[lane][i]) begin
+      if (slot >= stop_from[lane][i] && slot < stop_to[lane][i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Clocks and lanes
+  // ---------------------------------------------------------------
+
+  task automatic wait_time(input real t);
+    if (t > $realtime) #(t - $realtime);
+  endtask
+
+  // Edges at absolute times, so that rounding to the time step never accumulates
+  initial begin : core_clock
+    longint edge_count;
+    wait (settings_ready);
+    edge_count = 1;
+    forever begin
+      wait_time(edge_count * period_ns / 2.0);
+      core_clk = ~core_clk;
+      edge_count++;
+    end
+  end
+
+  for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : g_lane
+    logic clock = 1'b0;
+    logic [31:0] data = '0;
+    logic frame = 1'b0;
+
+    assign rx_clk[lane_index] = clock;
+    assign lane_data[lane_index] = data;
+    assign lane_frame[lane_index] = frame;
+
+    initial begin : transmitter
+      longint slot;
+      real edge_time;
+      int frame_period;
+      int word;
+      int built_period;
+      bit running;
+      logic [31:0] words [8];
+      wait (settings_ready);
+      slot = 1;
+      built_period = -100000;
+      forever begin
+        edge_time = lane_phase[lane_index] + slot * rx_period_ns;
+        frame_period = floor_div(slot - header_slot[lane_index], 8);
+        word = int'(slot - header_slot[lane_index] - 8 * longint'(frame_period));
+        // The clock falls 2 core cycles before it rises, so that every edge lies on a quarter of the
+        // core period: fewer distinct edge times make the simulation several times faster
+        wait_time(edge_time - 1.75 * period_ns);
+        clock = 1'b0;
+        running = lane_running(lane_index, slot);
+        if (built_period != frame_period) begin
+          build_frame(lane_index, frame_period, words);
+          built_period = frame_period;
+        end
+        if (running) begin
+          data = words[word];
+          frame = word == 0 || spurious_flag.exists(key(lane_index, frame_period, word));
+        end
+        wait_time(edge_time);
+        if (running) begin
+          clock = 1'b1;
+          model.lane_word(lane_index, frame_period, word, data, frame, (edge_time - period_ns / 2.0) / period_ns);
+        end
+        slot++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Sampling edge: model, configuration monitor, port checks
+  // ---------------------------------------------------------------
+
+  bit request_taken = 1'b0;
+  bit pending_write = 1'b0;
+  logic [31:0] pending_header;
+  int read_accepted_cycle;
+  logic [31:0] response_words [$];
+  int response_cycles [$];
+  int strobe_period = 0;
+  bit reset_seen = 1'b0;
+  bit armed = 1'b0;
+  int reset_history = 0;
+  int records_seen = 0;
+  int hop_round_trip [9];
+
+  initial begin : sampling
+    foreach (hop_round_trip[h]) hop_round_trip[h] = 0;
+    wait (settings_ready);
+    forever begin
+      @(posedge core_clk);
+
+      // Model first, so that a write taken in this cycle applies from the next strobe
+      model.core_cycle(cycle, rst === 1'b1, bx_strobe === 1'b1, strobe_period);
+      while (records_seen < model.records.size()) begin
+        bx_record record;
+        record = model.records[records_seen];
+        if (record.period >= numbering_from && record.bx != bx_number(record.period))
+          model.fail($sformatf("strobe of period %0d counts BX %0d, the frames carry BX %0d", record.period,
+                               record.bx, bx_number(record.period)));
+        records_seen++;
+      end
+
+      // Configuration requests as the design takes them
+      request_taken = cfg_req_valid === 1'b1 && cfg_req_ready === 1'b1;
+      if (rst === 1'b1) pending_write = 1'b0;
+      if (request_taken) begin
+        if (cfg_req_data[31]) begin
+          pending_write = cfg_req_data[30];
+          pending_header = cfg_req_data;
+          if (!cfg_req_data[30]) read_accepted_cycle = cycle;
+        end else if (pending_write) begin
+          model.config_write(int'(pending_header[29:26]), int'(pending_header[11:0]), int'(cfg_req_data[30:0]),
+                             cycle);
+          pending_write = 1'b0;
+        end
+      end
+      if (cfg_rsp_valid === 1'b1 && cfg_rsp_ready === 1'b1) begin
+        response_words.push_back(cfg_rsp_data);
+        response_cycles.push_back(cycle);
+      end
+
+      // Histogram rows against the model
+      model.hist_cycle(cycle, hist_valid, hist_bx, hist_data);
+
+      // Port checks once the first reset has acted
+      reset_history = (reset_history << 1) | (rst === 1'b1);
+      if (rst === 1'b1) reset_seen = 1'b1;
+      if (reset_seen && rst === 1'b0) armed = 1'b1;
+      if (armed) begin
+        if ($isunknown({hist_valid, cfg_req_ready, cfg_rsp_valid}))
+          model.fail($sformatf("cycle %0d: control output unknown (hist_valid %b, cfg_req_ready %b, cfg_rsp_valid %b)",
+                               cycle, hist_valid, cfg_req_ready, cfg_rsp_valid));
+        if (hist_valid === 1'b0 && hist_data !== '0)
+          model.fail($sformatf("cycle %0d: hist_data not zero while hist_valid is low", cycle));
+        if (hist_valid === 1'b1 && $isunknown({hist_data, hist_bx}))
+          model.fail($sformatf("cycle %0d: hist_data or hist_bx unknown while hist_valid is high", cycle));
+        if (cfg_rsp_valid === 1'b1 && $isunknown(cfg_rsp_data))
+          model.fail($sformatf("cycle %0d: cfg_rsp_data unknown while valid", cycle));
+        if ((reset_history & 6) == 6 && cfg_req_ready !== 1'b0)
+          model.fail($sformatf("cycle %0d: cfg_req_ready high while the core domain is in reset", cycle));
+      end
+      if (model.errors > model.max_errors) begin
+        $display("BENCH FAIL: more than %0d errors", model.max_errors);
+        $finish;
+      end
+
+      // Drive the next cycle's strobe
+      cycle++;
+      if (cycle >= FIRST_STROBE && (cycle - FIRST_STROBE) % 30 == 0 && period_now() <= strobes_end_period) begin
+        bx_strobe <= 1'b1;
+        strobe_period <= period_now();
+      end else if (extra_strobe.exists(cycle)) begin
+        bx_strobe <= 1'b1;
+        strobe_period <= -100000;
+      end else begin
+        bx_strobe <= 1'b0;
+      end
+      -> tick;
+    end
+  end
+
+  initial begin : watchdog
+    wait (settings_ready);
+    forever begin
+      @(tick);
+      if (cycle > watchdog_cycles) begin
+        $display("BENCH FAIL: watchdog at cycle %0d", cycle);
+        $finish;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Configuration stream
+  // ---------------------------------------------------------------
+
+  task automatic wait_cycle(input int target);
+    while (cycle < target) @(tick);
+  endtask
+
+  // Next cycle at the given phase after a strobe
+  task automatic wait_strobe_phase(input int phase);
+    while (cycle < FIRST_STROBE || (cycle - FIRST_STROBE) % 30 != phase) @(tick);
+  endtask
+
+  task automatic send_word(input logic [31:0] word);
+    int waited;
+    cfg_req_data <= word;
+    cfg_req_valid <= 1'b1;
+    waited = 0;
+    do begin
+      @(tick);
+      waited++;
+      if (waited > READ_TIMEOUT) begin
+        model.fail($sformatf("cycle %0d: configuration word %h never taken", cycle, word));
+        cfg_req_valid <= 1'b0;
+        return;
+      end
+    end while (!request_taken);
+    cfg_req_valid <= 1'b0;
+  endtask
+
+  function automatic logic [31:0] header_word(input bit write, input int hop, input int address);
+    return {1'b1, write, 4'(hop), 14'h0, 12'(address)};
+  endfunction
+
+  task automatic cfg_write(input int hop, input int address, input int data);
+    send_word(header_word(1'b1, hop, address));
+    send_word({1'b0, 31'(data)});
+  endtask
+
+  // Read and return the body; the caller checks values the model does not predict
+  task automatic cfg_read(input int hop, input int address, output int data, output bit predicted);
+    int accepted;
+    int answered;
+    int waited;
+    int low;
+    int high;
+    bit pair;
+    logic [31:0] header;
+    logic [31:0] body;
+    data = 0;
+    predicted = 0;
+    response_words.delete();
+    response_cycles.delete();
+    send_word(header_word(1'b0, hop, address));
+    accepted = read_accepted_cycle;
+    waited = 0;
+    while (response_words.size() < 2) begin
+      @(tick);
+      waited++;
+      if (waited > READ_TIMEOUT) begin
+        model.fail($sformatf("cycle %0d: no response to the read of hop %0d address %h", cycle, hop, address));
+        return;
+      end
+    end
+    header = response_words.pop_front();
+    body = response_words.pop_front();
+    answered = response_cycles[0];
+    response_cycles.delete();
+    if (hop <= 8 && answered + 1 - accepted > hop_round_trip[hop]) begin
+      hop_round_trip[hop] = answered + 1 - accepted;
+      model.hop_latency[hop] = hop_round_trip[hop] + 4;
+    end
+    if (header !== header_word(1'b0, hop, address) || body[31] !== 1'b0) begin
+      model.fail($sformatf("cycle %0d: response %h %h to the read of hop %0d address %h", cycle, header, body, hop,
+                           address));
+      return;
+    end
+    data = int'(body[30:0]);
+    predicted = model.predict_read(hop, address, accepted, answered, low, high, pair);
+    if (!predicted) return;
+    if (pair ? (data != low && data != high) : (data < low || data > high)) begin
+      if (low == high)
+        model.fail($sformatf("cycle %0d: hop %0d address %h reads %0d, expected %0d", cycle, hop, address, data, low));
+      else
+        model.fail($sformatf("cycle %0d: hop %0d address %h reads %0d, expected %s %0d and %0d", cycle, hop,
+                             address, data, pair ? "one of" : "between", low, high));
+    end
+  endtask
+
+  task automatic read_check(input int hop, input int address);
+    int data;
+    bit predicted;
+    cfg_read(hop, address, data, predicted);
+    if (!predicted) model.fail($sformatf("read of hop %0d address %h has no expected value", hop, address));
+  endtask
+
+  // A read whose expected value must be exact: the counter did not move during it
+  task automatic read_quiet(input int hop, input int address, output int data);
+    bit predicted;
+    int low;
+    int high;
+    bit pair;
+    cfg_read(hop, address, data, predicted);
+    void'(model.predict_read(hop, address, read_accepted_cycle, cycle, low, high, pair));
+    if (low != high) model.fail($sformatf("cycle %0d: read of hop %0d address %h overlaps a counter update", cycle,
+                                          hop, address));
+  endtask
+
+  // ---------------------------------------------------------------
+  // Setup, shared by every run
+  // ---------------------------------------------------------------
+
+  int first_run_period;
+
+  task automatic power_up();
+    wait_cycle(POWER_UP_RESET);
+    rst <= 1'b0;
+    wait_cycle(POWER_UP_RESET + 4);
+  endtask
+
+  task automatic load_tables();
+    for (int hop = 1; hop <= 8; hop++) begin
+      int partition;
+      partition = partition_of_hop(hop);
+      for (int l = 0; l < 4; l++) begin
+        for (int index = 0; index < loaded_entries; index++)
+          cfg_write(hop, l * 64 + index, table_entry(4 * partition + l, index));
+        cfg_write(hop, 12'h100 + l, gain_value[4 * partition + l]);
+      end
+    end
+  endtask
+
+  task automatic check_lane_status(input string when);
+    for (int hop = 1; hop <= 8; hop++) begin
+      int data;
+      bit predicted;
+      int partition;
+      int expected;
+      partition = partition_of_hop(hop);
+      cfg_read(hop, 12'h105, data, predicted);
+      expected = 12'h0ff;
+      for (int l = 0; l < 4; l++) if (status_exception[4 * partition + l]) expected = data;
+      if (data != expected)
+        model.fail($sformatf("%s: LANE_STATUS of partition %0d is %h, expected %h", when, partition, data, expected));
+    end
+  endtask
+
+  // BX_LOAD, RELEASE_OFFSET and the lane enables inside a chain of holds, so that every
+  // lane meets the first release after the holds locked and aligned
+  task automatic enable_lanes();
+    int k;
+    wait_strobe_phase(3);
+    k = period_now();
+    plan_load(k + 1, first_number);
+    cfg_write(0, 12'h002, first_number);
+    cfg_write(0, 12'h001, offset_base);
+    for (int hop = 1; hop <= 8; hop++) cfg_write(hop, 12'h104, 8'h0f);
+    for (int j = 1; j < HOLD_WRITES; j++) begin
+      wait_cycle(strobe_cycle(k + 3 * j) + 3);
+      cfg_write(0, 12'h001, offset_base);
+    end
+    for (int p = k + 1; p <= k + 3 * HOLD_WRITES; p++) held_plan[p] = 1'b1;
+    offset_plan[k + 1] = offset_base;
+    first_run_period = k + 3 * HOLD_WRITES + 1;
+    if (numbering_from > first_run_period) numbering_from = first_run_period;
+    wait_cycle(release_cycle(first_run_period) + 40);
+    check_lane_status("after setup");
+  endtask
+
+  task automatic setup_run();
+    int started;
+    power_up();
+    read_check(0, 12'h000);
+    for (int hop = 1; hop <= 8; hop++) read_check(hop, 12'h104);
+    started = cycle;
+    load_tables();
+    $display("tables loaded in %0d cycles; read round trips by hop: %p", cycle - started, hop_round_trip);
+    enable_lanes();
+  endtask
+
+  // ---------------------------------------------------------------
+  // End of a run: strobes stop, then every register is read back
+  // ---------------------------------------------------------------
+
+  task automatic read_registers();
+    for (int hop = 1; hop <= 8; hop++) begin
+      for (int address = 12'h110; address < 12'h124; address++) read_check(hop, address);
+      read_check(hop, 12'h104);
+      for (int l = 0; l < 4; l++) read_check(hop, 12'h100 + l);
+    end
+    for (int address = 0; address <= 6; address++) read_check(0, address);
+    for (int address = 12'h010; address < 12'h020; address++) read_check(0, address);
+  endtask
+
+  task automatic finish_run();
+    int last_period;
+    int data;
+    bit predicted;
+    last_period = period_now() + 3;
+    strobes_end_period = last_period;
+    wait_cycle(release_cycle(last_period) + HIST_FIRST + 28 + 40);
+    read_registers();
+
+    // Lanes left Run 32 cycles after the last release and stay locked
+    for (int hop = 1; hop <= 8; hop++) begin
+      int partition;
+      int expected;
+      partition = partition_of_hop(hop);
+      cfg_read(hop, 12'h105, data, predicted);
+      expected = 12'h00f;
+      for (int l = 0; l < 4; l++) if (status_exception[4 * partition + l]) expected = data;
+      if (data != expected)
+        model.fail($sformatf("end of run: LANE_STATUS of partition %0d is %h, expected %h", partition, data, expected));
+    end
+    report();
+  endtask
+
+  task automatic report();
+    $display("checked %0d histograms, %0d matched; %0d errors, %0d of them in the stimulus", model.checked_bx,
+             model.matched_bx, model.errors, model.stimulus_errors);
+    if (model.checked_bx == 0) model.fail("no histogram was checked");
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic real cycle_time(input int c);
+    return period_ns / 2.0 + c * period_ns;
+  endfunction
+
+  // Least binned cells and worst latency over the BXs of a range of periods
+  task automatic print_figures(input int first, input int last);
+    int least;
+    int worst;
+    int counted;
+    least = 1 << 30;
+    worst = 0;
+    counted = 0;
+    foreach (model.records[i]) begin
+      bx_record record;
+      record = model.records[i];
+      if (record.period < first || record.period > last) continue;
+      counted++;
+      if (!record.checked) begin
+        model.fail($sformatf("BX %0d of period %0d has no histogram", record.bx, record.period));
+        continue;
+      end
+      if (record.binned_cells < least) least = record.binned_cells;
+      if (record.last_row_cycle - record.release_cycle > worst) worst = record.last_row_cycle - record.release_cycle;
+    end
+    if (counted != last - first + 1) model.fail($sformatf("%0d BXs released of %0d loaded", counted, last - first + 1));
+    if (test_name == "workload") begin
+      $display("FIGURE cells_per_bx %0d", least);
+      $display("FIGURE latency_cycles %0d", worst);
+    end
+    $display("FIGURE load_start_ns %0d", int'(cycle_time(release_cycle(first))));
+    $display("FIGURE load_end_ns %0d", int'(cycle_time(release_cycle(last) + 30)));
+  endtask
+
+  // ---------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------
+
+  task automatic run_steady(input traffic_e kind);
+    int first;
+    first = period_now() + 3;
+    plan_traffic(first, first + 31, kind);
+    wait_cycle(release_cycle(first + 31) + HIST_FIRST + 28 + 2);
+    print_figures(first, first + 31);
+    finish_run();
+  endtask
+
+  // Each loaded BX alone, then the drop counters between it and the next
+  task automatic run_conflict();
+    traffic_e cases [$];
+    int first;
+    int drops_before [BANKS];
+    int data;
+    cases = '{TRAFFIC_HOT1, TRAFFIC_HOT2, TRAFFIC_HOT4, TRAFFIC_LATE_HEAVY, TRAFFIC_THIRTY, TRAFFIC_BUSY,
+              TRAFFIC_WORKLOAD, TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM,
+              TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM};
+    first = period_now() + 3;
+    foreach (cases[c]) begin
+      traffic[first + 6 * c] = cases[c];
+      if (cases[c] != TRAFFIC_WORKLOAD) model.period_mode[first + 6 * c] = CHECK_IDENTITY;
+    end
+    foreach (drops_before[b]) drops_before[b] = 0;
+    foreach (cases[c]) begin
+      int p;
+      int offered;
+      int binned;
+      int dropped;
+      bx_record record;
+      p = first + 6 * c;
+      wait_cycle(release_cycle(p) + HIST_FIRST + 28 + 2);
+      dropped = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        read_quiet(0, 12'h010 + b, data);
+        dropped += data - drops_before[b];
+        drops_before[b] = data;
+      end
+      record = null;
+      foreach (model.records[i]) if (model.records[i].period == p) record = model.records[i];
+      if (record == null || !record.checked) begin
+        model.fail($sformatf("conflict case %s: no histogram for period %0d", cases[c].name(), p));
+        continue;
+      end
+      $display("conflict %s: offered %0d, binned %0d, dropped %0d", cases[c].name(), record.offered_cells,
+               record.binned_cells, dropped);
+      if (cases[c] == TRAFFIC_THIRTY && (record.binned_cells != 30 || dropped != 0))
+        model.fail("30 cells of one BX on one bank were not all binned");
+      if (cases[c] == TRAFFIC_WORKLOAD && dropped != 0) model.fail("the workload table dropped cells");
+      if (release_cycle(p + 6) <= cycle) model.fail("drop counter reads ran into the next loaded BX");
+    end
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Settings by run, then the run itself
+  // ---------------------------------------------------------------
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8316;
+    rx_period_ns = 3.75 * period_ns;
+    model = new();
+    if ($value$plusargs("verbose=%d", model.verbose)) $display("model messages on");
+    offset_base = 14;
+    lead_low = 7.0;
+    unit_gains = 1'b0;
+    first_number = 1 + mix(seed, 3, 3, 3) % 3000;
+    watchdog_cycles = 40000;
+    foreach (skew_words[l]) skew_words[l] = 0;
+    foreach (status_exception[l]) status_exception[l] = 1'b0;
+    case (test_name)
+      "conflict": unit_gains = 1'b1;
+      default: ;
+    endcase
+
+    // Lane phases, gains and the slot of each lane's first header
+    for (int lane = 0; lane < LANES; lane++) begin
+      real target;
+      lane_phase[lane] = period_ns / 4.0 * real'(mix(seed, lane, 1, 2) % 15);
+      gain_value[lane] = unit_gains ? 256 : 64 + mix(seed, lane, 2, 2) % 960;
+      target = cycle_time(FIRST_STROBE + offset_base + 6) - (lead_low + 3.75 * skew_words[lane]) * period_ns;
+      header_slot[lane] = longint'($floor((target - lane_phase[lane]) / rx_period_ns));
+    end
+    if (model.verbose > 0) begin
+      for (int lane = 0; lane < LANES; lane++)
+        $display("lane %0d: phase %.4f ns, header lead %.2f cycles", lane, lane_phase[lane],
+                 real'(FIRST_STROBE + offset_base + 6) - (lane_phase[lane] + header_slot[lane] * rx_period_ns -
+                 period_ns / 2.0) / period_ns);
+    end
+    settings_ready = 1'b1;
+    $display("run %s, seed %0d, core_clk %.4f ns, rx_clk %.4f ns", test_name, seed, period_ns, rx_period_ns);
+
+    setup_run();
+    case (test_name)
+      "workload": run_steady(TRAFFIC_WORKLOAD);
+      "idle": run_steady(TRAFFIC_IDLE);
+      "conflict": run_conflict();
+      default: begin
+        model.fail($sformatf("unknown run %s", test_name));
+        report();
+      end
+    endcase
+  end
+
+endmodule
