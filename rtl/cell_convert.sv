@@ -1,8 +1,8 @@
 // Conversion pipe for two lanes.
 // Up to four cells wait in fixed slots and leave one per cycle, lowest slot
-// first. Each cell then passes the lane's geometry table, the float decode,
-// the gain multiply and the saturation, one register stage each, and every
-// stage is clocked only when it holds a cell.
+// first. A cell then takes its row and phi from the lane's geometry table and
+// its energy from the float decode, the gain and the saturation, over three
+// register stages that are clocked only when they hold a cell.
 module cell_convert (
   input  logic             clk,
   input  logic             scan_en,
@@ -143,26 +143,21 @@ module cell_convert (
     end
   end
 
-  // Stage B: geometry and decode
+  // Stage B: geometry, and the mantissa times the gain. The linear value is
+  // the mantissa shifted left, so we multiply the 4-bit mantissa first and
+  // shift the product in stage C, which gives exactly linear * gain.
   logic        b_clk;
   logic        b_valid;
   logic [4:0]  b_row;
   logic [3:0]  b_phi;
-  logic [17:0] b_linear;
-  logic [9:0]  b_gain;
+  logic [13:0] b_product;
+  logic [3:0]  b_shift;
   logic        b_parity;
   logic [8:0]  a_geometry;
-  logic [17:0] a_linear;
+  logic [3:0]  a_significand;
 
   assign a_geometry = geometry[a_lane][a_index];
-
-  always_comb begin
-    if (a_exponent == 4'd0) begin
-      a_linear = 18'(a_mantissa);
-    end else begin
-      a_linear = 18'({1'b1, a_mantissa}) << (a_exponent - 4'd1);
-    end
-  end
+  assign a_significand = {a_exponent != 4'd0, a_mantissa};
 
   clock_gate u_b_gate (
     .clk        (clk),
@@ -174,8 +169,8 @@ module cell_convert (
   always_ff @(posedge b_clk) begin
     b_row <= a_geometry[8:4];
     b_phi <= a_geometry[3:0];
-    b_linear <= a_linear;
-    b_gain <= gain[a_lane];
+    b_product <= a_significand * gain[a_lane];
+    b_shift <= (a_exponent == 4'd0) ? 4'd0 : a_exponent - 4'd1;
     b_parity <= a_parity;
   end
 
@@ -187,16 +182,18 @@ module cell_convert (
     end
   end
 
-  // Stage C: calibration multiply, keeping the bits above the shift
+  // Stage C: shift, drop 8 bits and saturate to 15 bits
   logic        c_clk;
   logic        c_valid;
   logic [4:0]  c_row;
   logic [3:0]  c_phi;
-  logic [19:0] c_scaled;
+  logic [14:0] c_energy;
   logic        c_parity;
-  logic [27:0] b_product;
+  logic [27:0] b_scaled;
+  logic [14:0] b_energy;
 
-  assign b_product = b_linear * b_gain;
+  assign b_scaled = 28'(b_product) << b_shift;
+  assign b_energy = (b_scaled[27:23] != 5'd0) ? 15'h7fff : b_scaled[22:8];
 
   clock_gate u_c_gate (
     .clk        (clk),
@@ -208,7 +205,7 @@ module cell_convert (
   always_ff @(posedge c_clk) begin
     c_row <= b_row;
     c_phi <= b_phi;
-    c_scaled <= b_product[27:8];
+    c_energy <= b_energy;
     c_parity <= b_parity;
   end
 
@@ -220,11 +217,8 @@ module cell_convert (
     end
   end
 
-  // Output: saturated energy
-  logic        out_clk;
-  logic [14:0] c_energy;
-
-  assign c_energy = (c_scaled[19:15] != 5'd0) ? 15'h7fff : c_scaled[14:0];
+  // Output stage
+  logic out_clk;
 
   clock_gate u_out_gate (
     .clk        (clk),

@@ -80,6 +80,7 @@ module frame_unpack (
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic [CELLS_PER_FRAME-1:0] cell_mask;
+    logic [15:0]                cell_mask_wide;
     logic                       data_frame;
     logic [3:0]                 cell_count;
 
@@ -106,8 +107,9 @@ module frame_unpack (
       cell_b[l] <= head_word[l][25:13];
     end
 
-    assign load_a[l] = take[l] && has_a && cell_mask[cell_number_a(word_index)];
-    assign load_b[l] = take[l] && has_b && cell_mask[cell_number_b(word_index)];
+    assign cell_mask_wide = 16'(cell_mask);
+    assign load_a[l] = take[l] && has_a && cell_mask_wide[cell_number_a(word_index)];
+    assign load_b[l] = take[l] && has_b && cell_mask_wide[cell_number_b(word_index)];
   end
 
 endmodule

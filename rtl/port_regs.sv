@@ -97,12 +97,24 @@ module port_regs (
   // Packet handling
   mode_t                    mode;
   logic [CFG_ADDR_BITS-1:0] packet_address;
+  logic [1:0]               reply_step;
   logic                     reply_ready;
-  logic [30:0]              read_data;
+  logic [15:0]              read_data;
   logic                     out_free;
   logic                     apply_write;
 
   assign out_free = !cfg_out_valid || cfg_out_ready;
+
+  // Reply data: read in the first step, selected in the second
+  always_ff @(posedge clk) begin
+    if (rst || (mode != READ_REPLY)) begin
+      reply_step <= 2'd0;
+    end else if (reply_step != 2'd2) begin
+      reply_step <= reply_step + 2'd1;
+    end
+  end
+
+  assign reply_ready = (reply_step == 2'd2);
 
   always_comb begin
     in_consume = 1'b0;
@@ -123,12 +135,10 @@ module port_regs (
     if (rst) begin
       mode <= DISCARD;
       cfg_out_valid <= 1'b0;
-      reply_ready <= 1'b0;
     end else begin
       if (cfg_out_valid && cfg_out_ready) begin
         cfg_out_valid <= 1'b0;
       end
-      reply_ready <= (mode == READ_REPLY);
       if (mode == READ_REPLY) begin
         if (reply_ready && out_free) begin
           cfg_out_valid <= 1'b1;
@@ -157,7 +167,7 @@ module port_regs (
   always_ff @(posedge clk) begin
     if (mode == READ_REPLY) begin
       if (reply_ready && out_free) begin
-        cfg_out_data <= {1'b0, read_data};
+        cfg_out_data <= {16'd0, read_data};
       end
     end else if (in_consume) begin
       if (is_header) begin
@@ -215,32 +225,43 @@ module port_regs (
     end
   end
 
-  // Register reads, captured while the reply header waits
-  logic [30:0] read_value;
-  logic [1:0]  read_lane;
+  // Register reads, in two steps while the reply header waits
+  logic [8:0]  table_word;
+  logic [9:0]  gain_word;
+  logic [15:0] counter_word;
+  logic [7:0]  sum_word;
+  logic [15:0] read_value;
 
   assign table_read_address = packet_address[7:0];
-  assign read_lane = packet_address[3:2];
+
+  always_ff @(posedge clk) begin
+    if ((mode == READ_REPLY) && (reply_step == 2'd0)) begin
+      table_word <= table_read_data[packet_address[7]];
+      gain_word <= gain[packet_address[1:0]];
+      counter_word <= counters[packet_address[3:2]][packet_address[1:0]];
+      sum_word <= module_sum[packet_address[1:0]];
+    end
+  end
 
   always_comb begin
     read_value = '0;
     if (packet_address < GAIN_BASE) begin
-      read_value[8:0] = table_read_data[packet_address[7]];
+      read_value[8:0] = table_word;
     end else if (packet_address < LANE_CONTROL) begin
-      read_value[9:0] = gain[packet_address[1:0]];
+      read_value[9:0] = gain_word;
     end else if (packet_address == LANE_CONTROL) begin
       read_value[7:0] = {lane_soft_reset, lane_enable};
     end else if (packet_address == LANE_STATUS) begin
       read_value[11:0] = {lane_in_reset, lane_in_run, lane_locked};
     end else if (packet_address[11:4] == COUNTER_BASE[11:4]) begin
-      read_value[15:0] = counters[read_lane][packet_address[1:0]];
+      read_value = counter_word;
     end else if (packet_address[11:2] == MODULE_SUM_BASE[11:2]) begin
-      read_value[7:0] = module_sum[packet_address[1:0]];
+      read_value[7:0] = sum_word;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((mode == READ_REPLY) && !reply_ready) begin
+    if ((mode == READ_REPLY) && (reply_step == 2'd1)) begin
       read_data <= read_value;
     end
   end
