@@ -7,6 +7,7 @@ module port_regs (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  rst_early,
+  input  logic                  scan_en,
 
   input  logic [31:0]           cfg_in_data,
   input  logic                  cfg_in_valid,
@@ -105,6 +106,17 @@ module port_regs (
 
   assign out_free = !cfg_out_valid || cfg_out_ready;
 
+  // The packet registers are clocked only while a word waits or a reply is
+  // built, because the ring is idle almost all the time.
+  logic packet_clk;
+
+  clock_gate u_packet_gate (
+    .clk        (clk),
+    .enable     (in_valid || (mode == READ_REPLY)),
+    .test_enable(scan_en),
+    .gated_clk  (packet_clk)
+  );
+
   // Reply data: read in the first step, selected in the second
   always_ff @(posedge clk) begin
     if (rst || (mode != READ_REPLY)) begin
@@ -164,7 +176,7 @@ module port_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (mode == READ_REPLY) begin
       if (reply_ready && out_free) begin
         cfg_out_data <= {16'd0, read_data};
@@ -182,7 +194,7 @@ module port_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (in_consume && is_header) begin
       packet_address <= address;
     end
@@ -217,7 +229,7 @@ module port_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (apply_write) begin
       table_group_select <= 4'd1 << index_of_write[5:4];
       table_column_select <= 16'd1 << index_of_write[3:0];
@@ -234,7 +246,7 @@ module port_regs (
 
   assign table_read_address = packet_address[7:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if ((mode == READ_REPLY) && (reply_step == 2'd0)) begin
       table_word <= table_read_data[packet_address[7]];
       gain_word <= gain[packet_address[1:0]];
@@ -260,7 +272,7 @@ module port_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if ((mode == READ_REPLY) && (reply_step == 2'd1)) begin
       read_data <= read_value;
     end

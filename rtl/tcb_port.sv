@@ -102,6 +102,7 @@ module tcb_port #(
     .clk                (clk),
     .rst                (rst_q),
     .rst_early          (rst),
+    .scan_en            (scan_en),
     .cfg_in_data        (cfg_in_data),
     .cfg_in_valid       (cfg_in_valid),
     .cfg_in_ready       (cfg_in_ready),
