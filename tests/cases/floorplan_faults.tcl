@@ -13,10 +13,10 @@ set height [$box getDY]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer $x 0 [expr {$x + $width}] $height
 
-# Chain 1 cut at its first flop, behind the input buffer
+# Chain 1 cut at its first flop, behind an input buffer if there is one
 set net [[$block findBTerm {scan_in[1]}] getNet]
 foreach iterm [$net getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
     set net [[[$iterm getInst] findITerm Y] getNet]
   }
 }
