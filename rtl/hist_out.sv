@@ -1,0 +1,108 @@
+// Histogram output: the row words of the 16 banks pass two register stages toward the east
+// edge. A bank's slice is clocked only while it shows a written RAM and for one cycle after,
+// so that it returns to zero, and holds zero otherwise.
+module hist_out
+  import tcb_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            scan_en,
+
+  input  logic [BANKS-1:0][SUM_BITS-1:0]  bank_word,
+  input  logic [BANKS-1:0]                bank_load,
+  input  logic                            show,
+  input  logic [11:0]                     number,
+
+  output logic [BANKS*SUM_BITS-1:0]       hist_data,
+  output logic [11:0]                     hist_bx,
+  output logic                            hist_valid
+);
+
+  // Valid and BX number, three cycles from the readout read to the port
+  logic        show_word;
+  logic        show_stage;
+  logic [11:0] number_word;
+  logic [11:0] number_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      show_word <= 1'b0;
+      show_stage <= 1'b0;
+      hist_valid <= 1'b0;
+    end else begin
+      show_word <= show;
+      show_stage <= show_word;
+      hist_valid <= show_stage;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    number_word <= number;
+    number_stage <= number_word;
+  end
+
+  logic number_clk;
+
+  clock_gate u_number_gate (
+    .clk        (clk),
+    .enable     (show_stage),
+    .test_enable(scan_en),
+    .gated_clk  (number_clk)
+  );
+
+  always_ff @(posedge number_clk) begin
+    hist_bx <= number_stage;
+  end
+
+  // Row words
+  logic [BANKS-1:0] load_previous;
+  logic [BANKS-1:0] stage_enable;
+  logic [BANKS-1:0] output_enable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_previous <= '0;
+      stage_enable <= '1;
+      output_enable <= '1;
+    end else begin
+      load_previous <= bank_load;
+      stage_enable <= bank_load | load_previous;
+      output_enable <= stage_enable;
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic                stage_clk;
+    logic                output_clk;
+    logic [SUM_BITS-1:0] stage_word;
+    logic [SUM_BITS-1:0] output_word;
+
+    clock_gate u_stage_gate (
+      .clk        (clk),
+      .enable     (stage_enable[bank]),
+      .test_enable(scan_en),
+      .gated_clk  (stage_clk)
+    );
+
+    clock_gate u_output_gate (
+      .clk        (clk),
+      .enable     (output_enable[bank]),
+      .test_enable(scan_en),
+      .gated_clk  (output_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_word <= bank_word[bank];
+    end
+
+    always_ff @(posedge output_clk) begin
+      output_word <= stage_word;
+    end
+
+    assign hist_data[bank*SUM_BITS+:SUM_BITS] = output_word;
+  end
+
+  hist_data_known : assert property (@(posedge clk) disable iff (rst)
+    hist_valid |-> !$isunknown(hist_data));
+
+endmodule
