@@ -189,11 +189,13 @@ module cell_convert (
   logic [3:0]  c_phi;
   logic [14:0] c_energy;
   logic        c_parity;
-  logic [27:0] b_scaled;
+  logic [27:0] b_shifted;
+  logic [19:0] b_scaled;
   logic [14:0] b_energy;
 
-  assign b_scaled = 28'(b_product) << b_shift;
-  assign b_energy = (b_scaled[27:23] != 5'd0) ? 15'h7fff : b_scaled[22:8];
+  assign b_shifted = 28'(b_product) << b_shift;
+  assign b_scaled = b_shifted[27:8];
+  assign b_energy = (b_scaled[19:15] != 5'd0) ? 15'h7fff : b_scaled[14:0];
 
   clock_gate u_c_gate (
     .clk        (clk),

@@ -23,7 +23,7 @@ module port_regs (
   output logic [15:0]           table_column_select,
   output logic [3:0]            gain_write,
   output logic [9:0]            write_data,
-  output logic [7:0]            table_read_address,
+  output logic [6:0]            table_read_address,
 
   input  logic [3:0]            lane_locked,
   input  logic [3:0]            lane_in_run,
@@ -244,7 +244,7 @@ module port_regs (
   logic [7:0]  sum_word;
   logic [15:0] read_value;
 
-  assign table_read_address = packet_address[7:0];
+  assign table_read_address = packet_address[6:0];
 
   always_ff @(posedge packet_clk) begin
     if ((mode == READ_REPLY) && (reply_step == 2'd0)) begin

@@ -89,7 +89,7 @@ module tcb_port #(
   logic [15:0]           table_column_select;
   logic [3:0]            gain_write;
   logic [9:0]            write_data;
-  logic [7:0]            table_read_address;
+  logic [6:0]            table_read_address;
   logic [1:0][8:0]       table_read_data;
   logic [3:0][9:0]       gain;
   logic [3:0]            lane_locked;
@@ -215,7 +215,7 @@ module tcb_port #(
       .table_column_select(table_column_select),
       .gain_write         (gain_write[2*p +: 2]),
       .write_data         (write_data),
-      .table_read_address (table_read_address[6:0]),
+      .table_read_address (table_read_address),
       .table_read_data    (table_read_data[p]),
       .gain               (gain[2*p +: 2]),
       .cell_valid         (cell_valid[p]),
