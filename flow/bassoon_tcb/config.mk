@@ -1,0 +1,42 @@
+# Top level: eight port partitions as blocks, 32 RAMs and the crossbar in the band
+
+export DESIGN_NAME = bassoon_tcb
+export PLATFORM = asap7
+
+# Libraries, with the partition's early views and the RAM's typical view
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export PARTITION_VIEWS = $(WORK_HOME)/../views
+RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/tcb_port_slow.lib $(RAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/tcb_port_fast.lib $(RAM_LIB)
+export ADDITIONAL_LIBS = $(RAM_LIB)
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Outline from the partition and the bank row
+export PARTITION_CHANNEL = 12.0
+export DIE_END = 2.0
+export BAND_HEIGHT = 50.0
+export BANK_CHANNEL = 14.0
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/scan_swap.tcl
+
+# Partitions and RAMs placed from the data flow
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# Signals up to M7, which is also the supply pin layer
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export PLACE_DENSITY = 0.60
