@@ -178,7 +178,7 @@ endef
 define stage_rules
 $$($(1)_DIR)/hash/$(2): $$($(1)_RESULTS)/$(3).odb FORCE
 	$$(call stamp,$$($(1)_RESULTS)/$(3).odb $$(wildcard $$($(1)_RESULTS)/$(3).sdc) \
-	  $$($(1)_CONFIG) $(HOOKS_$(2)) $(if $(filter 4_1_cts,$(2)),$(SDC_$(1))))
+	  $$($(1)_CONFIG) $(HOOKS_$(2)) $$(HOOKS_$(1)_$(2)) $(if $(filter 4_1_cts,$(2)),$(SDC_$(1))))
 
 $$($(1)_RESULTS)/$(2).odb: $$($(1)_DIR)/hash/$(2)
 	$$(call timed,$(1)/$(2),$$($(1)_FLOW) do-$(2) $(COPIES_$(2)) $(call AFTER_$(2),$$($(1)_RESULTS)))
@@ -220,3 +220,40 @@ test-checks: $(tcb_port_RESULTS)/3_3_place_gp.odb
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)) $(BUILD_DIR)/times.txt
+
+# Top level: the partition's early views, the top's own hooks and its
+# path report. The views come from the partition's placed database, one
+# corner a session, until the routed partition gives its own.
+HOOKS_bassoon_tcb_2_1_floorplan = flow/bassoon_tcb/outline.tcl
+HOOKS_bassoon_tcb_2_2_floorplan_macro = flow/bassoon_tcb/macros.tcl
+HOOKS_bassoon_tcb_2_3_floorplan_tapcell = flow/bassoon_tcb/tapcell.tcl
+HOOKS_bassoon_tcb_2_4_floorplan_pdn = flow/bassoon_tcb/pdn.tcl
+HOOKS_bassoon_tcb_3_2_place_iop = flow/bassoon_tcb/pins.tcl
+PARTITION_VIEWS = $(bassoon_tcb_DIR)/views
+MACRO_LEFS_bassoon_tcb = $(PARTITION_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+
+.PHONY: views-tcb_port
+views-tcb_port: $(PARTITION_VIEWS)/tcb_port.lef
+
+$(bassoon_tcb_DIR)/hash/views: $(tcb_port_RESULTS)/3_6_place_repair_timing.odb FORCE
+	$(call stamp,$(tcb_port_RESULTS)/3_place.odb $(SDC_tcb_port) flow/bassoon_tcb/partition_views.tcl)
+
+$(PARTITION_VIEWS)/tcb_port.lef: $(bassoon_tcb_DIR)/hash/views
+	@mkdir -p $(@D)
+	$(call timed,tcb_port/views,for corner in slow fast; do \
+	  TCB_NO_DRIVERS=1 $(tcb_port_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/partition_views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_ODB=$(abspath $(tcb_port_RESULTS)/3_place.odb) \
+	    VIEW_SDC=$(abspath $(SDC_tcb_port)) VIEW_DIR=$(abspath $(@D)) > $(@D)/$$corner.log 2>&1; done)
+
+$(bassoon_tcb_RESULTS)/1_synth.odb: $(PARTITION_VIEWS)/tcb_port.lef
+
+.PHONY: report-paths-bassoon_tcb
+report-paths-bassoon_tcb: $(bassoon_tcb_RESULTS)/3_6_place_repair_timing.odb
+	$(bassoon_tcb_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/report_paths.tcl) RUN_LOG_NAME_STEM=report_paths \
+	  CHECK_ODB=$(abspath $<) CHECK_SDC=$(abspath $(SDC_bassoon_tcb)) \
+	  REPORT_DIR=$(abspath $(bassoon_tcb_DIR)/reports/paths)
+
+.PHONY: route-estimate-bassoon_tcb
+route-estimate-bassoon_tcb: $(bassoon_tcb_RESULTS)/3_6_place_repair_timing.odb
+	$(bassoon_tcb_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/route_estimate.tcl) RUN_LOG_NAME_STEM=route_estimate \
+	  CHECK_ODB=$(abspath $<) REPORT_DIR=$(abspath $(bassoon_tcb_DIR)/reports/route)
