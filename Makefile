@@ -240,9 +240,10 @@ $(bassoon_tcb_DIR)/hash/views: $(tcb_port_RESULTS)/3_6_place_repair_timing.odb F
 
 $(PARTITION_VIEWS)/tcb_port.lef: $(bassoon_tcb_DIR)/hash/views
 	@mkdir -p $(@D)
-	$(call timed,tcb_port/views,for corner in slow fast; do \
+	$(call timed,tcb_port/views,for corner in slow fast typical; do \
 	  TCB_NO_DRIVERS=1 $(tcb_port_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/partition_views.tcl) \
-	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_ODB=$(abspath $(tcb_port_RESULTS)/3_place.odb) \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
+	    VIEW_ODB=$(abspath $(tcb_port_RESULTS)/3_place.odb) \
 	    VIEW_SDC=$(abspath $(SDC_tcb_port)) VIEW_DIR=$(abspath $(@D)) > $(@D)/$$corner.log 2>&1; done)
 
 $(bassoon_tcb_RESULTS)/1_synth.odb: $(PARTITION_VIEWS)/tcb_port.lef
