@@ -137,3 +137,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # Supplies of the new buffers
 global_connect
+
+# The constraints find the scan steps between clock domains by tracing
+# the chains, so they are read again now that the chains exist, and
+# written as the constraints that the later stages load
+read_sdc $::env(FUNC_SDC_FILE)
+write_sdc -no_timestamp $::env(RESULTS_DIR)/2_floorplan.sdc
