@@ -172,7 +172,6 @@ package tcb_model_pkg;
     lane_state_e read_state[LANES];
     bit lane_enabled[LANES];
     bit lane_soft[LANES];
-    int reset_request[LANES];
     int reset_clear[LANES];
     bit in_reset[LANES];
     bit exit_pending[LANES];
@@ -206,6 +205,7 @@ package tcb_model_pkg;
     int stimulus_errors;
     int checked_bx;
     int matched_bx;
+    int open_matched_bx;
     int verbose;
     int max_errors;
 
@@ -214,6 +214,7 @@ package tcb_model_pkg;
       stimulus_errors = 0;
       checked_bx = 0;
       matched_bx = 0;
+      open_matched_bx = 0;
       verbose = 0;
       max_errors = 40;
       foreach (geometry[l, i]) begin
@@ -806,6 +807,7 @@ package tcb_model_pkg;
         if (same) found = 1;
       end
       if (found) begin
+        if (record.choices.size() > 0) open_matched_bx++;
         record.matched = 1;
         record.binned_cells = record.offered_cells;
         matched_bx++;
@@ -866,7 +868,7 @@ package tcb_model_pkg;
     function void config_write(input int hop, input int address, input int data, input int cycle);
       int latency;
       if (hop == 0) begin
-        top_write_cycles.push_back(cycle);
+        if (address == 12'h001 || address == 12'h002) top_write_cycles.push_back(cycle);
         case (address)
           12'h001: begin
             release_offset = data & 31;
@@ -918,7 +920,6 @@ package tcb_model_pkg;
             exit_pending[lane] = 0;
             if (uncertain_from[lane] > early - 30 || uncertain_until[lane] < early) uncertain_from[lane] = early - 30;
             uncertain_until[lane] = OPEN_END;
-            reset_request[lane] = early;
           end
           if (!active_before && active_after) begin
             // Leaving reset no earlier than the request is held, and then locking
@@ -1027,12 +1028,6 @@ package tcb_model_pkg;
       end
       high = low;
       return 1;
-    endfunction
-
-    // Lane counters as a test can use them
-    function int frames_read(input int lane);
-      int high;
-      return count_range(frames_events[lane], 32'h3fff_ffff, 32'h3fff_ffff, high);
     endfunction
 
   endclass

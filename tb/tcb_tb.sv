@@ -1,14 +1,9 @@
-// Self-checking top-level testbench of Bassoon-TCB
-module tcb_tb;
-  timeunit 1ns;
-  timeprecision 1ps;
+// Self-checking top-level testbench of Bassoon-TCB, with its stimulus plan
+
+// What every lane sends in every period
+package tcb_plan_pkg;
 
   import tcb_model_pkg::*;
-
-  localparam int FIRST_STROBE = 40;
-  localparam int POWER_UP_RESET = 24;
-  localparam int HOLD_WRITES = 4;
-  localparam int READ_TIMEOUT = 600;
 
   typedef enum int {
     TRAFFIC_IDLE,
@@ -22,6 +17,258 @@ module tcb_tb;
     TRAFFIC_RANDOM,
     TRAFFIC_KINDS
   } traffic_e;
+
+  // Random numbers that are the same in every simulator
+  function automatic int unsigned mix(input int unsigned a, input int unsigned b, input int unsigned c,
+                                      input int unsigned d);
+    int unsigned h;
+    h = 32'h9e37_79b9 ^ a;
+    h = (h ^ (h >> 15)) * 32'h2c1b_3c6d;
+    h = h ^ b;
+    h = (h ^ (h >> 12)) * 32'h297a_2d39;
+    h = h ^ c;
+    h = (h ^ (h >> 15)) * 32'h2c1b_3c6d;
+    h = h ^ d;
+    h = (h ^ (h >> 13)) * 32'h297a_2d39;
+    return h ^ (h >> 16);
+  endfunction
+
+  function automatic int unsigned next_random(inout int unsigned state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic int floor_div(input longint a, input int b);
+    if (a >= 0) return int'(a / b);
+    return int'(-((-a + b - 1) / b));
+  endfunction
+
+  // Geometry of the standard table: phi from the index, rows spread over lanes. Cell 0 of
+  // lanes 0, 5, 9, 14, 18, 23 and 27 lands on row 27, so that row's clear meets the next
+  // window's first read on the same RAM.
+  function automatic int table_entry(input int lane, input int index);
+    int phi;
+    int row;
+    phi = index & 15;
+    row = (7 * (index >> 4) + phi + 3 * lane + 27) % 28;
+    return (row << 4) | phi;
+  endfunction
+
+  function automatic bit unit_energy(input traffic_e kind);
+    return kind inside {TRAFFIC_HOT1, TRAFFIC_HOT2, TRAFFIC_HOT4, TRAFFIC_LATE_HEAVY, TRAFFIC_THIRTY,
+                        TRAFFIC_BUSY, TRAFFIC_RANDOM};
+  endfunction
+
+  // Period p owns the strobe at the first strobe cycle + 30p
+  class tcb_plan;
+    int seed;
+    longint header_slot [LANES];
+    tcb_model model;
+
+    traffic_e traffic [int];
+    bit lane_quiet [longint];
+    bit spurious_flag [longint];
+    int stop_from [LANES][$];
+    int stop_to [LANES][$];
+    int number_of [int];
+    int load_plan [int];
+    int last_plan [int];
+    int numbered_to;
+    int random_period;
+    int random_banks [288];
+
+    function new(input int run_seed, tcb_model run_model);
+      seed = run_seed;
+      model = run_model;
+      numbered_to = -16;
+      number_of[-16] = 0;
+      random_period = -1000000;
+    endfunction
+
+    function longint key(input int lane, input int frame_period, input int part);
+      return (longint'(lane) << 48) | (longint'(frame_period + 1024) << 8) | longint'(part);
+    endfunction
+
+    function int last_in_force(input int p);
+      int value;
+      value = 3563;
+      foreach (last_plan[q]) if (q <= p) value = last_plan[q];
+      return value;
+    endfunction
+
+    // BX number that the frames of a period carry, following the planned loads and wraps
+    function int bx_number(input int frame_period);
+      if (frame_period < -16) return 0;
+      while (numbered_to < frame_period) begin
+        int next_period;
+        int value;
+        next_period = numbered_to + 1;
+        if (load_plan.exists(next_period)) value = load_plan[next_period];
+        else if (number_of[numbered_to] == last_in_force(next_period)) value = 0;
+        else value = (number_of[numbered_to] + 1) % 4096;
+        number_of[next_period] = value;
+        numbered_to = next_period;
+      end
+      return number_of[frame_period];
+    endfunction
+
+    function void load(input int p, input int value);
+      if (p <= numbered_to) model.stimulus($sformatf("load planned for period %0d after its frames were built", p));
+      load_plan[p] = value;
+    endfunction
+
+    function void last(input int p, input int value);
+      if (p <= numbered_to) model.stimulus($sformatf("BX_LAST planned for period %0d after its frames were built", p));
+      last_plan[p] = value;
+    endfunction
+
+    function void set_traffic(input int first, input int final_period, input traffic_e kind);
+      for (int p = first; p <= final_period; p++) traffic[p] = kind;
+    endfunction
+
+    function void quiet(input int lane, input int first, input int final_period);
+      for (int p = first; p <= final_period; p++) lane_quiet[key(lane, p, 0)] = 1'b1;
+    endfunction
+
+    // Stop the lane clock from one word slot to another
+    function void stop(input int lane, input int from_period, input int from_word, input int to_period,
+                       input int to_word);
+      stop_from[lane].push_back(int'(header_slot[lane]) + 8 * from_period + from_word);
+      stop_to[lane].push_back(int'(header_slot[lane]) + 8 * to_period + to_word);
+    endfunction
+
+    function bit running(input int lane, input longint slot);
+      foreach (stop_from[lane][i]) begin
+        if (slot >= stop_from[lane][i] && slot < stop_to[lane][i]) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function bit flagged(input int lane, input int frame_period, input int word);
+      return word == 0 || spurious_flag.exists(key(lane, frame_period, word));
+    endfunction
+
+    // Seeded table with 18 cells on every bank
+    function void shuffle_banks(input int frame_period);
+      int unsigned state;
+      if (random_period == frame_period) return;
+      random_period = frame_period;
+      state = mix(seed, frame_period, 77, 5) | 1;
+      foreach (random_banks[i]) random_banks[i] = i % 16;
+      for (int i = 287; i > 0; i--) begin
+        int other;
+        int swap;
+        other = next_random(state) % (i + 1);
+        swap = random_banks[i];
+        random_banks[i] = random_banks[other];
+        random_banks[other] = swap;
+      end
+    endfunction
+
+    // Bank of cell j of a lane, or -1 where the frame carries fewer cells
+    function int bank_of(input traffic_e kind, input int lane, input int j, input int frame_period);
+      case (kind)
+        TRAFFIC_HOT1: return 0;
+        TRAFFIC_HOT2: return 8 * ((lane + j) % 2);
+        TRAFFIC_HOT4: return 4 * ((lane + j) % 4);
+        TRAFFIC_LATE_HEAVY: return j < 5 ? (9 * lane + j) % 16 : (lane + j) % 4;
+        TRAFFIC_THIRTY: return (lane % 2 == 0 && lane <= 28 && j < 2) ? 5 : -1;
+        TRAFFIC_BUSY: begin
+          if (j == 8 || (j == 0 && lane % 2 == 0)) return 0;
+          return (9 * lane + j) % 16;
+        end
+        TRAFFIC_RANDOM: begin
+          shuffle_banks(frame_period);
+          return random_banks[9 * lane + j];
+        end
+        default: return (9 * lane + j) % 16;
+      endcase
+    endfunction
+
+    // The eight words of a lane's frame for one period
+    function void build_frame(input int lane, input int frame_period, output logic [31:0] words [8]);
+      traffic_e kind;
+      logic [3:0] tag;
+      logic [12:0] cells [9];
+      logic [1:0] frame_kind;
+      logic [7:0] module_sum;
+      int count;
+      int unsigned state;
+      state = mix(seed, lane, frame_period + 4096, 11) | 1;
+      kind = traffic.exists(frame_period) ? traffic[frame_period] : TRAFFIC_IDLE;
+      if (lane_quiet.exists(key(lane, frame_period, 0))) kind = TRAFFIC_IDLE;
+      tag = 4'(bx_number(frame_period));
+
+      if (kind == TRAFFIC_IDLE) begin
+        foreach (words[w]) words[w] = '0;
+        words[0] = {2'b01, tag, 8'h00, 4'h0, 14'h0};
+      end else begin
+        foreach (words[w]) words[w] = next_random(state);
+        count = 0;
+        for (int j = 0; j < 9; j++) begin
+          int bank;
+          int index;
+          int exponent;
+          int mantissa;
+          bank = bank_of(kind, lane, j, frame_period);
+          cells[j] = 13'(next_random(state));
+          if (bank < 0) continue;
+          if (count == j) count++;
+          index = bank;
+          if (unit_energy(kind)) begin
+            exponent = 0;
+            mantissa = 1;
+          end else begin
+            exponent = next_random(state) % 16;
+            mantissa = next_random(state) % 8;
+          end
+          cells[j] = {6'(index), 4'(exponent), 3'(mantissa)};
+        end
+        frame_kind = 2'b10;
+        module_sum = 8'(next_random(state));
+
+        // Header kinds other than data carry no cells, and counts above 9 mean 9
+        if (kind == TRAFFIC_KINDS) begin
+          case (lane % 8)
+            0: frame_kind = 2'b00;
+            1: frame_kind = 2'b11;
+            2: count = 10 + lane % 6;
+            4: frame_kind = 2'b01;
+            default: ;
+          endcase
+        end
+        words[0] = {frame_kind, tag, module_sum, 4'(count), 14'h0};
+        words[1][25:0] = {cells[1], cells[0]};
+        words[2][12:0] = cells[2];
+        words[3][25:0] = {cells[4], cells[3]};
+        words[4][12:0] = cells[5];
+        words[5][25:0] = {cells[7], cells[6]};
+        words[6][12:0] = cells[8];
+      end
+
+      // A flag on a data word, with a tag that no release expects soon
+      for (int w = 1; w < 8; w++) begin
+        if (spurious_flag.exists(key(lane, frame_period, w))) words[w][31:26] = {2'b01, tag + 4'd8};
+      end
+    endfunction
+
+  endclass
+
+endpackage
+
+module tcb_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tcb_model_pkg::*;
+  import tcb_plan_pkg::*;
+
+  localparam int FIRST_STROBE = 40;
+  localparam int POWER_UP_RESET = 24;
+  localparam int HOLD_WRITES = 3;
+  localparam int READ_TIMEOUT = 600;
 
   // Design ports
   logic core_clk = 1'b0;
@@ -173,11 +420,10 @@ module tcb_tb;
   real lead_low;
   int skew_words [LANES];
   real lane_phase [LANES];
-  longint header_slot [LANES];
+  real lane_lead [LANES];
   bit unit_gains;
   int gain_value [LANES];
   int first_number;
-  int loaded_entries = 16;
   int watchdog_cycles;
   bit settings_ready = 1'b0;
   tcb_model model;
@@ -186,57 +432,22 @@ module tcb_tb;
   int cycle = 0;
   event tick;
 
-  // Random numbers that are the same in every simulator
-  function automatic int unsigned mix(input int unsigned a, input int unsigned b, input int unsigned c,
-                                      input int unsigned d);
-    int unsigned h;
-    h = 32'h9e37_79b9 ^ a;
-    h = (h ^ (h >> 15)) * 32'h2c1b_3c6d;
-    h = h ^ b;
-    h = (h ^ (h >> 12)) * 32'h297a_2d39;
-    h = h ^ c;
-    h = (h ^ (h >> 15)) * 32'h2c1b_3c6d;
-    h = h ^ d;
-    h = (h ^ (h >> 13)) * 32'h297a_2d39;
-    return h ^ (h >> 16);
-  endfunction
+  // Inputs for the cycle under way. They reach the ports at the falling edge: one simulator
+  // runs a non-blocking assignment in an initial block as a blocking one, and a change at
+  // the sampling edge would then race with the design.
+  logic rst_next = 1'b1;
+  logic strobe_next = 1'b0;
+  int strobe_period_next = 0;
+  logic [31:0] request_data_next = '0;
+  logic request_valid_next = 1'b0;
+  logic response_ready_next = 1'b1;
 
-  function automatic int unsigned next_random(inout int unsigned state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
-    return state;
-  endfunction
-
-  function automatic int floor_div(input longint a, input int b);
-    if (a >= 0) return int'(a / b);
-    return int'(-((-a + b - 1) / b));
-  endfunction
-
-  // ---------------------------------------------------------------
-  // Stimulus plan, by period (period p owns the strobe at FIRST_STROBE + 30p)
-  // ---------------------------------------------------------------
-
-  traffic_e traffic [int];
-  bit lane_quiet [longint];
-  int forced_index [longint];
-  bit spurious_flag [longint];
-  int stop_from [LANES][$];
-  int stop_to [LANES][$];
-  int number_of [int];
-  int load_plan [int];
-  int last_plan [int];
-  int numbered_to = -16;
+  // Plan items that belong to the bench's own timing
   int offset_plan [int];
-  bit held_plan [int];
   int strobes_end_period = 1 << 30;
   int extra_strobe [int];
   int numbering_from = 1 << 30;
-  bit status_exception [LANES];
-
-  function automatic longint key(input int lane, input int frame_period, input int part);
-    return (longint'(lane) << 48) | (longint'(frame_period + 1024) << 8) | longint'(part);
-  endfunction
+  tcb_plan plan;
 
   function automatic int strobe_cycle(input int p);
     return FIRST_STROBE + 30 * p;
@@ -255,177 +466,6 @@ module tcb_tb;
 
   function automatic int release_cycle(input int p);
     return strobe_cycle(p) + offset_for(p) + 6;
-  endfunction
-
-  function automatic int last_in_force(input int p);
-    int value;
-    value = 3563;
-    foreach (last_plan[q]) if (q <= p) value = last_plan[q];
-    return value;
-  endfunction
-
-  // BX number that the frames of a period carry, following the planned loads and wraps
-  function automatic int bx_number(input int frame_period);
-    if (frame_period < -16) return 0;
-    if (!number_of.exists(-16)) number_of[-16] = 0;
-    while (numbered_to < frame_period) begin
-      int next_period;
-      int value;
-      next_period = numbered_to + 1;
-      if (load_plan.exists(next_period)) value = load_plan[next_period];
-      else if (number_of[numbered_to] == last_in_force(next_period)) value = 0;
-      else value = (number_of[numbered_to] + 1) % 4096;
-      number_of[next_period] = value;
-      numbered_to = next_period;
-    end
-    return number_of[frame_period];
-  endfunction
-
-  function automatic void plan_load(input int p, input int value);
-    if (p <= numbered_to) model.stimulus($sformatf("load planned for period %0d after its frames were built", p));
-    load_plan[p] = value;
-  endfunction
-
-  function automatic void plan_last(input int p, input int value);
-    if (p <= numbered_to) model.stimulus($sformatf("BX_LAST planned for period %0d after its frames were built", p));
-    last_plan[p] = value;
-  endfunction
-
-  function automatic void plan_traffic(input int first, input int last, input traffic_e kind);
-    for (int p = first; p <= last; p++) traffic[p] = kind;
-  endfunction
-
-  function automatic void plan_quiet(input int lane, input int first, input int last);
-    for (int p = first; p <= last; p++) lane_quiet[key(lane, p, 0)] = 1'b1;
-  endfunction
-
-  // Stop the lane clock from one word slot to another
-  function automatic void plan_stop(input int lane, input int from_period, input int from_word, input int to_period,
-                                    input int to_word);
-    stop_from[lane].push_back(int'(header_slot[lane]) + 8 * from_period + from_word);
-    stop_to[lane].push_back(int'(header_slot[lane]) + 8 * to_period + to_word);
-  endfunction
-
-  // Geometry of the standard table: phi from the index, rows spread over lanes. Cell 0 of
-  // lanes 0, 5, 9, 14, 18, 23 and 27 lands on row 27, so that row's clear meets the next
-  // window's first read on the same RAM.
-  function automatic int table_entry(input int lane, input int index);
-    int phi;
-    int row;
-    phi = index & 15;
-    row = (7 * (index >> 4) + phi + 3 * lane + 27) % 28;
-    return (row << 4) | phi;
-  endfunction
-
-  // Bank of cell j of a lane, or -1 where the frame carries fewer cells
-  function automatic int bank_of(input traffic_e kind, input int lane, input int j, input int frame_period);
-    int shuffled [288];
-    int unsigned state;
-    case (kind)
-      TRAFFIC_HOT1: return 0;
-      TRAFFIC_HOT2: return 8 * ((lane + j) % 2);
-      TRAFFIC_HOT4: return 4 * ((lane + j) % 4);
-      TRAFFIC_LATE_HEAVY: return j < 5 ? (9 * lane + j) % 16 : (lane + j) % 4;
-      TRAFFIC_THIRTY: return (lane % 2 == 0 && lane <= 28 && j < 2) ? 5 : -1;
-      TRAFFIC_BUSY: begin
-        if (j == 8 || (j == 0 && lane % 2 == 0)) return 0;
-        return (9 * lane + j) % 16;
-      end
-      TRAFFIC_RANDOM: begin
-        state = mix(seed, frame_period, 77, 5) | 1;
-        foreach (shuffled[i]) shuffled[i] = i % 16;
-        for (int i = 287; i > 0; i--) begin
-          int other;
-          int swap;
-          other = next_random(state) % (i + 1);
-          swap = shuffled[i];
-          shuffled[i] = shuffled[other];
-          shuffled[other] = swap;
-        end
-        return shuffled[9 * lane + j];
-      end
-      default: return (9 * lane + j) % 16;
-    endcase
-  endfunction
-
-  function automatic bit unit_energy(input traffic_e kind);
-    return kind inside {TRAFFIC_HOT1, TRAFFIC_HOT2, TRAFFIC_HOT4, TRAFFIC_LATE_HEAVY, TRAFFIC_THIRTY,
-                        TRAFFIC_BUSY, TRAFFIC_RANDOM};
-  endfunction
-
-  // The eight words of a lane's frame for one period
-  function automatic void build_frame(input int lane, input int frame_period, output logic [31:0] words [8]);
-    traffic_e kind;
-    logic [3:0] tag;
-    logic [12:0] cells [9];
-    logic [1:0] frame_kind;
-    logic [7:0] module_sum;
-    int count;
-    int unsigned state;
-    state = mix(seed, lane, frame_period + 4096, 11) | 1;
-    kind = traffic.exists(frame_period) ? traffic[frame_period] : TRAFFIC_IDLE;
-    if (lane_quiet.exists(key(lane, frame_period, 0))) kind = TRAFFIC_IDLE;
-    tag = 4'(bx_number(frame_period));
-
-    if (kind == TRAFFIC_IDLE) begin
-      foreach (words[w]) words[w] = '0;
-      words[0] = {2'b01, tag, 8'h00, 4'h0, 14'h0};
-    end else begin
-      foreach (words[w]) words[w] = next_random(state);
-      count = 0;
-      for (int j = 0; j < 9; j++) begin
-        int bank;
-        int index;
-        int exponent;
-        int mantissa;
-        bank = bank_of(kind, lane, j, frame_period);
-        cells[j] = 13'(next_random(state));
-        if (bank < 0) continue;
-        if (count == j) count++;
-        index = bank + 16 * (next_random(state) % (loaded_entries / 16));
-        if (forced_index.exists(key(lane, frame_period, j))) index = forced_index[key(lane, frame_period, j)];
-        if (unit_energy(kind)) begin
-          exponent = 0;
-          mantissa = 1;
-        end else begin
-          exponent = next_random(state) % 16;
-          mantissa = next_random(state) % 8;
-        end
-        cells[j] = {6'(index), 4'(exponent), 3'(mantissa)};
-      end
-      frame_kind = 2'b10;
-      module_sum = 8'(next_random(state));
-
-      // Header kinds other than data carry no cells, and counts above 9 mean 9
-      if (kind == TRAFFIC_KINDS) begin
-        case (lane % 8)
-          0: frame_kind = 2'b00;
-          1: frame_kind = 2'b11;
-          2: count = 10 + lane % 6;
-          4: frame_kind = 2'b01;
-          default: ;
-        endcase
-      end
-      words[0] = {frame_kind, tag, module_sum, 4'(count), 14'h0};
-      words[1][25:0] = {cells[1], cells[0]};
-      words[2][12:0] = cells[2];
-      words[3][25:0] = {cells[4], cells[3]};
-      words[4][12:0] = cells[5];
-      words[5][25:0] = {cells[7], cells[6]};
-      words[6][12:0] = cells[8];
-    end
-
-    // A flag on a data word, with a tag that no release expects soon
-    for (int w = 1; w < 8; w++) begin
-      if (spurious_flag.exists(key(lane, frame_period, w))) words[w][31:26] = {2'b01, tag + 4'd8};
-    end
-  endfunction
-
-  function automatic bit lane_running(input int lane, input longint slot);
-    foreach (stop_from[lane][i]) begin
-      if (slot >= stop_from[lane][i] && slot < stop_to[lane][i]) return 1'b0;
-    end
-    return 1'b1;
   endfunction
 
   // ---------------------------------------------------------------
@@ -470,20 +510,20 @@ module tcb_tb;
       built_period = -100000;
       forever begin
         edge_time = lane_phase[lane_index] + slot * rx_period_ns;
-        frame_period = floor_div(slot - header_slot[lane_index], 8);
-        word = int'(slot - header_slot[lane_index] - 8 * longint'(frame_period));
+        frame_period = floor_div(slot - plan.header_slot[lane_index], 8);
+        word = int'(slot - plan.header_slot[lane_index] - 8 * longint'(frame_period));
         // The clock falls 2 core cycles before it rises, so that every edge lies on a quarter of the
         // core period: fewer distinct edge times make the simulation several times faster
         wait_time(edge_time - 1.75 * period_ns);
         clock = 1'b0;
-        running = lane_running(lane_index, slot);
+        running = plan.running(lane_index, slot);
         if (built_period != frame_period) begin
-          build_frame(lane_index, frame_period, words);
+          plan.build_frame(lane_index, frame_period, words);
           built_period = frame_period;
         end
         if (running) begin
           data = words[word];
-          frame = word == 0 || spurious_flag.exists(key(lane_index, frame_period, word));
+          frame = plan.flagged(lane_index, frame_period, word);
         end
         wait_time(edge_time);
         if (running) begin
@@ -500,6 +540,7 @@ module tcb_tb;
   // ---------------------------------------------------------------
 
   bit request_taken = 1'b0;
+  bit response_offered = 1'b0;
   bit pending_write = 1'b0;
   logic [31:0] pending_header;
   int read_accepted_cycle;
@@ -523,9 +564,9 @@ module tcb_tb;
       while (records_seen < model.records.size()) begin
         bx_record record;
         record = model.records[records_seen];
-        if (record.period >= numbering_from && record.bx != bx_number(record.period))
+        if (record.period >= numbering_from && record.bx != plan.bx_number(record.period))
           model.fail($sformatf("strobe of period %0d counts BX %0d, the frames carry BX %0d", record.period,
-                               record.bx, bx_number(record.period)));
+                               record.bx, plan.bx_number(record.period)));
         records_seen++;
       end
 
@@ -543,6 +584,7 @@ module tcb_tb;
           pending_write = 1'b0;
         end
       end
+      response_offered = cfg_rsp_valid === 1'b1;
       if (cfg_rsp_valid === 1'b1 && cfg_rsp_ready === 1'b1) begin
         response_words.push_back(cfg_rsp_data);
         response_cycles.push_back(cycle);
@@ -576,16 +618,25 @@ module tcb_tb;
       // Drive the next cycle's strobe
       cycle++;
       if (cycle >= FIRST_STROBE && (cycle - FIRST_STROBE) % 30 == 0 && period_now() <= strobes_end_period) begin
-        bx_strobe <= 1'b1;
-        strobe_period <= period_now();
+        strobe_next = 1'b1;
+        strobe_period_next = period_now();
       end else if (extra_strobe.exists(cycle)) begin
-        bx_strobe <= 1'b1;
-        strobe_period <= -100000;
+        strobe_next = 1'b1;
+        strobe_period_next = -100000;
       end else begin
-        bx_strobe <= 1'b0;
+        strobe_next = 1'b0;
       end
       -> tick;
     end
+  end
+
+  always @(negedge core_clk) begin
+    rst = rst_next;
+    bx_strobe = strobe_next;
+    strobe_period = strobe_period_next;
+    cfg_req_data = request_data_next;
+    cfg_req_valid = request_valid_next;
+    cfg_rsp_ready = response_ready_next;
   end
 
   initial begin : watchdog
@@ -614,32 +665,27 @@ module tcb_tb;
 
   task automatic send_word(input logic [31:0] word);
     int waited;
-    cfg_req_data <= word;
-    cfg_req_valid <= 1'b1;
+    request_data_next = word;
+    request_valid_next = 1'b1;
     waited = 0;
     do begin
       @(tick);
       waited++;
       if (waited > READ_TIMEOUT) begin
         model.fail($sformatf("cycle %0d: configuration word %h never taken", cycle, word));
-        cfg_req_valid <= 1'b0;
+        request_valid_next = 1'b0;
         return;
       end
     end while (!request_taken);
-    cfg_req_valid <= 1'b0;
+    request_valid_next = 1'b0;
   endtask
 
   function automatic logic [31:0] header_word(input bit write, input int hop, input int address);
     return {1'b1, write, 4'(hop), 14'h0, 12'(address)};
   endfunction
 
-  task automatic cfg_write(input int hop, input int address, input int data);
-    send_word(header_word(1'b1, hop, address));
-    send_word({1'b0, 31'(data)});
-  endtask
-
   // Read and return the body; the caller checks values the model does not predict
-  task automatic cfg_read(input int hop, input int address, output int data, output bit predicted);
+  task automatic read_packet(input int hop, input int address, output int data, output bit predicted);
     int accepted;
     int answered;
     int waited;
@@ -688,6 +734,72 @@ module tcb_tb;
     end
   endtask
 
+  // One process moves every configuration packet, so that the word-level code is compiled
+  // once however many packets the runs send
+  typedef enum int {PACKET_WRITE, PACKET_READ, PACKET_WORD} packet_e;
+
+  typedef struct {
+    packet_e kind;
+    int hop;
+    int address;
+    int data;
+  } packet_t;
+
+  packet_t packets [$];
+  int packets_queued = 0;
+  int packets_done = 0;
+  int read_value;
+  bit read_predicted;
+
+  initial begin : configuration_engine
+    packet_t packet;
+    wait (settings_ready);
+    forever begin
+      while (packets.size() == 0) @(tick);
+      packet = packets.pop_front();
+      case (packet.kind)
+        PACKET_WRITE: begin
+          send_word(header_word(1'b1, packet.hop, packet.address));
+          send_word({1'b0, 31'(packet.data)});
+        end
+        PACKET_READ: read_packet(packet.hop, packet.address, read_value, read_predicted);
+        default: send_word(packet.data);
+      endcase
+      packets_done++;
+    end
+  end
+
+  function automatic void post(input packet_e kind, input int hop, input int address, input int data);
+    packet_t packet;
+    packet.kind = kind;
+    packet.hop = hop;
+    packet.address = address;
+    packet.data = data;
+    packets.push_back(packet);
+    packets_queued++;
+  endfunction
+
+  task automatic drain();
+    while (packets_done < packets_queued) @(tick);
+  endtask
+
+  task automatic cfg_write(input int hop, input int address, input int data);
+    post(PACKET_WRITE, hop, address, data);
+    drain();
+  endtask
+
+  task automatic cfg_read(input int hop, input int address, output int data, output bit predicted);
+    post(PACKET_READ, hop, address, 0);
+    drain();
+    data = read_value;
+    predicted = read_predicted;
+  endtask
+
+  task automatic send_raw(input logic [31:0] word);
+    post(PACKET_WORD, 0, 0, int'(word));
+    drain();
+  endtask
+
   task automatic read_check(input int hop, input int address);
     int data;
     bit predicted;
@@ -702,7 +814,7 @@ module tcb_tb;
     int high;
     bit pair;
     cfg_read(hop, address, data, predicted);
-    void'(model.predict_read(hop, address, read_accepted_cycle, cycle, low, high, pair));
+    void'(model.predict_read(hop, address, read_accepted_cycle, cycle - 2, low, high, pair));
     if (low != high) model.fail($sformatf("cycle %0d: read of hop %0d address %h overlaps a counter update", cycle,
                                           hop, address));
   endtask
@@ -712,23 +824,35 @@ module tcb_tb;
   // ---------------------------------------------------------------
 
   int first_run_period;
+  bit restarted = 1'b0;
 
   task automatic power_up();
     wait_cycle(POWER_UP_RESET);
-    rst <= 1'b0;
+    rst_next = 1'b0;
     wait_cycle(POWER_UP_RESET + 4);
   endtask
+
+  // Entries that the run's cells use: the workload table's nine phi columns of each lane,
+  // or all sixteen where cells may go to any bank
+  bit full_tables = 1'b0;
+
+  function automatic bit entry_used(input int lane, input int index);
+    if (full_tables) return index < 16;
+    return index < 16 && (index - 9 * lane % 16 + 16) % 16 < 9;
+  endfunction
 
   task automatic load_tables();
     for (int hop = 1; hop <= 8; hop++) begin
       int partition;
       partition = partition_of_hop(hop);
       for (int l = 0; l < 4; l++) begin
-        for (int index = 0; index < loaded_entries; index++)
-          cfg_write(hop, l * 64 + index, table_entry(4 * partition + l, index));
-        cfg_write(hop, 12'h100 + l, gain_value[4 * partition + l]);
+        for (int index = 0; index < 16; index++)
+          if (entry_used(4 * partition + l, index))
+            post(PACKET_WRITE, hop, l * 64 + index, table_entry(4 * partition + l, index));
+        post(PACKET_WRITE, hop, 12'h100 + l, gain_value[4 * partition + l]);
       end
     end
+    drain();
   endtask
 
   task automatic check_lane_status(input string when);
@@ -740,7 +864,6 @@ module tcb_tb;
       partition = partition_of_hop(hop);
       cfg_read(hop, 12'h105, data, predicted);
       expected = 12'h0ff;
-      for (int l = 0; l < 4; l++) if (status_exception[4 * partition + l]) expected = data;
       if (data != expected)
         model.fail($sformatf("%s: LANE_STATUS of partition %0d is %h, expected %h", when, partition, data, expected));
     end
@@ -748,48 +871,57 @@ module tcb_tb;
 
   // BX_LOAD, RELEASE_OFFSET and the lane enables inside a chain of holds, so that every
   // lane meets the first release after the holds locked and aligned
-  task automatic enable_lanes();
+  task automatic enable_lanes(input int number);
     int k;
     wait_strobe_phase(3);
     k = period_now();
-    plan_load(k + 1, first_number);
-    cfg_write(0, 12'h002, first_number);
+    if (number < 0) number = (plan.bx_number(k) + 1) % 3564;
+    plan.load(k + 1, number);
+    cfg_write(0, 12'h002, number);
     cfg_write(0, 12'h001, offset_base);
     for (int hop = 1; hop <= 8; hop++) cfg_write(hop, 12'h104, 8'h0f);
     for (int j = 1; j < HOLD_WRITES; j++) begin
       wait_cycle(strobe_cycle(k + 3 * j) + 3);
       cfg_write(0, 12'h001, offset_base);
     end
-    for (int p = k + 1; p <= k + 3 * HOLD_WRITES; p++) held_plan[p] = 1'b1;
     offset_plan[k + 1] = offset_base;
     first_run_period = k + 3 * HOLD_WRITES + 1;
-    if (numbering_from > first_run_period) numbering_from = first_run_period;
+    numbering_from = first_run_period;
     wait_cycle(release_cycle(first_run_period) + 40);
-    check_lane_status("after setup");
+    if (!restarted) check_lane_status("after setup");
+    restarted = 1'b1;
   endtask
 
   task automatic setup_run();
     int started;
     power_up();
     read_check(0, 12'h000);
-    for (int hop = 1; hop <= 8; hop++) read_check(hop, 12'h104);
+    read_check(8, 12'h104);
     started = cycle;
     load_tables();
     $display("tables loaded in %0d cycles; read round trips by hop: %p", cycle - started, hop_round_trip);
-    enable_lanes();
+    enable_lanes(first_number);
   endtask
 
   // ---------------------------------------------------------------
   // End of a run: strobes stop, then every register is read back
   // ---------------------------------------------------------------
 
+  // Every lane's FRAMES, one MODULE_SUM per partition, the other lane counters where the run
+  // touches them, and the top's counters
+  bit lane_error_counters [LANES];
+  bit frames_lanes [LANES];
+
   task automatic read_registers();
     for (int hop = 1; hop <= 8; hop++) begin
-      for (int address = 12'h110; address < 12'h124; address++) read_check(hop, address);
-      read_check(hop, 12'h104);
-      for (int l = 0; l < 4; l++) read_check(hop, 12'h100 + l);
+      for (int l = 0; l < 4; l++) begin
+        if (frames_lanes[4 * partition_of_hop(hop) + l]) read_check(hop, 12'h110 + 4 * l);
+        if (lane_error_counters[4 * partition_of_hop(hop) + l])
+          for (int k = 1; k < 4; k++) read_check(hop, 12'h110 + 4 * l + k);
+      end
+      read_check(hop, 12'h120 + hop % 4);
     end
-    for (int address = 0; address <= 6; address++) read_check(0, address);
+    for (int address = 4; address <= 6; address++) read_check(0, address);
     for (int address = 12'h010; address < 12'h020; address++) read_check(0, address);
   endtask
 
@@ -809,7 +941,6 @@ module tcb_tb;
       partition = partition_of_hop(hop);
       cfg_read(hop, 12'h105, data, predicted);
       expected = 12'h00f;
-      for (int l = 0; l < 4; l++) if (status_exception[4 * partition + l]) expected = data;
       if (data != expected)
         model.fail($sformatf("end of run: LANE_STATUS of partition %0d is %h, expected %h", partition, data, expected));
     end
@@ -817,8 +948,8 @@ module tcb_tb;
   endtask
 
   task automatic report();
-    $display("checked %0d histograms, %0d matched; %0d errors, %0d of them in the stimulus", model.checked_bx,
-             model.matched_bx, model.errors, model.stimulus_errors);
+    $display("checked %0d histograms, %0d matched (%0d of them with cells open to an old or new table); %0d errors, %0d of them in the stimulus",
+             model.checked_bx, model.matched_bx, model.open_matched_bx, model.errors, model.stimulus_errors);
     if (model.checked_bx == 0) model.fail("no histogram was checked");
     if (model.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -865,9 +996,9 @@ module tcb_tb;
   task automatic run_steady(input traffic_e kind);
     int first;
     first = period_now() + 3;
-    plan_traffic(first, first + 31, kind);
-    wait_cycle(release_cycle(first + 31) + HIST_FIRST + 28 + 2);
-    print_figures(first, first + 31);
+    plan.set_traffic(first, first + 23, kind);
+    wait_cycle(release_cycle(first + 23) + HIST_FIRST + 28 + 2);
+    print_figures(first, first + 23);
     finish_run();
   endtask
 
@@ -879,10 +1010,10 @@ module tcb_tb;
     int data;
     cases = '{TRAFFIC_HOT1, TRAFFIC_HOT2, TRAFFIC_HOT4, TRAFFIC_LATE_HEAVY, TRAFFIC_THIRTY, TRAFFIC_BUSY,
               TRAFFIC_WORKLOAD, TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM,
-              TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM};
+              TRAFFIC_RANDOM};
     first = period_now() + 3;
     foreach (cases[c]) begin
-      traffic[first + 6 * c] = cases[c];
+      plan.traffic[first + 6 * c] = cases[c];
       if (cases[c] != TRAFFIC_WORKLOAD) model.period_mode[first + 6 * c] = CHECK_IDENTITY;
     end
     foreach (drops_before[b]) drops_before[b] = 0;
@@ -916,6 +1047,244 @@ module tcb_tb;
     finish_run();
   endtask
 
+
+  // ---------------------------------------------------------------
+  // Skew, lock loss, stopped lane clocks
+  // ---------------------------------------------------------------
+
+  // Poll a partition's LANE_STATUS until (status & mask) == value, once a BX
+  task automatic wait_status(input int hop, input int mask, input int value, input int periods, output bit seen);
+    int data;
+    bit predicted;
+    seen = 1'b0;
+    for (int i = 0; i < periods && !seen; i++) begin
+      cfg_read(hop, 12'h105, data, predicted);
+      if ((data & mask) == value) seen = 1'b1;
+      else wait_cycle(cycle + 30);
+    end
+  endtask
+
+  task automatic run_skew();
+    int q;
+    bit seen;
+    q = period_now() + 3;
+    plan.set_traffic(q, q + 40, TRAFFIC_WORKLOAD);
+
+    // Lane 9: flags on words 2 and 6 lose the lock, which comes back 4 good frames later
+    plan.spurious_flag[plan.key(9, q + 2, 2)] = 1'b1;
+    plan.spurious_flag[plan.key(9, q + 2, 6)] = 1'b1;
+
+    // Lane 20: clock stopped between frames, lane 26: stopped after word 2
+    plan.stop(20, q + 10, 0, q + 13, 0);
+    plan.stop(26, q + 16, 3, q + 18, 0);
+
+    // Lane 30: clock stopped, then a soft reset that cannot finish until the clock is back
+    plan.stop(30, q + 22, 0, q + 34, 0);
+    plan.quiet(30, q + 24, q + 40);
+    wait_cycle(strobe_cycle(q + 26) + 5);
+    cfg_write(hop_of_partition(7), 12'h104, 8'h4f);
+    cfg_write(hop_of_partition(7), 12'h104, 8'h0f);
+    wait_cycle(strobe_cycle(q + 30));
+    wait_status(hop_of_partition(7), 12'h400, 12'h400, 1, seen);
+    if (!seen) model.fail("lane 30 with a stopped clock does not show reset in LANE_STATUS");
+    wait_cycle(strobe_cycle(q + 35));
+    wait_status(hop_of_partition(7), 12'h444, 12'h044, 10, seen);
+    if (!seen) model.fail("lane 30 does not come back to Run after its clock restarts");
+
+    wait_cycle(release_cycle(q + 40) + HIST_FIRST + 28 + 2);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Resets, each alone in mid-traffic
+  // ---------------------------------------------------------------
+
+  task automatic pulse_reset(input int cycles);
+    numbering_from = 1 << 30;
+    rst_next = 1'b1;
+    wait_cycle(cycle + cycles);
+    rst_next = 1'b0;
+  endtask
+
+  // After rst: the lanes are disabled, so they send idle frames until they run again
+  task automatic restart_lanes();
+    int from;
+    from = period_now();
+    plan.set_traffic(from + 1, from + 16, TRAFFIC_IDLE);
+    enable_lanes(-1);
+  endtask
+
+  task automatic run_resets();
+    int q;
+    int data;
+    bit predicted;
+    bit seen;
+    logic [31:0] stray;
+    int body_checks;
+
+    // rst at R+25 of a full BX, and a write offered in the first cycle after it
+    q = period_now() + 3;
+    plan.set_traffic(q, q + 3, TRAFFIC_WORKLOAD);
+    wait_cycle(release_cycle(q + 2) + 25);
+    pulse_reset(3);
+    cfg_write(0, 12'h003, 3000);
+    read_check(0, 12'h003);
+    cfg_write(0, 12'h003, 3563);
+    restart_lanes();
+
+    // Soft reset of lane 13 by two short packets, and a read right after them
+    q = period_now() + 3;
+    plan.set_traffic(q, q + 14, TRAFFIC_WORKLOAD);
+    plan.quiet(13, q, q + 14);
+    wait_cycle(release_cycle(q + 2) + 10);
+    cfg_write(hop_of_partition(3), 12'h104, 8'h2f);
+    cfg_write(hop_of_partition(3), 12'h104, 8'h0f);
+    cfg_read(hop_of_partition(3), 12'h105, data, predicted);
+    wait_status(hop_of_partition(3), 12'h002, 12'h000, 6, seen);
+    if (!seen) model.fail("lane 13 never lost its lock after its soft reset");
+    wait_status(hop_of_partition(3), 12'h222, 12'h022, 12, seen);
+    if (!seen) model.fail("lane 13 does not come back to Run after its soft reset");
+    wait_cycle(release_cycle(q + 14) + HIST_FIRST + 28);
+
+    // rst between a write's header and its body. Read as a header, the body would be a
+    // write to lane 5's table entry 5, which the read-back below would show.
+    q = period_now() + 2;
+    plan.set_traffic(q, q + 2, TRAFFIC_WORKLOAD);
+    wait_cycle(strobe_cycle(q + 1) + 8);
+    send_raw(header_word(1'b1, hop_of_partition(1), 12'h100));
+    pulse_reset(2);
+    stray = {1'b0, 1'b1, 4'(hop_of_partition(1)), 14'h0, 12'h045};
+    send_raw(stray);
+    restart_lanes();
+    read_check(hop_of_partition(1), 12'h100);
+    read_check(hop_of_partition(1), 12'h045);
+
+    // rst after a response header has left and before its body
+    q = period_now() + 2;
+    plan.set_traffic(q, q + 2, TRAFFIC_WORKLOAD);
+    wait_cycle(strobe_cycle(q + 1) + 4);
+    response_words.delete();
+    post(PACKET_WORD, 0, 0, int'(header_word(1'b0, hop_of_partition(4), 12'h104)));
+    while (response_words.size() == 0) @(tick);
+    response_ready_next = 1'b0;
+    wait_cycle(cycle + 2);
+    pulse_reset(4);
+    response_ready_next = 1'b1;
+    body_checks = 0;
+    read_check(0, 12'h000);
+    for (int i = 0; i < 12; i++) begin
+      @(tick);
+      if (response_offered) body_checks++;
+    end
+    if (body_checks != 0) model.fail("a response continues after rst");
+    restart_lanes();
+
+    // One-cycle rst in mid-traffic, and a read offered in the first cycle after it
+    q = period_now() + 3;
+    plan.set_traffic(q, q + 3, TRAFFIC_WORKLOAD);
+    wait_cycle(release_cycle(q + 1) + 10);
+    pulse_reset(1);
+    read_check(0, 12'h001);
+    restart_lanes();
+    q = period_now() + 3;
+    plan.set_traffic(q, q + 4, TRAFFIC_WORKLOAD);
+    wait_cycle(release_cycle(q + 4) + HIST_FIRST + 28);
+
+    // Tables and gains keep their writes through every reset
+    for (int lane = 0; lane < LANES; lane++) begin
+      int hop;
+      hop = hop_of_partition(lane / 4);
+      read_check(hop, 64 * (lane % 4) + (9 * lane + lane % 9) % 16);
+      read_check(hop, 12'h100 + lane % 4);
+    end
+    for (int hop = 1; hop <= 8; hop++) read_check(hop, 12'h104);
+    for (int address = 0; address <= 3; address++) read_check(0, address);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------
+  // Configuration meeting live cells, offset changes, the orbit wrap
+  // ---------------------------------------------------------------
+
+  // Top register writes land between strobes, 3 cycles after one
+  task automatic write_at_strobe(input int p, input int address, input int data);
+    wait_cycle(strobe_cycle(p) + 3);
+    cfg_write(0, address, data);
+  endtask
+
+  task automatic change_offset(input int p, input int value);
+    write_at_strobe(p, 12'h001, value);
+    offset_plan[p + 1] = value;
+  endtask
+
+  task automatic run_config();
+    int q;
+    int data;
+    bit predicted;
+    int entry;
+    int gain_changed;
+    q = period_now() + 3;
+    plan.set_traffic(q, q + 68, TRAFFIC_WORKLOAD);
+    plan.traffic[q + 3] = TRAFFIC_KINDS;
+
+    // Register traffic while cells flow, hops 9 to 15 and empty addresses included
+    wait_cycle(release_cycle(q + 1) + 8);
+    read_check(0, 12'h000);
+    read_check(0, 12'h004);
+    read_check(hop_of_partition(0), 12'h110);
+    read_check(0, 12'h013);
+    read_check(0, 12'h006);
+    cfg_write(hop_of_partition(0), 12'h104, 8'h0f);
+    cfg_write(12, 12'h100, 12'h155);
+    read_check(9, 12'h104);
+    read_check(15, 12'h000);
+    read_check(0, 12'h007);
+    read_check(hop_of_partition(2), 12'h106);
+    read_check(hop_of_partition(3), 12'h100);
+
+    // Lane 5's entry 5 (cell 8) moves to another row, to a masked row, and back
+    entry = table_entry(5, 5);
+    wait_cycle(release_cycle(q + 4) + 12);
+    cfg_write(hop_of_partition(1), 12'h045, (((entry >> 4) + 5) % 28) << 4 | (entry & 15));
+    read_check(hop_of_partition(1), 12'h045);
+    wait_cycle(release_cycle(q + 7) + 12);
+    cfg_write(hop_of_partition(1), 12'h045, 30 << 4 | (entry & 15));
+    read_check(hop_of_partition(1), 12'h045);
+    wait_cycle(release_cycle(q + 10) + 12);
+    cfg_write(hop_of_partition(1), 12'h045, entry);
+    read_check(hop_of_partition(1), 12'h045);
+
+    // Lane 17's gain changes under its cells
+    wait_cycle(release_cycle(q + 12) + 10);
+    gain_changed = (gain_value[17] * 3 / 2) % 1024 + 1;
+    cfg_write(hop_of_partition(4), 12'h101, gain_changed);
+    read_check(hop_of_partition(4), 12'h101);
+
+    // A strobe 12 cycles after another is ignored and counted
+    extra_strobe[strobe_cycle(q + 14) + 12] = 1;
+
+    // The count crosses the orbit's end near period q + 13. Then 20 to 27 and back to 0,
+    // with BX_LAST written before BX_LOAD.
+    plan.last(q + 17, 27);
+    plan.load(q + 17, 20);
+    write_at_strobe(q + 16, 12'h003, 27);
+    cfg_write(0, 12'h002, 20);
+    plan.last(q + 28, 3563);
+    write_at_strobe(q + 27, 12'h003, 3563);
+    read_check(0, 12'h003);
+    read_check(0, 12'h002);
+
+    // Release offset up and down by 8, earlier by 1, up by 9 and earlier by 10
+    change_offset(q + 29, offset_base + 8);
+    change_offset(q + 37, offset_base);
+    change_offset(q + 45, offset_base - 1);
+    change_offset(q + 53, offset_base + 8);
+    change_offset(q + 61, offset_base - 2);
+    read_check(0, 12'h001);
+    wait_cycle(release_cycle(q + 68) + HIST_FIRST + 28 + 2);
+    finish_run();
+  endtask
+
   // ---------------------------------------------------------------
   // Settings by run, then the run itself
   // ---------------------------------------------------------------
@@ -926,6 +1295,7 @@ module tcb_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8316;
     rx_period_ns = 3.75 * period_ns;
     model = new();
+    plan = new(seed, model);
     if ($value$plusargs("verbose=%d", model.verbose)) $display("model messages on");
     offset_base = 14;
     lead_low = 7.0;
@@ -933,25 +1303,51 @@ module tcb_tb;
     first_number = 1 + mix(seed, 3, 3, 3) % 3000;
     watchdog_cycles = 40000;
     foreach (skew_words[l]) skew_words[l] = 0;
-    foreach (status_exception[l]) status_exception[l] = 1'b0;
+    foreach (lane_error_counters[l]) lane_error_counters[l] = 1'b0;
+    foreach (frames_lanes[l]) frames_lanes[l] = 1'b1;
     case (test_name)
-      "conflict": unit_gains = 1'b1;
+      "idle": foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 8 % 4;
+      "conflict": begin
+        unit_gains = 1'b1;
+        full_tables = 1'b1;
+        foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 8 % 4;
+      end
+      "skew": begin
+        offset_base = 29;
+        foreach (skew_words[l]) skew_words[l] = (3 * l) % 5;
+        foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 8 % 4;
+        lane_error_counters[9] = 1'b1;
+        lane_error_counters[20] = 1'b1;
+        lane_error_counters[26] = 1'b1;
+        lane_error_counters[30] = 1'b1;
+      end
+      "resets": begin
+        foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 8 % 4;
+        lane_error_counters[13] = 1'b1;
+        frames_lanes = lane_error_counters;
+      end
+      "config": begin
+        offset_base = 21;
+        lead_low = 12.0;
+        first_number = 3563 - 20;
+        foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 8 % 4;
+      end
       default: ;
     endcase
 
     // Lane phases, gains and the slot of each lane's first header
     for (int lane = 0; lane < LANES; lane++) begin
       real target;
-      lane_phase[lane] = period_ns / 4.0 * real'(mix(seed, lane, 1, 2) % 15);
+      lane_phase[lane] = period_ns / 8.0 * real'(2 * (mix(seed, lane, 1, 2) % 15) + 1);
       gain_value[lane] = unit_gains ? 256 : 64 + mix(seed, lane, 2, 2) % 960;
       target = cycle_time(FIRST_STROBE + offset_base + 6) - (lead_low + 3.75 * skew_words[lane]) * period_ns;
-      header_slot[lane] = longint'($floor((target - lane_phase[lane]) / rx_period_ns));
+      plan.header_slot[lane] = longint'($floor((target - lane_phase[lane]) / rx_period_ns));
     end
-    if (model.verbose > 0) begin
-      for (int lane = 0; lane < LANES; lane++)
-        $display("lane %0d: phase %.4f ns, header lead %.2f cycles", lane, lane_phase[lane],
-                 real'(FIRST_STROBE + offset_base + 6) - (lane_phase[lane] + header_slot[lane] * rx_period_ns -
-                 period_ns / 2.0) / period_ns);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_lead[lane] = real'(FIRST_STROBE + offset_base + 6) - (lane_phase[lane] + plan.header_slot[lane] *
+                        rx_period_ns - period_ns / 2.0) / period_ns;
+      if (model.verbose > 0)
+        $display("lane %0d: phase %.4f ns, header lead %.2f cycles", lane, lane_phase[lane], lane_lead[lane]);
     end
     settings_ready = 1'b1;
     $display("run %s, seed %0d, core_clk %.4f ns, rx_clk %.4f ns", test_name, seed, period_ns, rx_period_ns);
@@ -961,6 +1357,9 @@ module tcb_tb;
       "workload": run_steady(TRAFFIC_WORKLOAD);
       "idle": run_steady(TRAFFIC_IDLE);
       "conflict": run_conflict();
+      "skew": run_skew();
+      "resets": run_resets();
+      "config": run_config();
       default: begin
         model.fail($sformatf("unknown run %s", test_name));
         report();

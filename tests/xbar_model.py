@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+"""Cycle model of the crossbar's two-slot arbitration, for drop rates of cell tables."""
+
+import argparse
+import random
+
+WORD_CYCLE = [(15 * k + 3) // 4 for k in range(8)]
+CELL_WORD = [1, 1, 2, 3, 3, 4, 5, 5, 6]
+LANES = 32
+STREAMS = 16
+BANKS = 16
+SLOTS = 8
+WINDOW = 30
+PERIOD = 30
+
+
+def stream_arrivals(table):
+    """Cycle at which each cell reaches its queue, relative to the first window cycle.
+
+    A pipe takes the cells of a word from both of its lanes at the word's cycle and hands
+    out one per cycle, so the first cell of word 1 arrives as the window opens.
+    """
+    arrivals = [[] for _ in range(STREAMS)]
+    for stream in range(STREAMS):
+        lanes = (2 * stream, 2 * stream + 1)
+        free_at = 0
+        for word in range(1, 7):
+            taken = WORD_CYCLE[word] - WORD_CYCLE[1]
+            for lane in lanes:
+                for cell, cell_word in enumerate(CELL_WORD):
+                    bank = table[lane][cell]
+                    if cell_word != word or bank is None:
+                        continue
+                    cycle = max(taken, free_at)
+                    free_at = cycle + 1
+                    arrivals[stream].append((cycle, bank))
+    return arrivals
+
+
+class Crossbar:
+    def __init__(self):
+        self.slots = [[None] * SLOTS for _ in range(STREAMS)]
+        self.pointer = [0] * BANKS
+        self.granted_last = []
+        self.freeing = []
+        self.drops = {}
+        self.binned = {}
+
+    def count(self, store, bx, bank):
+        store[(bx, bank)] = store.get((bx, bank), 0) + 1
+
+    def step(self, cycle, arriving):
+        # A slot granted two cycles ago is free again. The one granted in the cycle before is
+        # still valid and visible, but no bank may grant it.
+        for stream, slot in self.freeing:
+            self.slots[stream][slot] = None
+        self.freeing = self.granted_last
+        self.granted_last = []
+
+        # Cells of a closed window leave at one per queue per cycle
+        for stream in range(STREAMS):
+            for slot in range(SLOTS):
+                cell = self.slots[stream][slot]
+                if cell is not None and cycle > cell[0] * PERIOD + WINDOW - 1 and cell[2] != "granted":
+                    self.count(self.drops, cell[0], cell[1])
+                    self.slots[stream][slot] = None
+                    break
+
+        # Arrivals take the lowest free slot, or are dropped at a full queue
+        for stream, bx, bank in arriving:
+            queue = self.slots[stream]
+            if cycle > bx * PERIOD + WINDOW - 1:
+                self.count(self.drops, bx, bank)
+                continue
+            for slot in range(SLOTS):
+                if queue[slot] is None:
+                    queue[slot] = (bx, bank, "queued")
+                    break
+            else:
+                self.count(self.drops, bx, bank)
+
+        # Each bank picks round robin over the first two valid slots of every queue
+        grants = []
+        for bank in range(BANKS):
+            candidates = []
+            for stream in range(STREAMS):
+                seen = 0
+                for slot in range(SLOTS):
+                    cell = self.slots[stream][slot]
+                    if cell is None:
+                        continue
+                    seen += 1
+                    if seen > 2:
+                        break
+                    bx, cell_bank, state = cell
+                    open_window = bx * PERIOD <= cycle <= bx * PERIOD + WINDOW - 1
+                    if cell_bank == bank and state == "queued" and open_window:
+                        candidates.append((stream, slot))
+            if not candidates:
+                continue
+            order = sorted(candidates, key=lambda c: ((c[0] - self.pointer[bank]) % STREAMS, c[1]))
+            stream, slot = order[0]
+            self.pointer[bank] = (stream + 1) % STREAMS
+            grants.append((bank, stream, slot))
+        for bank, stream, slot in grants:
+            bx = self.slots[stream][slot][0]
+            self.slots[stream][slot] = (bx, bank, "granted")
+            self.granted_last.append((stream, slot))
+            self.count(self.binned, bx, bank)
+
+
+def run(tables):
+    """Run BXs back to back, one table each, and return the cells dropped per BX."""
+    events = {}
+    for bx, table in enumerate(tables):
+        for stream, cells in enumerate(stream_arrivals(table)):
+            for cycle, bank in cells:
+                events.setdefault(bx * PERIOD + cycle, []).append((stream, bx, bank))
+    crossbar = Crossbar()
+    for cycle in range(len(tables) * PERIOD + 3 * PERIOD):
+        crossbar.step(cycle, events.get(cycle, []))
+    dropped = [0] * len(tables)
+    for (bx, _), count in crossbar.drops.items():
+        dropped[bx] += count
+    return dropped
+
+
+def workload_table():
+    return [[(9 * lane + cell) % 16 for cell in range(9)] for lane in range(LANES)]
+
+
+def random_table(rng):
+    banks = [index % 16 for index in range(288)]
+    rng.shuffle(banks)
+    return [[banks[9 * lane + cell] for cell in range(9)] for lane in range(LANES)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tables", type=int, default=2000, help="random tables to try")
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    alone = run([workload_table()])[0]
+    steady = run([workload_table()] * 20)
+    print(f"workload table: {alone} dropped alone, {sum(steady)} in 20 BXs back to back")
+
+    rng = random.Random(args.seed)
+    tables = [random_table(rng) for _ in range(args.tables)]
+    for name, drops in (("alone", [run([t])[0] for t in tables]), ("back to back", run(tables))):
+        losing = sum(1 for d in drops if d > 0)
+        print(f"random tables {name}: {losing} of {len(drops)} drop cells ({100.0 * losing / len(drops):.1f}%), "
+              f"{sum(drops) / len(drops):.2f} cells dropped per BX on average, at most {max(drops)}")
+
+
+if __name__ == "__main__":
+    main()
