@@ -91,6 +91,8 @@ module lane_rx #(
   logic          write_reset;
   logic [31:0]   data_in;
   logic          frame_in;
+  logic          data_frame;
+  logic [31:0]   entry_data;
   logic [2:0]    word_gap;
   logic          framed;
   logic [1:0]    good_count;
@@ -179,6 +181,7 @@ module lane_rx #(
     if (write_reset) begin
       word_gap <= 3'd0;
       framed <= 1'b0;
+      data_frame <= 1'b0;
       good_count <= 2'd0;
       bad_once <= 1'b0;
       lock <= 1'b0;
@@ -189,6 +192,7 @@ module lane_rx #(
       if (frame_in) begin
         word_gap <= 3'd0;
         framed <= 1'b1;
+        data_frame <= (data_in[31:30] == 2'b10);
       end else begin
         word_gap <= word_gap + 3'd1;
       end
@@ -205,6 +209,10 @@ module lane_rx #(
     end
   end
 
+  // Words 1 to 7 of an idle frame carry nothing that is read, so they are
+  // written as zeros to keep the entries quiet while the lanes idle.
+  assign entry_data = (frame_in || data_frame) ? data_in : 32'd0;
+
   // Buffer entries, one clock gate each
   logic [32:0] entry [EB_DEPTH];
 
@@ -220,7 +228,7 @@ module lane_rx #(
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= {frame_in, data_in};
+      word <= {frame_in, entry_data};
     end
 
     assign entry[i] = word;

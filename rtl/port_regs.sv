@@ -49,8 +49,10 @@ module port_regs (
     READ_REPLY = 2'd3
   } mode_t;
 
-  // Input stage: one word, so ready can be registered. Ready drops already
-  // when rst reaches the pin, so that no word is accepted into the reset.
+  // Input stage: one word, so ready can be registered. Ready rises only in
+  // the cycle after a valid word is offered, so that the input register is
+  // clocked only for a transfer, and it stays low from the cycle in which rst
+  // reaches the pin, so that no word is accepted into the reset.
   logic        in_valid;
   logic [31:0] in_data;
   logic        in_consume;
@@ -66,14 +68,21 @@ module port_regs (
       cfg_in_ready <= 1'b0;
     end else begin
       in_valid <= in_valid_next;
-      cfg_in_ready <= !in_valid_next && !rst_early;
+      cfg_in_ready <= cfg_in_valid && !in_valid_next && !rst_early;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_transfer) begin
-      in_data <= cfg_in_data;
-    end
+  logic input_clk;
+
+  clock_gate u_input_gate (
+    .clk        (clk),
+    .enable     (cfg_in_ready),
+    .test_enable(scan_en),
+    .gated_clk  (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    in_data <= cfg_in_data;
   end
 
   // Header fields
