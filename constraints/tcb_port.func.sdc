@@ -104,10 +104,10 @@ foreach lane {0 1 2 3} {
 }
 
 # Scan hops between clocks
-# Once the chains are stitched, a chain steps between its lane's rx_clk and core_clk, and may end on a
-# lane register. Such a step never captures in func, where scan_en = 0, but it is still a path between
-# clocks, so we find each one (a scan input or scan_out fed from a register of another clock) and give
-# it the crossing bound.
+# Once the chains are stitched, each chain steps once between its lane's rx_clk and core_clk. Such a
+# step never captures in func, where scan_en = 0, but it is still a path between clocks, so we find each
+# scan input fed from a register of another clock and give it the crossing bound. scan_out is searched
+# too, although a chain that ends on a lane register also fails the crossing check.
 set hops {}
 foreach end [concat [get_pins -quiet */SI] [get_ports scan_out*]] {
   if {[get_property $end direction] eq "output"} {
