@@ -137,6 +137,7 @@ foreach class [lsort [dict keys $classes]] {
 set watched {
   queue_to_bank    {queue arbiter}
   bank_to_queue    {arbiter queue}
+  queue_to_drops   {queue xbar}
   ram_to_bank      {ram bank}
   bank_forward     {bank bank}
   arbiter_to_bank  {arbiter bank}
