@@ -11,20 +11,28 @@ figures and the worst paths of every clock, and the records quote them.
 Table of runs
 -------------
 
-================================  ========  ================  ========  ========  ====  ========  ===  ==========
-Run                               Level     Stage reached     WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)
-================================  ========  ================  ========  ========  ====  ========  ===  ==========
-``port_scan_domains``, before     tcb_port  detailed place    -183.2    -4,448.2  met   n/k       --   3,181.9
-``port_scan_domains``, after      tcb_port  detailed place    -187.5    -4,892.4  met   n/k       --   3,185.8
-``port_dont_use``, before         tcb_port  placement repair  -246.7    -6,237.2  met   n/k       --   3,167.3
-``port_dont_use``, after          tcb_port  placement repair  -254.6    -6,695.5  met   0.100     --   3,170.0
-``port_first_placement``, before  tcb_port  placement repair  -149.6    -964.9    met   0.098     --   3,048.1
-``port_first_placement``, after   tcb_port  placement repair  +37.1     0         met   0.100     --   3,053.7
-================================  ========  ================  ========  ========  ====  ========  ===  ==========
+================================  ===========  ================  ========  ========  ====  ========  ===  ==========
+Run                               Level        Stage reached     WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)
+================================  ===========  ================  ========  ========  ====  ========  ===  ==========
+``port_scan_domains``, before     tcb_port     detailed place    -183.2    -4,448.2  met   n/k       --   3,181.9
+``port_scan_domains``, after      tcb_port     detailed place    -187.5    -4,892.4  met   n/k       --   3,185.8
+``port_dont_use``, before         tcb_port     placement repair  -246.7    -6,237.2  met   n/k       --   3,167.3
+``port_dont_use``, after          tcb_port     placement repair  -254.6    -6,695.5  met   0.100     --   3,170.0
+``port_first_placement``, before  tcb_port     placement repair  -149.6    -964.9    met   0.098     --   3,048.1
+``port_first_placement``, after   tcb_port     placement repair  +37.1     0         met   0.100     --   3,053.7
+``top_first_placement``, before   bassoon_tcb  detailed place    -106.8    -4,313.7  met   0.100     --   7,772.0
+``top_first_placement``, after    bassoon_tcb  placement repair  +77.0     0         met   0.100     --   7,926.5
+================================  ===========  ================  ========  ========  ====  ========  ===  ==========
 
 No run has been routed yet, so there is no DRC count. Area is the area of
 the placed standard cells, taps and end caps aside. The overflow of global
 placement was not kept for the first three runs (n/k).
+
+For the top, WNS and TNS are those of the paths that ``core_clk`` launches.
+They leave out the 32 ``scan_out`` ends that the partitions' ``rx_clk``
+flops launch in ``func``, at -343.7 ps, which ``top_first_placement.rst``
+explains. The top's figures rest on early views of the partition and on the
+RAM's typical view, so they are estimates.
 
 Cell counts
 -----------
