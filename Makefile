@@ -160,14 +160,14 @@ picture-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
 	PICTURE_LEFS="$(CELL_LEFS) $$(MACRO_LEFS_$(1))" PICTURE_DEF=$(BUILD_DIR)/$(1)/$(1)_placed.def PICTURE_PNG=runs/$(1)_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD_DIR)/$(1)/picture.log 2>&1
 
-.PHONY: eqcheck-$(1)
-eqcheck-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DIR)/synth/$(1).v
-	rm -rf $$($(1)_DIR)/eqcheck
-	mkdir -p $$($(1)_DIR)/eqcheck/in
-	cp -r $$($(1)_DIR)/synth/stages $$($(1)_DIR)/eqcheck/in/stages
+.PHONY: equivalence-$(1)
+equivalence-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DIR)/synth/$(1).v
+	rm -rf $$($(1)_DIR)/equivalence
+	mkdir -p $$($(1)_DIR)/equivalence/in
+	cp -r $$($(1)_DIR)/synth/stages $$($(1)_DIR)/equivalence/in/stages
 	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=equivalence_netlist \
-	  CHECK_ODB=$$(abspath $$<) EQUIV_NETLIST=$(BUILD_REAL)/$(1)/eqcheck/in/net.v > $$($(1)_DIR)/eqcheck/netlist.log
-	$$(call equivalence_check,$(1),$(BUILD_REAL)/$(1)/eqcheck,$(RTL_$(1)),$(BLACKBOXES_$(1)),$(SLOW_LIBS),$(CLOCKS_$(1)))
+	  CHECK_ODB=$$(abspath $$<) EQUIV_NETLIST=$(BUILD_REAL)/$(1)/equivalence/in/net.v > $$($(1)_DIR)/equivalence/netlist.log
+	$$(call equivalence_check,$(1),$(BUILD_REAL)/$(1)/equivalence,$(RTL_$(1)),$(BLACKBOXES_$(1)),$(SLOW_LIBS),$(CLOCKS_$(1)))
 
 .PHONY: clean-$(1)
 clean-$(1):
@@ -197,7 +197,7 @@ ci:
 	$(MAKE) gp-tcb_port
 	$(MAKE) check-flow-tcb_port
 	$(MAKE) check-floorplan-tcb_port
-	$(MAKE) eqcheck-tcb_port
+	$(MAKE) equivalence-tcb_port
 	$(MAKE) test-checks
 
 # Each check must fail on its bad input from tests/cases
