@@ -1,8 +1,9 @@
-// Grant logic of one bank. In every cycle of its window the bank picks, round robin, one of
-// the 32 shown slots that holds a cell of its phi column and of the window's parity. The
-// grant is registered and goes back to the queue as a pop; in the same cycle the cell's
-// row and energy are taken from the queue into the update register. The slot granted in
-// the cycle before is masked, because its queue still shows it until the pop.
+// Grant logic of one bank. Each queue shows two cells, and the bank takes, round robin over
+// the queues, one shown cell of its phi column that the queue marks eligible for the open
+// window, the lower position of a queue first. The grant is a registered one-hot over the
+// 32 positions. It pops the cell in the next cycle, while the cell's row and energy move
+// into the update register. The granted cell is still shown until its pop, and it may have
+// changed position by then, so the bank skips that whole queue for one cycle.
 module bank_arbiter
   import tcb_pkg::*;
 #(
@@ -11,19 +12,13 @@ module bank_arbiter
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
-  input  logic                          window_open,
   input  logic                          window_parity,
 
-  input  logic [2*STREAMS-1:0]          shown_valid,
-  input  logic [2*STREAMS-1:0][2:0]     shown_slot,
+  input  logic [2*STREAMS-1:0]          shown_eligible,
   input  logic [2*STREAMS-1:0][3:0]     shown_bank,
-  input  logic [2*STREAMS-1:0]          shown_parity,
   input  logic [2*STREAMS-1:0][19:0]    shown_cell,
 
-  output logic                          grant_valid,
-  output logic [3:0]                    grant_queue,
-  output logic [2:0]                    grant_slot,
-  output logic                          grant_parity,
+  output logic [2*STREAMS-1:0]          grant,
 
   output logic                          update_valid,
   output logic                          update_ram,
@@ -31,85 +26,70 @@ module bank_arbiter
   output logic [ENERGY_BITS-1:0]        update_energy
 );
 
-  localparam int CANDIDATES = 2 * STREAMS;
-
-  logic [4:0] grant_index;
-  logic [4:0] last_index;
-
-  assign grant_queue = grant_index[4:1];
-
-  // Requests
-  logic [CANDIDATES-1:0] request;
+  logic               grant_any;
+  logic               grant_parity;
+  logic [STREAMS-1:0] granted_queue;
 
   always_comb begin
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      logic repeated;
-      repeated = grant_valid && grant_index[4:1] == 4'(candidate / 2) && grant_slot == shown_slot[candidate];
-      request[candidate] = window_open && shown_valid[candidate] && !repeated
-                           && shown_bank[candidate] == 4'(BANK) && shown_parity[candidate] == window_parity;
+    for (int queue = 0; queue < STREAMS; queue++) begin
+      granted_queue[queue] = grant[2*queue] || grant[2*queue+1];
     end
   end
 
-  // Round robin from the candidate after the last grant
-  logic [CANDIDATES-1:0] upper_mask;
-  logic [CANDIDATES-1:0] upper_request;
-  logic [CANDIDATES-1:0] pick_from;
-  logic [CANDIDATES-1:0] pick;
-  logic [4:0]            pick_index;
-
-  assign upper_mask = ~((CANDIDATES'(2) << last_index) - 1'b1);
-  assign upper_request = request & upper_mask;
-  assign pick_from = upper_request != '0 ? upper_request : request;
-  assign pick = pick_from & (~pick_from + 1'b1);
+  // Requests per queue, the lower position first
+  logic [STREAMS-1:0] request;
+  logic [STREAMS-1:0] take_second;
 
   always_comb begin
-    pick_index = '0;
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      if (pick[candidate]) begin
-        pick_index |= 5'(candidate);
+    for (int queue = 0; queue < STREAMS; queue++) begin
+      logic [1:0] wanted;
+      for (int position = 0; position < 2; position++) begin
+        wanted[position] = shown_eligible[2*queue+position] && shown_bank[2*queue+position] == 4'(BANK);
       end
+      request[queue] = wanted != 2'b00 && !granted_queue[queue];
+      take_second[queue] = !wanted[0];
     end
   end
 
-  // Grant register
-  logic [2:0] pick_slot;
+  // Round robin over the queues, from the one after the queue granted in the cycle before.
+  // After a cycle without a grant the search starts at queue 0.
+  logic [STREAMS-1:0]   priority_mask;
+  logic [2*STREAMS-1:0] both;
+  logic [2*STREAMS-1:0] first_of_both;
+  logic [STREAMS-1:0]   pick;
 
   always_comb begin
-    pick_slot = '0;
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      if (pick[candidate]) begin
-        pick_slot |= shown_slot[candidate];
-      end
+    for (int queue = 0; queue < STREAMS; queue++) begin
+      priority_mask[queue] = (granted_queue & ((STREAMS'(1) << queue) - 1'b1)) != '0;
     end
   end
+
+  assign both = {request, request & priority_mask};
+  assign first_of_both = both & (~both + 1'b1);
+  assign pick = first_of_both[STREAMS-1:0] | first_of_both[2*STREAMS-1:STREAMS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant_valid <= 1'b0;
-      last_index <= 5'(CANDIDATES - 1);
+      grant <= '0;
+      grant_any <= 1'b0;
+      grant_parity <= 1'b0;
     end else begin
-      grant_valid <= request != '0;
-      if (request != '0) begin
-        last_index <= pick_index;
+      for (int queue = 0; queue < STREAMS; queue++) begin
+        grant[2*queue] <= pick[queue] && !take_second[queue];
+        grant[2*queue+1] <= pick[queue] && take_second[queue];
       end
+      grant_any <= request != '0;
+      grant_parity <= window_parity;
     end
   end
 
-  always_ff @(posedge clk) begin
-    grant_index <= pick_index;
-    grant_slot <= pick_slot;
-    grant_parity <= window_parity;
-  end
-
-  // Update register, loaded from the granted queue position
+  // Update register, loaded from the granted position
   logic [19:0] granted_cell;
 
   always_comb begin
     granted_cell = '0;
-    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
-      if (grant_index == 5'(candidate)) begin
-        granted_cell = shown_cell[candidate];
-      end
+    for (int candidate = 0; candidate < 2 * STREAMS; candidate++) begin
+      granted_cell |= shown_cell[candidate] & {20{grant[candidate]}};
     end
   end
 
@@ -117,7 +97,7 @@ module bank_arbiter
 
   clock_gate u_update_gate (
     .clk        (clk),
-    .enable     (grant_valid),
+    .enable     (grant_any),
     .test_enable(scan_en),
     .gated_clk  (update_clk)
   );
@@ -126,7 +106,7 @@ module bank_arbiter
     if (rst) begin
       update_valid <= 1'b0;
     end else begin
-      update_valid <= grant_valid;
+      update_valid <= grant_any;
     end
   end
 
@@ -136,8 +116,7 @@ module bank_arbiter
     update_energy <= granted_cell[14:0];
   end
 
-  grant_in_window : assert property (@(posedge clk) disable iff (rst)
-    request != '0 |-> window_open && shown_parity[pick_index] == window_parity
-                      && shown_bank[pick_index] == 4'(BANK));
+  grant_one_hot : assert property (@(posedge clk) disable iff (rst)
+    $onehot0(grant) && (grant != '0) == grant_any);
 
 endmodule

@@ -129,6 +129,8 @@ module bassoon_tcb
   );
 
   // Timing
+  localparam int COLUMNS = 4;
+
   logic                             rst_west;
   logic [4:0]                       release_offset;
   logic                             release_offset_write;
@@ -138,49 +140,74 @@ module bassoon_tcb
   logic [11:0]                      bx_count;
   logic [15:0]                      bx_skipped;
   logic [15:0]                      strobe_errors;
+  logic [COLUMNS-1:0]               column_rst;
+  logic [COLUMNS-1:0]               column_release;
+  logic [COLUMNS-1:0][3:0]          column_tag;
+  logic [COLUMNS-1:0][1:0]          column_live;
+  logic [COLUMNS-1:0]               column_window_open_next;
+  logic [COLUMNS-1:0]               column_window_parity_next;
+  logic [COLUMNS-1:0]               column_window_parity;
+  logic [COLUMNS-1:0]               column_readout_read;
+  logic [COLUMNS-1:0]               column_readout_ram;
+  logic [COLUMNS-1:0][4:0]          column_readout_row;
+  logic [COLUMNS-1:0]               column_readout_show;
+  logic [11:0]                      hist_number;
+
+  bx_timing #(
+    .COLUMNS(COLUMNS)
+  ) u_bx_timing (
+    .clk                      (clk),
+    .rst                      (rst),
+    .bx_strobe                (bx_strobe),
+    .rst_west                 (rst_west),
+    .release_offset           (release_offset),
+    .release_offset_write     (release_offset_write),
+    .bx_load                  (bx_load),
+    .bx_load_write            (bx_load_write),
+    .bx_last                  (bx_last),
+    .bx_count                 (bx_count),
+    .bx_skipped               (bx_skipped),
+    .strobe_errors            (strobe_errors),
+    .column_rst               (column_rst),
+    .column_release           (column_release),
+    .column_tag               (column_tag),
+    .column_live              (column_live),
+    .column_window_open_next  (column_window_open_next),
+    .column_window_parity_next(column_window_parity_next),
+    .column_window_parity     (column_window_parity),
+    .column_readout_read      (column_readout_read),
+    .column_readout_ram       (column_readout_ram),
+    .column_readout_row       (column_readout_row),
+    .column_readout_show      (column_readout_show),
+    .hist_number              (hist_number)
+  );
+
+  // Partition p and its two queues sit in column p mod 4, bank b in column b / 4
   logic [PARTITIONS-1:0]            port_rst;
   logic [PARTITIONS-1:0]            port_release;
   logic [PARTITIONS-1:0][3:0]       port_tag;
-  logic [PARTITIONS-1:0][1:0]       port_live;
   logic [BANKS-1:0]                 bank_rst;
-  logic [BANKS-1:0]                 bank_window_open;
   logic [BANKS-1:0]                 bank_window_parity;
   logic [BANKS-1:0]                 bank_readout_read;
   logic [BANKS-1:0]                 bank_readout_ram;
   logic [BANKS-1:0][4:0]            bank_readout_row;
   logic [BANKS-1:0]                 bank_readout_show;
-  logic                             hist_rst;
-  logic                             hist_show;
-  logic [11:0]                      hist_number;
 
-  bx_timing u_bx_timing (
-    .clk                 (clk),
-    .rst                 (rst),
-    .bx_strobe           (bx_strobe),
-    .rst_west            (rst_west),
-    .release_offset      (release_offset),
-    .release_offset_write(release_offset_write),
-    .bx_load             (bx_load),
-    .bx_load_write       (bx_load_write),
-    .bx_last             (bx_last),
-    .bx_count            (bx_count),
-    .bx_skipped          (bx_skipped),
-    .strobe_errors       (strobe_errors),
-    .port_rst            (port_rst),
-    .port_release        (port_release),
-    .port_tag            (port_tag),
-    .port_live           (port_live),
-    .bank_rst            (bank_rst),
-    .bank_window_open    (bank_window_open),
-    .bank_window_parity  (bank_window_parity),
-    .bank_readout_read   (bank_readout_read),
-    .bank_readout_ram    (bank_readout_ram),
-    .bank_readout_row    (bank_readout_row),
-    .bank_readout_show   (bank_readout_show),
-    .hist_rst            (hist_rst),
-    .hist_show           (hist_show),
-    .hist_number         (hist_number)
-  );
+  always_comb begin
+    for (int port = 0; port < PARTITIONS; port++) begin
+      port_rst[port] = column_rst[port % COLUMNS];
+      port_release[port] = column_release[port % COLUMNS];
+      port_tag[port] = column_tag[port % COLUMNS];
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_rst[bank] = column_rst[bank / COLUMNS];
+      bank_window_parity[bank] = column_window_parity[bank / COLUMNS];
+      bank_readout_read[bank] = column_readout_read[bank / COLUMNS];
+      bank_readout_ram[bank] = column_readout_ram[bank / COLUMNS];
+      bank_readout_row[bank] = column_readout_row[bank / COLUMNS];
+      bank_readout_show[bank] = column_readout_show[bank / COLUMNS];
+    end
+  end
 
   // Partitions
   logic [PARTITIONS-1:0][1:0]         cell_valid;
@@ -469,7 +496,7 @@ module bassoon_tcb
   assign unused_scan_in = ^scan_in[35:32];
 
   // Configuration
-  logic [BANKS-1:0][5:0] drop_count;
+  logic [BANKS-1:0][4:0] drop_count;
   logic [BANKS-1:0]      drop_active;
 
   cfg_hub u_cfg_hub (
@@ -500,10 +527,11 @@ module bassoon_tcb
     .drop_active         (drop_active)
   );
 
-  // Crossbar. Stream s of partition p is stream 2p + s, and its queue shares the
-  // partition's copies of rst and the window flags.
+  // Crossbar. Stream s of partition p is stream 2p + s.
   logic [STREAMS-1:0]                  queue_rst;
   logic [STREAMS-1:0][1:0]             queue_live;
+  logic [STREAMS-1:0]                  queue_window_open;
+  logic [STREAMS-1:0]                  queue_window_parity;
   logic [BANKS-1:0]                    update_valid;
   logic [BANKS-1:0]                    update_ram;
   logic [BANKS-1:0][4:0]               update_row;
@@ -511,28 +539,31 @@ module bassoon_tcb
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      queue_rst[stream] = port_rst[stream / 2];
-      queue_live[stream] = port_live[stream / 2];
+      queue_rst[stream] = column_rst[(stream / 2) % COLUMNS];
+      queue_live[stream] = column_live[(stream / 2) % COLUMNS];
+      queue_window_open[stream] = column_window_open_next[(stream / 2) % COLUMNS];
+      queue_window_parity[stream] = column_window_parity_next[(stream / 2) % COLUMNS];
     end
   end
 
   cell_xbar u_cell_xbar (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .queue_rst    (queue_rst),
-    .queue_live   (queue_live),
-    .cell_valid   (cell_valid),
-    .cell_parity  (cell_bx_parity),
-    .cell_data    (cell_data),
-    .bank_rst     (bank_rst),
-    .window_open  (bank_window_open),
-    .window_parity(bank_window_parity),
-    .update_valid (update_valid),
-    .update_ram   (update_ram),
-    .update_row   (update_row),
-    .update_energy(update_energy),
-    .drop_count   (drop_count),
-    .drop_active  (drop_active)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .queue_rst          (queue_rst),
+    .queue_live         (queue_live),
+    .queue_window_open  (queue_window_open),
+    .queue_window_parity(queue_window_parity),
+    .cell_valid         (cell_valid),
+    .cell_parity        (cell_bx_parity),
+    .cell_data          (cell_data),
+    .bank_rst           (bank_rst),
+    .window_parity      (bank_window_parity),
+    .update_valid       (update_valid),
+    .update_ram         (update_ram),
+    .update_row         (update_row),
+    .update_energy      (update_energy),
+    .drop_count         (drop_count),
+    .drop_active        (drop_active)
   );
 
   // Accumulator banks, phi column b in bank b
@@ -560,11 +591,11 @@ module bassoon_tcb
   // Histogram output
   hist_out u_hist_out (
     .clk       (clk),
-    .rst       (hist_rst),
+    .rst       (column_rst[COLUMNS-1]),
     .scan_en   (scan_en),
     .bank_word (bank_word),
     .bank_load (bank_load),
-    .show      (hist_show),
+    .show      (column_readout_show[COLUMNS-1]),
     .number    (hist_number),
     .hist_data (hist_data),
     .hist_bx   (hist_bx),

@@ -2,11 +2,13 @@
 // BX apart, keeps the BX count and releases each accepted BX RELEASE_OFFSET + 6 cycles
 // after its strobe. From each release it runs the bank schedule: the grant window, the
 // readout of the BX's RAM and the histogram output. Every signal toward the partitions,
-// queues and banks leaves through two more registers, one per column and one per user,
-// so that all of them see rst, bx_release and bx_tag in the same cycle.
+// queues and banks leaves through one register per column of the floorplan, so that all
+// of them see rst, bx_release and bx_tag in the same cycle.
 module bx_timing
   import tcb_pkg::*;
-(
+#(
+  parameter int COLUMNS = 4
+) (
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         bx_strobe,
@@ -22,34 +24,29 @@ module bx_timing
   output logic [15:0]                  bx_skipped,
   output logic [15:0]                  strobe_errors,
 
-  output logic [PARTITIONS-1:0]        port_rst,
-  output logic [PARTITIONS-1:0]        port_release,
-  output logic [PARTITIONS-1:0][3:0]   port_tag,
-  output logic [PARTITIONS-1:0][1:0]   port_live,
-
-  output logic [BANKS-1:0]             bank_rst,
-  output logic [BANKS-1:0]             bank_window_open,
-  output logic [BANKS-1:0]             bank_window_parity,
-  output logic [BANKS-1:0]             bank_readout_read,
-  output logic [BANKS-1:0]             bank_readout_ram,
-  output logic [BANKS-1:0][4:0]        bank_readout_row,
-  output logic [BANKS-1:0]             bank_readout_show,
-
-  output logic                         hist_rst,
-  output logic                         hist_show,
+  output logic [COLUMNS-1:0]           column_rst,
+  output logic [COLUMNS-1:0]           column_release,
+  output logic [COLUMNS-1:0][3:0]      column_tag,
+  output logic [COLUMNS-1:0][1:0]      column_live,
+  output logic [COLUMNS-1:0]           column_window_open_next,
+  output logic [COLUMNS-1:0]           column_window_parity_next,
+  output logic [COLUMNS-1:0]           column_window_parity,
+  output logic [COLUMNS-1:0]           column_readout_read,
+  output logic [COLUMNS-1:0]           column_readout_ram,
+  output logic [COLUMNS-1:0][4:0]      column_readout_row,
+  output logic [COLUMNS-1:0]           column_readout_show,
   output logic [11:0]                  hist_number
 );
 
-  // The release leaves this block two cycles before the partitions see it, and bx_release
+  // The release leaves this block one cycle before the partitions see it, and bx_release
   // comes one cycle before R. Counted from the strobe register, a zero offset fires the
-  // release register in the second cycle after the strobe is accepted.
+  // release register in the third cycle after the strobe is accepted.
   localparam int SPACING = CYCLES_PER_BX;
   localparam int OFFSET_LIMIT = 29;
   localparam int GRANT_TO_READ = 2;
   localparam int GRANT_FIRST = WINDOW_FIRST - GRANT_TO_READ;
   localparam int WINDOW_CYCLES = WINDOW_LAST - WINDOW_FIRST + 1;
   localparam int READOUT_GAP = READOUT_FIRST - (WINDOW_LAST - GRANT_TO_READ) - 1;
-  localparam int COLUMNS = 4;
 
   // West-edge registers
   logic strobe;
@@ -178,7 +175,7 @@ module bx_timing
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 2; entry++) begin
       if (accept && !hold && tail == 1'(entry)) begin
-        pending_delay[entry] <= offset;
+        pending_delay[entry] <= offset + 5'd1;
         pending_number[entry] <= count_next;
       end else if (pending_delay[entry] != 5'd0) begin
         pending_delay[entry] <= pending_delay[entry] - 5'd1;
@@ -258,10 +255,18 @@ module bx_timing
 
   assign window_end = window_open && window_left == 5'd0;
 
+  // The queues decide eligibility a cycle ahead, so they get the window of the next cycle
+  logic window_open_next;
+  logic window_parity_next;
+
+  assign window_open_next = since_release == 6'(GRANT_FIRST - 1) || (window_open && !window_end);
+  assign window_parity_next = since_release == 6'(GRANT_FIRST - 1) ? parity : window_parity;
+
   always_ff @(posedge clk) begin
     if (rst_west) begin
       since_release <= '1;
       window_open <= 1'b0;
+      window_parity <= 1'b0;
       live <= 2'b00;
       gap_active <= 1'b0;
       readout_read <= 1'b0;
@@ -273,11 +278,8 @@ module bx_timing
         since_release <= since_release + 6'd1;
       end
 
-      if (since_release == 6'(GRANT_FIRST - 1)) begin
-        window_open <= 1'b1;
-      end else if (window_end) begin
-        window_open <= 1'b0;
-      end
+      window_open <= window_open_next;
+      window_parity <= window_parity_next;
 
       for (int ram = 0; ram < 2; ram++) begin
         if (release_pulse && parity != 1'(ram)) begin
@@ -307,7 +309,6 @@ module bx_timing
   always_ff @(posedge clk) begin
     if (since_release == 6'(GRANT_FIRST - 1)) begin
       window_left <= 5'(WINDOW_CYCLES - 1);
-      window_parity <= parity;
       window_number <= release_number;
     end else if (window_open) begin
       window_left <= window_left - 5'd1;
@@ -331,56 +332,23 @@ module bx_timing
     end
   end
 
-  // Column registers
-  logic [COLUMNS-1:0]       column_rst;
-  logic [COLUMNS-1:0]       column_release;
-  logic [COLUMNS-1:0][3:0]  column_tag;
-  logic [COLUMNS-1:0][1:0]  column_live;
-  logic [COLUMNS-1:0]       column_window_open;
-  logic [COLUMNS-1:0]       column_window_parity;
-  logic [COLUMNS-1:0]       column_readout_read;
-  logic [COLUMNS-1:0]       column_readout_ram;
-  logic [COLUMNS-1:0][4:0]  column_readout_row;
-  logic [COLUMNS-1:0]       column_readout_show;
-  logic [11:0]              column_number;
-
+  // Column registers. Partition p takes column p mod 4 and bank b column b / 4, and the
+  // histogram output takes the east column.
   always_ff @(posedge clk) begin
     for (int column = 0; column < COLUMNS; column++) begin
       column_rst[column] <= rst_west;
       column_release[column] <= release_pulse;
       column_tag[column] <= tag;
       column_live[column] <= live;
-      column_window_open[column] <= window_open;
+      column_window_open_next[column] <= window_open_next;
+      column_window_parity_next[column] <= window_parity_next;
       column_window_parity[column] <= window_parity;
       column_readout_read[column] <= readout_read;
       column_readout_ram[column] <= readout_ram;
       column_readout_row[column] <= readout_row;
       column_readout_show[column] <= readout_read && readout_valid;
     end
-    column_number <= readout_number;
-  end
-
-  // User registers: partition p sits in column p mod 4, bank b in column b / 4, and the
-  // histogram output at the east end
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < PARTITIONS; port++) begin
-      port_rst[port] <= column_rst[port % COLUMNS];
-      port_release[port] <= column_release[port % COLUMNS];
-      port_tag[port] <= column_tag[port % COLUMNS];
-      port_live[port] <= column_live[port % COLUMNS];
-    end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bank_rst[bank] <= column_rst[bank / COLUMNS];
-      bank_window_open[bank] <= column_window_open[bank / COLUMNS];
-      bank_window_parity[bank] <= column_window_parity[bank / COLUMNS];
-      bank_readout_read[bank] <= column_readout_read[bank / COLUMNS];
-      bank_readout_ram[bank] <= column_readout_ram[bank / COLUMNS];
-      bank_readout_row[bank] <= column_readout_row[bank / COLUMNS];
-      bank_readout_show[bank] <= column_readout_show[bank / COLUMNS];
-    end
-    hist_rst <= column_rst[COLUMNS-1];
-    hist_show <= column_readout_show[COLUMNS-1];
-    hist_number <= column_number;
+    hist_number <= readout_number;
   end
 
   window_spacing : assert property (@(posedge clk) disable iff (rst_west)

@@ -32,7 +32,7 @@ module cfg_hub
   input  logic [15:0]                 bx_skipped,
   input  logic [15:0]                 strobe_errors,
 
-  input  logic [BANKS-1:0][5:0]       drop_count,
+  input  logic [BANKS-1:0][4:0]       drop_count,
   input  logic [BANKS-1:0]            drop_active
 );
 
@@ -49,39 +49,45 @@ module cfg_hub
   localparam logic [11:0] ADDRESS_STROBE_ERRORS = 12'h006;
   localparam logic [11:0] ADDRESS_DROPS = 12'h010;
 
-  // Input buffer. Ready is registered, so it only promises room for one more word.
+  // Input register and a two-word buffer. Ready is registered, so it only promises room for
+  // the words already on their way.
+  logic [31:0]      request_word;
+  logic             request_taken;
   logic [1:0][31:0] buffer_word;
   logic [1:0]       buffer_count;
   logic             buffer_read;
   logic             buffer_write;
-  logic             buffer_take;
   logic [1:0]       buffer_count_next;
+  logic [2:0]       buffer_claimed;
 
-  assign buffer_take = cfg_req_valid && cfg_req_ready;
-  assign buffer_count_next = buffer_count + 2'(buffer_take) - 2'(buffer_read);
+  assign buffer_count_next = buffer_count + 2'(request_taken) - 2'(buffer_read);
+  assign buffer_claimed = 3'(buffer_count_next) + 3'(cfg_req_valid && cfg_req_ready);
 
-  // The ring nodes see rst three registers after the hub, so ready waits for them
+  // The ring nodes see rst two registers after the hub, so ready waits for them
   logic [2:0] ring_settle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      request_taken <= 1'b0;
       buffer_count <= '0;
       buffer_write <= 1'b0;
       cfg_req_ready <= 1'b0;
       ring_settle <= '1;
     end else begin
+      request_taken <= cfg_req_valid && cfg_req_ready;
       buffer_count <= buffer_count_next;
-      cfg_req_ready <= buffer_count_next < 2'd2 && ring_settle == 3'd0;
+      cfg_req_ready <= buffer_claimed < 3'd2 && ring_settle == 3'd0;
       ring_settle <= ring_settle << 1;
-      if (buffer_take) begin
+      if (request_taken) begin
         buffer_write <= !buffer_write;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_take) begin
-      buffer_word[buffer_write] <= cfg_req_data;
+    request_word <= cfg_req_data;
+    if (request_taken) begin
+      buffer_word[buffer_write] <= request_word;
     end
   end
 
@@ -132,6 +138,12 @@ module cfg_hub
   assign ring_out_taken = ring_out_valid && ring_out_ready;
   assign response_taken = cfg_rsp_valid && cfg_rsp_ready;
   assign ring_in_taken = ring_in_valid && ring_in_ready;
+
+  // The response words leave from registers through a select, so that cfg_rsp_ready only
+  // reaches the select and the state
+  logic [31:0] response_header;
+
+  assign cfg_rsp_data = response_body_next ? {1'b0, request_data} : response_header;
 
   logic        ring_response_header;
   logic [30:0] top_read_data;
@@ -226,7 +238,7 @@ module cfg_hub
       request_address <= word[CFG_ADDR_BITS-1:0];
       request_data <= '0;
       ring_out_data <= {1'b1, word[CFG_WRITE_BIT], word[CFG_HOP_LSB+:CFG_HOP_BITS], 14'd0, word[CFG_ADDR_BITS-1:0]};
-      cfg_rsp_data <= {1'b1, 1'b0, word[CFG_HOP_LSB+:CFG_HOP_BITS], 14'd0, word[CFG_ADDR_BITS-1:0]};
+      response_header <= {1'b1, 1'b0, word[CFG_HOP_LSB+:CFG_HOP_BITS], 14'd0, word[CFG_ADDR_BITS-1:0]};
     end
     if (buffer_read && !word_header && state == BODY) begin
       request_data <= word[30:0];
@@ -239,9 +251,6 @@ module cfg_hub
     end
     if (state == RING_SEND && ring_out_taken) begin
       ring_out_data <= {1'b0, request_data};
-    end
-    if (state == RESPOND && response_taken) begin
-      cfg_rsp_data <= {1'b0, request_data};
     end
 
     if (state != RING_SEND) begin

@@ -75,7 +75,7 @@ module hist_out
     logic                stage_clk;
     logic                output_clk;
     logic [SUM_BITS-1:0] stage_word;
-    logic [SUM_BITS-1:0] output_word;
+    logic [SUM_BITS-1:0] output_word_inverted;
 
     clock_gate u_stage_gate (
       .clk        (clk),
@@ -95,11 +95,13 @@ module hist_out
       stage_word <= bank_word[bank];
     end
 
+    // The output stage holds the complement, which the kit's flops, with an inverting
+    // output only, pass between the stages and to the port without an inverter
     always_ff @(posedge output_clk) begin
-      output_word <= stage_word;
+      output_word_inverted <= ~stage_word;
     end
 
-    assign hist_data[bank*SUM_BITS+:SUM_BITS] = output_word;
+    assign hist_data[bank*SUM_BITS+:SUM_BITS] = ~output_word_inverted;
   end
 
   hist_data_known : assert property (@(posedge clk) disable iff (rst)

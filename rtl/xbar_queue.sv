@@ -1,7 +1,8 @@
 // Queue of one cell stream, placed at the partition's stream pins. An arriving cell takes
 // the lowest free of eight fixed slots, and the first two valid slots are shown to every
-// bank from registers. A slot granted by a bank is popped one cycle after the grant. Cells
-// of a BX whose window has closed are dropped on arrival, or flushed one per cycle.
+// bank from registers, together with whether they may be granted in the coming cycle. A
+// granted position is popped in the cycle after the grant. Cells of a closed window are
+// dropped on arrival or flushed.
 module xbar_queue
   import tcb_pkg::*;
 #(
@@ -11,36 +12,36 @@ module xbar_queue
   input  logic                  rst,
   input  logic                  scan_en,
   input  logic [1:0]            live,
+  input  logic                  window_open_next,
+  input  logic                  window_parity_next,
 
   input  logic                  cell_valid,
   input  logic                  cell_parity,
   input  logic [CELL_BITS-1:0]  cell_data,
 
-  input  logic [SLOTS-1:0]      pop,
+  input  logic [1:0]            pop,
 
-  output logic [1:0]            shown_valid,
-  output logic [1:0][2:0]       shown_slot,
+  output logic [1:0]            shown_eligible,
   output logic [1:0][3:0]       shown_bank,
-  output logic [1:0]            shown_parity,
   output logic [1:0][19:0]      shown_cell,
 
-  output logic                  arrival_drop,
-  output logic [3:0]            arrival_drop_bank,
-  output logic                  flush_drop,
-  output logic [3:0]            flush_drop_bank,
-
-  output logic [SLOTS-1:0]      slot_parity
+  output logic                  drop,
+  output logic [3:0]            drop_bank
 );
 
   logic [SLOTS-1:0]     slot_valid;
-  logic [SLOTS-1:0]     free_slot;
+  logic [SLOTS-1:0]     slot_parity;
   logic [CELL_BITS-1:0] slot_cell [SLOTS];
+  logic [SLOTS-1:0]     free_slot;
   logic [1:0]           live_previous;
+  logic [1:0][2:0]      shown_slot;
   logic [1:0][2:0]      shown_slot_previous;
 
   // Only the lowest free slot is clocked, and it takes whatever the stream carries
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-    logic slot_clk;
+    logic                 slot_clk;
+    logic                 stored_parity;
+    logic [CELL_BITS-1:0] stored_cell;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -48,9 +49,6 @@ module xbar_queue
       .test_enable(scan_en),
       .gated_clk  (slot_clk)
     );
-
-    logic                 stored_parity;
-    logic [CELL_BITS-1:0] stored_cell;
 
     always_ff @(posedge slot_clk) begin
       stored_parity <= cell_parity;
@@ -62,43 +60,53 @@ module xbar_queue
   end
 
   // Arrival
-  logic                 full;
-  logic                 accepted;
-  logic [SLOTS-1:0]     write_slot;
+  logic             full;
+  logic             accepted;
+  logic             arrival_drop;
+  logic [SLOTS-1:0] write_slot;
 
   assign full = free_slot == '0;
-  assign accepted = cell_valid && live[cell_parity];
+  assign accepted = cell_valid && live[cell_parity] && !full;
+  assign arrival_drop = cell_valid && !accepted;
   assign write_slot = accepted ? free_slot : '0;
 
-  // Flush of closed windows, lowest slot first
-  logic [1:0]           flush_ready;
-  logic [SLOTS-1:0]     flushable;
-  logic [SLOTS-1:0]     flush_slot;
-
-  assign flush_ready = ~live & ~live_previous;
+  // Pops name the positions shown one cycle before the grant
+  logic [SLOTS-1:0] pop_slot;
 
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      flushable[slot] = slot_valid[slot] && flush_ready[slot_parity[slot]];
+    pop_slot = '0;
+    for (int position = 0; position < 2; position++) begin
+      if (pop[position]) begin
+        pop_slot[shown_slot_previous[position]] = 1'b1;
+      end
     end
   end
 
+  // Flush of closed windows, lowest slot first, in cycles without an arrival drop
+  logic [1:0]       flush_ready;
+  logic [SLOTS-1:0] flushable;
+  logic [SLOTS-1:0] flush_slot;
+
+  assign flush_ready = ~live & ~live_previous;
+  assign flushable = arrival_drop ? '0 : slot_valid & ((slot_parity & {SLOTS{flush_ready[1]}})
+                                                      | (~slot_parity & {SLOTS{flush_ready[0]}}));
   assign flush_slot = flushable & (~flushable + 1'b1);
 
-  // Next state and the slots shown in the next cycle
-  logic [SLOTS-1:0]     valid_next;
-  logic [SLOTS-1:0]     free_next;
-  logic [SLOTS-1:0]     first_next;
-  logic [SLOTS-1:0]     second_next;
-  logic [SLOTS-1:0]     rest_next;
+  // Next state, and the two slots shown in the next cycle
+  logic [SLOTS-1:0] valid_next;
+  logic [SLOTS-1:0] free_next;
+  logic [SLOTS-1:0] first_next;
+  logic [SLOTS-1:0] rest_next;
+  logic [SLOTS-1:0] second_next;
 
-  assign valid_next = (slot_valid & ~pop & ~flush_slot) | write_slot;
+  assign valid_next = (slot_valid & ~pop_slot & ~flush_slot) | write_slot;
   assign free_next = ~valid_next & (valid_next + 1'b1);
   assign first_next = valid_next & (~valid_next + 1'b1);
   assign rest_next = valid_next & ~first_next;
   assign second_next = rest_next & (~rest_next + 1'b1);
 
   logic [1:0][SLOTS-1:0] shown_next;
+  logic [1:0]            shown_valid_next;
   logic [1:0][2:0]       shown_slot_next;
   logic [1:0][3:0]       shown_bank_next;
   logic [1:0]            shown_parity_next;
@@ -106,8 +114,10 @@ module xbar_queue
   assign shown_next[0] = first_next;
   assign shown_next[1] = second_next;
 
+  // A slot written in this cycle still shows the stream's cell in the mux below
   always_comb begin
     for (int position = 0; position < 2; position++) begin
+      shown_valid_next[position] = shown_next[position] != '0;
       shown_slot_next[position] = '0;
       shown_bank_next[position] = '0;
       shown_parity_next[position] = 1'b0;
@@ -131,20 +141,21 @@ module xbar_queue
       slot_valid <= '0;
       free_slot <= SLOTS'(1);
       live_previous <= 2'b00;
-      shown_valid <= 2'b00;
+      shown_eligible <= 2'b00;
     end else begin
       slot_valid <= valid_next;
       free_slot <= free_next;
       live_previous <= live;
-      shown_valid[0] <= first_next != '0;
-      shown_valid[1] <= second_next != '0;
+      for (int position = 0; position < 2; position++) begin
+        shown_eligible[position] <= shown_valid_next[position] && window_open_next
+                                    && shown_parity_next[position] == window_parity_next;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     shown_slot <= shown_slot_next;
     shown_bank <= shown_bank_next;
-    shown_parity <= shown_parity_next;
     shown_slot_previous <= shown_slot;
   end
 
@@ -160,7 +171,7 @@ module xbar_queue
     end
   end
 
-  // Drops, one cycle after the event
+  // Drops, one per cycle, a cycle after the event
   logic [3:0] flush_bank;
 
   always_comb begin
@@ -174,26 +185,36 @@ module xbar_queue
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      arrival_drop <= 1'b0;
-      flush_drop <= 1'b0;
+      drop <= 1'b0;
     end else begin
-      arrival_drop <= cell_valid && !(accepted && !full);
-      flush_drop <= flush_slot != '0;
+      drop <= arrival_drop || flush_slot != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    arrival_drop_bank <= cell_data[18:15];
-    flush_drop_bank <= flush_bank;
+    drop_bank <= arrival_drop ? cell_data[18:15] : flush_bank;
+  end
+
+  // Checks: pops take cells of the window open at their grant, and a full queue drops into
+  // the count
+  logic window_parity;
+  logic grant_parity;
+
+  always_ff @(posedge clk) begin
+    window_parity <= window_parity_next;
+    grant_parity <= window_parity;
   end
 
   pop_valid_slot : assert property (@(posedge clk) disable iff (rst)
-    (pop & ~slot_valid) == '0 && (pop & flush_slot) == '0);
+    (pop_slot & ~slot_valid) == '0 && (pop_slot & flush_slot) == '0);
+
+  pop_parity : assert property (@(posedge clk) disable iff (rst)
+    (pop_slot & (slot_parity ^ {SLOTS{grant_parity}})) == '0);
 
   pop_once : assert property (@(posedge clk) disable iff (rst)
-    (pop & slot_valid) != '0 |=> (slot_valid & $past(pop)) == '0);
+    pop_slot != '0 |=> (slot_valid & $past(pop_slot)) == '0);
 
   full_counted : assert property (@(posedge clk) disable iff (rst)
-    cell_valid && full |=> arrival_drop && arrival_drop_bank == $past(cell_data[18:15]));
+    cell_valid && full |=> drop && drop_bank == $past(cell_data[18:15]));
 
 endmodule
