@@ -51,6 +51,7 @@ BLACKBOXES_bassoon_tcb = tcb_port
 MACRO_LIBS_tcb_port =
 MACRO_LIBS_bassoon_tcb = $(LIB_DIR)/fakeregfile_32x46.lib
 CLOCKS_tcb_port = core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 scan_clk
+CLOCKS_bassoon_tcb = core_clk scan_clk $(addprefix rx_clk_,$(shell seq 0 31))
 
 # Hooks of each flow stage, as named in flow/LEVEL/config.mk
 HOOKS_1_synth =
@@ -167,7 +168,7 @@ equivalence-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DIR)/synth/$(1).v
 	cp -r $$($(1)_DIR)/synth/stages $$($(1)_DIR)/equivalence/in/stages
 	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/equivalence_netlist.tcl) RUN_LOG_NAME_STEM=equivalence_netlist \
 	  CHECK_ODB=$$(abspath $$<) EQUIV_NETLIST=$(BUILD_REAL)/$(1)/equivalence/in/net.v > $$($(1)_DIR)/equivalence/netlist.log
-	$$(call equivalence_check,$(1),$(BUILD_REAL)/$(1)/equivalence,$(RTL_$(1)),$(BLACKBOXES_$(1)),$(SLOW_LIBS),$(CLOCKS_$(1)))
+	$$(call equivalence_check,$(1),$(BUILD_REAL)/$(1)/equivalence,$(RTL_$(1)),$(BLACKBOXES_$(1)),$(SLOW_LIBS) $$(MACRO_LIBS_$(1)),$(CLOCKS_$(1)))
 
 .PHONY: clean-$(1)
 clean-$(1):
