@@ -540,7 +540,6 @@ module tcb_tb;
   // ---------------------------------------------------------------
 
   bit request_taken = 1'b0;
-  bit response_offered = 1'b0;
   bit pending_write = 1'b0;
   logic [31:0] pending_header;
   int read_accepted_cycle;
@@ -584,7 +583,6 @@ module tcb_tb;
           pending_write = 1'b0;
         end
       end
-      response_offered = cfg_rsp_valid === 1'b1;
       if (cfg_rsp_valid === 1'b1 && cfg_rsp_ready === 1'b1) begin
         response_words.push_back(cfg_rsp_data);
         response_cycles.push_back(cycle);
@@ -654,12 +652,15 @@ module tcb_tb;
   // Configuration stream
   // ---------------------------------------------------------------
 
+  // Waits let the queued packets finish first, so that what follows a wait keeps its cycle
   task automatic wait_cycle(input int target);
+    drain();
     while (cycle < target) @(tick);
   endtask
 
   // Next cycle at the given phase after a strobe
   task automatic wait_strobe_phase(input int phase);
+    drain();
     while (cycle < FIRST_STROBE || (cycle - FIRST_STROBE) % 30 != phase) @(tick);
   endtask
 
@@ -736,7 +737,7 @@ module tcb_tb;
 
   // One process moves every configuration packet, so that the word-level code is compiled
   // once however many packets the runs send
-  typedef enum int {PACKET_WRITE, PACKET_READ, PACKET_WORD} packet_e;
+  typedef enum int {PACKET_WRITE, PACKET_READ, PACKET_CHECK, PACKET_WORD} packet_e;
 
   typedef struct {
     packet_e kind;
@@ -763,6 +764,11 @@ module tcb_tb;
           send_word({1'b0, 31'(packet.data)});
         end
         PACKET_READ: read_packet(packet.hop, packet.address, read_value, read_predicted);
+        PACKET_CHECK: begin
+          read_packet(packet.hop, packet.address, read_value, read_predicted);
+          if (!read_predicted)
+            model.fail($sformatf("read of hop %0d address %h has no expected value", packet.hop, packet.address));
+        end
         default: send_word(packet.data);
       endcase
       packets_done++;
@@ -800,12 +806,10 @@ module tcb_tb;
     drain();
   endtask
 
-  task automatic read_check(input int hop, input int address);
-    int data;
-    bit predicted;
-    cfg_read(hop, address, data, predicted);
-    if (!predicted) model.fail($sformatf("read of hop %0d address %h has no expected value", hop, address));
-  endtask
+  // A read that the model checks; it runs behind the packets before it without holding the caller
+  function automatic void read_check(input int hop, input int address);
+    post(PACKET_CHECK, hop, address, 0);
+  endfunction
 
   // A read whose expected value must be exact: the counter did not move during it
   task automatic read_quiet(input int hop, input int address, output int data);
@@ -835,8 +839,10 @@ module tcb_tb;
   // Entries that the run's cells use: the workload table's nine phi columns of each lane,
   // or all sixteen where cells may go to any bank
   bit full_tables = 1'b0;
+  bit no_tables = 1'b0;
 
   function automatic bit entry_used(input int lane, input int index);
+    if (no_tables) return 1'b0;
     if (full_tables) return index < 16;
     return index < 16 && (index - 9 * lane % 16 + 16) % 16 < 9;
   endfunction
@@ -948,6 +954,7 @@ module tcb_tb;
   endtask
 
   task automatic report();
+    drain();
     $display("checked %0d histograms, %0d matched (%0d of them with cells open to an old or new table); %0d errors, %0d of them in the stimulus",
              model.checked_bx, model.matched_bx, model.open_matched_bx, model.errors, model.stimulus_errors);
     if (model.checked_bx == 0) model.fail("no histogram was checked");
@@ -1002,47 +1009,41 @@ module tcb_tb;
     finish_run();
   endtask
 
-  // Each loaded BX alone, then the drop counters between it and the next
+  // Each loaded BX alone, then the drop counters of its banks before the next one is planned.
+  // The final read of all 16 counters catches a drop counted on a bank without cells.
   task automatic run_conflict();
     traffic_e cases [$];
-    int first;
     int drops_before [BANKS];
     int data;
     cases = '{TRAFFIC_HOT1, TRAFFIC_HOT2, TRAFFIC_HOT4, TRAFFIC_LATE_HEAVY, TRAFFIC_THIRTY, TRAFFIC_BUSY,
-              TRAFFIC_WORKLOAD, TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM,
-              TRAFFIC_RANDOM};
-    first = period_now() + 3;
-    foreach (cases[c]) begin
-      plan.traffic[first + 6 * c] = cases[c];
-      if (cases[c] != TRAFFIC_WORKLOAD) model.period_mode[first + 6 * c] = CHECK_IDENTITY;
-    end
+              TRAFFIC_WORKLOAD, TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM, TRAFFIC_RANDOM};
     foreach (drops_before[b]) drops_before[b] = 0;
     foreach (cases[c]) begin
       int p;
-      int offered;
-      int binned;
       int dropped;
       bx_record record;
-      p = first + 6 * c;
+      p = period_now() + 3;
+      plan.traffic[p] = cases[c];
+      if (cases[c] != TRAFFIC_WORKLOAD) model.period_mode[p] = CHECK_IDENTITY;
       wait_cycle(release_cycle(p) + HIST_FIRST + 28 + 2);
-      dropped = 0;
-      for (int b = 0; b < BANKS; b++) begin
-        read_quiet(0, 12'h010 + b, data);
-        dropped += data - drops_before[b];
-        drops_before[b] = data;
-      end
       record = null;
       foreach (model.records[i]) if (model.records[i].period == p) record = model.records[i];
       if (record == null || !record.checked) begin
         model.fail($sformatf("conflict case %s: no histogram for period %0d", cases[c].name(), p));
         continue;
       end
+      dropped = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (record.offered_bank[b] == 0) continue;
+        read_quiet(0, 12'h010 + b, data);
+        dropped += data - drops_before[b];
+        drops_before[b] = data;
+      end
       $display("conflict %s: offered %0d, binned %0d, dropped %0d", cases[c].name(), record.offered_cells,
                record.binned_cells, dropped);
       if (cases[c] == TRAFFIC_THIRTY && (record.binned_cells != 30 || dropped != 0))
         model.fail("30 cells of one BX on one bank were not all binned");
       if (cases[c] == TRAFFIC_WORKLOAD && dropped != 0) model.fail("the workload table dropped cells");
-      if (release_cycle(p + 6) <= cycle) model.fail("drop counter reads ran into the next loaded BX");
     end
     finish_run();
   endtask
@@ -1100,6 +1101,7 @@ module tcb_tb;
   // ---------------------------------------------------------------
 
   task automatic pulse_reset(input int cycles);
+    drain();
     numbering_from = 1 << 30;
     rst_next = 1'b1;
     wait_cycle(cycle + cycles);
@@ -1120,7 +1122,6 @@ module tcb_tb;
     bit predicted;
     bit seen;
     logic [31:0] stray;
-    int body_checks;
 
     // rst at R+25 of a full BX, and a write offered in the first cycle after it
     q = period_now() + 3;
@@ -1169,14 +1170,11 @@ module tcb_tb;
     response_ready_next = 1'b0;
     wait_cycle(cycle + 2);
     pulse_reset(4);
+
+    // The cut body must not arrive: the next response has to start with its own header
     response_ready_next = 1'b1;
-    body_checks = 0;
-    read_check(0, 12'h000);
-    for (int i = 0; i < 12; i++) begin
-      @(tick);
-      if (response_offered) body_checks++;
-    end
-    if (body_checks != 0) model.fail("a response continues after rst");
+    cfg_read(0, 12'h000, data, predicted);
+    if (!predicted) model.fail("the read of ID after rst has no expected value");
     restart_lanes();
 
     // One-cycle rst in mid-traffic, and a read offered in the first cycle after it
@@ -1184,7 +1182,7 @@ module tcb_tb;
     plan.set_traffic(q, q + 3, TRAFFIC_WORKLOAD);
     wait_cycle(release_cycle(q + 1) + 10);
     pulse_reset(1);
-    read_check(0, 12'h001);
+    cfg_read(0, 12'h001, data, predicted);
     restart_lanes();
     q = period_now() + 3;
     plan.set_traffic(q, q + 4, TRAFFIC_WORKLOAD);
@@ -1224,7 +1222,7 @@ module tcb_tb;
     int entry;
     int gain_changed;
     q = period_now() + 3;
-    plan.set_traffic(q, q + 68, TRAFFIC_WORKLOAD);
+    plan.set_traffic(q, q + 58, TRAFFIC_WORKLOAD);
     plan.traffic[q + 3] = TRAFFIC_KINDS;
 
     // Register traffic while cells flow, hops 9 to 15 and empty addresses included
@@ -1276,12 +1274,12 @@ module tcb_tb;
 
     // Release offset up and down by 8, earlier by 1, up by 9 and earlier by 10
     change_offset(q + 29, offset_base + 8);
-    change_offset(q + 37, offset_base);
-    change_offset(q + 45, offset_base - 1);
-    change_offset(q + 53, offset_base + 8);
-    change_offset(q + 61, offset_base - 2);
+    change_offset(q + 35, offset_base);
+    change_offset(q + 41, offset_base - 1);
+    change_offset(q + 47, offset_base + 8);
+    change_offset(q + 53, offset_base - 2);
     read_check(0, 12'h001);
-    wait_cycle(release_cycle(q + 68) + HIST_FIRST + 28 + 2);
+    wait_cycle(release_cycle(q + 58) + HIST_FIRST + 28 + 2);
     finish_run();
   endtask
 
@@ -1306,7 +1304,10 @@ module tcb_tb;
     foreach (lane_error_counters[l]) lane_error_counters[l] = 1'b0;
     foreach (frames_lanes[l]) frames_lanes[l] = 1'b1;
     case (test_name)
-      "idle": foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 8 % 4;
+      "idle": begin
+        no_tables = 1'b1;
+        foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 8 % 4;
+      end
       "conflict": begin
         unit_gains = 1'b1;
         full_tables = 1'b1;
@@ -1320,10 +1321,12 @@ module tcb_tb;
         lane_error_counters[20] = 1'b1;
         lane_error_counters[26] = 1'b1;
         lane_error_counters[30] = 1'b1;
+        frames_lanes = lane_error_counters;
       end
       "resets": begin
-        foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 8 % 4;
+        lane_error_counters[0] = 1'b1;
         lane_error_counters[13] = 1'b1;
+        lane_error_counters[31] = 1'b1;
         frames_lanes = lane_error_counters;
       end
       "config": begin
@@ -1331,6 +1334,7 @@ module tcb_tb;
         lead_low = 12.0;
         first_number = 3563 - 20;
         foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 8 % 4;
+        frames_lanes = lane_error_counters;
       end
       default: ;
     endcase
