@@ -122,5 +122,10 @@ What failed or was not checked
   25%.
 - The top has 40,913 cells after synthesis and 57,947 after placement,
   against the locked ceiling of 34,000.
-- The clock tree, detailed routing, hold with real clocks, sign-off and
-  ``signoff run --early`` were not run.
+- The clock tree, detailed routing, hold with real clocks and the whole
+  sign-off were not run.
+
+``signoff run signoff/bassoon_tcb.toml --early`` on the placed DEF, with
+the views above, passed its lock, tap, constraint and exception checks in
+8 minutes. It noted the 7,575 open scan inputs, which only an early run
+allows.
