@@ -32,6 +32,13 @@ The partition rows are centred with 11.8 um channels. The RAM row stands at
 y = 97.2 to 114.0 um, with bank columns of 26.244 um. The rows cover 24,871 um2
 of the band.
 
+Two earlier tries stopped in the floorplan. The scan swap took the 40 macros
+for registers without a scan twin, which 4b9bea1 mended. Then back-to-back
+RAMs of neighbouring banks overlapped once ``place_macro`` moved them onto
+their tracks, because 26.16 um is no whole number of site pairs. The bank
+column is now rounded up to 26.244 um, and every macro is placed where its
+pins already lie on their tracks.
+
 Timing before and after the placement repair
 --------------------------------------------
 
