@@ -1,8 +1,9 @@
 // Conversion pipe for two lanes.
 // Up to four cells wait in fixed slots and leave one per cycle, lowest slot
 // first. A cell then takes its row and phi from the lane's geometry table and
-// its energy from the float decode, the gain and the saturation, over three
-// register stages that are clocked only when they hold a cell.
+// its energy from the float decode, the gain and the saturation, over four
+// register stages that are clocked only when they hold a cell. The depth
+// brings the first cells to the top as its bank window opens.
 module cell_convert (
   input  logic             clk,
   input  logic             scan_en,
@@ -143,21 +144,14 @@ module cell_convert (
     end
   end
 
-  // Stage B: geometry, and the mantissa times the gain. The linear value is
-  // the mantissa shifted left, so we multiply the 4-bit mantissa first and
-  // shift the product in stage C, which gives exactly linear * gain.
+  // Stage B: geometry, significand, shift and gain
   logic        b_clk;
   logic        b_valid;
-  logic [4:0]  b_row;
-  logic [3:0]  b_phi;
-  logic [13:0] b_product;
+  logic [8:0]  b_geometry;
+  logic [3:0]  b_significand;
   logic [3:0]  b_shift;
+  logic [9:0]  b_gain;
   logic        b_parity;
-  logic [8:0]  a_geometry;
-  logic [3:0]  a_significand;
-
-  assign a_geometry = geometry[a_lane][a_index];
-  assign a_significand = {a_exponent != 4'd0, a_mantissa};
 
   clock_gate u_b_gate (
     .clk        (clk),
@@ -167,10 +161,10 @@ module cell_convert (
   );
 
   always_ff @(posedge b_clk) begin
-    b_row <= a_geometry[8:4];
-    b_phi <= a_geometry[3:0];
-    b_product <= a_significand * gain[a_lane];
+    b_geometry <= geometry[a_lane][a_index];
+    b_significand <= {a_exponent != 4'd0, a_mantissa};
     b_shift <= (a_exponent == 4'd0) ? 4'd0 : a_exponent - 4'd1;
+    b_gain <= gain[a_lane];
     b_parity <= a_parity;
   end
 
@@ -178,24 +172,20 @@ module cell_convert (
     if (rst) begin
       b_valid <= 1'b0;
     end else begin
-      b_valid <= a_valid && (a_geometry[8:4] < FIRST_MASKED_ROW);
+      b_valid <= a_valid;
     end
   end
 
-  // Stage C: shift, drop 8 bits and saturate to 15 bits
+  // Stage C: row mask, and the significand times the gain. The linear value
+  // is the significand shifted left, so multiplying first and shifting the
+  // product in stage D gives exactly linear * gain.
   logic        c_clk;
   logic        c_valid;
   logic [4:0]  c_row;
   logic [3:0]  c_phi;
-  logic [14:0] c_energy;
+  logic [13:0] c_product;
+  logic [3:0]  c_shift;
   logic        c_parity;
-  logic [27:0] b_shifted;
-  logic [19:0] b_scaled;
-  logic [14:0] b_energy;
-
-  assign b_shifted = 28'(b_product) << b_shift;
-  assign b_scaled = b_shifted[27:8];
-  assign b_energy = (b_scaled[19:15] != 5'd0) ? 15'h7fff : b_scaled[14:0];
 
   clock_gate u_c_gate (
     .clk        (clk),
@@ -205,9 +195,10 @@ module cell_convert (
   );
 
   always_ff @(posedge c_clk) begin
-    c_row <= b_row;
-    c_phi <= b_phi;
-    c_energy <= b_energy;
+    c_row <= b_geometry[8:4];
+    c_phi <= b_geometry[3:0];
+    c_product <= b_significand * b_gain;
+    c_shift <= b_shift;
     c_parity <= b_parity;
   end
 
@@ -215,30 +206,66 @@ module cell_convert (
     if (rst) begin
       c_valid <= 1'b0;
     end else begin
-      c_valid <= b_valid;
+      c_valid <= b_valid && (b_geometry[8:4] < FIRST_MASKED_ROW);
     end
   end
 
-  // Output stage
-  logic out_clk;
+  // Stage D: shift and drop 8 bits
+  logic        d_clk;
+  logic        d_valid;
+  logic [4:0]  d_row;
+  logic [3:0]  d_phi;
+  logic [19:0] d_scaled;
+  logic        d_parity;
+  logic [27:0] c_shifted;
+
+  assign c_shifted = 28'(c_product) << c_shift;
+
+  clock_gate u_d_gate (
+    .clk        (clk),
+    .enable     (c_valid),
+    .test_enable(scan_en),
+    .gated_clk  (d_clk)
+  );
+
+  always_ff @(posedge d_clk) begin
+    d_row <= c_row;
+    d_phi <= c_phi;
+    d_scaled <= c_shifted[27:8];
+    d_parity <= c_parity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d_valid <= 1'b0;
+    end else begin
+      d_valid <= c_valid;
+    end
+  end
+
+  // Output stage: energy saturated to 15 bits
+  logic        out_clk;
+  logic [14:0] d_energy;
+
+  assign d_energy = (d_scaled[19:15] != 5'd0) ? 15'h7fff : d_scaled[14:0];
 
   clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (c_valid),
+    .enable     (d_valid),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    cell_data <= {c_row, c_phi, c_energy};
-    cell_bx_parity <= c_parity;
+    cell_data <= {d_row, d_phi, d_energy};
+    cell_bx_parity <= d_parity;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cell_valid <= 1'b0;
     end else begin
-      cell_valid <= c_valid;
+      cell_valid <= d_valid;
     end
   end
 

@@ -1,14 +1,15 @@
 // Cell extraction from the words that the deskew takes.
-// Word 0 gives each lane's module sum and the mask of valid cells (data frame
-// and cell number below the count). Words 1 to 6 are split into an A cell in
-// bits 12:0 and, in words 1, 3 and 5, a B cell in bits 25:13. The cell
-// registers are clocked only in take slots, and a load strobe marks each cell
-// that the conversion pipe must pick up.
+// A taken word is first registered, which keeps the path out of the elastic
+// buffer short. Word 0 then gives each lane's module sum and the mask of valid
+// cells (data frame and cell number below the count), and words 1 to 6 give
+// an A cell in bits 12:0 and, in words 1, 3 and 5, a B cell in bits 25:13.
+// A load strobe marks each cell that the conversion pipe must pick up.
 module frame_unpack (
   input  logic             clk,
   input  logic             scan_en,
   input  logic             rst,
   input  logic             release_now,
+  input  logic             word_slot,
   input  logic             cell_slot_a,
   input  logic             cell_slot_b,
   input  logic [3:0]       take,
@@ -47,27 +48,65 @@ module frame_unpack (
     return number;
   endfunction
 
+  // Taken words
+  logic             word_clk;
+  logic [3:0][31:0] word;
+  logic [3:0]       taken;
+  logic [2:0]       taken_index;
+  logic             header_slot;
+  logic             cell_slot_a_taken;
+  logic             cell_slot_b_taken;
+
+  clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (release_now || word_slot),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    for (int l = 0; l < 4; l++) begin
+      word[l] <= head_word[l][31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 4'd0;
+      taken_index <= 3'd0;
+      header_slot <= 1'b0;
+      cell_slot_a_taken <= 1'b0;
+      cell_slot_b_taken <= 1'b0;
+    end else begin
+      taken <= take;
+      taken_index <= word_index;
+      header_slot <= release_now;
+      cell_slot_a_taken <= cell_slot_a;
+      cell_slot_b_taken <= cell_slot_b;
+    end
+  end
+
   logic header_clk;
   logic cell_a_clk;
   logic cell_b_clk;
 
   clock_gate u_header_gate (
     .clk        (clk),
-    .enable     (release_now || rst),
+    .enable     (header_slot || rst),
     .test_enable(scan_en),
     .gated_clk  (header_clk)
   );
 
   clock_gate u_cell_a_gate (
     .clk        (clk),
-    .enable     (cell_slot_a),
+    .enable     (cell_slot_a_taken),
     .test_enable(scan_en),
     .gated_clk  (cell_a_clk)
   );
 
   clock_gate u_cell_b_gate (
     .clk        (clk),
-    .enable     (cell_slot_b),
+    .enable     (cell_slot_b_taken),
     .test_enable(scan_en),
     .gated_clk  (cell_b_clk)
   );
@@ -75,8 +114,8 @@ module frame_unpack (
   logic has_a;
   logic has_b;
 
-  assign has_a = (word_index != 3'd0) && (word_index != 3'd7);
-  assign has_b = word_index[0] && (word_index != 3'd7);
+  assign has_a = (taken_index != 3'd0) && (taken_index != 3'd7);
+  assign has_b = taken_index[0] && (taken_index != 3'd7);
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic [CELLS_PER_FRAME-1:0] cell_mask;
@@ -84,15 +123,15 @@ module frame_unpack (
     logic                       data_frame;
     logic [3:0]                 cell_count;
 
-    assign data_frame = (head_word[l][31:30] == 2'b10);
-    assign cell_count = head_word[l][17:14];
+    assign data_frame = (word[l][31:30] == 2'b10);
+    assign cell_count = word[l][17:14];
 
-    // Header fields, loaded at the release
+    // Header fields, in the cycle after the release
     always_ff @(posedge header_clk) begin
       if (rst) begin
         module_sum[l] <= 8'd0;
-      end else if (take[l] && (word_index == 3'd0)) begin
-        module_sum[l] <= head_word[l][25:18];
+      end else if (taken[l] && (taken_index == 3'd0)) begin
+        module_sum[l] <= word[l][25:18];
         for (int n = 0; n < CELLS_PER_FRAME; n++) begin
           cell_mask[n] <= data_frame && (4'(n) < cell_count);
         end
@@ -100,16 +139,16 @@ module frame_unpack (
     end
 
     always_ff @(posedge cell_a_clk) begin
-      cell_a[l] <= head_word[l][12:0];
+      cell_a[l] <= word[l][12:0];
     end
 
     always_ff @(posedge cell_b_clk) begin
-      cell_b[l] <= head_word[l][25:13];
+      cell_b[l] <= word[l][25:13];
     end
 
     assign cell_mask_wide = 16'(cell_mask);
-    assign load_a[l] = take[l] && has_a && cell_mask_wide[cell_number_a(word_index)];
-    assign load_b[l] = take[l] && has_b && cell_mask_wide[cell_number_b(word_index)];
+    assign load_a[l] = taken[l] && has_a && cell_mask_wide[cell_number_a(taken_index)];
+    assign load_b[l] = taken[l] && has_b && cell_mask_wide[cell_number_b(taken_index)];
   end
 
 endmodule

@@ -157,6 +157,7 @@ module tcb_port #(
   // Deskew and unpack
   logic [3:0]       take;
   logic [2:0]       word_index;
+  logic             word_slot;
   logic             cell_slot_a;
   logic             cell_slot_b;
   logic [3:0][12:0] cell_a;
@@ -176,6 +177,7 @@ module tcb_port #(
     .pop          (pop),
     .take         (take),
     .word_index   (word_index),
+    .word_slot    (word_slot),
     .cell_slot_a  (cell_slot_a),
     .cell_slot_b  (cell_slot_b),
     .in_run       (lane_in_run),
@@ -187,6 +189,7 @@ module tcb_port #(
     .scan_en    (scan_en),
     .rst        (rst_q),
     .release_now(release_now),
+    .word_slot  (word_slot),
     .cell_slot_a(cell_slot_a),
     .cell_slot_b(cell_slot_b),
     .take       (take),
