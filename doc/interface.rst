@@ -100,6 +100,9 @@ Address        Name                Access  Reset    Contents
 0x120+l        ``MODULE_SUM`` l    R       0        bits 7:0, module sum of the last frame read
 =============  ==================  ======  =======  ==========================================
 
+The partition's counters follow the same rule as the top's: they wrap at 2^16,
+and a read returns the value before a same-cycle increment, which is kept.
+
 Where requests meet
 -------------------
 

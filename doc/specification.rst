@@ -74,8 +74,10 @@ the orbit (3,563 to 0 in the LHC orbit), so the tag goes from 11 to 0 there.
 Elastic buffer and frame lock
 -----------------------------
 
-Each lane has an ``EB_DEPTH``-entry elastic buffer (16 entries, even, 12 to 24
-accepted), written on ``rx_clk_N`` and read on ``core_clk``. Both pointers run
+Each lane has an ``EB_DEPTH``-entry elastic buffer (even, 12 to 24 accepted),
+written on ``rx_clk_N`` and read on ``core_clk``. We build it with 24 entries:
+the first synthesis gave 13,548 cells per partition at 16 entries and 15,223 at
+24, and the largest depth comes nearest the planned 25,000. Both pointers run
 through a cyclic Gray code of exactly ``EB_DEPTH`` states: the reflected code of
 the next power of two, trimmed by the same number of states at both ends, so
 that the wrap also changes exactly one bit. Each pointer crosses to the other
@@ -89,8 +91,12 @@ in a row, and then stops writing until it locks again. While the buffer is full,
 an incoming word is dropped. The lock bit reaches the core side through a
 synchronizer and is shown in ``LANE_STATUS``.
 
-The lanes can be skewed against each other by up to ``EB_DEPTH`` less 4 words
-(12 words, 1.5 BX, at 16 entries).
+Since full must differ from empty, the buffer holds at most ``EB_DEPTH`` - 1
+words. Lane words pass an input register on ``rx_clk_N`` before the buffer, and
+the read side sees a write two or three core cycles later, so the lanes can be
+skewed against each other by up to ``EB_DEPTH`` - 5 words with the release as
+early as it can be: 19 words (2.4 BX) at 24 entries. Every word of margin that
+the release offset adds takes one word off that.
 
 Release and deskew
 ------------------
@@ -113,8 +119,11 @@ Each lane's read side is in one of three states:
 
 - Reset: the lane is disabled or in reset. Nothing is read.
 - Align: the lane takes words off the head of its buffer, one per cycle, until
-  the head is a header whose tag equals ``bx_tag``. It keeps that header. At a
-  release with that header present, it moves to Run and reads the frame.
+  the head is a header whose tag is ``bx_tag``, ``bx_tag`` + 1 or ``bx_tag`` + 2
+  (modulo 16). It keeps that header, so that a lane far ahead of the others
+  does not throw away the frame that it will need. At a release with a header
+  of tag ``bx_tag`` present, it moves to Run and reads the frame. At the orbit's
+  end, where the tag goes from 11 to 0, a lane in Align loses one more BX.
 - Run: at every release the head must be the expected header. The lane then
   reads the eight words on the schedule above.
 
@@ -132,8 +141,10 @@ Counter      Event
 
 The cells of the words read before a ``LATE`` or ``MISTAG`` word have already
 left, and the rest of that frame is lost. A lane in Run that sees no release
-for 32 cycles after the last one goes back to Align without counting, which
-keeps its buffer short while the top holds its releases.
+for 32 cycles after the last one (it leaves Run at the end of cycle R+32) goes
+back to Align without counting, which keeps its buffer short while the top
+holds its releases. ``MODULE_SUM`` takes the header's module sum when the
+header is read, and every counter shows an event one cycle after it.
 
 Unpacking and conversion
 ------------------------
@@ -155,7 +166,9 @@ For each cell the pipe does the following:
 
 Tables and gains are not reset. They must be loaded before a lane is enabled.
 
-The pipe hands the top one cell per cycle on its stream: ``cell_valid``,
+A cell of word k leaves the partition between cycles R+11 (the first cells of
+word 1) and R+31 (the last of word 6). The pipe hands the top one cell per
+cycle on its stream: ``cell_valid``,
 ``cell_bx_parity`` and 24 bits of ``cell_data`` as ``{row[4:0], phi[3:0],
 energy[14:0]}``. The phi column selects the bank. The BX parity is a toggle that
 ``rst`` clears and every release flips, kept alike in the top and in every
@@ -266,7 +279,8 @@ the count as its BX number, unless it is held. ``rst``, ``bx_release`` and
 ``bx_tag`` reach every partition and every bank through the same number of
 registers.
 
-A write of ``RELEASE_OFFSET`` takes effect at the next accepted strobe. That
+A write of ``RELEASE_OFFSET`` takes effect at the next accepted strobe, even
+when it writes the current value, and a write during a hold starts a new one. That
 strobe and the two after it release nothing. They still advance the count and
 are counted in ``BX_SKIPPED``, and their BXs have no histogram. The next release
 comes at least 91 cycles after the last one, when all windows and readouts have
@@ -309,7 +323,8 @@ partitions take effect in any order.
 After ``rst``, the hub and every ring node discard words until the next header.
 A header that arrives where a body was expected starts a new packet, and the
 incomplete one is dropped. ``cfg_req_ready`` is low while the core domain is in
-reset.
+reset, and stays low until ``rst`` has reached every ring node. A response cut
+by ``rst`` can leave a header on ``cfg_rsp`` without its body word.
 
 Resets
 ------
@@ -322,15 +337,22 @@ a reset value. Tables, gains, elastic-buffer words and RAM words are not reset.
 Every lane is disabled and so held in reset, which also resets its write side.
 
 A lane is held in reset while ``rst`` is high, while its soft reset bit is set
-and while it is disabled. The request is held for at least 16 core cycles, and
-crosses to ``rx_clk_N`` through a synchronizer. The read side stays in reset
+and while it is disabled. The request is held for at least 16 core cycles and until
+the write side has been seen entering reset, and crosses to ``rx_clk_N``
+through a synchronizer, so a lane whose clock stopped during a reset recovers
+once the clock runs. The read side stays in reset
 until the write side has shown, back through a synchronizer, first that it
 entered reset and then that it left it. A lane whose ``rx_clk_N`` is stopped
 therefore stays in reset and says so in ``LANE_STATUS``. A lane reset clears the
 pointers, the lock and the read state, but not the lane's counters.
 
-A stopped ``rx_clk_N`` outside reset leaves that lane's buffer empty, so the lane
-counts ``MISSING`` and then stays in Align until frames come again.
+A stopped ``rx_clk_N`` outside reset stops that lane's writes. The last word
+sampled before the stop stays in the input register until the clock returns,
+so every earlier word reaches the buffer and that one does not. If the clock
+stops within a frame, or right after its word 7 (which then stays in the input
+register), the lane counts ``LATE`` for that frame. If it stops after the next
+header has been sampled, the lane counts ``MISSING`` at the next release. The
+lane then stays in Align until frames come again.
 
 Test
 ----

@@ -4,7 +4,7 @@
 // and pipe 1 those of lanes 2 and 3, and each hands one cell per cycle to the
 // top with the BX parity.
 module tcb_port #(
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 24
 ) (
   input  logic        core_clk,
   input  logic        scan_clk,
