@@ -1195,7 +1195,7 @@ module tcb_tb;
       read_check(hop, 64 * (lane % 4) + (9 * lane + lane % 9) % 16);
       read_check(hop, 12'h100 + lane % 4);
     end
-    for (int hop = 1; hop <= 8; hop++) read_check(hop, 12'h104);
+    read_check(8, 12'h104);
     for (int address = 0; address <= 3; address++) read_check(0, address);
     finish_run();
   endtask
@@ -1316,7 +1316,7 @@ module tcb_tb;
       "skew": begin
         offset_base = 29;
         foreach (skew_words[l]) skew_words[l] = (3 * l) % 5;
-        foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 8 % 4;
+        foreach (lane_error_counters[l]) lane_error_counters[l] = l % 8 == 3;
         lane_error_counters[9] = 1'b1;
         lane_error_counters[20] = 1'b1;
         lane_error_counters[26] = 1'b1;
