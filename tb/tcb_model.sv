@@ -25,12 +25,11 @@ package tcb_model_pkg;
   localparam int EVALUATE_AT = 32;
   localparam int OPEN_END = 32'h3fff_ffff;
 
-  // Margins the stimulus must keep, in core cycles. A word counts as present at a read cycle
-  // when it was written at least ARRIVAL_MARGIN cycles before; the synchronizers and the
-  // deskew pipeline need about 6.
-  localparam real ARRIVAL_MARGIN = 6.25;
-  localparam real TAG_EARLY_MARGIN = 4.0;
-  localparam real TAG_LATE_MARGIN = 8.0;
+  // Margin the stimulus must keep, in core cycles. A lane word reaches the buffer at the rx
+  // edge after the one that sampled it, and counts as present at a read cycle when it was
+  // written at least ARRIVAL_MARGIN cycles before; the synchronizers and the deskew need
+  // about 2, which is about 6 after the sampling edge.
+  localparam real ARRIVAL_MARGIN = 2.5;
 
   typedef enum int {LANE_RESET, LANE_ALIGN, LANE_RUN, LANE_EITHER} lane_state_e;
   typedef enum int {CHECK_EXACT, CHECK_IDENTITY} check_mode_e;
@@ -181,6 +180,8 @@ package tcb_model_pkg;
     int bad_frames[LANES];
     int since_flag[LANES];
     bit seen_flag[LANES];
+    lane_word_t held[LANES];
+    bit holding[LANES];
     int uncertain_from[LANES];
     int uncertain_until[LANES];
     int last_read_release[LANES];
@@ -278,6 +279,7 @@ package tcb_model_pkg;
         good_frames[lane] = 0;
         bad_frames[lane] = 0;
         seen_flag[lane] = 0;
+        holding[lane] = 0;
         uncertain_from[lane] = cycle;
         uncertain_until[lane] = cycle + RESET_LATENCY;
         last_read_release[lane] = -1000000;
@@ -300,16 +302,29 @@ package tcb_model_pkg;
     // Lane words, as the bench hands them to the lane pins
     // ---------------------------------------------------------------
 
+    // An rx edge: the word sampled at the edge before goes into the buffer, and this one waits
+    // in the input register, so the last word before a stopped clock stays there
     function void lane_word(input int lane, input int period, input int word, input logic [31:0] data,
                             input bit flag, input real arrival);
       lane_word_t entry;
+      lane_word_t sampled;
       bit write_word;
       bit good;
+      sampled.arrival = arrival;
+      sampled.data = data;
+      sampled.flag = flag;
+      sampled.period = period;
+      sampled.word = word;
+      if (!holding[lane]) begin
+        held[lane] = sampled;
+        holding[lane] = 1;
+        return;
+      end
+      entry = held[lane];
       entry.arrival = arrival;
-      entry.data = data;
-      entry.flag = flag;
-      entry.period = period;
-      entry.word = word;
+      held[lane] = sampled;
+      flag = entry.flag;
+      period = entry.period;
 
       // Write side held in reset, or waiting to leave it
       if (in_reset[lane]) begin
@@ -447,11 +462,8 @@ package tcb_model_pkg;
 
     function void evaluate_release(bx_record record);
       int tag;
-      int tag_time;
       tag = record.bx % 16;
-      tag_time = record.strobe;
-      if (any_release && last_release > tag_time) tag_time = last_release;
-      for (int lane = 0; lane < LANES; lane++) evaluate_lane(record, lane, tag, tag_time);
+      for (int lane = 0; lane < LANES; lane++) evaluate_lane(record, lane, tag);
       any_release = 1;
       last_release = record.release_cycle;
       record.evaluated = 1;
@@ -466,7 +478,7 @@ package tcb_model_pkg;
       return release_cycle + 30 > uncertain_from[lane] && release_cycle <= uncertain_until[lane];
     endfunction
 
-    function void evaluate_lane(bx_record record, input int lane, input int tag, input int tag_time);
+    function void evaluate_lane(bx_record record, input int lane, input int tag);
       int release_cycle;
       int header_index;
       real header_arrival;
@@ -496,11 +508,13 @@ package tcb_model_pkg;
         return;
       end
 
-      // Align: find the header with the expected tag that arrived after bx_tag took that tag
+      // Align: the first header whose tag is bx_tag, bx_tag + 1 or bx_tag + 2 is kept. A lane
+      // with a header of the expected tag at the release moves to Run.
       if (state == LANE_ALIGN || state == LANE_EITHER) begin
         header_index = -1;
         for (int i = 0; i < buffer[lane].size(); i++) begin
           lane_word_t word_entry;
+          logic [3:0] ahead;
           word_entry = buffer[lane][i];
           if (word_entry.arrival > release_cycle - ARRIVAL_MARGIN) begin
             if (word_entry.arrival < release_cycle + 1 && word_entry.flag && word_entry.data[29:26] == tag)
@@ -508,19 +522,16 @@ package tcb_model_pkg;
                                  lane, record.bx, word_entry.arrival, release_cycle));
             break;
           end
-          if (word_entry.flag && word_entry.data[29:26] == tag) begin
-            if (word_entry.arrival >= tag_time + TAG_LATE_MARGIN || state == LANE_EITHER && i == 0) begin
-              header_index = i;
-              break;
-            end
-            if (word_entry.arrival > tag_time - TAG_EARLY_MARGIN)
-              stimulus($sformatf("lane %0d header of BX %0d arrives at %.2f, too close to the tag change at %0d",
-                                 lane, record.bx, word_entry.arrival, tag_time));
+          ahead = word_entry.data[29:26] - 4'(tag);
+          if (word_entry.flag && ahead <= 2) begin
+            header_index = i;
+            break;
           end
         end
-        if (header_index < 0) begin
+        if (header_index < 0 || buffer[lane][header_index].data[29:26] != tag) begin
           read_state[lane] = LANE_ALIGN;
-          discard_before(lane, release_cycle - ARRIVAL_MARGIN);
+          if (header_index < 0) discard_before(lane, release_cycle - ARRIVAL_MARGIN);
+          else for (int i = 0; i < header_index; i++) void'(buffer[lane].pop_front());
           return;
         end
         for (int i = 0; i < header_index; i++) void'(buffer[lane].pop_front());
@@ -596,6 +607,11 @@ package tcb_model_pkg;
         stimulus($sformatf("lane %0d reads the frame of period %0d for the release of period %0d",
                            lane, header.period, record.period));
       words[0] = header;
+      sum_entry.early = release_cycle;
+      sum_entry.late = release_cycle + 10;
+      sum_entry.value = header.data[25:18];
+      module_sum_events[lane].push_back(sum_entry);
+      module_sum_open[lane] = 0;
 
       // Words 1 to 7
       for (int k = 1; k < 8; k++) begin
@@ -631,11 +647,6 @@ package tcb_model_pkg;
       event_entry.late = release_cycle + word_cycle(7) + 10;
       event_entry.amount = 1;
       frames_events[lane].push_back(event_entry);
-      sum_entry.early = release_cycle;
-      sum_entry.late = release_cycle + word_cycle(7) + 10;
-      sum_entry.value = header.data[25:18];
-      module_sum_events[lane].push_back(sum_entry);
-      module_sum_open[lane] = 0;
       read_state[lane] = LANE_RUN;
     endfunction
 

@@ -879,10 +879,13 @@ module tcb_tb;
   // lane meets the first release after the holds locked and aligned
   task automatic enable_lanes(input int number);
     int k;
-    wait_strobe_phase(3);
-    k = period_now();
+
+    // Lanes far ahead build their frames up to 2.5 BXs before the release, so the load is
+    // planned three periods before the strobe that takes it
+    k = period_now() + 3;
     if (number < 0) number = (plan.bx_number(k) + 1) % 3564;
     plan.load(k + 1, number);
+    wait_cycle(strobe_cycle(k) + 3);
     cfg_write(0, 12'h002, number);
     cfg_write(0, 12'h001, offset_base);
     for (int hop = 1; hop <= 8; hop++) cfg_write(hop, 12'h104, 8'h0f);
@@ -1075,12 +1078,13 @@ module tcb_tb;
     plan.spurious_flag[plan.key(9, q + 2, 2)] = 1'b1;
     plan.spurious_flag[plan.key(9, q + 2, 6)] = 1'b1;
 
-    // Lane 20: clock stopped between frames, lane 26: stopped after word 2
-    plan.stop(20, q + 10, 0, q + 13, 0);
+    // Lane 20: clock stopped once the next header is sampled (MISSING), lane 26: after word 2
+    // is sampled, which stays in the input register (LATE)
+    plan.stop(20, q + 10, 1, q + 13, 0);
     plan.stop(26, q + 16, 3, q + 18, 0);
 
     // Lane 30: clock stopped, then a soft reset that cannot finish until the clock is back
-    plan.stop(30, q + 22, 0, q + 34, 0);
+    plan.stop(30, q + 22, 1, q + 34, 0);
     plan.quiet(30, q + 24, q + 40);
     wait_cycle(strobe_cycle(q + 26) + 5);
     cfg_write(hop_of_partition(7), 12'h104, 8'h4f);
@@ -1315,7 +1319,7 @@ module tcb_tb;
       end
       "skew": begin
         offset_base = 29;
-        foreach (skew_words[l]) skew_words[l] = (3 * l) % 5;
+        foreach (skew_words[l]) skew_words[l] = (7 * l) % 18;
         foreach (lane_error_counters[l]) lane_error_counters[l] = l % 8 == 3;
         lane_error_counters[9] = 1'b1;
         lane_error_counters[20] = 1'b1;
