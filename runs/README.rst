@@ -22,6 +22,7 @@ Run                               Level        Stage reached     WNS (ps)  TNS (
 ``port_first_placement``, after   tcb_port     placement repair  +37.1     0         met   0.100     --   3,053.7
 ``top_first_placement``, before   bassoon_tcb  detailed place    -106.8    -4,313.7  met   0.100     --   7,772.0
 ``top_first_placement``, after    bassoon_tcb  placement repair  +77.0     0         met   0.100     --   7,926.5
+``top_one_hot_grants``            bassoon_tcb  placement repair  +78.4     0         met   0.100     --   6,514.7
 ================================  ===========  ================  ========  ========  ====  ========  ===  ==========
 
 No run has been routed yet, so there is no DRC count. Area is the area of
@@ -30,8 +31,8 @@ placement was not kept for the first three runs (n/k).
 
 For the top, WNS and TNS are those of the paths that ``core_clk`` launches.
 They leave out the 32 ``scan_out`` ends that the partitions' ``rx_clk``
-flops launch in ``func``, at -343.7 ps, which ``top_first_placement.rst``
-explains. The top's figures rest on early views of the partition and on the
+flops launch in ``func`` (-343.7 ps and -442.1 ps in the two runs), which
+``top_first_placement.rst`` explains. The top's figures rest on early views of the partition and on the
 RAM's typical view, so they are estimates.
 
 Cell counts
