@@ -110,7 +110,9 @@ Word     0     1     2     3      4      5      6      7
 Cycle    R     R+4   R+8   R+12   R+15   R+19   R+23   R+27
 =======  ====  ====  ====  =====  =====  =====  =====  =====
 
-Along with the release strobe ``bx_release``, the top sends ``bx_tag[3:0]``, the
+A header is taken at R only if the lane's input register sampled it at least
+6 core cycles before R, so the release offset must leave that much after the
+latest lane's header. Along with the release strobe ``bx_release``, the top sends ``bx_tag[3:0]``, the
 tag that the next release expects. It holds that value from the previous
 release (or from the strobe that starts the BX, whichever is later) until the
 release itself.
@@ -200,7 +202,11 @@ Cells masked by the geometry table are not offered.
 With the throughput table of the ``workload`` run (cell j of lane L goes to
 bank (9L + j) mod 16), every bank gets 18 cells per BX and none is dropped.
 Tables that spread 18 cells per bank at random can still drop cells, because a
-bank sees only two slots of each queue. The reference model gives that rate.
+bank sees only two slots of each queue. A cycle model of the arbitration
+(``tests/xbar_model.py``, round robin over queues, 2,000 seeded tables with 18
+cells per bank) drops at least one cell in 10.7% of the tables, 0.14 cells per
+BX on average and at most 4. With such tables loaded in back-to-back BXs, 10.0%
+of the tables drop cells.
 
 Accumulator banks
 -----------------
