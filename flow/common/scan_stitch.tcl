@@ -2,12 +2,13 @@
 #
 # Each chain keeps to as few clock domains as it can, because a scan hop
 # from one domain to another is a crossing in the functional mode and a
-# hop between two clock trees in shift. The flops of every smaller domain
+# hop between two clock trees in shift. The flops of every other domain
 # (a lane's rx_clk) go whole to a chain, west to east by their centres,
-# and the largest domain fills the chains up to equal length in vertical
-# stripes, west to east. Within a chain each domain is walked from the
-# bottom edge up, row band by row band. SDFH has only QN, so each chain
-# inverts at every stage.
+# and the core_clk flops fill the chains up to equal length in vertical
+# stripes, west to east. A chain takes its other domain first, bottom
+# edge up, and its core_clk stripe last, top edge down, so that it ends
+# on a core_clk register near the scan pins. SDFH has only QN, so each
+# chain inverts at every stage.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,6 +18,7 @@ set die [$block getDieArea]
 
 # Scan flops by clock domain
 set domains [dict create]
+set domain_of [dict create]
 foreach inst [$block getInsts] {
   if {![string match {SDF*} [[$inst getMaster] getName]]} {
     continue
@@ -25,6 +27,7 @@ foreach inst [$block getInsts] {
   set domain [expr {[llength $clocks] > 0 ? [get_name [lindex $clocks 0]] : "none"}]
   lassign [$inst getLocation] x y
   dict lappend domains $domain [list $inst $x $y]
+  dict set domain_of $inst $domain
 }
 set flop_count 0
 dict for {domain flops} $domains {
@@ -56,14 +59,16 @@ proc centre_x {flops} {
   return [expr {$sum / [llength $flops]}]
 }
 
-# The largest domain is split, the others go whole to a chain
-set by_size [lsort -integer -decreasing -index 1 [lmap {domain flops} $domains {list $domain [llength $flops]}]]
-set main [lindex $by_size 0 0]
+# The core_clk domain is split, the others go whole to a chain
+set main core_clk
+if {![dict exists $domains $main]} {
+  error "Scan stitch: no scan flop is clocked by $main"
+}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members($chain) {}
   set load($chain) 0
 }
-set others [lmap item [lrange $by_size 1 end] {lindex $item 0}]
+set others [lsearch -all -inline -exact -not [dict keys $domains] $main]
 set others [lsort -real -index 1 [lmap domain $others {list $domain [centre_x [dict get $domains $domain]]}]]
 set rank 0
 foreach item $others {
@@ -86,22 +91,24 @@ set taken 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set count [expr {$chain == $chain_count - 1 ? [llength $main_flops] - $taken : max(0, $per_chain - $load($chain))}]
   set stripe [lrange $main_flops $taken [expr {$taken + $count - 1}]]
-  set members($chain) [linsert $members($chain) 0 [serpentine $stripe $band_height]]
+  lappend members($chain) [lreverse [serpentine $stripe $band_height]]
   incr taken $count
 }
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [concat {*}$members($chain)]
 
-  # A chain must not end on the first stage of a synchronizer, which would
-  # face the scan output with a metastable value: move the last such flops
-  # ahead of the latest flop that is not one.
+  # The chain must end on a core_clk register, because scan_out is timed
+  # on core_clk, and never on the first stage of a synchronizer, which
+  # would face the scan output with a metastable value. The latest flop
+  # that is neither moves to the end.
   set last [expr {[llength $order] - 1}]
-  while {$last >= 0 && [string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $order $last] getName]]} {
+  while {$last >= 0 && ([dict get $domain_of [lindex $order $last]] ne $main
+      || [string match $::env(SCAN_SYNC_FIRST_STAGE) [[lindex $order $last] getName]])} {
     incr last -1
   }
   if {$last < 0} {
-    error "Scan stitch: chain $chain holds only synchronizer first stages"
+    error "Scan stitch: chain $chain has no $main register to end on"
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
