@@ -13,6 +13,9 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count $::env(SCAN_CHAINS)
+# A level whose scan ports also carry its partitions' chains numbers its
+# own chains from SCAN_FIRST_CHAIN on
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set band_height [expr {round(2.16 * $dbu)}]
 set die [$block getDieArea]
 
@@ -97,6 +100,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [concat {*}$members($chain)]
+  set chain_port [expr {$first_chain + $chain}]
 
   # The chain must end on a core_clk register, because scan_out is timed
   # on core_clk, and never on the first stage of a synchronizer, which
@@ -108,19 +112,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr last -1
   }
   if {$last < 0} {
-    error "Scan stitch: chain $chain has no $main register to end on"
+    error "Scan stitch: chain $chain_port has no $main register to end on"
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   # Scan input to the first flop, each QN to the next SI
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [[$block findBTerm "scan_in\[$chain_port\]"] getNet]
   set index 0
   foreach flop $order {
     set scan_in [$flop findITerm SI]
     $scan_in connect $previous
     set previous [[$flop findITerm QN] getNet]
     if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_chain_${chain}_$index"]
+      set previous [odb::dbNet_create $block "scan_chain_${chain_port}_$index"]
       [$flop findITerm QN] connect $previous
     }
     incr index
@@ -128,18 +132,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # The RTL ties the scan output low: drop the tie cell and drive the port
   # through a buffer from the last flop
-  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port [$block findBTerm "scan_out\[$chain_port\]"]
   set port_net [$port getNet]
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] "scan_out_buffer_$chain"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] "scan_out_buffer_$chain_port"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
 
-  puts "Scan stitch: chain $chain has [llength $order] flops in [llength $members($chain)] domain groups, ends on [[lindex $order end] getName]"
+  puts "Scan stitch: chain $chain_port has [llength $order] flops in [llength $members($chain)] domain groups, ends on [[lindex $order end] getName]"
 }
 
 # Supplies of the new buffers
