@@ -46,6 +46,11 @@ RTL_bassoon_tcb := $(call design_files,design.json)
 endif
 SDC_tcb_port ?= constraints/tcb_port.func.sdc
 SDC_bassoon_tcb ?= constraints/bassoon_tcb.func.sdc
+# The floorplan check reads the partition as CI leaves it, after global
+# placement, and the top once placement is legal, since its macros have
+# keep-outs that only the legal placement respects
+CHECK_STAGE_tcb_port = 3_3_place_gp
+CHECK_STAGE_bassoon_tcb = 3_6_place_repair_timing
 BLACKBOXES_tcb_port =
 BLACKBOXES_bassoon_tcb = tcb_port
 MACRO_LIBS_tcb_port =
@@ -144,7 +149,7 @@ check-flow-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
 	  $$(if $$(CHECK_FAULTS),CHECK_FAULTS=$$(abspath $$(CHECK_FAULTS)))
 
 .PHONY: check-floorplan-$(1)
-check-floorplan-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
+check-floorplan-$(1): $$($(1)_RESULTS)/$(CHECK_STAGE_$(1)).odb
 	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$$(abspath $$<) $$(if $$(CHECK_FAULTS),CHECK_FAULTS=$$(abspath $$(CHECK_FAULTS)))
 
@@ -248,6 +253,17 @@ $(PARTITION_VIEWS)/tcb_port.lef: $(bassoon_tcb_DIR)/hash/views
 	    VIEW_SDC=$(abspath $(SDC_tcb_port)) VIEW_DIR=$(abspath $(@D)) > $(@D)/$$corner.log 2>&1; done)
 
 $(bassoon_tcb_RESULTS)/1_synth.odb: $(PARTITION_VIEWS)/tcb_port.lef
+
+# The floorplan check must fail on the top's bad input from tests/cases
+.PHONY: test-checks-bassoon_tcb
+test-checks-bassoon_tcb: $(bassoon_tcb_RESULTS)/$(CHECK_STAGE_bassoon_tcb).odb
+	! $(MAKE) check-floorplan-bassoon_tcb CHECK_FAULTS=tests/cases/floorplan_faults_top.tcl \
+	  > $(bassoon_tcb_DIR)/test_check_floorplan.log 2>&1
+	grep '^Check: [a-z]' $(bassoon_tcb_DIR)/test_check_floorplan.log
+	grep -q '^Check: macro orientation' $(bassoon_tcb_DIR)/test_check_floorplan.log
+	grep -q '^Check: channel too wide' $(bassoon_tcb_DIR)/test_check_floorplan.log
+	grep -q '^Check: chain broken' $(bassoon_tcb_DIR)/test_check_floorplan.log
+	@echo "The floorplan check fails on the top's bad input"
 
 .PHONY: report-paths-bassoon_tcb
 report-paths-bassoon_tcb: $(bassoon_tcb_RESULTS)/3_6_place_repair_timing.odb

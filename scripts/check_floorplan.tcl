@@ -19,14 +19,23 @@ if {[env_var_exists_and_non_empty CHECK_FAULTS]} {
   source $::env(CHECK_FAULTS)
 }
 
-# Targets by level
-set utilization_target 58.0
-set utilization_tolerance 2.0
+# Targets by level. The top has no utilization target of its own: its
+# outline follows from the partitions and the bank row instead.
 set chain_target 4
 if {$level eq "tcb_port"} {
+  set utilization_target 58.0
+  set utilization_tolerance 2.0
   set top_layer M5
+  set first_chain 0
+  set settings [list CORE_UTILIZATION [expr {int($utilization_target)}] SCAN_CHAINS $chain_target \
+    MAX_ROUTING_LAYER $top_layer]
 } else {
+  set utilization_target ""
   set top_layer M7
+  set first_chain 32
+  set aspect_target 2.0
+  set channel_limit 12.0
+  set settings [list SCAN_CHAINS $chain_target SCAN_FIRST_CHAIN $first_chain MAX_ROUTING_LAYER $top_layer]
 }
 
 proc microns {value} {
@@ -34,7 +43,7 @@ proc microns {value} {
 }
 
 # Settings
-foreach {name target} [list CORE_UTILIZATION [expr {int($utilization_target)}] SCAN_CHAINS $chain_target MAX_ROUTING_LAYER $top_layer] {
+foreach {name target} $settings {
   if {![info exists ::env($name)] || $::env($name) ne $target} {
     dict lappend faults "setting off its target" "$name is [expr {[info exists ::env($name)] ? $::env($name) : {unset}}], not $target"
   }
@@ -56,8 +65,44 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "Check: %.1f um2 of cells in %.1f um2 of free core, %.1f%% utilization" $cell_area [expr {$core_area - $macro_area}] $utilization]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+if {$utilization_target ne "" && abs($utilization - $utilization_target) > $utilization_tolerance} {
   dict lappend faults "utilization off its target" [format "%.1f%%, target %.0f%%" $utilization $utilization_target]
+}
+
+# Top outline: 2:1, with narrow channels between the partitions of a row
+# and no cell in them
+if {$level ne "tcb_port"} {
+  set die [$block getDieArea]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  puts [format "Check: die %.3f x %.3f um, %.3f:1" [microns [$die dx]] [microns [$die dy]] $aspect]
+  if {abs($aspect - $aspect_target) > 0.01} {
+    dict lappend faults "outline off its aspect" [format "%.3f:1, target %.0f:1" $aspect $aspect_target]
+  }
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tcb_port"} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  dict for {y row} $rows {
+    set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $row]
+    set row_box [[lindex $row 0] getBBox]
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+      set channel [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+      if {$channel > $channel_limit} {
+        dict lappend faults "channel too wide" [format "%.3f um between %s and %s" $channel [$west getName] [$east getName]]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell yMin] < [$row_box yMax] && [$cell yMax] > [$row_box yMin]} {
+        dict lappend faults "cell in a partition row" [$inst getName]
+      }
+    }
+  }
 }
 
 # Keep-outs: no cell within a macro's halo
@@ -134,8 +179,11 @@ foreach port [$block getBTerms] {
 }
 
 # Macro orientation: partitions upright in the north row and mirrored
-# about the x axis in the south row, RAMs upright or mirrored about y
+# about the x axis in the south row. A bank's RAM 0 is mirrored about y
+# and RAM 1 upright, RAM 0 to the west, so that the pins of both face the
+# bank pipeline between them.
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+set banks [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -144,6 +192,9 @@ foreach inst [$block getInsts] {
   set orient [$inst getOrient]
   if {[$master getName] eq "tcb_port"} {
     set allowed [expr {[[$inst getBBox] yMin] > $middle ? "R0" : "MX"}]
+  } elseif {[regexp {^(.*)g_ram\\?\[([01])\\?\]\.} [$inst getName] match bank ram]} {
+    set allowed [expr {$ram == 0 ? "MY" : "R0"}]
+    dict set banks $bank $ram $inst
   } else {
     set allowed {R0 MY}
   }
@@ -151,15 +202,23 @@ foreach inst [$block getInsts] {
     dict lappend faults "macro orientation" "[$inst getName] is $orient, not [join $allowed { or }]"
   }
 }
+dict for {bank rams} $banks {
+  if {[dict size $rams] != 2} {
+    dict lappend faults "bank without two RAMs" $bank
+  } elseif {[[[dict get $rams 0] getBBox] xMax] > [[[dict get $rams 1] getBBox] xMin]} {
+    dict lappend faults "RAM pins away from the bank pipeline" "$bank RAM 0 not west of RAM 1"
+  }
+}
 
 # Scan chains: follow each scan input through buffers and scan flops to
 # its scan output, and count every register once
 
 # The next scan flop or the scan output behind a net, through buffers
-# and inverters that repair may have put on the way
+# and inverters that placement and repair may have put on the way. A hop
+# across the top's band can take a dozen of them.
 proc scan_successor {net out_net} {
   set front [list $net]
-  for {set depth 0} {$depth < 8 && [llength $front] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $front] > 0} {incr depth} {
     set next_front {}
     foreach net $front {
       if {$net eq $out_net} {
@@ -188,7 +247,7 @@ proc scan_successor {net out_net} {
 }
 
 set stitched [dict create]
-for {set chain 0} {$chain < $chain_target} {incr chain} {
+for {set chain $first_chain} {$chain < $first_chain + $chain_target} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set out [$block findBTerm "scan_out\[$chain\]"]
   if {$port eq "NULL" || $out eq "NULL"} {
@@ -217,6 +276,46 @@ for {set chain 0} {$chain < $chain_target} {incr chain} {
     dict lappend faults "chain ends on a synchronizer first stage" "chain $chain at [$last getName]"
   }
 }
+
+# The partitions' chains pass through the top: scan_in[4p+k] to pin
+# scan_in[k] of u_port_p, its scan_out[k] to scan_out[4p+k]
+proc reaches {net target} {
+  set front [list $net]
+  for {set depth 0} {$depth < 64 && [llength $front] > 0} {incr depth} {
+    set next_front {}
+    foreach net $front {
+      if {$net eq $target} {
+        return 1
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next_front $output
+          }
+        }
+      }
+    }
+    set front $next_front
+  }
+  return 0
+}
+if {$level ne "tcb_port"} {
+  for {set port 0} {$port < 8} {incr port} {
+    set partition [$block findInst u_port_$port]
+    for {set bit 0} {$bit < 4} {incr bit} {
+      set chain [expr {4 * $port + $bit}]
+      set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      set pin_in [[$partition findITerm "scan_in\[$bit\]"] getNet]
+      set pin_out [[$partition findITerm "scan_out\[$bit\]"] getNet]
+      set scan_out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+      if {![reaches $scan_in $pin_in] || ![reaches $pin_out $scan_out]} {
+        dict lappend faults "chain broken" "chain $chain does not pass through u_port_$port as its chain $bit"
+      }
+    }
+  }
+}
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isSequential] && ![string match {ICG*} [$master getName]] && ![$master isBlock]} {
@@ -238,15 +337,13 @@ foreach port [$block getBTerms] {
     }
   }
 }
-if {$level eq "tcb_port"} {
-  foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-          dict lappend faults "supply wire above the top layer" "[$net getName] on [$layer getName]"
-          break
-        }
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        dict lappend faults "supply wire above the top layer" "[$net getName] on [$layer getName]"
+        break
       }
     }
   }
