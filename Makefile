@@ -235,6 +235,7 @@ HOOKS_bassoon_tcb_2_2_floorplan_macro = flow/bassoon_tcb/macros.tcl
 HOOKS_bassoon_tcb_2_3_floorplan_tapcell = flow/bassoon_tcb/tapcell.tcl
 HOOKS_bassoon_tcb_2_4_floorplan_pdn = flow/bassoon_tcb/pdn.tcl
 HOOKS_bassoon_tcb_3_2_place_iop = flow/bassoon_tcb/pins.tcl
+HOOKS_bassoon_tcb_3_3_place_gp = flow/bassoon_tcb/port_buffers.tcl
 PARTITION_VIEWS = $(bassoon_tcb_DIR)/views
 MACRO_LEFS_bassoon_tcb = $(PARTITION_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 

@@ -15,11 +15,13 @@ export ADDITIONAL_LIBS = $(RAM_LIB)
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
-# Outline from the partition and the bank row
+# Outline from the partition and the bank row, with rows for the lane
+# port buffers between each partition row and its die edge
 export PARTITION_CHANNEL = 12.0
 export DIE_END = 2.0
 export BAND_HEIGHT = 50.0
 export BANK_CHANNEL = 14.0
+export PORT_BUFFER_ROWS = 8
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/scan_swap.tcl
 
@@ -37,6 +39,15 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
-# Placement
+# Placement, with the top's own chains stitched after the partitions'
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/port_buffers.tcl
+export DONT_BUFFER_PORTS = 1
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export PLACE_DENSITY = 0.60
+
+# Scan
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 32
+export SCAN_SYNC_FIRST_STAGE = *.stage1_reg*

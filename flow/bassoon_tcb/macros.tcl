@@ -48,9 +48,9 @@ proc place_fixed {inst x y orientation} {
 }
 
 # Partitions: ports 0 to 3 west to east in the north row, 4 to 7 in the
-# south row, mirrored so that their lane edge is the die edge. Their pins
-# are on M5, so they step by a common multiple of the site width and the
-# M5 pitch.
+# south row, mirrored so that their lane edge faces the die edge across
+# the port buffer strip. Their pins are on M5, so they step by a common
+# multiple of the site width and the M5 pitch.
 set partitions [instances_of $block tcb_port]
 if {[llength $partitions] != 8} {
   error "Macros: found [llength $partitions] partitions, not 8"
@@ -64,15 +64,20 @@ set partition_step [common_step [$site getWidth] [[$tech findLayer M5] getPitch]
 set row_west [snap [expr {($die_width - $row_width) / 2}] $partition_step]
 set pitch [expr {floor(($partition_width + $channel) / $partition_step) * $partition_step}]
 
+# The strip as the outline sized it, in row pairs
+set pair_height [expr {2.0 * [$site getHeight] / $dbu}]
+set strip [expr {$::env(PORT_BUFFER_ROWS) * $pair_height / 2 + $::env(MACRO_ROWS_HALO_Y)}]
+set strip [expr {ceil($strip / $pair_height - 1e-6) * $pair_height}]
+
 foreach inst $partitions {
   if {![regexp {^u_port_([0-7])$} [$inst getName] match port]} {
     error "Macros: partition [$inst getName] is not named u_port_N"
   }
   set x [expr {$row_west + ($port % 4) * $pitch}]
   if {$port < 4} {
-    place_fixed $inst $x [expr {$die_height - $partition_height}] R0
+    place_fixed $inst $x [expr {$die_height - $partition_height - $strip}] R0
   } else {
-    place_fixed $inst $x 0 MX
+    place_fixed $inst $x $strip MX
   }
 }
 

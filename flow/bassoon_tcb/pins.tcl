@@ -1,17 +1,16 @@
 # Top pins: lanes on the outer edges over their partition pins, the rest
 # on the west and east ends of the band
 #
-# A lane port and its partition pin share one net, so the top's pin goes
-# on M7 at the die edge right over the partition pin, and the router only
-# drops a via stack onto it. These nets get no port buffer: the partition
-# pin is its own first load, a few um away.
+# Each lane's ports stay within the span of the lane's pins on its
+# partition. The pin placer then sets each one next to its own partition
+# pin, and the port buffer goes in the strip between the two.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set die_height [expr {double([$die dy]) / $dbu}]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 
-set lane_nets {}
+set lane_ports 0
 set band_south 0
 set band_north [$die yMax]
 foreach inst [$block getInsts] {
@@ -19,33 +18,40 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set north [expr {[$box yMax] == [$die yMax]}]
+  set north [expr {[$box yMin] > $middle}]
   if {$north} {
     set band_north [expr {min($band_north, [$box yMin])}]
   } else {
     set band_south [expr {max($band_south, [$box yMax])}]
   }
 
+  # Ports of each lane with the x of their partition pins
+  set lanes [dict create]
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![regexp {^(lane_data_|lane_frame_|rx_clk_)} $pin]} {
+    if {![regexp {^(lane_data|lane_frame|rx_clk)_([0-3])} $pin match kind lane]} {
       continue
     }
-    set net [$iterm getNet]
-    set ports [$net getBTerms]
+    set ports [[$iterm getNet] getBTerms]
     if {[llength $ports] != 1} {
       error "Pins: [$inst getName]/$pin does not meet exactly one top port"
     }
-    set port [[lindex $ports 0] getName]
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set y [expr {$north ? $die_height : 0.0}]
-    place_pin -pin_name $port -layer M7 -location [list $x $y] -force_to_die_boundary
-    $net setDoNotTouch 1
-    lappend lane_nets [$net getName]
+    dict lappend lanes $lane [list $x [[lindex $ports 0] getName]]
+  }
+
+  set edge [expr {$north ? "top" : "bottom"}]
+  dict for {lane pins} $lanes {
+    set pins [lsort -real -index 0 $pins]
+    set west [expr {[lindex $pins 0 0] - 1.0}]
+    set east [expr {[lindex $pins end 0] + 1.0}]
+    set_io_pin_constraint -region [format "%s:%.2f-%.2f" $edge $west $east] \
+      -pin_names [lmap pin $pins {lindex $pin 1}]
+    incr lane_ports [llength $pins]
   }
 }
-puts "Pins: [llength $lane_nets] lane ports placed over their partition pins"
+puts "Pins: $lane_ports lane ports over their partition pins"
 
 # West and east ends, within the band
 proc port_names {patterns} {

@@ -1,0 +1,36 @@
+# One buffer at every signal port but core_clk, whose tree starts there
+#
+# The stock port buffering leaves out clocks and the ports that case
+# analysis holds in one mode, although rx_clk and the scan ports switch
+# in another. Each buffer starts at its pin and keeps dont_touch, so
+# that the repairs can't take it out again. A lane port's buffer lands
+# in the strip between its pin and the partition pin.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_cell BUFx4_ASAP7_75t_R
+
+set count 0
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  set net [$port getNet]
+  if {[$net getSigType] ne "SIGNAL" || $name eq "core_clk" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+
+  # The stitch already drives the top's own scan outputs through a buffer
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+    [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  set label [string map [list "\[" _ "\]" ""] $name]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $buffer_cell -location $location \
+    -buffer_name port_buffer_$label -net_name port_net_$label]
+  set_dont_touch $buffer
+  incr count
+}
+puts "Port buffers: $count ports buffered"
