@@ -33,6 +33,13 @@ if {[llength $clock_gates] > 0} {
   set_dont_touch $clock_gates
 }
 
+# The cells of every clock mux stay as instantiated, unsized and unbuffered,
+# although the case analysis of test_mode makes their select constant
+set clock_mux_cells [get_cells *clock_mux.u_*]
+if {[llength $clock_mux_cells] > 0} {
+  set_dont_touch $clock_mux_cells
+}
+
 synthesize -stages $out/stages
 
 # Reports and netlist

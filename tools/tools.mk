@@ -46,3 +46,9 @@ endef
 
 comma := ,
 EQUIV_BUDGET_S ?= 900
+
+# Four-state simulation of a unit testbench, compiled and run in one step:
+# $(SIM_UNIT) $(call sim_options,TOP,PARAMETER=VALUE ..) FILES
+POPPY ?= poppy
+SIM_UNIT = $(POPPY) sim --timescale 1ps/1fs --seed 1 --threads 1
+sim_options = --top $(1) $(addprefix -G,$(2))
