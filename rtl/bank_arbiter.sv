@@ -1,9 +1,9 @@
 // Grant logic of one bank. Each queue shows two cells, and the bank takes, round robin over
 // the queues, one shown cell of its phi column that the queue marks eligible for the open
-// window, the lower position of a queue first. The grant is a registered one-hot over the
-// 32 positions. It pops the cell in the next cycle, while the cell's row and energy move
-// into the update register. The granted cell is still shown until its pop, and it may have
-// changed position by then, so the bank skips that whole queue for one cycle.
+// window, the lower position of a queue first. The grant is registered; it pops the cell
+// in the next cycle, while the cell's row and energy move into the update register. The
+// queue still shows the cell granted in the cycle before, maybe at the other position, and
+// tells where it went, so the bank masks it there.
 module bank_arbiter
   import tcb_pkg::*;
 #(
@@ -16,6 +16,7 @@ module bank_arbiter
 
   input  logic [2*STREAMS-1:0]          shown_eligible,
   input  logic [2*STREAMS-1:0][3:0]     shown_bank,
+  input  logic [2*STREAMS-1:0][1:0]     shown_moved,
   input  logic [2*STREAMS-1:0][19:0]    shown_cell,
 
   output logic [2*STREAMS-1:0]          grant,
@@ -29,10 +30,12 @@ module bank_arbiter
   logic               grant_any;
   logic               grant_parity;
   logic [STREAMS-1:0] granted_queue;
+  logic               granted_second;
 
   always_comb begin
     for (int queue = 0; queue < STREAMS; queue++) begin
-      granted_queue[queue] = grant[2*queue] || grant[2*queue+1];
+      grant[2*queue] = granted_queue[queue] && !granted_second;
+      grant[2*queue+1] = granted_queue[queue] && granted_second;
     end
   end
 
@@ -44,15 +47,21 @@ module bank_arbiter
     for (int queue = 0; queue < STREAMS; queue++) begin
       logic [1:0] wanted;
       for (int position = 0; position < 2; position++) begin
-        wanted[position] = shown_eligible[2*queue+position] && shown_bank[2*queue+position] == 4'(BANK);
+        logic repeated;
+        repeated = (grant[2*queue] && shown_moved[2*queue+position][0])
+                   || (grant[2*queue+1] && shown_moved[2*queue+position][1]);
+        wanted[position] = shown_eligible[2*queue+position] && shown_bank[2*queue+position] == 4'(BANK)
+                           && !repeated;
       end
-      request[queue] = wanted != 2'b00 && !granted_queue[queue];
+      request[queue] = wanted != 2'b00;
       take_second[queue] = !wanted[0];
     end
   end
 
-  // Round robin over the queues, from the one after the queue granted in the cycle before.
-  // After a cycle without a grant the search starts at queue 0.
+  // Round robin over the queues, from the one after the last granted queue. The pointer
+  // follows the grant register one cycle late, so the queue granted in the cycle before
+  // also comes in directly.
+  logic [STREAMS-1:0]   pointer_mask;
   logic [STREAMS-1:0]   priority_mask;
   logic [2*STREAMS-1:0] both;
   logic [2*STREAMS-1:0] first_of_both;
@@ -60,7 +69,8 @@ module bank_arbiter
 
   always_comb begin
     for (int queue = 0; queue < STREAMS; queue++) begin
-      priority_mask[queue] = (granted_queue & ((STREAMS'(1) << queue) - 1'b1)) != '0;
+      priority_mask[queue] = grant_any ? (granted_queue & ((STREAMS'(1) << queue) - 1'b1)) != '0
+                                       : pointer_mask[queue];
     end
   end
 
@@ -70,17 +80,21 @@ module bank_arbiter
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant <= '0;
+      granted_queue <= '0;
       grant_any <= 1'b0;
-      grant_parity <= 1'b0;
+      pointer_mask <= '0;
     end else begin
-      for (int queue = 0; queue < STREAMS; queue++) begin
-        grant[2*queue] <= pick[queue] && !take_second[queue];
-        grant[2*queue+1] <= pick[queue] && take_second[queue];
-      end
+      granted_queue <= pick;
       grant_any <= request != '0;
-      grant_parity <= window_parity;
+      if (grant_any) begin
+        pointer_mask <= priority_mask;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_second <= (pick & take_second) != '0;
+    grant_parity <= window_parity;
   end
 
   // Update register, loaded from the granted position
@@ -110,11 +124,15 @@ module bank_arbiter
     end
   end
 
+  // Held inverted, because the kit's flops have an inverting output only and the RAM
+  // address pins behind this register need the true value
+  logic [20:0] update_inverted;
+
   always_ff @(posedge update_clk) begin
-    update_ram <= grant_parity;
-    update_row <= granted_cell[19:15];
-    update_energy <= granted_cell[14:0];
+    update_inverted <= ~{grant_parity, granted_cell};
   end
+
+  assign {update_ram, update_row, update_energy} = ~update_inverted;
 
   grant_one_hot : assert property (@(posedge clk) disable iff (rst)
     $onehot0(grant) && (grant != '0) == grant_any);

@@ -31,6 +31,7 @@ module cell_xbar
 
   logic [CANDIDATES-1:0]          shown_eligible;
   logic [CANDIDATES-1:0][3:0]     shown_bank;
+  logic [CANDIDATES-1:0][1:0]     shown_moved;
   logic [CANDIDATES-1:0][19:0]    shown_cell;
   logic [CANDIDATES-1:0]          pop;
   logic [STREAMS-1:0]             drop;
@@ -52,6 +53,7 @@ module cell_xbar
       .pop               (pop[2*stream+:2]),
       .shown_eligible    (shown_eligible[2*stream+:2]),
       .shown_bank        (shown_bank[2*stream+:2]),
+      .shown_moved       (shown_moved[2*stream+:2]),
       .shown_cell        (shown_cell[2*stream+:2]),
       .drop              (drop[stream]),
       .drop_bank         (drop_bank[stream])
@@ -69,6 +71,7 @@ module cell_xbar
       .window_parity (window_parity[bank]),
       .shown_eligible(shown_eligible),
       .shown_bank    (shown_bank),
+      .shown_moved   (shown_moved),
       .shown_cell    (shown_cell),
       .grant         (grant[bank]),
       .update_valid  (update_valid[bank]),
@@ -86,14 +89,29 @@ module cell_xbar
     end
   end
 
-  // Drops per bank and cycle, at most one from every queue
+  // Drop events pass a relay register on their way across the band, then are summed per
+  // bank and cycle, at most one from every queue
+  logic [STREAMS-1:0]      drop_relay;
+  logic [STREAMS-1:0][3:0] drop_bank_relay;
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      if (queue_rst[stream]) begin
+        drop_relay[stream] <= 1'b0;
+      end else begin
+        drop_relay[stream] <= drop[stream];
+      end
+    end
+    drop_bank_relay <= drop_bank;
+  end
+
   logic [BANKS-1:0][4:0] drop_sum;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       drop_sum[bank] = '0;
       for (int stream = 0; stream < STREAMS; stream++) begin
-        drop_sum[bank] += 5'(drop[stream] && drop_bank[stream] == 4'(bank));
+        drop_sum[bank] += 5'(drop_relay[stream] && drop_bank_relay[stream] == 4'(bank));
       end
     end
   end

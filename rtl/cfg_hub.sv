@@ -49,19 +49,13 @@ module cfg_hub
   localparam logic [11:0] ADDRESS_STROBE_ERRORS = 12'h006;
   localparam logic [11:0] ADDRESS_DROPS = 12'h010;
 
-  // Input register and a two-word buffer. Ready is registered, so it only promises room for
-  // the words already on their way.
-  logic [31:0]      request_word;
-  logic             request_taken;
-  logic [1:0][31:0] buffer_word;
-  logic [1:0]       buffer_count;
-  logic             buffer_read;
-  logic             buffer_write;
-  logic [1:0]       buffer_count_next;
-  logic [2:0]       buffer_claimed;
-
-  assign buffer_count_next = buffer_count + 2'(request_taken) - 2'(buffer_read);
-  assign buffer_claimed = 3'(buffer_count_next) + 3'(cfg_req_valid && cfg_req_ready);
+  // Input register and a one-word buffer. Ready is registered and only rises when neither
+  // holds a word, so a word moves at most every other cycle, which is plenty here.
+  logic [31:0] request_word;
+  logic        request_taken;
+  logic [31:0] buffer_word;
+  logic        buffer_full;
+  logic        buffer_read;
 
   // The ring nodes see rst two registers after the hub, so ready waits for them
   logic [2:0] ring_settle;
@@ -69,34 +63,30 @@ module cfg_hub
   always_ff @(posedge clk) begin
     if (rst) begin
       request_taken <= 1'b0;
-      buffer_count <= '0;
-      buffer_write <= 1'b0;
+      buffer_full <= 1'b0;
       cfg_req_ready <= 1'b0;
       ring_settle <= '1;
     end else begin
       request_taken <= cfg_req_valid && cfg_req_ready;
-      buffer_count <= buffer_count_next;
-      cfg_req_ready <= buffer_claimed < 3'd2 && ring_settle == 3'd0;
+      buffer_full <= request_taken || (buffer_full && !buffer_read);
+      cfg_req_ready <= !(cfg_req_valid && cfg_req_ready) && !request_taken
+                       && !(buffer_full && !buffer_read) && ring_settle == 3'd0;
       ring_settle <= ring_settle << 1;
-      if (request_taken) begin
-        buffer_write <= !buffer_write;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     request_word <= cfg_req_data;
     if (request_taken) begin
-      buffer_word[buffer_write] <= request_word;
+      buffer_word <= request_word;
     end
   end
 
   logic        word_ready;
   logic [31:0] word;
-  logic        word_slot;
 
-  assign word_ready = buffer_count != 2'd0;
-  assign word = buffer_word[word_slot];
+  assign word_ready = buffer_full;
+  assign word = buffer_word;
 
   // Packet decode
   typedef enum logic [2:0] {
@@ -139,11 +129,12 @@ module cfg_hub
   assign response_taken = cfg_rsp_valid && cfg_rsp_ready;
   assign ring_in_taken = ring_in_valid && ring_in_ready;
 
-  // The response words leave from registers through a select, so that cfg_rsp_ready only
+  // Outgoing words are selected from the packet registers, so that cfg_rsp_ready only
   // reaches the select and the state
-  logic [31:0] response_header;
-
-  assign cfg_rsp_data = response_body_next ? {1'b0, request_data} : response_header;
+  assign cfg_rsp_data = response_body_next ? {1'b0, request_data}
+                                           : {1'b1, 1'b0, request_hop, 14'd0, request_address};
+  assign ring_out_data = ring_body_next ? {1'b0, request_data}
+                                        : {1'b1, request_write, request_hop, 14'd0, request_address};
 
   logic        ring_response_header;
   logic [30:0] top_read_data;
@@ -155,16 +146,12 @@ module cfg_hub
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= HEADER;
-      word_slot <= 1'b0;
       ring_out_valid <= 1'b0;
       cfg_rsp_valid <= 1'b0;
       ring_in_ready <= 1'b0;
       response_header_seen <= 1'b0;
     end else begin
       ring_in_ready <= 1'b1;
-      if (buffer_read) begin
-        word_slot <= !word_slot;
-      end
 
       case (state)
         HEADER, BODY: begin
@@ -237,8 +224,6 @@ module cfg_hub
       request_hop <= word[CFG_HOP_LSB+:CFG_HOP_BITS];
       request_address <= word[CFG_ADDR_BITS-1:0];
       request_data <= '0;
-      ring_out_data <= {1'b1, word[CFG_WRITE_BIT], word[CFG_HOP_LSB+:CFG_HOP_BITS], 14'd0, word[CFG_ADDR_BITS-1:0]};
-      response_header <= {1'b1, 1'b0, word[CFG_HOP_LSB+:CFG_HOP_BITS], 14'd0, word[CFG_ADDR_BITS-1:0]};
     end
     if (buffer_read && !word_header && state == BODY) begin
       request_data <= word[30:0];
@@ -248,9 +233,6 @@ module cfg_hub
     end
     if (state == RING_WAIT && ring_in_taken && !ring_in_data[CFG_HEADER_BIT] && response_header_seen) begin
       request_data <= ring_in_data[30:0];
-    end
-    if (state == RING_SEND && ring_out_taken) begin
-      ring_out_data <= {1'b0, request_data};
     end
 
     if (state != RING_SEND) begin

@@ -1,8 +1,10 @@
 // Queue of one cell stream, placed at the partition's stream pins. An arriving cell takes
-// the lowest free of eight fixed slots, and the first two valid slots are shown to every
-// bank from registers, together with whether they may be granted in the coming cycle. A
-// granted position is popped in the cycle after the grant. Cells of a closed window are
-// dropped on arrival or flushed.
+// the lowest free of eight fixed slots, and the two lowest valid slots are shown to every
+// bank from registers, with whether they may be granted in the coming cycle and where the
+// slots shown one cycle earlier went. A grant pops its slot in the next cycle. The grants
+// come late from across the band, so the four lowest slots and their fields are prepared
+// first, and the pops only strike out the granted ones before the two shown are picked.
+// Cells of a closed window are dropped on arrival or flushed.
 module xbar_queue
   import tcb_pkg::*;
 #(
@@ -23,19 +25,22 @@ module xbar_queue
 
   output logic [1:0]            shown_eligible,
   output logic [1:0][3:0]       shown_bank,
+  output logic [1:0][1:0]       shown_moved,
   output logic [1:0][19:0]      shown_cell,
 
   output logic                  drop,
   output logic [3:0]            drop_bank
 );
 
-  logic [SLOTS-1:0]     slot_valid;
-  logic [SLOTS-1:0]     slot_parity;
-  logic [CELL_BITS-1:0] slot_cell [SLOTS];
-  logic [SLOTS-1:0]     free_slot;
-  logic [1:0]           live_previous;
-  logic [1:0][2:0]      shown_slot;
-  logic [1:0][2:0]      shown_slot_previous;
+  localparam int LOWEST = 4;
+
+  logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0]      slot_parity;
+  logic [CELL_BITS-1:0]  slot_cell [SLOTS];
+  logic [SLOTS-1:0]      free_slot;
+  logic [1:0]            live_previous;
+  logic [1:0][SLOTS-1:0] shown_slot;
+  logic [1:0][SLOTS-1:0] shown_slot_previous;
 
   // Only the lowest free slot is clocked, and it takes whatever the stream carries
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
@@ -70,18 +75,6 @@ module xbar_queue
   assign arrival_drop = cell_valid && !accepted;
   assign write_slot = accepted ? free_slot : '0;
 
-  // Pops name the positions shown one cycle before the grant
-  logic [SLOTS-1:0] pop_slot;
-
-  always_comb begin
-    pop_slot = '0;
-    for (int position = 0; position < 2; position++) begin
-      if (pop[position]) begin
-        pop_slot[shown_slot_previous[position]] = 1'b1;
-      end
-    end
-  end
-
   // Flush of closed windows, lowest slot first, in cycles without an arrival drop
   logic [1:0]       flush_ready;
   logic [SLOTS-1:0] flushable;
@@ -92,46 +85,70 @@ module xbar_queue
                                                       | (~slot_parity & {SLOTS{flush_ready[0]}}));
   assign flush_slot = flushable & (~flushable + 1'b1);
 
-  // Next state, and the two slots shown in the next cycle
+  // Slot state. A popped slot is free for the next arrival, which then lands low enough to
+  // be shown soon; a slot freed one cycle later raised the drops of random tables threefold.
+  logic [SLOTS-1:0] pop_slot;
+  logic [SLOTS-1:0] kept;
   logic [SLOTS-1:0] valid_next;
-  logic [SLOTS-1:0] free_next;
-  logic [SLOTS-1:0] first_next;
-  logic [SLOTS-1:0] rest_next;
-  logic [SLOTS-1:0] second_next;
 
-  assign valid_next = (slot_valid & ~pop_slot & ~flush_slot) | write_slot;
-  assign free_next = ~valid_next & (valid_next + 1'b1);
-  assign first_next = valid_next & (~valid_next + 1'b1);
-  assign rest_next = valid_next & ~first_next;
-  assign second_next = rest_next & (~rest_next + 1'b1);
+  assign pop_slot = (shown_slot_previous[0] & {SLOTS{pop[0]}}) | (shown_slot_previous[1] & {SLOTS{pop[1]}});
+  assign kept = (slot_valid & ~flush_slot) | write_slot;
+  assign valid_next = kept & ~pop_slot;
 
-  logic [1:0][SLOTS-1:0] shown_next;
-  logic [1:0]            shown_valid_next;
-  logic [1:0][2:0]       shown_slot_next;
-  logic [1:0][3:0]       shown_bank_next;
-  logic [1:0]            shown_parity_next;
+  // The four lowest kept slots. The popped slots were shown one cycle earlier, so at most
+  // two arrivals lie below them, and the two lowest that remain are among these four.
+  logic [LOWEST-1:0][SLOTS-1:0] low;
 
-  assign shown_next[0] = first_next;
-  assign shown_next[1] = second_next;
-
-  // A slot written in this cycle still shows the stream's cell in the mux below
   always_comb begin
+    logic [SLOTS-1:0] remaining;
+    remaining = kept;
+    for (int rank = 0; rank < LOWEST; rank++) begin
+      low[rank] = remaining & (~remaining + 1'b1);
+      remaining = remaining & ~low[rank];
+    end
+  end
+
+  // Fields of every slot as they will stand; a slot written in this cycle offers the
+  // stream's cell
+  logic [SLOTS-1:0][3:0] slot_bank_next;
+  logic [SLOTS-1:0]      slot_eligible_next;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_bank_next[slot] = free_slot[slot] ? cell_data[18:15] : slot_cell[slot][18:15];
+      slot_eligible_next[slot] = window_open_next
+                                 && (free_slot[slot] ? cell_parity : slot_parity[slot]) == window_parity_next;
+    end
+  end
+
+  // Late part: strike out the popped slots, show the two lowest left and note where the
+  // slots shown now will be
+  logic [LOWEST-1:0]            alive;
+  logic [1:0][LOWEST-1:0]       pick;
+  logic [1:0][SLOTS-1:0]        shown_slot_next;
+  logic [1:0][3:0]              shown_bank_next;
+  logic [1:0]                   shown_eligible_next;
+  logic [1:0][1:0]              shown_moved_next;
+
+  always_comb begin
+    for (int rank = 0; rank < LOWEST; rank++) begin
+      alive[rank] = (low[rank] & ~pop_slot) != '0;
+    end
+    pick[0] = alive & (~alive + 1'b1);
+    pick[1] = (alive & ~pick[0]) & (~(alive & ~pick[0]) + 1'b1);
     for (int position = 0; position < 2; position++) begin
-      shown_valid_next[position] = shown_next[position] != '0;
       shown_slot_next[position] = '0;
+      for (int rank = 0; rank < LOWEST; rank++) begin
+        shown_slot_next[position] |= low[rank] & {SLOTS{pick[position][rank]}};
+      end
       shown_bank_next[position] = '0;
-      shown_parity_next[position] = 1'b0;
+      shown_eligible_next[position] = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (shown_next[position][slot]) begin
-          shown_slot_next[position] |= 3'(slot);
-          if (free_slot[slot]) begin
-            shown_bank_next[position] |= cell_data[18:15];
-            shown_parity_next[position] |= cell_parity;
-          end else begin
-            shown_bank_next[position] |= slot_cell[slot][18:15];
-            shown_parity_next[position] |= slot_parity[slot];
-          end
-        end
+        shown_bank_next[position] |= slot_bank_next[slot] & {4{shown_slot_next[position][slot]}};
+        shown_eligible_next[position] |= slot_eligible_next[slot] && shown_slot_next[position][slot];
+      end
+      for (int earlier = 0; earlier < 2; earlier++) begin
+        shown_moved_next[position][earlier] = (shown_slot_next[position] & shown_slot[earlier]) != '0;
       end
     end
   end
@@ -141,22 +158,23 @@ module xbar_queue
       slot_valid <= '0;
       free_slot <= SLOTS'(1);
       live_previous <= 2'b00;
+      shown_slot <= '0;
+      shown_slot_previous <= '0;
       shown_eligible <= 2'b00;
+      shown_moved <= '0;
     end else begin
       slot_valid <= valid_next;
-      free_slot <= free_next;
+      free_slot <= ~valid_next & (valid_next + 1'b1);
       live_previous <= live;
-      for (int position = 0; position < 2; position++) begin
-        shown_eligible[position] <= shown_valid_next[position] && window_open_next
-                                    && shown_parity_next[position] == window_parity_next;
-      end
+      shown_slot <= shown_slot_next;
+      shown_slot_previous <= shown_slot;
+      shown_eligible <= shown_eligible_next;
+      shown_moved <= shown_moved_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    shown_slot <= shown_slot_next;
     shown_bank <= shown_bank_next;
-    shown_slot_previous <= shown_slot;
   end
 
   // Row and energy of the slots shown in the cycle before, for the banks that granted them
@@ -164,9 +182,8 @@ module xbar_queue
     for (int position = 0; position < 2; position++) begin
       shown_cell[position] = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (shown_slot_previous[position] == 3'(slot)) begin
-          shown_cell[position] = {slot_cell[slot][23:19], slot_cell[slot][14:0]};
-        end
+        shown_cell[position] |= {slot_cell[slot][23:19], slot_cell[slot][14:0]}
+                                & {20{shown_slot_previous[position][slot]}};
       end
     end
   end
@@ -195,8 +212,8 @@ module xbar_queue
     drop_bank <= arrival_drop ? cell_data[18:15] : flush_bank;
   end
 
-  // Checks: pops take cells of the window open at their grant, and a full queue drops into
-  // the count
+  // Checks: pops take shown cells of the window open at their grant, never a slot being
+  // flushed, the pops stay among the four lowest slots, and a full queue drops into the count
   logic window_parity;
   logic grant_parity;
 
@@ -206,7 +223,11 @@ module xbar_queue
   end
 
   pop_valid_slot : assert property (@(posedge clk) disable iff (rst)
-    (pop_slot & ~slot_valid) == '0 && (pop_slot & flush_slot) == '0);
+    (pop_slot & ~slot_valid) == '0 && (pop_slot & flush_slot) == '0
+    && !(pop[0] && shown_slot_previous[0] == '0) && !(pop[1] && shown_slot_previous[1] == '0));
+
+  pop_among_lowest : assert property (@(posedge clk) disable iff (rst)
+    (pop_slot & ~(low[0] | low[1] | low[2] | low[3])) == '0);
 
   pop_parity : assert property (@(posedge clk) disable iff (rst)
     (pop_slot & (slot_parity ^ {SLOTS{grant_parity}})) == '0);
