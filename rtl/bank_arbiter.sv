@@ -63,8 +63,7 @@ module bank_arbiter
   // also comes in directly.
   logic [STREAMS-1:0]   pointer_mask;
   logic [STREAMS-1:0]   priority_mask;
-  logic [2*STREAMS-1:0] both;
-  logic [2*STREAMS-1:0] first_of_both;
+  logic [STREAMS-1:0]   upper_request;
   logic [STREAMS-1:0]   pick;
 
   always_comb begin
@@ -74,9 +73,30 @@ module bank_arbiter
     end
   end
 
-  assign both = {request, request & priority_mask};
-  assign first_of_both = both & (~both + 1'b1);
-  assign pick = first_of_both[STREAMS-1:0] | first_of_both[2*STREAMS-1:STREAMS];
+  // Lowest set bit in groups of four, so that the search is four gates deep rather than a
+  // carry chain across all queues
+  function automatic logic [STREAMS-1:0] lowest(input logic [STREAMS-1:0] bits);
+    logic [STREAMS/4-1:0] group_any;
+    logic [STREAMS/4-1:0] group_first;
+    logic [STREAMS/4-1:0] ahead_any;
+    for (int group = 0; group < STREAMS / 4; group++) begin
+      group_any[group] = bits[4*group+:4] != 4'd0;
+    end
+    ahead_any = '0;
+    for (int group = 1; group < STREAMS / 4; group++) begin
+      ahead_any[group] = ahead_any[group-1] || group_any[group-1];
+    end
+    group_first = group_any & ~ahead_any;
+    for (int group = 0; group < STREAMS / 4; group++) begin
+      logic [3:0] part;
+      part = bits[4*group+:4];
+      lowest[4*group+:4] = (part & ~{part[2:0] | {part[1:0], 1'b0} | {part[0], 2'b00}, 1'b0})
+                           & {4{group_first[group]}};
+    end
+  endfunction
+
+  assign upper_request = request & priority_mask;
+  assign pick = upper_request != '0 ? lowest(upper_request) : lowest(request);
 
   always_ff @(posedge clk) begin
     if (rst) begin

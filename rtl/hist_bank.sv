@@ -100,25 +100,30 @@ module hist_bank
     add_from_clear <= hit_clear;
   end
 
-  // Two saturating sums side by side, so that the RAM word only passes one adder and a select
+  // Saturating sum with the upper byte added for both carries, because the RAM word arrives
+  // late in the cycle and a plain ripple adder leaves no room for the wires
+  function automatic logic [SUM_BITS-1:0] saturating_sum(input logic [SUM_BITS-1:0] word,
+                                                         input logic [ENERGY_BITS-1:0] energy);
+    logic [8:0] low;
+    logic [8:0] high_without_carry;
+    logic [8:0] high_with_carry;
+    logic [8:0] high;
+    low = {1'b0, word[7:0]} + {1'b0, energy[7:0]};
+    high_without_carry = {1'b0, word[15:8]} + {2'b00, energy[14:8]};
+    high_with_carry = {1'b0, word[15:8]} + {2'b00, energy[14:8]} + 9'd1;
+    high = low[8] ? high_with_carry : high_without_carry;
+    saturating_sum = high[8] ? SUM_LIMIT[SUM_BITS-1:0] : {high[7:0], low[7:0]};
+  endfunction
+
   logic [SUM_BITS-1:0] ram_word;
   logic [SUM_BITS-1:0] forward_word;
   logic                use_forward;
-  logic [SUM_BITS:0]   ram_total;
-  logic [SUM_BITS:0]   forward_total;
-  logic [SUM_BITS-1:0] ram_sum;
-  logic [SUM_BITS-1:0] forward_sum;
   logic [SUM_BITS-1:0] sum;
 
   assign ram_word = add_ram ? read_data[1] : read_data[0];
   assign forward_word = add_from_write ? write_sum : (add_from_previous ? previous_sum : '0);
   assign use_forward = add_from_write || add_from_previous || add_from_clear;
-
-  assign ram_total = ram_word + 17'(add_energy);
-  assign forward_total = forward_word + 17'(add_energy);
-  assign ram_sum = ram_total[SUM_BITS] ? SUM_LIMIT[SUM_BITS-1:0] : ram_total[SUM_BITS-1:0];
-  assign forward_sum = forward_total[SUM_BITS] ? SUM_LIMIT[SUM_BITS-1:0] : forward_total[SUM_BITS-1:0];
-  assign sum = use_forward ? forward_sum : ram_sum;
+  assign sum = saturating_sum(use_forward ? forward_word : ram_word, add_energy);
 
   // Write stage
   logic write_clk;

@@ -38,6 +38,7 @@ module xbar_queue
   logic [SLOTS-1:0]      slot_parity;
   logic [CELL_BITS-1:0]  slot_cell [SLOTS];
   logic [SLOTS-1:0]      free_slot;
+  logic                  full;
   logic [1:0]            live_previous;
   logic [1:0][SLOTS-1:0] shown_slot;
   logic [1:0][SLOTS-1:0] shown_slot_previous;
@@ -65,25 +66,25 @@ module xbar_queue
   end
 
   // Arrival
-  logic             full;
   logic             accepted;
-  logic             arrival_drop;
+  logic             refused;
   logic [SLOTS-1:0] write_slot;
 
-  assign full = free_slot == '0;
   assign accepted = cell_valid && live[cell_parity] && !full;
-  assign arrival_drop = cell_valid && !accepted;
+  assign refused = cell_valid && !accepted;
   assign write_slot = accepted ? free_slot : '0;
 
-  // Flush of closed windows, lowest slot first, in cycles without an arrival drop
+  // Flush of closed windows, lowest slot first. A refused arrival holds the flush back for
+  // a cycle, so that a queue reports one drop per cycle.
   logic [1:0]       flush_ready;
   logic [SLOTS-1:0] flushable;
+  logic [SLOTS-1:0] flush_first;
   logic [SLOTS-1:0] flush_slot;
 
   assign flush_ready = ~live & ~live_previous;
-  assign flushable = arrival_drop ? '0 : slot_valid & ((slot_parity & {SLOTS{flush_ready[1]}})
-                                                      | (~slot_parity & {SLOTS{flush_ready[0]}}));
-  assign flush_slot = flushable & (~flushable + 1'b1);
+  assign flushable = slot_valid & ((slot_parity & {SLOTS{flush_ready[1]}}) | (~slot_parity & {SLOTS{flush_ready[0]}}));
+  assign flush_first = flushable & (~flushable + 1'b1);
+  assign flush_slot = refused ? '0 : flush_first;
 
   // Slot state. A popped slot is free for the next arrival, which then lands low enough to
   // be shown soon; a slot freed one cycle later raised the drops of random tables threefold.
@@ -97,14 +98,19 @@ module xbar_queue
 
   // The four lowest kept slots. The popped slots were shown one cycle earlier, so at most
   // two arrivals lie below them, and the two lowest that remain are among these four.
+  // The rank of a slot is the count of kept slots below it, found for every slot at once.
   logic [LOWEST-1:0][SLOTS-1:0] low;
+  logic [SLOTS-1:0][2:0]        below;
 
   always_comb begin
-    logic [SLOTS-1:0] remaining;
-    remaining = kept;
-    for (int rank = 0; rank < LOWEST; rank++) begin
-      low[rank] = remaining & (~remaining + 1'b1);
-      remaining = remaining & ~low[rank];
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      below[slot] = '0;
+      for (int lower = 0; lower < slot; lower++) begin
+        below[slot] += 3'(kept[lower]);
+      end
+      for (int rank = 0; rank < LOWEST; rank++) begin
+        low[rank][slot] = kept[slot] && below[slot] == 3'(rank);
+      end
     end
   end
 
@@ -157,6 +163,7 @@ module xbar_queue
     if (rst) begin
       slot_valid <= '0;
       free_slot <= SLOTS'(1);
+      full <= 1'b0;
       live_previous <= 2'b00;
       shown_slot <= '0;
       shown_slot_previous <= '0;
@@ -165,6 +172,7 @@ module xbar_queue
     end else begin
       slot_valid <= valid_next;
       free_slot <= ~valid_next & (valid_next + 1'b1);
+      full <= valid_next == '1;
       live_previous <= live;
       shown_slot <= shown_slot_next;
       shown_slot_previous <= shown_slot;
@@ -194,7 +202,7 @@ module xbar_queue
   always_comb begin
     flush_bank = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (flush_slot[slot]) begin
+      if (flush_first[slot]) begin
         flush_bank |= slot_cell[slot][18:15];
       end
     end
@@ -204,12 +212,12 @@ module xbar_queue
     if (rst) begin
       drop <= 1'b0;
     end else begin
-      drop <= arrival_drop || flush_slot != '0;
+      drop <= refused || flush_first != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    drop_bank <= arrival_drop ? cell_data[18:15] : flush_bank;
+    drop_bank <= refused ? cell_data[18:15] : flush_bank;
   end
 
   // Checks: pops take shown cells of the window open at their grant, never a slot being
