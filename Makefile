@@ -51,6 +51,8 @@ SDC_bassoon_tcb ?= constraints/bassoon_tcb.func.sdc
 # keep-outs that only the legal placement respects
 CHECK_STAGE_tcb_port = 3_3_place_gp
 CHECK_STAGE_bassoon_tcb = 3_6_place_repair_timing
+SHIFT_SDC_tcb_port ?= constraints/tcb_port.shift.sdc
+SHIFT_SDC_bassoon_tcb ?= constraints/bassoon_tcb.shift.sdc
 BLACKBOXES_tcb_port =
 BLACKBOXES_bassoon_tcb = tcb_port
 MACRO_LIBS_tcb_port =
@@ -70,17 +72,28 @@ HOOKS_3_3_place_gp =
 HOOKS_3_4_place_resized =
 HOOKS_3_5_place_dp =
 HOOKS_3_6_place_repair_timing = flow/common/dont_use.tcl
-HOOKS_4_1_cts = flow/common/post_cts.tcl
+HOOKS_4_1_cts = flow/common/post_cts.tcl flow/common/modes.tcl
+HOOKS_5_1_grt =
+HOOKS_5_2_route =
+HOOKS_5_3_fillcell =
+HOOKS_6_1_fill =
+HOOKS_6_final =
 
 # Stock copies that follow a stage
 COPIES_2_4_floorplan_pdn = do-2_floorplan do-2_floorplan.sdc
 COPIES_3_5_place_dp = do-3_place do-3_place.sdc
 AFTER_3_6_place_repair_timing = && cp $(1)/3_6_place_repair_timing.odb $(1)/3_place.odb
 COPIES_4_1_cts = do-4_cts
+COPIES_5_3_fillcell = do-5_route do-5_route.sdc
+COPIES_6_1_fill = do-6_1_fill.sdc do-6_final.sdc
+
+# The final report writes the final database, DEF, netlist and SPEF
+DO_6_final = do-6_report
 
 STAGES = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
   2_4_floorplan_pdn 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp \
-  3_4_place_resized 3_5_place_dp 3_6_place_repair_timing 4_1_cts
+  3_4_place_resized 3_5_place_dp 3_6_place_repair_timing 4_1_cts \
+  5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_final
 
 # $(call stamp,FILES,TEXT): write the sums of FILES and TEXT to $@ if they differ
 define stamp
@@ -109,6 +122,7 @@ $(1)_FLOW = flock $(BUILD_DIR)/$(1)/.lock $(MAKE) --no-print-directory -f $(FLOW
   WORK_HOME=$(abspath $(BUILD_DIR)/$(1)/orfs) FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
   SDC_FILE=$(abspath $(SDC_$(1))) FUNC_SDC_FILE=$(abspath $(SDC_$(1))) \
+  SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC_$(1))) \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD_DIR)/$(1)/synth/$(1).v) \
   DONT_USE_CELLS="$(DONT_USE)"
 
@@ -136,11 +150,18 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_DIR)/hash/1_synth
 	cp $(SDC_$(1)) $$(@D)/1_2_yosys.sdc
 	$$(call timed,$(1)/1_synth,$$($(1)_FLOW) do-1_synth)
 
-.PHONY: floorplan-$(1) place-$(1) gp-$(1) cts-$(1)
+.PHONY: floorplan-$(1) place-$(1) gp-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
 floorplan-$(1): $$($(1)_RESULTS)/2_4_floorplan_pdn.odb
 gp-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
 place-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
 cts-$(1): $$($(1)_RESULTS)/4_1_cts.odb
+grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
+route-$(1): $$($(1)_RESULTS)/5_2_route.odb
+final-$(1): $$($(1)_RESULTS)/6_final.odb
+gds-$(1): $$($(1)_RESULTS)/6_final.gds
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$(call timed,$(1)/gds,$$($(1)_FLOW) do-gds)
 
 .PHONY: check-flow-$(1)
 check-flow-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb
@@ -158,6 +179,15 @@ report-place-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
 	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) RUN_LOG_NAME_STEM=report_place \
 	  CHECK_ODB=$$(abspath $$<) CHECK_SDC=$$(abspath $(SDC_$(1))) REPORT_DIR=$(abspath $(BUILD_DIR)/$(1)/reports/place)
 
+# The same from the tree on, in both modes, with the clocks' latency
+.PHONY: report-cts-$(1) report-grt-$(1) report-final-$(1)
+report-cts-$(1): $$($(1)_RESULTS)/4_1_cts.odb
+	$$(call report_tree,$(1),$$<,placement,cts)
+report-grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call report_tree,$(1),$$<,global_routing,grt)
+report-final-$(1): $$($(1)_RESULTS)/6_final.odb
+	$$(call report_tree,$(1),$$<,$(abspath $$($(1)_RESULTS))/6_final.spef,final)
+
 # Picture of the placed level, drawn from its DEF
 .PHONY: picture-$(1)
 picture-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
@@ -165,6 +195,12 @@ picture-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
 	  CHECK_ODB=$$(abspath $$<) DEF_FILE=$(abspath $(BUILD_DIR)/$(1)/$(1)_placed.def) > /dev/null
 	PICTURE_LEFS="$(CELL_LEFS) $$(MACRO_LEFS_$(1))" PICTURE_DEF=$(BUILD_DIR)/$(1)/$(1)_placed.def PICTURE_PNG=runs/$(1)_placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD_DIR)/$(1)/picture.log 2>&1
+
+# Picture of the routed level, from its final DEF
+.PHONY: picture-final-$(1)
+picture-final-$(1): $$($(1)_RESULTS)/6_final.odb
+	PICTURE_LEFS="$(CELL_LEFS) $$(MACRO_LEFS_$(1))" PICTURE_DEF=$$($(1)_RESULTS)/6_final.def PICTURE_PNG=runs/$(1)_routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD_DIR)/$(1)/picture_final.log 2>&1
 
 .PHONY: equivalence-$(1)
 equivalence-$(1): $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_DIR)/synth/$(1).v
@@ -180,14 +216,22 @@ clean-$(1):
 	rm -rf $$($(1)_DIR)
 endef
 
+# $(call report_tree,LEVEL,DATABASE,PARASITICS,NAME): timing, clocks and area
+# of a stage from the tree on, in build/LEVEL/reports/NAME
+define report_tree
+	$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) RUN_LOG_NAME_STEM=report_$(4) \
+	  CHECK_ODB=$(abspath $(2)) CHECK_SDC=$(abspath $(SDC_$(1))) CHECK_SHIFT_SDC=$(abspath $(SHIFT_SDC_$(1))) \
+	  CHECK_PARASITICS=$(3) REPORT_DIR=$(abspath $(BUILD_DIR)/$(1)/reports/$(4))
+endef
+
 # $(call stage_rules,LEVEL,STAGE,PREVIOUS STAGE)
 define stage_rules
 $$($(1)_DIR)/hash/$(2): $$($(1)_RESULTS)/$(3).odb FORCE
 	$$(call stamp,$$($(1)_RESULTS)/$(3).odb $$(wildcard $$($(1)_RESULTS)/$(3).sdc) \
-	  $$($(1)_CONFIG) $(HOOKS_$(2)) $$(HOOKS_$(1)_$(2)) $(if $(filter 4_1_cts,$(2)),$(SDC_$(1))))
+	  $$($(1)_CONFIG) $(HOOKS_$(2)) $$(HOOKS_$(1)_$(2)) $(if $(filter 4_1_cts 5_1_grt,$(2)),$(SDC_$(1)) $(SHIFT_SDC_$(1))))
 
 $$($(1)_RESULTS)/$(2).odb: $$($(1)_DIR)/hash/$(2)
-	$$(call timed,$(1)/$(2),$$($(1)_FLOW) do-$(2) $(COPIES_$(2)) $(call AFTER_$(2),$$($(1)_RESULTS)))
+	$$(call timed,$(1)/$(2),$$($(1)_FLOW) $(or $(DO_$(2)),do-$(2)) $(COPIES_$(2)) $(call AFTER_$(2),$$($(1)_RESULTS)))
 endef
 
 LEVELS = tcb_port bassoon_tcb
@@ -226,6 +270,13 @@ test-checks: $(tcb_port_RESULTS)/3_3_place_gp.odb
 .PHONY: clean
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)) $(BUILD_DIR)/times.txt
+
+# Port partition: buffers at the test ports, the clock wire values that
+# the tree and the repairs estimate with, and both modes in the repairs at
+# global route
+HOOKS_tcb_port_3_4_place_resized = flow/common/test_ports.tcl
+HOOKS_tcb_port_4_1_cts = flow/common/wire_rc.tcl flow/common/pre_cts.tcl
+HOOKS_tcb_port_5_1_grt = flow/common/wire_rc.tcl flow/common/modes.tcl
 
 # Top level: the partition's early views, the top's own hooks and its
 # path report. The views come from the partition's placed database, one

@@ -28,6 +28,7 @@ export IO_PLACER_V = M5
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/../common/pins.tcl
+export POST_RESIZE_TCL = $(DESIGN_DIR)/../common/test_ports.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export PLACE_DENSITY = 0.66
 
@@ -35,6 +36,22 @@ export PLACE_DENSITY = 0.66
 export SCAN_CHAINS = 4
 export SCAN_SYNC_FIRST_STAGE = *.stage1_reg*
 
-# Clock tree: the post-tree hook times the propagated clocks and repairs
+# Wire estimates of every stage
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
+
+# Clock tree: LVT buffers, skew bounded with room for routing against the
+# 80 ps limit, and both modes loaded so that the five trees are balanced
+# as one tree of scan_clk. The post-tree hook times the propagated clocks
+# and repairs.
+export CTS_ARGS = -max_skew 50 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L
+export PRE_CTS_TCL = $(DESIGN_DIR)/../common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../common/post_cts.tcl
+
+# Repairs: 10 ps of setup in hand for routing and extraction, 5 ps of hold
+# for extraction and for flat timing at the top
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# Routing: the repairs at global route see both modes
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/modes.tcl
