@@ -278,9 +278,8 @@ HOOKS_tcb_port_3_4_place_resized = flow/common/test_ports.tcl
 HOOKS_tcb_port_4_1_cts = flow/common/wire_rc.tcl flow/common/pre_cts.tcl
 HOOKS_tcb_port_5_1_grt = flow/common/wire_rc.tcl flow/common/modes.tcl
 
-# Top level: the partition's early views, the top's own hooks and its
-# path report. The views come from the partition's placed database, one
-# corner a session, until the routed partition gives its own.
+# Top level: the partition's views, the top's own hooks and its path
+# report
 HOOKS_bassoon_tcb_2_1_floorplan = flow/bassoon_tcb/outline.tcl
 HOOKS_bassoon_tcb_2_2_floorplan_macro = flow/bassoon_tcb/macros.tcl
 HOOKS_bassoon_tcb_2_3_floorplan_tapcell = flow/bassoon_tcb/tapcell.tcl
@@ -293,16 +292,18 @@ MACRO_LEFS_bassoon_tcb = $(PARTITION_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fak
 .PHONY: views-tcb_port
 views-tcb_port: $(PARTITION_VIEWS)/tcb_port.lef
 
-$(bassoon_tcb_DIR)/hash/views: $(tcb_port_RESULTS)/3_6_place_repair_timing.odb FORCE
-	$(call stamp,$(tcb_port_RESULTS)/3_place.odb $(SDC_tcb_port) flow/bassoon_tcb/partition_views.tcl)
+# The views come from the routed partition and its final extraction
+$(bassoon_tcb_DIR)/hash/views: $(tcb_port_RESULTS)/6_final.odb FORCE
+	$(call stamp,$(tcb_port_RESULTS)/6_final.odb $(tcb_port_RESULTS)/6_final.spef $(SDC_tcb_port) flow/tcb_port/views.tcl)
 
 $(PARTITION_VIEWS)/tcb_port.lef: $(bassoon_tcb_DIR)/hash/views
 	@mkdir -p $(@D)
 	$(call timed,tcb_port/views,for corner in slow fast typical; do \
-	  TCB_NO_DRIVERS=1 $(tcb_port_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/partition_views.tcl) \
+	  TCB_NO_DRIVERS=1 $(tcb_port_FLOW) run RUN_SCRIPT=$(abspath flow/tcb_port/views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
-	    VIEW_ODB=$(abspath $(tcb_port_RESULTS)/3_place.odb) \
-	    VIEW_SDC=$(abspath $(SDC_tcb_port)) VIEW_DIR=$(abspath $(@D)) > $(@D)/$$corner.log 2>&1; done)
+	    VIEW_ODB=$(abspath $(tcb_port_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(tcb_port_RESULTS)/6_final.spef) \
+	    VIEW_SDC=$(abspath $(SDC_tcb_port)) VIEW_DIR=$(abspath $(@D)) > $(@D)/$$corner.log 2>&1 \
+	    || { tail -5 $(@D)/$$corner.log; exit 1; }; done)
 
 $(bassoon_tcb_RESULTS)/1_synth.odb: $(PARTITION_VIEWS)/tcb_port.lef
 
