@@ -2,10 +2,14 @@
 include = "signoff/tcb_port.limits.toml"
 design = "designs/tcb_port.json"
 
+# The build folder, as make's BUILD_DIR: -D build=FOLDER judges another one
+[vars]
+build = "build"
+
 [files]
-synth = "build/tcb_port/synth/tcb_port.v"
-def = "build/tcb_port/orfs/results/asap7/tcb_port/base/6_final.def"
-gds = "build/tcb_port/orfs/results/asap7/tcb_port/base/6_final.gds"
+synth = "$build/tcb_port/synth/tcb_port.v"
+def = "$build/tcb_port/orfs/results/asap7/tcb_port/base/6_final.def"
+gds = "$build/tcb_port/orfs/results/asap7/tcb_port/base/6_final.gds"
 
 # Modes
 [[mode]]
