@@ -154,7 +154,7 @@ module bank_arbiter
 
   assign {update_ram, update_row, update_energy} = ~update_inverted;
 
-  grant_one_hot : assert property (@(posedge clk) disable iff (rst)
+  grant_one_hot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(grant) && (grant != '0) == grant_any);
 
 endmodule

@@ -351,7 +351,7 @@ module bx_timing
     hist_number <= readout_number;
   end
 
-  window_spacing : assert property (@(posedge clk) disable iff (rst_west)
+  window_spacing : assert property (@(posedge clk) disable iff (rst_west !== 1'b0)
     since_release == 6'(GRANT_FIRST - 1) |-> !window_open || window_end);
 
 endmodule

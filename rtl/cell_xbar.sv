@@ -142,7 +142,7 @@ module cell_xbar
   end
 
   for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_check
-    grant_single : assert property (@(posedge clk) disable iff (queue_rst[candidate / 2])
+    grant_single : assert property (@(posedge clk) disable iff (queue_rst[candidate / 2] !== 1'b0)
       $onehot0(granted_by[candidate]));
   end
 

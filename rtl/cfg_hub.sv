@@ -314,7 +314,7 @@ module cfg_hub
     endcase
   end
 
-  drops_counted : assert property (@(posedge clk) disable iff (rst)
+  drops_counted : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     drop_active[0] |=> drops[0] == $past(drops[0]) + 16'($past(drop_count[0])));
 
 endmodule

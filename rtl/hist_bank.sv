@@ -52,7 +52,6 @@ module hist_bank
   logic                      clear_ram;
   logic [4:0]                clear_row;
 
-  logic                      show_word;
   logic                      show_ram;
   logic [1:0]                dirty;
 
@@ -225,20 +224,12 @@ module hist_bank
 
   assign readout_load = readout_show && dirty[readout_ram];
 
-  // Readout word, zero unless shown
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      show_word <= 1'b0;
-    end else begin
-      show_word <= readout_show;
-    end
-  end
-
+  // Readout word, one cycle after the read
   always_ff @(posedge clk) begin
     show_ram <= readout_ram;
   end
 
-  assign readout_word = {SUM_BITS{show_word}} & (show_ram ? read_data[1] : read_data[0]);
+  assign readout_word = show_ram ? read_data[1] : read_data[0];
 
   // One access per port and RAM, and no update once a RAM's readout has begun
   logic [1:0] readout_busy;
@@ -255,10 +246,10 @@ module hist_bank
     end
   end
 
-  read_port_single : assert property (@(posedge clk) disable iff (rst)
+  read_port_single : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(update_valid && readout_read && update_ram == readout_ram));
 
-  write_port_single : assert property (@(posedge clk) disable iff (rst)
+  write_port_single : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(write_valid && clear_valid && write_ram == clear_ram));
 
   logic [1:0] readout_begun;
@@ -269,7 +260,7 @@ module hist_bank
     end
   end
 
-  update_before_readout : assert property (@(posedge clk) disable iff (rst)
+  update_before_readout : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(update_valid && readout_begun[update_ram]) && !(write_valid && readout_begun[write_ram]));
 
 endmodule

@@ -1,6 +1,5 @@
 // Histogram output: the row words of the 16 banks pass two register stages toward the east
-// edge. A bank's slice is clocked only while it shows a written RAM and for one cycle after,
-// so that it returns to zero, and holds zero otherwise.
+// edge, with hist_valid and hist_bx alongside.
 module hist_out
   import tcb_pkg::*;
 (
@@ -54,20 +53,23 @@ module hist_out
     hist_bx <= number_stage;
   end
 
-  // Row words
-  logic [BANKS-1:0] load_previous;
+  // Row words. A bank's slice is clocked only for the rows of a written RAM, and the port
+  // shows the slice only while it holds such a row, so an unwritten or unread RAM shows
+  // zero without a clock. This also zeroes hist_data in the cycle that rst clears
+  // hist_valid.
   logic [BANKS-1:0] stage_enable;
   logic [BANKS-1:0] output_enable;
+  logic [BANKS-1:0] output_show;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      load_previous <= '0;
-      stage_enable <= '1;
-      output_enable <= '1;
+      stage_enable <= '0;
+      output_enable <= '0;
+      output_show <= '0;
     end else begin
-      load_previous <= bank_load;
-      stage_enable <= bank_load | load_previous;
+      stage_enable <= bank_load;
       output_enable <= stage_enable;
+      output_show <= output_enable;
     end
   end
 
@@ -101,10 +103,10 @@ module hist_out
       output_word_inverted <= ~stage_word;
     end
 
-    assign hist_data[bank*SUM_BITS+:SUM_BITS] = ~output_word_inverted;
+    assign hist_data[bank*SUM_BITS+:SUM_BITS] = ~output_word_inverted & {SUM_BITS{output_show[bank]}};
   end
 
-  hist_data_known : assert property (@(posedge clk) disable iff (rst)
+  hist_data_known : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     hist_valid |-> !$isunknown(hist_data));
 
 endmodule

@@ -230,20 +230,20 @@ module xbar_queue
     grant_parity <= window_parity;
   end
 
-  pop_valid_slot : assert property (@(posedge clk) disable iff (rst)
+  pop_valid_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (pop_slot & ~slot_valid) == '0 && (pop_slot & flush_slot) == '0
     && !(pop[0] && shown_slot_previous[0] == '0) && !(pop[1] && shown_slot_previous[1] == '0));
 
-  pop_among_lowest : assert property (@(posedge clk) disable iff (rst)
+  pop_among_lowest : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (pop_slot & ~(low[0] | low[1] | low[2] | low[3])) == '0);
 
-  pop_parity : assert property (@(posedge clk) disable iff (rst)
+  pop_parity : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (pop_slot & (slot_parity ^ {SLOTS{grant_parity}})) == '0);
 
-  pop_once : assert property (@(posedge clk) disable iff (rst)
+  pop_once : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     pop_slot != '0 |=> (slot_valid & $past(pop_slot)) == '0);
 
-  full_counted : assert property (@(posedge clk) disable iff (rst)
+  full_counted : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cell_valid && full |=> drop && drop_bank == $past(cell_data[18:15]));
 
 endmodule
