@@ -174,7 +174,9 @@ cycle on its stream: ``cell_valid``,
 ``cell_bx_parity`` and 24 bits of ``cell_data`` as ``{row[4:0], phi[3:0],
 energy[14:0]}``. The phi column selects the bank. The BX parity is a toggle that
 ``rst`` clears and every release flips, kept alike in the top and in every
-partition, and it names the RAM of the bank pair that the cell goes to.
+partition, and it names the RAM of the bank pair that the cell goes to. A BX
+carries the value after its own release's flip, so the first BX after ``rst``
+has parity 1.
 
 Crossbar
 --------
@@ -185,9 +187,13 @@ free slot. The cells of a stream may be binned in any order.
 
 Each bank arbitrates round robin over the first two valid slots (lowest slot
 numbers) of every queue that hold a cell of its phi column and of the BX whose
-window is open. A grant is registered, and the granted slot is freed in the next
-cycle. A bank never grants in one cycle the slot that it granted in the cycle
-before.
+window is open. The round robin runs over queues, the lower slot first, and its
+pointer moves past the last granted queue and holds across idle cycles. A grant
+is registered, and the granted slot is freed in the next cycle, when it can
+already take a new arrival. A bank never grants in one cycle the slot that it
+granted in the cycle before. Grants for a BX run from R+12 to R+41, two cycles
+ahead of the RAM reads of R+14 to R+43. A BX's cells are accepted from R to
+R+41, and flushing starts at R+43.
 
 A cell is dropped, and counted in its bank's ``DROPS`` counter, when
 
@@ -197,6 +203,7 @@ A cell is dropped, and counted in its bank's ``DROPS`` counter, when
   per queue per cycle after the close.
 
 So, for every bank and BX, binned plus dropped cells equal offered cells.
+``DROPS`` shows a drop about three cycles after the event.
 Cells masked by the geometry table are not offered.
 
 With the throughput table of the ``workload`` run (cell j of lane L goes to
@@ -243,8 +250,8 @@ Histogram output
 ``hist_out`` gathers row r of all 16 banks into ``hist_data``, phi column b in
 bits 16b+15:16b, one row per cycle for 28 cycles, with ``hist_valid`` high and
 ``hist_bx`` holding the BX number. ``hist_data`` is zero while ``hist_valid`` is
-low. The first two readouts after ``rst``, one per RAM, clear the RAMs and are
-not marked valid.
+low, while ``hist_bx`` keeps the last BX number. The first two readouts after
+``rst``, one per RAM, clear the RAMs and are not marked valid.
 
 Schedule
 --------
@@ -282,8 +289,9 @@ in ``STROBE_ERRORS``.
 
 Each accepted strobe releases its BX ``RELEASE_OFFSET`` + 6 cycles later, with
 the count as its BX number, unless it is held. ``rst``, ``bx_release`` and
-``bx_tag`` reach every partition and every bank through the same number of
-registers.
+``bx_tag`` reach every partition, queue and bank through the same number of
+registers: the west-edge register, then one register in each floorplan column.
+``bx_release`` reaches a partition pin in cycle R-1.
 
 A write of ``RELEASE_OFFSET`` takes effect at the next accepted strobe, even
 when it writes the current value, and a write during a hold starts a new one. That
