@@ -14,6 +14,10 @@ REF_CMD = $(GATESYN) ref --threads $(THREADS) --remove-port scan_out
 # Place and route: the stock flow takes this in place of openroad
 PNR_EXE = $(LAYPNR)
 
+# The tree builder spends skew on setup unless a bound is given. 50 ps
+# leaves room for routing under the partition's limit of 80 ps.
+PNR_CTS_OPTIONS_tcb_port = -max_skew 50
+
 EQUIV_CMD = $(EQCHECK) --config
 
 # $(call equivalence_check,LEVEL,FOLDER,SOURCES,BOXES,LIBRARIES,CLOCKS)
