@@ -122,7 +122,7 @@ $(1)_FLOW = flock $(BUILD_DIR)/$(1)/.lock $(MAKE) --no-print-directory -f $(FLOW
   WORK_HOME=$(abspath $(BUILD_DIR)/$(1)/orfs) FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
   SDC_FILE=$(abspath $(SDC_$(1))) FUNC_SDC_FILE=$(abspath $(SDC_$(1))) \
-  SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC_$(1))) \
+  SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC_$(1))) PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS_$(1))" \
   SYNTH_NETLIST_FILES=$(abspath $(BUILD_DIR)/$(1)/synth/$(1).v) \
   DONT_USE_CELLS="$(DONT_USE)"
 
@@ -275,7 +275,7 @@ clean:
 # the tree and the repairs estimate with, and both modes in the repairs at
 # global route
 HOOKS_tcb_port_3_4_place_resized = flow/common/test_ports.tcl
-HOOKS_tcb_port_4_1_cts = flow/common/wire_rc.tcl flow/common/pre_cts.tcl
+HOOKS_tcb_port_4_1_cts = flow/common/wire_rc.tcl flow/common/pre_cts.tcl tools/tools.mk
 HOOKS_tcb_port_5_1_grt = flow/common/wire_rc.tcl flow/common/modes.tcl
 
 # Top level: the partition's views, the top's own hooks and its path

@@ -1,16 +1,15 @@
 # Buffers at the test ports
 #
 # The stock buffering skips ports under case analysis, and func holds
-# scan_clk, scan_en, test_mode and scan_in constant. In shift they switch:
-# scan_clk reaches every clock mux and scan_en every scan flop and clock
-# gate, so they get a port buffer and a buffer tree as other ports do.
+# scan_clk, scan_en, test_mode and scan_in constant. In shift scan_clk
+# reaches every clock mux, so it gets a port buffer as other ports do.
 
 insert_buffer -net scan_clk -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name scan_clk_port -net_name scan_clk_port
-repair_design -case_ports -slew_margin 20
 
 # Both modes hold scan_en and test_mode constant, so the later repairs see
-# no timing on their trees and rebuild them from the weakest cells, which
-# then miss the slew limit. The trees are kept as built here.
+# no timing on the buffer trees that synthesis gave them and rebuild them
+# from the weakest cells, which then miss the slew limit. The trees are
+# kept as they are.
 set block [ord::get_db_block]
 set kept {}
 set nets [list [$block findNet scan_en] [$block findNet test_mode]]

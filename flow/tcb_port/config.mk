@@ -39,11 +39,12 @@ export SCAN_SYNC_FIRST_STAGE = *.stage1_reg*
 # Wire estimates of every stage
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
 
-# Clock tree: LVT buffers, skew bounded with room for routing against the
-# 80 ps limit, and both modes loaded so that the five trees are balanced
-# as one tree of scan_clk. The post-tree hook times the propagated clocks
-# and repairs.
-export CTS_ARGS = -max_skew 50 -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L
+# Clock tree: LVT buffers, a skew bound from the make include of the tools
+# with room for routing against the 80 ps limit, and both modes loaded so
+# that the five trees are balanced as one tree of scan_clk. The post-tree
+# hook times the propagated clocks and repairs.
+export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L $(PNR_CTS_OPTIONS)
 export PRE_CTS_TCL = $(DESIGN_DIR)/../common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../common/post_cts.tcl
