@@ -30,7 +30,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/../common/pins.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/../common/test_ports.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
-export PLACE_DENSITY = 0.66
+# The grid's vias under each M5 strap take horizontal tracks, and where the
+# two pipes' tables meet in the middle the global route ran 34 tracks over
+# its reserve along the straps at a density of 0.66, and 10 at 0.62
+export PLACE_DENSITY = 0.62
 
 # Scan
 export SCAN_CHAINS = 4
