@@ -17,6 +17,9 @@ PNR_EXE = $(LAYPNR)
 # The tree builder spends skew on setup unless a bound is given. 50 ps
 # leaves room for routing under the partition's limit of 80 ps.
 PNR_CTS_OPTIONS_tcb_port = -max_skew 50
+# The top's own registers take the same bound, which leaves room for
+# routing under their limit of 80 ps too.
+PNR_CTS_OPTIONS_bassoon_tcb = -max_skew 50
 
 EQUIV_CMD = $(EQCHECK) --config
 
