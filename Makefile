@@ -286,6 +286,10 @@ HOOKS_bassoon_tcb_2_3_floorplan_tapcell = flow/bassoon_tcb/tapcell.tcl
 HOOKS_bassoon_tcb_2_4_floorplan_pdn = flow/bassoon_tcb/pdn.tcl
 HOOKS_bassoon_tcb_3_2_place_iop = flow/bassoon_tcb/pins.tcl
 HOOKS_bassoon_tcb_3_3_place_gp = flow/bassoon_tcb/port_buffers.tcl
+HOOKS_bassoon_tcb_3_4_place_resized = flow/common/test_ports.tcl
+HOOKS_bassoon_tcb_4_1_cts = flow/bassoon_tcb/pre_cts.tcl flow/bassoon_tcb/post_cts.tcl \
+  flow/common/pre_cts.tcl flow/common/wire_rc.tcl tools/tools.mk
+HOOKS_bassoon_tcb_5_1_grt = flow/common/wire_rc.tcl flow/common/modes.tcl
 PARTITION_VIEWS = $(bassoon_tcb_DIR)/views
 MACRO_LEFS_bassoon_tcb = $(PARTITION_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
@@ -306,6 +310,16 @@ $(PARTITION_VIEWS)/tcb_port.lef: $(bassoon_tcb_DIR)/hash/views
 	    || { tail -5 $(@D)/$$corner.log; exit 1; }; done)
 
 $(bassoon_tcb_RESULTS)/1_synth.odb: $(PARTITION_VIEWS)/tcb_port.lef
+
+# The top's GDS takes in the routed partition's own
+$(bassoon_tcb_RESULTS)/6_final.gds: $(tcb_port_RESULTS)/6_final.gds
+
+# Picture of the routed top, from its final DEF
+.PHONY: picture-routed-bassoon_tcb
+picture-routed-bassoon_tcb: $(bassoon_tcb_RESULTS)/6_final.odb
+	PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS_bassoon_tcb)" PICTURE_DEF=$(bassoon_tcb_RESULTS)/6_final.def \
+	  PICTURE_PNG=runs/bassoon_tcb_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(bassoon_tcb_DIR)/picture_routed.log 2>&1
 
 # The floorplan check must fail on the top's bad input from tests/cases
 .PHONY: test-checks-bassoon_tcb

@@ -39,11 +39,13 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
-# Placement, with the top's own chains stitched after the partitions'
+# Placement, with the top's own chains stitched after the partitions'.
+# scan_clk gets its port buffer with the test ports' trees.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/port_buffers.tcl
 export DONT_BUFFER_PORTS = 1
+export POST_RESIZE_TCL = $(DESIGN_DIR)/../common/test_ports.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl
 export PLACE_DENSITY = 0.60
 
@@ -51,3 +53,30 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 32
 export SCAN_SYNC_FIRST_STAGE = *.stage1_reg*
+
+
+# Wire estimates of every stage
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
+
+# Clock tree: both modes loaded, as in the partition, and the RAM clock
+# pins off the net while the tree is built. The skew bound comes from the
+# make include of the tools. The post-tree hook hangs the RAMs on the
+# register tree, delays the register branch toward the partitions'
+# registers where the tree left it early, then times the propagated
+# clocks and repairs.
+export CTS_ARGS = $(PNR_CTS_OPTIONS)
+export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export CLOCK_DELAY_TOLERANCE = 20
+
+# Repairs: 10 ps of setup in hand for routing and extraction, 5 ps of hold
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# Routing: the repairs at global route see both modes
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/modes.tcl
+
+# The final GDS takes in the routed partition's own
+export ADDITIONAL_GDS = $(WORK_HOME)/../../tcb_port/orfs/results/asap7/tcb_port/base/6_final.gds

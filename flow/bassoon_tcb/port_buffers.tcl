@@ -1,10 +1,11 @@
-# One buffer at every signal port but core_clk, whose tree starts there
+# One buffer at every signal port but the clock roots
 #
 # The stock port buffering leaves out clocks and the ports that case
 # analysis holds in one mode, although rx_clk and the scan ports switch
 # in another. Each buffer starts at its pin and keeps dont_touch, so
 # that the repairs can't take it out again. A lane port's buffer lands
-# in the strip between its pin and the partition pin.
+# in the strip between its pin and the partition pin. core_clk gets its
+# tree instead, and scan_clk its buffer with the test ports' trees.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,7 +15,7 @@ set count 0
 foreach port [$block getBTerms] {
   set name [$port getName]
   set net [$port getNet]
-  if {[$net getSigType] ne "SIGNAL" || $name eq "core_clk" || [llength [$net getITerms]] == 0} {
+  if {[$net getSigType] ne "SIGNAL" || $name in {core_clk scan_clk} || [llength [$net getITerms]] == 0} {
     continue
   }
 
