@@ -40,7 +40,9 @@ source /opt/signoff/sdc.tcl
 # Lanes, each on its own rx_clk
 for {set lane 0} {$lane < 32} {incr lane} {
   set outside [at_mean_arrival rx_clk_$lane]
-  set lane_inputs [get_ports [list lane_data_${lane}* lane_frame_$lane]]
+  # The bracket keeps lane 1 from matching lanes 10 to 19, which took
+  # their own clock only because they come later in the loop.
+  set lane_inputs [get_ports [list "lane_data_${lane}\[*\]" lane_frame_$lane]]
   set_input_delay {*}$outside -max 1250 $lane_inputs
   set_input_delay {*}$outside -min 0 $lane_inputs
 }

@@ -2,14 +2,17 @@
 include = "signoff/bassoon_tcb.limits.toml"
 design = "design.json"
 
-# The partition's abstract and timing views, one Liberty file a corner
+# The build folder, as make's BUILD_DIR (-D build=FOLDER judges another
+# one), and the partition's abstract and timing views, one Liberty file a
+# corner
 [vars]
-port_views = "build/bassoon_tcb/views"
+build = "build"
+port_views = "$build/bassoon_tcb/views"
 
 [files]
-synth = "build/bassoon_tcb/synth/bassoon_tcb.v"
-def = "build/bassoon_tcb/orfs/results/asap7/bassoon_tcb/base/6_final.def"
-gds = "build/bassoon_tcb/orfs/results/asap7/bassoon_tcb/base/6_final.gds"
+synth = "$build/bassoon_tcb/synth/bassoon_tcb.v"
+def = "$build/bassoon_tcb/orfs/results/asap7/bassoon_tcb/base/6_final.def"
+gds = "$build/bassoon_tcb/orfs/results/asap7/bassoon_tcb/base/6_final.gds"
 
 # Modes
 [[mode]]
@@ -45,7 +48,7 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 [[macro]]
 name = "tcb_port"
 lef = "$port_views/tcb_port.lef"
-gds = "build/tcb_port/orfs/results/asap7/tcb_port/base/6_final.gds"
+gds = "$build/tcb_port/orfs/results/asap7/tcb_port/base/6_final.gds"
 lib = { slow = "$port_views/tcb_port_slow.lib", typical = "$port_views/tcb_port_typical.lib", fast = "$port_views/tcb_port_fast.lib" }
 
 # Scan
