@@ -11,23 +11,32 @@ figures and the worst paths of every clock, and the records quote them.
 Table of runs
 -------------
 
-================================  ===========  ================  ========  ========  ====  ========  ===  ==========
-Run                               Level        Stage reached     WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)
-================================  ===========  ================  ========  ========  ====  ========  ===  ==========
-``port_scan_domains``, before     tcb_port     detailed place    -183.2    -4,448.2  met   n/k       --   3,181.9
-``port_scan_domains``, after      tcb_port     detailed place    -187.5    -4,892.4  met   n/k       --   3,185.8
-``port_dont_use``, before         tcb_port     placement repair  -246.7    -6,237.2  met   n/k       --   3,167.3
-``port_dont_use``, after          tcb_port     placement repair  -254.6    -6,695.5  met   0.100     --   3,170.0
-``port_first_placement``, before  tcb_port     placement repair  -149.6    -964.9    met   0.098     --   3,048.1
-``port_first_placement``, after   tcb_port     placement repair  +37.1     0         met   0.100     --   3,053.7
-``top_first_placement``, before   bassoon_tcb  detailed place    -106.8    -4,313.7  met   0.100     --   7,772.0
-``top_first_placement``, after    bassoon_tcb  placement repair  +77.0     0         met   0.100     --   7,926.5
-``top_one_hot_grants``            bassoon_tcb  placement repair  +78.4     0         met   0.100     --   6,514.7
-================================  ===========  ================  ========  ========  ====  ========  ===  ==========
+================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
+Run                               Level        Stage reached     WNS (ps)  TNS (ps)  Hold         Overflow  DRC  Area (um2)
+================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
+``port_scan_domains``, before     tcb_port     detailed place    -183.2    -4,448.2  met          n/k       --   3,181.9
+``port_scan_domains``, after      tcb_port     detailed place    -187.5    -4,892.4  met          n/k       --   3,185.8
+``port_dont_use``, before         tcb_port     placement repair  -246.7    -6,237.2  met          n/k       --   3,167.3
+``port_dont_use``, after          tcb_port     placement repair  -254.6    -6,695.5  met          0.100     --   3,170.0
+``port_first_placement``, before  tcb_port     placement repair  -149.6    -964.9    met          0.098     --   3,048.1
+``port_first_placement``, after   tcb_port     placement repair  +37.1     0         met          0.100     --   3,053.7
+``top_first_placement``, before   bassoon_tcb  detailed place    -106.8    -4,313.7  met          0.100     --   7,772.0
+``top_first_placement``, after    bassoon_tcb  placement repair  +77.0     0         met          0.100     --   7,926.5
+``top_one_hot_grants``            bassoon_tcb  placement repair  +78.4     0         met          0.100     --   6,514.7
+``port_first_route``, first       tcb_port     final             -1.9      -2.0      met          n/k       0    3,319.7
+``port_first_route``, ports       tcb_port     final             +16.7     0         -32.6 shift  n/k       0    3,325.0
+``port_first_route``, both modes  tcb_port     final             +18.0     0         met          34        0    3,297.5
+``port_first_signoff``            tcb_port     final             +25.4     0         met          33        0    3,896.6
+================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
 
-No run has been routed yet, so there is no DRC count. Area is the area of
-the placed standard cells, taps and end caps aside. The overflow of global
-placement was not kept for the first three runs (n/k).
+Area is the area of the placed standard cells, taps, end caps, fill and
+decap cells aside. Up to the placement repair the overflow is that of global
+placement, and it was not kept for the first three runs (n/k). Routed runs
+give the final database as ``make report-final-LEVEL`` times it on its
+SPEF: WNS and TNS of ``core_clk`` in func, hold in func and shift, the
+global route's overflow in tracks beyond the share that the router holds
+in reserve (no gcell edge ran out of real tracks), and the detailed
+router's DRC count. The overflow of the first two routes was not kept.
 
 For the top, WNS and TNS are those of the paths that ``core_clk`` launches.
 They leave out the 32 ``scan_out`` ends that the partitions' ``rx_clk``
@@ -42,10 +51,12 @@ Cell counts
 Level        RTL           Cells   Registers  Area (um2)  Plan
 ===========  ============  ======  =========  ==========  ================
 tcb_port     c0455dc       12,834  5,735      2,545.6     about 25,000
+tcb_port     673e781       14,948  7,049      3,029.9     about 25,000
 bassoon_tcb  c0455dc       40,913  7,575      8,478.4     25,000 to 28,000
 ===========  ============  ======  =========  ==========  ================
 
 Counts are those of synthesis, before scan, repair and the clock tree. The
 top's count is its own cells with the partitions as black boxes, and lies
-over the locked ceiling of 34,000 cells. The partition's lies at half the
-plan, so its outline is 80.2 x 68.0 um where the plan drew 96 x 81 um.
+over the locked ceiling of 34,000 cells. The partition's lies well under
+the plan, so its outline was 80.2 x 68.0 um where the plan drew 96 x 81 um,
+and 87.5 x 74.0 um with the elastic buffers at 24 entries.
