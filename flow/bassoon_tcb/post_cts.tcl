@@ -4,7 +4,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# RAM clock pins on the nearest leaf of their bank's ungated register tree
+# RAM clock pins beside the nearest leaf of their bank's ungated register
+# tree. A RAM clock pin takes 25 fF, as much as sixty flops, so each RAM
+# gets a buffer of its own, the leaf's twin on the net that drives the
+# leaf, and sees the edge with the leaf's registers.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -19,29 +22,44 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  dict lappend leaves $bank [list $net $x $y]
+  dict lappend leaves $bank [list [$driver getInst] $x $y]
 }
 
+set ram_pins [dict create]
 foreach item $::ram_clock_pins {
   lassign $item name pin
+  dict lappend ram_pins $name $pin
+}
+set index 0
+dict for {name pins} $ram_pins {
   set inst [$block findInst $name]
   regexp {^(g_bank\\?\[[0-9]+\\?\]\.u_hist_bank\.)} $name match bank
-  set iterm [$inst findITerm $pin]
-  set box [$iterm getBBox]
+  set box [[$inst findITerm [lindex $pins 0]] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nearest ""
   foreach leaf [dict get $leaves $bank] {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf leaf_buffer leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$nearest eq "" || $distance < $best} {
-      set nearest $net
+      set nearest $leaf_buffer
       set best $distance
     }
   }
-  $iterm connect $nearest
+  set twin [odb::dbInst_create $block [$nearest getMaster] ram_clock_buffer_$index]
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$nearest findITerm A] getNet]
+  set ram_clock [odb::dbNet_create $block ram_clock_$index]
+  $ram_clock setSigType CLOCK
+  [$twin findITerm Y] connect $ram_clock
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $ram_clock
+  }
+  incr index
 }
-puts "RAM clocks: [llength $::ram_clock_pins] clock pins on the register tree"
+global_connect
+puts "RAM clocks: [llength $::ram_clock_pins] clock pins on $index buffers beside the register tree"
 
 # Clocks as built, at the slow corner
 set ::clock_tree_built 1
