@@ -342,3 +342,41 @@ report-paths-bassoon_tcb: $(bassoon_tcb_RESULTS)/3_6_place_repair_timing.odb
 route-estimate-bassoon_tcb: $(bassoon_tcb_RESULTS)/3_6_place_repair_timing.odb
 	$(bassoon_tcb_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/route_estimate.tcl) RUN_LOG_NAME_STEM=route_estimate \
 	  CHECK_ODB=$(abspath $<) REPORT_DIR=$(abspath $(bassoon_tcb_DIR)/reports/route)
+
+# Unit test of lane_rx at every accepted depth, in Verilator and in the
+# simulator, summed in one closing line. The fault target shows the bench
+# failing on the two-bit pointer step of tests/cases.
+LANE_RX_DEPTHS = 12 16 20 24
+LANE_RX_DIR = $(BUILD_REAL)/lane_rx
+LANE_RX_RTL = rtl/tcb_pkg.sv rtl/bit_sync.sv rtl/clock_gate.sv tests/lane_rx/icg_test_model.sv
+LANE_RX_BENCH = tests/lane_rx/lane_rx_tb.sv
+LANE_RX_VERILATOR = verilator --binary --timing --assert -j $(THREADS) --timescale 1ps/1fs --top-module lane_rx_tb
+
+.PHONY: test-lane-rx
+test-lane-rx:
+	@rm -rf $(LANE_RX_DIR)
+	@mkdir -p $(LANE_RX_DIR)
+	@for depth in $(LANE_RX_DEPTHS); do \
+	  $(LANE_RX_VERILATOR) -GEB_DEPTH=$$depth -Mdir $(LANE_RX_DIR)/obj_$$depth -o lane_rx_tb \
+	    $(LANE_RX_RTL) rtl/lane_rx.sv $(LANE_RX_BENCH) > $(LANE_RX_DIR)/build_$$depth.log 2>&1 \
+	    || { tail -20 $(LANE_RX_DIR)/build_$$depth.log; exit 1; }; \
+	  status=0; \
+	  $(LANE_RX_DIR)/obj_$$depth/lane_rx_tb > $(LANE_RX_DIR)/verilator_$$depth.log 2>&1 || status=$$?; \
+	  echo "exit $$status" >> $(LANE_RX_DIR)/verilator_$$depth.log; \
+	  status=0; \
+	  $(SIM_UNIT) $(call sim_options,lane_rx_tb,EB_DEPTH=$$depth) $(LANE_RX_RTL) rtl/lane_rx.sv $(LANE_RX_BENCH) \
+	    > $(LANE_RX_DIR)/simulator_$$depth.log 2>&1 || status=$$?; \
+	  echo "exit $$status" >> $(LANE_RX_DIR)/simulator_$$depth.log; \
+	done
+	@awk -f tests/lane_rx/summary.awk $(LANE_RX_DIR)/verilator_*.log $(LANE_RX_DIR)/simulator_*.log
+
+.PHONY: test-lane-rx-fault
+test-lane-rx-fault:
+	@rm -rf $(LANE_RX_DIR)/fault
+	@mkdir -p $(LANE_RX_DIR)/fault
+	patch -s -o $(LANE_RX_DIR)/fault/lane_rx.sv rtl/lane_rx.sv tests/cases/lane_rx_gray_jump.patch
+	$(LANE_RX_VERILATOR) -GEB_DEPTH=24 -Mdir $(LANE_RX_DIR)/fault/obj -o lane_rx_tb $(LANE_RX_RTL) \
+	  $(LANE_RX_DIR)/fault/lane_rx.sv $(LANE_RX_BENCH) > $(LANE_RX_DIR)/fault/build.log 2>&1
+	! $(LANE_RX_DIR)/fault/obj/lane_rx_tb +verilator+error+limit+100000 > $(LANE_RX_DIR)/fault/run.log 2>&1
+	grep -m 2 '^FAIL pointer steps at .* moved 2 bits' $(LANE_RX_DIR)/fault/run.log
+	@echo "lane_rx_tb fails on a two-bit pointer step, as it must"
