@@ -130,25 +130,27 @@ gain write and a live cell      Each cell is scaled by the old or the new ``GAIN
 counter read and its            The rule under 'Top registers' holds for every counter, so no
 increment                       event is lost or counted twice. Whether a read includes the
                                 events of a BX still in flight is free.
-configuration and ``rst``       While the core domain is in reset, ``cfg_req_ready`` is low and
-                                no word moves. ``rst`` reaches the partitions through registers,
-                                so ready stays low until every ring node has left reset, a few
-                                cycles after ``rst`` falls at the port. The first word offered
-                                then is taken and handled as usual. A write still in the hub or
-                                on the ring when ``rst`` rises may or may not take effect. A
-                                read in flight gives no response, and a response cut by ``rst``
-                                can leave a header without its body, which the receiver drops
-                                when the next header comes. Tables and gains keep the writes
-                                that took effect.
+configuration and ``rst``       ``cfg_req_ready`` is low from the first edge that samples
+                                ``rst`` high, and a word taken at that edge is discarded. No
+                                word moves while the core domain is in reset. ``rst`` reaches the
+                                partitions through registers, so ready stays low until every ring
+                                node has left reset, a few cycles after ``rst`` falls at the
+                                port. The first word offered then is taken and handled as usual.
+                                A write still in the hub or on the ring when ``rst`` rises may
+                                or may not take effect. A read in flight gives no response, and
+                                a response cut by ``rst`` can leave a header without its body,
+                                which the receiver drops when the next header comes. Tables and
+                                gains keep the writes that took effect.
 configuration and a lane reset  A lane reset touches no table, gain or counter, so writes to a
                                 lane in reset take effect and reads return the lane's counts.
 drops at the window edge        A cell is binned if its bank grants it before grants stop for
                                 its window, and dropped and counted otherwise. Which cells of a
                                 crowded BX fall on either side is free. The ports show that
-                                binned plus dropped equals offered for every bank and BX. Every
-                                drop of a BX is counted by the time its last histogram row
-                                leaves (R+76), and a ``DROPS`` read before then may or may not
-                                include them. A queued cell of a later BX waits for its own
+                                binned plus dropped equals offered for every bank and BX that
+                                ``rst`` does not cut short (see 'Resets' in the specification).
+                                Every drop of a BX is counted by the time its last histogram
+                                row leaves (R+76), and a ``DROPS`` read before then may or may
+                                not include them. A queued cell of a later BX waits for its own
                                 window and is not dropped at an earlier close.
 lane reset mid-frame            Setting a lane's soft reset bit, or clearing its enable, while
                                 it reads a frame ends that frame. Cells of the words already

@@ -202,7 +202,8 @@ A cell is dropped, and counted in its bank's ``DROPS`` counter, when
 - it is still queued when its BX's window closes. Such cells are removed at one
   per queue per cycle after the close.
 
-So, for every bank and BX, binned plus dropped cells equal offered cells.
+So, for every bank and BX, binned plus dropped cells equal offered cells. A BX
+that ``rst`` cuts short is the exception (see Resets).
 ``DROPS`` shows a drop about three cycles after the event.
 Cells masked by the geometry table are not offered.
 
@@ -227,9 +228,8 @@ read-modify-write pipeline:
 Stage      Work
 =========  =================================================================
 read       the row's address goes to the RAM's read port
-add        the RAM word, or a forwarded sum, plus the energy, saturated to
-           16 bits (65,535)
-write      the sum goes to the RAM's write port
+add        the RAM word, or a forwarded sum, plus the energy
+write      the sum, saturated to 16 bits (65,535), goes to the RAM's write port
 =========  =================================================================
 
 The add stage takes its operand from the write stage when that holds the same
@@ -336,9 +336,11 @@ partitions take effect in any order.
 
 After ``rst``, the hub and every ring node discard words until the next header.
 A header that arrives where a body was expected starts a new packet, and the
-incomplete one is dropped. ``cfg_req_ready`` is low while the core domain is in
-reset, and stays low until ``rst`` has reached every ring node. A response cut
-by ``rst`` can leave a header on ``cfg_rsp`` without its body word.
+incomplete one is dropped. ``cfg_req_ready`` is registered straight from the
+``rst`` port, so it is low from the first edge that samples ``rst`` high, before
+the hub's own logic is in reset, and stays low until ``rst`` has reached every
+ring node. A word taken at the edge that first samples ``rst`` is discarded. A
+response cut by ``rst`` can leave a header on ``cfg_rsp`` without its body word.
 
 Resets
 ------
@@ -349,6 +351,13 @@ Every reset is synchronous.
 counters, status, the crossbar, the bank schedules and the registers listed with
 a reset value. Tables, gains, elastic-buffer words and RAM words are not reset.
 Every lane is disabled and so held in reset, which also resets its write side.
+
+Cells offered before ``rst`` and cut off by it are lost and counted nowhere,
+whether they wait in a queue, in a partition's pipe or on the stream. The
+partitions see ``rst`` one register after the queues, so a queue ignores the
+cell that its stream brings in the first cycle after the queue's reset, and the
+``DROPS`` counters stay cleared until the drops already on their way have
+passed. ``DROPS`` therefore counts only cells offered after ``rst``.
 
 A lane is held in reset while ``rst`` is high, while its soft reset bit is set
 and while it is disabled. The request is held for at least 16 core cycles and until

@@ -1,7 +1,8 @@
 // Grant logic of one bank. Each queue shows two cells, and the bank takes, round robin over
 // the queues, one shown cell of its phi column that the queue marks eligible for the open
-// window, the lower position of a queue first. The grant is registered; it pops the cell
-// in the next cycle, while the cell's row and energy move into the update register. The
+// window, the lower position of a queue first. The grant is registered one-hot, a bit per
+// shown position, so that every pop and mask comes straight from a register. It pops the
+// cell in the next cycle while the cell's row and energy move into the update register. The
 // queue still shows the cell granted in the cycle before, maybe at the other position, and
 // tells where it went, so the bank masks it there.
 module bank_arbiter
@@ -9,39 +10,33 @@ module bank_arbiter
 #(
   parameter int BANK = 0
 ) (
-  input  logic                          clk,
-  input  logic                          rst,
-  input  logic                          scan_en,
-  input  logic                          window_parity,
+  input  logic                                            clk,
+  input  logic                                            rst,
+  input  logic                                            scan_en,
+  input  logic                                            window_parity,
 
-  input  logic [2*STREAMS-1:0]          shown_eligible,
-  input  logic [2*STREAMS-1:0][3:0]     shown_bank,
-  input  logic [2*STREAMS-1:0][1:0]     shown_moved,
-  input  logic [2*STREAMS-1:0][19:0]    shown_cell,
+  input  logic [SHOWN_SLOTS*STREAMS-1:0]                  shown_eligible,
+  input  logic [SHOWN_SLOTS*STREAMS-1:0][PHI_BITS-1:0]    shown_bank,
+  input  logic [SHOWN_SLOTS*STREAMS-1:0][1:0]             shown_moved,
+  input  logic [SHOWN_SLOTS*STREAMS-1:0][UPDATE_BITS-1:0] shown_cell,
 
-  output logic [2*STREAMS-1:0]          grant,
+  output logic [SHOWN_SLOTS*STREAMS-1:0]                  grant,
 
-  output logic                          update_valid,
-  output logic                          update_ram,
-  output logic [4:0]                    update_row,
-  output logic [ENERGY_BITS-1:0]        update_energy
+  output logic                                            update_valid,
+  output logic                                            update_ram,
+  output logic [ROW_BITS-1:0]                             update_row,
+  output logic [ENERGY_BITS-1:0]                          update_energy
 );
 
-  logic               grant_any;
-  logic               grant_parity;
-  logic [STREAMS-1:0] granted_queue;
-  logic               granted_second;
+  localparam int CANDIDATES = SHOWN_SLOTS * STREAMS;
+  localparam int GROUPS = STREAMS / 4;
 
-  always_comb begin
-    for (int queue = 0; queue < STREAMS; queue++) begin
-      grant[2*queue] = granted_queue[queue] && !granted_second;
-      grant[2*queue+1] = granted_queue[queue] && granted_second;
-    end
-  end
+  logic grant_any;
+  logic grant_parity;
 
   // Requests per queue, the lower position first
   logic [STREAMS-1:0] request;
-  logic [STREAMS-1:0] take_second;
+  logic [STREAMS-1:0] take_first;
 
   always_comb begin
     for (int queue = 0; queue < STREAMS; queue++) begin
@@ -50,61 +45,69 @@ module bank_arbiter
         logic repeated;
         repeated = (grant[2*queue] && shown_moved[2*queue+position][0])
                    || (grant[2*queue+1] && shown_moved[2*queue+position][1]);
-        wanted[position] = shown_eligible[2*queue+position] && shown_bank[2*queue+position] == 4'(BANK)
+        wanted[position] = shown_eligible[2*queue+position] && shown_bank[2*queue+position] == PHI_BITS'(BANK)
                            && !repeated;
       end
       request[queue] = wanted != 2'b00;
-      take_second[queue] = !wanted[0];
+      take_first[queue] = wanted[0];
     end
   end
 
   // Round robin over the queues, from the one after the last granted queue. The pointer
   // follows the grant register one cycle late, so the queue granted in the cycle before
-  // also comes in directly.
-  logic [STREAMS-1:0]   pointer_mask;
-  logic [STREAMS-1:0]   priority_mask;
-  logic [STREAMS-1:0]   upper_request;
-  logic [STREAMS-1:0]   pick;
+  // also comes in directly, beside the requests. The lowest request is found in groups of
+  // four queues rather than by a carry chain across all of them.
+  function automatic logic [STREAMS-1:0] lowest(input logic [STREAMS-1:0] bits);
+    logic [GROUPS-1:0] group_any;
+    logic [GROUPS-1:0] ahead_any;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_any[group] = bits[4*group+:4] != 4'd0;
+    end
+    ahead_any[0] = 1'b0;
+    for (int group = 1; group < GROUPS; group++) begin
+      ahead_any[group] = ahead_any[group-1] || group_any[group-1];
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [3:0] part;
+      part = bits[4*group+:4];
+      lowest[4*group+:4] = (part & ~{part[2:0] | {part[1:0], 1'b0} | {part[0], 2'b00}, 1'b0})
+                           & {4{!ahead_any[group]}};
+    end
+  endfunction
+
+  logic [STREAMS-1:0] granted_queue;
+  logic [STREAMS-1:0] pointer_mask;
+  logic [STREAMS-1:0] priority_mask;
+  logic [STREAMS-1:0] upper_request;
+  logic [STREAMS-1:0] pick;
 
   always_comb begin
+    for (int queue = 0; queue < STREAMS; queue++) begin
+      granted_queue[queue] = grant[2*queue] || grant[2*queue+1];
+    end
     for (int queue = 0; queue < STREAMS; queue++) begin
       priority_mask[queue] = grant_any ? (granted_queue & ((STREAMS'(1) << queue) - 1'b1)) != '0
                                        : pointer_mask[queue];
     end
   end
 
-  // Lowest set bit in groups of four, so that the search is four gates deep rather than a
-  // carry chain across all queues
-  function automatic logic [STREAMS-1:0] lowest(input logic [STREAMS-1:0] bits);
-    logic [STREAMS/4-1:0] group_any;
-    logic [STREAMS/4-1:0] group_first;
-    logic [STREAMS/4-1:0] ahead_any;
-    for (int group = 0; group < STREAMS / 4; group++) begin
-      group_any[group] = bits[4*group+:4] != 4'd0;
-    end
-    ahead_any = '0;
-    for (int group = 1; group < STREAMS / 4; group++) begin
-      ahead_any[group] = ahead_any[group-1] || group_any[group-1];
-    end
-    group_first = group_any & ~ahead_any;
-    for (int group = 0; group < STREAMS / 4; group++) begin
-      logic [3:0] part;
-      part = bits[4*group+:4];
-      lowest[4*group+:4] = (part & ~{part[2:0] | {part[1:0], 1'b0} | {part[0], 2'b00}, 1'b0})
-                           & {4{group_first[group]}};
-    end
-  endfunction
-
   assign upper_request = request & priority_mask;
   assign pick = upper_request != '0 ? lowest(upper_request) : lowest(request);
 
+  // The grant is held inverted, because the kit's flops have an inverting output only and
+  // every grant bit drives its pop and the update select in true form
+  logic [CANDIDATES-1:0] grant_inverted;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      granted_queue <= '0;
+      grant_inverted <= '1;
       grant_any <= 1'b0;
       pointer_mask <= '0;
     end else begin
-      granted_queue <= pick;
+      for (int queue = 0; queue < STREAMS; queue++) begin
+        grant_inverted[2*queue] <= !(pick[queue] && take_first[queue]);
+        grant_inverted[2*queue+1] <= !(pick[queue] && !take_first[queue]);
+      end
       grant_any <= request != '0;
       if (grant_any) begin
         pointer_mask <= priority_mask;
@@ -112,18 +115,19 @@ module bank_arbiter
     end
   end
 
+  assign grant = ~grant_inverted;
+
   always_ff @(posedge clk) begin
-    granted_second <= (pick & take_second) != '0;
     grant_parity <= window_parity;
   end
 
   // Update register, loaded from the granted position
-  logic [19:0] granted_cell;
+  logic [UPDATE_BITS-1:0] granted_cell;
 
   always_comb begin
     granted_cell = '0;
-    for (int candidate = 0; candidate < 2 * STREAMS; candidate++) begin
-      granted_cell |= shown_cell[candidate] & {20{grant[candidate]}};
+    for (int candidate = 0; candidate < CANDIDATES; candidate++) begin
+      granted_cell |= shown_cell[candidate] & {UPDATE_BITS{grant[candidate]}};
     end
   end
 
@@ -146,7 +150,7 @@ module bank_arbiter
 
   // Held inverted, because the kit's flops have an inverting output only and the RAM
   // address pins behind this register need the true value
-  logic [20:0] update_inverted;
+  logic [UPDATE_BITS:0] update_inverted;
 
   always_ff @(posedge update_clk) begin
     update_inverted <= ~{grant_parity, granted_cell};
@@ -154,7 +158,19 @@ module bank_arbiter
 
   assign {update_ram, update_row, update_energy} = ~update_inverted;
 
-  grant_one_hot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks, armed once rst has been high at two edges in a row. A random start can show rst
+  // at one edge before the reset from the port arrives, and must not arm them.
+  logic rst_previous = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    rst_previous <= rst;
+    if (rst && rst_previous) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  grant_one_hot : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     $onehot0(grant) && (grant != '0) == grant_any);
 
 endmodule

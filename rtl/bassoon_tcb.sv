@@ -132,26 +132,26 @@ module bassoon_tcb
   localparam int COLUMNS = 4;
 
   logic                             rst_west;
-  logic [4:0]                       release_offset;
+  logic [OFFSET_BITS-1:0]           release_offset;
   logic                             release_offset_write;
-  logic [11:0]                      bx_load;
+  logic [BX_BITS-1:0]               bx_load;
   logic                             bx_load_write;
-  logic [11:0]                      bx_last;
-  logic [11:0]                      bx_count;
-  logic [15:0]                      bx_skipped;
-  logic [15:0]                      strobe_errors;
+  logic [BX_BITS-1:0]               bx_last;
+  logic [BX_BITS-1:0]               bx_count;
+  logic [COUNTER_BITS-1:0]          bx_skipped;
+  logic [COUNTER_BITS-1:0]          strobe_errors;
   logic [COLUMNS-1:0]               column_rst;
+  logic [COLUMNS-1:0]               column_port_rst;
   logic [COLUMNS-1:0]               column_release;
   logic [COLUMNS-1:0][3:0]          column_tag;
   logic [COLUMNS-1:0][1:0]          column_live;
-  logic [COLUMNS-1:0]               column_window_open_next;
-  logic [COLUMNS-1:0]               column_window_parity_next;
+  logic [COLUMNS-1:0]               column_window_open;
   logic [COLUMNS-1:0]               column_window_parity;
   logic [COLUMNS-1:0]               column_readout_read;
   logic [COLUMNS-1:0]               column_readout_ram;
-  logic [COLUMNS-1:0][4:0]          column_readout_row;
+  logic [COLUMNS-1:0][ROW_BITS-1:0] column_readout_row;
   logic [COLUMNS-1:0]               column_readout_show;
-  logic [11:0]                      hist_number;
+  logic [BX_BITS-1:0]               hist_number;
 
   bx_timing #(
     .COLUMNS(COLUMNS)
@@ -169,11 +169,11 @@ module bassoon_tcb
     .bx_skipped               (bx_skipped),
     .strobe_errors            (strobe_errors),
     .column_rst               (column_rst),
+    .column_port_rst          (column_port_rst),
     .column_release           (column_release),
     .column_tag               (column_tag),
     .column_live              (column_live),
-    .column_window_open_next  (column_window_open_next),
-    .column_window_parity_next(column_window_parity_next),
+    .column_window_open       (column_window_open),
     .column_window_parity     (column_window_parity),
     .column_readout_read      (column_readout_read),
     .column_readout_ram       (column_readout_ram),
@@ -190,7 +190,7 @@ module bassoon_tcb
   logic [BANKS-1:0]                 bank_window_parity;
   logic [BANKS-1:0]                 bank_readout_read;
   logic [BANKS-1:0]                 bank_readout_ram;
-  logic [BANKS-1:0][4:0]            bank_readout_row;
+  logic [BANKS-1:0][ROW_BITS-1:0]   bank_readout_row;
   logic [BANKS-1:0]                 bank_readout_show;
 
   always_comb begin
@@ -502,6 +502,7 @@ module bassoon_tcb
   cfg_hub u_cfg_hub (
     .clk                 (clk),
     .rst                 (rst_west),
+    .rst_early           (rst),
     .scan_en             (scan_en),
     .cfg_req_data        (cfg_req_data),
     .cfg_req_valid       (cfg_req_valid),
@@ -529,20 +530,22 @@ module bassoon_tcb
 
   // Crossbar. Stream s of partition p is stream 2p + s.
   logic [STREAMS-1:0]                  queue_rst;
+  logic [STREAMS-1:0]                  queue_port_rst;
   logic [STREAMS-1:0][1:0]             queue_live;
   logic [STREAMS-1:0]                  queue_window_open;
   logic [STREAMS-1:0]                  queue_window_parity;
   logic [BANKS-1:0]                    update_valid;
   logic [BANKS-1:0]                    update_ram;
-  logic [BANKS-1:0][4:0]               update_row;
+  logic [BANKS-1:0][ROW_BITS-1:0]      update_row;
   logic [BANKS-1:0][ENERGY_BITS-1:0]   update_energy;
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       queue_rst[stream] = column_rst[(stream / 2) % COLUMNS];
+      queue_port_rst[stream] = column_port_rst[(stream / 2) % COLUMNS];
       queue_live[stream] = column_live[(stream / 2) % COLUMNS];
-      queue_window_open[stream] = column_window_open_next[(stream / 2) % COLUMNS];
-      queue_window_parity[stream] = column_window_parity_next[(stream / 2) % COLUMNS];
+      queue_window_open[stream] = column_window_open[(stream / 2) % COLUMNS];
+      queue_window_parity[stream] = column_window_parity[(stream / 2) % COLUMNS];
     end
   end
 
@@ -550,6 +553,7 @@ module bassoon_tcb
     .clk                (clk),
     .scan_en            (scan_en),
     .queue_rst          (queue_rst),
+    .queue_port_rst     (queue_port_rst),
     .queue_live         (queue_live),
     .queue_window_open  (queue_window_open),
     .queue_window_parity(queue_window_parity),

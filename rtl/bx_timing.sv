@@ -9,41 +9,40 @@ module bx_timing
 #(
   parameter int COLUMNS = 4
 ) (
-  input  logic                         clk,
-  input  logic                         rst,
-  input  logic                         bx_strobe,
+  input  logic                             clk,
+  input  logic                             rst,
+  input  logic                             bx_strobe,
 
-  output logic                         rst_west,
+  output logic                             rst_west,
 
-  input  logic [4:0]                   release_offset,
-  input  logic                         release_offset_write,
-  input  logic [11:0]                  bx_load,
-  input  logic                         bx_load_write,
-  input  logic [11:0]                  bx_last,
-  output logic [11:0]                  bx_count,
-  output logic [15:0]                  bx_skipped,
-  output logic [15:0]                  strobe_errors,
+  input  logic [OFFSET_BITS-1:0]           release_offset,
+  input  logic                             release_offset_write,
+  input  logic [BX_BITS-1:0]               bx_load,
+  input  logic                             bx_load_write,
+  input  logic [BX_BITS-1:0]               bx_last,
+  output logic [BX_BITS-1:0]               bx_count,
+  output logic [COUNTER_BITS-1:0]          bx_skipped,
+  output logic [COUNTER_BITS-1:0]          strobe_errors,
 
-  output logic [COLUMNS-1:0]           column_rst,
-  output logic [COLUMNS-1:0]           column_release,
-  output logic [COLUMNS-1:0][3:0]      column_tag,
-  output logic [COLUMNS-1:0][1:0]      column_live,
-  output logic [COLUMNS-1:0]           column_window_open_next,
-  output logic [COLUMNS-1:0]           column_window_parity_next,
-  output logic [COLUMNS-1:0]           column_window_parity,
-  output logic [COLUMNS-1:0]           column_readout_read,
-  output logic [COLUMNS-1:0]           column_readout_ram,
-  output logic [COLUMNS-1:0][4:0]      column_readout_row,
-  output logic [COLUMNS-1:0]           column_readout_show,
-  output logic [11:0]                  hist_number
+  output logic [COLUMNS-1:0]               column_rst,
+  output logic [COLUMNS-1:0]               column_port_rst,
+  output logic [COLUMNS-1:0]               column_release,
+  output logic [COLUMNS-1:0][3:0]          column_tag,
+  output logic [COLUMNS-1:0][1:0]          column_live,
+  output logic [COLUMNS-1:0]               column_window_open,
+  output logic [COLUMNS-1:0]               column_window_parity,
+  output logic [COLUMNS-1:0]               column_readout_read,
+  output logic [COLUMNS-1:0]               column_readout_ram,
+  output logic [COLUMNS-1:0][ROW_BITS-1:0] column_readout_row,
+  output logic [COLUMNS-1:0]               column_readout_show,
+  output logic [BX_BITS-1:0]               hist_number
 );
 
   // The release leaves this block one cycle before the partitions see it, and bx_release
   // comes one cycle before R. Counted from the strobe register, a zero offset fires the
   // release register in the third cycle after the strobe is accepted.
   localparam int SPACING = CYCLES_PER_BX;
-  localparam int OFFSET_LIMIT = 29;
-  localparam int GRANT_TO_READ = 2;
+  localparam logic [OFFSET_BITS-1:0] OFFSET_LIMIT = OFFSET_BITS'(RELEASE_OFFSET_LIMIT);
   localparam int GRANT_FIRST = WINDOW_FIRST - GRANT_TO_READ;
   localparam int WINDOW_CYCLES = WINDOW_LAST - WINDOW_FIRST + 1;
   localparam int READOUT_GAP = READOUT_FIRST - (WINDOW_LAST - GRANT_TO_READ) - 1;
@@ -75,10 +74,10 @@ module bx_timing
   end
 
   // BX count
-  logic        load_pending;
-  logic [11:0] count_next;
+  logic               load_pending;
+  logic [BX_BITS-1:0] count_next;
 
-  assign count_next = load_pending ? bx_load : (bx_count == bx_last ? 12'd0 : bx_count + 12'd1);
+  assign count_next = load_pending ? bx_load : (bx_count == bx_last ? '0 : bx_count + 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst_west) begin
@@ -97,10 +96,10 @@ module bx_timing
   end
 
   // Offset changes: the strobe that applies a new offset and the two after it release nothing
-  logic [4:0] offset;
-  logic       change_pending;
-  logic [1:0] hold_left;
-  logic       hold;
+  logic [OFFSET_BITS-1:0] offset;
+  logic                   change_pending;
+  logic [1:0]             hold_left;
+  logic                   hold;
 
   assign hold = change_pending || hold_left != 2'd0;
 
@@ -116,7 +115,7 @@ module bx_timing
         change_pending <= 1'b0;
       end
       if (accept && change_pending) begin
-        offset <= release_offset > 5'(OFFSET_LIMIT) ? 5'(OFFSET_LIMIT) : release_offset;
+        offset <= release_offset > OFFSET_LIMIT ? OFFSET_LIMIT : release_offset;
         hold_left <= 2'(OFFSET_HOLD_STROBES - 1);
       end else if (accept && hold_left != 2'd0) begin
         hold_left <= hold_left - 2'd1;
@@ -131,22 +130,22 @@ module bx_timing
       strobe_errors <= '0;
     end else begin
       if (accept && hold) begin
-        bx_skipped <= bx_skipped + 16'd1;
+        bx_skipped <= bx_skipped + 1'b1;
       end
       if (too_early) begin
-        strobe_errors <= strobe_errors + 16'd1;
+        strobe_errors <= strobe_errors + 1'b1;
       end
     end
   end
 
   // Pending releases. With an offset near the limit the next strobe comes before the last
   // release, so two can wait, oldest at the head.
-  logic [1:0]       pending;
-  logic [1:0][4:0]  pending_delay;
-  logic [1:0][11:0] pending_number;
-  logic             head;
-  logic             tail;
-  logic             fire;
+  logic [1:0]              pending;
+  logic [1:0][4:0]         pending_delay;
+  logic [1:0][BX_BITS-1:0] pending_number;
+  logic                    head;
+  logic                    tail;
+  logic                    fire;
 
   assign fire = pending[head] && pending_delay[head] == 5'd0;
 
@@ -185,9 +184,9 @@ module bx_timing
 
   // Tag of the next release. With none pending it is the count that the next releasing
   // strobe will get, looking past the strobes that an offset change will hold.
-  logic [3:0][11:0] ahead;
-  logic [2:0]       steps;
-  logic [3:0]       tag_next;
+  logic [3:0][BX_BITS-1:0] ahead;
+  logic [2:0]              steps;
+  logic [3:0]              tag_next;
 
   assign steps = change_pending ? 3'(OFFSET_HOLD_STROBES + 1) : 3'(hold_left) + 3'd1;
 
@@ -197,7 +196,7 @@ module bx_timing
     end else begin
       ahead[0] <= count_next;
       for (int step = 1; step < 4; step++) begin
-        ahead[step] <= ahead[step-1] == bx_last ? 12'd0 : ahead[step-1] + 12'd1;
+        ahead[step] <= ahead[step-1] == bx_last ? '0 : ahead[step-1] + 1'b1;
       end
     end
   end
@@ -211,10 +210,10 @@ module bx_timing
   end
 
   // Release, tag and BX parity
-  logic        release_pulse;
-  logic [3:0]  tag;
-  logic        parity;
-  logic [11:0] release_number;
+  logic               release_pulse;
+  logic [3:0]         tag;
+  logic               parity;
+  logic [BX_BITS-1:0] release_number;
 
   always_ff @(posedge clk) begin
     if (rst_west) begin
@@ -235,27 +234,27 @@ module bx_timing
   end
 
   // Bank schedule, counted from R (the cycle after release_pulse here)
-  logic [5:0]  since_release;
-  logic        window_open;
-  logic [4:0]  window_left;
-  logic        window_parity;
-  logic [11:0] window_number;
-  logic        window_end;
-  logic [1:0]  live;
-  logic        gap_active;
-  logic [2:0]  gap_left;
-  logic        gap_parity;
-  logic [11:0] gap_number;
-  logic        readout_read;
-  logic [4:0]  readout_row;
-  logic        readout_ram;
-  logic [11:0] readout_number;
-  logic        readout_valid;
-  logic [1:0]  readouts_seen;
+  logic [5:0]          since_release;
+  logic                window_open;
+  logic [4:0]          window_left;
+  logic                window_parity;
+  logic [BX_BITS-1:0]  window_number;
+  logic                window_end;
+  logic [1:0]          live;
+  logic                gap_active;
+  logic [2:0]          gap_left;
+  logic                gap_parity;
+  logic [BX_BITS-1:0]  gap_number;
+  logic                readout_read;
+  logic [ROW_BITS-1:0] readout_row;
+  logic                readout_ram;
+  logic [BX_BITS-1:0]  readout_number;
+  logic                readout_valid;
+  logic [1:0]          readouts_seen;
 
   assign window_end = window_open && window_left == 5'd0;
 
-  // The queues decide eligibility a cycle ahead, so they get the window of the next cycle
+  // Window of the next cycle
   logic window_open_next;
   logic window_parity_next;
 
@@ -328,20 +327,21 @@ module bx_timing
       readout_number <= gap_number;
       readout_valid <= readouts_seen == 2'd2;
     end else if (readout_read) begin
-      readout_row <= readout_row + 5'd1;
+      readout_row <= readout_row + 1'b1;
     end
   end
 
   // Column registers. Partition p takes column p mod 4 and bank b column b / 4, and the
-  // histogram output takes the east column.
+  // histogram output takes the east column. column_port_rst follows rst as the partitions
+  // register it once more, for the queues to know which cells were sent before the reset.
   always_ff @(posedge clk) begin
     for (int column = 0; column < COLUMNS; column++) begin
       column_rst[column] <= rst_west;
+      column_port_rst[column] <= column_rst[column];
       column_release[column] <= release_pulse;
       column_tag[column] <= tag;
       column_live[column] <= live;
-      column_window_open_next[column] <= window_open_next;
-      column_window_parity_next[column] <= window_parity_next;
+      column_window_open[column] <= window_open;
       column_window_parity[column] <= window_parity;
       column_readout_read[column] <= readout_read;
       column_readout_ram[column] <= readout_ram;
@@ -351,7 +351,19 @@ module bx_timing
     hist_number <= readout_number;
   end
 
-  window_spacing : assert property (@(posedge clk) disable iff (rst_west !== 1'b0)
+  // Checks, armed once rst has been high at two edges in a row. A random start can show rst
+  // at one edge before the reset from the port arrives, and must not arm them.
+  logic rst_previous = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    rst_previous <= rst_west;
+    if (rst_west && rst_previous) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  window_spacing : assert property (@(posedge clk) disable iff (!reset_seen || rst_west)
     since_release == 6'(GRANT_FIRST - 1) |-> !window_open || window_end);
 
 endmodule

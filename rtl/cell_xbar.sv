@@ -8,6 +8,7 @@ module cell_xbar
   input  logic                                scan_en,
 
   input  logic [STREAMS-1:0]                  queue_rst,
+  input  logic [STREAMS-1:0]                  queue_port_rst,
   input  logic [STREAMS-1:0][1:0]             queue_live,
   input  logic [STREAMS-1:0]                  queue_window_open,
   input  logic [STREAMS-1:0]                  queue_window_parity,
@@ -20,41 +21,42 @@ module cell_xbar
 
   output logic [BANKS-1:0]                    update_valid,
   output logic [BANKS-1:0]                    update_ram,
-  output logic [BANKS-1:0][4:0]               update_row,
+  output logic [BANKS-1:0][ROW_BITS-1:0]      update_row,
   output logic [BANKS-1:0][ENERGY_BITS-1:0]   update_energy,
 
   output logic [BANKS-1:0][4:0]               drop_count,
   output logic [BANKS-1:0]                    drop_active
 );
 
-  localparam int CANDIDATES = 2 * STREAMS;
+  localparam int CANDIDATES = SHOWN_SLOTS * STREAMS;
 
-  logic [CANDIDATES-1:0]          shown_eligible;
-  logic [CANDIDATES-1:0][3:0]     shown_bank;
-  logic [CANDIDATES-1:0][1:0]     shown_moved;
-  logic [CANDIDATES-1:0][19:0]    shown_cell;
-  logic [CANDIDATES-1:0]          pop;
-  logic [STREAMS-1:0]             drop;
-  logic [STREAMS-1:0][3:0]        drop_bank;
-  logic [BANKS-1:0][CANDIDATES-1:0] grant;
+  logic [CANDIDATES-1:0]                  shown_eligible;
+  logic [CANDIDATES-1:0][PHI_BITS-1:0]    shown_bank;
+  logic [CANDIDATES-1:0][1:0]             shown_moved;
+  logic [CANDIDATES-1:0][UPDATE_BITS-1:0] shown_cell;
+  logic [CANDIDATES-1:0]                  pop;
+  logic [STREAMS-1:0]                     drop;
+  logic [STREAMS-1:0][PHI_BITS-1:0]       drop_bank;
+  logic [BANKS-1:0][CANDIDATES-1:0]       grant;
 
   // Stream queues
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_queue
     xbar_queue u_queue (
       .clk               (clk),
       .rst               (queue_rst[stream]),
+      .port_rst          (queue_port_rst[stream]),
       .scan_en           (scan_en),
       .live              (queue_live[stream]),
-      .window_open_next  (queue_window_open[stream]),
-      .window_parity_next(queue_window_parity[stream]),
+      .window_open       (queue_window_open[stream]),
+      .window_parity     (queue_window_parity[stream]),
       .cell_valid        (cell_valid[stream]),
       .cell_parity       (cell_parity[stream]),
       .cell_data         (cell_data[stream]),
-      .pop               (pop[2*stream+:2]),
-      .shown_eligible    (shown_eligible[2*stream+:2]),
-      .shown_bank        (shown_bank[2*stream+:2]),
-      .shown_moved       (shown_moved[2*stream+:2]),
-      .shown_cell        (shown_cell[2*stream+:2]),
+      .pop               (pop[SHOWN_SLOTS*stream+:SHOWN_SLOTS]),
+      .shown_eligible    (shown_eligible[SHOWN_SLOTS*stream+:SHOWN_SLOTS]),
+      .shown_bank        (shown_bank[SHOWN_SLOTS*stream+:SHOWN_SLOTS]),
+      .shown_moved       (shown_moved[SHOWN_SLOTS*stream+:SHOWN_SLOTS]),
+      .shown_cell        (shown_cell[SHOWN_SLOTS*stream+:SHOWN_SLOTS]),
       .drop              (drop[stream]),
       .drop_bank         (drop_bank[stream])
     );
@@ -91,8 +93,8 @@ module cell_xbar
 
   // Drop events pass a relay register on their way across the band, then are summed per
   // bank and cycle, at most one from every queue
-  logic [STREAMS-1:0]      drop_relay;
-  logic [STREAMS-1:0][3:0] drop_bank_relay;
+  logic [STREAMS-1:0]               drop_relay;
+  logic [STREAMS-1:0][PHI_BITS-1:0] drop_bank_relay;
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
@@ -111,7 +113,7 @@ module cell_xbar
     for (int bank = 0; bank < BANKS; bank++) begin
       drop_sum[bank] = '0;
       for (int stream = 0; stream < STREAMS; stream++) begin
-        drop_sum[bank] += 5'(drop_relay[stream] && drop_bank_relay[stream] == 4'(bank));
+        drop_sum[bank] += 5'(drop_relay[stream] && drop_bank_relay[stream] == PHI_BITS'(bank));
       end
     end
   end
@@ -141,8 +143,21 @@ module cell_xbar
     end
   end
 
+  // Checks, armed once rst has been high at two edges in a row. A random start can show rst
+  // at one edge before the reset from the port arrives, and must not arm them.
+  logic rst_previous = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    rst_previous <= queue_rst[0];
+    if (queue_rst[0] && rst_previous) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar candidate = 0; candidate < CANDIDATES; candidate++) begin : g_check
-    grant_single : assert property (@(posedge clk) disable iff (queue_rst[candidate / 2] !== 1'b0)
+    grant_single : assert property (@(posedge clk)
+      disable iff (!reset_seen || queue_rst[candidate / SHOWN_SLOTS])
       $onehot0(granted_by[candidate]));
   end
 

@@ -1,12 +1,13 @@
-// Configuration hub. Words of cfg_req pass a two-word input buffer, and one packet at a time
-// is decoded: hop 0 reaches the top registers here, hops 1 to 8 are sent around the
-// partition ring, and hops 9 to 15 reach nothing. A read waits for its data, from here or
-// from the ring, and leaves on cfg_rsp before the next packet is taken.
+// Configuration hub. Each word of cfg_req is held in the input register until it is decoded,
+// and one packet at a time is decoded: hop 0 reaches the top registers here, hops 1 to 8 are
+// sent around the partition ring, and hops 9 to 15 reach nothing. A read waits for its data,
+// from here or from the ring, and leaves on cfg_rsp before the next packet is taken.
 module cfg_hub
   import tcb_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        rst_early,
   input  logic                        scan_en,
 
   input  logic [31:0]                 cfg_req_data,
@@ -23,70 +24,77 @@ module cfg_hub
   input  logic                        ring_in_valid,
   output logic                        ring_in_ready,
 
-  output logic [4:0]                  release_offset,
+  output logic [OFFSET_BITS-1:0]      release_offset,
   output logic                        release_offset_write,
-  output logic [11:0]                 bx_load,
+  output logic [BX_BITS-1:0]          bx_load,
   output logic                        bx_load_write,
-  output logic [11:0]                 bx_last,
-  input  logic [11:0]                 bx_count,
-  input  logic [15:0]                 bx_skipped,
-  input  logic [15:0]                 strobe_errors,
+  output logic [BX_BITS-1:0]          bx_last,
+  input  logic [BX_BITS-1:0]          bx_count,
+  input  logic [COUNTER_BITS-1:0]     bx_skipped,
+  input  logic [COUNTER_BITS-1:0]     strobe_errors,
 
   input  logic [BANKS-1:0][4:0]       drop_count,
   input  logic [BANKS-1:0]            drop_active
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5443_4201;
-  localparam logic [11:0] BX_LAST_RESET = 12'd3563;
   localparam int LAST_HOP = PARTITIONS;
 
-  localparam logic [11:0] ADDRESS_ID = 12'h000;
-  localparam logic [11:0] ADDRESS_RELEASE_OFFSET = 12'h001;
-  localparam logic [11:0] ADDRESS_BX_LOAD = 12'h002;
-  localparam logic [11:0] ADDRESS_BX_LAST = 12'h003;
-  localparam logic [11:0] ADDRESS_BX_COUNT = 12'h004;
-  localparam logic [11:0] ADDRESS_BX_SKIPPED = 12'h005;
-  localparam logic [11:0] ADDRESS_STROBE_ERRORS = 12'h006;
-  localparam logic [11:0] ADDRESS_DROPS = 12'h010;
+  // Reset spread. The hub sees rst one register after the port, the ring nodes and the
+  // crossbar's drop path up to three. Ready and the DROPS counters take rst straight from
+  // the port and wait here until it has reached all of them.
+  logic [3:0] reset_spread;
 
-  // Input register and a one-word buffer. Ready is registered and only rises when neither
-  // holds a word, so a word moves at most every other cycle, which is plenty here.
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      reset_spread <= '1;
+    end else begin
+      reset_spread <= reset_spread << 1;
+    end
+  end
+
+  // Input register. It samples cfg_req_data while ready is high and then holds the word that
+  // moved until the decode has read it. Ready only rises once the word is read, so a word
+  // moves at most every other cycle, which is plenty here. A word that moves at the edge
+  // that first samples rst is lost, because the hub resets one cycle later.
   logic [31:0] request_word;
   logic        request_taken;
-  logic [31:0] buffer_word;
-  logic        buffer_full;
-  logic        buffer_read;
+  logic        word_ready;
+  logic        word_read;
+  logic        request_clk;
 
-  // The ring nodes see rst two registers after the hub, so ready waits for them
-  logic [2:0] ring_settle;
+  clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (cfg_req_ready),
+    .test_enable(scan_en),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_word <= cfg_req_data;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_taken <= 1'b0;
-      buffer_full <= 1'b0;
-      cfg_req_ready <= 1'b0;
-      ring_settle <= '1;
+      word_ready <= 1'b0;
     end else begin
       request_taken <= cfg_req_valid && cfg_req_ready;
-      buffer_full <= request_taken || (buffer_full && !buffer_read);
-      cfg_req_ready <= !(cfg_req_valid && cfg_req_ready) && !request_taken
-                       && !(buffer_full && !buffer_read) && ring_settle == 3'd0;
-      ring_settle <= ring_settle << 1;
+      word_ready <= request_taken || (word_ready && !word_read);
     end
   end
 
   always_ff @(posedge clk) begin
-    request_word <= cfg_req_data;
-    if (request_taken) begin
-      buffer_word <= request_word;
+    if (rst_early) begin
+      cfg_req_ready <= 1'b0;
+    end else begin
+      cfg_req_ready <= !(cfg_req_valid && cfg_req_ready) && !request_taken
+                       && !(word_ready && !word_read) && reset_spread == '0;
     end
   end
 
-  logic        word_ready;
   logic [31:0] word;
 
-  assign word_ready = buffer_full;
-  assign word = buffer_word;
+  assign word = request_word;
 
   // Packet decode
   typedef enum logic [2:0] {
@@ -98,17 +106,17 @@ module cfg_hub
     RESPOND
   } state_t;
 
-  state_t      state;
-  logic        request_write;
-  logic [3:0]  request_hop;
-  logic [11:0] request_address;
-  logic [30:0] request_data;
-  logic        ring_body_next;
-  logic        response_header_seen;
-  logic        response_body_next;
+  state_t                   state;
+  logic                     request_write;
+  logic [CFG_HOP_BITS-1:0]  request_hop;
+  logic [CFG_ADDR_BITS-1:0] request_address;
+  logic [CFG_DATA_BITS-1:0] request_data;
+  logic                     ring_body_next;
+  logic                     response_header_seen;
+  logic                     response_body_next;
 
-  logic        top_hop;
-  logic        ring_hop;
+  logic                     top_hop;
+  logic                     ring_hop;
 
   assign top_hop = request_hop == 4'd0;
   assign ring_hop = request_hop != 4'd0 && request_hop <= 4'(LAST_HOP);
@@ -117,8 +125,8 @@ module cfg_hub
   logic        top_write;
 
   assign word_header = word[CFG_HEADER_BIT];
-  assign buffer_read = word_ready && (state == HEADER || state == BODY);
-  assign top_write = buffer_read && state == BODY && !word_header && top_hop;
+  assign word_read = word_ready && (state == HEADER || state == BODY);
+  assign top_write = word_read && state == BODY && !word_header && top_hop;
 
   // Ring transfers
   logic ring_out_taken;
@@ -136,8 +144,8 @@ module cfg_hub
   assign ring_out_data = ring_body_next ? {1'b0, request_data}
                                         : {1'b1, request_write, request_hop, 14'd0, request_address};
 
-  logic        ring_response_header;
-  logic [30:0] top_read_data;
+  logic                     ring_response_header;
+  logic [CFG_DATA_BITS-1:0] top_read_data;
 
   assign ring_response_header = ring_in_data[CFG_HEADER_BIT] && !ring_in_data[CFG_WRITE_BIT]
                                 && ring_in_data[CFG_HOP_LSB+:CFG_HOP_BITS] == 4'd0
@@ -155,7 +163,7 @@ module cfg_hub
 
       case (state)
         HEADER, BODY: begin
-          if (buffer_read) begin
+          if (word_read) begin
             if (word_header) begin
               if (word[CFG_WRITE_BIT]) begin
                 state <= BODY;
@@ -219,20 +227,20 @@ module cfg_hub
 
   // Packet fields and outgoing words
   always_ff @(posedge clk) begin
-    if (buffer_read && word_header) begin
+    if (word_read && word_header) begin
       request_write <= word[CFG_WRITE_BIT];
       request_hop <= word[CFG_HOP_LSB+:CFG_HOP_BITS];
       request_address <= word[CFG_ADDR_BITS-1:0];
       request_data <= '0;
     end
-    if (buffer_read && !word_header && state == BODY) begin
-      request_data <= word[30:0];
+    if (word_read && !word_header && state == BODY) begin
+      request_data <= word[CFG_DATA_BITS-1:0];
     end
     if (state == TOP_READ) begin
       request_data <= top_read_data;
     end
     if (state == RING_WAIT && ring_in_taken && !ring_in_data[CFG_HEADER_BIT] && response_header_seen) begin
-      request_data <= ring_in_data[30:0];
+      request_data <= ring_in_data[CFG_DATA_BITS-1:0];
     end
 
     if (state != RING_SEND) begin
@@ -260,36 +268,40 @@ module cfg_hub
       release_offset_write <= top_write && request_address == ADDRESS_RELEASE_OFFSET;
       bx_load_write <= top_write && request_address == ADDRESS_BX_LOAD;
       if (top_write && request_address == ADDRESS_RELEASE_OFFSET) begin
-        release_offset <= word[4:0];
+        release_offset <= word[OFFSET_BITS-1:0];
       end
       if (top_write && request_address == ADDRESS_BX_LOAD) begin
-        bx_load <= word[11:0];
+        bx_load <= word[BX_BITS-1:0];
       end
       if (top_write && request_address == ADDRESS_BX_LAST) begin
-        bx_last <= word[11:0];
+        bx_last <= word[BX_BITS-1:0];
       end
     end
   end
 
-  // Drop counters, clocked only in cycles with drops
-  logic [BANKS-1:0][15:0] drops;
+  // Drop counters, clocked only in cycles with drops. They stay cleared until rst has passed
+  // the drop path, which still carries the drops of cells offered before the reset.
+  logic                               drops_clear;
+  logic [BANKS-1:0][COUNTER_BITS-1:0] drops;
+
+  assign drops_clear = reset_spread[3];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_drops
-    logic        counter_clk;
-    logic [15:0] count;
+    logic                    counter_clk;
+    logic [COUNTER_BITS-1:0] count;
 
     clock_gate u_gate (
       .clk        (clk),
-      .enable     (drop_active[bank] || rst),
+      .enable     (drop_active[bank] || drops_clear),
       .test_enable(scan_en),
       .gated_clk  (counter_clk)
     );
 
     always_ff @(posedge counter_clk) begin
-      if (rst) begin
+      if (drops_clear) begin
         count <= '0;
       end else begin
-        count <= count + 16'(drop_count[bank]);
+        count <= count + COUNTER_BITS'(drop_count[bank]);
       end
     end
 
@@ -299,22 +311,34 @@ module cfg_hub
   always_comb begin
     top_read_data = '0;
     case (request_address)
-      ADDRESS_ID: top_read_data = BLOCK_ID[30:0];
-      ADDRESS_RELEASE_OFFSET: top_read_data = 31'(release_offset);
-      ADDRESS_BX_LOAD: top_read_data = 31'(bx_load);
-      ADDRESS_BX_LAST: top_read_data = 31'(bx_last);
-      ADDRESS_BX_COUNT: top_read_data = 31'(bx_count);
-      ADDRESS_BX_SKIPPED: top_read_data = 31'(bx_skipped);
-      ADDRESS_STROBE_ERRORS: top_read_data = 31'(strobe_errors);
+      ADDRESS_ID: top_read_data = TOP_ID[CFG_DATA_BITS-1:0];
+      ADDRESS_RELEASE_OFFSET: top_read_data = CFG_DATA_BITS'(release_offset);
+      ADDRESS_BX_LOAD: top_read_data = CFG_DATA_BITS'(bx_load);
+      ADDRESS_BX_LAST: top_read_data = CFG_DATA_BITS'(bx_last);
+      ADDRESS_BX_COUNT: top_read_data = CFG_DATA_BITS'(bx_count);
+      ADDRESS_BX_SKIPPED: top_read_data = CFG_DATA_BITS'(bx_skipped);
+      ADDRESS_STROBE_ERRORS: top_read_data = CFG_DATA_BITS'(strobe_errors);
       default: begin
-        if (request_address[11:4] == ADDRESS_DROPS[11:4]) begin
-          top_read_data = 31'(drops[request_address[3:0]]);
+        if (request_address[CFG_ADDR_BITS-1:4] == ADDRESS_DROPS[CFG_ADDR_BITS-1:4]) begin
+          top_read_data = CFG_DATA_BITS'(drops[request_address[3:0]]);
         end
       end
     endcase
   end
 
-  drops_counted : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    drop_active[0] |=> drops[0] == $past(drops[0]) + 16'($past(drop_count[0])));
+  // Checks, armed once rst has been high at two edges in a row. A random start can show rst
+  // at one edge before the reset from the port arrives, and must not arm them.
+  logic rst_previous = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    rst_previous <= rst;
+    if (rst && rst_previous) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  drops_counted : assert property (@(posedge clk) disable iff (!reset_seen || rst)
+    drop_active[0] && !drops_clear |=> drops[0] == $past(drops[0]) + COUNTER_BITS'($past(drop_count[0])));
 
 endmodule

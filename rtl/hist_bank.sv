@@ -1,9 +1,9 @@
 // Accumulator bank for one phi column, over two RAMs that take turns by BX parity.
-// Every update reads its row, adds the energy with 16-bit saturation in the next cycle and
-// writes the sum back in the cycle after. The add stage takes its operand from the write in
-// flight or from the write of the cycle before when they hold the same RAM and row, and these
-// selects are settled one cycle early. The readout reads a row and clears it in the next
-// cycle through the write port, so that the forwarding also sees the clears.
+// Every update reads its row, adds the energy in the next cycle and writes the sum back,
+// saturated to 16 bits, in the cycle after. The add stage takes its operand from the write
+// in flight or from the write of the cycle before when they hold the same RAM and row, and
+// these selects are settled one cycle early. The readout reads a row and clears it in the
+// next cycle through the write port, so that the forwarding also sees the clears.
 module hist_bank
   import tcb_pkg::*;
 (
@@ -13,44 +13,44 @@ module hist_bank
 
   input  logic                   update_valid,
   input  logic                   update_ram,
-  input  logic [4:0]             update_row,
+  input  logic [ROW_BITS-1:0]    update_row,
   input  logic [ENERGY_BITS-1:0] update_energy,
 
   input  logic                   readout_read,
   input  logic                   readout_ram,
-  input  logic [4:0]             readout_row,
+  input  logic [ROW_BITS-1:0]    readout_row,
   input  logic                   readout_show,
 
   output logic [SUM_BITS-1:0]    readout_word,
   output logic                   readout_load
 );
 
-  localparam logic [SUM_BITS:0] SUM_LIMIT = {1'b0, {SUM_BITS{1'b1}}};
-
   logic [1:0]                read_enable;
-  logic [1:0][4:0]           read_address;
+  logic [1:0][ROW_BITS-1:0]  read_address;
   logic [1:0][SUM_BITS-1:0]  read_data;
   logic [1:0]                write_enable;
-  logic [1:0][4:0]           write_address;
+  logic [1:0][ROW_BITS-1:0]  write_address;
   logic [1:0][SUM_BITS-1:0]  write_word;
 
   logic                      add_valid;
   logic                      add_ram;
-  logic [4:0]                add_row;
+  logic [ROW_BITS-1:0]       add_row;
   logic [ENERGY_BITS-1:0]    add_energy;
   logic                      add_from_write;
   logic                      add_from_previous;
-  logic                      add_from_clear;
+  logic [1:0]                add_from_ram;
 
   logic                      write_valid;
   logic                      write_ram;
-  logic [4:0]                write_row;
+  logic [ROW_BITS-1:0]       write_row;
+  logic [SUM_BITS-1:0]       write_total;
+  logic                      write_overflow;
   logic [SUM_BITS-1:0]       write_sum;
   logic [SUM_BITS-1:0]       previous_sum;
 
   logic                      clear_valid;
   logic                      clear_ram;
-  logic [4:0]                clear_row;
+  logic [ROW_BITS-1:0]       clear_row;
 
   logic                      show_ram;
   logic [1:0]                dirty;
@@ -63,14 +63,17 @@ module hist_bank
     end
   end
 
-  // Forward selects for the add stage of the next cycle
+  // Operand selects for the add stage of the next cycle, one-hot, so that the RAM word
+  // meets a single gate on its way to the adder
   logic hit_add;
   logic hit_write;
   logic hit_clear;
+  logic from_ram;
 
   assign hit_add = add_valid && add_ram == update_ram && add_row == update_row;
   assign hit_write = write_valid && write_ram == update_ram && write_row == update_row;
   assign hit_clear = clear_valid && clear_ram == update_ram && clear_row == update_row;
+  assign from_ram = !hit_add && !hit_write && !hit_clear;
 
   // Add stage
   logic add_clk;
@@ -95,34 +98,38 @@ module hist_bank
     add_row <= update_row;
     add_energy <= update_energy;
     add_from_write <= hit_add;
-    add_from_previous <= hit_write;
-    add_from_clear <= hit_clear;
+    add_from_previous <= !hit_add && hit_write;
+    add_from_ram[0] <= from_ram && !update_ram;
+    add_from_ram[1] <= from_ram && update_ram;
   end
 
-  // Saturating sum with the upper byte added for both carries, because the RAM word arrives
-  // late in the cycle and a plain ripple adder leaves no room for the wires
-  function automatic logic [SUM_BITS-1:0] saturating_sum(input logic [SUM_BITS-1:0] word,
-                                                         input logic [ENERGY_BITS-1:0] energy);
+  // Sum, with the upper byte added for both carries, because the RAM word arrives late in
+  // the cycle and a plain ripple adder leaves no room for the wires. The saturation is left
+  // to the write stage, so that the carry out drives one register and not all 16 bits. A
+  // sum forwarded from the write stage goes in unsaturated and passes its overflow on,
+  // which gives the same result.
+  function automatic logic [SUM_BITS:0] split_sum(input logic [SUM_BITS-1:0] word,
+                                                   input logic [ENERGY_BITS-1:0] energy);
     logic [8:0] low;
     logic [8:0] high_without_carry;
     logic [8:0] high_with_carry;
-    logic [8:0] high;
     low = {1'b0, word[7:0]} + {1'b0, energy[7:0]};
     high_without_carry = {1'b0, word[15:8]} + {2'b00, energy[14:8]};
     high_with_carry = {1'b0, word[15:8]} + {2'b00, energy[14:8]} + 9'd1;
-    high = low[8] ? high_with_carry : high_without_carry;
-    saturating_sum = high[8] ? SUM_LIMIT[SUM_BITS-1:0] : {high[7:0], low[7:0]};
+    split_sum = {low[8] ? high_with_carry : high_without_carry, low[7:0]};
   endfunction
 
-  logic [SUM_BITS-1:0] ram_word;
   logic [SUM_BITS-1:0] forward_word;
-  logic                use_forward;
-  logic [SUM_BITS-1:0] sum;
+  logic [SUM_BITS-1:0] operand;
+  logic [SUM_BITS-1:0] total;
+  logic                carry;
+  logic                overflow;
 
-  assign ram_word = add_ram ? read_data[1] : read_data[0];
-  assign forward_word = add_from_write ? write_sum : (add_from_previous ? previous_sum : '0);
-  assign use_forward = add_from_write || add_from_previous || add_from_clear;
-  assign sum = saturating_sum(use_forward ? forward_word : ram_word, add_energy);
+  assign forward_word = (write_total & {SUM_BITS{add_from_write}}) | (previous_sum & {SUM_BITS{add_from_previous}});
+  assign operand = (read_data[0] & {SUM_BITS{add_from_ram[0]}}) | (read_data[1] & {SUM_BITS{add_from_ram[1]}})
+                   | forward_word;
+  assign {carry, total} = split_sum(operand, add_energy);
+  assign overflow = carry || (add_from_write && write_overflow);
 
   // Write stage
   logic write_clk;
@@ -153,8 +160,11 @@ module hist_bank
   always_ff @(posedge write_clk) begin
     write_ram <= add_ram;
     write_row <= add_row;
-    write_sum <= sum;
+    write_total <= total;
+    write_overflow <= overflow;
   end
+
+  assign write_sum = write_total | {SUM_BITS{write_overflow}};
 
   always_ff @(posedge previous_clk) begin
     previous_sum <= write_sum;
@@ -215,7 +225,7 @@ module hist_bank
       for (int ram = 0; ram < 2; ram++) begin
         if (write_valid && write_ram == 1'(ram)) begin
           dirty[ram] <= 1'b1;
-        end else if (readout_read && readout_ram == 1'(ram) && readout_row == 5'(ROWS - 1)) begin
+        end else if (readout_read && readout_ram == 1'(ram) && readout_row == ROW_BITS'(ROWS - 1)) begin
           dirty[ram] <= 1'b0;
         end
       end
@@ -231,8 +241,19 @@ module hist_bank
 
   assign readout_word = show_ram ? read_data[1] : read_data[0];
 
-  // One access per port and RAM, and no update once a RAM's readout has begun
+  // Checks, armed once rst has been high at two edges in a row. A random start can show rst
+  // at one edge before the reset from the port arrives, and must not arm them.
+  // They ask for one access per port and RAM, and no update once a RAM's readout has begun.
+  logic       rst_previous = 1'b0;
+  logic       reset_seen = 1'b0;
   logic [1:0] readout_busy;
+
+  always_ff @(posedge clk) begin
+    rst_previous <= rst;
+    if (rst && rst_previous) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -240,16 +261,16 @@ module hist_bank
     end else begin
       for (int ram = 0; ram < 2; ram++) begin
         if (readout_read && readout_ram == 1'(ram)) begin
-          readout_busy[ram] <= readout_row != 5'(ROWS - 1);
+          readout_busy[ram] <= readout_row != ROW_BITS'(ROWS - 1);
         end
       end
     end
   end
 
-  read_port_single : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  read_port_single : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     !(update_valid && readout_read && update_ram == readout_ram));
 
-  write_port_single : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  write_port_single : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     !(write_valid && clear_valid && write_ram == clear_ram));
 
   logic [1:0] readout_begun;
@@ -260,7 +281,7 @@ module hist_bank
     end
   end
 
-  update_before_readout : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  update_before_readout : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     !(update_valid && readout_begun[update_ram]) && !(write_valid && readout_begun[write_ram]));
 
 endmodule

@@ -10,18 +10,18 @@ module hist_out
   input  logic [BANKS-1:0][SUM_BITS-1:0]  bank_word,
   input  logic [BANKS-1:0]                bank_load,
   input  logic                            show,
-  input  logic [11:0]                     number,
+  input  logic [BX_BITS-1:0]              number,
 
   output logic [BANKS*SUM_BITS-1:0]       hist_data,
-  output logic [11:0]                     hist_bx,
+  output logic [BX_BITS-1:0]              hist_bx,
   output logic                            hist_valid
 );
 
-  // Valid and BX number, three cycles from the readout read to the port
-  logic        show_word;
-  logic        show_stage;
-  logic [11:0] number_word;
-  logic [11:0] number_stage;
+  // Valid and BX number, three cycles from the readout read to the port. Readouts are at
+  // least 30 cycles apart, so the number changes at the earliest in the edge that loads
+  // hist_bx for the last row, and hist_bx takes it without the stages of the row words.
+  logic show_word;
+  logic show_stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -35,11 +35,6 @@ module hist_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    number_word <= number;
-    number_stage <= number_word;
-  end
-
   logic number_clk;
 
   clock_gate u_number_gate (
@@ -50,7 +45,7 @@ module hist_out
   );
 
   always_ff @(posedge number_clk) begin
-    hist_bx <= number_stage;
+    hist_bx <= number;
   end
 
   // Row words. A bank's slice is clocked only for the rows of a written RAM, and the port
@@ -106,7 +101,19 @@ module hist_out
     assign hist_data[bank*SUM_BITS+:SUM_BITS] = ~output_word_inverted & {SUM_BITS{output_show[bank]}};
   end
 
-  hist_data_known : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // Checks, armed once rst has been high at two edges in a row. A random start can show rst
+  // at one edge before the reset from the port arrives, and must not arm them.
+  logic rst_previous = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    rst_previous <= rst;
+    if (rst && rst_previous) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  hist_data_known : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     hist_valid |-> !$isunknown(hist_data));
 
 endmodule

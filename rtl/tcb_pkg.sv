@@ -1,4 +1,4 @@
-// Shared sizes, formats and the BX schedule
+// Shared sizes, formats, registers and the BX schedule
 package tcb_pkg;
 
   // BX framing
@@ -9,14 +9,25 @@ package tcb_pkg;
   // Histogram
   localparam int BANKS = 16;
   localparam int ROWS = 28;
+  localparam int ROW_BITS = 5;
+  localparam int PHI_BITS = 4;
   localparam int SUM_BITS = 16;
   localparam int ENERGY_BITS = 15;
 
   // Stream cell {row[4:0], phi[3:0], energy[14:0]}
   localparam int CELL_BITS = 24;
+  localparam int CELL_PHI_LSB = ENERGY_BITS;
+  localparam int CELL_ROW_LSB = ENERGY_BITS + PHI_BITS;
   localparam int STREAMS = 16;
   localparam int PARTITIONS = 8;
   localparam int LANES = 32;
+
+  // Crossbar. A bank sees the two lowest cells of every queue, and its grant register is
+  // followed by the update register, whose row reads the RAM.
+  localparam int QUEUE_SLOTS = 8;
+  localparam int SHOWN_SLOTS = 2;
+  localparam int UPDATE_BITS = ROW_BITS + ENERGY_BITS;
+  localparam int GRANT_TO_READ = 2;
 
   // Schedule, in core cycles from R
   localparam int RELEASE_LATENCY = 6;
@@ -40,5 +51,23 @@ package tcb_pkg;
   localparam int CFG_HOP_LSB = 26;
   localparam int CFG_HOP_BITS = 4;
   localparam int CFG_ADDR_BITS = 12;
+  localparam int CFG_DATA_BITS = 31;
+
+  // Top registers (hop 0)
+  localparam int BX_BITS = 12;
+  localparam int OFFSET_BITS = 5;
+  localparam int COUNTER_BITS = 16;
+  localparam logic [31:0] TOP_ID = 32'h5443_4201;
+  localparam int RELEASE_OFFSET_LIMIT = 29;
+  localparam logic [BX_BITS-1:0] BX_LAST_RESET = 12'd3563;
+
+  localparam logic [CFG_ADDR_BITS-1:0] ADDRESS_ID = 12'h000;
+  localparam logic [CFG_ADDR_BITS-1:0] ADDRESS_RELEASE_OFFSET = 12'h001;
+  localparam logic [CFG_ADDR_BITS-1:0] ADDRESS_BX_LOAD = 12'h002;
+  localparam logic [CFG_ADDR_BITS-1:0] ADDRESS_BX_LAST = 12'h003;
+  localparam logic [CFG_ADDR_BITS-1:0] ADDRESS_BX_COUNT = 12'h004;
+  localparam logic [CFG_ADDR_BITS-1:0] ADDRESS_BX_SKIPPED = 12'h005;
+  localparam logic [CFG_ADDR_BITS-1:0] ADDRESS_STROBE_ERRORS = 12'h006;
+  localparam logic [CFG_ADDR_BITS-1:0] ADDRESS_DROPS = 12'h010;
 
 endpackage

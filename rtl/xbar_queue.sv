@@ -1,47 +1,46 @@
 // Queue of one cell stream, placed at the partition's stream pins. An arriving cell takes
 // the lowest free of eight fixed slots, and the two lowest valid slots are shown to every
-// bank from registers, with whether they may be granted in the coming cycle and where the
-// slots shown one cycle earlier went. A grant pops its slot in the next cycle. The grants
-// come late from across the band, so the four lowest slots and their fields are prepared
-// first, and the pops only strike out the granted ones before the two shown are picked.
-// Cells of a closed window are dropped on arrival or flushed.
+// bank. The choice of those two slots is registered with where the slots shown one cycle
+// earlier went, while their phi column and eligibility are read from the slots after the
+// register, because the grants that pop slots come late from across the band. A grant pops
+// its slot in the next cycle. Cells of a closed window are dropped on arrival or flushed.
 module xbar_queue
   import tcb_pkg::*;
-#(
-  parameter int SLOTS = 8
-) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  scan_en,
-  input  logic [1:0]            live,
-  input  logic                  window_open_next,
-  input  logic                  window_parity_next,
+(
+  input  logic                                    clk,
+  input  logic                                    rst,
+  input  logic                                    port_rst,
+  input  logic                                    scan_en,
+  input  logic [1:0]                              live,
+  input  logic                                    window_open,
+  input  logic                                    window_parity,
 
-  input  logic                  cell_valid,
-  input  logic                  cell_parity,
-  input  logic [CELL_BITS-1:0]  cell_data,
+  input  logic                                    cell_valid,
+  input  logic                                    cell_parity,
+  input  logic [CELL_BITS-1:0]                    cell_data,
 
-  input  logic [1:0]            pop,
+  input  logic [SHOWN_SLOTS-1:0]                  pop,
 
-  output logic [1:0]            shown_eligible,
-  output logic [1:0][3:0]       shown_bank,
-  output logic [1:0][1:0]       shown_moved,
-  output logic [1:0][19:0]      shown_cell,
+  output logic [SHOWN_SLOTS-1:0]                  shown_eligible,
+  output logic [SHOWN_SLOTS-1:0][PHI_BITS-1:0]    shown_bank,
+  output logic [SHOWN_SLOTS-1:0][1:0]             shown_moved,
+  output logic [SHOWN_SLOTS-1:0][UPDATE_BITS-1:0] shown_cell,
 
-  output logic                  drop,
-  output logic [3:0]            drop_bank
+  output logic                                    drop,
+  output logic [PHI_BITS-1:0]                     drop_bank
 );
 
+  localparam int SLOTS = QUEUE_SLOTS;
   localparam int LOWEST = 4;
 
-  logic [SLOTS-1:0]      slot_valid;
-  logic [SLOTS-1:0]      slot_parity;
-  logic [CELL_BITS-1:0]  slot_cell [SLOTS];
-  logic [SLOTS-1:0]      free_slot;
-  logic                  full;
-  logic [1:0]            live_previous;
-  logic [1:0][SLOTS-1:0] shown_slot;
-  logic [1:0][SLOTS-1:0] shown_slot_previous;
+  logic [SLOTS-1:0]                   slot_valid;
+  logic [SLOTS-1:0]                   slot_parity;
+  logic [CELL_BITS-1:0]               slot_cell [SLOTS];
+  logic [SLOTS-1:0]                   free_slot;
+  logic                               full;
+  logic [1:0]                         live_previous;
+  logic [SHOWN_SLOTS-1:0][SLOTS-1:0]  shown_slot;
+  logic [SHOWN_SLOTS-1:0][SLOTS-1:0]  shown_slot_previous;
 
   // Only the lowest free slot is clocked, and it takes whatever the stream carries
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
@@ -65,13 +64,17 @@ module xbar_queue
     assign slot_cell[slot] = stored_cell;
   end
 
-  // Arrival
+  // Arrival. The partition registers rst once more than this queue, so the cell that it
+  // sends in the first cycle after our reset was offered before the reset and is ignored
+  // rather than dropped.
+  logic             arrival;
   logic             accepted;
   logic             refused;
   logic [SLOTS-1:0] write_slot;
 
-  assign accepted = cell_valid && live[cell_parity] && !full;
-  assign refused = cell_valid && !accepted;
+  assign arrival = cell_valid && !port_rst;
+  assign accepted = arrival && live[cell_parity] && !full;
+  assign refused = arrival && !accepted;
   assign write_slot = accepted ? free_slot : '0;
 
   // Flush of closed windows, lowest slot first. A refused arrival holds the flush back for
@@ -114,47 +117,24 @@ module xbar_queue
     end
   end
 
-  // Fields of every slot as they will stand; a slot written in this cycle offers the
-  // stream's cell
-  logic [SLOTS-1:0][3:0] slot_bank_next;
-  logic [SLOTS-1:0]      slot_eligible_next;
-
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_bank_next[slot] = free_slot[slot] ? cell_data[18:15] : slot_cell[slot][18:15];
-      slot_eligible_next[slot] = window_open_next
-                                 && (free_slot[slot] ? cell_parity : slot_parity[slot]) == window_parity_next;
-    end
-  end
-
-  // Late part: strike out the popped slots, show the two lowest left and note where the
-  // slots shown now will be
-  logic [LOWEST-1:0]            alive;
-  logic [1:0][LOWEST-1:0]       pick;
-  logic [1:0][SLOTS-1:0]        shown_slot_next;
-  logic [1:0][3:0]              shown_bank_next;
-  logic [1:0]                   shown_eligible_next;
-  logic [1:0][1:0]              shown_moved_next;
+  // Late part: the pops strike out ranks that were shown one cycle earlier, and the two
+  // lowest ranks left are shown
+  logic [LOWEST-1:0]                  alive;
+  logic [SHOWN_SLOTS-1:0][LOWEST-1:0] pick;
+  logic [SHOWN_SLOTS-1:0][SLOTS-1:0]  shown_slot_next;
 
   always_comb begin
     for (int rank = 0; rank < LOWEST; rank++) begin
-      alive[rank] = (low[rank] & ~pop_slot) != '0;
+      alive[rank] = low[rank] != '0
+                    && !(pop[0] && (low[rank] & shown_slot_previous[0]) != '0)
+                    && !(pop[1] && (low[rank] & shown_slot_previous[1]) != '0);
     end
     pick[0] = alive & (~alive + 1'b1);
     pick[1] = (alive & ~pick[0]) & (~(alive & ~pick[0]) + 1'b1);
-    for (int position = 0; position < 2; position++) begin
+    for (int position = 0; position < SHOWN_SLOTS; position++) begin
       shown_slot_next[position] = '0;
       for (int rank = 0; rank < LOWEST; rank++) begin
         shown_slot_next[position] |= low[rank] & {SLOTS{pick[position][rank]}};
-      end
-      shown_bank_next[position] = '0;
-      shown_eligible_next[position] = 1'b0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        shown_bank_next[position] |= slot_bank_next[slot] & {4{shown_slot_next[position][slot]}};
-        shown_eligible_next[position] |= slot_eligible_next[slot] && shown_slot_next[position][slot];
-      end
-      for (int earlier = 0; earlier < 2; earlier++) begin
-        shown_moved_next[position][earlier] = (shown_slot_next[position] & shown_slot[earlier]) != '0;
       end
     end
   end
@@ -167,7 +147,6 @@ module xbar_queue
       live_previous <= 2'b00;
       shown_slot <= '0;
       shown_slot_previous <= '0;
-      shown_eligible <= 2'b00;
       shown_moved <= '0;
     end else begin
       slot_valid <= valid_next;
@@ -176,34 +155,40 @@ module xbar_queue
       live_previous <= live;
       shown_slot <= shown_slot_next;
       shown_slot_previous <= shown_slot;
-      shown_eligible <= shown_eligible_next;
-      shown_moved <= shown_moved_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    shown_bank <= shown_bank_next;
-  end
-
-  // Row and energy of the slots shown in the cycle before, for the banks that granted them
-  always_comb begin
-    for (int position = 0; position < 2; position++) begin
-      shown_cell[position] = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        shown_cell[position] |= {slot_cell[slot][23:19], slot_cell[slot][14:0]}
-                                & {20{shown_slot_previous[position][slot]}};
+      for (int position = 0; position < SHOWN_SLOTS; position++) begin
+        for (int earlier = 0; earlier < SHOWN_SLOTS; earlier++) begin
+          shown_moved[position][earlier] <= (shown_slot_next[position] & shown_slot[earlier]) != '0;
+        end
       end
     end
   end
 
+  // What the banks see of the shown slots: the phi column and eligibility of each, and the
+  // row and energy of the slots shown one cycle earlier, for the banks that granted them
+  always_comb begin
+    for (int position = 0; position < SHOWN_SLOTS; position++) begin
+      logic parity;
+      shown_bank[position] = '0;
+      parity = 1'b0;
+      shown_cell[position] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        shown_bank[position] |= slot_cell[slot][CELL_PHI_LSB+:PHI_BITS] & {PHI_BITS{shown_slot[position][slot]}};
+        parity |= slot_parity[slot] && shown_slot[position][slot];
+        shown_cell[position] |= {slot_cell[slot][CELL_ROW_LSB+:ROW_BITS], slot_cell[slot][ENERGY_BITS-1:0]}
+                                & {UPDATE_BITS{shown_slot_previous[position][slot]}};
+      end
+      shown_eligible[position] = window_open && shown_slot[position] != '0 && parity == window_parity;
+    end
+  end
+
   // Drops, one per cycle, a cycle after the event
-  logic [3:0] flush_bank;
+  logic [PHI_BITS-1:0] flush_bank;
 
   always_comb begin
     flush_bank = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (flush_first[slot]) begin
-        flush_bank |= slot_cell[slot][18:15];
+        flush_bank |= slot_cell[slot][CELL_PHI_LSB+:PHI_BITS];
       end
     end
   end
@@ -217,33 +202,39 @@ module xbar_queue
   end
 
   always_ff @(posedge clk) begin
-    drop_bank <= refused ? cell_data[18:15] : flush_bank;
+    drop_bank <= refused ? cell_data[CELL_PHI_LSB+:PHI_BITS] : flush_bank;
   end
 
-  // Checks: pops take shown cells of the window open at their grant, never a slot being
-  // flushed, the pops stay among the four lowest slots, and a full queue drops into the count
-  logic window_parity;
+  // Checks, armed once rst has been high at two edges in a row. A random start can show rst
+  // at one edge before the reset from the port arrives, and must not arm them.
+  // Pops take shown cells of the window open at their grant, never a slot being flushed,
+  // and stay among the four lowest slots, and a full queue drops into the count.
+  logic rst_previous = 1'b0;
+  logic reset_seen = 1'b0;
   logic grant_parity;
 
   always_ff @(posedge clk) begin
-    window_parity <= window_parity_next;
+    rst_previous <= rst;
+    if (rst && rst_previous) begin
+      reset_seen <= 1'b1;
+    end
     grant_parity <= window_parity;
   end
 
-  pop_valid_slot : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  pop_valid_slot : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     (pop_slot & ~slot_valid) == '0 && (pop_slot & flush_slot) == '0
     && !(pop[0] && shown_slot_previous[0] == '0) && !(pop[1] && shown_slot_previous[1] == '0));
 
-  pop_among_lowest : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  pop_among_lowest : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     (pop_slot & ~(low[0] | low[1] | low[2] | low[3])) == '0);
 
-  pop_parity : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  pop_parity : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     (pop_slot & (slot_parity ^ {SLOTS{grant_parity}})) == '0);
 
-  pop_once : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  pop_once : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     pop_slot != '0 |=> (slot_valid & $past(pop_slot)) == '0);
 
-  full_counted : assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    cell_valid && full |=> drop && drop_bank == $past(cell_data[18:15]));
+  full_counted : assert property (@(posedge clk) disable iff (!reset_seen || rst)
+    arrival && full |=> drop && drop_bank == $past(cell_data[CELL_PHI_LSB+:PHI_BITS]));
 
 endmodule
