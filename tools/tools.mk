@@ -59,3 +59,8 @@ EQUIV_BUDGET_S ?= 900
 POPPY ?= poppy
 SIM_UNIT = $(POPPY) sim --timescale 1ps/1fs --seed 1 --threads 1
 sim_options = --top $(1) $(addprefix -G,$(2))
+
+# Four-state simulation with the kit's cell models, whose timing paths and
+# checks stay off: $(SIM_CELLS) $(call sim_list,TOP,FILE LIST)
+SIM_CELLS = $(POPPY) sim --timescale 1ps/1fs --seed 1 --threads 1 -nospecify
+sim_list = --top $(1) -f $(2)
