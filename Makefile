@@ -380,3 +380,77 @@ test-lane-rx-fault:
 	! $(LANE_RX_DIR)/fault/obj/lane_rx_tb +verilator+error+limit+100000 > $(LANE_RX_DIR)/fault/run.log 2>&1
 	grep -m 2 '^FAIL pointer steps at .* moved 2 bits' $(LANE_RX_DIR)/fault/run.log
 	@echo "lane_rx_tb fails on a two-bit pointer step, as it must"
+
+# Scan shift through every chain of a routed level, from its final netlist
+# (the top's with the partition's) and an unknown start. The fault target
+# shows the test failing on the faults of tests/cases.
+SCAN_SHIFT_DIR = $(BUILD_REAL)/scan_shift
+SCAN_NETLIST_tcb_port ?= $(tcb_port_RESULTS)/6_final.v
+SCAN_NETLIST_bassoon_tcb ?= $(bassoon_tcb_RESULTS)/6_final.v
+SCAN_NETLISTS_tcb_port = $(SCAN_NETLIST_tcb_port)
+SCAN_NETLISTS_bassoon_tcb = $(SCAN_NETLIST_bassoon_tcb) $(SCAN_NETLIST_tcb_port)
+SCAN_MODELS_bassoon_tcb = tb/models/fakeregfile_32x46.sv
+CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+SCAN_CHAINS = python3 tests/scan_shift/scan_chains.py
+
+# $(call scan_shift,LEVEL,NETLISTS,FOLDER)
+define scan_shift
+	@rm -rf $(3)
+	@mkdir -p $(3)
+	$(SCAN_CHAINS) prepare --top $(1) --out $(3) $(addprefix --cells ,$(CELL_MODELS)) \
+	  $(addprefix --model ,$(SCAN_MODELS_$(1))) $(2)
+	status=0; $(SIM_CELLS) $(call sim_list,scan_shift_tb,$(3)/files.f) > $(3)/simulation.log 2>&1 || status=$$?; \
+	  echo $$status > $(3)/simulation.status
+	$(SCAN_CHAINS) check $(3) | tee $(3)/result.txt
+endef
+
+.PHONY: scan-shift-tcb_port scan-shift-bassoon_tcb scan-shift-fault
+scan-shift-tcb_port: $(SCAN_NETLISTS_tcb_port)
+	$(call scan_shift,tcb_port,$^,$(SCAN_SHIFT_DIR)/tcb_port)
+
+scan-shift-bassoon_tcb: $(SCAN_NETLISTS_bassoon_tcb)
+	$(call scan_shift,bassoon_tcb,$^,$(SCAN_SHIFT_DIR)/bassoon_tcb)
+
+scan-shift-fault: $(SCAN_NETLIST_tcb_port)
+	@rm -rf $(SCAN_SHIFT_DIR)/fault
+	@mkdir -p $(SCAN_SHIFT_DIR)/fault
+	$(SCAN_CHAINS) prepare --top tcb_port --out $(SCAN_SHIFT_DIR)/fault $(addprefix --cells ,$(CELL_MODELS)) \
+	  --faults tests/cases/scan_shift_faults.txt --faulty $(SCAN_SHIFT_DIR)/fault/tcb_port.v $<
+	! $(MAKE) --no-print-directory scan-shift-tcb_port SCAN_NETLIST_tcb_port=$(SCAN_SHIFT_DIR)/fault/tcb_port.v \
+	  SCAN_SHIFT_DIR=$(SCAN_SHIFT_DIR)/fault > $(SCAN_SHIFT_DIR)/fault/run.log 2>&1
+	grep -E '^chain|scan flops on' $(SCAN_SHIFT_DIR)/fault/run.log
+	grep -q '^chain  0 .* FAIL' $(SCAN_SHIFT_DIR)/fault/run.log
+	grep -q '^chain  2 .* FAIL' $(SCAN_SHIFT_DIR)/fault/run.log
+	grep -q '^chain  3 .* PASS' $(SCAN_SHIFT_DIR)/fault/run.log
+	grep -q '^1 scan flops on no chain' $(SCAN_SHIFT_DIR)/fault/run.log
+	@echo "The scan shift test fails on the faults of tests/cases, as it must"
+
+# Four-state reset test of the whole block's RTL, with the kit's models of
+# its clock cells. The fault target shows it failing on the patch of
+# tests/cases.
+RESET_X_DIR = $(BUILD_REAL)/reset_x
+RESET_X_MODELS = $(wildcard $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_*.v INVBUF_RVT_*.v AO_RVT_*.v)) \
+  tb/models/fakeregfile_32x46.sv
+
+.PHONY: reset-x reset-x-fault
+reset-x:
+	@rm -rf $(RESET_X_DIR)
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' $(RTL_bassoon_tcb) $(RESET_X_MODELS) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	status=0; $(SIM_CELLS) $(call sim_list,reset_x_tb,$(RESET_X_DIR)/files.f) > $(RESET_X_DIR)/simulation.log 2>&1 \
+	  || status=$$?; echo "simulator exit $$status" >> $(RESET_X_DIR)/simulation.log
+	grep -E -A1 '^(reset_x|ERROR|simulator exit)' $(RESET_X_DIR)/simulation.log
+	grep -q '^simulator exit 0$$' $(RESET_X_DIR)/simulation.log
+	grep -q '^reset_x: PASS$$' $(RESET_X_DIR)/simulation.log
+
+reset-x-fault:
+	@rm -rf $(RESET_X_DIR)/fault
+	@mkdir -p $(RESET_X_DIR)/fault
+	patch -s -o $(RESET_X_DIR)/fault/cfg_hub.sv rtl/cfg_hub.sv tests/cases/reset_x_response_valid.patch
+	! $(MAKE) --no-print-directory reset-x RESET_X_DIR=$(RESET_X_DIR)/fault/run \
+	  RTL_bassoon_tcb="$(filter-out rtl/cfg_hub.sv,$(RTL_bassoon_tcb)) $(RESET_X_DIR)/fault/cfg_hub.sv" \
+	  > $(RESET_X_DIR)/fault/run.log 2>&1
+	grep '^reset_x' $(RESET_X_DIR)/fault/run.log
+	grep -q '^reset_x cfg_rsp_valid unknown in [1-9][0-9]* of [0-9]* cycles: FAIL' $(RESET_X_DIR)/fault/run.log
+	grep -q 'reset_x: FAIL' $(RESET_X_DIR)/fault/run.log
+	@echo "The reset test fails on an unreset cfg_rsp_valid, as it must"
