@@ -250,7 +250,8 @@ Histogram output
 ``hist_out`` gathers row r of all 16 banks into ``hist_data``, phi column b in
 bits 16b+15:16b, one row per cycle for 28 cycles, with ``hist_valid`` high and
 ``hist_bx`` holding the BX number. ``hist_data`` is zero while ``hist_valid`` is
-low, while ``hist_bx`` keeps the last BX number. The first two readouts after
+low, while ``hist_bx`` keeps the last BX number (it has no reset, so it is
+undefined from power-up until the first valid row). The first two readouts after
 ``rst``, one per RAM, clear the RAMs and are not marked valid.
 
 Schedule
