@@ -2,8 +2,9 @@
 // Up to four cells wait in fixed slots and leave one per cycle, lowest slot
 // first. A cell then takes its row and phi from the lane's geometry table and
 // its energy from the float decode, the gain and the saturation, over four
-// register stages that are clocked only when they hold a cell. The depth
-// brings the first cells to the top as its bank window opens.
+// register stages that are clocked only when they hold a cell. The valid
+// flags are clocked only while the pipe holds a cell or one may arrive. The
+// depth brings the first cells to the top as its bank window opens.
 module cell_convert (
   input  logic             clk,
   input  logic             scan_en,
@@ -13,6 +14,7 @@ module cell_convert (
   input  logic [1:0][12:0] cell_b,
   input  logic [1:0]       load_a,
   input  logic [1:0]       load_b,
+  input  logic [1:0]       load_window,
 
   input  logic [1:0]       table_lane_write,
   input  logic [3:0]       table_group_select,
@@ -81,18 +83,33 @@ module cell_convert (
 
   assign table_read_data = geometry[table_read_address[6]][table_read_address[5:0]];
 
+  // Valid flags. Loads come only in the cycles of load_window, and with the
+  // pipe empty outside them every flag holds at zero.
+  logic [3:0] slot_valid;
+  logic       slots_busy;
+  logic       a_valid;
+  logic       b_valid;
+  logic       c_valid;
+  logic       d_valid;
+  logic       control_clk;
+
+  clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (rst || (|load_window) || slots_busy || a_valid || b_valid || c_valid || d_valid || cell_valid),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
+
   // Cell slots: lane 0 A and B, then lane 1 A and B
-  logic [3:0]       slot_valid;
   logic [3:0]       slot_load;
   logic [3:0]       slot_pick;
   logic [3:0][12:0] slot_cell;
-  logic             slots_busy;
 
   assign slot_load = {load_b[1], load_a[1], load_b[0], load_a[0]};
   assign slot_cell = {cell_b[1], cell_a[1], cell_b[0], cell_a[0]};
   assign slot_pick = slot_valid & (~slot_valid + 4'd1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       slot_valid <= 4'd0;
       slots_busy <= 1'b0;
@@ -104,7 +121,6 @@ module cell_convert (
 
   // Stage A: picked cell
   logic       pick_clk;
-  logic       a_valid;
   logic       a_lane;
   logic [5:0] a_index;
   logic [3:0] a_exponent;
@@ -136,7 +152,7 @@ module cell_convert (
     a_parity <= bx_parity;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       a_valid <= 1'b0;
     end else begin
@@ -146,7 +162,6 @@ module cell_convert (
 
   // Stage B: geometry, significand, shift and gain
   logic        b_clk;
-  logic        b_valid;
   logic [8:0]  b_geometry;
   logic [3:0]  b_significand;
   logic [3:0]  b_shift;
@@ -168,7 +183,7 @@ module cell_convert (
     b_parity <= a_parity;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       b_valid <= 1'b0;
     end else begin
@@ -180,7 +195,6 @@ module cell_convert (
   // is the significand shifted left, so multiplying first and shifting the
   // product in stage D gives exactly linear * gain.
   logic        c_clk;
-  logic        c_valid;
   logic [4:0]  c_row;
   logic [3:0]  c_phi;
   logic [13:0] c_product;
@@ -202,7 +216,7 @@ module cell_convert (
     c_parity <= b_parity;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       c_valid <= 1'b0;
     end else begin
@@ -212,7 +226,6 @@ module cell_convert (
 
   // Stage D: shift and drop 8 bits
   logic        d_clk;
-  logic        d_valid;
   logic [4:0]  d_row;
   logic [3:0]  d_phi;
   logic [19:0] d_scaled;
@@ -235,7 +248,7 @@ module cell_convert (
     d_parity <= c_parity;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       d_valid <= 1'b0;
     end else begin
@@ -261,7 +274,7 @@ module cell_convert (
     cell_bx_parity <= d_parity;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       cell_valid <= 1'b0;
     end else begin

@@ -3,13 +3,14 @@
 // buffer short. Word 0 then gives each lane's module sum and the mask of valid
 // cells (data frame and cell number below the count), and words 1 to 6 give
 // an A cell in bits 12:0 and, in words 1, 3 and 5, a B cell in bits 25:13.
-// A load strobe marks each cell that the conversion pipe must pick up.
+// A load strobe marks each cell that the conversion pipe must pick up. A lane
+// whose last header brought no cell loads only its next header, so idle
+// frames leave the word and cell registers still.
 module frame_unpack (
   input  logic             clk,
   input  logic             scan_en,
   input  logic             rst,
   input  logic             release_now,
-  input  logic             word_slot,
   input  logic             cell_slot_a,
   input  logic             cell_slot_b,
   input  logic [3:0]       take,
@@ -19,6 +20,7 @@ module frame_unpack (
   output logic [3:0][12:0] cell_b,
   output logic [3:0]       load_a,
   output logic [3:0]       load_b,
+  output logic [3:0]       load_window,
   output logic [3:0][7:0]  module_sum
 );
 
@@ -49,26 +51,13 @@ module frame_unpack (
   endfunction
 
   // Taken words
-  logic             word_clk;
   logic [3:0][31:0] word;
   logic [3:0]       taken;
   logic [2:0]       taken_index;
   logic             header_slot;
   logic             cell_slot_a_taken;
   logic             cell_slot_b_taken;
-
-  clock_gate u_word_gate (
-    .clk        (clk),
-    .enable     (release_now || word_slot),
-    .test_enable(scan_en),
-    .gated_clk  (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    for (int l = 0; l < 4; l++) begin
-      word[l] <= head_word[l][31:0];
-    end
-  end
+  logic [3:0]       has_cells;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -87,28 +76,12 @@ module frame_unpack (
   end
 
   logic header_clk;
-  logic cell_a_clk;
-  logic cell_b_clk;
 
   clock_gate u_header_gate (
     .clk        (clk),
     .enable     (header_slot || rst),
     .test_enable(scan_en),
     .gated_clk  (header_clk)
-  );
-
-  clock_gate u_cell_a_gate (
-    .clk        (clk),
-    .enable     (cell_slot_a_taken),
-    .test_enable(scan_en),
-    .gated_clk  (cell_a_clk)
-  );
-
-  clock_gate u_cell_b_gate (
-    .clk        (clk),
-    .enable     (cell_slot_b_taken),
-    .test_enable(scan_en),
-    .gated_clk  (cell_b_clk)
   );
 
   logic has_a;
@@ -122,21 +95,58 @@ module frame_unpack (
     logic [15:0]                cell_mask_wide;
     logic                       data_frame;
     logic [3:0]                 cell_count;
+    logic                       word_clk;
+    logic                       cell_a_clk;
+    logic                       cell_b_clk;
 
     assign data_frame = (word[l][31:30] == 2'b10);
     assign cell_count = word[l][17:14];
 
-    // Header fields, in the cycle after the release
+    // Words 1 to 6 are taken in the cycles of cell_slot_a
+    clock_gate u_word_gate (
+      .clk        (clk),
+      .enable     (release_now || (cell_slot_a && has_cells[l])),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word[l] <= head_word[l][31:0];
+    end
+
+    // Header fields, in the cycle after the release. A header that the lane
+    // did not take clears has_cells, so a lane out of Run stays still too.
     always_ff @(posedge header_clk) begin
       if (rst) begin
         module_sum[l] <= 8'd0;
-      end else if (taken[l] && (taken_index == 3'd0)) begin
-        module_sum[l] <= word[l][25:18];
-        for (int n = 0; n < CELLS_PER_FRAME; n++) begin
-          cell_mask[n] <= data_frame && (4'(n) < cell_count);
+        has_cells[l] <= 1'b0;
+      end else begin
+        has_cells[l] <= taken[l] && (taken_index == 3'd0) && data_frame && (cell_count != 4'd0);
+        if (taken[l] && (taken_index == 3'd0)) begin
+          module_sum[l] <= word[l][25:18];
+          for (int n = 0; n < CELLS_PER_FRAME; n++) begin
+            cell_mask[n] <= data_frame && (4'(n) < cell_count);
+          end
         end
       end
     end
+
+    // Loads of this lane's cells come only in these cycles
+    assign load_window[l] = cell_slot_a_taken && has_cells[l];
+
+    clock_gate u_cell_a_gate (
+      .clk        (clk),
+      .enable     (load_window[l]),
+      .test_enable(scan_en),
+      .gated_clk  (cell_a_clk)
+    );
+
+    clock_gate u_cell_b_gate (
+      .clk        (clk),
+      .enable     (cell_slot_b_taken && has_cells[l]),
+      .test_enable(scan_en),
+      .gated_clk  (cell_b_clk)
+    );
 
     always_ff @(posedge cell_a_clk) begin
       cell_a[l] <= word[l][12:0];

@@ -15,7 +15,6 @@ module lane_deskew (
   output logic [3:0]            pop,
   output logic [3:0]            take,
   output logic [2:0]            word_index,
-  output logic                  word_slot,
   output logic                  cell_slot_a,
   output logic                  cell_slot_b,
   output logic [3:0]            in_run,
@@ -76,7 +75,6 @@ module lane_deskew (
   end
 
   assign word_index = release_now ? 3'd0 : slot_word;
-  assign word_slot = slot_active;
 
   // Lane states
   lane_state_t [3:0] state;

@@ -52,8 +52,18 @@ module lane_rx #(
   logic       reset_to_write;
   logic       write_reset_seen;
   logic       write_entered;
+  logic       handshake_clk;
 
-  always_ff @(posedge clk) begin
+  // Outside a request and a reset every register of the handshake holds
+  // its value, so the gate opens only while one of them is set.
+  clock_gate u_handshake_gate (
+    .clk        (clk),
+    .enable     (reset_request || request_held || in_reset || write_entered || reset_to_write),
+    .test_enable(scan_en),
+    .gated_clk  (handshake_clk)
+  );
+
+  always_ff @(posedge handshake_clk) begin
     if (reset_request) begin
       hold_count <= 5'(LANE_RESET_CYCLES - 1);
     end else if (hold_count != 5'd0) begin
@@ -61,12 +71,12 @@ module lane_rx #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge handshake_clk) begin
     request_held <= reset_request || (hold_count != 5'd0);
   end
 
   // Read side leaves reset after the write side has been seen in and out
-  always_ff @(posedge clk) begin
+  always_ff @(posedge handshake_clk) begin
     if (request_held) begin
       in_reset <= 1'b1;
       write_entered <= write_entered || write_reset_seen;
@@ -82,7 +92,7 @@ module lane_rx #(
 
   // The request stays up until the write side has shown it, so that a lane
   // whose rx_clk was stopped during the request still resets when it restarts.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge handshake_clk) begin
     reset_to_write <= request_held || (in_reset && !write_entered);
   end
 
@@ -102,7 +112,7 @@ module lane_rx #(
   pointer_t      write_gray;
   pointer_t      read_gray;
   pointer_t      read_gray_sync;
-  logic [EB_DEPTH-1:0] entry_enable;
+  logic          write_armed;
 
   bit_sync u_reset_sync (
     .clk(write_clk),
@@ -166,12 +176,10 @@ module lane_rx #(
   // Write while locked and not full
   logic     buffer_full;
   logic     write_word;
-  pointer_t write_index_next;
   logic     write_armed_next;
 
   assign buffer_full = (to_gray(next_index(write_index)) == read_gray_sync);
   assign write_word = lock_next && !buffer_full;
-  assign write_index_next = write_word ? next_index(write_index) : write_index;
 
   // The entry at write_index is clocked whenever a write may come, and a
   // word that is then dropped leaves only the free entry changed.
@@ -187,7 +195,7 @@ module lane_rx #(
       lock <= 1'b0;
       write_index <= '0;
       write_gray <= to_gray('0);
-      entry_enable <= '0;
+      write_armed <= 1'b0;
     end else begin
       if (frame_in) begin
         word_gap <= 3'd0;
@@ -199,12 +207,10 @@ module lane_rx #(
       good_count <= good_count_next;
       bad_once <= bad_once_next;
       lock <= lock_next;
+      write_armed <= write_armed_next;
       if (write_word) begin
         write_index <= next_index(write_index);
         write_gray <= to_gray(next_index(write_index));
-      end
-      for (int i = 0; i < EB_DEPTH; i++) begin
-        entry_enable[i] <= write_armed_next && (write_index_next == POINTER_BITS'(i));
       end
     end
   end
@@ -213,16 +219,38 @@ module lane_rx #(
   // written as zeros to keep the entries quiet while the lanes idle.
   assign entry_data = (frame_in || data_frame) ? data_in : 32'd0;
 
-  // Buffer entries, one clock gate each
-  logic [32:0] entry [EB_DEPTH];
+  // Buffer entries in groups of four, a clock gate for each group and one
+  // for each entry below it, so that a lane edge reaches the gates of one
+  // group only. The enables are decoded from the write index register
+  // rather than kept in a register bank of their own, which saves EB_DEPTH
+  // flops that would run on every lane edge. At the lane clock period the
+  // decoders fit ahead of the gates with room to spare.
+  localparam int GROUP_BITS = 2;
+  localparam int GROUP_SIZE = 1 << GROUP_BITS;
+  localparam int GROUPS = (EB_DEPTH + GROUP_SIZE - 1) / GROUP_SIZE;
+
+  logic [32:0]       entry [EB_DEPTH];
+  logic [GROUPS-1:0] group_clk;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    clock_gate u_gate (
+      .clk        (write_clk),
+      .enable     (write_armed && (write_index[POINTER_BITS-1:GROUP_BITS] == (POINTER_BITS - GROUP_BITS)'(g))),
+      .test_enable(scan_en),
+      .gated_clk  (group_clk[g])
+    );
+  end
 
   for (genvar i = 0; i < EB_DEPTH; i++) begin : g_entry
     logic        entry_clk;
+    logic        entry_enable;
     logic [32:0] word;
 
+    assign entry_enable = (write_index[GROUP_BITS-1:0] == GROUP_BITS'(i % GROUP_SIZE));
+
     clock_gate u_gate (
-      .clk        (write_clk),
-      .enable     (entry_enable[i]),
+      .clk        (group_clk[i / GROUP_SIZE]),
+      .enable     (entry_enable),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );

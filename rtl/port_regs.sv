@@ -116,12 +116,13 @@ module port_regs (
   assign out_free = !cfg_out_valid || cfg_out_ready;
 
   // The packet registers are clocked only while a word waits or a reply is
-  // built, because the ring is idle almost all the time.
+  // built, because the ring is idle almost all the time. rst opens the gate
+  // too, for the lane control bits.
   logic packet_clk;
 
   clock_gate u_packet_gate (
     .clk        (clk),
-    .enable     (in_valid || (mode == READ_REPLY)),
+    .enable     (in_valid || (mode == READ_REPLY) || rst),
     .test_enable(scan_en),
     .gated_clk  (packet_clk)
   );
@@ -220,8 +221,6 @@ module port_regs (
     if (rst) begin
       table_lane_write <= 4'd0;
       gain_write <= 4'd0;
-      lane_enable <= 4'd0;
-      lane_soft_reset <= 4'd0;
     end else begin
       table_lane_write <= 4'd0;
       gain_write <= 4'd0;
@@ -230,11 +229,18 @@ module port_regs (
           table_lane_write <= lane_of_write;
         end else if (packet_address < LANE_CONTROL) begin
           gain_write <= 4'd1 << packet_address[1:0];
-        end else if (packet_address == LANE_CONTROL) begin
-          lane_enable <= in_data[3:0];
-          lane_soft_reset <= in_data[7:4];
         end
       end
+    end
+  end
+
+  always_ff @(posedge packet_clk) begin
+    if (rst) begin
+      lane_enable <= 4'd0;
+      lane_soft_reset <= 4'd0;
+    end else if (apply_write && (packet_address == LANE_CONTROL)) begin
+      lane_enable <= in_data[3:0];
+      lane_soft_reset <= in_data[7:4];
     end
   end
 

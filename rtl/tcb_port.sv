@@ -157,13 +157,13 @@ module tcb_port #(
   // Deskew and unpack
   logic [3:0]       take;
   logic [2:0]       word_index;
-  logic             word_slot;
   logic             cell_slot_a;
   logic             cell_slot_b;
   logic [3:0][12:0] cell_a;
   logic [3:0][12:0] cell_b;
   logic [3:0]       load_a;
   logic [3:0]       load_b;
+  logic [3:0]       load_window;
 
   lane_deskew u_deskew (
     .clk          (clk),
@@ -177,7 +177,6 @@ module tcb_port #(
     .pop          (pop),
     .take         (take),
     .word_index   (word_index),
-    .word_slot    (word_slot),
     .cell_slot_a  (cell_slot_a),
     .cell_slot_b  (cell_slot_b),
     .in_run       (lane_in_run),
@@ -189,7 +188,6 @@ module tcb_port #(
     .scan_en    (scan_en),
     .rst        (rst_q),
     .release_now(release_now),
-    .word_slot  (word_slot),
     .cell_slot_a(cell_slot_a),
     .cell_slot_b(cell_slot_b),
     .take       (take),
@@ -199,6 +197,7 @@ module tcb_port #(
     .cell_b     (cell_b),
     .load_a     (load_a),
     .load_b     (load_b),
+    .load_window(load_window),
     .module_sum (module_sum)
   );
 
@@ -213,6 +212,7 @@ module tcb_port #(
       .cell_b             (cell_b[2*p +: 2]),
       .load_a             (load_a[2*p +: 2]),
       .load_b             (load_b[2*p +: 2]),
+      .load_window        (load_window[2*p +: 2]),
       .table_lane_write   (table_lane_write[2*p +: 2]),
       .table_group_select (table_group_select),
       .table_column_select(table_column_select),
