@@ -454,3 +454,25 @@ reset-x-fault:
 	grep -q '^reset_x cfg_rsp_valid unknown in [1-9][0-9]* of [0-9]* cycles: FAIL' $(RESET_X_DIR)/fault/run.log
 	grep -q 'reset_x: FAIL' $(RESET_X_DIR)/fault/run.log
 	@echo "The reset test fails on an unreset cfg_rsp_valid, as it must"
+
+# ---------------------------------------------------------------------------
+# Continuous integration: .ci/run calls these and the targets above
+#
+# The early sign-off run reads a globally placed level as DEF, because
+# only the flow's own tool reads its databases.
+define gp_def_rules
+.PHONY: gp-def-$(1)
+gp-def-$(1): $$($(1)_DIR)/$(1)_gp.def
+
+$$($(1)_DIR)/$(1)_gp.def: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) RUN_LOG_NAME_STEM=write_def_gp \
+	  CHECK_ODB=$$(abspath $$<) DEF_FILE=$$(abspath $$@) > $$($(1)_DIR)/write_def_gp.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call gp_def_rules,$(level))))
+
+# Equivalence of the placed partition while the top's flow runs. The -o
+# options keep this make off the partition's stage stamps, which the top's
+# make reads and rewrites at the same time.
+.PHONY: ci-equivalence-tcb_port
+ci-equivalence-tcb_port:
+	$(MAKE) -o $(tcb_port_RESULTS)/3_3_place_gp.odb -o $(tcb_port_DIR)/synth/tcb_port.v equivalence-tcb_port
