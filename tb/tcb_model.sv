@@ -181,9 +181,11 @@ package tcb_model_pkg;
     int since_flag[LANES];
     bit seen_flag[LANES];
     lane_word_t held[LANES];
+    bit cell_periods[LANES][int];
     bit holding[LANES];
     int uncertain_from[LANES];
     int uncertain_until[LANES];
+    int settled_period[LANES];
     int last_read_release[LANES];
     count_event_t frames_events[LANES][$];
     count_event_t missing_events[LANES][$];
@@ -282,6 +284,7 @@ package tcb_model_pkg;
         holding[lane] = 0;
         uncertain_from[lane] = cycle;
         uncertain_until[lane] = cycle + RESET_LATENCY;
+        settled_period[lane] = -OPEN_END;
         last_read_release[lane] = -1000000;
         frames_events[lane].delete();
         missing_events[lane].delete();
@@ -315,6 +318,7 @@ package tcb_model_pkg;
       sampled.flag = flag;
       sampled.period = period;
       sampled.word = word;
+      if (flag && data[31:30] == 2'b10 && data[17:14] != 0) cell_periods[lane][period] = 1'b1;
       if (!holding[lane]) begin
         held[lane] = sampled;
         holding[lane] = 1;
@@ -352,7 +356,10 @@ package tcb_model_pkg;
             locked[lane] = 1;
             bad_frames[lane] = 0;
             write_word = 1;
-            if (uncertain_until[lane] == OPEN_END) uncertain_until[lane] = int'(arrival) + 1;
+            if (uncertain_until[lane] == OPEN_END) begin
+              uncertain_until[lane] = int'(arrival) + 1;
+              settled_period[lane] = period;
+            end
           end
         end else begin
           if (good) bad_frames[lane] = 0;
@@ -474,8 +481,11 @@ package tcb_model_pkg;
       while (buffer[lane].size() > 0 && buffer[lane][0].arrival < limit) void'(buffer[lane].pop_front());
     endfunction
 
-    function bit lane_uncertain(input int lane, input int release_cycle);
-      return release_cycle + 30 > uncertain_from[lane] && release_cycle <= uncertain_until[lane];
+    // The model takes the latest lock that the design may reach, so the design can hold frames
+    // that began before it. Releases of those frames stay open after the model's lock.
+    function bit lane_uncertain(input int lane, bx_record record);
+      if (record.release_cycle + 30 <= uncertain_from[lane]) return 0;
+      return record.release_cycle <= uncertain_until[lane] || record.period < settled_period[lane];
     endfunction
 
     function void evaluate_lane(bx_record record, input int lane, input int tag);
@@ -498,8 +508,8 @@ package tcb_model_pkg;
         $display("model: BX %0d R %0d lane %0d state %s in_reset %0d exit %0d active %0d uncertain %0d..%0d head %0d",
                  record.bx, release_cycle, lane, state.name(), in_reset[lane], exit_pending[lane], lane_active(lane),
                  uncertain_from[lane], uncertain_until[lane], buffer[lane].size());
-      if (lane_uncertain(lane, release_cycle)) begin
-        uncertain_release(record, lane, tag);
+      if (lane_uncertain(lane, record)) begin
+        uncertain_release(record, lane);
         return;
       end
       if (state == LANE_RESET || in_reset[lane] || !lane_active(lane)) begin
@@ -550,22 +560,18 @@ package tcb_model_pkg;
       return lane_control[partition][bit_index] && !lane_control[partition][4 + bit_index];
     endfunction
 
-    function void uncertain_release(bx_record record, input int lane, input int tag);
+    function void uncertain_release(bx_record record, input int lane);
       count_event_t event_entry;
       // Whatever this release reads, its frame must carry no cells
-      foreach (buffer[lane][i]) begin
-        if (buffer[lane][i].arrival < record.release_cycle + 30 && buffer[lane][i].flag &&
-            buffer[lane][i].data[31:30] == 2'b10 && buffer[lane][i].data[17:14] != 0 &&
-            buffer[lane][i].data[29:26] == tag)
-          stimulus($sformatf("lane %0d sends cells in BX %0d while its reset state is open", lane, record.bx));
-      end
+      if (cell_periods[lane].exists(record.period))
+        stimulus($sformatf("lane %0d sends cells in BX %0d while its reset state is open", lane, record.bx));
       event_entry.early = record.release_cycle + 20;
       event_entry.late = record.release_cycle + 40;
       event_entry.amount = 1;
       event_entry.maybe = 1;
       frames_events[lane].push_back(event_entry);
       module_sum_open[lane] = 1;
-      discard_before(lane, record.release_cycle + 28);
+      while (buffer[lane].size() > 0 && buffer[lane][0].period <= record.period) void'(buffer[lane].pop_front());
       read_state[lane] = LANE_EITHER;
       last_read_release[lane] = record.release_cycle;
     endfunction
@@ -931,6 +937,7 @@ package tcb_model_pkg;
             exit_pending[lane] = 0;
             if (uncertain_from[lane] > early - 30 || uncertain_until[lane] < early) uncertain_from[lane] = early - 30;
             uncertain_until[lane] = OPEN_END;
+            settled_period[lane] = -OPEN_END;
           end
           if (!active_before && active_after) begin
             // Leaving reset no earlier than the request is held, and then locking
@@ -940,6 +947,7 @@ package tcb_model_pkg;
             words_after_clear[lane] = 0;
             if (uncertain_until[lane] < early || uncertain_from[lane] > early) uncertain_from[lane] = early;
             uncertain_until[lane] = OPEN_END;
+            settled_period[lane] = -OPEN_END;
             locked[lane] = 0;
           end
         end

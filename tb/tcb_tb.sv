@@ -140,7 +140,7 @@ package tcb_plan_pkg;
     endfunction
 
     function bit running(input int lane, input longint slot);
-      foreach (stop_from[lane][i]) begin
+      for (int i = 0; i < stop_from[lane].size(); i++) begin
         if (slot >= stop_from[lane][i] && slot < stop_to[lane][i]) return 1'b0;
       end
       return 1'b1;
@@ -546,7 +546,7 @@ module tcb_tb;
   logic [31:0] response_words [$];
   int response_cycles [$];
   int strobe_period = 0;
-  bit reset_seen = 1'b0;
+  int reset_age = 0;
   bit armed = 1'b0;
   int reset_history = 0;
   int records_seen = 0;
@@ -569,10 +569,12 @@ module tcb_tb;
         records_seen++;
       end
 
-      // Configuration requests as the design takes them
+      // Configuration requests as the design takes them. A word taken at the edge that first
+      // samples rst is discarded, and a body that follows it finds no header.
       request_taken = cfg_req_valid === 1'b1 && cfg_req_ready === 1'b1;
-      if (rst === 1'b1) pending_write = 1'b0;
-      if (request_taken) begin
+      if (rst === 1'b1) begin
+        pending_write = 1'b0;
+      end else if (request_taken) begin
         if (cfg_req_data[31]) begin
           pending_write = cfg_req_data[30];
           pending_header = cfg_req_data;
@@ -583,18 +585,22 @@ module tcb_tb;
           pending_write = 1'b0;
         end
       end
-      if (cfg_rsp_valid === 1'b1 && cfg_rsp_ready === 1'b1) begin
+
+      // Outputs are judged once rst has reached every unit. It passes the west register, a
+      // column register and the partition's own one, and RESET_LATENCY leaves a margin.
+      reset_history = (reset_history << 1) | (rst === 1'b1);
+      if (rst === 1'b1) reset_age++;
+      else reset_age = 0;
+      if (reset_age > RESET_LATENCY) armed = 1'b1;
+
+      // Responses and histogram rows
+      if (armed && cfg_rsp_valid === 1'b1 && cfg_rsp_ready === 1'b1) begin
         response_words.push_back(cfg_rsp_data);
         response_cycles.push_back(cycle);
       end
+      if (armed) model.hist_cycle(cycle, hist_valid, hist_bx, hist_data);
 
-      // Histogram rows against the model
-      model.hist_cycle(cycle, hist_valid, hist_bx, hist_data);
-
-      // Port checks once the first reset has acted
-      reset_history = (reset_history << 1) | (rst === 1'b1);
-      if (rst === 1'b1) reset_seen = 1'b1;
-      if (reset_seen && rst === 1'b0) armed = 1'b1;
+      // Port checks
       if (armed) begin
         if ($isunknown({hist_valid, cfg_req_ready, cfg_rsp_valid}))
           model.fail($sformatf("cycle %0d: control output unknown (hist_valid %b, cfg_req_ready %b, cfg_rsp_valid %b)",
@@ -1181,11 +1187,20 @@ module tcb_tb;
     if (!predicted) model.fail("the read of ID after rst has no expected value");
     restart_lanes();
 
-    // One-cycle rst in mid-traffic, and a read offered in the first cycle after it
+    // One-cycle rst in mid-traffic with a write header taken at its edge. The header is
+    // discarded, so the body offered in the first cycle after rst must not set BX_LAST.
     q = period_now() + 3;
     plan.set_traffic(q, q + 3, TRAFFIC_WORKLOAD);
     wait_cycle(release_cycle(q + 1) + 10);
-    pulse_reset(1);
+    numbering_from = 1 << 30;
+    request_data_next = header_word(1'b1, 0, 12'h003);
+    request_valid_next = 1'b1;
+    rst_next = 1'b1;
+    @(tick);
+    if (!request_taken) model.stimulus($sformatf("cycle %0d: the header offered with rst was not taken", cycle));
+    request_valid_next = 1'b0;
+    rst_next = 1'b0;
+    send_raw({1'b0, 31'd1234});
     cfg_read(0, 12'h001, data, predicted);
     restart_lanes();
     q = period_now() + 3;
