@@ -8,6 +8,21 @@ set dbu [$block getDbUnitsPerMicron]
 # tree. A RAM clock pin takes 25 fF, as much as sixty flops, so each RAM
 # gets a buffer of its own, the leaf's twin on the net that drives the
 # leaf, and sees the edge with the leaf's registers.
+
+# A leaf is ungated when no clock gate lies between it and the clock mux.
+# The tree builder puts buffers behind the gates too, so the driver of a
+# register's clock pin alone does not tell.
+proc ungated {inst} {
+  while {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+  return [expr {![string match ICG* [[$inst getMaster] getName]]}]
+}
+
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -16,9 +31,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^(g_bank\\?\[[0-9]+\\?\]\.u_hist_bank\.)} [$inst getName] match bank]} {
     continue
   }
-  set net [[$inst findITerm CLK] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![ungated [$driver getInst]]} {
     continue
   }
   lassign [$inst getLocation] x y
