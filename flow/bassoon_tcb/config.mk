@@ -43,7 +43,7 @@ export IO_PLACER_V = M5 M7
 # scan_clk gets its port buffer with the test ports' trees.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
-export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/port_buffers.tcl
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/port_buffers.tcl
 export DONT_BUFFER_PORTS = 1
 export POST_RESIZE_TCL = $(DESIGN_DIR)/../common/test_ports.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(DESIGN_DIR)/../common/dont_use.tcl

@@ -2,10 +2,11 @@
 #
 # The stock port buffering leaves out clocks and the ports that case
 # analysis holds in one mode, although rx_clk and the scan ports switch
-# in another. Each buffer starts at its pin and keeps dont_touch, so
-# that the repairs can't take it out again. A lane port's buffer lands
-# in the strip between its pin and the partition pin. core_clk gets its
-# tree instead, and scan_clk its buffer with the test ports' trees.
+# in another. The buffers come after global placement, each at its pin,
+# and keep dont_touch, so that the repairs can't take them out again. A
+# lane port's buffer lands in the strip between its pin and the
+# partition pin. core_clk gets its tree instead, and scan_clk its buffer
+# with the test ports' trees.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,12 +17,6 @@ foreach port [$block getBTerms] {
   set name [$port getName]
   set net [$port getNet]
   if {[$net getSigType] ne "SIGNAL" || $name in {core_clk scan_clk} || [llength [$net getITerms]] == 0} {
-    continue
-  }
-
-  # The stitch already drives the top's own scan outputs through a buffer
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     continue
   }
 

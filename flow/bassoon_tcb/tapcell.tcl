@@ -66,3 +66,21 @@ foreach row [$block getRows] {
   }
 }
 puts "Tapcell: $added taps added in short rows"
+
+# Soft blockages over the port buffer strips. The global placer would
+# spread crossbar cells from the crowded middle of the band into these
+# free rows, over 70 um away across a partition. The port buffers and
+# their hold cells come after global placement, and the legalizer still
+# takes them into the strips.
+set die [$block getDieArea]
+set south [$die yMax]
+set north [$die yMin]
+foreach partition $partitions {
+  set south [expr {min($south, [$partition yMin])}]
+  set north [expr {max($north, [$partition yMax])}]
+}
+foreach {bottom top} [list [$die yMin] $south $north [$die yMax]] {
+  set blockage [odb::dbBlockage_create $block [$die xMin] $bottom [$die xMax] $top]
+  $blockage setSoft
+}
+puts "Tapcell: soft blockages over both port buffer strips"
