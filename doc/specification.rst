@@ -346,7 +346,9 @@ response cut by ``rst`` can leave a header on ``cfg_rsp`` without its body word.
 Resets
 ------
 
-Every reset is synchronous.
+Every reset is synchronous. Every output holds its reset value from the ninth
+edge that samples ``rst`` high, since ``rst`` passes the west register, a column
+register and, in a partition, one more register.
 
 ``rst`` (on ``core_clk``) clears all control state of the core domain:
 counters, status, the crossbar, the bank schedules and the registers listed with
