@@ -119,6 +119,10 @@ if {$tree} {
         lappend latencies [expr {($early + $late) / 2}]
       }
     }
+    if {[llength $latencies] == 0} {
+      puts $summary [format "clock %-10s no register at this level" $name]
+      continue
+    }
     set latencies [lsort -real $latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     puts $summary [format "clock %-10s registers %5d  latency %6.1f to %6.1f ps, mean %6.1f ps  skew %5.1f ps" \
