@@ -313,13 +313,6 @@ $(bassoon_tcb_RESULTS)/1_synth.odb: $(PARTITION_VIEWS)/tcb_port.lef
 # The top's GDS takes in the routed partition's own
 $(bassoon_tcb_RESULTS)/6_final.gds: $(tcb_port_RESULTS)/6_final.gds
 
-# Picture of the routed top, from its final DEF
-.PHONY: picture-routed-bassoon_tcb
-picture-routed-bassoon_tcb: $(bassoon_tcb_RESULTS)/6_final.odb
-	PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS_bassoon_tcb)" PICTURE_DEF=$(bassoon_tcb_RESULTS)/6_final.def \
-	  PICTURE_PNG=runs/bassoon_tcb_routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_picture.tcl > $(bassoon_tcb_DIR)/picture_routed.log 2>&1
-
 # The floorplan check must fail on the top's bad input from tests/cases
 .PHONY: test-checks-bassoon_tcb
 test-checks-bassoon_tcb: $(bassoon_tcb_RESULTS)/$(CHECK_STAGE_bassoon_tcb).odb
