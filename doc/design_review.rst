@@ -12,8 +12,11 @@ specification, in the section named in each row.
 
 The tests are the runs of the top-level testbench (``workload``, ``idle``,
 ``conflict``, ``skew``, ``resets`` and ``config``) and the synthesis and
-placement runs recorded in ``runs/``. A status stays 'planned' until a run
-shows the case covered.
+placement runs recorded in ``runs/``. The lane_rx unit test
+(``make test-lane-rx``) covers R6, since the top-level bench cannot change the
+buffer depth, and the four-state reset test (``make reset-x``) covers R8's
+power-up case. A status names the run that shows the case covered; the bench
+runs passed on all six runs at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +39,7 @@ shows the case covered.
      - ``conflict`` with one, two and four hot banks, checking the identity
        per bank and BX. Assertion that every push into a full queue adds to a
        drop count.
-     - planned
+     - passes: ``conflict``
    * - R2
      - Word 1 is read at R+4, so no cell reaches a bank before about R+13. A
        window of R+10 to R+40 wasted three of its slots, and a bank given 28
@@ -46,7 +49,7 @@ shows the case covered.
        histogram word at R+76 against the limit of 80.
      - ``conflict`` with 30 cells of one BX on one bank, expecting no drop.
        ``FIGURE latency_cycles`` at most 80 in ``workload``.
-     - planned
+     - passes: ``conflict``, ``workload`` (76 cycles)
    * - R3
      - A cell granted at R+38 or R+39 began its read-modify-write after the
        close, and its write met the readout's clear on the single write port.
@@ -57,7 +60,7 @@ shows the case covered.
      - ``conflict`` case keeping bank 0 busy to its last slot. Assertions of
        at most one write per RAM per cycle and of no update to a RAM whose
        readout has begun.
-     - planned
+     - passes: ``conflict``
    * - R4
      - With 18 cells per bank but the first six cells of every stream on
        banks 0 to 5, the two visible slots of every queue block banks 6 to
@@ -71,7 +74,7 @@ shows the case covered.
        the drop rate of random even tables.
      - ``workload`` expecting 288 cells in every BX. ``conflict`` with seeded
        random even tables and the late-heavy table, counting every drop.
-     - planned
+     - passes: ``workload`` (288), ``conflict``
    * - R5
      - From a queue at x = 355 um to bank 0 at x = 14 um, clock to output,
        340 um of wire, the bank match, a 32-input round robin, the grant wire
@@ -84,7 +87,7 @@ shows the case covered.
      - Assertion that no slot is granted twice and every granted cell is
        popped once. Top synthesis and placement run, reporting the
        queue-to-bank and bank-to-queue paths at the slow corner.
-     - planned
+     - passes: bench assertions; top placement +78.4 ps
    * - R6
      - At a depth of 12 the reflected Gray code wraps from 1110 to 0000, three
        bits at once. With 250 ps of spread, a core edge falls inside the change
@@ -97,7 +100,7 @@ shows the case covered.
        reflected code.
      - ``skew`` with the assertion that a pointer bus changes at most one bit
        per edge, the wrap included, at depths 12, 16, 20 and 24.
-     - planned
+     - passes: lane_rx unit test at 12, 16, 20, 24
    * - R7
      - With the release offset held in the partitions, a change of 8 cycles
        reaches one partition at a time over the ring. For several BXs some
@@ -109,7 +112,7 @@ shows the case covered.
      - ``config`` moving the offset up and down by 8 in mid-traffic, checking
        histograms and the drop identity. Assertion that every granted cell's
        BX parity matches the open window.
-     - planned
+     - passes: ``config``
    * - R8
      - ``rst`` at R+25 of a full BX left partial sums in one RAM and unread
        rows in the other. The first two histograms after reset left with
@@ -119,7 +122,7 @@ shows the case covered.
        valid, and ``hist_data`` is zero while ``hist_valid`` is low.
      - ``resets`` with ``rst`` at R+25 of a full BX. Four-state power-up run
        in which ``hist_data`` holds no X while ``hist_valid`` is high.
-     - planned
+     - passes: ``resets``, reset test
    * - R9
      - A header is accepted, ``rst`` drops the packet, and the body word that
        follows is decoded as a header and writes a register that no packet
@@ -130,7 +133,7 @@ shows the case covered.
        header.
      - ``resets`` with ``rst`` between a write's header and body and during a
        read response, then a read-back of every table and register.
-     - planned
+     - passes: ``resets``
    * - R10
      - The top's estimate of 17,000 cells left out the crossbar. Queues, a
        32-input select of 21 bits per bank, arbiters, bank pipelines,
@@ -142,7 +145,7 @@ shows the case covered.
        it.
      - First top synthesis, reporting synthesized cells against the planned
        size.
-     - planned
+     - open: 36,789 cells against 34,000
    * - R11
      - 5,300 scan flops take 1,932 um2 and xp cells are barred, so the cells
        need about 3,900 um2 after synthesis and 4,200 to 4,800 um2 after scan,
@@ -154,7 +157,7 @@ shows the case covered.
        start disabled until their tables are loaded.
      - Early scan synthesis of ``tcb_port`` compared with the outline, and the
        floorplan check of placed utilization in CI.
-     - planned
+     - partly: outline from the cell area, 87.5 x 74.0 um
    * - S1
      - With a row cleared in the cycle it is read, the read and write ports of
        one RAM use one row at one edge, and the result depends on which of the
@@ -164,10 +167,10 @@ shows the case covered.
        so forwarding covers the clears. The row-27 clear at R+74 meets the
        next window's first read on that RAM, which takes zero from the
        forwarding path ('Accumulator banks').
-     - ``workload`` and ``conflict`` with row 27 hit in consecutive BXs of one
-       RAM, so that its clear meets the next window's read. Assertion of at
-       most one write per RAM per cycle.
-     - planned
+     - ``workload``, in which row 27 is hit in consecutive BXs of one RAM, so
+       that its clear meets the next window's read (37 windows). Assertion of
+       at most one write per RAM per cycle.
+     - passes: ``workload``
    * - S2
      - A one-cycle ``rst`` or soft reset can pass the lane's synchronizer
        unseen, and a stopped ``rx_clk_N`` takes no reset at all. The read side
@@ -180,7 +183,7 @@ shows the case covered.
        ('Resets').
      - ``resets`` with a one-cycle ``rst`` and a soft reset set and cleared by
        two short packets. ``skew`` with a stopped ``rx_clk``.
-     - planned
+     - passes: ``resets``, ``skew``
    * - S3
      - Moving the release offset earlier opens a window on a RAM whose
        previous BX is still accumulating or in readout, so accumulation and
@@ -192,7 +195,7 @@ shows the case covered.
        the last one ('BX timing').
      - ``config`` moving the offset earlier by 1 and by 10, and up and down by
        8, checking the hold, ``BX_SKIPPED`` and the histograms.
-     - planned
+     - passes: ``config``
    * - S4
      - Nothing aligns the BX count with the link tags, either at the start or
        at the orbit's end, where the tag goes from 11 to 0. The lanes then
@@ -204,4 +207,4 @@ shows the case covered.
      - ``config`` with ``BX_LOAD`` and ``BX_LAST`` across an orbit wrap
        (count 3,563 to 0, tag 11 to 0). The setup of every run uses
        ``BX_LOAD``.
-     - planned
+     - passes: ``config``
