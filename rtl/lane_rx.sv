@@ -291,18 +291,47 @@ module lane_rx #(
   end
 
   assign head_valid = !in_reset && (read_gray != write_gray_sync);
-  assign head_word = entry[read_index];
+  // An index past the last entry only exists before the first reset. Reading zero
+  // there keeps the read inside the array, so the word is never unknown.
+  if (EB_DEPTH == (1 << POINTER_BITS)) begin : g_head_full
+    assign head_word = entry[read_index];
+  end else begin : g_head_trimmed
+    assign head_word = (read_index > LAST_INDEX) ? '0 : entry[read_index];
+  end
   assign locked = lock_sync && !in_reset;
 
   // Checks
 
+  // Armed once each side has been in reset at two edges in a row, since a random start
+  // shows pointers that no reset has set yet
+  logic write_reset_previous = 1'b0;
+  logic write_checks_armed = 1'b0;
+  logic read_reset_previous = 1'b0;
+  logic read_checks_armed = 1'b0;
+
+  always_ff @(posedge write_clk) begin
+    write_reset_previous <= write_reset;
+    if (write_reset && write_reset_previous) begin
+      write_checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_reset_previous <= in_reset;
+    if (in_reset && read_reset_previous) begin
+      read_checks_armed <= 1'b1;
+    end
+  end
+
   // Each pointer bus moves by at most one bit per edge, the wrap included
   write_gray_step : assert property (
-    @(posedge write_clk) !$past(write_reset) |-> $onehot0(write_gray ^ $past(write_gray))
+    @(posedge write_clk) disable iff (!write_checks_armed)
+    !$past(write_reset) |-> $onehot0(write_gray ^ $past(write_gray))
   );
 
   read_gray_step : assert property (
-    @(posedge clk) !$past(in_reset) |-> $onehot0(read_gray ^ $past(read_gray))
+    @(posedge clk) disable iff (!read_checks_armed)
+    !$past(in_reset) |-> $onehot0(read_gray ^ $past(read_gray))
   );
 
 endmodule
