@@ -385,14 +385,22 @@ Test
 
 Every clock root (the top's ``core_clk``, each partition's ``core_clk`` and its
 four ``rx_clk``) has a clock mux behind the wrapper ``clock_mux``, selected by
-``test_mode``. Clock gates are the kit's integrated clock gate behind the wrapper
-``clock_gate``, with the test enable on ``scan_en``. Gate enables come from a
-register one cycle ahead, so that a gate near a root still meets setup at
-1.2 GHz. Synchronizers sit behind ``bit_sync`` and SRAMs behind ``bank_ram``.
+``test_mode``. The mux is two fixed kit cells, an inverter on ``test_mode`` and
+an AND-OR gate with the functional clock on one side and ``scan_clk`` on the
+other, which synthesis keeps as instantiated. Clock gates are the kit's
+integrated clock gate behind the wrapper ``clock_gate``, with the test enable on
+``scan_en``. Gate enables come from registers of the cycle before, through at
+most two gate levels, so that a gate near a root still meets setup at 1.2 GHz.
+Synchronizers sit behind ``bit_sync`` and SRAMs behind ``bank_ram``.
 
 Full scan uses 4 chains in each partition and 4 in the top, 36 in all, each
-stitched by location inside its own level. No chain ends on a synchronizer's
-first stage. Before stitching, the RTL ties ``scan_out`` low.
+stitched by location inside its own level. Each partition chain takes one
+lane's ``rx_clk`` registers first and ``core_clk`` registers last, so it changes
+clock domain once and ends on a ``core_clk`` register, never on a
+synchronizer's first stage. In ``shift`` the five trees of a partition are
+balanced as one ``scan_clk`` tree. The kit's scan flop has only an inverted
+output, so a chain inverts at every stage. Before stitching, the RTL ties
+``scan_out`` low.
 
 Floorplan
 ---------
