@@ -30,6 +30,7 @@ export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export HIST_OUTPUT_DEPTH = 20
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 
