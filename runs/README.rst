@@ -27,6 +27,9 @@ Run                               Level        Stage reached     WNS (ps)  TNS (
 ``port_first_route``, ports       tcb_port     final             +16.7     0         -32.6 shift  n/k       0    3,325.0
 ``port_first_route``, both modes  tcb_port     final             +18.0     0         met          34        0    3,297.5
 ``port_first_signoff``            tcb_port     final             +25.4     0         met          33        0    3,896.6
+``top_first_route``, first        bassoon_tcb  final             -47.4     -3,872.1  met func     1,244     0    8,992.9
+``top_first_route``, second       bassoon_tcb  final             -81.4     -3,888.2  met          520       0    8,724.7
+``top_first_route``, third        bassoon_tcb  final             -18.1     -251.1    met          1,096     0    8,737.1
 ================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
 
 Area is the area of the placed standard cells, taps, end caps, fill and
@@ -39,10 +42,15 @@ in reserve (no gcell edge ran out of real tracks), and the detailed
 router's DRC count. The overflow of the first two routes was not kept.
 
 For the top, WNS and TNS are those of the paths that ``core_clk`` launches.
-They leave out the 32 ``scan_out`` ends that the partitions' ``rx_clk``
-flops launch in ``func`` (-343.7 ps and -442.1 ps in the two runs), which
-``top_first_placement.rst`` explains. The top's figures rest on early views of the partition and on the
-RAM's typical view, so they are estimates.
+Up to ``top_one_hot_grants`` they leave out the 32 ``scan_out`` ends that
+the partitions' ``rx_clk`` flops launch in ``func`` (-343.7 ps and
+-442.1 ps in the two runs), which ``top_first_placement.rst`` explains.
+The routed top counts every ``core_clk`` end, since the partitions' chains
+now end on ``core_clk`` registers. Its first build was timed on its SPEF
+by a session of its own, in func alone. Before the route the top's
+figures rest on early views of the partition, and from the route on on
+the routed partition's views. All rest on the RAM's typical view, so
+they are estimates.
 
 Cell counts
 -----------
