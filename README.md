@@ -10,7 +10,7 @@ bits per cycle over 28 cycles. It is built as eight hardened port partitions
 (`tcb_port`) and a top (`bassoon_tcb`) with a 16x16 crossbar, 16 accumulator
 banks and 32 `fakeregfile_32x46` SRAM macros.
 
-![Routed top level, build of 067b90e](runs/bassoon_tcb_routed.png)
+<img src="runs/bassoon_tcb_routed.png" width="480" alt="Routed top level, build of 067b90e">
 
 Status
 ------
@@ -43,12 +43,15 @@ estimates.
 | partition utilization 58% | 58% floorplan, 64% final | `port_first_signoff`, 673e781 | met at floorplan |
 | channels between partitions at most 12 um | 11.77 um | `top_first_route`, 067b90e | met |
 | top cells, planned ceiling 34,000 | 36,789 after synthesis | CI synthesis, 7302696 | missed |
+| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 83.3% and 70% (partition), 83.3% and 75% (top) | `signoff --only mutants`, dd3bde2 | missed (30-mutant draw) |
 | scan chains shift through | 4 of 4 (partition), 36 of 36 (top) | `scan_shift_and_reset`, 5cfccc3 | met |
 | Gray pointer bits at most 800 ps, spread at most 250 ps | not yet measured | | open |
 | flat timing across the hierarchy, both corners and modes | not yet measured | | open |
 
-The RTL is not frozen yet, so coverage has not been measured, and mutants
-have not run in a whole sign-off since the bench passed.
+The RTL is not frozen yet, so coverage has not been measured. The own
+scripts for flat timing, the Gray pointer report, clock insertion and skew
+across the levels, and the power figures on the final netlists are written
+but have not yet been run on the routed top, so their rows stay open.
 
 
 Documents
