@@ -64,3 +64,11 @@ sim_options = --top $(1) $(addprefix -G,$(2))
 # checks stay off: $(SIM_CELLS) $(call sim_list,TOP,FILE LIST)
 SIM_CELLS = $(POPPY) sim --timescale 1ps/1fs --seed 1 --threads 1 -nospecify
 sim_list = --top $(1) -f $(2)
+
+# The project's own checks of the routed levels run their OpenSTA scripts
+# in the place-and-route tool, which times the flat top in three minutes
+# where sta took half an hour
+STA_EXE = $(LAYPNR)
+
+# Dump of every signal of a simulation, for the power script: $(call sim_dump,FILE)
+sim_dump = -vcd $(1)
