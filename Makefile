@@ -468,3 +468,148 @@ $(foreach level,$(LEVELS),$(eval $(call gp_def_rules,$(level))))
 .PHONY: ci-equivalence-tcb_port
 ci-equivalence-tcb_port:
 	$(MAKE) -o $(tcb_port_RESULTS)/3_3_place_gp.odb -o $(tcb_port_DIR)/synth/tcb_port.v equivalence-tcb_port
+
+# ---------------------------------------------------------------------------
+# Own sign-off checks of the routed levels: the specification's targets
+# that the sign-off command does not measure. They build nothing. Each one
+# judges the final results that exist, prints its figures with PASS or
+# FAIL, and fails on a miss or on an input that it can't read. The test
+# target shows each failing on its bad input from tests/cases.
+OWN_DIR = $(BUILD_REAL)/own_checks
+OWN_REPORTS ?= $(OWN_DIR)
+PORT_RESULTS ?= $(tcb_port_RESULTS)
+TOP_RESULTS ?= $(bassoon_tcb_RESULTS)
+TOP_VIEWS ?= $(PARTITION_VIEWS)
+PORT_NETLIST ?= $(PORT_RESULTS)/6_final.v
+PORT_SPEF ?= $(PORT_RESULTS)/6_final.spef
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+
+FAST_LIBS = $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+TYPICAL_LIBS = $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
+
+# $(call own_design,LEVEL): the routed level, flat, and its constraints
+own_design = CHECK_LEVEL=$(1) CHECK_PORT_NETLIST=$(PORT_NETLIST) CHECK_PORT_SPEF=$(PORT_SPEF) \
+  CHECK_TOP_NETLIST=$(TOP_NETLIST) CHECK_TOP_SPEF=$(TOP_SPEF) \
+  CHECK_SDC=$(SDC_$(1)) CHECK_SHIFT_SDC=$(SHIFT_SDC_$(1)) \
+  CHECK_PORT_SDC=$(SDC_tcb_port) CHECK_PORT_SHIFT_SDC=$(SHIFT_SDC_tcb_port) \
+  SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS_$(1))" FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_LIBS_$(1))" \
+  CHECK_FAULTS=$(CHECK_FAULTS)
+
+# $(call own_check,NAME,TOOL,SCRIPT,ENVIRONMENT): run one check in
+# build/own_checks/NAME, and print the figures that miss and the verdict
+define own_check
+	@rm -rf $(OWN_REPORTS)/$(1)
+	@mkdir -p $(OWN_REPORTS)/$(1)
+	@status=0; $(4) REPORT_DIR=$(OWN_REPORTS)/$(1) $(2) -no_init -no_splash -threads $(THREADS) -exit $(3) \
+	  > $(OWN_REPORTS)/$(1)/run.log 2>&1 || status=$$?; \
+	  if [ -f $(OWN_REPORTS)/$(1)/summary.txt ]; then \
+	    grep -E 'FAIL' $(OWN_REPORTS)/$(1)/summary.txt | grep -v -E '^[a-z ]+: FAIL' || true; \
+	    tail -n 2 $(OWN_REPORTS)/$(1)/summary.txt; fi; \
+	  grep -E '^(Error|\[ERROR)' $(OWN_REPORTS)/$(1)/run.log | head -5 || true; \
+	  if [ $$status -eq 0 ] && ! grep -q -E '^[a-z ]+: PASS' $(OWN_REPORTS)/$(1)/run.log; then status=1; fi; \
+	  echo "$(1): $$([ $$status -eq 0 ] && echo PASS || echo FAIL) (exit $$status, report in $(OWN_REPORTS)/$(1))"; \
+	  exit $$status
+endef
+
+.PHONY: flat-timing layout-figures own-checks test-own-checks
+flat-timing:
+	$(call own_check,flat_timing,$(STA_EXE),scripts/flat_timing.tcl,$(call own_design,bassoon_tcb) CHECK_MODES="func shift")
+
+.PHONY: gray-report-tcb_port gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb
+gray-report-tcb_port gray-report-bassoon_tcb: gray-report-%:
+	$(call own_check,gray_report_$*,$(STA_EXE),scripts/gray_report.tcl,$(call own_design,$*))
+
+clock-report-tcb_port clock-report-bassoon_tcb: clock-report-%:
+	$(call own_check,clock_report_$*,$(STA_EXE),scripts/clock_report.tcl,$(call own_design,$*))
+
+# Layouts come in as DEF, so that openroad reads them
+layout-figures:
+	$(call own_check,layout_figures,openroad,scripts/layout_figures.tcl,\
+	  CHECK_LEFS="$(CELL_LEFS) $(TOP_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef" \
+	  CHECK_PORT_DEF=$(PORT_RESULTS)/6_final.def CHECK_TOP_DEF=$(TOP_RESULTS)/6_final.def \
+	  UTILIZATION_TARGET=$(shell sed -n 's/^export CORE_UTILIZATION = //p' $(tcb_port_CONFIG)) CHECK_FAULTS=$(CHECK_FAULTS))
+
+# Power from the testbench's idle and workload runs on the final netlist,
+# which the simulator runs with the kit's cell models. The models come in
+# one threshold, so the others are copies by name. The partition alone
+# runs inside the top's RTL.
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_FILES_tcb_port = $(filter-out rtl/tcb_port.sv,$(RTL_bassoon_tcb)) $(PORT_NETLIST)
+POWER_FILES_bassoon_tcb = rtl/tcb_pkg.sv $(TOP_NETLIST) $(PORT_NETLIST)
+
+$(OWN_DIR)/cell_models.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	{ cat $^; for vt in L SL; do sed -n '/^module/,/^endmodule/p' $^ | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/"; done; } > $@
+
+# $(call activity,LEVEL,RUN): the run in the simulator, and its dump cut
+# to the loaded BXs that the bench names
+define activity
+	status=0; cd $(OWN_DIR)/power_$(1) && $(SIM_CELLS) $(call sim_list,tcb_tb,files.f) +test=$(2) $(call sim_dump,$(2)_full.vcd) \
+	  > $(2).log 2>&1 || status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(OWN_DIR)/power_$(1)/$(2).log; then \
+	    grep -m 5 -E 'BENCH|ERROR|rror' $(OWN_DIR)/power_$(1)/$(2).log; echo "the $(2) run fails (exit $$status)"; exit 1; fi
+	awk -v start_ns=$$(sed -n 's/^FIGURE load_start_ns //p' $(OWN_DIR)/power_$(1)/$(2).log) \
+	  -v end_ns=$$(sed -n 's/^FIGURE load_end_ns //p' $(OWN_DIR)/power_$(1)/$(2).log) \
+	  -f scripts/vcd_window.awk $(OWN_DIR)/power_$(1)/$(2)_full.vcd > $(OWN_DIR)/power_$(1)/$(2).vcd
+	rm $(OWN_DIR)/power_$(1)/$(2)_full.vcd
+endef
+
+.PHONY: activity-tcb_port activity-bassoon_tcb idle-power-tcb_port idle-power-bassoon_tcb
+activity-tcb_port activity-bassoon_tcb: activity-%: $(OWN_DIR)/cell_models.v
+	@rm -rf $(OWN_DIR)/power_$*
+	@mkdir -p $(OWN_DIR)/power_$*
+	@printf '%s\n' $(abspath $(POWER_FILES_$*) $(BENCH_FILES)) $< > $(OWN_DIR)/power_$*/files.f
+	$(call activity,$*,idle)
+	$(call activity,$*,workload)
+
+idle-power-tcb_port idle-power-bassoon_tcb: idle-power-%:
+	$(call own_check,idle_power_$*,$(STA_EXE),scripts/idle_power.tcl,CHECK_LEVEL=$* \
+	  CHECK_PORT_NETLIST=$(PORT_NETLIST) CHECK_PORT_SPEF=$(PORT_SPEF) CHECK_TOP_NETLIST=$(TOP_NETLIST) \
+	  CHECK_TOP_SPEF=$(TOP_SPEF) CHECK_SDC=$(SDC_$*) TYPICAL_LIB_FILES="$(TYPICAL_LIBS) $(MACRO_LIBS_$*)" \
+	  IDLE_VCD=$(OWN_DIR)/power_$*/idle.vcd WORKLOAD_VCD=$(OWN_DIR)/power_$*/workload.vcd \
+	  BENCH_SCOPE=tcb_tb/dut CHECK_FAULTS=$(CHECK_FAULTS))
+
+# All of them on the routed top, with the partition's tree from its own pin
+# and the partition's power inside the top's RTL
+OWN_CHECKS = flat-timing gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb \
+  layout-figures activity-tcb_port idle-power-tcb_port activity-bassoon_tcb idle-power-bassoon_tcb
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; echo "own checks: PASS"
+
+# Each check must fail on its bad input, and on a missing file
+TEST_OWN_DIR = $(OWN_DIR)/tests
+test-own-checks:
+	@mkdir -p $(TEST_OWN_DIR)
+	! $(MAKE) --no-print-directory flat-timing CHECK_FAULTS=tests/cases/flat_timing_faults.tcl \
+	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/flat_timing.log 2>&1
+	grep -E '^func +fast +hold +rx_clk_5 .* FAIL' $(TEST_OWN_DIR)/flat_timing.log
+	! $(MAKE) --no-print-directory gray-report-bassoon_tcb CHECK_FAULTS=tests/cases/gray_faults.tcl \
+	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/gray_report.log 2>&1
+	grep -E 'u_port_2/g_lane\[1\]\.u_lane_rx\.u_write_pointer_sync +5 +slow .* FAIL' $(TEST_OWN_DIR)/gray_report.log
+	! $(MAKE) --no-print-directory clock-report-bassoon_tcb CHECK_FAULTS=tests/cases/clock_faults.tcl \
+	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/clock_report.log 2>&1
+	grep -E '^core_clk skew, u_port_3 registers +slow .* FAIL' $(TEST_OWN_DIR)/clock_report.log
+	! $(MAKE) --no-print-directory layout-figures CHECK_FAULTS=tests/cases/layout_faults.tcl \
+	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/layout_figures.log 2>&1
+	grep -E '^SLVT share, tcb_port .* FAIL' $(TEST_OWN_DIR)/layout_figures.log
+	grep -E '^channel u_port_0 to u_port_1 .* FAIL' $(TEST_OWN_DIR)/layout_figures.log
+	! $(MAKE) --no-print-directory idle-power-tcb_port CHECK_FAULTS=tests/cases/power_faults.tcl \
+	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/idle_power.log 2>&1
+	grep -E 'idle is 100\.0% of full load' $(TEST_OWN_DIR)/idle_power.log
+	! $(MAKE) --no-print-directory gray-report-tcb_port PORT_SPEF=tests/cases/no_such.spef \
+	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/missing.log 2>&1
+	grep -E "CHECK_PORT_SPEF: tests/cases/no_such.spef can't be read" $(TEST_OWN_DIR)/missing.log
+	@echo "Every own check fails on its bad input, as it must"
