@@ -232,13 +232,22 @@ gives sign-off a patience of 6.
 
 On the second build, ``--only equiv,rtl`` passed both, and
 ``--only slack,electrical,clocks`` passed electrical and failed slack by
-70.5 ps (44 ends) and 36.2 ps at the ``hist`` outputs (17 ends).
+70.5 ps (44 ends) and 36.2 ps at the ``hist`` outputs (17 ends). On the
+third build, ``--only slack,electrical`` gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1045 s
+   FAIL  slack        35 of 36 items passed, 1046 s
+           fail setup/func/SS: -0.01523 ns (at least 0), u_port_6/cell_valid[0] to u_cell_xbar.g_queue[12].u_queue.shown_moved[3]$_DFF_P_/D; 19 of 18454 endpoints miss, by 0.1205 ns in all
+   figures: period_ns=0.8316 setup_slack_ns=-0.01523 hold_slack_ns=0.006781
 
 What failed or was not checked
 ------------------------------
 
-- Setup misses in func by 18.1 ps at 30 queue registers, logic that the
-  layout can't shorten.
+- Setup misses in func by 15.2 ps at 19 queue registers by sign-off's
+  extraction (18.1 ps at 30 by the flow's), logic that the layout can't
+  shorten.
 - The lane hold padding and the lane budget are open between the levels.
 - The whole run's drc, power, ir, sdc, exceptions, levels and record
   checks had not reported when this record was written.

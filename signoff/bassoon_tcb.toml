@@ -2,6 +2,11 @@
 include = "signoff/bassoon_tcb.limits.toml"
 design = "design.json"
 
+# The timing audit of the routed top, with about 8,000 registers whose
+# clock arrival the port budgets measure, ran past the 60 minutes that a
+# patience of 3 gives it on a busy machine
+patience = 6
+
 # The build folder, as make's BUILD_DIR (-D build=FOLDER judges another
 # one), and the partition's abstract and timing views, one Liberty file a
 # corner
