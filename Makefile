@@ -550,19 +550,20 @@ POWER_FILES_bassoon_tcb = rtl/tcb_pkg.sv $(TOP_NETLIST) $(PORT_NETLIST)
 
 $(OWN_DIR)/cell_models.v: $(CELL_MODELS)
 	@mkdir -p $(@D)
-	{ cat $^; for vt in L SL; do sed -n '/^module/,/^endmodule/p' $^ | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/"; done; } > $@
+	@{ cat $^; for vt in L SL; do sed -n '/^module/,/^endmodule/p' $^ | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/"; done; } > $@
 
 # $(call activity,LEVEL,RUN): the run in the simulator, and its dump cut
 # to the loaded BXs that the bench names
 define activity
-	status=0; cd $(OWN_DIR)/power_$(1) && $(SIM_CELLS) $(call sim_list,tcb_tb,files.f) +test=$(2) $(call sim_dump,$(2)_full.vcd) \
+	@echo "$(1): $(2) run on the final netlist"
+	@status=0; cd $(OWN_DIR)/power_$(1) && $(SIM_CELLS) $(call sim_list,tcb_tb,files.f) +test=$(2) $(call sim_dump,$(2)_full.vcd) \
 	  > $(2).log 2>&1 || status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(OWN_DIR)/power_$(1)/$(2).log; then \
 	    grep -m 5 -E 'BENCH|ERROR|rror' $(OWN_DIR)/power_$(1)/$(2).log; echo "the $(2) run fails (exit $$status)"; exit 1; fi
-	awk -v start_ns=$$(sed -n 's/^FIGURE load_start_ns //p' $(OWN_DIR)/power_$(1)/$(2).log) \
+	@awk -v start_ns=$$(sed -n 's/^FIGURE load_start_ns //p' $(OWN_DIR)/power_$(1)/$(2).log) \
 	  -v end_ns=$$(sed -n 's/^FIGURE load_end_ns //p' $(OWN_DIR)/power_$(1)/$(2).log) \
 	  -f scripts/vcd_window.awk $(OWN_DIR)/power_$(1)/$(2)_full.vcd > $(OWN_DIR)/power_$(1)/$(2).vcd
-	rm $(OWN_DIR)/power_$(1)/$(2)_full.vcd
+	@rm $(OWN_DIR)/power_$(1)/$(2)_full.vcd
 endef
 
 .PHONY: activity-tcb_port activity-bassoon_tcb idle-power-tcb_port idle-power-bassoon_tcb

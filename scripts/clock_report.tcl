@@ -96,7 +96,8 @@ foreach scene {slow fast} {
   foreach partition [lsort -dictionary [dict keys $groups]] {
     set times [dict get $groups $partition]
     if {$partition eq "top"} {
-      say [format "%-48s  %-4s  %8.1f  %8s  %s" "core_clk skew, top's own registers and RAMs" $scene [spread $times] "" "(reported)"]
+      say [format "%-48s  %-4s  %8.1f  %8s  %s" "core_clk skew, top's own registers and RAMs" $scene \
+        [spread $times] "" "(reported)"]
       continue
     }
     set root 0.0

@@ -56,15 +56,15 @@ if {$level eq "bassoon_tcb"} {
 # the RAMs (macro) and pads left out
 proc cell_power {} {
   with_output_to_variable text {report_power -format json}
-  set total 0.0
+  set groups {}
   foreach group {Sequential Combinational Clock} {
     set pattern [string map [list GROUP $group] {"GROUP": \{[^\}]*"total": ([-+0-9.eE]+)}]
     if {![regexp $pattern $text match power]} {
       error "report_power gives no $group power"
     }
-    set total [expr {$total + $power}]
+    dict set groups $group $power
   }
-  return $total
+  return $groups
 }
 
 proc activity_power {run vcd} {
@@ -84,14 +84,17 @@ proc activity_power {run vcd} {
     if {$missing} {
       error "$missing pins under $scope have no activity in $vcd"
     }
-    set power [cell_power]
-    say [format "%-9s  %-26s  %9.3f mW" $run $scope [expr {$power * 1e3}]]
+    set groups [cell_power]
+    set power [tcl::mathop::+ {*}[dict values $groups]]
+    say [format "%-9s  %-26s  %9.3f  %9.3f  %9.3f  %9.3f" $run $scope {*}[lmap value [dict values $groups] {
+      expr {$value * 1e3}
+    }] [expr {$power * 1e3}]]
     set total [expr {$total + $power}]
   }
   return $total
 }
 
-say [format "%-9s  %-26s  %12s" run scope "power"]
+say [format "%-9s  %-26s  %9s  %9s  %9s  %9s" run scope sequential logic clock "all (mW)"]
 set workload [activity_power workload [input_file WORKLOAD_VCD]]
 set idle [activity_power idle [input_file IDLE_VCD]]
 if {$workload <= 0} {
