@@ -215,20 +215,36 @@ The whole run on the first build
    PASS  macros       11 of 11 items passed, 3626 s
    ERROR mutants      0 of 1 items passed, 3954 s
    FAIL  gatesim      0 of 12 items passed, 4833 s
+   ERROR power        0 of 1 items passed, 2606 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL, after: BENCH ERROR histogram of BX 2469 (R = 3450) differs from the model
    ERROR clocks       0 of 1 items passed, 5374 s
            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
-   ERROR constrained  0 of 1 items passed, 5374 s
+   PASS  drc          3 of 3 items passed, 8861 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tcb_port: no run of its own has judged this GDS
+   PASS  goals        2 of 2 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL bassoon_tcb (not signed off): 14 passed; failed: bench, coverage, mutants, gatesim, equiv, rtl, power, ir, slack, clocks, sdc, constrained, exceptions, levels, record
 
-The port buffers pass the electrical check. Equiv and rtl fail on the RAM
-clocks above, and rtl's undecided registers (the drop counts) follow from
-them. The bench, mutant and gate-level runs fail on the RTL of 69d24ca,
-which the layout does not touch: the skew run reads one frame more than
-the model expects, the resets run meets the hub's unanswered read, and
-every gate-level run stops on the partition's ``read_gray_step``
-assertion. Later commits of the RTL and the bench address these, and the
-top has not been judged on them. The timing audit behind ``clocks`` and
-``constrained`` ran past its time-out, so the top's configuration now
-gives sign-off a patience of 6.
+The run took 2.5 hours on a busy machine, drc alone 1.5 of them. Also
+passed: size, structure, design, parasitics, corners. The goals passed
+with 288 cells binned per BX and a latency of 76 cycles.
+
+The port buffers pass the electrical check, and drc passes on the 190
+windows that it draws. Equiv and rtl fail on the RAM clocks above, and
+rtl's undecided registers (the drop counts) follow from them, as does,
+we take it, the workload's wrong histogram on the final netlist, which
+stopped power and ir. The bench, coverage, mutant and gate-level runs
+fail on the RTL of 69d24ca, which the layout does not touch: the skew run
+reads one frame more than the model expects, the resets run meets the
+hub's unanswered read, and every gate-level run stops on the partition's
+``read_gray_step`` assertion. Later commits of the RTL and the bench
+address these, and the top has not been judged on them. The timing audit
+behind ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` ran past
+its time-out, so the top's configuration now gives sign-off a patience
+of 6. Levels wants a whole run of the partition on the GDS that the top's
+build merges, and record a run made with ``--record``; neither was made
+in the top's build folder.
 
 On the second build, ``--only equiv,rtl`` passed both, and
 ``--only slack,electrical,clocks`` passed electrical and failed slack by
@@ -242,6 +258,24 @@ third build, ``--only slack,electrical`` gave:
            fail setup/func/SS: -0.01523 ns (at least 0), u_port_6/cell_valid[0] to u_cell_xbar.g_queue[12].u_queue.shown_moved[3]$_DFF_P_/D; 19 of 18454 endpoints miss, by 0.1205 ns in all
    figures: period_ns=0.8316 setup_slack_ns=-0.01523 hold_slack_ns=0.006781
 
+On the third build, ``--only power,ir`` passed power, whose workload now
+runs right on the final netlist, and failed ir:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 1327 s
+           fail drop/VDD: 22.482 % (at most 2), 157 mV at g_bank[3].u_hist_bank.g_ram[0].u_ram.u_macro (83.824, 105.744)
+           fail drop/VSS: 16.269 % (at most 2), 114 mV at g_bank[1].u_hist_bank.g_ram[1].u_ram.u_macro (51.424, 104.976)
+
+The RAM grid's M6 straps end within each RAM, short of both its edges,
+and meet no M7 strap. Over bank 3's RAM 0 (x = 80.8 to 86.9 um) they run
+from x = 82.9 to 86.0 um, while the nearest M7 straps of VDD stand at
+79.0 and 87.6 um, so no V6 cut joins them and the RAM draws its 2.1 mA
+through a long way round. A wider RAM grid is not the cure, since its
+halo may not reach the bank channel's rows (PDN-0008 beyond 2 um). The
+RAM row needs M6 straps that run the length of the band, as the
+specification's grid table has them, or M7 straps over every RAM.
+
 What failed or was not checked
 ------------------------------
 
@@ -249,8 +283,8 @@ What failed or was not checked
   extraction (18.1 ps at 30 by the flow's), logic that the layout can't
   shorten.
 - The lane hold padding and the lane budget are open between the levels.
-- The whole run's drc, power, ir, sdc, exceptions, levels and record
-  checks had not reported when this record was written.
+- The static drop at the RAMs, 22.5% against 2%, for the grid above.
+- Clocks, sdc, constrained and exceptions have not passed on any build.
 - SLVT cells are 27.9% of the top's cells after the repairs, over the
   specification's 25%.
 - The partitions are timed by their views, not flat.
