@@ -36,22 +36,25 @@ estimates.
 | `tcb_port` router DRC, LVS | 0 markers, LVS pass | `port_first_signoff`, 673e781 | met |
 | `bassoon_tcb` setup, func, slow corner | -81.4 ps | `top_first_route`, second build (067b90e) | missed |
 | `bassoon_tcb` hold, both modes | met | `top_first_route`, 067b90e | met |
-| core_clk insertion from the top root at most 595 ps | about 502 ps to partition registers | `top_first_route`, 067b90e | met (flow report) |
+| core_clk insertion from the top root at most 595 ps | 582.2 ps | `top_own_checks`, c70beb7 | met |
 | `bassoon_tcb` router DRC | 0 markers | `top_first_route`, 067b90e | met |
-| standard-cell idle power at most 15% of full load | 30.5% | gate-level power of synthesized netlists, 067b90e | missed |
-| SLVT at most 25% of cells | 25.3% (top), 1.2% (partition) | `top_first_route` 067b90e, `port_first_placement` c0455dc | top missed |
-| partition utilization 58% | 58% floorplan, 64% final | `port_first_signoff`, 673e781 | met at floorplan |
+| standard-cell idle power at most 15% of full load | 39.3% | `top_own_checks`, routed top of c70beb7 | missed |
+| SLVT at most 25% of cells | 10.9% block, 27.9% top's own, 2.8% partition | `top_own_checks`, c70beb7 | top's own cells missed |
+| partition utilization 58% | 58% floorplan, 63.9% routed | `top_own_checks`, c70beb7 | missed when routed |
 | channels between partitions at most 12 um | 11.77 um | `top_first_route`, 067b90e | met |
 | top cells, planned ceiling 34,000 | 36,789 after synthesis | CI synthesis, 7302696 | missed |
 | mutants caught, at least 85% of 30 and 70% of 20 in control logic | 83.3% and 70% (partition), 83.3% and 75% (top) | `signoff --only mutants`, dd3bde2 | missed (30-mutant draw) |
+| Gray pointer bits at most 800 ps, spread at most 250 ps | 155.9 ps, 37.8 ps | `top_own_checks`, top flow c70beb7 | met |
+| flat timing across the hierarchy, both corners and modes | func setup -17.9 ps, shift hold -178.7 ps | `top_own_checks`, c70beb7 | missed |
+| core_clk skew inside a partition at most 80 ps, across a boundary at most 100 ps | 24.6 ps, 16.9 ps | `top_own_checks`, c70beb7 | met |
+| static IR drop of the top at most 2% | 22.5% (VDD) at the RAM row | `top_first_route`, whole sign-off | missed |
 | scan chains shift through | 4 of 4 (partition), 36 of 36 (top) | `scan_shift_and_reset`, 5cfccc3 | met |
-| Gray pointer bits at most 800 ps, spread at most 250 ps | not yet measured | | open |
-| flat timing across the hierarchy, both corners and modes | not yet measured | | open |
+
+
 
 The RTL is not frozen yet, so coverage has not been measured. The own
-scripts for flat timing, the Gray pointer report, clock insertion and skew
-across the levels, and the power figures on the final netlists are written
-but have not yet been run on the routed top, so their rows stay open.
+checks (`make own-checks`) ran on the third build of the routed top, from
+its own build folder; `runs/top_own_checks.rst` gives their figures.
 
 
 Documents
