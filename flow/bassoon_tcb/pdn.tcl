@@ -28,11 +28,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells tcb_port
 add_pdn_connect -grid partition -layers {M5 M6}
 
-# RAMs: M5 straps on their M4 pins and a denser M6 over the RAM row
+# RAMs: M5 straps on their M4 pins, met by the core's M6 straps that run
+# over the RAM row. M6 straps of the RAM grid itself would shut the
+# core's M6 out of the RAM's area and end short of every M7 strap.
 define_pdn_grid -name ram -voltage_domains CORE -macro -cells fakeregfile_32x46 \
   -halo {2 0 2 0}
 add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.488 -offset 0.5
-add_pdn_stripe -grid ram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
-add_pdn_connect -grid ram -layers {M6 M7} -cut_pitch $v6_cut_pitch
