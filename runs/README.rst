@@ -30,6 +30,7 @@ Run                               Level        Stage reached     WNS (ps)  TNS (
 ``top_first_route``, first        bassoon_tcb  final             -47.4     -3,872.1  met func     1,244     0    8,992.9
 ``top_first_route``, second       bassoon_tcb  final             -81.4     -3,888.2  met          520       0    8,724.7
 ``top_first_route``, third        bassoon_tcb  final             -18.1     -251.1    met          1,096     0    8,737.1
+``top_first_route``, fourth       bassoon_tcb  final             -14.9     -120.1    met          397       0    8,638.9
 ================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
 
 Area is the area of the placed standard cells, taps, end caps, fill and

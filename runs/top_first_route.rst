@@ -8,7 +8,7 @@ its own build folder, with the partition built in the same folder, and
 ``make gds-bassoon_tcb report-final-bassoon_tcb picture-final-bassoon_tcb``
 on 6 to 8 threads. The partition's views come from its final extraction
 and the RAMs have a typical view only, so every top figure below is an
-estimate. The picture, ``bassoon_tcb_routed.png``, shows the third build.
+estimate. The picture, ``bassoon_tcb_routed.png``, shows the fourth build.
 
 =========  ===================  ==========================================
 Build      Top's flow, HEAD     What changed
@@ -17,6 +17,7 @@ first      69d24ca, 69d24ca     first route
 second     e240287, 067b90e     RAM clocks off gated branches, strips kept
                                 free of band cells, newer RTL of both levels
 third      c70beb7, 067b90e     histogram output registers at the east end
+fourth     44482e2, 067b90e     the core's M6 straps over the RAMs
 =========  ===================  ==========================================
 
 The first build went through the whole sign-off. Its equivalence check
@@ -40,7 +41,7 @@ chains 32 to 35:
    Scan stitch: chain 35 has 1993 flops in 1 domain groups, ends on u_cell_xbar.g_queue\[14\].u_queue.g_slot\[2\].stored_cell\[13\]$_DFF_P_
 
 ``make check-flow-bassoon_tcb`` and ``make check-floorplan-bassoon_tcb``
-pass on the third build, the second with the top's own targets (outline
+pass on the third and fourth builds, the second with the top's own targets (outline
 2:1 at 1.998, channels under 12 um, the RAMs facing their bank pipelines,
 all 36 chains in place). ``make test-checks-bassoon_tcb`` shows the
 floorplan check failing on a bad top.
@@ -103,24 +104,24 @@ with no edge short of real tracks, and the detailed route had no marker:
 The crowded part is the middle of the band, where the crossbar's slot
 wires meet.
 
-=======================================  ============  ============  ============
-Figure                                   First build   Second build  Third build
-=======================================  ============  ============  ============
-setup, ``core_clk``, func, slow (ps)     -47.4         -81.4         -18.1
-TNS (ps), failing endpoints              -3,872.1, 233 -3,888.2, 184 -251.1, 30
-hold, func and shift                     met in func   met           met
-setup, ``scan_clk``, shift (ps)          not measured  +2,309.9      +2,168.5
-global route over reserve (tracks)       1,244         520           1,096
-detailed route markers                   0             0             0
-cells                                    72,309        66,685        67,344
-hold cells among them                    10,264        7,684         7,845
-cell area (um2)                          8,992.9       8,724.7       8,737.1
-SLVT share                               27.4%         25.3%         27.9%
-=======================================  ============  ============  ============
+=======================================  ==============  ==============  ==============  ==============
+Figure                                   First build     Second build    Third build     Fourth build
+=======================================  ==============  ==============  ==============  ==============
+setup, ``core_clk``, func, slow (ps)     -47.4           -81.4           -18.1           -14.9
+TNS (ps), failing endpoints              -3,872.1, 233   -3,888.2, 184   -251.1, 30      -120.1, 17
+hold, func and shift                     met in func     met             met             met
+setup, ``scan_clk``, shift (ps)          not measured    +2,309.9        +2,168.5        +2,125.8
+global route over reserve (tracks)       1,244           520             1,096           397
+detailed route markers                   0               0               0               0
+cells                                    72,309          66,685          67,344          67,593
+hold cells among them                    10,264          7,684           7,845           8,556
+cell area (um2)                          8,992.9         8,724.7         8,737.1         8,638.9
+SLVT share                               27.4%           25.3%           27.9%           26.2%
+=======================================  ==============  ==============  ==============  ==============
 
 The figures are those of the flow's own extraction, and those of the first
 build come from a session of our own in func alone. Sign-off's extraction
-gave the first build -37.2 ps and the second -70.5 ps.
+gave the four builds -37.2, -70.5, -15.2 and -5.3 ps.
 
 The output registers of the histogram
 -------------------------------------
@@ -165,8 +166,8 @@ stages, where the partition's budget leaves the top 60% of the period
                                         -0.0372   slack (VIOLATED)
 
 This is logic depth in ``xbar_queue``, which the layout can't take out.
-In the third build it is the only class that fails, 30 ends by up to
-18.1 ps.
+From the third build on it is the only class that fails, in the fourth
+three ends by up to 5.3 ps at sign-off.
 
 Hold on the lane inputs
 -----------------------
@@ -272,19 +273,38 @@ and meet no M7 strap. Over bank 3's RAM 0 (x = 80.8 to 86.9 um) they run
 from x = 82.9 to 86.0 um, while the nearest M7 straps of VDD stand at
 79.0 and 87.6 um, so no V6 cut joins them and the RAM draws its 2.1 mA
 through a long way round. A wider RAM grid is not the cure, since its
-halo may not reach the bank channel's rows (PDN-0008 beyond 2 um). The
-RAM row needs M6 straps that run the length of the band, as the
-specification's grid table has them, or M7 straps over every RAM.
+halo may not reach the bank channel's rows (PDN-0008 beyond 2 um).
+
+The RAM grid's M6 straps also shut the core's M6 out of each RAM's area.
+The fourth build drops them, so that the core's M6 straps cross every RAM
+and meet its M5 straps, and M7 meets the core's M6 along the whole band.
+The drop falls by a factor of five, still over the top's share:
+
+.. code-block:: text
+
+   PASS  power        35 of 35 items passed, 1165 s
+   FAIL  slack        35 of 36 items passed, 1171 s
+           fail setup/func/SS: -0.005346 ns (at least 0), u_port_2/cell_bx_parity[1] to u_cell_xbar.g_queue[5].u_queue.shown_moved[3]$_DFF_P_/D; 3 of 18454 endpoints miss, by 0.01327 ns in all
+   FAIL  ir           0 of 2 items passed, 1483 s
+           fail drop/VDD: 3.705 % (at most 2), 25.9 mV at g_bank[1].u_hist_bank.g_ram[0].u_ram.u_macro (31.336, 105.744)
+           fail drop/VSS: 4.9544 % (at most 2), 34.7 mV at g_bank[1].u_hist_bank.g_ram[0].u_ram.u_macro (31.336, 104.976)
+   figures: power_mw=271.46 period_ns=0.8316 setup_slack_ns=-0.005346 hold_slack_ns=0.008567
+
+Each RAM now meets two M6 straps of each net, at the core's pitch of
+8.64 um. The specification's grid table puts M6 at 4.32 um over the RAM
+row, which the grid does not have yet, and sign-off counts 271 mW in all,
+twice the 138 mW that the grid was sized for.
 
 What failed or was not checked
 ------------------------------
 
-- Setup misses in func by 15.2 ps at 19 queue registers by sign-off's
-  extraction (18.1 ps at 30 by the flow's), logic that the layout can't
+- Setup misses in func by 5.3 ps at 3 queue registers by sign-off's
+  extraction (14.9 ps at 17 by the flow's), logic that the layout can't
   shorten.
 - The lane hold padding and the lane budget are open between the levels.
-- The static drop at the RAMs, 22.5% against 2%, for the grid above.
+- The static drop at the RAMs, 3.7% on VDD and 5.0% on VSS against 2%,
+  with the core's M6 at its own pitch over the RAM row.
 - Clocks, sdc, constrained and exceptions have not passed on any build.
-- SLVT cells are 27.9% of the top's cells after the repairs, over the
+- SLVT cells are 26.2% of the top's cells after the repairs, over the
   specification's 25%.
 - The partitions are timed by their views, not flat.
