@@ -1516,8 +1516,8 @@ module tcb_tb;
       end
       "lanes": begin
         unit_gains = 1'b1;
-        foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 4 % 4;
-        frames_lanes = lane_error_counters;
+        foreach (lane_error_counters[l]) lane_error_counters[l] = 1'b1;
+        foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 4 % 4;
         plan.wide_lane[0] = 1'b1;
         plan.wide_lane[7] = 1'b1;
       end
