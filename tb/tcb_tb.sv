@@ -502,7 +502,7 @@ module tcb_tb;
     int value;
     value = offset_base;
     foreach (offset_plan[q]) if (q <= p) value = offset_plan[q];
-    return value;
+    return value > 29 ? 29 : value;
   endfunction
 
   function automatic int release_cycle(input int p);
@@ -1458,6 +1458,12 @@ module tcb_tb;
       end
     end
     $display("crossbar: two queues on one bank, the fewest cells binned from one queue %0d", fewest);
+
+    // A release offset of 31 acts as 29
+    q = period_now() + 3;
+    plan.set_traffic(q, q + 8, TRAFFIC_WORKLOAD);
+    change_offset(q, 31);
+    wait_cycle(release_cycle(q + 8) + HIST_FIRST + 28 + 2);
     finish_run();
   endtask
 
