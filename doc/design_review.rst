@@ -157,7 +157,7 @@ runs passed on all six runs at the commit that the README names.
        start disabled until their tables are loaded.
      - Early scan synthesis of ``tcb_port`` compared with the outline, and the
        floorplan check of placed utilization in CI.
-     - partly: outline from the cell area, 87.5 x 74.0 um
+     - fixed: outline from the routed cell area, 93.4 x 75.6 um at 58.2%
    * - S1
      - With a row cleared in the cycle it is read, the read and write ports of
        one RAM use one row at one edge, and the result depends on which of the

@@ -421,6 +421,14 @@ for 4,500 um2. At the specification's limit of 58% utilization that needs
 0.27 um. The outline is a little wider than square so that four partitions and
 three channels fill the width of the 2:1 top.
 
+The partition came out smaller than planned, at 14,700 cells and 3,509 um2
+after the scan swap, and the tree, the repairs and the hold buffers added
+10% by the final database. The floorplan therefore sizes the core for 58%
+of the routed area, 3,509 x 1.10 / 0.58 = 6,655 um2, at a height of 0.80 of
+the width. The built core is 91.26 x 73.44 um and the die 93.42 x 75.60 um,
+whose rows the routed cells fill to 58.2%. The flatter shape keeps the
+partition rows low enough that the band stays 52.4 um high in the 2:1 top.
+
 Inside a partition, lane data flows from the outer edge to the inner edge. The
 lane pins sit on the outer edge in four groups, lane 0 at the west, each with
 its word, frame flag and ``rx_clk``. The input registers and the elastic buffer

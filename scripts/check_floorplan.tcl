@@ -23,11 +23,14 @@ if {[env_var_exists_and_non_empty CHECK_FAULTS]} {
 # outline follows from the partitions and the bank row instead.
 set chain_target 4
 if {$level eq "tcb_port"} {
-  set utilization_target 58.0
+  # Placed cells stand at 58% less the growth that the tree and the
+  # repairs bring by routing
+  set growth 10
+  set utilization_target [expr {58.0 * 100 / (100 + $growth)}]
   set utilization_tolerance 2.0
   set top_layer M5
   set first_chain 0
-  set settings [list CORE_UTILIZATION [expr {int($utilization_target)}] SCAN_CHAINS $chain_target \
+  set settings [list CORE_UTILIZATION 58 CELL_GROWTH $growth SCAN_CHAINS $chain_target \
     MAX_ROUTING_LAYER $top_layer]
 } else {
   set utilization_target ""
@@ -66,7 +69,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "Check: %.1f um2 of cells in %.1f um2 of free core, %.1f%% utilization" $cell_area [expr {$core_area - $macro_area}] $utilization]
 if {$utilization_target ne "" && abs($utilization - $utilization_target) > $utilization_tolerance} {
-  dict lappend faults "utilization off its target" [format "%.1f%%, target %.0f%%" $utilization $utilization_target]
+  dict lappend faults "utilization off its target" [format "%.1f%%, target %.1f%%" $utilization $utilization_target]
 }
 
 # Top outline: 2:1, with narrow channels between the partitions of a row

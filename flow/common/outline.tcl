@@ -26,7 +26,9 @@ set site [[$db findMaster $::env(TAP_CELL_NAME)] getSite]
 set row_height [expr {2.0 * [$site getHeight] / $dbu}]
 set site_width [expr {2.0 * [$site getWidth] / $dbu}]
 
-set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION)}]
+# The clock tree, repairs and hold buffers add CELL_GROWTH percent to the
+# area after the scan swap, and the utilization target counts them
+set core_area [expr {$cell_area * (100.0 + $::env(CELL_GROWTH)) / $::env(CORE_UTILIZATION)}]
 set aspect $::env(CORE_ASPECT_RATIO)
 set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]

@@ -10,9 +10,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# Floorplan: 58% of the cell area after the scan swap, 96 by 81 in shape
+# Floorplan: 58% of the routed cell area. The first routed partition grew
+# 10% from the scan swap to the final database. The core is a little
+# flatter than the plan's 96 by 81, so that the band keeps 52 um.
 export CORE_UTILIZATION = 58
-export CORE_ASPECT_RATIO = 0.84
+export CELL_GROWTH = 10
+export CORE_ASPECT_RATIO = 0.80
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/outline.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/scan_swap.tcl
