@@ -173,6 +173,59 @@ puts [format "Clock delay: %d cells, partition registers at %.1f ps, top registe
   $added $target $top_mean]
 detailed_placement
 
+# Shift: the partitions' registers see scan_clk after their pin's arrival
+# plus their own latency in shift, which the functional view can't carry,
+# so the view step writes it beside the view. Delay cells ahead of the
+# mux's scan_clk input bring the top's registers to them, in shift alone.
+set stream [open $::env(PARTITION_VIEWS)/tcb_port_shift_latency.txt]
+if {![regexp {scan_clk ([0-9.]+)} [read $stream] match scan_inside]} {
+  error "Clock delay: no scan_clk latency beside the partition's views"
+}
+close $stream
+source [file join [file dirname [info script]] ../common/modes.tcl]
+set_mode shift
+
+proc scan_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene shift_slow -digits 6 $pin]
+  if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late]} {
+    error "Clock delay: no scan_clk arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc partition_scan_mean {block inside} {
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tcb_port"} {
+      set sum [expr {$sum + [scan_arrival [$inst getName]/scan_clk] + $inside}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+set scan_pin [$mux findITerm B1]
+set target [partition_scan_mean $block $scan_inside]
+set top_mean [mean_clock_arrival scan_clk shift_slow]
+puts [format "Clock delay: partition registers at %.1f ps in shift (%.1f ps inside), top registers at %.1f ps" \
+  $target $scan_inside $top_mean]
+set added 0
+while {$target - $top_mean > $::env(CLOCK_DELAY_TOLERANCE) && $added < 40} {
+  set cell [insert_buffer -load_pins [list [$mux getName]/B1] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+    -buffer_name scan_clock_delay -net_name scan_clock_delay_net]
+  set_dont_touch $cell
+  incr added
+  estimate_parasitics -placement
+  set target [partition_scan_mean $block $scan_inside]
+  set top_mean [mean_clock_arrival scan_clk shift_slow]
+}
+puts [format "Clock delay: %d cells in shift, partition registers at %.1f ps, top registers at %.1f ps" \
+  $added $target $top_mean]
+set_mode func
+detailed_placement
+
 # Hold repair may take the kit's delay cells here, which the dont-use
 # list bars with the other xp cells. Each lane input needs about 100 ps
 # at the fast corner before the partition's input registers, seven BUFx2

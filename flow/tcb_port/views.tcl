@@ -19,3 +19,18 @@ set_propagated_clock [all_clocks]
 set corner [lindex $::env(CORNERS) 0]
 write_timing_model -scene $corner $::env(VIEW_DIR)/tcb_port_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/tcb_port.lef
+
+# Register latency of scan_clk in shift, which the view of the functional
+# mode can't carry. The top's tree balances its own shift branch to it.
+if {$corner eq "slow"} {
+  read_spef -name final $::env(VIEW_SPEF)
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES) -spef final
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set latency [mean_clock_arrival scan_clk shift_slow]
+  set stream [open $::env(VIEW_DIR)/tcb_port_shift_latency.txt w]
+  puts $stream [format "scan_clk %.1f" $latency]
+  close $stream
+  puts [format "Views: scan_clk reaches the registers %.1f ps after its pin in shift" $latency]
+}
