@@ -54,9 +54,16 @@ set core_inputs [get_ports {rst bx_release bx_tag* cfg_in_data* cfg_in_valid cfg
 set_input_delay {*}$outside -max $core_outside $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 # scan_out is timed like them, since each chain ends on a core_clk register or is bounded as a hop below.
-set core_outputs [get_ports {cell_valid* cell_bx_parity* cell_data* cfg_in_ready cfg_out_data* cfg_out_valid scan_out*}]
+set core_outputs [get_ports {cfg_in_ready cfg_out_data* cfg_out_valid scan_out*}]
 set_output_delay {*}$outside -max $core_outside $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
+
+# The cell streams feed the top's queue logic, about 19 gates deep, which took 578 ps of the top's
+# 499, so we keep 25% of the period for the path from our register to the pin and give the top 75%.
+set stream_outside [expr {0.75 * $core_period}]
+set stream_outputs [get_ports {cell_valid* cell_bx_parity* cell_data*}]
+set_output_delay {*}$outside -max $stream_outside $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
 
 # Crossings of each lane
 # Every crossing is bounded from clock pin to data pin without clock latency, and its hold check is

@@ -33,10 +33,16 @@ modes = ["func"]
 input_ns = [0.0, 1.35]
 
 [[timing.port]]
-name = ["rst", "bx_*", "cfg_*", "cell_*", "scan_out*"]
+name = ["rst", "bx_*", "cfg_*", "scan_out*"]
 modes = ["func"]
 input_pct = [0, 60]
 output_pct = [0, 60]
+
+# The cell streams leave the top 75%, for its queue logic
+[[timing.port]]
+name = "cell_*"
+modes = ["func"]
+output_pct = [0, 75]
 
 [[timing.port]]
 name = ["lane_*", "rst", "bx_*", "cfg_*", "cell_*", "scan_in*", "scan_out*"]
