@@ -584,6 +584,17 @@ branch, not on a tree of their own, because read data goes straight into the
 bank's add stage. Port budgets count from the mean arrival at each level's
 registers, so the registers on port paths must also sit close to that mean.
 
+In ``shift`` the same holds for ``scan_clk``. It gets a tree of its own to
+the eight partition pins and the top's mux, and the placement's repairs must
+not buffer it as a long data net first, because a string of repeaters put
+the partitions' registers 450 to 600 ps behind the top's. The timing view of
+the partition is written in ``func`` and carries no ``scan_clk`` latency, so
+the step that writes the views also writes the partition's register latency
+in ``shift`` (282 ps at the slow corner), and delay buffers ahead of the
+top mux's ``scan_clk`` input would move the top's registers onto it. With the
+tree the top's registers already arrive 44 ps after the partitions', so none
+are needed.
+
 Each ``rx_clk_N`` reaches its partition pin over a few um of wire and drives
 about 600 registers of one lane's write side, well within 350 ps.
 
@@ -657,7 +668,7 @@ Level            Layer   Direction    Width, pitch per net    Use
 ===============  ======  ===========  ======================  =================================
 both             M1, M2  horizontal   0.018 um, 0.54 um       rails on every row
 both             M5      vertical     0.12 um, 5.4 um         straps, the partition's supply pins
-top              M5      vertical     0.12 um, 1.488 um       over each RAM, on its M4 pins
+top              M5      vertical     0.216 um, 0.744 um      over each RAM, on its M4 pins
 top              M6      horizontal   0.288 um, 8.64 um       over the whole die
 top              M6      horizontal   0.288 um, 4.32 um       over the RAM row
 top              M7      vertical     0.288 um, 8.64 um       the top's supply pins

@@ -19,6 +19,35 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.0 \
   -extend_to_boundary
+# Twice the M6 straps over the RAM row, between the die-wide ones. The
+# RAMs draw a third of the block's power in 4% of its area, and their
+# M4 pins reach the M7 straps only through the M6 straps above them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ram_bottom ""
+set ram_top ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_32x46"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set bottom [expr {double([$box yMin]) / $dbu}]
+  set top [expr {double([$box yMax]) / $dbu}]
+  if {$ram_bottom eq "" || $bottom < $ram_bottom} {
+    set ram_bottom $bottom
+  }
+  if {$ram_top eq "" || $top > $ram_top} {
+    set ram_top $top
+  }
+}
+set first [expr {int(ceil(($ram_bottom - 1.0 - 4.32) / 8.64))}]
+set last [expr {int(floor(($ram_top - 1.0 - 4.32) / 8.64))}]
+set ram_offset [expr {1.0 + 4.32 + 8.64 * $first}]
+puts [format "Grid: RAM row %.3f to %.3f um, %d more M6 straps from %.3f um" \
+  $ram_bottom $ram_top [expr {$last - $first + 1}] $ram_offset]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset $ram_offset \
+  -number_of_straps [expr {$last - $first + 1}]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,6 +62,9 @@ add_pdn_connect -grid partition -layers {M5 M6}
 # core's M6 out of the RAM's area and end short of every M7 strap.
 define_pdn_grid -name ram -voltage_domains CORE -macro -cells fakeregfile_32x46 \
   -halo {2 0 2 0}
-add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.488 -offset 0.5
+# The RAM draws its current through its M4 strips, and sign-off feeds it
+# at the middle of one strip, so each net gets a strap on either side of
+# the middle and every 0.744 um. Wide straps take four cuts to each strip.
+add_pdn_stripe -grid ram -layer M5 -width 0.216 -spacing 0.072 -pitch 0.744 -offset 0.556
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
