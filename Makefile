@@ -287,8 +287,9 @@ HOOKS_bassoon_tcb_2_4_floorplan_pdn = flow/bassoon_tcb/pdn.tcl
 HOOKS_bassoon_tcb_3_2_place_iop = flow/bassoon_tcb/pins.tcl
 HOOKS_bassoon_tcb_3_4_place_resized = flow/bassoon_tcb/port_buffers.tcl flow/common/test_ports.tcl
 HOOKS_bassoon_tcb_4_1_cts = flow/bassoon_tcb/pre_cts.tcl flow/bassoon_tcb/post_cts.tcl \
-  flow/common/pre_cts.tcl flow/common/wire_rc.tcl tools/tools.mk
+  flow/common/pre_cts.tcl flow/common/wire_rc.tcl tools/tools.mk $(PARTITION_VIEWS)/tcb_port_shift_latency.txt
 HOOKS_bassoon_tcb_5_1_grt = flow/common/wire_rc.tcl flow/common/modes.tcl
+HOOKS_bassoon_tcb_5_2_route = flow/bassoon_tcb/eco.tcl flow/common/modes.tcl
 PARTITION_VIEWS = $(bassoon_tcb_DIR)/views
 MACRO_LEFS_bassoon_tcb = $(PARTITION_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
@@ -297,7 +298,8 @@ views-tcb_port: $(PARTITION_VIEWS)/tcb_port.lef
 
 # The views come from the routed partition and its final extraction
 $(bassoon_tcb_DIR)/hash/views: $(tcb_port_RESULTS)/6_final.odb FORCE
-	$(call stamp,$(tcb_port_RESULTS)/6_final.odb $(tcb_port_RESULTS)/6_final.spef $(SDC_tcb_port) flow/tcb_port/views.tcl)
+	$(call stamp,$(tcb_port_RESULTS)/6_final.odb $(tcb_port_RESULTS)/6_final.spef $(SDC_tcb_port) $(SHIFT_SDC_tcb_port) \
+	  flow/tcb_port/views.tcl)
 
 $(PARTITION_VIEWS)/tcb_port.lef: $(bassoon_tcb_DIR)/hash/views
 	@mkdir -p $(@D)
@@ -614,3 +616,27 @@ test-own-checks:
 	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/missing.log 2>&1
 	grep -E "CHECK_PORT_SPEF: tests/cases/no_such.spef can't be read" $(TEST_OWN_DIR)/missing.log
 	@echo "Every own check fails on its bad input, as it must"
+
+# Sign-off: both levels from the committed files to GDS, the sign-off
+# command on each level, the partition first, then the project's own
+# scripts. Every step runs whatever failed before it, and the target
+# fails unless both levels give SIGNOFF PASS and every script passes.
+# RECORD=1 renews runs/signoff.csv from the runs.
+SIGNOFF_DIR = $(BUILD_DIR)/signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds-tcb_port views-tcb_port gds-bassoon_tcb
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=""; \
+	for level in tcb_port bassoon_tcb; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
+	    > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
+	  tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS ' || failed="$$failed $$level"; \
+	done; \
+	for check in scan-shift-tcb_port scan-shift-bassoon_tcb reset-x own-checks; do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 \
+	    && echo "$$check: PASS" || { echo "$$check: FAIL"; failed="$$failed $$check"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"

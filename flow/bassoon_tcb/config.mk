@@ -76,8 +76,12 @@ export CLOCK_DELAY_TOLERANCE = 20
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
-# Routing: the repairs at global route see both modes
+# Routing: the repairs at global route see both modes. Once routed,
+# thresholds follow the slack on the extracted wires, for the SLVT share
+# and the last setup misses.
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/modes.tcl
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
+export ECO_SETUP_MARGIN = 5
 
 # The final GDS takes in the routed partition's own
 export ADDITIONAL_GDS = $(WORK_HOME)/../../tcb_port/orfs/results/asap7/tcb_port/base/6_final.gds

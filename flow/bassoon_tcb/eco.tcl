@@ -1,0 +1,156 @@
+# Routed top: thresholds by slack on the extracted wires
+#
+# The repairs leave more SLVT cells than the specification's 25% allows.
+# SLVT cells with setup slack to spare go to LVT, and what still misses
+# setup afterwards gets faster thresholds. The kit's flavors of a cell
+# differ only in their implant layers, so the routing stays as it is.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] ../common/modes.tcl]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set_mode func
+
+# SLVT share, counted as the layout figures count it
+proc slvt_share {block} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match {DECAP*} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match {*_SL} [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
+proc output_slack {inst} {
+  set slack ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$value eq "" || $value eq "INF"} {
+      continue
+    }
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+proc swap_flavor {inst from to} {
+  set name [regsub "_ASAP7_75t_${from}\$" [[$inst getMaster] getName] "_ASAP7_75t_${to}"]
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+set start_slack [sta::worst_slack -max]
+set start_share [slvt_share $block]
+puts [format "ECO: setup %.1f ps, SLVT %.1f%% of the cells" $start_slack $start_share]
+
+# SLVT to LVT, the cells with most room first, no more than the share
+# asks for. A cell that then leaves its path under the margin goes back.
+proc slvt_cells {block} {
+  set cells 0
+  set slvt {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match {DECAP*} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match {*_SL} [$master getName]]} {
+      lappend slvt $inst
+    }
+  }
+  return [list $cells $slvt]
+}
+
+set share_target 23.5
+set keep_margin 15.0
+set least_slack 30.0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [slvt_cells $block] cells slvt
+  set excess [expr {[llength $slvt] - int($share_target * $cells / 100.0)}]
+  if {$excess <= 0} {
+    break
+  }
+  set candidates {}
+  foreach inst $slvt {
+    set slack [output_slack $inst]
+    if {$slack ne "" && $slack > $least_slack} {
+      lappend candidates [list $inst $slack]
+    }
+  }
+  set swapped {}
+  foreach item [lrange [lsort -real -decreasing -index 1 $candidates] 0 [expr {$excess - 1}]] {
+    set inst [lindex $item 0]
+    if {[swap_flavor $inst SL L]} {
+      lappend swapped $inst
+    }
+  }
+  set restored 0
+  foreach inst $swapped {
+    set slack [output_slack $inst]
+    if {$slack ne "" && $slack < $keep_margin && [swap_flavor $inst L SL]} {
+      incr restored
+    }
+  }
+  puts [format "ECO: round %d, %d cells to LVT, %d back, setup %.1f ps, SLVT %.1f%%" \
+    $round [llength $swapped] $restored [sta::worst_slack -max] [slvt_share $block]]
+}
+
+# Setup misses by faster thresholds alone. The repair's own threshold
+# swaps take every wire off the cells they touch, so the cells on each
+# path under the margin are swapped here, its slowest flavor first.
+proc speed_up {margin} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $margin] {
+    foreach pin [[$path_end path] pins] {
+      set pin_name [get_full_name $pin]
+      set slash [string last / $pin_name]
+      if {$slash < 0} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance for $pin_name in the database"
+      }
+      if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {[swap_flavor $inst R SL] || [swap_flavor $inst L SL]} {
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+
+for {set round 1} {$round <= 3 && [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {incr round} {
+  set count [speed_up $::env(ECO_SETUP_MARGIN)]
+  puts [format "ECO: %d cells to SLVT on the paths under %s ps, setup %.1f ps" \
+    $count $::env(ECO_SETUP_MARGIN) [sta::worst_slack -max]]
+  if {$count == 0} {
+    break
+  }
+}
+if {![design_is_routed]} {
+  error "ECO: the threshold swaps left nets unrouted"
+}
+puts [format "ECO: setup %.1f ps (was %.1f), hold %.1f ps, SLVT %.1f%% (was %.1f%%)" \
+  [sta::worst_slack -max] $start_slack [sta::worst_slack -min] [slvt_share $block] $start_share]
