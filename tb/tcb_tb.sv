@@ -15,6 +15,7 @@ package tcb_plan_pkg;
     TRAFFIC_THIRTY,
     TRAFFIC_BUSY,
     TRAFFIC_RANDOM,
+    TRAFFIC_WIDE,
     TRAFFIC_KINDS
   } traffic_e;
 
@@ -69,6 +70,7 @@ package tcb_plan_pkg;
 
     traffic_e traffic [int];
     bit lane_quiet [longint];
+    bit lane_mistagged [longint];
     bit spurious_flag [longint];
     int stop_from [LANES][$];
     int stop_to [LANES][$];
@@ -130,6 +132,11 @@ package tcb_plan_pkg;
 
     function void quiet(input int lane, input int first, input int final_period);
       for (int p = first; p <= final_period; p++) lane_quiet[key(lane, p, 0)] = 1'b1;
+    endfunction
+
+    // Tags that no release expects
+    function void mistag(input int lane, input int first, input int final_period);
+      for (int p = first; p <= final_period; p++) lane_mistagged[key(lane, p, 0)] = 1'b1;
     endfunction
 
     // Stop the lane clock from one word slot to another
@@ -200,6 +207,7 @@ package tcb_plan_pkg;
       kind = traffic.exists(frame_period) ? traffic[frame_period] : TRAFFIC_IDLE;
       if (lane_quiet.exists(key(lane, frame_period, 0))) kind = TRAFFIC_IDLE;
       tag = 4'(bx_number(frame_period));
+      if (lane_mistagged.exists(key(lane, frame_period, 0))) tag = tag + 4'd8;
 
       if (kind == TRAFFIC_IDLE) begin
         foreach (words[w]) words[w] = '0;
@@ -217,6 +225,7 @@ package tcb_plan_pkg;
           if (bank < 0) continue;
           if (count == j) count++;
           index = bank;
+          if (kind == TRAFFIC_WIDE) index = bank + 16 * ((j + frame_period) & 3);
           if (unit_energy(kind)) begin
             exponent = 0;
             mantissa = 1;
@@ -1303,6 +1312,73 @@ module tcb_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Partition details: table groups, lock, lane counters, ring after rst
+  // ---------------------------------------------------------------
+
+  // All four groups of partition 0's tables, in the columns that its lanes' cells use
+  task automatic load_wide_tables();
+    for (int l = 0; l < 4; l++) begin
+      for (int group = 0; group < 4; group++) begin
+        for (int j = 0; j < 9; j++) begin
+          int index;
+          index = 16 * group + (9 * l + j) % 16;
+          post(PACKET_WRITE, hop_of_partition(0), 64 * l + index, table_entry(l, index));
+        end
+      end
+    end
+    drain();
+  endtask
+
+  task automatic run_partition();
+    int q;
+    int data;
+    bit predicted;
+
+    // Lane 3 of partitions 1 to 7 sends tags that no release expects, so it stays in Align
+    // and no word that it drops may count as a frame. These lanes lead by one word more than
+    // the others, so that the cycles after word 7's slot see words 1 and 2 of their next
+    // frame, and the release moves one cycle later every four periods until one of those
+    // words comes into view in the slot itself.
+    q = period_now() + 3;
+    for (int lane = 7; lane < LANES; lane += 4) plan.mistag(lane, q, q + 17);
+    for (int step = 1; step <= 4; step++) change_offset(q + 4 * step - 3, offset_base + step);
+
+    load_wide_tables();
+    cfg_read(hop_of_partition(0), 12'h000, data, predicted);
+
+    // Cells of partition 0 index every table group, the other lanes send idle frames
+    q = period_now() + 3;
+    plan.set_traffic(q, q + 10, TRAFFIC_WIDE);
+    for (int lane = 4; lane < LANES; lane++) plan.quiet(lane, q, q + 10);
+
+    // Lane 0: flags on words 2 and 6 lose the lock, and exactly four good frames regain it
+    plan.spurious_flag[plan.key(0, q + 2, 2)] = 1'b1;
+    plan.spurious_flag[plan.key(0, q + 2, 6)] = 1'b1;
+
+    // Lane 3: clock stopped once the next header is sampled (MISSING)
+    plan.stop(3, q + 2, 1, q + 5, 0);
+
+    strobes_end_period = q + 10;
+    wait_cycle(release_cycle(q + 10) + HIST_FIRST + 28 + 40);
+    foreach (model.records[i]) begin
+      if (model.records[i].period >= q && !model.records[i].checked)
+        model.fail($sformatf("BX %0d of period %0d has no histogram", model.records[i].bx, model.records[i].period));
+    end
+    read_registers();
+
+    // rst with a read header as the last word that node 0 passed. No node may send a word
+    // again after rst, so the read of the same address in partition 4 gets its own gain.
+    if (gain_value[4] == gain_value[16]) model.stimulus("lanes 4 and 16 need different gains");
+    cfg_read(hop_of_partition(1), 12'h100, data, predicted);
+    pulse_reset(3);
+    read_check(hop_of_partition(4), 12'h100);
+
+    // Module sums are cleared by rst
+    for (int l = 0; l < 4; l++) read_check(hop_of_partition(0), 12'h120 + l);
+    report();
+  endtask
+
+  // ---------------------------------------------------------------
   // Settings by run, then the run itself
   // ---------------------------------------------------------------
 
@@ -1355,6 +1431,12 @@ module tcb_tb;
         foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 8 % 4;
         frames_lanes = lane_error_counters;
       end
+      "partition": begin
+        no_tables = 1'b1;
+        foreach (skew_words[l]) skew_words[l] = l > 3 && l % 4 == 3;
+        foreach (lane_error_counters[l]) lane_error_counters[l] = l < 4 || l % 4 == 3;
+        frames_lanes = lane_error_counters;
+      end
       default: ;
     endcase
 
@@ -1383,6 +1465,7 @@ module tcb_tb;
       "skew": run_skew();
       "resets": run_resets();
       "config": run_config();
+      "partition": run_partition();
       default: begin
         model.fail($sformatf("unknown run %s", test_name));
         report();
