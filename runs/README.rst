@@ -31,6 +31,9 @@ Run                               Level        Stage reached     WNS (ps)  TNS (
 ``top_first_route``, second       bassoon_tcb  final             -81.4     -3,888.2  met          520       0    8,724.7
 ``top_first_route``, third        bassoon_tcb  final             -18.1     -251.1    met          1,096     0    8,737.1
 ``top_first_route``, fourth       bassoon_tcb  final             -14.9     -120.1    met          397       0    8,638.9
+``top_closure``, partition        tcb_port     final             +16.4     0         met          21        0    3,868.5
+``top_closure``, first            bassoon_tcb  final             -27.7     -640.5    met          n/k       0    8,970.6
+``top_closure``, final            bassoon_tcb  final             +5.9      0         met          459       0    8,911.2
 ================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
 
 Area is the area of the placed standard cells, taps, end caps, fill and
