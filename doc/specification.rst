@@ -709,14 +709,25 @@ RAM row M7 to M6            1.5        6 crossings of two cuts (0.68 ohm)
 
 The RAMs set the top's grid, because they draw about a third of the block's
 power in 4% of its area. The worst total, 4.1 mV in the top, leaves room
-for the power estimate to be three times too low. These figures are estimates
-until the IR check runs on the routed levels with the workload's power.
+for the power estimate to be three times too low.
+
+The routed top draws 271 mW with the workload's activity, twice the sizing
+above, and sign-off feeds each RAM at the middle of one of its M4 strips
+rather than over all of them. The M4 from that point to the nearest strap
+and its cuts then dominate, so the RAM straps are 0.216 um wide with a pair
+on either side of the RAM's middle, four cuts to each strip. The top then
+drops 9.2 mV (1.31%) on VDD and 10.5 mV (1.50%) on VSS, at the RAMs of
+bank 15, and the partition 0.9 mV (0.13%).
 
 Idle power and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Idle power is budgeted in the clock plan. SLVT cells may be at most 25% of the
 cells of each level (the specification's limit). Synthesis mixes LVT, RVT and
-SLVT, and SLVT leaks most, so we use it only where a path needs it. The clock
+SLVT, and SLVT leaks most, so we use it only where a path needs it. The top's
+repairs leave about 29% SLVT, so once it is routed the SLVT cells with the
+most setup slack go to LVT until 23.5% remain, and the cells on paths with
+less than 5 ps of slack go to SLVT. The flavors share every shape but the
+implant, so the wires stay. The clock
 tree and the storage flops of the elastic buffers, tables and queues stay in
 LVT or RVT, which also keeps idle leakage down.
