@@ -11,12 +11,12 @@ a second review of the plan, and their fixes are now part of the
 specification, in the section named in each row.
 
 The tests are the runs of the top-level testbench (``workload``, ``idle``,
-``conflict``, ``skew``, ``resets`` and ``config``) and the synthesis and
+``conflict``, ``skew``, ``resets``, ``config`` and ``partition``) and the synthesis and
 placement runs recorded in ``runs/``. The lane_rx unit test
 (``make test-lane-rx``) covers R6, since the top-level bench cannot change the
 buffer depth, and the four-state reset test (``make reset-x``) covers R8's
 power-up case. A status names the run that shows the case covered; the bench
-runs passed on all six runs at the commit that the README names.
+runs passed on all seven runs at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
