@@ -524,7 +524,11 @@ define own_check
 	  exit $$status
 endef
 
-.PHONY: flat-timing layout-figures own-checks test-own-checks
+.PHONY: flat-timing layout-figures own-checks test-own-checks placement-legal-tcb_port placement-legal-bassoon_tcb
+placement-legal-tcb_port placement-legal-bassoon_tcb: placement-legal-%:
+	$(call own_check,placement_legal_$*,$(PNR_EXE),scripts/placement_legal.tcl,CHECK_ODB=$($*_RESULTS)/6_final.odb \
+	  CHECK_FAULTS=$(CHECK_FAULTS))
+
 flat-timing:
 	$(call own_check,flat_timing,$(STA_EXE),scripts/flat_timing.tcl,$(call own_design,bassoon_tcb) CHECK_MODES="func shift")
 
@@ -585,7 +589,7 @@ idle-power-tcb_port idle-power-bassoon_tcb: idle-power-%:
 
 # All of them on the routed top, with the partition's tree from its own pin
 # and the partition's power inside the top's RTL
-OWN_CHECKS = flat-timing gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb \
+OWN_CHECKS = placement-legal-bassoon_tcb flat-timing gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb \
   layout-figures activity-tcb_port idle-power-tcb_port activity-bassoon_tcb idle-power-bassoon_tcb
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -615,6 +619,9 @@ test-own-checks:
 	! $(MAKE) --no-print-directory gray-report-tcb_port PORT_SPEF=tests/cases/no_such.spef \
 	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/missing.log 2>&1
 	grep -E "CHECK_PORT_SPEF: tests/cases/no_such.spef can't be read" $(TEST_OWN_DIR)/missing.log
+	! $(MAKE) --no-print-directory placement-legal-bassoon_tcb CHECK_FAULTS=tests/cases/placement_faults.tcl \
+	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/placement_legal.log 2>&1
+	grep -E 'placement legal: FAIL' $(TEST_OWN_DIR)/placement_legal.log
 	@echo "Every own check fails on its bad input, as it must"
 
 # Sign-off: both levels from the committed files to GDS, the sign-off
