@@ -287,8 +287,9 @@ HOOKS_bassoon_tcb_2_4_floorplan_pdn = flow/bassoon_tcb/pdn.tcl
 HOOKS_bassoon_tcb_3_2_place_iop = flow/bassoon_tcb/pins.tcl
 HOOKS_bassoon_tcb_3_4_place_resized = flow/bassoon_tcb/port_buffers.tcl flow/common/test_ports.tcl
 HOOKS_bassoon_tcb_4_1_cts = flow/bassoon_tcb/pre_cts.tcl flow/bassoon_tcb/post_cts.tcl \
-  flow/common/pre_cts.tcl flow/common/wire_rc.tcl tools/tools.mk
+  flow/common/pre_cts.tcl flow/common/wire_rc.tcl tools/tools.mk $(PARTITION_VIEWS)/tcb_port_shift_latency.txt
 HOOKS_bassoon_tcb_5_1_grt = flow/common/wire_rc.tcl flow/common/modes.tcl
+HOOKS_bassoon_tcb_5_2_route = flow/bassoon_tcb/eco.tcl flow/common/modes.tcl
 PARTITION_VIEWS = $(bassoon_tcb_DIR)/views
 MACRO_LEFS_bassoon_tcb = $(PARTITION_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 
@@ -297,7 +298,8 @@ views-tcb_port: $(PARTITION_VIEWS)/tcb_port.lef
 
 # The views come from the routed partition and its final extraction
 $(bassoon_tcb_DIR)/hash/views: $(tcb_port_RESULTS)/6_final.odb FORCE
-	$(call stamp,$(tcb_port_RESULTS)/6_final.odb $(tcb_port_RESULTS)/6_final.spef $(SDC_tcb_port) flow/tcb_port/views.tcl)
+	$(call stamp,$(tcb_port_RESULTS)/6_final.odb $(tcb_port_RESULTS)/6_final.spef $(SDC_tcb_port) $(SHIFT_SDC_tcb_port) \
+	  flow/tcb_port/views.tcl)
 
 $(PARTITION_VIEWS)/tcb_port.lef: $(bassoon_tcb_DIR)/hash/views
 	@mkdir -p $(@D)
@@ -522,7 +524,11 @@ define own_check
 	  exit $$status
 endef
 
-.PHONY: flat-timing layout-figures own-checks test-own-checks
+.PHONY: flat-timing layout-figures own-checks test-own-checks placement-legal-tcb_port placement-legal-bassoon_tcb
+placement-legal-tcb_port placement-legal-bassoon_tcb: placement-legal-%:
+	$(call own_check,placement_legal_$*,$(PNR_EXE),scripts/placement_legal.tcl,CHECK_ODB=$($*_RESULTS)/6_final.odb \
+	  CHECK_FAULTS=$(CHECK_FAULTS))
+
 flat-timing:
 	$(call own_check,flat_timing,$(STA_EXE),scripts/flat_timing.tcl,$(call own_design,bassoon_tcb) CHECK_MODES="func shift")
 
@@ -583,7 +589,7 @@ idle-power-tcb_port idle-power-bassoon_tcb: idle-power-%:
 
 # All of them on the routed top, with the partition's tree from its own pin
 # and the partition's power inside the top's RTL
-OWN_CHECKS = flat-timing gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb \
+OWN_CHECKS = placement-legal-bassoon_tcb flat-timing gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb \
   layout-figures activity-tcb_port idle-power-tcb_port activity-bassoon_tcb idle-power-bassoon_tcb
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -613,4 +619,31 @@ test-own-checks:
 	! $(MAKE) --no-print-directory gray-report-tcb_port PORT_SPEF=tests/cases/no_such.spef \
 	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/missing.log 2>&1
 	grep -E "CHECK_PORT_SPEF: tests/cases/no_such.spef can't be read" $(TEST_OWN_DIR)/missing.log
+	! $(MAKE) --no-print-directory placement-legal-bassoon_tcb CHECK_FAULTS=tests/cases/placement_faults.tcl \
+	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/placement_legal.log 2>&1
+	grep -E 'placement legal: FAIL' $(TEST_OWN_DIR)/placement_legal.log
 	@echo "Every own check fails on its bad input, as it must"
+
+# Sign-off: both levels from the committed files to GDS, the sign-off
+# command on each level, the partition first, then the project's own
+# scripts. Every step runs whatever failed before it, and the target
+# fails unless both levels give SIGNOFF PASS and every script passes.
+# RECORD=1 renews runs/signoff.csv from the runs.
+SIGNOFF_DIR = $(BUILD_DIR)/signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory gds-tcb_port views-tcb_port gds-bassoon_tcb
+	@mkdir -p $(SIGNOFF_DIR)
+	@failed=""; \
+	for level in tcb_port bassoon_tcb; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
+	    > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
+	  tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS ' || failed="$$failed $$level"; \
+	done; \
+	for check in scan-shift-tcb_port scan-shift-bassoon_tcb reset-x own-checks; do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 \
+	    && echo "$$check: PASS" || { echo "$$check: FAIL"; failed="$$failed $$check"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"

@@ -11,12 +11,12 @@ a second review of the plan, and their fixes are now part of the
 specification, in the section named in each row.
 
 The tests are the runs of the top-level testbench (``workload``, ``idle``,
-``conflict``, ``skew``, ``resets`` and ``config``) and the synthesis and
+``conflict``, ``skew``, ``resets``, ``config`` and ``partition``) and the synthesis and
 placement runs recorded in ``runs/``. The lane_rx unit test
 (``make test-lane-rx``) covers R6, since the top-level bench cannot change the
 buffer depth, and the four-state reset test (``make reset-x``) covers R8's
 power-up case. A status names the run that shows the case covered; the bench
-runs passed on all six runs at the commit that the README names.
+runs passed on all seven runs at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ runs passed on all six runs at the commit that the README names.
        start disabled until their tables are loaded.
      - Early scan synthesis of ``tcb_port`` compared with the outline, and the
        floorplan check of placed utilization in CI.
-     - partly: outline from the cell area, 87.5 x 74.0 um
+     - fixed: outline from the routed cell area, 93.4 x 75.6 um at 58.2%
    * - S1
      - With a row cleared in the cycle it is read, the read and write ports of
        one RAM use one row at one edge, and the result depends on which of the

@@ -421,6 +421,14 @@ for 4,500 um2. At the specification's limit of 58% utilization that needs
 0.27 um. The outline is a little wider than square so that four partitions and
 three channels fill the width of the 2:1 top.
 
+The partition came out smaller than planned, at 14,700 cells and 3,509 um2
+after the scan swap, and the tree, the repairs and the hold buffers added
+10% by the final database. The floorplan therefore sizes the core for 58%
+of the routed area, 3,509 x 1.10 / 0.58 = 6,655 um2, at a height of 0.80 of
+the width. The built core is 91.26 x 73.44 um and the die 93.42 x 75.60 um,
+whose rows the routed cells fill to 58.2%. The flatter shape keeps the
+partition rows low enough that the band stays 52.4 um high in the 2:1 top.
+
 Inside a partition, lane data flows from the outer edge to the inner edge. The
 lane pins sit on the outer edge in four groups, lane 0 at the west, each with
 its word, frame flag and ``rx_clk``. The input registers and the elastic buffer
@@ -576,6 +584,17 @@ branch, not on a tree of their own, because read data goes straight into the
 bank's add stage. Port budgets count from the mean arrival at each level's
 registers, so the registers on port paths must also sit close to that mean.
 
+In ``shift`` the same holds for ``scan_clk``. It gets a tree of its own to
+the eight partition pins and the top's mux, and the placement's repairs must
+not buffer it as a long data net first, because a string of repeaters put
+the partitions' registers 450 to 600 ps behind the top's. The timing view of
+the partition is written in ``func`` and carries no ``scan_clk`` latency, so
+the step that writes the views also writes the partition's register latency
+in ``shift`` (282 ps at the slow corner), and delay buffers ahead of the
+top mux's ``scan_clk`` input would move the top's registers onto it. With the
+tree the top's registers already arrive 44 ps after the partitions', so none
+are needed.
+
 Each ``rx_clk_N`` reaches its partition pin over a few um of wire and drives
 about 600 registers of one lane's write side, well within 350 ps.
 
@@ -649,7 +668,7 @@ Level            Layer   Direction    Width, pitch per net    Use
 ===============  ======  ===========  ======================  =================================
 both             M1, M2  horizontal   0.018 um, 0.54 um       rails on every row
 both             M5      vertical     0.12 um, 5.4 um         straps, the partition's supply pins
-top              M5      vertical     0.12 um, 1.488 um       over each RAM, on its M4 pins
+top              M5      vertical     0.216 um, 0.744 um      over each RAM, on its M4 pins
 top              M6      horizontal   0.288 um, 8.64 um       over the whole die
 top              M6      horizontal   0.288 um, 4.32 um       over the RAM row
 top              M7      vertical     0.288 um, 8.64 um       the top's supply pins
@@ -690,14 +709,25 @@ RAM row M7 to M6            1.5        6 crossings of two cuts (0.68 ohm)
 
 The RAMs set the top's grid, because they draw about a third of the block's
 power in 4% of its area. The worst total, 4.1 mV in the top, leaves room
-for the power estimate to be three times too low. These figures are estimates
-until the IR check runs on the routed levels with the workload's power.
+for the power estimate to be three times too low.
+
+The routed top draws 271 mW with the workload's activity, twice the sizing
+above, and sign-off feeds each RAM at the middle of one of its M4 strips
+rather than over all of them. The M4 from that point to the nearest strap
+and its cuts then dominate, so the RAM straps are 0.216 um wide with a pair
+on either side of the RAM's middle, four cuts to each strip. The top then
+drops 9.2 mV (1.31%) on VDD and 10.5 mV (1.50%) on VSS, at the RAMs of
+bank 15, and the partition 0.9 mV (0.13%).
 
 Idle power and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Idle power is budgeted in the clock plan. SLVT cells may be at most 25% of the
 cells of each level (the specification's limit). Synthesis mixes LVT, RVT and
-SLVT, and SLVT leaks most, so we use it only where a path needs it. The clock
+SLVT, and SLVT leaks most, so we use it only where a path needs it. The top's
+repairs leave about 29% SLVT, so once it is routed the SLVT cells with the
+most setup slack go to LVT until 23.5% remain, and the cells on paths with
+less than 5 ps of slack go to SLVT. The flavors share every shape but the
+implant, so the wires stay. The clock
 tree and the storage flops of the elastic buffers, tables and queues stay in
 LVT or RVT, which also keeps idle leakage down.

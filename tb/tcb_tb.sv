@@ -15,8 +15,9 @@ package tcb_plan_pkg;
     TRAFFIC_THIRTY,
     TRAFFIC_BUSY,
     TRAFFIC_RANDOM,
-    TRAFFIC_KINDS,
     TRAFFIC_WIDE,
+    TRAFFIC_KINDS,
+    TRAFFIC_UPPER,
     TRAFFIC_ROW27,
     TRAFFIC_HOT,
     TRAFFIC_PAIRS_EVEN,
@@ -64,7 +65,7 @@ package tcb_plan_pkg;
 
   function automatic bit unit_energy(input traffic_e kind);
     return kind inside {TRAFFIC_HOT1, TRAFFIC_HOT2, TRAFFIC_HOT4, TRAFFIC_LATE_HEAVY, TRAFFIC_THIRTY,
-                        TRAFFIC_BUSY, TRAFFIC_RANDOM, TRAFFIC_WIDE, TRAFFIC_PAIRS_EVEN, TRAFFIC_PAIRS_ODD};
+                        TRAFFIC_BUSY, TRAFFIC_RANDOM, TRAFFIC_UPPER, TRAFFIC_PAIRS_EVEN, TRAFFIC_PAIRS_ODD};
   endfunction
 
   // Period p owns the strobe at the first strobe cycle + 30p
@@ -75,9 +76,10 @@ package tcb_plan_pkg;
 
     traffic_e traffic [int];
     bit lane_quiet [longint];
+    bit lane_mistagged [longint];
     bit spurious_flag [longint];
     bit unflagged [longint];
-    bit wide_lane [LANES];
+    bit upper_lane [LANES];
     int shuffle_number [int];
     int stop_from [LANES][$];
     int stop_to [LANES][$];
@@ -139,6 +141,11 @@ package tcb_plan_pkg;
 
     function void quiet(input int lane, input int first, input int final_period);
       for (int p = first; p <= final_period; p++) lane_quiet[key(lane, p, 0)] = 1'b1;
+    endfunction
+
+    // Tags that no release expects
+    function void mistag(input int lane, input int first, input int final_period);
+      for (int p = first; p <= final_period; p++) lane_mistagged[key(lane, p, 0)] = 1'b1;
     endfunction
 
     // Stop the lane clock from one word slot to another
@@ -210,7 +217,7 @@ package tcb_plan_pkg;
           shuffle_banks(frame_period);
           return random_banks[9 * lane + j];
         end
-        TRAFFIC_WIDE: return wide_lane[lane] ? (9 * frame_period + 9 * lane + j) % 16 : (9 * lane + j) % 16;
+        TRAFFIC_UPPER: return upper_lane[lane] ? (9 * frame_period + 9 * lane + j) % 16 : (9 * lane + j) % 16;
         TRAFFIC_ROW27: return (lane >= 16 && lane % 2 == 0 && j < 2) ? (9 * lane + 1 - j) % 16 : (9 * lane + j) % 16;
         TRAFFIC_HOT: return lane / 2 < 8 ? lane / 2 * 2 : lane / 2 * 2 - 15;
         TRAFFIC_PAIRS_EVEN: return lane / 2 % 8 * 2;
@@ -220,10 +227,10 @@ package tcb_plan_pkg;
       endcase
     endfunction
 
-    // Table entry of cell j. The wide lanes walk entries 16 to 63, one set of 48 every six
+    // Table entry of cell j. The upper lanes walk entries 16 to 63, one set of 48 every six
     // periods, and cell 0 of an even lane takes entry 63, whose row is 27 (see the crossbar run).
     function int index_of(input traffic_e kind, input int lane, input int j, input int frame_period, input int bank);
-      if (kind == TRAFFIC_WIDE && wide_lane[lane]) return 16 + (9 * frame_period + 9 * lane + j) % 48;
+      if (kind == TRAFFIC_UPPER && upper_lane[lane]) return 16 + (9 * frame_period + 9 * lane + j) % 48;
       if (kind == TRAFFIC_ROW27 && lane % 2 == 0 && j == 0) return 63;
       return bank;
     endfunction
@@ -241,6 +248,7 @@ package tcb_plan_pkg;
       kind = traffic.exists(frame_period) ? traffic[frame_period] : TRAFFIC_IDLE;
       if (lane_quiet.exists(key(lane, frame_period, 0))) kind = TRAFFIC_IDLE;
       tag = 4'(bx_number(frame_period));
+      if (lane_mistagged.exists(key(lane, frame_period, 0))) tag = tag + 4'd8;
 
       if (kind == TRAFFIC_IDLE) begin
         foreach (words[w]) words[w] = '0;
@@ -258,6 +266,7 @@ package tcb_plan_pkg;
           if (bank < 0) continue;
           if (count == j) count++;
           index = index_of(kind, lane, j, frame_period, bank);
+          if (kind == TRAFFIC_WIDE) index = bank + 16 * ((j + frame_period) & 3);
           if (unit_energy(kind)) begin
             exponent = 0;
             mantissa = 1;
@@ -1344,15 +1353,82 @@ module tcb_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Partition details: table groups, lock, lane counters, ring after rst
+  // ---------------------------------------------------------------
+
+  // All four groups of partition 0's tables, in the columns that its lanes' cells use
+  task automatic load_wide_tables();
+    for (int l = 0; l < 4; l++) begin
+      for (int group = 0; group < 4; group++) begin
+        for (int j = 0; j < 9; j++) begin
+          int index;
+          index = 16 * group + (9 * l + j) % 16;
+          post(PACKET_WRITE, hop_of_partition(0), 64 * l + index, table_entry(l, index));
+        end
+      end
+    end
+    drain();
+  endtask
+
+  task automatic run_partition();
+    int q;
+    int data;
+    bit predicted;
+
+    // Lane 3 of partitions 1 to 7 sends tags that no release expects, so it stays in Align
+    // and no word that it drops may count as a frame. These lanes lead by one word more than
+    // the others, so that the cycles after word 7's slot see words 1 and 2 of their next
+    // frame, and the release moves one cycle later every four periods until one of those
+    // words comes into view in the slot itself.
+    q = period_now() + 3;
+    for (int lane = 7; lane < LANES; lane += 4) plan.mistag(lane, q, q + 17);
+    for (int step = 1; step <= 4; step++) change_offset(q + 4 * step - 3, offset_base + step);
+
+    load_wide_tables();
+    cfg_read(hop_of_partition(0), 12'h000, data, predicted);
+
+    // Cells of partition 0 index every table group, the other lanes send idle frames
+    q = period_now() + 3;
+    plan.set_traffic(q, q + 10, TRAFFIC_WIDE);
+    for (int lane = 4; lane < LANES; lane++) plan.quiet(lane, q, q + 10);
+
+    // Lane 0: flags on words 2 and 6 lose the lock, and exactly four good frames regain it
+    plan.spurious_flag[plan.key(0, q + 2, 2)] = 1'b1;
+    plan.spurious_flag[plan.key(0, q + 2, 6)] = 1'b1;
+
+    // Lane 3: clock stopped once the next header is sampled (MISSING)
+    plan.stop(3, q + 2, 1, q + 5, 0);
+
+    strobes_end_period = q + 10;
+    wait_cycle(release_cycle(q + 10) + HIST_FIRST + 28 + 40);
+    foreach (model.records[i]) begin
+      if (model.records[i].period >= q && !model.records[i].checked)
+        model.fail($sformatf("BX %0d of period %0d has no histogram", model.records[i].bx, model.records[i].period));
+    end
+    read_registers();
+
+    // rst with a read header as the last word that node 0 passed. No node may send a word
+    // again after rst, so the read of the same address in partition 4 gets its own gain.
+    if (gain_value[4] == gain_value[16]) model.stimulus("lanes 4 and 16 need different gains");
+    cfg_read(hop_of_partition(1), 12'h100, data, predicted);
+    pulse_reset(3);
+    read_check(hop_of_partition(4), 12'h100);
+
+    // Module sums are cleared by rst
+    for (int l = 0; l < 4; l++) read_check(hop_of_partition(0), 12'h120 + l);
+    report();
+  endtask
+
+  // ---------------------------------------------------------------
   // Lane faults on every lane, and the upper table entries
   // ---------------------------------------------------------------
 
-  // Entries 16 to 63 of the wide lanes, from the standard table or its complement. The
+  // Entries 16 to 63 of the upper lanes, from the standard table or its complement. The
   // complement's rows 28 to 31 mask their cells. Lanes 0 and 7 sit in both pipes and in both
   // lane positions of a pipe.
-  task automatic load_wide(input bit complement);
+  task automatic load_upper(input bit complement);
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!plan.wide_lane[lane]) continue;
+      if (!plan.upper_lane[lane]) continue;
       for (int index = 16; index < ENTRIES; index++)
         post(PACKET_WRITE, hop_of_partition(lane / 4), 64 * (lane % 4) + index,
              table_entry(lane, index) ^ (complement ? 9'h1ff : 9'h000));
@@ -1378,10 +1454,10 @@ module tcb_tb;
     // Upper entries, each with both values of every bit, six BXs a table. Some BXs of these
     // tables can drop a cell, so they are judged by counts.
     for (int complement = 0; complement < 2; complement++) begin
-      load_wide(complement[0]);
+      load_upper(complement[0]);
       p = period_now() + 3;
       if (p < q + 17) p = q + 17;
-      plan.set_traffic(p, p + 5, TRAFFIC_WIDE);
+      plan.set_traffic(p, p + 5, TRAFFIC_UPPER);
       for (int k = p; k <= p + 5; k++) model.period_mode[k] = CHECK_IDENTITY;
       wait_cycle(release_cycle(p + 5) + 32);
     end
@@ -1520,12 +1596,18 @@ module tcb_tb;
         foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 8 % 4;
         frames_lanes = lane_error_counters;
       end
+      "partition": begin
+        no_tables = 1'b1;
+        foreach (skew_words[l]) skew_words[l] = l > 3 && l % 4 == 3;
+        foreach (lane_error_counters[l]) lane_error_counters[l] = l < 4 || l % 4 == 3;
+        frames_lanes = lane_error_counters;
+      end
       "lanes": begin
         unit_gains = 1'b1;
         foreach (lane_error_counters[l]) lane_error_counters[l] = 1'b1;
         foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 4 % 4;
-        plan.wide_lane[0] = 1'b1;
-        plan.wide_lane[7] = 1'b1;
+        plan.upper_lane[0] = 1'b1;
+        plan.upper_lane[7] = 1'b1;
       end
       "crossbar": begin
         unit_gains = 1'b1;
@@ -1559,6 +1641,7 @@ module tcb_tb;
       "skew": run_skew();
       "resets": run_resets();
       "config": run_config();
+      "partition": run_partition();
       "lanes": run_lanes();
       "crossbar": run_crossbar();
       default: begin
