@@ -637,7 +637,7 @@ signoff:
 	@failed=""; \
 	for level in tcb_port bassoon_tcb; do \
 	  signoff run signoff/$$level.toml -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
-	    > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	    > $(SIGNOFF_DIR)/$$level.log 2>&1 || true; \
 	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
 	  tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS ' || failed="$$failed $$level"; \
 	done; \
