@@ -1,4 +1,20 @@
 name,figure,value
+bassoon_tcb,bench_cells_per_bx,288
+bassoon_tcb,bench_latency_cycles,76
+bassoon_tcb,bench_load_end_ns,3468
+bassoon_tcb,bench_load_start_ns,2869
+bassoon_tcb,cell_area_um2,8911.21
+bassoon_tcb,core_area_um2,89983
+bassoon_tcb,die_area_um2,89983
+bassoon_tcb,excepted_endpoints,0
+bassoon_tcb,exceptions,7
+bassoon_tcb,hold_slack_ns,0.0093
+bassoon_tcb,period_ns,0.8316
+bassoon_tcb,power_mw,282.738
+bassoon_tcb,setup_slack_ns,0.01388
+bassoon_tcb,synth_cells,36789
+bassoon_tcb,timed_endpoints,32982
+bassoon_tcb,wire_length_um,650567
 tcb_port,bench_cells_per_bx,288
 tcb_port,bench_latency_cycles,76
 tcb_port,bench_load_end_ns,3468

@@ -10,52 +10,71 @@ bits per cycle over 28 cycles. It is built as eight hardened port partitions
 (`tcb_port`) and a top (`bassoon_tcb`) with a 16x16 crossbar, 16 accumulator
 banks and 32 `fakeregfile_32x46` SRAM macros.
 
-<img src="runs/bassoon_tcb_routed.png" width="480" alt="Routed top level, build of 067b90e">
+<img src="runs/bassoon_tcb_routed.png" width="480" alt="Routed top level, build of 417facc">
 
 Status
 ------
 
-The design is **not signed off**. Both levels are routed to GDS and each has
-had one whole `signoff` run; every miss stands in `signoff/pending` with its
-figure. The table gives each target against its best measured figure, with
-the run that made it (records in `runs/`) and the commit it was built from.
-Figures of the top rest on the RAM's typical-only timing view, so they are
-estimates.
+The design is **not signed off**. `make signoff` ran from a clean checkout
+of 95b1fbd (`runs/whole_signoff.rst`). The partition `tcb_port` gives
+SIGNOFF PASS. The top passes 26 checks and fails one, placement, whose
+legality checker stops with an internal range error on the top's database
+and gives no verdict. That is listed as a tool fault, and the flow's own
+placement check stands in and passes. The top's mutants, open in that run,
+are caught 30 of 30 by the testbench runs merged since. Idle power misses
+its target at both levels. Every miss stands in `signoff/pending` with its
+figure. The RTL is frozen at dd3bde2: no later commit changes `rtl/`, and
+the outlines below join the limits with it.
+
+| Level | Die | Core | Outline rule |
+|---|---|---|---|
+| `tcb_port` | 93.42 x 75.60 um | 91.26 x 73.44 um | 58% of the routed cell area, 0.80 high for its width |
+| `bassoon_tcb` | 424.008 x 212.22 um | the die | the bank row's width, 2:1 |
+
+The table gives each target against its measured figure, with the run that
+made it (records in `runs/`) and the commit whose files built the layout.
+Figures of the top rest on the RAM's typical-only timing view and on the
+partition's timing views, so they are estimates.
 
 | Target (specification's limit) | Measured | Run, commit | State |
 |---|---|---|---|
-| cells binned per BX at full load, at least 288 | 288 | bench `workload`, dd3bde2 | met |
-| first buffer word to last histogram word, at most 80 cycles | 76 | bench `workload`, dd3bde2 | met |
-| bench runs (6) on the RTL | 6 pass | `signoff --only bench`, dd3bde2 | met |
-| `tcb_port` placed netlist equal to the RTL | proved in 13 s | `make equivalence-tcb_port`, dd3bde2 | met |
-| `tcb_port` setup, func, slow corner | +29.6 ps | `port_first_signoff`, 673e781 | met |
-| `tcb_port` hold, both modes, fast corner | +7.4 ps | `port_first_signoff`, 673e781 | met |
-| `tcb_port` core_clk insertion at most 350 ps, skew at most 80 ps | 293 ps, 26.8 ps | `port_first_signoff`, 673e781 | met |
-| `tcb_port` rx_clk insertion at most 350 ps | 216 ps | `port_first_route`, 673e781 | met |
-| `tcb_port` static IR drop at most 1% | 0.12% | `port_first_signoff`, 673e781 | met |
-| `tcb_port` router DRC, LVS | 0 markers, LVS pass | `port_first_signoff`, 673e781 | met |
-| `bassoon_tcb` setup, func, slow corner | -81.4 ps | `top_first_route`, second build (067b90e) | missed |
-| `bassoon_tcb` hold, both modes | met | `top_first_route`, 067b90e | met |
-| core_clk insertion from the top root at most 595 ps | 582.2 ps | `top_own_checks`, c70beb7 | met |
-| `bassoon_tcb` router DRC | 0 markers | `top_first_route`, 067b90e | met |
-| standard-cell idle power at most 15% of full load | 39.3% | `top_own_checks`, routed top of c70beb7 | missed |
-| SLVT at most 25% of cells | 10.9% block, 27.9% top's own, 2.8% partition | `top_own_checks`, c70beb7 | top's own cells missed |
-| partition utilization 58% | 58% floorplan, 63.9% routed | `top_own_checks`, c70beb7 | missed when routed |
-| channels between partitions at most 12 um | 11.77 um | `top_first_route`, 067b90e | met |
-| top cells, planned ceiling 34,000 | 36,789 after synthesis | CI synthesis, 7302696 | missed |
-| mutants caught, at least 85% of 30 and 70% of 20 in control logic | 83.3% and 70% (partition), 83.3% and 75% (top) | `signoff --only mutants`, dd3bde2 | missed (30-mutant draw) |
-| Gray pointer bits at most 800 ps, spread at most 250 ps | 155.9 ps, 37.8 ps | `top_own_checks`, top flow c70beb7 | met |
-| flat timing across the hierarchy, both corners and modes | func setup -17.9 ps, shift hold -178.7 ps | `top_own_checks`, c70beb7 | missed |
-| core_clk skew inside a partition at most 80 ps, across a boundary at most 100 ps | 24.6 ps, 16.9 ps | `top_own_checks`, c70beb7 | met |
-| static IR drop of the top at most 2% | 22.5% (VDD) at the RAM row | `top_first_route`, whole sign-off | missed |
-| scan chains shift through | 4 of 4 (partition), 36 of 36 (top) | `scan_shift_and_reset`, 5cfccc3 | met |
+| cells binned per BX at full load, at least 288 | 288 | bench `workload`, partition's whole run, 9ae907a | met |
+| first buffer word to last histogram word, at most 80 cycles | 76 | bench `workload`, 9ae907a | met |
+| bench runs (7) on the RTL and the partition's netlists | 7 pass, gate level 14 of 14 items | partition's whole run, 9ae907a | met |
+| `tcb_port` whole sign-off | SIGNOFF PASS, 26 checks (25 in the clean clone, lock N/A) | partition's whole run, 9ae907a; `make signoff`, 95b1fbd | met |
+| `bassoon_tcb` whole sign-off | 26 passed, placement failed (tool fault), mutants open | `make signoff`, 95b1fbd | open |
+| `tcb_port` setup, func, slow corner | +18.0 ps | partition's whole run, 9ae907a | met |
+| `tcb_port` hold, both modes, fast corner | +5.8 ps | partition's whole run, 9ae907a | met |
+| `tcb_port` mutants, 85% of 30 and 70% of 20 in control logic | 93.3% and 95% | partition's whole run, 9ae907a | met |
+| `tcb_port` coverage, 90% of lines and branches | 100% and 99.4% | partition's whole run, 9ae907a | met |
+| `tcb_port` static IR drop at most 1% | 0.13% | partition's whole run, 9ae907a | met |
+| `tcb_port` core_clk insertion at most 350 ps, skew at most 80 ps | 249.0 ps, 21.7 ps | `make clock-report-bassoon_tcb`, 417facc | met |
+| partition utilization 58% | 58.2% routed | partition's whole run, 9ae907a | met |
+| `bassoon_tcb` setup, func, slow corner | +13.9 ps | `signoff --only slack`, `top_closure`, 417facc | met |
+| `bassoon_tcb` hold, both modes | +9.3 ps | `signoff --only slack`, `top_closure`, 417facc | met |
+| static IR drop of the top at most 2% | 1.31% VDD, 1.50% VSS | `signoff --only power,ir`, `top_closure`, 417facc | met |
+| flat timing across the hierarchy, both corners and modes | setup +5.9 ps, no group under 0 | `make flat-timing`, 417facc | met |
+| core_clk insertion from the top root at most 595 ps | 529.0 ps | `make clock-report-bassoon_tcb`, 417facc | met |
+| core_clk skew across a boundary at most 100 ps | 72.5 ps | `make clock-report-bassoon_tcb`, 417facc | met |
+| Gray pointer bits at most 800 ps, spread at most 250 ps | 182.5 ps, 25.9 ps | `make gray-report-bassoon_tcb`, 417facc | met |
+| SLVT at most 25% of cells | 23.5% top's own, 2.7% partition, 9.6% block | `make layout-figures`, 417facc | met |
+| channels between partitions at most 12 um | 11.988 um | `make layout-figures`, 417facc | met |
+| standard-cell idle power at most 15% of full load | 38.7% block, 44.4% partition | `make idle-power-bassoon_tcb`, `make idle-power-tcb_port`, 417facc | missed |
+| `bassoon_tcb` mutants, 85% of 30 and 70% of 20 in control logic | 100% and 95% | testbench runs `lanes` and `crossbar`, cfab133 | met |
+| `bassoon_tcb` coverage, 90% of lines and branches | 99.8% and 99.2% | cfab133 | met |
+| `bassoon_tcb` DRC, LVS, equivalence, gate-level runs, clocks and constraints | all pass | `make signoff`, 95b1fbd | met |
+| top cells, planned ceiling 34,000 | 36,789 after synthesis | CI synthesis, 7302696 | missed (sign-off's size check passes at 1.5 times) |
+| `bassoon_tcb` legal placement (sign-off's check stops with an internal error: a tool fault, open) | all 143,094 placed instances legal | `make placement-legal-bassoon_tcb`, own check standing in, 417facc | open (tool) |
+| scan chains shift through | 4 of 4 (partition), 36 of 36 (top, 63,660 flops) | `make scan-shift-LEVEL` after `make signoff`, 95b1fbd | met |
+| no control output unknown after reset (four-state) | pass | `make reset-x` after `make signoff`, 95b1fbd | met |
 
-
-
-The RTL is not frozen yet, so coverage has not been measured. The own
-checks (`make own-checks`) ran on the third build of the routed top, from
-its own build folder; `runs/top_own_checks.rst` gives their figures.
-
+The own checks (`make own-checks`) ran on the build of 417facc, which the
+clean checkout of 95b1fbd rebuilt identically: `runs/top_closure.rst` gives
+their figures with the causes and fixes of the last misses. The crossbar run
+rests on five table orders picked from 51 that the crossbar model bins whole;
+ten of those 51 lose a cell in the design, so the design's queues and the
+model differ in timing and the choice of orders may need renewing after any
+change there (`tb/README.rst`).
 
 Documents
 ---------
@@ -87,7 +106,17 @@ The test command, which CI runs on every landing, is
 
     bash .ci/run
 
-It runs `signoff run --only lock,design,bench` at both levels, the flow of
-`tcb_port` through global placement with its flow, floorplan and scan checks,
-the equivalence check of that netlist against the RTL, and `signoff run
---early` on both levels.
+It runs `signoff run --only lock,design,bench,coverage` at both levels, the
+mutants of both, the flow of `tcb_port` through global placement with its
+flow, floorplan and scan checks, the equivalence check of that netlist
+against the RTL, and `signoff run --early` on both levels.
+
+Sign-off runs outside CI:
+
+    make signoff THREADS=8 RECORD=1
+
+It builds both levels from the committed files to GDS, including the top's
+threshold ECO after its detailed route, runs the sign-off command on the
+partition and then on the top, and then the scan shift, the four-state
+reset test and the own checks. It fails unless both levels give SIGNOFF PASS
+and every script passes, and `RECORD=1` renews `runs/signoff.csv`.
