@@ -67,9 +67,22 @@ checker. It stands in ``signoff/pending`` as a tool fault, with
 
 The mutants were those of 95b1fbd's testbench, 25 of 30, with the open row
 that the commit carried. The lanes and crossbar runs, merged at cfab133,
-catch all 30 and 19 of 20 in control logic, and sign-off's ``--only`` run of
-placement, bench, coverage, mutants and gatesim on the tree of 373cda0
-renews those figures in ``runs/signoff.csv``.
+catch all 30 and 19 of 20 in control logic. Sign-off's ``--only`` run of
+placement, bench, coverage, mutants and gatesim on the tree of 373cda0, with
+``--record``, gives at the top:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 32 s
+   PASS  bench        45 of 45 items passed, 188 s
+   PASS  coverage     3 of 3 items passed, 217 s
+   PASS  gatesim      18 of 18 items passed, 447 s
+   PASS  mutants      2 of 2 items passed, 956 s
+
+with 30 of 30 mutants, 19 of 20 in control logic, 99.8% of lines and 99.2%
+of branches, and at the partition bench, coverage, gatesim and mutants
+pass (28 of 30, 19 of 20, 100% and 99.4%). Neither run moved a recorded
+figure.
 
 Own scripts
 -----------

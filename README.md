@@ -21,7 +21,8 @@ SIGNOFF PASS. The top passes 26 checks and fails one, placement, whose
 legality checker stops with an internal range error on the top's database
 and gives no verdict. That is listed as a tool fault, and the flow's own
 placement check stands in and passes. The top's mutants, open in that run,
-are caught 30 of 30 by the testbench runs merged since. Idle power misses
+are caught 30 of 30 by the testbench runs merged since, in sign-off's
+`--only` run of 373cda0. Idle power misses
 its target at both levels. Every miss stands in `signoff/pending` with its
 figure. The RTL is frozen at dd3bde2: no later commit changes `rtl/`, and
 the outlines below join the limits with it.
@@ -40,13 +41,13 @@ partition's timing views, so they are estimates.
 |---|---|---|---|
 | cells binned per BX at full load, at least 288 | 288 | bench `workload`, partition's whole run, 9ae907a | met |
 | first buffer word to last histogram word, at most 80 cycles | 76 | bench `workload`, 9ae907a | met |
-| bench runs (7) on the RTL and the partition's netlists | 7 pass, gate level 14 of 14 items | partition's whole run, 9ae907a | met |
+| bench runs (9) on the RTL and on both levels' netlists | 9 pass, gate level 18 of 18 items at each level | `signoff --only bench,coverage,mutants,gatesim` on each level, 373cda0 | met |
 | `tcb_port` whole sign-off | SIGNOFF PASS, 26 checks (25 in the clean clone, lock N/A) | partition's whole run, 9ae907a; `make signoff`, 95b1fbd | met |
 | `bassoon_tcb` whole sign-off | 26 passed, placement failed (tool fault), mutants open | `make signoff`, 95b1fbd | open |
 | `tcb_port` setup, func, slow corner | +18.0 ps | partition's whole run, 9ae907a | met |
 | `tcb_port` hold, both modes, fast corner | +5.8 ps | partition's whole run, 9ae907a | met |
-| `tcb_port` mutants, 85% of 30 and 70% of 20 in control logic | 93.3% and 95% | partition's whole run, 9ae907a | met |
-| `tcb_port` coverage, 90% of lines and branches | 100% and 99.4% | partition's whole run, 9ae907a | met |
+| `tcb_port` mutants, 85% of 30 and 70% of 20 in control logic | 93.3% and 95% | `signoff --only`, 373cda0 | met |
+| `tcb_port` coverage, 90% of lines and branches | 100% and 99.4% | `signoff --only`, 373cda0 | met |
 | `tcb_port` static IR drop at most 1% | 0.13% | partition's whole run, 9ae907a | met |
 | `tcb_port` core_clk insertion at most 350 ps, skew at most 80 ps | 249.0 ps, 21.7 ps | `make clock-report-bassoon_tcb`, 417facc | met |
 | partition utilization 58% | 58.2% routed | partition's whole run, 9ae907a | met |
@@ -60,8 +61,8 @@ partition's timing views, so they are estimates.
 | SLVT at most 25% of cells | 23.5% top's own, 2.7% partition, 9.6% block | `make layout-figures`, 417facc | met |
 | channels between partitions at most 12 um | 11.988 um | `make layout-figures`, 417facc | met |
 | standard-cell idle power at most 15% of full load | 38.7% block, 44.4% partition | `make idle-power-bassoon_tcb`, `make idle-power-tcb_port`, 417facc | missed |
-| `bassoon_tcb` mutants, 85% of 30 and 70% of 20 in control logic | 100% and 95% | testbench runs `lanes` and `crossbar`, cfab133 | met |
-| `bassoon_tcb` coverage, 90% of lines and branches | 99.8% and 99.2% | cfab133 | met |
+| `bassoon_tcb` mutants, 85% of 30 and 70% of 20 in control logic | 100% and 95% | `signoff --only`, 373cda0 | met |
+| `bassoon_tcb` coverage, 90% of lines and branches | 99.8% and 99.2% | `signoff --only`, 373cda0 | met |
 | `bassoon_tcb` DRC, LVS, equivalence, gate-level runs, clocks and constraints | all pass | `make signoff`, 95b1fbd | met |
 | top cells, planned ceiling 34,000 | 36,789 after synthesis | CI synthesis, 7302696 | missed (sign-off's size check passes at 1.5 times) |
 | `bassoon_tcb` legal placement (sign-off's check stops with an internal error: a tool fault, open) | all 143,094 placed instances legal | `make placement-legal-bassoon_tcb`, own check standing in, 417facc | open (tool) |
