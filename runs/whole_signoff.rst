@@ -90,8 +90,22 @@ Own scripts
 The target stopped after the top's sign-off run, because its recipe ended
 at the first command that failed, here the top's SIGNOFF FAIL, so it never
 reached the scripts. 01dfaf1 mends that. The scan shift, the reset test and
-the own checks were then made by hand in the same clone, on the same build,
-and their results are in the README's table. Idle power misses its target (38.7% for the block, 44.4% for
+the own checks were then made by hand in the same clone, on the same build:
+
+.. code-block:: text
+
+   scan shift tcb_port: 4 of 4 chains pass, 6961 flops, PASS
+   scan shift bassoon_tcb: 36 of 36 chains pass, 63660 flops, PASS
+   reset_x: PASS
+   flat timing: PASS, no negative slack in 138 groups
+   gray report: 64 buses, longest bit 182.5 ps (limit 800), widest spread 25.9 ps (limit 250)
+   idle 10.433 mW, workload 23.499 mW: idle is 44.4% of full load (limit 15%)
+   idle 20.950 mW, workload 54.100 mW: idle is 38.7% of full load (limit 15%)
+   own checks: FAIL: idle-power-tcb_port idle-power-bassoon_tcb
+
+The clock reports and the layout figures pass with the figures of
+``runs/top_closure.rst``. The clone's Makefile predates the own placement
+check, which ran on the identical build of 417facc. Idle power misses its target (38.7% for the block, 44.4% for
 a partition), so ``make signoff`` ends in FAIL on the own checks as well as
 on the top's placement check.
 
