@@ -409,10 +409,34 @@ The floorplan follows the data flow. Lane words enter a partition at the die
 edge, cells leave it toward the middle of the die, the banks in the middle band
 bin them, and the histogram leaves at the east edge.
 
+Sizes
+~~~~~
+
+The requirements estimated 25,000 cells for a partition and 17,000 for the
+top's own logic. The first synthesis of the complete function, at the largest
+accepted buffer depth (``EB_DEPTH`` = 24), gave other counts, and the sizes
+below are the corrected ones. The partition is smaller because its tables and
+buffers map to plain flops with little logic around them. The top is larger
+because the estimate left out most of the crossbar: 16 queues of 8 slots, a
+32-input select of 21 bits in every bank, the arbiters and the drop counters.
+Nothing was added to reach a count and no function was cut to meet one. The
+cell ceilings in the limits are twice the corrected sizes.
+
+============  ===========  ==============  ===============  ============
+Level         Estimated    Synthesized     Corrected size   Ceiling
+============  ===========  ==============  ===============  ============
+``tcb_port``  25,000       14,948          about 15,000     30,000
+top's own     17,000       36,789          about 37,000     74,000
+============  ===========  ==============  ===============  ============
+
+The outlines at RTL freeze also stand in the limits, as goals on the die
+area: at most 7,063 um2 for the partition (93.42 x 75.60 um) and 89,984 um2
+for the top (424.008 x 212.22 um).
+
 Partition
 ~~~~~~~~~
 
-A partition holds about 25,000 cells, 5,300 of them flops. The kit's scan flop
+A partition was planned at about 25,000 cells, 5,300 of them flops. The kit's scan flop
 (SDFHx1, 1.35 x 0.27 um) takes 0.36 um2, so the flops alone need 1,932 um2 and
 all cells about 3,900 um2 after synthesis without xp cells. Scan, repair and
 the clock tree are expected to bring this to 4,200 to 4,800 um2, and we plan

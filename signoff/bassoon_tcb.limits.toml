@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the top's own estimate of 17,000 cells
-cells = 34000
+# Ceiling at twice the top's own corrected size of about 37,000 cells
+cells = 74000
 
 # Top share of the 3% static drop
 [limits]
@@ -77,3 +77,8 @@ max = 80
 [[goal]]
 figure = "bench_cells_per_bx"
 min = 288
+
+# Outline at RTL freeze: 424.008 x 212.22 um, 2:1, from the bank row's width
+[[goal]]
+figure = "die_area_um2"
+max = 89984

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the partition's estimate of 25,000 cells
-cells = 50000
+# Ceiling at twice the partition's corrected size of about 15,000 cells
+cells = 30000
 
 # Partition share of the 3% static drop
 [limits]
@@ -34,3 +34,8 @@ uncertainty_ns = [0.008, 0.025]
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at RTL freeze: 93.42 x 75.60 um, from 58% utilization of the routed cells
+[[goal]]
+figure = "die_area_um2"
+max = 7063
