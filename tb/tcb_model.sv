@@ -599,7 +599,9 @@ package tcb_model_pkg;
         if (verbose > 0) $display("model: lane %0d MISSING at BX %0d", lane, record.bx);
         return;
       end
-      header = buffer[lane].pop_front();
+      // A word that counts MISTAG is not read: it stays at the head, where Align keeps a
+      // header of one of the next two BXs
+      header = buffer[lane][0];
       if (!header.flag || header.data[29:26] != tag) begin
         event_entry.early = release_cycle - 2;
         event_entry.late = release_cycle + 8;
@@ -609,6 +611,7 @@ package tcb_model_pkg;
         if (verbose > 0) $display("model: lane %0d MISTAG header at BX %0d", lane, record.bx);
         return;
       end
+      void'(buffer[lane].pop_front());
       if (header.period != record.period)
         stimulus($sformatf("lane %0d reads the frame of period %0d for the release of period %0d",
                            lane, header.period, record.period));
@@ -636,7 +639,7 @@ package tcb_model_pkg;
           if (verbose > 0) $display("model: lane %0d LATE at word %0d of BX %0d", lane, k, record.bx);
           return;
         end
-        words[k] = buffer[lane].pop_front();
+        words[k] = buffer[lane][0];
         if (words[k].flag) begin
           event_entry.early = due - 2;
           event_entry.late = due + 8;
@@ -647,6 +650,7 @@ package tcb_model_pkg;
           if (verbose > 0) $display("model: lane %0d MISTAG at word %0d of BX %0d", lane, k, record.bx);
           return;
         end
+        void'(buffer[lane].pop_front());
       end
       add_cells(record, lane, words, 8);
       event_entry.early = release_cycle + word_cycle(7);
