@@ -986,6 +986,13 @@ module tcb_tb;
       end
       read_check(hop, 12'h120 + hop % 4);
     end
+
+    // A flagged word that a lane takes in Run anywhere but at word 0 counts MISTAG and loses
+    // the frame, so each lane's FRAMES or MISTAG is read in every run
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!frames_lanes[lane] && !lane_error_counters[lane])
+        read_check(hop_of_partition(lane / 4), 12'h110 + 4 * (lane % 4) + 3);
+    end
     for (int address = 4; address <= 6; address++) read_check(0, address);
     for (int address = 12'h010; address < 12'h020; address++) read_check(0, address);
   endtask
@@ -1014,6 +1021,15 @@ module tcb_tb;
 
   task automatic report();
     drain();
+
+    // Every BX released since the last rst has shown its histogram, but the first two
+    foreach (model.records[i]) begin
+      bx_record record;
+      record = model.records[i];
+      if (record.valid && !record.cancelled && !record.checked && record.release_cycle + HIST_FIRST + ROWS < cycle)
+        model.fail($sformatf("BX %0d of period %0d (R = %0d) never showed its histogram", record.bx, record.period,
+                             record.release_cycle));
+    end
     $display("checked %0d histograms, %0d matched (%0d of them with cells open to an old or new table); %0d errors, %0d of them in the stimulus",
              model.checked_bx, model.matched_bx, model.open_matched_bx, model.errors, model.stimulus_errors);
     if (model.checked_bx == 0) model.fail("no histogram was checked");
