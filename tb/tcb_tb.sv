@@ -1582,7 +1582,7 @@ module tcb_tb;
     case (test_name)
       "idle": begin
         no_tables = 1'b1;
-        foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 8 % 4;
+        foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 8 % 4;
       end
       "conflict": begin
         unit_gains = 1'b1;
