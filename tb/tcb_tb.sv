@@ -22,7 +22,9 @@ package tcb_plan_pkg;
     TRAFFIC_HOT,
     TRAFFIC_PAIRS_EVEN,
     TRAFFIC_PAIRS_ODD,
-    TRAFFIC_SHUFFLED
+    TRAFFIC_SHUFFLED,
+    TRAFFIC_SPARSE,
+    TRAFFIC_FEW
   } traffic_e;
 
   // Random numbers that are the same in every simulator
@@ -201,6 +203,28 @@ package tcb_plan_pkg;
       return (9 * lane + order[j]) % 16;
     endfunction
 
+    // Banks that may take cells in a sparse period, about half of them
+    function bit bank_touched(input int bank, input int frame_period);
+      return mix(seed, bank, frame_period, 41) % 2 == 0;
+    endfunction
+
+    // One to four cells, on different columns among the lane's first four that the period
+    // touches. Each bank is among those of eight lanes, so it takes at most eight cells in a
+    // period, too few to drop one. A lane with none of them touched sends no cells.
+    function int sparse_bank(input int lane, input int j, input int frame_period);
+      int columns [$];
+      int count;
+      int start;
+      count = 1 + mix(seed, lane, frame_period, 43) % 4;
+      start = mix(seed, lane, frame_period, 47) % 4;
+      for (int k = 0; k < 4; k++) begin
+        if (bank_touched((9 * lane + (start + k) % 4) % 16, frame_period))
+          columns.push_back((9 * lane + (start + k) % 4) % 16);
+      end
+      if (j >= count || j >= columns.size()) return -1;
+      return columns[j];
+    endfunction
+
     // Bank of cell j of a lane, or -1 where the frame carries fewer cells
     function int bank_of(input traffic_e kind, input int lane, input int j, input int frame_period);
       case (kind)
@@ -223,6 +247,8 @@ package tcb_plan_pkg;
         TRAFFIC_PAIRS_EVEN: return lane / 2 % 8 * 2;
         TRAFFIC_PAIRS_ODD: return lane / 2 % 8 * 2 + 1;
         TRAFFIC_SHUFFLED: return shuffled_bank(shuffle_number[frame_period], lane, j);
+        TRAFFIC_SPARSE: return sparse_bank(lane, j, frame_period);
+        TRAFFIC_FEW: return (lane % 8 == 3 && j < 2) ? (9 * lane + j) % 16 : -1;
         default: return (9 * lane + j) % 16;
       endcase
     endfunction
@@ -274,6 +300,9 @@ package tcb_plan_pkg;
             exponent = next_random(state) % 16;
             mantissa = next_random(state) % 8;
           end
+
+          // No zero energies, so that a lost cell always shows in its bin
+          if (kind inside {TRAFFIC_SPARSE, TRAFFIC_FEW}) exponent = 1 + exponent % 8;
           cells[j] = {6'(index), 4'(exponent), 3'(mantissa)};
         end
         frame_kind = 2'b10;
