@@ -65,7 +65,7 @@
     "files": ["tb/tcb_model.sv", "tb/models/fakeregfile_32x46.sv", "tb/tcb_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=idle", "+test=conflict", "+test=skew", "+test=resets", "+test=config", "+test=partition", "+test=lanes", "+test=crossbar"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=conflict", "+test=skew", "+test=resets", "+test=config", "+test=partition", "+test=lanes", "+test=crossbar", "+test=idle_data"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tcb_model.sv",

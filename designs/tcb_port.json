@@ -29,7 +29,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.u_port_0",
-    "plusargs": ["+test=workload", "+test=idle", "+test=conflict", "+test=skew", "+test=resets", "+test=config", "+test=partition", "+test=lanes", "+test=crossbar"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=conflict", "+test=skew", "+test=resets", "+test=config", "+test=partition", "+test=lanes", "+test=crossbar", "+test=idle_data"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/tcb_model.sv",

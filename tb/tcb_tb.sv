@@ -925,9 +925,11 @@ module tcb_tb;
   // or all sixteen where cells may go to any bank
   bit full_tables = 1'b0;
   bit no_tables = 1'b0;
+  bit few_tables = 1'b0;
 
   function automatic bit entry_used(input int lane, input int index);
     if (no_tables) return 1'b0;
+    if (few_tables) return index < 16 && (index - 9 * lane % 16 + 16) % 16 < 4;
     if (full_tables) return index < 16;
     return index < 16 && (index - 9 * lane % 16 + 16) % 16 < 9;
   endfunction
@@ -1589,6 +1591,159 @@ module tcb_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Lanes between idle and data frames
+  // ---------------------------------------------------------------
+
+  // All 16 DROPS, which must be read by the given cycle so that the caller keeps its timing
+  task automatic read_drops(input int by_cycle);
+    for (int b = 0; b < BANKS; b++) read_check(0, 12'h010 + b);
+    drain();
+    if (cycle > by_cycle)
+      model.stimulus($sformatf("DROPS read until cycle %0d, planned to end by cycle %0d", cycle, by_cycle));
+  endtask
+
+  // Each stream idles two periods in four and then sends data, for one period from one of its
+  // lanes alone (lanes 2s and 2s + 1 in turn), then from both
+  function automatic bit switch_idle(input int lane, input int p);
+    int t;
+    t = p + lane / 2;
+    if (t % 4 < 2) return 1'b1;
+    if (t % 4 == 2) return lane % 2 != (t / 4 + lane / 2) % 2;
+    return 1'b0;
+  endfunction
+
+  function automatic void force_frames(input int lane, input int first, input int final_period, input bit idle);
+    for (int p = first; p <= final_period; p++) begin
+      if (idle) plan.lane_quiet[plan.key(lane, p, 0)] = 1'b1;
+      else plan.lane_quiet.delete(plan.key(lane, p, 0));
+    end
+  endfunction
+
+  function automatic void plan_switching(input int first, input int final_period);
+    plan.set_traffic(first, final_period, TRAFFIC_SPARSE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int p = first; p <= final_period; p++) force_frames(lane, p, p, switch_idle(lane, p));
+    end
+  endfunction
+
+  // Cells in a lane's frame, or -1 for an idle frame. Only for periods whose frames are built.
+  function automatic int frame_cells(input int lane, input int p);
+    logic [31:0] words [8];
+    plan.build_frame(lane, p, words);
+    if (words[0][31:30] != 2'b10) return -1;
+    return int'(words[0][17:14]);
+  endfunction
+
+  // The run must have switched every lane from idle frames to cells, given every stream its
+  // first cell right after idle frames on both lanes, and taken every bank after a BX that left
+  // it out and left it out after a BX that took it. Periods up to special_to are left out for
+  // the special lanes, whose frames are lost or open there.
+  function automatic void check_switch_coverage(input int first, input int final_period, input int special [$],
+                                                input int special_to);
+    int switched;
+    int streams;
+    int taken;
+    int left;
+    int cells [int][BANKS];
+    switched = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit seen;
+      seen = 1'b0;
+      for (int p = first + 1; p <= final_period; p++) begin
+        if ((lane inside {special}) && p <= special_to) continue;
+        if (frame_cells(lane, p - 1) < 0 && frame_cells(lane, p) > 0) seen = 1'b1;
+      end
+      if (seen) switched++;
+      else model.stimulus($sformatf("lane %0d never goes from idle frames to cells", lane));
+    end
+    streams = 0;
+    for (int stream = 0; stream < LANES / 2; stream++) begin
+      bit seen;
+      seen = 1'b0;
+      for (int p = first + 1; p <= final_period; p++) begin
+        if (frame_cells(2 * stream, p - 1) >= 0 || frame_cells(2 * stream + 1, p - 1) >= 0) continue;
+        for (int lane = 2 * stream; lane < 2 * stream + 2; lane++) begin
+          if ((lane inside {special}) && p <= special_to) continue;
+          if (frame_cells(lane, p) > 0) seen = 1'b1;
+        end
+      end
+      if (seen) streams++;
+      else model.stimulus($sformatf("stream %0d never gets a cell right after idle frames", stream));
+    end
+    foreach (model.records[i]) begin
+      if (model.records[i].period < first || model.records[i].period > final_period) continue;
+      for (int b = 0; b < BANKS; b++) cells[model.records[i].period][b] = model.records[i].offered_bank[b];
+    end
+    taken = 0;
+    left = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      bit seen_taken;
+      bit seen_left;
+      seen_taken = 1'b0;
+      seen_left = 1'b0;
+      for (int p = first + 1; p <= final_period; p++) begin
+        if (!cells.exists(p) || !cells.exists(p - 1)) continue;
+        if (cells[p - 1][b] == 0 && cells[p][b] > 0) seen_taken = 1'b1;
+        if (cells[p - 1][b] > 0 && cells[p][b] == 0) seen_left = 1'b1;
+      end
+      taken += seen_taken;
+      left += seen_left;
+      if (!seen_taken || !seen_left)
+        model.stimulus($sformatf("bank %0d is not both taken and left out in consecutive BXs", b));
+    end
+    $display("idle_data: %0d of 32 lanes switch to cells, %0d of 16 streams wake with a cell, %0d and %0d of 16 banks taken and left out",
+             switched, streams, taken, left);
+  endfunction
+
+  task automatic run_idle_data();
+    int q;
+
+    // Switching on every lane, then rst at R+20 of a BX with cells
+    q = period_now() + 3;
+    plan_switching(q, q + 9);
+    wait_cycle(release_cycle(q + 3) + 50);
+    read_drops(release_cycle(q + 9) + 20);
+    wait_cycle(release_cycle(q + 9) + 20);
+    pulse_reset(3);
+    read_check(0, 12'h001);
+    restart_lanes();
+
+    // After an idle stretch on every lane, switching again, with one event on each of four lanes
+    q = period_now() + 3;
+    plan_switching(q, q + 19);
+
+    // Lane 21: soft reset in mid-traffic, idle frames until it has relocked
+    force_frames(21, q, q + 13, 1'b1);
+
+    // Lane 10: a word of an idle frame lost to a stopped clock, so that the data header after
+    // it comes one word early
+    force_frames(10, q + 3, q + 4, 1'b1);
+    force_frames(10, q + 5, q + 6, 1'b0);
+    plan.stop(10, q + 4, 3, q + 4, 4);
+
+    // Lane 29: an idle header without its flag, then data
+    force_frames(29, q + 5, q + 6, 1'b1);
+    force_frames(29, q + 7, q + 8, 1'b0);
+    plan.unflagged[plan.key(29, q + 6, 0)] = 1'b1;
+
+    // Lane 15: flags on words 2 and 6 of an idle frame lose the lock, data frames come while it
+    // relocks with its headers on other entries, and idle frames then run over those entries
+    force_frames(15, q + 3, q + 3, 1'b1);
+    force_frames(15, q + 4, q + 9, 1'b0);
+    force_frames(15, q + 10, q + 12, 1'b1);
+    plan.spurious_flag[plan.key(15, q + 3, 2)] = 1'b1;
+    plan.spurious_flag[plan.key(15, q + 3, 6)] = 1'b1;
+
+    wait_cycle(release_cycle(q + 2) + 10);
+    cfg_write(hop_of_partition(5), 12'h104, 8'h2f);
+    cfg_write(hop_of_partition(5), 12'h104, 8'h0f);
+    read_check(hop_of_partition(5), 12'h104);
+    wait_cycle(release_cycle(q + 19) + HIST_FIRST + 28 + 2);
+    check_switch_coverage(q, q + 19, '{10, 15, 21, 29}, q + 13);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------
   // Settings by run, then the run itself
   // ---------------------------------------------------------------
 
@@ -1612,6 +1767,11 @@ module tcb_tb;
       "idle": begin
         no_tables = 1'b1;
         foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 8 % 4;
+      end
+      "idle_data": begin
+        few_tables = 1'b1;
+        foreach (skew_words[l]) skew_words[l] = l % 8;
+        foreach (lane_error_counters[l]) lane_error_counters[l] = l inside {10, 15, 21, 29};
       end
       "conflict": begin
         unit_gains = 1'b1;
@@ -1689,6 +1849,7 @@ module tcb_tb;
       "partition": run_partition();
       "lanes": run_lanes();
       "crossbar": run_crossbar();
+      "idle_data": run_idle_data();
       default: begin
         model.fail($sformatf("unknown run %s", test_name));
         report();
