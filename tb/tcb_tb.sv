@@ -1253,6 +1253,7 @@ module tcb_tb;
     wait_status(hop_of_partition(3), 12'h222, 12'h022, 12, seen);
     if (!seen) model.fail("lane 13 does not come back to Run after its soft reset");
     wait_cycle(release_cycle(q + 14) + HIST_FIRST + 28);
+    read_drops(1 << 30);
 
     // rst between a write's header and its body. Read as a header, the body would be a
     // write to lane 5's table entry 5, which the read-back below would show.
@@ -1303,6 +1304,22 @@ module tcb_tb;
     q = period_now() + 3;
     plan.set_traffic(q, q + 4, TRAFFIC_WORKLOAD);
     wait_cycle(release_cycle(q + 4) + HIST_FIRST + 28);
+
+    // rst at R+25 of a full BX, then a few cells on a few banks in the first two BXs that the
+    // relocked lanes read, one BX on each RAM. Both RAMs hold sums that rst cut short, and the
+    // first two readouts after rst, which no update has touched, must have cleared them.
+    q = period_now() + 3;
+    plan.set_traffic(q, q + 3, TRAFFIC_WORKLOAD);
+    wait_cycle(release_cycle(q + 2) + 25);
+    pulse_reset(3);
+    read_check(0, 12'h001);
+    q = period_now() + 3 + 3 * HOLD_WRITES + 1;
+    plan.set_traffic(q - 3 * HOLD_WRITES - 3, q + 4, TRAFFIC_IDLE);
+    plan.set_traffic(q, q + 1, TRAFFIC_FEW);
+    enable_lanes(-1);
+    if (first_run_period != q) model.stimulus($sformatf("the lanes run from period %0d, not %0d", first_run_period, q));
+    wait_cycle(release_cycle(q + 4) + HIST_FIRST + 28);
+    read_drops(1 << 30);
 
     // Tables and gains keep their writes through every reset
     for (int lane = 0; lane < LANES; lane++) begin
