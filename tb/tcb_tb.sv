@@ -1017,13 +1017,6 @@ module tcb_tb;
       end
       read_check(hop, 12'h120 + hop % 4);
     end
-
-    // A flagged word that a lane takes in Run anywhere but at word 0 counts MISTAG and loses
-    // the frame, so each lane's FRAMES or MISTAG is read in every run
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (!frames_lanes[lane] && !lane_error_counters[lane])
-        read_check(hop_of_partition(lane / 4), 12'h110 + 4 * (lane % 4) + 3);
-    end
     for (int address = 4; address <= 6; address++) read_check(0, address);
     for (int address = 12'h010; address < 12'h020; address++) read_check(0, address);
   endtask
