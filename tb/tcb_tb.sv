@@ -279,6 +279,10 @@ package tcb_plan_pkg;
       if (kind == TRAFFIC_IDLE) begin
         foreach (words[w]) words[w] = '0;
         words[0] = {2'b01, tag, 8'h00, 4'h0, 14'h0};
+
+        // Idle headers of a sparse period carry a module sum, which MODULE_SUM must take
+        if (traffic.exists(frame_period) && traffic[frame_period] == TRAFFIC_SPARSE)
+          words[0][25:18] = 8'(next_random(state));
       end else begin
         foreach (words[w]) words[w] = next_random(state);
         count = 0;
@@ -1701,7 +1705,7 @@ module tcb_tb;
       if (!seen_taken || !seen_left)
         model.stimulus($sformatf("bank %0d is not both taken and left out in consecutive BXs", b));
     end
-    $display("idle_data: %0d of 32 lanes switch to cells, %0d of 16 streams wake with a cell, %0d and %0d of 16 banks taken and left out",
+    $display("idle_data: %0d lanes switch to cells, %0d streams wake with one, banks taken %0d and left out %0d",
              switched, streams, taken, left);
   endfunction
 
@@ -1743,6 +1747,10 @@ module tcb_tb;
     force_frames(15, q + 10, q + 12, 1'b1);
     plan.spurious_flag[plan.key(15, q + 3, 2)] = 1'b1;
     plan.spurious_flag[plan.key(15, q + 3, 6)] = 1'b1;
+
+    // Idle frames with module sums to the end, which the lanes' MODULE_SUM must show
+    plan.set_traffic(q + 20, q + 30, TRAFFIC_SPARSE);
+    for (int lane = 0; lane < LANES; lane++) force_frames(lane, q + 20, q + 30, 1'b1);
 
     wait_cycle(release_cycle(q + 2) + 10);
     cfg_write(hop_of_partition(5), 12'h104, 8'h2f);
