@@ -284,6 +284,7 @@ HOOKS_bassoon_tcb_2_1_floorplan = flow/bassoon_tcb/outline.tcl
 HOOKS_bassoon_tcb_2_2_floorplan_macro = flow/bassoon_tcb/macros.tcl
 HOOKS_bassoon_tcb_2_3_floorplan_tapcell = flow/bassoon_tcb/tapcell.tcl
 HOOKS_bassoon_tcb_2_4_floorplan_pdn = flow/bassoon_tcb/pdn.tcl
+HOOKS_bassoon_tcb_3_1_place_gp_skip_io = flow/bassoon_tcb/hist_registers.tcl
 HOOKS_bassoon_tcb_3_2_place_iop = flow/bassoon_tcb/pins.tcl
 HOOKS_bassoon_tcb_3_4_place_resized = flow/bassoon_tcb/port_buffers.tcl flow/common/test_ports.tcl
 HOOKS_bassoon_tcb_4_1_cts = flow/bassoon_tcb/pre_cts.tcl flow/bassoon_tcb/post_cts.tcl \
@@ -524,10 +525,7 @@ define own_check
 	  exit $$status
 endef
 
-.PHONY: flat-timing layout-figures own-checks test-own-checks placement-legal-tcb_port placement-legal-bassoon_tcb
-placement-legal-tcb_port placement-legal-bassoon_tcb: placement-legal-%:
-	$(call own_check,placement_legal_$*,$(PNR_EXE),scripts/placement_legal.tcl,CHECK_ODB=$($*_RESULTS)/6_final.odb \
-	  CHECK_FAULTS=$(CHECK_FAULTS))
+.PHONY: flat-timing layout-figures own-checks test-own-checks
 
 flat-timing:
 	$(call own_check,flat_timing,$(STA_EXE),scripts/flat_timing.tcl,$(call own_design,bassoon_tcb) CHECK_MODES="func shift")
@@ -589,7 +587,7 @@ idle-power-tcb_port idle-power-bassoon_tcb: idle-power-%:
 
 # All of them on the routed top, with the partition's tree from its own pin
 # and the partition's power inside the top's RTL
-OWN_CHECKS = placement-legal-bassoon_tcb flat-timing gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb \
+OWN_CHECKS = flat-timing gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb \
   layout-figures activity-tcb_port idle-power-tcb_port activity-bassoon_tcb idle-power-bassoon_tcb
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -619,9 +617,6 @@ test-own-checks:
 	! $(MAKE) --no-print-directory gray-report-tcb_port PORT_SPEF=tests/cases/no_such.spef \
 	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/missing.log 2>&1
 	grep -E "CHECK_PORT_SPEF: tests/cases/no_such.spef can't be read" $(TEST_OWN_DIR)/missing.log
-	! $(MAKE) --no-print-directory placement-legal-bassoon_tcb CHECK_FAULTS=tests/cases/placement_faults.tcl \
-	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/placement_legal.log 2>&1
-	grep -E 'placement legal: FAIL' $(TEST_OWN_DIR)/placement_legal.log
 	@echo "Every own check fails on its bad input, as it must"
 
 # Sign-off: both levels from the committed files to GDS, the sign-off

@@ -42,6 +42,7 @@ export IO_PLACER_V = M5 M7
 
 # Placement, with the top's own chains stitched after the partitions'.
 # scan_clk gets its port buffer with the test ports' trees.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/hist_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/port_buffers.tcl

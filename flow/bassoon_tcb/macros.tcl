@@ -112,22 +112,3 @@ foreach inst $rams {
     place_fixed $inst [expr {$column + $bank_width - $ram_span}] $ram_south R0
   }
 }
-
-# Histogram output registers at the east end of the band. The placer
-# would pull each slice's last stage toward its bank, as far as the middle
-# of the die, and the 375 ps output budget then went to the wire. The
-# registers that launch the hist ports join a region next to the east pins.
-set launching {}
-foreach inst [get_fanin -to [get_ports hist_*] -startpoints_only -only_cells] {
-  lappend launching [sta::sta_to_db_inst $inst]
-}
-set band_south [expr {round(($strip + $partition_height + $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
-set band_north [expr {round(($die_height - $strip - $partition_height - $::env(MACRO_ROWS_HALO_Y)) * $dbu)}]
-set region [odb::dbRegion_create $block hist_output]
-odb::dbBox_create $region [expr {[$die xMax] - round($::env(HIST_OUTPUT_DEPTH) * $dbu)}] $band_south \
-  [$die xMax] $band_north
-set group [odb::dbGroup_create $region hist_output]
-foreach inst $launching {
-  $group addInst $inst
-}
-puts "Macros: [llength $launching] histogram output registers in the east $::env(HIST_OUTPUT_DEPTH) um of the band"
