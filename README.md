@@ -17,10 +17,10 @@ Status
 
 The design is **not signed off**. `make signoff` ran from a clean checkout
 of 95b1fbd (`runs/whole_signoff.rst`). The partition `tcb_port` gives
-SIGNOFF PASS. The top passes 26 checks and fails one, placement, whose
-legality checker stops with an internal range error on the top's database
-and gives no verdict. That is listed as a tool fault, and the flow's own
-placement check stands in and passes. The top's mutants, open in that run,
+SIGNOFF PASS. The top passed 26 checks there and got no verdict from the placement
+check, which stops on a design with a placement region. The region is now
+replaced by fixed registers, and the check passes
+(`runs/top_placement_verdict.rst`). The top's mutants, open in that run,
 are caught 30 of 30 by the testbench runs merged since, in sign-off's
 `--only` run of 373cda0. Idle power misses
 its target at both levels. Every miss stands in `signoff/pending` with its
@@ -64,7 +64,7 @@ partition's timing views, so they are estimates.
 | `bassoon_tcb` mutants, 85% of 30 and 70% of 20 in control logic | 100% and 95% | `signoff --only`, 373cda0 | met |
 | `bassoon_tcb` coverage, 90% of lines and branches | 99.8% and 99.2% | `signoff --only`, 373cda0 | met |
 | `bassoon_tcb` DRC, LVS, equivalence, gate-level runs, clocks and constraints | all pass | `make signoff`, 95b1fbd | met |
-| `bassoon_tcb` legal placement (sign-off's check stops with an internal error: a tool fault, open) | all 143,094 placed instances legal | `make placement-legal-bassoon_tcb`, own check standing in, 417facc | open (tool) |
+| `bassoon_tcb` legal placement | sign-off's placement check PASS, 4 of 4 (it stopped on the placement region, now replaced by fixed registers) | `signoff --only placement`, `runs/top_placement_verdict.rst`, b51adb0 | met |
 | scan chains shift through | 4 of 4 (partition), 36 of 36 (top, 63,660 flops) | `make scan-shift-LEVEL` after `make signoff`, 95b1fbd | met |
 | no control output unknown after reset (four-state) | pass | `make reset-x` after `make signoff`, 95b1fbd | met |
 
