@@ -275,7 +275,7 @@ clean:
 # the tree and the repairs estimate with, and both modes in the repairs at
 # global route
 HOOKS_tcb_port_3_4_place_resized = flow/common/test_ports.tcl
-HOOKS_tcb_port_4_1_cts = flow/common/wire_rc.tcl flow/common/pre_cts.tcl tools/tools.mk
+HOOKS_tcb_port_4_1_cts = flow/common/wire_rc.tcl flow/common/pre_cts.tcl flow/common/root_gates.tcl tools/tools.mk
 HOOKS_tcb_port_5_1_grt = flow/common/wire_rc.tcl flow/common/modes.tcl
 
 # Top level: the partition's views, the top's own hooks and its path
@@ -288,7 +288,7 @@ HOOKS_bassoon_tcb_3_1_place_gp_skip_io = flow/bassoon_tcb/hist_registers.tcl
 HOOKS_bassoon_tcb_3_2_place_iop = flow/bassoon_tcb/pins.tcl
 HOOKS_bassoon_tcb_3_4_place_resized = flow/bassoon_tcb/port_buffers.tcl flow/common/test_ports.tcl
 HOOKS_bassoon_tcb_4_1_cts = flow/bassoon_tcb/pre_cts.tcl flow/bassoon_tcb/post_cts.tcl \
-  flow/common/pre_cts.tcl flow/common/wire_rc.tcl tools/tools.mk $(PARTITION_VIEWS)/tcb_port_shift_latency.txt
+  flow/common/pre_cts.tcl flow/common/root_gates.tcl flow/common/wire_rc.tcl tools/tools.mk $(PARTITION_VIEWS)/tcb_port_shift_latency.txt
 HOOKS_bassoon_tcb_5_1_grt = flow/common/wire_rc.tcl flow/common/modes.tcl
 HOOKS_bassoon_tcb_5_2_route = flow/bassoon_tcb/eco.tcl flow/common/modes.tcl
 PARTITION_VIEWS = $(bassoon_tcb_DIR)/views

@@ -9,12 +9,13 @@ set dbu [$block getDbUnitsPerMicron]
 # gets a buffer of its own, the leaf's twin on the net that drives the
 # leaf, and sees the edge with the leaf's registers.
 
-# A leaf is ungated when no clock gate lies between it and the clock mux.
-# The tree builder puts buffers behind the gates too, so the driver of a
-# register's clock pin alone does not tell.
+# A leaf is ungated when no clock gate but the bank group's root gate lies
+# between it and the clock mux. The tree builder puts buffers behind the
+# gates too, so the driver of a register's clock pin alone does not tell.
 proc ungated {inst} {
-  while {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  while {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match {*_root_gate.*} [$inst getName]]} {
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set driver [[[$inst findITerm $input] getNet] getFirstOutput]
     if {$driver eq "NULL"} {
       return 0
     }

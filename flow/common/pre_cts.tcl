@@ -5,5 +5,7 @@
 # scan_clk. The chains and the crossings then step between trees that
 # arrive together in shift, which spares hold cells.
 
+source [file join [file dirname [info script]] root_gates.tcl]
+
 set ::clock_tree_built 0
 source [file join [file dirname [info script]] modes.tcl]
