@@ -188,6 +188,13 @@ report-grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
 report-final-$(1): $$($(1)_RESULTS)/6_final.odb
 	$$(call report_tree,$(1),$$<,$(abspath $$($(1)_RESULTS))/6_final.spef,final)
 
+# Free-running clock trees and the root gates' enables of the routed level
+.PHONY: clock-trees-$(1)
+clock-trees-$(1): $$($(1)_RESULTS)/6_final.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_trees.tcl) RUN_LOG_NAME_STEM=clock_trees \
+	  CHECK_ODB=$$(abspath $$<) CHECK_SDC=$$(abspath $(SDC_$(1))) CHECK_SPEF=$$(abspath $$($(1)_RESULTS)/6_final.spef) \
+	  REPORT_DIR=$(abspath $(BUILD_DIR)/$(1)/reports/clock_trees)
+
 # Picture of the placed level, drawn from its DEF
 .PHONY: picture-$(1)
 picture-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
