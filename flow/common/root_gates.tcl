@@ -32,17 +32,25 @@ if {[llength $gates] != $expected} {
 
 foreach gate $gates {
   set source [driver_of [[$gate findITerm CLK] getNet]]
-  set enable [driver_of [[$gate findITerm ENA] getNet]]
   if {$source eq ""} {
     error "Root gates: [$gate getName] has no clock driver"
   }
+
+  # Synthesis may give the register an inverted output and an inverter
+  # after it, so the enable is followed back through single-input cells
+  set enable [driver_of [[$gate findITerm ENA] getNet]]
+  set between {}
+  while {$enable ne "" && [regexp {^(BUF|INV)} [[$enable getMaster] getName]] && [llength $between] < 4} {
+    lappend between $enable
+    set enable [driver_of [[$enable findITerm A] getNet]]
+  }
   if {$enable eq "" || ![string match {*_root_enable*} [$enable getName]]} {
-    error "Root gates: the enable of [$gate getName] does not come straight from a *_root_enable register"
+    error "Root gates: the enable of [$gate getName] does not come from a *_root_enable register"
   }
 
   set before [$gate getLocation]
   lassign [$source getLocation] x y
-  foreach inst [list $gate $enable] {
+  foreach inst [concat [list $gate $enable] $between] {
     $inst setLocation $x $y
   }
   puts [format "Root gates: %s from (%.2f, %.2f) to (%.2f, %.2f) at %s, enable %s beside it" \
