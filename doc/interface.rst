@@ -97,11 +97,19 @@ Address        Name                Access  Reset    Contents
 0x105          ``LANE_STATUS``     R       0        bits 3:0 locked, 7:4 in Run, 11:8 in reset
 0x110+4l+k     counters of lane l  R       0        bits 15:0; k = 0 ``FRAMES``, 1 ``MISSING``,
                                                     2 ``LATE``, 3 ``MISTAG``
-0x120+l        ``MODULE_SUM`` l    R       0        bits 7:0, module sum of the last frame read
+0x120+l        ``MODULE_SUM`` l    R       0        bits 7:0, module sum of the last header read
 =============  ==================  ======  =======  ==========================================
 
 The partition's counters follow the same rule as the top's: they wrap at 2^16,
 and a read returns the value before a same-cycle increment, which is kept.
+
+A lane in Run reads idle frames whole, like data frames. In idle its
+``FRAMES`` count therefore grows by one per BX, and ``MISSING``, ``LATE`` and
+``MISTAG`` count their events as usual. ``MODULE_SUM`` takes the module sum
+field of every header that the lane reads at a release, whatever its kind, so
+after idle frames it shows the field of the last idle header, and an idle
+header that carries 0 there leaves it at 0. A lane that takes no header at a
+release keeps the last value.
 
 Where requests meet
 -------------------

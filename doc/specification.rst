@@ -91,8 +91,10 @@ in a row, and then stops writing until it locks again. While the buffer is full,
 an incoming word is dropped. The lock bit reaches the core side through a
 synchronizer and is shown in ``LANE_STATUS``.
 
-Since full must differ from empty, the buffer holds at most ``EB_DEPTH`` - 1
-words. Lane words pass an input register on ``rx_clk_N`` before the buffer, and
+An entry always takes the frame flag of the word written into it, but takes
+the data bits only of a header or a word of a data frame ('Clock gates and the
+idle budget'). Since full must differ from empty, the buffer holds at most
+``EB_DEPTH`` - 1 words. Lane words pass an input register on ``rx_clk_N`` before the buffer, and
 the read side sees a write two or three core cycles later, so the lanes can be
 skewed against each other by up to ``EB_DEPTH`` - 5 words with the release as
 early as it can be: 19 words (2.4 BX) at 24 entries. Every word of margin that
@@ -625,42 +627,138 @@ about 600 registers of one lane's write side, well within 350 ps.
 Clock gates and the idle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clock gates are the kit's integrated clock gate behind ``clock_gate``. We gate
-the groups that idle frames leave still:
+Idle means that every lane sends idle frames, which is what the boards do
+between fills. The standard-cell power in idle must be at most 15% of the
+workload's (the specification's limit), so we fix what may be clocked in idle
+and gate everything else. Clock gates are the kit's integrated clock gate
+behind ``clock_gate``.
 
-============  ==================================  =====================================
-Level         Group                               Enabled by
-============  ==================================  =====================================
-partition     geometry tables and gains           a configuration write to that lane
-partition     elastic-buffer entries              a write of that entry, on ``rx_clk_N``
-partition     conversion pipes                    a valid cell in the pipe
-top           stream queue slots                  a cell entering or leaving the slot
-top           bank pipelines                      an update in flight
-top           counters                            an increment
-============  ==================================  =====================================
+========================  =========================================================
+Clock                     Clocked in idle
+========================  =========================================================
+each ``rx_clk_N``         the input register's frame flag, the lock state and word
+                          counter, the write pointer and its Gray register, the
+                          reset synchronizer, the read pointer's synchronizer, the
+                          frame flag (bit 32) of the entry written at each edge,
+                          and the data bits of each header word in the input
+                          register and in its entry
+partition ``core_clk``    the registers that sample ``rst``, ``bx_release`` and
+                          ``bx_tag``, the BX parity, the read pointer, the write
+                          pointer's and lock synchronizers, the deskew's header
+                          compare and alignment state, status counters while they
+                          count, and the enable registers of every gate with the
+                          registers that feed them
+top ``core_clk``          ``bx_timing``, the bank schedule counters, the readout's
+                          valid, BX tag and row counter, the stream queues' valid
+                          flags and their gate enables, and ``cfg_hub``'s request
+                          and ring registers only while a packet moves
+========================  =========================================================
 
-A gate near the top's root sees the edge at about 150 ps, while the register
-driving its enable sees it at about 555 ps. The enable then has
-831.6 + 150 - 555 - 25 = 400 ps, less the gate's setup, which leaves no room for
-logic. So every enable comes straight from a register one cycle ahead.
+The top's units are described in their own sections.
 
-Idle means that every lane sends idle frames. The standard-cell power in idle
-must be at most 15% of the workload's (the specification's limit). Every root still runs
-in idle, the lane write sides still write idle frames, and the readout still
-sends a histogram of zeros for every BX. We share the 15% as follows:
+On each lane, bits 31:0 of words 1 to 7 of an idle frame clock no register on
+either side of the buffer. The input register's data bits (``data_in``) are
+clocked when ``lane_frame`` is high at the pin, or while a data frame is in
+progress, which means that the header in the input register, or else the last
+header, is of kind data. We do not use the word counter for this, so that a
+header that arrives out of place is still captured. The frame flag
+(``frame_in``) is clocked at every edge. The write pointer advances at every
+word as before, so the fill level, the skew tolerance and the frame timing do
+not change.
 
-=====================  ===========================================================
-Share of full load     Part that runs in idle
-=====================  ===========================================================
-6%                     roots, muxes and the tree above the gates
-6%                     ungated registers (lane write and read sides,
-                       synchronizers, ``bx_timing``, the bank schedule, the
-                       readout and ``hist_out``)
-3%                     leakage
-=====================  ===========================================================
+Each buffer entry has two gates side by side under its group's gate. The flag
+gate clocks bit 32 at every write of the entry, because the read side tests
+that bit on every word, and an entry left unwritten would show an old header
+(or an unknown one after power-up). The data gate clocks bits 31:0 only for a
+header or a word of a data frame. Its enable, ``g_entry[i].data_enable``, is
+high exactly when entry i takes its data bits at that edge. An entry written
+with an idle word therefore keeps the data bits of an older word. The read side
+never uses them, because the deskew looks at the tag only of a word whose flag
+is set and the unpacker loads words only for a lane with cells. Both gates sit
+at the level of the former entry gate. An ``rx_clk_N`` tree already takes
+301.5 ps of its 350 ps of insertion, so no gate level may be added there.
 
-The readout registers hold zeros in idle, so they cost clock power but little
-data power. Any group that is not in this table must be gated.
+On the partition's ``core_clk``, the unpacker's word and cell registers are
+clocked only for a lane whose header was of kind data with at least one cell.
+The header's module sum and cell mask, and whether the lane has cells, are
+loaded straight from the buffer head at the release, so an idle header loads no
+word register.
+
+Root gates
+^^^^^^^^^^
+
+A unit group whose next activity is known a cycle ahead gets one gate near its
+clock's entry, with its existing leaf gates below it. The enable of such a root
+gate comes straight from a register beside it, which is clocked on the ungated
+clock and loaded with the group's activity in the next cycle. The reason is
+timing. A gate near the top's root sees the edge at about 150 ps, while the
+register driving its enable sees it at about 555 ps. The enable then has
+831.6 + 150 - 555 - 25 = 400 ps, less the gate's setup, which leaves no room
+for logic. A register sees its edge through at most two gates, a root gate and
+one leaf gate, so the geometry table entries hang straight from the
+configuration root and carry their lane in their own enable.
+
+A root gate must be open at every edge where a register below it would change.
+It may also be open at edges where nothing changes, and at full load most root
+gates are open nearly all the time. Each module asserts, in its checks, that no
+leaf gate below its root gate is enabled while the root gate is closed.
+
+The partition has four groups with a root gate, all on its ``core_clk``:
+
+========================================  ======================  ========================  ========================================
+Gate                                      Group                   Enable register           Known a cycle ahead from
+========================================  ======================  ========================  ========================================
+``u_deskew.u_deskew_root_gate``           the 16 lane counters    ``deskew_root_enable``    a counter event, which the deskew
+                                                                                            decodes from the buffer head, or
+                                                                                            ``rst`` at the pin, because a counter
+                                                                                            counts in the cycle after its event
+``u_unpack.u_unpack_root_gate``           header fields, word     ``unpack_root_enable``    ``bx_release`` or ``rst`` at the pin,
+                                          and cell registers                                or a lane whose last header brought
+                                                                                            cells
+``g_pipe[p].u_convert.u_pipe_root_gate``  the pipe's valid        ``pipe_root_enable``      the unpacker's load window of the next
+                                          flags and stages                                  cycle, a cell in the pipe, or ``rst``
+                                                                                            at the pin
+``u_regs.u_config_root_gate``             ring input and packet   ``config_root_enable``    a word offered or held on the ring, a
+                                          registers, geometry                               reply being built, or ``rst`` at the
+                                          tables and gains                                  pin, since a table or gain write comes
+                                                                                            one cycle after its body word is held
+========================================  ======================  ========================  ========================================
+
+Each enable register sits in the same module as its gate. The layout finds
+them by name (``*_root_gate`` and ``*_root_enable``) and places them at the
+output of the partition's ``core_clk`` mux, next to the inner edge where
+``rst`` and ``bx_release`` enter. The lane read side's reset handshake keeps
+its own gate on the ungated tree, because a lane reset request is not known a
+cycle ahead. The ``rx_clk_N`` trees get no root gate.
+
+The stream queues of the top take a cell in the cycle it arrives, with no
+warning, so they keep gates near their leaves, enabled by ``cell_valid``, a
+valid slot or a pending flush. The trunk to those gates runs in idle and is
+counted with the free-running trees.
+
+Idle budget
+^^^^^^^^^^^
+
+Full load is the ``workload`` run and idle the ``idle`` run, both at the gate
+level on the routed netlists with their parasitics, at the typical corner. The
+15% is shared among the four parts below, and each share is set from the
+measured breakdown of idle and full load by unit and group, with leakage apart
+from switching. The power report checks each share. The readout's ``dirty``
+flags already kept the histogram banks still in the first measurement, so they
+are not counted as a saving.
+
+=========================  =========================  ==================================================
+Part of idle power         Share of full load         What it covers
+=========================  =========================  ==================================================
+leakage                    set from the breakdown     every standard cell
+idle logic switching       set from the breakdown     logic toggled by the registers clocked in idle
+free-running trees         set from the breakdown     roots, muxes and the trees above the gates,
+                                                      including the stream queues' trunk
+idle registers             set from the breakdown     the registers of the first table, the gates'
+                                                      enable registers among them
+=========================  =========================  ==================================================
+
+Any group of registers that is not in the first table must be gated.
 
 Gray pointers and other crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
