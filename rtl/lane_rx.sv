@@ -1,9 +1,9 @@
 // Lane receiver, with frame lock and the elastic buffer from rx_clk to core_clk.
-// The write side locks on the frame flag and then writes every word. Both
-// pointers step through a Gray code of exactly EB_DEPTH states, so the buffer
-// holds at most EB_DEPTH - 1 words to tell full from empty. The read side
-// leaves a lane reset only after the write side has been seen entering and
-// leaving it.
+// The write side locks on the frame flag and then writes every word, whose
+// data bits are kept only for headers and data frames. Both pointers step
+// through a Gray code of exactly EB_DEPTH states, so the buffer holds at most
+// EB_DEPTH - 1 words to tell full from empty. The read side leaves a lane
+// reset only after the write side has been seen entering and leaving it.
 module lane_rx #(
   parameter int EB_DEPTH = 16
 ) (
@@ -102,7 +102,6 @@ module lane_rx #(
   logic [31:0]   data_in;
   logic          frame_in;
   logic          data_frame;
-  logic [31:0]   entry_data;
   logic [2:0]    word_gap;
   logic          framed;
   logic [1:0]    good_count;
@@ -132,9 +131,31 @@ module lane_rx #(
     .q  (read_gray_sync)
   );
 
+  // Input register
+  logic data_frame_next;
+  logic input_enable;
+  logic input_clk;
+
   always_ff @(posedge write_clk) begin
-    data_in <= lane_data;
     frame_in <= lane_frame;
+  end
+
+  assign data_frame_next = frame_in ? (data_in[31:30] == 2'b10) : data_frame;
+
+  // The data bits are taken for a flagged word at the pin and for the words of a
+  // data frame. The flag, not the word counter, opens the gate, so that a header
+  // that comes out of place is still captured.
+  assign input_enable = lane_frame || data_frame_next;
+
+  clock_gate u_input_gate (
+    .clk        (write_clk),
+    .enable     (input_enable),
+    .test_enable(scan_en),
+    .gated_clk  (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    data_in <= lane_data;
   end
 
   // Frame check: the flag is due exactly 8 words after the last one
@@ -200,10 +221,10 @@ module lane_rx #(
       if (frame_in) begin
         word_gap <= 3'd0;
         framed <= 1'b1;
-        data_frame <= (data_in[31:30] == 2'b10);
       end else begin
         word_gap <= word_gap + 3'd1;
       end
+      data_frame <= data_frame_next;
       good_count <= good_count_next;
       bad_once <= bad_once_next;
       lock <= lock_next;
@@ -215,11 +236,14 @@ module lane_rx #(
     end
   end
 
-  // Words 1 to 7 of an idle frame carry nothing that is read, so they are
-  // written as zeros to keep the entries quiet while the lanes idle.
-  assign entry_data = (frame_in || data_frame) ? data_in : 32'd0;
+  // Words 1 to 7 of an idle frame carry nothing that is read, so only their
+  // frame flag is written. The read side tests the flag of every word, and an
+  // entry left unwritten would still show an old header.
+  logic data_word;
 
-  // Buffer entries in groups of four, a clock gate for each group and one
+  assign data_word = frame_in || data_frame;
+
+  // Buffer entries in groups of four, a clock gate for each group and two
   // for each entry below it, so that a lane edge reaches the gates of one
   // group only. The enables are decoded from the write index register
   // rather than kept in a register bank of their own, which saves EB_DEPTH
@@ -230,36 +254,58 @@ module lane_rx #(
   localparam int GROUPS = (EB_DEPTH + GROUP_SIZE - 1) / GROUP_SIZE;
 
   logic [32:0]       entry [EB_DEPTH];
+  logic [GROUPS-1:0] group_enable;
   logic [GROUPS-1:0] group_clk;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign group_enable[g] = write_armed && (write_index[POINTER_BITS-1:GROUP_BITS] == (POINTER_BITS - GROUP_BITS)'(g));
+
     clock_gate u_gate (
       .clk        (write_clk),
-      .enable     (write_armed && (write_index[POINTER_BITS-1:GROUP_BITS] == (POINTER_BITS - GROUP_BITS)'(g))),
+      .enable     (group_enable[g]),
       .test_enable(scan_en),
       .gated_clk  (group_clk[g])
     );
   end
 
+  // The flag and data gates of an entry are siblings under the group gate,
+  // because the lane tree has no insertion left for a third gate level.
+  // data_enable repeats the group's condition, so that it alone tells when
+  // the entry's data bits take an edge.
   for (genvar i = 0; i < EB_DEPTH; i++) begin : g_entry
-    logic        entry_clk;
     logic        entry_enable;
-    logic [32:0] word;
+    logic        data_enable;
+    logic        flag_clk;
+    logic        data_clk;
+    logic        word_flag;
+    logic [31:0] word;
 
     assign entry_enable = (write_index[GROUP_BITS-1:0] == GROUP_BITS'(i % GROUP_SIZE));
+    assign data_enable = group_enable[i / GROUP_SIZE] && entry_enable && data_word;
 
-    clock_gate u_gate (
+    clock_gate u_flag_gate (
       .clk        (group_clk[i / GROUP_SIZE]),
       .enable     (entry_enable),
       .test_enable(scan_en),
-      .gated_clk  (entry_clk)
+      .gated_clk  (flag_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      word <= {frame_in, entry_data};
+    clock_gate u_data_gate (
+      .clk        (group_clk[i / GROUP_SIZE]),
+      .enable     (data_enable),
+      .test_enable(scan_en),
+      .gated_clk  (data_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      word_flag <= frame_in;
     end
 
-    assign entry[i] = word;
+    always_ff @(posedge data_clk) begin
+      word <= data_in;
+    end
+
+    assign entry[i] = {word_flag, word};
   end
 
   // Read side
@@ -332,6 +378,13 @@ module lane_rx #(
   read_gray_step : assert property (
     @(posedge clk) disable iff (!read_checks_armed)
     !$past(in_reset) |-> $onehot0(read_gray ^ $past(read_gray))
+  );
+
+  // An entry takes data bits only from a word that the input register took at
+  // the edge before
+  data_word_taken : assert property (
+    @(posedge write_clk) disable iff (!write_checks_armed)
+    data_word |-> $past(input_enable)
   );
 
 endmodule
