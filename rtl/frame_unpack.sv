@@ -1,16 +1,18 @@
 // Cell extraction from the words that the deskew takes.
-// A taken word is first registered, which keeps the path out of the elastic
-// buffer short. Word 0 then gives each lane's module sum and the mask of valid
-// cells (data frame and cell number below the count), and words 1 to 6 give
-// an A cell in bits 12:0 and, in words 1, 3 and 5, a B cell in bits 25:13.
-// A load strobe marks each cell that the conversion pipe must pick up. A lane
-// whose last header brought no cell loads only its next header, so idle
-// frames leave the word and cell registers still.
+// At the release each lane's header gives its module sum and the mask of valid
+// cells (data frame and cell number below the count), straight from the buffer
+// head. Words 1 to 6 of a lane with cells are first registered, which keeps the
+// path out of the elastic buffer short, and give an A cell in bits 12:0 and, in
+// words 1, 3 and 5, a B cell in bits 25:13. A load strobe marks each cell that
+// the conversion pipe must pick up. Idle frames leave the word and cell
+// registers still.
 module frame_unpack (
   input  logic             clk,
   input  logic             scan_en,
   input  logic             rst,
+  input  logic             rst_early,
   input  logic             release_now,
+  input  logic             release_early,
   input  logic             cell_slot_a,
   input  logic             cell_slot_b,
   input  logic [3:0]       take,
@@ -21,6 +23,7 @@ module frame_unpack (
   output logic [3:0]       load_a,
   output logic [3:0]       load_b,
   output logic [3:0]       load_window,
+  output logic [3:0]       load_window_next,
   output logic [3:0][7:0]  module_sum
 );
 
@@ -54,32 +57,53 @@ module frame_unpack (
   logic [3:0][31:0] word;
   logic [3:0]       taken;
   logic [2:0]       taken_index;
-  logic             header_slot;
   logic             cell_slot_a_taken;
   logic             cell_slot_b_taken;
   logic [3:0]       has_cells;
+  logic [3:0]       has_cells_next;
+  logic [3:0]       word_enable;
+  logic [3:0]       cell_a_enable;
+  logic [3:0]       cell_b_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       taken <= 4'd0;
       taken_index <= 3'd0;
-      header_slot <= 1'b0;
       cell_slot_a_taken <= 1'b0;
       cell_slot_b_taken <= 1'b0;
     end else begin
       taken <= take;
       taken_index <= word_index;
-      header_slot <= release_now;
       cell_slot_a_taken <= cell_slot_a;
       cell_slot_b_taken <= cell_slot_b;
     end
   end
 
+  // Root gate of the unpacker. Its registers change only at a release, at rst
+  // and in the BX of a lane whose header brought cells, and all three are
+  // known a cycle ahead.
+  logic unpack_root_enable;
+  logic unpack_clk;
+
+  always_ff @(posedge clk) begin
+    unpack_root_enable <= rst_early || release_early || (|has_cells_next);
+  end
+
+  clock_gate u_unpack_root_gate (
+    .clk        (clk),
+    .enable     (unpack_root_enable),
+    .test_enable(scan_en),
+    .gated_clk  (unpack_clk)
+  );
+
+  logic header_enable;
   logic header_clk;
 
+  assign header_enable = release_now || rst;
+
   clock_gate u_header_gate (
-    .clk        (clk),
-    .enable     (header_slot || rst),
+    .clk        (unpack_clk),
+    .enable     (header_enable),
     .test_enable(scan_en),
     .gated_clk  (header_clk)
   );
@@ -95,17 +119,42 @@ module frame_unpack (
     logic [15:0]                cell_mask_wide;
     logic                       data_frame;
     logic [3:0]                 cell_count;
+    logic                       header_taken;
+    logic                       cells_found;
     logic                       word_clk;
     logic                       cell_a_clk;
     logic                       cell_b_clk;
 
-    assign data_frame = (word[l][31:30] == 2'b10);
-    assign cell_count = word[l][17:14];
+    assign data_frame = (head_word[l][31:30] == 2'b10);
+    assign cell_count = head_word[l][17:14];
+    assign header_taken = release_now && take[l];
+    assign cells_found = header_taken && data_frame && (cell_count != 4'd0);
 
-    // Words 1 to 6 are taken in the cycles of cell_slot_a
+    // Header fields, at the release. A header that the lane did not take
+    // clears has_cells, so a lane out of Run stays still too.
+    always_ff @(posedge header_clk) begin
+      if (rst) begin
+        module_sum[l] <= 8'd0;
+        has_cells[l] <= 1'b0;
+      end else begin
+        has_cells[l] <= cells_found;
+        if (header_taken) begin
+          module_sum[l] <= head_word[l][25:18];
+          for (int n = 0; n < CELLS_PER_FRAME; n++) begin
+            cell_mask[n] <= data_frame && (4'(n) < cell_count);
+          end
+        end
+      end
+    end
+
+    assign has_cells_next[l] = header_enable ? (cells_found && !rst) : has_cells[l];
+
+    // Words 1 to 6 of a lane with cells are taken in the cycles of cell_slot_a
+    assign word_enable[l] = cell_slot_a && has_cells[l];
+
     clock_gate u_word_gate (
-      .clk        (clk),
-      .enable     (release_now || (cell_slot_a && has_cells[l])),
+      .clk        (unpack_clk),
+      .enable     (word_enable[l]),
       .test_enable(scan_en),
       .gated_clk  (word_clk)
     );
@@ -114,36 +163,22 @@ module frame_unpack (
       word[l] <= head_word[l][31:0];
     end
 
-    // Header fields, in the cycle after the release. A header that the lane
-    // did not take clears has_cells, so a lane out of Run stays still too.
-    always_ff @(posedge header_clk) begin
-      if (rst) begin
-        module_sum[l] <= 8'd0;
-        has_cells[l] <= 1'b0;
-      end else begin
-        has_cells[l] <= taken[l] && (taken_index == 3'd0) && data_frame && (cell_count != 4'd0);
-        if (taken[l] && (taken_index == 3'd0)) begin
-          module_sum[l] <= word[l][25:18];
-          for (int n = 0; n < CELLS_PER_FRAME; n++) begin
-            cell_mask[n] <= data_frame && (4'(n) < cell_count);
-          end
-        end
-      end
-    end
-
     // Loads of this lane's cells come only in these cycles
     assign load_window[l] = cell_slot_a_taken && has_cells[l];
+    assign load_window_next[l] = cell_slot_a && has_cells_next[l];
+    assign cell_a_enable[l] = load_window[l];
+    assign cell_b_enable[l] = cell_slot_b_taken && has_cells[l];
 
     clock_gate u_cell_a_gate (
-      .clk        (clk),
-      .enable     (load_window[l]),
+      .clk        (unpack_clk),
+      .enable     (cell_a_enable[l]),
       .test_enable(scan_en),
       .gated_clk  (cell_a_clk)
     );
 
     clock_gate u_cell_b_gate (
-      .clk        (clk),
-      .enable     (cell_slot_b_taken && has_cells[l]),
+      .clk        (unpack_clk),
+      .enable     (cell_b_enable[l]),
       .test_enable(scan_en),
       .gated_clk  (cell_b_clk)
     );
@@ -160,5 +195,25 @@ module frame_unpack (
     assign load_a[l] = taken[l] && has_a && cell_mask_wide[cell_number_a(taken_index)];
     assign load_b[l] = taken[l] && has_b && cell_mask_wide[cell_number_b(taken_index)];
   end
+
+  // Checks
+
+  // Armed once rst has been seen at two edges in a row, since the enable
+  // register starts unknown
+  logic reset_previous = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_previous <= rst;
+    if (rst && reset_previous) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // No leaf gate below the root gate is enabled while the root gate is closed
+  unpack_root_open : assert property (
+    @(posedge clk) disable iff (!checks_armed)
+    (header_enable || (|word_enable) || (|cell_a_enable) || (|cell_b_enable)) |-> unpack_root_enable
+  );
 
 endmodule

@@ -61,15 +61,19 @@ module tcb_port #(
     );
   end
 
-  // Timing inputs from the top
+  // Timing inputs from the top. The root gates' enable registers take rst and
+  // the release at the pins, a cycle ahead of the units.
   logic       rst_q;
+  logic       release_early;
   logic       release_now;
   logic [3:0] expected_tag;
   logic       bx_parity;
 
+  assign release_early = bx_release && !rst;
+
   always_ff @(posedge clk) begin
     rst_q <= rst;
-    release_now <= bx_release && !rst;
+    release_now <= release_early;
     expected_tag <= bx_tag;
   end
 
@@ -164,6 +168,7 @@ module tcb_port #(
   logic [3:0]       load_a;
   logic [3:0]       load_b;
   logic [3:0]       load_window;
+  logic [3:0]       load_window_next;
 
   lane_deskew u_deskew (
     .clk          (clk),
@@ -184,21 +189,24 @@ module tcb_port #(
   );
 
   frame_unpack u_unpack (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .rst        (rst_q),
-    .release_now(release_now),
-    .cell_slot_a(cell_slot_a),
-    .cell_slot_b(cell_slot_b),
-    .take       (take),
-    .word_index (word_index),
-    .head_word  (head_word),
-    .cell_a     (cell_a),
-    .cell_b     (cell_b),
-    .load_a     (load_a),
-    .load_b     (load_b),
-    .load_window(load_window),
-    .module_sum (module_sum)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .rst             (rst_q),
+    .rst_early       (rst),
+    .release_now     (release_now),
+    .release_early   (release_early),
+    .cell_slot_a     (cell_slot_a),
+    .cell_slot_b     (cell_slot_b),
+    .take            (take),
+    .word_index      (word_index),
+    .head_word       (head_word),
+    .cell_a          (cell_a),
+    .cell_b          (cell_b),
+    .load_a          (load_a),
+    .load_b          (load_b),
+    .load_window     (load_window),
+    .load_window_next(load_window_next),
+    .module_sum      (module_sum)
   );
 
   // Conversion pipes
