@@ -1,22 +1,28 @@
 // Wrapping 16-bit event counter, clocked only in the cycle after an event
 module event_counter (
   input  logic        clk,
+  input  logic        root_clk,
   input  logic        scan_en,
   input  logic        rst,
   input  logic        event_in,
+  output logic        count_enable,
   output logic [15:0] count
 );
 
   logic pending;
   logic counter_clk;
 
+  // pending sees every event, so it stays on the ungated clock, while the
+  // counter's own gate hangs from the group's root gate.
   always_ff @(posedge clk) begin
     pending <= event_in && !rst;
   end
 
+  assign count_enable = pending || rst;
+
   clock_gate u_gate (
-    .clk        (clk),
-    .enable     (pending || rst),
+    .clk        (root_clk),
+    .enable     (count_enable),
     .test_enable(scan_en),
     .gated_clk  (counter_clk)
   );

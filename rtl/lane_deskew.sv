@@ -7,6 +7,7 @@ module lane_deskew (
   input  logic                  clk,
   input  logic                  scan_en,
   input  logic                  rst,
+  input  logic                  rst_early,
   input  logic                  release_now,
   input  logic [3:0]            expected_tag,
   input  logic [3:0]            lane_in_reset,
@@ -82,6 +83,23 @@ module lane_deskew (
   logic [3:0]        mistag;
   logic [3:0]        late;
   logic [3:0]        frame_done;
+
+  // Root gate of the lane counters. A counter counts in the cycle after its
+  // event, so the events of this cycle are the enable of the next.
+  logic             deskew_root_enable;
+  logic             counter_root_clk;
+  logic [3:0][3:0]  count_enable;
+
+  always_ff @(posedge clk) begin
+    deskew_root_enable <= rst_early || (|{frame_done, missing, late, mistag});
+  end
+
+  clock_gate u_deskew_root_gate (
+    .clk        (clk),
+    .enable     (deskew_root_enable),
+    .test_enable(scan_en),
+    .gated_clk  (counter_root_clk)
+  );
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic        is_header;
@@ -168,36 +186,64 @@ module lane_deskew (
 
     // Counters: FRAMES, MISSING, LATE, MISTAG
     event_counter u_frames (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .rst     (rst),
-      .event_in(frame_done[l]),
-      .count   (counters[l][0])
+      .clk         (clk),
+      .root_clk    (counter_root_clk),
+      .scan_en     (scan_en),
+      .rst         (rst),
+      .event_in    (frame_done[l]),
+      .count_enable(count_enable[l][0]),
+      .count       (counters[l][0])
     );
 
     event_counter u_missing (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .rst     (rst),
-      .event_in(missing[l]),
-      .count   (counters[l][1])
+      .clk         (clk),
+      .root_clk    (counter_root_clk),
+      .scan_en     (scan_en),
+      .rst         (rst),
+      .event_in    (missing[l]),
+      .count_enable(count_enable[l][1]),
+      .count       (counters[l][1])
     );
 
     event_counter u_late (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .rst     (rst),
-      .event_in(late[l]),
-      .count   (counters[l][2])
+      .clk         (clk),
+      .root_clk    (counter_root_clk),
+      .scan_en     (scan_en),
+      .rst         (rst),
+      .event_in    (late[l]),
+      .count_enable(count_enable[l][2]),
+      .count       (counters[l][2])
     );
 
     event_counter u_mistag (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .rst     (rst),
-      .event_in(mistag[l]),
-      .count   (counters[l][3])
+      .clk         (clk),
+      .root_clk    (counter_root_clk),
+      .scan_en     (scan_en),
+      .rst         (rst),
+      .event_in    (mistag[l]),
+      .count_enable(count_enable[l][3]),
+      .count       (counters[l][3])
     );
   end
+
+  // Checks
+
+  // Armed once rst has been seen at two edges in a row, since the enable
+  // register starts unknown
+  logic reset_previous = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_previous <= rst;
+    if (rst && reset_previous) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // No counter's gate is enabled while the root gate is closed
+  deskew_root_open : assert property (
+    @(posedge clk) disable iff (!checks_armed)
+    (|count_enable) |-> deskew_root_enable
+  );
 
 endmodule

@@ -174,6 +174,7 @@ module tcb_port #(
     .clk          (clk),
     .scan_en      (scan_en),
     .rst          (rst_q),
+    .rst_early    (rst),
     .release_now  (release_now),
     .expected_tag (expected_tag),
     .lane_in_reset(lane_in_reset),
