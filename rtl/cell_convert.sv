@@ -7,6 +7,7 @@
 // depth brings the first cells to the top as its bank window opens.
 module cell_convert (
   input  logic             clk,
+  input  logic             config_clk,
   input  logic             scan_en,
   input  logic             rst,
   input  logic             bx_parity,
@@ -34,28 +35,22 @@ module cell_convert (
 
   localparam logic [4:0] FIRST_MASKED_ROW = 5'(ROWS);
 
-  // Geometry tables and gains, written by configuration only
+  // Geometry tables and gains, written by configuration only. Their gates
+  // hang from the configuration root gate, so each entry's enable carries its
+  // lane and no third gate level is needed.
   logic [8:0] geometry [2][64];
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    logic       table_clk;
     logic       gain_clk;
     logic [9:0] lane_gain;
-
-    clock_gate u_table_gate (
-      .clk        (clk),
-      .enable     (table_lane_write[l]),
-      .test_enable(scan_en),
-      .gated_clk  (table_clk)
-    );
 
     for (genvar i = 0; i < 64; i++) begin : g_entry
       logic       entry_clk;
       logic [8:0] entry;
 
       clock_gate u_entry_gate (
-        .clk        (table_clk),
-        .enable     (table_group_select[i / 16] && table_column_select[i % 16]),
+        .clk        (config_clk),
+        .enable     (table_lane_write[l] && table_group_select[i / 16] && table_column_select[i % 16]),
         .test_enable(scan_en),
         .gated_clk  (entry_clk)
       );
@@ -68,7 +63,7 @@ module cell_convert (
     end
 
     clock_gate u_gain_gate (
-      .clk        (clk),
+      .clk        (config_clk),
       .enable     (gain_write[l]),
       .test_enable(scan_en),
       .gated_clk  (gain_clk)

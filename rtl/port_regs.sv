@@ -8,6 +8,7 @@ module port_regs (
   input  logic                  rst,
   input  logic                  rst_early,
   input  logic                  scan_en,
+  output logic                  config_clk,
 
   input  logic [31:0]           cfg_in_data,
   input  logic                  cfg_in_valid,
@@ -75,7 +76,7 @@ module port_regs (
   logic input_clk;
 
   clock_gate u_input_gate (
-    .clk        (clk),
+    .clk        (config_clk),
     .enable     (cfg_in_ready),
     .test_enable(scan_en),
     .gated_clk  (input_clk)
@@ -115,14 +116,33 @@ module port_regs (
 
   assign out_free = !cfg_out_valid || cfg_out_ready;
 
+  // Root gate of the ring registers, the tables and the gains. Each of their
+  // gates opens only in the cycle after a word is offered or held, during a
+  // read reply, or at rst, so those give the enable a cycle ahead.
+  logic config_root_enable;
+
+  always_ff @(posedge clk) begin
+    config_root_enable <= rst_early || cfg_in_valid || in_valid || (mode == READ_REPLY);
+  end
+
+  clock_gate u_config_root_gate (
+    .clk        (clk),
+    .enable     (config_root_enable),
+    .test_enable(scan_en),
+    .gated_clk  (config_clk)
+  );
+
   // The packet registers are clocked only while a word waits or a reply is
   // built, because the ring is idle almost all the time. rst opens the gate
   // too, for the lane control bits.
+  logic packet_enable;
   logic packet_clk;
 
+  assign packet_enable = in_valid || (mode == READ_REPLY) || rst;
+
   clock_gate u_packet_gate (
-    .clk        (clk),
-    .enable     (in_valid || (mode == READ_REPLY) || rst),
+    .clk        (config_clk),
+    .enable     (packet_enable),
     .test_enable(scan_en),
     .gated_clk  (packet_clk)
   );
@@ -292,5 +312,26 @@ module port_regs (
       read_data <= read_value;
     end
   end
+
+  // Checks
+
+  // Armed once rst has been seen at two edges in a row, since the enable
+  // register starts unknown
+  logic reset_previous = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_previous <= rst;
+    if (rst && reset_previous) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // No gate below the root gate, here or at the tables and gains, is enabled
+  // while the root gate is closed
+  config_root_open : assert property (
+    @(posedge clk) disable iff (!checks_armed)
+    (cfg_in_ready || packet_enable || (|table_lane_write) || (|gain_write)) |-> config_root_enable
+  );
 
 endmodule

@@ -86,6 +86,7 @@ module tcb_port #(
   end
 
   // Configuration
+  logic                  config_clk;
   logic [3:0]            lane_enable;
   logic [3:0]            lane_soft_reset;
   logic [3:0]            table_lane_write;
@@ -107,6 +108,7 @@ module tcb_port #(
     .rst                (rst_q),
     .rst_early          (rst),
     .scan_en            (scan_en),
+    .config_clk         (config_clk),
     .cfg_in_data        (cfg_in_data),
     .cfg_in_valid       (cfg_in_valid),
     .cfg_in_ready       (cfg_in_ready),
@@ -214,6 +216,7 @@ module tcb_port #(
   for (genvar p = 0; p < 2; p++) begin : g_pipe
     cell_convert u_convert (
       .clk                (clk),
+      .config_clk         (config_clk),
       .scan_en            (scan_en),
       .rst                (rst_q),
       .bx_parity          (bx_parity),
