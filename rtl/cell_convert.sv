@@ -3,19 +3,22 @@
 // first. A cell then takes its row and phi from the lane's geometry table and
 // its energy from the float decode, the gain and the saturation, over four
 // register stages that are clocked only when they hold a cell. The valid
-// flags are clocked only while the pipe holds a cell or one may arrive. The
-// depth brings the first cells to the top as its bank window opens.
+// flags are clocked only while the pipe holds a cell or one may arrive, and a
+// root gate keeps all of it still when it does neither. The depth brings the
+// first cells to the top as its bank window opens.
 module cell_convert (
   input  logic             clk,
   input  logic             config_clk,
   input  logic             scan_en,
   input  logic             rst,
+  input  logic             rst_early,
   input  logic             bx_parity,
   input  logic [1:0][12:0] cell_a,
   input  logic [1:0][12:0] cell_b,
   input  logic [1:0]       load_a,
   input  logic [1:0]       load_b,
   input  logic [1:0]       load_window,
+  input  logic [1:0]       load_window_next,
 
   input  logic [1:0]       table_lane_write,
   input  logic [3:0]       table_group_select,
@@ -86,14 +89,8 @@ module cell_convert (
   logic       b_valid;
   logic       c_valid;
   logic       d_valid;
+  logic       control_enable;
   logic       control_clk;
-
-  clock_gate u_control_gate (
-    .clk        (clk),
-    .enable     (rst || (|load_window) || slots_busy || a_valid || b_valid || c_valid || d_valid || cell_valid),
-    .test_enable(scan_en),
-    .gated_clk  (control_clk)
-  );
 
   // Cell slots: lane 0 A and B, then lane 1 A and B
   logic [3:0]       slot_load;
@@ -103,6 +100,32 @@ module cell_convert (
   assign slot_load = {load_b[1], load_a[1], load_b[0], load_a[0]};
   assign slot_cell = {cell_b[1], cell_a[1], cell_b[0], cell_a[0]};
   assign slot_pick = slot_valid & (~slot_valid + 4'd1);
+
+  // Root gate of the pipe. A flag that is set now, or a load in this cycle
+  // or the next, is all that can clock a register of the pipe in the next
+  // cycle.
+  logic pipe_root_enable;
+  logic pipe_clk;
+
+  always_ff @(posedge clk) begin
+    pipe_root_enable <= rst_early || (|load_window_next) || (|slot_load) || (|slot_valid) || a_valid || b_valid || c_valid || d_valid;
+  end
+
+  clock_gate u_pipe_root_gate (
+    .clk        (clk),
+    .enable     (pipe_root_enable),
+    .test_enable(scan_en),
+    .gated_clk  (pipe_clk)
+  );
+
+  assign control_enable = rst || (|load_window) || slots_busy || a_valid || b_valid || c_valid || d_valid || cell_valid;
+
+  clock_gate u_control_gate (
+    .clk        (pipe_clk),
+    .enable     (control_enable),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
@@ -133,7 +156,7 @@ module cell_convert (
   end
 
   clock_gate u_pick_gate (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .enable     (slots_busy),
     .test_enable(scan_en),
     .gated_clk  (pick_clk)
@@ -164,7 +187,7 @@ module cell_convert (
   logic        b_parity;
 
   clock_gate u_b_gate (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .enable     (a_valid),
     .test_enable(scan_en),
     .gated_clk  (b_clk)
@@ -197,7 +220,7 @@ module cell_convert (
   logic        c_parity;
 
   clock_gate u_c_gate (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .enable     (b_valid),
     .test_enable(scan_en),
     .gated_clk  (c_clk)
@@ -230,7 +253,7 @@ module cell_convert (
   assign c_shifted = 28'(c_product) << c_shift;
 
   clock_gate u_d_gate (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .enable     (c_valid),
     .test_enable(scan_en),
     .gated_clk  (d_clk)
@@ -258,7 +281,7 @@ module cell_convert (
   assign d_energy = (d_scaled[19:15] != 5'd0) ? 15'h7fff : d_scaled[14:0];
 
   clock_gate u_out_gate (
-    .clk        (clk),
+    .clk        (pipe_clk),
     .enable     (d_valid),
     .test_enable(scan_en),
     .gated_clk  (out_clk)
@@ -276,5 +299,32 @@ module cell_convert (
       cell_valid <= d_valid;
     end
   end
+
+  // Checks
+
+  // Armed once rst has been seen at two edges in a row, since the enable
+  // register starts unknown
+  logic reset_previous = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_previous <= rst;
+    if (rst && reset_previous) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The control gate's enable covers every other gate below the root gate, so
+  // it must never be set while the root gate is closed
+  pipe_root_open : assert property (
+    @(posedge clk) disable iff (!checks_armed)
+    control_enable |-> pipe_root_enable
+  );
+
+  // A cell loaded into a slot needs the control gate open, or it is lost
+  pipe_load_clocked : assert property (
+    @(posedge clk) disable iff (!checks_armed)
+    (|slot_load) |-> control_enable
+  );
 
 endmodule
