@@ -60,7 +60,7 @@ module frame_unpack (
   logic             cell_slot_a_taken;
   logic             cell_slot_b_taken;
   logic [3:0]       has_cells;
-  logic [3:0]       has_cells_next;
+  logic [3:0]       has_cells_bound;
   logic [3:0]       word_enable;
   logic [3:0]       cell_a_enable;
   logic [3:0]       cell_b_enable;
@@ -86,7 +86,7 @@ module frame_unpack (
   logic unpack_clk;
 
   always_ff @(posedge clk) begin
-    unpack_root_enable <= rst_early || release_early || (|has_cells_next);
+    unpack_root_enable <= rst_early || release_early || (|has_cells_bound);
   end
 
   clock_gate u_unpack_root_gate (
@@ -147,7 +147,9 @@ module frame_unpack (
       end
     end
 
-    assign has_cells_next[l] = header_enable ? (cells_found && !rst) : has_cells[l];
+    // The enables of the next cycle take has_cells as set by any header at
+    // this edge, which keeps the buffer read out of their paths.
+    assign has_cells_bound[l] = has_cells[l] || header_enable;
 
     // Words 1 to 6 of a lane with cells are taken in the cycles of cell_slot_a
     assign word_enable[l] = cell_slot_a && has_cells[l];
@@ -165,7 +167,7 @@ module frame_unpack (
 
     // Loads of this lane's cells come only in these cycles
     assign load_window[l] = cell_slot_a_taken && has_cells[l];
-    assign load_window_next[l] = cell_slot_a && has_cells_next[l];
+    assign load_window_next[l] = cell_slot_a && has_cells_bound[l];
     assign cell_a_enable[l] = load_window[l];
     assign cell_b_enable[l] = cell_slot_b_taken && has_cells[l];
 
