@@ -209,3 +209,98 @@ runs passed on all seven runs at the commit that the README names.
        (count 3,563 to 0, tag 11 to 0). The setup of every run uses
        ``BX_LOAD``.
      - passes: ``config``
+
+Review of the idle-power change
+-------------------------------
+
+The first full pass measured idle at 38.7% of full load for the block and
+44.4% for a partition, against the specification's 15%, so the RTL was changed
+after its freeze to fix what may be clocked in idle ('Clock gates and the idle
+budget' in the specification). That change was reviewed in the same way before
+it was built. Cases I1 to I5 are its faults, and the specification carries
+every fix. A case stays open until the run named for it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 23 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - I1
+     - A lane enabled while its link sends idle frames writes only the header
+       entry, so the entries of words 1 to 7 keep their power-up contents. The
+       read side tests bit 32 of every word and sees an unknown or random
+       header, so the lane never reaches Run or counts a false ``MISTAG``.
+       After a relock with the headers at a new entry phase, or at depths
+       other than 24 where the headers move on each lap, old headers sit under
+       idle words in steady traffic.
+     - serious
+     - Bit 32 of an entry is written at every write, through a gate of its
+       own. Only bits 31:0 are gated by the frame kind, through a sibling gate
+       at the same level.
+     - ``make reset-x`` with idle frames from power-up. ``make test-lane-rx``
+       with idle frames after a relock at depths 12 to 24. The bench's
+       assertion that every word read in Run with bit 32 set is a header at
+       its expected place.
+     - open
+   * - I2
+     - A flag set by the first update of a BX half, as first planned, leaves a
+       half uncleared after ``rst``. With ``rst`` at R+25 of a full BX and
+       sparse BXs while the lanes relock, both first readouts find their half
+       untouched and skip the clear, and the first loaded BX adds to old sums
+       (or to X after power-up, or to contents written by a scan shift).
+     - serious
+     - The built ``dirty`` flags stay. ``rst`` sets them, so the first
+       readout of each RAM reads and clears all 28 rows without
+       ``hist_valid``, and a set wins over a clear.
+     - ``resets`` with ``rst`` at R+25 followed by a sparse BX, every bin
+       checked. ``make reset-x``. The gate-level run after a scan shift.
+     - open
+   * - I3
+     - A root gate whose enable is registered a cycle ahead cannot see a cell
+       that arrives on a stream. With the lanes idle and the queues' gate
+       closed, the first cell of a data frame arrives as ``cell_valid`` at
+       R+11 with no warning. The streams have no ready, so the cell is lost,
+       and it is not counted because the drop logic sits under the same gate.
+       A lane input register enabled by the word counter loses a header that
+       arrives out of place in the same way.
+     - serious
+     - The stream queues keep gates near their leaves, enabled by
+       ``cell_valid``, a valid slot or a pending flush, and their trunk is
+       counted as free-running. The lane input register's data bits are
+       enabled by ``lane_frame`` at the pin or by a data frame in progress.
+     - ``idle_data``, with idle and data frames in mid-traffic at every frame
+       phase. The assertion that binned plus dropped equals offered in every
+       BX.
+     - open
+   * - I4
+     - The idle budget did not add up. Full load was 53.1 mW, so 15% is
+       7.97 mW. Idle logic alone drew 2.2 mW (4.1%), more than the 3% share of
+       leakage, and had no share of its own, so meeting the shares of the
+       trees and registers still left idle at 16.1% or more. The readout's
+       saving was already taken by the ``dirty`` gating, and the gates' own
+       enable registers were missing from what runs in idle.
+     - serious
+     - The breakdown splits leakage from switching. The specification shares
+       the 15% among leakage, idle logic switching, free-running trees and
+       idle registers from that breakdown, counts no saving from the readout,
+       and lists the enable registers among what is clocked in idle.
+     - ``make idle-power-LEVEL`` by unit and group, with each share checked.
+     - open
+   * - I5
+     - A flag rule that assumes readout and update never meet fails at the
+       last clear of BX n (row 27 at R+74), which meets the first update read
+       of BX n+2 on the same RAM. If a clear and a set at one edge left the
+       flag clear, bank 5's only cell of BX n+2 would read as zero and turn up
+       in BX n+4. The planned schedule also still showed each row cleared in
+       its read cycle.
+     - moderate
+     - The flag clears at the read of row 27 (R+73), and a set wins. The
+       schedule shows each clear one cycle after its read.
+     - ``crossbar``'s S1 case with a single cell per bank in the following
+       BX, checked per bin.
+     - open
