@@ -661,7 +661,10 @@ either side of the buffer. The input register's data bits (``data_in``) are
 clocked when ``lane_frame`` is high at the pin, or while a data frame is in
 progress, which means that the header in the input register, or else the last
 header, is of kind data. We do not use the word counter for this, so that a
-header that arrives out of place is still captured. The frame flag
+header that arrives out of place is still captured. This gate's enable takes
+``lane_frame`` straight from the pin, which the lane period allows, since the
+pin's input delay is 1.35 ns of 3.12 ns and the gate needs no exception. The
+frame flag
 (``frame_in``) is clocked at every edge. The write pointer advances at every
 word as before, so the fill level, the skew tolerance and the frame timing do
 not change.
@@ -712,9 +715,9 @@ Gate                                      Group                   Enable registe
                                                                                             decodes from the buffer head, or
                                                                                             ``rst`` at the pin, because a counter
                                                                                             counts in the cycle after its event
-``u_unpack.u_unpack_root_gate``           header fields, word     ``unpack_root_enable``    ``bx_release`` or ``rst`` at the pin,
-                                          and cell registers                                or a lane whose last header brought
-                                                                                            cells
+``u_unpack.u_unpack_root_gate``           header fields, word     ``unpack_root_enable``    ``bx_release`` or ``rst`` at the pin or
+                                          and cell registers                                in its register, or a lane whose last
+                                                                                            header brought cells
 ``g_pipe[p].u_convert.u_pipe_root_gate``  the pipe's valid        ``pipe_root_enable``      the unpacker's load window of the next
                                           flags and stages                                  cycle, a cell in the pipe, or ``rst``
                                                                                             at the pin
