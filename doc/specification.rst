@@ -706,26 +706,29 @@ It may also be open at edges where nothing changes, and at full load most root
 gates are open nearly all the time. Each module asserts, in its checks, that no
 leaf gate below its root gate is enabled while the root gate is closed.
 
-The partition has four groups with a root gate, all on its ``core_clk``:
+The partition has four groups with a root gate, one of them in each
+conversion pipe. Each enable register holds its enable inverted, because the
+kit's flops have an inverting output only, so that the flop's one output drives
+the gate with no cell between.
 
-========================================  ======================  ========================  ========================================
-Gate                                      Group                   Enable register           Known a cycle ahead from
-========================================  ======================  ========================  ========================================
-``u_deskew.u_deskew_root_gate``           the 16 lane counters    ``deskew_root_enable``    a counter event, which the deskew
-                                                                                            decodes from the buffer head, or
-                                                                                            ``rst`` at the pin, because a counter
-                                                                                            counts in the cycle after its event
-``u_unpack.u_unpack_root_gate``           header fields, word     ``unpack_root_enable``    ``bx_release`` or ``rst`` at the pin or
-                                          and cell registers                                in its register, or a lane whose last
-                                                                                            header brought cells
-``g_pipe[p].u_convert.u_pipe_root_gate``  the pipe's valid        ``pipe_root_enable``      the unpacker's load window of the next
-                                          flags and stages                                  cycle, a cell in the pipe, or ``rst``
-                                                                                            at the pin
-``u_regs.u_config_root_gate``             ring input and packet   ``config_root_enable``    a word offered or held on the ring, a
-                                          registers, geometry                               reply being built, or ``rst`` at the
-                                          tables and gains                                  pin, since a table or gain write comes
-                                                                                            one cycle after its body word is held
-========================================  ======================  ========================  ========================================
+========================================  ==============  ======================  ===============================  ========================================
+Gate instance                             Clock           Group                   Enable register                  Known a cycle ahead from
+========================================  ==============  ======================  ===============================  ========================================
+``u_deskew.u_deskew_root_gate``           ``core_clk``    the 16 lane counters    ``deskew_root_enable_inverted``  a counter event, which the deskew
+                                                                                                                   decodes from the buffer head, or
+                                                                                                                   ``rst`` at the pin, because a counter
+                                                                                                                   counts in the cycle after its event
+``u_unpack.u_unpack_root_gate``           ``core_clk``    header fields, word     ``unpack_root_enable_inverted``  ``bx_release`` or ``rst`` at the pin or
+                                                          and cell registers                                       in its register, or a lane whose last
+                                                                                                                   header brought cells
+``g_pipe[p].u_convert.u_pipe_root_gate``  ``core_clk``    the pipe's valid        ``pipe_root_enable_inverted``    the unpacker's load window of the next
+                                                          flags and stages                                         cycle, a cell in the pipe, or ``rst``
+                                                                                                                   at the pin
+``u_regs.u_config_root_gate``             ``core_clk``    ring input and packet   ``config_root_enable_inverted``  a word offered or held on the ring, a
+                                                          registers, geometry                                      reply being built, or ``rst`` at the
+                                                          tables and gains                                         pin, since a table or gain write comes
+                                                                                                                   one cycle after its body word is held
+========================================  ==============  ======================  ===============================  ========================================
 
 Each enable register sits in the same module as its gate. The layout finds
 them by name (``*_root_gate`` and ``*_root_enable``) and places them at the

@@ -103,13 +103,17 @@ module cell_convert (
 
   // Root gate of the pipe. A flag that is set now, or a load in this cycle
   // or the next, is all that can clock a register of the pipe in the next
-  // cycle.
+  // cycle. The register holds the enable inverted, because the kit's flops
+  // have an inverting output only.
+  logic pipe_root_enable_inverted;
   logic pipe_root_enable;
   logic pipe_clk;
 
   always_ff @(posedge clk) begin
-    pipe_root_enable <= rst_early || (|load_window_next) || (|slot_load) || (|slot_valid) || a_valid || b_valid || c_valid || d_valid;
+    pipe_root_enable_inverted <= !(rst_early || (|load_window_next) || (|slot_load) || (|slot_valid) || a_valid || b_valid || c_valid || d_valid);
   end
+
+  assign pipe_root_enable = !pipe_root_enable_inverted;
 
   clock_gate u_pipe_root_gate (
     .clk        (clk),

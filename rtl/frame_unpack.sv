@@ -81,13 +81,17 @@ module frame_unpack (
 
   // Root gate of the unpacker. Its registers change only at a release, at rst
   // and in the BX of a lane whose header brought cells, and all three are
-  // known a cycle ahead.
+  // known a cycle ahead. The register holds the enable inverted, because the
+  // kit's flops have an inverting output only.
+  logic unpack_root_enable_inverted;
   logic unpack_root_enable;
   logic unpack_clk;
 
   always_ff @(posedge clk) begin
-    unpack_root_enable <= rst_early || release_early || (|has_cells_bound);
+    unpack_root_enable_inverted <= !(rst_early || release_early || (|has_cells_bound));
   end
+
+  assign unpack_root_enable = !unpack_root_enable_inverted;
 
   clock_gate u_unpack_root_gate (
     .clk        (clk),

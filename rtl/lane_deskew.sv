@@ -85,14 +85,19 @@ module lane_deskew (
   logic [3:0]        frame_done;
 
   // Root gate of the lane counters. A counter counts in the cycle after its
-  // event, so the events of this cycle are the enable of the next.
+  // event, so the events of this cycle are the enable of the next. The
+  // register holds the enable inverted, because the kit's flops have an
+  // inverting output only and no cell may stand between it and the gate.
+  logic             deskew_root_enable_inverted;
   logic             deskew_root_enable;
   logic             counter_root_clk;
   logic [3:0][3:0]  count_enable;
 
   always_ff @(posedge clk) begin
-    deskew_root_enable <= rst_early || (|{frame_done, missing, late, mistag});
+    deskew_root_enable_inverted <= !(rst_early || (|{frame_done, missing, late, mistag}));
   end
+
+  assign deskew_root_enable = !deskew_root_enable_inverted;
 
   clock_gate u_deskew_root_gate (
     .clk        (clk),

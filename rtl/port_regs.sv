@@ -118,12 +118,17 @@ module port_regs (
 
   // Root gate of the ring registers, the tables and the gains. Each of their
   // gates opens only in the cycle after a word is offered or held, during a
-  // read reply, or at rst, so those give the enable a cycle ahead.
+  // read reply, or at rst, so those give the enable a cycle ahead. The
+  // register holds the enable inverted, because the kit's flops have an
+  // inverting output only.
+  logic config_root_enable_inverted;
   logic config_root_enable;
 
   always_ff @(posedge clk) begin
-    config_root_enable <= rst_early || cfg_in_valid || in_valid || (mode == READ_REPLY);
+    config_root_enable_inverted <= !(rst_early || cfg_in_valid || in_valid || (mode == READ_REPLY));
   end
+
+  assign config_root_enable = !config_root_enable_inverted;
 
   clock_gate u_config_root_gate (
     .clk        (clk),
