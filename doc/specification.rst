@@ -731,9 +731,9 @@ Gate instance                             Clock           Group                 
 ========================================  ==============  ======================  ===============================  ========================================
 
 Each enable register sits in the same module as its gate. The layout finds
-them by name (``*_root_gate`` and ``*_root_enable``) and places them at the
-output of the partition's ``core_clk`` mux, next to the inner edge where
-``rst`` and ``bx_release`` enter. The lane read side's reset handshake keeps
+them by name (``*_root_gate`` and ``*_root_enable_inverted``) and places them
+at the output of the partition's ``core_clk`` mux, next to the inner edge
+where ``rst`` and ``bx_release`` enter. The lane read side's reset handshake keeps
 its own gate on the ungated tree, because a lane reset request is not known a
 cycle ahead. The ``rx_clk_N`` trees get no root gate.
 
