@@ -145,6 +145,7 @@ module bassoon_tcb
   logic [COLUMNS-1:0]               column_release;
   logic [COLUMNS-1:0][3:0]          column_tag;
   logic [COLUMNS-1:0][1:0]          column_live;
+  logic [COLUMNS-1:0][1:0]          column_flush;
   logic [COLUMNS-1:0]               column_window_open;
   logic [COLUMNS-1:0]               column_window_parity;
   logic [COLUMNS-1:0]               column_readout_read;
@@ -173,6 +174,7 @@ module bassoon_tcb
     .column_release           (column_release),
     .column_tag               (column_tag),
     .column_live              (column_live),
+    .column_flush             (column_flush),
     .column_window_open       (column_window_open),
     .column_window_parity     (column_window_parity),
     .column_readout_read      (column_readout_read),
@@ -532,6 +534,8 @@ module bassoon_tcb
   logic [STREAMS-1:0]                  queue_rst;
   logic [STREAMS-1:0]                  queue_port_rst;
   logic [STREAMS-1:0][1:0]             queue_live;
+  logic [STREAMS-1:0][1:0]             queue_flush;
+  logic [STREAMS-1:0]                  queue_busy;
   logic [STREAMS-1:0]                  queue_window_open;
   logic [STREAMS-1:0]                  queue_window_parity;
   logic [BANKS-1:0]                    update_valid;
@@ -544,6 +548,7 @@ module bassoon_tcb
       queue_rst[stream] = column_rst[(stream / 2) % COLUMNS];
       queue_port_rst[stream] = column_port_rst[(stream / 2) % COLUMNS];
       queue_live[stream] = column_live[(stream / 2) % COLUMNS];
+      queue_flush[stream] = column_flush[(stream / 2) % COLUMNS];
       queue_window_open[stream] = column_window_open[(stream / 2) % COLUMNS];
       queue_window_parity[stream] = column_window_parity[(stream / 2) % COLUMNS];
     end
@@ -555,6 +560,7 @@ module bassoon_tcb
     .queue_rst          (queue_rst),
     .queue_port_rst     (queue_port_rst),
     .queue_live         (queue_live),
+    .queue_flush        (queue_flush),
     .queue_window_open  (queue_window_open),
     .queue_window_parity(queue_window_parity),
     .cell_valid         (cell_valid),
@@ -567,7 +573,8 @@ module bassoon_tcb
     .update_row         (update_row),
     .update_energy      (update_energy),
     .drop_count         (drop_count),
-    .drop_active        (drop_active)
+    .drop_active        (drop_active),
+    .queue_busy         (queue_busy)
   );
 
   // Accumulator banks, phi column b in bank b

@@ -29,6 +29,7 @@ module bx_timing
   output logic [COLUMNS-1:0]               column_release,
   output logic [COLUMNS-1:0][3:0]          column_tag,
   output logic [COLUMNS-1:0][1:0]          column_live,
+  output logic [COLUMNS-1:0][1:0]          column_flush,
   output logic [COLUMNS-1:0]               column_window_open,
   output logic [COLUMNS-1:0]               column_window_parity,
   output logic [COLUMNS-1:0]               column_readout_read,
@@ -241,6 +242,7 @@ module bx_timing
   logic [BX_BITS-1:0]  window_number;
   logic                window_end;
   logic [1:0]          live;
+  logic [1:0]          live_previous;
   logic                gap_active;
   logic [2:0]          gap_left;
   logic                gap_parity;
@@ -267,6 +269,7 @@ module bx_timing
       window_open <= 1'b0;
       window_parity <= 1'b0;
       live <= 2'b00;
+      live_previous <= 2'b00;
       gap_active <= 1'b0;
       readout_read <= 1'b0;
       readouts_seen <= '0;
@@ -280,6 +283,7 @@ module bx_timing
       window_open <= window_open_next;
       window_parity <= window_parity_next;
 
+      live_previous <= live;
       for (int ram = 0; ram < 2; ram++) begin
         if (release_pulse && parity != 1'(ram)) begin
           live[ram] <= 1'b1;
@@ -334,6 +338,7 @@ module bx_timing
   // Column registers. Partition p takes column p mod 4 and bank b column b / 4, and the
   // histogram output takes the east column. column_port_rst follows rst as the partitions
   // register it once more, for the queues to know which cells were sent before the reset.
+  // A queue flushes the cells of a parity once that parity has been closed for a cycle.
   always_ff @(posedge clk) begin
     for (int column = 0; column < COLUMNS; column++) begin
       column_rst[column] <= rst_west;
@@ -341,6 +346,7 @@ module bx_timing
       column_release[column] <= release_pulse;
       column_tag[column] <= tag;
       column_live[column] <= live;
+      column_flush[column] <= ~live & ~live_previous;
       column_window_open[column] <= window_open;
       column_window_parity[column] <= window_parity;
       column_readout_read[column] <= readout_read;

@@ -10,6 +10,7 @@ module cell_xbar
   input  logic [STREAMS-1:0]                  queue_rst,
   input  logic [STREAMS-1:0]                  queue_port_rst,
   input  logic [STREAMS-1:0][1:0]             queue_live,
+  input  logic [STREAMS-1:0][1:0]             queue_flush,
   input  logic [STREAMS-1:0]                  queue_window_open,
   input  logic [STREAMS-1:0]                  queue_window_parity,
   input  logic [STREAMS-1:0]                  cell_valid,
@@ -25,7 +26,9 @@ module cell_xbar
   output logic [BANKS-1:0][ENERGY_BITS-1:0]   update_energy,
 
   output logic [BANKS-1:0][4:0]               drop_count,
-  output logic [BANKS-1:0]                    drop_active
+  output logic [BANKS-1:0]                    drop_active,
+
+  output logic [STREAMS-1:0]                  queue_busy
 );
 
   localparam int CANDIDATES = SHOWN_SLOTS * STREAMS;
@@ -47,6 +50,7 @@ module cell_xbar
       .port_rst          (queue_port_rst[stream]),
       .scan_en           (scan_en),
       .live              (queue_live[stream]),
+      .flush_ready       (queue_flush[stream]),
       .window_open       (queue_window_open[stream]),
       .window_parity     (queue_window_parity[stream]),
       .cell_valid        (cell_valid[stream]),
@@ -58,7 +62,8 @@ module cell_xbar
       .shown_moved       (shown_moved[SHOWN_SLOTS*stream+:SHOWN_SLOTS]),
       .shown_cell        (shown_cell[SHOWN_SLOTS*stream+:SHOWN_SLOTS]),
       .drop              (drop[stream]),
-      .drop_bank         (drop_bank[stream])
+      .drop_bank         (drop_bank[stream]),
+      .busy              (queue_busy[stream])
     );
   end
 

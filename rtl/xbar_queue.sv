@@ -12,6 +12,7 @@ module xbar_queue
   input  logic                                    port_rst,
   input  logic                                    scan_en,
   input  logic [1:0]                              live,
+  input  logic [1:0]                              flush_ready,
   input  logic                                    window_open,
   input  logic                                    window_parity,
 
@@ -27,7 +28,9 @@ module xbar_queue
   output logic [SHOWN_SLOTS-1:0][UPDATE_BITS-1:0] shown_cell,
 
   output logic                                    drop,
-  output logic [PHI_BITS-1:0]                     drop_bank
+  output logic [PHI_BITS-1:0]                     drop_bank,
+
+  output logic                                    busy
 );
 
   localparam int SLOTS = QUEUE_SLOTS;
@@ -38,19 +41,33 @@ module xbar_queue
   logic [CELL_BITS-1:0]               slot_cell [SLOTS];
   logic [SLOTS-1:0]                   free_slot;
   logic                               full;
-  logic [1:0]                         live_previous;
   logic [SHOWN_SLOTS-1:0][SLOTS-1:0]  shown_slot;
   logic [SHOWN_SLOTS-1:0][SLOTS-1:0]  shown_slot_previous;
 
-  // Only the lowest free slot is clocked, and it takes whatever the stream carries
+  // Control clock. A cell comes with no warning and the stream has no ready, so the
+  // gate takes cell_valid straight from the port, beside the register that says the
+  // queue still holds or reports something.
+  logic control_enable;
+  logic control_clk;
+
+  assign control_enable = cell_valid || busy || rst;
+
+  clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (control_enable),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
+
+  // Only the lowest free slot is clocked, when a cell arrives
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic                 slot_clk;
     logic                 stored_parity;
     logic [CELL_BITS-1:0] stored_cell;
 
     clock_gate u_gate (
-      .clk        (clk),
-      .enable     (free_slot[slot]),
+      .clk        (control_clk),
+      .enable     (cell_valid && free_slot[slot]),
       .test_enable(scan_en),
       .gated_clk  (slot_clk)
     );
@@ -79,12 +96,10 @@ module xbar_queue
 
   // Flush of closed windows, lowest slot first. A refused arrival holds the flush back for
   // a cycle, so that a queue reports one drop per cycle.
-  logic [1:0]       flush_ready;
   logic [SLOTS-1:0] flushable;
   logic [SLOTS-1:0] flush_first;
   logic [SLOTS-1:0] flush_slot;
 
-  assign flush_ready = ~live & ~live_previous;
   assign flushable = slot_valid & ((slot_parity & {SLOTS{flush_ready[1]}}) | (~slot_parity & {SLOTS{flush_ready[0]}}));
   assign flush_first = flushable & (~flushable + 1'b1);
   assign flush_slot = refused ? '0 : flush_first;
@@ -139,12 +154,21 @@ module xbar_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [SHOWN_SLOTS-1:0][SHOWN_SLOTS-1:0] moved_next;
+
+  always_comb begin
+    for (int position = 0; position < SHOWN_SLOTS; position++) begin
+      for (int earlier = 0; earlier < SHOWN_SLOTS; earlier++) begin
+        moved_next[position][earlier] = (shown_slot_next[position] & shown_slot[earlier]) != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       slot_valid <= '0;
       free_slot <= SLOTS'(1);
       full <= 1'b0;
-      live_previous <= 2'b00;
       shown_slot <= '0;
       shown_slot_previous <= '0;
       shown_moved <= '0;
@@ -152,14 +176,9 @@ module xbar_queue
       slot_valid <= valid_next;
       free_slot <= ~valid_next & (valid_next + 1'b1);
       full <= valid_next == '1;
-      live_previous <= live;
       shown_slot <= shown_slot_next;
       shown_slot_previous <= shown_slot;
-      for (int position = 0; position < SHOWN_SLOTS; position++) begin
-        for (int earlier = 0; earlier < SHOWN_SLOTS; earlier++) begin
-          shown_moved[position][earlier] <= (shown_slot_next[position] & shown_slot[earlier]) != '0;
-        end
-      end
+      shown_moved <= moved_next;
     end
   end
 
@@ -183,6 +202,9 @@ module xbar_queue
 
   // Drops, one per cycle, a cycle after the event
   logic [PHI_BITS-1:0] flush_bank;
+  logic                drop_next;
+
+  assign drop_next = refused || flush_first != '0;
 
   always_comb begin
     flush_bank = '0;
@@ -193,16 +215,28 @@ module xbar_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst) begin
       drop <= 1'b0;
     end else begin
-      drop <= refused || flush_first != '0;
+      drop <= drop_next;
     end
   end
 
+  always_ff @(posedge control_clk) begin
+    if (drop_next) begin
+      drop_bank <= refused ? cell_data[CELL_PHI_LSB+:PHI_BITS] : flush_bank;
+    end
+  end
+
+  // Enable register, one cycle ahead: a valid slot, a slot shown in the cycle before
+  // (it may be popped) or a drop being reported
   always_ff @(posedge clk) begin
-    drop_bank <= refused ? cell_data[CELL_PHI_LSB+:PHI_BITS] : flush_bank;
+    if (rst) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= valid_next != '0 || shown_slot != '0 || drop_next;
+    end
   end
 
   // Checks, armed once rst has been high at two edges in a row. A random start can show rst
@@ -236,5 +270,15 @@ module xbar_queue
 
   full_counted : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     arrival && full |=> drop && drop_bank == $past(cell_data[CELL_PHI_LSB+:PHI_BITS]));
+
+  // The control gate is closed only where no control register would change, and busy
+  // says exactly whether the queue holds or reports anything
+  control_held : assert property (@(posedge clk) disable iff (!reset_seen)
+    !control_enable |-> valid_next == slot_valid && shown_slot_next == shown_slot
+                        && shown_slot_previous == shown_slot && moved_next == shown_moved
+                        && !drop_next && !drop);
+
+  busy_exact : assert property (@(posedge clk) disable iff (!reset_seen || rst)
+    busy == (slot_valid != '0 || shown_slot_previous != '0 || drop));
 
 endmodule
