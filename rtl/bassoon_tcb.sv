@@ -567,6 +567,7 @@ module bassoon_tcb
     .cell_parity        (cell_bx_parity),
     .cell_data          (cell_data),
     .bank_rst           (bank_rst),
+    .rst_ahead          (rst_west),
     .window_parity      (bank_window_parity),
     .update_valid       (update_valid),
     .update_ram         (update_ram),

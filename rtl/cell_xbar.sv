@@ -18,6 +18,7 @@ module cell_xbar
   input  logic [STREAMS-1:0][CELL_BITS-1:0]   cell_data,
 
   input  logic [BANKS-1:0]                    bank_rst,
+  input  logic                                rst_ahead,
   input  logic [BANKS-1:0]                    window_parity,
 
   output logic [BANKS-1:0]                    update_valid,
@@ -97,19 +98,39 @@ module cell_xbar
   end
 
   // Drop events pass a relay register on their way across the band, then are summed per
-  // bank and cycle, at most one from every queue
+  // bank and cycle, at most one from every queue. The path is clocked only while a drop
+  // is on it. Its enable register is set a cycle ahead by a drop leaving a queue or the
+  // relay, or by rst of the next cycle (rst_ahead, one register before the column copies).
+  logic                             drop_busy;
+  logic                             drop_enable;
+  logic                             drop_clk;
   logic [STREAMS-1:0]               drop_relay;
   logic [STREAMS-1:0][PHI_BITS-1:0] drop_bank_relay;
 
   always_ff @(posedge clk) begin
+    drop_busy <= drop != '0 || drop_relay != '0 || rst_ahead;
+  end
+
+  assign drop_enable = drop != '0 || drop_busy;
+
+  clock_gate u_drop_gate (
+    .clk        (clk),
+    .enable     (drop_enable),
+    .test_enable(scan_en),
+    .gated_clk  (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (queue_rst[stream]) begin
         drop_relay[stream] <= 1'b0;
       end else begin
         drop_relay[stream] <= drop[stream];
       end
+      if (drop[stream]) begin
+        drop_bank_relay[stream] <= drop_bank[stream];
+      end
     end
-    drop_bank_relay <= drop_bank;
   end
 
   logic [BANKS-1:0][4:0] drop_sum;
@@ -123,18 +144,18 @@ module cell_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  // drop_count is read only with drop_active, so it keeps its last sum between drops
+  always_ff @(posedge drop_clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (bank_rst[bank]) begin
         drop_active[bank] <= 1'b0;
       end else begin
         drop_active[bank] <= drop_sum[bank] != '0;
       end
+      if (drop_sum[bank] != '0) begin
+        drop_count[bank] <= drop_sum[bank];
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    drop_count <= drop_sum;
   end
 
   // No position is granted by two banks in one cycle
@@ -165,5 +186,9 @@ module cell_xbar
       disable iff (!reset_seen || queue_rst[candidate / SHOWN_SLOTS])
       $onehot0(granted_by[candidate]));
   end
+
+  // The drop gate is closed only where no register of the path would change
+  drop_path_held : assert property (@(posedge clk) disable iff (!reset_seen)
+    !drop_enable |-> drop_relay == '0 && drop_active == '0 && queue_rst == '0 && bank_rst == '0);
 
 endmodule
