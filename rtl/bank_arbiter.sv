@@ -4,13 +4,16 @@
 // shown position, so that every pop and mask comes straight from a register. It pops the
 // cell in the next cycle while the cell's row and energy move into the update register. The
 // queue still shows the cell granted in the cycle before, maybe at the other position, and
-// tells where it went, so the bank masks it there.
+// tells where it went, so the bank masks it there. Its registers run on the bank group's
+// clock.
 module bank_arbiter
   import tcb_pkg::*;
 #(
   parameter int BANK = 0
 ) (
   input  logic                                            clk,
+  input  logic                                            bank_clk,
+  input  logic                                            bank_enable,
   input  logic                                            rst,
   input  logic                                            scan_en,
   input  logic                                            window_parity,
@@ -21,6 +24,7 @@ module bank_arbiter
   input  logic [SHOWN_SLOTS*STREAMS-1:0][UPDATE_BITS-1:0] shown_cell,
 
   output logic [SHOWN_SLOTS*STREAMS-1:0]                  grant,
+  output logic                                            grant_any,
 
   output logic                                            update_valid,
   output logic                                            update_ram,
@@ -31,7 +35,6 @@ module bank_arbiter
   localparam int CANDIDATES = SHOWN_SLOTS * STREAMS;
   localparam int GROUPS = STREAMS / 4;
 
-  logic grant_any;
   logic grant_parity;
 
   // Requests per queue, the lower position first
@@ -98,7 +101,7 @@ module bank_arbiter
   // every grant bit drives its pop and the update select in true form
   logic [CANDIDATES-1:0] grant_inverted;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       grant_inverted <= '1;
       grant_any <= 1'b0;
@@ -117,8 +120,11 @@ module bank_arbiter
 
   assign grant = ~grant_inverted;
 
-  always_ff @(posedge clk) begin
-    grant_parity <= window_parity;
+  // The parity is needed only with a grant, so it is taken only with a request
+  always_ff @(posedge bank_clk) begin
+    if (request != '0) begin
+      grant_parity <= window_parity;
+    end
   end
 
   // Update register, loaded from the granted position
@@ -134,13 +140,13 @@ module bank_arbiter
   logic update_clk;
 
   clock_gate u_update_gate (
-    .clk        (clk),
+    .clk        (bank_clk),
     .enable     (grant_any),
     .test_enable(scan_en),
     .gated_clk  (update_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       update_valid <= 1'b0;
     end else begin
@@ -172,5 +178,9 @@ module bank_arbiter
 
   grant_one_hot : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     $onehot0(grant) && (grant != '0) == grant_any);
+
+  // The bank group's gate is closed only where no register here would change
+  bank_gate_held : assert property (@(posedge clk) disable iff (!reset_seen)
+    !bank_enable |-> !rst && request == '0 && !grant_any && !update_valid);
 
 endmodule

@@ -153,6 +153,8 @@ module bassoon_tcb
   logic [COLUMNS-1:0][ROW_BITS-1:0] column_readout_row;
   logic [COLUMNS-1:0]               column_readout_show;
   logic [BX_BITS-1:0]               hist_number;
+  logic                             readout_ahead;
+  logic                             show_ahead;
 
   bx_timing #(
     .COLUMNS(COLUMNS)
@@ -181,7 +183,9 @@ module bassoon_tcb
     .column_readout_ram       (column_readout_ram),
     .column_readout_row       (column_readout_row),
     .column_readout_show      (column_readout_show),
-    .hist_number              (hist_number)
+    .hist_number              (hist_number),
+    .readout_ahead            (readout_ahead),
+    .show_ahead               (show_ahead)
   );
 
   // Partition p and its two queues sit in column p mod 4, bank b in column b / 4
@@ -535,7 +539,6 @@ module bassoon_tcb
   logic [STREAMS-1:0]                  queue_port_rst;
   logic [STREAMS-1:0][1:0]             queue_live;
   logic [STREAMS-1:0][1:0]             queue_flush;
-  logic [STREAMS-1:0]                  queue_busy;
   logic [STREAMS-1:0]                  queue_window_open;
   logic [STREAMS-1:0]                  queue_window_parity;
   logic [BANKS-1:0]                    update_valid;
@@ -554,8 +557,34 @@ module bassoon_tcb
     end
   end
 
+  // Bank group clock, for the arbiters, the bank pipelines and their RAMs. The gate sits
+  // at the clock's entry and sees the edge early, so its enable comes straight from a
+  // register. A cell is granted at the earliest in the cycle after it arrives, so the
+  // arrivals, the queues' busy registers and the group's own state tell a cycle ahead
+  // whether the group will move.
+  logic                 bank_root_enable;
+  logic                 bank_clk;
+  logic [STREAMS-1:0]   queue_busy;
+  logic [BANKS-1:0]     grant_any;
+  logic [BANKS-1:0]     bank_busy;
+  logic [BANKS-1:0]     bank_dirty_ahead;
+
+  always_ff @(posedge clk) begin
+    bank_root_enable <= rst_west || cell_valid != '0 || queue_busy != '0 || grant_any != '0 || bank_busy != '0
+                        || (readout_ahead && bank_dirty_ahead != '0);
+  end
+
+  clock_gate u_bank_root_gate (
+    .clk        (clk),
+    .enable     (bank_root_enable),
+    .test_enable(scan_en),
+    .gated_clk  (bank_clk)
+  );
+
   cell_xbar u_cell_xbar (
     .clk                (clk),
+    .bank_clk           (bank_clk),
+    .bank_enable        (bank_root_enable),
     .scan_en            (scan_en),
     .queue_rst          (queue_rst),
     .queue_port_rst     (queue_port_rst),
@@ -575,7 +604,8 @@ module bassoon_tcb
     .update_energy      (update_energy),
     .drop_count         (drop_count),
     .drop_active        (drop_active),
-    .queue_busy         (queue_busy)
+    .queue_busy         (queue_busy),
+    .grant_any          (grant_any)
   );
 
   // Accumulator banks, phi column b in bank b
@@ -585,6 +615,8 @@ module bassoon_tcb
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     hist_bank u_hist_bank (
       .clk          (clk),
+      .bank_clk     (bank_clk),
+      .bank_enable  (bank_root_enable),
       .rst          (bank_rst[bank]),
       .scan_en      (scan_en),
       .update_valid (update_valid[bank]),
@@ -596,7 +628,9 @@ module bassoon_tcb
       .readout_row  (bank_readout_row[bank]),
       .readout_show (bank_readout_show[bank]),
       .readout_word (bank_word[bank]),
-      .readout_load (bank_load[bank])
+      .readout_load (bank_load[bank]),
+      .busy         (bank_busy[bank]),
+      .dirty_ahead  (bank_dirty_ahead[bank])
     );
   end
 

@@ -36,7 +36,10 @@ module bx_timing
   output logic [COLUMNS-1:0]               column_readout_ram,
   output logic [COLUMNS-1:0][ROW_BITS-1:0] column_readout_row,
   output logic [COLUMNS-1:0]               column_readout_show,
-  output logic [BX_BITS-1:0]               hist_number
+  output logic [BX_BITS-1:0]               hist_number,
+
+  output logic                             readout_ahead,
+  output logic                             show_ahead
 );
 
   // The release leaves this block one cycle before the partitions see it, and bx_release
@@ -356,6 +359,11 @@ module bx_timing
     end
     hist_number <= readout_number;
   end
+
+  // The column registers' readout, one cycle ahead, for the enable registers of the
+  // bank and output groups' gates
+  assign readout_ahead = readout_read;
+  assign show_ahead = readout_read && readout_valid;
 
   // Checks, armed once rst has been high at two edges in a row. A random start can show rst
   // at one edge before the reset from the port arrives, and must not arm them.

@@ -5,6 +5,8 @@ module cell_xbar
   import tcb_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                bank_clk,
+  input  logic                                bank_enable,
   input  logic                                scan_en,
 
   input  logic [STREAMS-1:0]                  queue_rst,
@@ -29,7 +31,8 @@ module cell_xbar
   output logic [BANKS-1:0][4:0]               drop_count,
   output logic [BANKS-1:0]                    drop_active,
 
-  output logic [STREAMS-1:0]                  queue_busy
+  output logic [STREAMS-1:0]                  queue_busy,
+  output logic [BANKS-1:0]                    grant_any
 );
 
   localparam int CANDIDATES = SHOWN_SLOTS * STREAMS;
@@ -74,6 +77,8 @@ module cell_xbar
       .BANK(bank)
     ) u_arbiter (
       .clk           (clk),
+      .bank_clk      (bank_clk),
+      .bank_enable   (bank_enable),
       .rst           (bank_rst[bank]),
       .scan_en       (scan_en),
       .window_parity (window_parity[bank]),
@@ -82,6 +87,7 @@ module cell_xbar
       .shown_moved   (shown_moved),
       .shown_cell    (shown_cell),
       .grant         (grant[bank]),
+      .grant_any     (grant_any[bank]),
       .update_valid  (update_valid[bank]),
       .update_ram    (update_ram[bank]),
       .update_row    (update_row[bank]),

@@ -3,11 +3,15 @@
 // saturated to 16 bits, in the cycle after. The add stage takes its operand from the write
 // in flight or from the write of the cycle before when they hold the same RAM and row, and
 // these selects are settled one cycle early. The readout reads a row and clears it in the
-// next cycle through the write port, so that the forwarding also sees the clears.
+// next cycle through the write port, so that the forwarding also sees the clears. A RAM
+// that no update has written since its last readout holds only zeros, and its readout
+// then neither reads nor clears.
 module hist_bank
   import tcb_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   bank_clk,
+  input  logic                   bank_enable,
   input  logic                   rst,
   input  logic                   scan_en,
 
@@ -22,7 +26,10 @@ module hist_bank
   input  logic                   readout_show,
 
   output logic [SUM_BITS-1:0]    readout_word,
-  output logic                   readout_load
+  output logic                   readout_load,
+
+  output logic                   busy,
+  output logic                   dirty_ahead
 );
 
   logic [1:0]                read_enable;
@@ -54,12 +61,16 @@ module hist_bank
 
   logic                      show_ram;
   logic [1:0]                dirty;
+  logic [1:0]                dirty_next;
+  logic                      readout_active;
+
+  assign readout_active = readout_read && dirty[readout_ram];
 
   // RAM read ports
   always_comb begin
     for (int ram = 0; ram < 2; ram++) begin
-      read_enable[ram] = (update_valid && update_ram == 1'(ram)) || (readout_read && readout_ram == 1'(ram));
-      read_address[ram] = (readout_read && readout_ram == 1'(ram)) ? readout_row : update_row;
+      read_enable[ram] = (update_valid && update_ram == 1'(ram)) || (readout_active && readout_ram == 1'(ram));
+      read_address[ram] = (readout_active && readout_ram == 1'(ram)) ? readout_row : update_row;
     end
   end
 
@@ -79,13 +90,13 @@ module hist_bank
   logic add_clk;
 
   clock_gate u_add_gate (
-    .clk        (clk),
+    .clk        (bank_clk),
     .enable     (update_valid),
     .test_enable(scan_en),
     .gated_clk  (add_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       add_valid <= 1'b0;
     end else begin
@@ -136,20 +147,20 @@ module hist_bank
   logic previous_clk;
 
   clock_gate u_write_gate (
-    .clk        (clk),
+    .clk        (bank_clk),
     .enable     (add_valid),
     .test_enable(scan_en),
     .gated_clk  (write_clk)
   );
 
   clock_gate u_previous_gate (
-    .clk        (clk),
+    .clk        (bank_clk),
     .enable     (write_valid),
     .test_enable(scan_en),
     .gated_clk  (previous_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
@@ -174,23 +185,24 @@ module hist_bank
   logic clear_clk;
 
   clock_gate u_clear_gate (
-    .clk        (clk),
-    .enable     (readout_read),
+    .clk        (bank_clk),
+    .enable     (readout_active),
     .test_enable(scan_en),
     .gated_clk  (clear_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       clear_valid <= 1'b0;
     end else begin
-      clear_valid <= readout_read;
+      clear_valid <= readout_active;
     end
   end
 
   always_ff @(posedge clear_clk) begin
     clear_ram <= readout_ram;
     clear_row <= readout_row;
+    show_ram <= readout_ram;
   end
 
   // RAM write ports
@@ -206,7 +218,7 @@ module hist_bank
 
   for (genvar ram = 0; ram < 2; ram++) begin : g_ram
     bank_ram u_ram (
-      .clk          (clk),
+      .clk          (bank_clk),
       .read_enable  (read_enable[ram]),
       .read_address (read_address[ram]),
       .read_data    (read_data[ram]),
@@ -216,30 +228,34 @@ module hist_bank
     );
   end
 
-  // A RAM that no update has written since its last readout holds only zeros, and then
-  // the output stages need not load its rows. Both RAMs count as written after reset.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      dirty <= 2'b11;
-    end else begin
-      for (int ram = 0; ram < 2; ram++) begin
-        if (write_valid && write_ram == 1'(ram)) begin
-          dirty[ram] <= 1'b1;
-        end else if (readout_read && readout_ram == 1'(ram) && readout_row == ROW_BITS'(ROWS - 1)) begin
-          dirty[ram] <= 1'b0;
-        end
+  // Written RAMs. Both count as written after reset, since their contents are unknown.
+  // An update's write wins over the clear at the read of row 27 in the same cycle.
+  always_comb begin
+    for (int ram = 0; ram < 2; ram++) begin
+      if (rst) begin
+        dirty_next[ram] = 1'b1;
+      end else if (write_valid && write_ram == 1'(ram)) begin
+        dirty_next[ram] = 1'b1;
+      end else if (readout_read && readout_ram == 1'(ram) && readout_row == ROW_BITS'(ROWS - 1)) begin
+        dirty_next[ram] = 1'b0;
+      end else begin
+        dirty_next[ram] = dirty[ram];
       end
     end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    dirty <= dirty_next;
   end
 
   assign readout_load = readout_show && dirty[readout_ram];
 
   // Readout word, one cycle after the read
-  always_ff @(posedge clk) begin
-    show_ram <= readout_ram;
-  end
-
   assign readout_word = show_ram ? read_data[1] : read_data[0];
+
+  // Activity for the bank group's enable register, which looks one cycle ahead
+  assign busy = update_valid || add_valid || write_valid || clear_valid || readout_active;
+  assign dirty_ahead = dirty_next != 2'b00;
 
   // Checks, armed once rst has been high at two edges in a row. A random start can show rst
   // at one edge before the reset from the port arrives, and must not arm them.
@@ -283,5 +299,9 @@ module hist_bank
 
   update_before_readout : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     !(update_valid && readout_begun[update_ram]) && !(write_valid && readout_begun[write_ram]));
+
+  // The bank group's gate is closed only where no register or RAM here would change
+  bank_gate_held : assert property (@(posedge clk) disable iff (!reset_seen)
+    !bank_enable |-> !rst && !busy && dirty_next == dirty);
 
 endmodule
