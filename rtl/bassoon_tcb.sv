@@ -636,16 +636,19 @@ module bassoon_tcb
 
   // Histogram output
   hist_out u_hist_out (
-    .clk       (clk),
-    .rst       (column_rst[COLUMNS-1]),
-    .scan_en   (scan_en),
-    .bank_word (bank_word),
-    .bank_load (bank_load),
-    .show      (column_readout_show[COLUMNS-1]),
-    .number    (hist_number),
-    .hist_data (hist_data),
-    .hist_bx   (hist_bx),
-    .hist_valid(hist_valid)
+    .clk        (clk),
+    .rst        (column_rst[COLUMNS-1]),
+    .rst_ahead  (rst_west),
+    .scan_en    (scan_en),
+    .bank_word  (bank_word),
+    .bank_load  (bank_load),
+    .dirty_ahead(bank_dirty_ahead),
+    .show       (column_readout_show[COLUMNS-1]),
+    .show_ahead (show_ahead),
+    .number     (hist_number),
+    .hist_data  (hist_data),
+    .hist_bx    (hist_bx),
+    .hist_valid (hist_valid)
   );
 
 endmodule

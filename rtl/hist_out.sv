@@ -5,11 +5,14 @@ module hist_out
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            rst_ahead,
   input  logic                            scan_en,
 
   input  logic [BANKS-1:0][SUM_BITS-1:0]  bank_word,
   input  logic [BANKS-1:0]                bank_load,
+  input  logic [BANKS-1:0]                dirty_ahead,
   input  logic                            show,
+  input  logic                            show_ahead,
   input  logic [BX_BITS-1:0]              number,
 
   output logic [BANKS*SUM_BITS-1:0]       hist_data,
@@ -48,15 +51,32 @@ module hist_out
     hist_bx <= number;
   end
 
-  // Row words. A bank's slice is clocked only for the rows of a written RAM, and the port
-  // shows the slice only while it holds such a row, so an unwritten or unread RAM shows
-  // zero without a clock. This also zeroes hist_data in the cycle that rst clears
-  // hist_valid.
+  // Row clock. Its gate sits at the clock's entry and sees the edge early, so its enable
+  // comes straight from a register, set a cycle ahead by the readout of a written RAM, by
+  // a row on its way through the stages, or by rst.
+  logic             output_root_enable;
+  logic             output_root_clk;
   logic [BANKS-1:0] stage_enable;
   logic [BANKS-1:0] output_enable;
   logic [BANKS-1:0] output_show;
 
   always_ff @(posedge clk) begin
+    output_root_enable <= rst_ahead || (show_ahead && dirty_ahead != '0) || bank_load != '0
+                          || stage_enable != '0 || output_enable != '0;
+  end
+
+  clock_gate u_output_root_gate (
+    .clk        (clk),
+    .enable     (output_root_enable),
+    .test_enable(scan_en),
+    .gated_clk  (output_root_clk)
+  );
+
+  // Row words. A bank's slice is clocked only for the rows of a written RAM, and the port
+  // shows the slice only while it holds such a row, so an unwritten or unread RAM shows
+  // zero without a clock. This also zeroes hist_data in the cycle that rst clears
+  // hist_valid.
+  always_ff @(posedge output_root_clk) begin
     if (rst) begin
       stage_enable <= '0;
       output_enable <= '0;
@@ -75,14 +95,14 @@ module hist_out
     logic [SUM_BITS-1:0] output_word_inverted;
 
     clock_gate u_stage_gate (
-      .clk        (clk),
+      .clk        (output_root_clk),
       .enable     (stage_enable[bank]),
       .test_enable(scan_en),
       .gated_clk  (stage_clk)
     );
 
     clock_gate u_output_gate (
-      .clk        (clk),
+      .clk        (output_root_clk),
       .enable     (output_enable[bank]),
       .test_enable(scan_en),
       .gated_clk  (output_clk)
@@ -115,5 +135,10 @@ module hist_out
 
   hist_data_known : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     hist_valid |-> !$isunknown(hist_data));
+
+  // The row clock's gate is closed only where no row register would change
+  rows_held : assert property (@(posedge clk) disable iff (!reset_seen)
+    !output_root_enable |-> !rst && bank_load == '0 && stage_enable == '0 && output_enable == '0
+                            && output_show == '0);
 
 endmodule
