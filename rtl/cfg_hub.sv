@@ -39,12 +39,28 @@ module cfg_hub
 
   localparam int LAST_HOP = PARTITIONS;
 
+  // Handshake clock, for the input register and its flags. A word comes with no warning,
+  // so the gate takes cfg_req_valid and rst straight from the ports. Ready is low from
+  // the word's move until the hub can take the next one, which keeps the gate open
+  // while a word is held.
+  logic handshake_enable;
+  logic handshake_clk;
+
+  assign handshake_enable = cfg_req_valid || !cfg_req_ready || rst_early;
+
+  clock_gate u_handshake_gate (
+    .clk        (clk),
+    .enable     (handshake_enable),
+    .test_enable(scan_en),
+    .gated_clk  (handshake_clk)
+  );
+
   // Reset spread. The hub sees rst one register after the port, the ring nodes and the
   // crossbar's drop path up to three. Ready and the DROPS counters take rst straight from
   // the port and wait here until it has reached all of them.
   logic [3:0] reset_spread;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge handshake_clk) begin
     if (rst_early) begin
       reset_spread <= '1;
     end else begin
@@ -52,10 +68,10 @@ module cfg_hub
     end
   end
 
-  // Input register. It samples cfg_req_data while ready is high and then holds the word that
-  // moved until the decode has read it. Ready only rises once the word is read, so a word
-  // moves at most every other cycle, which is plenty here. A word that moves at the edge
-  // that first samples rst is lost, because the hub resets one cycle later.
+  // Input register. It samples cfg_req_data when a word moves and then holds it until the
+  // decode has read it. Ready only rises once the word is read, so a word moves at most
+  // every other cycle, which is plenty here. A word that moves at the edge that first
+  // samples rst is lost, because the hub resets one cycle later.
   logic [31:0] request_word;
   logic        request_taken;
   logic        word_ready;
@@ -63,8 +79,8 @@ module cfg_hub
   logic        request_clk;
 
   clock_gate u_request_gate (
-    .clk        (clk),
-    .enable     (cfg_req_ready),
+    .clk        (handshake_clk),
+    .enable     (cfg_req_valid && cfg_req_ready),
     .test_enable(scan_en),
     .gated_clk  (request_clk)
   );
@@ -73,7 +89,7 @@ module cfg_hub
     request_word <= cfg_req_data;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge handshake_clk) begin
     if (rst) begin
       request_taken <= 1'b0;
       word_ready <= 1'b0;
@@ -83,7 +99,7 @@ module cfg_hub
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge handshake_clk) begin
     if (rst_early) begin
       cfg_req_ready <= 1'b0;
     end else begin
@@ -137,6 +153,24 @@ module cfg_hub
   assign response_taken = cfg_rsp_valid && cfg_rsp_ready;
   assign ring_in_taken = ring_in_valid && ring_in_ready;
 
+  // Packet clock, for the decode, the packet fields and the top registers. Its gate sits
+  // at the clock's entry, so its enable is a register. A word is decoded at the earliest
+  // in the cycle after request_taken, so the enable opens a cycle ahead from that flag,
+  // a held word, a packet in progress or rst, and the hub takes no edges between packets.
+  logic config_root_enable;
+  logic packet_clk;
+
+  always_ff @(posedge clk) begin
+    config_root_enable <= rst_early || rst || request_taken || word_ready || state != HEADER;
+  end
+
+  clock_gate u_config_root_gate (
+    .clk        (clk),
+    .enable     (config_root_enable),
+    .test_enable(scan_en),
+    .gated_clk  (packet_clk)
+  );
+
   // Outgoing words are selected from the packet registers, so that cfg_rsp_ready only
   // reaches the select and the state
   assign cfg_rsp_data = response_body_next ? {1'b0, request_data}
@@ -151,7 +185,7 @@ module cfg_hub
                                 && ring_in_data[CFG_HOP_LSB+:CFG_HOP_BITS] == 4'd0
                                 && ring_in_data[CFG_ADDR_BITS-1:0] == request_address;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (rst) begin
       state <= HEADER;
       ring_out_valid <= 1'b0;
@@ -226,7 +260,7 @@ module cfg_hub
   end
 
   // Packet fields and outgoing words
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (word_read && word_header) begin
       request_write <= word[CFG_WRITE_BIT];
       request_hop <= word[CFG_HOP_LSB+:CFG_HOP_BITS];
@@ -257,7 +291,7 @@ module cfg_hub
   end
 
   // Top registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge packet_clk) begin
     if (rst) begin
       release_offset <= '0;
       bx_load <= '0;
@@ -340,5 +374,14 @@ module cfg_hub
 
   drops_counted : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     drop_active[0] && !drops_clear |=> drops[0] == $past(drops[0]) + COUNTER_BITS'($past(drop_count[0])));
+
+  // Both gates are closed only where no register behind them would change
+  handshake_held : assert property (@(posedge clk) disable iff (!reset_seen)
+    !handshake_enable |-> !request_taken && !word_ready && reset_spread == '0);
+
+  packet_held : assert property (@(posedge clk) disable iff (!reset_seen)
+    !config_root_enable |-> !rst && !word_ready && state == HEADER && ring_in_ready
+                            && !release_offset_write && !bx_load_write && !ring_body_next
+                            && !response_body_next);
 
 endmodule
