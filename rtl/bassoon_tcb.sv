@@ -561,7 +561,10 @@ module bassoon_tcb
   // at the clock's entry and sees the edge early, so its enable comes straight from a
   // register. A cell is granted at the earliest in the cycle after it arrives, so the
   // arrivals, the queues' busy registers and the group's own state tell a cycle ahead
-  // whether the group will move.
+  // whether the group will move. The register holds the enable inverted, because the
+  // kit's flops have an inverting output only and nothing may stand between it and the
+  // gate.
+  logic                 bank_root_enable_inverted;
   logic                 bank_root_enable;
   logic                 bank_clk;
   logic [STREAMS-1:0]   queue_busy;
@@ -570,9 +573,11 @@ module bassoon_tcb
   logic [BANKS-1:0]     bank_dirty_ahead;
 
   always_ff @(posedge clk) begin
-    bank_root_enable <= rst_west || cell_valid != '0 || queue_busy != '0 || grant_any != '0 || bank_busy != '0
-                        || (readout_ahead && bank_dirty_ahead != '0);
+    bank_root_enable_inverted <= !(rst_west || cell_valid != '0 || queue_busy != '0 || grant_any != '0
+                                   || bank_busy != '0 || (readout_ahead && bank_dirty_ahead != '0));
   end
+
+  assign bank_root_enable = !bank_root_enable_inverted;
 
   clock_gate u_bank_root_gate (
     .clk        (clk),

@@ -157,12 +157,17 @@ module cfg_hub
   // at the clock's entry, so its enable is a register. A word is decoded at the earliest
   // in the cycle after request_taken, so the enable opens a cycle ahead from that flag,
   // a held word, a packet in progress or rst, and the hub takes no edges between packets.
+  // The register holds the enable inverted, since the kit's flops have an inverting
+  // output only.
+  logic config_root_enable_inverted;
   logic config_root_enable;
   logic packet_clk;
 
   always_ff @(posedge clk) begin
-    config_root_enable <= rst_early || rst || request_taken || word_ready || state != HEADER;
+    config_root_enable_inverted <= !(rst_early || rst || request_taken || word_ready || state != HEADER);
   end
+
+  assign config_root_enable = !config_root_enable_inverted;
 
   clock_gate u_config_root_gate (
     .clk        (clk),

@@ -53,7 +53,9 @@ module hist_out
 
   // Row clock. Its gate sits at the clock's entry and sees the edge early, so its enable
   // comes straight from a register, set a cycle ahead by the readout of a written RAM, by
-  // a row on its way through the stages, or by rst.
+  // a row on its way through the stages, or by rst. The register holds it inverted, since
+  // the kit's flops have an inverting output only.
+  logic             output_root_enable_inverted;
   logic             output_root_enable;
   logic             output_root_clk;
   logic [BANKS-1:0] stage_enable;
@@ -61,9 +63,11 @@ module hist_out
   logic [BANKS-1:0] output_show;
 
   always_ff @(posedge clk) begin
-    output_root_enable <= rst_ahead || (show_ahead && dirty_ahead != '0) || bank_load != '0
-                          || stage_enable != '0 || output_enable != '0;
+    output_root_enable_inverted <= !(rst_ahead || (show_ahead && dirty_ahead != '0) || bank_load != '0
+                                     || stage_enable != '0 || output_enable != '0);
   end
+
+  assign output_root_enable = !output_root_enable_inverted;
 
   clock_gate u_output_root_gate (
     .clk        (clk),
