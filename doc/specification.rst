@@ -216,6 +216,28 @@ cells per bank) drops at least one cell in 10.7% of the tables, 0.14 cells per
 BX on average and at most 4. With such tables loaded in back-to-back BXs, 10.0%
 of the tables drop cells.
 
+A queue is clocked only while it has work. A cell arrives with no warning and
+the streams have no ready, so the gate of a queue's control registers takes
+``cell_valid`` straight from the stream, beside the queue's ``busy`` register
+and ``rst``. ``busy`` is loaded a cycle ahead and is high exactly while a slot
+is valid, a slot was shown in the cycle before (a grant may still pop it) or a
+drop is being reported. Below that gate, a slot's cell register is clocked only
+in a cycle in which a cell arrives and the slot is the lowest free one. No gate
+closes on a cell that arrives, so no cell is lost or left uncounted through the
+gating.
+
+The drop relay, the per-bank sums and ``drop_count`` share one gate. It opens
+for a drop leaving a queue and for an enable register (``drop_busy``) that is
+set a cycle ahead by such a drop, by a drop in the relay and by ``rst``. A
+bank's ``drop_count`` keeps its last sum between drops, because ``cfg_hub``
+reads it only with ``drop_active``. The queues' flush rule needs ``live`` as it
+was one cycle earlier, and ``bx_timing`` sends that as a flush signal through
+the column registers, so the queues keep no free-running copy.
+
+In idle the queues and the drop path take no clock edge. The 16 ``busy``
+registers and ``drop_busy`` are clocked on every edge, and so is the trunk of
+the tree that reaches the 17 gates.
+
 Accumulator banks
 -----------------
 
@@ -244,6 +266,60 @@ the first read of the next window on that RAM, which then takes zero from the
 forwarding path. The two RAMs never see a read and a write of one row at one
 edge whose result matters.
 
+Each bank keeps a ``dirty`` flag for each RAM, which says that the RAM may
+hold a sum. The flags follow exactly these rules:
+
+- ``rst`` sets both flags of every bank, so the first readout of each RAM
+  after reset reads and clears all 28 rows, without ``hist_valid``.
+- The write stage of an update sets the flag of its RAM.
+- The read of row 27 in a RAM's readout (cycle R+73) clears its flag.
+- A set wins over a clear at the same edge.
+
+A RAM whose flag is clear holds only zeros, so its readout neither reads nor
+clears it, and ``hist_out`` takes none of its rows. The update of BX n+2 that
+meets the row-27 clear of BX n at R+74 (case S1) sets the flag at its write, two
+cycles after the clear, and the forwarding gives it zero as before.
+
+The bank group (the 16 arbiters, the 16 bank pipelines and the clock pins of
+the 32 RAMs) has one gate at the clock's entry, ``u_bank_root_gate``, and the
+gates of the update, add, write, previous-sum and clear registers stay below
+it. A gate there sees the edge early, so its enable comes straight from a
+register beside it. That register is loaded a cycle ahead with the OR of:
+
+- ``rst`` of the next cycle (the west-edge register of ``bx_timing``),
+- any ``cell_valid`` and any queue's ``busy``,
+- any arbiter's grant,
+- any bank's update, add, write or clear valid flag, or a readout read of a
+  written RAM, and
+- while the next cycle reads out a RAM, any bank's ``dirty`` flags of the next
+  cycle.
+
+A cell is shown to the banks at the earliest in the cycle after it arrives and
+granted at the edge that ends that cycle, so a ``cell_valid`` seen in cycle c
+opens the gate for the edge that ends cycle c+1, the first edge at which a grant
+can change. The arbiters take the BX parity only with a request, because it is
+used only with a grant. In idle every ``dirty`` flag is clear after the first
+two readouts, and the bank group takes no clock edge.
+
+The top has three root gates, each placed at the output of the top's clock mux
+on the west edge, with its tree built below it. Each enable register holds the
+enable inverted, because the kit's flops have an inverting output only, so
+that its one output drives the gate with no cell between.
+
+=================================  ============  ====================================  ===============================  =================================================
+Gate instance                      Clock         Group                                 Enable register                  Known a cycle ahead from
+=================================  ============  ====================================  ===============================  =================================================
+``u_bank_root_gate``               ``core_clk``  arbiters, bank pipelines, RAM clocks  ``bank_root_enable_inverted``    arrivals, queue ``busy``, grants, pipeline flags,
+                                                                                                                        the next readout of a written RAM, ``rst``
+``u_hist_out.u_output_root_gate``  ``core_clk``  row stages of ``hist_out``            ``output_root_enable_inverted``  the next shown readout of a written RAM, rows in
+                                                                                                                        the stages, ``rst``
+``u_cfg_hub.u_config_root_gate``   ``core_clk``  packet decode, packet fields, top     ``config_root_enable_inverted``  ``request_taken``, a held word, a packet in
+                                                 registers                                                              progress, ``rst``
+=================================  ============  ====================================  ===============================  =================================================
+
+Every gate of the top has an assertion in its unit that the registers behind it
+would keep their values at each edge at which the gate is closed.
+
 Histogram output
 ----------------
 
@@ -253,6 +329,16 @@ bits 16b+15:16b, one row per cycle for 28 cycles, with ``hist_valid`` high and
 low, while ``hist_bx`` keeps the last BX number (it has no reset, so it is
 undefined from power-up until the first valid row). The first two readouts after
 ``rst``, one per RAM, clear the RAMs and are not marked valid.
+
+The row words pass two register stages, and a bank's slice of each stage is
+clocked only for a row of a written RAM. The stages and their enable flags sit
+behind the root gate ``u_output_root_gate``, whose enable register is set a
+cycle ahead by the next shown readout when any bank's RAM is written, by a row
+still in the stages and by ``rst``. ``hist_valid``, its two stage flags and
+``hist_bx`` run outside that gate. In idle every histogram is valid and all
+zeros after the first two readouts, so only those registers, with the readout's
+row counter in ``bx_timing``, take clock edges, and ``hist_data`` stays zero
+because no slice is shown.
 
 Schedule
 --------
@@ -302,6 +388,11 @@ comes at least 91 cycles after the last one, when all windows and readouts have
 ended, and uses the new offset. The lanes go back to Align during the hold and
 meet the first release after it with the right header.
 
+``bx_timing`` is clocked on every edge, in idle too. It also gives the enable
+registers of the root gates the values that its column registers will show in
+the next cycle, which are ``rst`` from its west-edge register and whether a
+readout row is read and shown.
+
 Configuration
 -------------
 
@@ -342,6 +433,18 @@ incomplete one is dropped. ``cfg_req_ready`` is registered straight from the
 the hub's own logic is in reset, and stays low until ``rst`` has reached every
 ring node. A word taken at the edge that first samples ``rst`` is discarded. A
 response cut by ``rst`` can leave a header on ``cfg_rsp`` without its body word.
+
+The hub is clocked only while a packet moves. The input register and its
+handshake flags (``request_taken``, the held-word flag, ``cfg_req_ready`` and
+the reset spread) sit behind a gate that takes ``cfg_req_valid`` and ``rst``
+straight from the ports, because a word comes with no warning. The gate also
+stays open while ``cfg_req_ready`` is low, which covers every cycle in which a
+word is held. The input word is loaded only at the edge at which a word moves.
+The decode, the packet fields and the top registers sit behind the root gate
+``u_config_root_gate``. A word is decoded at the earliest in the cycle after
+``request_taken``, so its enable register is set a cycle ahead by that flag,
+by a held word, by a packet in progress and by ``rst``. Each ``DROPS`` counter
+is clocked only in a cycle in which it adds a drop or is cleared.
 
 Resets
 ------
