@@ -4,8 +4,7 @@
 // shown position, so that every pop and mask comes straight from a register. It pops the
 // cell in the next cycle while the cell's row and energy move into the update register. The
 // queue still shows the cell granted in the cycle before, maybe at the other position, and
-// tells where it went, so the bank masks it there. Its registers run on the bank group's
-// clock.
+// tells where it went, so the bank masks it there.
 module bank_arbiter
   import tcb_pkg::*;
 #(
@@ -17,6 +16,7 @@ module bank_arbiter
   input  logic                                            rst,
   input  logic                                            scan_en,
   input  logic                                            window_parity,
+  input  logic                                            queues_busy,
 
   input  logic [SHOWN_SLOTS*STREAMS-1:0]                  shown_eligible,
   input  logic [SHOWN_SLOTS*STREAMS-1:0][PHI_BITS-1:0]    shown_bank,
@@ -97,11 +97,25 @@ module bank_arbiter
   assign upper_request = request & priority_mask;
   assign pick = upper_request != '0 ? lowest(upper_request) : lowest(request);
 
+  // Grant clock. A queue shows a cell only while its busy register is set, so the grants
+  // can change only then or while a grant is held.
+  logic grant_enable;
+  logic grant_clk;
+
+  assign grant_enable = queues_busy || grant_any || rst;
+
+  clock_gate u_grant_gate (
+    .clk        (clk),
+    .enable     (grant_enable),
+    .test_enable(scan_en),
+    .gated_clk  (grant_clk)
+  );
+
   // The grant is held inverted, because the kit's flops have an inverting output only and
   // every grant bit drives its pop and the update select in true form
   logic [CANDIDATES-1:0] grant_inverted;
 
-  always_ff @(posedge bank_clk) begin
+  always_ff @(posedge grant_clk) begin
     if (rst) begin
       grant_inverted <= '1;
       grant_any <= 1'b0;
@@ -121,7 +135,7 @@ module bank_arbiter
   assign grant = ~grant_inverted;
 
   // The parity is needed only with a grant, so it is taken only with a request
-  always_ff @(posedge bank_clk) begin
+  always_ff @(posedge grant_clk) begin
     if (request != '0) begin
       grant_parity <= window_parity;
     end
@@ -179,8 +193,11 @@ module bank_arbiter
   grant_one_hot : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     $onehot0(grant) && (grant != '0) == grant_any);
 
-  // The bank group's gate is closed only where no register here would change
+  // Each gate is closed only where no register behind it would change
+  grant_gate_held : assert property (@(posedge clk) disable iff (!reset_seen)
+    !grant_enable |-> request == '0);
+
   bank_gate_held : assert property (@(posedge clk) disable iff (!reset_seen)
-    !bank_enable |-> !rst && request == '0 && !grant_any && !update_valid);
+    !bank_enable |-> !rst && !grant_any && !update_valid);
 
 endmodule

@@ -557,13 +557,12 @@ module bassoon_tcb
     end
   end
 
-  // Bank group clock, for the arbiters, the bank pipelines and their RAMs. The gate sits
-  // at the clock's entry and sees the edge early, so its enable comes straight from a
-  // register. A cell is granted at the earliest in the cycle after it arrives, so the
-  // arrivals, the queues' busy registers and the group's own state tell a cycle ahead
-  // whether the group will move. The register holds the enable inverted, because the
-  // kit's flops have an inverting output only and nothing may stand between it and the
-  // gate.
+  // Bank group clock, for the update registers, the bank pipelines and their RAMs. The
+  // gate sits at the clock's entry and sees the edge early, so its enable comes straight
+  // from a register. A grant is registered, so the queues' busy registers, the grants and
+  // the group's own state tell a cycle ahead whether the group will move. The register
+  // holds the enable inverted, because the kit's flops have an inverting output only and
+  // nothing may stand between it and the gate.
   logic                 bank_root_enable_inverted;
   logic                 bank_root_enable;
   logic                 bank_clk;
@@ -573,8 +572,8 @@ module bassoon_tcb
   logic [BANKS-1:0]     bank_dirty_ahead;
 
   always_ff @(posedge clk) begin
-    bank_root_enable_inverted <= !(rst_west || cell_valid != '0 || queue_busy != '0 || grant_any != '0
-                                   || bank_busy != '0 || (readout_ahead && bank_dirty_ahead != '0));
+    bank_root_enable_inverted <= !(rst_west || queue_busy != '0 || grant_any != '0 || bank_busy != '0
+                                   || (readout_ahead && bank_dirty_ahead != '0));
   end
 
   assign bank_root_enable = !bank_root_enable_inverted;

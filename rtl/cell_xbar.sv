@@ -72,6 +72,10 @@ module cell_xbar
   end
 
   // Bank arbiters
+  logic queues_busy;
+
+  assign queues_busy = queue_busy != '0;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_arbiter
     bank_arbiter #(
       .BANK(bank)
@@ -82,6 +86,7 @@ module cell_xbar
       .rst           (bank_rst[bank]),
       .scan_en       (scan_en),
       .window_parity (window_parity[bank]),
+      .queues_busy   (queues_busy),
       .shown_eligible(shown_eligible),
       .shown_bank    (shown_bank),
       .shown_moved   (shown_moved),
