@@ -236,7 +236,8 @@ the column registers, so the queues keep no free-running copy.
 
 In idle the queues and the drop path take no clock edge. The 16 ``busy``
 registers and ``drop_busy`` are clocked on every edge, and so is the trunk of
-the tree that reaches the 17 gates.
+the tree that reaches the gates of the queues, the drop path and the arbiters'
+grant registers.
 
 Accumulator banks
 -----------------
@@ -280,26 +281,32 @@ clears it, and ``hist_out`` takes none of its rows. The update of BX n+2 that
 meets the row-27 clear of BX n at R+74 (case S1) sets the flag at its write, two
 cycles after the clear, and the forwarding gives it zero as before.
 
-The bank group (the 16 arbiters, the 16 bank pipelines and the clock pins of
-the 32 RAMs) has one gate at the clock's entry, ``u_bank_root_gate``, and the
-gates of the update, add, write, previous-sum and clear registers stay below
-it. A gate there sees the edge early, so its enable comes straight from a
-register beside it. That register is loaded a cycle ahead with the OR of:
+Each arbiter's grant registers (the one-hot grant, its round-robin mask and the
+BX parity of the grant) sit behind a gate of their own. A queue shows a cell
+only while its ``busy`` register is set, so that gate opens while any queue is
+busy, while the arbiter holds a grant, and for ``rst``. The parity is taken
+only with a request, because it is used only with a grant.
+
+The bank group (the arbiters' update registers, the 16 bank pipelines and the
+clock pins of the 32 RAMs) has one gate at the clock's entry,
+``u_bank_root_gate``, and the gates of the update, add, write, previous-sum and
+clear registers stay below it. A gate there sees the edge early, so its enable
+comes straight from a register beside it. That register is loaded a cycle
+ahead with the OR of:
 
 - ``rst`` of the next cycle (the west-edge register of ``bx_timing``),
-- any ``cell_valid`` and any queue's ``busy``,
+- any queue's ``busy``, because a cell shown in a cycle can be granted at the
+  edge that ends it,
 - any arbiter's grant,
 - any bank's update, add, write or clear valid flag, or a readout read of a
   written RAM, and
 - while the next cycle reads out a RAM, any bank's ``dirty`` flags of the next
   cycle.
 
-A cell is shown to the banks at the earliest in the cycle after it arrives and
-granted at the edge that ends that cycle, so a ``cell_valid`` seen in cycle c
-opens the gate for the edge that ends cycle c+1, the first edge at which a grant
-can change. The arbiters take the BX parity only with a request, because it is
-used only with a grant. In idle every ``dirty`` flag is clear after the first
-two readouts, and the bank group takes no clock edge.
+Every term is a register or a few gates behind one, so the enable register
+needs no path from a partition's stream pins to the west edge. In idle every
+queue is empty and every ``dirty`` flag is clear after the first two readouts,
+so neither the grant registers nor the bank group take a clock edge.
 
 The top has three root gates, each placed at the output of the top's clock mux
 on the west edge, with its tree built below it. Each enable register holds the
@@ -309,8 +316,8 @@ that its one output drives the gate with no cell between.
 =================================  ============  ====================================  ===============================  =================================================
 Gate instance                      Clock         Group                                 Enable register                  Known a cycle ahead from
 =================================  ============  ====================================  ===============================  =================================================
-``u_bank_root_gate``               ``core_clk``  arbiters, bank pipelines, RAM clocks  ``bank_root_enable_inverted``    arrivals, queue ``busy``, grants, pipeline flags,
-                                                                                                                        the next readout of a written RAM, ``rst``
+``u_bank_root_gate``               ``core_clk``  update registers, bank pipelines,     ``bank_root_enable_inverted``    queue ``busy``, grants, pipeline flags,
+                                                 RAM clocks                                                             the next readout of a written RAM, ``rst``
 ``u_hist_out.u_output_root_gate``  ``core_clk``  row stages of ``hist_out``            ``output_root_enable_inverted``  the next shown readout of a written RAM, rows in
                                                                                                                         the stages, ``rst``
 ``u_cfg_hub.u_config_root_gate``   ``core_clk``  packet decode, packet fields, top     ``config_root_enable_inverted``  ``request_taken``, a held word, a packet in
