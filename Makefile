@@ -420,34 +420,44 @@ scan-shift-fault: $(SCAN_NETLIST_tcb_port)
 	@echo "The scan shift test fails on the faults of tests/cases, as it must"
 
 # Four-state reset test of the whole block's RTL, with the kit's models of
-# its clock cells. The fault target shows it failing on the patch of
-# tests/cases.
+# its clock cells: lanes on idle frames from power-up, two loaded BXs and
+# every histogram after the first two readouts. The fault target shows it
+# failing on each patch of tests/cases.
 RESET_X_DIR = $(BUILD_REAL)/reset_x
 RESET_X_MODELS = $(wildcard $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_*.v INVBUF_RVT_*.v AO_RVT_*.v)) \
   tb/models/fakeregfile_32x46.sv
+RESET_X_BENCH = tests/reset_x/reset_x_tb.sv
 
 .PHONY: reset-x reset-x-fault
 reset-x:
 	@rm -rf $(RESET_X_DIR)
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(RTL_bassoon_tcb) $(RESET_X_MODELS) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@printf '%s\n' $(RTL_bassoon_tcb) $(RESET_X_MODELS) $(RESET_X_BENCH) > $(RESET_X_DIR)/files.f
 	status=0; $(SIM_CELLS) $(call sim_list,reset_x_tb,$(RESET_X_DIR)/files.f) > $(RESET_X_DIR)/simulation.log 2>&1 \
 	  || status=$$?; echo "simulator exit $$status" >> $(RESET_X_DIR)/simulation.log
 	grep -E -A1 '^(reset_x|ERROR|simulator exit)' $(RESET_X_DIR)/simulation.log
 	grep -q '^simulator exit 0$$' $(RESET_X_DIR)/simulation.log
 	grep -q '^reset_x: PASS$$' $(RESET_X_DIR)/simulation.log
 
+# $(call reset_x_fault,NAME,RTL FILE,PATCH,LINE): the reset test with the
+# file patched must fail and print the line (an extended expression)
+define reset_x_fault
+	@rm -rf $(RESET_X_DIR)/fault_$(1)
+	@mkdir -p $(RESET_X_DIR)/fault_$(1)
+	patch -s -o $(RESET_X_DIR)/fault_$(1)/$(notdir $(2)) $(2) $(3)
+	! $(MAKE) --no-print-directory reset-x RESET_X_DIR=$(RESET_X_DIR)/fault_$(1)/run \
+	  RTL_bassoon_tcb="$(filter-out $(2),$(RTL_bassoon_tcb)) $(RESET_X_DIR)/fault_$(1)/$(notdir $(2))" \
+	  > $(RESET_X_DIR)/fault_$(1)/run.log 2>&1
+	grep -m 3 -E '^reset_x.*FAIL|^ERROR' $(RESET_X_DIR)/fault_$(1)/run.log
+	grep -q -E '$(strip $(4))' $(RESET_X_DIR)/fault_$(1)/run.log
+	@echo "The reset test fails on $(notdir $(3)), as it must"
+endef
+
 reset-x-fault:
-	@rm -rf $(RESET_X_DIR)/fault
-	@mkdir -p $(RESET_X_DIR)/fault
-	patch -s -o $(RESET_X_DIR)/fault/cfg_hub.sv rtl/cfg_hub.sv tests/cases/reset_x_response_valid.patch
-	! $(MAKE) --no-print-directory reset-x RESET_X_DIR=$(RESET_X_DIR)/fault/run \
-	  RTL_bassoon_tcb="$(filter-out rtl/cfg_hub.sv,$(RTL_bassoon_tcb)) $(RESET_X_DIR)/fault/cfg_hub.sv" \
-	  > $(RESET_X_DIR)/fault/run.log 2>&1
-	grep '^reset_x' $(RESET_X_DIR)/fault/run.log
-	grep -q '^reset_x cfg_rsp_valid unknown in [1-9][0-9]* of [0-9]* cycles: FAIL' $(RESET_X_DIR)/fault/run.log
-	grep -q 'reset_x: FAIL' $(RESET_X_DIR)/fault/run.log
-	@echo "The reset test fails on an unreset cfg_rsp_valid, as it must"
+	$(call reset_x_fault,response,rtl/cfg_hub.sv,tests/cases/reset_x_response_valid.patch,\
+	  ^reset_x cfg_rsp_valid unknown in [1-9][0-9]* of [0-9]* cycles: FAIL)
+	$(call reset_x_fault,clear,rtl/hist_bank.sv,tests/cases/reset_x_clear_skipped.patch,\
+	  ^reset_x rows of BXs 2 to [0-9]+: [0-9]+ as expected$(comma) 0 not valid$(comma) [1-9][0-9]* unknown)
 
 # ---------------------------------------------------------------------------
 # Continuous integration: .ci/run calls these and the targets above
