@@ -339,8 +339,8 @@ route-estimate-bassoon_tcb: $(bassoon_tcb_RESULTS)/3_6_place_repair_timing.odb
 
 # Unit test of lane_rx at every accepted depth, in Verilator and in the
 # simulator, summed in one closing line. The fault target shows the bench
-# failing on the two-bit pointer step of tests/cases.
-LANE_RX_DEPTHS = 12 16 20 24
+# failing on each patch of tests/cases.
+LANE_RX_DEPTHS = 12 14 16 18 20 22 24
 LANE_RX_DIR = $(BUILD_REAL)/lane_rx
 LANE_RX_RTL = rtl/tcb_pkg.sv rtl/bit_sync.sv rtl/clock_gate.sv tests/lane_rx/icg_test_model.sv
 LANE_RX_BENCH = tests/lane_rx/lane_rx_tb.sv
@@ -364,16 +364,29 @@ test-lane-rx:
 	done
 	@awk -f tests/lane_rx/summary.awk $(LANE_RX_DIR)/verilator_*.log $(LANE_RX_DIR)/simulator_*.log
 
+# $(call lane_rx_fault,NAME,PATCH,VERILATOR LINE,SIMULATOR LINE): the bench
+# at 24 entries on the patched lane_rx must fail in both tools and print the
+# lines (extended expressions), or the first alone where the second is empty
+define lane_rx_fault
+	@rm -rf $(LANE_RX_DIR)/fault_$(1)
+	@mkdir -p $(LANE_RX_DIR)/fault_$(1)
+	patch -s -o $(LANE_RX_DIR)/fault_$(1)/lane_rx.sv rtl/lane_rx.sv $(2)
+	$(LANE_RX_VERILATOR) -GEB_DEPTH=24 -Mdir $(LANE_RX_DIR)/fault_$(1)/obj -o lane_rx_tb $(LANE_RX_RTL) \
+	  $(LANE_RX_DIR)/fault_$(1)/lane_rx.sv $(LANE_RX_BENCH) > $(LANE_RX_DIR)/fault_$(1)/build.log 2>&1
+	! $(LANE_RX_DIR)/fault_$(1)/obj/lane_rx_tb +verilator+error+limit+100000 > $(LANE_RX_DIR)/fault_$(1)/verilator.log 2>&1
+	grep -m 2 -E '$(strip $(3))' $(LANE_RX_DIR)/fault_$(1)/verilator.log
+	$(if $(strip $(4)),! $(SIM_UNIT) $(call sim_options,lane_rx_tb,EB_DEPTH=24) $(LANE_RX_RTL) \
+	  $(LANE_RX_DIR)/fault_$(1)/lane_rx.sv $(LANE_RX_BENCH) > $(LANE_RX_DIR)/fault_$(1)/simulator.log 2>&1)
+	$(if $(strip $(4)),grep -m 2 -E '$(strip $(4))' $(LANE_RX_DIR)/fault_$(1)/simulator.log)
+	@echo "lane_rx_tb fails on $(notdir $(2)), as it must"
+endef
+
 .PHONY: test-lane-rx-fault
 test-lane-rx-fault:
-	@rm -rf $(LANE_RX_DIR)/fault
-	@mkdir -p $(LANE_RX_DIR)/fault
-	patch -s -o $(LANE_RX_DIR)/fault/lane_rx.sv rtl/lane_rx.sv tests/cases/lane_rx_gray_jump.patch
-	$(LANE_RX_VERILATOR) -GEB_DEPTH=24 -Mdir $(LANE_RX_DIR)/fault/obj -o lane_rx_tb $(LANE_RX_RTL) \
-	  $(LANE_RX_DIR)/fault/lane_rx.sv $(LANE_RX_BENCH) > $(LANE_RX_DIR)/fault/build.log 2>&1
-	! $(LANE_RX_DIR)/fault/obj/lane_rx_tb +verilator+error+limit+100000 > $(LANE_RX_DIR)/fault/run.log 2>&1
-	grep -m 2 '^FAIL pointer steps at .* moved 2 bits' $(LANE_RX_DIR)/fault/run.log
-	@echo "lane_rx_tb fails on a two-bit pointer step, as it must"
+	$(call lane_rx_fault,gray_jump,tests/cases/lane_rx_gray_jump.patch,^FAIL pointer steps at .* moved 2 bits,)
+	$(call lane_rx_fault,idle_flag,tests/cases/lane_rx_idle_flag.patch,\
+	  ^FAIL idle relock at a new entry phase at .* frame flag 1 on a payload word,\
+	  ^FAIL lock on idle frames after four frames at .* frame flag [1x] on a payload word)
 
 # Scan shift through every chain of a routed level, from its final netlist
 # (the top's with the partition's) and an unknown start. The fault target

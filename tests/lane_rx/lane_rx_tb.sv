@@ -24,6 +24,7 @@ module lane_rx_tb;
     T_POINTER_STEPS,
     T_POINTER_CODES,
     T_LOCK,
+    T_IDLE_RELOCK,
     T_STREAM,
     T_IDLE,
     T_SKEW,
@@ -41,7 +42,8 @@ module lane_rx_tb;
     "pointer code table",
     "pointer steps",
     "pointer codes",
-    "lock after four frames",
+    "lock on idle frames after four frames",
+    "idle relock at a new entry phase",
     "stream across the wrap",
     "idle and other frame kinds",
     "skew near the limit",
@@ -118,7 +120,7 @@ module lane_rx_tb;
     KIND_OTHER
   } frame_kind_t;
 
-  frame_kind_t frame_kind = KIND_DATA;
+  frame_kind_t frame_kind = KIND_IDLE;
   int          word_position = 0;
   int          frame_number = 0;
   logic [25:0] word_number = 26'd1;
@@ -182,14 +184,15 @@ module lane_rx_tb;
   int          good_run = 0;
   int          lock_goods = 0;
 
-  logic [32:0] expected [$];
+  // Bit 33 of an expected word marks data bits that are free: words 1 to 7
+  // of a frame that is not data keep only their frame flag.
+  logic [33:0] expected [$];
 
   always @(posedge lane_clk) begin
     bit          flag;
     bit          good;
     bit          bad;
     bit          lock_before;
-    logic [32:0] stored;
 
     model_in_reset = dut.write_reset;
     if (model_in_reset) begin
@@ -239,13 +242,8 @@ module lane_rx_tb;
         good_run = 0;
       end
 
-      // Words 1 to 7 of a frame that is not data are stored as zeros
       if (model_lock) begin
-        stored = model_input;
-        if (!flag && !model_data_frame) begin
-          stored[31:0] = '0;
-        end
-        expected.push_back(stored);
+        expected.push_back({!flag && !model_data_frame, model_input});
       end
 
       if (flag) begin
@@ -392,11 +390,30 @@ module lane_rx_tb;
            (cycle == 23) || (cycle == 27);
   endfunction
 
+  function automatic bit word_fits(input logic [32:0] word, input logic [33:0] due);
+    return (word[32] === due[32]) && (due[33] || (word[31:0] === due[31:0]));
+  endfunction
+
+  // Entries are counted on the read side from its reset, so that we see
+  // where each header sits. An idle payload word read from an entry whose
+  // last word was a header is the case where an unwritten flag would show
+  // an old header.
+  int read_entry = 0;
+  bit header_entry [EB_DEPTH];
+  int payload_over_header = 0;
+  int exact_data_words = 0;
+
   task automatic check_word(input logic [32:0] word);
     int position;
     if (expected.size() == 0) begin
       fail(current, $sformatf("read %h, which was never due", word));
-    end else if (word === expected[0]) begin
+    end else if (word_fits(word, expected[0])) begin
+      if (!expected[0][32] && !expected[0][33]) begin
+        exact_data_words++;
+      end
+      if (!expected[0][32] && expected[0][33] && header_entry[read_entry]) begin
+        payload_over_header++;
+      end
       void'(expected.pop_front());
       if (gaps_seen == 0) begin
         words_before_gap++;
@@ -405,7 +422,7 @@ module lane_rx_tb;
       position = -1;
       if (gaps_allowed > 0) begin
         for (int i = 1; i < expected.size(); i++) begin
-          if ((position < 0) && (word === expected[i])) begin
+          if ((position < 0) && word_fits(word, expected[i])) begin
             position = i;
           end
         end
@@ -417,10 +434,18 @@ module lane_rx_tb;
           void'(expected.pop_front());
         end
       end else begin
-        fail(current, $sformatf("read %h where %h was due", word, expected[0]));
+        if (expected[0][32] === 1'b1) begin
+          fail(current, $sformatf("entry %0d: read %h where the header %h was due", read_entry, word, expected[0][32:0]));
+        end else if (word[32] !== 1'b0) begin
+          fail(current, $sformatf("entry %0d: frame flag %b on a payload word", read_entry, word[32]));
+        end else begin
+          fail(current, $sformatf("entry %0d: read %h where %h was due", read_entry, word, expected[0][32:0]));
+        end
         void'(expected.pop_front());
       end
     end
+    header_entry[read_entry] = (word[32] === 1'b1);
+    read_entry = (read_entry + 1) % EB_DEPTH;
   endtask
 
   always @(negedge core_clk) begin
@@ -429,6 +454,7 @@ module lane_rx_tb;
     core_cycle++;
     if (in_reset === 1'b1) begin
       expected.delete();
+      read_entry = 0;
     end
     if (expected.size() > max_occupancy) begin
       max_occupancy = expected.size();
@@ -568,10 +594,13 @@ module lane_rx_tb;
     int words_at_start;
     int reads_at_start;
     int wraps_at_start;
+    int falls_at_start;
+    int rises_at_start;
 
     $timeformat(-9, 1, " ns", 0);
 
-    // Power-up: reset, then frames until the lane locks
+    // Power-up: reset, then idle frames until the lane locks, so that the
+    // entries of idle payload words were never written before
     start(T_LOCK);
     read_mode = READ_FREE;
     wait_core(20);
@@ -593,6 +622,37 @@ module lane_rx_tb;
       fail(T_LOCK, "no word was read after the lock");
     end
 
+    // Idle frames lose the lock and regain it with their headers four entries
+    // on, stay idle for four laps of the buffer and turn into data frames
+    start(T_IDLE_RELOCK);
+    falls_at_start = lock_falls;
+    rises_at_start = lock_rises;
+    missing_flags = 1;
+    wait (missing_flags == 0);
+    early_flags = 1;
+    wait_frames(2);
+    if ((lock_falls != falls_at_start + 1) || (locked !== 1'b0)) begin
+      fail(T_IDLE_RELOCK, "the lock held through two bad idle frames");
+    end
+    wait_for_lock(8);
+    if ((lock_rises != rises_at_start + 1) || (lock_goods != 4)) begin
+      fail(T_IDLE_RELOCK, $sformatf("locked again after %0d good frames", lock_goods));
+    end
+    words_at_start = payload_over_header;
+    wait_frames(4 * EB_DEPTH / WORDS_PER_FRAME + 1);
+    frame_kind = KIND_DATA;
+    reads_at_start = exact_data_words;
+    wait_frames(6);
+    drain();
+    $display("idle relock: %0d idle payload words read from entries that last held a header, %0d data words after them",
+             payload_over_header - words_at_start, exact_data_words - reads_at_start);
+    if (payload_over_header == words_at_start) begin
+      fail(T_IDLE_RELOCK, "no idle payload word was read from an entry that held a header before the relock");
+    end
+    if (exact_data_words - reads_at_start < 6 * (WORDS_PER_FRAME - 1)) begin
+      fail(T_IDLE_RELOCK, "too few data words read after the idle frames");
+    end
+
     // Many wraps of both pointers, with the reader pausing at random
     start(T_STREAM);
     words_at_start = words_read;
@@ -608,7 +668,8 @@ module lane_rx_tb;
       fail(T_STREAM, $sformatf("only %0d words read", words_read - words_at_start));
     end
 
-    // Idle frames and frames of the other two kinds store zeros after the header
+    // Idle frames and frames of the other two kinds keep only the frame flag
+    // of their words 1 to 7
     start(T_IDLE);
     reads_at_start = words_read;
     frame_kind = KIND_IDLE;
@@ -659,27 +720,30 @@ module lane_rx_tb;
 
     // One bad frame keeps the lock
     start(T_SINGLE_BAD);
+    falls_at_start = lock_falls;
     missing_flags = 1;
     wait (missing_flags == 0);
     wait_frames(3);
-    if ((lock_falls != 0) || (locked !== 1'b1)) begin
+    if ((lock_falls != falls_at_start) || (locked !== 1'b1)) begin
       fail(T_SINGLE_BAD, "one bad frame broke the lock");
     end
 
     // Two bad frames in a row break it, and four good ones bring it back
     start(T_LOCK_LOSS);
+    falls_at_start = lock_falls;
+    rises_at_start = lock_rises;
     missing_flags = 1;
     wait (missing_flags == 0);
     early_flags = 1;
     wait_frames(2);
-    if (lock_falls != 1) begin
+    if (lock_falls != falls_at_start + 1) begin
       fail(T_LOCK_LOSS, "the reference kept its lock through two bad frames");
     end
     if (locked !== 1'b0) begin
       fail(T_LOCK_LOSS, "locked is still set after two bad frames");
     end
     wait_for_lock(8);
-    if ((lock_rises != 2) || (lock_goods != 4)) begin
+    if ((lock_rises != rises_at_start + 1) || (lock_goods != 4)) begin
       fail(T_LOCK_LOSS, $sformatf("locked again after %0d good frames", lock_goods));
     end
     wait_frames(8);
