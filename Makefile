@@ -432,6 +432,38 @@ scan-shift-fault: $(SCAN_NETLIST_tcb_port)
 	grep -q '^1 scan flops on no chain' $(SCAN_SHIFT_DIR)/fault/run.log
 	@echo "The scan shift test fails on the faults of tests/cases, as it must"
 
+# Reset test of the final netlists, the top's with the partition's, after a
+# random pattern has filled every chain: the bench of the four-state reset
+# test, with the shift ahead of rst. The fault target shows it failing on
+# the netlist faults of tests/cases.
+SCAN_RESET_DIR = $(SCAN_SHIFT_DIR)/reset
+SCAN_RESET_MARGIN = 8
+
+.PHONY: scan-shift-reset scan-shift-reset-fault
+scan-shift-reset: $(SCAN_NETLISTS_bassoon_tcb)
+	@rm -rf $(SCAN_RESET_DIR)
+	@mkdir -p $(SCAN_RESET_DIR)
+	$(SCAN_CHAINS) prepare --top bassoon_tcb --out $(SCAN_RESET_DIR) $(addprefix --cells ,$(CELL_MODELS)) \
+	  $(addprefix --model ,$(SCAN_MODELS_bassoon_tcb)) $^
+	@{ grep -v '/scan_shift_tb\.sv$$' $(SCAN_RESET_DIR)/files.f; echo $(abspath $(RESET_X_BENCH)); } \
+	  > $(SCAN_RESET_DIR)/reset.f
+	longest=$$($(SCAN_CHAINS) longest $(SCAN_RESET_DIR)); status=0; \
+	  $(SIM_CELLS) $(call sim_list,reset_x_tb,$(SCAN_RESET_DIR)/reset.f) +shift_cycles=$$((longest + $(SCAN_RESET_MARGIN))) \
+	  > $(SCAN_RESET_DIR)/simulation.log 2>&1 || status=$$?; echo "simulator exit $$status" >> $(SCAN_RESET_DIR)/simulation.log
+	grep -E -A1 '^(reset_x|ERROR|simulator exit)' $(SCAN_RESET_DIR)/simulation.log
+	grep -q '^simulator exit 0$$' $(SCAN_RESET_DIR)/simulation.log
+	grep -q '^reset_x: PASS$$' $(SCAN_RESET_DIR)/simulation.log
+
+scan-shift-reset-fault: $(SCAN_NETLIST_bassoon_tcb)
+	@rm -rf $(SCAN_RESET_DIR)/fault
+	@mkdir -p $(SCAN_RESET_DIR)/fault
+	$(SCAN_CHAINS) pin-faults --faults tests/cases/scan_reset_faults.txt --out $(SCAN_RESET_DIR)/fault/bassoon_tcb.v $<
+	! $(MAKE) --no-print-directory scan-shift-reset SCAN_NETLIST_bassoon_tcb=$(SCAN_RESET_DIR)/fault/bassoon_tcb.v \
+	  SCAN_RESET_DIR=$(SCAN_RESET_DIR)/fault/run > $(SCAN_RESET_DIR)/fault/run.log 2>&1
+	grep -m 3 -E '^reset_x.*FAIL|^ERROR' $(SCAN_RESET_DIR)/fault/run.log
+	grep -q -E '^reset_x rows of BXs 2 to [0-9]+: .*: FAIL$$' $(SCAN_RESET_DIR)/fault/run.log
+	@echo "The reset test after a scan shift fails on the faults of tests/cases, as it must"
+
 # Four-state reset test of the whole block's RTL, with the kit's models of
 # its clock cells: lanes on idle frames from power-up, two loaded BXs and
 # every histogram after the first two readouts. The fault target shows it

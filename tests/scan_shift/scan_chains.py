@@ -628,6 +628,32 @@ def check(arguments):
     return 1 if failures else 0
 
 
+def longest(arguments):
+    summary = json.loads((Path(arguments.folder) / "chains.json").read_text())
+    if not summary["chains"]:
+        raise NetlistError("no chains traced")
+    print(max(chain["length"] for chain in summary["chains"]))
+    return 0
+
+
+def pin_faults(arguments):
+    """Write a copy of a netlist with pins tied as the faults file says"""
+    text = Path(arguments.netlist).read_text()
+    count = 0
+    for line in Path(arguments.faults).read_text().splitlines():
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        name, pin, value = line.split()
+        text = replace_pin(text, name, pin, value)
+        print(f"fault: {name} pin {pin} -> {value}")
+        count += 1
+    if count == 0:
+        raise NetlistError(f"{arguments.faults} holds no fault")
+    Path(arguments.out).write_text(text)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -641,9 +667,16 @@ def main():
     setup.add_argument("netlists", nargs="+")
     verdict = commands.add_parser("check", help="compare the simulated outputs with the chains")
     verdict.add_argument("folder")
+    length = commands.add_parser("longest", help="print the length of the longest chain that prepare traced")
+    length.add_argument("folder")
+    tied = commands.add_parser("pin-faults", help="tie pins of named instances in a copy of a netlist")
+    tied.add_argument("--faults", required=True, help="lines of instance, pin and value")
+    tied.add_argument("--out", required=True)
+    tied.add_argument("netlist")
     arguments = parser.parse_args()
+    commands_by_name = {"prepare": prepare, "check": check, "longest": longest, "pin-faults": pin_faults}
     try:
-        return prepare(arguments) if arguments.command == "prepare" else check(arguments)
+        return commands_by_name[arguments.command](arguments)
     except (NetlistError, OSError, ValueError, KeyError) as error:
         print(f"scan shift: {error}: FAIL")
         return 1
