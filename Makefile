@@ -343,7 +343,7 @@ route-estimate-bassoon_tcb: $(bassoon_tcb_RESULTS)/3_6_place_repair_timing.odb
 LANE_RX_DEPTHS = 12 14 16 18 20 22 24
 LANE_RX_DIR = $(BUILD_REAL)/lane_rx
 LANE_RX_RTL = rtl/tcb_pkg.sv rtl/bit_sync.sv rtl/clock_gate.sv tests/lane_rx/icg_test_model.sv
-LANE_RX_BENCH = tests/lane_rx/lane_rx_tb.sv
+LANE_RX_BENCH = tests/lane_rx/lane_rx_tb.sv tb/lane_rx_checks.sv
 LANE_RX_VERILATOR = verilator --binary --timing --assert -j $(THREADS) --timescale 1ps/1fs --top-module lane_rx_tb
 
 .PHONY: test-lane-rx
@@ -387,6 +387,9 @@ test-lane-rx-fault:
 	$(call lane_rx_fault,idle_flag,tests/cases/lane_rx_idle_flag.patch,\
 	  ^FAIL idle relock at a new entry phase at .* frame flag 1 on a payload word,\
 	  ^FAIL lock on idle frames after four frames at .* frame flag [1x] on a payload word)
+	$(call lane_rx_fault,idle_data,tests/cases/lane_rx_idle_data.patch,\
+	  ^FAIL bound checks of idle clocking and frame flags: [1-9][0-9]* errors,\
+	  ^FAIL bound checks of idle clocking and frame flags: [1-9][0-9]* errors)
 
 # Scan shift through every chain of a routed level, from its final netlist
 # (the top's with the partition's) and an unknown start. The fault target
@@ -472,12 +475,13 @@ RESET_X_DIR = $(BUILD_REAL)/reset_x
 RESET_X_MODELS = $(wildcard $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_*.v INVBUF_RVT_*.v AO_RVT_*.v)) \
   tb/models/fakeregfile_32x46.sv
 RESET_X_BENCH = tests/reset_x/reset_x_tb.sv
+RESET_X_CHECKS = tb/lane_rx_checks.sv
 
 .PHONY: reset-x reset-x-fault
 reset-x:
 	@rm -rf $(RESET_X_DIR)
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(RTL_bassoon_tcb) $(RESET_X_MODELS) $(RESET_X_BENCH) > $(RESET_X_DIR)/files.f
+	@printf '%s\n' $(RTL_bassoon_tcb) $(RESET_X_MODELS) $(RESET_X_CHECKS) $(RESET_X_BENCH) > $(RESET_X_DIR)/files.f
 	status=0; $(SIM_CELLS) $(call sim_list,reset_x_tb,$(RESET_X_DIR)/files.f) > $(RESET_X_DIR)/simulation.log 2>&1 \
 	  || status=$$?; echo "simulator exit $$status" >> $(RESET_X_DIR)/simulation.log
 	grep -E -A1 '^(reset_x|ERROR|simulator exit)' $(RESET_X_DIR)/simulation.log
@@ -503,6 +507,8 @@ reset-x-fault:
 	  ^reset_x cfg_rsp_valid unknown in [1-9][0-9]* of [0-9]* cycles: FAIL)
 	$(call reset_x_fault,clear,rtl/hist_bank.sv,tests/cases/reset_x_clear_skipped.patch,\
 	  ^reset_x rows of BXs 2 to [0-9]+: [0-9]+ as expected$(comma) 0 not valid$(comma) [1-9][0-9]* unknown)
+	$(call reset_x_fault,flag,rtl/lane_rx.sv,tests/cases/lane_rx_flag_unwritten.patch,\
+	  lane_rx_checks: the frame flag of the word at the head is unknown)
 
 # ---------------------------------------------------------------------------
 # Continuous integration: .ci/run calls these and the targets above

@@ -35,6 +35,7 @@ module lane_rx_tb;
     T_SHORT_RESET,
     T_LONG_RESET,
     T_STOPPED_RESET,
+    T_BOUND_CHECKS,
     T_COUNT
   } test_t;
 
@@ -53,7 +54,8 @@ module lane_rx_tb;
     "lane clock paused",
     "one-cycle reset",
     "long reset",
-    "reset while the lane clock is stopped"
+    "reset while the lane clock is stopped",
+    "bound checks of idle clocking and frame flags"
   };
 
   int    failures [T_COUNT];
@@ -841,6 +843,8 @@ module lane_rx_tb;
     int failed;
     passed = 0;
     failed = 0;
+    ran[T_BOUND_CHECKS] = 1'b1;
+    failures[T_BOUND_CHECKS] += dut.u_lane_rx_checks.errors;
     for (int t = 0; t < T_COUNT; t++) begin
       if (!ran[t]) begin
         fail(test_t'(t), "did not run");
