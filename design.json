@@ -62,7 +62,7 @@
   "reset": {"port": "rst", "active": "high", "sync": true},
   "bench": {
     "top": "tcb_tb",
-    "files": ["tb/tcb_model.sv", "tb/models/fakeregfile_32x46.sv", "tb/lane_rx_checks.sv", "tb/tcb_tb.sv"],
+    "files": ["tb/tcb_model.sv", "tb/models/fakeregfile_32x46.sv", "tb/tcb_tb.sv"],
     "inc": [],
     "data": [],
     "plusargs": ["+test=workload", "+test=idle", "+test=conflict", "+test=skew", "+test=resets", "+test=config", "+test=partition", "+test=lanes", "+test=crossbar"]

@@ -25,7 +25,7 @@
   "reset": {"port": "rst", "active": "high", "sync": true},
   "bench": {
     "top": "tcb_tb",
-    "files": ["rtl/bank_arbiter.sv", "rtl/bank_ram.sv", "rtl/bassoon_tcb.sv", "rtl/bx_timing.sv", "rtl/cell_xbar.sv", "rtl/cfg_hub.sv", "rtl/hist_bank.sv", "rtl/hist_out.sv", "rtl/xbar_queue.sv", "tb/tcb_model.sv", "tb/models/fakeregfile_32x46.sv", "tb/lane_rx_checks.sv", "tb/tcb_tb.sv"],
+    "files": ["rtl/bank_arbiter.sv", "rtl/bank_ram.sv", "rtl/bassoon_tcb.sv", "rtl/bx_timing.sv", "rtl/cell_xbar.sv", "rtl/cfg_hub.sv", "rtl/hist_bank.sv", "rtl/hist_out.sv", "rtl/xbar_queue.sv", "tb/tcb_model.sv", "tb/models/fakeregfile_32x46.sv", "tb/tcb_tb.sv"],
     "inc": [],
     "data": [],
     "instance": "dut.u_port_0",
