@@ -524,8 +524,8 @@ module reset_x_tb;
              verdict(unknown_response_data));
     $display("reset_x hist_data not zero while hist_valid is low in %0d of %0d cycles: %s", bad_idle_data,
              checked_cycles, verdict(bad_idle_data));
-    $display("reset_x hist_valid high outside a readout after the first two in %0d cycles: %s", stray_rows,
-             verdict(stray_rows));
+    $display("reset_x hist_valid high in the first two readouts or outside a readout in %0d cycles: %s",
+             stray_rows, verdict(stray_rows));
     $display("reset_x rows of BXs 2 to %0d: %0d as expected, %0d not valid, %0d unknown, %0d wrong: %s",
              LAST_PERIOD, rows_valid, rows_hidden, rows_unknown, rows_wrong,
              verdict(rows_hidden + rows_unknown + rows_wrong));
