@@ -507,6 +507,8 @@ reset-x-fault:
 	  ^reset_x cfg_rsp_valid unknown in [1-9][0-9]* of [0-9]* cycles: FAIL)
 	$(call reset_x_fault,clear,rtl/hist_bank.sv,tests/cases/reset_x_clear_skipped.patch,\
 	  ^reset_x rows of BXs 2 to [0-9]+: [0-9]+ as expected$(comma) 0 not valid$(comma) [1-9][0-9]* unknown)
+	$(call reset_x_fault,first,rtl/bx_timing.sv,tests/cases/reset_x_first_readouts.patch,\
+	  ^reset_x hist_valid high in the first two readouts or outside a readout in [1-9][0-9]* cycles: FAIL)
 	$(call reset_x_fault,flag,rtl/lane_rx.sv,tests/cases/lane_rx_flag_unwritten.patch,\
 	  lane_rx_checks: the frame flag of the word at the head is unknown)
 
