@@ -347,11 +347,11 @@ route-estimate-bassoon_tcb: $(bassoon_tcb_RESULTS)/3_6_place_repair_timing.odb
 
 # Unit test of lane_rx at every accepted depth, in Verilator and in the
 # simulator, summed in one closing line. The fault target shows the bench
-# failing on the two-bit pointer step of tests/cases.
-LANE_RX_DEPTHS = 12 16 20 24
+# failing on each patch of tests/cases.
+LANE_RX_DEPTHS = 12 14 16 18 20 22 24
 LANE_RX_DIR = $(BUILD_REAL)/lane_rx
 LANE_RX_RTL = rtl/tcb_pkg.sv rtl/bit_sync.sv rtl/clock_gate.sv tests/lane_rx/icg_test_model.sv
-LANE_RX_BENCH = tests/lane_rx/lane_rx_tb.sv
+LANE_RX_BENCH = tests/lane_rx/lane_rx_tb.sv tb/lane_rx_checks.sv
 LANE_RX_VERILATOR = verilator --binary --timing --assert -j $(THREADS) --timescale 1ps/1fs --top-module lane_rx_tb
 
 .PHONY: test-lane-rx
@@ -372,16 +372,32 @@ test-lane-rx:
 	done
 	@awk -f tests/lane_rx/summary.awk $(LANE_RX_DIR)/verilator_*.log $(LANE_RX_DIR)/simulator_*.log
 
+# $(call lane_rx_fault,NAME,PATCH,VERILATOR LINE,SIMULATOR LINE): the bench
+# at 24 entries on the patched lane_rx must fail in both tools and print the
+# lines (extended expressions), or the first alone where the second is empty
+define lane_rx_fault
+	@rm -rf $(LANE_RX_DIR)/fault_$(1)
+	@mkdir -p $(LANE_RX_DIR)/fault_$(1)
+	patch -s -o $(LANE_RX_DIR)/fault_$(1)/lane_rx.sv rtl/lane_rx.sv $(2)
+	$(LANE_RX_VERILATOR) -GEB_DEPTH=24 -Mdir $(LANE_RX_DIR)/fault_$(1)/obj -o lane_rx_tb $(LANE_RX_RTL) \
+	  $(LANE_RX_DIR)/fault_$(1)/lane_rx.sv $(LANE_RX_BENCH) > $(LANE_RX_DIR)/fault_$(1)/build.log 2>&1
+	! $(LANE_RX_DIR)/fault_$(1)/obj/lane_rx_tb +verilator+error+limit+100000 > $(LANE_RX_DIR)/fault_$(1)/verilator.log 2>&1
+	grep -m 2 -E '$(strip $(3))' $(LANE_RX_DIR)/fault_$(1)/verilator.log
+	$(if $(strip $(4)),! $(SIM_UNIT) $(call sim_options,lane_rx_tb,EB_DEPTH=24) $(LANE_RX_RTL) \
+	  $(LANE_RX_DIR)/fault_$(1)/lane_rx.sv $(LANE_RX_BENCH) > $(LANE_RX_DIR)/fault_$(1)/simulator.log 2>&1)
+	$(if $(strip $(4)),grep -m 2 -E '$(strip $(4))' $(LANE_RX_DIR)/fault_$(1)/simulator.log)
+	@echo "lane_rx_tb fails on $(notdir $(2)), as it must"
+endef
+
 .PHONY: test-lane-rx-fault
 test-lane-rx-fault:
-	@rm -rf $(LANE_RX_DIR)/fault
-	@mkdir -p $(LANE_RX_DIR)/fault
-	patch -s -o $(LANE_RX_DIR)/fault/lane_rx.sv rtl/lane_rx.sv tests/cases/lane_rx_gray_jump.patch
-	$(LANE_RX_VERILATOR) -GEB_DEPTH=24 -Mdir $(LANE_RX_DIR)/fault/obj -o lane_rx_tb $(LANE_RX_RTL) \
-	  $(LANE_RX_DIR)/fault/lane_rx.sv $(LANE_RX_BENCH) > $(LANE_RX_DIR)/fault/build.log 2>&1
-	! $(LANE_RX_DIR)/fault/obj/lane_rx_tb +verilator+error+limit+100000 > $(LANE_RX_DIR)/fault/run.log 2>&1
-	grep -m 2 '^FAIL pointer steps at .* moved 2 bits' $(LANE_RX_DIR)/fault/run.log
-	@echo "lane_rx_tb fails on a two-bit pointer step, as it must"
+	$(call lane_rx_fault,gray_jump,tests/cases/lane_rx_gray_jump.patch,^FAIL pointer steps at .* moved 2 bits,)
+	$(call lane_rx_fault,idle_flag,tests/cases/lane_rx_idle_flag.patch,\
+	  ^FAIL idle relock at a new entry phase at .* frame flag 1 on a payload word,\
+	  ^FAIL lock on idle frames after four frames at .* frame flag [1x] on a payload word)
+	$(call lane_rx_fault,idle_data,tests/cases/lane_rx_idle_data.patch,\
+	  ^FAIL bound checks of idle clocking and frame flags: [1-9][0-9]* errors,\
+	  ^FAIL bound checks of idle clocking and frame flags: [1-9][0-9]* errors)
 
 # Scan shift through every chain of a routed level, from its final netlist
 # (the top's with the partition's) and an unknown start. The fault target
@@ -427,35 +443,82 @@ scan-shift-fault: $(SCAN_NETLIST_tcb_port)
 	grep -q '^1 scan flops on no chain' $(SCAN_SHIFT_DIR)/fault/run.log
 	@echo "The scan shift test fails on the faults of tests/cases, as it must"
 
+# Reset test of the final netlists, the top's with the partition's, after a
+# random pattern has filled every chain: the bench of the four-state reset
+# test, with the shift ahead of rst. The fault target shows it failing on
+# the netlist faults of tests/cases.
+SCAN_RESET_DIR = $(SCAN_SHIFT_DIR)/reset
+SCAN_RESET_MARGIN = 8
+
+.PHONY: scan-shift-reset scan-shift-reset-fault
+scan-shift-reset: $(SCAN_NETLISTS_bassoon_tcb)
+	@rm -rf $(SCAN_RESET_DIR)
+	@mkdir -p $(SCAN_RESET_DIR)
+	$(SCAN_CHAINS) prepare --top bassoon_tcb --out $(SCAN_RESET_DIR) $(addprefix --cells ,$(CELL_MODELS)) \
+	  $(addprefix --model ,$(SCAN_MODELS_bassoon_tcb)) $^
+	@{ grep -v '/scan_shift_tb\.sv$$' $(SCAN_RESET_DIR)/files.f; echo $(abspath $(RESET_X_BENCH)); } \
+	  > $(SCAN_RESET_DIR)/reset.f
+	longest=$$($(SCAN_CHAINS) longest $(SCAN_RESET_DIR)); status=0; \
+	  $(SIM_CELLS) $(call sim_list,reset_x_tb,$(SCAN_RESET_DIR)/reset.f) +shift_cycles=$$((longest + $(SCAN_RESET_MARGIN))) \
+	  > $(SCAN_RESET_DIR)/simulation.log 2>&1 || status=$$?; echo "simulator exit $$status" >> $(SCAN_RESET_DIR)/simulation.log
+	grep -E -A1 '^(reset_x|ERROR|simulator exit)' $(SCAN_RESET_DIR)/simulation.log
+	grep -q '^simulator exit 0$$' $(SCAN_RESET_DIR)/simulation.log
+	grep -q '^reset_x: PASS$$' $(SCAN_RESET_DIR)/simulation.log
+
+scan-shift-reset-fault: $(SCAN_NETLIST_bassoon_tcb)
+	@rm -rf $(SCAN_RESET_DIR)/fault
+	@mkdir -p $(SCAN_RESET_DIR)/fault
+	$(SCAN_CHAINS) pin-faults --faults tests/cases/scan_reset_faults.txt --out $(SCAN_RESET_DIR)/fault/bassoon_tcb.v $<
+	! $(MAKE) --no-print-directory scan-shift-reset SCAN_NETLIST_bassoon_tcb=$(SCAN_RESET_DIR)/fault/bassoon_tcb.v \
+	  SCAN_RESET_DIR=$(SCAN_RESET_DIR)/fault/run > $(SCAN_RESET_DIR)/fault/run.log 2>&1
+	grep -m 3 -E '^reset_x.*FAIL|^ERROR' $(SCAN_RESET_DIR)/fault/run.log
+	grep -q -E '^reset_x rows of BXs 2 to [0-9]+: .*: FAIL$$' $(SCAN_RESET_DIR)/fault/run.log
+	@echo "The reset test after a scan shift fails on the faults of tests/cases, as it must"
+
 # Four-state reset test of the whole block's RTL, with the kit's models of
-# its clock cells. The fault target shows it failing on the patch of
-# tests/cases.
+# its clock cells: lanes on idle frames from power-up, two loaded BXs and
+# every histogram after the first two readouts. The fault target shows it
+# failing on each patch of tests/cases.
 RESET_X_DIR = $(BUILD_REAL)/reset_x
 RESET_X_MODELS = $(wildcard $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_*.v INVBUF_RVT_*.v AO_RVT_*.v)) \
   tb/models/fakeregfile_32x46.sv
+RESET_X_BENCH = tests/reset_x/reset_x_tb.sv
+RESET_X_CHECKS = tb/lane_rx_checks.sv
 
 .PHONY: reset-x reset-x-fault
 reset-x:
 	@rm -rf $(RESET_X_DIR)
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(RTL_bassoon_tcb) $(RESET_X_MODELS) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@printf '%s\n' $(RTL_bassoon_tcb) $(RESET_X_MODELS) $(RESET_X_CHECKS) $(RESET_X_BENCH) > $(RESET_X_DIR)/files.f
 	status=0; $(SIM_CELLS) $(call sim_list,reset_x_tb,$(RESET_X_DIR)/files.f) > $(RESET_X_DIR)/simulation.log 2>&1 \
 	  || status=$$?; echo "simulator exit $$status" >> $(RESET_X_DIR)/simulation.log
 	grep -E -A1 '^(reset_x|ERROR|simulator exit)' $(RESET_X_DIR)/simulation.log
 	grep -q '^simulator exit 0$$' $(RESET_X_DIR)/simulation.log
 	grep -q '^reset_x: PASS$$' $(RESET_X_DIR)/simulation.log
 
+# $(call reset_x_fault,NAME,RTL FILE,PATCH,LINE): the reset test with the
+# file patched must fail and print the line (an extended expression)
+define reset_x_fault
+	@rm -rf $(RESET_X_DIR)/fault_$(1)
+	@mkdir -p $(RESET_X_DIR)/fault_$(1)
+	patch -s -o $(RESET_X_DIR)/fault_$(1)/$(notdir $(2)) $(2) $(3)
+	! $(MAKE) --no-print-directory reset-x RESET_X_DIR=$(RESET_X_DIR)/fault_$(1)/run \
+	  RTL_bassoon_tcb="$(filter-out $(2),$(RTL_bassoon_tcb)) $(RESET_X_DIR)/fault_$(1)/$(notdir $(2))" \
+	  > $(RESET_X_DIR)/fault_$(1)/run.log 2>&1
+	grep -m 3 -E '^reset_x.*FAIL|^ERROR' $(RESET_X_DIR)/fault_$(1)/run.log
+	grep -q -E '$(strip $(4))' $(RESET_X_DIR)/fault_$(1)/run.log
+	@echo "The reset test fails on $(notdir $(3)), as it must"
+endef
+
 reset-x-fault:
-	@rm -rf $(RESET_X_DIR)/fault
-	@mkdir -p $(RESET_X_DIR)/fault
-	patch -s -o $(RESET_X_DIR)/fault/cfg_hub.sv rtl/cfg_hub.sv tests/cases/reset_x_response_valid.patch
-	! $(MAKE) --no-print-directory reset-x RESET_X_DIR=$(RESET_X_DIR)/fault/run \
-	  RTL_bassoon_tcb="$(filter-out rtl/cfg_hub.sv,$(RTL_bassoon_tcb)) $(RESET_X_DIR)/fault/cfg_hub.sv" \
-	  > $(RESET_X_DIR)/fault/run.log 2>&1
-	grep '^reset_x' $(RESET_X_DIR)/fault/run.log
-	grep -q '^reset_x cfg_rsp_valid unknown in [1-9][0-9]* of [0-9]* cycles: FAIL' $(RESET_X_DIR)/fault/run.log
-	grep -q 'reset_x: FAIL' $(RESET_X_DIR)/fault/run.log
-	@echo "The reset test fails on an unreset cfg_rsp_valid, as it must"
+	$(call reset_x_fault,response,rtl/cfg_hub.sv,tests/cases/reset_x_response_valid.patch,\
+	  ^reset_x cfg_rsp_valid unknown in [1-9][0-9]* of [0-9]* cycles: FAIL)
+	$(call reset_x_fault,clear,rtl/hist_bank.sv,tests/cases/reset_x_clear_skipped.patch,\
+	  ^reset_x rows of BXs 2 to [0-9]+: [0-9]+ as expected$(comma) 0 not valid$(comma) [1-9][0-9]* unknown)
+	$(call reset_x_fault,first,rtl/bx_timing.sv,tests/cases/reset_x_first_readouts.patch,\
+	  ^reset_x hist_valid high in the first two readouts or outside a readout in [1-9][0-9]* cycles: FAIL)
+	$(call reset_x_fault,flag,rtl/lane_rx.sv,tests/cases/lane_rx_flag_unwritten.patch,\
+	  lane_rx_checks: the frame flag of the word at the head is unknown)
 
 # ---------------------------------------------------------------------------
 # Continuous integration: .ci/run calls these and the targets above
