@@ -236,7 +236,7 @@ proc scan_successor {net out_net} {
         if {[string match {SDF*} $master] && [[$iterm getMTerm] getName] eq "SI"} {
           return $inst
         }
-        if {[string match {BUF*} $master] || [string match {INV*} $master]} {
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
           set output [[$inst findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next_front $output
@@ -291,7 +291,7 @@ proc reaches {net target} {
         return 1
       }
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
           set output [[[$iterm getInst] findITerm Y] getNet]
           if {$output ne "NULL"} {
             lappend next_front $output

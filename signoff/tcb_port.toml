@@ -89,6 +89,6 @@ reason = "lane reset request and its return, a handshake of levels held for at l
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane[*].u_lane_rx.g_entry[*].word"]
+from = ["g_lane[*].u_lane_rx.g_entry[*].word", "g_lane[*].u_lane_rx.g_entry[*].word_flag"]
 modes = ["func"]
 reason = "elastic-buffer words, read on core_clk only once the synchronized write pointer shows them written"

@@ -67,6 +67,8 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
 # registers where the tree left it early, then times the propagated
 # clocks and repairs.
 export CTS_ARGS = $(PNR_CTS_OPTIONS)
+# Root clock gates of the RTL, moved to their clock's driver before the tree
+export ROOT_GATES = 3
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl

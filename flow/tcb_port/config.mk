@@ -51,6 +51,8 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
 # hook times the propagated clocks and repairs.
 export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L $(PNR_CTS_OPTIONS)
+# Root clock gates of the RTL, moved to their clock's driver before the tree
+export ROOT_GATES = 5
 export PRE_CTS_TCL = $(DESIGN_DIR)/../common/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../common/post_cts.tcl
