@@ -148,7 +148,8 @@ left, and the rest of that frame is lost. A lane in Run that sees no release
 for 32 cycles after the last one (it leaves Run at the end of cycle R+32) goes
 back to Align without counting, which keeps its buffer short while the top
 holds its releases. ``MODULE_SUM`` takes the header's module sum when the
-header is read, and every counter shows an event one cycle after it.
+header is read. A counter takes an event at the end of the cycle after it,
+so a read sees the new count from the second cycle after the event.
 
 Unpacking and conversion
 ------------------------
@@ -501,8 +502,11 @@ four ``rx_clk``) has a clock mux behind the wrapper ``clock_mux``, selected by
 an AND-OR gate with the functional clock on one side and ``scan_clk`` on the
 other, which synthesis keeps as instantiated. Clock gates are the kit's
 integrated clock gate behind the wrapper ``clock_gate``, with the test enable on
-``scan_en``. Gate enables come from registers of the cycle before, through at
-most two gate levels, so that a gate near a root still meets setup at 1.2 GHz.
+``scan_en``. A register sees its clock through at most two gates, a root gate
+and a leaf gate. The enable of a root gate comes straight from a register of
+the cycle before. A leaf gate's enable may come through logic, and where a
+unit takes a word with no warning (a stream queue, the hub's input, a lane's
+input register) straight from an input.
 Synchronizers sit behind ``bit_sync`` and SRAMs behind ``bank_ram``.
 
 Full scan uses 4 chains in each partition and 4 in the top, 36 in all, each
@@ -732,7 +736,9 @@ tree the top's registers already arrive 44 ps after the partitions', so none
 are needed.
 
 Each ``rx_clk_N`` reaches its partition pin over a few um of wire and drives
-about 600 registers of one lane's write side, well within 350 ps.
+the registers of one lane's write side, about 860 at 24 entries (33 for each
+entry, the input register, the pointers, the synchronizers and the lock
+state), well within 350 ps.
 
 Clock gates and the idle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -755,13 +761,19 @@ each ``rx_clk_N``         the input register's frame flag, the lock state and wo
 partition ``core_clk``    the registers that sample ``rst``, ``bx_release`` and
                           ``bx_tag``, the BX parity, the read pointer, the write
                           pointer's and lock synchronizers, the deskew's header
-                          compare and alignment state, status counters while they
+                          compare, alignment state, schedule and timeout counter,
+                          the counters' event flags, status counters while they
                           count, and the enable registers of every gate with the
                           registers that feed them
-top ``core_clk``          ``bx_timing``, the bank schedule counters, the readout's
-                          valid, BX tag and row counter, the stream queues' valid
-                          flags and their gate enables, and ``cfg_hub``'s request
-                          and ring registers only while a packet moves
+top ``core_clk``          every register of ``bx_timing`` (among them the column
+                          registers that carry ``rst``, ``bx_release``, ``bx_tag``
+                          and the flush, the BX parity, the bank schedule counters
+                          and the readout's row counter), the readout's valid
+                          flags and, during a valid readout, its BX tag, the
+                          stream queues' ``busy`` registers and the drop path's
+                          ``drop_busy``, the enable registers of the three root
+                          gates, and ``cfg_hub``'s input register and handshake
+                          flags only while a word moves
 ========================  =========================================================
 
 The top's units are described in their own sections.
@@ -804,12 +816,16 @@ A unit group whose next activity is known a cycle ahead gets one gate near its
 clock's entry, with its existing leaf gates below it. The enable of such a root
 gate comes straight from a register beside it, which is clocked on the ungated
 clock and loaded with the group's activity in the next cycle. The reason is
-timing. A gate near the top's root sees the edge at about 150 ps, while the
-register driving its enable sees it at about 555 ps. The enable then has
-831.6 + 150 - 555 - 25 = 400 ps, less the gate's setup, which leaves no room
-for logic. A register sees its edge through at most two gates, a root gate and
-one leaf gate, so the geometry table entries hang straight from the
-configuration root and carry their lane in their own enable.
+timing. A root gate stands at its clock's mux, which in a partition sees the
+edge about 245 ps after the top's root, while the registers at the leaves see
+it near 555 ps. Logic that starts at a leaf register and ends at the gate
+would have 831.6 - (555 - 245) - 25 = 497 ps less the gate's setup, and the
+wire back to the mux. With a register beside the gate, the gate's own check
+is a short path inside one clock, and the logic that decides the enable ends
+at an ordinary register with the same 497 ps. The top's root gates stand at
+its mux in the same way. A register sees its edge through at most two gates, a
+root gate and one leaf gate, so the geometry table entries hang straight from
+the configuration root and carry their lane in their own enable.
 
 A root gate must be open at every edge where a register below it would change.
 It may also be open at edges where nothing changes, and at full load most root
@@ -837,7 +853,11 @@ Gate instance                             Clock           Group                 
 ``u_regs.u_config_root_gate``             ``core_clk``    ring input and packet   ``config_root_enable_inverted``  a word offered or held on the ring, a
                                                           registers, geometry                                      reply being built, or ``rst`` at the
                                                           tables and gains                                         pin, since a table or gain write comes
-                                                                                                                   one cycle after its body word is held
+                                                                                                                   one cycle after its body word is held,
+                                                                                                                   and ``cfg_in_ready`` rises only in the
+                                                                                                                   cycle after ``cfg_in_valid``, so a word
+                                                                                                                   never moves in the first cycle that it
+                                                                                                                   is offered
 ========================================  ==============  ======================  ===============================  ========================================
 
 Each enable register sits in the same module as its gate. The layout finds
