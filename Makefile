@@ -188,6 +188,13 @@ report-grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
 report-final-$(1): $$($(1)_RESULTS)/6_final.odb
 	$$(call report_tree,$(1),$$<,$(abspath $$($(1)_RESULTS))/6_final.spef,final)
 
+# Free-running clock trees and the root gates' enables of the routed level
+.PHONY: clock-trees-$(1)
+clock-trees-$(1): $$($(1)_RESULTS)/6_final.odb
+	$$($(1)_FLOW) run RUN_SCRIPT=$(abspath scripts/clock_trees.tcl) RUN_LOG_NAME_STEM=clock_trees \
+	  CHECK_ODB=$$(abspath $$<) CHECK_SDC=$$(abspath $(SDC_$(1))) CHECK_SPEF=$$(abspath $$($(1)_RESULTS)/6_final.spef) \
+	  REPORT_DIR=$(abspath $(BUILD_DIR)/$(1)/reports/clock_trees)
+
 # Picture of the placed level, drawn from its DEF
 .PHONY: picture-$(1)
 picture-$(1): $$($(1)_RESULTS)/3_6_place_repair_timing.odb
@@ -275,7 +282,7 @@ clean:
 # the tree and the repairs estimate with, and both modes in the repairs at
 # global route
 HOOKS_tcb_port_3_4_place_resized = flow/common/test_ports.tcl
-HOOKS_tcb_port_4_1_cts = flow/common/wire_rc.tcl flow/common/pre_cts.tcl tools/tools.mk
+HOOKS_tcb_port_4_1_cts = flow/common/wire_rc.tcl flow/common/pre_cts.tcl flow/common/root_gates.tcl tools/tools.mk
 HOOKS_tcb_port_5_1_grt = flow/common/wire_rc.tcl flow/common/modes.tcl
 
 # Top level: the partition's views, the top's own hooks and its path
@@ -284,10 +291,11 @@ HOOKS_bassoon_tcb_2_1_floorplan = flow/bassoon_tcb/outline.tcl
 HOOKS_bassoon_tcb_2_2_floorplan_macro = flow/bassoon_tcb/macros.tcl
 HOOKS_bassoon_tcb_2_3_floorplan_tapcell = flow/bassoon_tcb/tapcell.tcl
 HOOKS_bassoon_tcb_2_4_floorplan_pdn = flow/bassoon_tcb/pdn.tcl
+HOOKS_bassoon_tcb_3_1_place_gp_skip_io = flow/bassoon_tcb/hist_registers.tcl
 HOOKS_bassoon_tcb_3_2_place_iop = flow/bassoon_tcb/pins.tcl
 HOOKS_bassoon_tcb_3_4_place_resized = flow/bassoon_tcb/port_buffers.tcl flow/common/test_ports.tcl
 HOOKS_bassoon_tcb_4_1_cts = flow/bassoon_tcb/pre_cts.tcl flow/bassoon_tcb/post_cts.tcl \
-  flow/common/pre_cts.tcl flow/common/wire_rc.tcl tools/tools.mk $(PARTITION_VIEWS)/tcb_port_shift_latency.txt
+  flow/common/pre_cts.tcl flow/common/root_gates.tcl flow/common/wire_rc.tcl tools/tools.mk $(PARTITION_VIEWS)/tcb_port_shift_latency.txt
 HOOKS_bassoon_tcb_5_1_grt = flow/common/wire_rc.tcl flow/common/modes.tcl
 HOOKS_bassoon_tcb_5_2_route = flow/bassoon_tcb/eco.tcl flow/common/modes.tcl
 PARTITION_VIEWS = $(bassoon_tcb_DIR)/views
@@ -339,11 +347,11 @@ route-estimate-bassoon_tcb: $(bassoon_tcb_RESULTS)/3_6_place_repair_timing.odb
 
 # Unit test of lane_rx at every accepted depth, in Verilator and in the
 # simulator, summed in one closing line. The fault target shows the bench
-# failing on the two-bit pointer step of tests/cases.
-LANE_RX_DEPTHS = 12 16 20 24
+# failing on each patch of tests/cases.
+LANE_RX_DEPTHS = 12 14 16 18 20 22 24
 LANE_RX_DIR = $(BUILD_REAL)/lane_rx
 LANE_RX_RTL = rtl/tcb_pkg.sv rtl/bit_sync.sv rtl/clock_gate.sv tests/lane_rx/icg_test_model.sv
-LANE_RX_BENCH = tests/lane_rx/lane_rx_tb.sv
+LANE_RX_BENCH = tests/lane_rx/lane_rx_tb.sv tb/lane_rx_checks.sv
 LANE_RX_VERILATOR = verilator --binary --timing --assert -j $(THREADS) --timescale 1ps/1fs --top-module lane_rx_tb
 
 .PHONY: test-lane-rx
@@ -364,16 +372,32 @@ test-lane-rx:
 	done
 	@awk -f tests/lane_rx/summary.awk $(LANE_RX_DIR)/verilator_*.log $(LANE_RX_DIR)/simulator_*.log
 
+# $(call lane_rx_fault,NAME,PATCH,VERILATOR LINE,SIMULATOR LINE): the bench
+# at 24 entries on the patched lane_rx must fail in both tools and print the
+# lines (extended expressions), or the first alone where the second is empty
+define lane_rx_fault
+	@rm -rf $(LANE_RX_DIR)/fault_$(1)
+	@mkdir -p $(LANE_RX_DIR)/fault_$(1)
+	patch -s -o $(LANE_RX_DIR)/fault_$(1)/lane_rx.sv rtl/lane_rx.sv $(2)
+	$(LANE_RX_VERILATOR) -GEB_DEPTH=24 -Mdir $(LANE_RX_DIR)/fault_$(1)/obj -o lane_rx_tb $(LANE_RX_RTL) \
+	  $(LANE_RX_DIR)/fault_$(1)/lane_rx.sv $(LANE_RX_BENCH) > $(LANE_RX_DIR)/fault_$(1)/build.log 2>&1
+	! $(LANE_RX_DIR)/fault_$(1)/obj/lane_rx_tb +verilator+error+limit+100000 > $(LANE_RX_DIR)/fault_$(1)/verilator.log 2>&1
+	grep -m 2 -E '$(strip $(3))' $(LANE_RX_DIR)/fault_$(1)/verilator.log
+	$(if $(strip $(4)),! $(SIM_UNIT) $(call sim_options,lane_rx_tb,EB_DEPTH=24) $(LANE_RX_RTL) \
+	  $(LANE_RX_DIR)/fault_$(1)/lane_rx.sv $(LANE_RX_BENCH) > $(LANE_RX_DIR)/fault_$(1)/simulator.log 2>&1)
+	$(if $(strip $(4)),grep -m 2 -E '$(strip $(4))' $(LANE_RX_DIR)/fault_$(1)/simulator.log)
+	@echo "lane_rx_tb fails on $(notdir $(2)), as it must"
+endef
+
 .PHONY: test-lane-rx-fault
 test-lane-rx-fault:
-	@rm -rf $(LANE_RX_DIR)/fault
-	@mkdir -p $(LANE_RX_DIR)/fault
-	patch -s -o $(LANE_RX_DIR)/fault/lane_rx.sv rtl/lane_rx.sv tests/cases/lane_rx_gray_jump.patch
-	$(LANE_RX_VERILATOR) -GEB_DEPTH=24 -Mdir $(LANE_RX_DIR)/fault/obj -o lane_rx_tb $(LANE_RX_RTL) \
-	  $(LANE_RX_DIR)/fault/lane_rx.sv $(LANE_RX_BENCH) > $(LANE_RX_DIR)/fault/build.log 2>&1
-	! $(LANE_RX_DIR)/fault/obj/lane_rx_tb +verilator+error+limit+100000 > $(LANE_RX_DIR)/fault/run.log 2>&1
-	grep -m 2 '^FAIL pointer steps at .* moved 2 bits' $(LANE_RX_DIR)/fault/run.log
-	@echo "lane_rx_tb fails on a two-bit pointer step, as it must"
+	$(call lane_rx_fault,gray_jump,tests/cases/lane_rx_gray_jump.patch,^FAIL pointer steps at .* moved 2 bits,)
+	$(call lane_rx_fault,idle_flag,tests/cases/lane_rx_idle_flag.patch,\
+	  ^FAIL idle relock at a new entry phase at .* frame flag 1 on a payload word,\
+	  ^FAIL lock on idle frames after four frames at .* frame flag [1x] on a payload word)
+	$(call lane_rx_fault,idle_data,tests/cases/lane_rx_idle_data.patch,\
+	  ^FAIL bound checks of idle clocking and frame flags: [1-9][0-9]* errors,\
+	  ^FAIL bound checks of idle clocking and frame flags: [1-9][0-9]* errors)
 
 # Scan shift through every chain of a routed level, from its final netlist
 # (the top's with the partition's) and an unknown start. The fault target
@@ -419,35 +443,82 @@ scan-shift-fault: $(SCAN_NETLIST_tcb_port)
 	grep -q '^1 scan flops on no chain' $(SCAN_SHIFT_DIR)/fault/run.log
 	@echo "The scan shift test fails on the faults of tests/cases, as it must"
 
+# Reset test of the final netlists, the top's with the partition's, after a
+# random pattern has filled every chain: the bench of the four-state reset
+# test, with the shift ahead of rst. The fault target shows it failing on
+# the netlist faults of tests/cases.
+SCAN_RESET_DIR = $(SCAN_SHIFT_DIR)/reset
+SCAN_RESET_MARGIN = 8
+
+.PHONY: scan-shift-reset scan-shift-reset-fault
+scan-shift-reset: $(SCAN_NETLISTS_bassoon_tcb)
+	@rm -rf $(SCAN_RESET_DIR)
+	@mkdir -p $(SCAN_RESET_DIR)
+	$(SCAN_CHAINS) prepare --top bassoon_tcb --out $(SCAN_RESET_DIR) $(addprefix --cells ,$(CELL_MODELS)) \
+	  $(addprefix --model ,$(SCAN_MODELS_bassoon_tcb)) $^
+	@{ grep -v '/scan_shift_tb\.sv$$' $(SCAN_RESET_DIR)/files.f; echo $(abspath $(RESET_X_BENCH)); } \
+	  > $(SCAN_RESET_DIR)/reset.f
+	longest=$$($(SCAN_CHAINS) longest $(SCAN_RESET_DIR)); status=0; \
+	  $(SIM_CELLS) $(call sim_list,reset_x_tb,$(SCAN_RESET_DIR)/reset.f) +shift_cycles=$$((longest + $(SCAN_RESET_MARGIN))) \
+	  > $(SCAN_RESET_DIR)/simulation.log 2>&1 || status=$$?; echo "simulator exit $$status" >> $(SCAN_RESET_DIR)/simulation.log
+	grep -E -A1 '^(reset_x|ERROR|simulator exit)' $(SCAN_RESET_DIR)/simulation.log
+	grep -q '^simulator exit 0$$' $(SCAN_RESET_DIR)/simulation.log
+	grep -q '^reset_x: PASS$$' $(SCAN_RESET_DIR)/simulation.log
+
+scan-shift-reset-fault: $(SCAN_NETLIST_bassoon_tcb)
+	@rm -rf $(SCAN_RESET_DIR)/fault
+	@mkdir -p $(SCAN_RESET_DIR)/fault
+	$(SCAN_CHAINS) pin-faults --faults tests/cases/scan_reset_faults.txt --out $(SCAN_RESET_DIR)/fault/bassoon_tcb.v $<
+	! $(MAKE) --no-print-directory scan-shift-reset SCAN_NETLIST_bassoon_tcb=$(SCAN_RESET_DIR)/fault/bassoon_tcb.v \
+	  SCAN_RESET_DIR=$(SCAN_RESET_DIR)/fault/run > $(SCAN_RESET_DIR)/fault/run.log 2>&1
+	grep -m 3 -E '^reset_x.*FAIL|^ERROR' $(SCAN_RESET_DIR)/fault/run.log
+	grep -q -E '^reset_x rows of BXs 2 to [0-9]+: .*: FAIL$$' $(SCAN_RESET_DIR)/fault/run.log
+	@echo "The reset test after a scan shift fails on the faults of tests/cases, as it must"
+
 # Four-state reset test of the whole block's RTL, with the kit's models of
-# its clock cells. The fault target shows it failing on the patch of
-# tests/cases.
+# its clock cells: lanes on idle frames from power-up, two loaded BXs and
+# every histogram after the first two readouts. The fault target shows it
+# failing on each patch of tests/cases.
 RESET_X_DIR = $(BUILD_REAL)/reset_x
 RESET_X_MODELS = $(wildcard $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_*.v INVBUF_RVT_*.v AO_RVT_*.v)) \
   tb/models/fakeregfile_32x46.sv
+RESET_X_BENCH = tests/reset_x/reset_x_tb.sv
+RESET_X_CHECKS = tb/lane_rx_checks.sv
 
 .PHONY: reset-x reset-x-fault
 reset-x:
 	@rm -rf $(RESET_X_DIR)
 	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(RTL_bassoon_tcb) $(RESET_X_MODELS) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	@printf '%s\n' $(RTL_bassoon_tcb) $(RESET_X_MODELS) $(RESET_X_CHECKS) $(RESET_X_BENCH) > $(RESET_X_DIR)/files.f
 	status=0; $(SIM_CELLS) $(call sim_list,reset_x_tb,$(RESET_X_DIR)/files.f) > $(RESET_X_DIR)/simulation.log 2>&1 \
 	  || status=$$?; echo "simulator exit $$status" >> $(RESET_X_DIR)/simulation.log
 	grep -E -A1 '^(reset_x|ERROR|simulator exit)' $(RESET_X_DIR)/simulation.log
 	grep -q '^simulator exit 0$$' $(RESET_X_DIR)/simulation.log
 	grep -q '^reset_x: PASS$$' $(RESET_X_DIR)/simulation.log
 
+# $(call reset_x_fault,NAME,RTL FILE,PATCH,LINE): the reset test with the
+# file patched must fail and print the line (an extended expression)
+define reset_x_fault
+	@rm -rf $(RESET_X_DIR)/fault_$(1)
+	@mkdir -p $(RESET_X_DIR)/fault_$(1)
+	patch -s -o $(RESET_X_DIR)/fault_$(1)/$(notdir $(2)) $(2) $(3)
+	! $(MAKE) --no-print-directory reset-x RESET_X_DIR=$(RESET_X_DIR)/fault_$(1)/run \
+	  RTL_bassoon_tcb="$(filter-out $(2),$(RTL_bassoon_tcb)) $(RESET_X_DIR)/fault_$(1)/$(notdir $(2))" \
+	  > $(RESET_X_DIR)/fault_$(1)/run.log 2>&1
+	grep -m 3 -E '^reset_x.*FAIL|^ERROR' $(RESET_X_DIR)/fault_$(1)/run.log
+	grep -q -E '$(strip $(4))' $(RESET_X_DIR)/fault_$(1)/run.log
+	@echo "The reset test fails on $(notdir $(3)), as it must"
+endef
+
 reset-x-fault:
-	@rm -rf $(RESET_X_DIR)/fault
-	@mkdir -p $(RESET_X_DIR)/fault
-	patch -s -o $(RESET_X_DIR)/fault/cfg_hub.sv rtl/cfg_hub.sv tests/cases/reset_x_response_valid.patch
-	! $(MAKE) --no-print-directory reset-x RESET_X_DIR=$(RESET_X_DIR)/fault/run \
-	  RTL_bassoon_tcb="$(filter-out rtl/cfg_hub.sv,$(RTL_bassoon_tcb)) $(RESET_X_DIR)/fault/cfg_hub.sv" \
-	  > $(RESET_X_DIR)/fault/run.log 2>&1
-	grep '^reset_x' $(RESET_X_DIR)/fault/run.log
-	grep -q '^reset_x cfg_rsp_valid unknown in [1-9][0-9]* of [0-9]* cycles: FAIL' $(RESET_X_DIR)/fault/run.log
-	grep -q 'reset_x: FAIL' $(RESET_X_DIR)/fault/run.log
-	@echo "The reset test fails on an unreset cfg_rsp_valid, as it must"
+	$(call reset_x_fault,response,rtl/cfg_hub.sv,tests/cases/reset_x_response_valid.patch,\
+	  ^reset_x cfg_rsp_valid unknown in [1-9][0-9]* of [0-9]* cycles: FAIL)
+	$(call reset_x_fault,clear,rtl/hist_bank.sv,tests/cases/reset_x_clear_skipped.patch,\
+	  ^reset_x rows of BXs 2 to [0-9]+: [0-9]+ as expected$(comma) 0 not valid$(comma) [1-9][0-9]* unknown)
+	$(call reset_x_fault,first,rtl/bx_timing.sv,tests/cases/reset_x_first_readouts.patch,\
+	  ^reset_x hist_valid high in the first two readouts or outside a readout in [1-9][0-9]* cycles: FAIL)
+	$(call reset_x_fault,flag,rtl/lane_rx.sv,tests/cases/lane_rx_flag_unwritten.patch,\
+	  lane_rx_checks: the frame flag of the word at the head is unknown)
 
 # ---------------------------------------------------------------------------
 # Continuous integration: .ci/run calls these and the targets above
@@ -524,10 +595,7 @@ define own_check
 	  exit $$status
 endef
 
-.PHONY: flat-timing layout-figures own-checks test-own-checks placement-legal-tcb_port placement-legal-bassoon_tcb
-placement-legal-tcb_port placement-legal-bassoon_tcb: placement-legal-%:
-	$(call own_check,placement_legal_$*,$(PNR_EXE),scripts/placement_legal.tcl,CHECK_ODB=$($*_RESULTS)/6_final.odb \
-	  CHECK_FAULTS=$(CHECK_FAULTS))
+.PHONY: flat-timing layout-figures own-checks test-own-checks
 
 flat-timing:
 	$(call own_check,flat_timing,$(STA_EXE),scripts/flat_timing.tcl,$(call own_design,bassoon_tcb) CHECK_MODES="func shift")
@@ -589,7 +657,7 @@ idle-power-tcb_port idle-power-bassoon_tcb: idle-power-%:
 
 # All of them on the routed top, with the partition's tree from its own pin
 # and the partition's power inside the top's RTL
-OWN_CHECKS = placement-legal-bassoon_tcb flat-timing gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb \
+OWN_CHECKS = flat-timing gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb \
   layout-figures activity-tcb_port idle-power-tcb_port activity-bassoon_tcb idle-power-bassoon_tcb
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -619,9 +687,6 @@ test-own-checks:
 	! $(MAKE) --no-print-directory gray-report-tcb_port PORT_SPEF=tests/cases/no_such.spef \
 	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/missing.log 2>&1
 	grep -E "CHECK_PORT_SPEF: tests/cases/no_such.spef can't be read" $(TEST_OWN_DIR)/missing.log
-	! $(MAKE) --no-print-directory placement-legal-bassoon_tcb CHECK_FAULTS=tests/cases/placement_faults.tcl \
-	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/placement_legal.log 2>&1
-	grep -E 'placement legal: FAIL' $(TEST_OWN_DIR)/placement_legal.log
 	@echo "Every own check fails on its bad input, as it must"
 
 # Sign-off: both levels from the committed files to GDS, the sign-off

@@ -29,13 +29,17 @@ module bx_timing
   output logic [COLUMNS-1:0]               column_release,
   output logic [COLUMNS-1:0][3:0]          column_tag,
   output logic [COLUMNS-1:0][1:0]          column_live,
+  output logic [COLUMNS-1:0][1:0]          column_flush,
   output logic [COLUMNS-1:0]               column_window_open,
   output logic [COLUMNS-1:0]               column_window_parity,
   output logic [COLUMNS-1:0]               column_readout_read,
   output logic [COLUMNS-1:0]               column_readout_ram,
   output logic [COLUMNS-1:0][ROW_BITS-1:0] column_readout_row,
   output logic [COLUMNS-1:0]               column_readout_show,
-  output logic [BX_BITS-1:0]               hist_number
+  output logic [BX_BITS-1:0]               hist_number,
+
+  output logic                             readout_ahead,
+  output logic                             show_ahead
 );
 
   // The release leaves this block one cycle before the partitions see it, and bx_release
@@ -241,6 +245,7 @@ module bx_timing
   logic [BX_BITS-1:0]  window_number;
   logic                window_end;
   logic [1:0]          live;
+  logic [1:0]          live_previous;
   logic                gap_active;
   logic [2:0]          gap_left;
   logic                gap_parity;
@@ -267,6 +272,7 @@ module bx_timing
       window_open <= 1'b0;
       window_parity <= 1'b0;
       live <= 2'b00;
+      live_previous <= 2'b00;
       gap_active <= 1'b0;
       readout_read <= 1'b0;
       readouts_seen <= '0;
@@ -280,6 +286,7 @@ module bx_timing
       window_open <= window_open_next;
       window_parity <= window_parity_next;
 
+      live_previous <= live;
       for (int ram = 0; ram < 2; ram++) begin
         if (release_pulse && parity != 1'(ram)) begin
           live[ram] <= 1'b1;
@@ -334,6 +341,7 @@ module bx_timing
   // Column registers. Partition p takes column p mod 4 and bank b column b / 4, and the
   // histogram output takes the east column. column_port_rst follows rst as the partitions
   // register it once more, for the queues to know which cells were sent before the reset.
+  // A queue flushes the cells of a parity once that parity has been closed for a cycle.
   always_ff @(posedge clk) begin
     for (int column = 0; column < COLUMNS; column++) begin
       column_rst[column] <= rst_west;
@@ -341,6 +349,7 @@ module bx_timing
       column_release[column] <= release_pulse;
       column_tag[column] <= tag;
       column_live[column] <= live;
+      column_flush[column] <= ~live & ~live_previous;
       column_window_open[column] <= window_open;
       column_window_parity[column] <= window_parity;
       column_readout_read[column] <= readout_read;
@@ -350,6 +359,11 @@ module bx_timing
     end
     hist_number <= readout_number;
   end
+
+  // The column registers' readout, one cycle ahead, for the enable registers of the
+  // bank and output groups' gates
+  assign readout_ahead = readout_read;
+  assign show_ahead = readout_read && readout_valid;
 
   // Checks, armed once rst has been high at two edges in a row. A random start can show rst
   // at one edge before the reset from the port arrives, and must not arm them.

@@ -42,6 +42,7 @@ export IO_PLACER_V = M5 M7
 
 # Placement, with the top's own chains stitched after the partitions'.
 # scan_clk gets its port buffer with the test ports' trees.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/hist_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export PRE_RESIZE_TCL = $(DESIGN_DIR)/port_buffers.tcl
@@ -66,6 +67,8 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
 # registers where the tree left it early, then times the propagated
 # clocks and repairs.
 export CTS_ARGS = $(PNR_CTS_OPTIONS)
+# Root clock gates of the RTL, moved to their clock's driver before the tree
+export ROOT_GATES = 3
 export PRE_CTS_TCL = $(DESIGN_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
