@@ -1831,6 +1831,10 @@ module tcb_tb;
         foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 4 % 4;
         plan.upper_lane[0] = 1'b1;
         plan.upper_lane[7] = 1'b1;
+
+        // The same two places in partitions 2 and 3, whose upper entries the top's mutants reach
+        plan.upper_lane[8] = 1'b1;
+        plan.upper_lane[15] = 1'b1;
       end
       "crossbar": begin
         unit_gains = 1'b1;
