@@ -1650,10 +1650,9 @@ module tcb_tb;
 
   // The run must have switched every lane from idle frames to cells, given every stream its
   // first cell right after idle frames on both lanes, and taken every bank after a BX that left
-  // it out and left it out after a BX that took it. Periods up to special_to are left out for
-  // the special lanes, whose frames are lost or open there.
-  function automatic void check_switch_coverage(input int first, input int final_period, input int special [$],
-                                                input int special_to);
+  // it out and left it out after a BX that took it. A lane's periods up to special_to[lane] are
+  // left out, since its frames may be lost or open there.
+  function automatic void check_switch_coverage(input int first, input int final_period, input int special_to [int]);
     int switched;
     int streams;
     int taken;
@@ -1664,7 +1663,7 @@ module tcb_tb;
       bit seen;
       seen = 1'b0;
       for (int p = first + 1; p <= final_period; p++) begin
-        if ((lane inside {special}) && p <= special_to) continue;
+        if (special_to.exists(lane) && p <= special_to[lane]) continue;
         if (frame_cells(lane, p - 1) < 0 && frame_cells(lane, p) > 0) seen = 1'b1;
       end
       if (seen) switched++;
@@ -1677,7 +1676,7 @@ module tcb_tb;
       for (int p = first + 1; p <= final_period; p++) begin
         if (frame_cells(2 * stream, p - 1) >= 0 || frame_cells(2 * stream + 1, p - 1) >= 0) continue;
         for (int lane = 2 * stream; lane < 2 * stream + 2; lane++) begin
-          if ((lane inside {special}) && p <= special_to) continue;
+          if (special_to.exists(lane) && p <= special_to[lane]) continue;
           if (frame_cells(lane, p) > 0) seen = 1'b1;
         end
       end
@@ -1711,15 +1710,23 @@ module tcb_tb;
 
   task automatic run_idle_data();
     int q;
+    int special_to [int];
 
-    // Switching on every lane, then rst at R+20 of a BX with cells
+    // Switching on every lane, then a one-cycle rst at R+20 of a BX with cells in partitions 6
+    // and 7 alone. Partitions 0 to 5 read idle headers with module sums in that BX, so that rst
+    // must reach their unpackers in its only cycle while no lane has cells.
     q = period_now() + 3;
     plan_switching(q, q + 9);
+    for (int lane = 0; lane < LANES; lane++) force_frames(lane, q + 9, q + 9, lane < 24);
     wait_cycle(release_cycle(q + 3) + 50);
     read_drops(release_cycle(q + 9) + 20);
     wait_cycle(release_cycle(q + 9) + 20);
-    pulse_reset(3);
+    pulse_reset(1);
     read_check(0, 12'h001);
+
+    // Every lane's last header set its MODULE_SUM, which rst must clear
+    for (int p = 0; p < PARTITIONS; p++) read_check(hop_of_partition(p), 12'h120 + p % 4);
+    drain();
     restart_lanes();
 
     // After an idle stretch on every lane, switching again, with one event on each of four lanes
@@ -1757,7 +1764,9 @@ module tcb_tb;
     cfg_write(hop_of_partition(5), 12'h104, 8'h0f);
     read_check(hop_of_partition(5), 12'h104);
     wait_cycle(release_cycle(q + 19) + HIST_FIRST + 28 + 2);
-    check_switch_coverage(q, q + 19, '{10, 15, 21, 29}, q + 13);
+    special_to[15] = q + 9;
+    special_to[21] = q + 13;
+    check_switch_coverage(q, q + 19, special_to);
     finish_run();
   endtask
 
