@@ -647,3 +647,337 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
+
+# ---------------------------------------------------------------------------
+# Hand-off to chip integration: the views of both routed levels, their
+# constraints and reports, and a manifest, in build/handoff. Logs and the
+# checks' own files stay in build/handoff_work. Every view comes from the
+# final results that PORT_RESULTS and TOP_RESULTS name, so with the defaults
+# the stage rules above first rebuild a level whose inputs changed. Each
+# product has a stamp of its inputs' sums, as the stages have.
+HANDOFF_DIR = $(BUILD_REAL)/handoff
+HANDOFF_WORK = $(BUILD_REAL)/handoff_work
+HANDOFF_COMMIT := $(shell git describe --always --dirty --abbrev=7 2>/dev/null)
+LAYOUT_COMMIT ?= $(HANDOFF_COMMIT)
+VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
+PORT_ODB ?= $(PORT_RESULTS)/6_final.odb
+TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+PORT_DEF ?= $(PORT_RESULTS)/6_final.def
+TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+PORT_GDS ?= $(PORT_RESULTS)/6_final.gds
+TOP_GDS ?= $(TOP_RESULTS)/6_final.gds
+RAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+PYTHON_EXE ?= python3
+
+VIEW_SDCS = $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/sdc/$(level).$(mode).sdc))
+PORT_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lib/tcb_port_$(mode)_$(corner).lib))
+TOP_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lib/bassoon_tcb_$(mode)_$(corner).lib))
+HANDOFF_REPORTS = gray_report_bassoon_tcb clock_report_bassoon_tcb idle_power_tcb_port idle_power_bassoon_tcb
+HANDOFF_CHECKS = $(foreach level,$(LEVELS),$(HANDOFF_DIR)/checks/view_timing_$(level).txt \
+  $(HANDOFF_DIR)/checks/lef_pins_$(level).txt) $(HANDOFF_DIR)/checks/gds_merge.txt
+HANDOFF_FILES = $(PORT_LIBS) $(TOP_LIBS) $(HANDOFF_DIR)/lef/tcb_port.lef $(HANDOFF_DIR)/lef/bassoon_tcb.lef \
+  $(HANDOFF_DIR)/gds/tcb_port.gds $(HANDOFF_DIR)/gds/bassoon_tcb.gds \
+  $(HANDOFF_DIR)/netlist/tcb_port.v $(HANDOFF_DIR)/netlist/bassoon_tcb.v \
+  $(HANDOFF_DIR)/spef/tcb_port.spef $(HANDOFF_DIR)/spef/bassoon_tcb.spef \
+  $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/sdc/$(level).$(mode).sdc)) \
+  $(HANDOFF_CHECKS) $(foreach report,$(HANDOFF_REPORTS),$(HANDOFF_DIR)/reports/$(report)/summary.txt)
+
+# $(call made,FILES): note the commit that made each file, for the manifest
+define made
+	@mkdir -p $(HANDOFF_WORK)/made
+	@for file in $(1); do echo $(HANDOFF_COMMIT) > $(HANDOFF_WORK)/made/$$(echo $${file#$(HANDOFF_DIR)/} | tr / %); done
+endef
+
+# The folder is made whole even where a check of the views fails, so that
+# the manifest and the checks' reports show the miss. The target then
+# fails. A report that misses its own target does not stop it.
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+	@grep -h -E '^[a-z][a-z_ ]*: (PASS|FAIL)' $(HANDOFF_CHECKS) \
+	  $(foreach report,$(HANDOFF_REPORTS),$(HANDOFF_DIR)/reports/$(report)/summary.txt)
+	@echo "handoff: $$(grep -c '^  for ' $<) files in $(HANDOFF_DIR), listed in MANIFEST.txt"
+	@failed=$$(grep -l -E '^[a-z][a-z_ ]*: FAIL' $(HANDOFF_CHECKS) | xargs -r -n 1 basename); \
+	  if [ -n "$$failed" ]; then echo "handoff: FAIL, checks of the views:" $$failed; exit 1; fi; \
+	  echo "handoff: PASS, every check of the views passes"
+
+# $(call verdict,SUMMARIES): each summary must end in its check's verdict
+define verdict
+	@for summary in $(1); do \
+	  tail -n 1 $$summary 2>/dev/null | grep -q -E '^[a-z][a-z_ ]*: (PASS|FAIL)' \
+	    || { echo "$$summary: the check reached no verdict"; exit 1; }; done
+endef
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) MADE_DIR=$(HANDOFF_WORK)/made LAYOUT_COMMIT=$(LAYOUT_COMMIT) \
+	  DATABASES="$(PORT_ODB) $(TOP_ODB)" tclsh scripts/handoff_manifest.tcl
+
+# Views are written without drivers, since the timing-model writer counts
+# an input's driving cell into every arc from that input
+$(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+# The partition's functional views are those that the top was built with.
+# Its shift views come from the same script with the shift constraints.
+$(HANDOFF_DIR)/lib/tcb_port_func_%.lib: $(TOP_VIEWS)/tcb_port.lef
+	@mkdir -p $(@D)
+	cp $(TOP_VIEWS)/tcb_port_$*.lib $@
+	$(call made,$@)
+
+$(HANDOFF_DIR)/lef/tcb_port.lef: $(TOP_VIEWS)/tcb_port.lef
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call made,$@)
+
+$(HANDOFF_WORK)/hash/port_shift_views: $(PORT_ODB) $(HANDOFF_WORK)/sdc/tcb_port.shift.sdc FORCE
+	$(call stamp,$(PORT_ODB) $(PORT_SPEF) $(HANDOFF_WORK)/sdc/tcb_port.shift.sdc flow/tcb_port/views.tcl)
+
+$(HANDOFF_WORK)/port_shift/tcb_port_slow.lib: $(HANDOFF_WORK)/hash/port_shift_views
+	@mkdir -p $(@D) $(tcb_port_DIR)
+	$(call timed,handoff/tcb_port_shift_views,for corner in $(VIEW_CORNERS); do \
+	  TCB_NO_DRIVERS=1 $(tcb_port_FLOW) run RUN_SCRIPT=$(abspath flow/tcb_port/views.tcl) \
+	    RUN_LOG_NAME_STEM=handoff_views_shift_$$corner CORNERS=$$corner 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
+	    VIEW_ODB=$(abspath $(PORT_ODB)) VIEW_SPEF=$(abspath $(PORT_SPEF)) \
+	    VIEW_SDC=$(HANDOFF_WORK)/sdc/tcb_port.shift.sdc VIEW_DIR=$(@D) > $(@D)/$$corner.log 2>&1 \
+	    || { tail -5 $(@D)/$$corner.log; exit 1; }; done)
+
+$(HANDOFF_DIR)/lib/tcb_port_shift_%.lib: $(HANDOFF_WORK)/port_shift/tcb_port_slow.lib
+	@mkdir -p $(@D)
+	cp $(<D)/tcb_port_$*.lib $@
+	$(call made,$@)
+
+# The top's views, one session for each mode and corner, with the
+# partition's views of the same mode in its instances
+$(HANDOFF_WORK)/hash/top_views: $(TOP_ODB) $(PORT_LIBS) $(HANDOFF_WORK)/sdc/bassoon_tcb.func.sdc \
+  $(HANDOFF_WORK)/sdc/bassoon_tcb.shift.sdc FORCE
+	$(call stamp,$(TOP_ODB) $(TOP_SPEF) $(PORT_LIBS) $(HANDOFF_WORK)/sdc/bassoon_tcb.func.sdc \
+	  $(HANDOFF_WORK)/sdc/bassoon_tcb.shift.sdc flow/bassoon_tcb/views.tcl)
+
+$(HANDOFF_DIR)/lef/bassoon_tcb.lef: $(HANDOFF_WORK)/hash/top_views
+	@mkdir -p $(@D) $(HANDOFF_DIR)/lib $(HANDOFF_WORK)/top_views/partition $(bassoon_tcb_DIR)
+	$(call timed,handoff/bassoon_tcb_views,for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    cp $(HANDOFF_DIR)/lib/tcb_port_$${mode}_$$corner.lib $(HANDOFF_WORK)/top_views/partition/tcb_port_$$corner.lib; done; \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(bassoon_tcb_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/views.tcl) \
+	      RUN_LOG_NAME_STEM=handoff_views_$${mode}_$$corner CORNERS=$$corner \
+	      PARTITION_VIEWS=$(HANDOFF_WORK)/top_views/partition \
+	      'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(PARTITION_VIEWS)/tcb_port_typical.lib $$(RAM_LIB)' \
+	      VIEW_ODB=$(abspath $(TOP_ODB)) VIEW_SPEF=$(abspath $(TOP_SPEF)) VIEW_SDC=$(HANDOFF_WORK)/sdc/bassoon_tcb.$$mode.sdc \
+	      VIEW_LIB=$(HANDOFF_DIR)/lib/bassoon_tcb_$${mode}_$$corner.lib \
+	      $$([ $$mode-$$corner = func-slow ] && echo VIEW_LEF=$@) > $(HANDOFF_WORK)/top_views/$${mode}_$$corner.log 2>&1 \
+	      || { tail -5 $(HANDOFF_WORK)/top_views/$${mode}_$$corner.log; exit 1; }; done; done)
+	$(call made,$@ $(TOP_LIBS))
+
+$(TOP_LIBS): $(HANDOFF_DIR)/lef/bassoon_tcb.lef
+
+# The top's GDS takes in the partition's own, which must be the one that
+# the flow's GDS step already placed there
+$(HANDOFF_WORK)/hash/gds_merge: $(TOP_GDS) $(PORT_GDS) FORCE
+	$(call stamp,$(TOP_GDS) $(PORT_GDS) scripts/merge_gds.py)
+
+GDS_MERGE = $(PYTHON_EXE) scripts/merge_gds.py --top $(TOP_GDS) --partition $(PORT_GDS)
+$(HANDOFF_DIR)/checks/gds_merge.txt: $(HANDOFF_WORK)/hash/gds_merge
+	@mkdir -p $(@D) $(HANDOFF_DIR)/gds
+	$(call timed,handoff/gds_merge,$(GDS_MERGE) --out $(HANDOFF_DIR)/gds/bassoon_tcb.gds --summary $@.new \
+	  > $(HANDOFF_WORK)/gds_merge.log 2>&1 || tail -n 3 $(HANDOFF_WORK)/gds_merge.log)
+	$(call verdict,$@.new)
+	mv $@.new $@
+	$(call made,$@ $(HANDOFF_DIR)/gds/bassoon_tcb.gds)
+
+$(HANDOFF_DIR)/gds/bassoon_tcb.gds: $(HANDOFF_DIR)/checks/gds_merge.txt
+
+# Netlists, parasitics, the partition's GDS and the signed-off constraints
+# as they are. The extraction rules must hold one corner, since one SPEF
+# serves every timing corner.
+$(HANDOFF_DIR)/gds/tcb_port.gds: $(PORT_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call made,$@)
+
+$(HANDOFF_DIR)/netlist/tcb_port.v: $(PORT_ODB)
+	@mkdir -p $(@D)
+	grep -q '^module tcb_port ' $(PORT_NETLIST)
+	cp $(PORT_NETLIST) $@
+	$(call made,$@)
+
+$(HANDOFF_DIR)/netlist/bassoon_tcb.v: $(TOP_ODB)
+	@mkdir -p $(@D)
+	test $$(grep -c '^ *tcb_port u_port_[0-7] ' $(TOP_NETLIST)) -eq 8
+	cp $(TOP_NETLIST) $@
+	$(call made,$@)
+
+$(HANDOFF_DIR)/spef/tcb_port.spef: $(PORT_ODB) $(RC_RULES)
+	@mkdir -p $(@D)
+	test $$(grep -c '^DensityModel ' $(RC_RULES)) -eq 1
+	cp $(PORT_SPEF) $@
+	$(call made,$@)
+
+$(HANDOFF_DIR)/spef/bassoon_tcb.spef: $(TOP_ODB) $(RC_RULES)
+	@mkdir -p $(@D)
+	test $$(grep -c '^DensityModel ' $(RC_RULES)) -eq 1
+	cp $(TOP_SPEF) $@
+	$(call made,$@)
+
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call made,$@)
+
+# Checks of the views against what they abstract. Each fails on a file
+# that can't be read or a figure that is missing, and test-handoff-checks
+# shows them failing on their bad inputs from tests/cases.
+#
+# $(call view_timing,LEVEL,FOLDER): flat timing of the level in both modes,
+# then each mode's views in a session of their own, compared port by port
+view_flat_design = $(call own_design,$(1)) CHECK_SDC=$(HANDOFF_WORK)/sdc/$(1).func.sdc \
+  CHECK_SHIFT_SDC=$(HANDOFF_WORK)/sdc/$(1).shift.sdc CHECK_MODES="$(VIEW_MODES)" CHECK_FAULTS=
+view_ports_tcb_port = $(PORT_NETLIST)
+view_ports_bassoon_tcb = $(TOP_NETLIST)
+define view_timing
+	@rm -rf $(2)
+	@mkdir -p $(2)/flat
+	@$(call view_flat_design,$(1)) VIEW_SIDE=flat REPORT_DIR=$(2)/flat \
+	  $(STA_EXE) -no_init -no_splash -threads $(THREADS) -exit scripts/view_timing.tcl > $(2)/flat/run.log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(2)/flat/run.log | head -5; echo "view timing $(1): flat timing failed"; exit 1; }
+	@status=0; for mode in $(VIEW_MODES); do \
+	  CHECK_LEVEL=$(1) VIEW_SIDE=view VIEW_MODE=$$mode FLAT_FIGURES=$(2)/flat/flat_figures.txt \
+	    CHECK_VIEW_PORTS=$(view_ports_$(1)) CHECK_VIEW_SLOW=$(or $(CHECK_VIEW_SLOW),$(HANDOFF_DIR)/lib/$(1)_$${mode}_slow.lib) \
+	    CHECK_VIEW_FAST=$(HANDOFF_DIR)/lib/$(1)_$${mode}_fast.lib CHECK_SDC=$(HANDOFF_WORK)/sdc/$(1).$$mode.sdc \
+	    SLOW_LIB_FILES="$(SLOW_LIBS) $(MACRO_LIBS_bassoon_tcb)" FAST_LIB_FILES="$(FAST_LIBS) $(MACRO_LIBS_bassoon_tcb)" \
+	    CHECK_FAULTS=$(CHECK_FAULTS) REPORT_DIR=$(2)/$$mode \
+	    $(STA_EXE) -no_init -no_splash -threads $(THREADS) -exit scripts/view_timing.tcl > $(2)/$$mode.log 2>&1 \
+	    || status=1; \
+	  grep -E '^(Error|\[ERROR)' $(2)/$$mode.log | head -5 || true; \
+	  if [ -f $(2)/$$mode/summary.txt ]; then grep -E 'FAIL' $(2)/$$mode/summary.txt | head -20 || true; \
+	    tail -n 2 $(2)/$$mode/summary.txt; else echo "view timing $(1) $$mode: no summary"; status=1; fi; \
+	done; exit $$status
+endef
+
+# $(call lef_pins,LEVEL,FOLDER)
+lef_pins_macros_tcb_port =
+lef_pins_macros_bassoon_tcb = $(HANDOFF_DIR)/lef/tcb_port.lef $(RAM_LEF)
+lef_pins_def_tcb_port = $(PORT_DEF)
+lef_pins_def_bassoon_tcb = $(TOP_DEF)
+define lef_pins
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@status=0; CHECK_LEVEL=$(1) CHECK_LEFS="$(CELL_LEFS) $(lef_pins_macros_$(1))" CHECK_DEF=$(lef_pins_def_$(1)) \
+	  CHECK_ABSTRACT=$(HANDOFF_DIR)/lef/$(1).lef CHECK_FAULTS=$(CHECK_FAULTS) REPORT_DIR=$(2) \
+	  $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit scripts/lef_pins.tcl > $(2)/run.log 2>&1 || status=$$?; \
+	  grep -E '^(Error|\[ERROR)' $(2)/run.log | head -5 || true; \
+	  if [ -f $(2)/summary.txt ]; then grep -E 'FAIL' $(2)/summary.txt | head -20 || true; tail -n 1 $(2)/summary.txt; \
+	  else echo "lef pins $(1): no summary"; status=1; fi; exit $$status
+endef
+
+HANDOFF_CHECK_DIR ?= $(HANDOFF_WORK)/checks
+.PHONY: view-timing-tcb_port view-timing-bassoon_tcb lef-pins-tcb_port lef-pins-bassoon_tcb
+view-timing-tcb_port: $(PORT_LIBS) $(VIEW_SDCS)
+	$(call view_timing,tcb_port,$(HANDOFF_CHECK_DIR)/view_timing_tcb_port)
+
+view-timing-bassoon_tcb: $(TOP_LIBS) $(VIEW_SDCS)
+	$(call view_timing,bassoon_tcb,$(HANDOFF_CHECK_DIR)/view_timing_bassoon_tcb)
+
+lef-pins-tcb_port: $(HANDOFF_DIR)/lef/tcb_port.lef
+	$(call lef_pins,tcb_port,$(HANDOFF_CHECK_DIR)/lef_pins_tcb_port)
+
+lef-pins-bassoon_tcb: $(HANDOFF_DIR)/lef/bassoon_tcb.lef $(HANDOFF_DIR)/lef/tcb_port.lef
+	$(call lef_pins,bassoon_tcb,$(HANDOFF_CHECK_DIR)/lef_pins_bassoon_tcb)
+
+# The checks' results, redone when a sum of their inputs changes
+VIEW_TIMING_INPUTS = $(VIEW_SDCS) scripts/view_timing.tcl scripts/flat_design.tcl
+$(HANDOFF_WORK)/hash/view_timing_tcb_port: $(PORT_LIBS) $(VIEW_SDCS) FORCE
+	$(call stamp,$(PORT_LIBS) $(PORT_NETLIST) $(PORT_SPEF) $(VIEW_TIMING_INPUTS))
+
+$(HANDOFF_WORK)/hash/view_timing_bassoon_tcb: $(TOP_LIBS) $(VIEW_SDCS) FORCE
+	$(call stamp,$(TOP_LIBS) $(PORT_NETLIST) $(PORT_SPEF) $(TOP_NETLIST) $(TOP_SPEF) $(VIEW_TIMING_INPUTS))
+
+$(HANDOFF_WORK)/hash/lef_pins_%: $(HANDOFF_DIR)/lef/%.lef $(HANDOFF_DIR)/lef/tcb_port.lef FORCE
+	$(call stamp,$(HANDOFF_DIR)/lef/$*.lef $(lef_pins_macros_$*) $(lef_pins_def_$*) scripts/lef_pins.tcl)
+
+$(HANDOFF_DIR)/checks/view_timing_%.txt: $(HANDOFF_WORK)/hash/view_timing_%
+	@mkdir -p $(@D)
+	$(call timed,handoff/view_timing_$*,$(MAKE) --no-print-directory view-timing-$* \
+	  HANDOFF_CHECK_DIR=$(HANDOFF_WORK)/checks CHECK_FAULTS= || true)
+	$(call verdict,$(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/checks/view_timing_$*/$(mode)/summary.txt))
+	cat $(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/checks/view_timing_$*/$(mode)/summary.txt) > $@.new
+	if grep -q -E '^view timing: FAIL' $@.new; then echo "view timing $*: FAIL" >> $@.new; \
+	  else echo "view timing $*: PASS" >> $@.new; fi
+	mv $@.new $@
+	$(call made,$@)
+
+$(HANDOFF_DIR)/checks/lef_pins_%.txt: $(HANDOFF_WORK)/hash/lef_pins_%
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory lef-pins-$* HANDOFF_CHECK_DIR=$(HANDOFF_WORK)/checks CHECK_FAULTS= || true
+	$(call verdict,$(HANDOFF_WORK)/checks/lef_pins_$*/summary.txt)
+	cat $(HANDOFF_WORK)/checks/lef_pins_$*/pin_edges.txt $(HANDOFF_WORK)/checks/lef_pins_$*/summary.txt > $@
+	$(call made,$@)
+
+# Each check of the views must fail on its bad input from tests/cases, and
+# the timing check also on a view that can't be read
+HANDOFF_TEST_DIR = $(HANDOFF_WORK)/tests
+.PHONY: test-handoff-checks
+test-handoff-checks: $(PORT_LIBS) $(VIEW_SDCS) $(HANDOFF_DIR)/lef/tcb_port.lef
+	@rm -rf $(HANDOFF_TEST_DIR)
+	@mkdir -p $(HANDOFF_TEST_DIR)
+	! $(MAKE) --no-print-directory view-timing-tcb_port HANDOFF_CHECK_DIR=$(HANDOFF_TEST_DIR) \
+	  CHECK_FAULTS=tests/cases/view_timing_faults.tcl > $(HANDOFF_TEST_DIR)/view_timing.log 2>&1
+	grep -E '^lanes +[0-9]+ +slow +latest input .* FAIL' $(HANDOFF_TEST_DIR)/view_timing.log
+	grep -E '^missing figure, cell_valid\[1\] .* not in the view: FAIL' $(HANDOFF_TEST_DIR)/view_timing.log
+	! $(MAKE) --no-print-directory view-timing-tcb_port HANDOFF_CHECK_DIR=$(HANDOFF_TEST_DIR)/missing \
+	  CHECK_VIEW_SLOW=tests/cases/no_such.lib > $(HANDOFF_TEST_DIR)/missing.log 2>&1
+	grep -E "CHECK_VIEW_SLOW: tests/cases/no_such.lib can't be read" $(HANDOFF_TEST_DIR)/missing.log
+	! $(MAKE) --no-print-directory lef-pins-tcb_port HANDOFF_CHECK_DIR=$(HANDOFF_TEST_DIR) \
+	  CHECK_FAULTS=tests/cases/lef_pins_faults.tcl > $(HANDOFF_TEST_DIR)/lef_pins.log 2>&1
+	grep -E '^width \(um\) .* FAIL' $(HANDOFF_TEST_DIR)/lef_pins.log
+	grep -E '^pins in one view only +2 .* FAIL' $(HANDOFF_TEST_DIR)/lef_pins.log
+	grep -E '^pins of another direction +1 .* FAIL' $(HANDOFF_TEST_DIR)/lef_pins.log
+	grep -E '^pins on other edges +1 .* FAIL' $(HANDOFF_TEST_DIR)/lef_pins.log
+	! $(GDS_MERGE) --out $(HANDOFF_TEST_DIR)/merged.gds --summary $(HANDOFF_TEST_DIR)/gds_merge.txt \
+	  --faults tests/cases/gds_merge_faults.py > $(HANDOFF_TEST_DIR)/gds_merge.log 2>&1
+	grep -E "^partition in the top's GDS before the merge +different .* FAIL" $(HANDOFF_TEST_DIR)/gds_merge.log
+	@rm -f $(HANDOFF_TEST_DIR)/merged.gds
+	@echo "Every check of the views fails on its bad input, as it must"
+
+# Reports of the own checks on the same results, taken as their scripts
+# write them. A report that misses its target still goes into the
+# hand-off, and one that never reached its verdict stops it.
+HANDOFF_REPORT_INPUTS = $(PORT_NETLIST) $(PORT_SPEF) $(TOP_NETLIST) $(TOP_SPEF) $(SDC_tcb_port) $(SHIFT_SDC_tcb_port) \
+  $(SDC_bassoon_tcb) $(SHIFT_SDC_bassoon_tcb) scripts/flat_design.tcl
+report_target_gray_report_bassoon_tcb = gray-report-bassoon_tcb
+report_target_clock_report_bassoon_tcb = clock-report-bassoon_tcb
+report_target_idle_power_tcb_port = idle-power-tcb_port
+report_target_idle_power_bassoon_tcb = idle-power-bassoon_tcb
+report_script_gray_report_bassoon_tcb = scripts/gray_report.tcl
+report_script_clock_report_bassoon_tcb = scripts/clock_report.tcl
+report_script_idle_power_tcb_port = scripts/idle_power.tcl
+report_script_idle_power_bassoon_tcb = scripts/idle_power.tcl
+
+$(HANDOFF_WORK)/hash/report_%: $(PORT_ODB) $(TOP_ODB) FORCE
+	$(call stamp,$(HANDOFF_REPORT_INPUTS) $(report_script_$*))
+
+$(HANDOFF_DIR)/reports/%/summary.txt: $(HANDOFF_WORK)/hash/report_%
+	@rm -rf $(@D) $(HANDOFF_WORK)/reports/$*
+	@mkdir -p $(@D)
+	$(call timed,handoff/report_$*,$(MAKE) --no-print-directory $(report_target_$*) \
+	  OWN_REPORTS=$(HANDOFF_WORK)/reports CHECK_FAULTS= || true)
+	tail -n 1 $(HANDOFF_WORK)/reports/$*/summary.txt | grep -q -E '^[a-z ]+: (PASS|FAIL)'
+	find $(HANDOFF_WORK)/reports/$* -maxdepth 1 -type f ! -name run.log -exec cp {} $(@D) \;
+	$(call made,$$(find $(@D) -type f))
+
+# Stamps made by pattern rules are kept, as the stages' are
+.SECONDARY: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/hash/lef_pins_$(level) $(HANDOFF_WORK)/hash/activity_$(level)) \
+  $(foreach report,$(HANDOFF_REPORTS),$(HANDOFF_WORK)/hash/report_$(report))
+
+# The power reports need the testbench's runs on the same netlists
+$(HANDOFF_WORK)/hash/activity_%: $(PORT_ODB) $(TOP_ODB) FORCE
+	$(call stamp,$(POWER_FILES_$*) $(BENCH_FILES))
+
+$(HANDOFF_WORK)/activity_%.done: $(HANDOFF_WORK)/hash/activity_%
+	$(call timed,handoff/activity_$*,$(MAKE) --no-print-directory activity-$*)
+	touch $@
+
+$(HANDOFF_DIR)/reports/idle_power_tcb_port/summary.txt: $(HANDOFF_WORK)/activity_tcb_port.done
+$(HANDOFF_DIR)/reports/idle_power_bassoon_tcb/summary.txt: $(HANDOFF_WORK)/activity_bassoon_tcb.done
