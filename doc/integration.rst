@@ -1,65 +1,120 @@
 Bassoon-TCB integration notes
 =============================
 
-Bassoon-TCB is one hardened block of 424 x 212 um in ASAP7: the top
+Bassoon-TCB is one hardened block of 424.008 x 212.22 um in ASAP7: the top
 ``bassoon_tcb`` with eight instances of the port partition ``tcb_port`` and 32
 ``fakeregfile_32x46`` RAMs. A chip carries four copies, one for every 32
 front-end links, and the copies need no connection to each other. The ports
 and registers are listed in the interface description, and the behaviour
 behind them in the specification.
 
-Hand-off
---------
+These notes give what the chip needs to place, connect and time the block.
+Figures name the run that measured them. The hand-off build is the routed
+build of 6e6701d, whose layout files are unchanged since 417facc, and its
+runs are those of the record "Hand-off views and their checks".
 
-================  ================  ==================================================
-Level             View              Contents
-================  ================  ==================================================
-``bassoon_tcb``   GDS               the whole block, with ``u_port_0`` to
-                                    ``u_port_7`` and the RAMs placed
-``bassoon_tcb``   netlist           the top's own cells, the partitions as instances
-``bassoon_tcb``   SPEF              the top's nets (the kit has one RC corner)
-``bassoon_tcb``   SDC               ``func`` and ``shift``
-``tcb_port``      LEF               outline, pins and obstructions on M1 to M5
-``tcb_port``      Liberty           one file for each corner, slow and fast
-``tcb_port``      netlist, SPEF     the partition as placed in every instance
-``tcb_port``      SDC               ``func`` and ``shift``
-reports           timing, power     Gray timing per bus from flat timing at both
-                                    corners, idle and full-load power
-================  ================  ==================================================
+Outline and pins
+----------------
 
-The Makefile builds the views from a clean checkout, and the tool notes in
-``tools/`` list its targets.
+The block is a rectangle of 424.008 x 212.22 um with its origin at the lower
+left corner. The partitions stand in a north and a south row of four, the
+south row mirrored about the x axis, with the RAMs and the crossbar in a band
+between them. Every signal pin sits on the die edge:
 
-The kit gives ``fakeregfile_32x46`` as LEF and a typical Liberty only. The GDS
-therefore holds the RAMs as references without layout, and timing through them
-uses a derate of 10% on the typical view. Figures that rest on the RAMs are
-estimates, and a real memory with the same pins must be timed again in place.
+=========  ======  ======  ==============================================================
+Edge       Layer   Pins    Ports
+=========  ======  ======  ==============================================================
+north      M5      173     lanes 0 to 15 with their ``rx_clk_N``, above the partition
+north      M7      371     that receives them
+south      M5      173     lanes 16 to 31 with their ``rx_clk_N``, below their partition
+south      M7      371
+east       M4      175     ``hist_data``, ``hist_bx``, ``hist_valid``, centred on the band
+east       M6      94
+west       M4      87      ``cfg_req_*``, ``cfg_rsp_*``, ``bx_strobe``, ``rst``,
+west       M6      59      ``core_clk``, ``scan_clk``, ``test_mode``, ``scan_en``,
+                           ``scan_in``, ``scan_out``, centred on the band
+=========  ======  ======  ==============================================================
+
+The counts come from the abstract check of the hand-off build, which finds
+the LEF's 1,505 pins, their layers, edges and shapes equal to the routed DEF.
+The block routes its signals on M1 to M7 (the partitions on M1 to M5, and the
+top on M6 and M7 only where it crosses them). The LEF blocks M1 to M7 over
+the whole outline, so the chip routes over the block on M8 and M9 alone. The
+layout reaches 23 nm past the outline at the north and south edges, and the
+LEF's obstructions do the same, so the chip should keep that much clear of
+the block's edges.
 
 Clocks and modes
 ----------------
 
-=============  ===================  ==================  ==============================
-Clock          Frequency            Source              Pin
-=============  ===================  ==================  ==============================
-``core_clk``   1.2024 GHz           chip PLL            west edge
-``rx_clk_N``   320.63 MHz           CDR of lane N       die edge, beside lane N
-``scan_clk``   200 MHz              test controller     west edge
-=============  ===================  ==================  ==============================
+=============  ===========  ===============  =========================  ==============================
+Clock          Frequency    Source           Enters at                  Drives
+=============  ===========  ===============  =========================  ==============================
+``core_clk``   1.2024 GHz   chip PLL         west edge, M4              the top's registers and RAMs,
+                                                                        then every partition's core side
+``rx_clk_N``   320.63 MHz   CDR of lane N    north or south edge,       the write side of lane N in its
+                                             beside lane N              partition
+``scan_clk``   200 MHz      test controller  west edge                  every register, in ``shift``
+=============  ===========  ===============  =========================  ==============================
 
-The lane clocks may have any phase against ``core_clk`` and against each other.
-A running lane whose clock stops counts ``MISSING`` and waits in Align until
-frames come again. A disabled lane stays in reset whatever its clock does, so a
-lane with no link is simply left disabled.
+Each partition has five clock roots, its ``core_clk`` pin and four ``rx_clk``
+pins, and the top has its own ``core_clk`` root. Every root has a clock mux
+that selects ``scan_clk`` while ``test_mode`` is 1. In a partition,
+``core_clk`` passes two muxes in turn, the top's and then the partition's own,
+while each ``rx_clk`` passes only the partition's. The lane clocks may have
+any phase against ``core_clk`` and against each other.
 
-In ``func``, ``test_mode`` and ``scan_en`` are held at 0. In ``shift`` both are
-1, and every register shifts on ``scan_clk``.
+The chip's tree must balance against the block's insertion delay, counted
+from the block's clock pin to the registers:
+
+=============================  ==================  ==================  ================================
+Clock                          Slow corner         Fast corner         Run
+=============================  ==================  ==================  ================================
+``core_clk``, top root to the  529.0 ps            304.4 ps            clock report, hand-off build
+latest register or RAM pin
+``core_clk``, skew across a    72.5 ps             30.7 ps             clock report, hand-off build
+partition boundary
+``rx_clk_N``, pin to the       250.7 to 293.5 ps   140.9 to 161.7 ps   clock report, hand-off build
+registers of lane N
+``scan_clk`` in ``shift``,     446.7 to 565.8 ps   262.7 to 329.9 ps   the top's shift views,
+pin to the registers                                                   hand-off build
+=============================  ==================  ==================  ================================
+
+The Liberty views give each clock pin's earliest and latest register as
+clock tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``), which
+the chip's tree builder can read. At the slow corner with an ideal edge at
+the pin, ``core_clk`` reaches the earliest register after 364.1 ps and the
+latest after 508.3 ps.
+
+In ``func``, ``test_mode`` and ``scan_en`` are held at 0 and ``scan_clk``
+low. In ``shift`` both are 1 and every register shifts on ``scan_clk``. The
+clock muxes are plain AND-OR gates, not glitch-free, so ``test_mode`` should
+change only while ``scan_clk`` is low and, where the chip can, with the
+functional clocks stopped. After a change of mode the registers hold
+whatever the change left, until the next full shift or ``rst``.
+
+Reset
+-----
+
+``rst`` is synchronous and active high on ``core_clk``, with the timing
+block's budget of 460 ps at the west edge. One cycle of ``rst`` resets the
+block. It travels through two registers to the top's units and three to the
+partitions, and every output holds its reset value from the ninth edge that
+samples ``rst`` high. ``cfg_req_ready`` falls at the first such edge and
+rises again a few cycles after ``rst`` falls, once every ring node has left
+reset. ``rst`` disables every lane, and a lane's own reset then lasts at
+least 16 core cycles and needs its ``rx_clk`` running to finish. The
+four-state reset test holds ``rst`` for 8 cycles and finds no control output
+unknown afterwards (``make reset-x`` after ``make signoff``, 95b1fbd).
 
 Port timing
 -----------
 
 Budgets are the time taken outside the block, counted from the mean clock
-arrival at the block's registers. Minimum delays are zero. The SDC states the
-driver and load assumed at every port.
+arrival at the block's registers, as the specification states them. Minimum
+delays are zero. The constraints assume a ``BUFx4_ASAP7_75t_R`` driving every
+input and 10 fF on every output, 25 ps of setup uncertainty on ``core_clk``,
+90 ps on ``rx_clk``, 8 ps of hold uncertainty and 5% of on-chip variation.
 
 ================  ==========================================  ============  ===================
 Interface         Ports                                       Clock         Outside the block
@@ -70,8 +125,42 @@ configuration     ``cfg_req_*``, ``cfg_rsp_*``                ``core_clk``  415 
 timing            ``bx_strobe``, ``rst``                      ``core_clk``  input 460 ps
 ================  ==========================================  ============  ===================
 
-Lanes 0 to 15 enter on the north edge and lanes 16 to 31 on the south edge. The
-histogram leaves on the east edge, and everything else is on the west edge.
+For the chip's own timing it is simpler to count from the clock edge at the
+block's clock pin, as the Liberty views do. Flat timing of the hand-off
+build gives these windows at the pins, worst over each group, counted from
+one edge at the pin. Data that the chip launches with that edge must reach
+an input by the latest time and must not reach it before the earliest time,
+since that edge still captures the old data. An output changes between its
+earliest and its latest time after each edge.
+
+=====================  =====================  =====================
+Ports                  Latest, slow corner    Earliest, fast corner
+=====================  =====================  =====================
+lane inputs            2,669.0 ps             -18.2 ps
+``cfg_req_*`` inputs   929.2 ps               221.4 ps
+``bx_strobe``          979.0 ps               220.3 ps
+``rst``                975.1 ps               226.6 ps
+histogram outputs      771.7 ps               321.9 ps
+configuration outputs  738.2 ps               310.5 ps
+``scan_out`` in func   1,081.8 ps             361.2 ps
+=====================  =====================  =====================
+
+The times past one period of ``core_clk`` (831.6 ps) are not mistakes. They
+count from the edge at the pin, and the block's registers see that edge
+about 500 ps later. The views reproduce every window within 2.3 ps in
+``func``, except for ``cfg_rsp_data[12]`` and ``[14]`` (see 'Open items').
+
+Configuration stream
+--------------------
+
+Configuration packets arrive on the 32-bit ``cfg_req`` stream and responses
+leave on ``cfg_rsp``, each with valid and ready, at 415 ps outside the block
+in both directions. A write is a header and a body word, a read a header
+alone, and every read gives one response of a header and a body word, in
+request order. The hub holds the next packet back while ``cfg_rsp_ready``
+stalls a response. The formats, the ring order of the partitions and the
+registers are in the specification's 'Configuration' section and the
+interface description.
 
 Start-up
 --------
@@ -104,34 +193,48 @@ while ``BX_LOAD`` is written and read back.
 strobe sampled at cycle S. It should put R a few cycles after the header of the
 latest lane has reached its buffer. A release that comes too early shows as
 ``LATE`` and ``MISSING`` counts. The lanes may lag each other by up to
-``EB_DEPTH`` less 4 words (12 words at 16 entries). Every write of the offset
-holds three strobes, which produce no histogram and are counted in
+``EB_DEPTH`` less 5 words (19 words at the built depth of 24). Every write of the
+offset holds three strobes, which produce no histogram and are counted in
 ``BX_SKIPPED``, so it belongs in the start-up and not in running.
 
-Outputs
--------
+Histogram output
+----------------
 
 For every BX, the block sends 28 rows on consecutive cycles, row r of all 16
 phi columns with column b in bits 16b+15:16b, while ``hist_valid`` is high and
 ``hist_bx`` holds the BX number. Row 0 appears at R+49 and row 27 at R+76.
 ``hist_data`` is zero while ``hist_valid`` is low. The output has no back
 pressure, so the formatter must take every row. The first two readouts after
-``rst`` and the BXs held by an offset change give no valid rows.
+``rst`` and the BXs held by an offset change give no valid rows, and
+``hist_bx`` is unknown until the first valid row.
 
-A read gives one response on ``cfg_rsp``, a header and a body word, in request
-order. The hub holds the next packet back while ``cfg_rsp_ready`` stalls a
-response. The counters ``DROPS``, ``STROBE_ERRORS``, ``BX_SKIPPED`` and the
-lane counters are the block's health monitors.
+In idle every lane sends idle frames. The clocks, the lane write sides and the
+readout keep running, so the block still sends a histogram of zeros with
+``hist_valid`` for every BX.
 
 Scan
 ----
 
 The block has 36 chains. Chain k of partition p runs from ``scan_in[4p+k]`` to
 ``scan_out[4p+k]``, and chains 32 to 35 belong to the top. Each chain stays
-inside its level. In ``shift``, every clock mux selects ``scan_clk`` and
-``scan_en`` holds every clock gate open. The stitched netlists give each chain's
-length and order. The kit's scan flop has only an inverting output, so data can
-be inverted between stages of a chain, as the netlist shows.
+inside its level. A partition's chain takes its lane's ``rx_clk`` registers
+first and its ``core_clk`` registers last, so it crosses one clock mux's
+domain into the next once and ends on a ``core_clk`` register.
+
+======================  ==============  ==================================
+Chains                  Flops a chain   Run
+======================  ==============  ==================================
+partition, 0 to 31      1,738 to 1,741  scan shift, hand-off build
+top, 32 to 35           1,993           scan shift, hand-off build
+======================  ==============  ==================================
+
+The 36 chains hold 63,660 flops, and a full load of the longest chain takes
+1,993 cycles, about 10 us. ``scan_clk`` shifts at up to 200 MHz, with 40% of
+its period outside the block at every port. In ``shift``, every clock mux
+selects ``scan_clk`` and ``scan_en`` holds every clock gate open. The kit's
+scan flop has only an inverting output and the repairs put inverters into
+some chains, so the expected data must come from the traced netlist, not
+from the chain length alone.
 
 Only ``func`` and ``shift`` are timed. With ``test_mode`` at 1 and ``scan_en``
 at 0, every register captures on ``scan_clk``, which serves a slow capture, but
@@ -141,8 +244,94 @@ Power
 -----
 
 The block has one supply domain, ``VDD`` and ``VSS``. Its supply pins are the
-top's M7 straps, and the chip's grid must land on every strap. The block keeps
-the specification's 3% static IR drop from these pins, so the drop in the chip's
-grid above M7 comes on top of it. The block routes up to M7, which leaves M8 and
-M9 over it to the chip. Idle and full-load power come from the power runs on the
-final netlist, recorded in ``runs/``.
+top's M7 straps, 0.288 um wide and 8.64 um apart for each net, which run the
+full height of the block. The chip's grid must land on every strap from M8.
+The LEF also shows the M6 strap ends on the east and west edges and the M1
+and M2 rail ends, which the chip need not connect.
+
+Static IR drop is shared out between the levels, 1% (7 mV) in a partition,
+2% (14 mV) in the top and 3% for the block as a whole, counting 1.5 mW for
+each RAM. The top drops 1.31% on ``VDD`` and 1.50% on ``VSS`` at the RAMs of
+bank 15 (sign-off's power and IR run, ``top_closure``, 417facc), and the
+partition 0.13% (its whole sign-off run, 9ae907a). The chip's grid above M7
+comes on top of the block's share.
+
+The testbench's idle and workload runs on the final netlists give the
+block's standard cells 54.10 mW at full load and 20.95 mW in idle, and the
+eight partitions 23.50 mW and 10.43 mW, at the typical corner with the SPEFs
+and without the RAMs (power reports of the hand-off build). Sign-off's power
+check gives 282.7 mW for the whole block at full load, with 1.5 mW for each
+RAM (``make signoff``, 95b1fbd). The two rest on different simulations of
+the workload and are not reconciled, so the chip should plan its grid for
+the larger.
+
+Estimates
+---------
+
+The kit gives ``fakeregfile_32x46`` as LEF and a typical Liberty only. The GDS
+therefore holds the RAMs as cells without layout, and timing through them
+uses the typical view with a derate of 10%. Every timing figure of the top
+that passes through a RAM is an estimate, and so are the top's views, and a
+real memory with the same pins must be timed again in place. The power
+figures leave the RAMs out, and the IR drop counts 1.5 mW for each.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the release into ``build/handoff`` from the final
+results of both levels, and lists every file in ``MANIFEST.txt`` with the
+command and commit that made it. With the default variables it first
+rebuilds whatever stage of either level has changed inputs. The target ends
+in FAIL while a check of the views fails, once every file is written.
+
+==============  ==========================================================================
+Folder          Contents
+==============  ==========================================================================
+``gds``         ``bassoon_tcb.gds`` with ``u_port_0`` to ``u_port_7`` merged from
+                ``tcb_port.gds``, the partition's own layout
+``lef``         abstracts of both levels: outline, pins, supply pins and straps,
+                obstructions
+``lib``         Liberty of both levels for ``func`` and ``shift`` at the slow,
+                typical and fast corners, each written in a session of its own
+``netlist``     gate-level netlists with scan, the top with its partition instances
+``spef``        one SPEF for each level, since the extraction has one corner
+``sdc``         the constraints of both levels for ``func`` and ``shift``, as signed off
+``reports``     the Gray report and the clock report from flat timing, and idle and
+                full-load power from the testbench's runs, as the power check
+                writes them
+``checks``      each view against what it abstracts: Liberty against flat timing, LEF
+                against DEF, and the GDS merge
+==============  ==========================================================================
+
+The views are written from the constraints without their ``set_driving_cell``
+lines, because the timing-model writer counts an input's driving cell into
+every arc. The views' arcs carry no on-chip variation, while their checks do,
+so the chip times the block's arcs with its own derates, as it times its
+cells. The constraints source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``. ``make test-handoff-checks`` shows each check failing
+on its bad input.
+
+Open items
+----------
+
+The block is not signed off, and these items stand open:
+
+- Idle power. The block's standard cells draw 38.7% of their full-load
+  power in idle and the partitions 44.4%, against the specification's 15%
+  (power reports of the hand-off build). It stands in the sign-off's list
+  of open items.
+- The top's placement check. Sign-off's legality checker stops with an
+  internal range error on the top's database and gives no verdict, which
+  stands in the list as a tool fault. The flow's own placement check finds
+  all 143,094 placed instances legal and stands in for it
+  (``make placement-legal-bassoon_tcb``, 417facc).
+- ``cfg_rsp_data[12]`` and ``[14]`` in the top's views. Their latest output
+  time is 358.9 ps too late at the slow corner and 134.8 ps at the fast
+  corner, because gates behind them read the net of the output port
+  ``cfg_rsp_data[31]`` and the model is written with every other output at
+  its largest load. Until the layout keeps that net to its port, the chip
+  should take these two ports from flat timing, 729.7 ps at the slow corner.
+- The scan inputs in the top's shift views. Their hold requirement is
+  5.6 ps easier than flat timing at the slow corner and 3.2 ps at the fast
+  corner, a little over the 5 ps that the check allows. Flat timing leaves
+  every shift input at least 27.3 ps of hold slack at the fast corner.
