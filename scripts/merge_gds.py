@@ -105,10 +105,9 @@ if copy is None or copy.is_empty():
     judge("partition in the top's GDS before the merge", "empty", "layout", False)
 else:
     differing = differing_cells(copy, own)
-    judge("partition in the top's GDS before the merge", f"{len(differing)} cells differ" if differing else "same",
-          "same", not differing)
+    judge("partition in the top's GDS before the merge", "different" if differing else "same", "same", not differing)
     if differing:
-        lines.append(f"cells that differ: {', '.join(sorted(differing)[:10])}")
+        lines.append(f"cells that differ: {len(differing)}, first {', '.join(sorted(differing)[:10])}")
 
 # The flow's GDS step of the top draws the kit's cells twice over, which
 # does no harm to the layout. It is noted, not judged.
