@@ -902,7 +902,9 @@ $(HANDOFF_DIR)/checks/view_timing_%.txt: $(HANDOFF_WORK)/hash/view_timing_%
 	$(call timed,handoff/view_timing_$*,$(MAKE) --no-print-directory view-timing-$* \
 	  HANDOFF_CHECK_DIR=$(HANDOFF_WORK)/checks CHECK_FAULTS= || true)
 	$(call verdict,$(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/checks/view_timing_$*/$(mode)/summary.txt))
-	cat $(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/checks/view_timing_$*/$(mode)/summary.txt) > $@.new
+	for mode in $(VIEW_MODES); do cat $(HANDOFF_WORK)/checks/view_timing_$*/$$mode/summary.txt; \
+	  echo; echo "Largest errors in $$mode, the view's slack less flat timing's"; \
+	  head -n 11 $(HANDOFF_WORK)/checks/view_timing_$*/$$mode/largest_differences.txt; echo; done > $@.new
 	if grep -q -E '^view timing: FAIL' $@.new; then echo "view timing $*: FAIL" >> $@.new; \
 	  else echo "view timing $*: PASS" >> $@.new; fi
 	mv $@.new $@
