@@ -1,0 +1,160 @@
+Hand-off views and their checks
+==============================
+
+We ran ``make handoff`` on the routed build of 6e6701d. Its layout files are
+unchanged since 417facc, so its layouts are those that sign-off judged in
+the clean run of 95b1fbd. The results lay outside ``build``, so the make
+call named them with ``PORT_RESULTS``, ``TOP_RESULTS`` and ``TOP_VIEWS``, and
+gave ``LAYOUT_COMMIT=6e6701d`` for the manifest. From an empty hand-off folder the target took 34 min 32 s on 4
+threads at e9ef227. The testbench's gate-level runs for power took 11 min of
+it, the power analysis 14 min, flat timing for the view check, the Gray
+report and the clock report 8 min, and the views themselves 1 min. The check
+files of the views were then rewritten at 4d738ae to name their largest
+errors, which took another 4 min 23 s.
+
+It wrote 34 files and their manifest into ``build/handoff``: the merged GDS
+of the top and the partition's GDS, both abstracts, 12 Liberty views (two
+levels, two modes, three corners), the netlists, one SPEF for each level,
+the four constraint files, the Gray, clock and power reports and the five
+checks. The extraction rules hold one corner, so the SPEF of each level
+serves every corner, and the manifest says so.
+
+Liberty against flat timing
+---------------------------
+
+The check times each level flat, from its final netlists and SPEF (the
+partition's in each of the top's eight instances), and then each mode's
+views alone, as one cell in a wrapper with the level's ports. Both sides
+read the same constraints, those that the views were written from, without
+``set_driving_cell``. For every port it takes the worst path at the slow
+and fast corners. At an input the figure is the latest and earliest time at
+which data may arrive, counted from the clock edge at the block's pin, and
+at an output the latest and earliest arrival. The other end of each path is
+left as flat timing has it, so the view's slack less flat timing's is the
+view's error at that port.
+
+A view may be off by the margin that the repairs keep at both levels for
+that check, 10 ps in setup and 5 ps in hold. An error beyond that can hide a
+miss at the chip when the view is kinder, or show one that the layout does
+not have when it is harsher. The partition's own views stay within 0.7 ps
+in both modes, so the error of a nested view comes mostly from the
+boundary, where the view has a pin capacitance and flat timing the
+partition's wire.
+
+The top's functional views at the port budgets (worst port of each group,
+slack at the budget, errors in ps):
+
+=========================  ======  ======  ===================  ==========  ==========  =======  =======  =======
+Group (budget)             Ports   Corner  Figure               Flat        View        Kinder   Harsher  Verdict
+=========================  ======  ======  ===================  ==========  ==========  =======  =======  =======
+lanes (1,250 ps)           1,056   slow    latest input         2,669.0     2,669.0     0.0      0.1      PASS
+lanes                      1,056   fast    earliest input       -18.2       -18.1       0.0      0.1      PASS
+``hist_*`` (375 ps)        269     slow    latest output        771.7       772.9       0.2      1.2      PASS
+``hist_*``                 269     fast    earliest output      321.9       321.9       0.0      0.3      PASS
+``cfg_*`` in (415 ps)      34      slow    latest input         929.2       929.2       0.0      0.0      PASS
+``cfg_*`` in               34      fast    earliest input       221.4       221.4       0.0      0.0      PASS
+``cfg_*`` out (415 ps)     34      slow    latest output        738.2       1,088.6     0.0      358.9    FAIL
+``cfg_*`` out              34      fast    earliest output      310.5       310.5       0.0      0.8      PASS
+``bx_strobe`` (460 ps)     1       slow    latest input         979.0       979.0       0.0      0.0      PASS
+``bx_strobe``              1       fast    earliest input       220.3       220.3       0.0      0.0      PASS
+``rst`` (460 ps)           1       slow    latest input         975.1       975.1       0.0      0.0      PASS
+``rst``                    1       fast    earliest input       226.6       226.6       0.0      0.0      PASS
+=========================  ======  ======  ===================  ==========  ==========  =======  =======  =======
+
+The other corner of each figure agrees as closely, and so do the 36
+``scan_out`` ports (at most 2.3 ps harsher). The configuration outputs
+miss also at the fast corner, by 134.8 ps. In ``shift`` every input lies
+within 6.4 ps, and the outputs miss at the same two ports. The check's own
+lines on the worst ports, where the error is the view's slack less flat
+timing's:
+
+.. code-block:: text
+
+   cfg_rsp_data[12]          slow  latest output         729.7      1088.6       -358.9
+   cfg_rsp_data[14]          slow  latest output         728.0      1084.5       -356.5
+   cfg_rsp_data[12]          fast  latest output         424.5       559.3       -134.8
+   scan_out[8]               slow  latest output        1013.1      1015.3         -2.3
+   inputs               1128  slow  earliest input       387.0      387.0        77.7        77.8        5.6        0.1  FAIL
+
+The two configuration outputs come from NOR gates (``remap22607`` and
+``remap22608``) whose second input is the net of the output port
+``cfg_rsp_data[31]``, beside the port itself. The model writer times every
+output arc with the other outputs at the largest load of its table, 184 fF,
+so these two arcs carry a load that the chip never puts there. Timing the
+top with its partitions as views shows the same arrival at
+``cfg_rsp_data[12]`` when that port alone is loaded so:
+
+===================================  ==================
+Load on ``cfg_rsp_data[31]``         Arrival at ``[12]``
+===================================  ==================
+10 fF (the constraints' load)        729.7 ps
+92.16 fF                             904.8 ps
+184.32 fF                            1,091.6 ps
+===================================  ==================
+
+The fix belongs to the top's layout. No cell but the port itself should
+load an output port's net, so the two NOR gates should take their input
+from the port buffer's input side. The views of every other output are
+within 2.3 ps.
+
+In ``shift``, the scan inputs into the partitions are 5.6 ps kinder in hold
+at the slow corner (3.2 ps at the fast corner). The partition's view lumps
+its wire behind ``scan_in`` into the pin capacitance, so the top's buffer
+before the pin is slower in the view (49.2 ps against 44.9 ps flat) and the
+data arrives later. Flat timing leaves those paths 77.7 ps of hold slack.
+
+Abstracts, GDS and reports
+--------------------------
+
+Both abstracts agree with their DEFs in outline (93.42 x 75.60 um and
+424.008 x 212.22 um), in all 276 and 1,505 pins, and in every pin's
+direction, layers, edge and shapes. The top's supply pins are its M7
+straps, with the M6 strap ends and the M1 and M2 rail ends at the edges.
+Its obstructions cover M1 to M7 and reach 23 nm past the north and south
+edges, as the layout does.
+
+The merge finds the eight partition instances and the partition's own
+layout already in the top's GDS, cell for cell, and writes the top with the
+partition's cells from its own GDS. The top's GDS holds 209 of the kit's
+cells with every shape twice, which changes no geometry, and 67 of them
+remain so after the merge, those that only the top uses. The 32 RAMs are
+cells without layout.
+
+The reports come from the own checks on the same build:
+
+.. code-block:: text
+
+   gray report: 64 buses, longest bit 182.5 ps (limit 800), widest spread 25.9 ps (limit 250)
+   core_clk insertion, whole block                   slow     529.0       595  PASS
+   core_clk skew across a boundary (532 pins)        slow      72.5       100  PASS
+   clock report: PASS at the slow corner
+   idle 10.433 mW, workload 23.499 mW: idle is 44.4% of full load (limit 15%)
+   idle 20.950 mW, workload 54.100 mW: idle is 38.7% of full load (limit 15%)
+
+``make test-handoff-checks`` shows each check failing on its input from
+``tests/cases``: lane 2's setup arcs set to 60 ps in the partition's view
+(122.6 ps harsher at the slow corner) and the arcs to ``cell_valid[1]`` cut
+(8 figures missing), a view file that can't be read, an abstract 0.216 um
+wider with one pin of another direction, one on another edge and one
+renamed, and a partition GDS with one M5 shape moved 1 um.
+
+What failed or was not checked
+------------------------------
+
+- The top's views fail their check at ``cfg_rsp_data[12]`` and ``[14]``,
+  358.9 ps harsher than flat timing, and in ``shift`` at the scan inputs'
+  hold, 5.6 ps kinder at the slow corner, so ``make handoff`` ends in FAIL.
+  The first stays open until the top's layout keeps the net of
+  ``cfg_rsp_data[31]`` to its port. The second comes from the partition's
+  view as such, 0.6 ps over the hold margin, and stays a listed miss.
+- Idle power misses its target, 44.4% for the partitions and 38.7% for the
+  block against 15%, as on the build of 417facc.
+- The typical views are written like the others but not compared, since
+  flat timing here loads the slow and fast corners only.
+- The netlists are checked for the top's eight partition instances only,
+  and the SPEF files are copied as the flow wrote them. The GDS is not
+  checked against DRC or LVS here, which sign-off does.
+- The obstructions of the abstracts are not compared with the layout
+  beyond their outline.
+- Every timing figure that passes through a RAM rests on its typical view,
+  so the top's views and windows are estimates.
