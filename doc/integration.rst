@@ -281,8 +281,10 @@ Hand-off views
 ``make handoff`` writes the release into ``build/handoff`` from the final
 results of both levels, and lists every file in ``MANIFEST.txt`` with the
 command and commit that made it. With the default variables it first
-rebuilds whatever stage of either level has changed inputs. The target ends
-in FAIL while a check of the views fails, once every file is written.
+rebuilds whatever stage of either level has changed inputs. Results kept in
+another folder are named with ``PORT_RESULTS``, ``TOP_RESULTS`` and
+``TOP_VIEWS``. The target ends in FAIL while a check of the views fails,
+once every file is written.
 
 ==============  ==========================================================================
 Folder          Contents
