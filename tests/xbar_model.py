@@ -129,6 +129,42 @@ def workload_table():
     return [[(9 * lane + cell) % 16 for cell in range(9)] for lane in range(LANES)]
 
 
+def mix(a, b, c, d):
+    """The testbench's seeded hash, in 32-bit arithmetic."""
+    mask = 0xFFFFFFFF
+    h = (0x9E3779B9 ^ a) & mask
+    h = ((h ^ (h >> 15)) * 0x2C1B3C6D) & mask
+    h ^= b
+    h = ((h ^ (h >> 12)) * 0x297A2D39) & mask
+    h ^= c
+    h = ((h ^ (h >> 15)) * 0x2C1B3C6D) & mask
+    h ^= d
+    h = ((h ^ (h >> 13)) * 0x297A2D39) & mask
+    return h ^ (h >> 16)
+
+
+def next_random(state):
+    mask = 0xFFFFFFFF
+    state ^= (state << 13) & mask
+    state ^= state >> 17
+    state ^= (state << 5) & mask
+    return state & mask
+
+
+def shuffled_table(number):
+    """The workload table with the cells of each lane in the testbench's seeded order."""
+    table = []
+    for lane in range(LANES):
+        state = mix(number, lane, 13, 7) | 1
+        order = list(range(9))
+        for i in range(8, 0, -1):
+            state = next_random(state)
+            other = state % (i + 1)
+            order[i], order[other] = order[other], order[i]
+        table.append([(9 * lane + order[cell]) % 16 for cell in range(9)])
+    return table
+
+
 def random_table(rng):
     banks = [index % 16 for index in range(288)]
     rng.shuffle(banks)
@@ -139,7 +175,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tables", type=int, default=2000, help="random tables to try")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--orders", type=int, default=0,
+                        help="print the lowest-numbered per-lane orders of the workload table that bin whole")
     args = parser.parse_args()
+
+    if args.orders > 0:
+        whole = []
+        number = 0
+        while len(whole) < args.orders:
+            if run([shuffled_table(number)])[0] == 0:
+                whole.append(number)
+            number += 1
+        print(f"orders binned whole alone: {', '.join(str(n) for n in whole)}")
+        return
 
     alone = run([workload_table()])[0]
     steady = run([workload_table()] * 20)
