@@ -24,6 +24,7 @@ package tcb_model_pkg;
   localparam int LANE_EXIT = 48;
   localparam int EVALUATE_AT = 32;
   localparam int OPEN_END = 32'h3fff_ffff;
+  localparam int OPEN_BIN = -2;
 
   // Margin the stimulus must keep, in core cycles. A lane word reaches the buffer at the rx
   // edge after the one that sampled it, and counts as present at a read cycle when it was
@@ -101,6 +102,19 @@ package tcb_model_pkg;
     int energy_new;
   } choice_t;
 
+  // A cell on its way through its conversion pipe and crossbar queue
+  class stream_cell;
+    int lane;
+    int number;
+    int bin;
+    int energy;
+    int load;
+    int pipe_slot;
+    int arrival;
+    int granted;
+    string fate;
+  endclass
+
   class bx_record;
     int strobe;
     int release_cycle;
@@ -122,10 +136,18 @@ package tcb_model_pkg;
     bit matched;
     int binned_cells;
 
+    // What the crossbar model predicts
+    stream_cell pipe_cells[LANES / 2][$];
+    stream_cell stream_cells[$];
+    longint predicted_sums[ROWS * BANKS];
+    int predicted_bank[BANKS];
+
     function new();
       foreach (sums[i]) sums[i] = 0;
       foreach (offered_bin[i]) offered_bin[i] = 0;
       foreach (offered_bank[i]) offered_bank[i] = 0;
+      foreach (predicted_sums[i]) predicted_sums[i] = 0;
+      foreach (predicted_bank[i]) predicted_bank[i] = 0;
       offered_cells = 0;
       rows_seen = 0;
       checked = 0;
@@ -134,6 +156,226 @@ package tcb_model_pkg;
       cancelled = 0;
       mode = CHECK_EXACT;
     endfunction
+  endclass
+
+  // Conversion pipes and crossbar, cycle by cycle, from the cells that the lanes deliver. A
+  // pipe loads the cells of a word into four fixed slots (cells A and B of its even lane,
+  // then of its odd lane) in the cycle after the word is taken, and picks the lowest one in
+  // every cycle. The queues and banks then follow the specification's crossbar rules.
+  class crossbar_model;
+    localparam int STREAMS = LANES / 2;
+    localparam int SLOTS = 8;
+    localparam int PIPE_SLOTS = 4;
+    localparam int PIPE_LATENCY = 5;
+    localparam int ACCEPT_LAST = 41;
+    localparam int GRANT_FIRST = 12;
+    localparam int GRANT_LAST = 41;
+    localparam int FLUSH_FIRST = 43;
+
+    stream_cell arriving[STREAMS][$];
+    stream_cell slots[STREAMS][SLOTS];
+    bx_record slot_record[STREAMS][SLOTS];
+    bx_record arriving_record[STREAMS][$];
+    int picked_at[STREAMS][SLOTS];
+    int pointer[BANKS];
+    bx_record windows[$];
+    int stepped;
+    string problems[$];
+
+    function new();
+      reset(0);
+    endfunction
+
+    function void reset(input int cycle);
+      foreach (arriving[q]) begin
+        arriving[q].delete();
+        arriving_record[q].delete();
+      end
+      foreach (slots[q, s]) begin
+        slots[q][s] = null;
+        slot_record[q][s] = null;
+        picked_at[q][s] = -1000000;
+      end
+      foreach (pointer[b]) pointer[b] = 0;
+      windows.delete();
+      stepped = cycle;
+    endfunction
+
+    function void add_window(bx_record record);
+      windows.push_back(record);
+    endfunction
+
+    // Cells of a released BX through the pipes: each slot picked at cycle t shows on the
+    // stream at t + 5, and a cell masked by its row takes its pick but never shows
+    function void convert(bx_record record);
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        stream_cell waiting[PIPE_SLOTS];
+        int first;
+        int loaded;
+        int held;
+        if (record.pipe_cells[stream].size() == 0) continue;
+        foreach (waiting[s]) waiting[s] = null;
+        first = record.pipe_cells[stream][0].load;
+        foreach (record.pipe_cells[stream][i]) if (record.pipe_cells[stream][i].load < first)
+          first = record.pipe_cells[stream][i].load;
+        loaded = 0;
+        held = 0;
+        for (int t = first; loaded < record.pipe_cells[stream].size() || held > 0; t++) begin
+          for (int s = 0; s < PIPE_SLOTS; s++) begin
+            if (waiting[s] != null) begin
+              waiting[s].arrival = t + PIPE_LATENCY;
+              if (waiting[s].bin >= 0) begin
+                arriving[stream].push_back(waiting[s]);
+                arriving_record[stream].push_back(record);
+                record.stream_cells.push_back(waiting[s]);
+              end
+              waiting[s] = null;
+              held--;
+              break;
+            end
+          end
+          foreach (record.pipe_cells[stream][i]) begin
+            stream_cell queued;
+            queued = record.pipe_cells[stream][i];
+            if (queued.load != t) continue;
+            if (waiting[queued.pipe_slot] != null)
+              problems.push_back($sformatf("lane %0d cell %0d of BX %0d loads a pipe slot that still holds a cell",
+                                           queued.lane, queued.number, record.bx));
+            else held++;
+            waiting[queued.pipe_slot] = queued;
+            loaded++;
+          end
+        end
+      end
+    endfunction
+
+    function void drop(bx_record record, stream_cell queued, input int cycle, input string reason);
+      queued.fate = $sformatf("dropped at R+%0d, %s", cycle - record.release_cycle, reason);
+    endfunction
+
+    // One core cycle. The arrival of cycle c lands in the lowest free slot at the end of c,
+    // so banks first see it in c + 1. A slot picked in c is popped in c + 1, still shown in
+    // that cycle but not to be picked again, and is free for the arrival of c + 2.
+    function void step(input int c);
+      bx_record window;
+      stream_cell written[STREAMS];
+      bx_record written_record[STREAMS];
+      int written_slot[STREAMS];
+      int flushed[STREAMS];
+      int shown[STREAMS][2];
+
+      window = null;
+      while (windows.size() > 0 && windows[0].release_cycle + FLUSH_FIRST + 2 * SLOTS < c) void'(windows.pop_front());
+      foreach (windows[i]) begin
+        if (c >= windows[i].release_cycle + GRANT_FIRST && c <= windows[i].release_cycle + GRANT_LAST)
+          window = windows[i];
+      end
+
+      // Arrival, flush and shown slots of every queue
+      for (int q = 0; q < STREAMS; q++) begin
+        int free_slot;
+        bit refused;
+        int count;
+        free_slot = -1;
+        for (int s = SLOTS - 1; s >= 0; s--) if (slots[q][s] == null) free_slot = s;
+        written[q] = null;
+        flushed[q] = -1;
+        refused = 0;
+        if (arriving[q].size() > 0 && arriving[q][0].arrival < c)
+          problems.push_back($sformatf("stream %0d: a cell due at cycle %0d reached the model at %0d",
+                                       q, arriving[q][0].arrival, c));
+        while (arriving[q].size() > 0 && arriving[q][0].arrival <= c) begin
+          stream_cell queued;
+          bx_record record;
+          queued = arriving[q].pop_front();
+          record = arriving_record[q].pop_front();
+          if (c > record.release_cycle + ACCEPT_LAST) begin
+            drop(record, queued, c, "after its window");
+            refused = 1;
+          end else if (free_slot < 0) begin
+            drop(record, queued, c, "at a full queue");
+            refused = 1;
+          end else begin
+            written[q] = queued;
+            written_record[q] = record;
+            written_slot[q] = free_slot;
+          end
+        end
+
+        // A refused arrival holds the flush back for a cycle
+        if (!refused) begin
+          for (int s = 0; s < SLOTS; s++) begin
+            if (slots[q][s] != null && c >= slot_record[q][s].release_cycle + FLUSH_FIRST) begin
+              flushed[q] = s;
+              drop(slot_record[q][s], slots[q][s], c, "still queued at the close");
+              break;
+            end
+          end
+        end
+
+        count = 0;
+        shown[q][0] = -1;
+        shown[q][1] = -1;
+        for (int s = 0; s < SLOTS && count < 2; s++) begin
+          if (slots[q][s] != null) begin
+            shown[q][count] = s;
+            count++;
+          end
+        end
+      end
+
+      // Round robin over the queues from the one after the last granted, the lower slot first
+      if (window != null) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          int chosen_queue;
+          int chosen_slot;
+          chosen_queue = -1;
+          for (int offset = 0; offset < STREAMS && chosen_queue < 0; offset++) begin
+            int q;
+            q = (pointer[bank] + offset) % STREAMS;
+            for (int position = 0; position < 2 && chosen_queue < 0; position++) begin
+              int s;
+              s = shown[q][position];
+              if (s < 0) continue;
+              if (slot_record[q][s] != window || slots[q][s].bin % BANKS != bank || picked_at[q][s] == c - 1) continue;
+              chosen_queue = q;
+              chosen_slot = s;
+            end
+          end
+          if (chosen_queue >= 0) begin
+            stream_cell queued;
+            queued = slots[chosen_queue][chosen_slot];
+            pointer[bank] = (chosen_queue + 1) % STREAMS;
+            picked_at[chosen_queue][chosen_slot] = c;
+            queued.granted = c;
+            window.predicted_sums[queued.bin] += queued.energy;
+            window.predicted_bank[bank]++;
+            queued.fate = $sformatf("granted at R+%0d from slot %0d", c - window.release_cycle, chosen_slot);
+          end
+        end
+      end
+
+      // End of the cycle: pops of the last cycle's grants, the flush and the arrival
+      for (int q = 0; q < STREAMS; q++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slots[q][s] != null && picked_at[q][s] == c - 1) begin
+            slots[q][s] = null;
+            slot_record[q][s] = null;
+          end
+        end
+        if (flushed[q] >= 0) begin
+          slots[q][flushed[q]] = null;
+          slot_record[q][flushed[q]] = null;
+        end
+        if (written[q] != null) begin
+          slots[q][written_slot[q]] = written[q];
+          slot_record[q][written_slot[q]] = written_record[q];
+          picked_at[q][written_slot[q]] = -1000000;
+        end
+      end
+      stepped = c;
+    endfunction
+
   endclass
 
   class tcb_model;
@@ -212,6 +454,10 @@ package tcb_model_pkg;
     int verbose;
     int max_errors;
 
+    // Crossbar prediction, in the runs that ask for it
+    crossbar_model crossbar;
+    bit crossbar_on;
+
     function new();
       errors = 0;
       stimulus_errors = 0;
@@ -233,6 +479,8 @@ package tcb_model_pkg;
         gain[l].settle_late = -1000000;
       end
       foreach (hop_latency[h]) hop_latency[h] = 64;
+      crossbar = new();
+      crossbar_on = 0;
       reset_quiet_until = -1;
       last_reset = -1000000;
       apply_reset(0);
@@ -299,6 +547,7 @@ package tcb_model_pkg;
       end
       pending_evaluation.delete();
       reset_quiet_until = cycle + RESET_LATENCY;
+      if (crossbar != null) crossbar.reset(cycle);
     endfunction
 
     // ---------------------------------------------------------------
@@ -391,6 +640,13 @@ package tcb_model_pkg;
         evaluate_release(pending_evaluation[0]);
         void'(pending_evaluation.pop_front());
       end
+
+      // The crossbar runs EVALUATE_AT cycles behind, so that every cell due on a stream has
+      // been read from its lane
+      if (crossbar_on) begin
+        while (crossbar.stepped < cycle - EVALUATE_AT) crossbar.step(crossbar.stepped + 1);
+        while (crossbar.problems.size() > 0) fail($sformatf("crossbar model: %s", crossbar.problems.pop_front()));
+      end
     endfunction
 
     function void take_strobe(input int cycle, input int period);
@@ -457,6 +713,7 @@ package tcb_model_pkg;
       if (period_mode.exists(period)) record.mode = period_mode[period];
       records.push_back(record);
       pending_evaluation.push_back(record);
+      if (crossbar_on) crossbar.add_window(record);
       for (int row = 0; row < ROWS; row++) begin
         row_owner[record.release_cycle + HIST_FIRST + row] = record;
         row_number[record.release_cycle + HIST_FIRST + row] = row;
@@ -471,6 +728,7 @@ package tcb_model_pkg;
       int tag;
       tag = record.bx % 16;
       for (int lane = 0; lane < LANES; lane++) evaluate_lane(record, lane, tag);
+      if (crossbar_on) crossbar.convert(record);
       any_release = 1;
       last_release = record.release_cycle;
       record.evaluated = 1;
@@ -660,6 +918,8 @@ package tcb_model_pkg;
     function void add_cells(bx_record record, input int lane, input lane_word_t words[8], input int words_read);
       int count;
       int kind;
+      int bin;
+      int energy;
       kind = words[0].data[31:30];
       count = words[0].data[17:14];
       if (count > CELLS) count = CELLS;
@@ -672,7 +932,22 @@ package tcb_model_pkg;
         position = (number % 3) == 1 ? 13 : 0;
         if (word >= words_read) continue;
         bits = words[word].data[position +: 13];
-        add_one_cell(record, lane, bits, record.release_cycle + word_cycle(word));
+        add_one_cell(record, lane, bits, record.release_cycle + word_cycle(word), bin, energy);
+        if (crossbar_on) begin
+          stream_cell piped;
+          piped = new();
+          piped.lane = lane;
+          piped.number = number;
+          piped.bin = bin;
+          piped.energy = energy;
+          piped.load = record.release_cycle + word_cycle(word) + 1;
+          piped.pipe_slot = 2 * (lane % 2) + (position == 13 ? 1 : 0);
+          piped.granted = -1;
+          piped.fate = "never reached its queue";
+          record.pipe_cells[lane / 2].push_back(piped);
+          if (bin == OPEN_BIN) stimulus($sformatf("lane %0d cell %0d of BX %0d meets a table write in a crossbar run",
+                                                  lane, number, record.bx));
+        end
       end
     endfunction
 
@@ -692,7 +967,9 @@ package tcb_model_pkg;
       end
     endfunction
 
-    function void add_one_cell(bx_record record, input int lane, input logic [12:0] bits, input int taken);
+    // The cell's bin and energy come back, or OPEN_BIN where a table write leaves them open
+    function void add_one_cell(bx_record record, input int lane, input logic [12:0] bits, input int taken,
+                               output int bin, output int energy);
       int index;
       int exponent;
       int mantissa;
@@ -708,6 +985,8 @@ package tcb_model_pkg;
       index = bits[12:7];
       exponent = bits[6:3];
       mantissa = bits[2:0];
+      bin = OPEN_BIN;
+      energy = 0;
       table_value(geometry[lane][index], taken, geometry_new, geometry_old, geometry_open, geometry_known);
       table_value(gain[lane], taken, gain_new, gain_old, gain_open, gain_known);
       if (!geometry_known || !gain_known) begin
@@ -725,6 +1004,8 @@ package tcb_model_pkg;
         choice.energy_old = choice.energy_new;
       end
       if (choice.bin_old == choice.bin_new && choice.energy_old == choice.energy_new) begin
+        bin = choice.bin_new;
+        energy = choice.energy_new;
         if (choice.bin_new < 0) return;
         record.sums[choice.bin_new] += choice.energy_new;
         record.offered_bin[choice.bin_new]++;
@@ -798,6 +1079,10 @@ package tcb_model_pkg;
       bit found;
       record.checked = 1;
       checked_bx++;
+      if (crossbar_on) begin
+        check_prediction(record);
+        return;
+      end
       if (record.mode == CHECK_IDENTITY) begin
         check_identity(record);
         return;
@@ -847,6 +1132,74 @@ package tcb_model_pkg;
           shown++;
         end
       end
+    endfunction
+
+    // Every bin against the sum of the cells that the crossbar model grants, and DROPS
+    // against the cells that it drops
+    function void check_prediction(bx_record record);
+      count_event_t event_entry;
+      bit good;
+      good = 1;
+      if (crossbar.stepped < record.release_cycle + crossbar.GRANT_LAST)
+        fail($sformatf("crossbar model at cycle %0d when BX %0d is checked", crossbar.stepped, record.bx));
+      if (record.choices.size() > 0) good = 0;
+      foreach (record.seen[i]) if (record.seen[i] !== 16'(saturate(record.predicted_sums[i]))) good = 0;
+      record.binned_cells = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        record.binned_cells += record.predicted_bank[b];
+        event_entry.early = record.release_cycle + 4;
+        event_entry.late = record.release_cycle + 76;
+        event_entry.amount = record.offered_bank[b] - record.predicted_bank[b];
+        event_entry.maybe = 0;
+        if (event_entry.amount > 0) drops_events[b].push_back(event_entry);
+      end
+      record.matched = good;
+      if (good) begin
+        matched_bx++;
+        return;
+      end
+      fail($sformatf("histogram of BX %0d (R = %0d) differs from the crossbar model", record.bx, record.release_cycle));
+      for (int b = 0; b < BANKS; b++) begin
+        int binned;
+        bit differs;
+        binned = 0;
+        differs = 0;
+        for (int row = 0; row < ROWS; row++) begin
+          if (record.seen[row * BANKS + b] !== 16'(saturate(record.predicted_sums[row * BANKS + b]))) differs = 1;
+          if (!$isunknown(record.seen[row * BANKS + b])) binned += int'(record.seen[row * BANKS + b]);
+        end
+        if (!differs) continue;
+        $display("  bank %0d: bins sum to %0d, the model grants %0d of %0d offered cells", b, binned,
+                 record.predicted_bank[b], record.offered_bank[b]);
+        for (int row = 0; row < ROWS; row++) begin
+          if (record.seen[row * BANKS + b] !== 16'(saturate(record.predicted_sums[row * BANKS + b])))
+            $display("    row %0d: got %0d, predicted %0d", row, record.seen[row * BANKS + b],
+                     saturate(record.predicted_sums[row * BANKS + b]));
+        end
+        foreach (record.stream_cells[i]) begin
+          stream_cell queued;
+          queued = record.stream_cells[i];
+          if (queued.bin % BANKS == b && (record.seen[queued.bin] !== 16'(saturate(record.predicted_sums[queued.bin])) ||
+                                          queued.granted < 0))
+            $display("    lane %0d cell %0d, row %0d, on stream %0d at R+%0d: %s", queued.lane, queued.number,
+                     queued.bin / BANKS, queued.lane / 2, queued.arrival - record.release_cycle, queued.fate);
+        end
+      end
+    endfunction
+
+    // Cells that the crossbar model dropped from a BX, one line each
+    function string dropped_cells(bx_record record);
+      string text;
+      text = "";
+      foreach (record.stream_cells[i]) begin
+        stream_cell queued;
+        queued = record.stream_cells[i];
+        if (queued.granted >= 0) continue;
+        text = {text, $sformatf("\n    lane %0d cell %0d, bank %0d row %0d, on stream %0d at R+%0d: %s", queued.lane,
+                                queued.number, queued.bin % BANKS, queued.bin / BANKS, queued.lane / 2,
+                                queued.arrival - record.release_cycle, queued.fate)};
+      end
+      return text;
     endfunction
 
     // Energies of 1: each bin counts its cells, the rest went to DROPS
