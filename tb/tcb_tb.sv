@@ -19,7 +19,7 @@ package tcb_plan_pkg;
     TRAFFIC_KINDS,
     TRAFFIC_UPPER,
     TRAFFIC_ROW27,
-    TRAFFIC_HOT,
+    TRAFFIC_SINGLE,
     TRAFFIC_PAIRS_EVEN,
     TRAFFIC_PAIRS_ODD,
     TRAFFIC_SHUFFLED
@@ -65,7 +65,8 @@ package tcb_plan_pkg;
 
   function automatic bit unit_energy(input traffic_e kind);
     return kind inside {TRAFFIC_HOT1, TRAFFIC_HOT2, TRAFFIC_HOT4, TRAFFIC_LATE_HEAVY, TRAFFIC_THIRTY,
-                        TRAFFIC_BUSY, TRAFFIC_RANDOM, TRAFFIC_UPPER, TRAFFIC_PAIRS_EVEN, TRAFFIC_PAIRS_ODD};
+                        TRAFFIC_BUSY, TRAFFIC_RANDOM, TRAFFIC_UPPER, TRAFFIC_SINGLE, TRAFFIC_PAIRS_EVEN,
+                        TRAFFIC_PAIRS_ODD, TRAFFIC_SHUFFLED};
   endfunction
 
   // Period p owns the strobe at the first strobe cycle + 30p
@@ -219,7 +220,7 @@ package tcb_plan_pkg;
         end
         TRAFFIC_UPPER: return upper_lane[lane] ? (9 * frame_period + 9 * lane + j) % 16 : (9 * lane + j) % 16;
         TRAFFIC_ROW27: return (lane >= 16 && lane % 2 == 0 && j < 2) ? (9 * lane + 1 - j) % 16 : (9 * lane + j) % 16;
-        TRAFFIC_HOT: return lane / 2 < 8 ? lane / 2 * 2 : lane / 2 * 2 - 15;
+        TRAFFIC_SINGLE: return (lane % 2 == 0 && j == 0) ? (9 * lane + (lane >= 16 ? 1 : 0)) % 16 : -1;
         TRAFFIC_PAIRS_EVEN: return lane / 2 % 8 * 2;
         TRAFFIC_PAIRS_ODD: return lane / 2 % 8 * 2 + 1;
         TRAFFIC_SHUFFLED: return shuffled_bank(shuffle_number[frame_period], lane, j);
@@ -231,7 +232,7 @@ package tcb_plan_pkg;
     // periods, and cell 0 of an even lane takes entry 63, whose row is 27 (see the crossbar run).
     function int index_of(input traffic_e kind, input int lane, input int j, input int frame_period, input int bank);
       if (kind == TRAFFIC_UPPER && upper_lane[lane]) return 16 + (9 * frame_period + 9 * lane + j) % 48;
-      if (kind == TRAFFIC_ROW27 && lane % 2 == 0 && j == 0) return 63;
+      if ((kind == TRAFFIC_ROW27 || kind == TRAFFIC_SINGLE) && lane % 2 == 0 && j == 0) return 63;
       return bank;
     endfunction
 
@@ -1466,7 +1467,8 @@ module tcb_tb;
   endtask
 
   // ---------------------------------------------------------------
-  // Crossbar: row-27 clears on every bank, hot queues, two queues on one bank
+  // Crossbar: row-27 clears on every bank, two queues on one bank, per-lane orders, all
+  // against the model's crossbar
   // ---------------------------------------------------------------
 
   // Cells of one queue binned on one bank, from the rows of its two lanes (energies of 1)
@@ -1478,14 +1480,24 @@ module tcb_tb;
     return cells;
   endfunction
 
-  // Orders of the workload table that tests/xbar_model.py bins whole. Among 51 such orders, a
-  // queue that hides one of its lowest cells for a cycle loses a cell in these five. Ten of the
-  // 51 lose a cell in the design as well, so the choice follows the present queue timing.
-  int shuffle_tables [$] = '{94, 172, 329, 455, 531};
+  function automatic bx_record record_of(input int p);
+    foreach (model.records[i]) if (model.records[i].period == p) return model.records[i];
+    return null;
+  endfunction
+
+  // Per-lane orders of the workload table: the 46 lowest-numbered that tests/xbar_model.py
+  // --orders 46 bins whole, then five in which a queue that hides one of its shown cells for a
+  // cycle loses a cell
+  int shuffle_tables [$] = '{0, 1, 2, 3, 4, 5, 7, 8, 9, 10, 11, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24,
+                             25, 26, 27, 28, 29, 30, 31, 33, 35, 36, 37, 38, 39, 40, 41, 42, 44, 45, 46, 48, 49,
+                             50, 51, 94, 172, 329, 455, 531};
 
   task automatic run_crossbar();
     int q;
     int fewest;
+    int orders_dropping;
+    int orders_differing;
+    string verdict;
     bx_record record;
 
     // Even lanes lead their pipes, so cell 0 of each is the first cell that its bank reads, in
@@ -1496,25 +1508,50 @@ module tcb_tb;
            27 << 4 | (9 * lane + (lane >= 16 ? 1 : 0)) % 16);
     drain();
 
-    // Queues s and s + 8 on one bank, 36 cells for 30 slots, taken in turn. Then the shuffled
-    // tables, each after a BX with queue s alone on bank 2s (2s - 15 from queue 8 on), which
-    // must bin all 18 cells and leaves every bank's pointer past the same queue.
+    // Full row-27 BXs, then one cell per bank on row 27 in each RAM, then queues s and s + 8
+    // on one bank (36 cells for 30 slots, taken in turn), then the orders back to back
     q = period_now() + 3;
     plan.set_traffic(q, q + 5, TRAFFIC_ROW27);
-    plan.set_traffic(q + 6, q + 7, TRAFFIC_PAIRS_EVEN);
-    plan.set_traffic(q + 8, q + 9, TRAFFIC_PAIRS_ODD);
-    for (int p = q + 6; p <= q + 9; p++) model.period_mode[p] = CHECK_IDENTITY;
+    plan.set_traffic(q + 6, q + 7, TRAFFIC_SINGLE);
+    plan.set_traffic(q + 8, q + 9, TRAFFIC_PAIRS_EVEN);
+    plan.set_traffic(q + 10, q + 11, TRAFFIC_PAIRS_ODD);
+    for (int p = q + 8; p <= q + 11; p++) model.period_mode[p] = CHECK_IDENTITY;
     foreach (shuffle_tables[k]) begin
-      plan.traffic[q + 10 + 2 * k] = TRAFFIC_HOT;
-      plan.traffic[q + 11 + 2 * k] = TRAFFIC_SHUFFLED;
-      plan.shuffle_number[q + 11 + 2 * k] = shuffle_tables[k];
+      plan.traffic[q + 12 + k] = TRAFFIC_SHUFFLED;
+      plan.shuffle_number[q + 12 + k] = shuffle_tables[k];
     end
-    wait_cycle(release_cycle(q + 9 + 2 * shuffle_tables.size()) + HIST_FIRST + 28 + 2);
+    wait_cycle(release_cycle(q + 11 + shuffle_tables.size()) + HIST_FIRST + 28 + 2);
+
+    // The single cell of each bank shows in its own BX, and not in the next BX on its RAM
+    for (int p = q + 6; p <= q + 9; p++) begin
+      record = record_of(p);
+      if (record == null || !record.checked) begin
+        model.fail($sformatf("crossbar: no histogram for period %0d", p));
+        continue;
+      end
+      if (p < q + 8) begin
+        if (record_of(p - 2) == null || record.release_cycle - record_of(p - 2).release_cycle != 60)
+          model.fail($sformatf("BX %0d does not follow the last BX on its RAM by 60 cycles", record.bx));
+        foreach (record.stream_cells[i])
+          if (record.stream_cells[i].granted != record.release_cycle + 12)
+            model.fail($sformatf("BX %0d: the model grants lane %0d's single cell at R+%0d, not at R+12", record.bx,
+                                 record.stream_cells[i].lane, record.stream_cells[i].granted - record.release_cycle));
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        int expected;
+        string reason;
+        expected = p < q + 8 ? 1 : int'(record.predicted_sums[27 * BANKS + b]);
+        reason = p < q + 8 ? "its single cell" : "the single cell of two BXs before must not show";
+        if (record.seen[27 * BANKS + b] !== 16'(expected))
+          model.fail($sformatf("BX %0d bank %0d row 27: %0d, expected %0d (%s)", record.bx, b,
+                               record.seen[27 * BANKS + b], expected, reason));
+      end
+    end
+    $display("crossbar: single cells on row 27 at the row-27 clear checked in periods %0d and %0d", q + 6, q + 7);
 
     fewest = 30;
-    for (int p = q + 6; p <= q + 9; p++) begin
-      record = null;
-      foreach (model.records[i]) if (model.records[i].period == p) record = model.records[i];
+    for (int p = q + 8; p <= q + 11; p++) begin
+      record = record_of(p);
       if (record == null || !record.checked) begin
         model.fail($sformatf("crossbar: no histogram for period %0d", p));
         continue;
@@ -1523,7 +1560,7 @@ module tcb_tb;
         int bank;
         int first;
         int second;
-        bank = 2 * s + (p >= q + 8 ? 1 : 0);
+        bank = 2 * s + (p >= q + 10 ? 1 : 0);
         first = queue_cells(record, s, bank);
         second = queue_cells(record, s + 8, bank);
         if (first + second != 30 || first < 14 || second < 14)
@@ -1534,6 +1571,28 @@ module tcb_tb;
       end
     end
     $display("crossbar: two queues on one bank, the fewest cells binned from one queue %0d", fewest);
+
+    // Every order against the model, bin by bin
+    orders_dropping = 0;
+    orders_differing = 0;
+    foreach (shuffle_tables[k]) begin
+      int dropped;
+      record = record_of(q + 12 + k);
+      if (record == null || !record.checked) begin
+        model.fail($sformatf("crossbar: no histogram for order %0d", shuffle_tables[k]));
+        orders_differing++;
+        continue;
+      end
+      dropped = 0;
+      foreach (record.predicted_bank[b]) dropped += record.offered_bank[b] - record.predicted_bank[b];
+      if (dropped > 0) orders_dropping++;
+      if (!record.matched) orders_differing++;
+      verdict = record.matched ? "as the model predicts" : "differs from the model";
+      $display("crossbar: order %0d, BX %0d: %0d cells, %0d dropped, %s%s", shuffle_tables[k], record.bx,
+               record.offered_cells, dropped, verdict, model.dropped_cells(record));
+    end
+    $display("crossbar: %0d orders, %0d of them drop cells, %0d differ from the model", shuffle_tables.size(),
+             orders_dropping, orders_differing);
 
     // A release offset of 31 acts as 29
     q = period_now() + 3;
@@ -1611,6 +1670,7 @@ module tcb_tb;
       end
       "crossbar": begin
         unit_gains = 1'b1;
+        model.crossbar_on = 1'b1;
         foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 4 % 4;
       end
       default: ;
