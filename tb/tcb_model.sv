@@ -1160,17 +1160,14 @@ package tcb_model_pkg;
       end
       fail($sformatf("histogram of BX %0d (R = %0d) differs from the crossbar model", record.bx, record.release_cycle));
       for (int b = 0; b < BANKS; b++) begin
-        int binned;
         bit differs;
-        binned = 0;
         differs = 0;
         for (int row = 0; row < ROWS; row++) begin
           if (record.seen[row * BANKS + b] !== 16'(saturate(record.predicted_sums[row * BANKS + b]))) differs = 1;
-          if (!$isunknown(record.seen[row * BANKS + b])) binned += int'(record.seen[row * BANKS + b]);
         end
         if (!differs) continue;
-        $display("  bank %0d: bins sum to %0d, the model grants %0d of %0d offered cells", b, binned,
-                 record.predicted_bank[b], record.offered_bank[b]);
+        $display("  bank %0d: the model grants %0d of %0d offered cells", b, record.predicted_bank[b],
+                 record.offered_bank[b]);
         for (int row = 0; row < ROWS; row++) begin
           if (record.seen[row * BANKS + b] !== 16'(saturate(record.predicted_sums[row * BANKS + b])))
             $display("    row %0d: got %0d, predicted %0d", row, record.seen[row * BANKS + b],

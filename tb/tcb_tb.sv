@@ -1486,8 +1486,7 @@ module tcb_tb;
   endfunction
 
   // Per-lane orders of the workload table: the 46 lowest-numbered that tests/xbar_model.py
-  // --orders 46 bins whole, then five in which a queue that hides one of its shown cells for a
-  // cycle loses a cell
+  // --orders 46 bins whole, then five higher ones that it also bins whole
   int shuffle_tables [$] = '{0, 1, 2, 3, 4, 5, 7, 8, 9, 10, 11, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24,
                              25, 26, 27, 28, 29, 30, 31, 33, 35, 36, 37, 38, 39, 40, 41, 42, 44, 45, 46, 48, 49,
                              50, 51, 94, 172, 329, 455, 531};
@@ -1541,7 +1540,7 @@ module tcb_tb;
         int expected;
         string reason;
         expected = p < q + 8 ? 1 : int'(record.predicted_sums[27 * BANKS + b]);
-        reason = p < q + 8 ? "its single cell" : "the single cell of two BXs before must not show";
+        reason = p < q + 8 ? "its single cell" : "the model's sum, without the single cell of two BXs before";
         if (record.seen[27 * BANKS + b] !== 16'(expected))
           model.fail($sformatf("BX %0d bank %0d row 27: %0d, expected %0d (%s)", record.bx, b,
                                record.seen[27 * BANKS + b], expected, reason));
