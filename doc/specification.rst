@@ -91,8 +91,10 @@ in a row, and then stops writing until it locks again. While the buffer is full,
 an incoming word is dropped. The lock bit reaches the core side through a
 synchronizer and is shown in ``LANE_STATUS``.
 
-Since full must differ from empty, the buffer holds at most ``EB_DEPTH`` - 1
-words. Lane words pass an input register on ``rx_clk_N`` before the buffer, and
+An entry always takes the frame flag of the word written into it, but takes
+the data bits only of a header or a word of a data frame ('Clock gates and the
+idle budget'). Since full must differ from empty, the buffer holds at most
+``EB_DEPTH`` - 1 words. Lane words pass an input register on ``rx_clk_N`` before the buffer, and
 the read side sees a write two or three core cycles later, so the lanes can be
 skewed against each other by up to ``EB_DEPTH`` - 5 words with the release as
 early as it can be: 19 words (2.4 BX) at 24 entries. Every word of margin that
@@ -216,6 +218,29 @@ cells per bank) drops at least one cell in 10.7% of the tables, 0.14 cells per
 BX on average and at most 4. With such tables loaded in back-to-back BXs, 10.0%
 of the tables drop cells.
 
+A queue is clocked only while it has work. A cell arrives with no warning and
+the streams have no ready, so the gate of a queue's control registers takes
+``cell_valid`` straight from the stream, beside the queue's ``busy`` register
+and ``rst``. ``busy`` is loaded a cycle ahead and is high exactly while a slot
+is valid, a slot was shown in the cycle before (a grant may still pop it) or a
+drop is being reported. Below that gate, a slot's cell register is clocked only
+in a cycle in which a cell arrives and the slot is the lowest free one. No gate
+closes on a cell that arrives, so no cell is lost or left uncounted through the
+gating.
+
+The drop relay, the per-bank sums and ``drop_count`` share one gate. It opens
+for a drop leaving a queue and for an enable register (``drop_busy``) that is
+set a cycle ahead by such a drop, by a drop in the relay and by ``rst``. A
+bank's ``drop_count`` keeps its last sum between drops, because ``cfg_hub``
+reads it only with ``drop_active``. The queues' flush rule needs ``live`` as it
+was one cycle earlier, and ``bx_timing`` sends that as a flush signal through
+the column registers, so the queues keep no free-running copy.
+
+In idle the queues and the drop path take no clock edge. The 16 ``busy``
+registers and ``drop_busy`` are clocked on every edge, and so is the trunk of
+the tree that reaches the gates of the queues, the drop path and the arbiters'
+grant registers.
+
 Accumulator banks
 -----------------
 
@@ -244,6 +269,66 @@ the first read of the next window on that RAM, which then takes zero from the
 forwarding path. The two RAMs never see a read and a write of one row at one
 edge whose result matters.
 
+Each bank keeps a ``dirty`` flag for each RAM, which says that the RAM may
+hold a sum. The flags follow exactly these rules:
+
+- ``rst`` sets both flags of every bank, so the first readout of each RAM
+  after reset reads and clears all 28 rows, without ``hist_valid``.
+- The write stage of an update sets the flag of its RAM.
+- The read of row 27 in a RAM's readout (cycle R+73) clears its flag.
+- A set wins over a clear at the same edge.
+
+A RAM whose flag is clear holds only zeros, so its readout neither reads nor
+clears it, and ``hist_out`` takes none of its rows. The update of BX n+2 that
+meets the row-27 clear of BX n at R+74 (case S1) sets the flag at its write, two
+cycles after the clear, and the forwarding gives it zero as before.
+
+Each arbiter's grant registers (the one-hot grant, its round-robin mask and the
+BX parity of the grant) sit behind a gate of their own. A queue shows a cell
+only while its ``busy`` register is set, so that gate opens while any queue is
+busy, while the arbiter holds a grant, and for ``rst``. The parity is taken
+only with a request, because it is used only with a grant.
+
+The bank group (the arbiters' update registers, the 16 bank pipelines and the
+clock pins of the 32 RAMs) has one gate at the clock's entry,
+``u_bank_root_gate``, and the gates of the update, add, write, previous-sum and
+clear registers stay below it. A gate there sees the edge early, so its enable
+comes straight from a register beside it. That register is loaded a cycle
+ahead with the OR of:
+
+- ``rst`` of the next cycle (the west-edge register of ``bx_timing``),
+- any queue's ``busy``, because a cell shown in a cycle can be granted at the
+  edge that ends it,
+- any arbiter's grant,
+- any bank's update, add, write or clear valid flag, or a readout read of a
+  written RAM, and
+- while the next cycle reads out a RAM, any bank's ``dirty`` flags of the next
+  cycle.
+
+Every term is a register or a few gates behind one, so the enable register
+needs no path from a partition's stream pins to the west edge. In idle every
+queue is empty and every ``dirty`` flag is clear after the first two readouts,
+so neither the grant registers nor the bank group take a clock edge.
+
+The top has three root gates, each placed at the output of the top's clock mux
+on the west edge, with its tree built below it. Each enable register holds the
+enable inverted, because the kit's flops have an inverting output only, so
+that its one output drives the gate with no cell between.
+
+=================================  ============  ====================================  ===============================  =================================================
+Gate instance                      Clock         Group                                 Enable register                  Known a cycle ahead from
+=================================  ============  ====================================  ===============================  =================================================
+``u_bank_root_gate``               ``core_clk``  update registers, bank pipelines,     ``bank_root_enable_inverted``    queue ``busy``, grants, pipeline flags,
+                                                 RAM clocks                                                             the next readout of a written RAM, ``rst``
+``u_hist_out.u_output_root_gate``  ``core_clk``  row stages of ``hist_out``            ``output_root_enable_inverted``  the next shown readout of a written RAM, rows in
+                                                                                                                        the stages, ``rst``
+``u_cfg_hub.u_config_root_gate``   ``core_clk``  packet decode, packet fields, top     ``config_root_enable_inverted``  ``request_taken``, a held word, a packet in
+                                                 registers                                                              progress, ``rst``
+=================================  ============  ====================================  ===============================  =================================================
+
+Every gate of the top has an assertion in its unit that the registers behind it
+would keep their values at each edge at which the gate is closed.
+
 Histogram output
 ----------------
 
@@ -253,6 +338,16 @@ bits 16b+15:16b, one row per cycle for 28 cycles, with ``hist_valid`` high and
 low, while ``hist_bx`` keeps the last BX number (it has no reset, so it is
 undefined from power-up until the first valid row). The first two readouts after
 ``rst``, one per RAM, clear the RAMs and are not marked valid.
+
+The row words pass two register stages, and a bank's slice of each stage is
+clocked only for a row of a written RAM. The stages and their enable flags sit
+behind the root gate ``u_output_root_gate``, whose enable register is set a
+cycle ahead by the next shown readout when any bank's RAM is written, by a row
+still in the stages and by ``rst``. ``hist_valid``, its two stage flags and
+``hist_bx`` run outside that gate. In idle every histogram is valid and all
+zeros after the first two readouts, so only those registers, with the readout's
+row counter in ``bx_timing``, take clock edges, and ``hist_data`` stays zero
+because no slice is shown.
 
 Schedule
 --------
@@ -302,6 +397,11 @@ comes at least 91 cycles after the last one, when all windows and readouts have
 ended, and uses the new offset. The lanes go back to Align during the hold and
 meet the first release after it with the right header.
 
+``bx_timing`` is clocked on every edge, in idle too. It also gives the enable
+registers of the root gates the values that its column registers will show in
+the next cycle, which are ``rst`` from its west-edge register and whether a
+readout row is read and shown.
+
 Configuration
 -------------
 
@@ -342,6 +442,18 @@ incomplete one is dropped. ``cfg_req_ready`` is registered straight from the
 the hub's own logic is in reset, and stays low until ``rst`` has reached every
 ring node. A word taken at the edge that first samples ``rst`` is discarded. A
 response cut by ``rst`` can leave a header on ``cfg_rsp`` without its body word.
+
+The hub is clocked only while a packet moves. The input register and its
+handshake flags (``request_taken``, the held-word flag, ``cfg_req_ready`` and
+the reset spread) sit behind a gate that takes ``cfg_req_valid`` and ``rst``
+straight from the ports, because a word comes with no warning. The gate also
+stays open while ``cfg_req_ready`` is low, which covers every cycle in which a
+word is held. The input word is loaded only at the edge at which a word moves.
+The decode, the packet fields and the top registers sit behind the root gate
+``u_config_root_gate``. A word is decoded at the earliest in the cycle after
+``request_taken``, so its enable register is set a cycle ahead by that flag,
+by a held word, by a packet in progress and by ``rst``. Each ``DROPS`` counter
+is clocked only in a cycle in which it adds a drop or is cleared.
 
 Resets
 ------
@@ -625,42 +737,144 @@ about 600 registers of one lane's write side, well within 350 ps.
 Clock gates and the idle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clock gates are the kit's integrated clock gate behind ``clock_gate``. We gate
-the groups that idle frames leave still:
+Idle means that every lane sends idle frames, which is what the boards do
+between fills. The standard-cell power in idle must be at most 15% of the
+workload's (the specification's limit), so we fix what may be clocked in idle
+and gate everything else. Clock gates are the kit's integrated clock gate
+behind ``clock_gate``.
 
-============  ==================================  =====================================
-Level         Group                               Enabled by
-============  ==================================  =====================================
-partition     geometry tables and gains           a configuration write to that lane
-partition     elastic-buffer entries              a write of that entry, on ``rx_clk_N``
-partition     conversion pipes                    a valid cell in the pipe
-top           stream queue slots                  a cell entering or leaving the slot
-top           bank pipelines                      an update in flight
-top           counters                            an increment
-============  ==================================  =====================================
+========================  =========================================================
+Clock                     Clocked in idle
+========================  =========================================================
+each ``rx_clk_N``         the input register's frame flag, the lock state and word
+                          counter, the write pointer and its Gray register, the
+                          reset synchronizer, the read pointer's synchronizer, the
+                          frame flag (bit 32) of the entry written at each edge,
+                          and the data bits of each header word in the input
+                          register and in its entry
+partition ``core_clk``    the registers that sample ``rst``, ``bx_release`` and
+                          ``bx_tag``, the BX parity, the read pointer, the write
+                          pointer's and lock synchronizers, the deskew's header
+                          compare and alignment state, status counters while they
+                          count, and the enable registers of every gate with the
+                          registers that feed them
+top ``core_clk``          ``bx_timing``, the bank schedule counters, the readout's
+                          valid, BX tag and row counter, the stream queues' valid
+                          flags and their gate enables, and ``cfg_hub``'s request
+                          and ring registers only while a packet moves
+========================  =========================================================
 
-A gate near the top's root sees the edge at about 150 ps, while the register
-driving its enable sees it at about 555 ps. The enable then has
-831.6 + 150 - 555 - 25 = 400 ps, less the gate's setup, which leaves no room for
-logic. So every enable comes straight from a register one cycle ahead.
+The top's units are described in their own sections.
 
-Idle means that every lane sends idle frames. The standard-cell power in idle
-must be at most 15% of the workload's (the specification's limit). Every root still runs
-in idle, the lane write sides still write idle frames, and the readout still
-sends a histogram of zeros for every BX. We share the 15% as follows:
+On each lane, bits 31:0 of words 1 to 7 of an idle frame clock no register on
+either side of the buffer. The input register's data bits (``data_in``) are
+clocked when ``lane_frame`` is high at the pin, or while a data frame is in
+progress, which means that the header in the input register, or else the last
+header, is of kind data. We do not use the word counter for this, so that a
+header that arrives out of place is still captured. This gate's enable takes
+``lane_frame`` straight from the pin, which the lane period allows, since the
+pin's input delay is 1.35 ns of 3.12 ns and the gate needs no exception. The
+frame flag
+(``frame_in``) is clocked at every edge. The write pointer advances at every
+word as before, so the fill level, the skew tolerance and the frame timing do
+not change.
 
-=====================  ===========================================================
-Share of full load     Part that runs in idle
-=====================  ===========================================================
-6%                     roots, muxes and the tree above the gates
-6%                     ungated registers (lane write and read sides,
-                       synchronizers, ``bx_timing``, the bank schedule, the
-                       readout and ``hist_out``)
-3%                     leakage
-=====================  ===========================================================
+Each buffer entry has two gates side by side under its group's gate. The flag
+gate clocks bit 32 at every write of the entry, because the read side tests
+that bit on every word, and an entry left unwritten would show an old header
+(or an unknown one after power-up). The data gate clocks bits 31:0 only for a
+header or a word of a data frame. Its enable, ``g_entry[i].data_enable``, is
+high exactly when entry i takes its data bits at that edge. An entry written
+with an idle word therefore keeps the data bits of an older word. The read side
+never uses them, because the deskew looks at the tag only of a word whose flag
+is set and the unpacker loads words only for a lane with cells. Both gates sit
+at the level of the former entry gate. An ``rx_clk_N`` tree already takes
+301.5 ps of its 350 ps of insertion, so no gate level may be added there.
 
-The readout registers hold zeros in idle, so they cost clock power but little
-data power. Any group that is not in this table must be gated.
+On the partition's ``core_clk``, the unpacker's word and cell registers are
+clocked only for a lane whose header was of kind data with at least one cell.
+The header's module sum and cell mask, and whether the lane has cells, are
+loaded straight from the buffer head at the release, so an idle header loads no
+word register.
+
+Root gates
+^^^^^^^^^^
+
+A unit group whose next activity is known a cycle ahead gets one gate near its
+clock's entry, with its existing leaf gates below it. The enable of such a root
+gate comes straight from a register beside it, which is clocked on the ungated
+clock and loaded with the group's activity in the next cycle. The reason is
+timing. A gate near the top's root sees the edge at about 150 ps, while the
+register driving its enable sees it at about 555 ps. The enable then has
+831.6 + 150 - 555 - 25 = 400 ps, less the gate's setup, which leaves no room
+for logic. A register sees its edge through at most two gates, a root gate and
+one leaf gate, so the geometry table entries hang straight from the
+configuration root and carry their lane in their own enable.
+
+A root gate must be open at every edge where a register below it would change.
+It may also be open at edges where nothing changes, and at full load most root
+gates are open nearly all the time. Each module asserts, in its checks, that no
+leaf gate below its root gate is enabled while the root gate is closed.
+
+The partition has four groups with a root gate, one of them in each
+conversion pipe. Each enable register holds its enable inverted, because the
+kit's flops have an inverting output only, so that the flop's one output drives
+the gate with no cell between.
+
+========================================  ==============  ======================  ===============================  ========================================
+Gate instance                             Clock           Group                   Enable register                  Known a cycle ahead from
+========================================  ==============  ======================  ===============================  ========================================
+``u_deskew.u_deskew_root_gate``           ``core_clk``    the 16 lane counters    ``deskew_root_enable_inverted``  a counter event, which the deskew
+                                                                                                                   decodes from the buffer head, or
+                                                                                                                   ``rst`` at the pin, because a counter
+                                                                                                                   counts in the cycle after its event
+``u_unpack.u_unpack_root_gate``           ``core_clk``    header fields, word     ``unpack_root_enable_inverted``  ``bx_release`` or ``rst`` at the pin or
+                                                          and cell registers                                       in its register, or a lane whose last
+                                                                                                                   header brought cells
+``g_pipe[p].u_convert.u_pipe_root_gate``  ``core_clk``    the pipe's valid        ``pipe_root_enable_inverted``    the unpacker's load window of the next
+                                                          flags and stages                                         cycle, a cell in the pipe, or ``rst``
+                                                                                                                   at the pin
+``u_regs.u_config_root_gate``             ``core_clk``    ring input and packet   ``config_root_enable_inverted``  a word offered or held on the ring, a
+                                                          registers, geometry                                      reply being built, or ``rst`` at the
+                                                          tables and gains                                         pin, since a table or gain write comes
+                                                                                                                   one cycle after its body word is held
+========================================  ==============  ======================  ===============================  ========================================
+
+Each enable register sits in the same module as its gate. The layout finds
+them by name (``*_root_gate`` and ``*_root_enable_inverted``) and places them
+at the output of the partition's ``core_clk`` mux, next to the inner edge
+where ``rst`` and ``bx_release`` enter. The lane read side's reset handshake keeps
+its own gate on the ungated tree, because a lane reset request is not known a
+cycle ahead. The ``rx_clk_N`` trees get no root gate.
+
+The stream queues of the top take a cell in the cycle it arrives, with no
+warning, so they keep gates near their leaves, enabled by ``cell_valid``, a
+valid slot or a pending flush. The trunk to those gates runs in idle and is
+counted with the free-running trees.
+
+Idle budget
+^^^^^^^^^^^
+
+Full load is the ``workload`` run and idle the ``idle`` run, both at the gate
+level on the routed netlists with their parasitics, at the typical corner. The
+15% is shared among the four parts below, and each share is set from the
+measured breakdown of idle and full load by unit and group, with leakage apart
+from switching. The power report checks each share. The readout's ``dirty``
+flags already kept the histogram banks still in the first measurement, so they
+are not counted as a saving.
+
+=========================  =========================  ==================================================
+Part of idle power         Share of full load         What it covers
+=========================  =========================  ==================================================
+leakage                    set from the breakdown     every standard cell
+idle logic switching       set from the breakdown     logic toggled by the registers clocked in idle
+free-running trees         set from the breakdown     roots, muxes and the trees above the gates,
+                                                      including the stream queues' trunk
+idle registers             set from the breakdown     the registers of the first table, the gates'
+                                                      enable registers among them
+=========================  =========================  ==================================================
+
+Any group of registers that is not in the first table must be gated.
 
 Gray pointers and other crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

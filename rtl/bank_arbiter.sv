@@ -11,9 +11,12 @@ module bank_arbiter
   parameter int BANK = 0
 ) (
   input  logic                                            clk,
+  input  logic                                            bank_clk,
+  input  logic                                            bank_enable,
   input  logic                                            rst,
   input  logic                                            scan_en,
   input  logic                                            window_parity,
+  input  logic                                            queues_busy,
 
   input  logic [SHOWN_SLOTS*STREAMS-1:0]                  shown_eligible,
   input  logic [SHOWN_SLOTS*STREAMS-1:0][PHI_BITS-1:0]    shown_bank,
@@ -21,6 +24,7 @@ module bank_arbiter
   input  logic [SHOWN_SLOTS*STREAMS-1:0][UPDATE_BITS-1:0] shown_cell,
 
   output logic [SHOWN_SLOTS*STREAMS-1:0]                  grant,
+  output logic                                            grant_any,
 
   output logic                                            update_valid,
   output logic                                            update_ram,
@@ -31,7 +35,6 @@ module bank_arbiter
   localparam int CANDIDATES = SHOWN_SLOTS * STREAMS;
   localparam int GROUPS = STREAMS / 4;
 
-  logic grant_any;
   logic grant_parity;
 
   // Requests per queue, the lower position first
@@ -94,11 +97,25 @@ module bank_arbiter
   assign upper_request = request & priority_mask;
   assign pick = upper_request != '0 ? lowest(upper_request) : lowest(request);
 
+  // Grant clock. A queue shows a cell only while its busy register is set, so the grants
+  // can change only then or while a grant is held.
+  logic grant_enable;
+  logic grant_clk;
+
+  assign grant_enable = queues_busy || grant_any || rst;
+
+  clock_gate u_grant_gate (
+    .clk        (clk),
+    .enable     (grant_enable),
+    .test_enable(scan_en),
+    .gated_clk  (grant_clk)
+  );
+
   // The grant is held inverted, because the kit's flops have an inverting output only and
   // every grant bit drives its pop and the update select in true form
   logic [CANDIDATES-1:0] grant_inverted;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge grant_clk) begin
     if (rst) begin
       grant_inverted <= '1;
       grant_any <= 1'b0;
@@ -117,8 +134,11 @@ module bank_arbiter
 
   assign grant = ~grant_inverted;
 
-  always_ff @(posedge clk) begin
-    grant_parity <= window_parity;
+  // The parity is needed only with a grant, so it is taken only with a request
+  always_ff @(posedge grant_clk) begin
+    if (request != '0) begin
+      grant_parity <= window_parity;
+    end
   end
 
   // Update register, loaded from the granted position
@@ -134,13 +154,13 @@ module bank_arbiter
   logic update_clk;
 
   clock_gate u_update_gate (
-    .clk        (clk),
+    .clk        (bank_clk),
     .enable     (grant_any),
     .test_enable(scan_en),
     .gated_clk  (update_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (rst) begin
       update_valid <= 1'b0;
     end else begin
@@ -172,5 +192,12 @@ module bank_arbiter
 
   grant_one_hot : assert property (@(posedge clk) disable iff (!reset_seen || rst)
     $onehot0(grant) && (grant != '0) == grant_any);
+
+  // Each gate is closed only where no register behind it would change
+  grant_gate_held : assert property (@(posedge clk) disable iff (!reset_seen)
+    !grant_enable |-> request == '0);
+
+  bank_gate_held : assert property (@(posedge clk) disable iff (!reset_seen)
+    !bank_enable |-> !rst && !grant_any && !update_valid);
 
 endmodule

@@ -145,6 +145,7 @@ module bassoon_tcb
   logic [COLUMNS-1:0]               column_release;
   logic [COLUMNS-1:0][3:0]          column_tag;
   logic [COLUMNS-1:0][1:0]          column_live;
+  logic [COLUMNS-1:0][1:0]          column_flush;
   logic [COLUMNS-1:0]               column_window_open;
   logic [COLUMNS-1:0]               column_window_parity;
   logic [COLUMNS-1:0]               column_readout_read;
@@ -152,6 +153,8 @@ module bassoon_tcb
   logic [COLUMNS-1:0][ROW_BITS-1:0] column_readout_row;
   logic [COLUMNS-1:0]               column_readout_show;
   logic [BX_BITS-1:0]               hist_number;
+  logic                             readout_ahead;
+  logic                             show_ahead;
 
   bx_timing #(
     .COLUMNS(COLUMNS)
@@ -173,13 +176,16 @@ module bassoon_tcb
     .column_release           (column_release),
     .column_tag               (column_tag),
     .column_live              (column_live),
+    .column_flush             (column_flush),
     .column_window_open       (column_window_open),
     .column_window_parity     (column_window_parity),
     .column_readout_read      (column_readout_read),
     .column_readout_ram       (column_readout_ram),
     .column_readout_row       (column_readout_row),
     .column_readout_show      (column_readout_show),
-    .hist_number              (hist_number)
+    .hist_number              (hist_number),
+    .readout_ahead            (readout_ahead),
+    .show_ahead               (show_ahead)
   );
 
   // Partition p and its two queues sit in column p mod 4, bank b in column b / 4
@@ -532,6 +538,7 @@ module bassoon_tcb
   logic [STREAMS-1:0]                  queue_rst;
   logic [STREAMS-1:0]                  queue_port_rst;
   logic [STREAMS-1:0][1:0]             queue_live;
+  logic [STREAMS-1:0][1:0]             queue_flush;
   logic [STREAMS-1:0]                  queue_window_open;
   logic [STREAMS-1:0]                  queue_window_parity;
   logic [BANKS-1:0]                    update_valid;
@@ -544,30 +551,65 @@ module bassoon_tcb
       queue_rst[stream] = column_rst[(stream / 2) % COLUMNS];
       queue_port_rst[stream] = column_port_rst[(stream / 2) % COLUMNS];
       queue_live[stream] = column_live[(stream / 2) % COLUMNS];
+      queue_flush[stream] = column_flush[(stream / 2) % COLUMNS];
       queue_window_open[stream] = column_window_open[(stream / 2) % COLUMNS];
       queue_window_parity[stream] = column_window_parity[(stream / 2) % COLUMNS];
     end
   end
 
+  // Bank group clock, for the update registers, the bank pipelines and their RAMs. The
+  // gate sits at the clock's entry and sees the edge early, so its enable comes straight
+  // from a register. A grant is registered, so the queues' busy registers, the grants and
+  // the group's own state tell a cycle ahead whether the group will move. The register
+  // holds the enable inverted, because the kit's flops have an inverting output only and
+  // nothing may stand between it and the gate.
+  logic                 bank_root_enable_inverted;
+  logic                 bank_root_enable;
+  logic                 bank_clk;
+  logic [STREAMS-1:0]   queue_busy;
+  logic [BANKS-1:0]     grant_any;
+  logic [BANKS-1:0]     bank_busy;
+  logic [BANKS-1:0]     bank_dirty_ahead;
+
+  always_ff @(posedge clk) begin
+    bank_root_enable_inverted <= !(rst_west || queue_busy != '0 || grant_any != '0 || bank_busy != '0
+                                   || (readout_ahead && bank_dirty_ahead != '0));
+  end
+
+  assign bank_root_enable = !bank_root_enable_inverted;
+
+  clock_gate u_bank_root_gate (
+    .clk        (clk),
+    .enable     (bank_root_enable),
+    .test_enable(scan_en),
+    .gated_clk  (bank_clk)
+  );
+
   cell_xbar u_cell_xbar (
     .clk                (clk),
+    .bank_clk           (bank_clk),
+    .bank_enable        (bank_root_enable),
     .scan_en            (scan_en),
     .queue_rst          (queue_rst),
     .queue_port_rst     (queue_port_rst),
     .queue_live         (queue_live),
+    .queue_flush        (queue_flush),
     .queue_window_open  (queue_window_open),
     .queue_window_parity(queue_window_parity),
     .cell_valid         (cell_valid),
     .cell_parity        (cell_bx_parity),
     .cell_data          (cell_data),
     .bank_rst           (bank_rst),
+    .rst_ahead          (rst_west),
     .window_parity      (bank_window_parity),
     .update_valid       (update_valid),
     .update_ram         (update_ram),
     .update_row         (update_row),
     .update_energy      (update_energy),
     .drop_count         (drop_count),
-    .drop_active        (drop_active)
+    .drop_active        (drop_active),
+    .queue_busy         (queue_busy),
+    .grant_any          (grant_any)
   );
 
   // Accumulator banks, phi column b in bank b
@@ -577,6 +619,8 @@ module bassoon_tcb
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     hist_bank u_hist_bank (
       .clk          (clk),
+      .bank_clk     (bank_clk),
+      .bank_enable  (bank_root_enable),
       .rst          (bank_rst[bank]),
       .scan_en      (scan_en),
       .update_valid (update_valid[bank]),
@@ -588,22 +632,27 @@ module bassoon_tcb
       .readout_row  (bank_readout_row[bank]),
       .readout_show (bank_readout_show[bank]),
       .readout_word (bank_word[bank]),
-      .readout_load (bank_load[bank])
+      .readout_load (bank_load[bank]),
+      .busy         (bank_busy[bank]),
+      .dirty_ahead  (bank_dirty_ahead[bank])
     );
   end
 
   // Histogram output
   hist_out u_hist_out (
-    .clk       (clk),
-    .rst       (column_rst[COLUMNS-1]),
-    .scan_en   (scan_en),
-    .bank_word (bank_word),
-    .bank_load (bank_load),
-    .show      (column_readout_show[COLUMNS-1]),
-    .number    (hist_number),
-    .hist_data (hist_data),
-    .hist_bx   (hist_bx),
-    .hist_valid(hist_valid)
+    .clk        (clk),
+    .rst        (column_rst[COLUMNS-1]),
+    .rst_ahead  (rst_west),
+    .scan_en    (scan_en),
+    .bank_word  (bank_word),
+    .bank_load  (bank_load),
+    .dirty_ahead(bank_dirty_ahead),
+    .show       (column_readout_show[COLUMNS-1]),
+    .show_ahead (show_ahead),
+    .number     (hist_number),
+    .hist_data  (hist_data),
+    .hist_bx    (hist_bx),
+    .hist_valid (hist_valid)
   );
 
 endmodule
