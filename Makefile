@@ -706,7 +706,7 @@ signoff:
 	  tail -1 $(SIGNOFF_DIR)/$$level.log; \
 	  tail -1 $(SIGNOFF_DIR)/$$level.log | grep -q '^SIGNOFF PASS ' || failed="$$failed $$level"; \
 	done; \
-	for check in scan-shift-tcb_port scan-shift-bassoon_tcb reset-x own-checks; do \
+	for check in scan-shift-tcb_port scan-shift-bassoon_tcb scan-shift-reset reset-x test-lane-rx own-checks; do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 \
 	    && echo "$$check: PASS" || { echo "$$check: FAIL"; failed="$$failed $$check"; }; \
 	done; \
