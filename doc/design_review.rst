@@ -303,4 +303,130 @@ every fix. A case stays open until the run named for it has passed.
        schedule shows each clear one cycle after its read.
      - ``crossbar``'s S1 case with a single cell per bank in the following
        BX, checked per bin.
-     - open
+     - passes: ``crossbar``
+
+The specification of the change was then reviewed again, by a reviewer who
+had only the requirements and the changed specification. Cases J1 to J11 are
+its findings. Where the built RTL already behaved as the fix asks, the fix is
+to the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 23 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - J1
+     - The configuration root gate is said to open from a word offered on the
+       ring. A word offered in cycle t is known only in t, so an input that
+       took it at the end of t would find the gate closed and lose the header,
+       and the hub would wait for a response forever.
+     - serious
+     - None in the RTL: ``cfg_in_ready`` is a register that rises only in the
+       cycle after ``cfg_in_valid``, so no word moves in its first offered
+       cycle and the enable loaded from it opens the gate in time. The
+       specification now says so.
+     - ``config``, ``resets`` (packets after quiet ring cycles), and
+       port_regs' assertion that no gate below the root is enabled while it
+       is closed.
+     - passes: ``config``, ``resets``
+   * - J2
+     - If ``rst`` left the readout's ``dirty`` flags clear, the two clearing
+       readouts after ``rst`` would skip every RAM and the power-up contents
+       would reach ``hist_data``.
+     - serious
+     - None in the RTL: ``rst`` sets both flags, a set wins over a clear, and
+       the flag clears at the read of row 27. The specification's bank section
+       states the rule.
+     - ``make reset-x`` (and its fault with the flags left clear),
+       ``make scan-shift-reset``, ``resets``.
+     - passes: ``make reset-x``, ``resets``
+   * - J3
+     - A pipe root enable taken only from the load window of the next cycle
+       would keep the pipe shut when word 1's cells are handed over, and
+       cells would be lost or late.
+     - moderate
+     - None in the RTL: the enable also holds for a load in this cycle and for
+       any valid flag in the pipe. The specification's table names these
+       terms.
+     - ``workload`` and ``idle_data`` (a data BX after idle BXs), and
+       cell_convert's assertion on its root gate.
+     - passes: ``workload``
+   * - J4
+     - Gates enabled only by traffic would leave ``cfg_hub``'s state and the
+       ``DROPS`` counters untouched by ``rst`` in idle.
+     - moderate
+     - None in the RTL: every enable of the top includes the registered
+       ``rst`` (and the hub's handshake gate ``rst`` at the pin). The
+       specification's unit sections say so.
+     - ``resets`` (``rst`` inside a packet, then an access in the first ready
+       cycle, and ``DROPS`` read after ``rst``).
+     - passes: ``resets``
+   * - J5
+     - The unpacker's word registers are enabled in R+1 of the first data BX
+       after idle, while the root enable loaded in R saw only the idle header,
+       so an assertion on leaf and root enables would fire with nothing
+       wrong.
+     - moderate
+     - None in the RTL: the root enable also holds for ``bx_release`` and for
+       any header at the buffer head with cells, so the root gate is open in
+       R+1.
+     - frame_unpack's assertion, in the unit's runs with assertions on, and
+       ``idle_data``.
+     - passes: RTL runs with assertions
+   * - J6
+     - The idle table left out registers that change every BX in idle: the
+       top's column registers that carry ``rst``, ``bx_release`` and
+       ``bx_tag``, the top's BX parity, and the deskew's schedule and timeout
+       counter.
+     - moderate
+     - Added to the idle table. They stay clocked.
+     - The idle power report's list of registers clocked in idle, by unit.
+     - closed
+   * - J7
+     - The 15% share table had no figures, so nothing showed or checked the
+       limit.
+     - moderate
+     - The shares are set from the measured breakdown and checked by
+       ``make idle-power-LEVEL``.
+     - ``make idle-power-bassoon_tcb``, ``make idle-power-tcb_port``.
+     - open: idle above 15% (signoff/pending)
+   * - J8
+     - The skew that the lanes tolerate is ``EB_DEPTH`` - 5 words, one short
+       of the requirements' depth less four: at 24 entries, lanes 20 words
+       apart overflow the earliest lane's buffer.
+     - moderate
+     - None yet. The read side sees a write two or three core cycles after
+       it, which costs the word. This stands as a listed deviation from the
+       requirements (README).
+     - ``skew`` (lanes up to ``EB_DEPTH`` - 5 words apart).
+     - open: deviation listed
+   * - J9
+     - The specification said a counter shows its event one cycle after it,
+       while the enable and the count take one cycle each.
+     - minor
+     - Text: the count shows from the second cycle after the event. The RTL
+       is unchanged from the frozen design.
+     - ``config`` counter reads, with the model's ranges.
+     - closed
+   * - J10
+     - The root gates' enable budget was worked for a gate position near the
+       top's root that none of the gates has, and the Test section's rule on
+       gate enables contradicted it.
+     - minor
+     - The budget is now derived at the clock mux, where the layout places
+       every root gate, and the Test section states the two-gate rule.
+     - ``make clock-trees-LEVEL``: each root gate's distance from its mux and
+       its enable's slack.
+     - closed
+   * - J11
+     - The ``rx_clk`` tree's load was given as about 600 registers, which
+       holds at 16 entries. At 24 it is about 860.
+     - minor
+     - Text corrected.
+     - ``make clock-report-tcb_port`` (each ``rx_clk`` insertion and skew).
+     - closed
