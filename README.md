@@ -71,10 +71,9 @@ partition's timing views, so they are estimates.
 The own checks (`make own-checks`) ran on the build of 417facc, which the
 clean checkout of 95b1fbd rebuilt identically: `runs/top_closure.rst` gives
 their figures with the causes and fixes of the last misses. The crossbar run
-rests on five table orders picked from 51 that the crossbar model bins whole;
-ten of those 51 lose a cell in the design, so the design's queues and the
-model differ in timing and the choice of orders may need renewing after any
-change there (`tb/README.rst`).
+checks 51 per-lane table orders against the reference model's own crossbar,
+which runs the queues and banks cycle by cycle from the lane words at the
+ports, bin by bin and with every predicted drop (`tb/README.rst`).
 
 Documents
 ---------
