@@ -209,3 +209,224 @@ runs passed on all seven runs at the commit that the README names.
        (count 3,563 to 0, tag 11 to 0). The setup of every run uses
        ``BX_LOAD``.
      - passes: ``config``
+
+Review of the idle-power change
+-------------------------------
+
+The first full pass measured idle at 38.7% of full load for the block and
+44.4% for a partition, against the specification's 15%, so the RTL was changed
+after its freeze to fix what may be clocked in idle ('Clock gates and the idle
+budget' in the specification). That change was reviewed in the same way before
+it was built. Cases I1 to I5 are its faults, and the specification carries
+every fix. A case stays open until the run named for it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 23 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - I1
+     - A lane enabled while its link sends idle frames writes only the header
+       entry, so the entries of words 1 to 7 keep their power-up contents. The
+       read side tests bit 32 of every word and sees an unknown or random
+       header, so the lane never reaches Run or counts a false ``MISTAG``.
+       After a relock with the headers at a new entry phase, or at depths
+       other than 24 where the headers move on each lap, old headers sit under
+       idle words in steady traffic.
+     - serious
+     - Bit 32 of an entry is written at every write, through a gate of its
+       own. Only bits 31:0 are gated by the frame kind, through a sibling gate
+       at the same level.
+     - ``make reset-x`` with idle frames from power-up. ``make test-lane-rx``
+       with idle frames after a relock at depths 12 to 24. The bench's
+       assertion that every word read in Run with bit 32 set is a header at
+       its expected place.
+     - open
+   * - I2
+     - A flag set by the first update of a BX half, as first planned, leaves a
+       half uncleared after ``rst``. With ``rst`` at R+25 of a full BX and
+       sparse BXs while the lanes relock, both first readouts find their half
+       untouched and skip the clear, and the first loaded BX adds to old sums
+       (or to X after power-up, or to contents written by a scan shift).
+     - serious
+     - The built ``dirty`` flags stay. ``rst`` sets them, so the first
+       readout of each RAM reads and clears all 28 rows without
+       ``hist_valid``, and a set wins over a clear.
+     - ``resets`` with ``rst`` at R+25 followed by a sparse BX, every bin
+       checked. ``make reset-x``. The gate-level run after a scan shift.
+     - open
+   * - I3
+     - A root gate whose enable is registered a cycle ahead cannot see a cell
+       that arrives on a stream. With the lanes idle and the queues' gate
+       closed, the first cell of a data frame arrives as ``cell_valid`` at
+       R+11 with no warning. The streams have no ready, so the cell is lost,
+       and it is not counted because the drop logic sits under the same gate.
+       A lane input register enabled by the word counter loses a header that
+       arrives out of place in the same way.
+     - serious
+     - The stream queues keep gates near their leaves, enabled by
+       ``cell_valid``, a valid slot or a pending flush, and their trunk is
+       counted as free-running. The lane input register's data bits are
+       enabled by ``lane_frame`` at the pin or by a data frame in progress.
+     - ``idle_data``, with idle and data frames in mid-traffic at every frame
+       phase. The assertion that binned plus dropped equals offered in every
+       BX.
+     - open
+   * - I4
+     - The idle budget did not add up. Full load was 53.1 mW, so 15% is
+       7.97 mW. Idle logic alone drew 2.2 mW (4.1%), more than the 3% share of
+       leakage, and had no share of its own, so meeting the shares of the
+       trees and registers still left idle at 16.1% or more. The readout's
+       saving was already taken by the ``dirty`` gating, and the gates' own
+       enable registers were missing from what runs in idle.
+     - serious
+     - The breakdown splits leakage from switching. The specification shares
+       the 15% among leakage, idle logic switching, free-running trees and
+       idle registers from that breakdown, counts no saving from the readout,
+       and lists the enable registers among what is clocked in idle.
+     - ``make idle-power-LEVEL`` by unit and group, with each share checked.
+     - open
+   * - I5
+     - A flag rule that assumes readout and update never meet fails at the
+       last clear of BX n (row 27 at R+74), which meets the first update read
+       of BX n+2 on the same RAM. If a clear and a set at one edge left the
+       flag clear, bank 5's only cell of BX n+2 would read as zero and turn up
+       in BX n+4. The planned schedule also still showed each row cleared in
+       its read cycle.
+     - moderate
+     - The flag clears at the read of row 27 (R+73), and a set wins. The
+       schedule shows each clear one cycle after its read.
+     - ``crossbar``'s S1 case with a single cell per bank in the following
+       BX, checked per bin.
+     - passes: ``crossbar``
+
+The specification of the change was then reviewed again, by a reviewer who
+had only the requirements and the changed specification. Cases J1 to J11 are
+its findings. Where the built RTL already behaved as the fix asks, the fix is
+to the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 23 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - J1
+     - The configuration root gate is said to open from a word offered on the
+       ring. A word offered in cycle t is known only in t, so an input that
+       took it at the end of t would find the gate closed and lose the header,
+       and the hub would wait for a response forever.
+     - serious
+     - None in the RTL: ``cfg_in_ready`` is a register that rises only in the
+       cycle after ``cfg_in_valid``, so no word moves in its first offered
+       cycle and the enable loaded from it opens the gate in time. The
+       specification now says so.
+     - ``config``, ``resets`` (packets after quiet ring cycles), and
+       port_regs' assertion that no gate below the root is enabled while it
+       is closed.
+     - passes: ``config``, ``resets``
+   * - J2
+     - If ``rst`` left the readout's ``dirty`` flags clear, the two clearing
+       readouts after ``rst`` would skip every RAM and the power-up contents
+       would reach ``hist_data``.
+     - serious
+     - None in the RTL: ``rst`` sets both flags, a set wins over a clear, and
+       the flag clears at the read of row 27. The specification's bank section
+       states the rule.
+     - ``make reset-x`` (and its fault with the flags left clear),
+       ``make scan-shift-reset``, ``resets``.
+     - passes: ``make reset-x``, ``resets``
+   * - J3
+     - A pipe root enable taken only from the load window of the next cycle
+       would keep the pipe shut when word 1's cells are handed over, and
+       cells would be lost or late.
+     - moderate
+     - None in the RTL: the enable also holds for a load in this cycle and for
+       any valid flag in the pipe. The specification's table names these
+       terms.
+     - ``workload`` and ``idle_data`` (a data BX after idle BXs), and
+       cell_convert's assertion on its root gate.
+     - passes: ``workload``
+   * - J4
+     - Gates enabled only by traffic would leave ``cfg_hub``'s state and the
+       ``DROPS`` counters untouched by ``rst`` in idle.
+     - moderate
+     - None in the RTL: every enable of the top includes the registered
+       ``rst`` (and the hub's handshake gate ``rst`` at the pin). The
+       specification's unit sections say so.
+     - ``resets`` (``rst`` inside a packet, then an access in the first ready
+       cycle, and ``DROPS`` read after ``rst``).
+     - passes: ``resets``
+   * - J5
+     - The unpacker's word registers are enabled in R+1 of the first data BX
+       after idle, while the root enable loaded in R saw only the idle header,
+       so an assertion on leaf and root enables would fire with nothing
+       wrong.
+     - moderate
+     - None in the RTL: the root enable also holds for ``bx_release`` and for
+       any header at the buffer head with cells, so the root gate is open in
+       R+1.
+     - frame_unpack's assertion, in the unit's runs with assertions on, and
+       ``idle_data``.
+     - passes: RTL runs with assertions
+   * - J6
+     - The idle table left out registers that change every BX in idle: the
+       top's column registers that carry ``rst``, ``bx_release`` and
+       ``bx_tag``, the top's BX parity, and the deskew's schedule and timeout
+       counter.
+     - moderate
+     - Added to the idle table. They stay clocked.
+     - The idle power report's list of registers clocked in idle, by unit.
+     - closed
+   * - J7
+     - The 15% share table had no figures, so nothing showed or checked the
+       limit.
+     - moderate
+     - The shares are set from the measured breakdown and checked by
+       ``make idle-power-LEVEL``.
+     - ``make idle-power-bassoon_tcb``, ``make idle-power-tcb_port``.
+     - open: idle above 15% (signoff/pending)
+   * - J8
+     - The skew that the lanes tolerate is ``EB_DEPTH`` - 5 words, one short
+       of the requirements' depth less four: at 24 entries, lanes 20 words
+       apart overflow the earliest lane's buffer.
+     - moderate
+     - None yet. The read side sees a write two or three core cycles after
+       it, which costs the word. This stands as a listed deviation from the
+       requirements (README).
+     - ``skew`` (lanes up to ``EB_DEPTH`` - 5 words apart).
+     - open: deviation listed
+   * - J9
+     - The specification said a counter shows its event one cycle after it,
+       while the enable and the count take one cycle each.
+     - minor
+     - Text: the count shows from the second cycle after the event. The RTL
+       is unchanged from the frozen design.
+     - ``config`` counter reads, with the model's ranges.
+     - closed
+   * - J10
+     - The root gates' enable budget was worked for a gate position near the
+       top's root that none of the gates has, and the Test section's rule on
+       gate enables contradicted it.
+     - minor
+     - The budget is now derived at the clock mux, where the layout places
+       every root gate, and the Test section states the two-gate rule.
+     - ``make clock-trees-LEVEL``: each root gate's distance from its mux and
+       its enable's slack.
+     - closed
+   * - J11
+     - The ``rx_clk`` tree's load was given as about 600 registers, which
+       holds at 16 entries. At 24 it is about 860.
+     - minor
+     - Text corrected.
+     - ``make clock-report-tcb_port`` (each ``rx_clk`` insertion and skew).
+     - closed

@@ -5,11 +5,14 @@ module cell_xbar
   import tcb_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                bank_clk,
+  input  logic                                bank_enable,
   input  logic                                scan_en,
 
   input  logic [STREAMS-1:0]                  queue_rst,
   input  logic [STREAMS-1:0]                  queue_port_rst,
   input  logic [STREAMS-1:0][1:0]             queue_live,
+  input  logic [STREAMS-1:0][1:0]             queue_flush,
   input  logic [STREAMS-1:0]                  queue_window_open,
   input  logic [STREAMS-1:0]                  queue_window_parity,
   input  logic [STREAMS-1:0]                  cell_valid,
@@ -17,6 +20,7 @@ module cell_xbar
   input  logic [STREAMS-1:0][CELL_BITS-1:0]   cell_data,
 
   input  logic [BANKS-1:0]                    bank_rst,
+  input  logic                                rst_ahead,
   input  logic [BANKS-1:0]                    window_parity,
 
   output logic [BANKS-1:0]                    update_valid,
@@ -25,7 +29,10 @@ module cell_xbar
   output logic [BANKS-1:0][ENERGY_BITS-1:0]   update_energy,
 
   output logic [BANKS-1:0][4:0]               drop_count,
-  output logic [BANKS-1:0]                    drop_active
+  output logic [BANKS-1:0]                    drop_active,
+
+  output logic [STREAMS-1:0]                  queue_busy,
+  output logic [BANKS-1:0]                    grant_any
 );
 
   localparam int CANDIDATES = SHOWN_SLOTS * STREAMS;
@@ -47,6 +54,7 @@ module cell_xbar
       .port_rst          (queue_port_rst[stream]),
       .scan_en           (scan_en),
       .live              (queue_live[stream]),
+      .flush_ready       (queue_flush[stream]),
       .window_open       (queue_window_open[stream]),
       .window_parity     (queue_window_parity[stream]),
       .cell_valid        (cell_valid[stream]),
@@ -58,24 +66,33 @@ module cell_xbar
       .shown_moved       (shown_moved[SHOWN_SLOTS*stream+:SHOWN_SLOTS]),
       .shown_cell        (shown_cell[SHOWN_SLOTS*stream+:SHOWN_SLOTS]),
       .drop              (drop[stream]),
-      .drop_bank         (drop_bank[stream])
+      .drop_bank         (drop_bank[stream]),
+      .busy              (queue_busy[stream])
     );
   end
 
   // Bank arbiters
+  logic queues_busy;
+
+  assign queues_busy = queue_busy != '0;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_arbiter
     bank_arbiter #(
       .BANK(bank)
     ) u_arbiter (
       .clk           (clk),
+      .bank_clk      (bank_clk),
+      .bank_enable   (bank_enable),
       .rst           (bank_rst[bank]),
       .scan_en       (scan_en),
       .window_parity (window_parity[bank]),
+      .queues_busy   (queues_busy),
       .shown_eligible(shown_eligible),
       .shown_bank    (shown_bank),
       .shown_moved   (shown_moved),
       .shown_cell    (shown_cell),
       .grant         (grant[bank]),
+      .grant_any     (grant_any[bank]),
       .update_valid  (update_valid[bank]),
       .update_ram    (update_ram[bank]),
       .update_row    (update_row[bank]),
@@ -92,19 +109,39 @@ module cell_xbar
   end
 
   // Drop events pass a relay register on their way across the band, then are summed per
-  // bank and cycle, at most one from every queue
+  // bank and cycle, at most one from every queue. The path is clocked only while a drop
+  // is on it. Its enable register is set a cycle ahead by a drop leaving a queue or the
+  // relay, or by rst of the next cycle (rst_ahead, one register before the column copies).
+  logic                             drop_busy;
+  logic                             drop_enable;
+  logic                             drop_clk;
   logic [STREAMS-1:0]               drop_relay;
   logic [STREAMS-1:0][PHI_BITS-1:0] drop_bank_relay;
 
   always_ff @(posedge clk) begin
+    drop_busy <= drop != '0 || drop_relay != '0 || rst_ahead;
+  end
+
+  assign drop_enable = drop != '0 || drop_busy;
+
+  clock_gate u_drop_gate (
+    .clk        (clk),
+    .enable     (drop_enable),
+    .test_enable(scan_en),
+    .gated_clk  (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
       if (queue_rst[stream]) begin
         drop_relay[stream] <= 1'b0;
       end else begin
         drop_relay[stream] <= drop[stream];
       end
+      if (drop[stream]) begin
+        drop_bank_relay[stream] <= drop_bank[stream];
+      end
     end
-    drop_bank_relay <= drop_bank;
   end
 
   logic [BANKS-1:0][4:0] drop_sum;
@@ -118,18 +155,18 @@ module cell_xbar
     end
   end
 
-  always_ff @(posedge clk) begin
+  // drop_count is read only with drop_active, so it keeps its last sum between drops
+  always_ff @(posedge drop_clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (bank_rst[bank]) begin
         drop_active[bank] <= 1'b0;
       end else begin
         drop_active[bank] <= drop_sum[bank] != '0;
       end
+      if (drop_sum[bank] != '0) begin
+        drop_count[bank] <= drop_sum[bank];
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    drop_count <= drop_sum;
   end
 
   // No position is granted by two banks in one cycle
@@ -160,5 +197,9 @@ module cell_xbar
       disable iff (!reset_seen || queue_rst[candidate / SHOWN_SLOTS])
       $onehot0(granted_by[candidate]));
   end
+
+  // The drop gate is closed only where no register of the path would change
+  drop_path_held : assert property (@(posedge clk) disable iff (!reset_seen)
+    !drop_enable |-> drop_relay == '0 && drop_active == '0 && queue_rst == '0 && bank_rst == '0);
 
 endmodule
