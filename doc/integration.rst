@@ -11,7 +11,10 @@ behind them in the specification.
 These notes give what the chip needs to place, connect and time the block.
 Figures name the run that measured them. The hand-off build is the routed
 build of 6e6701d, whose layout files are unchanged since 417facc, and its
-runs are those of the record "Hand-off views and their checks".
+runs are those of the record "Hand-off views and their checks". The
+idle-power change has since altered the RTL of both levels, so the layout
+figures here describe the build before it, and the views must be made again
+once the layouts are rebuilt.
 
 Outline and pins
 ----------------
@@ -208,9 +211,12 @@ pressure, so the formatter must take every row. The first two readouts after
 ``rst`` and the BXs held by an offset change give no valid rows, and
 ``hist_bx`` is unknown until the first valid row.
 
-In idle every lane sends idle frames. The clocks, the lane write sides and the
-readout keep running, so the block still sends a histogram of zeros with
-``hist_valid`` for every BX.
+In idle every lane sends idle frames, and after the first two readouts the
+block sends a valid histogram of zeros for every BX. The clock gates then
+hold everything still but the lanes' framing and pointers, the deskew's
+control, ``bx_timing``, the readout's valid flags and BX tag, the queues'
+busy flags and the enables of the root gates, as the specification's
+'Clock gates and the idle budget' lists them.
 
 Scan
 ----
@@ -320,13 +326,17 @@ The block is not signed off, and these items stand open:
 
 - Idle power. The block's standard cells draw 38.7% of their full-load
   power in idle and the partitions 44.4%, against the specification's 15%
-  (power reports of the hand-off build). It stands in the sign-off's list
-  of open items.
-- The top's placement check. Sign-off's legality checker stops with an
-  internal range error on the top's database and gives no verdict, which
-  stands in the list as a tool fault. The flow's own placement check finds
-  all 143,094 placed instances legal and stands in for it
-  (``make placement-legal-bassoon_tcb``, 417facc).
+  (power reports of the hand-off build, before the idle-power change). It
+  stands in the sign-off's list of open items.
+- The layouts after the idle-power change. Both levels' RTL has changed
+  since the hand-off build, and the layouts, their sign-off and these
+  views must be made again from it.
+- The top's setup after the placement fix. Sign-off's placement check gave
+  no verdict on the top while its floorplan held a placement region, and
+  passes since fixed registers replace the region. The first build with
+  them misses setup by 17.6 ps at 8 endpoints behind ``rst``'s column
+  register, which the rebuild after the idle-power change is to close (the
+  record "Top placement check: the region was the trigger").
 - ``cfg_rsp_data[12]`` and ``[14]`` in the top's views. Their latest output
   time is 358.9 ps too late at the slow corner and 134.8 ps at the fast
   corner, because gates behind them read the net of the output port
