@@ -11,9 +11,9 @@ it, the power analysis 14 min, flat timing for the view check, the Gray
 report and the clock report 8 min, and the views themselves 1 min. The check
 files of the views were then rewritten at 4d738ae to name their largest
 errors, which took another 4 min 23 s. After main's idle-power RTL was
-merged in (4a63c2f), the target ran the power reports again, since the
-partition's power run puts its netlist inside the top's RTL, and they gave
-the same figures.
+merged in (4a63c2f), the target ran the power runs and reports again,
+since the testbench and the top's RTL around the partition's netlist had
+changed, and they gave the same figures.
 
 It wrote 34 files and their manifest into ``build/handoff``: the merged GDS
 of the top and the partition's GDS, both abstracts, 12 Liberty views (two
