@@ -100,6 +100,7 @@ foreach cell [get_cells -hierarchical -filter "is_hierarchical == false" *] {
     set is_gate($reference) [get_property $library_cell is_clock_gate]
   }
   if {$is_memory($reference)} {
+    set is_ram([get_full_name $cell]) 1
     continue
   }
   set name [get_full_name $cell]
@@ -189,6 +190,9 @@ for {set index 0} {$index < [llength $work]} {incr index} {
       continue
     }
     set name [owner $pin_name]
+    if {[info exists is_ram($name)] && $position eq "free"} {
+      lappend free_leaves([named_unit $name]) "RAM pin"
+    }
     if {![info exists reference_of($name)] || [info exists position_of($name)] || [info exists clocked_by($name)]} {
       continue
     }
@@ -198,6 +202,9 @@ for {set index 0} {$index < [llength $work]} {incr index} {
     if {[info exists is_register($name)]} {
       if {[get_property $load is_register_clock]} {
         set clocked_by($name) [list [clock_domain $clock $name] $position $load $clock]
+        if {$position eq "free"} {
+          lappend free_leaves($unit_of($name)) register
+        }
       } else {
         incr clock_as_data
       }
@@ -208,6 +215,9 @@ for {set index 0} {$index < [llength $work]} {incr index} {
     if {$is_gate($reference_of($name))} {
       set position_of($name) gate
       set below gated
+      if {$position eq "free"} {
+        lappend free_leaves($unit_of($name)) gate
+      }
     } else {
       set clock_outputs [lmap pin $outputs {expr {[llength [get_property $pin clocks]] > 0}}]
       if {[lsearch $clock_outputs 0] >= 0} {
@@ -406,7 +416,8 @@ set units [lsort -decreasing -command {apply {{a b} {
 }}} $units]
 set scope_count [llength $scopes]
 if {$scope_count > 1} {
-  write "Power is summed over the $scope_count partition scopes of the dump, and so are the register counts."
+  write "Power is summed over the $scope_count partition scopes of the dump. Cell and register counts are those"
+  write "of one partition, and the counts of clocked registers are the mean over the scopes."
   write ""
 }
 foreach run {idle workload} {
@@ -461,6 +472,18 @@ foreach domain $domains {
   }
   write [format "%-22s  %-20s  %7d" $domain "ungated registers" [expr {int([figure tree_cells "$domain,ungated registers"])}]]
 }
+foreach position $positions {
+  set row {}
+  foreach key [list tree_cells clock_split,idle clock_split,idle clock_split,workload clock_split,workload] \
+      part {"" switching leakage switching leakage} {
+    set sum 0.0
+    foreach domain $domains {
+      set sum [expr {$sum + [figure $key [string trimright "$domain,$position,$part" ,]]}]
+    }
+    lappend row [expr {$part eq "" ? int($sum) : [mw $sum]}]
+  }
+  write [format "%-22s  %-20s  %7d  %9s %9s  %9s %9s" "all clocks" [dict get $position_names $position] {*}$row]
+}
 write ""
 
 write "Clock power by unit (mW, switching only)"
@@ -475,28 +498,69 @@ foreach unit $units {
   }
   write [format "%-34s  %8s %8s %8s %8s   %8s %8s %8s %8s" $unit {*}$row]
 }
+set row {}
+foreach run {idle workload} {
+  foreach position $positions {
+    set sum 0.0
+    foreach unit $units {
+      set sum [expr {$sum + [figure unit_clock,$run "$unit,$position"]}]
+    }
+    lappend row [mw $sum]
+  }
+}
+write [format "%-34s  %8s %8s %8s %8s   %8s %8s %8s %8s" "all units" {*}$row]
+write ""
+
+write "Leaves of the free-running trees by unit: gates, registers and RAM clock pins"
+write [format "%-34s  %9s %9s %9s" unit gates registers "RAM pins"]
+set leaf_total {gate 0 register 0 "RAM pin" 0}
+foreach unit [lsort $units] {
+  set row [list $unit]
+  foreach kind {gate register "RAM pin"} {
+    set count 0
+    if {[info exists free_leaves($unit)]} {
+      set count [llength [lsearch -all -exact $free_leaves($unit) $kind]]
+    }
+    lappend row $count
+    dict incr leaf_total $kind $count
+  }
+  write [format "%-34s  %9d %9d %9d" {*}$row]
+}
+write [format "%-34s  %9d %9d %9d" "all units" {*}[dict values $leaf_total]]
 write ""
 
 # Registers that take clock edges
 foreach name [array names is_register] {
   if {[info exists unit_of($name)]} {
-    add register_count $unit_of($name) $scope_count
+    add register_count $unit_of($name) 1
   }
 }
 foreach name [array names clocked_by] {
   if {[lindex $clocked_by($name) 1] eq "free"} {
-    add ungated_count $unit_of($name) $scope_count
+    add ungated_count $unit_of($name) 1
   }
+}
+proc mean_count {variable key} {
+  return [format %g [expr {[figure $variable $key] / $::scope_count}]]
 }
 write "Registers that take clock edges in each run's window (every edge: at 99% of the clock's full rate or more)"
 write [format "%-34s  %9s %9s  %9s %9s  %9s %9s" unit registers ungated "idle" "idle all" "workload" "work all"]
+set register_rows {}
 foreach unit [lsort $units] {
-  write [format "%-34s  %9d %9d  %9d %9d  %9d %9d" $unit [expr {int([figure register_count $unit])}] \
-    [expr {int([figure ungated_count $unit])}] \
-    [expr {int([figure unit_registers,idle "$unit,clocked"])}] [expr {int([figure unit_registers,idle "$unit,every edge"])}] \
-    [expr {int([figure unit_registers,workload "$unit,clocked"])}] \
-    [expr {int([figure unit_registers,workload "$unit,every edge"])}]]
+  set row [list $unit [expr {int([figure register_count $unit])}] [expr {int([figure ungated_count $unit])}]]
+  foreach run {idle workload} {
+    foreach part {clocked "every edge"} {
+      lappend row [mean_count unit_registers,$run "$unit,$part"]
+    }
+  }
+  write [format "%-34s  %9d %9d  %9s %9s  %9s %9s" {*}$row]
+  foreach column {1 2 3 4 5 6} {
+    add register_total $column [lindex $row $column]
+  }
 }
+write [format "%-34s  %9d %9d  %9s %9s  %9s %9s" "all units" {*}[lmap column {1 2 3 4 5 6} {
+  format %g $register_total($column)
+}]]
 write ""
 if {$clock_as_data} {
   write "$clock_as_data clock pins reach a cell input that is not a clock input or a clock-tree cell; those cells count as logic."
