@@ -616,6 +616,7 @@ test-own-checks:
 	! $(MAKE) --no-print-directory idle-power-tcb_port CHECK_FAULTS=tests/cases/power_faults.tcl \
 	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/idle_power.log 2>&1
 	grep -E 'idle is 100\.0% of full load' $(TEST_OWN_DIR)/idle_power.log
+	grep -E '^share registers .* FAIL' $(TEST_OWN_DIR)/idle_power.log
 	! $(MAKE) --no-print-directory gray-report-tcb_port PORT_SPEF=tests/cases/no_such.spef \
 	  OWN_REPORTS=$(TEST_OWN_DIR) > $(TEST_OWN_DIR)/missing.log 2>&1
 	grep -E "CHECK_PORT_SPEF: tests/cases/no_such.spef can't be read" $(TEST_OWN_DIR)/missing.log

@@ -447,6 +447,42 @@ foreach run {idle workload} {
   write ""
 }
 
+# Kinds of unit, with the instances of each together
+proc kind {unit} {
+  return [regsub -all {\[[0-9]+\]|_[0-9]+$} $unit {[*]}]
+}
+foreach unit $units {
+  add kind_count [kind $unit] 1
+}
+set kinds [lsort -unique [lmap unit $units {kind $unit}]]
+foreach run {idle workload} {
+  write "Power by kind of unit, $run run (mW; instances of a kind together)"
+  write [format "%-34s  %5s  %9s %9s  %9s %9s  %9s %9s  %9s" kind count "reg leak" "reg sw" "logic lk" "logic sw" \
+    "clock lk" "clock sw" total]
+  set rows {}
+  foreach kind $kinds {
+    set row {}
+    set sum 0.0
+    foreach group {registers logic clock} {
+      foreach part {leakage switching} {
+        set value 0.0
+        foreach unit $units {
+          if {[kind $unit] eq $kind} {
+            set value [expr {$value + [figure unit_power,$run "$unit,$group,$part"]}]
+          }
+        }
+        lappend row [mw $value]
+        set sum [expr {$sum + $value}]
+      }
+    }
+    lappend rows [list $kind $kind_count($kind) {*}$row [mw $sum]]
+  }
+  foreach row [lsort -real -decreasing -index end $rows] {
+    write [format "%-34s  %5d  %9s %9s  %9s %9s  %9s %9s  %9s" {*}$row]
+  }
+  write ""
+}
+
 # Clock split by clock
 set domains [lsort -unique [concat [lmap name [array names domain_of] {set domain_of($name)}] \
   [lmap name [array names clocked_by] {lindex $clocked_by($name) 0}]]]
