@@ -516,7 +516,11 @@ foreach position $positions {
     foreach domain $domains {
       set sum [expr {$sum + [figure $key [string trimright "$domain,$position,$part" ,]]}]
     }
-    lappend row [expr {$part eq "" ? int($sum) : [mw $sum]}]
+    if {$part eq ""} {
+      lappend row [expr {int($sum)}]
+    } else {
+      lappend row [mw $sum]
+    }
   }
   write [format "%-22s  %-20s  %7d  %9s %9s  %9s %9s" "all clocks" [dict get $position_names $position] {*}$row]
 }
