@@ -12,8 +12,9 @@ made every table below, through ``make idle-power-tcb_port`` and
 ``OWN_DIR`` pointed at that build. Both levels are read at the typical
 corner (TT, 0.7 V) with their SPEFs, the RAMs left out, over the 24 loaded
 BXs of each run (599 ns). The partition alone is the partition's netlist
-inside the top's RTL, and its figures are the sum over the eight
-partition scopes of that dump.
+inside the top's RTL, and its power is the sum over the eight partition
+scopes of that dump. The partition level took 592 s and 1.2 GB, the block
+200 s and 2.9 GB, on 4 threads.
 
 Method
 ------
@@ -73,16 +74,19 @@ logic       1.902       0.360       23.396      0.633
 clock       10.233      0.041       23.599      0.081
 ==========  ==========  ==========  ==========  ==========
 
-The group totals of the timer agree with the plan's estimate (8.5, 2.2 and
+The timer's group totals agree with the plan's estimate (8.5, 2.2 and
 10.2 mW in idle against 19.1, 20.9 and 13.1 mW at full load): 8.392,
 2.262 and 10.274 mW against 18.906, 21.766 and 13.406 mW. Note that the
 timer's clock group holds only the tree cells and the gates. The power
 that clock edges cause inside the registers sits in the register group,
-and in idle it is 7.675 of the registers' 8.392 mW. Leakage is 0.424 mW
+and in idle it is 7.676 of the registers' 8.392 mW. Leakage is 0.424 mW
 in idle, 0.8% of full load at this corner.
 
 Clock split
 ~~~~~~~~~~~
+
+Switching power of the whole block, eight partitions included, in mW.
+Tree leakage (0.04 mW in all) is left out.
 
 ==================  ===================  ======  ========  ========
 Clock               Part                 Cells   Idle      Full
@@ -99,31 +103,54 @@ partition core_clk  register clock pins  28,264  1.988     4.292
 ``rx_clk`` roots    clock gates          960     0.193     0.193
 ``rx_clk`` roots    gated tree           1,792   0.379     0.379
 ``rx_clk`` roots    register clock pins  27,424  1.236     1.165
+all clocks          free-running tree    1,375   8.825     8.825
+all clocks          clock gates          3,706   0.612     1.045
+all clocks          gated tree           4,924   0.796     3.496
+all clocks          register clock pins  63,660  7.676     11.624
 ==================  ===================  ======  ========  ========
 
-Figures are switching power in mW over the whole block, eight partitions
-included, and tree leakage (0.04 mW in all) is left out. The free-running
-trees alone draw 8.825 mW in idle, 16.3% of full load, and the register
-clock pins 7.675 mW, another 14.2%. Of the top's 7,972 registers, 2,504
-hang off the free-running tree, and so do 164 of each partition's 3,533
-``core_clk`` registers and 65 of each lane's write-side registers.
+The free-running trees alone draw 16.3% of full load in idle, and the
+register clock pins another 14.2%. The leaves of the free-running trees
+are 890 gates, 5,896 registers and 64 RAM clock pins:
+
+==================  =========  =====  =========  ========
+Unit                Instances  Gates  Registers  RAM pins
+==================  =========  =====  =========  ========
+``lane_rx``         32         7      89         0
+``cell_convert``    16         10     0          0
+``lane_deskew``     8          16     36         0
+``frame_unpack``    8          13     10         0
+``port_regs``       8          2      15         0
+partition glue      8          0      7          0
+stream queue        16         8      60         0
+bank arbiter        16         1      51         0
+``hist_bank``       16         4      6          4
+``bx_timing``       1          0      310        0
+crossbar's own      1          0      176        0
+``cfg_hub``         1          17     95         0
+``hist_out``        1          33     51         0
+==================  =========  =====  =========  ========
+
+Counts are per instance. Of a lane's 89, the 65 write-side registers
+run on ``rx_clk`` and 24 read-side registers on ``core_clk``.
 
 Units
 ~~~~~
 
-Idle power of the block by unit, in mW, with the partition's units taken
-from the run of the partition alone (over all eight partitions, whose
-1.31 to 1.32 mW each in the block run agree with it):
+Idle power of the block by unit in mW, switching with leakage apart. The
+partition's units come from the run of the partition alone, summed over
+its eight instances, and its total (10.439 mW) agrees with the 10.551 mW
+of the eight partitions in the block run.
 
 ================================  =====  ======  ======  ======  ======  ======
 Unit                              Count  Regs    Logic   Clock   Leak    Total
 ================================  =====  ======  ======  ======  ======  ======
-``lane_rx``                       32     2.718   0.431   2.030   0.027   5.207
+``lane_rx``                       32     2.718   0.431   2.030   0.026   5.207
 partition glue                    8      0.084   0.530   2.869   0.025   3.507
 top glue                          1      0.000   0.132   2.764   0.166   3.063
-stream queues                     16     1.939   0.002   0.739   0.048   2.737
-``hist_bank``                     16     0.326   0.371   1.225   0.000   1.928
-bank arbiters                     16     1.244   0.000   0.023   0.064   1.335
+stream queues                     16     1.944   0.007   0.738   0.047   2.735
+``hist_bank``                     16     0.328   0.372   1.226   0.004   1.930
+bank arbiters                     16     1.241   0.000   0.028   0.063   1.332
 ``lane_deskew``                   8      0.549   0.155   0.195   0.005   0.905
 ``bx_timing``                     1      0.493   0.092   0.052   0.000   0.638
 ``frame_unpack``                  8      0.273   0.119   0.091   0.003   0.486
@@ -131,39 +158,42 @@ crossbar's own registers          1      0.267   0.000   0.013   0.015   0.296
 ``cfg_hub``                       1      0.195   0.000   0.026   0.001   0.223
 ``port_regs``                     8      0.182   0.001   0.007   0.022   0.212
 ``hist_out``                      1      0.094   0.011   0.051   0.002   0.160
-``cell_convert``                  16     0.000   0.010   0.072   0.040   0.122
+``cell_convert``                  16     0.000   0.009   0.073   0.040   0.122
 ================================  =====  ======  ======  ======  ======  ======
 
-The glue rows hold the trunks of the free-running trees. A trunk buffer
-feeds leaves of several units, so it belongs to none of them.
+The glue rows hold the trunks of the free-running trees, because a trunk
+buffer feeds leaves of several units. The partition's glue logic is
+1,089 cells per partition (701 of them synthesized logic, the rest repair
+buffers) whose loads lie in more than one unit. At full load the
+conversion pipes draw 7.621 mW, the partition's glue logic 1.012 mW and
+the top's glue logic 6.933 mW.
 
 Registers clocked in idle
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Registers of one instance of each unit, and how many of them take clock
-edges in each window:
+edges in each window. "All" counts the registers clocked on every edge.
 
-==================  =========  =======  =========  =========  =========
-Unit                Registers  Ungated  Idle, any  Idle, all  Full, any
-==================  =========  =======  =========  =========  =========
-``lane_rx``         890        89       881        89         881
-``lane_deskew``     292        36       100        36         100
-``frame_unpack``    298        10       194        10         298
-``cell_convert``    1,308      0        0          0          136
-``port_regs``       188        15       15         15         15
-partition glue      7          7        7          7          7
-stream queue        260        60       85         85         235
-bank arbiter        72         51       51         51         72
-``hist_bank``       76         6        12         6          76
-``bx_timing``       310        310      310        310        310
-crossbar's own      176        176      176        176        176
-``cfg_hub``         383        95       127        127        127
-``hist_out``        575        51       63         51         575
-==================  =========  =======  =========  =========  =========
+==================  =========  =======  =========  =========  =========  =========
+Unit                Registers  Ungated  Idle, any  Idle, all  Full, any  Full, all
+==================  =========  =======  =========  =========  =========  =========
+``lane_rx``         890        89       881        89         881        89
+``lane_deskew``     292        36       100        36         100        36
+``frame_unpack``    298        10       194        10         298        10
+``cell_convert``    1,308      0        0          0          136        0
+``port_regs``       188        15       15         15         15         15
+partition glue      7          7        7          7          7          7
+stream queue        260        60       85         85         235        60
+bank arbiter        72         51       51         51         72         51
+``hist_bank``       76         6        12         6          76         6
+``bx_timing``       310        310      310        310        310        310
+crossbar's own      176        176      176        176        176        176
+``cfg_hub``         383        95       127        127        127        127
+``hist_out``        575        51       63         51         575        51
+==================  =========  =======  =========  =========  =========  =========
 
-"Idle, all" counts registers clocked on every edge. A queue clocks 25
-registers on every edge behind gates that stay open in idle, and
-``cfg_hub`` clocks 32.
+In the whole block 33,764 of 63,660 registers take clock edges in idle,
+and 6,328 of them take every edge.
 
 What dominates idle
 -------------------
@@ -176,10 +206,10 @@ them:
 
 #. Top ``core_clk`` free-running tree, 4.36 mW, of which 2.76 mW is in
    trunks shared by units. It reaches 258 gates, 2,504 ungated registers
-   and 64 RAM clock pins: 128 queue slot gates, 960 queue and 816
-   arbiter registers, all 310 of ``bx_timing`` and 176 of the crossbar's
-   drop counters, and a buffer of its own for each RAM that drives both of
-   the RAM's clock pins.
+   and 64 RAM clock pins. Among them are 128 queue slot gates, 960 queue and 816
+   arbiter registers, all 310 of ``bx_timing`` and the crossbar's 176
+   drop counters and relays, and a buffer of its own for each RAM that
+   drives both of the RAM's clock pins.
 #. Partition ``core_clk`` free-running trees, 3.29 mW. Each partition's
    54 tree cells reach 55 gates and 164 ungated registers: 24 read-side
    registers of each lane (read pointer and its Gray copy, the write
@@ -188,29 +218,75 @@ them:
    tables' 256 entry gates sit below the four table gates and cost the
    trunk nothing.
 #. Lane registers, 2.72 mW over 32 lanes, 2.32 mW of it in clock pins.
-   The input register, frame check, lock state and write pointer (65
-   registers) take every ``rx_clk`` edge, and each edge also clocks the
-   33 flops of one buffer entry, because every idle word is written.
-#. Lane clock trees, 2.03 mW: the ``rx_clk`` trees (1.18 mW), their
-   group and entry gates, and the gated trees to the entries, which run
-   as in the workload.
+   The input register (33 bits), the frame and lock state, the write
+   pointer with its Gray copy and the write side's synchronizers (65
+   registers) take every ``rx_clk`` edge. Each edge also clocks the 33
+   flops of one buffer entry, because every idle word is written.
+#. Lane clock trees, 2.03 mW, mostly the ``rx_clk`` trees, their group
+   and entry gates, and the gated trees to the entries, which run as in
+   the workload.
 #. Stream queue registers, 1.94 mW. Each queue clocks 60 ungated
-   registers and 25 behind gates that stay open on every edge in idle.
-#. Bank arbiters, 1.24 mW, from 51 ungated registers each.
-#. Bank clocks, 1.23 mW, mostly the free-running leaf buffers that carry
-   the clock to the RAMs and the 6 ungated registers of each bank.
+   registers on every edge, and the 25 bits of its lowest free slot,
+   whose gate is open whenever the slot is free so that a cell arriving
+   without warning is caught.
+#. Bank arbiters, 1.24 mW. The 32 one-hot grant bits, the 16-bit round
+   robin mask and three flags of each bank are ungated.
+#. Bank clocks, 1.23 mW, mostly the free-running RAM clock buffers and the
+   tree to the 6 ungated registers of each bank.
 #. Deskew registers, 0.55 mW, the same as at full load. 36 of its
-   registers take every edge, and the 64 of its per-lane counters are
+   registers take every edge, and its 64 per-lane counter bits are
    clocked whenever a frame passes, idle or not.
+
+``cfg_hub`` also clocks its 32-bit request register on every edge, since
+its gate is enabled by ``cfg_req_ready``, which is high while no packet
+waits.
 
 The plan expected the miss to come from idle words written on both sides
 of the buffer and from the free-running tree. The breakdown agrees on the
-second and puts it first: the free-running trees and the ungated
-registers at the top (queues, arbiters, ``bx_timing``, the crossbar's
-counters) outweigh the lanes. The lane write side, trees, gates and
-registers together, is about 4.7 mW of the block's idle. The ``rx_clk``
-trees and their gates are 1.37 mW by themselves, 2.5% of the block's full
-load and 5.7% of a partition's, and no gate is planned on them.
+second and puts it first. The free-running trees and the ungated registers
+at the top (queues, arbiters, ``bx_timing`` and the crossbar's counters)
+outweigh the lanes. The clock and register power of the lane write sides
+is about 3.4 mW of the block's idle. The ``rx_clk`` trees and
+their gates are 1.37 mW by themselves, 2.5% of the block's full load and
+5.7% of a partition's, and no gate is planned on them.
+
+Idle budget
+-----------
+
+The check now also shares the idle figure among four categories and holds
+each to a share of full load from ``scripts/idle_budget.tcl``. Clock gates
+see every edge of their clock, so they count with the free-running trees.
+The gated trees run only with the registers below them, so they count with
+the registers. The shares are provisional until the specification sets
+them.
+
+==========  =====  =============  =======  =============  =======
+Category    Share  Block          Verdict  Partitions     Verdict
+==========  =====  =============  =======  =============  =======
+leakage     1%     0.424 (0.8%)   PASS     0.121 (0.5%)   PASS
+logic       4%     1.902 (3.5%)   PASS     1.245 (5.3%)   FAIL
+trees       6%     9.437 (17.5%)  FAIL     4.833 (20.6%)  FAIL
+registers   4%     9.165 (17.0%)  FAIL     4.239 (18.0%)  FAIL
+==========  =====  =============  =======  =============  =======
+
+Figures are idle mW with the share of full load in parentheses. Leakage at the
+typical corner stays under 1% at both levels. Idle logic is 3.5% of the
+block's full load, and gating the data bits of idle words trims it only
+partly, so it keeps 4%. The ``rx_clk`` trees and gates, which the plan
+does not gate, take 2.5% of the block's 6% for trees, which leaves 3.5%
+(1.9 mW) for the ``core_clk`` trunks down to their root gates, against
+7.6 mW of free-running ``core_clk`` tree today. The registers get the
+remaining 4%, for the registers that the plan keeps clocked in idle.
+
+For the partition alone these shares cannot all be met as long as its
+``rx_clk`` trees and gates take 5.7% of its full load, which leaves 0.3%
+of its 6% for its ``core_clk`` trunk. The specification has to either
+give the partition shares of its own or count the partition's part in
+the block's figure only.
+
+The own checks' test now also looks for the registers share's FAIL line
+when the workload is read as idle. On this build the total fails too, so
+that run does not show a share failing the check on its own.
 
 What was not measured
 ---------------------
@@ -218,4 +294,6 @@ What was not measured
 The RAMs are outside all figures, as in the check itself. Register clock
 pin power rests on the library's clock-pin tables and is a lower bound, as
 described above. The split of a shared trunk among the units it feeds was
-not estimated, so the glue rows carry it whole.
+not estimated, so the glue rows carry it whole. The whole
+``make test-own-checks`` was not run. Only its idle power part was run, on
+this build.
