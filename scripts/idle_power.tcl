@@ -14,6 +14,9 @@ set started [clock seconds]
 set idle_limit 15.0
 set level $::env(CHECK_LEVEL)
 source [file join [file dirname [info script]] idle_budget.tcl]
+if {[lsort [dict keys $idle_budget]] ne {leakage logic registers trees}} {
+  error "the idle budget must give leakage, logic, trees and registers, not [dict keys $idle_budget]"
+}
 set share_sum [tcl::mathop::+ {*}[dict values $idle_budget]]
 if {$share_sum > $idle_limit + 1e-9} {
   error "the idle shares add up to $share_sum%, more than the limit of $idle_limit%"
@@ -238,7 +241,7 @@ for {set index 0} {$index < [llength $work]} {incr index} {
 }
 puts "clock tree: [array size position_of] cells, [array size clocked_by] register clock pins, $clock_as_data other loads"
 set register_clock_pins [lmap register [array names clocked_by] {lindex $clocked_by($register) 2}]
-set register_outputs [all_registers -output_pins]
+set register_outputs [get_pins -of_objects $registers -filter "direction == output"]
 
 # Standard cells alone: sequential, combinational and clock power, with
 # the RAMs (macro) and pads left out
@@ -380,7 +383,6 @@ proc activity_power {run vcd} {
   return $total
 }
 
-
 proc figure {variable key} {
   upvar #0 $variable table
   if {[info exists table($key)]} {
@@ -399,8 +401,6 @@ if {$workload <= 0} {
   error "the workload draws no power"
 }
 set share [expr {100.0 * $idle / $workload}]
-say [format "idle %.3f mW, workload %.3f mW: idle is %.1f%% of full load (limit %.0f%%)" \
-  [expr {$idle * 1e3}] [expr {$workload * 1e3}] $share $idle_limit]
 
 # Units by group, leakage apart
 set units [lsort -unique [lmap name [array names unit_of] {set unit_of($name)}]]
@@ -659,9 +659,6 @@ if {abs($categories_sum - $idle) > 1e-3 * $idle} {
 set shares_met 1
 say "idle share of full load by category (limit from the idle budget)"
 foreach name [dict keys $idle_budget] {
-  if {![info exists category($name)]} {
-    error "the idle budget names $name, which the script does not measure"
-  }
   set percent [expr {100.0 * $category($name) / $workload}]
   set limit [dict get $idle_budget $name]
   set verdict [expr {$percent > $limit ? "FAIL" : "PASS"}]
@@ -670,9 +667,9 @@ foreach name [dict keys $idle_budget] {
   }
   say [format "share %-10s  %8s mW  %5.2f%% of full load  share %5.2f%%  %s" $name [mw $category($name)] $percent $limit $verdict]
 }
-if {[llength [dict keys $idle_budget]] != 4} {
-  error "the idle budget must give leakage, logic, trees and registers"
-}
+
+say [format "idle %.3f mW, workload %.3f mW: idle is %.1f%% of full load (limit %.0f%%)" \
+  [expr {$idle * 1e3}] [expr {$workload * 1e3}] $share $idle_limit]
 
 close $breakdown
 puts "idle power script: [expr {[clock seconds] - $started}] s"
