@@ -424,9 +424,7 @@ foreach run {idle workload} {
   write "Power by unit and group, $run run (mW; switching is internal plus net switching)"
   write [format "%-34s  %9s %9s  %9s %9s  %9s %9s  %9s" unit "reg leak" "reg sw" "logic lk" "logic sw" \
     "clock lk" "clock sw" total]
-  foreach group_total {registers logic clock all} {
-    set column_total($group_total) 0.0
-  }
+  array unset column_total
   foreach unit $units {
     set row {}
     set sum 0.0
