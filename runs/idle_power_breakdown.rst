@@ -13,8 +13,8 @@ made every table below, through ``make idle-power-tcb_port`` and
 corner (TT, 0.7 V) with their SPEFs, the RAMs left out, over the 24 loaded
 BXs of each run (599 ns). The partition alone is the partition's netlist
 inside the top's RTL, and its power is the sum over the eight partition
-scopes of that dump. The partition level took 592 s and 1.2 GB, the block
-200 s and 2.9 GB, on 4 threads.
+scopes of that dump. On 4 threads the partition level took 10 to 12
+minutes and 1.2 GB, and the block under 4 minutes and 2.9 GB.
 
 Method
 ------
@@ -69,12 +69,12 @@ By group the block draws, in idle and at full load (mW):
 ==========  ==========  ==========  ==========  ==========
 Group       Idle sw     Idle leak   Full sw     Full leak
 ==========  ==========  ==========  ==========  ==========
-registers   8.369       0.023       27.251      0.046
-logic       1.902       0.360       23.396      0.633
-clock       10.233      0.041       23.599      0.081
+registers   8.369       0.023       18.883      0.023
+logic       1.902       0.360       21.493      0.272
+clock       10.233      0.041       13.366      0.040
 ==========  ==========  ==========  ==========  ==========
 
-The timer's group totals agree with the plan's estimate (8.5, 2.2 and
+The timer's group totals agree with the idle-power plan's figures (8.5, 2.2 and
 10.2 mW in idle against 19.1, 20.9 and 13.1 mW at full load): 8.392,
 2.262 and 10.274 mW against 18.906, 21.766 and 13.406 mW. Note that the
 timer's clock group holds only the tree cells and the gates. The power
@@ -234,21 +234,22 @@ them:
 #. Bank clocks, 1.23 mW, mostly the free-running RAM clock buffers and the
    tree to the 6 ungated registers of each bank.
 #. Deskew registers, 0.55 mW, the same as at full load. 36 of its
-   registers take every edge, and its 64 per-lane counter bits are
-   clocked whenever a frame passes, idle or not.
+   registers take every edge, and its four FRAMES counters (64 bits)
+   count every frame, idle or not.
 
 ``cfg_hub`` also clocks its 32-bit request register on every edge, since
 its gate is enabled by ``cfg_req_ready``, which is high while no packet
 waits.
 
-The plan expected the miss to come from idle words written on both sides
-of the buffer and from the free-running tree. The breakdown agrees on the
-second and puts it first. The free-running trees and the ungated registers
-at the top (queues, arbiters, ``bx_timing`` and the crossbar's counters)
-outweigh the lanes. The clock and register power of the lane write sides
-is about 3.4 mW of the block's idle. The ``rx_clk`` trees and
-their gates are 1.37 mW by themselves, 2.5% of the block's full load and
-5.7% of a partition's, and no gate is planned on them.
+The idle-power plan expected the miss to come from idle words written on
+both sides of the buffer and from the free-running tree. The breakdown
+confirms both but ranks the trees and the top's ungated registers
+(queues, arbiters, ``bx_timing`` and the crossbar's counters) first. The
+lane write sides draw about 3.4 mW of clock and register power in idle,
+and the deskew and unpacker behind the buffers another 1.4 mW. The
+``rx_clk`` trees and their gates are 1.37 mW by themselves, 2.5% of the
+block's full load and 5.7% of a partition's, and no gate is planned on
+them.
 
 Idle budget
 -----------
@@ -272,7 +273,7 @@ registers   4%     9.165 (17.0%)  FAIL     4.239 (18.0%)  FAIL
 Figures are idle mW with the share of full load in parentheses. Leakage at the
 typical corner stays under 1% at both levels. Idle logic is 3.5% of the
 block's full load, and gating the data bits of idle words trims it only
-partly, so it keeps 4%. The ``rx_clk`` trees and gates, which the plan
+partly, so it keeps 4%. The ``rx_clk`` trees and gates, which the idle-power plan
 does not gate, take 2.5% of the block's 6% for trees, which leaves 3.5%
 (1.9 mW) for the ``core_clk`` trunks down to their root gates, against
 7.6 mW of free-running ``core_clk`` tree today. The registers get the
@@ -285,8 +286,10 @@ give the partition shares of its own or count the partition's part in
 the block's figure only.
 
 The own checks' test now also looks for the registers share's FAIL line
-when the workload is read as idle. On this build the total fails too, so
-that run does not show a share failing the check on its own.
+when the workload is read as idle. On this build that run failed as it
+must, with 100.0% of full load and the registers at 52.47% against their
+4%, in 19.5 minutes on the shared machine. The total fails too, so it
+does not show a share failing the check on its own.
 
 What was not measured
 ---------------------
