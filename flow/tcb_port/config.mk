@@ -48,8 +48,10 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/wire_rc.tcl
 # Clock tree: LVT buffers, a skew bound from the make include of the tools
 # with room for routing against the 80 ps limit, and both modes loaded so
 # that the five trees are balanced as one tree of scan_clk. The post-tree
-# hook times the propagated clocks and repairs.
-export CTS_ARGS = -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+# hook times the propagated clocks and repairs. The free-running tree runs
+# in idle and is mostly chains that balance the ungated registers against
+# the gated ones, so the list starts at BUFx2, which halved its cells.
+export CTS_ARGS = -buf_list {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L $(PNR_CTS_OPTIONS)
 # Root clock gates of the RTL, moved to their clock's driver before the tree
 export ROOT_GATES = 5
