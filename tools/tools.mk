@@ -14,10 +14,10 @@ REF_CMD = $(GATESYN) ref --threads $(THREADS) --remove-port scan_out
 # Place and route: the stock flow takes this in place of openroad
 PNR_EXE = $(LAYPNR)
 
-# The tree builder spends skew on setup unless a bound is given. 50 ps
+# The tree builder spends skew on setup unless a bound is given. 60 ps
 # leaves room for routing under the partition's limit of 80 ps.
-PNR_CTS_OPTIONS_tcb_port = -max_skew 50
-# The top's own registers take the same bound, which leaves room for
+PNR_CTS_OPTIONS_tcb_port = -max_skew 60
+# The top's own registers take 50 ps, which leaves room for
 # routing under their limit of 80 ps too.
 PNR_CTS_OPTIONS_bassoon_tcb = -max_skew 50
 
