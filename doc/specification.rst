@@ -877,22 +877,29 @@ Idle budget
 
 Full load is the ``workload`` run and idle the ``idle`` run, both at the gate
 level on the routed netlists with their parasitics, at the typical corner. The
-15% is shared among the four parts below, and each share is set from the
-measured breakdown of idle and full load by unit and group, with leakage apart
-from switching. The power report checks each share. The readout's ``dirty``
-flags already kept the histogram banks still in the first measurement, so they
-are not counted as a saving.
+15% is shared among the four parts below, from the breakdown of idle and full
+load by unit and group, with leakage apart from switching, that was measured
+on the first routed build (38.7% in idle then). Leakage measured 0.8% of full
+load and idle logic 3.5%, so they get 1% and 4%. Every remaining edge is clock
+power, and the free-running trees with the gate cells, which see every edge,
+get 6%, which leaves 4% for the registers clocked in idle and the gated trees
+above them. The ``rx_clk`` trees take 2.5% of the 6% by themselves, because
+they run at every lane word and take no root gate. The power report
+(``make idle-power-LEVEL``) checks each share, for the block and for a
+partition alone. The readout's ``dirty`` flags already kept the histogram
+banks still in the first measurement, so they are not counted as a saving.
 
-=========================  =========================  ==================================================
-Part of idle power         Share of full load         What it covers
-=========================  =========================  ==================================================
-leakage                    set from the breakdown     every standard cell
-idle logic switching       set from the breakdown     logic toggled by the registers clocked in idle
-free-running trees         set from the breakdown     roots, muxes and the trees above the gates,
-                                                      including the stream queues' trunk
-idle registers             set from the breakdown     the registers of the first table, the gates'
-                                                      enable registers among them
-=========================  =========================  ==================================================
+=========================  ==================  ==================================================
+Part of idle power         Share of full load  What it covers
+=========================  ==================  ==================================================
+leakage                    1%                  every standard cell
+idle logic switching       4%                  logic toggled by the registers clocked in idle
+free-running trees         6%                  roots, muxes, the trees above the gates and the
+                                               gate cells, the stream queues' trunk included
+idle registers             4%                  the registers clocked in idle (their clock pins
+                                               and data), the gates' enable registers among
+                                               them, and the gated trees above them
+=========================  ==================  ==================================================
 
 Any group of registers that is not in the first table must be gated.
 
