@@ -326,14 +326,36 @@ module lane_rx #(
     .q  (lock_sync)
   );
 
-  always_ff @(posedge clk) begin
+  // Read pointer, clocked only on a pop or in reset
+  pointer_t read_index_next;
+  pointer_t read_gray_next;
+  logic     pointer_enable;
+  logic     pointer_clk;
+
+  always_comb begin
+    read_index_next = read_index;
+    read_gray_next = read_gray;
     if (in_reset) begin
-      read_index <= '0;
-      read_gray <= to_gray('0);
+      read_index_next = '0;
+      read_gray_next = to_gray('0);
     end else if (pop) begin
-      read_index <= next_index(read_index);
-      read_gray <= to_gray(next_index(read_index));
+      read_index_next = next_index(read_index);
+      read_gray_next = to_gray(next_index(read_index));
     end
+  end
+
+  assign pointer_enable = in_reset || pop;
+
+  clock_gate u_pointer_gate (
+    .clk        (clk),
+    .enable     (pointer_enable),
+    .test_enable(scan_en),
+    .gated_clk  (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    read_index <= read_index_next;
+    read_gray <= read_gray_next;
   end
 
   assign head_valid = !in_reset && (read_gray != write_gray_sync);
@@ -378,6 +400,12 @@ module lane_rx #(
   read_gray_step : assert property (
     @(posedge clk) disable iff (!read_checks_armed)
     !$past(in_reset) |-> $onehot0(read_gray ^ $past(read_gray))
+  );
+
+  // The read pointer's gate is open at every edge where the pointer moves
+  read_pointer_held : assert property (
+    @(posedge clk) disable iff (!read_checks_armed)
+    !pointer_enable |-> (read_index_next == read_index) && (read_gray_next == read_gray)
   );
 
   // An entry takes data bits only from a word that the input register took at
