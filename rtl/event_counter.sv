@@ -1,21 +1,27 @@
 // Wrapping 16-bit event counter, clocked only in the cycle after an event
 module event_counter (
-  input  logic        clk,
+  input  logic        event_clk,
   input  logic        root_clk,
   input  logic        scan_en,
   input  logic        rst,
   input  logic        event_in,
+  output logic        pending_held,
   output logic        count_enable,
   output logic [15:0] count
 );
 
   logic pending;
+  logic pending_next;
   logic counter_clk;
 
-  // pending sees every event, so it stays on the ungated clock, while the
-  // counter's own gate hangs from the group's root gate.
-  always_ff @(posedge clk) begin
-    pending <= event_in && !rst;
+  // pending sees every event, so its clock comes from the deskew's event
+  // gate on the ungated tree, while the counter's own gate hangs from the
+  // group's root gate.
+  assign pending_next = event_in && !rst;
+  assign pending_held = (pending_next == pending);
+
+  always_ff @(posedge event_clk) begin
+    pending <= pending_next;
   end
 
   assign count_enable = pending || rst;

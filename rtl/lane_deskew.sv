@@ -61,28 +61,49 @@ module lane_deskew (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_active <= 1'b0;
-      slot_word <= 3'd0;
-      cell_slot_a <= 1'b0;
-      cell_slot_b <= 1'b0;
-    end else begin
-      slot_active <= slot_next;
-      slot_word <= slot_word_next;
-      cell_slot_a <= slot_next && (slot_word_next <= 3'd6);
-      cell_slot_b <= slot_next && slot_word_next[0] && (slot_word_next <= 3'd5);
-    end
-  end
-
-  assign word_index = release_now ? 3'd0 : slot_word;
-
   // Lane states
   lane_state_t [3:0] state;
+  lane_state_t [3:0] state_next;
+  lane_state_t [3:0] state_d;
+  logic [3:0]        state_moves;
   logic [3:0]        missing;
   logic [3:0]        mistag;
   logic [3:0]        late;
   logic [3:0]        frame_done;
+
+  // Schedule gate of the slot registers and the lane states. A state moves
+  // only at a release, a slot, the timeout, or on entering or leaving a lane
+  // reset, and a slot register only around a slot, so the enable is made
+  // from registers and the release alone, without the buffer head.
+  logic       slot_active_d;
+  logic [2:0] slot_word_d;
+  logic       cell_slot_a_d;
+  logic       cell_slot_b_d;
+  logic       schedule_enable;
+  logic       schedule_clk;
+
+  assign slot_active_d = !rst && slot_next;
+  assign slot_word_d = rst ? 3'd0 : slot_word_next;
+  assign cell_slot_a_d = !rst && slot_next && (slot_word_next <= 3'd6);
+  assign cell_slot_b_d = !rst && slot_next && slot_word_next[0] && (slot_word_next <= 3'd5);
+
+  assign schedule_enable = rst || release_now || slot_next || slot_active || (cycle_count == 6'(RELEASE_IDLE_LIMIT)) || (|state_moves);
+
+  clock_gate u_schedule_gate (
+    .clk        (clk),
+    .enable     (schedule_enable),
+    .test_enable(scan_en),
+    .gated_clk  (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk) begin
+    slot_active <= slot_active_d;
+    slot_word <= slot_word_d;
+    cell_slot_a <= cell_slot_a_d;
+    cell_slot_b <= cell_slot_b_d;
+  end
+
+  assign word_index = release_now ? 3'd0 : slot_word;
 
   // Root gate of the lane counters. A counter counts in the cycle after its
   // event, so the events of this cycle are the enable of the next. The
@@ -96,6 +117,21 @@ module lane_deskew (
   always_ff @(posedge clk) begin
     deskew_root_enable_inverted <= !(rst_early || (|{frame_done, missing, late, mistag}));
   end
+
+  // Event gate of the counters' event flags. A flag is set by its event and
+  // cleared in the next cycle, so it moves only while an event or a flag is up.
+  logic [3:0][3:0] pending_held;
+  logic            event_enable;
+  logic            event_clk;
+
+  assign event_enable = (|{frame_done, missing, late, mistag}) || (|count_enable);
+
+  clock_gate u_event_gate (
+    .clk        (clk),
+    .enable     (event_enable),
+    .test_enable(scan_en),
+    .gated_clk  (event_clk)
+  );
 
   assign deskew_root_enable = !deskew_root_enable_inverted;
 
@@ -112,7 +148,6 @@ module lane_deskew (
     logic        tag_match;
     logic        tag_ahead;
     logic        expected_header;
-    lane_state_t state_next;
 
     assign is_header = head_word[l][32];
     assign tag_lead = head_word[l][29:26] - expected_tag;
@@ -124,7 +159,7 @@ module lane_deskew (
     assign tag_ahead = (tag_lead == 4'd1) || (tag_lead == 4'd2);
 
     always_comb begin
-      state_next = state[l];
+      state_next[l] = state[l];
       pop[l] = 1'b0;
       take[l] = 1'b0;
       missing[l] = 1'b0;
@@ -134,7 +169,7 @@ module lane_deskew (
       case (state[l])
         LANE_ALIGN: begin
           if (release_now && expected_header) begin
-            state_next = LANE_RUN;
+            state_next[l] = LANE_RUN;
             take[l] = 1'b1;
           end
           pop[l] = head_valid[l] && !(is_header && (tag_match || tag_ahead));
@@ -143,89 +178,94 @@ module lane_deskew (
           if (release_now) begin
             if (!head_valid[l]) begin
               missing[l] = 1'b1;
-              state_next = LANE_ALIGN;
+              state_next[l] = LANE_ALIGN;
             end else if (!expected_header) begin
               mistag[l] = 1'b1;
-              state_next = LANE_ALIGN;
+              state_next[l] = LANE_ALIGN;
             end else begin
               take[l] = 1'b1;
             end
           end else if (slot_active) begin
             if (!head_valid[l]) begin
               late[l] = 1'b1;
-              state_next = LANE_ALIGN;
+              state_next[l] = LANE_ALIGN;
             end else if (is_header) begin
               mistag[l] = 1'b1;
-              state_next = LANE_ALIGN;
+              state_next[l] = LANE_ALIGN;
             end else begin
               take[l] = 1'b1;
               frame_done[l] = (slot_word == 3'(WORDS_PER_FRAME - 1));
             end
           end else if (cycle_count == 6'(RELEASE_IDLE_LIMIT)) begin
-            state_next = LANE_ALIGN;
+            state_next[l] = LANE_ALIGN;
           end
         end
         default: begin
-          state_next = LANE_ALIGN;
+          state_next[l] = LANE_ALIGN;
         end
       endcase
       if (take[l]) begin
         pop[l] = 1'b1;
       end
       if (lane_in_reset[l]) begin
-        state_next = LANE_RESET;
+        state_next[l] = LANE_RESET;
         pop[l] = 1'b0;
         take[l] = 1'b0;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        state[l] <= LANE_RESET;
-      end else begin
-        state[l] <= state_next;
-      end
+    assign state_d[l] = rst ? LANE_RESET : state_next[l];
+
+    // Only Reset and Align are left without a release or a slot
+    assign state_moves[l] = lane_in_reset[l] ? (state[l] != LANE_RESET) : (state[l] != LANE_ALIGN) && (state[l] != LANE_RUN);
+
+    always_ff @(posedge schedule_clk) begin
+      state[l] <= state_d[l];
     end
 
     assign in_run[l] = (state[l] == LANE_RUN);
 
     // Counters: FRAMES, MISSING, LATE, MISTAG
     event_counter u_frames (
-      .clk         (clk),
+      .event_clk   (event_clk),
       .root_clk    (counter_root_clk),
       .scan_en     (scan_en),
       .rst         (rst),
       .event_in    (frame_done[l]),
+      .pending_held(pending_held[l][0]),
       .count_enable(count_enable[l][0]),
       .count       (counters[l][0])
     );
 
     event_counter u_missing (
-      .clk         (clk),
+      .event_clk   (event_clk),
       .root_clk    (counter_root_clk),
       .scan_en     (scan_en),
       .rst         (rst),
       .event_in    (missing[l]),
+      .pending_held(pending_held[l][1]),
       .count_enable(count_enable[l][1]),
       .count       (counters[l][1])
     );
 
     event_counter u_late (
-      .clk         (clk),
+      .event_clk   (event_clk),
       .root_clk    (counter_root_clk),
       .scan_en     (scan_en),
       .rst         (rst),
       .event_in    (late[l]),
+      .pending_held(pending_held[l][2]),
       .count_enable(count_enable[l][2]),
       .count       (counters[l][2])
     );
 
     event_counter u_mistag (
-      .clk         (clk),
+      .event_clk   (event_clk),
       .root_clk    (counter_root_clk),
       .scan_en     (scan_en),
       .rst         (rst),
       .event_in    (mistag[l]),
+      .pending_held(pending_held[l][3]),
       .count_enable(count_enable[l][3]),
       .count       (counters[l][3])
     );
@@ -249,6 +289,18 @@ module lane_deskew (
   deskew_root_open : assert property (
     @(posedge clk) disable iff (!checks_armed)
     (|count_enable) |-> deskew_root_enable
+  );
+
+  // No register behind the event or schedule gate would change while it is closed
+  event_flags_held : assert property (
+    @(posedge clk) disable iff (!checks_armed)
+    !event_enable |-> (&pending_held)
+  );
+
+  schedule_held : assert property (
+    @(posedge clk) disable iff (!checks_armed)
+    !schedule_enable |-> (state_d == state) && (slot_active_d == slot_active) && (slot_word_d == slot_word)
+      && (cell_slot_a_d == cell_slot_a) && (cell_slot_b_d == cell_slot_b)
   );
 
 endmodule
