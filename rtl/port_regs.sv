@@ -60,18 +60,13 @@ module port_regs (
   logic        in_transfer;
   logic        in_valid_next;
 
+  logic        in_valid_d;
+  logic        cfg_in_ready_d;
+
   assign in_transfer = cfg_in_valid && cfg_in_ready;
   assign in_valid_next = in_transfer || (in_valid && !in_consume);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_valid <= 1'b0;
-      cfg_in_ready <= 1'b0;
-    end else begin
-      in_valid <= in_valid_next;
-      cfg_in_ready <= cfg_in_valid && !in_valid_next && !rst_early;
-    end
-  end
+  assign in_valid_d = !rst && in_valid_next;
+  assign cfg_in_ready_d = !rst && cfg_in_valid && !in_valid_next && !rst_early;
 
   logic input_clk;
 
@@ -152,12 +147,46 @@ module port_regs (
     .gated_clk  (packet_clk)
   );
 
+  // Control gate of the ring's handshake and packet state. Each of these
+  // registers moves only while a word is offered or held, a reply or an
+  // outgoing word waits, a write strobe is up, or at rst, which the ring's
+  // idle almost never shows.
+  mode_t      mode_d;
+  logic       cfg_out_valid_d;
+  logic [1:0] reply_step_d;
+  logic [3:0] table_lane_write_d;
+  logic [3:0] gain_write_d;
+  logic       control_enable;
+  logic       control_clk;
+
+  assign control_enable = rst || cfg_in_valid || cfg_in_ready || in_valid || cfg_out_valid
+    || (mode == READ_REPLY) || (reply_step != 2'd0) || (|table_lane_write) || (|gain_write);
+
+  clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (control_enable),
+    .test_enable(scan_en),
+    .gated_clk  (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    in_valid <= in_valid_d;
+    cfg_in_ready <= cfg_in_ready_d;
+    mode <= mode_d;
+    cfg_out_valid <= cfg_out_valid_d;
+    reply_step <= reply_step_d;
+    table_lane_write <= table_lane_write_d;
+    gain_write <= gain_write_d;
+  end
+
   // Reply data: read in the first step, selected in the second
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (rst || (mode != READ_REPLY)) begin
-      reply_step <= 2'd0;
+      reply_step_d = 2'd0;
     end else if (reply_step != 2'd2) begin
-      reply_step <= reply_step + 2'd1;
+      reply_step_d = reply_step + 2'd1;
+    end else begin
+      reply_step_d = reply_step;
     end
   end
 
@@ -178,34 +207,36 @@ module port_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    mode_d = mode;
+    cfg_out_valid_d = cfg_out_valid;
     if (rst) begin
-      mode <= DISCARD;
-      cfg_out_valid <= 1'b0;
+      mode_d = DISCARD;
+      cfg_out_valid_d = 1'b0;
     end else begin
       if (cfg_out_valid && cfg_out_ready) begin
-        cfg_out_valid <= 1'b0;
+        cfg_out_valid_d = 1'b0;
       end
       if (mode == READ_REPLY) begin
         if (reply_ready && out_free) begin
-          cfg_out_valid <= 1'b1;
-          mode <= DISCARD;
+          cfg_out_valid_d = 1'b1;
+          mode_d = DISCARD;
         end
       end else if (in_consume) begin
         if (is_header) begin
           if (hop != 4'd1) begin
-            cfg_out_valid <= 1'b1;
-            mode <= FORWARD;
+            cfg_out_valid_d = 1'b1;
+            mode_d = FORWARD;
           end else if (is_write) begin
-            mode <= WRITE_BODY;
+            mode_d = WRITE_BODY;
           end else begin
-            cfg_out_valid <= 1'b1;
-            mode <= READ_REPLY;
+            cfg_out_valid_d = 1'b1;
+            mode_d = READ_REPLY;
           end
         end else if (mode == FORWARD) begin
-          cfg_out_valid <= 1'b1;
+          cfg_out_valid_d = 1'b1;
         end else begin
-          mode <= DISCARD;
+          mode_d = DISCARD;
         end
       end
     end
@@ -242,19 +273,14 @@ module port_regs (
   assign lane_of_write = 4'd1 << packet_address[7:6];
   assign index_of_write = packet_address[5:0];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      table_lane_write <= 4'd0;
-      gain_write <= 4'd0;
-    end else begin
-      table_lane_write <= 4'd0;
-      gain_write <= 4'd0;
-      if (apply_write) begin
-        if (packet_address < GAIN_BASE) begin
-          table_lane_write <= lane_of_write;
-        end else if (packet_address < LANE_CONTROL) begin
-          gain_write <= 4'd1 << packet_address[1:0];
-        end
+  always_comb begin
+    table_lane_write_d = 4'd0;
+    gain_write_d = 4'd0;
+    if (!rst && apply_write) begin
+      if (packet_address < GAIN_BASE) begin
+        table_lane_write_d = lane_of_write;
+      end else if (packet_address < LANE_CONTROL) begin
+        gain_write_d = 4'd1 << packet_address[1:0];
       end
     end
   end
@@ -337,6 +363,14 @@ module port_regs (
   config_root_open : assert property (
     @(posedge clk) disable iff (!checks_armed)
     (cfg_in_ready || packet_enable || (|table_lane_write) || (|gain_write)) |-> config_root_enable
+  );
+
+  // No control register would change while its gate is closed
+  control_held : assert property (
+    @(posedge clk) disable iff (!checks_armed)
+    !control_enable |-> (in_valid_d == in_valid) && (cfg_in_ready_d == cfg_in_ready) && (mode_d == mode)
+      && (cfg_out_valid_d == cfg_out_valid) && (reply_step_d == reply_step)
+      && (table_lane_write_d == table_lane_write) && (gain_write_d == gain_write)
   );
 
 endmodule
