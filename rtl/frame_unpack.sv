@@ -65,18 +65,36 @@ module frame_unpack (
   logic [3:0]       cell_a_enable;
   logic [3:0]       cell_b_enable;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      taken <= 4'd0;
-      taken_index <= 3'd0;
-      cell_slot_a_taken <= 1'b0;
-      cell_slot_b_taken <= 1'b0;
-    end else begin
-      taken <= take;
-      taken_index <= word_index;
-      cell_slot_a_taken <= cell_slot_a;
-      cell_slot_b_taken <= cell_slot_b;
-    end
+  // Taken-word gate. The deskew takes a word only at a release or in a slot,
+  // and word_index is nonzero in every slot, so the registers below move only
+  // while one of these or one of their own bits is up.
+  logic [3:0] taken_d;
+  logic [2:0] taken_index_d;
+  logic       cell_slot_a_taken_d;
+  logic       cell_slot_b_taken_d;
+  logic       taken_enable;
+  logic       taken_clk;
+
+  assign taken_d = rst ? 4'd0 : take;
+  assign taken_index_d = rst ? 3'd0 : word_index;
+  assign cell_slot_a_taken_d = !rst && cell_slot_a;
+  assign cell_slot_b_taken_d = !rst && cell_slot_b;
+
+  assign taken_enable = rst || release_now || cell_slot_a || cell_slot_b || (word_index != 3'd0)
+    || (|taken) || (taken_index != 3'd0) || cell_slot_a_taken || cell_slot_b_taken;
+
+  clock_gate u_taken_gate (
+    .clk        (clk),
+    .enable     (taken_enable),
+    .test_enable(scan_en),
+    .gated_clk  (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    taken <= taken_d;
+    taken_index <= taken_index_d;
+    cell_slot_a_taken <= cell_slot_a_taken_d;
+    cell_slot_b_taken <= cell_slot_b_taken_d;
   end
 
   // Root gate of the unpacker. Its registers change only at a release, at rst
@@ -220,6 +238,13 @@ module frame_unpack (
   unpack_root_open : assert property (
     @(posedge clk) disable iff (!checks_armed)
     (header_enable || (|word_enable) || (|cell_a_enable) || (|cell_b_enable)) |-> unpack_root_enable
+  );
+
+  // No taken-word register would change while its gate is closed
+  taken_held : assert property (
+    @(posedge clk) disable iff (!checks_armed)
+    !taken_enable |-> (taken_d == taken) && (taken_index_d == taken_index)
+      && (cell_slot_a_taken_d == cell_slot_a_taken) && (cell_slot_b_taken_d == cell_slot_b_taken)
   );
 
 endmodule
