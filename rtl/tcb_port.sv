@@ -69,20 +69,29 @@ module tcb_port #(
   logic [3:0] expected_tag;
   logic       bx_parity;
 
-  assign release_early = bx_release && !rst;
+  logic       bx_parity_d;
+  logic       timing_enable;
+  logic       timing_clk;
 
-  always_ff @(posedge clk) begin
+  assign release_early = bx_release && !rst;
+  assign bx_parity_d = rst_q ? 1'b0 : (bx_parity ^ release_now);
+
+  // These registers follow rst, bx_release and bx_tag, so their gate opens
+  // when a pin differs from its register, and rst_q takes both edges of rst.
+  assign timing_enable = rst || rst_q || bx_release || release_now || (bx_tag != expected_tag);
+
+  clock_gate u_timing_gate (
+    .clk        (clk),
+    .enable     (timing_enable),
+    .test_enable(scan_en),
+    .gated_clk  (timing_clk)
+  );
+
+  always_ff @(posedge timing_clk) begin
     rst_q <= rst;
     release_now <= release_early;
     expected_tag <= bx_tag;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      bx_parity <= 1'b0;
-    end else if (release_now) begin
-      bx_parity <= !bx_parity;
-    end
+    bx_parity <= bx_parity_d;
   end
 
   // Configuration
@@ -243,5 +252,26 @@ module tcb_port #(
 
   // Scan chains are stitched in the layout flow
   assign scan_out = 4'd0;
+
+  // Checks
+
+  // Armed once rst has been seen at two edges in a row, since the registers
+  // start unknown
+  logic reset_previous = 1'b0;
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_previous <= rst_q;
+    if (rst_q && reset_previous) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // No timing register would change while its gate is closed
+  timing_held : assert property (
+    @(posedge clk) disable iff (!checks_armed)
+    !timing_enable |-> (rst_q == rst) && (release_now == release_early) && (expected_tag == bx_tag)
+      && (bx_parity_d == bx_parity)
+  );
 
 endmodule
