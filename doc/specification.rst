@@ -398,10 +398,12 @@ comes at least 91 cycles after the last one, when all windows and readouts have
 ended, and uses the new offset. The lanes go back to Align during the hold and
 meet the first release after it with the right header.
 
-``bx_timing`` is clocked on every edge, in idle too. It also gives the enable
-registers of the root gates the values that its column registers will show in
-the next cycle, which are ``rst`` from its west-edge register and whether a
-readout row is read and shown.
+``bx_timing``'s counters run on every edge, in idle too, while its column
+registers and BX numbers are clocked only when they change ('Leaf gates on
+the ungated tree'). It also gives the enable registers of the root gates the
+values that its column registers will show in the next cycle, which are
+``rst`` from its west-edge register and whether a readout row is read and
+shown.
 
 Configuration
 -------------
@@ -758,22 +760,30 @@ each ``rx_clk_N``         the input register's frame flag, the lock state and wo
                           frame flag (bit 32) of the entry written at each edge,
                           and the data bits of each header word in the input
                           register and in its entry
-partition ``core_clk``    the registers that sample ``rst``, ``bx_release`` and
-                          ``bx_tag``, the BX parity, the read pointer, the write
-                          pointer's and lock synchronizers, the deskew's header
-                          compare, alignment state, schedule and timeout counter,
-                          the counters' event flags, status counters while they
-                          count, and the enable registers of every gate with the
-                          registers that feed them
-top ``core_clk``          every register of ``bx_timing`` (among them the column
-                          registers that carry ``rst``, ``bx_release``, ``bx_tag``
-                          and the flush, the BX parity, the bank schedule counters
-                          and the readout's row counter), the readout's valid
-                          flags and, during a valid readout, its BX tag, the
-                          stream queues' ``busy`` registers and the drop path's
-                          ``drop_busy``, the enable registers of the three root
-                          gates, and ``cfg_hub``'s input register and handshake
-                          flags only while a word moves
+partition ``core_clk``    on every edge, the write pointer's, lock and reset
+                          return synchronizers, the deskew's cycle counter and
+                          the five root gates' enable registers, and behind leaf
+                          gates only while they change: the registers that
+                          sample ``rst``, ``bx_release`` and ``bx_tag`` with the
+                          BX parity, the read pointer at a pop, the deskew's lane
+                          states and slot registers around a release and its
+                          slots, the counters' event flags and status counters
+                          after an event, and the unpacker's copies of the taken
+                          words and slots
+top ``core_clk``          on every edge, the registers of ``bx_timing`` other
+                          than those below (the west-edge registers, the BX count
+                          and its look-ahead, the pending releases, the BX
+                          parity, the bank schedule counters, the readout's row
+                          counter and its column registers, and the columns'
+                          enable register), and behind leaf gates only while
+                          they change: the column registers that carry ``rst``,
+                          ``bx_release``, ``bx_tag``, the flush and the readout
+                          flags, and the BX numbers of the schedule. Also the
+                          readout's valid flags and, during a valid readout, its
+                          BX tag, the stream queues' ``busy`` registers and the
+                          drop path's ``drop_busy``, the enable registers of the
+                          three root gates, and ``cfg_hub``'s input register and
+                          handshake flags only while a word moves
 ========================  =========================================================
 
 The top's units are described in their own sections.
@@ -871,6 +881,71 @@ The stream queues of the top take a cell in the cycle it arrives, with no
 warning, so they keep gates near their leaves, enabled by ``cell_valid``, a
 valid slot or a pending flush. The trunk to those gates runs in idle and is
 counted with the free-running trees.
+
+Leaf gates on the ungated tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Registers that are not under a root gate but hold still on most idle edges
+sit behind a gate of their own, hung straight from the ungated tree. Such a
+gate's enable may come through logic, because the gate sees nearly the same
+clock as its registers. It must be open at every edge where one of its
+registers would change, and each module asserts, in its checks, that the
+registers' next values equal their present values whenever the gate is
+closed. A register behind one of these gates sees exactly one gate.
+
+================================  =========================================  ==================================================
+Gate instance                     Registers                                  Enable
+================================  =========================================  ==================================================
+``u_timing_gate``                 ``rst_q``, ``release_now``,                ``rst`` or ``rst_q``, ``bx_release`` or
+(partition)                       ``expected_tag``, ``bx_parity``            ``release_now``, or ``bx_tag`` differing from
+                                                                             ``expected_tag``, all at the pins
+``g_lane[l].u_lane_rx.``          ``read_index``, ``read_gray``              ``pop`` or ``in_reset``
+``u_pointer_gate``
+``u_deskew.u_event_gate``         the 16 counters' ``pending`` flags         any counter event or any ``count_enable``
+``u_deskew.u_schedule_gate``      lane states, ``slot_active``,              ``rst``, ``release_now``, the next or present
+                                  ``slot_word``, ``cell_slot_a``,            slot, the 32-cycle timeout, or a lane that
+                                  ``cell_slot_b``                            enters or leaves its reset
+``u_unpack.u_taken_gate``         ``taken``, ``taken_index``, the two        ``rst``, ``release_now``, a slot or a nonzero
+                                  slot copies                                ``word_index``, or any of these registers set
+``u_regs.u_control_gate``         ``cfg_in_ready``, ``in_valid``, ``mode``,  ``rst``, ``cfg_in_valid``, a word held or ready,
+                                  ``cfg_out_valid``, ``reply_step``,         ``cfg_out_valid``, a reply in progress, or a
+                                  ``table_lane_write``, ``gain_write``       write strobe
+``u_bx_timing.g_column[c].``      column registers of ``rst``, the           ``column_enable``, a register at the west edge
+``u_column_gate`` (top)           partitions' ``rst``, the release, tag,     (below)
+                                  ``live``, flush, window and readout
+                                  flags, and ``hist_number`` in the last
+                                  column
+``u_bx_timing.u_number_gate``     the pending, release, window, gap and      ``rst_west``, an accepted strobe, a release, the
+(top)                             readout BX numbers, ``gap_parity``,        window's start or end, or the readout's start
+                                  ``readout_ram``, ``readout_valid``
+================================  =========================================  ==================================================
+
+A column register only copies its source, so it changes at the edge after
+its source changed. ``bx_timing`` forms every source's next value anyway, so
+``column_enable`` is loaded with whether any of them will change, and the
+column gates open exactly one cycle later, when the columns take the new
+value. ``rst`` and ``rst_west`` keep the gates open through a reset, which
+also brings the four columns back to equal values after a random start, and
+a copy of ``rst_west`` one cycle late covers the fall of ``column_port_rst``.
+The register depth from the west edge to every partition and bank does not
+change, so they all still see ``rst``, ``bx_release`` and ``bx_tag`` in the
+same cycle. ``column_readout_row`` stays on the ungated clock, because the row
+moves in 28 of every 30 cycles.
+
+Some registers stay on the ungated tree because they change on most edges in
+idle too, or because their value is needed at every edge:
+
+- the lane synchronizers, which must sample every edge;
+- the deskew's ``cycle_count``, which counts every cycle between releases
+  and times each slot and the timeout;
+- the root gates' enable registers, which sample next cycle's activity;
+- in ``bx_timing``, the strobe spacing, the schedule counters
+  (``since_release``, ``window_left``, ``gap_left``, ``readout_row``) and the
+  columns' enable register with its ``rst_west`` copy.
+
+The BX count's look-ahead (``ahead``), ``bx_count``, the offset and the two
+error counters of ``bx_timing`` also hold still on most idle edges. They are
+not gated yet, and they take about 120 of its free-running registers.
 
 Idle budget
 ^^^^^^^^^^^
