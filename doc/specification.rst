@@ -901,7 +901,8 @@ Gate instance                     Registers                                  Ena
                                                                              ``expected_tag``, all at the pins
 ``g_lane[l].u_lane_rx.``          ``read_index``, ``read_gray``              ``pop`` or ``in_reset``
 ``u_pointer_gate``
-``u_deskew.u_event_gate``         the 16 counters' ``pending`` flags         any counter event or any ``count_enable``
+``u_deskew.u_event_gate``         the 16 counters' ``pending`` flags         a release or a slot while a lane is in Run, or
+                                                                             any ``count_enable``
 ``u_deskew.u_schedule_gate``      lane states, ``slot_active``,              ``rst``, ``release_now``, the next or present
                                   ``slot_word``, ``cell_slot_a``,            slot, the 32-cycle timeout, or a lane that
                                   ``cell_slot_b``                            enters or leaves its reset

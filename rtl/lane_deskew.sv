@@ -119,12 +119,15 @@ module lane_deskew (
   end
 
   // Event gate of the counters' event flags. A flag is set by its event and
-  // cleared in the next cycle, so it moves only while an event or a flag is up.
+  // cleared in the next cycle. Events come only to a lane in Run, at a
+  // release or a slot, and the enable is made from those registers rather
+  // than from the events, which would put the buffer head's decode in front
+  // of the gate.
   logic [3:0][3:0] pending_held;
   logic            event_enable;
   logic            event_clk;
 
-  assign event_enable = (|{frame_done, missing, late, mistag}) || (|count_enable);
+  assign event_enable = ((release_now || slot_active) && (|in_run)) || (|count_enable);
 
   clock_gate u_event_gate (
     .clk        (clk),
