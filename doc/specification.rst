@@ -946,7 +946,7 @@ idle too, or because their value is needed at every edge:
 
 The BX count's look-ahead (``ahead``), ``bx_count``, the offset and the two
 error counters of ``bx_timing`` also hold still on most idle edges. They are
-not gated yet, and they take about 120 of its free-running registers.
+not gated yet, and they are about half of its free-running registers.
 
 Idle budget
 ^^^^^^^^^^^
