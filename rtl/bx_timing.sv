@@ -474,20 +474,22 @@ module bx_timing
     end
   end
 
-  // No register behind a closed column or number gate would change
+  // No register behind a closed column or number gate would change. The BX
+  // numbers have no reset and stay unknown until their first load, so the
+  // checks compare in four states.
   column_held : assert property (@(posedge clk) disable iff (!reset_seen)
-    !column_enable |-> column_rst == {COLUMNS{rst_west}} && column_port_rst == column_rst
-      && column_release == {COLUMNS{release_pulse}} && column_tag == {COLUMNS{tag}}
-      && column_live == {COLUMNS{live}} && column_flush == {COLUMNS{flush_source}}
-      && column_window_open == {COLUMNS{window_open}} && column_window_parity == {COLUMNS{window_parity}}
-      && column_readout_read == {COLUMNS{readout_read}} && column_readout_ram == {COLUMNS{readout_ram}}
-      && column_readout_show == {COLUMNS{show_source}} && hist_number == readout_number);
+    !column_enable |-> column_rst === {COLUMNS{rst_west}} && column_port_rst === column_rst
+      && column_release === {COLUMNS{release_pulse}} && column_tag === {COLUMNS{tag}}
+      && column_live === {COLUMNS{live}} && column_flush === {COLUMNS{flush_source}}
+      && column_window_open === {COLUMNS{window_open}} && column_window_parity === {COLUMNS{window_parity}}
+      && column_readout_read === {COLUMNS{readout_read}} && column_readout_ram === {COLUMNS{readout_ram}}
+      && column_readout_show === {COLUMNS{show_source}} && hist_number === readout_number);
 
   number_held : assert property (@(posedge clk) disable iff (!reset_seen)
-    !number_enable |-> pending_number_d == pending_number && release_number_d == release_number
-      && window_number_d == window_number && gap_parity_d == gap_parity && gap_number_d == gap_number
-      && readout_ram_d == readout_ram && readout_number_d == readout_number
-      && readout_valid_d == readout_valid);
+    !number_enable |-> pending_number_d === pending_number && release_number_d === release_number
+      && window_number_d === window_number && gap_parity_d === gap_parity && gap_number_d === gap_number
+      && readout_ram_d === readout_ram && readout_number_d === readout_number
+      && readout_valid_d === readout_valid);
 
   window_spacing : assert property (@(posedge clk) disable iff (!reset_seen || rst_west)
     since_release == 6'(GRANT_FIRST - 1) |-> !window_open || window_end);
