@@ -1020,8 +1020,8 @@ report_target_idle_power_tcb_port = idle-power-tcb_port
 report_target_idle_power_bassoon_tcb = idle-power-bassoon_tcb
 report_script_gray_report_bassoon_tcb = scripts/gray_report.tcl
 report_script_clock_report_bassoon_tcb = scripts/clock_report.tcl
-report_script_idle_power_tcb_port = scripts/idle_power.tcl
-report_script_idle_power_bassoon_tcb = scripts/idle_power.tcl
+report_script_idle_power_tcb_port = scripts/idle_power.tcl scripts/idle_budget.tcl
+report_script_idle_power_bassoon_tcb = scripts/idle_power.tcl scripts/idle_budget.tcl
 
 $(HANDOFF_WORK)/hash/report_%: $(PORT_ODB) $(TOP_ODB) FORCE
 	$(call stamp,$(HANDOFF_REPORT_INPUTS) $(report_script_$*))
