@@ -85,7 +85,11 @@ set entries {
 
   reports/idle_power_LEVEL/summary.txt
   "scripts/idle_power.tcl (make idle-power-LEVEL) on the testbench's idle and workload runs of the final netlists (make activity-LEVEL)"
-  "standard-cell power of LEVEL in idle and at full load, at the typical corner with the SPEFs"
+  "standard-cell power of LEVEL in idle and at full load, at the typical corner with the SPEFs, its largest idle items and its idle share by category against the budget"
+
+  reports/idle_power_LEVEL/breakdown.txt
+  "scripts/idle_power.tcl (make idle-power-LEVEL), beside its summary"
+  "idle and full-load power of LEVEL by unit and group, with leakage apart"
 
   reports/idle_power_LEVEL/*
   "scripts/idle_power.tcl (make idle-power-LEVEL), taken as written"
