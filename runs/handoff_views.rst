@@ -10,16 +10,18 @@ threads at e9ef227. The testbench's gate-level runs for power took 11 min of
 it, the power analysis 14 min, flat timing for the view check, the Gray
 report and the clock report 8 min, and the views themselves 1 min. The check
 files of the views were then rewritten at 4d738ae to name their largest
-errors, which took another 4 min 23 s. After main's idle-power RTL was
-merged in (4a63c2f), the target ran the power runs and reports again,
-since the testbench and the top's RTL around the partition's netlist had
-changed, and they gave the same figures.
+errors, which took another 4 min 23 s. After main's idle-power RTL and
+the power check's breakdown by unit were merged in (4a63c2f and cf907cd),
+the target ran the power runs and reports again, since the testbench, the
+top's RTL around the partition's netlist and the power script had changed.
+The shares came out as before, 38.7% and 44.4%, with the milliwatts a few
+microwatts apart.
 
-It wrote 34 files and their manifest into ``build/handoff``: the merged GDS
-of the top and the partition's GDS, both abstracts, 12 Liberty views (two
-levels, two modes, three corners), the netlists, one SPEF for each level,
-the four constraint files, the Gray, clock and power reports and the five
-checks. The extraction rules hold one corner, so the SPEF of each level
+It wrote 34 files and their manifest into ``build/handoff``, and 36 once
+the power check wrote its breakdown: the merged GDS of the top and the
+partition's GDS, both abstracts, 12 Liberty views (two levels, two modes,
+three corners), the netlists, one SPEF for each level, the four constraint
+files, the Gray, clock and power reports and the five checks. The extraction rules hold one corner, so the SPEF of each level
 serves every corner, and the manifest says so.
 
 Liberty against flat timing
@@ -131,8 +133,10 @@ The reports come from the own checks on the same build:
    core_clk insertion, whole block                   slow     529.0       595  PASS
    core_clk skew across a boundary (532 pins)        slow      72.5       100  PASS
    clock report: PASS at the slow corner
-   idle 10.433 mW, workload 23.499 mW: idle is 44.4% of full load (limit 15%)
-   idle 20.950 mW, workload 54.100 mW: idle is 38.7% of full load (limit 15%)
+   idle 10.439 mW, workload 23.507 mW: idle is 44.4% of full load (limit 15%)
+   idle 20.928 mW, workload 54.078 mW: idle is 38.7% of full load (limit 15%)
+   share trees          9.437 mW  17.45% of full load  share  6.00%  FAIL
+   share registers      9.165 mW  16.95% of full load  share  4.00%  FAIL
 
 ``make test-handoff-checks`` shows each check failing on its input from
 ``tests/cases``: lane 2's setup arcs set to 60 ps in the partition's view
