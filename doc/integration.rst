@@ -263,9 +263,10 @@ partition 0.13% (its whole sign-off run, 9ae907a). The chip's grid above M7
 comes on top of the block's share.
 
 The testbench's idle and workload runs on the final netlists give the
-block's standard cells 54.10 mW at full load and 20.95 mW in idle, and the
-eight partitions 23.50 mW and 10.43 mW, at the typical corner with the SPEFs
-and without the RAMs (power reports of the hand-off build). Sign-off's power
+block's standard cells 54.08 mW at full load and 20.93 mW in idle, and the
+eight partitions 23.51 mW and 10.44 mW, at the typical corner with the SPEFs
+and without the RAMs (power reports of the hand-off build, which also break
+them down by unit). Sign-off's power
 check gives 282.7 mW for the whole block at full load, with 1.5 mW for each
 RAM (``make signoff``, 95b1fbd). The two rest on different simulations of
 the workload and are not reconciled, so the chip should plan its grid for
@@ -305,8 +306,8 @@ Folder          Contents
 ``spef``        one SPEF for each level, since the extraction has one corner
 ``sdc``         the constraints of both levels for ``func`` and ``shift``, as signed off
 ``reports``     the Gray report and the clock report from flat timing, and idle and
-                full-load power from the testbench's runs, as the power check
-                writes them
+                full-load power from the testbench's runs with their breakdown by
+                unit, as the power check writes them
 ``checks``      each view against what it abstracts: Liberty against flat timing, LEF
                 against DEF, and the GDS merge
 ==============  ==========================================================================
@@ -326,8 +327,10 @@ The block is not signed off, and these items stand open:
 
 - Idle power. The block's standard cells draw 38.7% of their full-load
   power in idle and the partitions 44.4%, against the specification's 15%
-  (power reports of the hand-off build, before the idle-power change). It
-  stands in the sign-off's list of open items.
+  (power reports of the hand-off build, before the idle-power change). The
+  free-running trees and the registers clocked in idle take 17.45% and
+  16.95% of full load at the block, against shares of 6% and 4%. It stands
+  in the sign-off's list of open items.
 - The layouts after the idle-power change. Both levels' RTL has changed
   since the hand-off build, and the layouts, their sign-off and these
   views must be made again from it.
