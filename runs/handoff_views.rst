@@ -14,8 +14,8 @@ errors, which took another 4 min 23 s. After main's idle-power RTL and
 the power check's breakdown by unit were merged in (4a63c2f and cf907cd),
 the target ran the power runs and reports again, since the testbench, the
 top's RTL around the partition's netlist and the power script had changed.
-The shares came out as before, 38.7% and 44.4%, with the milliwatts a few
-microwatts apart.
+The shares came out as before, 38.7% and 44.4%, with the power at most
+22 uW apart.
 
 It wrote 34 files and their manifest into ``build/handoff``, and 36 once
 the power check wrote its breakdown: the merged GDS of the top and the
