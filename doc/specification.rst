@@ -398,12 +398,10 @@ comes at least 91 cycles after the last one, when all windows and readouts have
 ended, and uses the new offset. The lanes go back to Align during the hold and
 meet the first release after it with the right header.
 
-``bx_timing``'s counters run on every edge, in idle too, while its column
-registers and BX numbers are clocked only when they change ('Leaf gates on
-the ungated tree'). It also gives the enable registers of the root gates the
-values that its column registers will show in the next cycle, which are
-``rst`` from its west-edge register and whether a readout row is read and
-shown.
+``bx_timing`` is clocked on every edge, in idle too. It also gives the enable
+registers of the root gates the values that its column registers will show in
+the next cycle, which are ``rst`` from its west-edge register and whether a
+readout row is read and shown.
 
 Configuration
 -------------
@@ -770,16 +768,11 @@ partition ``core_clk``    on every edge, the write pointer's, lock and reset
                           slots, the counters' event flags and status counters
                           after an event, and the unpacker's copies of the taken
                           words and slots
-top ``core_clk``          on every edge, the registers of ``bx_timing`` other
-                          than those below (the west-edge registers, the BX count
-                          and its look-ahead, the pending releases, the BX
-                          parity, the bank schedule counters, the readout's row
-                          counter and its column registers, and the columns'
-                          enable register), and behind leaf gates only while
-                          they change: the column registers that carry ``rst``,
-                          ``bx_release``, ``bx_tag``, the flush and the readout
-                          flags, and the BX numbers of the schedule. Also the
-                          readout's valid flags and, during a valid readout, its
+top ``core_clk``          every register of ``bx_timing`` (among them the column
+                          registers that carry ``rst``, ``bx_release``, ``bx_tag``
+                          and the flush, the BX parity, the bank schedule counters
+                          and the readout's row counter). Also the readout's
+                          valid flags and, during a valid readout, its
                           BX tag, the stream queues' ``busy`` registers and the
                           drop path's ``drop_busy``, the enable registers of the
                           three root gates, and ``cfg_hub``'s input register and
@@ -911,27 +904,7 @@ Gate instance                     Registers                                  Ena
 ``u_regs.u_control_gate``         ``cfg_in_ready``, ``in_valid``, ``mode``,  ``rst``, ``cfg_in_valid``, a word held or ready,
                                   ``cfg_out_valid``, ``reply_step``,         ``cfg_out_valid``, a reply in progress, or a
                                   ``table_lane_write``, ``gain_write``       write strobe
-``u_bx_timing.g_column[c].``      column registers of ``rst``, the           ``column_enable``, a register at the west edge
-``u_column_gate`` (top)           partitions' ``rst``, the release, tag,     (below)
-                                  ``live``, flush, window and readout
-                                  flags, and ``hist_number`` in the last
-                                  column
-``u_bx_timing.u_number_gate``     the pending, release, window, gap and      ``rst_west``, an accepted strobe, a release, the
-(top)                             readout BX numbers, ``gap_parity``,        window's start or end, or the readout's start
-                                  ``readout_ram``, ``readout_valid``
 ================================  =========================================  ==================================================
-
-A column register only copies its source, so it changes at the edge after
-its source changed. ``bx_timing`` forms every source's next value anyway, so
-``column_enable`` is loaded with whether any of them will change, and the
-column gates open exactly one cycle later, when the columns take the new
-value. ``rst`` and ``rst_west`` keep the gates open through a reset, which
-also brings the four columns back to equal values after a random start, and
-a copy of ``rst_west`` one cycle late covers the fall of ``column_port_rst``.
-The register depth from the west edge to every partition and bank does not
-change, so they all still see ``rst``, ``bx_release`` and ``bx_tag`` in the
-same cycle. ``column_readout_row`` stays on the ungated clock, because the row
-moves in 28 of every 30 cycles.
 
 Some registers stay on the ungated tree because they change on most edges in
 idle too, or because their value is needed at every edge:
@@ -940,13 +913,12 @@ idle too, or because their value is needed at every edge:
 - the deskew's ``cycle_count``, which counts every cycle between releases
   and times each slot and the timeout;
 - the root gates' enable registers, which sample next cycle's activity;
-- in ``bx_timing``, the strobe spacing, the schedule counters
-  (``since_release``, ``window_left``, ``gap_left``, ``readout_row``) and the
-  columns' enable register with its ``rst_west`` copy.
+- every register of ``bx_timing``.
 
-The BX count's look-ahead (``ahead``), ``bx_count``, the offset and the two
-error counters of ``bx_timing`` also hold still on most idle edges. They are
-not gated yet, and they are about half of its free-running registers.
+Gating ``bx_timing``'s column registers the same way took its free-running
+registers from 320 to 171, but the gated columns reached the output stages'
+root enable 100 ps late at the top's mux, so the columns stay on the ungated
+clock.
 
 Idle budget
 ^^^^^^^^^^^

@@ -160,7 +160,6 @@ module bassoon_tcb
     .COLUMNS(COLUMNS)
   ) u_bx_timing (
     .clk                      (clk),
-    .scan_en                  (scan_en),
     .rst                      (rst),
     .bx_strobe                (bx_strobe),
     .rst_west                 (rst_west),

@@ -10,7 +10,6 @@ module bx_timing
   parameter int COLUMNS = 4
 ) (
   input  logic                             clk,
-  input  logic                             scan_en,
   input  logic                             rst,
   input  logic                             bx_strobe,
 
@@ -180,6 +179,7 @@ module bx_timing
     for (int entry = 0; entry < 2; entry++) begin
       if (accept && !hold && tail == 1'(entry)) begin
         pending_delay[entry] <= offset + 5'd1;
+        pending_number[entry] <= count_next;
       end else if (pending_delay[entry] != 5'd0) begin
         pending_delay[entry] <= pending_delay[entry] - 5'd1;
       end
@@ -224,9 +224,13 @@ module bx_timing
       release_pulse <= 1'b0;
       tag <= '0;
       parity <= 1'b0;
+      release_number <= '0;
     end else begin
       release_pulse <= fire;
       tag <= tag_next;
+      if (fire) begin
+        release_number <= pending_number[head];
+      end
       if (release_pulse) begin
         parity <= !parity;
       end
@@ -256,33 +260,11 @@ module bx_timing
   assign window_end = window_open && window_left == 5'd0;
 
   // Window of the next cycle
-  logic window_start;
   logic window_open_next;
   logic window_parity_next;
 
-  assign window_start = since_release == 6'(GRANT_FIRST - 1);
-  assign window_open_next = window_start || (window_open && !window_end);
-  assign window_parity_next = window_start ? parity : window_parity;
-
-  // Live RAMs and readout flag of the next cycle, outside rst
-  logic       readout_start;
-  logic [1:0] live_next;
-  logic       readout_read_next;
-
-  assign readout_start = gap_active && gap_left == 3'd0;
-  assign readout_read_next = readout_start || (readout_read && readout_row != 5'(ROWS - 1));
-
-  always_comb begin
-    for (int ram = 0; ram < 2; ram++) begin
-      if (release_pulse && parity != 1'(ram)) begin
-        live_next[ram] = 1'b1;
-      end else if (window_end && window_parity == 1'(ram)) begin
-        live_next[ram] = 1'b0;
-      end else begin
-        live_next[ram] = live[ram];
-      end
-    end
-  end
+  assign window_open_next = since_release == 6'(GRANT_FIRST - 1) || (window_open && !window_end);
+  assign window_parity_next = since_release == 6'(GRANT_FIRST - 1) ? parity : window_parity;
 
   always_ff @(posedge clk) begin
     if (rst_west) begin
@@ -305,7 +287,13 @@ module bx_timing
       window_parity <= window_parity_next;
 
       live_previous <= live;
-      live <= live_next;
+      for (int ram = 0; ram < 2; ram++) begin
+        if (release_pulse && parity != 1'(ram)) begin
+          live[ram] <= 1'b1;
+        end else if (window_end && window_parity == 1'(ram)) begin
+          live[ram] <= 1'b0;
+        end
+      end
 
       if (window_end) begin
         gap_active <= 1'b1;
@@ -313,147 +301,62 @@ module bx_timing
         gap_active <= 1'b0;
       end
 
-      readout_read <= readout_read_next;
-      if (readout_start && readouts_seen != 2'd2) begin
-        readouts_seen <= readouts_seen + 2'd1;
+      if (gap_active && gap_left == 3'd0) begin
+        readout_read <= 1'b1;
+        if (readouts_seen != 2'd2) begin
+          readouts_seen <= readouts_seen + 2'd1;
+        end
+      end else if (readout_row == 5'(ROWS - 1)) begin
+        readout_read <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (window_start) begin
+    if (since_release == 6'(GRANT_FIRST - 1)) begin
       window_left <= 5'(WINDOW_CYCLES - 1);
+      window_number <= release_number;
     end else if (window_open) begin
       window_left <= window_left - 5'd1;
     end
 
     if (window_end) begin
       gap_left <= 3'(READOUT_GAP - 1);
+      gap_parity <= window_parity;
+      gap_number <= window_number;
     end else if (gap_left != 3'd0) begin
       gap_left <= gap_left - 3'd1;
     end
 
-    if (readout_start) begin
+    if (gap_active && gap_left == 3'd0) begin
       readout_row <= '0;
+      readout_ram <= gap_parity;
+      readout_number <= gap_number;
+      readout_valid <= readouts_seen == 2'd2;
     end else if (readout_read) begin
       readout_row <= readout_row + 1'b1;
     end
-  end
-
-  // Number gate of the BX numbers and the readout's RAM and valid flag. Each
-  // of them is loaded once a BX, by an accepted strobe, the release or a
-  // step of the bank schedule, and holds otherwise.
-  logic [1:0][BX_BITS-1:0] pending_number_d;
-  logic [BX_BITS-1:0]      release_number_d;
-  logic [BX_BITS-1:0]      window_number_d;
-  logic                    gap_parity_d;
-  logic [BX_BITS-1:0]      gap_number_d;
-  logic                    readout_ram_d;
-  logic [BX_BITS-1:0]      readout_number_d;
-  logic                    readout_valid_d;
-  logic                    number_enable;
-  logic                    number_clk;
-
-  always_comb begin
-    for (int entry = 0; entry < 2; entry++) begin
-      pending_number_d[entry] = (accept && !hold && tail == 1'(entry)) ? count_next : pending_number[entry];
-    end
-  end
-
-  assign release_number_d = rst_west ? '0 : (fire ? pending_number[head] : release_number);
-  assign window_number_d = window_start ? release_number : window_number;
-  assign gap_parity_d = window_end ? window_parity : gap_parity;
-  assign gap_number_d = window_end ? window_number : gap_number;
-  assign readout_ram_d = readout_start ? gap_parity : readout_ram;
-  assign readout_number_d = readout_start ? gap_number : readout_number;
-  assign readout_valid_d = readout_start ? (readouts_seen == 2'd2) : readout_valid;
-
-  assign number_enable = rst_west || accept || fire || window_start || window_end || readout_start;
-
-  clock_gate u_number_gate (
-    .clk        (clk),
-    .enable     (number_enable),
-    .test_enable(scan_en),
-    .gated_clk  (number_clk)
-  );
-
-  always_ff @(posedge number_clk) begin
-    pending_number <= pending_number_d;
-    release_number <= release_number_d;
-    window_number <= window_number_d;
-    gap_parity <= gap_parity_d;
-    gap_number <= gap_number_d;
-    readout_ram <= readout_ram_d;
-    readout_number <= readout_number_d;
-    readout_valid <= readout_valid_d;
   end
 
   // Column registers. Partition p takes column p mod 4 and bank b column b / 4, and the
   // histogram output takes the east column. column_port_rst follows rst as the partitions
   // register it once more, for the queues to know which cells were sent before the reset.
   // A queue flushes the cells of a parity once that parity has been closed for a cycle.
-  //
-  // A column register changes only at the edge after its source changed, and
-  // every source's next value is known here, so one register at the west
-  // edge holds the columns' enable for the next cycle. rst and rst_west keep
-  // the gates open through a reset, which makes all columns equal again after
-  // a random start, and rst_west_delayed covers the fall of column_port_rst.
-  // The readout row moves in 28 of every 30 cycles, so it stays on the ungated
-  // clock.
-  logic       rst_west_delayed;
-  logic [1:0] flush_source;
-  logic [1:0] flush_next;
-  logic       show_source;
-  logic       show_next;
-  logic       sources_change;
-  logic       column_enable;
-
-  assign flush_source = ~live & ~live_previous;
-  assign flush_next = ~live_next & ~live;
-  assign show_source = readout_read && readout_valid;
-  assign show_next = readout_read_next && readout_valid_d;
-
-  assign sources_change = (fire != release_pulse) || (tag_next != tag) || (live_next != live)
-    || (flush_next != flush_source) || (window_open_next != window_open)
-    || (window_parity_next != window_parity) || (readout_read_next != readout_read)
-    || (readout_ram_d != readout_ram) || (show_next != show_source) || readout_start;
-
   always_ff @(posedge clk) begin
-    rst_west_delayed <= rst_west;
-    column_enable <= rst || rst_west || rst_west_delayed || sources_change;
-  end
-
-  logic [COLUMNS-1:0] column_clk;
-
-  for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-    clock_gate u_column_gate (
-      .clk        (clk),
-      .enable     (column_enable),
-      .test_enable(scan_en),
-      .gated_clk  (column_clk[column])
-    );
-
-    always_ff @(posedge column_clk[column]) begin
+    for (int column = 0; column < COLUMNS; column++) begin
       column_rst[column] <= rst_west;
       column_port_rst[column] <= column_rst[column];
       column_release[column] <= release_pulse;
       column_tag[column] <= tag;
       column_live[column] <= live;
-      column_flush[column] <= flush_source;
+      column_flush[column] <= ~live & ~live_previous;
       column_window_open[column] <= window_open;
       column_window_parity[column] <= window_parity;
       column_readout_read[column] <= readout_read;
       column_readout_ram[column] <= readout_ram;
-      column_readout_show[column] <= show_source;
-    end
-
-    always_ff @(posedge clk) begin
       column_readout_row[column] <= readout_row;
+      column_readout_show[column] <= readout_read && readout_valid;
     end
-  end
-
-  // The BX number of the readout goes east with the last column
-  always_ff @(posedge column_clk[COLUMNS-1]) begin
     hist_number <= readout_number;
   end
 
@@ -473,23 +376,6 @@ module bx_timing
       reset_seen <= 1'b1;
     end
   end
-
-  // No register behind a closed column or number gate would change. The BX
-  // numbers have no reset and stay unknown until their first load, so the
-  // checks compare in four states.
-  column_held : assert property (@(posedge clk) disable iff (!reset_seen)
-    !column_enable |-> column_rst === {COLUMNS{rst_west}} && column_port_rst === column_rst
-      && column_release === {COLUMNS{release_pulse}} && column_tag === {COLUMNS{tag}}
-      && column_live === {COLUMNS{live}} && column_flush === {COLUMNS{flush_source}}
-      && column_window_open === {COLUMNS{window_open}} && column_window_parity === {COLUMNS{window_parity}}
-      && column_readout_read === {COLUMNS{readout_read}} && column_readout_ram === {COLUMNS{readout_ram}}
-      && column_readout_show === {COLUMNS{show_source}} && hist_number === readout_number);
-
-  number_held : assert property (@(posedge clk) disable iff (!reset_seen)
-    !number_enable |-> pending_number_d === pending_number && release_number_d === release_number
-      && window_number_d === window_number && gap_parity_d === gap_parity && gap_number_d === gap_number
-      && readout_ram_d === readout_ram && readout_number_d === readout_number
-      && readout_valid_d === readout_valid);
 
   window_spacing : assert property (@(posedge clk) disable iff (!reset_seen || rst_west)
     since_release == 6'(GRANT_FIRST - 1) |-> !window_open || window_end);
