@@ -48,6 +48,9 @@ proc output_slack {inst} {
 }
 
 proc swap_flavor {inst from to} {
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
   set name [regsub "_ASAP7_75t_${from}\$" [[$inst getMaster] getName] "_ASAP7_75t_${to}"]
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
@@ -117,7 +120,7 @@ for {set round 1} {$round <= 4} {incr round} {
 # swaps take every wire off the cells they touch, so the cells on each
 # path under the margin are swapped here, its slowest flavor first.
 proc speed_up {margin} {
-  set swapped 0
+  set swapped {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $margin] {
     foreach pin [[$path_end path] pins] {
@@ -133,19 +136,60 @@ proc speed_up {margin} {
       if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
         continue
       }
-      if {[swap_flavor $inst R SL] || [swap_flavor $inst L SL]} {
-        incr swapped
+      foreach from {R L} {
+        if {[swap_flavor $inst $from SL]} {
+          lappend swapped [list $inst $from]
+          break
+        }
       }
     }
   }
-  return $swapped
+
+  # A faster cell can break hold on another path through it, in either
+  # mode, so a swap that leaves any of its pins under the hold margin goes
+  # back
+  set short {}
+  foreach mode {shift func} {
+    set_mode $mode
+    foreach item $swapped {
+      set hold [hold_slack [lindex $item 0]]
+      if {$hold ne "" && $hold < $::env(HOLD_SLACK_MARGIN)} {
+        lappend short $item
+      }
+    }
+  }
+  set undone 0
+  foreach item [lsort -unique $short] {
+    lassign $item inst from
+    if {[swap_flavor $inst SL $from]} {
+      incr undone
+    }
+  }
+  return [list [llength $swapped] $undone]
+}
+
+proc hold_slack {inst} {
+  set slack ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+    if {$value eq "" || $value eq "INF"} {
+      continue
+    }
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  return $slack
 }
 
 for {set round 1} {$round <= 3 && [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {incr round} {
-  set count [speed_up $::env(ECO_SETUP_MARGIN)]
-  puts [format "ECO: %d cells to SLVT on the paths under %s ps, setup %.1f ps" \
-    $count $::env(ECO_SETUP_MARGIN) [sta::worst_slack -max]]
-  if {$count == 0} {
+  lassign [speed_up $::env(ECO_SETUP_MARGIN)] count undone
+  puts [format "ECO: %d cells to SLVT on the paths under %s ps, %d back for hold, setup %.1f ps, hold %.1f ps" \
+    $count $::env(ECO_SETUP_MARGIN) $undone [sta::worst_slack -max] [sta::worst_slack -min]]
+  if {$count == $undone} {
     break
   }
 }
