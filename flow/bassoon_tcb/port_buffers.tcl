@@ -13,6 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer_cell BUFx4_ASAP7_75t_R
 
 set count 0
+set moved 0
 foreach port [$block getBTerms] {
   set name [$port getName]
   set net [$port getNet]
@@ -28,5 +29,22 @@ foreach port [$block getBTerms] {
     -buffer_name port_buffer_$label -net_name port_net_$label]
   set_dont_touch $buffer
   incr count
+
+  # Logic that reads an output port's own value takes it ahead of the
+  # buffer, so that the port's net carries the port alone. A cell on the
+  # port's net made the timing model time that output with the other
+  # outputs' load on it, 359 ps harsher than the layout.
+  if {[$port getIoType] eq "OUTPUT"} {
+    set port_net [$port getNet]
+    set driver [[$port_net getFirstOutput] getInst]
+    set feed [[$driver findITerm A] getNet]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $driver} {
+        $iterm disconnect
+        $iterm connect $feed
+        incr moved
+      }
+    }
+  }
 }
-puts "Port buffers: $count ports buffered"
+puts "Port buffers: $count ports buffered, $moved readers of an output port moved ahead of its buffer"
