@@ -22,7 +22,9 @@ package tcb_plan_pkg;
     TRAFFIC_SINGLE,
     TRAFFIC_PAIRS_EVEN,
     TRAFFIC_PAIRS_ODD,
-    TRAFFIC_SHUFFLED
+    TRAFFIC_SHUFFLED,
+    TRAFFIC_SPARSE,
+    TRAFFIC_FEW
   } traffic_e;
 
   // Random numbers that are the same in every simulator
@@ -202,6 +204,28 @@ package tcb_plan_pkg;
       return (9 * lane + order[j]) % 16;
     endfunction
 
+    // Banks that may take cells in a sparse period, about half of them
+    function bit bank_touched(input int bank, input int frame_period);
+      return mix(seed, bank, frame_period, 41) % 2 == 0;
+    endfunction
+
+    // One to four cells, on different columns among the lane's first four that the period
+    // touches. Each bank is among those of eight lanes, so it takes at most eight cells in a
+    // period, too few to drop one. A lane with none of them touched sends no cells.
+    function int sparse_bank(input int lane, input int j, input int frame_period);
+      int columns [$];
+      int count;
+      int start;
+      count = 1 + mix(seed, lane, frame_period, 43) % 4;
+      start = mix(seed, lane, frame_period, 47) % 4;
+      for (int k = 0; k < 4; k++) begin
+        if (bank_touched((9 * lane + (start + k) % 4) % 16, frame_period))
+          columns.push_back((9 * lane + (start + k) % 4) % 16);
+      end
+      if (j >= count || j >= columns.size()) return -1;
+      return columns[j];
+    endfunction
+
     // Bank of cell j of a lane, or -1 where the frame carries fewer cells
     function int bank_of(input traffic_e kind, input int lane, input int j, input int frame_period);
       case (kind)
@@ -224,6 +248,8 @@ package tcb_plan_pkg;
         TRAFFIC_PAIRS_EVEN: return lane / 2 % 8 * 2;
         TRAFFIC_PAIRS_ODD: return lane / 2 % 8 * 2 + 1;
         TRAFFIC_SHUFFLED: return shuffled_bank(shuffle_number[frame_period], lane, j);
+        TRAFFIC_SPARSE: return sparse_bank(lane, j, frame_period);
+        TRAFFIC_FEW: return (lane % 8 == 3 && j < 2) ? (9 * lane + j) % 16 : -1;
         default: return (9 * lane + j) % 16;
       endcase
     endfunction
@@ -254,6 +280,10 @@ package tcb_plan_pkg;
       if (kind == TRAFFIC_IDLE) begin
         foreach (words[w]) words[w] = '0;
         words[0] = {2'b01, tag, 8'h00, 4'h0, 14'h0};
+
+        // Idle headers of a sparse period carry a module sum, which MODULE_SUM must take
+        if (traffic.exists(frame_period) && traffic[frame_period] == TRAFFIC_SPARSE)
+          words[0][25:18] = 8'(next_random(state));
       end else begin
         foreach (words[w]) words[w] = next_random(state);
         count = 0;
@@ -275,6 +305,9 @@ package tcb_plan_pkg;
             exponent = next_random(state) % 16;
             mantissa = next_random(state) % 8;
           end
+
+          // No zero energies, so that a lost cell always shows in its bin
+          if (kind inside {TRAFFIC_SPARSE, TRAFFIC_FEW}) exponent = 1 + exponent % 8;
           cells[j] = {6'(index), 4'(exponent), 3'(mantissa)};
         end
         frame_kind = 2'b10;
@@ -897,9 +930,11 @@ module tcb_tb;
   // or all sixteen where cells may go to any bank
   bit full_tables = 1'b0;
   bit no_tables = 1'b0;
+  bit few_tables = 1'b0;
 
   function automatic bit entry_used(input int lane, input int index);
     if (no_tables) return 1'b0;
+    if (few_tables) return index < 16 && (index - 9 * lane % 16 + 16) % 16 < 4;
     if (full_tables) return index < 16;
     return index < 16 && (index - 9 * lane % 16 + 16) % 16 < 9;
   endfunction
@@ -1015,6 +1050,15 @@ module tcb_tb;
 
   task automatic report();
     drain();
+
+    // Every BX released since the last rst has shown its histogram, but the first two
+    foreach (model.records[i]) begin
+      bx_record record;
+      record = model.records[i];
+      if (record.valid && !record.cancelled && !record.checked && record.release_cycle + HIST_FIRST + ROWS < cycle)
+        model.fail($sformatf("BX %0d of period %0d (R = %0d) never showed its histogram", record.bx, record.period,
+                             record.release_cycle));
+    end
     $display("checked %0d histograms, %0d matched (%0d of them with cells open to an old or new table); %0d errors, %0d of them in the stimulus",
              model.checked_bx, model.matched_bx, model.open_matched_bx, model.errors, model.stimulus_errors);
     if (model.checked_bx == 0) model.fail("no histogram was checked");
@@ -1207,6 +1251,7 @@ module tcb_tb;
     wait_status(hop_of_partition(3), 12'h222, 12'h022, 12, seen);
     if (!seen) model.fail("lane 13 does not come back to Run after its soft reset");
     wait_cycle(release_cycle(q + 14) + HIST_FIRST + 28);
+    read_drops(1 << 30);
 
     // rst between a write's header and its body. Read as a header, the body would be a
     // write to lane 5's table entry 5, which the read-back below would show.
@@ -1257,6 +1302,22 @@ module tcb_tb;
     q = period_now() + 3;
     plan.set_traffic(q, q + 4, TRAFFIC_WORKLOAD);
     wait_cycle(release_cycle(q + 4) + HIST_FIRST + 28);
+
+    // rst at R+25 of a full BX, then a few cells on a few banks in the first two BXs that the
+    // relocked lanes read, one BX on each RAM. Both RAMs hold sums that rst cut short, and the
+    // first two readouts after rst, which no update has touched, must have cleared them.
+    q = period_now() + 3;
+    plan.set_traffic(q, q + 3, TRAFFIC_WORKLOAD);
+    wait_cycle(release_cycle(q + 2) + 25);
+    pulse_reset(3);
+    read_check(0, 12'h001);
+    q = period_now() + 3 + 3 * HOLD_WRITES + 1;
+    plan.set_traffic(q - 3 * HOLD_WRITES - 3, q + 4, TRAFFIC_IDLE);
+    plan.set_traffic(q, q + 1, TRAFFIC_FEW);
+    enable_lanes(-1);
+    if (first_run_period != q) model.stimulus($sformatf("the lanes run from period %0d, not %0d", first_run_period, q));
+    wait_cycle(release_cycle(q + 4) + HIST_FIRST + 28);
+    read_drops(1 << 30);
 
     // Tables and gains keep their writes through every reset
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1602,6 +1663,163 @@ module tcb_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Lanes between idle and data frames
+  // ---------------------------------------------------------------
+
+  // All 16 DROPS, which must be read by the given cycle so that the caller keeps its timing
+  task automatic read_drops(input int by_cycle);
+    for (int b = 0; b < BANKS; b++) read_check(0, 12'h010 + b);
+    drain();
+    if (cycle > by_cycle)
+      model.stimulus($sformatf("DROPS read until cycle %0d, planned to end by cycle %0d", cycle, by_cycle));
+  endtask
+
+  // Each stream idles two periods in four and then sends data, for one period from one of its
+  // lanes alone (lanes 2s and 2s + 1 in turn), then from both
+  function automatic bit switch_idle(input int lane, input int p);
+    int t;
+    t = p + lane / 2;
+    if (t % 4 < 2) return 1'b1;
+    if (t % 4 == 2) return lane % 2 != (t / 4 + lane / 2) % 2;
+    return 1'b0;
+  endfunction
+
+  function automatic void force_frames(input int lane, input int first, input int final_period, input bit idle);
+    for (int p = first; p <= final_period; p++) begin
+      if (idle) plan.lane_quiet[plan.key(lane, p, 0)] = 1'b1;
+      else plan.lane_quiet.delete(plan.key(lane, p, 0));
+    end
+  endfunction
+
+  function automatic void plan_switching(input int first, input int final_period);
+    plan.set_traffic(first, final_period, TRAFFIC_SPARSE);
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int p = first; p <= final_period; p++) force_frames(lane, p, p, switch_idle(lane, p));
+    end
+  endfunction
+
+  // Cells in a lane's frame, or -1 for an idle frame. Only for periods whose frames are built.
+  function automatic int frame_cells(input int lane, input int p);
+    logic [31:0] words [8];
+    plan.build_frame(lane, p, words);
+    if (words[0][31:30] != 2'b10) return -1;
+    return int'(words[0][17:14]);
+  endfunction
+
+  // The run must have switched every lane from idle frames to cells, given every stream its
+  // first cell right after idle frames on both lanes, and taken every bank after a BX that left
+  // it out and left it out after a BX that took it. Periods up to special_to are left out for
+  // the special lanes, whose frames are lost or open there.
+  function automatic void check_switch_coverage(input int first, input int final_period, input int special [$],
+                                                input int special_to);
+    int switched;
+    int streams;
+    int taken;
+    int left;
+    int cells [int][BANKS];
+    switched = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit seen;
+      seen = 1'b0;
+      for (int p = first + 1; p <= final_period; p++) begin
+        if ((lane inside {special}) && p <= special_to) continue;
+        if (frame_cells(lane, p - 1) < 0 && frame_cells(lane, p) > 0) seen = 1'b1;
+      end
+      if (seen) switched++;
+      else model.stimulus($sformatf("lane %0d never goes from idle frames to cells", lane));
+    end
+    streams = 0;
+    for (int stream = 0; stream < LANES / 2; stream++) begin
+      bit seen;
+      seen = 1'b0;
+      for (int p = first + 1; p <= final_period; p++) begin
+        if (frame_cells(2 * stream, p - 1) >= 0 || frame_cells(2 * stream + 1, p - 1) >= 0) continue;
+        for (int lane = 2 * stream; lane < 2 * stream + 2; lane++) begin
+          if ((lane inside {special}) && p <= special_to) continue;
+          if (frame_cells(lane, p) > 0) seen = 1'b1;
+        end
+      end
+      if (seen) streams++;
+      else model.stimulus($sformatf("stream %0d never gets a cell right after idle frames", stream));
+    end
+    foreach (model.records[i]) begin
+      if (model.records[i].period < first || model.records[i].period > final_period) continue;
+      for (int b = 0; b < BANKS; b++) cells[model.records[i].period][b] = model.records[i].offered_bank[b];
+    end
+    taken = 0;
+    left = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      bit seen_taken;
+      bit seen_left;
+      seen_taken = 1'b0;
+      seen_left = 1'b0;
+      for (int p = first + 1; p <= final_period; p++) begin
+        if (!cells.exists(p) || !cells.exists(p - 1)) continue;
+        if (cells[p - 1][b] == 0 && cells[p][b] > 0) seen_taken = 1'b1;
+        if (cells[p - 1][b] > 0 && cells[p][b] == 0) seen_left = 1'b1;
+      end
+      taken += seen_taken;
+      left += seen_left;
+      if (!seen_taken || !seen_left)
+        model.stimulus($sformatf("bank %0d is not both taken and left out in consecutive BXs", b));
+    end
+    $display("idle_data: %0d lanes switch to cells, %0d streams wake with one, banks taken %0d and left out %0d",
+             switched, streams, taken, left);
+  endfunction
+
+  task automatic run_idle_data();
+    int q;
+
+    // Switching on every lane, then rst at R+20 of a BX with cells
+    q = period_now() + 3;
+    plan_switching(q, q + 9);
+    wait_cycle(release_cycle(q + 3) + 50);
+    read_drops(release_cycle(q + 9) + 20);
+    wait_cycle(release_cycle(q + 9) + 20);
+    pulse_reset(3);
+    read_check(0, 12'h001);
+    restart_lanes();
+
+    // After an idle stretch on every lane, switching again, with one event on each of four lanes
+    q = period_now() + 3;
+    plan_switching(q, q + 19);
+
+    // Lane 21: soft reset in mid-traffic, idle frames until it has relocked
+    force_frames(21, q, q + 13, 1'b1);
+
+    // Lane 10: a word of an idle frame lost to a stopped clock, so that the data header after
+    // it comes one word early
+    force_frames(10, q + 3, q + 4, 1'b1);
+    force_frames(10, q + 5, q + 6, 1'b0);
+    plan.stop(10, q + 4, 3, q + 4, 4);
+
+    // Lane 29: an idle header without its flag, then data
+    force_frames(29, q + 5, q + 6, 1'b1);
+    force_frames(29, q + 7, q + 8, 1'b0);
+    plan.unflagged[plan.key(29, q + 6, 0)] = 1'b1;
+
+    // Lane 15: flags on words 2 and 6 of an idle frame lose the lock, data frames come while it
+    // relocks with its headers on other entries, and idle frames then run over those entries
+    force_frames(15, q + 3, q + 3, 1'b1);
+    force_frames(15, q + 4, q + 9, 1'b0);
+    force_frames(15, q + 10, q + 12, 1'b1);
+    plan.spurious_flag[plan.key(15, q + 3, 2)] = 1'b1;
+    plan.spurious_flag[plan.key(15, q + 3, 6)] = 1'b1;
+
+    // Idle frames with module sums to the end, which the lanes' MODULE_SUM must show
+    plan.set_traffic(q + 20, q + 30, TRAFFIC_SPARSE);
+    for (int lane = 0; lane < LANES; lane++) force_frames(lane, q + 20, q + 30, 1'b1);
+
+    wait_cycle(release_cycle(q + 2) + 10);
+    cfg_write(hop_of_partition(5), 12'h104, 8'h2f);
+    cfg_write(hop_of_partition(5), 12'h104, 8'h0f);
+    read_check(hop_of_partition(5), 12'h104);
+    wait_cycle(release_cycle(q + 19) + HIST_FIRST + 28 + 2);
+    check_switch_coverage(q, q + 19, '{10, 15, 21, 29}, q + 13);
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------
   // Settings by run, then the run itself
   // ---------------------------------------------------------------
 
@@ -1624,7 +1842,12 @@ module tcb_tb;
     case (test_name)
       "idle": begin
         no_tables = 1'b1;
-        foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 8 % 4;
+        foreach (lane_error_counters[l]) lane_error_counters[l] = l % 4 == l / 8 % 4;
+      end
+      "idle_data": begin
+        few_tables = 1'b1;
+        foreach (skew_words[l]) skew_words[l] = l % 8;
+        foreach (lane_error_counters[l]) lane_error_counters[l] = l inside {10, 15, 21, 29};
       end
       "conflict": begin
         unit_gains = 1'b1;
@@ -1666,6 +1889,10 @@ module tcb_tb;
         foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 4 % 4;
         plan.upper_lane[0] = 1'b1;
         plan.upper_lane[7] = 1'b1;
+
+        // The same two places in partitions 2 and 3, whose upper entries the top's mutants reach
+        plan.upper_lane[8] = 1'b1;
+        plan.upper_lane[15] = 1'b1;
       end
       "crossbar": begin
         unit_gains = 1'b1;
@@ -1703,6 +1930,7 @@ module tcb_tb;
       "partition": run_partition();
       "lanes": run_lanes();
       "crossbar": run_crossbar();
+      "idle_data": run_idle_data();
       default: begin
         model.fail($sformatf("unknown run %s", test_name));
         report();
