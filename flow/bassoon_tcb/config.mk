@@ -87,6 +87,8 @@ export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
 # The ECO's own extraction read the worst queue path 3 ps better than
 # sign-off did (+3.0 against -0.1 ps), so it keeps 12 ps in hand.
 export ECO_SETUP_MARGIN = 12
+# and undoes a faster cell that leaves a hold path under the repairs' margin
+export ECO_HOLD_MARGIN = 5
 
 # The final GDS takes in the routed partition's own
 export ADDITIONAL_GDS = $(WORK_HOME)/../../tcb_port/orfs/results/asap7/tcb_port/base/6_final.gds

@@ -153,7 +153,7 @@ proc speed_up {margin} {
     set_mode $mode
     foreach item $swapped {
       set hold [hold_slack [lindex $item 0]]
-      if {$hold ne "" && $hold < $::env(HOLD_SLACK_MARGIN)} {
+      if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
         lappend short $item
       }
     }

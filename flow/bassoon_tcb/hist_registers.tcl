@@ -116,3 +116,88 @@ if {$placed != [llength $registers]} {
 }
 puts [format "Histogram registers: %d fixed in %d rows of the east %.1f um of the band, up to %d a row" \
   $placed [llength $rows] $::env(HIST_OUTPUT_DEPTH) $per_row]
+
+# Stage registers, halfway between each bank and the east strip. A bank's
+# row word crosses up to 400 um of the band to the output registers, which
+# is more than one cycle of buffered wire, so the stage that the RTL puts
+# in between stands at the middle of that run, in the strip under the RAM
+# row, and splits the wire in two.
+proc place_near {block inst x y band_south band_north} {
+  set width [[$inst getMaster] getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $band_south || [$box yMax] > $band_north || [$box xMin] > $x || [$box xMax] < $x + $width} {
+      continue
+    }
+    lappend rows [list [expr {abs([$box yMin] - $y)}] $row]
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set spans {}
+    foreach taken $::placed_boxes {
+      lassign $taken x_min y_min x_max y_max
+      if {$y_min < [$box yMax] && $y_max > [$box yMin] && $x_max > [$box xMin] && $x_min < [$box xMax]} {
+        lappend spans [list $x_min $x_max]
+      }
+    }
+    for {set step 0} {$step < 40} {incr step} {
+      foreach sign {1 -1} {
+        set candidate [expr {$origin + (($x - $origin) / $site_width + $sign * $step) * $site_width}]
+        if {$candidate < [$box xMin] || $candidate + $width > [$box xMax]} {
+          continue
+        }
+        set clash 0
+        foreach span $spans {
+          if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} {
+            set clash 1
+            break
+          }
+        }
+        if {!$clash} {
+          $inst setOrient [$row getOrient]
+          $inst setLocation $candidate [$box yMin]
+          $inst setPlacementStatus FIRM
+          set cell [$inst getBBox]
+          lappend ::placed_boxes [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set ::placed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [[$inst getMaster] isCoreAutoPlaceable]} {
+    set cell [$inst getBBox]
+    lappend ::placed_boxes [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+  }
+}
+
+set stages 0
+foreach ram [$block getInsts] {
+  if {![[$ram getMaster] isBlock] || ![regexp {^g_bank\\?\[([0-9]+)\\?\]\.u_hist_bank\.g_ram\\?\[0\\?\]\.} [$ram getName] match bank]} {
+    continue
+  }
+  set ram_box [$ram getBBox]
+  set x [expr {([$ram_box xMin] + $strip_west) / 2}]
+  set y [expr {[$ram_box yMin] - round(4.0 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![string match "u_hist_out.g_bank?${bank}?.stage_word*" [string map {\\ {}} [$inst getName]]]} {
+      continue
+    }
+    if {![place_near $block $inst $x $y $band_south $band_north]} {
+      error "Histogram registers: no room for [$inst getName] near ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+    }
+    incr stages
+  }
+}
+if {$stages != 256} {
+  error "Histogram registers: fixed $stages stage registers, not 256"
+}
+puts "Histogram registers: $stages stage registers fixed halfway between their banks and the east strip"
