@@ -34,6 +34,12 @@ Run                               Level        Stage reached     WNS (ps)  TNS (
 ``top_closure``, partition        tcb_port     final             +16.4     0         met          21        0    3,868.5
 ``top_closure``, first            bassoon_tcb  final             -27.7     -640.5    met          n/k       0    8,970.6
 ``top_closure``, final            bassoon_tcb  final             +5.9      0         met          459       0    8,911.2
+``top_placement_verdict``         bassoon_tcb  final             -17.6     -89.1     met          n/k       0    8,832.8
+``idle_power_attempts``, 1        tcb_port     final             +26.4     0         met          n/k       0    n/k
+``idle_power_attempts``, 1        bassoon_tcb  final             -9.5      -33.1     met          n/k       0    n/k
+``idle_power_attempts``, 3        tcb_port     final             +18.0     0         met          n/k       0    3,948.5
+``idle_power_attempts``, 3, first bassoon_tcb  final             -36.4     -266.7    met          n/k       0    n/k
+``idle_power_attempts``, 3, last  bassoon_tcb  final             -8.3      -31.8     met          n/k       0    9,383.3
 ================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
 
 Area is the area of the placed standard cells, taps, end caps, fill and
@@ -56,6 +62,12 @@ figures rest on early views of the partition, and from the route on on
 the routed partition's views. All rest on the RAM's typical view, so
 they are estimates.
 
+From ``idle_power_attempts`` on, sign-off's own slack check of the same
+routed top read the worst setup path 9 to 13 ps better than this table's
+report: -0.1 ps for attempt 1 and +4.8 ps (hold +2.8 ps) for the last
+build, whose layout the clean sign-off run of bf24819 rebuilt with the same
+ECO lines.
+
 Cell counts
 -----------
 
@@ -65,10 +77,14 @@ Level        RTL           Cells   Registers  Area (um2)  Plan
 tcb_port     c0455dc       12,834  5,735      2,545.6     about 25,000
 tcb_port     673e781       14,948  7,049      3,029.9     about 25,000
 bassoon_tcb  c0455dc       40,913  7,575      8,478.4     25,000 to 28,000
+tcb_port     8716f2d       15,256  6,957      3,063.0     about 15,000
+bassoon_tcb  8716f2d       37,355  7,970      8,073.5     about 37,000
 ===========  ============  ======  =========  ==========  ================
 
 Counts are those of synthesis, before scan, repair and the clock tree. The
-top's count is its own cells with the partitions as black boxes, and lies
-over the locked ceiling of 34,000 cells. The partition's lies well under
+top's count is its own cells with the partitions as black boxes. The first
+counts lay over the first locked ceiling of 34,000 cells, and the corrected
+ceilings are 30,000 and 74,000. The last two rows are the RTL after the
+idle-power change. The partition's lies well under
 the plan, so its outline was 80.2 x 68.0 um where the plan drew 96 x 81 um,
 and 87.5 x 74.0 um with the elastic buffers at 24 entries.
