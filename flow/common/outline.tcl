@@ -33,6 +33,17 @@ set aspect $::env(CORE_ASPECT_RATIO)
 set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
 
+# Once the outline is frozen it no longer follows the cells, and the
+# utilization that the cells would give in it is reported instead
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+  lassign $::env(FROZEN_CORE) frozen_width frozen_height
+  puts [format "Outline: the cells would ask for a core of %.3f x %.3f um at %s%%; the frozen core of %.3f x %.3f um gives them %.1f%%" \
+    $core_width $core_height $::env(CORE_UTILIZATION) $frozen_width $frozen_height \
+    [expr {100.0 * $cell_area * (100.0 + $::env(CELL_GROWTH)) / 100.0 / ($frozen_width * $frozen_height)}]]
+  set core_width $frozen_width
+  set core_height $frozen_height
+}
+
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -17,6 +17,10 @@ export CORE_UTILIZATION = 58
 export CELL_GROWTH = 10
 export CORE_ASPECT_RATIO = 0.80
 export CORE_MARGIN = 1.08
+# The outline froze with the RTL at a core of 91.26 x 73.44 um (die 93.42 x
+# 75.60 um, the specification's die-area goal), and the idle-power change
+# does not move it
+export FROZEN_CORE = 91.26 73.44
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/outline.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/scan_swap.tcl
 export TAPCELL_TCL = $(DESIGN_DIR)/../common/tapcell.tcl
