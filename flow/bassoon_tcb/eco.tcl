@@ -185,13 +185,17 @@ proc hold_slack {inst} {
   return $slack
 }
 
-for {set round 1} {$round <= 3 && [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {incr round} {
+# Each round gains less than the one before; the rounds stop when the
+# worst slack gains under 0.5 ps
+set previous [sta::worst_slack -max]
+for {set round 1} {$round <= 8 && [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {incr round} {
   lassign [speed_up $::env(ECO_SETUP_MARGIN)] count undone
   puts [format "ECO: %d cells to SLVT on the paths under %s ps, %d back for hold, setup %.1f ps, hold %.1f ps" \
     $count $::env(ECO_SETUP_MARGIN) $undone [sta::worst_slack -max] [sta::worst_slack -min]]
-  if {$count == $undone} {
+  if {$count == $undone || [sta::worst_slack -max] < $previous + 0.5} {
     break
   }
+  set previous [sta::worst_slack -max]
 }
 if {![design_is_routed]} {
   error "ECO: the threshold swaps left nets unrouted"
