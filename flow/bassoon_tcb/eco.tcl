@@ -118,7 +118,9 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # Setup misses by faster thresholds alone. The repair's own threshold
 # swaps take every wire off the cells they touch, so the cells on each
-# path under the margin are swapped here, its slowest flavor first.
+# path under the margin are swapped here, its slowest flavor first. The
+# registers at the ends swap too, since the partitions' stream outputs reach
+# the queues' registers with no logic left to speed up.
 proc speed_up {margin} {
   set swapped {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
@@ -133,7 +135,7 @@ proc speed_up {margin} {
       if {$inst eq "NULL"} {
         error "ECO: no instance for $pin_name in the database"
       }
-      if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+      if {[[$inst getMaster] isBlock] || [regexp {^ICG} [[$inst getMaster] getName]]} {
         continue
       }
       foreach from {R L} {
