@@ -118,7 +118,9 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # Setup misses by faster thresholds alone. The repair's own threshold
 # swaps take every wire off the cells they touch, so the cells on each
-# path under the margin are swapped here, its slowest flavor first.
+# path under the margin are swapped here, its slowest flavor first. The
+# registers at the ends swap too, since the partitions' stream outputs reach
+# the queues' registers with no logic left to speed up.
 proc speed_up {margin} {
   set swapped {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
@@ -133,7 +135,7 @@ proc speed_up {margin} {
       if {$inst eq "NULL"} {
         error "ECO: no instance for $pin_name in the database"
       }
-      if {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+      if {[[$inst getMaster] isBlock] || [regexp {^ICG} [[$inst getMaster] getName]]} {
         continue
       }
       foreach from {R L} {
@@ -153,7 +155,7 @@ proc speed_up {margin} {
     set_mode $mode
     foreach item $swapped {
       set hold [hold_slack [lindex $item 0]]
-      if {$hold ne "" && $hold < $::env(HOLD_SLACK_MARGIN)} {
+      if {$hold ne "" && $hold < $::env(ECO_HOLD_MARGIN)} {
         lappend short $item
       }
     }
@@ -185,13 +187,17 @@ proc hold_slack {inst} {
   return $slack
 }
 
-for {set round 1} {$round <= 3 && [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {incr round} {
+# Each round gains less than the one before; the rounds stop when the
+# worst slack gains under 0.5 ps
+set previous [sta::worst_slack -max]
+for {set round 1} {$round <= 8 && [sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {incr round} {
   lassign [speed_up $::env(ECO_SETUP_MARGIN)] count undone
   puts [format "ECO: %d cells to SLVT on the paths under %s ps, %d back for hold, setup %.1f ps, hold %.1f ps" \
     $count $::env(ECO_SETUP_MARGIN) $undone [sta::worst_slack -max] [sta::worst_slack -min]]
-  if {$count == $undone} {
+  if {$count == $undone || [sta::worst_slack -max] < $previous + 0.5} {
     break
   }
+  set previous [sta::worst_slack -max]
 }
 if {![design_is_routed]} {
   error "ECO: the threshold swaps left nets unrouted"
