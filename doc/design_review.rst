@@ -246,7 +246,8 @@ every fix. A case stays open until the run named for it has passed.
        with idle frames after a relock at depths 12 to 24. The bench's
        assertion that every word read in Run with bit 32 set is a header at
        its expected place.
-     - open
+     - passes: ``make reset-x``, ``make test-lane-rx``, and the header check
+       (through ``MISTAG`` and ``FRAMES``) in every run
    * - I2
      - A flag set by the first update of a BX half, as first planned, leaves a
        half uncleared after ``rst``. With ``rst`` at R+25 of a full BX and
@@ -259,7 +260,7 @@ every fix. A case stays open until the run named for it has passed.
        ``hist_valid``, and a set wins over a clear.
      - ``resets`` with ``rst`` at R+25 followed by a sparse BX, every bin
        checked. ``make reset-x``. The gate-level run after a scan shift.
-     - open
+     - passes: ``resets``, ``make reset-x``, ``make scan-shift-reset``
    * - I3
      - A root gate whose enable is registered a cycle ahead cannot see a cell
        that arrives on a stream. With the lanes idle and the queues' gate
@@ -276,7 +277,7 @@ every fix. A case stays open until the run named for it has passed.
      - ``idle_data``, with idle and data frames in mid-traffic at every frame
        phase. The assertion that binned plus dropped equals offered in every
        BX.
-     - open
+     - passes: ``idle_data``, drop identity in every run
    * - I4
      - The idle budget did not add up. Full load was 53.1 mW, so 15% is
        7.97 mW. Idle logic alone drew 2.2 mW (4.1%), more than the 3% share of
@@ -290,7 +291,7 @@ every fix. A case stays open until the run named for it has passed.
        idle registers from that breakdown, counts no saving from the readout,
        and lists the enable registers among what is clocked in idle.
      - ``make idle-power-LEVEL`` by unit and group, with each share checked.
-     - open
+     - open: 18.2% after three attempts (signoff/pending)
    * - I5
      - A flag rule that assumes readout and update never meet fails at the
        last clear of BX n (row 27 at R+74), which meets the first update read
