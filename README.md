@@ -10,70 +10,92 @@ bits per cycle over 28 cycles. It is built as eight hardened port partitions
 (`tcb_port`) and a top (`bassoon_tcb`) with a 16x16 crossbar, 16 accumulator
 banks and 32 `fakeregfile_32x46` SRAM macros.
 
-<img src="runs/bassoon_tcb_routed.png" width="480" alt="Routed top level, build of 417facc">
+<img src="runs/bassoon_tcb_routed.png" width="480" alt="Routed top level, build of bf24819, the same layout as the release run of d540351 but for the ECO's threshold swaps">
 
 Status
 ------
 
-The design is **not signed off**. `make signoff` ran from a clean checkout
-of 95b1fbd (`runs/whole_signoff.rst`). The partition `tcb_port` gives
-SIGNOFF PASS. The top passed 26 checks there and got no verdict from the placement
-check, which stops on a design with a placement region. The region is now
-replaced by fixed registers, and the check passes
-(`runs/top_placement_verdict.rst`). The top's mutants, open in that run,
-are caught 30 of 30 by the testbench runs merged since, in sign-off's
-`--only` run of 373cda0. Idle power misses
-its target at both levels. Every miss stands in `signoff/pending` with its
-figure. The RTL is frozen at dd3bde2: no later commit changes `rtl/`, and
-the outlines below join the limits with it.
+Release 1.0 is **not signed off**. The release run is `make signoff` from a
+clean clone of d540351 made beside the working checkout, so that sign-off
+compares the locked limits, with `make handoff` beside it
+(`runs/release_signoff.rst`). Two items stay open:
+
+- Idle power. After three attempts the block's standard cells draw 18.2% of
+  their full-load power in idle (9.75 mW against 53.71 mW) and a partition
+  alone 33.7%, against the specification's 15%, down from 38.7% and 44.4%
+  (`runs/idle_power_attempts.rst`). What is left is clock edges that the
+  specification's idle table keeps: the lane clocks at every word, and the
+  free-running trees to the gates and synchronizers. The miss stands in
+  `signoff/pending`.
+- The partition's slew. In the release run sign-off's electrical check of
+  `tcb_port` finds 16 pins at up to 0.3308 ns against 0.32 ns, all on one
+  net of the `scan_en` buffer tree that synthesis built and the flow keeps
+  as it is (`flow/common/test_ports.tcl`). Every new clock gate of the
+  idle-power change added a load to that tree. Making every kept cell with
+  more than 12 loads stronger made it worse (0.4364 ns), so that was not
+  kept. Every other check of the partition passes in that run.
+
+The top's part of the release run, its own checks and the hand-off views
+are in `runs/release_signoff.rst` with the run's results as they came.
+The outlines are those of the RTL freeze and join the limits as goals; the
+idle-power change takes 58.6% of the partition's frozen core where the
+specification plans 58%.
 
 | Level | Die | Core | Outline rule |
 |---|---|---|---|
-| `tcb_port` | 93.42 x 75.60 um | 91.26 x 73.44 um | 58% of the routed cell area, 0.80 high for its width |
+| `tcb_port` | 93.42 x 75.60 um | 91.26 x 73.44 um | frozen with the RTL at 58% of the routed cell area, 0.80 high for its width |
 | `bassoon_tcb` | 424.008 x 212.22 um | the die | the bank row's width, 2:1 |
 
-The table gives each target against its measured figure, with the run that
-made it (records in `runs/`) and the commit whose files built the layout.
-Figures of the top rest on the RAM's typical-only timing view and on the
-partition's timing views, so they are estimates.
+The table gives each target against its measured figure and the run that
+made it. Figures of the top rest on the RAM's typical-only timing view and
+on the partition's timing views, so they are estimates.
 
 | Target (specification's limit) | Measured | Run, commit | State |
 |---|---|---|---|
-| cells binned per BX at full load, at least 288 | 288 | bench `workload`, partition's whole run, 9ae907a | met |
-| first buffer word to last histogram word, at most 80 cycles | 76 | bench `workload`, 9ae907a | met |
-| bench runs (9) on the RTL and on both levels' netlists | 9 pass, gate level 18 of 18 items at each level | `signoff --only bench,coverage,mutants,gatesim` on each level, 373cda0 | met |
-| `tcb_port` whole sign-off | SIGNOFF PASS, 26 checks (25 in the clean clone, lock N/A) | partition's whole run, 9ae907a; `make signoff`, 95b1fbd | met |
-| `bassoon_tcb` whole sign-off | 26 passed, placement failed (tool fault), mutants open | `make signoff`, 95b1fbd | open |
-| `tcb_port` setup, func, slow corner | +18.0 ps | partition's whole run, 9ae907a | met |
-| `tcb_port` hold, both modes, fast corner | +5.8 ps | partition's whole run, 9ae907a | met |
-| `tcb_port` mutants, 85% of 30 and 70% of 20 in control logic | 93.3% and 95% | `signoff --only`, 373cda0 | met |
-| `tcb_port` coverage, 90% of lines and branches | 100% and 99.4% | `signoff --only`, 373cda0 | met |
-| `tcb_port` static IR drop at most 1% | 0.13% | partition's whole run, 9ae907a | met |
-| `tcb_port` core_clk insertion at most 350 ps, skew at most 80 ps | 249.0 ps, 21.7 ps | `make clock-report-bassoon_tcb`, 417facc | met |
-| partition utilization 58% | 58.2% routed | partition's whole run, 9ae907a | met |
-| `bassoon_tcb` setup, func, slow corner | +13.9 ps | `signoff --only slack`, `top_closure`, 417facc | met |
-| `bassoon_tcb` hold, both modes | +9.3 ps | `signoff --only slack`, `top_closure`, 417facc | met |
-| static IR drop of the top at most 2% | 1.31% VDD, 1.50% VSS | `signoff --only power,ir`, `top_closure`, 417facc | met |
-| flat timing across the hierarchy, both corners and modes | setup +5.9 ps, no group under 0 | `make flat-timing`, 417facc | met |
-| core_clk insertion from the top root at most 595 ps | 529.0 ps | `make clock-report-bassoon_tcb`, 417facc | met |
-| core_clk skew across a boundary at most 100 ps | 72.5 ps | `make clock-report-bassoon_tcb`, 417facc | met |
-| Gray pointer bits at most 800 ps, spread at most 250 ps | 182.5 ps, 25.9 ps | `make gray-report-bassoon_tcb`, 417facc | met |
-| SLVT at most 25% of cells | 23.5% top's own, 2.7% partition, 9.6% block | `make layout-figures`, 417facc | met |
-| channels between partitions at most 12 um | 11.988 um | `make layout-figures`, 417facc | met |
-| standard-cell idle power at most 15% of full load | 38.7% block, 44.4% partition | `make idle-power-bassoon_tcb`, `make idle-power-tcb_port`, 417facc | missed |
-| `bassoon_tcb` mutants, 85% of 30 and 70% of 20 in control logic | 100% and 95% | `signoff --only`, 373cda0 | met |
-| `bassoon_tcb` coverage, 90% of lines and branches | 99.8% and 99.2% | `signoff --only`, 373cda0 | met |
-| `bassoon_tcb` DRC, LVS, equivalence, gate-level runs, clocks and constraints | all pass | `make signoff`, 95b1fbd | met |
-| `bassoon_tcb` legal placement | sign-off's placement check PASS, 4 of 4 (it stopped on the placement region, now replaced by fixed registers) | `signoff --only placement`, `runs/top_placement_verdict.rst`, b51adb0 | met |
-| scan chains shift through | 4 of 4 (partition), 36 of 36 (top, 63,660 flops) | `make scan-shift-LEVEL` after `make signoff`, 95b1fbd | met |
-| no control output unknown after reset (four-state) | pass | `make reset-x` after `make signoff`, 95b1fbd | met |
+| cells binned per BX at full load, at least 288 | 288 | bench `workload`, release run, d540351 | met |
+| first buffer word to last histogram word, at most 80 cycles | 76 | bench `workload`, release run, d540351 | met |
+| bench runs (10) on the RTL and both levels' netlists | all pass, gate level 20 of 20 items | partition's sign-off, release run, d540351 | met |
+| `tcb_port` sign-off | 26 checks pass, electrical fails (slew, above) | release run, d540351 | open |
+| `tcb_port` setup, func, slow corner | +28.4 ps | partition's sign-off, release run, d540351 | met |
+| `tcb_port` hold, both modes, fast corner | +5.2 ps | partition's sign-off, release run, d540351 | met |
+| `tcb_port` mutants and coverage, DRC, LVS, IR, equivalence, crossings | all pass | partition's sign-off, release run, d540351 | met |
+| `tcb_port` die area, goal at most 7,063 um2 | 7,062.6 um2 | release run, d540351 | met |
+| partition utilization 58% | 58.6% of the frozen core at the floorplan | release run, d540351 | near (own check allows 2%) |
+| `bassoon_tcb` setup, func, slow corner | +0.2 ps | `signoff --only slack` on the same layout, `runs/idle_power_attempts.rst`, d540351 | met |
+| `bassoon_tcb` hold, both modes | +6.6 ps | the same run | met |
+| `bassoon_tcb` legal placement | sign-off's placement check passes (it stopped on the placement region that fixed registers replace) | `runs/top_placement_verdict.rst`, b51adb0 | met |
+| standard-cell idle power at most 15% of full load | 18.2% block, 33.7% partition | `make idle-power-LEVEL` on the build of bf24819, `runs/idle_power_attempts.rst` | missed, three attempts |
+| SLVT at most 25% of cells | 23.6% of the top's own cells after the ECO | release run's layout, d540351 | met |
 
-The own checks (`make own-checks`) ran on the build of 417facc, which the
-clean checkout of 95b1fbd rebuilt identically: `runs/top_closure.rst` gives
-their figures with the causes and fixes of the last misses. The crossbar run
-checks 51 per-lane table orders against the reference model's own crossbar,
-which runs the queues and banks cycle by cycle from the lane words at the
-ports, bin by bin and with every predicted drop (`tb/README.rst`).
+The own checks (flat timing, Gray report, clock report, layout figures,
+idle power), the scan shift, the reset tests and the lane_rx unit test run
+at the end of the release run; `runs/release_signoff.rst` gives their
+results. The skew that the lanes tolerate is `EB_DEPTH` - 5 words, one
+short of the requirements' depth less four (design review case J8), which
+stands as a deviation. The crossbar run checks 51 per-lane table orders
+against the reference model's own crossbar, bin by bin and with every
+predicted drop (`tb/README.rst`).
+
+Release 1.0
+-----------
+
+Release 1.0 contains the RTL after the idle-power change, the testbench with
+its ten runs and the unit, reset and scan tests, the constraints of both
+modes, the flow's scripts and settings for both levels, the sign-off
+configuration, the documents and the run records. It is rebuilt from a
+clean checkout with
+
+    make signoff THREADS=14 RECORD=1
+    make handoff
+
+The first builds both levels to GDS and signs them off; the second writes
+the views that chip integration takes (GDS, LEF, Liberty at three corners
+in both modes, netlists, SPEF, SDC and the reports) into `build/handoff`
+with a manifest, and checks each view against what it abstracts
+([doc/integration.rst](doc/integration.rst)). The tools, their versions and
+which one runs each step are in [tools/README.rst](tools/README.rst). The
+open items are the two above, the deviation J8, and the estimates that rest
+on the RAM's typical-only view.
 
 Documents
 ---------
@@ -82,8 +104,8 @@ Documents
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | the specification: formats, schedule, units, resets, floorplan, clock and power plans |
 | [doc/interface.rst](doc/interface.rst) | ports, registers, and the outcome where requests meet |
-| [doc/design_review.rst](doc/design_review.rst) | the review of the plan: failing cases, fixes and the tests that cover them |
-| [doc/integration.rst](doc/integration.rst) | notes for chip integration |
+| [doc/design_review.rst](doc/design_review.rst) | the reviews of the plan and of the idle-power change: failing cases, fixes and the tests that cover them |
+| [doc/integration.rst](doc/integration.rst) | notes for chip integration and the hand-off views |
 | [tb/README.rst](tb/README.rst) | the testbench runs |
 | [runs/README.rst](runs/README.rst) | the table of runs and their records |
 | [tools/README.rst](tools/README.rst) | the tools, their versions, which one runs each step, and the make targets |
@@ -116,6 +138,6 @@ Sign-off runs outside CI:
 
 It builds both levels from the committed files to GDS, including the top's
 threshold ECO after its detailed route, runs the sign-off command on the
-partition and then on the top, and then the scan shift, the four-state
-reset test and the own checks. It fails unless both levels give SIGNOFF PASS
+partition and then on the top, and then the scan shift, the reset tests,
+the lane_rx unit test and the own checks. It fails unless both levels give SIGNOFF PASS
 and every script passes, and `RECORD=1` renews `runs/signoff.csv`.
