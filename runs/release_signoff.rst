@@ -1,0 +1,64 @@
+Release sign-off runs
+=====================
+
+Release 1.0 is signed off by ``make signoff THREADS=14 RECORD=1`` in a fresh
+clone made beside the working checkout, so that sign-off compares the
+locked limits, with ``make handoff`` running beside it once the layouts are
+built. Three such runs were started. The first two stopped on a finding
+that the next commit mended, and the third is the release run.
+
+First run, bf24819
+------------------
+
+The partition's sign-off passed every check but one:
+
+.. code-block:: text
+
+   FAIL  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 7170.6 (at most 7063)
+   SIGNOFF FAIL tcb_port (not signed off): 26 passed; failed: goals
+
+The floorplan still sized the partition from its synthesized cells, and the
+idle-power RTL has 2% more of them, so the outline grew past the outline of
+the RTL freeze. The outline is now frozen at that core (91.26 x 73.44 um),
+and the floorplan reports what the cells take of it: 58.6% where the
+specification plans 58%. The run was stopped during the top's sign-off.
+
+Second run, e9fb982
+-------------------
+
+The top's threshold ECO ran its three rounds and ended at -4.3 ps of setup
+on its own extraction (``ECO: setup -4.3 ps (was -19.1)``), on the
+partitions' stream outputs into the queues' ``shown_moved`` registers, and
+the partition's sign-off showed the slew miss described below. The ECO now
+runs up to eight rounds while each gains 0.5 ps, and may also swap the
+registers at the ends of the paths, since the stream paths leave no logic to
+speed up. On the same layout that ECO ended at +8.6 ps, and sign-off's
+slack check of it gave +0.18 ps of setup and +6.6 ps of hold. The run was
+stopped to start the third.
+
+Third run, d540351 (release)
+----------------------------
+
+The partition:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 177 s
+           fail slew/func/SS: 16 pins over; worst rebuffer416/A 0.3308 ns (at most 0.32)
+           fail slew/shift/SS: 16 pins over; worst rebuffer416/A 0.3308 ns (at most 0.32)
+   PASS  bench        18 of 18 items passed, 443 s
+           note: the runs took 63 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 730 s
+   SIGNOFF FAIL tcb_port (not signed off): 26 passed; failed: electrical
+
+   die_area_um2=7062.6 cell_area_um2=3939.4 setup_slack_ns=0.028425 hold_slack_ns=0.005214
+
+All 16 pins are the loads of one net of the ``scan_en`` tree, driven by a
+BUFx2 that synthesis placed and the flow keeps with ``dont_touch``
+(``flow/common/test_ports.tcl``), because the repairs, which see no timing
+on a constant net, rebuilt such trees from the weakest cells. Every clock
+gate of the idle-power change adds a load on ``scan_en``. One fix was tried
+on a scratch build: every kept cell with more than 12 loads was made a
+BUFx6f or INVx6. That raised the input load of the stage before, and the
+worst pin reached 0.4364 ns, so it was not kept. The item is open.
