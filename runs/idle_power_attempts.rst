@@ -53,15 +53,19 @@ Build                      Idle (mW)    Full (mW)     Idle     Leak   Logic  Tre
 block, first build         20.93        54.08         38.7%    0.8%   3.5%   17.5% / 17.0%
 block, attempt 1           11.03        54.59         20.2%    0.8%   3.1%   8.9% / 7.4%
 block, attempt 3           9.75         53.71         18.2%    0.9%   3.2%   7.6% / 6.5%
+block, release build       9.54         53.59         17.8%    0.9%   3.3%   7.2% / 6.5%
 partition, first build     10.44        23.51         44.4%    0.5%   5.3%   20.6% / 18.0%
 partition, attempt 1       8.68         23.53         36.9%    0.4%   5.8%   16.0% / 14.7%
 partition, trial before 2  8.16         23.20         35.2%    0.6%   5.9%   13.9% / 14.8%
 partition, trial with 2    7.70         22.67         34.0%    0.5%   6.0%   12.4% / 15.1%
 partition, attempt 3       7.44         22.08         33.7%    0.5%   6.4%   13.7% / 13.2%
+partition, release build   7.23         22.09         32.7%    0.6%   6.4%   12.7% / 13.1%
 =========================  ===========  ============  =======  =====  =====  =========
 
 The partition figures are the sum of the eight partitions in the run of
-the partition alone. The trial builds carried attempt 1's RTL before its
+the partition alone. The release build is the layout of the release run of
+d540351 (``make handoff`` beside it), with the partition in its frozen
+outline and the top's last ECO. The trial builds carried attempt 1's RTL before its
 enable registers were inverted, so they compare with each other and not
 with the other rows.
 
@@ -101,8 +105,8 @@ earlier build, ``runs/top_own_checks.rst``).
 What limits idle
 ----------------
 
-After the third attempt the block draws 9.75 mW in idle. The partitions take
-7.4 mW of it. Their lane clocks alone take 1.8 mW: the ``rx_clk`` trees and
+After the third attempt the block draws 9.75 mW in idle (9.54 mW in the
+release build). The partitions take 7.4 mW of it. Their lane clocks alone take 1.8 mW: the ``rx_clk`` trees and
 the write side run at every lane word, because each word still advances the
 write pointer and writes its entry's frame flag, and no gate level may be
 added on a lane clock. The partition's free-running ``core_clk`` tree takes
@@ -113,7 +117,7 @@ to the partitions' pins, the root gates and the queues' leaf gates takes
 shares. The next steps would be changes to what the specification's idle
 table keeps running (the lane write sides between headers, ``bx_timing``'s
 columns with an enable that reaches the mux in time), which are beyond this
-round. The miss stands in ``signoff/pending`` with the block's 18.2%.
+round. The miss stands in ``signoff/pending`` with the release build's 17.8%.
 
 What was not checked
 --------------------

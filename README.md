@@ -20,10 +20,10 @@ clean clone of d540351 made beside the working checkout, so that sign-off
 compares the locked limits, with `make handoff` beside it
 (`runs/release_signoff.rst`). Two items stay open:
 
-- Idle power. After three attempts the block's standard cells draw 18.2% of
-  their full-load power in idle (9.75 mW against 53.71 mW) and a partition
-  alone 33.7%, against the specification's 15%, down from 38.7% and 44.4%
-  (`runs/idle_power_attempts.rst`). What is left is clock edges that the
+- Idle power. After three attempts the block's standard cells draw 17.8% of
+  their full-load power in idle (9.54 mW against 53.59 mW, release build)
+  and a partition alone 32.7%, against the specification's 15%, down from
+  38.7% and 44.4% (`runs/idle_power_attempts.rst`). What is left is clock edges that the
   specification's idle table keeps: the lane clocks at every word, and the
   free-running trees to the gates and synchronizers. The miss stands in
   `signoff/pending`.
@@ -64,7 +64,7 @@ on the partition's timing views, so they are estimates.
 | `bassoon_tcb` setup, func, slow corner | +0.2 ps | `signoff --only slack` on the same layout, `runs/idle_power_attempts.rst`, d540351 | met |
 | `bassoon_tcb` hold, both modes | +6.6 ps | the same run | met |
 | `bassoon_tcb` legal placement | sign-off's placement check passes (it stopped on the placement region that fixed registers replace) | `runs/top_placement_verdict.rst`, b51adb0 | met |
-| standard-cell idle power at most 15% of full load | 18.2% block, 33.7% partition | `make idle-power-LEVEL` on the build of bf24819, `runs/idle_power_attempts.rst` | missed, three attempts |
+| standard-cell idle power at most 15% of full load | 17.8% block, 32.7% partition | `make handoff` beside the release run, d540351, `runs/idle_power_attempts.rst` | missed, three attempts |
 | SLVT at most 25% of cells | 23.6% of the top's own cells after the ECO | release run's layout, d540351 | met |
 
 The own checks (flat timing, Gray report, clock report, layout figures,
