@@ -62,3 +62,11 @@ gate of the idle-power change adds a load on ``scan_en``. One fix was tried
 on a scratch build: every kept cell with more than 12 loads was made a
 BUFx6f or INVx6. That raised the input load of the stage before, and the
 worst pin reached 0.4364 ns, so it was not kept. The item is open.
+
+A second fix does clear it: only the kept cells weaker than x4 that drive
+more than 12 loads are made x4 (95 of the 307 cells). On a 4-thread build
+of the partition with that change, sign-off's electrical check passed 13 of
+13 items and slack 30 of 30 (setup +20.3 ps, hold +6.7 ps). The change also
+reaches the top's ``scan_en`` tree, whose timing it was not run on, so it
+stays on the branch ``scan-en-slew`` for the next release run and is not in
+release 1.0.
