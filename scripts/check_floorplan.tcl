@@ -24,8 +24,9 @@ if {[env_var_exists_and_non_empty CHECK_FAULTS]} {
 set chain_target 4
 if {$level eq "tcb_port"} {
   # Placed cells stand at 58% less the growth that the tree and the
-  # repairs bring by routing
-  set growth 10
+  # repairs bring by routing: 10% in the first routed partition, 7% in the
+  # release build of the idle-power RTL (54.8% placed, 58.8% routed)
+  set growth 7
   set utilization_target [expr {58.0 * 100 / (100 + $growth)}]
   set utilization_tolerance 2.0
   set top_layer M5

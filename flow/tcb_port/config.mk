@@ -11,10 +11,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan: 58% of the routed cell area. The first routed partition grew
-# 10% from the scan swap to the final database. The core is a little
-# flatter than the plan's 96 by 81, so that the band keeps 52 um.
+# 10% from the scan swap to the final database, and the release build of
+# the idle-power RTL 7%. The core is a little flatter than the plan's 96 by
+# 81, so that the band keeps 52 um.
 export CORE_UTILIZATION = 58
-export CELL_GROWTH = 10
+export CELL_GROWTH = 7
 export CORE_ASPECT_RATIO = 0.80
 export CORE_MARGIN = 1.08
 # The outline froze with the RTL at a core of 91.26 x 73.44 um (die 93.42 x
