@@ -9,12 +9,12 @@ and registers are listed in the interface description, and the behaviour
 behind them in the specification.
 
 These notes give what the chip needs to place, connect and time the block.
-Figures name the run that measured them. The hand-off build is the routed
-build of 6e6701d, whose layout files are unchanged since 417facc, and its
-runs are those of the record "Hand-off views and their checks". The
-idle-power change has since altered the RTL of both levels, so the layout
-figures here describe the build before it, and the views must be made again
-once the layouts are rebuilt.
+Figures name the run that measured them. The hand-off build is the release
+build, the clean sign-off run of d540351, which built both levels from an
+empty build folder with the idle-power RTL and the top's ECO. ``make
+handoff`` wrote the views from its results, and the record "Hand-off views
+and their checks" gives their checks. Where the release build had not yet
+measured a figure, the figure names the older build it comes from.
 
 Outline and pins
 ----------------
@@ -27,18 +27,18 @@ between them. Every signal pin sits on the die edge:
 =========  ======  ======  ==============================================================
 Edge       Layer   Pins    Ports
 =========  ======  ======  ==============================================================
-north      M5      173     lanes 0 to 15 with their ``rx_clk_N``, above the partition
-north      M7      371     that receives them
-south      M5      173     lanes 16 to 31 with their ``rx_clk_N``, below their partition
-south      M7      371
-east       M4      175     ``hist_data``, ``hist_bx``, ``hist_valid``, centred on the band
-east       M6      94
-west       M4      87      ``cfg_req_*``, ``cfg_rsp_*``, ``bx_strobe``, ``rst``,
-west       M6      59      ``core_clk``, ``scan_clk``, ``test_mode``, ``scan_en``,
+north      M5      165     lanes 0 to 15 with their ``rx_clk_N``, above the partition
+north      M7      379     that receives them
+south      M5      165     lanes 16 to 31 with their ``rx_clk_N``, below their partition
+south      M7      379
+east       M4      173     ``hist_data``, ``hist_bx``, ``hist_valid``, centred on the band
+east       M6      96
+west       M4      95      ``cfg_req_*``, ``cfg_rsp_*``, ``bx_strobe``, ``rst``,
+west       M6      51      ``core_clk``, ``scan_clk``, ``test_mode``, ``scan_en``,
                            ``scan_in``, ``scan_out``, centred on the band
 =========  ======  ======  ==============================================================
 
-The counts come from the abstract check of the hand-off build, which finds
+The counts come from the abstract check of the release build, which finds
 the LEF's 1,505 pins, their layers, edges and shapes equal to the routed DEF.
 The block routes its signals on M1 to M7 (the partitions on M1 to M5, and the
 top on M6 and M7 only where it crosses them). The LEF blocks M1 to M7 over
@@ -73,21 +73,24 @@ from the block's clock pin to the registers:
 =============================  ==================  ==================  ================================
 Clock                          Slow corner         Fast corner         Run
 =============================  ==================  ==================  ================================
-``core_clk``, top root to the  529.0 ps            304.4 ps            clock report, hand-off build
+``core_clk``, top root to the  547.8 ps            341.7 ps            clock report, release build
 latest register or RAM pin
-``core_clk``, skew across a    72.5 ps             30.7 ps             clock report, hand-off build
+``core_clk``, skew across a    46.9 ps             37.5 ps             clock report, release build
 partition boundary
-``rx_clk_N``, pin to the       250.7 to 293.5 ps   140.9 to 161.7 ps   clock report, hand-off build
+``rx_clk_N``, pin to the       258.9 to 288.3 ps   144.4 to 162.9 ps   clock report, release build
 registers of lane N
-``scan_clk`` in ``shift``,     446.7 to 565.8 ps   262.7 to 329.9 ps   the top's shift views,
-pin to the registers                                                   hand-off build
+``scan_clk`` in ``shift``,     464.4 to 595.7 ps   281.5 to 369.5 ps   the top's shift views,
+pin to the registers                                                   release build
 =============================  ==================  ==================  ================================
 
 The Liberty views give each clock pin's earliest and latest register as
 clock tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``), which
 the chip's tree builder can read. At the slow corner with an ideal edge at
-the pin, ``core_clk`` reaches the earliest register after 364.1 ps and the
-latest after 508.3 ps.
+the pin, ``core_clk`` reaches the earliest register after 387.1 ps and the
+latest after 539.6 ps in the release build's views. The slow functional
+view also gives ``core_clk`` a ``minimum_period`` of 835.8 ps, longer than
+the 831.6 ps period. The view check does not compare that figure, and
+sign-off's setup and hold check of the top passes in the release build.
 
 In ``func``, ``test_mode`` and ``scan_en`` are held at 0 and ``scan_clk``
 low. In ``shift`` both are 1 and every register shifts on ``scan_clk``. The
@@ -129,29 +132,29 @@ timing            ``bx_strobe``, ``rst``                      ``core_clk``  inpu
 ================  ==========================================  ============  ===================
 
 For the chip's own timing it is simpler to count from the clock edge at the
-block's clock pin, as the Liberty views do. Flat timing of the hand-off
-build gives these windows at the pins, worst over each group, counted from
-one edge at the pin. Data that the chip launches with that edge must reach
-an input by the latest time and must not reach it before the earliest time,
-since that edge still captures the old data. An output changes between its
-earliest and its latest time after each edge.
+block's clock pin, as the Liberty views do. The view check of the release
+build gives these windows from flat timing at the pins, worst over each
+group, counted from one edge at the pin. Data that the chip launches with
+that edge must reach an input by the latest time and must not reach it
+before the earliest time, since that edge still captures the old data. An
+output changes between its earliest and its latest time after each edge.
 
 =====================  =====================  =====================
 Ports                  Latest, slow corner    Earliest, fast corner
 =====================  =====================  =====================
-lane inputs            2,669.0 ps             -18.2 ps
-``cfg_req_*`` inputs   929.2 ps               221.4 ps
-``bx_strobe``          979.0 ps               220.3 ps
-``rst``                975.1 ps               226.6 ps
-histogram outputs      771.7 ps               321.9 ps
-configuration outputs  738.2 ps               310.5 ps
-``scan_out`` in func   1,081.8 ps             361.2 ps
+lane inputs            2,582.3 ps             -20.7 ps
+``cfg_req_*`` inputs   967.6 ps               244.4 ps
+``bx_strobe``          1,014.3 ps             245.9 ps
+``rst``                999.7 ps               246.3 ps
+histogram outputs      737.4 ps               337.1 ps
+configuration outputs  717.9 ps               339.1 ps
+``scan_out`` in func   1,083.8 ps             379.2 ps
 =====================  =====================  =====================
 
 The times past one period of ``core_clk`` (831.6 ps) are not mistakes. They
 count from the edge at the pin, and the block's registers see that edge
-about 500 ps later. The views reproduce every window within 2.3 ps in
-``func``, except for ``cfg_rsp_data[12]`` and ``[14]`` (see 'Open items').
+between about 390 and 550 ps later. The views reproduce every window
+within 1.6 ps in ``func``.
 
 Configuration stream
 --------------------
@@ -230,9 +233,13 @@ domain into the next once and ends on a ``core_clk`` register.
 ======================  ==============  ==================================
 Chains                  Flops a chain   Run
 ======================  ==============  ==================================
-partition, 0 to 31      1,738 to 1,741  scan shift, hand-off build
-top, 32 to 35           1,993           scan shift, hand-off build
+partition, 0 to 31      1,738 to 1,741  scan shift, build of 6e6701d
+top, 32 to 35           1,993           scan shift, build of 6e6701d
 ======================  ==============  ==================================
+
+The scan shift of the release build had not run when these notes were
+updated, so the lengths are those of the earlier hand-off build, before the
+idle-power change.
 
 The 36 chains hold 63,660 flops, and a full load of the longest chain takes
 1,993 cycles, about 10 us. ``scan_clk`` shifts at up to 200 MHz, with 40% of
@@ -257,20 +264,19 @@ and M2 rail ends, which the chip need not connect.
 
 Static IR drop is shared out between the levels, 1% (7 mV) in a partition,
 2% (14 mV) in the top and 3% for the block as a whole, counting 1.5 mW for
-each RAM. The top drops 1.31% on ``VDD`` and 1.50% on ``VSS`` at the RAMs of
-bank 15 (sign-off's power and IR run, ``top_closure``, 417facc), and the
-partition 0.13% (its whole sign-off run, 9ae907a). The chip's grid above M7
-comes on top of the block's share.
+each RAM. In the release build the top drops 0.47% on ``VDD`` and 0.58% on
+``VSS`` and the partition 0.10% on each rail (sign-off's IR runs of both
+levels), so the two levels together stay under 0.7%. The chip's grid above
+M7 comes on top of the block's share.
 
 The testbench's idle and workload runs on the final netlists give the
-block's standard cells 54.08 mW at full load and 20.93 mW in idle, and the
-eight partitions 23.51 mW and 10.44 mW, at the typical corner with the SPEFs
-and without the RAMs (power reports of the hand-off build, which also break
-them down by unit). Sign-off's power
-check gives 282.7 mW for the whole block at full load, with 1.5 mW for each
-RAM (``make signoff``, 95b1fbd). The two rest on different simulations of
-the workload and are not reconciled, so the chip should plan its grid for
-the larger.
+block's standard cells 53.59 mW at full load and 9.54 mW in idle, and the
+eight partitions 22.09 mW and 7.23 mW, at the typical corner with the SPEFs
+and without the RAMs (power reports of the release build, which also break
+them down by unit). Sign-off's IR run of the top counts 96.6 mW for the
+whole block at full load, with 1.5 mW for each RAM (release build). The two
+rest on different simulations of the workload and are not reconciled, so
+the chip should plan its grid for the larger.
 
 Estimates
 ---------
@@ -325,28 +331,44 @@ Open items
 
 The block is not signed off, and these items stand open:
 
-- Idle power. The block's standard cells draw 38.7% of their full-load
-  power in idle and the partitions 44.4%, against the specification's 15%
-  (power reports of the hand-off build, before the idle-power change). The
-  free-running trees and the registers clocked in idle take 17.45% and
-  16.95% of full load at the block, against shares of 6% and 4%. It stands
-  in the sign-off's list of open items.
-- The layouts after the idle-power change. Both levels' RTL has changed
-  since the hand-off build, and the layouts, their sign-off and these
-  views must be made again from it.
-- The top's setup after the placement fix. Sign-off's placement check gave
-  no verdict on the top while its floorplan held a placement region, and
-  passes since fixed registers replace the region. The first build with
-  them misses setup by 17.6 ps at 8 endpoints behind ``rst``'s column
-  register, which the rebuild after the idle-power change is to close (the
-  record "Top placement check: the region was the trigger").
-- ``cfg_rsp_data[12]`` and ``[14]`` in the top's views. Their latest output
-  time is 358.9 ps too late at the slow corner and 134.8 ps at the fast
-  corner, because gates behind them read the net of the output port
-  ``cfg_rsp_data[31]`` and the model is written with every other output at
-  its largest load. Until the layout keeps that net to its port, the chip
-  should take these two ports from flat timing, 729.7 ps at the slow corner.
+- Idle power. After three attempts the block's standard cells draw 17.8%
+  of their full-load power in idle (9.54 mW against 53.59 mW) and the
+  partitions alone 32.7%, against the specification's 15% (power reports of
+  the release build). The routed build of bf24819 gave 18.2% and 33.7%
+  (record "Idle power: three attempts against the 15% budget"). What is
+  left is clock edges that the specification's idle table keeps, in the
+  lanes' ``rx_clk`` trees and write sides and in the free-running
+  ``core_clk`` trees to the gates and synchronizers. The free-running trees
+  take 7.2% of full load against their share of 6%, and the registers
+  clocked in idle 6.5% against 4%. The miss stands in the sign-off's list
+  of open items.
+- Slew on ``scan_en`` in the partition. Sign-off's electrical check is the
+  one check that fails on the partition in the release build, in ``func``
+  and ``shift`` alike:
+
+  .. code-block:: text
+
+     fail slew/func/SS: 16 pins over; worst rebuffer416/A 0.3308 ns (at most 0.32), rebuffer425/A 0.3307 ns (at most 0.32)
+
+  The 16 pins belong to the buffer tree that synthesis built for
+  ``scan_en``. The layout keeps that tree as synthesized
+  (``flow/common/test_ports.tcl``), because the later repairs see no timing
+  on a net that both modes hold constant and would rebuild it from the
+  weakest cells. The clean run of e9fb982 gave the same 0.3308 ns. Upsizing
+  every kept cell with more than 12 loads made it worse (18 pins over,
+  0.4364 ns), so that change was not kept.
+- Lane skew. The lanes tolerate ``EB_DEPTH`` less 5 words of skew (19 words
+  at the built depth of 24), one word short of the requirements' depth
+  less four, because the read side sees a write two or three core cycles
+  after it. This stands as a listed deviation (design review, case J8).
 - The scan inputs in the top's shift views. Their hold requirement is
-  5.6 ps easier than flat timing at the slow corner and 3.2 ps at the fast
-  corner, a little over the 5 ps that the check allows. Flat timing leaves
-  every shift input at least 27.3 ps of hold slack at the fast corner.
+  7.1 ps easier than flat timing at the slow corner and 4.0 ps at the fast
+  corner, against the 5 ps that the check allows, so the release hand-off
+  ends in FAIL. The partition's view lumps its wire behind ``scan_in`` into
+  the pin capacitance. Flat timing leaves these inputs 59.0 ps of hold slack
+  at the slow corner and 9.5 ps at the fast corner, so the chip should time
+  their hold from flat timing or with 7.1 ps of extra margin.
+
+The top's sign-off run of the release build had passed each of the 23
+checks that it had finished when these notes were updated, placement, setup
+and hold, IR drop, DRC and LVS among them, and was still running the rest.
