@@ -165,3 +165,87 @@ What failed or was not checked
   beyond their outline.
 - Every timing figure that passes through a RAM rests on its typical view,
   so the top's views and windows are estimates.
+
+Release build
+-------------
+
+We ran ``make handoff`` again on the release build, the clean sign-off run
+of d540351, on 3 threads beside that run's sign-off. It wrote the same 36
+files and their manifest, and its steps took 32 min 23 s: the views, the
+merge and the view checks 8 min 9 s, the Gray and clock reports 4 min 26 s,
+and the testbench's gate-level runs with the power reports 19 min 48 s. It
+ends in FAIL on the top's view check:
+
+.. code-block:: text
+
+   handoff: FAIL, checks of the views: view_timing_bassoon_tcb.txt
+
+Every check passes but the top's ``shift`` views, at the same ports as
+before. The configuration outputs that missed at 6e6701d now agree within
+0.9 ps, since no cell but its driver reads the net of ``cfg_rsp_data[31]``
+in the release netlist. Largest error of each group over both corners and
+all four figures, in ps:
+
+======================  ===================  ======  ======  =======  =======
+Level and mode          Group                Ports   Kinder  Harsher  Verdict
+======================  ===================  ======  ======  =======  =======
+top, ``func``           lanes                1,056   0.0     0.1      PASS
+top, ``func``           histogram            269     0.1     0.9      PASS
+top, ``func``           configuration in     34      0.0     0.0      PASS
+top, ``func``           configuration out    34      0.0     0.9      PASS
+top, ``func``           ``bx_strobe``        1       0.0     0.0      PASS
+top, ``func``           ``rst``              1       0.0     0.0      PASS
+top, ``func``           scan outputs         36      0.0     1.6      PASS
+top, ``shift``          inputs               1,128   7.1     8.1      FAIL
+top, ``shift``          outputs              339     0.0     1.9      PASS
+partition, ``func``     lanes                132     0.0     0.0      PASS
+partition, ``func``     core inputs          40      0.0     0.0      PASS
+partition, ``func``     core outputs         38      0.1     0.4      PASS
+partition, ``func``     cell streams         52      0.0     0.3      PASS
+partition, ``shift``    inputs               176     0.0     0.0      PASS
+partition, ``shift``    outputs              90      0.0     0.8      PASS
+======================  ===================  ======  ======  =======  =======
+
+The one miss is the scan inputs' hold at the slow corner, now 7.1 ps kinder
+than flat timing against the 5 ps margin (4.0 ps at the fast corner). Their
+setup is up to 8.1 ps harsher, within the 10 ps margin:
+
+.. code-block:: text
+
+   inputs               1128  slow  earliest input       407.9      407.9        59.0        59.0        7.1        0.1  FAIL
+   scan_in[30]               slow  earliest input       -180.9      -188.0         7.1
+   scan_in[14]               slow  latest input         4596.1      4588.0        -8.1
+
+The abstracts and the merge pass:
+
+.. code-block:: text
+
+   lef pins tcb_port: PASS, 276 pins and the outline agree
+   lef pins bassoon_tcb: PASS, 1505 pins and the outline agree
+   shapes of the partition cell after the merge          223374          223374  PASS
+   leaf cells that hold a shape twice: 196 in the top's GDS, 67 after the merge
+   partition instances in the top                             8               8  PASS
+
+Both outlines are as before (93.42 x 75.60 um and 424.008 x 212.22 um).
+The top's pins moved between layers on every edge (west 95 on M4 and 51 on
+M6, for example, against 87 and 59), and the obstructions still reach
+23 nm past the north and south edges. The Gray report gives 64 buses with
+the longest bit at 157.0 ps and the widest spread at 29.4 ps, and the clock
+report passes at the slow corner with 547.8 ps of insertion and 46.9 ps of
+skew across a boundary. Idle power still misses, a little below the
+routed build of bf24819 (33.7% and 18.2%):
+
+.. code-block:: text
+
+   idle 7.232 mW, workload 22.088 mW: idle is 32.7% of full load (limit 15%)
+   idle 9.536 mW, workload 53.594 mW: idle is 17.8% of full load (limit 15%)
+   share trees          3.837 mW   7.16% of full load  share  6.00%  FAIL
+   share registers      3.476 mW   6.49% of full load  share  4.00%  FAIL
+
+In the release build, the scan inputs' hold in the top's ``shift`` views
+fails its check and idle power misses its target. As before, the typical
+views are not compared, the SPEFs are copied as the flow wrote them, and
+the obstructions are compared only at the outline. The views also give
+``core_clk`` a ``minimum_period`` of 835.8 ps at the slow corner, longer
+than the 831.6 ps period, which the check does not compare with flat
+timing.
