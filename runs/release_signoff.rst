@@ -70,3 +70,27 @@ of the partition with that change, sign-off's electrical check passed 13 of
 reaches the top's ``scan_en`` tree, whose timing it was not run on, so it
 stays on the branch ``scan-en-slew`` for the next release run and is not in
 release 1.0.
+
+The top's sign-off had passed 23 checks when this record was written, with
+the timing audit behind clocks, sdc, constrained and exceptions still
+running (it took most of the two hours of the top's last whole run):
+
+.. code-block:: text
+
+   lock placement size structure design grid equiv crossings bench macros
+   parasitics electrical slack corners coverage rtl gatesim routing lvs power
+   ir drc mutants: PASS
+
+   PASS  slack        36 of 36 items passed, 481 s
+   PASS  drc          3 of 3 items passed, 1903 s
+   PASS  mutants      2 of 2 items passed, 2031 s
+           note: survivor 90 (control): rtl/hist_bank.sv:72: ... u_clear_gate.enable stuck at 1
+           note: survivor 108 (control): rtl/port_regs.sv:187: ... reply_step[1] stuck at 0
+
+The hand-off beside the run wrote every view. Its checks pass but one: the
+top's shift view reads the hold of ``scan_in[14]`` and ``scan_in[30]`` at the
+slow corner 7.0 and 7.1 ps kinder than flat timing, against the check's 5 ps
+(``runs/handoff_views.rst``). The configuration outputs' miss of the
+earlier hand-off is gone, since the port buffers now carry their port alone.
+The own checks, the scan shift and the reset tests follow the top's
+sign-off in the run.
