@@ -38,8 +38,8 @@ Run                               Level        Stage reached     WNS (ps)  TNS (
 ``idle_power_attempts``, 1        tcb_port     final             +26.4     0         met          n/k       0    n/k
 ``idle_power_attempts``, 1        bassoon_tcb  final             -9.5      -33.1     met          n/k       0    n/k
 ``idle_power_attempts``, 3        tcb_port     final             +18.0     0         met          n/k       0    3,948.5
-``idle_power_attempts``, 3, first bassoon_tcb  final             -36.4     -266.7    met          n/k       0    n/k
-``idle_power_attempts``, 3, last  bassoon_tcb  final             -8.3      -31.8     met          n/k       0    9,383.3
+``idle_power_attempts`` 3, first  bassoon_tcb  final             -36.4     -266.7    met          n/k       0    n/k
+``idle_power_attempts`` 3, last   bassoon_tcb  final             -8.3      -31.8     met          n/k       0    9,383.3
 ================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
 
 Area is the area of the placed standard cells, taps, end caps, fill and

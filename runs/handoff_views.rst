@@ -1,5 +1,5 @@
 Hand-off views and their checks
-==============================
+===============================
 
 We ran ``make handoff`` on the routed build of 6e6701d. Its layout files are
 unchanged since 417facc, so its layouts are those that sign-off judged in
