@@ -80,7 +80,7 @@ predicted drop (`tb/README.rst`).
 Release 1.0
 -----------
 
-Release 1.0 contains the RTL after the idle-power change, the testbench with
+Release 1.0 is commit d540351, tagged `v1.0`. It contains the RTL after the idle-power change, the testbench with
 its ten runs and the unit, reset and scan tests, the constraints of both
 modes, the flow's scripts and settings for both levels, the sign-off
 configuration, the documents and the run records. It is rebuilt from a
