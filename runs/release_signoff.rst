@@ -94,3 +94,19 @@ slow corner 7.0 and 7.1 ps kinder than flat timing, against the check's 5 ps
 earlier hand-off is gone, since the port buffers now carry their port alone.
 The own checks, the scan shift and the reset tests follow the top's
 sign-off in the run.
+
+The own flat timing check, run early on the release build beside the
+sign-off (same layout, the partitions flat with their own SPEFs), misses by
+a few picoseconds on the same stream paths that the top's sign-off passes
+with the partition's views:
+
+.. code-block:: text
+
+   func   slow        setup  core_clk            -4.2          -6.2          2  FAIL
+   Startpoint: u_port_1/g_pipe[1].u_convert.cell_data[6]$_DFF_P_
+   Endpoint: u_cell_xbar.g_queue[3].u_queue.g_slot[5].stored_cell[6]$_DFF_P_
+
+Flat timing reads the partition's insides with their own wires, where the
+view gives a fixed arc, and the top's ECO closed these paths to +0.2 ps by
+the view. The miss is open; the stream paths need the margin that the ECO
+keeps to count the flat difference (about 5 ps).

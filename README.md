@@ -63,6 +63,7 @@ on the partition's timing views, so they are estimates.
 | partition utilization 58% | 58.6% of the frozen core at the floorplan | release run, d540351 | near (own check allows 2%) |
 | `bassoon_tcb` sign-off | 23 checks pass (DRC, LVS, IR, equivalence, gate-level runs, mutants, coverage, slack among them); clocks, sdc, constrained and exceptions were still running when this was written | release run, d540351 | in progress |
 | `bassoon_tcb` setup, func, slow corner | +0.2 ps | slack check of the release run and of the same layout before it, d540351 | met |
+| flat timing across the hierarchy, both corners and modes | setup -4.2 ps at 2 stream-to-queue endpoints, func, slow corner | own check on the release build, d540351 | missed |
 | `bassoon_tcb` hold, both modes | +6.6 ps | the same run | met |
 | `bassoon_tcb` legal placement | sign-off's placement check passes (it stopped on the placement region that fixed registers replace) | `runs/top_placement_verdict.rst`, b51adb0 | met |
 | standard-cell idle power at most 15% of full load | 17.8% block, 32.7% partition | `make handoff` beside the release run, d540351, `runs/idle_power_attempts.rst` | missed, three attempts |
