@@ -60,14 +60,18 @@ on the partition's timing views, so they are estimates.
 | `tcb_port` hold, both modes, fast corner | +5.2 ps | partition's sign-off, release run, d540351 | met |
 | `tcb_port` mutants and coverage, DRC, LVS, IR, equivalence, crossings | all pass | partition's sign-off, release run, d540351 | met |
 | `tcb_port` die area, goal at most 7,063 um2 | 7,062.6 um2 | release run, d540351 | met |
-| partition utilization 58% | 58.6% of the frozen core at the floorplan | release run, d540351 | near (own check allows 2%) |
 | `bassoon_tcb` sign-off | 23 checks pass (DRC, LVS, IR, equivalence, gate-level runs, mutants, coverage, slack among them); clocks, sdc, constrained and exceptions were still running when this was written | release run, d540351 | in progress |
 | `bassoon_tcb` setup, func, slow corner | +0.2 ps | slack check of the release run and of the same layout before it, d540351 | met |
 | flat timing across the hierarchy, both corners and modes | setup -4.2 ps at 2 stream-to-queue endpoints, func, slow corner | own check on the release build, d540351 | missed |
 | `bassoon_tcb` hold, both modes | +6.6 ps | the same run | met |
 | `bassoon_tcb` legal placement | sign-off's placement check passes (it stopped on the placement region that fixed registers replace) | `runs/top_placement_verdict.rst`, b51adb0 | met |
 | standard-cell idle power at most 15% of full load | 17.8% block, 32.7% partition | `make handoff` beside the release run, d540351, `runs/idle_power_attempts.rst` | missed, three attempts |
-| SLVT at most 25% of cells | 23.6% of the top's own cells after the ECO | release run's layout, d540351 | met |
+| SLVT at most 25% of cells | 23.6% top's own, 2.8% partition, 9.8% block | `make layout-figures` on the release build, d540351 | met |
+| routed partition utilization 58% | 58.8% of the frozen core | `make layout-figures` on the release build, d540351 | met (within 2%) |
+| channels between partitions at most 12 um | 11.988 um | `make layout-figures` on the release build, d540351 | met |
+| core_clk insertion from the top root at most 595 ps, skew across a boundary at most 100 ps | 547.8 ps, 46.9 ps | `make clock-report-bassoon_tcb` in `make handoff`, d540351 | met |
+| core_clk in a partition at most 350 ps and 80 ps of skew | 263.4 ps, 17.0 ps | `make clock-report-tcb_port` on the release build, d540351 | met |
+| Gray pointer bits at most 800 ps, spread at most 250 ps, both corners | 157.0 ps, 29.4 ps | `make gray-report-bassoon_tcb` in `make handoff`, d540351 | met |
 
 The own checks (flat timing, Gray report, clock report, layout figures,
 idle power), the scan shift, the reset tests and the lane_rx unit test run
