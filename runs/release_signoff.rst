@@ -71,9 +71,24 @@ reaches the top's ``scan_en`` tree, whose timing it was not run on, so it
 stays on the branch ``scan-en-slew`` for the next release run and is not in
 release 1.0.
 
-The top's sign-off had passed 23 checks when this record was written, with
-the timing audit behind clocks, sdc, constrained and exceptions still
-running (it took most of the two hours of the top's last whole run):
+The top passed every check of its own. Its verdict is FAIL only because the
+levels check reads the partition's FAIL:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 6676 s
+   PASS  clocks       10 of 10 items passed, 6677 s
+   PASS  sdc          55 of 55 items passed, 6682 s
+   PASS  constrained  19 of 19 items passed, 6682 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tcb_port: build/signoff/tcb_port/report.json says FAIL
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL bassoon_tcb (not signed off): 28 passed; failed: levels
+
+   synth_cells=37315 die_area_um2=89983 cell_area_um2=9385.8 power_mw=96.578
+   setup_slack_ns=0.000177 hold_slack_ns=0.006551
+
+The checks that had passed earlier in the same run:
 
 .. code-block:: text
 

@@ -35,8 +35,10 @@ compares the locked limits, with `make handoff` beside it
   more than 12 loads stronger made it worse (0.4364 ns), so that was not
   kept. Every other check of the partition passes in that run.
 
-The top's part of the release run, its own checks and the hand-off views
-are in `runs/release_signoff.rst` with the run's results as they came.
+The top passes every check of its own in the release run (28), and its
+verdict is FAIL only through the partition's. The release run's record,
+with the own checks and the hand-off views, is `runs/release_signoff.rst`,
+and `runs/signoff.csv` holds its figures.
 The outlines are those of the RTL freeze and join the limits as goals; the
 idle-power change takes 58.6% of the partition's frozen core where the
 specification plans 58%.
@@ -60,10 +62,10 @@ on the partition's timing views, so they are estimates.
 | `tcb_port` hold, both modes, fast corner | +5.2 ps | partition's sign-off, release run, d540351 | met |
 | `tcb_port` mutants and coverage, DRC, LVS, IR, equivalence, crossings | all pass | partition's sign-off, release run, d540351 | met |
 | `tcb_port` die area, goal at most 7,063 um2 | 7,062.6 um2 | release run, d540351 | met |
-| `bassoon_tcb` sign-off | 23 checks pass (DRC, LVS, IR, equivalence, gate-level runs, mutants, coverage, slack among them); clocks, sdc, constrained and exceptions were still running when this was written | release run, d540351 | in progress |
-| `bassoon_tcb` setup, func, slow corner | +0.2 ps | slack check of the release run and of the same layout before it, d540351 | met |
+| `bassoon_tcb` sign-off | 28 checks pass (DRC, LVS, IR, equivalence, gate-level runs, mutants, coverage, slack, clocks, sdc and goals among them); levels fails because the partition's verdict is FAIL | release run, d540351 | open through the partition |
+| `bassoon_tcb` setup, func, slow corner | +0.2 ps | top's sign-off, release run, d540351 | met |
 | flat timing across the hierarchy, both corners and modes | setup -4.2 ps at 2 stream-to-queue endpoints, func, slow corner | own check on the release build, d540351 | missed |
-| `bassoon_tcb` hold, both modes | +6.6 ps | the same run | met |
+| `bassoon_tcb` hold, both modes | +6.6 ps | top's sign-off, release run, d540351 | met |
 | `bassoon_tcb` legal placement | sign-off's placement check passes (it stopped on the placement region that fixed registers replace) | `runs/top_placement_verdict.rst`, b51adb0 | met |
 | standard-cell idle power at most 15% of full load | 17.8% block, 32.7% partition | `make handoff` beside the release run, d540351, `runs/idle_power_attempts.rst` | missed, three attempts |
 | SLVT at most 25% of cells | 23.6% top's own, 2.8% partition, 9.8% block | `make layout-figures` on the release build, d540351 | met |
