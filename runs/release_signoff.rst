@@ -125,3 +125,13 @@ Flat timing reads the partition's insides with their own wires, where the
 view gives a fixed arc, and the top's ECO closed these paths to +0.2 ps by
 the view. The miss is open; the stream paths need the margin that the ECO
 keeps to count the flat difference (about 5 ps).
+
+After the two sign-off runs, the release run's own scripts gave:
+
+.. code-block:: text
+
+   scan-shift-tcb_port: PASS
+   scan-shift-bassoon_tcb: PASS    (36 of 36 chains pass, 63626 flops)
+   scan-shift-reset: PASS
+   reset-x: PASS
+   test-lane-rx: PASS              (224 passed, 0 failed)

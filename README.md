@@ -64,6 +64,8 @@ on the partition's timing views, so they are estimates.
 | `tcb_port` die area, goal at most 7,063 um2 | 7,062.6 um2 | release run, d540351 | met |
 | `bassoon_tcb` sign-off | 28 checks pass (DRC, LVS, IR, equivalence, gate-level runs, mutants, coverage, slack, clocks, sdc and goals among them); levels fails because the partition's verdict is FAIL | release run, d540351 | open through the partition |
 | `bassoon_tcb` setup, func, slow corner | +0.2 ps | top's sign-off, release run, d540351 | met |
+| scan chains shift through | 36 of 36 chains, 63,626 flops | `make scan-shift-bassoon_tcb` in the release run, d540351 | met |
+| four-state reset, the reset after a scan shift, the lane_rx unit test at depths 12 to 24 | all pass (224 of 224 unit cases) | `make reset-x`, `make scan-shift-reset`, `make test-lane-rx` in the release run, d540351 | met |
 | flat timing across the hierarchy, both corners and modes | setup -4.2 ps at 2 stream-to-queue endpoints, func, slow corner | own check on the release build, d540351 | missed |
 | `bassoon_tcb` hold, both modes | +6.6 ps | top's sign-off, release run, d540351 | met |
 | `bassoon_tcb` legal placement | sign-off's placement check passes (it stopped on the placement region that fixed registers replace) | `runs/top_placement_verdict.rst`, b51adb0 | met |
