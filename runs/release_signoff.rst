@@ -135,3 +135,18 @@ After the two sign-off runs, the release run's own scripts gave:
    scan-shift-reset: PASS
    reset-x: PASS
    test-lane-rx: PASS              (224 passed, 0 failed)
+   flat_timing: FAIL                (func, slow, core_clk: -4.2 ps at 2 endpoints, as above)
+   gray_report_bassoon_tcb: PASS    (longest bit 157.0 ps, widest spread 29.4 ps)
+   clock_report_tcb_port: PASS
+   clock_report_bassoon_tcb: PASS   (547.8 ps from the top root, 46.9 ps across a boundary)
+   layout_figures: PASS             (SLVT 23.6% top, 2.8% partition; 58.8% routed utilization)
+   idle_power_tcb_port: FAIL        (32.7% of full load)
+   idle_power_bassoon_tcb: FAIL     (17.8% of full load)
+   own checks: FAIL: flat-timing idle-power-tcb_port idle-power-bassoon_tcb
+   make signoff: FAIL: tcb_port bassoon_tcb own-checks
+
+The run ended at 02:18 UTC, 2 hours 47 minutes after it started, with
+``make handoff`` beside it. Four items are open: the partition's slew on
+the ``scan_en`` tree (fixed on a branch, above), the top's levels check
+that reads the partition's verdict, flat timing by 4.2 ps on two stream
+paths, and idle power after three attempts.

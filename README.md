@@ -18,7 +18,11 @@ Status
 Release 1.0 is **not signed off**. The release run is `make signoff` from a
 clean clone of d540351 made beside the working checkout, so that sign-off
 compares the locked limits, with `make handoff` beside it
-(`runs/release_signoff.rst`). Two items stay open:
+(`runs/release_signoff.rst`). It ended with `make signoff: FAIL: tcb_port
+bassoon_tcb own-checks`: the top passes all 28 of its own checks and fails
+only through the partition's verdict, and three items stay open, the two
+below and the own flat timing check, which misses by 4.2 ps on two
+stream-to-queue paths that the top's sign-off passes by its views:
 
 - Idle power. After three attempts the block's standard cells draw 17.8% of
   their full-load power in idle (9.54 mW against 53.59 mW, release build)
