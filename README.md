@@ -108,8 +108,11 @@ in both modes, netlists, SPEF, SDC and the reports) into `build/handoff`
 with a manifest, and checks each view against what it abstracts
 ([doc/integration.rst](doc/integration.rst)). The tools, their versions and
 which one runs each step are in [tools/README.rst](tools/README.rst). The
-open items are the two above, the deviation J8, and the estimates that rest
-on the RAM's typical-only view.
+open items are idle power, the partition's slew (its fix waits on the
+branch `scan-en-slew` for the next release run), the flat timing miss, the
+deviation J8, the top's shift view reading the scan inputs' hold 7.1 ps
+kinder than flat timing, and the estimates that rest on the RAM's
+typical-only view.
 
 Documents
 ---------
