@@ -27,7 +27,25 @@ while {[llength $nets] > 0} {
     }
   }
 }
+# Every clock gate adds a load on scan_en, and the synthesized tree was
+# sized for fewer of them: a BUFx2 drove 21 inverters over 50 um and missed
+# the slew limit by 3% after routing. A kept cell weaker than x4 that drives
+# more than 12 loads is made x4 before it is fixed. Making every such cell
+# x6 raised the load on the stage before and missed by more.
+set db [ord::get_db]
+set upsized 0
+foreach inst $kept {
+  set loads [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]
+  set name [[$inst getMaster] getName]
+  if {$loads > 12 && [regexp {^(BUF|INV)x([0-9]+)[a-z]*_ASAP7_75t_(.+)$} $name match kind drive flavor] && $drive < 4} {
+    set stronger [$db findMaster [expr {$kind eq "BUF" ? "BUFx4f" : "INVx4"}]_ASAP7_75t_$flavor]
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+      incr upsized
+    }
+  }
+}
 foreach inst $kept {
   set_dont_touch [get_cells [$inst getName]]
 }
-puts "Test ports: [llength $kept] buffers of scan_en and test_mode kept"
+puts "Test ports: [llength $kept] buffers of scan_en and test_mode kept, $upsized weak ones with more than 12 loads made x4"
