@@ -11,6 +11,12 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] ../common/modes.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The extraction reaches the timer only through a SPEF. Without this step
+# the swaps were judged on placement estimates, which read the stream
+# paths into the queues 12.7 ps kinder than the final extraction.
+write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 set_mode func
 
 # SLVT share, counted as the layout figures count it
