@@ -814,27 +814,26 @@ $(HANDOFF_DIR)/lib/tcb_port_shift_%.lib: $(HANDOFF_WORK)/port_shift/tcb_port_slo
 	cp $(<D)/tcb_port_$*.lib $@
 	$(call made,$@)
 
-# The top's views, one session for each mode and corner, with the
-# partition's views of the same mode in its instances
-$(HANDOFF_WORK)/hash/top_views: $(TOP_ODB) $(PORT_LIBS) $(HANDOFF_WORK)/sdc/bassoon_tcb.func.sdc \
+# The top's views, one session for each mode and corner, from the flat
+# netlists and parasitics of both levels, and its abstract from the routed
+# database
+TOP_VIEW_INPUTS = $(TOP_ODB) $(PORT_NETLIST) $(PORT_SPEF) $(TOP_NETLIST) $(TOP_SPEF) \
+  $(HANDOFF_WORK)/sdc/bassoon_tcb.func.sdc $(HANDOFF_WORK)/sdc/bassoon_tcb.shift.sdc $(SDC_tcb_port) $(SHIFT_SDC_tcb_port) \
+  flow/bassoon_tcb/views.tcl flow/bassoon_tcb/abstract.tcl scripts/flat_design.tcl
+$(HANDOFF_WORK)/hash/top_views: $(PORT_ODB) $(TOP_ODB) $(HANDOFF_WORK)/sdc/bassoon_tcb.func.sdc \
   $(HANDOFF_WORK)/sdc/bassoon_tcb.shift.sdc FORCE
-	$(call stamp,$(TOP_ODB) $(TOP_SPEF) $(PORT_LIBS) $(HANDOFF_WORK)/sdc/bassoon_tcb.func.sdc \
-	  $(HANDOFF_WORK)/sdc/bassoon_tcb.shift.sdc flow/bassoon_tcb/views.tcl)
+	$(call stamp,$(TOP_VIEW_INPUTS))
 
 $(HANDOFF_DIR)/lef/bassoon_tcb.lef: $(HANDOFF_WORK)/hash/top_views
-	@mkdir -p $(@D) $(HANDOFF_DIR)/lib $(HANDOFF_WORK)/top_views/partition $(bassoon_tcb_DIR)
-	$(call timed,handoff/bassoon_tcb_views,for mode in $(VIEW_MODES); do \
-	  for corner in $(VIEW_CORNERS); do \
-	    cp $(HANDOFF_DIR)/lib/tcb_port_$${mode}_$$corner.lib $(HANDOFF_WORK)/top_views/partition/tcb_port_$$corner.lib; done; \
-	  for corner in $(VIEW_CORNERS); do \
-	    $(bassoon_tcb_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/views.tcl) \
-	      RUN_LOG_NAME_STEM=handoff_views_$${mode}_$$corner CORNERS=$$corner \
-	      PARTITION_VIEWS=$(HANDOFF_WORK)/top_views/partition \
-	      'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(PARTITION_VIEWS)/tcb_port_typical.lib $$(RAM_LIB)' \
-	      VIEW_ODB=$(abspath $(TOP_ODB)) VIEW_SPEF=$(abspath $(TOP_SPEF)) VIEW_SDC=$(HANDOFF_WORK)/sdc/bassoon_tcb.$$mode.sdc \
-	      VIEW_LIB=$(HANDOFF_DIR)/lib/bassoon_tcb_$${mode}_$$corner.lib \
-	      $$([ $$mode-$$corner = func-slow ] && echo VIEW_LEF=$@) > $(HANDOFF_WORK)/top_views/$${mode}_$$corner.log 2>&1 \
-	      || { tail -5 $(HANDOFF_WORK)/top_views/$${mode}_$$corner.log; exit 1; }; done; done)
+	@mkdir -p $(@D) $(HANDOFF_DIR)/lib $(HANDOFF_WORK)/top_views
+	$(call timed,handoff/bassoon_tcb_views,for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(call view_flat_design,bassoon_tcb) CHECK_MODES=$$mode CHECK_CORNERS=$$corner \
+	    TYPICAL_LIB_FILES="$(TYPICAL_LIBS) $(MACRO_LIBS_bassoon_tcb)" VIEW_LIB=$(HANDOFF_DIR)/lib/bassoon_tcb_$${mode}_$$corner.lib \
+	    $(STA_EXE) -no_init -no_splash -threads $(THREADS) -exit flow/bassoon_tcb/views.tcl \
+	    > $(HANDOFF_WORK)/top_views/$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/top_views/$${mode}_$$corner.log; exit 1; }; done; done)
+	VIEW_ODB=$(TOP_ODB) VIEW_LEF=$@ $(PNR_EXE) -no_init -no_splash -exit flow/bassoon_tcb/abstract.tcl \
+	  > $(HANDOFF_WORK)/top_views/abstract.log 2>&1 || { tail -5 $(HANDOFF_WORK)/top_views/abstract.log; exit 1; }
 	$(call made,$@ $(TOP_LIBS))
 
 $(TOP_LIBS): $(HANDOFF_DIR)/lef/bassoon_tcb.lef

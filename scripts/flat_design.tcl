@@ -1,4 +1,4 @@
-# Routed level, flat, with its parasitics and constraints at both corners
+# Routed level, flat, with its parasitics and constraints at each corner
 
 proc input_file {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -12,22 +12,29 @@ proc input_file {name} {
 
 set level $::env(CHECK_LEVEL)
 set modes [expr {[info exists ::env(CHECK_MODES)] ? $::env(CHECK_MODES) : "func"}]
-set scenes [dict create func {slow fast} shift {shift_slow shift_fast}]
+set corners [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : "slow fast"}]
+set scenes [dict create func $corners shift [lmap corner $corners {string cat shift_ $corner}]]
 
-# Libraries
-set slow_libs $::env(SLOW_LIB_FILES)
-set fast_libs $::env(FAST_LIB_FILES)
-foreach library [concat $slow_libs $fast_libs] {
-  if {![file readable $library]} {
-    error "Liberty file $library can't be read"
+# Libraries of each corner, from SLOW_LIB_FILES, TYPICAL_LIB_FILES or FAST_LIB_FILES
+set libraries [dict create]
+foreach corner $corners {
+  set variable [string toupper $corner]_LIB_FILES
+  if {![info exists ::env($variable)] || ![llength $::env($variable)]} {
+    error "$variable is not set"
   }
+  set files $::env($variable)
+  foreach library $files {
+    if {![file readable $library]} {
+      error "Liberty file $library can't be read"
+    }
+  }
+  dict set libraries $corner $files
 }
-define_corners slow fast
-foreach library $slow_libs {
-  read_liberty -corner slow $library
-}
-foreach library $fast_libs {
-  read_liberty -corner fast $library
+define_corners {*}$corners
+dict for {corner files} $libraries {
+  foreach library $files {
+    read_liberty -corner $corner $library
+  }
 }
 
 # Netlists: the partition's, and the top's with one instance of it per port
@@ -63,8 +70,9 @@ if {$level eq "bassoon_tcb" && [llength $partitions] != 8} {
 if {[llength $modes] > 1} {
   set_mode func
   set_mode shift
-  define_scene shift_slow -mode shift -liberty $slow_libs
-  define_scene shift_fast -mode shift -liberty $fast_libs
+  dict for {corner files} $libraries {
+    define_scene shift_$corner -mode shift -liberty $files
+  }
   set_mode func
 }
 

@@ -20,7 +20,7 @@ set entries {
   "layout of the partition, the same cell that the top's GDS holds"
 
   lef/bassoon_tcb.lef
-  "write_abstract_lef -bloat_occupied_layers in flow/bassoon_tcb/views.tcl, on the top's final database"
+  "write_abstract_lef -bloat_occupied_layers in flow/bassoon_tcb/abstract.tcl, on the top's final database"
   "abstract of the block for the chip: outline, signal pins, the VDD and VSS pins with the M7 straps, and M1 to M7 blocked"
 
   lef/tcb_port.lef
@@ -28,7 +28,7 @@ set entries {
   "abstract of the partition, as the top was placed and routed with it: outline, pins on M5, the M5 straps as supply pins, M1 to M5 blocked"
 
   lib/bassoon_tcb_MODE_CORNER.lib
-  "write_timing_model in flow/bassoon_tcb/views.tcl, in a session with the CORNER corner alone, from the top's final database and SPEF, the MODE constraints without drivers, and the partition's MODE views"
+  "write_timing_model in flow/bassoon_tcb/views.tcl, in a session with the CORNER corner alone, from flat timing of the final netlists and SPEFs of the top and of the partition in its eight instances, with the MODE constraints without drivers"
   "timing of the block as one cell in MODE at the CORNER corner"
 
   lib/tcb_port_func_CORNER.lib

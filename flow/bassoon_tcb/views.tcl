@@ -1,17 +1,14 @@
-# Abstract and timing view of the routed top, one corner and one mode a session
+# Timing view of the routed top, one corner and one mode a session
+#
+# We write it from the flat netlists and parasitics of both levels. With
+# the partition's own views in the instances, each pin carries the
+# partition's wire as a lumped capacitance, so the top's buffer before it
+# sees no wire resistance and comes out slower than flat timing has it.
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(VIEW_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(VIEW_SPEF)
+source [file dirname [info script]]/../../scripts/flat_design.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-
-set corner [lindex $::env(CORNERS) 0]
-write_timing_model -scene $corner $::env(VIEW_LIB)
-if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+if {[llength $corners] != 1 || [llength $modes] != 1} {
+  error "views need one corner and one mode a session, not corners $corners and modes $modes"
 }
+
+write_timing_model -scene [lindex $corners 0] $::env(VIEW_LIB)
