@@ -154,7 +154,7 @@ configuration outputs  717.9 ps               339.1 ps
 The times past one period of ``core_clk`` (831.6 ps) are not mistakes. They
 count from the edge at the pin, and the block's registers see that edge
 between about 390 and 550 ps later. The views reproduce every window
-within 1.6 ps in ``func``.
+within 1.2 ps in ``func``.
 
 Configuration stream
 --------------------
@@ -326,6 +326,17 @@ cells. The constraints source the sign-off command's ``sdc.tcl`` for
 ``at_mean_arrival``. ``make test-handoff-checks`` shows each check failing
 on its bad input.
 
+The top's Liberty comes from flat timing of both levels, with the
+partition's netlist and SPEF in each of its eight instances. A partition
+view in their place puts the wire behind each partition pin into the pin
+capacitance. On the release build that made the top's buffers before
+``scan_in[2]`` 6.3 ps slower than flat timing, and the scan inputs' hold
+7.1 ps too easy. Written from the flat design, the views of the release
+build give every input within 0.1 ps of flat timing and every output
+within 1.2 ps, in both modes. They carry no ``pg_pin`` groups, since the
+netlists have no supply ports. The supplies are ``VDD`` and ``VSS``, as in
+the abstract.
+
 Open items
 ----------
 
@@ -361,13 +372,6 @@ The block is not signed off, and these items stand open:
   at the built depth of 24), one word short of the requirements' depth
   less four, because the read side sees a write two or three core cycles
   after it. This stands as a listed deviation (design review, case J8).
-- The scan inputs in the top's shift views. Their hold requirement is
-  7.1 ps easier than flat timing at the slow corner and 4.0 ps at the fast
-  corner, against the 5 ps that the check allows, so the release hand-off
-  ends in FAIL. The partition's view lumps its wire behind ``scan_in`` into
-  the pin capacitance. Flat timing leaves these inputs 59.0 ps of hold slack
-  at the slow corner and 9.5 ps at the fast corner, so the chip should time
-  their hold from flat timing or with 7.1 ps of extra margin.
 
 The top's sign-off run of the release build had passed each of the 23
 checks that it had finished when these notes were updated, placement, setup

@@ -249,3 +249,80 @@ the obstructions are compared only at the outline. The views also give
 ``core_clk`` a ``minimum_period`` of 835.8 ps at the slow corner, longer
 than the 831.6 ps period, which the check does not compare with flat
 timing.
+
+Top's views from flat timing
+----------------------------
+
+We read the failing path on both sides, on a copy of the release build of
+d540351. From ``scan_in[30]`` the data runs through the port buffer and
+fourteen buffers of the top to ``u_port_7/scan_in[2]``. The last of them,
+``rebuffer23763`` (BUFx5), drives the partition's pin, and behind the pin
+the partition has 2.63 kohm and 15.6 fF of wire to its hold buffer
+``hold2165``. The partition's view gives that pin 16.13 fF and no
+resistance, so in the session that wrote the top's views the BUFx5 saw the
+whole capacitance at its output. Flat timing sees the wire's resistance
+shield part of it. The partition's hold arc then took the slew at its pin
+(46.6 ps), where flat timing has 76.0 ps at the hold buffer. At the slow
+corner:
+
+=====================================  ==========  ==========
+Hold path of ``scan_in[30]``           Flat        View
+=====================================  ==========  ==========
+``rebuffer23763`` delay                46.9 ps     53.2 ps
+its output slew                        51.6 ps     46.2 ps
+earliest input at the port             -180.9 ps   -188.0 ps
+=====================================  ==========  ==========
+
+The buffer alone makes 6.3 ps of the 7.1 ps, and the wire and the arc's
+slew the rest. ``scan_in[14]`` reaches ``u_port_3/scan_in[2]`` through the
+same kind of chain, and every instance has the same wire behind that pin.
+A Liberty pin has no resistance, so a smaller pin capacitance would suit
+one driver only.
+
+The top's Liberty views are now written from flat timing of both levels
+(``flow/bassoon_tcb/views.tcl``), loaded as the view check's flat side
+loads them: both netlists, the top's SPEF and the partition's SPEF in each
+of the eight instances, and the partition's own exceptions inside each
+instance. Each session holds one mode and one corner, with the
+constraints without ``set_driving_cell``. The abstract comes from the
+top's database in a session of its own and is the same file as before. The
+partition's views no longer take part in the top's.
+
+We ran ``make view-timing-bassoon_tcb``, ``make view-timing-tcb_port`` and
+``make test-handoff-checks`` on the copy, with ``PORT_RESULTS``,
+``TOP_RESULTS`` and ``TOP_VIEWS`` naming its results, because the
+partition's flow inputs on main have changed since d540351. Both view
+checks pass, and every check still fails on its bad input. Largest error
+of each group of the top over both corners, in ps:
+
+=========  ==============================  ======  ==================  ============
+Mode       Group                           Ports   Before              After
+=========  ==============================  ======  ==================  ============
+``shift``  inputs                          1,128   7.1 kinder, FAIL    0.0
+``shift``  outputs                         339     1.9 harsher         1.2 harsher
+``func``   lanes                           1,056   0.1 harsher         0.0
+``func``   histogram                       269     0.9 harsher         0.9 harsher
+``func``   configuration out               34      0.9 harsher         0.9 harsher
+``func``   scan outputs                    36      1.6 harsher         1.2 harsher
+``func``   configuration in, timing        36      0.0                 0.0
+=========  ==============================  ======  ==================  ============
+
+.. code-block:: text
+
+   inputs               1128  slow  earliest input       407.9      407.9        59.0        59.0        0.0        0.0  PASS
+   inputs               1128  slow  latest input        4493.1     4493.1      1948.2      1948.2        0.0        0.0  PASS
+   view timing bassoon_tcb shift: 11736 figures of each side compared, within 10 ps in setup and 5 ps in hold
+
+The shift views' scan input arcs moved by up to 8.2 ps, and the clock tree
+paths and the ``minimum_period`` of ``core_clk`` and ``scan_clk`` stay
+within 0.1 ps. The functional views now also give each ``rx_clk_N`` a
+``minimum_period``, since the lane registers are in the design that the
+model is written from.
+
+The new views have no ``pg_pin`` groups and no ``voltage_map``, because
+the flat netlists carry no supply ports. The abstract still has ``VDD``
+and ``VSS``. Linking the netlists in the database with LEF gave both back,
+but the partition's functional exceptions then found none of their pins,
+so that was not kept ("Tools of the flow", notes on the tools). The six
+sessions take 4 to 5 min where the old ones took about 1 min. The typical
+views are still not compared.
