@@ -326,3 +326,9 @@ but the partition's functional exceptions then found none of their pins,
 so that was not kept ("Tools of the flow", notes on the tools). The six
 sessions take 4 to 5 min where the old ones took about 1 min. The typical
 views are still not compared.
+
+``make handoff`` on the same copy rewrote the views, and its checks of the
+views, both abstracts and the merge passed, as did the Gray report (same
+figures as the release build) and the clock report. It was stopped in the
+testbench's gate-level runs for the power reports, which it began again,
+so the power reports and the manifest were not rewritten with this change.
