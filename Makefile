@@ -819,7 +819,7 @@ $(HANDOFF_DIR)/lib/tcb_port_shift_%.lib: $(HANDOFF_WORK)/port_shift/tcb_port_slo
 # database
 TOP_VIEW_INPUTS = $(TOP_ODB) $(PORT_NETLIST) $(PORT_SPEF) $(TOP_NETLIST) $(TOP_SPEF) \
   $(HANDOFF_WORK)/sdc/bassoon_tcb.func.sdc $(HANDOFF_WORK)/sdc/bassoon_tcb.shift.sdc $(SDC_tcb_port) $(SHIFT_SDC_tcb_port) \
-  flow/bassoon_tcb/views.tcl flow/bassoon_tcb/abstract.tcl scripts/flat_design.tcl
+  flow/bassoon_tcb/views.tcl flow/bassoon_tcb/abstract.tcl scripts/flat_design.tcl scripts/lib_supplies.py
 $(HANDOFF_WORK)/hash/top_views: $(PORT_ODB) $(TOP_ODB) $(HANDOFF_WORK)/sdc/bassoon_tcb.func.sdc \
   $(HANDOFF_WORK)/sdc/bassoon_tcb.shift.sdc FORCE
 	$(call stamp,$(TOP_VIEW_INPUTS))
@@ -831,7 +831,8 @@ $(HANDOFF_DIR)/lef/bassoon_tcb.lef: $(HANDOFF_WORK)/hash/top_views
 	    TYPICAL_LIB_FILES="$(TYPICAL_LIBS) $(MACRO_LIBS_bassoon_tcb)" VIEW_LIB=$(HANDOFF_DIR)/lib/bassoon_tcb_$${mode}_$$corner.lib \
 	    $(STA_EXE) -no_init -no_splash -threads $(THREADS) -exit flow/bassoon_tcb/views.tcl \
 	    > $(HANDOFF_WORK)/top_views/$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(HANDOFF_WORK)/top_views/$${mode}_$$corner.log; exit 1; }; done; done)
+	    || { tail -5 $(HANDOFF_WORK)/top_views/$${mode}_$$corner.log; exit 1; }; \
+	  python3 scripts/lib_supplies.py $(HANDOFF_DIR)/lib/bassoon_tcb_$${mode}_$$corner.lib || exit 1; done; done)
 	VIEW_ODB=$(TOP_ODB) VIEW_LEF=$@ $(PNR_EXE) -no_init -no_splash -exit flow/bassoon_tcb/abstract.tcl \
 	  > $(HANDOFF_WORK)/top_views/abstract.log 2>&1 || { tail -5 $(HANDOFF_WORK)/top_views/abstract.log; exit 1; }
 	$(call made,$@ $(TOP_LIBS))

@@ -333,9 +333,9 @@ capacitance. On the release build that made the top's buffers before
 ``scan_in[2]`` 6.3 ps slower than flat timing, and the scan inputs' hold
 7.1 ps too easy. Written from the flat design, the views of the release
 build give every input within 0.1 ps of flat timing and every output
-within 1.2 ps, in both modes. They carry no ``pg_pin`` groups, since the
-netlists have no supply ports. The supplies are ``VDD`` and ``VSS``, as in
-the abstract.
+within 1.2 ps, in both modes. The supply pins ``VDD`` and ``VSS`` and the
+voltage map are added to each view after it is written, since the netlists
+have no supply ports.
 
 Open items
 ----------

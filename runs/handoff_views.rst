@@ -319,11 +319,14 @@ within 0.1 ps. The functional views now also give each ``rx_clk_N`` a
 ``minimum_period``, since the lane registers are in the design that the
 model is written from.
 
-The new views have no ``pg_pin`` groups and no ``voltage_map``, because
-the flat netlists carry no supply ports. The abstract still has ``VDD``
-and ``VSS``. Linking the netlists in the database with LEF gave both back,
-but the partition's functional exceptions then found none of their pins,
-so that was not kept ("Tools of the flow", notes on the tools). The six
+The timer writes no ``pg_pin`` groups and no ``voltage_map`` for the flat
+netlists, which carry no supply ports. Linking the netlists in the database
+with LEF gave both back, but the partition's functional exceptions then
+found none of their pins, so that was not kept ("Tools of the flow", notes
+on the tools). ``scripts/lib_supplies.py`` now adds the ``VDD`` and ``VSS``
+pins and the voltage map to each view after it is written, as the views
+from the database had them, and stops on a view that has them already or
+has no single cell to put them in. The six
 sessions take 4 to 5 min where the old ones took about 1 min. The typical
 views are still not compared.
 
