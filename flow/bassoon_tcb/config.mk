@@ -89,6 +89,11 @@ export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
 export ECO_SETUP_MARGIN = 12
 # and undoes a faster cell that leaves a hold path under the repairs' margin
 export ECO_HOLD_MARGIN = 5
+# The repairs keep the core_clk inputs' hold against an edge this much
+# earlier than the SDC's reference (flow/common/modes.tcl): 24.8 ps
+# measured between flat and view-based timing, and 5 ps more
+export PORT_HOLD_SHIFT = 30
+export PORT_HOLD_INPUTS = bx_strobe rst cfg_req_data* cfg_req_valid cfg_rsp_ready
 
 # The final GDS takes in the routed partition's own
 export ADDITIONAL_GDS = $(WORK_HOME)/../../tcb_port/orfs/results/asap7/tcb_port/base/6_final.gds

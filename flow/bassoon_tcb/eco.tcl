@@ -57,7 +57,11 @@ proc swap_flavor {inst from to} {
   if {[$inst isDoNotTouch]} {
     return 0
   }
-  set name [regsub "_ASAP7_75t_${from}\$" [[$inst getMaster] getName] "_ASAP7_75t_${to}"]
+  set old [[$inst getMaster] getName]
+  set name [regsub "_ASAP7_75t_${from}\$" $old "_ASAP7_75t_${to}"]
+  if {$name eq $old} {
+    return 0
+  }
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
     return 0
@@ -205,8 +209,87 @@ for {set round 1} {$round <= 8 && [sta::worst_slack -max] < $::env(ECO_SETUP_MAR
   }
   set previous [sta::worst_slack -max]
 }
+# Hold misses by slower thresholds
+# The repairs met hold on global-route parasitics, and the routed wires
+# leave a few paths short, the RAMs' read addresses among them. The cells
+# on each path under the hold margin take the next slower flavor, and a
+# swap that leaves a setup path through the cell under the margin goes back.
+proc worst_hold {} {
+  set worst ""
+  foreach mode {shift func} {
+    set_mode $mode
+    set slack [sta::worst_slack -min]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc slow_down {margin} {
+  set swapped {}
+  foreach mode {shift func} {
+    set_mode $mode
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin] {
+      foreach pin [[$path_end path] pins] {
+        set pin_name [get_full_name $pin]
+        set slash [string last / $pin_name]
+        if {$slash < 0} {
+          continue
+        }
+        set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          error "ECO: no instance for $pin_name in the database"
+        }
+        if {[[$inst getMaster] isBlock] || [regexp {^ICG} [[$inst getMaster] getName]]
+          || [drives_clock $inst] || [lsearch -exact -index 0 $swapped $inst] >= 0} {
+          continue
+        }
+        foreach {from to} {SL L L R} {
+          if {[swap_flavor $inst $from $to]} {
+            lappend swapped [list $inst $from $to]
+            break
+          }
+        }
+      }
+    }
+  }
+
+  set_mode func
+  set undone 0
+  foreach item $swapped {
+    lassign $item inst from to
+    set slack [output_slack $inst]
+    if {$slack ne "" && $slack < $::env(ECO_SETUP_MARGIN) && [swap_flavor $inst $to $from]} {
+      incr undone
+    }
+  }
+  return [list [llength $swapped] $undone]
+}
+
+for {set round 1} {$round <= 4 && [worst_hold] < $::env(ECO_HOLD_MARGIN)} {incr round} {
+  lassign [slow_down $::env(ECO_HOLD_MARGIN)] count undone
+  set_mode func
+  puts [format "ECO: %d cells slower on the paths under %s ps of hold, %d back for setup, setup %.1f ps, hold %.1f ps" \
+    $count $::env(ECO_HOLD_MARGIN) $undone [sta::worst_slack -max] [worst_hold]]
+  if {$count == $undone} {
+    break
+  }
+}
+
 if {![design_is_routed]} {
   error "ECO: the threshold swaps left nets unrouted"
 }
+set_mode func
 puts [format "ECO: setup %.1f ps (was %.1f), hold %.1f ps, SLVT %.1f%% (was %.1f%%)" \
-  [sta::worst_slack -max] $start_slack [sta::worst_slack -min] [slvt_share $block] $start_share]
+  [sta::worst_slack -max] $start_slack [worst_hold] [slvt_share $block] $start_share]

@@ -29,3 +29,16 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
 }
+
+# Hold at the top's core_clk inputs
+# The port budgets count from the mean clock arrival of the registers that
+# the session sees. With the partitions as views that mean leaves out their
+# registers, whose shorter trees bring the whole block's mean 24.8 ps earlier
+# at the fast corner, so flat timing found inputs short of hold that the
+# repairs here had passed. The repairs hold those inputs to an edge
+# PORT_HOLD_SHIFT earlier; sign-off's own budgets stay as the SDC sets them.
+if {[info exists ::env(PORT_HOLD_SHIFT)]} {
+  set_mode func
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(PORT_HOLD_SHIFT)}] \
+    [get_ports $::env(PORT_HOLD_INPUTS)]
+}
