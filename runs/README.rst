@@ -40,6 +40,9 @@ Run                               Level        Stage reached     WNS (ps)  TNS (
 ``idle_power_attempts``, 3        tcb_port     final             +18.0     0         met          n/k       0    3,948.5
 ``idle_power_attempts`` 3, first  bassoon_tcb  final             -36.4     -266.7    met          n/k       0    n/k
 ``idle_power_attempts`` 3, last   bassoon_tcb  final             -8.3      -31.8     met          n/k       0    9,383.3
+``top_eco_timing``, extraction    bassoon_tcb  final             +9.2      0         -17.1 flat   n/k       0    n/k
+``top_eco_timing``, inputs        bassoon_tcb  final             +3.9      0         -3.0         n/k       0    n/k
+``top_eco_timing``, hold mending  bassoon_tcb  final             +3.9      0         met          n/k       0    n/k
 ================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
 
 Area is the area of the placed standard cells, taps, end caps, fill and

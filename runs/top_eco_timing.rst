@@ -1,0 +1,92 @@
+Top ECO on the routed extraction
+================================
+
+Release 1.0 missed the own flat timing check by 4.2 ps of setup at two
+stream-to-queue endpoints, while the top's ECO had reported +8.6 ps on its
+own extraction and sign-off passed by +0.2 ps. These runs find why the ECO
+and the final figures disagreed, and what flat timing showed once they
+agreed. Every trial ran at eight threads on the commit named in its row,
+with the partition's fix for the ``scan_en`` slew merged.
+
+The ECO timed on placement estimates
+------------------------------------
+
+The ECO (``flow/bassoon_tcb/eco.tcl``) extracts the routed top and then
+swaps thresholds by slack. The router's extraction reaches the timer only
+when it is written as a SPEF and read back, so the swaps were judged on the
+placement estimates that ``flow/common/modes.tcl`` leaves in the session.
+On the release layout the two differ by 12.7 ps at the worst endpoint:
+
+.. code-block:: text
+
+   routed release database, the ECO's session, its own extraction:
+     u_cell_xbar.g_queue[12].u_queue.shown_moved[2]/D            8.57 (MET)
+   same database with the final SPEF:
+     u_cell_xbar.g_queue[3].u_queue.g_slot[5].stored_cell[6]/D  -4.16 (VIOLATED)
+
+The worst path of the second list carries ten hold buffers that the flat
+design shows no need for at the end (126 ps of hold slack through them),
+and it was never among the ECO's candidates. The ECO now writes its
+extraction and reads it back before the first swap.
+
+Flat hold at the top's inputs
+-----------------------------
+
+With the ECO on the true extraction, setup passed in flat timing, but hold
+at the fast corner failed at 36 ends of ``rst`` and the configuration
+inputs, by up to 17.1 ps. The constraints count the input delays from the
+mean clock arrival of the registers that a session sees. With the
+partitions as views, that mean leaves out their registers, and the
+partitions' shorter trees bring the block's mean 24.8 ps earlier at the
+fast corner (reference arrival 285.4 ps with views, 260.6 ps flat). The
+same path read 7.7 ps of hold slack in the flow and -17.1 ps flat. The
+repairs now keep the ``core_clk`` inputs' hold against an edge 30 ps
+earlier than the views' reference (``PORT_HOLD_SHIFT``, the measured 24.8 ps
+and 5 ps more). Sign-off's budgets stay as the constraints set them.
+
+The next trial showed three RAM read-address ends 3.0 ps short of hold,
+in flat timing and in the ECO alike. The repairs had met hold on
+global-route parasitics. The ECO now also mends hold misses on the routed
+extraction by giving the cells on each short path the next slower
+threshold, and takes a swap back if it leaves setup through the cell under
+the margin. Its flavor swaps had counted a cell whose flavor did not
+match the swap as swapped; they no longer do, so the counts below are
+real swaps.
+
+Results
+-------
+
+==============================  ========  ========  ==============  =============  ===========
+Trial                           ECO       Final     Sign-off        Flat setup     Flat hold
+==============================  ========  ========  ==============  =============  ===========
+release, d540351 (14 threads)   +8.6      -4.2      +0.2 / +6.6     -4.2           +0.5
+ECO on the extraction, 97cf22e  +9.2      +9.2      +22.4 / +4.6    +9.4           -17.1
+inputs' hold shift              +3.9      +3.9      +12.6 / -1.8    +4.1           -3.0
+ECO hold mending, ef660a4       +3.9      +3.9      +12.6 / +6.3    +4.1           +5.3
+==============================  ========  ========  ==============  =============  ===========
+
+ECO and Final give the top's worst setup slack in ps (the ECO's closing
+figure and the flow's final report on its SPEF), Sign-off gives setup and
+hold from sign-off's slack check, and the flat columns the worst of
+``core_clk`` in func at the slow corner (setup) and of both modes at the
+fast corner (hold). The ECO's log of the last trial:
+
+.. code-block:: text
+
+   ECO: setup -4.7 ps, SLVT 33.6% of the cells
+   ECO: round 1, 7703 cells to LVT, 0 back, setup -4.7 ps, SLVT 23.5%
+   ECO: 28 cells to SLVT on the paths under 12 ps, 0 back for hold, setup 3.9 ps, hold -3.0 ps
+   ECO: 0 cells to SLVT on the paths under 12 ps, 0 back for hold, setup 3.9 ps, hold -3.0 ps
+   ECO: 5 cells slower on the paths under 5 ps of hold, 0 back for setup, setup 3.9 ps, hold 5.3 ps
+   ECO: setup 3.9 ps (was -4.7), hold 5.3 ps, SLVT 23.5% (was 33.6%)
+
+The shift of the inputs' hold reference costs setup: the ECO ends 5.3 ps
+lower than in the trial before it. The ECO stops at +3.9 ps, under its
+12 ps margin, because the paths left under the margin have no cell that a
+faster flavor would speed up.
+
+On the last trial the partition's sign-off electrical and slack checks
+pass (13 of 13 and 30 of 30, setup +20.3 ps, hold +6.7 ps), as do the top's
+(electrical 13 of 13, slack 36 of 36), and the own flat timing and layout
+figures checks pass. The release run of the next commit repeats all of it
+from a clean clone.
