@@ -90,3 +90,31 @@ pass (13 of 13 and 30 of 30, setup +20.3 ps, hold +6.7 ps), as do the top's
 (electrical 13 of 13, slack 36 of 36), and the own flat timing and layout
 figures checks pass. The release run of the next commit repeats all of it
 from a clean clone.
+
+RAM clock buffers
+-----------------
+
+The release run of d73007c, beside which ``make handoff`` ran, failed the
+own clock report on one figure: ``core_clk`` reaches the RAMs 625.2 ps
+after the top's root at the slow corner, against the specification's
+595 ps (547.8 ps in release 1.0). The latest pin is the read clock of
+``g_bank[9].u_hist_bank.g_ram[0]``:
+
+.. code-block:: text
+
+   21.7  120.6   55.3 1271.4 ^ clkbuf_5_3__f__10186_/Y (BUFx2_ASAP7_75t_SL)
+   50.6  271.0  138.1 1409.6 ^ ram_clock_buffer_30/Y (BUFx2_ASAP7_75t_SL)
+         203.5    5.3 1414.9 ^ g_bank[9].u_hist_bank.g_ram[0].u_ram.u_macro/wclk
+
+Each RAM's clock buffer is a twin of the nearest leaf of its bank's
+register tree (``flow/bassoon_tcb/post_cts.tcl``). In this build that leaf
+is a BUFx2, which drives the RAM's two clock pins (50 fF) with 271 ps of
+slew, so the RAM sees the edge about 180 ps after the leaf's registers.
+A trial that made every twin weaker than x6 a BUFx6f brought the RAMs back
+to 548.4 ps (clock report PASS, the top's own skew 104.6 ps against
+176.7 ps), but the repairs then closed the top worse: the ECO started at
+-53.3 ps and ended at -17.6 ps with SLVT at 25.3%, on a path from
+``u_bx_timing`` to ``u_hist_out`` that no RAM clock touches. The change
+was taken back, and the RAMs' clock latency stays open: it needs a
+deliberate target between the two, set with the RAM input paths' timing
+in view, and a release run of its own.
