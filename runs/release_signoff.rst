@@ -1,11 +1,12 @@
 Release sign-off runs
 =====================
 
-Release 1.0 is signed off by ``make signoff THREADS=14 RECORD=1`` in a fresh
-clone made beside the working checkout, so that sign-off compares the
-locked limits, with ``make handoff`` running beside it once the layouts are
-built. Three such runs were started. The first two stopped on a finding
-that the next commit mended, and the third is the release run.
+A release is signed off by ``make signoff RECORD=1`` in a fresh clone made
+beside the working checkout, so that sign-off compares the locked limits,
+with ``make handoff`` running beside it once the layouts are built. Four
+such runs were made. The first two stopped on a finding that the next commit
+mended, the third is the run of release 1.0 (14 threads) and the fourth the
+run of release 1.1 (8 threads).
 
 First run, bf24819
 ------------------
@@ -150,3 +151,58 @@ The run ended at 02:18 UTC, 2 hours 47 minutes after it started, with
 the ``scan_en`` tree (fixed on a branch, above), the top's levels check
 that reads the partition's verdict, flat timing by 4.2 ps on two stream
 paths, and idle power after three attempts.
+
+The explanation of the flat timing miss given above was wrong. The view
+and flat timing agree on those paths (-4.16 ps with the flow's final SPEF
+in either). The ECO had judged its swaps on placement estimates, since the
+router's extraction reaches the timer only through a SPEF
+(``runs/top_eco_timing.rst``).
+
+Fourth run, d73007c (release 1.1)
+---------------------------------
+
+The commit adds the partition's ``scan_en`` fix, the ECO on the routed
+extraction with its hold mending, the inputs' hold kept against the whole
+block's clock, and the top's hand-off views from flat timing. Both levels
+are signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS tcb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   die_area_um2=7062.6 cell_area_um2=3950.7 setup_slack_ns=0.020316 hold_slack_ns=0.006718
+
+   PASS  drc          3 of 3 items passed, 3463 s
+   PASS  mutants      2 of 2 items passed, 3725 s
+   PASS  exceptions   3 of 3 items passed, 6112 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS bassoon_tcb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   synth_cells=37315 die_area_um2=89983 cell_area_um2=9622.8 power_mw=96.769
+   setup_slack_ns=0.012631 hold_slack_ns=0.006328
+
+The mutant survivors are the two of the release 1.0 run at the top, and at
+the partition a conversion pipe's root gate enable and lane 1's
+``data_frame_next`` stuck at 1, which ``tb/README.rst`` lists as not
+observable at the ports. The own scripts gave:
+
+.. code-block:: text
+
+   scan-shift-tcb_port: PASS
+   scan-shift-bassoon_tcb: PASS    (36 of 36 chains pass, 63626 flops)
+   scan-shift-reset: PASS
+   reset-x: PASS
+   test-lane-rx: PASS              (224 passed, 0 failed)
+   flat_timing: PASS               (setup +4.1 ps, hold +5.3 ps, both modes)
+   gray_report_bassoon_tcb: PASS   (longest bit 156.0 ps, widest spread 32.1 ps)
+   clock_report_tcb_port: PASS     (266.1 ps, 20.8 ps of skew)
+   clock_report_bassoon_tcb: FAIL  (core_clk insertion, whole block, 625.2 ps against 595 ps)
+   layout_figures: PASS            (SLVT 23.5% top, 2.9% partition, 9.9% block; 58.9% routed utilization)
+   idle_power_tcb_port: FAIL       (32.7% of full load)
+   idle_power_bassoon_tcb: FAIL    (17.6% of full load)
+
+The clock report's miss is at the RAMs' clock pins, whose buffers copy a
+BUFx2 leaf of the bank's tree in this build (``runs/top_eco_timing.rst``).
+``make handoff`` beside the run wrote every view, and all of its checks of
+the views pass (both levels' Liberty views against flat timing in both
+modes, the abstracts' pins and outlines, the GDS merge). Its clock and
+idle-power reports fail as above.

@@ -3,32 +3,32 @@ bassoon_tcb,bench_cells_per_bx,288
 bassoon_tcb,bench_latency_cycles,76
 bassoon_tcb,bench_load_end_ns,3468
 bassoon_tcb,bench_load_start_ns,2869
-bassoon_tcb,cell_area_um2,9385.8
+bassoon_tcb,cell_area_um2,9622.76
 bassoon_tcb,core_area_um2,89983
 bassoon_tcb,die_area_um2,89983
 bassoon_tcb,excepted_endpoints,0
 bassoon_tcb,exceptions,7
-bassoon_tcb,hold_slack_ns,0.006551
+bassoon_tcb,hold_slack_ns,0.006328
 bassoon_tcb,period_ns,0.8316
-bassoon_tcb,power_mw,96.5783
-bassoon_tcb,setup_slack_ns,0.000177
+bassoon_tcb,power_mw,96.7688
+bassoon_tcb,setup_slack_ns,0.012631
 bassoon_tcb,synth_cells,37315
 bassoon_tcb,timed_endpoints,33048
-bassoon_tcb,wire_length_um,714325
+bassoon_tcb,wire_length_um,706879
 tcb_port,bench_cells_per_bx,288
 tcb_port,bench_latency_cycles,76
 tcb_port,bench_load_end_ns,3468
 tcb_port,bench_load_start_ns,2869
-tcb_port,cell_area_um2,3939.44
+tcb_port,cell_area_um2,3950.73
 tcb_port,core_area_um2,6702.13
 tcb_port,die_area_um2,7062.55
 tcb_port,excepted_endpoints,602
 tcb_port,exceptions,21
-tcb_port,hold_slack_ns,0.005214
+tcb_port,hold_slack_ns,0.006718
 tcb_port,max_delays_ns,0.8
 tcb_port,period_ns,0.8316
-tcb_port,power_mw,1.28573
-tcb_port,setup_slack_ns,0.028425
+tcb_port,power_mw,1.2902
+tcb_port,setup_slack_ns,0.020316
 tcb_port,synth_cells,15256
 tcb_port,timed_endpoints,29086
-tcb_port,wire_length_um,134261
+tcb_port,wire_length_um,134507
