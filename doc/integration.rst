@@ -10,11 +10,11 @@ behind them in the specification.
 
 These notes give what the chip needs to place, connect and time the block.
 Figures name the run that measured them. The hand-off build is the release
-build, the clean sign-off run of d540351, which built both levels from an
-empty build folder with the idle-power RTL and the top's ECO. ``make
-handoff`` wrote the views from its results, and the record "Hand-off views
-and their checks" gives their checks. Where the release build had not yet
-measured a figure, the figure names the older build it comes from.
+build, the clean sign-off run of d73007c (release 1.1), which built both
+levels from an empty build folder and signed both off. ``make handoff``
+wrote the views from its results, and the record "Hand-off views and their
+checks" gives their checks. Where the release build had not yet measured a
+figure, the figure names the older build it comes from.
 
 Outline and pins
 ----------------
@@ -73,24 +73,25 @@ from the block's clock pin to the registers:
 =============================  ==================  ==================  ================================
 Clock                          Slow corner         Fast corner         Run
 =============================  ==================  ==================  ================================
-``core_clk``, top root to the  547.8 ps            341.7 ps            clock report, release build
+``core_clk``, top root to the  625.2 ps            386.4 ps            clock report, release build
 latest register or RAM pin
-``core_clk``, skew across a    46.9 ps             37.5 ps             clock report, release build
+``core_clk``, skew across a    46.9 ps             53.0 ps             clock report, release build
 partition boundary
-``rx_clk_N``, pin to the       258.9 to 288.3 ps   144.4 to 162.9 ps   clock report, release build
+``rx_clk_N``, pin to the       256.1 to 293.0 ps   144.5 to 165.7 ps   clock report, release build
 registers of lane N
-``scan_clk`` in ``shift``,     464.4 to 595.7 ps   281.5 to 369.5 ps   the top's shift views,
+``scan_clk`` in ``shift``,     430.0 to 624.0 ps   262.1 to 376.2 ps   the top's shift views,
 pin to the registers                                                   release build
 =============================  ==================  ==================  ================================
 
 The Liberty views give each clock pin's earliest and latest register as
 clock tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``), which
 the chip's tree builder can read. At the slow corner with an ideal edge at
-the pin, ``core_clk`` reaches the earliest register after 387.1 ps and the
-latest after 539.6 ps in the release build's views. The slow functional
-view also gives ``core_clk`` a ``minimum_period`` of 835.8 ps, longer than
-the 831.6 ps period. The view check does not compare that figure, and
-sign-off's setup and hold check of the top passes in the release build.
+the pin, ``core_clk`` reaches the earliest register after 414.8 ps and the
+latest after 623.8 ps in the release build's views, the latest being a RAM
+clock pin. The slow functional view gives ``core_clk`` a ``minimum_period``
+of 827.5 ps, within the 831.6 ps period. The specification's limit on the
+insertion from the top's root is 595 ps, and the RAMs' 625.2 ps is an open
+item of release 1.1.
 
 In ``func``, ``test_mode`` and ``scan_en`` are held at 0 and ``scan_clk``
 low. In ``shift`` both are 1 and every register shifts on ``scan_clk``. The

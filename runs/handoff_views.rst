@@ -335,3 +335,28 @@ views, both abstracts and the merge passed, as did the Gray report (same
 figures as the release build) and the clock report. It was stopped in the
 testbench's gate-level runs for the power reports, which it began again,
 so the power reports and the manifest were not rewritten with this change.
+
+Release run of d73007c
+----------------------
+
+``make handoff`` beside the release run of d73007c wrote every view from
+that run's layouts, with the top's Liberty views from flat timing and their
+supply pins added. Every check of the views passes:
+
+.. code-block:: text
+
+   view timing tcb_port: PASS
+   lef pins tcb_port: PASS, 276 pins and the outline agree
+   view timing bassoon_tcb: PASS
+   lef pins bassoon_tcb: PASS, 1505 pins and the outline agree
+   gds merge: PASS, 8 partition instances in build/handoff/gds/bassoon_tcb.gds
+   gray_report_bassoon_tcb: gray report: PASS
+   clock_report_bassoon_tcb: clock report: FAIL, 1 figures over their limits at the slow corner
+   idle_power_tcb_port: idle power: FAIL
+   idle_power_bassoon_tcb: idle power: FAIL
+   handoff: 36 files in build/handoff, listed in MANIFEST.txt
+
+The clock report's miss is the RAMs' clock latency (625.2 ps from the top's
+root against 595 ps, ``runs/top_eco_timing.rst``), and idle power is 17.6%
+of full load for the block and 32.7% for a partition. The slow functional
+view's ``minimum_period`` of ``core_clk`` is now 827.5 ps, within the period.
