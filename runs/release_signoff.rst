@@ -199,8 +199,11 @@ observable at the ports. The own scripts gave:
    layout_figures: PASS            (SLVT 23.5% top, 2.9% partition, 9.9% block; 58.9% routed utilization)
    idle_power_tcb_port: FAIL       (32.7% of full load)
    idle_power_bassoon_tcb: FAIL    (17.6% of full load)
+   own checks: FAIL: clock-report-bassoon_tcb idle-power-tcb_port idle-power-bassoon_tcb
+   make signoff: FAIL: own-checks
 
-The clock report's miss is at the RAMs' clock pins, whose buffers copy a
+The run started at 03:47 UTC and ended at 06:21 UTC with eight threads. The
+clock report's miss is at the RAMs' clock pins, whose buffers copy a
 BUFx2 leaf of the bank's tree in this build (``runs/top_eco_timing.rst``).
 ``make handoff`` beside the run wrote every view, and all of its checks of
 the views pass (both levels' Liberty views against flat timing in both
