@@ -118,3 +118,113 @@ to 548.4 ps (clock report PASS, the top's own skew 104.6 ps against
 was taken back, and the RAMs' clock latency stays open: it needs a
 deliberate target between the two, set with the RAM input paths' timing
 in view, and a release run of its own.
+
+RAM clock arrival target
+------------------------
+
+The flow change of this section (RAM clock buffers sized to a target) is
+on the branch ``ram-clock`` and not in main or in release 1.1.
+
+These builds ran at four threads. The reference is 62ea020 rebuilt at four
+threads, whose ECO log, clock report and flat timing match the eight-thread
+build of d73007c figure for figure (RAMs at 625.2 ps, ECO +3.9 ps, flat
+setup +4.1 ps and hold +5.3 ps).
+
+Why the BUFx6f twins closed worse
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We rebuilt the BUFx6f trial on 62ea020 and got the same ECO log as before
+(-53.3 ps to -17.6 ps). The twins are added after the tree, so both builds
+enter the post-tree repair with the same worst path, -257.6 ps at
+``u_hist_out.output_root_enable_inverted``. With BUFx2 twins 144 ends miss
+there (TNS -7,222.7 ps) and with BUFx6f twins 47 (TNS -1,209.4 ps). The
+builds part at global route, where the reference's setup repair reaches
++7.5 ps and the BUFx6f build's stops at -72.3 ps on that same register.
+The ECO then starts from -53.3 ps, against -4.7 ps in the reference, and
+every cell on its worst path but the launch register is SLVT already.
+
+The RAM paths do not bind in either build. Their worst slack over the 32
+RAMs, flat, on the final SPEF:
+
+=========================  =========  =========
+Worst over the RAMs (ps)   BUFx2      BUFx6f
+=========================  =========  =========
+input setup                +42.5      +91.5
+read data setup            +47.3      +23.9
+input hold                 +5.3       +8.9
+=========================  =========  =========
+
+The failing path runs from ``u_bx_timing.column_readout_row[16]`` across
+the band to ``u_hist_out``, through 30 cells of which 23 are repair
+buffers, and no RAM clock lies on it:
+
+.. code-block:: text
+
+   506.94 ^ u_bx_timing.column_readout_row[16]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+  1268.24 v u_hist_out.output_root_enable_inverted$_DFF_P_/D (SDFHx1_ASAP7_75t_SL)
+  1249.71 ^ u_hist_out.output_root_enable_inverted$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+   -17.64   slack (VIOLATED)
+
+So the miss is neither the RAM paths nor a useful skew at the RAMs. It is
+a different outcome of the repairs on paths that every build leaves near
+zero: this enable path, the partitions' streams into the queues
+(``shown_moved``) and the hold of ``rst`` at ``u_cfg_hub.reset_spread``,
+where the hold repair takes back its buffers because they cost setup.
+
+Sizing to a target
+~~~~~~~~~~~~~~~~~~
+
+The post-tree step now sizes each RAM's buffer instead of copying the
+leaf. It starts every buffer as a BUFx2 and steps the late ones up
+(BUFx3, BUFx4f, BUFx5, BUFx6f and on) until each RAM sees the edge by
+``RAM_CLOCK_TARGET`` on placement estimates. At 565 ps the step chose 12
+BUFx6f, 13 BUFx4f and 7 BUFx3, estimated the RAMs at 548.8 to 563.9 ps,
+and the routed RAMs came out 25 ps earlier than that:
+
+.. code-block:: text
+
+   core_clk skew, top's own registers and RAMs       slow     100.2            (reported)
+   core_clk insertion, whole block                   slow     539.2       595  PASS
+     latest at g_bank[8].u_hist_bank.g_ram[0].u_ram.u_macro/rclk
+
+The RAM paths keep their room (input setup +71.4 ps, read data +47.3 ps,
+input hold +13.5 ps), but flat hold at the fast corner misses by 3.7 ps at
+three ends of ``rst`` in ``u_cfg_hub.reset_spread``. Its global-route hold
+repair stopped at -18.3 ps there, where the reference's had found a way
+on a later pass. Two more targets, 585 ps from BUFx2 and 575 ps keeping
+the leaf's size where the RAM already met it, gave other repair outcomes
+and worse setup.
+
+==================================  ========  =========  ========  =====  ==========  ==========
+Build (four threads)                RAMs      ECO start  Final     SLVT   Flat setup  Flat hold
+==================================  ========  =========  ========  =====  ==========  ==========
+62ea020, leaf twins                 625.2     -4.7       +3.9      23.5   +4.1        +5.3
+62ea020, BUFx6f twins               547.9     -53.3      -17.6     25.3   -17.6       +5.1
+d3d6d26, 565 ps from BUFx2          539.2     -27.0      +2.9      23.7   +3.2        -3.7
+d3d6d26 with 585 ps                 n/r       -51.0      -6.8      24.6   n/r         n/r
+9ad224a, 575 ps from the leaf size  552.4     -62.2      -12.3     24.6   -12.0       +6.4
+==================================  ========  =========  ========  =====  ==========  ==========
+
+RAMs is the latest RAM clock arrival at the slow corner (limit 595 ps),
+ECO start and Final the top's worst setup slack in ps in the ECO's log and
+the flow's final report, SLVT the ECO's closing share in percent. The
+flat columns are those of ``make flat-timing``. The BUFx6f row's RAM
+figure and flat figures come from a session on the same flat design in
+``func`` alone, not from the clock report or ``make flat-timing``. The
+585 ps build's final report gives -3.5 ps of hold at the same ``rst``
+ends, and it was not checked further.
+
+7a9a795 returns to the 565 ps target from BUFx2 and rebuilt to the same
+ECO log and figures as d3d6d26. On it the clock report passes (RAMs at
+539.2 ps, the top's own skew 100.2 ps where the reference had 176.7 ps,
+the boundary 52.3 ps against 46.9 ps), the layout figures pass (SLVT
+23.7% of the top's own cells), and sign-off's slack and electrical checks
+pass (36 of 36 and 13 of 13, setup +6.2 ps, hold +7.8 ps). Flat timing
+fails on hold at the fast corner, by 3.7 ps at three ``rst`` ends of
+``u_cfg_hub.reset_spread`` (TNS -9.4 ps). Sign-off times the top with the
+partitions as views and does not see it, as with the input holds above.
+That miss stays open. It comes from the global-route hold repair and not
+from the RAM clocks, and it needs the ``rst`` input hold at ``u_cfg_hub``
+to close in every repair outcome, not only in a lucky one. The Gray
+report, the power runs and a whole sign-off run were not redone on these
+builds.

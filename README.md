@@ -93,11 +93,11 @@ Two flow changes wait on branches for a later release run. `top-hold`
 makes the global route's estimates follow the extraction rules, which
 removes most of the top's needless hold cells (13,182 to 10,606) but left
 two `rst` ends 4.1 ps short of hold in flat timing, since the inputs' hold
-shift is a fixed 30 ps (`runs/top_hold_repair.rst` on that branch).
+shift is a fixed 30 ps (`runs/top_hold_repair.rst`).
 `ram-clock` sizes each RAM's clock buffer up from a BUFx2 until the RAM sees
 the edge by a target, which brought the RAMs to 539.2 ps with sign-off's
 slack check passing (+6.2 ps, +7.8 ps), but left three `rst` ends 3.7 ps
-short of hold in flat timing (`runs/top_eco_timing.rst` on that branch).
+short of hold in flat timing (`runs/top_eco_timing.rst`).
 Both point at the same weakness, which the next release run must mend: the
 inputs' hold reference should follow the partitions' register latency
 rather than a fixed shift.
