@@ -228,3 +228,104 @@ from the RAM clocks, and it needs the ``rst`` input hold at ``u_cfg_hub``
 to close in every repair outcome, not only in a lucky one. The Gray
 report, the power runs and a whole sign-off run were not redone on these
 builds.
+
+Hold reference from the partitions' latency
+-------------------------------------------
+
+The flow change of this section is on the branch ``hold-reference`` and not
+in main or in release 1.1.
+
+The fixed 30 ps shift of the inputs' hold reference held for the release
+build, but two later builds at four threads left ``rst`` to
+``u_cfg_hub.reset_spread`` 3.7 to 4.1 ps short in flat timing. Their
+partitions' clock pins came 7 to 12 ps earlier, so flat timing's reference
+sat about 36 ps before the views' one and not 25 ps. A fixed figure can't
+follow the tree, so the flow now works the shift out of the layout it has.
+
+Flat timing takes as reference the register nearest the mean clock arrival
+of all ``core_clk`` registers. We rebuild that mean at the fast corner from
+what a session with views can see: the top's own registers, and for each
+partition its ``core_clk`` pin's arrival plus the partition's mean register
+latency from that pin, weighted by its register count. The view step writes
+the latency and the count for each corner beside the views (3,529 registers,
+142.4 ps at the fast corner in this build). Wherever the flow reads the
+constraints after the tree, it then sets the inputs' hold reference to the
+views' reference less the difference and a margin of 5 ps
+(``flow/bassoon_tcb/port_hold.tcl``, ``PORT_HOLD_MARGIN``). Ahead of the
+tree both sessions count from the ideal edge, and a negative difference
+leaves the SDC's budget. Sign-off's budgets stay as the constraints set
+them. The 5 ps keeps the mean and the register picked for it apart, and
+covers the partition's latency figure below.
+
+On the routed build of a70410c, read with the final extraction in both
+sessions:
+
+=========================================  ============  ==============
+Figure (fast corner, ps)                   Views (flow)  Flat timing
+=========================================  ============  ==============
+Each session's reference register          311.6         280.7
+Mean arrival of all core_clk registers     277.8         280.75
+Registers in the mean                      36,242        36,234
+``u_port_0`` pin, then its registers       124.0, 142.4  124.2, 145.8
+``u_port_3`` pin, then its registers       129.5, 142.4  129.7, 145.5
+=========================================  ============  ==============
+
+The rebuilt mean is 2.9 ps earlier than flat timing's, which errs toward
+more hold. Almost all of it is the partition's latency, which the views
+measure with an ideal edge at the pin, while flat timing drives the pin
+with the top's tree. The pin arrivals agree within 0.2 ps. The flow's
+sessions worked out shifts of 36.3 ps after the tree, 36.1 ps at global
+route and 36.2 ps in the ECO, against the fixed 30 ps.
+
+The trial rebuilt both levels from scratch at four threads:
+
+.. code-block:: text
+
+   Port hold: reference 322.3 ps, flat mean 291.2 ps over 36242 registers (8010 of the top's), inputs held 36.2 ps earlier
+   ECO: setup -2.0 ps (was -48.2), hold -15.4 ps, SLVT 24.3% (was 25.9%)
+
+================================================  ========  ========  ==============  =============  ===========
+Trial                                             ECO       Final     Sign-off        Flat setup     Flat hold
+================================================  ========  ========  ==============  =============  ===========
+fixed 30 ps shift, ef660a4 (8 threads)            +3.9      +3.9      +12.6 / +6.3    +4.1           +5.3
+computed reference, a70410c (4 threads)           -2.0      -2.0      +7.5 / +5.1     -2.0           -4.5
+same, merged with ram-clock, 446528c (4 threads)  -32.1     -32.1     -19.8 / +4.6    -32.2          -7.8
+================================================  ========  ========  ==============  =============  ===========
+
+The flow now sees the inputs' hold at least as hard as flat timing does.
+The ECO ended at -15.4 ps on ``u_cfg_hub.reset_spread[2]``, where flat
+timing gives -4.5 ps. Of the 10.9 ps between them, 5 ps are the margin and
+2.9 ps the partition's latency figure. We have not split the rest, which
+lies between the ECO's own extraction and the final one and between the
+mean of early and late arrivals and the early arrival that the hold check
+uses. The miss is now a repair outcome. The repairs at global route left
+-24.6 ps at that endpoint. They had put hold buffers there, but these cost
+setup slack that the setup pass could not recover, so they were removed
+again (the excerpt is kept with the tools' logs). The ECO's threshold
+swaps gained only 0.1 ps there. Setup also ended 2.0 ps short (flat and
+final report alike), on a build whose repairs started from -48.2 ps.
+
+Sign-off's slack and electrical checks pass on this build (36 of 36 and
+13 of 13, setup +7.5 ps, hold +5.1 ps). The clock report fails on the known
+RAM latency item only (``core_clk`` insertion 604.1 ps against 595 ps).
+
+The same change merged with the RAM clock buffers of the branch
+``ram-clock`` (446528c on the branch ``hold-reference-ram``, the top rebuilt
+from synthesis on the partition of this build) closed worse. The RAM
+buffers met their 565 ps target on placement estimates (548.8 to
+563.9 ps), and the clock report passes with ``core_clk`` at 543.6 ps after
+the root. The shift came out at 36.4 ps, and the ECO ended at -32.1 ps of
+setup and -15.8 ps of hold. Flat timing misses hold by 7.8 ps at ``rst`` to
+``u_cfg_hub.config_root_enable_inverted`` and by 4.6 ps at
+``reset_spread[2]``, and setup by 32.2 ps. The global-route repair again
+left ``reset_spread[2]`` at -24.4 ps. That branch's own build, with the
+fixed shift, had ended the ECO at +2.9 ps of setup, and we have not looked
+into the setup loss here.
+Sign-off's electrical check passes there, and its slack check fails on
+setup by 19.8 ps at three ends (worst ``u_port_1/cell_valid[1]`` to
+``u_cell_xbar.g_queue[3].u_queue.shown_moved[2]``), with hold at +4.6 ps.
+
+Not run on either build: the top's other own checks, the whole sign-off
+and the partition's sign-off. The partition's latency could be measured at
+the slew that the top delivers to its pin, which would remove most of the
+2.9 ps, and this was not tried.

@@ -98,9 +98,13 @@ shift is a fixed 30 ps (`runs/top_hold_repair.rst`).
 the edge by a target, which brought the RAMs to 539.2 ps with sign-off's
 slack check passing (+6.2 ps, +7.8 ps), but left three `rst` ends 3.7 ps
 short of hold in flat timing (`runs/top_eco_timing.rst`).
-Both point at the same weakness, which the next release run must mend: the
-inputs' hold reference should follow the partitions' register latency
-rather than a fixed shift.
+Both point at the same weakness. The branch `hold-reference` computes the
+inputs' hold reference from the partitions' register latency (within 2.9 ps
+of flat timing's), and the flow then sees the miss at `rst` to
+`u_cfg_hub.reset_spread`, but its repairs still left it 4.5 ps short in
+flat timing, since the hold buffers there cost setup that the setup pass
+could not win back (`runs/top_eco_timing.rst`). That path needs a fix of
+its own before the next release run.
 
 Release 1.1
 -----------
