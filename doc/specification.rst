@@ -721,8 +721,12 @@ from the routed partition's abstract. An abstract taken right after the
 partition's clock tree can be 40 ps off the routed one on this kit, which is
 enough to cost hold at the top. The RAM clock pins hang on the bank's register
 branch, not on a tree of their own, because read data goes straight into the
-bank's add stage. Port budgets count from the mean arrival at each level's
-registers, so the registers on port paths must also sit close to that mean.
+bank's add stage. Each RAM gets a buffer of its own there. Its two clock
+pins (50 fF) make a buffer as weak as the leaf's slower than the leaf, so
+once the top is routed each buffer is sized up until its RAM sees the edge
+by 575 ps, inside the block's 595 ps. Port budgets count from the mean
+arrival at each level's registers, so the registers on port paths must also
+sit close to that mean.
 
 In ``shift`` the same holds for ``scan_clk``. It gets a tree of its own to
 the eight partition pins and the top's mux, and the placement's repairs must

@@ -329,3 +329,47 @@ Not run on either build: the top's other own checks, the whole sign-off
 and the partition's sign-off. The partition's latency could be measured at
 the slew that the top delivers to its pin, which would remove most of the
 2.9 ps, and this was not tried.
+
+Delay cells at the inputs' ends
+-------------------------------
+
+The flow change of this section is on the branch ``input-hold`` (the
+branch ``ram-clock`` merged into main, with a hook after the repairs at
+global route) and not in main.
+
+The hook looked for the ends of the ``core_clk`` inputs under 12 ps of
+hold against the shifted edge and would have put delay cells
+(HB1xp67) on each such end's own pin, so that no other end of the input
+sees them, while the end kept 130 ps of setup. The top rebuilt from
+synthesis at eight threads found 45 ends under 12 ps, the worst
+``rst`` to ``u_cfg_hub.config_root_enable_inverted`` at -18.3 ps, and
+added no cell at all: every one of those ends had only 14 to 35 ps of
+setup. The paths of the worst end on the global-route estimates:
+
+============================================  ===========  ===========
+``rst`` to ``config_root_enable_inverted``    slow, setup  fast, hold
+============================================  ===========  ===========
+reference register's clock (budget's edge)    576.9 ps     345.9 ps
+the end's clock                               497.2 ps     400.4 ps
+the end against the reference                 -79.7 ps     +54.5 ps
+data from the pin to the end                  204.3 ps     77.5 ps
+slack                                         +24.7 ps     -18.2 ps
+============================================  ===========  ===========
+
+The end's clock reaches it 80 ps before the reference at the slow corner
+and 55 ps after it at the fast one. Its branch behind the clock mux runs
+through long wires: one BUFx24 stage takes 69.2 ps at the slow corner and
+63.5 ps at the fast one. The reference register sits behind a clock gate,
+on cells whose delay grows 1.67 times from the fast corner to the slow.
+The end's window between setup and hold is therefore about 36 ps (24.7 ps
+of setup and 11.8 ps of hold against the edge the constraints set), and
+the 25 to 36 ps by which flat timing's reference comes earlier than the
+views' takes most of it. A delay cell gives a ps of hold at the fast
+corner for 2.6 ps of setup at the slow one (HB1xp67: 15.4 and 40.5 ps),
+so cells on the end's pin can't close it, and the repairs' outcome decides
+whether the end passes. This is why the same path passed in the release
+build and failed in three other builds.
+
+With no cell added, the hook's incremental route still changed the
+layout: the ECO ended at -3.6 ps of setup and -10.7 ps of hold, where the
+branch ``ram-clock`` alone had reached +2.9 ps. The hook is not kept.

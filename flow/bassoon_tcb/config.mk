@@ -89,6 +89,9 @@ export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/eco.tcl
 export ECO_SETUP_MARGIN = 12
 # and undoes a faster cell that leaves a hold path under the repairs' margin
 export ECO_HOLD_MARGIN = 5
+# and sizes the RAM clock buffers until every RAM sees core_clk by this
+# time at the slow corner, in ps, 20 ps inside the specification's 595 ps
+export RAM_CLOCK_TARGET = 575
 # The repairs keep the core_clk inputs' hold against an edge this much
 # earlier than the SDC's reference (flow/common/modes.tcl): 24.8 ps
 # measured between flat and view-based timing, and 5 ps more

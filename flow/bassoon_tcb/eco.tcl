@@ -1,4 +1,5 @@
-# Routed top: thresholds by slack on the extracted wires
+# Routed top: the RAM clock buffers sized to their arrival target, then
+# thresholds by slack on the extracted wires
 #
 # The repairs leave more SLVT cells than the specification's 25% allows.
 # SLVT cells with setup slack to spare go to LVT, and what still misses
@@ -18,6 +19,106 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 set_mode func
+
+# RAM clock buffers
+# Each RAM's clock buffer is its nearest leaf's twin, often a BUFx2, and
+# drives the RAM's two clock pins (50 fF) with a slow edge, which brought
+# core_clk to the RAMs up to 625.2 ps after the root against the
+# specification's 595 ps. Sized after the tree, the buffers met that, but
+# the earlier RAM edge gave the later repairs another outcome elsewhere
+# (runs/top_eco_timing.rst). Here, on the routed layout, a buffer whose RAM
+# sees the edge after RAM_CLOCK_TARGET at the slow corner steps up in size
+# until it doesn't. Only these cells move, and their nets are routed again.
+proc ram_latency {index} {
+  set latest 0.0
+  foreach pin [get_pins -of_objects [get_nets ram_clock_$index] -filter "direction == input"] {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late]} {
+      error "ECO: no core_clk arrival at [get_full_name $pin]"
+    }
+    set latest [expr {max($latest, ($early + $late) / 2.0)}]
+  }
+  return $latest
+}
+
+set ram_sizes {BUFx2 BUFx3 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
+set ram_buffers [dict create]
+for {set index 0} {[$block findInst ram_clock_buffer_$index] ne "NULL"} {incr index} {
+  dict set ram_buffers $index [$block findInst ram_clock_buffer_$index]
+}
+if {[dict size $ram_buffers] == 0} {
+  error "ECO: no RAM clock buffers"
+}
+set ram_before [tcl::mathfunc::max {*}[lmap index [dict keys $ram_buffers] {ram_latency $index}]]
+global_route -start_incremental
+set resized {}
+while 1 {
+  set stepped 0
+  dict for {index inst} $ram_buffers {
+    if {[ram_latency $index] <= $::env(RAM_CLOCK_TARGET)} {
+      continue
+    }
+    regexp {^(.*)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] match size flavor
+    set step [lsearch -exact $ram_sizes $size]
+    if {$step < 0 || $step == [llength $ram_sizes] - 1} {
+      continue
+    }
+    if {![$inst swapMaster [$db findMaster [lindex $ram_sizes $step+1]$flavor]]} {
+      error "ECO: [$inst getName] takes no [lindex $ram_sizes $step+1]$flavor"
+    }
+    if {$inst ni $resized} {
+      lappend resized $inst
+    }
+    incr stepped
+  }
+  if {!$stepped} {
+    break
+  }
+}
+set ram_after [tcl::mathfunc::max {*}[lmap index [dict keys $ram_buffers] {ram_latency $index}]]
+puts [format "ECO: RAM clocks, %d buffers larger, latest RAM %.1f ps (was %.1f), target %s ps" \
+  [llength $resized] $ram_after $ram_before $::env(RAM_CLOCK_TARGET)]
+
+if {[llength $resized] > 0} {
+  # Every other cell keeps its place while the larger buffers are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  if {![design_is_routed]} {
+    error "ECO: the RAM clock nets are left unrouted"
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  puts [format "ECO: RAM clocks routed again on %d nets, latest RAM %.1f ps" [llength $nets] \
+    [tcl::mathfunc::max {*}[lmap index [dict keys $ram_buffers] {ram_latency $index}]]]
+} else {
+  global_route -end_incremental
+}
 
 # SLVT share, counted as the layout figures count it
 proc slvt_share {block} {
