@@ -373,3 +373,54 @@ build and failed in three other builds.
 With no cell added, the hook's incremental route still changed the
 layout: the ECO ended at -3.6 ps of setup and -10.7 ps of hold, where the
 branch ``ram-clock`` alone had reached +2.9 ps. The hook is not kept.
+
+RAM clock buffers sized on the routed layout
+--------------------------------------------
+
+Every change to the RAM clock buffers ahead of the route changed the
+repairs' outcome somewhere else, so the buffers are now sized in the ECO,
+on the routed layout (5cbabc5). Each buffer keeps its leaf twin's size
+through the tree, the repairs and the route, which rebuild exactly as in
+release 1.1. The ECO then extracts the routed wires and steps up each
+buffer whose RAM sees ``core_clk`` later than ``RAM_CLOCK_TARGET`` (575 ps,
+midway between early and late arrival at the slow corner, as the clock
+report counts it). The other cells are locked while the larger buffers are
+legalized, the nets on the resized buffers lose their wires and are routed
+again, and the ECO extracts once more before its threshold swaps:
+
+.. code-block:: text
+
+   ECO: RAM clocks, 27 buffers larger, latest RAM 573.5 ps (was 625.3), target 575 ps
+   ECO: RAM clocks routed again on 33 nets, latest RAM 568.9 ps
+   ECO: setup -13.8 ps, SLVT 33.6% of the cells
+   ECO: setup 3.9 ps (was -13.8), hold 6.1 ps, SLVT 23.5% (was 33.6%)
+
+Legalization moved the larger buffers by 1.5 um at most, and the detailed
+router ended with no violations. The buffers came out as 25 BUFx3, 5 BUFx4f
+and 2 BUFx5, all SLVT as their leaves were. The top rebuilt from synthesis
+at eight threads with the flow of 5cbabc5 (whose ECO script differs from
+the build's only in its header comment):
+
+==============================================  ===============  ===============
+Figure                                          release 1.1      5cbabc5
+==============================================  ===============  ===============
+``core_clk`` insertion, whole block (slow)      625.2 ps (FAIL)  568.2 ps (PASS)
+``core_clk`` skew across a boundary (slow)      46.9 ps          47.0 ps
+RAMs' clock arrival, flat                       n/r              539.2 to 568.8 ps
+worst RAM input setup, read data setup, flat    +42.5, +47.3 ps  +16.1, +60.0 ps
+worst RAM input hold, flat                      +5.3 ps          +6.1 ps
+ECO's closing setup, hold                       +3.9, +5.3 ps    +3.9, +6.1 ps
+flat timing, setup and hold, both modes         +4.1, +5.3 ps    +4.1, +6.1 ps
+sign-off slack check, setup and hold            +12.6, +6.3 ps   +12.7, +7.0 ps
+sign-off electrical check                       13 of 13         13 of 13
+SLVT share of the top's own cells               23.5%            23.5%
+standard-cell area                              9,622.8 um2      9,623.3 um2
+==============================================  ===============  ===============
+
+The release 1.1 column comes from that release run; its RAM figures come
+from the BUFx2 column of the table above (the same layout rebuilt at four
+threads). The 5cbabc5 column comes from ``make clock-report-bassoon_tcb``,
+``make flat-timing``, ``make report-final-bassoon_tcb``, sign-off's slack
+and electrical groups in a run of their own, and a flat session on the
+final netlists and SPEFs for the RAM paths. The RAMs' input setup is the
+figure that the earlier edge costs, and it keeps 16 ps.
