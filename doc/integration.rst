@@ -10,7 +10,7 @@ behind them in the specification.
 
 These notes give what the chip needs to place, connect and time the block.
 Figures name the run that measured them. The hand-off build is the release
-build, the clean sign-off run of d73007c (release 1.1), which built both
+build, the clean sign-off run of 5cbabc5 (release 1.2), which built both
 levels from an empty build folder and signed both off. ``make handoff``
 wrote the views from its results, and the record "Hand-off views and their
 checks" gives their checks. Where the release build had not yet measured a
@@ -73,13 +73,13 @@ from the block's clock pin to the registers:
 =============================  ==================  ==================  ================================
 Clock                          Slow corner         Fast corner         Run
 =============================  ==================  ==================  ================================
-``core_clk``, top root to the  625.2 ps            386.4 ps            clock report, release build
+``core_clk``, top root to the  568.2 ps            362.5 ps            clock report, release build
 latest register or RAM pin
-``core_clk``, skew across a    46.9 ps             53.0 ps             clock report, release build
+``core_clk``, skew across a    47.0 ps             53.0 ps             clock report, release build
 partition boundary
 ``rx_clk_N``, pin to the       256.1 to 293.0 ps   144.5 to 165.7 ps   clock report, release build
 registers of lane N
-``scan_clk`` in ``shift``,     430.0 to 624.0 ps   262.1 to 376.2 ps   the top's shift views,
+``scan_clk`` in ``shift``,     430.1 to 565.6 ps   262.1 to 351.5 ps   the top's shift views,
 pin to the registers                                                   release build
 =============================  ==================  ==================  ================================
 
@@ -87,11 +87,11 @@ The Liberty views give each clock pin's earliest and latest register as
 clock tree paths (``min_clock_tree_path`` and ``max_clock_tree_path``), which
 the chip's tree builder can read. At the slow corner with an ideal edge at
 the pin, ``core_clk`` reaches the earliest register after 414.8 ps and the
-latest after 623.8 ps in the release build's views, the latest being a RAM
+latest after 565.3 ps in the release build's views, the latest being a RAM
 clock pin. The slow functional view gives ``core_clk`` a ``minimum_period``
 of 827.5 ps, within the 831.6 ps period. The specification's limit on the
-insertion from the top's root is 595 ps, and the RAMs' 625.2 ps is an open
-item of release 1.1.
+insertion from the top's root is 595 ps; the top's clock report gives
+568.2 ps at the latest RAM clock pin.
 
 In ``func``, ``test_mode`` and ``scan_en`` are held at 0 and ``scan_clk``
 low. In ``shift`` both are 1 and every register shifts on ``scan_clk``. The
@@ -143,18 +143,18 @@ output changes between its earliest and its latest time after each edge.
 =====================  =====================  =====================
 Ports                  Latest, slow corner    Earliest, fast corner
 =====================  =====================  =====================
-lane inputs            2,582.3 ps             -20.7 ps
-``cfg_req_*`` inputs   967.6 ps               244.4 ps
-``bx_strobe``          1,014.3 ps             245.9 ps
-``rst``                999.7 ps               246.3 ps
-histogram outputs      737.4 ps               337.1 ps
-configuration outputs  717.9 ps               339.1 ps
-``scan_out`` in func   1,083.8 ps             379.2 ps
+lane inputs            2,654.5 ps             -14.8 ps
+``cfg_req_*`` inputs   940.4 ps               247.8 ps
+``bx_strobe``          989.2 ps               246.0 ps
+``rst``                986.8 ps               250.4 ps
+histogram outputs      774.6 ps               366.2 ps
+configuration outputs  724.4 ps               351.9 ps
+``scan_out`` in func   1,117.8 ps             409.1 ps
 =====================  =====================  =====================
 
 The times past one period of ``core_clk`` (831.6 ps) are not mistakes. They
 count from the edge at the pin, and the block's registers see that edge
-between about 390 and 550 ps later. The views reproduce every window
+between about 415 and 565 ps later at the slow corner. The views reproduce every window
 within 1.2 ps in ``func``.
 
 Configuration stream
@@ -265,16 +265,16 @@ and M2 rail ends, which the chip need not connect.
 
 Static IR drop is shared out between the levels, 1% (7 mV) in a partition,
 2% (14 mV) in the top and 3% for the block as a whole, counting 1.5 mW for
-each RAM. In the release build the top drops 0.47% on ``VDD`` and 0.58% on
-``VSS`` and the partition 0.10% on each rail (sign-off's IR runs of both
-levels), so the two levels together stay under 0.7%. The chip's grid above
+each RAM. In the release build the top drops 0.41% on ``VDD`` and 0.47% on
+``VSS`` and the partition 0.12% and 0.09% (sign-off's IR runs of both
+levels), so the two levels together stay under 0.6%. The chip's grid above
 M7 comes on top of the block's share.
 
 The testbench's idle and workload runs on the final netlists give the
-block's standard cells 53.59 mW at full load and 9.54 mW in idle, and the
-eight partitions 22.09 mW and 7.23 mW, at the typical corner with the SPEFs
+block's standard cells 54.46 mW at full load and 9.61 mW in idle, and the
+eight partitions 22.15 mW and 7.25 mW, at the typical corner with the SPEFs
 and without the RAMs (power reports of the release build, which also break
-them down by unit). Sign-off's IR run of the top counts 96.6 mW for the
+them down by unit). Sign-off's IR run of the top counts 96.8 mW for the
 whole block at full load, with 1.5 mW for each RAM (release build). The two
 rest on different simulations of the workload and are not reconciled, so
 the chip should plan its grid for the larger.
@@ -341,39 +341,22 @@ have no supply ports.
 Open items
 ----------
 
-The block is not signed off, and these items stand open:
+Both levels are signed off by the release run of 5cbabc5 (SIGNOFF PASS at
+both levels). These items stand open:
 
-- Idle power. After three attempts the block's standard cells draw 17.8%
-  of their full-load power in idle (9.54 mW against 53.59 mW) and the
-  partitions alone 32.7%, against the specification's 15% (power reports of
-  the release build). The routed build of bf24819 gave 18.2% and 33.7%
-  (record "Idle power: three attempts against the 15% budget"). What is
-  left is clock edges that the specification's idle table keeps, in the
-  lanes' ``rx_clk`` trees and write sides and in the free-running
-  ``core_clk`` trees to the gates and synchronizers. The free-running trees
-  take 7.2% of full load against their share of 6%, and the registers
-  clocked in idle 6.5% against 4%. The miss stands in the sign-off's list
-  of open items.
-- Slew on ``scan_en`` in the partition. Sign-off's electrical check is the
-  one check that fails on the partition in the release build, in ``func``
-  and ``shift`` alike:
-
-  .. code-block:: text
-
-     fail slew/func/SS: 16 pins over; worst rebuffer416/A 0.3308 ns (at most 0.32), rebuffer425/A 0.3307 ns (at most 0.32)
-
-  The 16 pins belong to the buffer tree that synthesis built for
-  ``scan_en``. The layout keeps that tree as synthesized
-  (``flow/common/test_ports.tcl``), because the later repairs see no timing
-  on a net that both modes hold constant and would rebuild it from the
-  weakest cells. The clean run of e9fb982 gave the same 0.3308 ns. Upsizing
-  every kept cell with more than 12 loads made it worse (18 pins over,
-  0.4364 ns), so that change was not kept.
+- Idle power. After three attempts the block's standard cells draw 17.6%
+  of their full-load power in idle (9.61 mW against 54.46 mW) and the
+  partitions alone 32.7% (7.25 mW against 22.15 mW), against the
+  specification's 15% (power reports of the release build; record "Idle
+  power: three attempts against the 15% budget"). What is left is clock
+  edges that the specification's idle table keeps, in the lanes'
+  ``rx_clk`` trees and write sides and in the free-running ``core_clk``
+  trees to the gates and synchronizers. The free-running trees take 7.2% of
+  full load against their share of 6%, and the registers clocked in idle
+  6.4% against 4%. The miss stands in the sign-off's list of open items.
 - Lane skew. The lanes tolerate ``EB_DEPTH`` less 5 words of skew (19 words
   at the built depth of 24), one word short of the requirements' depth
   less four, because the read side sees a write two or three core cycles
   after it. This stands as a listed deviation (design review, case J8).
-
-The top's sign-off run of the release build had passed each of the 23
-checks that it had finished when these notes were updated, placement, setup
-and hold, IR drop, DRC and LVS among them, and was still running the rest.
+- Estimates. Timing and power through the RAMs rest on their typical-only
+  view (section "Estimates" above).

@@ -3,10 +3,11 @@ Release sign-off runs
 
 A release is signed off by ``make signoff RECORD=1`` in a fresh clone made
 beside the working checkout, so that sign-off compares the locked limits,
-with ``make handoff`` running beside it once the layouts are built. Four
+with ``make handoff`` running beside it once the layouts are built. Five
 such runs were made. The first two stopped on a finding that the next commit
-mended, the third is the run of release 1.0 (14 threads) and the fourth the
-run of release 1.1 (8 threads).
+mended, the third is the run of release 1.0 (14 threads), the fourth the
+run of release 1.1 (8 threads) and the fifth the run of release 1.2 (8
+threads).
 
 First run, bf24819
 ------------------
@@ -209,3 +210,68 @@ BUFx2 leaf of the bank's tree in this build (``runs/top_eco_timing.rst``).
 the views pass (both levels' Liberty views against flat timing in both
 modes, the abstracts' pins and outlines, the GDS merge). Its clock and
 idle-power reports fail as above.
+
+Fifth run, 5cbabc5 (release 1.2)
+--------------------------------
+
+The commit adds one flow change to release 1.1: the top's ECO sizes each
+RAM's clock buffer on the routed layout until its RAM sees ``core_clk`` by
+575 ps at the slow corner, and routes those buffers' nets again
+(``runs/top_eco_timing.rst``). The layouts rebuilt as in release 1.1 up to
+the ECO, whose log repeats that of the build on which the change was
+judged:
+
+.. code-block:: text
+
+   ECO: RAM clocks, 27 buffers larger, latest RAM 573.5 ps (was 625.3), target 575 ps
+   ECO: RAM clocks routed again on 33 nets, latest RAM 568.9 ps
+   ECO: setup 3.9 ps (was -13.8), hold 6.1 ps, SLVT 23.5% (was 33.6%)
+
+Both levels are signed off:
+
+.. code-block:: text
+
+   SIGNOFF PASS tcb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   die_area_um2=7062.6 cell_area_um2=3950.7 setup_slack_ns=0.020316 hold_slack_ns=0.006718
+
+   PASS  ir           2 of 2 items passed, 1800 s
+   PASS  drc          3 of 3 items passed, 3509 s
+   PASS  mutants      2 of 2 items passed, 3748 s
+   PASS  exceptions   3 of 3 items passed, 6804 s
+   PASS  clocks       10 of 10 items passed, 6805 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS bassoon_tcb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   synth_cells=37315 die_area_um2=89983 cell_area_um2=9623.3 power_mw=96.781
+   setup_slack_ns=0.012701 hold_slack_ns=0.00703
+
+Static IR drop is 0.41% on ``VDD`` and 0.47% on ``VSS`` at the top (limit
+2%) and 0.12% and 0.09% in the partition (limit 1%). The mutant survivors
+are those of the release 1.1 run at both levels, which ``tb/README.rst``
+lists as not observable at the ports. The own scripts gave:
+
+.. code-block:: text
+
+   scan-shift-tcb_port: PASS
+   scan-shift-bassoon_tcb: PASS    (36 of 36 chains pass, 63626 flops)
+   scan-shift-reset: PASS
+   reset-x: PASS
+   test-lane-rx: PASS              (224 passed, 0 failed)
+   flat_timing: PASS               (setup +4.1 ps, hold +6.1 ps, both modes)
+   gray_report_bassoon_tcb: PASS   (longest bit 156.0 ps, widest spread 32.1 ps)
+   clock_report_tcb_port: PASS     (266.1 ps, 20.8 ps of skew)
+   clock_report_bassoon_tcb: PASS  (core_clk insertion, whole block, 568.2 ps against 595 ps)
+   layout_figures: PASS            (SLVT 23.5% top, 2.9% partition, 9.9% block; 58.9% routed utilization)
+   idle_power_tcb_port: FAIL       (32.7% of full load)
+   idle_power_bassoon_tcb: FAIL    (17.6% of full load)
+   own checks: FAIL: idle-power-tcb_port idle-power-bassoon_tcb
+   make signoff: FAIL: own-checks
+
+The run started at 08:38 UTC and ended at 11:28 UTC with eight threads;
+local CI ran beside it for half an hour, and ``make handoff`` with three
+threads from 08:56. Idle power is the one open check, after the three
+attempts that ``runs/idle_power_attempts.rst`` records, and it stands in
+``signoff/pending``. ``make handoff`` wrote every view, and all of its
+checks of the views pass (both levels' Liberty views against flat timing in
+both modes, the abstracts' pins and outlines, the GDS merge); its clock and
+Gray reports pass and its idle-power reports fail as above.

@@ -3,18 +3,18 @@ bassoon_tcb,bench_cells_per_bx,288
 bassoon_tcb,bench_latency_cycles,76
 bassoon_tcb,bench_load_end_ns,3468
 bassoon_tcb,bench_load_start_ns,2869
-bassoon_tcb,cell_area_um2,9622.76
+bassoon_tcb,cell_area_um2,9623.32
 bassoon_tcb,core_area_um2,89983
 bassoon_tcb,die_area_um2,89983
 bassoon_tcb,excepted_endpoints,0
 bassoon_tcb,exceptions,7
-bassoon_tcb,hold_slack_ns,0.006328
+bassoon_tcb,hold_slack_ns,0.00703
 bassoon_tcb,period_ns,0.8316
-bassoon_tcb,power_mw,96.7688
-bassoon_tcb,setup_slack_ns,0.012631
+bassoon_tcb,power_mw,96.7805
+bassoon_tcb,setup_slack_ns,0.012701
 bassoon_tcb,synth_cells,37315
 bassoon_tcb,timed_endpoints,33048
-bassoon_tcb,wire_length_um,706879
+bassoon_tcb,wire_length_um,706905
 tcb_port,bench_cells_per_bx,288
 tcb_port,bench_latency_cycles,76
 tcb_port,bench_load_end_ns,3468

@@ -424,3 +424,7 @@ threads). The 5cbabc5 column comes from ``make clock-report-bassoon_tcb``,
 and electrical groups in a run of their own, and a flat session on the
 final netlists and SPEFs for the RAM paths. The RAMs' input setup is the
 figure that the earlier edge costs, and it keeps 16 ps.
+
+The release run of 5cbabc5 rebuilt this layout with the same ECO log and
+gave the same clock report, flat timing and slack figures, and signed off
+both levels (``runs/release_signoff.rst``).

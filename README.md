@@ -10,37 +10,33 @@ bits per cycle over 28 cycles. It is built as eight hardened port partitions
 (`tcb_port`) and a top (`bassoon_tcb`) with a 16x16 crossbar, 16 accumulator
 banks and 32 `fakeregfile_32x46` SRAM macros.
 
-<img src="runs/bassoon_tcb_routed.png" width="480" alt="Routed top level, release run of d73007c">
+<img src="runs/bassoon_tcb_routed.png" width="480" alt="Routed top level, release run of 5cbabc5">
 
 Status
 ------
 
-Both levels are **signed off** by the release run of d73007c: `make signoff
-THREADS=8 RECORD=1` from a clean clone made beside the working checkout, so
-that sign-off compares the locked limits, gave `SIGNOFF PASS tcb_port: 27
-passed` and `SIGNOFF PASS bassoon_tcb: 29 passed`, with `make handoff` beside
-it (`runs/release_signoff.rst`). The run as a whole still ends FAIL, because
-two own checks miss their targets:
+Both levels are **signed off** by the release run of 5cbabc5 (release 1.2):
+`make signoff THREADS=8 RECORD=1` from a clean clone made beside the working
+checkout, so that sign-off compares the locked limits, gave `SIGNOFF PASS
+tcb_port: 27 passed` and `SIGNOFF PASS bassoon_tcb: 29 passed`, with `make
+handoff` beside it (`runs/release_signoff.rst`). Every own script passes but
+one, so the run as a whole still ends `make signoff: FAIL: own-checks`:
 
 - Idle power. After three attempts the block's standard cells draw 17.6% of
-  their full-load power in idle (9.60 mW against 54.42 mW) and a partition
-  alone 32.7%, against the specification's 15%, down from 38.7% and 44.4%
+  their full-load power in idle (9.61 mW against 54.46 mW) and the
+  partitions alone 32.7% (7.25 mW against 22.15 mW), against the
+  specification's 15%, down from 38.7% and 44.4%
   (`runs/idle_power_attempts.rst`). What is left is clock edges that the
   specification's idle table keeps: the lane clocks at every word, and the
   free-running trees to the gates and synchronizers. The miss stands in
   `signoff/pending`.
-- The top's clock report. `core_clk` reaches the RAMs 625.2 ps after the
-  top's root at the slow corner, against 595 ps. Each RAM's clock buffer
-  copies the nearest leaf of its bank's tree, a BUFx2 in this build, which
-  puts the RAM about 180 ps behind its bank's registers. A stronger buffer
-  met the limit but left the top's setup at -17.6 ps, so it was taken back
-  (`runs/top_eco_timing.rst`).
 
-Since release 1.0 the partition's `scan_en` tree has stronger kept cells,
-which cleared its slew miss, and the top's ECO times its threshold swaps on
-the routed extraction, which it had read from placement estimates; with
-that and the inputs' hold kept against the whole block's clock, flat timing
-passes (`runs/top_eco_timing.rst`). The outlines are those of the RTL
+Since release 1.1 the top's ECO sizes each RAM's clock buffer on the routed
+layout until its RAM sees `core_clk` by 575 ps at the slow corner. The RAMs
+now see the edge 568.2 ps after the top's root, against 595 ps (625.2 ps in
+release 1.1), and the rest of the layout is as it was, because every change
+to those buffers ahead of the route had given the repairs another outcome
+elsewhere (`runs/top_eco_timing.rst`). The outlines are those of the RTL
 freeze and join the limits as goals.
 
 | Level | Die | Core | Outline rule |
@@ -49,7 +45,7 @@ freeze and join the limits as goals.
 | `bassoon_tcb` | 424.008 x 212.22 um | the die | the bank row's width, 2:1 |
 
 The table gives each target against its measured figure. Every figure comes
-from the release run of d73007c (sign-off, its own scripts, or `make
+from the release run of 5cbabc5 (sign-off, its own scripts, or `make
 handoff` beside it), and `runs/signoff.csv` holds sign-off's figures. Figures
 of the top rest on the RAM's typical-only timing view and on the partition's
 timing views, so they are estimates.
@@ -64,17 +60,17 @@ timing views, so they are estimates.
 | `tcb_port` hold, both modes, fast corner | +6.7 ps | partition's sign-off | met |
 | `tcb_port` die area, goal at most 7,063 um2 | 7,062.6 um2 | partition's sign-off | met |
 | `bassoon_tcb` sign-off | SIGNOFF PASS, 29 checks (DRC, LVS, IR, equivalence, gate-level runs, mutants, coverage, slack, clocks, sdc, levels and goals among them) | `make signoff` | met |
-| `bassoon_tcb` setup, func, slow corner | +12.6 ps | top's sign-off | met |
-| `bassoon_tcb` hold, both modes | +6.3 ps | top's sign-off | met |
-| flat timing across the hierarchy, both corners and modes | setup +4.1 ps, hold +5.3 ps | `make flat-timing` | met |
+| `bassoon_tcb` setup, func, slow corner | +12.7 ps | top's sign-off | met |
+| `bassoon_tcb` hold, both modes | +7.0 ps | top's sign-off | met |
+| flat timing across the hierarchy, both corners and modes | setup +4.1 ps, hold +6.1 ps | `make flat-timing` | met |
 | scan chains shift through | 36 of 36 chains, 63,626 flops | `make scan-shift-bassoon_tcb` | met |
 | four-state reset, the reset after a scan shift, the lane_rx unit test at depths 12 to 24 | all pass (224 of 224 unit cases) | `make reset-x`, `make scan-shift-reset`, `make test-lane-rx` | met |
-| standard-cell idle power at most 15% of full load | 17.6% block, 32.7% partition | `make handoff`, `runs/idle_power_attempts.rst` | missed, three attempts |
+| standard-cell idle power at most 15% of full load | 17.6% block, 32.7% partitions | `make signoff`, `runs/idle_power_attempts.rst` | missed, three attempts |
 | SLVT at most 25% of cells | 23.5% top's own, 2.9% partition, 9.9% block | `make layout-figures` | met |
 | routed partition utilization 58% | 58.9% of the frozen core | `make layout-figures` | met (within 2%) |
 | channels between partitions at most 12 um | 11.988 um | `make layout-figures` | met |
-| core_clk insertion from the top root at most 595 ps | 625.2 ps, at a RAM's clock pin | `make clock-report-bassoon_tcb` | missed |
-| core_clk skew across a boundary at most 100 ps | 46.9 ps | `make clock-report-bassoon_tcb` | met |
+| core_clk insertion from the top root at most 595 ps | 568.2 ps, at a RAM's clock pin | `make clock-report-bassoon_tcb` | met |
+| core_clk skew across a boundary at most 100 ps | 47.0 ps | `make clock-report-bassoon_tcb` | met |
 | core_clk in a partition at most 350 ps and 80 ps of skew | 266.1 ps, 20.8 ps | `make clock-report-tcb_port` | met |
 | each rx_clk at most 350 ps and 80 ps of skew | 293.0 ps, 19.5 ps at most | `make clock-report-bassoon_tcb` | met |
 | Gray pointer bits at most 800 ps, spread at most 250 ps, both corners | 156.0 ps, 32.1 ps | `make gray-report-bassoon_tcb` | met |
@@ -89,32 +85,31 @@ header is made through the ports' `MISTAG` and `FRAMES` counters, since the
 bench does not reach inside the design. The bench's runs take longer than
 sign-off's 40 s guideline, which slows its gate-level and mutant checks.
 
-Two flow changes wait on branches for a later release run. `top-hold`
-makes the global route's estimates follow the extraction rules, which
-removes most of the top's needless hold cells (13,182 to 10,606) but left
-two `rst` ends 4.1 ps short of hold in flat timing, since the inputs' hold
-shift is a fixed 30 ps (`runs/top_hold_repair.rst`).
-`ram-clock` sizes each RAM's clock buffer up from a BUFx2 until the RAM sees
-the edge by a target, which brought the RAMs to 539.2 ps with sign-off's
-slack check passing (+6.2 ps, +7.8 ps), but left three `rst` ends 3.7 ps
-short of hold in flat timing (`runs/top_eco_timing.rst`).
-Both point at the same weakness. The branch `hold-reference` computes the
-inputs' hold reference from the partitions' register latency (within 2.9 ps
-of flat timing's), and the flow then sees the miss at `rst` to
-`u_cfg_hub.reset_spread`, but its repairs still left it 4.5 ps short in
-flat timing, since the hold buffers there cost setup that the setup pass
-could not win back (`runs/top_eco_timing.rst`). That path needs a fix of
-its own before the next release run.
+The hold of `rst` at `u_cfg_hub` has a narrow window. Those registers'
+clock branch runs through long wires, so it reaches them 80 ps before the
+reference register at the slow corner and 55 ps after it at the fast one,
+which leaves about 36 ps between their setup and hold, and flat timing's
+reference comes 25 to 36 ps earlier than the one the flow sees with the
+partitions as views. Flat hold passes in the release build (+6.1 ps at
+worst over every end), but four trial builds of the same RTL with other
+flow settings left those ends 3.7 to 7.8 ps short, and delay cells can't
+widen the window
+(`runs/top_eco_timing.rst`). A change to the layout ahead of the route
+must therefore be judged again by flat timing. The branch `top-hold`,
+which removes most of the top's needless hold cells (13,182 to 10,606), is
+not merged for that reason (`runs/top_hold_repair.rst`); the branches
+`ram-clock`, `hold-reference` and `input-hold` were trials and are not
+merged either.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 is commit d73007c, tagged `v1.1`; release 1.0 is d540351
-(`v1.0`). It contains the RTL after the idle-power change, the testbench with
-its ten runs and the unit, reset and scan tests, the constraints of both
-modes, the flow's scripts and settings for both levels, the sign-off
-configuration, the documents and the run records. It is rebuilt from a
-clean checkout with
+Release 1.2 is commit 5cbabc5, tagged `v1.2`; release 1.1 is d73007c
+(`v1.1`) and release 1.0 d540351 (`v1.0`). It contains the RTL after the
+idle-power change, the testbench with its ten runs and the unit, reset and
+scan tests, the constraints of both modes, the flow's scripts and settings
+for both levels, the sign-off configuration, the documents and the run
+records. It is rebuilt from a clean checkout with
 
     make signoff THREADS=8 RECORD=1
     make handoff
@@ -124,11 +119,12 @@ the views that chip integration takes (GDS, LEF, Liberty at three corners
 in both modes, netlists, SPEF, SDC and the reports) into `build/handoff`
 with a manifest, and checks each view against what it abstracts
 ([doc/integration.rst](doc/integration.rst)). The top's Liberty views are
-now written from flat timing of both levels' netlists, and every view agrees
-with flat timing within the check's margins. The tools, their versions and which
-one runs each step are in [tools/README.rst](tools/README.rst). The open
-items are idle power, the RAMs' clock latency, the deviation J8, and the
-estimates that rest on the RAM's typical-only view.
+written from flat timing of both levels' netlists, and every view agrees
+with flat timing within the check's margins. The tools, their versions and
+which one runs each step are in [tools/README.rst](tools/README.rst). The
+open items are idle power, the deviation J8, and the estimates that rest on
+the RAM's typical-only view. In its flow, release 1.2 differs from 1.1
+only in the top's ECO, which now sizes the RAM clock buffers.
 
 Documents
 ---------
