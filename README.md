@@ -166,7 +166,7 @@ Sign-off runs outside CI:
     make signoff THREADS=8 RECORD=1
 
 It builds both levels from the committed files to GDS, including the top's
-threshold ECO after its detailed route, runs the sign-off command on the
+ECO after its detailed route (RAM clock buffers and thresholds), runs the sign-off command on the
 partition and then on the top, and then the scan shift, the reset tests,
 the lane_rx unit test and the own checks. It fails unless both levels give SIGNOFF PASS
 and every script passes, and `RECORD=1` renews `runs/signoff.csv`.
