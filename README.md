@@ -20,7 +20,8 @@ Both levels are **signed off** by the release run of 5cbabc5 (release 1.2):
 checkout, so that sign-off compares the locked limits, gave `SIGNOFF PASS
 tcb_port: 27 passed` and `SIGNOFF PASS bassoon_tcb: 29 passed`, with `make
 handoff` beside it (`runs/release_signoff.rst`). Every own script passes but
-one, so the run as a whole still ends `make signoff: FAIL: own-checks`:
+the idle power reports of both levels, so the run as a whole still ends
+`make signoff: FAIL: own-checks`:
 
 - Idle power. After three attempts the block's standard cells draw 17.6% of
   their full-load power in idle (9.61 mW against 54.46 mW) and the
@@ -86,15 +87,15 @@ bench does not reach inside the design. The bench's runs take longer than
 sign-off's 40 s guideline, which slows its gate-level and mutant checks.
 
 The hold of `rst` at `u_cfg_hub` has a narrow window. Those registers'
-clock branch runs through long wires, so it reaches them 80 ps before the
-reference register at the slow corner and 55 ps after it at the fast one,
-which leaves about 36 ps between their setup and hold, and flat timing's
+clock branch runs through long wires, so in the trial build of the branch
+`input-hold` it reached them 80 ps before the reference register at the
+slow corner and 55 ps after it at the fast one, which left about 36 ps
+between their setup and hold, and flat timing's
 reference comes 25 to 36 ps earlier than the one the flow sees with the
 partitions as views. Flat hold passes in the release build (+6.1 ps at
 worst over every end), but four trial builds of the same RTL with other
 flow settings left those ends 3.7 to 7.8 ps short, and delay cells can't
-widen the window
-(`runs/top_eco_timing.rst`). A change to the layout ahead of the route
+widen the window (`runs/top_eco_timing.rst`). A change to the layout ahead of the route
 must therefore be judged again by flat timing. The branch `top-hold`,
 which removes most of the top's needless hold cells (13,182 to 10,606), is
 not merged for that reason (`runs/top_hold_repair.rst`); the branches
