@@ -360,3 +360,31 @@ The clock report's miss is the RAMs' clock latency (625.2 ps from the top's
 root against 595 ps, ``runs/top_eco_timing.rst``), and idle power is 17.6%
 of full load for the block and 32.7% for a partition. The slow functional
 view's ``minimum_period`` of ``core_clk`` is now 827.5 ps, within the period.
+
+Release run of 5cbabc5
+----------------------
+
+``make handoff`` beside the release run of 5cbabc5 (release 1.2) wrote
+every view from that run's layouts. Every check of the views passes, and
+the top's clock report now passes too:
+
+.. code-block:: text
+
+   view timing tcb_port: PASS
+   lef pins tcb_port: PASS, 276 pins and the outline agree
+   view timing bassoon_tcb: PASS
+   lef pins bassoon_tcb: PASS, 1505 pins and the outline agree
+   gds merge: PASS, 8 partition instances in build/handoff/gds/bassoon_tcb.gds
+   gray_report_bassoon_tcb: gray report: PASS
+   clock_report_bassoon_tcb: clock report: PASS at the slow corner
+   idle_power_tcb_port: idle power: FAIL
+   idle_power_bassoon_tcb: idle power: FAIL
+   handoff: 36 files in build/handoff, listed in MANIFEST.txt
+
+With the RAM clock buffers sized in the ECO, ``core_clk`` reaches the
+latest RAM clock pin 565.3 ps after an ideal edge at the block's pin in the
+slow functional view (623.8 ps in release 1.1), and ``scan_clk`` its latest
+register 565.6 ps after its pin in the slow shift view (624.0 ps). The slow
+functional view's ``minimum_period`` of ``core_clk`` stays at 827.5 ps.
+Idle power is 17.6% of full load for the block and 32.7% for the
+partitions, as in the release run itself.
