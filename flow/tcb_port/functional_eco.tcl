@@ -1,0 +1,294 @@
+# Functional ECO of the routed partition, from the patch of the two synthesized netlists
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] ../common/modes.tcl]
+set_mode func
+
+set start_cells [llength [$block getInsts]]
+remove_fillers
+global_route -start_incremental
+
+# The database escapes the brackets of flat names, and the patch names them
+# as synthesis wrote them
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc register_key {name} {
+  return [lindex [split [string map {\\[ [ \\] ]} $name] "\$"] 0]
+}
+
+# Registers by their name without the cell suffix
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match {SDF*} [[$inst getMaster] getName]]} {
+    dict set registers [register_key [$inst getName]] $inst
+  }
+}
+
+# Nets of the patch: new ones, nets of the release, register outputs and
+# inputs behind their port buffers
+proc patch_net {word} {
+  global block registers
+  lassign $word kind name
+  switch $kind {
+    new {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+    }
+    net {
+      set net [$block findNet [db_name $name]]
+    }
+    register {
+      if {![dict exists $registers $name]} {
+        error "ECO: no register $name in the database"
+      }
+      set net [[[dict get $registers $name] findITerm QN] getNet]
+    }
+    port {
+      set net [[$block findBTerm $name] getNet]
+      set loads [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm getInst
+      }]
+      if {[llength $loads] == 1 && [string match {BUF*} [[[lindex $loads 0] getMaster] getName]]} {
+        set net [[[lindex $loads 0] findITerm Y] getNet]
+      }
+    }
+    default {
+      error "ECO: unknown net kind $kind"
+    }
+  }
+  if {$net eq "NULL"} {
+    error "ECO: the database has no net for $word"
+  }
+  return $net
+}
+
+proc location_of {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# Apply the patch
+set added {}
+set reconnected {}
+set touched_nets {}
+set freed {}
+set stream [open $::env(ECO_PATCH)]
+while {[gets $stream line] >= 0} {
+  switch [lindex $line 0] {
+    register {
+      # A new bit takes its sibling's master, clock and scan enable, and
+      # enters the chain just ahead of the sibling, so that the chain keeps
+      # its clock domains and its last flop
+      lassign $line - name sibling_name
+      set sibling [$block findInst [db_name $sibling_name]]
+      set flop [odb::dbInst_create $block [$sibling getMaster] [db_name $name]]
+      foreach pin {CLK SE} {
+        [$flop findITerm $pin] connect [[$sibling findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block "eco_qn_[llength $added]"]
+      [$flop findITerm QN] connect $output
+      set sibling_in [$sibling findITerm SI]
+      set chain_net [$sibling_in getNet]
+      $sibling_in disconnect
+      [$flop findITerm SI] connect $chain_net
+      $sibling_in connect $output
+      $flop setLocation {*}[location_of $sibling]
+      $flop setPlacementStatus PLACED
+      dict set registers [register_key $name] $flop
+      lappend added $flop
+      lappend touched_nets [$chain_net getName] [$output getName]
+    }
+    gate {
+      lassign $line - name master inputs outputs
+      set gate [odb::dbInst_create $block [$db findMaster $master] $name]
+      foreach {pin word} $inputs {
+        [$gate findITerm $pin] connect [patch_net $word]
+      }
+      foreach {pin net_name} $outputs {
+        [$gate findITerm $pin] connect [patch_net [list new $net_name]]
+      }
+      lappend added $gate
+    }
+    connect {
+      lassign $line - name pin word
+      set iterm [[$block findInst [db_name $name]] findITerm $pin]
+      set old [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [patch_net $word]
+      if {$old ne "NULL"} {
+        lappend freed $old
+        lappend touched_nets [$old getName]
+      }
+      lappend touched_nets [[$iterm getNet] getName]
+      lappend reconnected $iterm
+    }
+    default {
+      error "ECO: the patch line '[lindex $line 0]' is not handled"
+    }
+  }
+}
+close $stream
+puts "ECO: [llength $added] cells added, [llength $reconnected] endpoints reconnected"
+
+# Sweep the gates and buffers that now drive nothing
+proc is_kept {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] || [string match {ICG*} [$master getName]]}]
+}
+
+set removed 0
+set work [lsort -unique [lmap net $freed {$net getName}]]
+while {[llength $work] > 0} {
+  set net [$block findNet [lindex $work 0]]
+  set work [lrange $work 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    }
+  }
+  if {$loads > 0} {
+    continue
+  }
+  foreach inst $drivers {
+    if {[is_kept $inst]} {
+      continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+        set used 1
+      }
+    }
+    if {$used} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend work [[$iterm getNet] getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "ECO: $removed cells swept"
+
+# First places of the new cells, at the mean of the cells they connect to
+proc neighbours_mean {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst ne $inst && [$other_inst getPlacementStatus] ne "NONE"} {
+        lassign [$other_inst getLocation] other_x other_y
+        incr x $other_x
+        incr y $other_y
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+foreach pass {1 2} {
+  foreach inst $added {
+    if {[is_kept $inst]} {
+      continue
+    }
+    set place [neighbours_mean $inst]
+    if {[llength $place] == 2} {
+      $inst setLocation {*}$place
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Legalize the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set rerouted 0
+foreach name [lsort -unique $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "ECO: $rerouted nets to route again"
+
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# Rerouted wires can break antenna rules again
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+
+if {![design_is_routed]} {
+  error "ECO: nets are left unrouted"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The constraints trace the chains, so they are read again for the stages after
+read_sdc $::env(FUNC_SDC_FILE)
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "ECO: [llength $added] cells added, $removed removed, [expr {[llength [$block getInsts]] - $start_cells}] more cells in all"

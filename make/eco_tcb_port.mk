@@ -1,0 +1,74 @@
+# Functional ECO of the routed port partition for release 1.3
+
+ECO_SRC ?= $(BUILD_REAL)/eco/src
+ECO_DIR = $(BUILD_REAL)/eco
+ECO_RTL_tcb_port = $(addprefix $(ECO_SRC)/,$(call design_files,designs/tcb_port.json))
+ECO_PORT_DIR = $(ECO_DIR)/tcb_port
+ECO_NETLIST = $(ECO_PORT_DIR)/synth/tcb_port.v
+
+# Synthesis of the patched sources with the release's script and settings.
+# The sub-make keeps its own stamp, so a run starts only when a source changes.
+.PHONY: eco-synth-tcb_port
+eco-synth-tcb_port: $(ECO_NETLIST)
+
+$(ECO_NETLIST): FORCE
+	@test -f $(ECO_SRC)/rtl/lane_rx.sv || { echo "No patched sources in $(ECO_SRC)"; exit 1; }
+	$(MAKE) --no-print-directory synth-tcb_port BUILD_DIR=$(ECO_DIR) RTL_tcb_port="$(ECO_RTL_tcb_port)"
+
+# The release's flow command, pointed at the ECO's folder
+ECO_FLOW = $(subst $(BUILD_DIR)/tcb_port/,$(BUILD_DIR)/eco/tcb_port/,$(tcb_port_FLOW))
+ECO_RESULTS = $(BUILD_DIR)/eco/tcb_port/orfs/results/asap7/tcb_port/base
+ECO_HASH = $(ECO_PORT_DIR)/hash
+ECO_PATCH = $(ECO_PORT_DIR)/patch
+
+# Patch and ECO on the release's routed database
+$(ECO_HASH)/eco: $(ECO_NETLIST) $(tcb_port_RESULTS)/6_final.odb FORCE
+	$(call stamp,$(ECO_NETLIST) $(tcb_port_DIR)/synth/tcb_port.v $(tcb_port_RESULTS)/6_final.odb \
+	  $(tcb_port_RESULTS)/6_final.v $(tcb_port_CONFIG) $(SDC_tcb_port) $(SHIFT_SDC_tcb_port) scripts/eco_patch.py \
+	  flow/tcb_port/functional_eco.tcl flow/common/modes.tcl flow/common/wire_rc.tcl)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_HASH)/eco
+	@mkdir -p $(ECO_PATCH) $(@D)
+	rm -f $@
+	python3 scripts/eco_patch.py --release $(tcb_port_DIR)/synth/tcb_port.v --patched $(ECO_NETLIST) \
+	  --routed $(tcb_port_RESULTS)/6_final.v --liberty $(SLOW_LIBS) \
+	  --out $(ECO_PATCH)/patch.tcl --report $(ECO_PATCH)/report.txt
+	$(call timed,eco/tcb_port/eco,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/tcb_port/functional_eco.tcl) \
+	  RUN_LOG_NAME_STEM=functional_eco ECO_START=$(abspath $(tcb_port_RESULTS)/6_final.odb) \
+	  ECO_PATCH=$(ECO_PATCH)/patch.tcl > $(ECO_PATCH)/eco.log 2>&1 || { tail -20 $(ECO_PATCH)/eco.log; exit 1; })
+	grep '^ECO:' $(ECO_PATCH)/eco.log
+	test -f $@
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+
+# Final report, extraction and GDS as the release's final stages make them
+$(ECO_HASH)/6_final: $(ECO_RESULTS)/6_1_fill.odb FORCE
+	$(call stamp,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(tcb_port_CONFIG))
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_HASH)/6_final
+	$(call timed,eco/tcb_port/6_final,$(ECO_FLOW) $(DO_6_final))
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(call timed,eco/tcb_port/gds,$(ECO_FLOW) do-gds)
+
+.PHONY: eco-final-tcb_port
+eco-final-tcb_port: $(ECO_RESULTS)/6_final.gds
+
+# Views of the partition after the ECO, one corner a session, as the
+# release's views
+ECO_VIEWS = $(ECO_DIR)/bassoon_tcb/views
+
+.PHONY: eco-views-tcb_port
+eco-views-tcb_port: $(ECO_VIEWS)/tcb_port.lef
+
+$(ECO_DIR)/bassoon_tcb/hash/views: $(ECO_RESULTS)/6_final.odb FORCE
+	$(call stamp,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef $(SDC_tcb_port) $(SHIFT_SDC_tcb_port) \
+	  flow/tcb_port/views.tcl)
+
+$(ECO_VIEWS)/tcb_port.lef: $(ECO_DIR)/bassoon_tcb/hash/views
+	@mkdir -p $(@D)
+	$(call timed,eco/tcb_port/views,for corner in slow fast typical; do \
+	  TCB_NO_DRIVERS=1 $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/tcb_port/views.tcl) \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
+	    VIEW_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) \
+	    VIEW_SDC=$(abspath $(SDC_tcb_port)) VIEW_DIR=$(abspath $(@D)) > $(@D)/$$corner.log 2>&1 \
+	    || { tail -5 $(@D)/$$corner.log; exit 1; }; done)

@@ -1,0 +1,424 @@
+#!/usr/bin/env python3
+"""Functional patch between two flat netlists of the same level.
+
+We give every net of both synthesized netlists an id for its structure,
+down to register outputs, ports and tie cells, so that two nets with one id
+carry one function. An endpoint (a register's D, a clock gate's enable or an
+output port) whose id differs between the release and the patched netlist is
+changed, and its cone is copied from the patched netlist until it meets a
+net whose structure the release netlist also has and the routed netlist
+still carries. Sizes and thresholds of a cell don't count, and buffers are seen
+through.
+"""
+
+import argparse
+import gzip
+import random
+import re
+import sys
+from collections import defaultdict
+
+CELL = re.compile(r'^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\($')
+PIN = re.compile(r'^\s*\.([A-Za-z0-9_]+)\((\\\S+ ?|[A-Za-z_][A-Za-z0-9_$]*(?:\[[0-9]+\])?)?\)')
+PORT = re.compile(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;')
+MASTER = re.compile(r'^([A-Z0-9]+?)(x\d+p?\d*f?|xp\d+)_ASAP7_75t_(L|R|SL)$')
+
+OUTPUT_PINS = {'Y', 'QN', 'Q', 'GCLK', 'CON', 'SN', 'H', 'L'}
+TRANSPARENT = {'BUF', 'HB1', 'HB2', 'HB3', 'HB4'}
+
+
+def clean(name):
+    name = name.strip()
+    return name[1:] if name.startswith('\\') else name
+
+
+def function_of(master):
+    match = MASTER.match(master)
+    if not match:
+        raise SystemExit(f'eco_patch: unknown master {master}')
+    return match.group(1)
+
+
+def register_key(name):
+    return name.split('$')[0]
+
+
+# Structures are interned, so that equal ids mean equal structures
+STRUCTURES = {}
+
+
+def intern(key):
+    return STRUCTURES.setdefault(key, len(STRUCTURES))
+
+
+def liberty_functions(paths):
+    """(cell, output pin) -> Python function of its input pins, from Liberty."""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        cell = pin = None
+        with opener(path, 'rt') as stream:
+            for line in stream:
+                match = re.match(r'\s*cell\s*\(\s*"?([^")]+)"?\s*\)', line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]+)"', line)
+                if match and cell and pin:
+                    text = match.group(1)
+                    names = sorted(set(re.findall(r'[A-Za-z_][A-Za-z0-9_]*', text)))
+                    body = text.replace('!', '~').replace('*', '&').replace('+', '|')
+                    functions[(cell, pin)] = (names, eval(f'lambda {", ".join(names)}: {body}'))
+    return functions
+
+
+def simulate(netlist, functions, leaf_value, mask):
+    """Value of every net, as an integer of parallel patterns."""
+    values = {}
+
+    def value(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            leaf = netlist.leaf(current)
+            if leaf is not None:
+                values[current] = leaf_value(leaf) & mask
+                stack.pop()
+                continue
+            cell, out_pin = netlist.driver[current]
+            master, pins = netlist.cells[cell]
+            names, function = functions[(master, out_pin)]
+            missing = [pins[name] for name in names if pins[name] not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            values[current] = function(*(values[pins[name]] for name in names)) & mask
+            stack.pop()
+        return values[net]
+
+    return value
+
+
+def support(netlist, net):
+    """Leaves that a net depends on."""
+    leaves = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        leaf = netlist.leaf(current)
+        if leaf is not None:
+            leaves.add(leaf)
+            continue
+        cell, _ = netlist.driver[current]
+        stack.extend(value for pin, value in netlist.cells[cell][1].items() if pin not in OUTPUT_PINS)
+    return leaves
+
+
+def routed_nets(path):
+    """Every net that a netlist written from the database connects."""
+    with open(path) as stream:
+        text = stream.read()
+    return {clean(net) for net in re.findall(r'\.[A-Za-z0-9_]+\((\\\S+ |[^()\s]+)\)', text)}
+
+
+class Netlist:
+    def __init__(self, path):
+        self.cells = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.inputs = set()
+        self.outputs = set()
+        self.nets = set()
+        cell = None
+        with open(path) as stream:
+            for line in stream:
+                port = PORT.match(line)
+                if port and cell is None:
+                    kind, high, low, name = port.groups()
+                    bits = [name] if high is None else [f'{name}[{i}]' for i in range(int(low), int(high) + 1)]
+                    (self.inputs if kind == 'input' else self.outputs).update(bits)
+                    continue
+                match = CELL.match(line)
+                if match and match.group(1) not in ('module', 'wire', 'input', 'output'):
+                    cell = (clean(match.group(2)), match.group(1), {})
+                    continue
+                if cell is not None:
+                    pin = PIN.match(line)
+                    if pin and pin.group(2):
+                        cell[2][pin.group(1)] = clean(pin.group(2))
+                    if line.strip().startswith(');'):
+                        name, master, pins = cell
+                        self.cells[name] = (master, pins)
+                        for pin_name, net in pins.items():
+                            self.nets.add(net)
+                            if pin_name in OUTPUT_PINS:
+                                self.driver[net] = (name, pin_name)
+                            else:
+                                self.loads[net].append((name, pin_name))
+                        cell = None
+        self.registers = {}
+        self.gates = {}
+        for name, (master, pins) in self.cells.items():
+            function = function_of(master) if MASTER.match(master) else master
+            if function.startswith(('DFF', 'SDF')):
+                self.registers[register_key(name)] = name
+            elif function.startswith('ICG'):
+                self.gates[name] = name
+        self.memo = {}
+
+    def structure(self, net):
+        """Id of a net's structure."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.memo[current] = leaf
+                stack.pop()
+                continue
+            cell, out_pin = self.driver[current]
+            master, pins = self.cells[cell]
+            inputs = sorted((pin, value) for pin, value in pins.items() if pin not in OUTPUT_PINS)
+            missing = [value for pin, value in inputs if value not in self.memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            function = function_of(master)
+            if function in TRANSPARENT:
+                self.memo[current] = self.memo[inputs[0][1]]
+            else:
+                self.memo[current] = intern((function, out_pin) + tuple((pin, self.memo[value]) for pin, value in inputs))
+            stack.pop()
+        return self.memo[net]
+
+    def leaf(self, net):
+        if net in self.inputs:
+            return intern(('PORT', net))
+        if net not in self.driver:
+            return intern(('UNDRIVEN', net))
+        cell, pin = self.driver[net]
+        master, _ = self.cells[cell]
+        function = function_of(master)
+        if function.startswith(('DFF', 'SDF')):
+            return intern(('REG', register_key(cell), pin))
+        if function.startswith('ICG'):
+            return intern(('ICG', cell))
+        if function.startswith('TIE'):
+            return intern((function,))
+        return None
+
+    def endpoints(self):
+        """Endpoint -> net: registers' D and CLK, gates' ENA and CLK, output ports."""
+        result = {}
+        for key, name in self.registers.items():
+            pins = self.cells[name][1]
+            result[('D', key)] = pins.get('D')
+            result[('CLK', key)] = pins.get('CLK')
+        for name in self.gates:
+            pins = self.cells[name][1]
+            result[('ENA', name)] = pins.get('ENA')
+            result[('CLK', name)] = pins.get('CLK')
+        for port in self.outputs:
+            result[('PORT', port)] = port
+        return result
+
+
+def tcl_word(text):
+    return '{' + text + '}'
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('--release', required=True, help='synthesized netlist of the release')
+    parser.add_argument('--patched', required=True, help='synthesized netlist of the patched RTL')
+    parser.add_argument('--routed', required=True, help='netlist written from the routed database')
+    parser.add_argument('--out', required=True, help='patch for the ECO script')
+    parser.add_argument('--report', required=True, help='changed endpoints and cone sizes')
+    parser.add_argument('--liberty', nargs='+', required=True, help='Liberty files with the cells\' functions')
+    parser.add_argument('--patterns', type=int, default=4096, help='random patterns for wide cones')
+    parser.add_argument('--exhaustive', type=int, default=16, help='widest support that is tried exhaustively')
+    args = parser.parse_args()
+
+    release = Netlist(args.release)
+    patched = Netlist(args.patched)
+    routed = routed_nets(args.routed)
+
+    # Endpoints whose function changed, new and dropped registers
+    old_ends = release.endpoints()
+    new_ends = patched.endpoints()
+    changed = []
+    added = []
+    for end, net in sorted(new_ends.items()):
+        if end not in old_ends:
+            added.append(end)
+            continue
+        if net is None or old_ends[end] is None:
+            if net != old_ends[end]:
+                changed.append(end)
+            continue
+        if patched.structure(net) != release.structure(old_ends[end]):
+            changed.append(end)
+    dropped = sorted(end for end in old_ends if end not in new_ends)
+    if dropped:
+        raise SystemExit(f'eco_patch: endpoints of the release are gone: {dropped[:5]}')
+    # Endpoints of another structure are simulated. Random patterns that
+    # tell them apart prove a change. Cones of a narrow support that agree on
+    # every pattern of their leaves are equal; the rest agree on the random
+    # patterns alone and are left to the equivalence check of the result.
+    functions = liberty_functions(args.liberty)
+    generator = random.Random(1)
+    mask = (1 << args.patterns) - 1
+    patterns = {}
+
+    def random_value(leaf):
+        if leaf not in patterns:
+            patterns[leaf] = generator.getrandbits(args.patterns)
+        return patterns[leaf]
+
+    old_value = simulate(release, functions, random_value, mask)
+    new_value = simulate(patched, functions, random_value, mask)
+    restructured = []
+    proven = 0
+    for end in changed:
+        if end[0] == 'CLK' or old_value(old_ends[end]) != new_value(new_ends[end]):
+            continue
+        leaves = sorted(support(release, old_ends[end]) | support(patched, new_ends[end]))
+        if len(leaves) <= args.exhaustive:
+            width = 1 << len(leaves)
+            full = (1 << width) - 1
+            table = {}
+            for index, leaf in enumerate(leaves):
+                block = (1 << (1 << index)) - 1
+                word = 0
+                for start in range(1 << index, width, 2 << index):
+                    word |= block << start
+                table[leaf] = word
+            exact_old = simulate(release, functions, lambda leaf: table[leaf], full)
+            exact_new = simulate(patched, functions, lambda leaf: table[leaf], full)
+            if exact_old(old_ends[end]) != exact_new(new_ends[end]):
+                continue
+            proven += 1
+        restructured.append(end)
+    changed = [end for end in changed if end not in restructured]
+    clocks = [end for end in changed if end[0] == 'CLK']
+    if clocks:
+        raise SystemExit(f'eco_patch: clock pins changed, which the patch does not handle: {clocks[:5]}')
+    for end in added:
+        if end[0] not in ('D', 'CLK') or end[1] not in patched.registers:
+            raise SystemExit(f'eco_patch: new endpoint {end} is not a register')
+
+    # Nets of the release by function, where the routed database still has them
+    reusable = {}
+    for net in release.nets:
+        if net in routed and net not in release.outputs:
+            reusable.setdefault(release.structure(net), net)
+
+    lines = []
+    made = {}
+    copied = []
+    reused = set()
+
+    def reference(net):
+        """Tcl word naming the database net that carries a patched net."""
+        if net in made:
+            return made[net]
+        if net in patched.inputs:
+            word = f'port {tcl_word(net)}'
+        else:
+            cell, pin = patched.driver[net]
+            master, pins = patched.cells[cell]
+            function = function_of(master)
+            if function.startswith(('DFF', 'SDF')):
+                word = f'register {tcl_word(register_key(cell))}'
+            elif function in TRANSPARENT:
+                word = reference(pins['A'])
+            elif patched.structure(net) in reusable:
+                word = f'net {tcl_word(reusable[patched.structure(net)])}'
+                reused.add(word)
+            elif function.startswith(('ICG', 'TIE')):
+                raise SystemExit(f'eco_patch: cone reaches {cell} ({master}), which has no copy in the release')
+            else:
+                connections = []
+                for input_pin, value in sorted(pins.items()):
+                    if input_pin not in OUTPUT_PINS:
+                        connections.append(f'{input_pin} {{{reference(value)}}}')
+                index = len(copied)
+                copied.append(cell)
+                outputs = [p for p in pins if p in OUTPUT_PINS]
+                for output in outputs:
+                    made[pins[output]] = f'new eco_net_{index}_{output}'
+                named = ' '.join(f'{output} eco_net_{index}_{output}' for output in outputs)
+                lines.append(f'gate eco_cell_{index} {master} {{{" ".join(connections)}}} {{{named}}}')
+                word = made[net]
+        made[net] = word
+        return word
+
+    # New registers first, each beside the sibling bit that the release has
+    new_registers = sorted({end[1] for end in added})
+    for key in new_registers:
+        match = re.match(r'^(.*)\[(\d+)\]$', key)
+        siblings = []
+        if match:
+            base, bit = match.group(1), int(match.group(2))
+            siblings = sorted((abs(int(m.group(1)) - bit), k) for k in release.registers
+                              for m in [re.match(re.escape(base) + r'\[(\d+)\]$', k)] if m)
+        if not siblings:
+            raise SystemExit(f'eco_patch: new register {key} has no sibling bit in the release')
+        lines.append(f'register {tcl_word(patched.registers[key])} {tcl_word(release.registers[siblings[0][1]])}')
+
+    for end in sorted(set(changed) | {e for e in added if e[0] == 'D'}):
+        kind, name = end
+        net = new_ends[end]
+        word = reference(net)
+        if kind == 'D':
+            target = patched.registers[name] if name in new_registers else release.registers[name]
+            lines.append(f'connect {tcl_word(target)} D {{{word}}}')
+        elif kind == 'ENA':
+            lines.append(f'connect {tcl_word(name)} ENA {{{word}}}')
+        else:
+            lines.append(f'output {tcl_word(name)} {{{word}}}')
+
+    with open(args.out, 'w') as stream:
+        stream.write('\n'.join(lines) + '\n')
+
+    kinds = defaultdict(int)
+    for kind, _ in changed:
+        kinds[kind] += 1
+    with open(args.report, 'w') as stream:
+        stream.write(f'endpoints compared {len(old_ends)}\n')
+        stream.write(f'restructured, equal on every pattern of their leaves {proven}\n')
+        stream.write(f'restructured, equal on {args.patterns} random patterns {len(restructured) - proven}\n')
+        stream.write(f'changed register inputs {kinds["D"]}\n')
+        stream.write(f'changed clock gate enables {kinds["ENA"]}\n')
+        stream.write(f'changed output ports {kinds["PORT"]}\n')
+        stream.write(f'new registers {len(new_registers)}\n')
+        stream.write(f'gates copied {len(copied)}\n')
+        stream.write(f'release nets reused {len(reused)}\n')
+        stream.write('\nChanged endpoints\n')
+        for kind, name in changed:
+            stream.write(f'{kind} {name}\n')
+        stream.write('\nRestructured endpoints taken as unchanged\n')
+        for kind, name in restructured:
+            stream.write(f'{kind} {name}\n')
+        stream.write('\nNew registers\n')
+        for key in new_registers:
+            stream.write(f'{key}\n')
+    print(open(args.report).read().split('\nChanged')[0])
+
+
+if __name__ == '__main__':
+    sys.exit(main())
