@@ -32,7 +32,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_HASH)/eco
 	rm -f $@
 	python3 scripts/eco_patch.py --release $(tcb_port_DIR)/synth/tcb_port.v --patched $(ECO_NETLIST) \
 	  --routed $(tcb_port_RESULTS)/6_final.v --liberty $(SLOW_LIBS) \
-	  --out $(ECO_PATCH)/patch.tcl --report $(ECO_PATCH)/report.txt
+	  --solver-script $(ECO_PATCH)/cones.smt2 --out $(ECO_PATCH)/patch.tcl --report $(ECO_PATCH)/report.txt
 	$(call timed,eco/tcb_port/eco,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/tcb_port/functional_eco.tcl) \
 	  RUN_LOG_NAME_STEM=functional_eco ECO_START=$(abspath $(tcb_port_RESULTS)/6_final.odb) \
 	  ECO_PATCH=$(ECO_PATCH)/patch.tcl > $(ECO_PATCH)/eco.log 2>&1 || { tail -20 $(ECO_PATCH)/eco.log; exit 1; })

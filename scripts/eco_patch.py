@@ -4,17 +4,19 @@
 We give every net of both synthesized netlists an id for its structure,
 down to register outputs, ports and tie cells, so that two nets with one id
 carry one function. An endpoint (a register's D, a clock gate's enable or an
-output port) whose id differs between the release and the patched netlist is
-changed, and its cone is copied from the patched netlist until it meets a
-net whose structure the release netlist also has and the routed netlist
-still carries. Sizes and thresholds of a cell don't count, and buffers are seen
-through.
+output port) of another structure is changed unless its two cones are
+proved equal, over every pattern of their leaves or by the SMT solver. The
+cone of a changed endpoint is copied from the patched netlist until it meets
+a net whose structure the release netlist also has and the routed netlist
+still carries. Sizes and thresholds of a cell don't count, and buffers are
+seen through.
 """
 
 import argparse
 import gzip
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -72,7 +74,7 @@ def liberty_functions(paths):
                     text = match.group(1)
                     names = sorted(set(re.findall(r'[A-Za-z_][A-Za-z0-9_]*', text)))
                     body = text.replace('!', '~').replace('*', '&').replace('+', '|')
-                    functions[(cell, pin)] = (names, eval(f'lambda {", ".join(names)}: {body}'))
+                    functions[(cell, pin)] = (names, eval(f'lambda {", ".join(names)}: {body}'), text)
     return functions
 
 
@@ -94,7 +96,7 @@ def simulate(netlist, functions, leaf_value, mask):
                 continue
             cell, out_pin = netlist.driver[current]
             master, pins = netlist.cells[cell]
-            names, function = functions[(master, out_pin)]
+            names, function, _ = functions[(master, out_pin)]
             missing = [pins[name] for name in names if pins[name] not in values]
             if missing:
                 stack.extend(missing)
@@ -123,6 +125,122 @@ def support(netlist, net):
         cell, _ = netlist.driver[current]
         stack.extend(value for pin, value in netlist.cells[cell][1].items() if pin not in OUTPUT_PINS)
     return leaves
+
+
+def liberty_smt(text, pins):
+    """SMT-LIB form of a Liberty function over the given pin terms."""
+    tokens = re.findall(r'[A-Za-z_][A-Za-z0-9_]*|[!*+()]', text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def disjunction():
+        terms = [conjunction()]
+        while peek() == '+':
+            take()
+            terms.append(conjunction())
+        return terms[0] if len(terms) == 1 else f'(or {" ".join(terms)})'
+
+    def conjunction():
+        terms = [factor()]
+        while peek() == '*':
+            take()
+            terms.append(factor())
+        return terms[0] if len(terms) == 1 else f'(and {" ".join(terms)})'
+
+    def factor():
+        token = take()
+        if token == '!':
+            return f'(not {factor()})'
+        if token == '(':
+            inner = disjunction()
+            take()
+            return inner
+        return pins[token]
+
+    result = disjunction()
+    if position != len(tokens):
+        raise SystemExit(f'eco_patch: cannot read the function {text}')
+    return result
+
+
+def smt_symbol(text):
+    return '|' + text.replace('|', '_').replace('\\', '_') + '|'
+
+
+def prove_equal(release, patched, functions, pairs, script):
+    """For each pair of nets, whether the solver proves their functions equal."""
+    if not pairs:
+        return []
+    lines = ['(set-logic QF_UF)']
+    declared = set()
+    defined = set()
+
+    def define(netlist, prefix, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            name = smt_symbol(prefix + current)
+            if name in defined:
+                stack.pop()
+                continue
+            leaf = netlist.leaf(current)
+            if leaf is not None:
+                leaf_name = smt_symbol('leaf:' + ':'.join(str(part) for part in leaf_key(netlist, current)))
+                if leaf_name not in declared:
+                    declared.add(leaf_name)
+                    lines.append(f'(declare-const {leaf_name} Bool)')
+                lines.append(f'(define-fun {name} () Bool {leaf_name})')
+                defined.add(name)
+                stack.pop()
+                continue
+            cell, out_pin = netlist.driver[current]
+            master, pins = netlist.cells[cell]
+            names = functions[(master, out_pin)][0]
+            missing = [pins[pin] for pin in names if smt_symbol(prefix + pins[pin]) not in defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            terms = {pin: smt_symbol(prefix + pins[pin]) for pin in names}
+            lines.append(f'(define-fun {name} () Bool {liberty_smt(functions[(master, out_pin)][2], terms)})')
+            defined.add(name)
+            stack.pop()
+
+    for old, new in pairs:
+        define(release, 'release:', old)
+        define(patched, 'patched:', new)
+        lines.append('(push 1)')
+        lines.append(f'(assert (distinct {smt_symbol("release:" + old)} {smt_symbol("patched:" + new)}))')
+        lines.append('(check-sat)')
+        lines.append('(pop 1)')
+    with open(script, 'w') as stream:
+        stream.write('\n'.join(lines) + '\n')
+    result = subprocess.run(['z3', '-smt2', '-T:900', script], capture_output=True, text=True)
+    answers = result.stdout.split()
+    if len(answers) != len(pairs) or any(answer not in ('sat', 'unsat', 'unknown') for answer in answers):
+        raise SystemExit(f'eco_patch: the solver gave no answer for every cone: {result.stdout[-300:]} {result.stderr[-300:]}')
+    return [answer == 'unsat' for answer in answers]
+
+
+def leaf_key(netlist, net):
+    """Name of a leaf that both netlists share."""
+    if net in netlist.inputs:
+        return ('port', net)
+    if net not in netlist.driver:
+        return ('undriven', net)
+    cell, pin = netlist.driver[net]
+    function = function_of(netlist.cells[cell][0])
+    if function.startswith(('DFF', 'SDF')):
+        return ('register', register_key(cell), pin)
+    if function.startswith('ICG'):
+        return ('gate', cell)
+    return ('tie', function)
 
 
 def routed_nets(path):
@@ -251,6 +369,7 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True, help='Liberty files with the cells\' functions')
     parser.add_argument('--patterns', type=int, default=4096, help='random patterns for wide cones')
     parser.add_argument('--exhaustive', type=int, default=16, help='widest support that is tried exhaustively')
+    parser.add_argument('--solver-script', required=True, help='SMT-LIB file of the wide cones, for the solver')
     args = parser.parse_args()
 
     release = Netlist(args.release)
@@ -275,10 +394,11 @@ def main():
     dropped = sorted(end for end in old_ends if end not in new_ends)
     if dropped:
         raise SystemExit(f'eco_patch: endpoints of the release are gone: {dropped[:5]}')
-    # Endpoints of another structure are simulated. Random patterns that
-    # tell them apart prove a change. Cones of a narrow support that agree on
-    # every pattern of their leaves are equal; the rest agree on the random
-    # patterns alone and are left to the equivalence check of the result.
+    # Endpoints of another structure are simulated, and random patterns that
+    # tell the two cones apart prove a change. Cones that agree are proved
+    # equal over every pattern of their leaves where the leaves are few, and
+    # by the SMT solver otherwise. An endpoint that neither proves equal
+    # stays changed.
     functions = liberty_functions(args.liberty)
     generator = random.Random(1)
     mask = (1 << args.patterns) - 1
@@ -293,26 +413,31 @@ def main():
     new_value = simulate(patched, functions, random_value, mask)
     restructured = []
     proven = 0
+    wide = []
     for end in changed:
         if end[0] == 'CLK' or old_value(old_ends[end]) != new_value(new_ends[end]):
             continue
         leaves = sorted(support(release, old_ends[end]) | support(patched, new_ends[end]))
-        if len(leaves) <= args.exhaustive:
-            width = 1 << len(leaves)
-            full = (1 << width) - 1
-            table = {}
-            for index, leaf in enumerate(leaves):
-                block = (1 << (1 << index)) - 1
-                word = 0
-                for start in range(1 << index, width, 2 << index):
-                    word |= block << start
-                table[leaf] = word
-            exact_old = simulate(release, functions, lambda leaf: table[leaf], full)
-            exact_new = simulate(patched, functions, lambda leaf: table[leaf], full)
-            if exact_old(old_ends[end]) != exact_new(new_ends[end]):
-                continue
+        if len(leaves) > args.exhaustive:
+            wide.append(end)
+            continue
+        width = 1 << len(leaves)
+        full = (1 << width) - 1
+        table = {}
+        for index, leaf in enumerate(leaves):
+            block = (1 << (1 << index)) - 1
+            word = 0
+            for start in range(1 << index, width, 2 << index):
+                word |= block << start
+            table[leaf] = word
+        exact_old = simulate(release, functions, lambda leaf: table[leaf], full)
+        exact_new = simulate(patched, functions, lambda leaf: table[leaf], full)
+        if exact_old(old_ends[end]) == exact_new(new_ends[end]):
             proven += 1
-        restructured.append(end)
+            restructured.append(end)
+    solved = prove_equal(release, patched, functions, [(old_ends[end], new_ends[end]) for end in wide],
+                         args.solver_script)
+    restructured += [end for end, equal in zip(wide, solved) if equal]
     changed = [end for end in changed if end not in restructured]
     clocks = [end for end in changed if end[0] == 'CLK']
     if clocks:
@@ -401,7 +526,8 @@ def main():
     with open(args.report, 'w') as stream:
         stream.write(f'endpoints compared {len(old_ends)}\n')
         stream.write(f'restructured, equal on every pattern of their leaves {proven}\n')
-        stream.write(f'restructured, equal on {args.patterns} random patterns {len(restructured) - proven}\n')
+        stream.write(f'restructured, proved equal by the solver {len(restructured) - proven}\n')
+        stream.write(f'restructured, not proved equal and so copied {len(wide) - (len(restructured) - proven)}\n')
         stream.write(f'changed register inputs {kinds["D"]}\n')
         stream.write(f'changed clock gate enables {kinds["ENA"]}\n')
         stream.write(f'changed output ports {kinds["PORT"]}\n')

@@ -148,7 +148,7 @@ proc is_kept {inst} {
   return [expr {[$master isSequential] || [string match {ICG*} [$master getName]]}]
 }
 
-set removed 0
+set removed {}
 set work [lsort -unique [lmap net $freed {$net getName}]]
 while {[llength $work] > 0} {
   set net [$block findNet [lindex $work 0]]
@@ -186,14 +186,19 @@ while {[llength $work] > 0} {
         lappend work [[$iterm getNet] getName]
       }
     }
+    lappend removed [$inst getName]
     odb::dbInst_destroy $inst
-    incr removed
   }
   if {[llength [$net getITerms]] == 0} {
     odb::dbNet_destroy $net
   }
 }
-puts "ECO: $removed cells swept"
+puts "ECO: [llength $removed] cells swept"
+
+# The swept cells are listed for the frozen check of sign-off
+set stream [open $::env(REPORTS_DIR)/eco_removed.txt w]
+puts $stream [join [lsort $removed] \n]
+close $stream
 
 # First places of the new cells, at the mean of the cells they connect to
 proc neighbours_mean {inst} {
@@ -291,4 +296,4 @@ check_placement
 read_sdc $::env(FUNC_SDC_FILE)
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "ECO: [llength $added] cells added, $removed removed, [expr {[llength [$block getInsts]] - $start_cells}] more cells in all"
+puts "ECO: [llength $added] cells added, [llength $removed] removed, [expr {[llength [$block getInsts]] - $start_cells}] more cells in all"
