@@ -7,8 +7,7 @@ carry one function. An endpoint (a register's D, a clock gate's enable or an
 output port) of another structure is changed unless its two cones are
 proved equal, over every pattern of their leaves or by the SMT solver. The
 cone of a changed endpoint is copied from the patched netlist until it meets
-a net whose structure the release netlist also has and the routed netlist
-still carries. Sizes and thresholds of a cell don't count, and buffers are
+a net of the same structure in the routed netlist. Sizes and thresholds of a cell don't count, and buffers are
 seen through.
 """
 
@@ -20,8 +19,6 @@ import subprocess
 import sys
 from collections import defaultdict
 
-CELL = re.compile(r'^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\($')
-PIN = re.compile(r'^\s*\.([A-Za-z0-9_]+)\((\\\S+ ?|[A-Za-z_][A-Za-z0-9_$]*(?:\[[0-9]+\])?)?\)')
 PORT = re.compile(r'^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;')
 MASTER = re.compile(r'^([A-Z0-9]+?)(x\d+p?\d*f?|xp\d+)_ASAP7_75t_(L|R|SL)$')
 
@@ -243,11 +240,8 @@ def leaf_key(netlist, net):
     return ('tie', function)
 
 
-def routed_nets(path):
-    """Every net that a netlist written from the database connects."""
-    with open(path) as stream:
-        text = stream.read()
-    return {clean(net) for net in re.findall(r'\.[A-Za-z0-9_]+\((\\\S+ |[^()\s]+)\)', text)}
+INSTANCE = re.compile(r'^\s*([A-Za-z]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((\s*\..*?)\);', re.S | re.M)
+CONNECTION = re.compile(r'\.(\w+)\((\\\S+ |[^()\s]*)\)')
 
 
 class Netlist:
@@ -258,33 +252,24 @@ class Netlist:
         self.inputs = set()
         self.outputs = set()
         self.nets = set()
-        cell = None
         with open(path) as stream:
-            for line in stream:
-                port = PORT.match(line)
-                if port and cell is None:
-                    kind, high, low, name = port.groups()
-                    bits = [name] if high is None else [f'{name}[{i}]' for i in range(int(low), int(high) + 1)]
-                    (self.inputs if kind == 'input' else self.outputs).update(bits)
-                    continue
-                match = CELL.match(line)
-                if match and match.group(1) not in ('module', 'wire', 'input', 'output'):
-                    cell = (clean(match.group(2)), match.group(1), {})
-                    continue
-                if cell is not None:
-                    pin = PIN.match(line)
-                    if pin and pin.group(2):
-                        cell[2][pin.group(1)] = clean(pin.group(2))
-                    if line.strip().startswith(');'):
-                        name, master, pins = cell
-                        self.cells[name] = (master, pins)
-                        for pin_name, net in pins.items():
-                            self.nets.add(net)
-                            if pin_name in OUTPUT_PINS:
-                                self.driver[net] = (name, pin_name)
-                            else:
-                                self.loads[net].append((name, pin_name))
-                        cell = None
+            text = stream.read()
+        for line in text.splitlines():
+            port = PORT.match(line)
+            if port:
+                kind, high, low, name = port.groups()
+                bits = [name] if high is None else [f'{name}[{i}]' for i in range(int(low), int(high) + 1)]
+                (self.inputs if kind == 'input' else self.outputs).update(bits)
+        for master, name, body in INSTANCE.findall(text):
+            pins = {pin: clean(net) for pin, net in CONNECTION.findall(body) if net}
+            name = clean(name)
+            self.cells[name] = (master, pins)
+            for pin_name, net in pins.items():
+                self.nets.add(net)
+                if pin_name in OUTPUT_PINS:
+                    self.driver[net] = (name, pin_name)
+                else:
+                    self.loads[net].append((name, pin_name))
         self.registers = {}
         self.gates = {}
         for name, (master, pins) in self.cells.items():
@@ -374,7 +359,7 @@ def main():
 
     release = Netlist(args.release)
     patched = Netlist(args.patched)
-    routed = routed_nets(args.routed)
+    routed = Netlist(args.routed)
 
     # Endpoints whose function changed, new and dropped registers
     old_ends = release.endpoints()
@@ -446,11 +431,16 @@ def main():
         if end[0] not in ('D', 'CLK') or end[1] not in patched.registers:
             raise SystemExit(f'eco_patch: new endpoint {end} is not a register')
 
-    # Nets of the release by function, where the routed database still has them
+    # Nets of the routed database by structure. The repairs there pushed
+    # inverters through some nets of synthesis and kept their names, so a
+    # name alone does not tell a net's function.
     reusable = {}
-    for net in release.nets:
-        if net in routed and net not in release.outputs:
-            reusable.setdefault(release.structure(net), net)
+    for net in sorted(routed.nets):
+        if net in routed.inputs or net in routed.outputs or net not in routed.driver:
+            continue
+        if function_of(routed.cells[routed.driver[net][0]][0]).startswith(('DFF', 'SDF', 'ICG', 'TIE')):
+            continue
+        reusable.setdefault(routed.structure(net), net)
 
     lines = []
     made = {}
