@@ -13,6 +13,9 @@ set_mode func
 
 set start_cells [llength [$block getInsts]]
 remove_fillers
+foreach inst [$block getInsts] {
+  set ::start_cell([$inst getName]) 1
+}
 global_route -start_incremental
 
 # The database escapes the brackets of flat names, and the patch names them
@@ -240,18 +243,50 @@ foreach pass {1 2} {
 }
 
 # Legalize the new cells alone
-set locked {}
+proc place_new_cells {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![info exists ::start_cell([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+place_new_cells $block
+
+# Repairs on the ECO's cells and nets alone
+# The release's cells are set dont_touch for the repairs, so that they keep
+# their sizes and places, and the repairs size the copied gates and buffer
+# their nets, the release's nets with new loads among them.
+set_dont_use $::env(DONT_USE_CELLS)
+set held {}
 foreach inst [$block getInsts] {
-  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[info exists ::start_cell([$inst getName])] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+foreach inst $held {
+  $inst setDoNotTouch 0
 }
-check_placement -verbose
+set added [lmap inst [$block getInsts] {
+  if {[info exists ::start_cell([$inst getName])]} continue
+  set inst
+}]
+place_new_cells $block
 
 # Wires of every net whose pins changed or moved
 foreach inst $added {
