@@ -323,11 +323,77 @@ if {![design_is_routed]} {
   error "ECO: nets are left unrouted"
 }
 
+# Slew on the extracted wires
+# New wires beside the scan_en tree raised the coupling on its nets, and one
+# of its inverters went from 318 ps to 327 ps against the 320 ps limit. The
+# timer computes no slew on nets that the constraints hold constant, while
+# sign-off checks them, so the constants of scan_en and test_mode are lifted
+# for this check. A driver of a pin over the limit takes the next faster
+# flavor, whose footprint is the same, so no wire moves. The trees are
+# dont_touch for the repairs, and that is lifted for the swap alone.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco.spef
+read_spef $::env(RESULTS_DIR)/eco.spef
+
+proc slew_drivers {} {
+  set drivers {}
+  foreach mode {func shift} {
+    set_mode $mode
+    catch {unset_case_analysis [get_ports {scan_en test_mode}]}
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    foreach line [split $text \n] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line - pin_name]} {
+        continue
+      }
+      set pin [get_pins $pin_name]
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+  }
+  set_mode func
+  return [lsort -unique $drivers]
+}
+
+set swapped {}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers [slew_drivers]
+  if {[llength $drivers] == 0} {
+    break
+  }
+  set stepped 0
+  foreach name $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    foreach {from to} {R L L SL} {
+      set faster [$db findMaster [regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}"]]
+      if {[string match "*_ASAP7_75t_$from" $master] && $faster ne "NULL"} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $faster
+        $inst setDoNotTouch $held
+        lappend swapped $name
+        incr stepped
+        break
+      }
+    }
+  }
+  if {$stepped == 0} {
+    error "ECO: slew over the limit at the drivers $drivers, which have no faster flavor"
+  }
+}
+if {[llength [slew_drivers]] > 0} {
+  error "ECO: slew still over the limit at the drivers [slew_drivers]"
+}
+puts "ECO: [llength $swapped] drivers to a faster flavor for slew: [lsort -unique $swapped]"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 # The constraints trace the chains, so they are read again for the stages after
+set_mode func
 read_sdc $::env(FUNC_SDC_FILE)
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
