@@ -269,8 +269,13 @@ place_new_cells $block
 # their nets, the release's nets with new loads among them.
 set_dont_use $::env(DONT_USE_CELLS)
 set held {}
+set places {}
 foreach inst [$block getInsts] {
-  if {[info exists ::start_cell([$inst getName])] && ![$inst isDoNotTouch]} {
+  if {![info exists ::start_cell([$inst getName])]} {
+    continue
+  }
+  dict set places $inst [$inst getLocation]
+  if {![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -279,9 +284,21 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# The repairs still shift a few of the release's cells by a site to make
+# room for what they size, dont_touch or not, so those go back and the new
+# cells are legalized around them
+set restored 0
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+dict for {inst place} $places {
+  if {[$inst getLocation] ne $place} {
+    $inst setLocation {*}$place
+    incr restored
+  }
+}
+puts "ECO: $restored cells of the release moved back after the repairs"
 set added [lmap inst [$block getInsts] {
   if {[info exists ::start_cell([$inst getName])]} continue
   set inst
