@@ -72,3 +72,24 @@ $(ECO_VIEWS)/tcb_port.lef: $(ECO_DIR)/bassoon_tcb/hash/views
 	    VIEW_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) \
 	    VIEW_SDC=$(abspath $(SDC_tcb_port)) VIEW_DIR=$(abspath $(@D)) > $(@D)/$$corner.log 2>&1 \
 	    || { tail -5 $(@D)/$$corner.log; exit 1; }; done)
+
+# The patch must find nothing between a netlist and itself, and must find
+# the endpoints behind one gate of another function
+ECO_TEST = $(ECO_PORT_DIR)/test_patch
+ECO_PATCH_RUN = python3 scripts/eco_patch.py --routed $(tcb_port_RESULTS)/6_final.v --liberty $(SLOW_LIBS)
+
+.PHONY: test-eco-patch
+test-eco-patch: $(tcb_port_DIR)/synth/tcb_port.v
+	@rm -rf $(ECO_TEST)
+	@mkdir -p $(ECO_TEST)
+	$(ECO_PATCH_RUN) --release $< --patched $< --solver-script $(ECO_TEST)/same.smt2 \
+	  --out $(ECO_TEST)/same.tcl --report $(ECO_TEST)/same.txt > $(ECO_TEST)/same.log
+	grep -q '^changed register inputs 0$$' $(ECO_TEST)/same.txt
+	grep -q '^changed clock gate enables 0$$' $(ECO_TEST)/same.txt
+	grep -q '^gates copied 0$$' $(ECO_TEST)/same.txt
+	awk '!done && /^  AND5x1_ASAP7_75t_R _/ { sub(/AND5x1/, "OR5x1"); done = 1 } { print }' $< > $(ECO_TEST)/fault.v
+	$(ECO_PATCH_RUN) --release $< --patched $(ECO_TEST)/fault.v --solver-script $(ECO_TEST)/fault.smt2 \
+	  --out $(ECO_TEST)/fault.tcl --report $(ECO_TEST)/fault.txt > $(ECO_TEST)/fault.log
+	grep -E '^changed (register inputs|clock gate enables) ' $(ECO_TEST)/fault.txt
+	grep -q -E '^changed (register inputs|clock gate enables) [1-9]' $(ECO_TEST)/fault.txt
+	@echo "The patch finds no change in a netlist against itself and the ends behind a changed gate"
