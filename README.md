@@ -127,6 +127,17 @@ open items are idle power, the deviation J8, and the estimates that rest on
 the RAM's typical-only view. In its flow, release 1.2 differs from 1.1
 only in the top's ECO, which now sizes the RAM clock buffers.
 
+Release 1.3
+-----------
+
+Release 1.3 gives both Gray pointers of each lane a lap bit, so that a full
+elastic buffer holds all its words. The partition takes the change as a
+functional ECO on its routed layout of release 1.2, which keeps its
+outline, pins and clock tree (`make eco-final-tcb_port eco-views-tcb_port`,
+judged by `signoff/tcb_port_eco.toml`). The record is
+`runs/port_functional_eco.rst`. The top has not yet been built with the
+new partition.
+
 Documents
 ---------
 
