@@ -190,6 +190,7 @@ while {[llength $work] > 0} {
       }
     }
     lappend removed [$inst getName]
+    unset ::start_cell([$inst getName])
     odb::dbInst_destroy $inst
   }
   if {[llength [$net getITerms]] == 0} {
