@@ -96,7 +96,8 @@ Results
 Sign-off ran ``signoff/tcb_port_eco.toml``, which judges the ECO's layout
 against the patched synthesis with the release's limits, modes, port
 budgets and crossings, and freezes the release's routed layout. Slack
-before is the release's own sign-off (release run of 5cbabc5). Cells, area,
+before comes from sign-off's slack check on the release's rebuilt layout,
+which gave the figures of the release run of 5cbabc5 again. Cells, area,
 utilization, the flow's own setup and the clock skews come from the final
 report script (``flow/common/report_place.tcl``) on each final database
 and its SPEF.
@@ -105,8 +106,8 @@ and its SPEF.
 Figure                              Release 1.2     ECO
 ==================================  ==============  ==============
 setup, func, slow corner            +20.3 ps        +22.0 ps
-hold, worst of both modes           +6.7 ps         +6.2 ps (shift, fast)
-hold, func, fast corner             n/k             +6.6 ps
+hold, func, fast corner             +6.7 ps         +6.6 ps
+hold, shift, fast corner            +6.7 ps         +6.2 ps
 cells added / removed               --              1,818 / 868
 cells resized / moved               --              1 / 0
 nets rerouted                       --              5,843
@@ -125,20 +126,33 @@ clock tree. Its exceptions are the 24 new bits on the clock tree and the
 resized cell is ``rebuffer334``. The LEF written from the ECO's layout is
 the release's byte for byte.
 
-Sign-off passed frozen, equiv, structure, crossings, slack, electrical,
-clocks, placement, grid, routing, parasitics, lvs and drc, and antenna
-does not apply to the kit. The DRC deck ran on 36 of the die's 80 windows
+Sign-off passed frozen, equiv, rtl, size, structure, crossings, slack,
+electrical, clocks, corners, sdc, constrained, exceptions, placement,
+grid, routing, parasitics, lvs and drc, and antenna does not apply to the
+kit. The die area stays at 7,062.6 um2, inside its goal. The goals check
+itself was run only beside the timing checks, which measure no die area,
+so it ended in an error there. The DRC deck ran on 36 of the die's 80 windows
 and found nothing in the rules it judges (15,751 markers lie in the 8
 rules that stock blocks break too). The crossings check takes the new
 bits under the release's entries, whose names cover every bit of
-``write_gray`` and ``read_gray``. The scan shift test passes on all four
-chains of the ECO's netlist, with the new bits in them.
+``write_gray`` and ``read_gray``, as in these lines of its table:
+
+.. code-block:: text
+
+   func  g_lane[0].u_lane_rx.write_gray[5]  rx_clk_0  g_lane[0].u_lane_rx.u_write_pointer_sync.stage1_reg[5]  core_clk  synchroniser/g_lane[*].u_lane_rx.write_gray
+   func  g_lane[0].u_lane_rx.read_gray[5]   core_clk  g_lane[0].u_lane_rx.u_read_pointer_sync.stage1_reg[5]   rx_clk_0  synchroniser/g_lane[*].u_lane_rx.read_gray
+
+The scan shift test (``make scan-shift-tcb_port`` on the ECO's netlist)
+passes on all four chains, which now hold 1,743, 1,743, 1,743 and 1,752
+flops (1,740, 1,740, 1,740 and 1,737 before), and every chain still ends
+on the release's last flop.
 
 What was not run
 ----------------
 
-The bench, gate-level, rtl, coverage, mutants, power and ir checks were
-not run on the ECO, nor a whole sign-off. The top was not built with the
+The bench, coverage, mutants, power, ir, lock, design, macros, rebuilt,
+levels, faults and record checks were not run on the ECO, nor a whole
+sign-off. GATESIM_RESULT The top was not built with the
 new views, so flat timing and the own checks of release 1.3 are still to
 come. Equivalence rests on sign-off's equiv check of the final netlist
 against the patched synthesis, and the equivalence tool was not run on the

@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Functional patch between two flat netlists of the same level.
-
-We give every net of both synthesized netlists an id for its structure,
-down to register outputs, ports and tie cells, so that two nets with one id
-carry one function. An endpoint (a register's D, a clock gate's enable or an
-output port) of another structure is changed unless its two cones are
-proved equal, over every pattern of their leaves or by the SMT solver. The
-cone of a changed endpoint is copied from the patched netlist until it meets
-a net of the same structure in the routed netlist. Sizes and thresholds of a cell don't count, and buffers are
-seen through.
-"""
+"""Functional patch of a routed level from its release and patched synthesized netlists."""
 
 import argparse
 import gzip
@@ -379,7 +369,10 @@ def main():
     dropped = sorted(end for end in old_ends if end not in new_ends)
     if dropped:
         raise SystemExit(f'eco_patch: endpoints of the release are gone: {dropped[:5]}')
-    # Endpoints of another structure are simulated, and random patterns that
+    # Every net has an id for its structure down to register outputs, ports
+    # and tie cells, with sizes and thresholds left out and buffers seen
+    # through, so two nets of one id carry one function. Endpoints of
+    # another structure are simulated, and random patterns that
     # tell the two cones apart prove a change. Cones that agree are proved
     # equal over every pattern of their leaves where the leaves are few, and
     # by the SMT solver otherwise. An endpoint that neither proves equal
