@@ -70,8 +70,7 @@ more than 12 loads are made x4 (95 of the 307 cells). On a 4-thread build
 of the partition with that change, sign-off's electrical check passed 13 of
 13 items and slack 30 of 30 (setup +20.3 ps, hold +6.7 ps). The change also
 reaches the top's ``scan_en`` tree, whose timing it was not run on, so it
-stays on the branch ``scan-en-slew`` for the next release run and is not in
-release 1.0.
+was kept out of release 1.0 for the next release run.
 
 The top passed every check of its own. Its verdict is FAIL only because the
 levels check reads the partition's FAIL:

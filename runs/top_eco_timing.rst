@@ -122,8 +122,9 @@ in view, and a release run of its own.
 RAM clock arrival target
 ------------------------
 
-The flow change of this section (RAM clock buffers sized to a target) is
-on the branch ``ram-clock`` and not in main or in release 1.1.
+The flow change of this section (RAM clock buffers sized to a target) was
+a trial and is not in release 1.1. Its commits (d3d6d26, 9ad224a,
+7a9a795) were on a trial branch that this repository does not hold.
 
 These builds ran at four threads. The reference is 62ea020 rebuilt at four
 threads, whose ECO log, clock report and flat timing match the eight-thread
@@ -232,8 +233,9 @@ builds.
 Hold reference from the partitions' latency
 -------------------------------------------
 
-The flow change of this section is on the branch ``hold-reference`` and not
-in main or in release 1.1.
+The flow change of this section was a trial and is not in release 1.1. Its
+trial commits a70410c and 446528c (the latter with the RAM clock buffers
+of the section above) were on branches that this repository does not hold.
 
 The fixed 30 ps shift of the inputs' hold reference held for the release
 build, but two later builds at four threads left ``rst`` to
@@ -289,7 +291,7 @@ Trial                                             ECO       Final     Sign-off  
 ================================================  ========  ========  ==============  =============  ===========
 fixed 30 ps shift, ef660a4 (8 threads)            +3.9      +3.9      +12.6 / +6.3    +4.1           +5.3
 computed reference, a70410c (4 threads)           -2.0      -2.0      +7.5 / +5.1     -2.0           -4.5
-same, merged with ram-clock, 446528c (4 threads)  -32.1     -32.1     -19.8 / +4.6    -32.2          -7.8
+same, with the RAM clock trial, 446528c (4 thr.)  -32.1     -32.1     -19.8 / +4.6    -32.2          -7.8
 ================================================  ========  ========  ==============  =============  ===========
 
 The flow now sees the inputs' hold at least as hard as flat timing does.
@@ -309,8 +311,8 @@ Sign-off's slack and electrical checks pass on this build (36 of 36 and
 13 of 13, setup +7.5 ps, hold +5.1 ps). The clock report fails on the known
 RAM latency item only (``core_clk`` insertion 604.1 ps against 595 ps).
 
-The same change merged with the RAM clock buffers of the branch
-``ram-clock`` (446528c on the branch ``hold-reference-ram``, the top rebuilt
+The same change merged with the trial's RAM clock buffers (446528c, the
+top rebuilt
 from synthesis on the partition of this build) closed worse. The RAM
 buffers met their 565 ps target on placement estimates (548.8 to
 563.9 ps), and the clock report passes with ``core_clk`` at 543.6 ps after
@@ -333,9 +335,9 @@ the slew that the top delivers to its pin, which would remove most of the
 Delay cells at the inputs' ends
 -------------------------------
 
-The flow change of this section is on the branch ``input-hold`` (the
-branch ``ram-clock`` merged into main, with a hook after the repairs at
-global route) and not in main.
+The flow change of this section (the RAM clock trial with a hook after the
+repairs at global route) was a trial on a branch that this repository does
+not hold, and is not in main.
 
 The hook looked for the ends of the ``core_clk`` inputs under 12 ps of
 hold against the shifted edge and would have put delay cells
@@ -372,7 +374,7 @@ build and failed in three other builds.
 
 With no cell added, the hook's incremental route still changed the
 layout: the ECO ended at -3.6 ps of setup and -10.7 ps of hold, where the
-branch ``ram-clock`` alone had reached +2.9 ps. The hook is not kept.
+RAM clock trial alone had reached +2.9 ps. The hook is not kept.
 
 RAM clock buffers sized on the routed layout
 --------------------------------------------

@@ -2,8 +2,10 @@ Top hold repair: clock-gate nets on the global routes
 =====================================================
 
 The flow change of this record (the global route's estimates from the
-extraction rules) is on the branch ``top-hold`` and not in main or in
-release 1.1; the record is kept here with its trials.
+extraction rules) was built on a trial branch that this repository does
+not hold, and is not in main or in release 1.1. The record is kept here
+with its trials, whose commits (0e2d26f among them) are named only as the
+builds' labels.
 
 The routed top of release 1.0 (d540351) carries 11,768 hold cells among
 about 75,000 instances. The tree stage's repair put in 5,323 of them and
@@ -140,8 +142,8 @@ Trial on main
 Main has since moved the top's ECO onto the routed extraction and keeps
 the ``core_clk`` inputs' hold against an edge 30 ps early
 (``PORT_HOLD_SHIFT``), as the run record "Top ECO on the routed
-extraction" describes. We merged main into this branch (0e2d26f) and
-built both levels from scratch with four threads. For a fair comparison
+extraction" describes. The trial branch, merged with main (0e2d26f), was
+built at both levels from scratch with four threads. For a fair comparison
 main itself (d73007c) was built the same way in a folder of its own. Its
 ECO log, sign-off slack and flat timing came out exactly as in the
 eight-thread trial of that record. Both builds give the same partition

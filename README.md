@@ -87,8 +87,8 @@ bench does not reach inside the design. The bench's runs take longer than
 sign-off's 40 s guideline, which slows its gate-level and mutant checks.
 
 The hold of `rst` at `u_cfg_hub` has a narrow window. Those registers'
-clock branch runs through long wires, so in the trial build of the branch
-`input-hold` it reached them 80 ps before the reference register at the
+clock branch runs through long wires, so in a trial build with delay
+cells on the inputs it reached them 80 ps before the reference register at the
 slow corner and 55 ps after it at the fast one, which left about 36 ps
 between their setup and hold, and flat timing's
 reference comes 25 to 36 ps earlier than the one the flow sees with the
@@ -96,17 +96,18 @@ partitions as views. Flat hold passes in the release build (+6.1 ps at
 worst over every end), but four trial builds of the same RTL with other
 flow settings left those ends 3.7 to 7.8 ps short, and delay cells can't
 widen the window (`runs/top_eco_timing.rst`). A change to the layout ahead of the route
-must therefore be judged again by flat timing. The branch `top-hold`,
-which removes most of the top's needless hold cells (13,182 to 10,606), is
-not merged for that reason (`runs/top_hold_repair.rst`); the branches
-`ram-clock`, `hold-reference` and `input-hold` were trials and are not
-merged either.
+must therefore be judged again by flat timing. The flow change that
+removes most of the top's needless hold cells (13,182 to 10,606) is not
+taken for that reason (`runs/top_hold_repair.rst`). That change and the
+other trials of the run records were built from branches that this
+repository does not hold, so their commits are named only as the builds'
+labels.
 
 Release 1.2
 -----------
 
-Release 1.2 is commit 5cbabc5, tagged `v1.2`; release 1.1 is d73007c
-(`v1.1`) and release 1.0 d540351 (`v1.0`). It contains the RTL after the
+Release 1.2 is commit 5cbabc5, release 1.1 is d73007c and release 1.0 is
+d540351. It contains the RTL after the
 idle-power change, the testbench with its ten runs and the unit, reset and
 scan tests, the constraints of both modes, the flow's scripts and settings
 for both levels, the sign-off configuration, the documents and the run
