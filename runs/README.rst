@@ -8,6 +8,11 @@ ideal and parasitics come from placement. WNS and TNS are those of
 ``core_clk``, the clock that misses. ``make report-place-LEVEL`` writes the
 figures and the worst paths of every clock, and the records quote them.
 
+The placed pictures, ``tcb_port_placed.png`` and ``bassoon_tcb_placed.png``,
+show each level after the repair that follows detailed placement, from the
+flow of release 1.2 (5cbabc5) rebuilt at a7acb21, whose flow, RTL and
+constraints equal the release's.
+
 Table of runs
 -------------
 

@@ -5,7 +5,8 @@ We took ``tcb_port`` through synthesis, floorplan, grid, scan and placement
 at the real clocks, with ``constraints/tcb_port.func.sdc``, using ``make
 ci`` and then ``make place-tcb_port report-place-tcb_port
 picture-tcb_port`` on 4 threads. The final run is a clean checkout of
-commit c0455dc. The picture is ``tcb_port_placed.png``.
+commit c0455dc. Its picture is no longer kept: ``tcb_port_placed.png`` now
+shows the placement of release 1.2.
 
 Synthesis and floorplan
 -----------------------

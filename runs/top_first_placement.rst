@@ -6,8 +6,9 @@ grid, pins, placement and the repair after it, at the real clocks with
 ``constraints/bassoon_tcb.func.sdc``. The run used a clean export of commit
 c2e7d85 in its own build folder, on 4 threads, with ``make place-bassoon_tcb
 report-paths-bassoon_tcb report-place-bassoon_tcb route-estimate-bassoon_tcb
-picture-bassoon_tcb``. Both levels together took about 5 minutes. The picture
-is ``bassoon_tcb_placed.png``.
+picture-bassoon_tcb``. Both levels together took about 5 minutes. Its
+picture is no longer kept: ``bassoon_tcb_placed.png`` now shows the
+placement of release 1.2.
 
 The partition is a hardened block here. Its LEF and its slow and fast
 Liberty views were written from its own placed and repaired database

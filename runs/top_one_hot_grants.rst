@@ -8,8 +8,7 @@ one register per floorplan column. We placed that RTL with the same flow as
 build folder, on 4 threads, with ``make place-bassoon_tcb
 report-paths-bassoon_tcb report-place-bassoon_tcb route-estimate-bassoon_tcb
 picture-bassoon_tcb``. The partition views again come from its placed
-database, so the figures are estimates. ``bassoon_tcb_placed.png`` now
-shows this run.
+database, so the figures are estimates. Its picture is no longer kept.
 
 Before and after
 ----------------
