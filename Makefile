@@ -1049,3 +1049,5 @@ $(HANDOFF_WORK)/activity_%.done: $(HANDOFF_WORK)/hash/activity_%
 
 $(HANDOFF_DIR)/reports/idle_power_tcb_port/summary.txt: $(HANDOFF_WORK)/activity_tcb_port.done
 $(HANDOFF_DIR)/reports/idle_power_bassoon_tcb/summary.txt: $(HANDOFF_WORK)/activity_bassoon_tcb.done
+
+include make/eco_sources.mk

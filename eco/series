@@ -1,0 +1,1 @@
+lane_lap_bit.patch
