@@ -401,11 +401,16 @@ to the text.
        of the requirements' depth less four: at 24 entries, lanes 20 words
        apart overflow the earliest lane's buffer.
      - moderate
-     - None yet. The read side sees a write two or three core cycles after
-       it, which costs the word. This stands as a listed deviation from the
-       requirements (README).
-     - ``skew`` (lanes up to ``EB_DEPTH`` - 5 words apart).
-     - open: deviation listed
+     - Release 1.3 puts a lap bit on both buffer pointers (L1 and L2), so the
+       buffer holds ``EB_DEPTH`` words and the lanes tolerate ``EB_DEPTH`` - 4
+       ('Elastic buffer and frame lock'). Release 1.2 keeps the deviation
+       (README).
+     - The lane_rx unit test's ``skew at the limit``, a lane leading the
+       latest by ``EB_DEPTH`` - 4 words with every release as early as it can
+       be, at depths 12 to 24, which drops words on release 1.2's
+       ``lane_rx``. The bench's ``skew`` with lanes ``EB_DEPTH`` - 4 words
+       apart.
+     - open: the bench's ``skew`` at ``EB_DEPTH`` - 4 is still to come
    * - J9
      - The specification said a counter shows its event one cycle after it,
        while the enable and the count take one cycle each.
@@ -431,3 +436,48 @@ to the text.
      - Text corrected.
      - ``make clock-report-tcb_port`` (each ``rx_clk`` insertion and skew).
      - closed
+
+Review of the lap-bit change
+----------------------------
+
+Release 1.3 answers J8 with a lap bit above the index code of both buffer
+pointers. The change was worked through in the same way before it was built,
+and cases L1 and L2 are its faults. The tests are the lane_rx unit test on the
+patched sources (``make eco-test-lane-rx``) and its fault target, which must
+fail on each fault named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 23 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - L1
+     - In a full buffer the write index equals the read index, so the entry at
+       the write index holds the oldest word. The entry gates open whenever a
+       write may come, and a dropped word would overwrite that entry before
+       the deskew reads it.
+     - serious
+     - The group gates also take the inverse of the full flag, so no entry is
+       clocked while the buffer is full.
+     - ``full buffer``: the reader stalls until one word more than the buffer
+       holds has been offered, and must then read ``EB_DEPTH`` words intact
+       and a single gap. It fails with the full flag left out of the gates.
+     - passes: unit test at depths 12 to 24
+   * - L2
+     - With the same index codes on both laps, the step from the last index
+       to the first changes the lap bit and the index code's top bit at once,
+       two bits in one edge, which the synchronizer can capture half done.
+     - serious
+     - The second lap takes the index codes with their top bit flipped, so
+       each lap's end changes the lap bit alone. A full buffer's write
+       pointer is then the read pointer with its two top bits flipped, and
+       the full compare flips both.
+     - ``pointer code table`` with 2 x ``EB_DEPTH`` codes, ``pointer steps``
+       and ``pointer codes`` over more than 300 laps of each pointer. The
+       test fails with a full compare that flips the lap bit alone.
+     - passes: unit test at depths 12 to 24

@@ -77,28 +77,62 @@ Elastic buffer and frame lock
 Each lane has an ``EB_DEPTH``-entry elastic buffer (even, 12 to 24 accepted),
 written on ``rx_clk_N`` and read on ``core_clk``. We build it with 24 entries:
 the first synthesis gave 13,548 cells per partition at 16 entries and 15,223 at
-24, and the largest depth comes nearest the planned 25,000. Both pointers run
-through a cyclic Gray code of exactly ``EB_DEPTH`` states: the reflected code of
-the next power of two, trimmed by the same number of states at both ends, so
-that the wrap also changes exactly one bit. Each pointer crosses to the other
-side through a two-flop synchronizer.
+24, and the largest depth comes nearest the planned 25,000.
+
+Each pointer is an index code under a lap bit. The index code is the reflected
+code of the next power of two, trimmed by the same number of states at both
+ends, so that its last state differs from its first in the top bit alone. On
+the second lap a pointer takes the same index codes with that top bit flipped.
+Every step then changes exactly one bit, the ends of both laps included, and
+the pointer runs through 2 x ``EB_DEPTH`` codes. At 12 entries, for example,
+the index codes run from 0011 to 1011, and the pointer goes from 0_1011 to
+1_1011 at the end of the first lap and from 1_0011 back to 0_0011 at the end
+of the second. Each pointer crosses to the other side through a two-flop
+synchronizer. The buffer is empty when the two pointers are equal, and full
+when the write pointer is a lap ahead, which is the read pointer with its two
+top bits flipped. It therefore holds ``EB_DEPTH`` words.
 
 The write side tracks the frame position. A frame is good when the frame flag
 comes exactly 8 words after the previous one and not in between. The lane locks
 after 4 good frames in a row and starts writing with the header that completes
 the fourth; while locked, it writes every word. It loses lock after 2 bad frames
 in a row, and then stops writing until it locks again. While the buffer is full,
-an incoming word is dropped. The lock bit reaches the core side through a
-synchronizer and is shown in ``LANE_STATUS``.
+an incoming word is dropped, and no entry is clocked, because the entry at the
+write index then holds the oldest word. The lock bit reaches the core side
+through a synchronizer and is shown in ``LANE_STATUS``.
 
 An entry always takes the frame flag of the word written into it, but takes
 the data bits only of a header or a word of a data frame ('Clock gates and the
-idle budget'). Since full must differ from empty, the buffer holds at most
-``EB_DEPTH`` - 1 words. Lane words pass an input register on ``rx_clk_N`` before the buffer, and
-the read side sees a write two or three core cycles later, so the lanes can be
-skewed against each other by up to ``EB_DEPTH`` - 5 words with the release as
-early as it can be: 19 words (2.4 BX) at 24 entries. Every word of margin that
-the release offset adds takes one word off that.
+idle budget').
+
+Lane words pass an input register on ``rx_clk_N`` before the buffer, and the
+read side sees a write two or three core cycles later. The latest lane's
+header can therefore be taken at R when its input register sampled it 6 core
+cycles before R ('Release and deskew'). An earlier lane fills its buffer while
+it waits for R, and its write side counts every word until the pop that took
+it has passed the read pointer's synchronizer. For a lane that leads the
+latest one by S words, the write side counts these words before it sees the
+first pop of the BX, at the worst phase:
+
+=========  ====================================================================
+Words      Taken by the lane's input register
+=========  ====================================================================
+S + 1      up to the sampling of the latest lane's header, its own header included
+2          in the 6 core cycles of the release margin and in cycle R, until the
+           pop takes effect at the end of R (at most 8 core cycles, 2.1 words)
+2          at the two lane edges at which the synchronizer still shows the read
+           pointer from before the pop
+-1         the last of these, which is still in the input register
+=========  ====================================================================
+
+These S + 4 words must fit in the buffer, so the lanes can be skewed against
+each other by up to ``EB_DEPTH`` - 4 words with the release as early as it
+can be: 8 words at 12 entries, 12 words (1.5 BX) at 16 and 20 words (2.5 BX)
+at 24. After the first pop the deskew takes the words as fast as the lane
+writes them, so the count grows no further. Every word of margin that the
+release offset adds takes one word off the tolerance. Release 1.2 has no lap
+bit, holds ``EB_DEPTH`` - 1 words and tolerates ``EB_DEPTH`` - 5 (design
+review, case J8).
 
 Release and deskew
 ------------------

@@ -128,6 +128,21 @@ open items are idle power, the deviation J8, and the estimates that rest on
 the RAM's typical-only view. In its flow, release 1.2 differs from 1.1
 only in the top's ECO, which now sizes the RAM clock buffers.
 
+Release 1.3
+-----------
+
+The RTL, testbench and constraints of release 1.2 are locked, and every
+change for release 1.3 is a patch in `eco/`, applied in the order of
+`eco/series` to a copy of `rtl/`, `tb/`, `tests/lane_rx/` and `constraints/`.
+`make eco-sources` builds that copy in `build/eco/src`, with design
+descriptions for sign-off that name the patched files, and stops at a patch
+that does not apply cleanly. The first patch gives both buffer pointers of
+`lane_rx` a lap bit, so a lane holds `EB_DEPTH` words and the lanes tolerate
+`EB_DEPTH` - 4 words of skew (design review case J8). `make eco-test-lane-rx`
+runs the patched lane_rx unit test at every depth, and `make
+eco-test-lane-rx-fault` shows it failing on its faults and on release 1.2's
+`lane_rx`.
+
 Documents
 ---------
 
