@@ -98,3 +98,14 @@ eco-test-lane-rx-fault: $(ECO_DESIGNS)
 	$(call eco_lane_rx_fault,release,,\
 	  ^FAIL skew at the limit at .* words dropped ahead of,\
 	  ^FAIL full buffer at .* 23 words before the gap)
+
+# eco-sources must stop at a patch that does not apply: here the first
+# patch of the series, given twice
+.PHONY: eco-sources-fault
+eco-sources-fault:
+	@rm -rf $(ECO_DIR)/fault
+	! $(MAKE) --no-print-directory eco-sources ECO_SERIES=eco/faults/series_twice ECO_DIR=$(ECO_DIR)/fault \
+	  > $(ECO_DIR)/fault.log 2>&1
+	grep -E '^eco-sources: eco/lane_lap_bit.patch does not apply' $(ECO_DIR)/fault.log
+	test ! -e $(ECO_DIR)/fault/src
+	@echo "eco-sources fails on a patch that does not apply, as it must"
