@@ -108,31 +108,35 @@ idle budget').
 Lane words pass an input register on ``rx_clk_N`` before the buffer, and the
 read side sees a write two or three core cycles later. The latest lane's
 header can therefore be taken at R when its input register sampled it 6 core
-cycles before R ('Release and deskew'). An earlier lane fills its buffer while
-it waits for R, and its write side counts every word until the pop that took
-it has passed the read pointer's synchronizer. For a lane that leads the
-latest one by S words, the write side counts these words before it sees the
-first pop of the BX, at the worst phase:
+cycles before R ('Release and deskew'). An earlier lane keeps more words in
+its buffer, and its write side counts each word from the lane edge that
+writes it until the read pointer after its pop has passed the synchronizer,
+which the full compare sees at the third lane edge after the pop. For a lane
+that leads the latest one by S words, a word is counted at these lane edges
+at most:
 
-=========  ====================================================================
-Words      Taken by the lane's input register
-=========  ====================================================================
-S + 1      up to the sampling of the latest lane's header, its own header included
-2          in the 6 core cycles of the release margin and in cycle R, until the
-           pop takes effect at the end of R (at most 8 core cycles, 2.1 words)
-2          at the two lane edges at which the synchronizer still shows the read
-           pointer from before the pop
--1         the last of these, which is still in the input register
-=========  ====================================================================
+==========  ===================================================================
+Edges       Cause
+==========  ===================================================================
+1           the edge that writes the word
+S           the lead over the latest lane
+2           the release margin of 6 core cycles, up to 1 cycle to reach a core
+            edge, up to 0.75 cycle of rounding in the slot R + ceil(3.75 k)
+            and cycle R itself, until the pop takes effect (8.75 core cycles,
+            2.3 lane periods, at most)
+-1          the input register, which writes the word one edge after it took it
+2           the two edges at which the synchronizer still shows the read
+            pointer from before the pop
+==========  ===================================================================
 
-These S + 4 words must fit in the buffer, so the lanes can be skewed against
-each other by up to ``EB_DEPTH`` - 4 words with the release as early as it
-can be: 8 words at 12 entries, 12 words (1.5 BX) at 16 and 20 words (2.5 BX)
-at 24. After the first pop the deskew takes the words as fast as the lane
-writes them, so the count grows no further. Every word of margin that the
-release offset adds takes one word off the tolerance. Release 1.2 has no lap
-bit, holds ``EB_DEPTH`` - 1 words and tolerates ``EB_DEPTH`` - 5 (design
-review, case J8).
+At any lane edge the write side thus counts at most S + 4 words, the one it
+writes and those of the S + 3 edges before, and these must fit in the
+buffer. The lanes can therefore be skewed against each other by up to
+``EB_DEPTH`` - 4 words with the release as early as it can be: 8 words at 12
+entries, 12 words (1.5 BX) at 16 and 20 words (2.5 BX) at 24. Every word of
+margin that the release offset adds takes one word off that. Release 1.2 has
+no lap bit, holds ``EB_DEPTH`` - 1 words and tolerates ``EB_DEPTH`` - 5
+(design review, case J8).
 
 Release and deskew
 ------------------
