@@ -446,6 +446,13 @@ and cases L1 and L2 are its faults. The tests are the lane_rx unit test on the
 patched sources (``make eco-test-lane-rx``) and its fault target, which must
 fail on each fault named below.
 
+The changed specification was then reviewed again with only the requirements
+at hand, and cases L3 to L10 are its findings. Where the RTL already behaves
+as the fix asks, the fix is to the text. Some cases were settled in a scratch
+simulation, kept outside the repository, of ``bx_timing``, the deskew and four
+patched lanes with no delays, with strobes every 30 cycles, lanes at set leads
+and a write of ``RELEASE_OFFSET`` at a chosen cycle.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 30 23 6
@@ -481,3 +488,121 @@ fail on each fault named below.
        and ``pointer codes`` over more than 300 laps of each pointer. The
        test fails with a full compare that flips the lap bit alone.
      - passes: unit test at depths 12 to 24
+   * - L3
+     - ``bx_tag`` was defined only from the previous release until the next.
+       Read as the BX of the next strobe, it would reach the first BX after a
+       hold only 4 cycles before that release at offsets 0 to 3, while the
+       lanes were still throwing away the last held frame, and they would
+       stay in Align at every BX without counting.
+     - serious
+     - None in the RTL. ``bx_timing`` sends, in every cycle with no release
+       pending, the BX that the next releasing strobe will get, looking past
+       the strobes that a hold skips, so Align throws the held frames away
+       as they arrive. The specification now defines ``bx_tag`` in every
+       cycle, with its dip to the last held BX for up to three cycles after
+       each held strobe.
+     - Every bench run starts behind a chain of holds (offsets 14 to 29,
+       lanes up to 17 words apart in ``skew``), and ``config`` and
+       ``partition`` hold in mid-traffic. Scratch
+       simulation at depths 12, 16 and 24: offsets 0 to 23, the write at 15
+       points of the BX before the hold, lanes up to ``EB_DEPTH`` - 4 words
+       ahead, 360 runs with no lane left in Align and no count. A bench hold
+       at a small offset is still to come.
+     - closed
+   * - L4
+     - Under the same reading, Align would keep the first held header, so a
+       leading lane would stop reading for most of a hold and drop words
+       within the tolerance (24 entries, 20 words ahead, offset 12).
+     - moderate
+     - None in the RTL, since ``bx_tag`` is as in L3. A leading lane in a hold
+       holds no more words than in Run, and the specification's BX timing
+       section says so.
+     - The scratch simulation of L3, whose lanes lead by ``EB_DEPTH`` - 6 to
+       ``EB_DEPTH`` - 4 words: no word dropped or taken in the wrong slot. A
+       bench hold with skewed lanes is still to come.
+     - closed
+   * - L5
+     - The 6-cycle release margin was read as leaving 0.25 core cycles
+       (208 ps) between the latest header's write and the synchronizer edge
+       that must take it, less than the trees' skew and the pointer's path,
+       so a lane at an unlucky phase would count ``MISSING`` at every BX and
+       ``LATE`` on word 4. The proposed fix was a 7-cycle margin.
+     - moderate
+     - None in the RTL, and the margin stays at 6 cycles. The head shows a
+       write from the second synchronizer edge, so the first stage must take
+       the header at the edge that starts cycle R - 1, 1.25 cycles
+       (1,040 ps) after the write, which holds the 800 ps path bound and
+       80 ps on each tree. The specification derives this and no longer says
+       that the read side sees a write two or three cycles later. The
+       integrator's rule is unchanged, so no test must follow.
+     - The lane_rx unit test's ``latest lane at the release margin`` at
+       depths 12 to 24. Scratch simulation: a header is still taken at R when
+       sampled 4.875 cycles before it. The path is checked by the Gray
+       report (156.0 ps at worst in the release 1.2 layout). The lap bit's
+       path has not been laid out yet.
+     - closed
+   * - L6
+     - A lane one word beyond the tolerance (24 entries, 21 words ahead)
+       meets a full buffer and drops single words, here word 2 of every
+       fourth frame. The deskew takes words 3 to 7 in slots 2 to 6, so
+       cells 2 to 8 are taken from the wrong bits, link fields among them,
+       before the next header counts ``MISTAG`` in slot 7. Nothing shows the
+       overflow. The stale data bits of idle entries are still never read,
+       because the next header ends the frame.
+     - moderate
+     - Proposed, in the RTL: after a dropped word the write side writes
+       nothing until a header finds room, so the deskew meets an empty buffer
+       or the next header (``LATE`` or ``MISTAG``) in the dropped word's slot
+       rather than shifted words, and ``LANE_STATUS`` gets a sticky overflow
+       bit. Until then the specification states the present behaviour.
+     - Reproduced in the scratch simulation at 12, 16 and 24 entries with a
+       lane ``EB_DEPTH`` - 3 words ahead (at 24, 15 words in wrong slots and
+       3 ``MISTAG`` in 17 frames). A unit and a bench case beyond the
+       tolerance are still to come, with the fix.
+     - open
+   * - L7
+     - The depth of 24 was justified by a cell count near the planned
+       25,000, while the requirements put logic added to reach a size out
+       of scope.
+     - moderate
+     - Text. The depth is an accepted value of the sizing parameter and adds
+       entries of the same buffer, no logic of its own. The specification
+       now gives the reason, the largest tolerance of the accepted range
+       (20 words, 2.5 BX), and the cost. The requirements name no skew that
+       the links need, so none is claimed.
+     - The lane_rx unit test's ``skew at the limit`` at 24 entries. The
+       bench's ``skew`` at ``EB_DEPTH`` - 4 is still to come.
+     - closed
+   * - L8
+     - "A lane reset clears the pointers" reads as all-zero codes, but the
+       first code of lap 0 is all zeros only at 16 entries (0_0011 at 12,
+       0_0001 at 14, 0_00110 at 24).
+     - minor
+     - None in the RTL: both pointers reset to index 0 and the first code of
+       lap 0. Text corrected.
+     - The lane_rx unit test's ``pointer codes`` at depths 12 to 24, in
+       which every step after a reset must follow the code table. No test
+       compares the reset code itself.
+     - closed
+   * - L9
+     - The synthesis at 24 entries was given as 15,223 and as 14,948 cells,
+       and the partition as 14,700 after the scan swap, with no build named.
+     - minor
+     - Text: each figure names its build. 13,548 and 15,223 are the build of
+       9222dc9 at 16 and 24 entries, 14,948 that of 673e781 (the same
+       partition RTL, later synthesis settings), and 14,700 the build that
+       2f3f3d3 sized the outline from. None was rebuilt for this review.
+     - The run records' cell counts, which give 14,948 for 673e781.
+     - closed
+   * - L10
+     - "Two gates side by side under its group's gate" seemed to contradict
+       "the ``rx_clk_N`` trees get no root gate", "no gate level may be
+       added" and the rule of a root gate and a leaf gate.
+     - minor
+     - None in the RTL: a lane edge passes the group gate and then the
+       entry's flag or data gate, two levels, the two entry gates standing
+       where the single entry gate stood. The specification names the group
+       gate and gives the buffer's two levels in the two-gate rule.
+     - ``make clock-report-tcb_port`` (each ``rx_clk`` insertion, 293.0 ps
+       at most against 350).
+     - closed

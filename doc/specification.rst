@@ -75,9 +75,14 @@ Elastic buffer and frame lock
 -----------------------------
 
 Each lane has an ``EB_DEPTH``-entry elastic buffer (even, 12 to 24 accepted),
-written on ``rx_clk_N`` and read on ``core_clk``. We build it with 24 entries:
-the first synthesis gave 13,548 cells per partition at 16 entries and 15,223 at
-24, and the largest depth comes nearest the planned 25,000.
+written on ``rx_clk_N`` and read on ``core_clk``. We build it with 24 entries,
+the largest accepted depth, because the skew that the lanes tolerate grows
+with the depth: 20 words (2.5 BX) at 24 entries against 12 words at the
+planned 16. The requirements give the tolerance as a rule of the depth and name
+no skew that the links need, so the extra words are margin. They are more
+entries of the same buffer, with no logic of their own, and cost about 1,700
+cells per partition: the build of commit 9222dc9 gave 13,548 cells at 16
+entries and 15,223 at 24.
 
 Each pointer is an index code under a lap bit. The index code is the reflected
 code of the next power of two, trimmed by the same number of states at both
@@ -101,17 +106,33 @@ an incoming word is dropped, and no entry is clocked, because the entry at the
 write index then holds the oldest word. The lock bit reaches the core side
 through a synchronizer and is shown in ``LANE_STATUS``.
 
+Only a lane skewed beyond the tolerance derived below drops words. A dropped
+word moves the rest of its frame one slot earlier, so the deskew takes wrong
+bits as cells until the next header, met in a word slot, counts ``MISTAG``.
+Nothing shows the overflow itself (design review, case L6, open).
+
 An entry always takes the frame flag of the word written into it, but takes
 the data bits only of a header or a word of a data frame ('Clock gates and the
 idle budget').
 
-Lane words pass an input register on ``rx_clk_N`` before the buffer, and the
-read side sees a write two or three core cycles later. The latest lane's
-header can therefore be taken at R when its input register sampled it 6 core
-cycles before R ('Release and deskew'). An earlier lane keeps more words in
-its buffer, and its write side counts each word from the lane edge that
-writes it until the read pointer after its pop has passed the synchronizer,
-which the full compare sees at the third lane edge after the pop. For a lane
+Lane words pass an input register on ``rx_clk_N`` before the buffer, so a
+word is written one lane period (3.75 core cycles) after its input register
+sampled it. The first stage of the write pointer's synchronizer takes the write
+at the first core edge after the pointer arrives, and the head shows it from
+the next edge. The latest lane's header can therefore be taken at R when its
+input register sampled it at least 6 core cycles before the edge that starts
+cycle R ('Release and deskew'). It is then written by R - 2.25, and the first
+synchronizer stage must take it at the edge that starts cycle R - 1. That
+leaves 1.25 core cycles (1,040 ps) for the crossing, which holds the 800 ps
+bound on the pointer's path ('Gray pointers and other crossings') and 80 ps
+of skew on each of the two trees. Both instants are taken at the registers'
+clock pins. Words 1 to 7 have at least the same window, and word 4 exactly
+the same (sampled at R + 9 and taken at R + 15).
+
+An earlier lane keeps more words in its buffer, and its write side counts
+each word from the lane edge that writes it until the read pointer after its
+pop has passed the synchronizer, which the full compare sees at the third lane
+edge after the pop. For a lane
 that leads the latest one by S words, a word is counted at these lane edges
 at most:
 
@@ -152,10 +173,17 @@ Cycle    R     R+4   R+8   R+12   R+15   R+19   R+23   R+27
 
 A header is taken at R only if the lane's input register sampled it at least
 6 core cycles before R, so the release offset must leave that much after the
-latest lane's header. Along with the release strobe ``bx_release``, the top sends ``bx_tag[3:0]``, the
-tag that the next release expects. It holds that value from the previous
-release (or from the strobe that starts the BX, whichever is later) until the
-release itself.
+latest lane's header.
+
+Along with the release strobe ``bx_release``, the top sends ``bx_tag[3:0]``
+in every cycle: the tag of the next BX that will be released. It moves on
+in the cycle after each release and then holds until the next one. During a
+hold ('BX timing') it names the first BX after the hold, from the write of
+``RELEASE_OFFSET`` or from the last release before the hold, whichever is
+later. For up to three cycles after each held strobe it shows the tag of the
+last held BX instead, which Align rides through because it keeps a header up
+to two BXs ahead. The deskew sees ``bx_tag`` and ``bx_release`` through the
+same number of registers.
 
 Each lane's read side is in one of three states:
 
@@ -433,8 +461,11 @@ when it writes the current value, and a write during a hold starts a new one. Th
 strobe and the two after it release nothing. They still advance the count and
 are counted in ``BX_SKIPPED``, and their BXs have no histogram. The next release
 comes at least 91 cycles after the last one, when all windows and readouts have
-ended, and uses the new offset. The lanes go back to Align during the hold and
-meet the first release after it with the right header.
+ended, and uses the new offset. The lanes go back to Align during the hold.
+Because ``bx_tag`` already names the first BX after the hold, Align throws
+the held BXs' frames away as they arrive and keeps that BX's header. A
+leading lane therefore holds no more words than it would in Run, and every
+lane meets the first release after the hold with the right header.
 
 ``bx_timing`` is clocked on every edge, in idle too. It also gives the enable
 registers of the root gates the values that its column registers will show in
@@ -520,8 +551,11 @@ through a synchronizer, so a lane whose clock stopped during a reset recovers
 once the clock runs. The read side stays in reset
 until the write side has shown, back through a synchronizer, first that it
 entered reset and then that it left it. A lane whose ``rx_clk_N`` is stopped
-therefore stays in reset and says so in ``LANE_STATUS``. A lane reset clears the
-pointers, the lock and the read state, but not the lane's counters.
+therefore stays in reset and says so in ``LANE_STATUS``. A lane reset sets both
+pointers to index 0 and their code registers to the first code of lap 0,
+which is all zeros only at 16 entries (0_0011 at 12, 0_0001 at 14, 0_00110 at
+24). It also clears the lock and the read state, but not the lane's
+counters.
 
 A stopped ``rx_clk_N`` outside reset stops that lane's writes. The last word
 sampled before the stop stays in the input register until the clock returns,
@@ -541,8 +575,8 @@ an AND-OR gate with the functional clock on one side and ``scan_clk`` on the
 other, which synthesis keeps as instantiated. Clock gates are the kit's
 integrated clock gate behind the wrapper ``clock_gate``, with the test enable on
 ``scan_en``. A register sees its clock through at most two gates, a root gate
-and a leaf gate. The enable of a root gate comes straight from a register of
-the cycle before. A leaf gate's enable may come through logic, and where a
+and a leaf gate, or in a lane's buffer the group gate and an entry gate. The
+enable of a root gate comes straight from a register of the cycle before. A leaf gate's enable may come through logic, and where a
 unit takes a word with no warning (a stream queue, the hub's input, a lane's
 input register) straight from an input.
 Synchronizers sit behind ``bit_sync`` and SRAMs behind ``bank_ram``.
@@ -567,12 +601,13 @@ Sizes
 ~~~~~
 
 The requirements estimated 25,000 cells for a partition and 17,000 for the
-top's own logic. The first synthesis of the complete function, at the largest
-accepted buffer depth (``EB_DEPTH`` = 24), gave other counts, and the sizes
-below are the corrected ones. The partition is smaller because its tables and
-buffers map to plain flops with little logic around them. The top is larger
-because the estimate left out most of the crossbar: 16 queues of 8 slots, a
-32-input select of 21 bits in every bank, the arbiters and the drop counters.
+top's own logic. Synthesis of the complete function at the largest accepted
+buffer depth (``EB_DEPTH`` = 24), in the build of commit 673e781, gave other
+counts, and the sizes below are the corrected ones. The partition is smaller
+because its tables and buffers map to plain flops with little logic around
+them. The top is larger because the estimate left out most of the crossbar:
+16 queues of 8 slots, a 32-input select of 21 bits in every bank, the arbiters
+and the drop counters.
 Nothing was added to reach a count and no function was cut to meet one. The
 cell ceilings in the limits are twice the corrected sizes.
 
@@ -599,8 +634,9 @@ for 4,500 um2. At the specification's limit of 58% utilization that needs
 0.27 um. The outline is a little wider than square so that four partitions and
 three channels fill the width of the 2:1 top.
 
-The partition came out smaller than planned, at 14,700 cells and 3,509 um2
-after the scan swap, and the tree, the repairs and the hold buffers added
+The outline was sized at commit 2f3f3d3 from that build, in which the
+partition came out smaller than planned, at 14,700 cells and 3,509 um2 after
+the scan swap, and the tree, the repairs and the hold buffers added
 10% by the final database. The floorplan therefore sizes the core for 58%
 of the routed area, 3,509 x 1.10 / 0.58 = 6,655 um2, at a height of 0.80 of
 the width. The built core is 91.26 x 73.44 um and the die 93.42 x 75.60 um,
@@ -836,17 +872,19 @@ frame flag
 word as before, so the fill level, the skew tolerance and the frame timing do
 not change.
 
-Each buffer entry has two gates side by side under its group's gate. The flag
-gate clocks bit 32 at every write of the entry, because the read side tests
-that bit on every word, and an entry left unwritten would show an old header
+The buffer entries are clocked in groups of four. Each group has a gate
+decoded from the write index, and below it each entry has two gates side by
+side, a flag gate and a data gate, where a single entry gate stood before, so
+a lane edge passes two gate levels. The flag gate clocks bit 32 at every
+write of the entry, because the read side tests that bit on every word, and an entry left unwritten would show an old header
 (or an unknown one after power-up). The data gate clocks bits 31:0 only for a
 header or a word of a data frame. Its enable, ``g_entry[i].data_enable``, is
 high exactly when entry i takes its data bits at that edge. An entry written
 with an idle word therefore keeps the data bits of an older word. The read side
 never uses them, because the deskew looks at the tag only of a word whose flag
-is set and the unpacker loads words only for a lane with cells. Both gates sit
-at the level of the former entry gate. An ``rx_clk_N`` tree already takes
-301.5 ps of its 350 ps of insertion, so no gate level may be added there.
+is set and the unpacker loads words only for a lane with cells. An
+``rx_clk_N`` tree already takes 301.5 ps of its 350 ps of insertion, so it
+may have no gate level beyond the group gate and the entry gates.
 
 On the partition's ``core_clk``, the unpacker's word and cell registers are
 clocked only for a lane whose header was of kind data with at least one cell.
@@ -869,7 +907,8 @@ wire back to the mux. With a register beside the gate, the gate's own check
 is a short path inside one clock, and the logic that decides the enable ends
 at an ordinary register with the same 497 ps. The top's root gates stand at
 its mux in the same way. A register sees its edge through at most two gates, a
-root gate and one leaf gate, so the geometry table entries hang straight from
+root gate and one leaf gate (in a lane's buffer, the group gate and the
+entry's flag or data gate), so the geometry table entries hang straight from
 the configuration root and carry their lane in their own enable.
 
 A root gate must be open at every edge where a register below it would change.
