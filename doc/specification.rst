@@ -132,9 +132,8 @@ the same (sampled at R + 9 and taken at R + 15).
 An earlier lane keeps more words in its buffer, and its write side counts
 each word from the lane edge that writes it until the read pointer after its
 pop has passed the synchronizer, which the full compare sees at the third lane
-edge after the pop. For a lane
-that leads the latest one by S words, a word is counted at these lane edges
-at most:
+edge after the pop. For a lane that leads the latest one by S words, a word is
+counted at these lane edges at most:
 
 ==========  ===================================================================
 Edges       Cause
