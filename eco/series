@@ -1,1 +1,2 @@
 lane_lap_bit.patch
+drop_to_header.patch

@@ -95,6 +95,9 @@ eco-test-lane-rx-fault: $(ECO_DESIGNS)
 	$(call eco_lane_rx_fault,full_compare,eco/faults/lane_rx_full_compare.patch,\
 	  ^FAIL stream across the wrap at .* words dropped ahead of,\
 	  ^FAIL full buffer: [1-9][0-9]* errors)
+	$(call eco_lane_rx_fault,drop_any,eco/faults/lane_rx_drop_any.patch,\
+	  ^FAIL full buffer at .* only a header may follow a drop,\
+	  ^FAIL full buffer: [1-9][0-9]* errors)
 	$(call eco_lane_rx_fault,release,,\
 	  ^FAIL skew at the limit at .* words dropped ahead of,\
 	  ^FAIL full buffer at .* 23 words before the gap)
