@@ -550,16 +550,20 @@ and a write of ``RELEASE_OFFSET`` at a chosen cycle.
        overflow. The stale data bits of idle entries are still never read,
        because the next header ends the frame.
      - moderate
-     - Proposed, in the RTL: after a dropped word the write side writes
-       nothing until a header finds room, so the deskew meets an empty buffer
-       or the next header (``LATE`` or ``MISTAG``) in the dropped word's slot
-       rather than shifted words, and ``LANE_STATUS`` gets a sticky overflow
-       bit. Until then the specification states the present behaviour.
-     - Reproduced in the scratch simulation at 12, 16 and 24 entries with a
+     - Release 1.3 (``eco/drop_to_header.patch``): after a dropped word the
+       write side writes nothing until a header finds room, so the deskew
+       meets an empty buffer or the next header (``LATE`` or ``MISTAG``) in
+       the dropped word's slot rather than shifted words. No sticky overflow
+       bit is added, because ``LATE`` and ``MISTAG`` already count the event
+       and a new status bit would change the register map of a released
+       interface.
+     - Reproduced in a scratch simulation at 12, 16 and 24 entries with a
        lane ``EB_DEPTH`` - 3 words ahead (at 24, 15 words in wrong slots and
-       3 ``MISTAG`` in 17 frames). A unit and a bench case beyond the
-       tolerance are still to come, with the fix.
-     - open
+       3 ``MISTAG`` in 17 frames). The lane_rx unit test's ``full buffer``
+       now fails when a payload word follows a drop, as it does on the fault
+       patch that leaves the rule out. The bench's case one word beyond the
+       tolerance is still to come.
+     - open: bench case to come
    * - L7
      - The depth of 24 was justified by a cell count near the planned
        25,000, while the requirements put logic added to reach a size out

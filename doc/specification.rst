@@ -106,10 +106,14 @@ an incoming word is dropped, and no entry is clocked, because the entry at the
 write index then holds the oldest word. The lock bit reaches the core side
 through a synchronizer and is shown in ``LANE_STATUS``.
 
-Only a lane skewed beyond the tolerance derived below drops words. A dropped
-word moves the rest of its frame one slot earlier, so the deskew takes wrong
-bits as cells until the next header, met in a word slot, counts ``MISTAG``.
-Nothing shows the overflow itself (design review, case L6, open).
+Only a lane skewed beyond the tolerance derived below drops words. Once a
+word is dropped, the write side writes nothing more until a header finds
+room, so the buffer holds whole frames and at most the first words of a
+damaged one. The deskew then meets an empty buffer (``LATE``) or the next
+header (``MISTAG``) in the dropped word's slot, and every cell that it took
+from the damaged frame before that came from its own word. The other lanes
+are not affected. The overflow has no counter of its own: it shows as
+``LATE`` or ``MISTAG``.
 
 An entry always takes the frame flag of the word written into it, but takes
 the data bits only of a header or a word of a data frame ('Clock gates and the
