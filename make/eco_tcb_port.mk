@@ -1,18 +1,16 @@
 # Functional ECO of the routed port partition for release 1.3
 
-ECO_SRC ?= $(BUILD_REAL)/eco/src
-ECO_DIR = $(BUILD_REAL)/eco
 ECO_RTL_tcb_port = $(addprefix $(ECO_SRC)/,$(call design_files,designs/tcb_port.json))
 ECO_PORT_DIR = $(ECO_DIR)/tcb_port
 ECO_NETLIST = $(ECO_PORT_DIR)/synth/tcb_port.v
 
-# Synthesis of the patched sources with the release's script and settings.
-# The sub-make keeps its own stamp, so a run starts only when a source changes.
+# Synthesis of the patched sources of eco-sources with the release's script
+# and settings. The sub-make keeps its own stamp, so a run starts only when
+# a source changes.
 .PHONY: eco-synth-tcb_port
 eco-synth-tcb_port: $(ECO_NETLIST)
 
-$(ECO_NETLIST): FORCE
-	@test -f $(ECO_SRC)/rtl/lane_rx.sv || { echo "No patched sources in $(ECO_SRC)"; exit 1; }
+$(ECO_NETLIST): $(ECO_DESIGNS) FORCE
 	$(MAKE) --no-print-directory synth-tcb_port BUILD_DIR=$(ECO_DIR) RTL_tcb_port="$(ECO_RTL_tcb_port)"
 
 # The release's flow command, pointed at the ECO's folder
