@@ -126,10 +126,12 @@ clock tree. Its exceptions are the 24 new bits on the clock tree and the
 resized cell is ``rebuffer334``. The LEF written from the ECO's layout is
 the release's byte for byte.
 
-Sign-off passed frozen, equiv, rtl, size, structure, crossings, slack,
-electrical, clocks, corners, sdc, constrained, exceptions, placement,
-grid, routing, parasitics, lvs and drc, and antenna does not apply to the
-kit. The die area stays at 7,062.6 um2, inside its goal. The goals check
+Sign-off passed lock, design, gatesim, frozen, equiv, rtl, size,
+structure, crossings, slack, electrical, clocks, corners, sdc,
+constrained, exceptions, placement, grid, routing, parasitics, lvs and
+drc, each group in a run of its own. Antenna, macros, levels and rebuilt
+do not apply. The gate-level runs passed on the patched synthesis and on
+the ECO's netlist from three random starts and from all ones (20 of 20). The die area stays at 7,062.6 um2, inside its goal. The goals check
 itself was run only beside the timing checks, which measure no die area,
 so it ended in an error there. The DRC deck ran on 36 of the die's 80 windows
 and found nothing in the rules it judges (15,751 markers lie in the 8
@@ -150,9 +152,8 @@ on the release's last flop.
 What was not run
 ----------------
 
-The bench, coverage, mutants, power, ir, lock, design, macros, rebuilt,
-levels, faults and record checks were not run on the ECO, nor a whole
-sign-off. GATESIM_RESULT The top was not built with the
+The bench, coverage, mutants, faults and record checks were not run on
+the ECO, nor a whole sign-off. POWER_RESULT The top was not built with the
 new views, so flat timing and the own checks of release 1.3 are still to
 come. Equivalence rests on sign-off's equiv check of the final netlist
 against the patched synthesis, and the equivalence tool was not run on the

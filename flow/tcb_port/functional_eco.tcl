@@ -77,11 +77,6 @@ proc patch_net {word} {
   return $net
 }
 
-proc location_of {inst} {
-  lassign [$inst getLocation] x y
-  return [list $x $y]
-}
-
 # Apply the patch
 set added {}
 set reconnected {}
@@ -107,7 +102,7 @@ while {[gets $stream line] >= 0} {
       $sibling_in disconnect
       [$flop findITerm SI] connect $chain_net
       $sibling_in connect $output
-      $flop setLocation {*}[location_of $sibling]
+      $flop setLocation {*}[$sibling getLocation]
       $flop setPlacementStatus PLACED
       dict set registers [register_key $name] $flop
       lappend added $flop
