@@ -436,6 +436,7 @@ def main():
         reusable.setdefault(routed.structure(net), net)
 
     lines = []
+    report_siblings = []
     made = {}
     copied = []
     reused = set()
@@ -475,18 +476,29 @@ def main():
         made[net] = word
         return word
 
-    # New registers first, each beside the sibling bit that the release has
+    # New registers first, each beside a sibling of the release on the same
+    # clock net: the one whose name shares the longest start with its own,
+    # and of those the nearest bit
+    def bit_of(name):
+        match = re.search(r'\[(\d+)\]$', name)
+        return int(match.group(1)) if match else 0
+
+    def shared_start(first, second):
+        length = 0
+        while length < min(len(first), len(second)) and first[length] == second[length]:
+            length += 1
+        return length
+
     new_registers = sorted({end[1] for end in added})
     for key in new_registers:
-        match = re.match(r'^(.*)\[(\d+)\]$', key)
-        siblings = []
-        if match:
-            base, bit = match.group(1), int(match.group(2))
-            siblings = sorted((abs(int(m.group(1)) - bit), k) for k in release.registers
-                              for m in [re.match(re.escape(base) + r'\[(\d+)\]$', k)] if m)
+        clock = patched.cells[patched.registers[key]][1].get('CLK')
+        siblings = sorted((-shared_start(key, other), abs(bit_of(other) - bit_of(key)), other)
+                          for other in release.registers
+                          if other in patched.registers and patched.cells[patched.registers[other]][1].get('CLK') == clock)
         if not siblings:
-            raise SystemExit(f'eco_patch: new register {key} has no sibling bit in the release')
-        lines.append(f'register {tcl_word(patched.registers[key])} {tcl_word(release.registers[siblings[0][1]])}')
+            raise SystemExit(f'eco_patch: new register {key} shares its clock net with no register of the release')
+        lines.append(f'register {tcl_word(patched.registers[key])} {tcl_word(release.registers[siblings[0][2]])}')
+        report_siblings.append(f'{key} {siblings[0][2]}')
 
     for end in sorted(set(changed) | {e for e in added if e[0] == 'D'}):
         kind, name = end
@@ -523,9 +535,9 @@ def main():
         stream.write('\nRestructured endpoints taken as unchanged\n')
         for kind, name in restructured:
             stream.write(f'{kind} {name}\n')
-        stream.write('\nNew registers\n')
-        for key in new_registers:
-            stream.write(f'{key}\n')
+        stream.write('\nNew registers and their siblings\n')
+        for line in report_siblings:
+            stream.write(f'{line}\n')
     print(open(args.report).read().split('\nChanged')[0])
 
 
