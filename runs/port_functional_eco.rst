@@ -1,15 +1,19 @@
 Port partition, functional ECO for release 1.3
 ==============================================
 
-Release 1.3 gives both Gray pointers of ``lane_rx`` a lap bit, so that a
-full elastic buffer holds all ``EB_DEPTH`` words. Each pointer and each of
-its two synchronizers grows by one bit, the full compare and the entry
-gates' enables change, and so does ``head_valid``, which ``lane_deskew``
-reads. We made the change on the routed partition of release 1.2 rather
-than building it again, so that the top keeps the partition's outline,
-pins and clock tree. On 4 threads ``make eco-final-tcb_port`` takes 82 s
-from the patched sources (synthesis 3 s, patch 20 s, ECO session 52 s,
-final report 5 s, GDS 8 s), and ``make eco-views-tcb_port`` 20 s more.
+Release 1.3 changes ``lane_rx`` by the two patches of ``eco/series``. The
+first gives both Gray pointers a lap bit, so that a full elastic buffer
+holds all ``EB_DEPTH`` words. Each pointer and each of its two
+synchronizers grows by one bit, and the full compare, the entry gates'
+enables and ``head_valid``, which ``lane_deskew`` reads, change with it.
+The second (``drop_to_header``) adds a ``dropping`` flag to each lane's
+write side, which holds the writes after a dropped word until a header
+finds room. We made the change on the routed partition of release 1.2
+rather than building it again, so that the top keeps the partition's
+outline, pins and clock tree. On 4 threads ``make eco-final-tcb_port``
+takes about 100 s from the patched sources (synthesis 3 s, patch 20 s,
+ECO session 60 s, final report 5 s, GDS 8 s), and ``make
+eco-views-tcb_port`` 20 s more.
 
 Finding the patch
 -----------------
@@ -23,24 +27,29 @@ and those that agree are proved equal over all patterns of their leaves
 (up to 16 leaves) or by the SMT solver. An endpoint that is not proved
 equal is copied.
 
-========================================================  ======
-Endpoints (register inputs, clock gate enables, outputs)  15,086
-of another structure                                         933
-told apart by random patterns                                165
-proved equal over every pattern of their leaves              433
-proved equal by the solver                                   195
-shown different by the solver                                140
-changed in all: register inputs / clock gate enables     181 / 124
-new registers (lap bits and their synchronizer stages)        24
-gates copied                                               1,660
-nets of the routed layout reused                             275
-========================================================  ======
+========================================================  =========
+Endpoints (register inputs, clock gate enables, outputs)     15,086
+of another structure                                          1,006
+told apart by random patterns                                   163
+proved equal over every pattern of their leaves                 501
+proved equal by the solver                                      200
+shown different by the solver                                   142
+changed in all: register inputs / clock gate enables      181 / 124
+new registers                                                    28
+gates copied                                                  1,691
+nets of the routed layout reused                                277
+========================================================  =========
 
 The changed set lies in ``lane_rx`` (pointers, indexes, the pointer, group
 and data gates), ``lane_deskew`` (state and the counters' ``pending``
 bits) and ``frame_unpack`` (``cell_mask``, ``module_sum``, ``taken``,
 ``has_cells``), which all follow ``head_valid`` within one register stage.
-No output port changed.
+No output port changed. The new registers are the lap bits of
+``write_gray`` and ``read_gray``, their four synchronizer stages and the
+``dropping`` flag of each lane. Each takes as its sibling the register of
+the release on the same clock net whose name is nearest to its own
+(``write_gray[4]`` for ``write_gray[5]``, ``data_frame`` for
+``dropping``).
 
 The first patch took the 140 cones that only the solver tells apart as
 unchanged, because they differ only where a 6-bit pointer equals its
@@ -49,37 +58,41 @@ equivalence check then failed on 143 registers. The second reused nets of
 the release by their synthesis names, and 129 register inputs came out
 inverted, because the release's repairs had pushed inverters through six
 of those nets and kept the names. The patch now reuses a net only where
-the routed netlist itself shows the same structure.
+the routed netlist itself shows the same structure. ``make
+test-eco-patch`` shows the patch finding nothing between the release's
+netlist and itself, and the ten register inputs behind one AND5 that was
+made an OR5.
 
 The ECO
 -------
 
 ``flow/tcb_port/functional_eco.tcl`` reads the release's final database,
-takes out the fillers and builds the patch. Each new bit is a scan flop of
-its sibling's master on the sibling's clock net and scan enable, and
-enters the scan chain just ahead of the sibling, so chains keep their
+takes out the fillers and builds the patch. Each new register is a scan
+flop of its sibling's master on the sibling's clock net and scan enable,
+and enters the scan chain just ahead of the sibling, so chains keep their
 domains and their last flops. The old cones' gates that then drive
 nothing are swept. The new cells are placed at the mean of the cells they
 connect to and legalized with every other cell locked (the farthest moved
-9.8 um). The repairs then size and buffer the new logic with the release's
-cells held dont_touch, and the release cells that the repairs still shift
-by a site are put back. After the incremental global and detailed route,
-a driver over the slew limit gets a faster flavor, and the fillers are
-placed again.
+11.6 um). The repairs then size and buffer the new logic with the
+release's cells held dont_touch, and the release cells that the repairs
+still shift by a site are put back. After the incremental global and
+detailed route, a driver over the slew limit gets a faster flavor, and the
+fillers are placed again.
 
 .. code-block:: text
 
-   ECO: 1684 cells added, 329 endpoints reconnected
-   ECO: 868 cells swept
-   [INFO RSZ-0040] Inserted 123 buffers.
-   [INFO RSZ-0051] Resized 899 instances: 119 up, 0 up match, 105 down, 675 VT
-   ECO: 18 cells of the release moved back after the repairs
+   ECO: 1719 cells added, 333 endpoints reconnected
+   ECO: 866 cells swept
+   [INFO RSZ-0040] Inserted 147 buffers.
+   [INFO RSZ-0051] Resized 1300 instances: 140 up, 0 up match, 149 down, 1011 VT
+   ECO: 11 cells of the release moved back after the repairs
    [INFO DRT-0199]   Number of violations = 0.
    ECO: 1 drivers to a faster flavor for slew: rebuffer334
 
-The repairs, on placement estimates, left 30 ends short by up to 36 ps and
-a hold miss of 48 ps at the new synchronizer bits. Sign-off timed the
-routed result clean, so we left them.
+The repairs, on placement estimates, ended with 8 ends short by up to
+351 ps and a hold miss of 52 ps, all at the new synchronizer bits, whose
+paths the constraints bound by a maximum delay. Sign-off timed the routed
+result clean there, so we left them.
 
 Two fixes came from sign-off. Without the repairs the copied cones kept
 synthesis sizes and missed setup by 305 ps at 137 ends. The new wires
@@ -105,39 +118,47 @@ and its SPEF.
 ==================================  ==============  ==============
 Figure                              Release 1.2     ECO
 ==================================  ==============  ==============
-setup, func, slow corner            +20.3 ps        +22.0 ps
-hold, func, fast corner             +6.7 ps         +6.6 ps
-hold, shift, fast corner            +6.7 ps         +6.2 ps
-cells added / removed               --              1,818 / 868
+setup, func, slow corner            +20.3 ps        +11.7 ps
+hold, func, fast corner             +6.7 ps         +6.5 ps
+hold, shift, fast corner            +6.7 ps         +6.5 ps
+cells added / removed               --              1,871 / 866
 cells resized / moved               --              1 / 0
-nets rerouted                       --              5,843
-scan flops, chains                  6,957, 4        6,981, 4
-cells, cell area                    18,620, 3,951   19,570, 4,075 um2
-utilization of the core, SLVT       58.9%, 2.9%     60.8%, 5.3%
-core_clk setup, the flow's timer    +19.9 ps        +10.3 ps
-core_clk skew, worst rx_clk skew    20.8, 19.4 ps   18.2, 22.4 ps
-scan_clk latency in shift (views)   295.2 ps        298.6 ps
+nets rerouted                       --              5,914
+scan flops, chains                  6,957, 4        6,985, 4
+cells, cell area                    18,620, 3,951   19,625, 4,080 um2
+utilization of the core, SLVT       58.9%, 2.9%     60.9%, 4.7%
+core_clk setup, the flow's timer    +19.9 ps        -5.9 ps
+core_clk skew, worst rx_clk skew    20.8, 19.4 ps   18.0, 21.8 ps
+scan_clk latency in shift (views)   295.2 ps        298.1 ps
 router violations, antenna          0, 0            0, 0
 ==================================  ==============  ==============
 
-The frozen check passes on ports, pins, pin order, outline, placement and
-clock tree. Its exceptions are the 24 new bits on the clock tree and the
-868 swept cells, which ``signoff/tcb_port_eco.toml`` names one by one. The
-resized cell is ``rebuffer334``. The LEF written from the ECO's layout is
-the release's byte for byte.
+The worst setup path runs from ``read_index[3]`` of lane 3 through the
+release's read decode into a copied cone and on to
+``u_unpack.g_lane[3].cell_mask[0]``. The decode net ``_08520_`` had 28
+loads in the release and has 41 now, since the copied cones read it too,
+and its driver is a release cell that the repairs may not size. Sign-off
+reads that path 11.7 ps inside the period, but the flow's own extraction
+gives its nets about 5% more capacitance and reads it 5.9 ps short (9
+ends, -32.7 ps in all). Flat timing at the top uses that extraction, so it
+will likely show these ends short too.
 
-Sign-off passed lock, design, gatesim, frozen, equiv, rtl, size,
-structure, crossings, slack, electrical, clocks, corners, sdc,
-constrained, exceptions, placement, grid, routing, parasitics, lvs and
-drc, each group in a run of its own. Antenna, macros, levels and rebuilt
-do not apply. The gate-level runs passed on the patched synthesis and on
-the ECO's netlist from three random starts and from all ones (20 of 20). The die area stays at 7,062.6 um2, inside its goal. The goals check
-itself was run only beside the timing checks, which measure no die area,
-so it ended in an error there. The DRC deck ran on 36 of the die's 80 windows
-and found nothing in the rules it judges (15,751 markers lie in the 8
-rules that stock blocks break too). The crossings check takes the new
-bits under the release's entries, whose names cover every bit of
-``write_gray`` and ``read_gray``, as in these lines of its table:
+The frozen check passes on ports, pins, pin order, outline, placement and
+clock tree. Its exceptions are the 28 new registers on the clock tree and
+the 866 swept cells, which ``signoff/tcb_port_eco.toml`` names one by one.
+The resized cell is ``rebuffer334``. The LEF written from the ECO's layout
+is the release's byte for byte.
+
+Sign-off passed lock, design, frozen, equiv, rtl, size, structure,
+crossings, slack, electrical, clocks, corners, sdc, constrained and
+exceptions on this layout, each group in a run of its own, and placement,
+grid, routing, parasitics, lvs, drc and goals (the die stays at 7,062.6
+um2). Antenna, macros, levels and rebuilt do not apply. The DRC deck ran
+on 36 of the die's 80 windows and found nothing in the rules it judges
+(15,494 markers lie in the 8 rules that stock blocks break too). The
+crossings check takes the new bits under the release's entries, whose
+names cover every bit of ``write_gray`` and ``read_gray``, as in these
+lines of its table:
 
 .. code-block:: text
 
@@ -145,7 +166,7 @@ bits under the release's entries, whose names cover every bit of
    func  g_lane[0].u_lane_rx.read_gray[5]   core_clk  g_lane[0].u_lane_rx.u_read_pointer_sync.stage1_reg[5]   rx_clk_0  synchroniser/g_lane[*].u_lane_rx.read_gray
 
 The scan shift test (``make scan-shift-tcb_port`` on the ECO's netlist)
-passes on all four chains, which now hold 1,743, 1,743, 1,743 and 1,752
+passes on all four chains, which now hold 1,744, 1,744, 1,744 and 1,753
 flops (1,740, 1,740, 1,740 and 1,737 before), and every chain still ends
 on the release's last flop.
 
@@ -153,10 +174,10 @@ What was not run
 ----------------
 
 The bench, coverage, mutants, faults and record checks were not run on
-the ECO, nor a whole sign-off. POWER_RESULT The top was not built with the
-new views, so flat timing and the own checks of release 1.3 are still to
-come. Equivalence rests on sign-off's equiv check of the final netlist
-against the patched synthesis, and the equivalence tool was not run on the
-two synthesized netlists. The 868 exceptions of the frozen check come from
-this ECO's run, and a change of the patch that sweeps other cells needs
-them written again.
+the ECO, nor a whole sign-off. The top was not built with
+the new views, so flat timing and the own checks of release 1.3 are still
+to come. Equivalence rests on sign-off's equiv and rtl checks of the final
+netlist, and the equivalence tool was not run on the two synthesized
+netlists. The 866 exceptions of the frozen check come from this ECO's
+run, and a change of the patch that sweeps other cells needs them written
+again.

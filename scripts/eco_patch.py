@@ -344,6 +344,8 @@ def main():
     parser.add_argument('--liberty', nargs='+', required=True, help='Liberty files with the cells\' functions')
     parser.add_argument('--patterns', type=int, default=4096, help='random patterns for wide cones')
     parser.add_argument('--exhaustive', type=int, default=16, help='widest support that is tried exhaustively')
+    parser.add_argument('--reuse-loads', type=int, default=100000,
+                        help='most loads that a net of the routed netlist may have and still take the copies')
     parser.add_argument('--solver-script', required=True, help='SMT-LIB file of the wide cones, for the solver')
     args = parser.parse_args()
 
@@ -430,6 +432,8 @@ def main():
     reusable = {}
     for net in sorted(routed.nets):
         if net in routed.inputs or net in routed.outputs or net not in routed.driver:
+            continue
+        if len(routed.loads[net]) > args.reuse_loads:
             continue
         if function_of(routed.cells[routed.driver[net][0]][0]).startswith(('DFF', 'SDF', 'ICG', 'TIE')):
             continue
