@@ -19,8 +19,11 @@ ECO_RESULTS = $(BUILD_DIR)/eco/tcb_port/orfs/results/asap7/tcb_port/base
 ECO_HASH = $(ECO_PORT_DIR)/hash
 ECO_PATCH = $(ECO_PORT_DIR)/patch
 
-# Patch and ECO on the release's routed database
-ECO_PATCH_OPTIONS ?=
+# Patch and ECO on the release's routed database. The copied cones take no
+# net of the release that already drives more than 12 loads: the read
+# decode of each lane drove 28, and with 13 more the worst setup path fell
+# from +19.9 ps to -5.9 ps on the flow's own extraction.
+ECO_PATCH_OPTIONS ?= --reuse-loads 12
 $(ECO_HASH)/eco: $(ECO_NETLIST) $(tcb_port_RESULTS)/6_final.odb FORCE
 	$(call stamp,$(ECO_NETLIST) $(tcb_port_DIR)/synth/tcb_port.v $(tcb_port_RESULTS)/6_final.odb \
 	  $(tcb_port_RESULTS)/6_final.v $(tcb_port_CONFIG) $(SDC_tcb_port) $(SHIFT_SDC_tcb_port) scripts/eco_patch.py \
