@@ -11,8 +11,8 @@ write side, which holds the writes after a dropped word until a header
 finds room. We made the change on the routed partition of release 1.2
 rather than building it again, so that the top keeps the partition's
 outline, pins and clock tree. On 4 threads ``make eco-final-tcb_port``
-takes about 100 s from the patched sources (synthesis 3 s, patch 20 s,
-ECO session 60 s, final report 5 s, GDS 8 s), and ``make
+takes about 90 s from the patched sources (synthesis 3 s, patch 20 s,
+ECO session 55 s, final report 5 s, GDS 8 s), and ``make
 eco-views-tcb_port`` 20 s more.
 
 Finding the patch
@@ -36,8 +36,8 @@ proved equal by the solver                                      200
 shown different by the solver                                   142
 changed in all: register inputs / clock gate enables      181 / 124
 new registers                                                    28
-gates copied                                                  1,691
-nets of the routed layout reused                                277
+gates copied                                                  1,713
+nets of the routed layout reused                                255
 ========================================================  =========
 
 The changed set lies in ``lane_rx`` (pointers, indexes, the pointer, group
@@ -58,7 +58,8 @@ equivalence check then failed on 143 registers. The second reused nets of
 the release by their synthesis names, and 129 register inputs came out
 inverted, because the release's repairs had pushed inverters through six
 of those nets and kept the names. The patch now reuses a net only where
-the routed netlist itself shows the same structure. ``make
+the routed netlist itself shows the same structure, and that drives 12
+loads at most (see below). ``make
 test-eco-patch`` shows the patch finding nothing between the release's
 netlist and itself, and the ten register inputs behind one AND5 that was
 made an OR5.
@@ -73,7 +74,7 @@ and enters the scan chain just ahead of the sibling, so chains keep their
 domains and their last flops. The old cones' gates that then drive
 nothing are swept. The new cells are placed at the mean of the cells they
 connect to and legalized with every other cell locked (the farthest moved
-11.6 um). The repairs then size and buffer the new logic with the
+11.2 um). The repairs then size and buffer the new logic with the
 release's cells held dont_touch, and the release cells that the repairs
 still shift by a site are put back. After the incremental global and
 detailed route, a driver over the slew limit gets a faster flavor, and the
@@ -81,27 +82,28 @@ fillers are placed again.
 
 .. code-block:: text
 
-   ECO: 1719 cells added, 333 endpoints reconnected
+   ECO: 1741 cells added, 333 endpoints reconnected
    ECO: 866 cells swept
-   [INFO RSZ-0040] Inserted 147 buffers.
-   [INFO RSZ-0051] Resized 1300 instances: 140 up, 0 up match, 149 down, 1011 VT
-   ECO: 11 cells of the release moved back after the repairs
+   [INFO RSZ-0040] Inserted 73 buffers.
+   [INFO RSZ-0051] Resized 810 instances: 58 up, 0 up match, 71 down, 681 VT
+   ECO: 4 cells of the release moved back after the repairs
    [INFO DRT-0199]   Number of violations = 0.
    ECO: 1 drivers to a faster flavor for slew: rebuffer334
 
-The repairs, on placement estimates, ended with 8 ends short by up to
-351 ps and a hold miss of 52 ps, all at the new synchronizer bits, whose
+The repairs, on placement estimates, ended with 9 ends short by up to
+351 ps and a hold miss of 50 ps, all at the new synchronizer bits, whose
 paths the constraints bound by a maximum delay. Sign-off timed the routed
 result clean there, so we left them.
 
-Two fixes came from sign-off. Without the repairs the copied cones kept
+Three fixes came from the checks. Without the repairs the copied cones kept
 synthesis sizes and missed setup by 305 ps at 137 ends. The new wires
 also raised the coupling on the ``scan_en`` tree, and its inverter
 ``rebuffer334`` then drove ten inputs at 327 ps against the 320 ps limit
 (318 ps in the release). The router's timer computes no slew on a net
 that the constraints hold constant, so the ECO lifts the constants of
 ``scan_en`` and ``test_mode`` for its slew check. It found the same ten
-pins, and ``rebuffer334`` went from RVT to LVT.
+pins, and ``rebuffer334`` went from RVT to LVT. The third came from the
+flow's own timer, below.
 
 Results
 -------
@@ -118,30 +120,32 @@ and its SPEF.
 ==================================  ==============  ==============
 Figure                              Release 1.2     ECO
 ==================================  ==============  ==============
-setup, func, slow corner            +20.3 ps        +11.7 ps
-hold, func, fast corner             +6.7 ps         +6.5 ps
-hold, shift, fast corner            +6.7 ps         +6.5 ps
-cells added / removed               --              1,871 / 866
+setup, func, slow corner            +20.3 ps        +9.3 ps
+hold, func, fast corner             +6.7 ps         +7.0 ps
+hold, shift, fast corner            +6.7 ps         +7.0 ps
+cells added / removed               --              1,821 / 866
 cells resized / moved               --              1 / 0
-nets rerouted                       --              5,914
+nets rerouted                       --              5,788
 scan flops, chains                  6,957, 4        6,985, 4
-cells, cell area                    18,620, 3,951   19,625, 4,080 um2
-utilization of the core, SLVT       58.9%, 2.9%     60.9%, 4.7%
-core_clk setup, the flow's timer    +19.9 ps        -5.9 ps
-core_clk skew, worst rx_clk skew    20.8, 19.4 ps   18.0, 21.8 ps
-scan_clk latency in shift (views)   295.2 ps        298.1 ps
+cells, cell area                    18,620, 3,951   19,575, 4,077 um2
+utilization of the core, SLVT       58.9%, 2.9%     60.8%, 4.5%
+core_clk setup, the flow's timer    +19.9 ps        +5.0 ps
+core_clk skew, worst rx_clk skew    20.8, 19.4 ps   18.7, 23.1 ps
+scan_clk latency in shift (views)   295.2 ps        297.8 ps
 router violations, antenna          0, 0            0, 0
 ==================================  ==============  ==============
 
-The worst setup path runs from ``read_index[3]`` of lane 3 through the
-release's read decode into a copied cone and on to
-``u_unpack.g_lane[3].cell_mask[0]``. The decode net ``_08520_`` had 28
-loads in the release and has 41 now, since the copied cones read it too,
-and its driver is a release cell that the repairs may not size. Sign-off
-reads that path 11.7 ps inside the period, but the flow's own extraction
-gives its nets about 5% more capacitance and reads it 5.9 ps short (9
-ends, -32.7 ps in all). Flat timing at the top uses that extraction, so it
-will likely show these ends short too.
+Sign-off's worst setup end is ``u_deskew.deskew_root_enable_inverted``,
+one of the changed ends, from ``rst`` at its port budget. The first build
+of the whole series let the copied cones read the release's read decode
+of each lane, whose net ``_08520_`` then drove 41 loads where the release
+had 28, through a driver that the repairs may not size. Sign-off read
+that path at +11.7 ps, but the flow's own extraction gives those nets
+about 5% more capacitance and read it 5.9 ps short (9 ends, -32.7 ps in
+all). Flat timing at the top uses that extraction, so the patch now takes
+no net of the release that drives more than 12 loads and copies the
+logic behind it instead. That costs 22 gates, brings the flow's own
+figure to +5.0 ps and sign-off's to +9.3 ps.
 
 The frozen check passes on ports, pins, pin order, outline, placement and
 clock tree. Its exceptions are the 28 new registers on the clock tree and
@@ -155,7 +159,7 @@ exceptions on this layout, each group in a run of its own, and placement,
 grid, routing, parasitics, lvs, drc and goals (the die stays at 7,062.6
 um2). Antenna, macros, levels and rebuilt do not apply. The DRC deck ran
 on 36 of the die's 80 windows and found nothing in the rules it judges
-(15,494 markers lie in the 8 rules that stock blocks break too). The
+(15,501 markers lie in the 8 rules that stock blocks break too). The
 crossings check takes the new bits under the release's entries, whose
 names cover every bit of ``write_gray`` and ``read_gray``, as in these
 lines of its table:
