@@ -59,10 +59,9 @@ the release by their synthesis names, and 129 register inputs came out
 inverted, because the release's repairs had pushed inverters through six
 of those nets and kept the names. The patch now reuses a net only where
 the routed netlist itself shows the same structure, and that drives 12
-loads at most (see below). ``make
-test-eco-patch`` shows the patch finding nothing between the release's
-netlist and itself, and the ten register inputs behind one AND5 that was
-made an OR5.
+loads at most (see below). ``make test-eco-patch`` shows the patch finding
+nothing between the release's netlist and itself, and the ten register
+inputs behind one AND5 that was made an OR5.
 
 The ECO
 -------
@@ -178,9 +177,8 @@ What was not run
 ----------------
 
 The bench, coverage, mutants, faults and record checks were not run on
-the ECO, nor a whole sign-off. The top was not built with
-the new views, so flat timing and the own checks of release 1.3 are still
-to come. Equivalence rests on sign-off's equiv and rtl checks of the final
+the ECO, nor a whole sign-off. The top was not built with the new views,
+so flat timing and the own checks of release 1.3 are still to come. Equivalence rests on sign-off's equiv and rtl checks of the final
 netlist, and the equivalence tool was not run on the two synthesized
 netlists. The 866 exceptions of the frozen check come from this ECO's
 run, and a change of the patch that sweeps other cells needs them written
