@@ -178,6 +178,14 @@ on the release's last flop.
 What was not run
 ----------------
 
+This ECO takes the series as it stood with two patches. Main's
+``eco/series`` has since grown by ``skew_run``, ``header_check`` and
+``mutant_tests``, which also change ``lane_deskew``, ``lane_rx``,
+``cell_convert``, ``hist_bank`` and ``port_regs``. ``make
+eco-final-tcb_port`` takes them as they come, but the ECO was not run on
+them, and the frozen exceptions must then be written again from the
+swept cells that it lists in ``eco_removed.txt``.
+
 The bench, coverage, mutants, faults and record checks were not run on
 the ECO, nor a whole sign-off. The top was not built with the new views,
 so flat timing and the own checks of release 1.3 are still to come. Equivalence rests on sign-off's equiv and rtl checks of the final
