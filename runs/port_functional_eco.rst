@@ -156,9 +156,9 @@ Sign-off passed lock, design, frozen, equiv, rtl, size, structure,
 crossings, slack, electrical, clocks, corners, sdc, constrained and
 exceptions on this layout in one run, placement, grid, routing,
 parasitics, lvs, drc and goals (the die stays at 7,062.6 um2) in a second,
-and gatesim in a third, whose 20 items ran the bench on the patched
-synthesis and on the ECO's netlist from three random starts and from all
-ones. Antenna, macros, levels and rebuilt do not apply. The DRC deck ran
+gatesim in a third, whose 20 items ran the bench on the patched synthesis
+and on the ECO's netlist from three random starts and from all ones, and
+power and ir in a fourth (1.33 mW on the bench's workload). Antenna, macros, levels and rebuilt do not apply. The DRC deck ran
 on 36 of the die's 80 windows and found nothing in the rules it judges
 (15,501 markers lie in the 8 rules that stock blocks break too). The
 crossings check takes the new bits under the release's entries, whose
