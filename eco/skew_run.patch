@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -81,14 +81,26 @@
+@@ -81,14 +81,27 @@
                last slot, a workload BX and four seeded tables with 18 cells per
                bank. Every cell has energy 1, and binned plus dropped must equal
                offered for every bank, with ``DROPS`` read between the BXs.
@@ -18,8 +18,9 @@
 +              before R, so R is the first cycle that leaves the 6 of the
 +              specification, and the earliest lanes exactly 20 words before
 +              them (81.875 cycles). Lane L sits 8L mod (``EB_DEPTH`` - 3)
-+              words behind the latest, lane 5 at the most, and the lanes in
-+              between keep random phases. ``FIGURE skew_words`` is the skew
++              words behind the latest lanes, but for lane 5 at the full
++              ``EB_DEPTH`` - 4 and lane 26 at 2. The lanes at neither end
++              keep random phases. ``FIGURE skew_words`` is the skew
 +              between the headers of one BX as driven, in whole words. Lane
 +              5 then gains one word more for three BXs, through 15 lane edges
 +              that come a quarter cycle early each and 15 later ones that
@@ -29,13 +30,13 @@
 +              The run fails unless lane 5 drops a word and no other lane
 +              does. Lane 9 loses its lock and regains it, lane 20's clock
 +              stops once it has sampled the next header (``MISSING``), lane
-+              26's (2 words behind) once it has sampled word 2 (``LATE``),
-+              and lane 30 takes a soft reset while its clock is stopped,
-+              which ``LANE_STATUS`` must show until the clock returns.
++              26's once it has sampled word 2 (``LATE``), and lane 30 takes
++              a soft reset while its clock is stopped, which ``LANE_STATUS``
++              must show until the clock returns.
  resets        ``rst`` at R+25 of a full BX, a soft reset set and cleared by two
                packets, ``rst`` between a write's header and body, ``rst`` after
                a response header, and a one-cycle ``rst`` whose first edge
-@@ -214,6 +226,33 @@
+@@ -214,6 +227,33 @@
  of the core period, so that no lane edge meets a core edge, and the bench
  changes its core-side inputs at the falling edge of ``core_clk``.
  
