@@ -1,17 +1,12 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -81,14 +81,27 @@
+@@ -81,9 +81,24 @@
                last slot, a workload BX and four seeded tables with 18 cells per
                bank. Every cell has energy 1, and binned plus dropped must equal
                offered for every bank, with ``DROPS`` read between the BXs.
 -skew          lanes 0 to 17 words apart beyond their phases, so that the
 -              earliest leads R by at most 74 cycles, within the
 -              ``EB_DEPTH`` - 5 words of the specification. Lane 9 loses its
--              lock and regains it, lane 20's clock stops once it has sampled
--              the next header (``MISSING``), lane 26's once it has sampled
--              word 2 (``LATE``), and lane 30 takes a soft reset while its
--              clock is stopped, which ``LANE_STATUS`` must show until the
--              clock returns.
 +skew          lanes up to ``EB_DEPTH`` - 4 words apart (20 at 24), the skew
 +              that the requirements ask for, with the release as early as it
 +              can be. The latest lanes sample their headers 6.875 cycles
@@ -24,19 +19,16 @@
 +              between the headers of one BX as driven, in whole words. Lane
 +              5 then gains one word more for three BXs, through 15 lane edges
 +              that come a quarter cycle early each and 15 later ones that
-+              come a quarter late. Its buffer overflows once, the word is
-+              dropped, the short frame counts ``MISTAG`` when the next header
-+              comes as its word 7, and the lane reads the next frame whole.
-+              The run fails unless lane 5 drops a word and no other lane
-+              does. Lane 9 loses its lock and regains it, lane 20's clock
-+              stops once it has sampled the next header (``MISSING``), lane
-+              26's once it has sampled word 2 (``LATE``), and lane 30 takes
-+              a soft reset while its clock is stopped, which ``LANE_STATUS``
-+              must show until the clock returns.
- resets        ``rst`` at R+25 of a full BX, a soft reset set and cleared by two
-               packets, ``rst`` between a write's header and body, ``rst`` after
-               a response header, and a one-cycle ``rst`` whose first edge
-@@ -214,6 +227,33 @@
++              come a quarter late. Its buffer overflows once. Word 3 of that
++              frame and the rest of it are dropped, the deskew counts
++              ``MISTAG`` when it finds the next header in the slot of word 3,
++              the cells of words 1 and 2 are binned and the others are lost,
++              and the lane reads the next frame whole. The run fails unless
++              lane 5 drops words and no other lane does. Lane 9 loses its
+               lock and regains it, lane 20's clock stops once it has sampled
+               the next header (``MISSING``), lane 26's once it has sampled
+               word 2 (``LATE``), and lane 30 takes a soft reset while its
+@@ -214,6 +229,35 @@
  of the core period, so that no lane edge meets a core edge, and the bench
  changes its core-side inputs at the falling edge of ``core_clk``.
  
@@ -47,10 +39,12 @@
 +of that name, 24 by default, since the bench cannot read the partition's).
 +A word is dropped when the buffer is full as the write side sees it: the words
 +written before it, less the pops that the read pointer showed at the lane edge
-+before last, because that pointer crosses on two flops of the lane clock. A
-+pop in Run comes at the cycle of its word, and a pop in Align at some cycle
-+after the word shows. Where the Align pops leave the outcome open, the model
-+keeps the word as doubtful, and a frame that reads it is a stimulus error.
++before last, because that pointer crosses on two flops of the lane clock.
++After a drop, every word is dropped until a header finds room, as the
++specification's 'Elastic buffer and frame lock' states. A pop in Run comes at
++the cycle of its word, and a pop in Align at some cycle after the word shows.
++Where the Align pops leave the outcome open, the model keeps the word as
++doubtful, and a frame that reads it is a stimulus error.
 +
 +At 24 entries, a lane whose header comes 81.875 cycles before R (20 words
 +behind a latest lane at 6.875) fills its buffer without a drop, and one word
@@ -58,8 +52,8 @@
 +6.375 nothing is dropped, so the run places the latest lanes at 6.875, where
 +one word more is the first to overflow. The release 1.2 ``lane_rx``, which
 +holds 23 words, drops words of the 20-word lanes and fails ``skew`` with
-+histograms that differ from the model. In ``skew`` the dropped word is word 3
-+of an idle frame of lane 5, which shows as ``MISTAG`` at word 7 of that frame.
++histograms that differ from the model, and so does a ``lane_rx`` that writes
++the words after a drop, because they slide into the dropped word's slot.
 +
 +``make eco-skew-depths`` builds the bench of the release 1.3 sources at every
 +accepted depth (12 to 24), with ``tcb_port``'s default depth set in a copy of
@@ -72,13 +66,22 @@
  
 --- a/tb/tcb_model.sv
 +++ b/tb/tcb_model.sv
-@@ -67,8 +67,20 @@
+@@ -33,6 +33,7 @@
+   localparam real ARRIVAL_MARGIN = 2.5;
+ 
+   typedef enum int {LANE_RESET, LANE_ALIGN, LANE_RUN, LANE_EITHER} lane_state_e;
++  typedef enum int {DROP_NONE, DROP_ALL, DROP_MAYBE} dropping_e;
+   typedef enum int {CHECK_EXACT, CHECK_IDENTITY} check_mode_e;
+ 
+   // Cycle at which word k of a frame is taken
+@@ -67,8 +68,21 @@
      bit flag;
      int period;
      int word;
 +    int epoch;
 +    bit settled;
 +    bit doubtful;
++    bit after_gap;
 +    real pops_before;
    } lane_word_t;
  
@@ -93,7 +96,7 @@
    // A counter event whose exact cycle is only known to lie in [early, late]
    typedef struct {
      int early;
-@@ -408,8 +420,16 @@
+@@ -408,8 +422,18 @@
      int last_reset;
      int top_write_cycles[$];
  
@@ -105,26 +108,30 @@
 +    pop_t pops[LANES][$];
 +    int epoch[LANES];
 +    int dropped_words[LANES];
++    dropping_e dropping[LANES];
++    bit write_gap[LANES];
 +    real last_edge[LANES];
 +    real edge_before_last[LANES];
 +    real scanned_to[LANES];
      lane_state_e read_state[LANES];
      bit lane_enabled[LANES];
      bit lane_soft[LANES];
-@@ -466,6 +486,12 @@
+@@ -466,6 +490,14 @@
        open_matched_bx = 0;
        verbose = 0;
        max_errors = 40;
 +      buffer_depth = 24;
 +      foreach (epoch[l]) epoch[l] = 0;
 +      foreach (dropped_words[l]) dropped_words[l] = 0;
++      foreach (dropping[l]) dropping[l] = DROP_NONE;
++      foreach (write_gap[l]) write_gap[l] = 0;
 +      foreach (last_edge[l]) last_edge[l] = -1000000.0;
 +      foreach (scanned_to[l]) scanned_to[l] = -1000000.0;
 +      foreach (edge_before_last[l]) edge_before_last[l] = -1000000.0;
        foreach (geometry[l, i]) begin
          geometry[l][i].loaded = 0;
          geometry[l][i].previous_loaded = 0;
-@@ -560,6 +586,7 @@
+@@ -560,6 +592,7 @@
                              input bit flag, input real arrival);
        lane_word_t entry;
        lane_word_t sampled;
@@ -132,12 +139,13 @@
        bit write_word;
        bit good;
        sampled.arrival = arrival;
-@@ -567,7 +594,15 @@
+@@ -567,7 +600,16 @@
        sampled.flag = flag;
        sampled.period = period;
        sampled.word = word;
 +      sampled.settled = 0;
 +      sampled.doubtful = 0;
++      sampled.after_gap = 0;
        if (flag && data[31:30] == 2'b10 && data[17:14] != 0) cell_periods[lane][period] = 1'b1;
 +
 +      // The write side sees the read pointer as it was at the lane edge before the last one
@@ -148,7 +156,7 @@
        if (!holding[lane]) begin
          held[lane] = sampled;
          holding[lane] = 1;
-@@ -575,6 +610,7 @@
+@@ -575,6 +617,7 @@
        end
        entry = held[lane];
        entry.arrival = arrival;
@@ -156,7 +164,7 @@
        held[lane] = sampled;
        flag = entry.flag;
        period = entry.period;
-@@ -586,6 +622,7 @@
+@@ -586,6 +629,7 @@
          if (arrival < reset_clear[lane] + LANE_EXIT || words_after_clear[lane] < 4) return;
          in_reset[lane] = 0;
          exit_pending[lane] = 0;
@@ -164,18 +172,22 @@
          locked[lane] = 0;
          good_frames[lane] = 0;
          bad_frames[lane] = 0;
-@@ -622,9 +659,64 @@
+@@ -622,9 +666,86 @@
          seen_flag[lane] = 1;
          since_flag[lane] = 0;
        end
++      // An edge that writes nothing because the lane is unlocked ends a run of drops
 +      entry.epoch = epoch[lane];
++      entry.after_gap = write_gap[lane];
++      write_gap[lane] = !write_word;
        if (write_word) buffer[lane].push_back(entry);
      endfunction
  
 +    // Store or drop the buffer's unsettled words up to an arrival limit. A word is dropped when
 +    // the buffer is full as the write side sees it: every word of the lane's present epoch
-+    // written before it, less the pops that have reached the write side. Where the pops that
-+    // Align makes leave this open, the word is kept as doubtful, and reading it is an error.
++    // written before it, less the pops that have reached the write side. After a drop every
++    // word is dropped until a header finds room. Where the pops that Align makes leave this
++    // open, the word is kept as doubtful, and reading it is an error.
 +    function void settle(input int lane, input real limit);
 +      for (int i = 0; i < buffer[lane].size(); i++) begin
 +        lane_word_t entry;
@@ -186,7 +198,16 @@
 +        if (entry.settled) continue;
 +        if (entry.arrival >= limit) break;
 +        buffer[lane][i].settled = 1;
-+        if (entry.epoch != epoch[lane] || lane_uncertain_at(lane, entry.arrival)) continue;
++        if (entry.after_gap) dropping[lane] = DROP_NONE;
++        if (entry.epoch != epoch[lane] || lane_uncertain_at(lane, entry.arrival)) begin
++          dropping[lane] = DROP_NONE;
++          continue;
++        end
++        if (!entry.flag && dropping[lane] == DROP_ALL) begin
++          drop_word(lane, i, "after a dropped word");
++          i--;
++          continue;
++        end
 +        seen_before = entry.pops_before;
 +        for (int j = pops[lane].size() - 1; j >= 0; j--)
 +          if (pops[lane][j].epoch != epoch[lane] || pops[lane][j].late < seen_before) pops[lane].delete(j);
@@ -201,18 +222,27 @@
 +          most++;
 +          if (!pops[lane][j].doubtful && pops[lane][j].early >= seen_before) fewest++;
 +        end
-+        if (most < buffer_depth) continue;
-+        if (fewest < buffer_depth) begin
-+          buffer[lane][i].doubtful = 1;
++        if (most < buffer_depth && (entry.flag || dropping[lane] == DROP_NONE)) begin
++          dropping[lane] = DROP_NONE;
 +          continue;
 +        end
-+        if (verbose > 0)
-+          $display("model: lane %0d drops word %0d of period %0d at %.2f, buffer full", lane, entry.word, entry.period,
-+                   entry.arrival);
-+        dropped_words[lane]++;
-+        buffer[lane].delete(i);
++        if (fewest < buffer_depth) begin
++          buffer[lane][i].doubtful = 1;
++          dropping[lane] = DROP_MAYBE;
++          continue;
++        end
++        drop_word(lane, i, "at a full buffer");
++        dropping[lane] = DROP_ALL;
 +        i--;
 +      end
++    endfunction
++
++    function void drop_word(input int lane, input int index, input string reason);
++      if (verbose > 0)
++        $display("model: lane %0d drops word %0d of period %0d at %.2f, %s", lane, buffer[lane][index].word,
++                 buffer[lane][index].period, buffer[lane][index].arrival, reason);
++      dropped_words[lane]++;
++      buffer[lane].delete(index);
 +    endfunction
 +
 +    // Take the head word, which the design popped in [early, late]
@@ -229,7 +259,7 @@
      // ---------------------------------------------------------------
      // Core cycle: rst and bx_strobe as sampled, plus due work
      // ---------------------------------------------------------------
-@@ -734,9 +826,16 @@
+@@ -734,9 +855,16 @@
        record.evaluated = 1;
      endfunction
  
@@ -249,7 +279,7 @@
      endfunction
  
      // The model takes the latest lock that the design may reach, so the design can hold frames
-@@ -751,6 +850,7 @@
+@@ -751,6 +879,7 @@
        int header_index;
        real header_arrival;
        lane_state_e state;
@@ -257,7 +287,7 @@
        release_cycle = record.release_cycle;
        state = read_state[lane];
  
-@@ -766,24 +866,32 @@
+@@ -766,24 +895,32 @@
          $display("model: BX %0d R %0d lane %0d state %s in_reset %0d exit %0d active %0d uncertain %0d..%0d head %0d",
                   record.bx, release_cycle, lane, state.name(), in_reset[lane], exit_pending[lane], lane_active(lane),
                   uncertain_from[lane], uncertain_until[lane], buffer[lane].size());
@@ -293,7 +323,7 @@
            if (word_entry.arrival > release_cycle - ARRIVAL_MARGIN) begin
              if (word_entry.arrival < release_cycle + 1 && word_entry.flag && word_entry.data[29:26] == tag)
                stimulus($sformatf("lane %0d header of BX %0d arrives at %.2f, too close to R = %0d",
-@@ -792,17 +900,24 @@
+@@ -792,17 +929,24 @@
            end
            ahead = word_entry.data[29:26] - 4'(tag);
            if (word_entry.flag && ahead <= 2) begin
@@ -323,7 +353,7 @@
          state = LANE_RUN;
        end
  
-@@ -829,7 +944,9 @@
+@@ -829,7 +973,9 @@
        event_entry.maybe = 1;
        frames_events[lane].push_back(event_entry);
        module_sum_open[lane] = 1;
@@ -334,7 +364,7 @@
        read_state[lane] = LANE_EITHER;
        last_read_release[lane] = record.release_cycle;
      endfunction
-@@ -845,6 +962,7 @@
+@@ -845,6 +991,7 @@
        event_entry.maybe = 0;
  
        // Header: present, flagged and with the expected tag
@@ -342,7 +372,7 @@
        if (buffer[lane].size() == 0 || buffer[lane][0].arrival > release_cycle - ARRIVAL_MARGIN) begin
          if (buffer[lane].size() > 0 && buffer[lane][0].arrival < release_cycle + 2)
            stimulus($sformatf("lane %0d head arrives at %.2f, too close to R = %0d", lane,
-@@ -860,6 +978,8 @@
+@@ -860,6 +1007,8 @@
        // A word that counts MISTAG is not read: it stays at the head, where Align keeps a
        // header of one of the next two BXs
        header = buffer[lane][0];
@@ -351,7 +381,7 @@
        if (!header.flag || header.data[29:26] != tag) begin
          event_entry.early = release_cycle - 2;
          event_entry.late = release_cycle + 8;
-@@ -869,7 +989,7 @@
+@@ -869,7 +1018,7 @@
          if (verbose > 0) $display("model: lane %0d MISTAG header at BX %0d", lane, record.bx);
          return;
        end
@@ -360,7 +390,7 @@
        if (header.period != record.period)
          stimulus($sformatf("lane %0d reads the frame of period %0d for the release of period %0d",
                             lane, header.period, record.period));
-@@ -884,6 +1004,7 @@
+@@ -884,6 +1033,7 @@
        for (int k = 1; k < 8; k++) begin
          int due;
          due = release_cycle + word_cycle(k);
@@ -368,7 +398,7 @@
          if (buffer[lane].size() == 0 || buffer[lane][0].arrival > due - ARRIVAL_MARGIN) begin
            if (buffer[lane].size() > 0 && buffer[lane][0].arrival < due + 2)
              stimulus($sformatf("lane %0d word %0d arrives at %.2f, too close to its cycle %0d", lane, k,
-@@ -898,6 +1019,9 @@
+@@ -898,6 +1048,9 @@
            return;
          end
          words[k] = buffer[lane][0];
@@ -378,7 +408,7 @@
          if (words[k].flag) begin
            event_entry.early = due - 2;
            event_entry.late = due + 8;
-@@ -908,7 +1032,7 @@
+@@ -908,7 +1061,7 @@
            if (verbose > 0) $display("model: lane %0d MISTAG at word %0d of BX %0d", lane, k, record.bx);
            return;
          end
@@ -476,7 +506,7 @@
            model.lane_word(lane_index, frame_period, word, data, frame, (edge_time - period_ns / 2.0) / period_ns);
          end
          slot++;
-@@ -1169,11 +1203,23 @@
+@@ -1169,11 +1203,20 @@
      end
    endtask
  
@@ -492,15 +522,12 @@
      plan.set_traffic(q, q + 40, TRAFFIC_WORKLOAD);
 +    figure_period = q + 1;
 +
-+    // Lane 5 gains one more word for three BXs (15 quarter cycles) and then falls back. Its frames
-+    // are idle meanwhile, because a short frame shifts data bits into cells whose entries are not
-+    // loaded.
-+    plan.quiet(OVERFLOW_LANE, q + 4, q + 10);
++    // Lane 5 gains one more word for three BXs (15 quarter cycles) and then falls back
 +    plan.hurry(OVERFLOW_LANE, q + 5, 15, q + 8);
  
      // Lane 9: flags on words 2 and 6 lose the lock, which comes back 4 good frames later
      plan.spurious_flag[plan.key(9, q + 2, 2)] = 1'b1;
-@@ -1198,6 +1244,24 @@
+@@ -1198,6 +1241,24 @@
      if (!seen) model.fail("lane 30 does not come back to Run after its clock restarts");
  
      wait_cycle(release_cycle(q + 40) + HIST_FIRST + 28 + 2);
@@ -525,7 +552,7 @@
      finish_run();
    endtask
  
-@@ -1838,6 +1902,7 @@
+@@ -1838,6 +1899,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8316;
      rx_period_ns = 3.75 * period_ns;
      model = new();
@@ -533,7 +560,7 @@
      plan = new(seed, model);
      if ($value$plusargs("verbose=%d", model.verbose)) $display("model messages on");
      offset_base = 14;
-@@ -1846,6 +1911,7 @@
+@@ -1846,6 +1908,7 @@
      first_number = 1 + mix(seed, 3, 3, 3) % 3000;
      watchdog_cycles = 40000;
      foreach (skew_words[l]) skew_words[l] = 0;
@@ -541,7 +568,7 @@
      foreach (lane_error_counters[l]) lane_error_counters[l] = 1'b0;
      foreach (frames_lanes[l]) frames_lanes[l] = 1'b1;
      case (test_name)
-@@ -1865,8 +1931,17 @@
+@@ -1865,8 +1928,17 @@
        end
        "skew": begin
          offset_base = 29;
@@ -560,7 +587,7 @@
          lane_error_counters[9] = 1'b1;
          lane_error_counters[20] = 1'b1;
          lane_error_counters[26] = 1'b1;
-@@ -1918,6 +1993,16 @@
+@@ -1918,6 +1990,16 @@
        gain_value[lane] = unit_gains ? 256 : 64 + mix(seed, lane, 2, 2) % 960;
        target = cycle_time(FIRST_STROBE + offset_base + 6) - (lead_low + 3.75 * skew_words[lane]) * period_ns;
        plan.header_slot[lane] = longint'($floor((target - lane_phase[lane]) / rx_period_ns));
