@@ -53,22 +53,25 @@ $(ECO_SKEW_DIR)/depth_%/skew.log: $(ECO_DESIGNS) FORCE
 
 # The skew run at 24 must fail on release 1.2's lane_rx, which holds a word
 # less, and on the lap-bit lane_rx without the stop after a drop, whose later
-# words slide into the dropped word's slot
+# words slide into the dropped word's slot. The bench ends with exit 0 either
+# way, so its last words decide.
 ECO_SKEW_LAP_ONLY = $(ECO_SKEW_DIR)/fault_lap_only/src
 
 .PHONY: eco-skew-fault
 eco-skew-fault: $(ECO_DESIGNS)
 	@rm -rf $(ECO_SKEW_DIR)/fault_release $(ECO_SKEW_DIR)/fault_lap_only
 	$(call eco_skew_build,$(ECO_SKEW_DIR)/fault_release,24,rtl/lane_rx.sv)
-	! $(ECO_SKEW_DIR)/fault_release/obj/tcb_tb +test=skew +period_ns=$$($(ECO_SKEW_PERIOD) $(ECO_SRC)/design.json) \
-	  > $(ECO_SKEW_DIR)/fault_release/skew.log 2>&1
+	$(ECO_SKEW_DIR)/fault_release/obj/tcb_tb +test=skew +period_ns=$$($(ECO_SKEW_PERIOD) $(ECO_SRC)/design.json) \
+	  > $(ECO_SKEW_DIR)/fault_release/skew.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(ECO_SKEW_DIR)/fault_release/skew.log && ! grep -q '^BENCH PASS' $(ECO_SKEW_DIR)/fault_release/skew.log
 	grep -m 2 'BENCH ERROR histogram of BX .* differs from the model' $(ECO_SKEW_DIR)/fault_release/skew.log
 	mkdir -p $(ECO_SKEW_LAP_ONLY)/tests
 	cp -r rtl tb $(ECO_SKEW_LAP_ONLY)/
 	cp -r tests/lane_rx $(ECO_SKEW_LAP_ONLY)/tests/
 	patch -s -p1 -d $(ECO_SKEW_LAP_ONLY) --fuzz=0 < eco/lane_lap_bit.patch
 	$(call eco_skew_build,$(ECO_SKEW_DIR)/fault_lap_only,24,$(ECO_SKEW_LAP_ONLY)/rtl/lane_rx.sv)
-	! $(ECO_SKEW_DIR)/fault_lap_only/obj/tcb_tb +test=skew +period_ns=$$($(ECO_SKEW_PERIOD) $(ECO_SRC)/design.json) \
-	  > $(ECO_SKEW_DIR)/fault_lap_only/skew.log 2>&1
+	$(ECO_SKEW_DIR)/fault_lap_only/obj/tcb_tb +test=skew +period_ns=$$($(ECO_SKEW_PERIOD) $(ECO_SRC)/design.json) \
+	  > $(ECO_SKEW_DIR)/fault_lap_only/skew.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(ECO_SKEW_DIR)/fault_lap_only/skew.log && ! grep -q '^BENCH PASS' $(ECO_SKEW_DIR)/fault_lap_only/skew.log
 	grep -m 2 'BENCH ERROR' $(ECO_SKEW_DIR)/fault_lap_only/skew.log
 	@echo "the skew run fails on both, as it must"
