@@ -1,7 +1,5 @@
-# Skew run of the release 1.3 sources at every accepted buffer depth. The
-# partition's depth has no port up to the bench, so each depth builds from a
-# copy of tcb_port.sv with its default changed, and the bench takes the same
-# depth as its own parameter.
+# Skew run of the release 1.3 sources at every accepted buffer depth
+
 ECO_SKEW_DIR = $(ECO_DIR)/skew
 ECO_SKEW_DEPTHS = 12 14 16 18 20 22 24
 ECO_SKEW_CELLS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -14,7 +12,9 @@ ECO_SKEW_FILES = python3 -c 'import json, sys; d = json.load(open(sys.argv[1]));
 ECO_SKEW_PERIOD = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])'
 
 # $(call eco_skew_build,FOLDER,DEPTH,LANE_RX): the bench at DEPTH in FOLDER,
-# with LANE_RX in place of the patched lane_rx.sv where it is given
+# with LANE_RX in place of the patched lane_rx.sv where it is given. The top
+# has no parameter that reaches the partition's depth, so a copy of
+# tcb_port.sv takes DEPTH as its default, and the bench takes it as EB_DEPTH.
 define eco_skew_build
 	mkdir -p $(1)
 	sed 's/^\(  parameter int EB_DEPTH = \)[0-9]*$$/\1$(2)/' $(ECO_SRC)/rtl/tcb_port.sv > $(1)/tcb_port.sv
