@@ -408,9 +408,13 @@ to the text.
      - The lane_rx unit test's ``skew at the limit``, a lane leading the
        latest by ``EB_DEPTH`` - 4 words with every release as early as it can
        be, at depths 12 to 24, which drops words on release 1.2's
-       ``lane_rx``. The bench's ``skew`` with lanes ``EB_DEPTH`` - 4 words
-       apart.
-     - open: the bench's ``skew`` at ``EB_DEPTH`` - 4 is still to come
+       ``lane_rx``. The bench's ``skew`` (``eco/skew_run.patch``), whose lanes
+       are exactly ``EB_DEPTH`` - 4 words apart with the latest header 6.875
+       cycles before R, every cell binned, which prints ``FIGURE skew_words``
+       and fails on release 1.2's ``lane_rx`` (``make eco-skew-fault``), and
+       the same run at every even depth from 12 to 24 (``make
+       eco-skew-depths``).
+     - closed in release 1.3, open in release 1.2
    * - J9
      - The specification said a counter shows its event one cycle after it,
        while the enable and the count take one cycle each.
@@ -561,9 +565,13 @@ and a write of ``RELEASE_OFFSET`` at a chosen cycle.
        lane ``EB_DEPTH`` - 3 words ahead (at 24, 15 words in wrong slots and
        3 ``MISTAG`` in 17 frames). The lane_rx unit test's ``full buffer``
        now fails when a payload word follows a drop, as it does on the fault
-       patch that leaves the rule out. The bench's case one word beyond the
-       tolerance is still to come.
-     - open: bench case to come
+       patch that leaves the rule out. In the bench's ``skew``, lane 5 runs
+       ahead to 21 words once: the rest of its frame from word 3 is dropped,
+       the deskew counts ``MISTAG`` at word 3, the cells of words 1 and 2 are
+       binned, the next frame is read whole and every other lane's cells are
+       binned, as the model predicts. ``make eco-skew-fault`` shows that run
+       failing on the lap-bit patch without the drop rule.
+     - closed
    * - L7
      - The depth of 24 was justified by a cell count near the planned
        25,000, while the requirements put logic added to reach a size out
@@ -574,8 +582,8 @@ and a write of ``RELEASE_OFFSET`` at a chosen cycle.
        now gives the reason, the largest tolerance of the accepted range
        (20 words, 2.5 BX), and the cost. The requirements name no skew that
        the links need, so none is claimed.
-     - The lane_rx unit test's ``skew at the limit`` at 24 entries. The
-       bench's ``skew`` at ``EB_DEPTH`` - 4 is still to come.
+     - The lane_rx unit test's ``skew at the limit`` at 24 entries and the
+       bench's ``skew`` at ``EB_DEPTH`` - 4.
      - closed
    * - L8
      - "A lane reset clears the pointers" reads as all-zero codes, but the
