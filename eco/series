@@ -1,2 +1,3 @@
 lane_lap_bit.patch
 drop_to_header.patch
+header_check.patch
