@@ -1,14 +1,15 @@
 --- a/rtl/lane_deskew.sv
 +++ b/rtl/lane_deskew.sv
-@@ -306,4 +306,64 @@
+@@ -306,4 +306,65 @@
        && (cell_slot_a_d == cell_slot_a) && (cell_slot_b_d == cell_slot_b)
    );
  
 +  // Header check of every lane in Run. A lane entering its own reset is left
 +  // out, since it goes to Reset rather than Align. MISTAG is compared in the
 +  // second cycle after its event, where a read first sees it, unless rst came
-+  // between. The history is kept in registers of its own, because the
-+  // simulator's $past sampled the head word after the gated pointer had moved.
++  // between. The history is kept in registers of its own, because Verilator's
++  // $past of these terms disagreed with their values at the edge and failed a
++  // good run.
 +  for (genvar l = 0; l < 4; l++) begin : g_header_check
 +    logic        release_in_run;
 +    logic        slot_in_run;
