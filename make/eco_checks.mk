@@ -32,3 +32,27 @@ eco-header-fault: eco-sources
 	grep -m 1 -E 'Assertion failed in .*\.u_deskew\.g_header_check\[[0-3]\]\.flag_taken_at_release' \
 	  $(ECO_CHECKS)/header_fault/lanes.log
 	@echo "The header check fails on deskew_flag_in_frame.patch, as it must"
+
+# $(call eco_mutant,NAME,ASSERTION): with tests/cases/mutant_NAME.patch the
+# idle run must stop on ASSERTION, an extended expression
+define eco_mutant
+	$(call eco_bench,$(ECO_CHECKS)/mutant_$(1),tests/cases/mutant_$(1).patch)
+	! $(call eco_run,$(ECO_CHECKS)/mutant_$(1),idle)
+	grep -m 1 '^mutant in ' $(ECO_CHECKS)/mutant_$(1)/idle.log
+	grep -m 1 -E 'Assertion failed in $(strip $(2))' $(ECO_CHECKS)/mutant_$(1)/idle.log
+	@echo "mutant_$(1).patch: caught"
+endef
+
+# The four survivors of release 1.2's mutant draw, each applied by hand. The
+# idle run must pass without them first, so that a failure is the mutant's.
+.PHONY: eco-mutant-kills
+eco-mutant-kills: eco-sources
+	$(call eco_bench,$(ECO_CHECKS)/no_mutant,)
+	$(call eco_run,$(ECO_CHECKS)/no_mutant,idle)
+	grep -q '^BENCH PASS$$' $(ECO_CHECKS)/no_mutant/idle.log
+	! grep -E 'Assertion failed|BENCH FAIL' $(ECO_CHECKS)/no_mutant/idle.log
+	$(call eco_mutant,bank1_ram0_read,tcb_tb\.dut\.g_bank\[1\]\.u_hist_bank\.g_read_check\[0\]\.ram_read_needed)
+	$(call eco_mutant,port6_reply_step,tcb_tb\.dut\.u_port_6\.u_regs\.reply_step_held)
+	$(call eco_mutant,pipe1_root_enable,tcb_tb\.dut\.u_port_[0-7]\.g_pipe\[1\]\.u_convert\.pipe_root_closed)
+	$(call eco_mutant,lane1_data_frame,tcb_tb\.dut\.u_port_[0-7]\.g_lane\[1\]\.u_lane_rx\.idle_input_unclocked)
+	@echo "All four mutants are caught"
