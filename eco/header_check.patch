@@ -68,7 +68,7 @@
  endmodule
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -178,6 +178,21 @@
+@@ -178,6 +178,22 @@
  and the lanes with events. Reading all 32 lanes in every run would add about
  800 cycles to each of six runs.
  
@@ -82,10 +82,11 @@
 +or in which the lane enters its own reset, is left out, because the lane then
 +goes to Reset rather than Align, and an ``rst`` in the cycle after the event
 +skips the counter's comparison, since it clears the counter. The gate-level
-+runs keep the counter check alone. ``make eco-header-fault`` applies
-+``tests/cases/deskew_flag_in_frame.patch``, in which the deskew reads a
-+flagged word in a word slot as payload, and the ``lanes`` run must stop on
-+the assertion.
++runs keep the counter check alone. ``make eco-header-fault`` applies two
++faults from ``tests/cases``, and the ``lanes`` run must stop on the header
++check with each: the deskew reads a flagged word in a word slot as payload
++(``deskew_flag_in_frame.patch``), or sends the lane to Align for it without
++counting ``MISTAG`` (``deskew_mistag_uncounted.patch``).
 +
  Binned plus dropped cells equal offered cells for every bank and BX (I3). A
  BX judged by counts (in ``conflict``, ``lanes`` and ``crossbar``) takes the

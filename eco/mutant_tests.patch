@@ -91,7 +91,7 @@
      @(posedge clk) disable iff (!checks_armed)
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -467,23 +467,44 @@
+@@ -468,23 +468,44 @@
  lanes 8 and 15 also use the upper entries in ``lanes``. One of the
  partition's, the unpacker's root gate closed during ``rst``, is caught since
  the ``rst`` of ``idle_data`` lasts one cycle and meets partitions that read

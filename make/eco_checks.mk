@@ -23,15 +23,21 @@ endef
 # $(call eco_run,FOLDER,RUN): one run of the bench built in FOLDER, logged in FOLDER/RUN.log
 eco_run = (cd $(1)/src && ../obj/bench +test=$(2) +period_ns=$(ECO_PERIOD_NS) > ../$(2).log 2>&1)
 
-# The deskew's header check must stop the lanes run on a flagged word that
-# the deskew reads as payload
+# $(call eco_header_fault,NAME,ASSERTION): with tests/cases/deskew_NAME.patch
+# the lanes run must stop on the header check's ASSERTION
+define eco_header_fault
+	$(call eco_bench,$(ECO_CHECKS)/header_$(1),tests/cases/deskew_$(1).patch)
+	! $(call eco_run,$(ECO_CHECKS)/header_$(1),lanes)
+	grep -m 1 -E 'Assertion failed in .*\.u_deskew\.g_header_check\[[0-3]\]\.$(2)' $(ECO_CHECKS)/header_$(1)/lanes.log
+	@echo "The header check fails on deskew_$(1).patch, as it must"
+endef
+
+# A flagged word that the deskew reads as payload, and a mistag that it
+# does not count
 .PHONY: eco-header-fault
 eco-header-fault: eco-sources
-	$(call eco_bench,$(ECO_CHECKS)/header_fault,tests/cases/deskew_flag_in_frame.patch)
-	! $(call eco_run,$(ECO_CHECKS)/header_fault,lanes)
-	grep -m 1 -E 'Assertion failed in .*\.u_deskew\.g_header_check\[[0-3]\]\.flag_taken_at_release' \
-	  $(ECO_CHECKS)/header_fault/lanes.log
-	@echo "The header check fails on deskew_flag_in_frame.patch, as it must"
+	$(call eco_header_fault,flag_in_frame,flag_taken_at_release)
+	$(call eco_header_fault,mistag_uncounted,mistag_counted)
 
 # $(call eco_mutant,NAME,ASSERTION): with tests/cases/mutant_NAME.patch the
 # idle run must stop on ASSERTION, an extended expression
