@@ -41,7 +41,7 @@
      !bank_enable |-> !rst && !busy && dirty_next == dirty);
 --- a/rtl/lane_rx.sv
 +++ b/rtl/lane_rx.sv
-@@ -434,4 +434,25 @@
+@@ -444,4 +444,25 @@
      data_word |-> $past(input_enable)
    );
  
