@@ -1,6 +1,6 @@
 --- a/rtl/cell_convert.sv
 +++ b/rtl/cell_convert.sv
-@@ -325,6 +325,23 @@
+@@ -325,6 +325,30 @@
      control_enable |-> pipe_root_enable
    );
  
@@ -19,6 +19,13 @@
 +  pipe_root_closed : assert property (
 +    @(posedge clk) disable iff (!checks_armed)
 +    pipe_idle_before |-> !pipe_root_enable
++  );
++
++  // The control gate is closed while the pipe holds no cell and none arrives
++  pipe_control_closed : assert property (
++    @(posedge clk) disable iff (!checks_armed)
++    !rst && !(|load_window) && !(|slot_load) && (slot_valid == 4'd0) && !slots_busy
++      && !a_valid && !b_valid && !c_valid && !d_valid && !cell_valid |-> !control_enable
 +  );
 +
    // A cell loaded into a slot needs the control gate open, or it is lost
@@ -91,7 +98,7 @@
      @(posedge clk) disable iff (!checks_armed)
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -468,23 +468,44 @@
+@@ -468,23 +468,51 @@
  lanes 8 and 15 also use the upper entries in ``lanes``. One of the
  partition's, the unpacker's root gate closed during ``rst``, is caught since
  the ``rst`` of ``idle_data`` lasts one cycle and meets partitions that read
@@ -101,7 +108,8 @@
 +inverted at lane 1's clock mux, stay untested, as for lane 1 above. The other
 +four only give registers or a RAM edges that change nothing at the ports, and
 +each of them now fails an assertion in the design, which the RTL runs
-+evaluate:
++evaluate. The pipe's mutant was listed here as its root gate's enable, while
++the draw's text names the control gate below it, so the table has both:
  
 -- RAM 0 of bank 1 read in every cycle. The readout loads only the data of a
 -  RAM that an update has written, and the add stage only the data of an
@@ -134,6 +142,12 @@
 +                                                   which the pipe held no cell, loaded none, had
 +                                                   none due and saw no ``rst`` at the pin. Every
 +                                                   run fails right after ``rst``.
++the enable of pipe 0's control gate stuck at 1,    ``pipe_control_closed`` in ``cell_convert``:
++below its root gate (the draw's text is ``'rst ||  the control gate is closed while the pipe
++(|load_window)' stuck at 1``)                      holds no cell and none arrives, and
++                                                   ``pipe_root_open``, since the root gate is
++                                                   closed then. Every run fails right after
++                                                   ``rst``.
 +lane 1's ``data_frame_next`` stuck at 1            ``idle_input_unclocked`` in ``lane_rx``: the
 +                                                   payload of an idle frame clocks no data bit
 +                                                   of the input register, with the frame kind
@@ -142,13 +156,13 @@
 +=================================================  ===========================================
 +
 +The sign-off's mutant check reads the RTL through Yosys without its
-+assertions and simulates that, so these four still count as survivors in its
-+draw. ``make eco-mutant-kills`` applies each of them by hand to the patched
-+sources (``tests/cases/mutant_*.patch``), in bank 1, ``u_port_6``, pipe 1 of
-+every partition and lane 1 of every partition, and runs ``idle``. It fails
-+unless ``idle`` passes without a mutant and stops on the mutant's own
-+assertion with each of them. The same assertions also stop every other run
-+on each mutant.
++assertions and simulates that, so the four still count as survivors in its
++draw. ``make eco-mutant-kills`` applies each mutant of the table by hand to
++the patched sources (``tests/cases/mutant_*.patch``), in bank 1,
++``u_port_6``, pipes 1 and 0 and lane 1 of every partition, and runs
++``idle``. It fails unless ``idle`` passes without a mutant and stops on the
++mutant's own assertion with each of them. The same assertions also stop
++every other run on each mutant.
  
  The ten runs reach 99.8% of the top's lines and 99.3% of its branches, and
  100% of the partition's lines and 99.4% of its branches, with the same

@@ -49,7 +49,8 @@ define eco_mutant
 	@echo "mutant_$(1).patch: caught"
 endef
 
-# The four survivors of release 1.2's mutant draw, each applied by hand. The
+# The four survivors of release 1.2's mutant draw, each applied by hand, and
+# the pipe's root gate enable as tb/README.rst used to name that survivor. The
 # idle run must pass without them first, so that a failure is the mutant's.
 .PHONY: eco-mutant-kills
 eco-mutant-kills: eco-sources
@@ -60,5 +61,7 @@ eco-mutant-kills: eco-sources
 	$(call eco_mutant,bank1_ram0_read,tcb_tb\.dut\.g_bank\[1\]\.u_hist_bank\.g_read_check\[0\]\.ram_read_needed)
 	$(call eco_mutant,port6_reply_step,tcb_tb\.dut\.u_port_6\.u_regs\.reply_step_held)
 	$(call eco_mutant,pipe1_root_enable,tcb_tb\.dut\.u_port_[0-7]\.g_pipe\[1\]\.u_convert\.pipe_root_closed)
+	$(call eco_mutant,pipe0_control_enable,\
+	  tcb_tb\.dut\.u_port_[0-7]\.g_pipe\[0\]\.u_convert\.(pipe_control_closed|pipe_root_open))
 	$(call eco_mutant,lane1_data_frame,tcb_tb\.dut\.u_port_[0-7]\.g_lane\[1\]\.u_lane_rx\.idle_input_unclocked)
-	@echo "All four mutants are caught"
+	@echo "All five mutants are caught"
