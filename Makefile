@@ -1052,3 +1052,4 @@ $(HANDOFF_DIR)/reports/idle_power_bassoon_tcb/summary.txt: $(HANDOFF_WORK)/activ
 
 include make/eco_sources.mk
 include make/eco_skew.mk
+include make/eco_checks.mk

@@ -1,3 +1,5 @@
 lane_lap_bit.patch
 drop_to_header.patch
 skew_run.patch
+header_check.patch
+mutant_tests.patch
