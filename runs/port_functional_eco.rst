@@ -2,8 +2,8 @@ Port partition, functional ECO for release 1.3
 ==============================================
 
 Release 1.3 changes ``lane_rx`` by the first two patches of
-``eco/series``. The first gives both Gray pointers a lap bit, so that a full elastic buffer
-holds all ``EB_DEPTH`` words. Each pointer and each of its two
+``eco/series``. The first gives both Gray pointers a lap bit, so that a
+full elastic buffer holds all ``EB_DEPTH`` words. Each pointer and each of its two
 synchronizers grows by one bit, and the full compare, the entry gates'
 enables and ``head_valid``, which ``lane_deskew`` reads, change with it.
 The second (``drop_to_header``) adds a ``dropping`` flag to each lane's
