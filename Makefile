@@ -1051,3 +1051,4 @@ $(HANDOFF_DIR)/reports/idle_power_tcb_port/summary.txt: $(HANDOFF_WORK)/activity
 $(HANDOFF_DIR)/reports/idle_power_bassoon_tcb/summary.txt: $(HANDOFF_WORK)/activity_bassoon_tcb.done
 
 include make/eco_sources.mk
+include make/eco_bassoon_tcb.mk

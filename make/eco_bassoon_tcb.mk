@@ -1,0 +1,111 @@
+# Release 1.3 top: a scripted change on the release's routed top, with the
+# partition's new views and GDS
+
+ECO_DIR = $(BUILD_REAL)/eco
+ECO_VIEWS = $(ECO_DIR)/bassoon_tcb/views
+ECO_VIEW_FILES = $(ECO_VIEWS)/tcb_port.lef $(foreach corner,slow fast typical,$(ECO_VIEWS)/tcb_port_$(corner).lib)
+ECO_PORT_RESULTS ?= $(ECO_DIR)/tcb_port/orfs/results/asap7/tcb_port/base
+ECO_TOP_DIR = $(ECO_DIR)/bassoon_tcb
+ECO_TOP_RESULTS = $(ECO_TOP_DIR)/orfs/results/asap7/bassoon_tcb/base
+ECO_SRC ?= $(ECO_DIR)/src
+
+# The stock flow on the change's own folder. Its config.mk finds the views
+# beside that folder, and the GDS takes in the changed partition's.
+ECO_FLOW = flock $(ECO_TOP_DIR)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(bassoon_tcb_CONFIG)) WORK_HOME=$(ECO_TOP_DIR)/orfs FLOW_VARIANT=base \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
+  SDC_FILE=$(abspath $(SDC_bassoon_tcb)) FUNC_SDC_FILE=$(abspath $(SDC_bassoon_tcb)) \
+  SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC_bassoon_tcb)) \
+  SYNTH_NETLIST_FILES=$(abspath $(bassoon_tcb_DIR)/synth/bassoon_tcb.v) \
+  DONT_USE_CELLS="$(DONT_USE)" ADDITIONAL_GDS=$(ECO_PORT_RESULTS)/6_final.gds
+
+# Longest clock chain for the rst capture registers
+RST_CLOCK_CELLS = 16
+
+ECO_SCRIPTS = flow/bassoon_tcb/release_eco.tcl flow/common/modes.tcl
+ECO_INPUTS = $(bassoon_tcb_RESULTS)/6_final.odb $(ECO_VIEW_FILES) $(ECO_VIEWS)/tcb_port_shift_latency.txt \
+  $(bassoon_tcb_CONFIG) $(SDC_bassoon_tcb) $(SHIFT_SDC_bassoon_tcb) $(ECO_SCRIPTS)
+
+.PHONY: eco-final-bassoon_tcb eco-gds-bassoon_tcb
+eco-final-bassoon_tcb: $(ECO_TOP_RESULTS)/6_final.odb
+eco-gds-bassoon_tcb: $(ECO_TOP_RESULTS)/6_final.gds
+
+# The views come from eco-views-tcb_port, named here by its files
+$(ECO_TOP_DIR)/hash/final: $(bassoon_tcb_RESULTS)/6_final.odb $(ECO_VIEW_FILES) FORCE
+	$(call stamp,$(ECO_INPUTS),$(RST_CLOCK_CELLS))
+
+$(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_DIR)/hash/final
+	@mkdir -p $(@D)
+	$(call timed,eco/bassoon_tcb/final,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/release_eco.tcl) \
+	  RUN_LOG_NAME_STEM=release_eco ECO_START_ODB=$(abspath $(bassoon_tcb_RESULTS))/6_final.odb \
+	  RST_CLOCK_CELLS=$(RST_CLOCK_CELLS) \
+	  > $(ECO_TOP_DIR)/release_eco.log 2>&1 || { grep -E '^ECO|ERROR' $(ECO_TOP_DIR)/release_eco.log | tail -20; exit 1; })
+	@grep -E '^ECO' $(ECO_TOP_DIR)/release_eco.log
+
+$(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS)/6_final.spef: $(ECO_TOP_RESULTS)/6_final.odb
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_PORT_RESULTS)/6_final.gds
+	$(call timed,eco/bassoon_tcb/gds,$(ECO_FLOW) do-gds)
+
+# Own checks on the changed layouts, the RTL tests on the patched sources,
+# each in a folder of its own under build/eco
+ECO_OWN_DIR = $(ECO_DIR)/own_checks
+eco_design_files = $(shell python3 -c 'import json, os, sys; \
+  root = os.path.dirname(sys.argv[1]); \
+  names = json.load(open(sys.argv[1]))[sys.argv[2]]; \
+  names = names["files"] if isinstance(names, dict) else names; \
+  print(" ".join(os.path.join(root, n) if os.path.exists(os.path.join(root, n)) else n for n in names))' $(1) $(2))
+ECO_RESULTS_VARIABLES = PORT_RESULTS=$(ECO_PORT_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) TOP_VIEWS=$(ECO_VIEWS) \
+  OWN_DIR=$(ECO_OWN_DIR) OWN_REPORTS=$(ECO_OWN_DIR)
+ECO_SCAN_VARIABLES = SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift \
+  SCAN_NETLIST_tcb_port=$(ECO_PORT_RESULTS)/6_final.v SCAN_NETLIST_bassoon_tcb=$(ECO_TOP_RESULTS)/6_final.v
+ECO_SOURCE_VARIABLES = RTL_bassoon_tcb="$(call eco_design_files,$(ECO_SRC)/design.json,files)" \
+  BENCH_FILES="$(call eco_design_files,$(ECO_SRC)/design.json,bench)" \
+  RESET_X_CHECKS=$(ECO_SRC)/tb/lane_rx_checks.sv
+
+ECO_LAYOUT_CHECKS = flat-timing gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb layout-figures
+ECO_SCAN_CHECKS = scan-shift-tcb_port scan-shift-bassoon_tcb scan-shift-reset
+ECO_POWER_CHECKS = activity-tcb_port idle-power-tcb_port activity-bassoon_tcb idle-power-bassoon_tcb
+
+.PHONY: eco-own-checks eco-layout-checks eco-scan-checks eco-reset-x eco-power-checks
+eco-layout-checks: $(ECO_TOP_RESULTS)/6_final.odb
+	@failed=""; for check in $(ECO_LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_RESULTS_VARIABLES) || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "ECO layout checks: FAIL:$$failed"; exit 1; fi; echo "ECO layout checks: PASS"
+
+eco-scan-checks: $(ECO_TOP_RESULTS)/6_final.odb
+	@failed=""; for check in $(ECO_SCAN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_SCAN_VARIABLES) || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "ECO scan checks: FAIL:$$failed"; exit 1; fi; echo "ECO scan checks: PASS"
+
+# The reset test has no prerequisites, so the patched sources reach no stage
+eco-reset-x: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory reset-x RESET_X_DIR=$(ECO_DIR)/reset_x $(ECO_SOURCE_VARIABLES)
+
+eco-power-checks: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_SRC)/design.json
+	@failed=""; for check in $(ECO_POWER_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(ECO_RESULTS_VARIABLES) \
+	    BENCH_FILES="$(call eco_design_files,$(ECO_SRC)/design.json,bench)" \
+	    POWER_FILES_tcb_port="$(filter-out %/tcb_port.sv,$(call eco_design_files,$(ECO_SRC)/design.json,files)) $(ECO_PORT_RESULTS)/6_final.v" \
+	    || { failed="$$failed $$check"; [[ $$check != activity-* ]] || break; }; done; \
+	  if [ -n "$$failed" ]; then echo "ECO power checks: FAIL:$$failed"; exit 1; fi; echo "ECO power checks: PASS"
+
+eco-own-checks:
+	@failed=""; for group in eco-layout-checks eco-scan-checks eco-reset-x eco-power-checks; do \
+	  $(MAKE) --no-print-directory $$group || failed="$$failed $$group"; done; \
+	  if [ -n "$$failed" ]; then echo "ECO own checks: FAIL:$$failed"; exit 1; fi; echo "ECO own checks: PASS"
+
+# Clock offsets and slack of rst at the u_cfg_hub registers that capture
+# it, flat, for the release (make rst-window) or the change (eco-rst-window)
+RST_WINDOW_DIR ?= $(BUILD_REAL)/own_checks/rst_window
+.PHONY: rst-window eco-rst-window
+rst-window:
+	@rm -rf $(RST_WINDOW_DIR)
+	@mkdir -p $(RST_WINDOW_DIR)
+	$(call own_design,bassoon_tcb) REPORT_DIR=$(RST_WINDOW_DIR) \
+	  $(STA_EXE) -no_init -no_splash -threads $(THREADS) -exit scripts/rst_window.tcl > $(RST_WINDOW_DIR)/run.log 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(RST_WINDOW_DIR)/run.log | head -5; exit 1; }
+	@cat $(RST_WINDOW_DIR)/summary.txt
+
+eco-rst-window: $(ECO_TOP_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory rst-window $(ECO_RESULTS_VARIABLES) RST_WINDOW_DIR=$(ECO_OWN_DIR)/rst_window
