@@ -93,12 +93,17 @@ proc extract {name} {
 
 proc timing_figures {} {
   set_mode func
+  set ends {}
+  foreach delay {max min} {
+    lappend ends [get_full_name [get_property [lindex [find_timing_paths -path_delay $delay] 0] endpoint]]
+  }
   return [list [sta::worst_slack -max] [sta::worst_slack -min] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] {*}$ends]
 }
 
 proc say_timing {what figures} {
-  puts [format "ECO: %s, setup %.1f ps, hold %.1f ps, %d slew and %d load misses" $what {*}$figures]
+  puts [format "ECO: %s, setup %.1f ps, hold %.1f ps, %d slew and %d load misses" $what {*}[lrange $figures 0 3]]
+  puts [format "ECO:   worst setup at %s, worst hold at %s" {*}[lrange $figures 4 5]]
 }
 
 extract eco_start
@@ -261,10 +266,9 @@ proc offset {clocks reference} {
   return $worst
 }
 
-proc add_cell {block master branch last_net name} {
+proc add_cell {block master branch last_net name place} {
   set cell [odb::dbInst_create $block $master $name]
-  lassign [[$branch getInst] getLocation] x y
-  $cell setLocation $x $y
+  $cell setLocation {*}$place
   $cell setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -295,7 +299,10 @@ dict for {branch clocks} $branches {
   set chain {}
   set best ""
   while {[llength $chain] < $::env(RST_CLOCK_CELLS)} {
-    set cell [add_cell $block $delay_master $branch $last_net rst_clock_${index}_[llength $chain]]
+    # The first cell sits at the mux, so that the tree's own root sees
+    # next to no new load, and the rest at the branch's pin
+    set place [[expr {[llength $chain] ? $sink : $mux}] getLocation]
+    set cell [add_cell $block $delay_master $branch $last_net rst_clock_${index}_[llength $chain] $place]
     lappend chain $cell
     set last_net [[$cell findITerm Y] getNet]
     estimate_parasitics -placement
@@ -480,11 +487,23 @@ if {[misses $branch_figures]} {
     }
   }
   set_mode func
+
+  # The repair may shift a neighbour to make room. Cells that keep their
+  # size go back to their place, and new cells are named for the change.
   lassign [layout_state $block] after_cells
   set moving {}
+  set added 0
   dict for {name state} $after_cells {
-    if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $state} {
-      lappend moving [$block findInst $name]
+    set inst [$block findInst $name]
+    if {![dict exists $before_cells $name]} {
+      $inst rename eco_repair_$added
+      incr added
+      lappend moving $inst
+    } elseif {[lindex [dict get $before_cells $name] 0] ne [lindex $state 0]} {
+      lappend moving $inst
+    } elseif {[dict get $before_cells $name] ne $state} {
+      $inst setLocation {*}[lrange [dict get $before_cells $name] 1 2]
+      $inst setOrient [lindex [dict get $before_cells $name] 3]
     }
   }
   set cleared [clear_fillers $block $moving [expr {4 * $dbu}] [expr {2 * $row_height}]]
