@@ -109,3 +109,21 @@ rst-window:
 
 eco-rst-window: $(ECO_TOP_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory rst-window $(ECO_RESULTS_VARIABLES) RST_WINDOW_DIR=$(ECO_OWN_DIR)/rst_window
+
+# The ECO must stop on a partition abstract that no longer fits the routed
+# top: one of another size, and one with a pin moved
+ECO_TEST_DIR = $(ECO_DIR)/test
+eco_views_fault = rm -rf $(ECO_TEST_DIR)/$(1) && mkdir -p $(ECO_TEST_DIR)/$(1)/views && \
+  cp $(ECO_VIEW_FILES) $(ECO_VIEWS)/tcb_port_shift_latency.txt $(ECO_TEST_DIR)/$(1)/views/ && \
+  sed -i '$(2)' $(ECO_TEST_DIR)/$(1)/views/tcb_port.lef && \
+  ! $(ECO_FLOW) WORK_HOME=$(ECO_TEST_DIR)/$(1)/orfs run RUN_SCRIPT=$(abspath flow/bassoon_tcb/release_eco.tcl) \
+    RUN_LOG_NAME_STEM=release_eco ECO_START_ODB=$(abspath $(bassoon_tcb_RESULTS))/6_final.odb \
+    RST_CLOCK_CELLS=$(RST_CLOCK_CELLS) > $(ECO_TEST_DIR)/$(1)/run.log 2>&1
+
+.PHONY: test-eco-bassoon_tcb
+test-eco-bassoon_tcb: $(bassoon_tcb_RESULTS)/6_final.odb $(ECO_VIEW_FILES)
+	$(call eco_views_fault,size,s/^  SIZE \([0-9.]*\) BY/  SIZE 1\1 BY/)
+	grep -E '^Error.*ECO: the new tcb_port abstract is [0-9]+ [0-9]+, the routed top.s [0-9]+ [0-9]+' $(ECO_TEST_DIR)/size/run.log
+	$(call eco_views_fault,pin,/^  PIN core_clk$$/$(comma)/^  END core_clk$$/ s/RECT  *\([0-9.]*\)/RECT 1\1/)
+	grep -E '^Error.*ECO: [1-9][0-9]* of [0-9]+ shapes of the new tcb_port abstract are not the routed top.s' $(ECO_TEST_DIR)/pin/run.log
+	@echo "The ECO stops on both faulty abstracts, as it must"
