@@ -47,6 +47,13 @@ $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS)/6
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_PORT_RESULTS)/6_final.gds
 	$(call timed,eco/bassoon_tcb/gds,$(ECO_FLOW) do-gds)
 
+# Timing, clocks and area of the ECO's top on its SPEF, as report-final
+.PHONY: eco-report-final-bassoon_tcb
+eco-report-final-bassoon_tcb: $(ECO_TOP_RESULTS)/6_final.odb
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) RUN_LOG_NAME_STEM=report_final \
+	  CHECK_ODB=$< CHECK_SDC=$(abspath $(SDC_bassoon_tcb)) CHECK_SHIFT_SDC=$(abspath $(SHIFT_SDC_bassoon_tcb)) \
+	  CHECK_PARASITICS=$(ECO_TOP_RESULTS)/6_final.spef REPORT_DIR=$(ECO_TOP_DIR)/reports/final
+
 # Own checks on the changed layouts, the RTL tests on the patched sources,
 # each in a folder of its own under build/eco
 ECO_OWN_DIR = $(ECO_DIR)/own_checks

@@ -70,11 +70,10 @@ start = "$release/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "rst_clock_*",
-  "eco_repair_*",
   "clkbuf_leaf_19__10148_",
-  "FILLER_*",
+  "u_cfg_hub.u_handshake_gate.u_icg",
+  "u_cfg_hub.config_root_enable_inverted$_SDFF_PP0_",
 ]
-reason = """The u_cfg_hub registers that capture rst get a clock chain of their own from the mux \
-(rst_clock_*), and the tree buffer that fed their clock gate alone goes (clkbuf_leaf_19__10148_). \
-The hold repair adds eco_repair_* on the paths that the earlier edge at the fast corner leaves short. \
-Fillers and decaps around the new cells give way to them and are placed again."""
+reason = """The u_cfg_hub registers that capture rst get a clock of their own from the mux: their clock gate \
+and the root enable's register move onto chains of delay cells (rst_clock_*), and the tree buffer that \
+fed that gate alone goes (clkbuf_leaf_19__10148_). The new hold cells and fillers are no start cells."""

@@ -1,0 +1,157 @@
+Top ECO of release 1.3
+======================
+
+Release 1.3 changes the partition alone, so the top is not built again. We
+start from the release's routed and filled top (``6_final.odb`` of 5cbabc5,
+rebuilt from ``main``), load the partition's new views, give the
+``u_cfg_hub`` registers that capture ``rst`` a clock of their own, repair
+what that leaves short, and route only the nets whose pins changed
+(``flow/bassoon_tcb/release_eco.tcl``, ``make eco-final-bassoon_tcb``). The
+GDS takes in the changed partition's (``make eco-gds-bassoon_tcb``).
+
+The partition's ECO had not landed when these runs were made, so
+``build/eco`` held copies of the release's partition views, layout and
+sources. The figures below therefore show the ``rst`` fix and the ECO's own
+changes on the release's partition, and the ECO must be run again once the
+new views are in place.
+
+The rst window
+--------------
+
+Flat timing puts the port budgets' reference at a register of a
+partition. The ``rst`` ends in ``u_cfg_hub`` (the reset spread, ready, the
+root enable's register and the handshake gate's enable) hang on a branch
+that leaves the clock mux at x = 21 um, runs east to a BUFx16f at
+x = 100 um and comes back west to the hub at x = 7 um. Its BUFx24 drives
+98 um of wire and takes 35.3 ps at the fast corner and 41.6 ps at the slow
+one, and the three buffers behind it drive long wires too. From the mux to
+the handshake gate the branch takes about 153 ps at the fast corner and
+195 ps at the slow one (1.27 times), where the cells of the reference's
+branch take 1.5 to 2.3 times as long at the slow corner. The ends therefore drift against the reference from one corner to
+the other, and how far depends on where the tree builder happens to run
+that branch. In the trial build of the branch ``input-hold`` they came
+80 ps early at the slow corner and 55 ps late at the fast one ("Top ECO on
+the routed extraction", section "Delay cells at the inputs' ends").
+
+The ECO hangs each branch that reaches an ``rst`` end on a chain of its own
+from the mux output. These are the handshake gate, which clocks the reset
+spread and ready, and the root enable's register. The chain uses the
+flow's clock delay cell (BUFx4, RVT). Its first cell sits next to the mux,
+so that the tree's root sees almost no new load, and the others sit at the
+branch's pin, where the wires are short. The chain grows one cell at a time
+for as long as the larger of the two corners' offsets from the reference
+shrinks. The tree buffer that fed the handshake gate alone is removed.
+
+.. code-block:: text
+
+   ECO: u_cfg_hub.config_root_enable_inverted$_SDFF_PP0_ on a chain of 10 BUFx4_ASAP7_75t_R from u_clock_mux.u_clock_select, within 24.5 ps of the reference
+   ECO: u_cfg_hub.u_handshake_gate.u_icg on a chain of 7 BUFx4_ASAP7_75t_R from u_clock_mux.u_clock_select, within 28.1 ps of the reference
+   ECO: 17 chain cells, 1 tree buffers removed (clkbuf_leaf_19__10148_)
+
+The window before and after, flat, from ``make rst-window`` on the release
+and ``make eco-rst-window`` on the ECO. Clock offsets are the end's early
+and late arrival against the middle of the reference's, in ps. Setup is at
+the slow corner, hold at the fast one, and the window is their sum:
+
+=====================================  ===============  ===============  =====  =====  ======
+End, release                           slow clock       fast clock       setup  hold   window
+=====================================  ===============  ===============  =====  =====  ======
+``reset_spread[0..3]``, worst          -26.7 / +41.7    -3.6 / +38.9     46.1   15.6   66.0
+``cfg_req_ready``                      -26.8 / +41.6    -3.7 / +38.8     47.0   15.8   62.8
+``config_root_enable_inverted``        -26.1 / +38.6    +3.2 / +45.1     43.1   17.7   60.8
+``u_handshake_gate`` enable            -97.6 / -45.4    -41.3 / -6.3     35.9   39.3   75.2
+=====================================  ===============  ===============  =====  =====  ======
+
+=====================================  ===============  ===============  =====  =====  ======
+End, ECO                               slow clock       fast clock       setup  hold   window
+=====================================  ===============  ===============  =====  =====  ======
+``reset_spread[0..3]``, worst          +10.2 / +79.6    -18.3 / +20.0    82.8   34.5   121.6
+``cfg_req_ready``                      +10.0 / +79.4    -18.4 / +19.8    83.7   34.7   118.4
+``config_root_enable_inverted``        +13.2 / +74.5    -17.2 / +17.6    77.3   50.2   127.6
+``u_handshake_gate`` enable            -61.7 / -8.4     -56.2 / -25.4    71.7   58.5   130.2
+=====================================  ===============  ===============  =====  =====  ======
+
+The narrowest window grows from 60.8 ps to 118.4 ps, and the least hold
+slack of ``rst`` from 15.6 ps to 34.5 ps. The row for the reset spread
+takes the worst setup and the worst hold of the four bits, so its window
+is not the sum of one bit's.
+
+With the partitions as views (the ECO's own session, where the repairs
+keep the inputs' hold 30 ps harder than the constraints) the ends moved
+from -8.4 ps at both corners to +25.6 ps at the slow corner and -26.4 ps at
+the fast one, and their worst ``rst`` setup and hold slack went from 31.6
+and 10.3 ps to 64.4 and 30.3 ps. Flat timing's reference is a partition
+register whose tree grows less from the fast to the slow corner than the
+chains do, so there the ends now sit about 45 ps late at the slow corner.
+That costs nothing on the ``rst`` paths, whose setup rose by 37 ps.
+
+Repairs
+-------
+
+The chains bring the handshake registers' edge about 35 ps later at the
+slow corner and 18 ps earlier at the fast one than that of the rest of
+``u_cfg_hub``, whose branch keeps its wires. Hold then missed by up to
+23.4 ps on paths into the scan inputs of ``request_word``. In an earlier
+trial we traced the worst of them, from the packet register
+``cfg_rsp_valid`` at the slow corner. The ECO
+repairs only ends under the hold margin (5 ps) or under zero setup, with
+no cell moves. It added 16 hold cells, and the neighbours that the repair
+had shifted to make room went back to their places. Every other cell
+stayed LOCKED while the new ones were legalized into the room of the
+fillers around them (89 and 87 fillers and decaps removed, and the gaps
+filled again at the end).
+
+.. code-block:: text
+
+   ECO: release layout with the new views, setup 3.9 ps, hold 6.1 ps, 0 slew and 0 load misses
+   ECO: with the new branch, routed, setup 7.0 ps, hold -23.4 ps, 0 slew and 0 load misses
+   ECO:   worst setup at u_cell_xbar.g_queue[3].u_queue.shown_moved[3]$_DFF_P_/D, worst hold at u_cfg_hub.request_word[11]$_DFF_P_/SI
+   ECO: repaired, 16 cells added or changed, 87 more fillers cleared, setup 7.0 ps, hold 6.1 ps, 0 slew and 0 load misses
+   ECO: 52 nets routed again, 33 cells placed anew (chains 17, repairs 16), 1 tree buffers removed
+
+Both detailed routes ended with no violations. Sign-off's frozen check
+counts 33 cells added, 1 removed, none resized or moved and 54 nets
+routed again, against the release's routed top. The standard cells grow
+from 9,623.3 to 9,626.0 um2 (``make eco-report-final-bassoon_tcb``).
+
+Results
+-------
+
+======================================  ================  ================
+Figure                                  release 1.2       ECO
+======================================  ================  ================
+ECO session, setup and hold             +3.9, +6.1 ps     +7.0, +6.1 ps
+flat timing, setup and hold             +4.1, +6.1 ps     +7.2, +6.1 ps
+flat hold at the slow corner            +12.2 ps          +7.8 ps
+sign-off slack check, setup and hold    +12.7, +7.0 ps    +15.9, +6.5 ps
+sign-off electrical check               13 of 13          13 of 13
+narrowest ``rst`` window, flat          60.8 ps           118.4 ps
+``core_clk`` insertion, whole block     568.2 ps          572.0 ps
+``core_clk`` skew across a boundary     47.0 ps           50.8 ps
+======================================  ================  ================
+
+The release column's sign-off and clock figures are those of the release
+run of 5cbabc5. The other figures on both sides come from the same runs on
+the rebuilt release and on the ECO. The worst setup path is the same in
+both, a partition's stream into ``shown_moved[3]``. It gains 3.1 ps because
+the two chain inputs on the mux output bring every register behind the mux
+3 to 4 ps later, and the RAMs too (568.2 to 572.0 ps).
+
+On the ECO's files the own checks ``make eco-layout-checks`` (flat timing,
+the Gray report, both clock reports, the layout figures) pass, and the
+sign-off groups frozen, slack and electrical were run on their own.
+
+Not run or open
+---------------
+
+- The partition's new views, layout and patched sources were not yet
+  there. Every figure here rests on copies of the release's, and the ECO,
+  its own checks and the sign-off groups must be run again on the new ones.
+- Sign-off's other checks were not run on the ECO, among them DRC, LVS,
+  equivalence, the gate-level runs and the levels check. Nor were the
+  power checks of the ECO's netlists or the hand-off views.
+- The chains scale more from the fast to the slow corner than the tree
+  does, so the hub's handshake registers now sit about 35 ps apart from
+  their neighbours at the slow corner. The 16 hold cells cover the paths
+  that this left short in this build. Another build of the partition can
+  leave others, which the ECO's repair then has to take.
