@@ -143,6 +143,17 @@ runs the patched lane_rx unit test at every depth, and `make
 eco-test-lane-rx-fault` shows it failing on its faults and on release 1.2's
 `lane_rx`.
 
+The top is not built again for release 1.3. `make eco-final-bassoon_tcb`
+changes the release's routed top with the partition's new views from
+`build/eco/bassoon_tcb/views`. It also gives the `u_cfg_hub` registers that
+capture `rst` a clock chain of their own from the clock mux, which widens
+the `rst` window in flat timing from 60.8 ps to 118.4 ps, and it repairs
+and routes again only what that changes. `make eco-gds-bassoon_tcb` merges
+its GDS with the new partition's, `make eco-own-checks` runs the own checks
+on the ECO's files, and `signoff/bassoon_tcb_eco.toml` holds it against the
+release's routed top (`runs/top_release_eco.rst`). Until the partition's
+views land, these figures rest on copies of the release's.
+
 Documents
 ---------
 
