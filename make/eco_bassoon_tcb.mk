@@ -68,7 +68,8 @@ ECO_SCAN_VARIABLES = SCAN_SHIFT_DIR=$(ECO_DIR)/scan_shift \
   SCAN_NETLIST_tcb_port=$(ECO_PORT_RESULTS)/6_final.v SCAN_NETLIST_bassoon_tcb=$(ECO_TOP_RESULTS)/6_final.v
 ECO_SOURCE_VARIABLES = RTL_bassoon_tcb="$(call eco_design_files,$(ECO_SRC)/design.json,files)" \
   BENCH_FILES="$(call eco_design_files,$(ECO_SRC)/design.json,bench)" \
-  RESET_X_CHECKS=$(ECO_SRC)/tb/lane_rx_checks.sv
+  RESET_X_CHECKS=$(ECO_SRC)/tb/lane_rx_checks.sv \
+  RESET_X_MODELS="$(filter-out tb/%,$(RESET_X_MODELS)) $(ECO_SRC)/tb/models/fakeregfile_32x46.sv"
 
 ECO_LAYOUT_CHECKS = flat-timing gray-report-bassoon_tcb clock-report-tcb_port clock-report-bassoon_tcb layout-figures
 ECO_SCAN_CHECKS = scan-shift-tcb_port scan-shift-bassoon_tcb scan-shift-reset
@@ -94,7 +95,8 @@ eco-power-checks: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_SRC)/design.json
 	  $(MAKE) --no-print-directory $$check $(ECO_RESULTS_VARIABLES) \
 	    BENCH_FILES="$(call eco_design_files,$(ECO_SRC)/design.json,bench)" \
 	    POWER_FILES_tcb_port="$(filter-out %/tcb_port.sv,$(call eco_design_files,$(ECO_SRC)/design.json,files)) $(ECO_PORT_RESULTS)/6_final.v" \
-	    || { failed="$$failed $$check"; [[ $$check != activity-* ]] || break; }; done; \
+	    POWER_FILES_bassoon_tcb="$(ECO_SRC)/rtl/tcb_pkg.sv $(ECO_TOP_RESULTS)/6_final.v $(ECO_PORT_RESULTS)/6_final.v" \
+	    || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "ECO power checks: FAIL:$$failed"; exit 1; fi; echo "ECO power checks: PASS"
 
 eco-own-checks:
