@@ -19,8 +19,10 @@ ECO_FLOW = flock $(ECO_TOP_DIR)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOM
   SYNTH_NETLIST_FILES=$(abspath $(bassoon_tcb_DIR)/synth/bassoon_tcb.v) \
   DONT_USE_CELLS="$(DONT_USE)" ADDITIONAL_GDS=$(ECO_PORT_RESULTS)/6_final.gds
 
-# Longest clock chain for the rst capture registers
+# Longest clock chain for the rst capture registers, and the delay cell
+# that the ECO puts on each end short of hold
 RST_CLOCK_CELLS = 16
+ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 
 ECO_SCRIPTS = flow/bassoon_tcb/release_eco.tcl flow/common/modes.tcl
 ECO_INPUTS = $(bassoon_tcb_RESULTS)/6_final.odb $(ECO_VIEW_FILES) $(ECO_VIEWS)/tcb_port_shift_latency.txt \
@@ -32,13 +34,13 @@ eco-gds-bassoon_tcb: $(ECO_TOP_RESULTS)/6_final.gds
 
 # The views come from eco-views-tcb_port, named here by its files
 $(ECO_TOP_DIR)/hash/final: $(bassoon_tcb_RESULTS)/6_final.odb $(ECO_VIEW_FILES) FORCE
-	$(call stamp,$(ECO_INPUTS),$(RST_CLOCK_CELLS))
+	$(call stamp,$(ECO_INPUTS),$(RST_CLOCK_CELLS) $(ECO_HOLD_CELL))
 
 $(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_DIR)/hash/final
 	@mkdir -p $(@D)
 	$(call timed,eco/bassoon_tcb/final,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/release_eco.tcl) \
 	  RUN_LOG_NAME_STEM=release_eco ECO_START_ODB=$(abspath $(bassoon_tcb_RESULTS))/6_final.odb \
-	  RST_CLOCK_CELLS=$(RST_CLOCK_CELLS) \
+	  RST_CLOCK_CELLS=$(RST_CLOCK_CELLS) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
 	  > $(ECO_TOP_DIR)/release_eco.log 2>&1 || { grep -E '^ECO|ERROR' $(ECO_TOP_DIR)/release_eco.log | tail -20; exit 1; })
 	@grep -E '^ECO' $(ECO_TOP_DIR)/release_eco.log
 
@@ -127,7 +129,7 @@ eco_views_fault = rm -rf $(ECO_TEST_DIR)/$(1) && mkdir -p $(ECO_TEST_DIR)/$(1)/v
   sed -i '$(2)' $(ECO_TEST_DIR)/$(1)/views/tcb_port.lef && \
   ! $(ECO_FLOW) WORK_HOME=$(ECO_TEST_DIR)/$(1)/orfs run RUN_SCRIPT=$(abspath flow/bassoon_tcb/release_eco.tcl) \
     RUN_LOG_NAME_STEM=release_eco ECO_START_ODB=$(abspath $(bassoon_tcb_RESULTS))/6_final.odb \
-    RST_CLOCK_CELLS=$(RST_CLOCK_CELLS) > $(ECO_TEST_DIR)/$(1)/run.log 2>&1
+    RST_CLOCK_CELLS=$(RST_CLOCK_CELLS) ECO_HOLD_CELL=$(ECO_HOLD_CELL) > $(ECO_TEST_DIR)/$(1)/run.log 2>&1
 
 .PHONY: test-eco-bassoon_tcb
 test-eco-bassoon_tcb: $(bassoon_tcb_RESULTS)/6_final.odb $(ECO_VIEW_FILES)

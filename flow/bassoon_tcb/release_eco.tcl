@@ -1,10 +1,4 @@
-# Release top with the partition's new views, a clock branch of their own
-# for the u_cfg_hub registers that capture rst, and repairs of what that
-# leaves short
-#
-# We start from the release's routed and filled top. Only the new branch,
-# the repair cells and the fillers around them are placed, every other cell
-# stays LOCKED, and only the nets whose pins changed are routed again.
+# Release 1.3 top: the routed release with the partition's new views
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -126,16 +120,6 @@ proc clock_source {iterm} {
   return $driver
 }
 
-proc clock_pin {inst} {
-  foreach name {CLK GCLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return [$inst findITerm CLK]
-}
-
 # The pin to hang on the new chain: the outermost clock gate or register
 # of u_cfg_hub on the way back from the end to the mux
 proc branch_pin {end} {
@@ -225,7 +209,7 @@ source_env_var_if_exists FASTROUTE_TCL
 if {![env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
-lassign [layout_state $block] start_cells start_nets
+lassign [layout_state $block] ::start_cells ::start_nets
 global_route -start_incremental
 
 # Branch of each end, and the mux that they all start from
@@ -369,6 +353,7 @@ proc clear_fillers {block cells half_width half_height} {
   return $cleared
 }
 
+# Only the new and changed cells move; the rest are LOCKED meanwhile
 proc legalize {block moving} {
   set free [dict create]
   foreach inst $moving {
@@ -388,8 +373,9 @@ proc legalize {block moving} {
   check_placement
 }
 
-set row_height [[lindex [$block getRows] 0] getBBox]
-set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+set row_box [[lindex [$block getRows] 0] getBBox]
+set ::row_height [expr {[$row_box yMax] - [$row_box yMin]}]
+set ::dbu $dbu
 set cleared [clear_fillers $block $chain_cells [expr {4 * $dbu}] [expr {2 * $row_height}]]
 legalize $block $chain_cells
 puts "ECO: $cleared fillers cleared around the chains"
@@ -452,7 +438,7 @@ proc route_changes {block nets} {
   }
 }
 
-set rerouted [changed_nets $block $start_cells $start_nets]
+set rerouted [changed_nets $block $::start_cells $::start_nets]
 route_changes $block $rerouted
 puts "ECO: [llength $rerouted] nets routed again"
 extract eco_branch
@@ -462,42 +448,18 @@ puts "ECO: rst ends, routed"
 puts [window $ends $reference]
 
 # Repairs
-# Only ends that now miss are repaired, in both modes, and only the cells
-# that the repair adds or changes are placed again.
-proc misses {figures} {
-  lassign $figures setup hold slew load
-  return [expr {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $slew > 0 || $load > 0}]
-}
-
-set repaired 0
-if {[misses $branch_figures]} {
-  lassign $branch_figures setup hold slew load
-  lassign [layout_state $block] before_cells
-  global_route -start_incremental
-  if {$slew > 0 || $load > 0} {
-    repair_design
-  }
-  foreach mode {func shift} {
-    set_mode $mode
-    if {$setup < 0} {
-      repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_placing_again
-    }
-    if {$hold < $::env(ECO_HOLD_MARGIN)} {
-      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves -skip_placing_again
-    }
-  }
-  set_mode func
-
-  # The repair may shift a neighbour to make room. Cells that keep their
-  # size go back to their place, and new cells are named for the change.
+# Slew, load and setup misses go to the repairs, which must leave every
+# other cell where it was. Hold misses get a delay cell on the end's own
+# pin, a round at a time on the routed wires, since the hold repair also
+# pads ends that already meet the margin.
+proc take_changes {block before_cells prefix} {
   lassign [layout_state $block] after_cells
   set moving {}
   set added 0
   dict for {name state} $after_cells {
     set inst [$block findInst $name]
     if {![dict exists $before_cells $name]} {
-      $inst rename eco_repair_$added
-      incr added
+      $inst rename ${prefix}_[incr ::eco_cells($prefix)]
       lappend moving $inst
     } elseif {[lindex [dict get $before_cells $name] 0] ne [lindex $state 0]} {
       lappend moving $inst
@@ -506,14 +468,81 @@ if {[misses $branch_figures]} {
       $inst setOrient [lindex [dict get $before_cells $name] 3]
     }
   }
-  set cleared [clear_fillers $block $moving [expr {4 * $dbu}] [expr {2 * $row_height}]]
-  legalize $block $moving
-  set rerouted [changed_nets $block $start_cells $start_nets]
-  route_changes $block $rerouted
-  extract eco_repair
-  set repaired [llength $moving]
-  say_timing "repaired, $repaired cells added or changed, $cleared more fillers cleared" [timing_figures]
+  return $moving
 }
+
+proc place_and_route {block moving name} {
+  set cleared [clear_fillers $block $moving [expr {4 * $::dbu}] [expr {2 * $::row_height}]]
+  legalize $block $moving
+  set nets [changed_nets $block $::start_cells $::start_nets]
+  route_changes $block $nets
+  extract $name
+  return [list $cleared $nets]
+}
+
+proc hold_ends {margin} {
+  set ends [dict create]
+  foreach mode {func shift} {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+      set end [get_property $path endpoint]
+      dict set ends [get_full_name $end] $end
+    }
+  }
+  set_mode func
+  return [dict values $ends]
+}
+
+set ::eco_cells(eco_repair) 0
+set ::eco_cells(eco_hold) 0
+set repaired {}
+lassign $branch_figures setup hold slew load
+if {$setup < 0 || $slew > 0 || $load > 0} {
+  lassign [layout_state $block] before_cells
+  global_route -start_incremental
+  if {$slew > 0 || $load > 0} {
+    repair_design
+  }
+  if {$setup < 0} {
+    foreach mode {func shift} {
+      set_mode $mode
+      repair_timing -setup -setup_margin 0
+    }
+    set_mode func
+  }
+  set moving [take_changes $block $before_cells eco_repair]
+  lappend repaired {*}$moving
+  lassign [place_and_route $block $moving eco_repair] cleared rerouted
+  say_timing "repaired, [llength $moving] cells added or changed, $cleared more fillers cleared" [timing_figures]
+}
+
+unset_dont_use [get_lib_cells */$::env(ECO_HOLD_CELL)]
+for {set round 1} {$round <= 4} {incr round} {
+  set ends [hold_ends $::env(ECO_HOLD_MARGIN)]
+  if {![llength $ends]} {
+    break
+  }
+  lassign [layout_state $block] before_cells
+  global_route -start_incremental
+  foreach end $ends {
+    lassign [[[sta::sta_to_db_pin $end] getInst] getLocation] x y
+    insert_buffer -load_pins [list $end] -buffer_cell $::env(ECO_HOLD_CELL) \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_hold_new -net_name eco_hold_net
+  }
+  set moving [take_changes $block $before_cells eco_hold]
+  lappend repaired {*}$moving
+  lassign [place_and_route $block $moving eco_hold_$round] cleared rerouted
+  set figures [timing_figures]
+  say_timing "hold round $round, [llength $ends] ends under $::env(ECO_HOLD_MARGIN) ps, $cleared more fillers cleared" $figures
+  if {[lindex $figures 0] < 0} {
+    error "ECO: the hold cells leave setup at [lindex $figures 0] ps"
+  }
+}
+if {[llength [hold_ends $::env(ECO_HOLD_MARGIN)]]} {
+  error "ECO: ends stay under $::env(ECO_HOLD_MARGIN) ps of hold after four rounds"
+}
+set repaired [llength [lsort -unique $repaired]]
 
 # Fill, supplies and results
 filler_placement $::env(FILL_CELLS)
