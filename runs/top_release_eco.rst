@@ -65,16 +65,16 @@ End, release                           slow clock       fast clock       setup  
 =====================================  ===============  ===============  =====  =====  ======
 End, ECO                               slow clock       fast clock       setup  hold   window
 =====================================  ===============  ===============  =====  =====  ======
-``reset_spread[0..3]``, worst          +10.2 / +79.6    -18.3 / +20.0    82.8   34.5   121.6
-``cfg_req_ready``                      +10.0 / +79.4    -18.4 / +19.8    83.7   34.7   118.4
-``config_root_enable_inverted``        +13.2 / +74.5    -17.2 / +17.6    77.3   50.2   127.6
-``u_handshake_gate`` enable            -61.7 / -8.4     -56.2 / -25.4    71.7   58.5   130.2
+``reset_spread[0..3]``, worst          +8.7 / +77.9     -19.0 / +19.2    81.4   35.3   121.0
+``cfg_req_ready``                      +8.6 / +77.8     -19.1 / +19.0    82.3   35.5   117.8
+``config_root_enable_inverted``        +13.2 / +74.5    -17.2 / +17.6    77.3   50.3   127.6
+``u_handshake_gate`` enable            -63.0 / -9.9     -56.9 / -26.2    70.5   59.1   129.6
 =====================================  ===============  ===============  =====  =====  ======
 
-The narrowest window grows from 60.8 ps to 118.4 ps, and the least hold
-slack of ``rst`` from 15.6 ps to 34.5 ps. The row for the reset spread
-takes the worst setup and the worst hold of the four bits, so its window
-is not the sum of one bit's.
+The narrowest window grows from 60.8 ps to 117.8 ps, and the least hold
+slack of ``rst`` from 15.6 ps to 35.3 ps. The row for the reset spread
+gives the worst setup, the worst hold and the narrowest window of the
+four bits, which need not be the same bit.
 
 With the partitions as views (the ECO's own session, where the repairs
 keep the inputs' hold 30 ps harder than the constraints) the ends moved
@@ -82,8 +82,8 @@ from -8.4 ps at both corners to +25.6 ps at the slow corner and -26.4 ps at
 the fast one, and their worst ``rst`` setup and hold slack went from 31.6
 and 10.3 ps to 64.4 and 30.3 ps. Flat timing's reference is a partition
 register whose tree grows less from the fast to the slow corner than the
-chains do, so there the ends now sit about 45 ps late at the slow corner.
-That costs nothing on the ``rst`` paths, whose setup rose by 37 ps.
+chains do, so there the ends now sit about 43 ps late at the slow corner.
+That costs nothing on the ``rst`` paths, whose setup rose by 35 ps.
 
 Repairs
 -------
@@ -91,28 +91,35 @@ Repairs
 The chains bring the handshake registers' edge about 35 ps later at the
 slow corner and 18 ps earlier at the fast one than that of the rest of
 ``u_cfg_hub``, whose branch keeps its wires. Hold then missed by up to
-23.4 ps on paths into the scan inputs of ``request_word``. In an earlier
-trial we traced the worst of them, from the packet register
-``cfg_rsp_valid`` at the slow corner. The ECO
-repairs only ends under the hold margin (5 ps) or under zero setup, with
-no cell moves. It added 16 hold cells, and the neighbours that the repair
-had shifted to make room went back to their places. Every other cell
-stayed LOCKED while the new ones were legalized into the room of the
-fillers around them (89 and 87 fillers and decaps removed, and the gaps
-filled again at the end).
+23.4 ps on paths into the scan inputs of ``request_word`` and the other
+hub registers. In an earlier trial we traced the worst of them, from the
+packet register ``cfg_rsp_valid`` at the slow corner.
+
+Slew, load and setup misses would go to the stock repairs, and none were
+left. Hold misses get a delay cell (HB1xp67) on the end's own pin, one
+round at a time on the routed and extracted wires, until no end of
+either mode is under the 5 ps margin. We first left them to the hold
+repair, which reached +6.9 ps but changed 183 cells and routed 375 nets
+again, because it also pads ends that already meet the margin. Cells that
+a repair shifts to make room go back to their places, and every other
+cell stays LOCKED while the new ones are legalized into the room of the
+fillers around them. The gaps are filled again at the end.
 
 .. code-block:: text
 
    ECO: release layout with the new views, setup 3.9 ps, hold 6.1 ps, 0 slew and 0 load misses
    ECO: with the new branch, routed, setup 7.0 ps, hold -23.4 ps, 0 slew and 0 load misses
    ECO:   worst setup at u_cell_xbar.g_queue[3].u_queue.shown_moved[3]$_DFF_P_/D, worst hold at u_cfg_hub.request_word[11]$_DFF_P_/SI
-   ECO: repaired, 16 cells added or changed, 87 more fillers cleared, setup 7.0 ps, hold 6.1 ps, 0 slew and 0 load misses
-   ECO: 52 nets routed again, 33 cells placed anew (chains 17, repairs 16), 1 tree buffers removed
+   ECO: hold round 1, 16 ends under 5 ps, 272 more fillers cleared, setup 7.0 ps, hold 0.7 ps, 0 slew and 0 load misses
+   ECO: hold round 2, 6 ends under 5 ps, 0 more fillers cleared, setup 7.0 ps, hold 5.0 ps, 0 slew and 0 load misses
+   ECO: hold round 3, 1 ends under 5 ps, 0 more fillers cleared, setup 7.0 ps, hold 6.1 ps, 0 slew and 0 load misses
+   ECO: 59 nets routed again, 40 cells placed anew (chains 17, repairs 23), 1 tree buffers removed
 
-Both detailed routes ended with no violations. Sign-off's frozen check
-counts 33 cells added, 1 removed, none resized or moved and 54 nets
+Every detailed route ended with no violations. Sign-off's frozen check
+counts 40 cells added, 1 removed, none resized or moved and 61 nets
 routed again, against the release's routed top. The standard cells grow
-from 9,623.3 to 9,626.0 um2 (``make eco-report-final-bassoon_tcb``).
+from 9,623.3 to 9,626.3 um2
+(``make eco-report-final-bassoon_tcb``).
 
 Results
 -------
@@ -122,11 +129,11 @@ Figure                                  release 1.2       ECO
 ======================================  ================  ================
 ECO session, setup and hold             +3.9, +6.1 ps     +7.0, +6.1 ps
 flat timing, setup and hold             +4.1, +6.1 ps     +7.2, +6.1 ps
-flat hold at the slow corner            +12.2 ps          +7.8 ps
-sign-off slack check, setup and hold    +12.7, +7.0 ps    +15.9, +6.5 ps
+flat hold at the slow corner            +12.2 ps          +6.3 ps
+sign-off slack check, setup and hold    +12.7, +7.0 ps    +15.9, +5.8 ps
 sign-off electrical check               13 of 13          13 of 13
-narrowest ``rst`` window, flat          60.8 ps           118.4 ps
-``core_clk`` insertion, whole block     568.2 ps          572.0 ps
+narrowest ``rst`` window, flat          60.8 ps           117.8 ps
+``core_clk`` insertion, whole block     568.2 ps          571.9 ps
 ``core_clk`` skew across a boundary     47.0 ps           50.8 ps
 ======================================  ================  ================
 
@@ -135,23 +142,29 @@ run of 5cbabc5. The other figures on both sides come from the same runs on
 the rebuilt release and on the ECO. The worst setup path is the same in
 both, a partition's stream into ``shown_moved[3]``. It gains 3.1 ps because
 the two chain inputs on the mux output bring every register behind the mux
-3 to 4 ps later, and the RAMs too (568.2 to 572.0 ps).
+3 to 4 ps later, and the RAMs too (568.2 to 571.9 ps). Flat hold at the
+slow corner falls from +12.2 to +6.3 ps. The hold cells stop at the 5 ps
+margin, and we did not trace which end that figure belongs to.
 
-On the ECO's files the own checks ``make eco-layout-checks`` (flat timing,
-the Gray report, both clock reports, the layout figures) pass, and the
-sign-off groups frozen, slack and electrical were run on their own.
+On the ECO's files the own checks of ``make eco-layout-checks`` (flat
+timing, the Gray report, both clock reports, the layout figures) pass, as
+do the scan shift of both levels and the reset test after a scan shift
+(``make eco-scan-checks``). The four-state reset test passes on the
+patched sources of ``make eco-sources`` (``make eco-reset-x``). Sign-off's
+groups frozen, slack and electrical were run on their own and pass
+(7 of 7, 36 of 36 and 13 of 13 items).
 
 Not run or open
 ---------------
 
-- The partition's new views, layout and patched sources were not yet
-  there. Every figure here rests on copies of the release's, and the ECO,
-  its own checks and the sign-off groups must be run again on the new ones.
+- The partition's new views and layout were not yet there. Every layout
+  figure here rests on copies of the release's, and the ECO, its own checks
+  and the sign-off groups must be run again on the new ones.
 - Sign-off's other checks were not run on the ECO, among them DRC, LVS,
   equivalence, the gate-level runs and the levels check. Nor were the
   power checks of the ECO's netlists or the hand-off views.
 - The chains scale more from the fast to the slow corner than the tree
   does, so the hub's handshake registers now sit about 35 ps apart from
-  their neighbours at the slow corner. The 16 hold cells cover the paths
+  their neighbours at the slow corner. The 23 hold cells cover the paths
   that this left short in this build. Another build of the partition can
   leave others, which the ECO's repair then has to take.

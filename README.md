@@ -147,7 +147,7 @@ The top is not built again for release 1.3. `make eco-final-bassoon_tcb`
 changes the release's routed top with the partition's new views from
 `build/eco/bassoon_tcb/views`. It also gives the `u_cfg_hub` registers that
 capture `rst` a clock chain of their own from the clock mux, which widens
-the `rst` window in flat timing from 60.8 ps to 118.4 ps, and it repairs
+the `rst` window in flat timing from 60.8 ps to 117.8 ps, and it repairs
 and routes again only what that changes. `make eco-gds-bassoon_tcb` merges
 its GDS with the new partition's, `make eco-own-checks` runs the own checks
 on the ECO's files, and `signoff/bassoon_tcb_eco.toml` holds it against the
