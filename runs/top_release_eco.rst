@@ -10,10 +10,10 @@ what that leaves short, and route only the nets whose pins changed
 GDS takes in the changed partition's (``make eco-gds-bassoon_tcb``).
 
 The partition's ECO had not landed when these runs were made, so
-``build/eco`` held copies of the release's partition views, layout and
-sources. The figures below therefore show the ``rst`` fix and the ECO's own
-changes on the release's partition, and the ECO must be run again once the
-new views are in place.
+``build/eco`` held copies of the release's partition views and layout. The
+figures below therefore show the ``rst`` fix and the ECO's own changes on
+the release's partition, and the ECO must be run again once the new views
+are in place. The patched sources came from ``make eco-sources``.
 
 The rst window
 --------------
@@ -27,9 +27,9 @@ x = 100 um and comes back west to the hub at x = 7 um. Its BUFx24 drives
 one, and the three buffers behind it drive long wires too. From the mux to
 the handshake gate the branch takes about 153 ps at the fast corner and
 195 ps at the slow one (1.27 times), where the cells of the reference's
-branch take 1.5 to 2.3 times as long at the slow corner. The ends therefore drift against the reference from one corner to
-the other, and how far depends on where the tree builder happens to run
-that branch. In the trial build of the branch ``input-hold`` they came
+branch take 1.5 to 2.3 times as long at the slow corner. The ends
+therefore drift against the reference from one corner to the other, and
+how far depends on where the tree builder happens to run that branch. In the trial build of the branch ``input-hold`` they came
 80 ps early at the slow corner and 55 ps late at the fast one ("Top ECO on
 the routed extraction", section "Delay cells at the inputs' ends").
 
