@@ -152,7 +152,10 @@ do the scan shift of both levels and the reset test after a scan shift
 (``make eco-scan-checks``). The four-state reset test passes on the
 patched sources of ``make eco-sources`` (``make eco-reset-x``). Sign-off's
 groups frozen, slack and electrical were run on their own and pass
-(7 of 7, 36 of 36 and 13 of 13 items).
+(7 of 7, 36 of 36 and 13 of 13 items). Idle power fails as in the release
+(``make eco-power-checks``): the block's standard cells draw 17.7% of
+their full-load power in idle and the partitions 32.7%, against 15%, an
+item that stands in ``signoff/pending``.
 
 Not run or open
 ---------------
@@ -161,8 +164,9 @@ Not run or open
   figure here rests on copies of the release's, and the ECO, its own checks
   and the sign-off groups must be run again on the new ones.
 - Sign-off's other checks were not run on the ECO, among them DRC, LVS,
-  equivalence, the gate-level runs and the levels check. Nor were the
-  power checks of the ECO's netlists or the hand-off views.
+  equivalence, the gate-level runs and the levels check, and neither were
+  the hand-off views. The router's own DRC count is the only DRC figure
+  here.
 - The chains scale more from the fast to the slow corner than the tree
   does, so the hub's handshake registers now sit about 35 ps apart from
   their neighbours at the slow corner. The 23 hold cells cover the paths
