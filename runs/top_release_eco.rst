@@ -24,7 +24,7 @@ root enable's register and the handshake gate's enable) hang on a branch
 that leaves the clock mux at x = 21 um, runs east to a BUFx16f at
 x = 100 um and comes back west to the hub at x = 7 um. Its BUFx24 drives
 98 um of wire and takes 35.3 ps at the fast corner and 41.6 ps at the slow
-one, and the three buffers behind it drive long wires too. From the mux to
+one, and the next two buffers drive 20 and 31 um. From the mux to
 the handshake gate the branch takes about 153 ps at the fast corner and
 195 ps at the slow one (1.27 times), where the cells of the reference's
 branch take 1.5 to 2.3 times as long at the slow corner. The ends
