@@ -152,7 +152,9 @@ do the scan shift of both levels and the reset test after a scan shift
 (``make eco-scan-checks``). The four-state reset test passes on the
 patched sources of ``make eco-sources`` (``make eco-reset-x``). Sign-off's
 groups frozen, slack and electrical were run on their own and pass
-(7 of 7, 36 of 36 and 13 of 13 items). Idle power fails as in the release
+(7 of 7, 36 of 36 and 13 of 13 items). Its clocks group, which judges
+the registers on port paths against their mean arrival, passes too
+(10 of 10 items, 90 minutes at four threads). Idle power fails as in the release
 (``make eco-power-checks``): the block's standard cells draw 17.7% of
 their full-load power in idle and the partitions 32.7%, against 15%, an
 item that stands in ``signoff/pending``.
