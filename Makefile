@@ -1054,3 +1054,4 @@ include make/eco_sources.mk
 include make/eco_skew.mk
 include make/eco_checks.mk
 include make/eco_tcb_port.mk
+include make/eco_bassoon_tcb.mk
