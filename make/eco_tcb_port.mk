@@ -14,7 +14,7 @@ $(ECO_NETLIST): $(ECO_DESIGNS) FORCE
 	$(MAKE) --no-print-directory synth-tcb_port BUILD_DIR=$(ECO_DIR) RTL_tcb_port="$(ECO_RTL_tcb_port)"
 
 # The release's flow command, pointed at the ECO's folder
-ECO_FLOW = $(subst $(BUILD_DIR)/tcb_port/,$(BUILD_DIR)/eco/tcb_port/,$(tcb_port_FLOW))
+ECO_PORT_FLOW = $(subst $(BUILD_DIR)/tcb_port/,$(BUILD_DIR)/eco/tcb_port/,$(tcb_port_FLOW))
 ECO_RESULTS = $(BUILD_DIR)/eco/tcb_port/orfs/results/asap7/tcb_port/base
 ECO_HASH = $(ECO_PORT_DIR)/hash
 ECO_PATCH = $(ECO_PORT_DIR)/patch
@@ -35,7 +35,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_HASH)/eco
 	python3 scripts/eco_patch.py --release $(tcb_port_DIR)/synth/tcb_port.v --patched $(ECO_NETLIST) \
 	  --routed $(tcb_port_RESULTS)/6_final.v --liberty $(SLOW_LIBS) $(ECO_PATCH_OPTIONS) \
 	  --solver-script $(ECO_PATCH)/cones.smt2 --out $(ECO_PATCH)/patch.tcl --report $(ECO_PATCH)/report.txt
-	$(call timed,eco/tcb_port/eco,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/tcb_port/functional_eco.tcl) \
+	$(call timed,eco/tcb_port/eco,$(ECO_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/tcb_port/functional_eco.tcl) \
 	  RUN_LOG_NAME_STEM=functional_eco ECO_START=$(abspath $(tcb_port_RESULTS)/6_final.odb) \
 	  ECO_PATCH=$(ECO_PATCH)/patch.tcl > $(ECO_PATCH)/eco.log 2>&1 || { tail -20 $(ECO_PATCH)/eco.log; exit 1; })
 	grep '^ECO:' $(ECO_PATCH)/eco.log
@@ -47,10 +47,10 @@ $(ECO_HASH)/6_final: $(ECO_RESULTS)/6_1_fill.odb FORCE
 	$(call stamp,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(tcb_port_CONFIG))
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_HASH)/6_final
-	$(call timed,eco/tcb_port/6_final,$(ECO_FLOW) $(DO_6_final))
+	$(call timed,eco/tcb_port/6_final,$(ECO_PORT_FLOW) $(DO_6_final))
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(call timed,eco/tcb_port/gds,$(ECO_FLOW) do-gds)
+	$(call timed,eco/tcb_port/gds,$(ECO_PORT_FLOW) do-gds)
 
 .PHONY: eco-final-tcb_port
 eco-final-tcb_port: $(ECO_RESULTS)/6_final.gds
@@ -69,7 +69,7 @@ $(ECO_DIR)/bassoon_tcb/hash/views: $(ECO_RESULTS)/6_final.odb FORCE
 $(ECO_VIEWS)/tcb_port.lef: $(ECO_DIR)/bassoon_tcb/hash/views
 	@mkdir -p $(@D)
 	$(call timed,eco/tcb_port/views,for corner in slow fast typical; do \
-	  TCB_NO_DRIVERS=1 $(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/tcb_port/views.tcl) \
+	  TCB_NO_DRIVERS=1 $(ECO_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/tcb_port/views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES)' \
 	    VIEW_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) VIEW_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) \
 	    VIEW_SDC=$(abspath $(SDC_tcb_port)) VIEW_DIR=$(abspath $(@D)) > $(@D)/$$corner.log 2>&1 \
