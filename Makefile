@@ -1055,3 +1055,4 @@ include make/eco_skew.mk
 include make/eco_checks.mk
 include make/eco_tcb_port.mk
 include make/eco_bassoon_tcb.mk
+include make/eco_release.mk

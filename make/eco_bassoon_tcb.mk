@@ -92,12 +92,13 @@ eco-scan-checks: $(ECO_TOP_RESULTS)/6_final.odb
 eco-reset-x: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory reset-x RESET_X_DIR=$(ECO_DIR)/reset_x $(ECO_SOURCE_VARIABLES)
 
+ECO_POWER_VARIABLES = BENCH_FILES="$(call eco_design_files,$(ECO_SRC)/design.json,bench)" \
+  POWER_FILES_tcb_port="$(filter-out %/tcb_port.sv,$(call eco_design_files,$(ECO_SRC)/design.json,files)) $(ECO_PORT_RESULTS)/6_final.v" \
+  POWER_FILES_bassoon_tcb="$(ECO_SRC)/rtl/tcb_pkg.sv $(ECO_TOP_RESULTS)/6_final.v $(ECO_PORT_RESULTS)/6_final.v"
+
 eco-power-checks: $(ECO_TOP_RESULTS)/6_final.odb $(ECO_SRC)/design.json
 	@failed=""; for check in $(ECO_POWER_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(ECO_RESULTS_VARIABLES) \
-	    BENCH_FILES="$(call eco_design_files,$(ECO_SRC)/design.json,bench)" \
-	    POWER_FILES_tcb_port="$(filter-out %/tcb_port.sv,$(call eco_design_files,$(ECO_SRC)/design.json,files)) $(ECO_PORT_RESULTS)/6_final.v" \
-	    POWER_FILES_bassoon_tcb="$(ECO_SRC)/rtl/tcb_pkg.sv $(ECO_TOP_RESULTS)/6_final.v $(ECO_PORT_RESULTS)/6_final.v" \
+	  $(MAKE) --no-print-directory $$check $(ECO_RESULTS_VARIABLES) $(ECO_POWER_VARIABLES) \
 	    || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "ECO power checks: FAIL:$$failed"; exit 1; fi; echo "ECO power checks: PASS"
 

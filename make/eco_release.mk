@@ -1,0 +1,32 @@
+# Release 1.3 sign-off and hand-off, from the release's routed databases
+
+# Both ECO configurations through the sign-off command, then the project's
+# own scripts on the patched sources and the ECO's layouts. The release
+# itself is signed off by make signoff, which this target leaves alone.
+ECO_SIGNOFF_LOGS = $(SIGNOFF_DIR)/eco
+ECO_SIGNOFF_SCRIPTS = eco-test-lane-rx eco-skew-depths eco-own-checks eco-rst-window
+
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) --no-print-directory eco-sources eco-views-tcb_port eco-gds-bassoon_tcb
+	@mkdir -p $(ECO_SIGNOFF_LOGS)
+	@failed=""; \
+	for level in tcb_port bassoon_tcb; do \
+	  signoff run signoff/$${level}_eco.toml -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) \
+	    > $(ECO_SIGNOFF_LOGS)/$$level.log 2>&1 || true; \
+	  tail -1 $(ECO_SIGNOFF_LOGS)/$$level.log; \
+	  tail -1 $(ECO_SIGNOFF_LOGS)/$$level.log | grep -q '^SIGNOFF PASS ' || failed="$$failed $$level"; \
+	done; \
+	for check in $(ECO_SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$check > $(ECO_SIGNOFF_LOGS)/$$check.log 2>&1 \
+	    && echo "$$check: PASS" || { echo "$$check: FAIL"; failed="$$failed $$check"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff-eco: PASS"
+
+# The hand-off views of release 1.3, written as make handoff writes the
+# release's, from the ECO's databases and the partition's new views
+.PHONY: eco-handoff
+eco-handoff: $(ECO_TOP_RESULTS)/6_final.gds $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory handoff $(ECO_RESULTS_VARIABLES) $(ECO_POWER_VARIABLES) \
+	  HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work
