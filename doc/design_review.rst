@@ -247,7 +247,8 @@ every fix. A case stays open until the run named for it has passed.
        assertion that every word read in Run with bit 32 set is a header at
        its expected place.
      - passes: ``make reset-x``, ``make test-lane-rx``, and the header check
-       (through ``MISTAG`` and ``FRAMES``) in every run
+       (through ``MISTAG`` and ``FRAMES``) in every run. Release 1.3 adds
+       the check as assertions in ``lane_deskew`` (F2).
    * - I2
      - A flag set by the first update of a BX half, as first planned, leaves a
        half uncleared after ``rst``. With ``rst`` at R+25 of a full BX and
@@ -618,3 +619,72 @@ and a write of ``RELEASE_OFFSET`` at a chosen cycle.
      - ``make clock-report-tcb_port`` (each ``rx_clk`` insertion, 293.0 ps
        at most against 350).
      - closed
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was reviewed once signed off. Its findings F1 to F4 are fixed
+in release 1.3, except where a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 23 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - F1
+     - The hold of ``rst`` at the ``u_cfg_hub`` registers that capture it had
+       a window of about 36 ps in a trial build and 60.8 ps flat in the
+       release build. Their clock branch runs 98 um of wire from one
+       BUFx24, so it is 1.27 times slower at the slow corner than at the
+       fast one, while the reference's cells are 1.5 to 2.3 times slower.
+       Four of five trial builds missed flat hold by 3.7 to 7.8 ps.
+     - serious
+     - The top's ECO of release 1.3 hangs the handshake gate and the root
+       enable's register on clock chains of their own from the mux (7 and
+       10 BUFx4), and removes the tree buffer that fed the gate alone
+       (``runs/top_release_eco.rst``).
+     - ``make rst-window`` and ``make eco-rst-window`` (clock offsets and
+       slack at both corners, flat), ``make flat-timing`` on the ECO's files
+     - closed in release 1.3
+   * - F2
+     - The check that every flagged word read in Run is a header at its
+       place was made only through the ``MISTAG`` and ``FRAMES`` counters.
+     - moderate
+     - Assertions in ``lane_deskew`` (``eco/header_check.patch``): a word
+       taken at a release is the expected header, a flagged word is taken
+       only at a release, and a wrong head or a flagged word in a word slot
+       stays in the buffer, sends the lane to Align and is counted.
+     - Every RTL run of the bench. ``make eco-header-fault`` shows the
+       ``lanes`` run failing on a deskew that reads a flagged word as
+       payload and on one that does not count a mistag.
+     - closed in release 1.3
+   * - F3
+     - Mutants survived the release's benches at the ports: bank 1's RAM 0
+       read enable held on in the readout term, a conversion pipe's root
+       and control gate enables held open, lane 1's ``data_frame_next``
+       stuck at 1, and ``reply_step[1]`` in ``u_port_6`` stuck at 0.
+     - moderate
+     - Design assertions (``eco/mutant_tests.patch``): a RAM is read only for
+       an update or for the readout of a written RAM, the pipe gates are
+       closed when no cell is in the pipe, no idle payload word is clocked,
+       and the reply step is held between replies.
+     - ``make eco-mutant-kills`` shows each mutant stopping the ``idle`` run
+       on its assertion. The sign-off's mutants check simulates each mutant
+       as the synthesis front end writes it, without the design's
+       assertions, so it does not see these kills; its survivors are listed
+       in the testbench's README.
+     - open: kills seen only in RTL runs with assertions
+   * - F4
+     - The README named tags v1.0 to v1.2, which the repository does not
+       hold, and the placed pictures showed an early floorplan.
+     - minor
+     - Releases are named by commit. The placed pictures come from the
+       placement of release 1.2's flow.
+     - Reading of the README and ``runs/README.rst``
+     - closed
+
