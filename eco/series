@@ -3,3 +3,4 @@ drop_to_header.patch
 skew_run.patch
 header_check.patch
 mutant_tests.patch
+mutant_bench.patch
