@@ -5,10 +5,10 @@ ECO_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.js
 ECO_CELL_MODELS = $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 ECO_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module tcb_tb
 
-# $(call eco_bench,FOLDER,PATCH): the testbench of design.json, built as the
-# sign-off builds it from a copy of the patched sources in FOLDER/src, with
-# PATCH applied to the copy when one is given. The file list is the
-# release's, whose paths hold in the copy.
+# $(call eco_bench,FOLDER,PATCH,OPTIONS): the testbench of design.json, built
+# as the sign-off builds it from a copy of the patched sources in FOLDER/src,
+# with PATCH applied to the copy when one is given and OPTIONS added to the
+# build. The file list is the release's, whose paths hold in the copy.
 define eco_bench
 	@rm -rf $(1)
 	@mkdir -p $(1)
@@ -17,7 +17,7 @@ define eco_bench
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	  > $(1)/files.f
 	printf '%s\n' tb/icg_cell.sv $(ECO_CELL_MODELS) >> $(1)/files.f
-	cd $(1)/src && $(ECO_VERILATOR) -f ../files.f -Mdir ../obj -o bench > ../build.log 2>&1 || { tail -20 ../build.log; exit 1; }
+	cd $(1)/src && $(ECO_VERILATOR) $(3) -f ../files.f -Mdir ../obj -o bench > ../build.log 2>&1 || { tail -20 ../build.log; exit 1; }
 endef
 
 # $(call eco_run,FOLDER,RUN): one run of the bench built in FOLDER, logged in FOLDER/RUN.log
@@ -65,3 +65,31 @@ eco-mutant-kills: eco-sources
 	  tcb_tb\.dut\.u_port_[0-7]\.g_pipe\[0\]\.u_convert\.(pipe_control_closed|pipe_root_open))
 	$(call eco_mutant,lane1_data_frame,tcb_tb\.dut\.u_port_[0-7]\.g_lane\[1\]\.u_lane_rx\.idle_input_unclocked)
 	@echo "All five mutants are caught"
+
+# $(call eco_group_full,LANE): skew must fail on the histograms with the group
+# gates of LANE open in a full buffer. A failed run still ends with $$finish,
+# so the verdict is read from the log.
+define eco_group_full
+	(cd $(ECO_CHECKS)/group_full/src && ../obj/bench +test=skew +mutant_lane=$(1) +period_ns=$(ECO_PERIOD_NS) \
+	  > ../skew_$(1).log 2>&1) || true
+	grep -m 1 '^mutant in ' $(ECO_CHECKS)/group_full/skew_$(1).log
+	grep -q '^BENCH FAIL' $(ECO_CHECKS)/group_full/skew_$(1).log
+	grep -m 1 -E '^BENCH ERROR histogram of BX [0-9]+ .* differs from the model' $(ECO_CHECKS)/group_full/skew_$(1).log
+endef
+
+# The group gates of one lane open while its buffer is full, as the top's
+# draw gives it for lane 19 and in three more lanes (the two with the latest
+# headers and the one furthest ahead). Its only trace at the ports is in the
+# histograms, so the bench is built without the design's assertions, as the
+# sign-off's mutant check simulates the RTL, and skew must pass without it.
+.PHONY: eco-mutant-bench-kills
+eco-mutant-bench-kills: eco-sources
+	$(call eco_bench,$(ECO_CHECKS)/group_none,,--no-assert)
+	$(call eco_run,$(ECO_CHECKS)/group_none,skew)
+	grep -q '^BENCH PASS$$' $(ECO_CHECKS)/group_none/skew.log
+	$(call eco_bench,$(ECO_CHECKS)/group_full,tests/cases/mutant_lane_group_full.patch,--no-assert)
+	$(call eco_group_full,19)
+	$(call eco_group_full,0)
+	$(call eco_group_full,21)
+	$(call eco_group_full,5)
+	@echo "skew catches the group gates open in a full buffer"
