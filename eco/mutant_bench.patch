@@ -129,7 +129,7 @@
  resets        ``rst`` at R+25 of a full BX, a soft reset set and cleared by two
                packets, ``rst`` between a write's header and body, ``rst`` after
                a response header, and a one-cycle ``rst`` whose first edge
-@@ -268,6 +273,25 @@
+@@ -268,6 +273,26 @@
  histograms that differ from the model, and so does a ``lane_rx`` that writes
  the words after a drop, because they slide into the dropped word's slot.
  
@@ -147,15 +147,16 @@
 +frame a BX early or none at all, and the histogram differs from the model.
 +
 +The held header is only one BX ahead of the first release after the hold,
-+because the tag that the deskew expects reads one lower for a cycle after each
-+held strobe. The tag register follows the count of held strobes a cycle before
-+the look-ahead of BX numbers, so Align briefly sees a header two BXs ahead as
-+three ahead and drops it.
++because the tag that the deskew expects reads one lower for a short time after
++each held strobe (one cycle in this run). The BX numbers ahead of the count
++pass through a chain of registers, which catches up with a held strobe a cycle
++or more after the count of held strobes has dropped, so Align briefly sees a
++header two BXs ahead as three ahead and drops it.
 +
  ``make eco-skew-depths`` builds the bench of the release 1.3 sources at every
  accepted depth (12 to 24), with ``tcb_port``'s default depth set in a copy of
  its file and the bench's ``EB_DEPTH`` set to match, and runs ``skew`` at each.
-@@ -558,6 +582,40 @@
+@@ -558,6 +583,41 @@
  mutant's own assertion with each of them. The same assertions also stop
  every other run on each mutant.
  
@@ -164,7 +165,8 @@
 +!buffer_full'`` in ``u_port_4.g_lane[3]``). The end of ``skew`` now catches it
 +at the ports, and the same mutant in any of the 32 lanes, applied by hand to a
 +bench built without assertions, fails ``skew`` with a histogram that differs
-+from the model. With it the top's draw gives 30 of 30 and 18 of 20 in control
++from the model. ``make eco-mutant-bench-kills`` repeats this for lanes 19, 0,
++21 and 5 (``tests/cases/mutant_lane_group_full.patch``). With it the top's draw gives 30 of 30 and 18 of 20 in control
 +logic, and the partition's 27 of 30 and 19 of 20. The survivors left are
 +these, and none of them changes what the ports show:
 +
