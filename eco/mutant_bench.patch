@@ -43,7 +43,31 @@
      strobes_end_period = last_period;
      wait_cycle(release_cycle(last_period) + HIST_FIRST + 28 + 40);
      read_registers();
-@@ -1211,6 +1218,8 @@
+@@ -1204,6 +1211,23 @@
+   endtask
+ 
+   localparam int OVERFLOW_LANE = 5;
++  localparam int HOLD_DELAY = 2;
++
++  // Whether a frame whose clock stops from word 4 to word restart keeps every read clear of
++  // the arrival margins. Word 3 waits in the input register until the restart edge, and the
++  // words after it come in the slots of words 4 on, then the next header. Times are from R.
++  function automatic bit clear_of_reads(input int lane, input int restart);
++    real arrival [$];
++    arrival.push_back(3.75 * restart - lane_lead[lane]);
++    for (int w = restart; w < 8; w++) arrival.push_back(3.75 * (w + 1) - lane_lead[lane]);
++    arrival.push_back(33.75 - lane_lead[lane]);
++    for (int k = 3; k < 8; k++) begin
++      real due;
++      due = $ceil(3.75 * k);
++      if (arrival[k - 3] > due - 3.0) return arrival[k - 3] >= due + 2.5;
++    end
++    return 1'b1;
++  endfunction
+ 
+   task automatic run_skew();
+     int q;
+@@ -1211,6 +1235,8 @@
      real earliest;
      real latest;
      int driven_words;
@@ -52,7 +76,7 @@
      q = period_now() + 3;
      plan.set_traffic(q, q + 40, TRAFFIC_WORKLOAD);
      figure_period = q + 1;
-@@ -1240,12 +1249,30 @@
+@@ -1240,12 +1266,47 @@
      wait_status(hop_of_partition(7), 12'h444, 12'h044, 10, seen);
      if (!seen) model.fail("lane 30 does not come back to Run after its clock restarts");
  
@@ -63,8 +87,25 @@
 +    // is still unread, and the last release takes its cells. The header is only one BX ahead
 +    // of the first release after the hold, because the tag that the deskew expects reads one
 +    // lower for a cycle at each held strobe, and Align drops a header three BXs ahead.
-+    hold_period = period_now() + 3;
-+    for (int lane = 0; lane < LANES; lane++) plan.tag_ahead(lane, hold_period + 1, 4);
++    hold_period = period_now() + 3 + HOLD_DELAY;
++
++    // A full buffer opens only the gate of the held header's entry group. Headers sit eight
++    // entries apart, so a lane that has lost no words keeps them in the even groups. Frame h of
++    // every odd lane loses one to three words from word 4 on to a stopped clock, which moves its
++    // held header into an odd group, with the restart chosen clear of the arrival margins. The
++    // hold comes two periods after the first that the run could take, which puts lane 19's held
++    // header in group 1.
++    for (int lane = 0; lane < LANES; lane++) begin
++      if (lane % 2 == 1) begin
++        for (int restart = 7; restart >= 5; restart--) begin
++          if (clear_of_reads(lane, restart)) begin
++            plan.stop(lane, hold_period, 4, hold_period, restart);
++            break;
++          end
++        end
++      end
++      plan.tag_ahead(lane, hold_period + 1, 4);
++    end
 +    plan.set_traffic(hold_period + 1, hold_period + 1, TRAFFIC_WORKLOAD);
 +    strobes_end_period = hold_period + 5;
 +    change_offset(hold_period, offset_base);
@@ -84,7 +125,7 @@
      end
  
      // Skew between the headers of one BX as they were driven, in whole lane words
-@@ -1259,7 +1286,7 @@
+@@ -1259,7 +1320,7 @@
      $display("FIGURE skew_words %0d", driven_words);
      if (driven_words < EB_DEPTH - 4)
        model.fail($sformatf("the lanes were driven %0d words apart, short of %0d", driven_words, EB_DEPTH - 4));
@@ -115,21 +156,23 @@
        words[0] = header;
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -103,7 +103,12 @@
+@@ -103,7 +103,14 @@
                the next header (``MISSING``), lane 26's once it has sampled
                word 2 (``LATE``), and lane 30 takes a soft reset while its
                clock is stopped, which ``LANE_STATUS`` must show until the
 -              clock returns.
 +              clock returns. At the end a write of ``RELEASE_OFFSET`` holds
 +              three strobes, and the next header of every lane carries the
-+              tag of the second BX released after the hold, with cells. Align
-+              keeps that header at the head, so every buffer fills behind it
-+              and drops words, and the last release of the run takes the
-+              held frame. The run fails unless every lane drops words there.
++              tag of the second BX released after the hold, with cells. The
++              odd lanes lose one to three words of the frame before it, from
++              word 4 on, to a stopped clock. Align keeps that header at the head, so every
++              buffer fills behind it and drops words, and the last release
++              of the run takes the held frame. The run fails unless every
++              lane drops words there.
  resets        ``rst`` at R+25 of a full BX, a soft reset set and cleared by two
                packets, ``rst`` between a write's header and body, ``rst`` after
                a response header, and a one-cycle ``rst`` whose first edge
-@@ -268,6 +273,26 @@
+@@ -268,6 +275,39 @@
  histograms that differ from the model, and so does a ``lane_rx`` that writes
  the words after a drop, because they slide into the dropped word's slot.
  
@@ -146,6 +189,19 @@
 +at 1, the first dropped word lands on the held header, so the lane takes a
 +frame a BX early or none at all, and the histogram differs from the model.
 +
++Each entry group has its own gate, and a gate held open shows only when the
++held header sits in its group. A lane that has lost no words writes its
++headers eight entries apart, in groups 0, 2 and 4 at 24 entries, so the odd
++lanes lose one to three words before the held header, which moves it into
++group 1, 3 or 5. The clock restarts where no word of the frame comes within
++the arrival margins of its read cycle. Which of the three a lane reaches depends on the frames it has written
++since its write side left reset, which the model does not know exactly,
++because it locks a lane as late as the design may. The hold comes two periods
++after the first that the run could take, which puts lane 19's held header in
++entries 4 to 7 (group 1). That group's gate is the survivor of the top's draw, and
++``make eco-mutant-bench-kills`` fails if a change to the stimulus before the
++hold moves the header out of it.
++
 +The held header is only one BX ahead of the first release after the hold,
 +because the tag that the deskew expects reads one lower for a short time after
 +each held strobe (one cycle in this run). The BX numbers ahead of the count
@@ -156,17 +212,20 @@
  ``make eco-skew-depths`` builds the bench of the release 1.3 sources at every
  accepted depth (12 to 24), with ``tcb_port``'s default depth set in a copy of
  its file and the bench's ``EB_DEPTH`` set to match, and runs ``skew`` at each.
-@@ -558,6 +583,41 @@
+@@ -558,6 +598,44 @@
  mutant's own assertion with each of them. The same assertions also stop
  every other run on each mutant.
  
 +On the release 1.3 sources the top's draw has one more survivor in control
-+logic, the full term of lane 19's group gates stuck at 1 (``'write_armed &&
-+!buffer_full'`` in ``u_port_4.g_lane[3]``). The end of ``skew`` now catches it
-+at the ports, and the same mutant in any of the 32 lanes, applied by hand to a
-+bench built without assertions, fails ``skew`` with a histogram that differs
-+from the model. ``make eco-mutant-bench-kills`` repeats this for lanes 19, 0,
-+21 and 5 (``tests/cases/mutant_lane_group_full.patch``). With it the top's draw gives 30 of 30 and 18 of 20 in control
++logic, the full term of the gate of lane 19's entry group 1 stuck at 1
++(``'write_armed && !buffer_full'`` in ``u_port_4.g_lane[3]``, entries 4 to 7).
++The end of ``skew`` now catches it at the ports. Applied by hand to a bench
++built without assertions, the same mutant fails ``skew`` with a histogram that
++differs from the model in every lane, in the group that holds the lane's held
++header. The lane's other five groups are not reached, and lane 19 passes with
++each of them. ``make eco-mutant-bench-kills`` repeats the check for group 1 of
++lane 19, group 2 of lane 0, group 3 of lane 21 and group 0 of lane 5
++(``tests/cases/mutant_lane_group_full.patch``). With it the top's draw gives 30 of 30 and 18 of 20 in control
 +logic, and the partition's 27 of 30 and 19 of 20. The survivors left are
 +these, and none of them changes what the ports show:
 +

@@ -66,30 +66,31 @@ eco-mutant-kills: eco-sources
 	$(call eco_mutant,lane1_data_frame,tcb_tb\.dut\.u_port_[0-7]\.g_lane\[1\]\.u_lane_rx\.idle_input_unclocked)
 	@echo "All five mutants are caught"
 
-# $(call eco_group_full,LANE): skew must fail on the histograms with the group
-# gates of LANE open in a full buffer. A failed run still ends with $$finish,
-# so the verdict is read from the log.
+# $(call eco_group_full,LANE,GROUP): skew must fail on the histograms with the
+# gate of entry group GROUP of LANE open in a full buffer. A failed run still
+# ends with $$finish, so the verdict is read from the log.
 define eco_group_full
-	(cd $(ECO_CHECKS)/group_full/src && ../obj/bench +test=skew +mutant_lane=$(1) +period_ns=$(ECO_PERIOD_NS) \
-	  > ../skew_$(1).log 2>&1) || true
+	(cd $(ECO_CHECKS)/group_full/src && ../obj/bench +test=skew +mutant_lane=$(1) +mutant_group=$(2) \
+	  +period_ns=$(ECO_PERIOD_NS) > ../skew_$(1).log 2>&1) || true
 	grep -m 1 '^mutant in ' $(ECO_CHECKS)/group_full/skew_$(1).log
 	grep -q '^BENCH FAIL' $(ECO_CHECKS)/group_full/skew_$(1).log
 	grep -m 1 -E '^BENCH ERROR histogram of BX [0-9]+ .* differs from the model' $(ECO_CHECKS)/group_full/skew_$(1).log
 endef
 
-# The group gates of one lane open while its buffer is full, as the top's
-# draw gives it for lane 19 and in three more lanes (the two with the latest
-# headers and the one furthest ahead). Its only trace at the ports is in the
-# histograms, so the bench is built without the design's assertions, as the
-# sign-off's mutant check simulates the RTL, and skew must pass without it.
+# The gate of one entry group open while the lane's buffer is full, as the
+# top's draw gives it for group 1 of lane 19, and for three more lanes in the
+# group that skew fills in each (the two lanes with the latest headers and the
+# one furthest ahead). Its only trace at the ports is in the histograms, so
+# the bench is built without the design's assertions, as the sign-off's mutant
+# check simulates the RTL, and skew must pass without it.
 .PHONY: eco-mutant-bench-kills
 eco-mutant-bench-kills: eco-sources
 	$(call eco_bench,$(ECO_CHECKS)/group_none,,--no-assert)
 	$(call eco_run,$(ECO_CHECKS)/group_none,skew)
 	grep -q '^BENCH PASS$$' $(ECO_CHECKS)/group_none/skew.log
 	$(call eco_bench,$(ECO_CHECKS)/group_full,tests/cases/mutant_lane_group_full.patch,--no-assert)
-	$(call eco_group_full,19)
-	$(call eco_group_full,0)
-	$(call eco_group_full,21)
-	$(call eco_group_full,5)
+	$(call eco_group_full,19,1)
+	$(call eco_group_full,0,2)
+	$(call eco_group_full,21,3)
+	$(call eco_group_full,5,0)
 	@echo "skew catches the group gates open in a full buffer"
