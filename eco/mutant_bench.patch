@@ -172,35 +172,37 @@
  resets        ``rst`` at R+25 of a full BX, a soft reset set and cleared by two
                packets, ``rst`` between a write's header and body, ``rst`` after
                a response header, and a one-cycle ``rst`` whose first edge
-@@ -268,6 +275,39 @@
+@@ -268,6 +275,41 @@
  histograms that differ from the model, and so does a ``lane_rx`` that writes
  the words after a drop, because they slide into the dropped word's slot.
  
-+A lane in Run that overflows never shows whether the entry gates stay shut
-+in a full buffer. The reader pops a word about every 3.75 cycles, and the
-+write side sees each pop two lane edges late, so the entry at the write index
-+has always been read by the time the write side finds the buffer full. The
-+entry is still unread only when the reader waits, which is what the end of
-+``skew`` arranges. After the offset write, the lanes leave Run 32 cycles after
-+the last release and wait in Align at a header that names the second BX after
-+the hold. The buffer of a lane with the latest header is full 117 cycles after
-+the last release, 3 cycles before the first release after the hold, and the
-+lanes further ahead fill earlier. With the full term of the group gates stuck
-+at 1, the first dropped word lands on the held header, so the lane takes a
-+frame a BX early or none at all, and the histogram differs from the model.
++A lane in Run that overflows never shows whether the entry gates stay shut in
++a full buffer. The reader pops a word about every 3.75 cycles, and the write
++side sees each pop two lane edges late, so the entry at the write index has
++always been read by the time the write side finds the buffer full. The entry
++is still unread only when the reader waits, which is what the end of ``skew``
++arranges. After the offset write, the lanes leave Run 32 cycles after the last
++release and wait in Align at a header that names the second BX after the hold.
++The buffer of a lane with the latest header is full 117 cycles after the last
++release, 3 cycles before the first release after the hold, and the lanes
++further ahead fill earlier. A lane that has lost words before the held header
++fills up to 11 cycles later, 22 cycles before the last release. With the full
++term of the group gates stuck at 1, the first dropped word lands on the held
++header, so the lane takes a frame a BX early or none at all, and the histogram
++differs from the model.
 +
 +Each entry group has its own gate, and a gate held open shows only when the
 +held header sits in its group. A lane that has lost no words writes its
 +headers eight entries apart, in groups 0, 2 and 4 at 24 entries, so the odd
 +lanes lose one to three words before the held header, which moves it into
 +group 1, 3 or 5. The clock restarts where no word of the frame comes within
-+the arrival margins of its read cycle. Which of the three a lane reaches depends on the frames it has written
-+since its write side left reset, which the model does not know exactly,
-+because it locks a lane as late as the design may. The hold comes two periods
-+after the first that the run could take, which puts lane 19's held header in
-+entries 4 to 7 (group 1). That group's gate is the survivor of the top's draw, and
-+``make eco-mutant-bench-kills`` fails if a change to the stimulus before the
-+hold moves the header out of it.
++the arrival margins of its read cycle. Which of the three a lane reaches
++depends on the frames it has written since its write side left reset, which
++the model does not know exactly, because it locks a lane as late as the design
++may. The hold comes two periods after the first that the run could take, which
++puts lane 19's held header in entries 4 to 7 (group 1). That group's gate is
++the survivor of the top's draw, and ``make eco-mutant-bench-kills`` fails if a
++change to the stimulus before the hold moves the header out of it.
 +
 +The held header is only one BX ahead of the first release after the hold,
 +because the tag that the deskew expects reads one lower for a short time after
@@ -212,7 +214,7 @@
  ``make eco-skew-depths`` builds the bench of the release 1.3 sources at every
  accepted depth (12 to 24), with ``tcb_port``'s default depth set in a copy of
  its file and the bench's ``EB_DEPTH`` set to match, and runs ``skew`` at each.
-@@ -558,6 +598,44 @@
+@@ -558,6 +600,44 @@
  mutant's own assertion with each of them. The same assertions also stop
  every other run on each mutant.
  
