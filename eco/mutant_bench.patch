@@ -165,10 +165,10 @@
 +              three strobes, and the next header of every lane carries the
 +              tag of the second BX released after the hold, with cells. The
 +              odd lanes lose one to three words of the frame before it, from
-+              word 4 on, to a stopped clock. Align keeps that header at the head, so every
-+              buffer fills behind it and drops words, and the last release
-+              of the run takes the held frame. The run fails unless every
-+              lane drops words there.
++              word 4 on, to a stopped clock. Align keeps that header at the
++              head, so every buffer fills behind it and drops words, and the
++              last release of the run takes the held frame. The run fails
++              unless every lane drops words there.
  resets        ``rst`` at R+25 of a full BX, a soft reset set and cleared by two
                packets, ``rst`` between a write's header and body, ``rst`` after
                a response header, and a one-cycle ``rst`` whose first edge
