@@ -619,6 +619,20 @@ and a write of ``RELEASE_OFFSET`` at a chosen cycle.
      - ``make clock-report-tcb_port`` (each ``rx_clk`` insertion, 293.0 ps
        at most against 350).
      - closed
+   * - L11
+     - During a ``RELEASE_OFFSET`` hold, the tag that the deskew expects
+       reads one lower for a cycle after each held strobe, because the
+       look-ahead of BX numbers in ``bx_timing`` catches up with the hold
+       count a cycle late. A lane in Align that holds a header two BXs ahead
+       of the next release then throws it away and loses that BX.
+     - minor
+     - None in release 1.3, whose RTL change is confined to the partition. A
+       fix is a change of ``bx_timing`` at the top. Only a lane that leads
+       by two BXs or more during a hold is affected, and it is counted
+       nowhere.
+     - Seen in the bench while the end of ``skew`` was built, which holds a
+       header only one BX ahead for that reason. No test shows the loss.
+     - open
 
 Review of release 1.2
 ---------------------
@@ -676,9 +690,18 @@ in release 1.3, except where a row says otherwise.
      - ``make eco-mutant-kills`` shows each mutant stopping the ``idle`` run
        on its assertion. The sign-off's mutants check simulates each mutant
        as the synthesis front end writes it, without the design's
-       assertions, so it does not see these kills; its survivors are listed
-       in the testbench's README.
-     - open: kills seen only in RTL runs with assertions
+       assertions, so it does not see these kills. None of the four shows at
+       the ports: extra RAM reads only reload an output register that is
+       read in no other cycle, the reply step's bit 1 is 0 wherever the
+       increment runs, the registers under the pipe gate hold their values
+       with the enable low, and idle payload bits are never read (the
+       testbench's README gives each). A new survivor of release 1.3, an
+       entry group gate held open in a full buffer, is killed at the ports
+       by ``eco/mutant_bench.patch``: at the end of ``skew`` a hold leaves
+       every lane's buffer full behind an unread header (``make
+       eco-mutant-bench-kills``), though only the entry group that holds
+       that header is tested in each lane.
+     - open: four kills seen only in RTL runs with assertions
    * - F4
      - The README named tags v1.0 to v1.2, which the repository does not
        hold, and the placed pictures showed an early floorplan.
