@@ -200,7 +200,8 @@ while ``BX_LOAD`` is written and read back.
 strobe sampled at cycle S. It should put R a few cycles after the header of the
 latest lane has reached its buffer. A release that comes too early shows as
 ``LATE`` and ``MISSING`` counts. The lanes may lag each other by up to
-``EB_DEPTH`` less 5 words (19 words at the built depth of 24). Every write of the
+``EB_DEPTH`` less 5 words (19 words at the built depth of 24) in release
+1.2, and by ``EB_DEPTH`` less 4 (20 words) in release 1.3. Every write of the
 offset holds three strobes, which produce no histogram and are counted in
 ``BX_SKIPPED``, so it belongs in the start-up and not in running.
 
@@ -338,6 +339,35 @@ within 1.2 ps, in both modes. The supply pins ``VDD`` and ``VSS`` and the
 voltage map are added to each view after it is written, since the netlists
 have no supply ports.
 
+Release 1.3
+-----------
+
+Release 1.3 is made as an ECO on the layouts of release 1.2 and is not yet
+signed off. What changes for the chip:
+
+- Lane skew. The lanes tolerate ``EB_DEPTH`` less 4 words of skew, 20 words
+  (2.5 BX) at the built depth of 24, with ``RELEASE_OFFSET`` set as early as
+  the margin of 6 core cycles after the latest header allows. A lane
+  skewed further drops words: it ends the damaged frame at the first
+  dropped word, counts ``LATE`` or ``MISTAG``, and reads its next frame
+  whole. The other lanes are not affected.
+- Views. The partition's outline, pins and LEF stay as they are (its LEF
+  is equal byte for byte), and its Liberty views are written again from
+  its ECO layout. The top's outline, pins and pin order are unchanged.
+  The register map is unchanged.
+- Timing. In the working build of 3677845 the top's ``core_clk`` reaches
+  the RAMs after 571.9 ps (568.2 ps in release 1.2, limit 595 ps), and flat
+  timing across the hierarchy leaves +5.0 ps of setup and +6.1 ps of hold.
+  The registers of ``u_cfg_hub`` that capture ``rst`` now have a window of
+  117.6 ps between setup and hold, flat, where release 1.2 had 60.8 ps.
+- Power. Idle power of that build is 18.8% of full load for the block and
+  34.5% for the partitions, a point above release 1.2, because the
+  partition's ECO copied logic that its layout already held.
+
+``make eco-handoff`` writes the views of release 1.3 from the ECO's
+databases into ``build/eco/handoff``, as ``make handoff`` does for the
+release. It has not yet been run from a release build of 1.3.
+
 Open items
 ----------
 
@@ -354,9 +384,10 @@ both levels). These items stand open:
   trees to the gates and synchronizers. The free-running trees take 7.2% of
   full load against their share of 6%, and the registers clocked in idle
   6.4% against 4%. The miss stands in the sign-off's list of open items.
-- Lane skew. The lanes tolerate ``EB_DEPTH`` less 5 words of skew (19 words
-  at the built depth of 24), one word short of the requirements' depth
-  less four, because the read side sees a write two or three core cycles
-  after it. This stands as a listed deviation (design review, case J8).
+- Lane skew. In release 1.2 the lanes tolerate ``EB_DEPTH`` less 5 words of
+  skew (19 words at the built depth of 24), one word short of the
+  requirements' depth less four, because a full buffer held one word
+  less than its depth. This stands as a listed deviation (design review,
+  case J8) until release 1.3.
 - Estimates. Timing and power through the RAMs rest on their typical-only
   view (section "Estimates" above).

@@ -50,7 +50,7 @@ Run                               Level        Stage reached     WNS (ps)  TNS (
 ``top_eco_timing``, hold mending  bassoon_tcb  final             +3.9      0         met          n/k       0    n/k
 ``top_eco_timing``, RAM clocks    bassoon_tcb  final             +3.9      0         met          n/k       0    9,623.3
 ``port_functional_eco``           tcb_port     final             +5.0      0         met          n/k       0    4,076.6
-``top_release_eco``               bassoon_tcb  final             +7.0      0         met          n/k       0    9,626.3
+``top_release_eco``               bassoon_tcb  final             +6.3      0         met          n/k       0    9,626.3
 ================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
 
 Area is the area of the placed standard cells, taps, end caps, fill and

@@ -9,11 +9,11 @@ what that leaves short, and route only the nets whose pins changed
 (``flow/bassoon_tcb/release_eco.tcl``, ``make eco-final-bassoon_tcb``). The
 GDS takes in the changed partition's (``make eco-gds-bassoon_tcb``).
 
-The partition's ECO had not landed when these runs were made, so
-``build/eco`` held copies of the release's partition views and layout. The
-figures below therefore show the ``rst`` fix and the ECO's own changes on
-the release's partition, and the ECO must be run again once the new views
-are in place. The patched sources came from ``make eco-sources``.
+The ECO was first built on copies of the release's partition views, and
+then again at 3677845 on the partition's own ECO views and layout
+(``runs/port_functional_eco.rst``). The tables give the second build
+where they name it, and the sections below say where a figure comes from
+the first.
 
 The rst window
 --------------
@@ -29,7 +29,7 @@ the handshake gate the branch takes about 153 ps at the fast corner and
 195 ps at the slow one (1.27 times), where the cells of the reference's
 branch take 1.5 to 2.3 times as long at the slow corner. The ends
 therefore drift against the reference from one corner to the other, and
-how far depends on where the tree builder happens to run that branch. In the trial build of the branch ``input-hold`` they came
+how far depends on where the tree builder happens to run that branch. In a trial build with delay cells on the inputs they came
 80 ps early at the slow corner and 55 ps late at the fast one ("Top ECO on
 the routed extraction", section "Delay cells at the inputs' ends").
 
@@ -63,16 +63,17 @@ End, release                           slow clock       fast clock       setup  
 =====================================  ===============  ===============  =====  =====  ======
 
 =====================================  ===============  ===============  =====  =====  ======
-End, ECO                               slow clock       fast clock       setup  hold   window
+End, ECO at 3677845                    slow clock       fast clock       setup  hold   window
 =====================================  ===============  ===============  =====  =====  ======
-``reset_spread[0..3]``, worst          +8.7 / +77.9     -19.0 / +19.2    81.4   35.3   121.0
-``cfg_req_ready``                      +8.6 / +77.8     -19.1 / +19.0    82.3   35.5   117.8
-``config_root_enable_inverted``        +13.2 / +74.5    -17.2 / +17.6    77.3   50.3   127.6
-``u_handshake_gate`` enable            -63.0 / -9.9     -56.9 / -26.2    70.5   59.1   129.6
+``reset_spread[0..3]``, worst          +8.1 / +77.5     -19.0 / +19.3    81.1   35.4   120.8
+``cfg_req_ready``                      +8.0 / +77.2     -19.1 / +19.0    82.0   35.6   117.6
+``config_root_enable_inverted``        +12.7 / +73.9    -17.2 / +17.6    77.0   50.4   127.4
+``u_handshake_gate`` enable            -63.6 / -10.4    -56.9 / -26.2    70.2   59.3   129.4
 =====================================  ===============  ===============  =====  =====  ======
 
-The narrowest window grows from 60.8 ps to 117.8 ps, and the least hold
-slack of ``rst`` from 15.6 ps to 35.3 ps. The row for the reset spread
+The narrowest window grows from 60.8 ps to 117.6 ps, and the least hold
+slack of ``rst`` from 15.6 ps to 35.4 ps. The first build, on the
+release's partition views, gave 117.8 and 35.3 ps. The row for the reset spread
 gives the worst setup, the worst hold and the narrowest window of the
 four bits, which need not be the same bit.
 
@@ -107,13 +108,16 @@ fillers around them. The gaps are filled again at the end.
 
 .. code-block:: text
 
-   ECO: release layout with the new views, setup 3.9 ps, hold 6.1 ps, 0 slew and 0 load misses
-   ECO: with the new branch, routed, setup 7.0 ps, hold -23.4 ps, 0 slew and 0 load misses
+   ECO: release layout with the new views, setup 3.2 ps, hold 6.1 ps, 0 slew and 0 load misses
+   ECO: with the new branch, routed, setup 6.3 ps, hold -23.4 ps, 0 slew and 0 load misses
    ECO:   worst setup at u_cell_xbar.g_queue[3].u_queue.shown_moved[3]$_DFF_P_/D, worst hold at u_cfg_hub.request_word[11]$_DFF_P_/SI
-   ECO: hold round 1, 16 ends under 5 ps, 272 more fillers cleared, setup 7.0 ps, hold 0.7 ps, 0 slew and 0 load misses
-   ECO: hold round 2, 6 ends under 5 ps, 0 more fillers cleared, setup 7.0 ps, hold 5.0 ps, 0 slew and 0 load misses
-   ECO: hold round 3, 1 ends under 5 ps, 0 more fillers cleared, setup 7.0 ps, hold 6.1 ps, 0 slew and 0 load misses
+   ECO: hold round 1, 16 ends under 5 ps, 272 more fillers cleared, setup 6.3 ps, hold 0.7 ps, 0 slew and 0 load misses
+   ECO: hold round 2, 6 ends under 5 ps, 0 more fillers cleared, setup 6.3 ps, hold 5.0 ps, 0 slew and 0 load misses
+   ECO: hold round 3, 1 ends under 5 ps, 0 more fillers cleared, setup 6.3 ps, hold 6.1 ps, 0 slew and 0 load misses
    ECO: 59 nets routed again, 40 cells placed anew (chains 17, repairs 23), 1 tree buffers removed
+
+The log is that of the build at 3677845. The partition's new views alone
+take the release's top from +3.9 to +3.2 ps of setup in the ECO's session.
 
 Every detailed route ended with no violations. Sign-off's frozen check
 counts 40 cells added, 1 removed, none resized or moved and 61 nets
