@@ -114,6 +114,22 @@ def support(netlist, net):
     return leaves
 
 
+def equal_exhaustively(first, first_net, second, second_net, functions, leaves, inverted=False):
+    """Whether two nets agree (or are inverse) on every pattern of the given leaves."""
+    width = 1 << len(leaves)
+    full = (1 << width) - 1
+    table = {}
+    for index, leaf in enumerate(leaves):
+        block = (1 << (1 << index)) - 1
+        word = 0
+        for start in range(1 << index, width, 2 << index):
+            word |= block << start
+        table[leaf] = word
+    first_value = simulate(first, functions, lambda leaf: table[leaf], full)(first_net)
+    second_value = simulate(second, functions, lambda leaf: table[leaf], full)(second_net)
+    return first_value == (second_value ^ full if inverted else second_value)
+
+
 def liberty_smt(text, pins):
     """SMT-LIB form of a Liberty function over the given pin terms."""
     tokens = re.findall(r'[A-Za-z_][A-Za-z0-9_]*|[!*+()]', text)
@@ -161,8 +177,8 @@ def smt_symbol(text):
     return '|' + text.replace('|', '_').replace('\\', '_') + '|'
 
 
-def prove_equal(release, patched, functions, pairs, script):
-    """For each pair of nets, whether the solver proves their functions equal."""
+def prove_equal(release, patched, functions, pairs, script, inverted=None):
+    """For each pair of nets, whether the solver proves their functions equal (or inverse)."""
     if not pairs:
         return []
     lines = ['(set-logic QF_UF)']
@@ -199,11 +215,14 @@ def prove_equal(release, patched, functions, pairs, script):
             defined.add(name)
             stack.pop()
 
-    for old, new in pairs:
+    for index, (old, new) in enumerate(pairs):
         define(release, 'release:', old)
         define(patched, 'patched:', new)
+        new_term = smt_symbol("patched:" + new)
+        if inverted and inverted[index]:
+            new_term = f'(not {new_term})'
         lines.append('(push 1)')
-        lines.append(f'(assert (distinct {smt_symbol("release:" + old)} {smt_symbol("patched:" + new)}))')
+        lines.append(f'(assert (distinct {smt_symbol("release:" + old)} {new_term}))')
         lines.append('(check-sat)')
         lines.append('(pop 1)')
     with open(script, 'w') as stream:
@@ -346,6 +365,9 @@ def main():
     parser.add_argument('--exhaustive', type=int, default=16, help='widest support that is tried exhaustively')
     parser.add_argument('--reuse-loads', type=int, default=100000,
                         help='most loads that a net of the routed netlist may have and still take the copies')
+    parser.add_argument('--reuse-candidates', type=int, default=4,
+                        help='routed nets of one signature and polarity that are tried for a node')
+    parser.add_argument('--inverter', default='INVx1_ASAP7_75t_R', help='master of the inverters before inverse nets')
     parser.add_argument('--solver-script', required=True, help='SMT-LIB file of the wide cones, for the solver')
     args = parser.parse_args()
 
@@ -401,18 +423,7 @@ def main():
         if len(leaves) > args.exhaustive:
             wide.append(end)
             continue
-        width = 1 << len(leaves)
-        full = (1 << width) - 1
-        table = {}
-        for index, leaf in enumerate(leaves):
-            block = (1 << (1 << index)) - 1
-            word = 0
-            for start in range(1 << index, width, 2 << index):
-                word |= block << start
-            table[leaf] = word
-        exact_old = simulate(release, functions, lambda leaf: table[leaf], full)
-        exact_new = simulate(patched, functions, lambda leaf: table[leaf], full)
-        if exact_old(old_ends[end]) == exact_new(new_ends[end]):
+        if equal_exhaustively(release, old_ends[end], patched, new_ends[end], functions, leaves):
             proven += 1
             restructured.append(end)
     solved = prove_equal(release, patched, functions, [(old_ends[end], new_ends[end]) for end in wide],
@@ -430,6 +441,7 @@ def main():
     # inverters through some nets of synthesis and kept their names, so a
     # name alone does not tell a net's function.
     reusable = {}
+    candidates = []
     for net in sorted(routed.nets):
         if net in routed.inputs or net in routed.outputs or net not in routed.driver:
             continue
@@ -438,12 +450,105 @@ def main():
         if function_of(routed.cells[routed.driver[net][0]][0]).startswith(('DFF', 'SDF', 'ICG', 'TIE')):
             continue
         reusable.setdefault(routed.structure(net), net)
+        candidates.append(net)
+
+    # Nets of the routed database by function. A node of a copied cone
+    # whose random patterns match those of a routed net, or their inverse,
+    # is proved equal to it as the endpoints are, and then reads that net
+    # (through a new inverter if inverse) instead of a copy of its cone.
+    # Buffered ports and clock nets are left out, since ports are reached
+    # by name.
+    routed_value = simulate(routed, functions, random_value, mask)
+    port_values = set()
+    for port in routed.inputs:
+        port_values.update((random_value(routed.leaf(port)), random_value(routed.leaf(port)) ^ mask))
+    by_value = defaultdict(list)
+    for net in sorted(candidates, key=lambda net: (len(routed.loads[net]), net)):
+        value = routed_value(net)
+        if value not in port_values:
+            by_value[value].append(net)
+
+    proved = {}
+    rejected = set()
+    proofs = defaultdict(int)
+    solver_script = re.sub(r'(\.smt2)?$', '_reuse.smt2', args.solver_script, count=1)
+
+    def leaf_or_reusable(net):
+        if net in patched.inputs or net not in patched.driver:
+            return True
+        cell, _ = patched.driver[net]
+        function = function_of(patched.cells[cell][0])
+        return function.startswith(('DFF', 'SDF', 'ICG', 'TIE')) or patched.structure(net) in reusable
+
+    def match(net):
+        """First routed net, and polarity, not yet shown unequal to a patched node."""
+        value = new_value(net)
+        for inverted in (False, True):
+            for other in by_value.get(value ^ mask if inverted else value, [])[:args.reuse_candidates]:
+                if (net, other, inverted) not in rejected:
+                    return (net, other, inverted)
+        return None
+
+    def pending_matches():
+        """Matches that a walk down the cones would take and that are not proved yet."""
+        pending = set()
+        seen = set()
+        stack = [new_ends[end] for end in sorted(set(changed) | {e for e in added if e[0] == 'D'})]
+        while stack:
+            net = stack.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if leaf_or_reusable(net):
+                continue
+            cell, _ = patched.driver[net]
+            master, pins = patched.cells[cell]
+            if function_of(master) in TRANSPARENT:
+                stack.append(pins['A'])
+                continue
+            found = match(net)
+            if found is not None and found not in proved:
+                pending.add(found)
+                continue
+            if found is None:
+                stack.extend(value for pin, value in pins.items() if pin not in OUTPUT_PINS)
+        return sorted(pending)
+
+    # Each round proves the matches that the walk takes and walks again below
+    # those that fail
+    for round_number in range(1, 1000):
+        pending = pending_matches()
+        if not pending:
+            break
+        wide_matches = []
+        for key in pending:
+            net, other, inverted = key
+            leaves = sorted(support(routed, other) | support(patched, net))
+            if len(leaves) > args.exhaustive:
+                wide_matches.append(key)
+            elif equal_exhaustively(routed, other, patched, net, functions, leaves, inverted):
+                proved[key] = True
+                proofs['exhaustive'] += 1
+            else:
+                rejected.add(key)
+                proofs['rejected'] += 1
+        answers = prove_equal(routed, patched, functions, [(other, net) for net, other, _ in wide_matches],
+                              solver_script, [inverted for _, _, inverted in wide_matches])
+        for key, equal in zip(wide_matches, answers):
+            if equal:
+                proved[key] = True
+                proofs['solver'] += 1
+            else:
+                rejected.add(key)
+                proofs['rejected'] += 1
 
     lines = []
     report_siblings = []
     made = {}
     copied = []
     reused = set()
+    reused_by_function = set()
+    inverters = {}
 
     def reference(net):
         """Tcl word naming the database net that carries a patched net."""
@@ -464,6 +569,18 @@ def main():
                 reused.add(word)
             elif function.startswith(('ICG', 'TIE')):
                 raise SystemExit(f'eco_patch: cone reaches {cell} ({master}), which has no copy in the release')
+            elif match(net) in proved:
+                _, other, inverted = match(net)
+                word = f'net {tcl_word(other)}'
+                reused.add(word)
+                reused_by_function.add(other)
+                if inverted:
+                    if other not in inverters:
+                        index = len(copied)
+                        copied.append(f'inverter of {other}')
+                        lines.append(f'gate eco_cell_{index} {args.inverter} {{A {{{word}}}}} {{Y eco_net_{index}_Y}}')
+                        inverters[other] = f'new eco_net_{index}_Y'
+                    word = inverters[other]
             else:
                 connections = []
                 for input_pin, value in sorted(pins.items()):
@@ -533,6 +650,11 @@ def main():
         stream.write(f'new registers {len(new_registers)}\n')
         stream.write(f'gates copied {len(copied)}\n')
         stream.write(f'release nets reused {len(reused)}\n')
+        stream.write(f'release nets reused by function {len(reused_by_function)}\n')
+        stream.write(f'inverters before reused nets {len(inverters)}\n')
+        stream.write(f'reuse proved over every pattern of the leaves {proofs["exhaustive"]}\n')
+        stream.write(f'reuse proved by the solver {proofs["solver"]}\n')
+        stream.write(f'reuse candidates not proved and so copied {proofs["rejected"]}\n')
         stream.write('\nChanged endpoints\n')
         for kind, name in changed:
             stream.write(f'{kind} {name}\n')
