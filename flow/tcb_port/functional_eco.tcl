@@ -259,6 +259,13 @@ proc place_new_cells {block} {
 
 place_new_cells $block
 
+# Constraints again for the repairs
+# Both modes were read before the patch made the new pointer bits, so the
+# crossings' maximum delays and hold exceptions did not reach them, and the
+# repairs chased those ends 350 ps short and then took back all they had done.
+source [file join [file dirname [info script]] ../common/modes.tcl]
+set_mode func
+
 # Repairs on the ECO's cells and nets alone
 # The release's cells are set dont_touch for the repairs, so that they keep
 # their sizes and places, and the repairs size the copied gates and buffer
