@@ -456,8 +456,8 @@ def main():
     # whose random patterns match those of a routed net, or their inverse,
     # is proved equal to it as the endpoints are, and then reads that net
     # (through a new inverter if inverse) instead of a copy of its cone.
-    # Buffered ports and clock nets are left out, since ports are reached
-    # by name.
+    # Nets that carry a port's value or its inverse (buffered ports and the
+    # clock roots) are left out, since ports are reached by name.
     routed_value = simulate(routed, functions, random_value, mask)
     port_values = set()
     for port in routed.inputs:
@@ -515,8 +515,9 @@ def main():
         return sorted(pending)
 
     # Each round proves the matches that the walk takes and walks again below
-    # those that fail
-    for round_number in range(1, 1000):
+    # those that fail. Every round settles each pending match for good, so
+    # the rounds end.
+    while True:
         pending = pending_matches()
         if not pending:
             break
