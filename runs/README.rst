@@ -49,7 +49,8 @@ Run                               Level        Stage reached     WNS (ps)  TNS (
 ``top_eco_timing``, inputs        bassoon_tcb  final             +3.9      0         -3.0         n/k       0    n/k
 ``top_eco_timing``, hold mending  bassoon_tcb  final             +3.9      0         met          n/k       0    n/k
 ``top_eco_timing``, RAM clocks    bassoon_tcb  final             +3.9      0         met          n/k       0    9,623.3
-``port_functional_eco``           tcb_port     final             +5.0      0         met          n/k       0    4,076.6
+``port_functional_eco``, first    tcb_port     final             +5.0      0         met          n/k       0    4,076.6
+``port_functional_eco``, reuse    tcb_port     final             +21.7     0         met          n/k       0    3,973.2
 ``top_release_eco``               bassoon_tcb  final             +7.0      0         met          n/k       0    9,626.3
 ================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
 
