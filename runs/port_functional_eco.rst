@@ -68,20 +68,21 @@ Reuse by function
 
 The cone of a changed endpoint is copied from the top down, and the copy
 stops at every node that the routed layout already carries. The patch now
-looks for each node by its function as well as by its structure. Every
-net of the routed netlist is simulated on the same random patterns of the
+looks for each node by its function as well as by its structure. Every net
+of the routed netlist is simulated on the same random patterns of the
 shared leaves (register outputs, ports, clock gates and ties), and a node
 whose patterns equal those of a routed net, or their inverse, is a
 candidate. A candidate is taken only once it is proved, over every pattern
 of its leaves where they are 16 or fewer and by the solver otherwise, in
-the same way as the endpoints. The walk then runs again below the
-candidates that failed. The routed netlist is simulated as it stands, so
-the inverters that the release's repairs pushed through some named nets
-are part of the function that is proved. A node that equals the inverse
-of a routed net reads it through a new inverter, one for each such net.
-Nets that drive more than 12 loads are never taken, nor nets that carry
-a port's own value or its inverse (buffered ports and the clock trees
-that they drive).
+the same way as the endpoints. Where a proof fails, the walk tries the
+next candidate of that node (up to four of each polarity) and otherwise
+copies the node and goes on below it. The routed netlist is simulated as
+it stands, so the inverters that the release's repairs pushed through some
+named nets are part of the function that is proved. A node that equals the
+inverse of a routed net reads it through a new inverter, one for each such
+net. Nets that drive more than 12 loads are never taken, nor nets that
+carry a port's own value or its inverse (buffered ports and the clock
+trees that they drive).
 
 For example, the copy behind ``u_unpack.g_lane[0].cell_mask[0]`` held
 188 gates when only structure was matched. It now holds 20, which read
@@ -222,13 +223,18 @@ is the release's byte for byte.
 
 On this layout sign-off passed frozen, equiv, rtl, structure, crossings,
 slack and electrical in one run, placement, grid, routing, parasitics,
-lvs, drc and goals in a second, and lock, design, size, clocks, corners,
-sdc, constrained and exceptions in a third (the cell area there is
-3,973.2 um2, and the die stays at 7,062.6 um2). The DRC deck ran on 36 of
-the die's 80 windows and found nothing in the rules it judges (14,394
-markers lie in the 8 rules that stock blocks break too). The crossings
-check takes the new bits under the release's entries, whose names cover every bit of
-``write_gray`` and ``read_gray``, as in these lines of its table:
+lvs, drc and goals in a second, lock, design, size, clocks, corners, sdc,
+constrained and exceptions in a third, gatesim in a fourth, whose 20 items
+ran the bench on the patched synthesis and on the ECO's netlist from three
+random starts and from all ones, and power and ir in a fifth. Antenna,
+macros, levels and rebuilt do not apply. The power on the bench's workload
+is 1.31 mW (1.33 mW with the structural patch), and goals reads a cell
+area of 3,973.2 um2 on a die that stays at 7,062.6 um2. The DRC deck ran
+on 36 of the die's 80 windows and found nothing in the rules it judges
+(14,394 markers lie in the 8 rules that stock blocks break too). The
+crossings check takes the new bits under the release's entries, whose
+names cover every bit of ``write_gray`` and ``read_gray``, as in these
+lines of its table:
 
 .. code-block:: text
 
@@ -249,15 +255,13 @@ The series later grew by ``skew_run``, ``header_check`` and
 and the patched netlist of all five patches is that of the first two byte
 for byte, so the stamps keep the ECO above as it is.
 
-The layout of the structural patch also passed gatesim, power and ir.
-These were not run again on the new layout, nor were the bench, coverage,
-mutants, faults and record checks, nor a whole sign-off. The top was not built with
-the new views, so flat timing and the top's own checks of release 1.3
-are still to come. For the same reason the utilization comes from the
-``layout-figures`` target with the ECO's results and the top's earlier ECO
-layout, not from ``make eco-layout-checks``, which first needs the top's
-ECO on the new views. Equivalence rests on sign-off's equiv
-and rtl checks of the final netlist, and the equivalence tool was not run
-on the two synthesized netlists. The 495 exceptions of the frozen check
-come from this ECO's run, and a change of the patch that sweeps other
-cells needs them written again.
+The bench, coverage, mutants, faults and record checks were not run on the
+ECO, nor a whole sign-off. The top was not built with the new views, so
+flat timing and the top's own checks of release 1.3 are still to come. For
+the same reason the utilization comes from the ``layout-figures`` target
+with the ECO's results and the top's earlier ECO layout, not from ``make
+eco-layout-checks``, which first needs the top's ECO on the new views.
+Equivalence rests on sign-off's equiv and rtl checks of the final netlist,
+and the equivalence tool was not run on the two synthesized netlists. The
+495 exceptions of the frozen check come from this ECO's run, and a change
+of the patch that sweeps other cells needs them written again.
