@@ -103,10 +103,12 @@ candidates not proved, so their cones were copied      --            219
 
 The 219 candidates that failed agree with a routed net on all 4,096
 patterns and still differ from it, so a matching signature alone is never
-taken. ``make test-eco-patch`` shows the patch finding nothing between the
-release's netlist and itself, and the ten register inputs behind one AND5
-that was made an OR5 (whose copy reads 11 nets of the release found by
-function, after 43 candidates failed their proofs).
+taken. Without the 12-load limit the patch would copy 582 gates, so that
+limit costs 14, and trying up to 32 candidates of each polarity instead of
+four copies no fewer. ``make test-eco-patch`` shows the patch finding
+nothing between the release's netlist and itself, and the ten register
+inputs behind one AND5 that was made an OR5 (whose copy reads 11 nets of
+the release found by function, after 43 candidates failed their proofs).
 
 The ECO
 -------
