@@ -15,6 +15,23 @@ bassoon_tcb,setup_slack_ns,0.012701
 bassoon_tcb,synth_cells,37315
 bassoon_tcb,timed_endpoints,33048
 bassoon_tcb,wire_length_um,706905
+bassoon_tcb-eco,bench_cells_per_bx,288
+bassoon_tcb-eco,bench_latency_cycles,76
+bassoon_tcb-eco,bench_load_end_ns,3468
+bassoon_tcb-eco,bench_load_start_ns,2869
+bassoon_tcb-eco,bench_skew_words,20
+bassoon_tcb-eco,cell_area_um2,9626.31
+bassoon_tcb-eco,core_area_um2,89983
+bassoon_tcb-eco,die_area_um2,89983
+bassoon_tcb-eco,excepted_endpoints,0
+bassoon_tcb-eco,exceptions,7
+bassoon_tcb-eco,hold_slack_ns,0.0058
+bassoon_tcb-eco,period_ns,0.8316
+bassoon_tcb-eco,power_mw,97.1497
+bassoon_tcb-eco,setup_slack_ns,0.015243
+bassoon_tcb-eco,synth_cells,37315
+bassoon_tcb-eco,timed_endpoints,33048
+bassoon_tcb-eco,wire_length_um,706985
 tcb_port,bench_cells_per_bx,288
 tcb_port,bench_latency_cycles,76
 tcb_port,bench_load_end_ns,3468
