@@ -128,53 +128,53 @@ from 9,623.3 to 9,626.3 um2
 Results
 -------
 
-======================================  ================  ================
-Figure                                  release 1.2       ECO
-======================================  ================  ================
-ECO session, setup and hold             +3.9, +6.1 ps     +7.0, +6.1 ps
-flat timing, setup and hold             +4.1, +6.1 ps     +7.2, +6.1 ps
-flat hold at the slow corner            +12.2 ps          +6.3 ps
-sign-off slack check, setup and hold    +12.7, +7.0 ps    +15.9, +5.8 ps
-sign-off electrical check               13 of 13          13 of 13
-narrowest ``rst`` window, flat          60.8 ps           117.8 ps
-``core_clk`` insertion, whole block     568.2 ps          571.9 ps
-``core_clk`` skew across a boundary     47.0 ps           50.8 ps
-======================================  ================  ================
+======================================  ================  ================  ================
+Figure                                  release 1.2       ECO, 3677845      ECO, bc9eb92
+======================================  ================  ================  ================
+ECO session, setup and hold             +3.9, +6.1 ps     +6.3, +6.1 ps     +6.8, +6.1 ps
+flat timing, setup and hold             +4.1, +6.1 ps     +5.0, +6.1 ps     +7.1, +6.1 ps
+sign-off slack check, setup and hold    +12.7, +7.0 ps    +15.2, +5.8 ps    not run
+narrowest ``rst`` window, flat          60.8 ps           117.6 ps          117.7 ps
+``core_clk`` insertion, whole block     568.2 ps          571.9 ps          571.9 ps
+``core_clk`` skew across a boundary     47.0 ps           48.9 ps           50.1 ps
+======================================  ================  ================  ================
 
 The release column's sign-off and clock figures are those of the release
-run of 5cbabc5. The other figures on both sides come from the same runs on
-the rebuilt release and on the ECO. The worst setup path is the same in
-both, a partition's stream into ``shown_moved[3]``. It gains 3.1 ps because
-the two chain inputs on the mux output bring every register behind the mux
-3 to 4 ps later, and the RAMs too (568.2 to 571.9 ps). Flat hold at the
-slow corner falls from +12.2 to +6.3 ps. The hold cells stop at the 5 ps
-margin, and we did not trace which end that figure belongs to.
+run of 5cbabc5, the others come from the same scripts on the rebuilt
+release. The ECO of 3677845 took the partition's first ECO, and that of
+bc9eb92 the one that reuses release nets (``runs/port_functional_eco.rst``).
+The worst setup path is the same in all of them, a partition's stream into
+``shown_moved[3]``. The two chain inputs on the mux output bring every
+register behind the mux 3 to 4 ps later, and the RAMs too (568.2 to
+571.9 ps). The hold cells stop at the 5 ps margin.
 
-On the ECO's files the own checks of ``make eco-layout-checks`` (flat
-timing, the Gray report, both clock reports, the layout figures) pass, as
-do the scan shift of both levels and the reset test after a scan shift
-(``make eco-scan-checks``). The four-state reset test passes on the
-patched sources of ``make eco-sources`` (``make eco-reset-x``). Sign-off's
-groups frozen, slack and electrical were run on their own and pass
-(7 of 7, 36 of 36 and 13 of 13 items). Its clocks group, which judges
-the registers on port paths against their mean arrival, passes too
-(10 of 10 items, 90 minutes at four threads). Idle power fails as in the release
-(``make eco-power-checks``): the block's standard cells draw 17.7% of
-their full-load power in idle and the partitions 32.7%, against 15%, an
-item that stands in ``signoff/pending``.
+The whole sign-off run of ``signoff/bassoon_tcb_eco.toml`` on the build of
+3677845 (8 threads, 91 minutes) passed 29 checks, DRC, LVS, IR drop
+(0.47%), equivalence, the gate-level runs and mutants among them. Its
+frozen check counts 40 cells added, 1 removed, none resized or moved and
+61 nets routed again. It failed only ``levels``, because the partition's
+own whole run had failed its ``record`` check for want of a row in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tcb_port: build/signoff/tcb_port-eco/report.json says FAIL
+   SIGNOFF FAIL bassoon_tcb-eco (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+
+On the same build the own scripts pass (flat timing, the Gray report,
+both clock reports, scan shift of both levels, the reset tests) but two:
+the layout figures, where the partition's first ECO left it at 60.8% of
+its core, and idle power (18.8% for the block and 34.5% for the
+partitions, against 17.6% and 32.7% in the release). On bc9eb92 the layout figures pass (59.3%).
 
 Not run or open
 ---------------
 
-- The partition's new views and layout were not yet there. Every layout
-  figure here rests on copies of the release's, and the ECO, its own checks
-  and the sign-off groups must be run again on the new ones.
-- Sign-off's other checks were not run on the ECO, among them DRC, LVS,
-  equivalence, the gate-level runs and the levels check, and neither were
-  the hand-off views. The router's own DRC count is the only DRC figure
-  here.
+- A whole sign-off run of the top on the partition of bc9eb92, and the
+  hand-off views of release 1.3.
 - The chains scale more from the fast to the slow corner than the tree
-  does, so the hub's handshake registers now sit about 35 ps apart from
-  their neighbours at the slow corner. The 23 hold cells cover the paths
-  that this left short in this build. Another build of the partition can
-  leave others, which the ECO's repair then has to take.
+  does, so the hub's handshake registers sit about 35 ps apart from their
+  neighbours at the slow corner. The 23 hold cells cover the paths that
+  this left short. Another build of the partition can leave others, which
+  the ECO's repair then has to take.
