@@ -54,15 +54,16 @@ tcb_port-eco,bench_latency_cycles,76
 tcb_port-eco,bench_load_end_ns,3468
 tcb_port-eco,bench_load_start_ns,2869
 tcb_port-eco,bench_skew_words,20
-tcb_port-eco,cell_area_um2,4076.58
+tcb_port-eco,cell_area_um2,3973.2
 tcb_port-eco,core_area_um2,6702.13
 tcb_port-eco,die_area_um2,7062.55
 tcb_port-eco,excepted_endpoints,626
 tcb_port-eco,exceptions,21
-tcb_port-eco,hold_slack_ns,0.006988
+tcb_port-eco,hold_slack_ns,0.006931
 tcb_port-eco,max_delays_ns,0.8
 tcb_port-eco,period_ns,0.8316
-tcb_port-eco,power_mw,1.33086
-tcb_port-eco,setup_slack_ns,0.009251
+tcb_port-eco,power_mw,1.31055
+tcb_port-eco,setup_slack_ns,0.024917
 tcb_port-eco,synth_cells,15292
-tcb_port-eco,wire_length_um,162690
+tcb_port-eco,timed_endpoints,29198
+tcb_port-eco,wire_length_um,138741
