@@ -32,6 +32,11 @@ the idle power reports of both levels, so the run as a whole still ends
   free-running trees to the gates and synchronizers. The miss stands in
   `signoff/pending`.
 
+Release 1.3, an ECO on these layouts that gives the lanes the skew of the
+requirements (`EB_DEPTH` - 4 words) and fixes the findings of the review
+of release 1.2, is built and checked but not signed off (section Release
+1.3 below).
+
 Since release 1.1 the top's ECO sizes each RAM's clock buffer on the routed
 layout until its RAM sees `core_clk` by 575 ps at the slow corner. The RAMs
 now see the edge 568.2 ps after the top's root, against 595 ps (625.2 ps in
@@ -77,16 +82,18 @@ timing views, so they are estimates.
 | Gray pointer bits at most 800 ps, spread at most 250 ps, both corners | 156.0 ps, 32.1 ps | `make gray-report-bassoon_tcb` | met |
 | hand-off views against flat timing | all ports within the check's margins, both levels and modes | `make handoff` | met |
 
-The skew that the lanes tolerate is `EB_DEPTH` - 5 words, one short of the
-requirements' depth less four (design review case J8), which stands as a
-deviation. The crossbar run checks 51 per-lane table orders against the
+In release 1.2 the skew that the lanes tolerate is `EB_DEPTH` - 5 words,
+one short of the requirements' depth less four (design review case J8),
+which stands as a deviation until release 1.3. The crossbar run checks 51 per-lane table orders against the
 reference model's own crossbar, bin by bin and with every predicted drop
 (`tb/README.rst`). The per-cycle check that every flagged word in Run is a
-header is made through the ports' `MISTAG` and `FRAMES` counters, since the
-bench does not reach inside the design. The bench's runs take longer than
+header is made in release 1.2 through the ports' `MISTAG` and `FRAMES`
+counters, since the bench does not reach inside the design. Release 1.3
+adds it as assertions in `lane_deskew`. The bench's runs take longer than
 sign-off's 40 s guideline, which slows its gate-level and mutant checks.
 
-The hold of `rst` at `u_cfg_hub` has a narrow window. Those registers'
+In release 1.2 the hold of `rst` at `u_cfg_hub` has a narrow window, which
+release 1.3's ECO widens (below). Those registers'
 clock branch runs through long wires, so in a trial build with delay
 cells on the inputs it reached them 80 ps before the reference register at the
 slow corner and 55 ps after it at the fast one, which left about 36 ps
@@ -131,33 +138,82 @@ only in the top's ECO, which now sizes the RAM clock buffers.
 Release 1.3
 -----------
 
-The RTL, testbench and constraints of release 1.2 are locked, and every
-change for release 1.3 is a patch in `eco/`, applied in the order of
-`eco/series` to a copy of `rtl/`, `tb/`, `tests/lane_rx/` and `constraints/`.
-`make eco-sources` builds that copy in `build/eco/src`, with design
-descriptions for sign-off that name the patched files, and stops at a patch
-that does not apply cleanly. The first patch gives both buffer pointers of
-`lane_rx` a lap bit, so a lane holds `EB_DEPTH` words and the lanes tolerate
-`EB_DEPTH` - 4 words of skew (design review case J8). `make eco-test-lane-rx`
-runs the patched lane_rx unit test at every depth, and `make
-eco-test-lane-rx-fault` shows it failing on its faults and on release 1.2's
-`lane_rx`.
+Release 1.3 is in progress and not signed off. It gives the lanes the
+skew that the requirements ask for, `EB_DEPTH` - 4 words (20 words, 2.5 BX,
+at the built depth of 24), where release 1.2 tolerates `EB_DEPTH` - 5
+(design review case J8), and it fixes the findings of the review of
+release 1.2 (cases F1 to F4). It is made as an ECO on the signed-off
+layouts of release 1.2.
+
+The RTL, testbench and constraints of release 1.2 are locked, and `make
+signoff` still rebuilds and signs off release 1.2 exactly. Every change for
+release 1.3 is a patch in `eco/`, applied in the order of `eco/series` to a
+copy of `rtl/`, `tb/`, `tests/lane_rx/` and `constraints/` by `make
+eco-sources`, which also writes the design descriptions that sign-off reads
+and stops at a patch that does not apply cleanly:
+
+| Patch | Change |
+|---|---|
+| `lane_lap_bit.patch` | both buffer pointers of `lane_rx` get a lap bit, so a lane holds `EB_DEPTH` words; the lane_rx unit test at the new limit |
+| `drop_to_header.patch` | after a dropped word a lane writes nothing until a header finds room, so a lane beyond the tolerance ends the damaged frame (case L6) |
+| `skew_run.patch` | the testbench's `skew` run with lanes exactly `EB_DEPTH` - 4 words apart and one lane a word further, `FIGURE skew_words` |
+| `header_check.patch` | assertions in `lane_deskew` that every flagged word read in Run is a header at its place (F2) |
+| `mutant_tests.patch` | design assertions that catch the mutants that survived release 1.2 (F3) |
+| `mutant_bench.patch` | full buffers at the end of `skew`, which kill the new entry-gate mutant at the ports |
 
 The partition takes the patched RTL as a functional ECO on its routed
-layout of release 1.2, which keeps its outline, pins and clock tree (`make
-eco-final-tcb_port eco-views-tcb_port`, judged by
-`signoff/tcb_port_eco.toml`). The record is `runs/port_functional_eco.rst`.
+layout (`make eco-final-tcb_port eco-views-tcb_port`,
+`runs/port_functional_eco.rst`): `scripts/eco_patch.py` finds the changed
+register inputs and clock gate enables by comparing the two synthesized
+netlists and proving the rest equal, the ECO copies their cones in, sweeps
+the dead gates, places only the new cells and routes again. The top takes
+the partition's new views, gives the `u_cfg_hub` registers that capture
+`rst` clock chains of their own from the clock mux (F1), repairs only what
+that leaves short and routes again (`make eco-gds-bassoon_tcb`,
+`runs/top_release_eco.rst`). `signoff/tcb_port_eco.toml` and
+`signoff/bassoon_tcb_eco.toml` include the locked limits and hold each
+layout against the release's. `make signoff-eco` runs all of it with the
+sign-off command and the own scripts, and `make eco-handoff` writes the
+hand-off views from the ECO's databases.
 
-The top is not built again for release 1.3. `make eco-final-bassoon_tcb`
-changes the release's routed top with the partition's new views from
-`build/eco/bassoon_tcb/views`. It also gives the `u_cfg_hub` registers that
-capture `rst` a clock chain of their own from the clock mux, which widens
-the `rst` window in flat timing from 60.8 ps to 117.8 ps, and it repairs
-and routes again only what that changes. `make eco-gds-bassoon_tcb` merges
-its GDS with the new partition's, `make eco-own-checks` runs the own checks
-on the ECO's files, and `signoff/bassoon_tcb_eco.toml` holds it against the
-release's routed top (`runs/top_release_eco.rst`). Until the partition's
-views land, these figures rest on copies of the release's.
+Two builds of release 1.3 were made in the working checkout, not from a
+clean clone. The first, of 3677845, ran both ECO configurations whole. The
+second, of bc9eb92, reuses release nets in the partition's ECO wherever a
+copied node is proved equal to one, which is what main builds now. Its
+partition's whole sign-off run passes, and its top so far ran the own
+scripts. The first took the series up to `mutant_tests.patch`, the second
+the whole series.
+
+| Figure | Release 1.2 | 3677845 | bc9eb92 | State |
+|---|---|---|---|---|
+| lane skew tolerated, 24 entries | 19 words | 20 words (`bench_skew_words`) | 20 words | met |
+| lane_rx unit test, depths 12 to 24 | 224 of 224 | 238 of 238, skew 8 to 20 words | same sources | met |
+| `tcb_port-eco` sign-off | | 28 checks pass, `record` fails for want of a row (then recorded) | SIGNOFF PASS, 28 checks | met in bc9eb92 |
+| `tcb_port` setup / hold | +20.3 / +6.7 ps | +9.3 / +7.0 ps | +24.9 / +6.9 ps | met |
+| partition ECO: cells added / removed | | 1,821 / 866 | 653 / 495 | |
+| routed partition utilization 58% | 58.9% | 60.8% | 59.3% | met in bc9eb92 |
+| `bassoon_tcb-eco` sign-off | | 29 checks pass, `levels` fails on the partition's run | not run yet | open |
+| `bassoon_tcb` setup / hold | +12.7 / +7.0 ps | +15.2 / +5.8 ps | not run | met |
+| top ECO: cells added / removed, nets routed again | | 40 / 1, 61 | 40 / 1 | |
+| flat timing, setup / hold | +4.1 / +6.1 ps | +5.0 / +6.1 ps | +7.1 / +6.1 ps | met |
+| narrowest `rst` window at `u_cfg_hub`, flat | 60.8 ps | 117.6 ps | 117.7 ps | met |
+| Gray pointer bits, longest / widest spread | 156.0 / 32.1 ps | 235.8 / 89.1 ps | 178.4 / 36.3 ps | met |
+| core_clk insertion / boundary skew | 568.2 / 47.0 ps | 571.9 / 48.9 ps | 571.9 / 50.1 ps | met |
+| scan chains | 36 of 36 | 36 of 36, 63,850 flops | 36 of 36 | met |
+| reset tests | pass | pass | pass | met |
+| idle power, block / partitions | 17.6% / 32.7% | 18.8% / 34.5% | 18.2% / 33.7% | missed |
+| IR drop, top | 0.41% / 0.47% | 0.47% | not run | met |
+
+In the first build the partition's copied cones repeated logic that its
+layout already held: 126 um2 more cells, utilization outside the 58 +- 2%
+that `make layout-figures` holds it to, and idle power a point higher at
+both levels. The top's `levels` check failed only because the partition's
+whole run had failed on its missing `record` row. The second build's
+reuse cut the copied gates from 1,713 to 596, which brings the partition
+back within its utilization and takes back about half of the idle power
+that the first build added. Release 1.3 is done when one clean run of `make signoff` and `make signoff-eco RECORD=1` gives SIGNOFF
+PASS at every level and every own script passes but idle power, with
+`make eco-handoff` beside it.
 
 Documents
 ---------
