@@ -180,20 +180,19 @@ Two builds of release 1.3 were made in the working checkout, not from a
 clean clone. The first, of 3677845, ran both ECO configurations whole. The
 second, of bc9eb92, reuses release nets in the partition's ECO wherever a
 copied node is proved equal to one, which is what main builds now. Its
-partition's whole sign-off run passes, and its top so far ran the own
-scripts. The first took the series up to `mutant_tests.patch`, the second
+partition's whole sign-off run passes, and so do 29 checks of its top's. The first took the series up to `mutant_tests.patch`, the second
 the whole series.
 
 | Figure | Release 1.2 | 3677845 | bc9eb92 | State |
 |---|---|---|---|---|
 | lane skew tolerated, 24 entries | 19 words | 20 words (`bench_skew_words`) | 20 words | met |
 | lane_rx unit test, depths 12 to 24 | 224 of 224 | 238 of 238, skew 8 to 20 words | same sources | met |
-| `tcb_port-eco` sign-off | | 28 checks pass, `record` fails for want of a row (then recorded) | SIGNOFF PASS, 28 checks | met in bc9eb92 |
+| `tcb_port-eco` sign-off | | 28 checks pass, `record` fails for want of a row (then recorded) | SIGNOFF PASS, 29 checks with `record` | met in bc9eb92 |
 | `tcb_port` setup / hold | +20.3 / +6.7 ps | +9.3 / +7.0 ps | +24.9 / +6.9 ps | met |
 | partition ECO: cells added / removed | | 1,821 / 866 | 653 / 495 | |
 | routed partition utilization 58% | 58.9% | 60.8% | 59.3% | met in bc9eb92 |
-| `bassoon_tcb-eco` sign-off | | 29 checks pass, `levels` fails on the partition's run | not run yet | open |
-| `bassoon_tcb` setup / hold | +12.7 / +7.0 ps | +15.2 / +5.8 ps | not run | met |
+| `bassoon_tcb-eco` sign-off | | 29 checks pass, `levels` fails on the partition's run | 29 checks pass, `levels` finds no partition run of this GDS | open |
+| `bassoon_tcb` setup / hold | +12.7 / +7.0 ps | +15.2 / +5.8 ps | +15.7 / +5.8 ps | met |
 | top ECO: cells added / removed, nets routed again | | 40 / 1, 61 | 40 / 1 | |
 | flat timing, setup / hold | +4.1 / +6.1 ps | +5.0 / +6.1 ps | +7.1 / +6.1 ps | met |
 | narrowest `rst` window at `u_cfg_hub`, flat | 60.8 ps | 117.6 ps | 117.7 ps | met |
@@ -208,7 +207,12 @@ In the first build the partition's copied cones repeated logic that its
 layout already held: 126 um2 more cells, utilization outside the 58 +- 2%
 that `make layout-figures` holds it to, and idle power a point higher at
 both levels. The top's `levels` check failed only because the partition's
-whole run had failed on its missing `record` row. The second build's
+whole run had failed on its missing `record` row. Both runs of bc9eb92
+judged another build folder (`-D build=`), and there the top's `levels`
+check found no run of the partition that had judged its GDS, though the
+partition's whole run on that folder passes. Its power figure (86.5 mW)
+then leaves out the partitions' own, so it is not recorded. Both wait for
+the clean run, in which both levels share one build folder. The second build's
 reuse cut the copied gates from 1,713 to 596, which brings the partition
 back within its utilization and takes back about half of the idle power
 that the first build added. Release 1.3 is done when one clean run of `make signoff` and `make signoff-eco RECORD=1` gives SIGNOFF
