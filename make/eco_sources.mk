@@ -3,6 +3,7 @@
 # The patches of eco/ in the order of eco/series, which may hold comments and
 # blank lines. They apply with patch -p1 to a copy of the trees below.
 ECO_SERIES = eco/series
+ECO_RUNS = eco/bench_runs
 ECO_PATCHES := $(addprefix eco/,$(shell awk '!/^\#/ && NF {print $$1}' $(ECO_SERIES)))
 ECO_TREES = rtl tb tests/lane_rx constraints
 ECO_DIR = $(BUILD_REAL)/eco
@@ -18,7 +19,7 @@ eco-sources: $(ECO_DESIGNS)
 
 $(ECO_DIR)/hash: FORCE
 	$(call stamp,$(sort $(shell find $(ECO_TREES) -type f)) designs/tcb_port.json design.json \
-	  $(ECO_SERIES) $(ECO_PATCHES) scripts/eco_design.py make/eco_sources.mk,$(ECO_SRC_PATH))
+	  $(ECO_SERIES) $(ECO_RUNS) $(ECO_PATCHES) scripts/eco_design.py make/eco_sources.mk,$(ECO_SRC_PATH))
 
 # A patch that leaves a hunk out or needs fuzz stops the build, and the
 # copy is removed so that no half-patched tree is taken for a good one
@@ -33,8 +34,8 @@ $(ECO_DESIGNS) &: $(ECO_DIR)/hash
 	    || { cat $(ECO_DIR)/patch.log; rm -rf $(ECO_SRC); echo "eco-sources: $$patch_file does not apply"; exit 1; }; \
 	  echo "$$patch_file applied"; \
 	done
-	python3 scripts/eco_design.py designs/tcb_port.json $(ECO_SRC_PATH) $(ECO_SRC)/designs/tcb_port.json
-	python3 scripts/eco_design.py design.json $(ECO_SRC_PATH) $(ECO_SRC)/design.json
+	python3 scripts/eco_design.py designs/tcb_port.json $(ECO_SRC_PATH) $(ECO_SRC)/designs/tcb_port.json $(ECO_RUNS)
+	python3 scripts/eco_design.py design.json $(ECO_SRC_PATH) $(ECO_SRC)/design.json $(ECO_RUNS)
 
 # Unit test of the patched lane_rx at every accepted depth, as test-lane-rx
 ECO_LANE_RX_DIR = $(ECO_DIR)/lane_rx

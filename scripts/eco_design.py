@@ -14,9 +14,13 @@ def moved(path, prefix):
 
 
 def main():
-    source, prefix, target = sys.argv[1:]
+    source, prefix, target, runs_file = sys.argv[1:]
     with open(source) as handle:
         design = json.load(handle)
+
+    # Bench runs that the patches add, a run name a line
+    with open(runs_file) as handle:
+        runs = [line.split()[0] for line in handle if line.split() and not line.startswith("#")]
 
     design["files"] = [moved(path, prefix) for path in design["files"]]
     design["inc"] = [moved(path, prefix) for path in design["inc"]]
@@ -27,6 +31,10 @@ def main():
         for key in ("files", "inc", "data"):
             if key in bench:
                 bench[key] = [moved(path, prefix) for path in bench[key]]
+        for run in runs:
+            if f"+test={run}" in bench["plusargs"]:
+                sys.exit(f"eco_design.py: run {run} is already in {source}")
+            bench["plusargs"].append(f"+test={run}")
     flow = design.get("flow")
     if flow:
         flow["sdc"] = [moved(path, prefix) for path in flow["sdc"]]

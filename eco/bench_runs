@@ -1,0 +1,2 @@
+# Bench runs that the patches of eco/series add to both levels' benches, a
+# run name a line
