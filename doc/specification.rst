@@ -98,13 +98,19 @@ when the write pointer is a lap ahead, which is the read pointer with its two
 top bits flipped. It therefore holds ``EB_DEPTH`` words.
 
 The write side tracks the frame position. A frame is good when the frame flag
-comes exactly 8 words after the previous one and not in between. The lane locks
-after 4 good frames in a row and starts writing with the header that completes
-the fourth; while locked, it writes every word. It loses lock after 2 bad frames
-in a row, and then stops writing until it locks again. While the buffer is full,
-an incoming word is dropped, and no entry is clocked, because the entry at the
-write index then holds the oldest word. The lock bit reaches the core side
-through a synchronizer and is shown in ``LANE_STATUS``.
+comes exactly 8 words after the previous one and not in between. Every flag
+starts a new count. A frame is bad when a flag comes fewer than 8 words after
+its header or when 8 words pass without one. In the second case the count goes
+on, and the next frame starts at the word where the flag was due. The lane
+locks after 4 good frames in a row and starts writing with the header that
+completes the fourth; while locked, it writes every word. It loses lock after 2
+bad frames in a row, and then stops writing until it locks again. One stray
+flag inside a frame therefore costs the lock, because the header after it comes
+early in the new count and makes a second bad frame. Two missing flags in a row
+do the same. While the buffer is full, an incoming word is dropped, and no
+entry is clocked, because the entry at the write index then holds the oldest
+word. The lock bit reaches the core side through a synchronizer and is shown in
+``LANE_STATUS``.
 
 Only a lane skewed beyond the tolerance derived below drops words. Once a
 word is dropped, the write side writes nothing more until a header finds
@@ -565,8 +571,11 @@ sampled before the stop stays in the input register until the clock returns,
 so every earlier word reaches the buffer and that one does not. If the clock
 stops within a frame, or right after its word 7 (which then stays in the input
 register), the lane counts ``LATE`` for that frame. If it stops after the next
-header has been sampled, the lane counts ``MISSING`` at the next release. The
-lane then stays in Align until frames come again.
+header has been sampled, the lane counts ``MISSING`` at the next release. Both
+hold for a stop that lasts past the slot of the first word that it loses, and
+the lane then stays in Align until frames come again. After a shorter stop the
+lane reads the later words in the slots of the lost ones and counts ``MISTAG``
+at the next header, and the cells that it takes from that frame are undefined.
 
 Test
 ----
