@@ -94,7 +94,8 @@ Address        Name                Access  Reset    Contents
 0x000-0x0FF    ``GEOMETRY``        RW      ---      address {lane[1:0], index[5:0]}; bits 8:4 row, 3:0 phi
 0x100-0x103    ``GAIN`` lane       RW      ---      bits 9:0, 256 is a gain of 1.0
 0x104          ``LANE_CONTROL``    RW      0        bits 3:0 enable, bits 7:4 soft reset
-0x105          ``LANE_STATUS``     R       0        bits 3:0 locked, 7:4 in Run, 11:8 in reset
+0x105          ``LANE_STATUS``     R       0xF00    bits 3:0 locked, 7:4 in Run, 11:8 in reset,
+                                                    and locked reads 0 while the lane is in reset
 0x110+4l+k     counters of lane l  R       0        bits 15:0; k = 0 ``FRAMES``, 1 ``MISSING``,
                                                     2 ``LATE``, 3 ``MISTAG``
 0x120+l        ``MODULE_SUM`` l    R       0        bits 7:0, module sum of the last header read
