@@ -263,8 +263,8 @@ The top has one queue of 8 slots per stream, placed at the partition's pins.
 Each slot holds one cell and a valid bit. A cell that arrives takes the lowest
 free slot. The cells of a stream may be binned in any order.
 
-Each bank arbitrates round robin over the first two valid slots (lowest slot
-numbers) of every queue that hold a cell of its phi column and of the BX whose
+Each queue shows its two lowest valid slots to every bank, and a bank arbitrates
+round robin over those that hold a cell of its phi column and of the BX whose
 window is open. The round robin runs over queues, the lower slot first, and its
 pointer moves past the last granted queue and holds across idle cycles. A grant
 is registered, and the granted slot is freed in the next cycle, when it can
