@@ -411,8 +411,9 @@ Histogram output
 ``hist_out`` gathers row r of all 16 banks into ``hist_data``, phi column b in
 bits 16b+15:16b, one row per cycle for 28 cycles, with ``hist_valid`` high and
 ``hist_bx`` holding the BX number. ``hist_data`` is zero while ``hist_valid`` is
-low, while ``hist_bx`` keeps the last BX number (it has no reset, so it is
-undefined from power-up until the first valid row). The first two readouts after
+low. While ``hist_valid`` is low, ``hist_bx`` keeps the last BX number, or takes
+that of a readout that ``rst`` cuts short. It has no reset, so it is undefined
+from power-up until the first valid row. The first two readouts after
 ``rst``, one per RAM, clear the RAMs and are not marked valid.
 
 The row words pass two register stages, and a bank's slice of each stage is
@@ -434,7 +435,7 @@ and the testbench take them from this table.
 ===========================================  ============
 Step                                         Cycle
 ===========================================  ============
-``bx_strobe`` sampled at the top's input     S
+``bx_strobe`` high at the top's input        S
 release: word 0 taken from the buffers       R = S + ``RELEASE_OFFSET`` + 6
 word 1 (first cells) taken                   R+4
 word 6 (last cells) taken                    R+23
