@@ -4,3 +4,5 @@ skew_run.patch
 header_check.patch
 mutant_tests.patch
 mutant_bench.patch
+queue_same_cycle_slot.patch
+full_queue_run.patch
