@@ -73,7 +73,7 @@ diff -ruN a/tb/tcb_tb.sv b/tb/tcb_tb.sv
          post(PACKET_WRITE, hop, 12'h100 + l, gain_value[4 * partition + l]);
        end
      end
-@@ -1951,6 +1971,78 @@
+@@ -1951,6 +1971,95 @@
    endtask
  
    // ---------------------------------------------------------------
@@ -87,9 +87,12 @@ diff -ruN a/tb/tcb_tb.sv b/tb/tcb_tb.sv
 +  task automatic run_full_queue();
 +    int q;
 +    int dropped;
++    int losing;
 +    int differing;
-+    int bank2_dropped;
 +    int others_dropped;
++    bit banks_dropping [BANKS];
++    string banks;
++    string first_loss;
 +    bx_record record;
 +
 +    // The throughput table on 14 lanes for 45 BXs, then every lane on the 31 open entries
@@ -102,9 +105,14 @@ diff -ruN a/tb/tcb_tb.sv b/tb/tcb_tb.sv
 +    plan.set_traffic(q + 45, q + 99, TRAFFIC_INDEXED);
 +    wait_cycle(release_cycle(q + 99) + HIST_FIRST + 28 + 2);
 +
++    // Drops that the model predicts, with the design equal to the model in every bin
 +    dropped = 0;
++    losing = 0;
 +    differing = 0;
++    foreach (banks_dropping[b]) banks_dropping[b] = 1'b0;
++    first_loss = "";
 +    for (int p = q; p <= q + 44; p++) begin
++      int lost;
 +      record = record_of(p);
 +      if (record == null || !record.checked) begin
 +        model.fail($sformatf("full_queue: no histogram for period %0d", p));
@@ -113,19 +121,27 @@ diff -ruN a/tb/tcb_tb.sv b/tb/tcb_tb.sv
 +      if (record.offered_cells != 126)
 +        model.stimulus($sformatf("full_queue: BX %0d offers %0d cells, not 126", record.bx, record.offered_cells));
 +      if (!record.matched) differing++;
++      lost = 0;
 +      for (int b = 0; b < BANKS; b++) begin
-+        if (record.predicted_bank[b] == record.offered_bank[b]) continue;
-+        dropped += record.offered_bank[b] - record.predicted_bank[b];
-+        model.fail($sformatf("full_queue: BX %0d drops %0d cells of bank %0d with the throughput table", record.bx,
-+                             record.offered_bank[b] - record.predicted_bank[b], b));
++        lost += record.offered_bank[b] - record.predicted_bank[b];
++        if (record.predicted_bank[b] != record.offered_bank[b]) banks_dropping[b] = 1'b1;
 +      end
++      if (lost > 0 && losing == 0) first_loss = $sformatf(", first in BX %0d:%s", record.bx, model.dropped_cells(record));
++      if (lost > 0) losing++;
++      dropped += lost;
 +    end
++    banks = "";
++    foreach (banks_dropping[b]) if (banks_dropping[b]) banks = {banks, $sformatf(" %0d", b)};
 +    $display("full_queue: throughput table on 14 lanes, 45 BXs, %0d cells dropped, %0d BXs differ from the model",
 +             dropped, differing);
++    if (dropped > 0)
++      model.fail($sformatf("full_queue: the throughput table on 14 lanes drops %0d cells in %0d of 45 BXs, on banks%s%s",
++                           dropped, losing, banks, first_loss));
 +
-+    bank2_dropped = 0;
-+    others_dropped = 0;
++    losing = 0;
 +    differing = 0;
++    others_dropped = 0;
++    first_loss = "";
 +    for (int p = q + 45; p <= q + 99; p++) begin
 +      record = record_of(p);
 +      if (record == null || !record.checked) begin
@@ -136,15 +152,16 @@ diff -ruN a/tb/tcb_tb.sv b/tb/tcb_tb.sv
 +        model.stimulus($sformatf("full_queue: BX %0d offers %0d cells to bank 2, not 1", record.bx,
 +                                 record.offered_bank[2]));
 +      if (!record.matched) differing++;
-+      for (int b = 0; b < BANKS; b++) begin
-+        if (b == 2) bank2_dropped += record.offered_bank[b] - record.predicted_bank[b];
-+        else others_dropped += record.offered_bank[b] - record.predicted_bank[b];
-+      end
-+      if (record.predicted_bank[2] != record.offered_bank[2])
-+        model.fail($sformatf("full_queue: BX %0d drops the cell of bank 2%s", record.bx, model.dropped_cells(record)));
++      for (int b = 0; b < BANKS; b++)
++        if (b != 2) others_dropped += record.offered_bank[b] - record.predicted_bank[b];
++      if (record.predicted_bank[2] == record.offered_bank[2]) continue;
++      if (losing == 0) first_loss = $sformatf(", first in BX %0d:%s", record.bx, model.dropped_cells(record));
++      losing++;
 +    end
-+    $display("full_queue: 31 open entries, 55 BXs, bank 2 dropped %0d, other banks %0d, %0d BXs differ from the model",
-+             bank2_dropped, others_dropped, differing);
++    $display("full_queue: 31 open entries, 55 BXs, bank 2 loses its cell in %0d, other banks drop %0d cells, %0d BXs differ from the model",
++             losing, others_dropped, differing);
++    if (losing > 0)
++      model.fail($sformatf("full_queue: bank 2 loses its only cell in %0d of 55 BXs%s", losing, first_loss));
 +    finish_run();
 +  endtask
 +
@@ -152,7 +169,7 @@ diff -ruN a/tb/tcb_tb.sv b/tb/tcb_tb.sv
    // Settings by run, then the run itself
    // ---------------------------------------------------------------
  
-@@ -2041,6 +2133,10 @@
+@@ -2041,6 +2150,10 @@
          model.crossbar_on = 1'b1;
          foreach (frames_lanes[l]) frames_lanes[l] = l % 4 == l / 4 % 4;
        end
@@ -163,7 +180,7 @@ diff -ruN a/tb/tcb_tb.sv b/tb/tcb_tb.sv
        default: ;
      endcase
  
-@@ -2083,6 +2179,7 @@
+@@ -2083,6 +2196,7 @@
        "lanes": run_lanes();
        "crossbar": run_crossbar();
        "idle_data": run_idle_data();
