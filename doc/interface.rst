@@ -185,9 +185,7 @@ two banks and one queue         A slot holds one cell of one phi column, so only
                                 grant it. Two banks that grant in one cycle name different
                                 slots, and both slots are freed in the next cycle.
 cell at a full queue            The cell is dropped and counted in the ``DROPS`` of its phi
-                                column. Whether a slot freed in the same cycle counts as free
-                                for it is left to the design, and the ports show only the
-                                identity above.
+                                column. A slot freed in the same cycle takes it.
 reads of the top and of a       The hub takes one packet at a time, so a read of the top waits
 partition                       until an earlier read's response has left on ``cfg_rsp``.
                                 Responses leave in request order, each header followed by its

@@ -269,7 +269,7 @@ R+41, and flushing starts at R+43.
 
 A cell is dropped, and counted in its bank's ``DROPS`` counter, when
 
-- it meets a full queue,
+- it meets a full queue, with no slot popped in that cycle,
 - it arrives after its BX's window has closed, or
 - it is still queued when its BX's window closes. Such cells are removed at one
   per queue per cycle after the close.
@@ -282,11 +282,13 @@ Cells masked by the geometry table are not offered.
 With the throughput table of the ``workload`` run (cell j of lane L goes to
 bank (9L + j) mod 16), every bank gets 18 cells per BX and none is dropped.
 Tables that spread 18 cells per bank at random can still drop cells, because a
-bank sees only two slots of each queue. A cycle model of the arbitration
-(``tests/xbar_model.py``, round robin over queues, 2,000 seeded tables with 18
-cells per bank) drops at least one cell in 10.7% of the tables, 0.14 cells per
-BX on average and at most 4. With such tables loaded in back-to-back BXs, 10.0%
-of the tables drop cells.
+bank sees only two slots of each queue. A cycle model of the pipes and the
+arbitration (``tests/xbar_model.py``, with the design's pipe order and slot
+timing, 2,000 seeded tables with 18 cells per bank) drops at least one cell in
+11.1% of the tables, 0.15 cells per BX on average and at most 4. With such
+tables loaded in back-to-back BXs, 10.9% of the tables drop cells. On the
+design, 160 of the testbench's seeded tables, each loaded alone, drop cells in
+18 tables (11.3%), 0.13 cells per BX on average and at most 3.
 
 A queue is clocked only while it has work. A cell arrives with no warning and
 the streams have no ready, so the gate of a queue's control registers takes

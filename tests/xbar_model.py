@@ -17,23 +17,31 @@ PERIOD = 30
 def stream_arrivals(table):
     """Cycle at which each cell reaches its queue, relative to the first window cycle.
 
-    A pipe takes the cells of a word from both of its lanes at the word's cycle and hands
-    out one per cycle, so the first cell of word 1 arrives as the window opens.
+    A pipe loads the cells of a word into four fixed slots (cells A and B of its even lane,
+    then of its odd lane) in the cycle after the word is taken, and hands out the lowest
+    loaded slot in every cycle. A masked cell takes its turn but never reaches the queue.
+    The first cell of word 1 arrives as the window opens.
     """
+    first_pick = WORD_CYCLE[1] + 2
     arrivals = [[] for _ in range(STREAMS)]
     for stream in range(STREAMS):
-        lanes = (2 * stream, 2 * stream + 1)
-        free_at = 0
-        for word in range(1, 7):
-            taken = WORD_CYCLE[word] - WORD_CYCLE[1]
-            for lane in lanes:
-                for cell, cell_word in enumerate(CELL_WORD):
-                    bank = table[lane][cell]
-                    if cell_word != word or bank is None:
-                        continue
-                    cycle = max(taken, free_at)
-                    free_at = cycle + 1
-                    arrivals[stream].append((cycle, bank))
+        loads = []
+        for side, lane in enumerate((2 * stream, 2 * stream + 1)):
+            for cell, word in enumerate(CELL_WORD):
+                second = cell > 0 and CELL_WORD[cell - 1] == word
+                loads.append((WORD_CYCLE[word] + 1, 2 * side + second, table[lane][cell]))
+        waiting = {}
+        cycle = min(load for load, _, _ in loads)
+        while loads or waiting:
+            if waiting:
+                slot = min(waiting)
+                bank = waiting.pop(slot)
+                if bank is not None:
+                    arrivals[stream].append((cycle - first_pick, bank))
+            for load, slot, bank in [item for item in loads if item[0] == cycle]:
+                waiting[slot] = bank
+            loads = [item for item in loads if item[0] != cycle]
+            cycle += 1
     return arrivals
 
 
