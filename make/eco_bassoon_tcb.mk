@@ -24,8 +24,42 @@ ECO_FLOW = flock $(ECO_TOP_DIR)/.lock $(MAKE) --no-print-directory -f $(FLOW_HOM
 RST_CLOCK_CELLS = 16
 ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 
+# Synthesis of the patched sources with the release's script and settings,
+# then the patch of the two netlists, applied to the release's routed top as
+# the partition's is
+ECO_TOP_NETLIST = $(ECO_TOP_DIR)/synth/bassoon_tcb.v
+ECO_TOP_PATCH = $(ECO_TOP_DIR)/patch
+ECO_TOP_PATCH_OPTIONS ?= --reuse-loads 12
+
+.PHONY: eco-synth-bassoon_tcb eco-func-bassoon_tcb
+eco-synth-bassoon_tcb: $(ECO_TOP_NETLIST)
+eco-func-bassoon_tcb: $(ECO_TOP_RESULTS)/6_1_func.odb
+
+$(ECO_TOP_NETLIST): $(ECO_DESIGNS) FORCE
+	$(MAKE) --no-print-directory synth-bassoon_tcb BUILD_DIR=$(ECO_DIR) \
+	  RTL_bassoon_tcb="$(call eco_design_files,$(ECO_SRC)/design.json,files)"
+
+$(ECO_TOP_DIR)/hash/func: $(ECO_TOP_NETLIST) $(bassoon_tcb_RESULTS)/6_final.odb $(ECO_VIEW_FILES) FORCE
+	$(call stamp,$(ECO_TOP_NETLIST) $(bassoon_tcb_DIR)/synth/bassoon_tcb.v $(bassoon_tcb_RESULTS)/6_final.odb \
+	  $(bassoon_tcb_RESULTS)/6_final.v $(ECO_VIEW_FILES) $(bassoon_tcb_CONFIG) $(SDC_bassoon_tcb) \
+	  $(SHIFT_SDC_bassoon_tcb) scripts/eco_patch.py flow/common/functional_eco.tcl flow/common/modes.tcl \
+	  make/eco_bassoon_tcb.mk,$(ECO_TOP_PATCH_OPTIONS) $(ECO_REPAIR_SETTINGS_bassoon_tcb))
+
+$(ECO_TOP_RESULTS)/6_1_func.odb: $(ECO_TOP_DIR)/hash/func
+	@mkdir -p $(ECO_TOP_PATCH) $(@D)
+	rm -f $@
+	python3 scripts/eco_patch.py --release $(bassoon_tcb_DIR)/synth/bassoon_tcb.v --patched $(ECO_TOP_NETLIST) \
+	  --routed $(bassoon_tcb_RESULTS)/6_final.v --liberty $(SLOW_LIBS) \
+	  --macro-lef $(ECO_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(ECO_TOP_PATCH_OPTIONS) \
+	  --solver-script $(ECO_TOP_PATCH)/cones.smt2 --out $(ECO_TOP_PATCH)/patch.tcl --report $(ECO_TOP_PATCH)/report.txt
+	$(call timed,eco/bassoon_tcb/func,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/common/functional_eco.tcl) \
+	  RUN_LOG_NAME_STEM=functional_eco ECO_RESULT=6_1_func ECO_ROUTE=all ECO_PLACE=global ECO_START=$(abspath $(bassoon_tcb_RESULTS)/6_final.odb) \
+	  ECO_PATCH=$(ECO_TOP_PATCH)/patch.tcl > $(ECO_TOP_PATCH)/eco.log 2>&1 || { tail -20 $(ECO_TOP_PATCH)/eco.log; exit 1; })
+	grep '^ECO:' $(ECO_TOP_PATCH)/eco.log
+	test -f $@
+
 ECO_SCRIPTS = flow/bassoon_tcb/release_eco.tcl flow/common/modes.tcl
-ECO_INPUTS = $(bassoon_tcb_RESULTS)/6_final.odb $(ECO_VIEW_FILES) $(ECO_VIEWS)/tcb_port_shift_latency.txt \
+ECO_INPUTS = $(ECO_TOP_RESULTS)/6_1_func.odb $(ECO_VIEW_FILES) $(ECO_VIEWS)/tcb_port_shift_latency.txt \
   $(bassoon_tcb_CONFIG) $(SDC_bassoon_tcb) $(SHIFT_SDC_bassoon_tcb) $(ECO_SCRIPTS)
 
 .PHONY: eco-final-bassoon_tcb eco-gds-bassoon_tcb
@@ -33,13 +67,13 @@ eco-final-bassoon_tcb: $(ECO_TOP_RESULTS)/6_final.odb
 eco-gds-bassoon_tcb: $(ECO_TOP_RESULTS)/6_final.gds
 
 # The views come from eco-views-tcb_port, named here by its files
-$(ECO_TOP_DIR)/hash/final: $(bassoon_tcb_RESULTS)/6_final.odb $(ECO_VIEW_FILES) FORCE
+$(ECO_TOP_DIR)/hash/final: $(ECO_TOP_RESULTS)/6_1_func.odb $(ECO_VIEW_FILES) FORCE
 	$(call stamp,$(ECO_INPUTS),$(RST_CLOCK_CELLS) $(ECO_HOLD_CELL))
 
 $(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_DIR)/hash/final
 	@mkdir -p $(@D)
 	$(call timed,eco/bassoon_tcb/final,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/release_eco.tcl) \
-	  RUN_LOG_NAME_STEM=release_eco ECO_START_ODB=$(abspath $(bassoon_tcb_RESULTS))/6_final.odb \
+	  RUN_LOG_NAME_STEM=release_eco ECO_START_ODB=$(abspath $(ECO_TOP_RESULTS))/6_1_func.odb \
 	  RST_CLOCK_CELLS=$(RST_CLOCK_CELLS) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
 	  > $(ECO_TOP_DIR)/release_eco.log 2>&1 || { grep -E '^ECO|ERROR' $(ECO_TOP_DIR)/release_eco.log | tail -20; exit 1; })
 	@grep -E '^ECO' $(ECO_TOP_DIR)/release_eco.log

@@ -27,7 +27,7 @@ ECO_PATCH_OPTIONS ?= --reuse-loads 12
 $(ECO_HASH)/eco: $(ECO_NETLIST) $(tcb_port_RESULTS)/6_final.odb FORCE
 	$(call stamp,$(ECO_NETLIST) $(tcb_port_DIR)/synth/tcb_port.v $(tcb_port_RESULTS)/6_final.odb \
 	  $(tcb_port_RESULTS)/6_final.v $(tcb_port_CONFIG) $(SDC_tcb_port) $(SHIFT_SDC_tcb_port) scripts/eco_patch.py \
-	  flow/tcb_port/functional_eco.tcl flow/common/modes.tcl flow/common/wire_rc.tcl,$(ECO_PATCH_OPTIONS))
+	  flow/common/functional_eco.tcl flow/common/modes.tcl flow/common/wire_rc.tcl make/eco_tcb_port.mk,$(ECO_PATCH_OPTIONS))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_HASH)/eco
 	@mkdir -p $(ECO_PATCH) $(@D)
@@ -35,8 +35,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_HASH)/eco
 	python3 scripts/eco_patch.py --release $(tcb_port_DIR)/synth/tcb_port.v --patched $(ECO_NETLIST) \
 	  --routed $(tcb_port_RESULTS)/6_final.v --liberty $(SLOW_LIBS) $(ECO_PATCH_OPTIONS) \
 	  --solver-script $(ECO_PATCH)/cones.smt2 --out $(ECO_PATCH)/patch.tcl --report $(ECO_PATCH)/report.txt
-	$(call timed,eco/tcb_port/eco,$(ECO_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/tcb_port/functional_eco.tcl) \
-	  RUN_LOG_NAME_STEM=functional_eco ECO_START=$(abspath $(tcb_port_RESULTS)/6_final.odb) \
+	$(call timed,eco/tcb_port/eco,$(ECO_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/common/functional_eco.tcl) \
+	  RUN_LOG_NAME_STEM=functional_eco ECO_RESULT=6_1_fill ECO_ROUTE=touched ECO_PLACE=mean ECO_START=$(abspath $(tcb_port_RESULTS)/6_final.odb) \
 	  ECO_PATCH=$(ECO_PATCH)/patch.tcl > $(ECO_PATCH)/eco.log 2>&1 || { tail -20 $(ECO_PATCH)/eco.log; exit 1; })
 	grep '^ECO:' $(ECO_PATCH)/eco.log
 	test -f $@

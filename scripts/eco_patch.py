@@ -21,11 +21,44 @@ def clean(name):
     return name[1:] if name.startswith('\\') else name
 
 
+# Pin directions of the macros (partitions and RAMs), bit name -> direction
+MACROS = {}
+
+
+def read_macro_lefs(paths):
+    for path in paths:
+        macro = pin = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == 'MACRO':
+                    macro = words[1]
+                    MACROS.setdefault(macro, {})
+                elif words[0] == 'PIN' and macro:
+                    pin = words[1]
+                elif words[0] == 'DIRECTION' and macro and pin:
+                    MACROS[macro][pin] = words[1]
+                elif words[0] == 'END' and len(words) > 1 and words[1] == macro:
+                    macro = None
+
+
 def function_of(master):
+    if master in MACROS:
+        return 'MACRO'
     match = MASTER.match(master)
     if not match:
         raise SystemExit(f'eco_patch: unknown master {master}')
     return match.group(1)
+
+
+def is_output(master, pin):
+    if master in MACROS:
+        if pin not in MACROS[master]:
+            raise SystemExit(f'eco_patch: {master} has no pin {pin}')
+        return MACROS[master][pin] == 'OUTPUT'
+    return pin in OUTPUT_PINS
 
 
 def register_key(name):
@@ -246,11 +279,14 @@ def leaf_key(netlist, net):
         return ('register', register_key(cell), pin)
     if function.startswith('ICG'):
         return ('gate', cell)
+    if function == 'MACRO':
+        return ('macro', cell, pin)
     return ('tie', function)
 
 
 INSTANCE = re.compile(r'^\s*([A-Za-z]\w*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((\s*\..*?)\);', re.S | re.M)
 CONNECTION = re.compile(r'\.(\w+)\((\\\S+ |[^()\s]*)\)')
+BUS = re.compile(r'\.(\w+)\(\{([^}]*)\}\)')
 
 
 class Netlist:
@@ -271,11 +307,14 @@ class Netlist:
                 (self.inputs if kind == 'input' else self.outputs).update(bits)
         for master, name, body in INSTANCE.findall(text):
             pins = {pin: clean(net) for pin, net in CONNECTION.findall(body) if net}
+            for pin, items in BUS.findall(body):
+                bits = [clean(item) for item in items.split(',')]
+                pins.update({f'{pin}[{len(bits) - 1 - index}]': net for index, net in enumerate(bits) if net})
             name = clean(name)
             self.cells[name] = (master, pins)
             for pin_name, net in pins.items():
                 self.nets.add(net)
-                if pin_name in OUTPUT_PINS:
+                if is_output(master, pin_name):
                     self.driver[net] = (name, pin_name)
                 else:
                     self.loads[net].append((name, pin_name))
@@ -331,6 +370,8 @@ class Netlist:
             return intern(('ICG', cell))
         if function.startswith('TIE'):
             return intern((function,))
+        if function == 'MACRO':
+            return intern(('MACRO', cell, pin))
         return None
 
     def endpoints(self):
@@ -346,6 +387,11 @@ class Netlist:
             result[('CLK', name)] = pins.get('CLK')
         for port in self.outputs:
             result[('PORT', port)] = port
+        for name, (master, pins) in self.cells.items():
+            if master in MACROS:
+                for pin, net in pins.items():
+                    if not is_output(master, pin):
+                        result[('MACRO', f'{name} {pin}')] = net
         return result
 
 
@@ -361,6 +407,7 @@ def main():
     parser.add_argument('--out', required=True, help='patch for the ECO script')
     parser.add_argument('--report', required=True, help='changed endpoints and cone sizes')
     parser.add_argument('--liberty', nargs='+', required=True, help='Liberty files with the cells\' functions')
+    parser.add_argument('--macro-lef', nargs='*', default=[], help='LEF files of the macros, for their pin directions')
     parser.add_argument('--patterns', type=int, default=4096, help='random patterns for wide cones')
     parser.add_argument('--exhaustive', type=int, default=16, help='widest support that is tried exhaustively')
     parser.add_argument('--reuse-loads', type=int, default=100000,
@@ -371,6 +418,7 @@ def main():
     parser.add_argument('--solver-script', required=True, help='SMT-LIB file of the wide cones, for the solver')
     args = parser.parse_args()
 
+    read_macro_lefs(args.macro_lef)
     release = Netlist(args.release)
     patched = Netlist(args.patched)
     routed = Netlist(args.routed)
@@ -390,9 +438,13 @@ def main():
             continue
         if patched.structure(net) != release.structure(old_ends[end]):
             changed.append(end)
+    # Registers that the patched RTL no longer has are removed with their
+    # cones. Any other endpoint must stay.
     dropped = sorted(end for end in old_ends if end not in new_ends)
-    if dropped:
-        raise SystemExit(f'eco_patch: endpoints of the release are gone: {dropped[:5]}')
+    gone = [end for end in dropped if end[0] not in ('D', 'CLK') or end[1] not in release.registers]
+    if gone:
+        raise SystemExit(f'eco_patch: endpoints of the release are gone: {gone[:5]}')
+    dropped_registers = sorted({end[1] for end in dropped})
     # Every net has an id for its structure down to register outputs, ports
     # and tie cells, with sizes and thresholds left out and buffers seen
     # through, so two nets of one id carry one function. Endpoints of
@@ -440,14 +492,28 @@ def main():
     # Nets of the routed database by structure. The repairs there pushed
     # inverters through some nets of synthesis and kept their names, so a
     # name alone does not tell a net's function.
+    # Of the nets of one function, one before a chain of buffers is taken,
+    # since the release put hold buffers on some paths that the copies
+    # would otherwise wait for
+    def behind_buffer(net):
+        """Buffers and inverters between a net and the logic that drives it."""
+        count = 0
+        while net in routed.driver:
+            master, pins = routed.cells[routed.driver[net][0]]
+            if function_of(master) not in TRANSPARENT | {'INV'}:
+                break
+            count += 1
+            net = pins['A']
+        return count
+
     reusable = {}
     candidates = []
-    for net in sorted(routed.nets):
+    for net in sorted(routed.nets, key=lambda net: (behind_buffer(net), net)):
         if net in routed.inputs or net in routed.outputs or net not in routed.driver:
             continue
         if len(routed.loads[net]) > args.reuse_loads:
             continue
-        if function_of(routed.cells[routed.driver[net][0]][0]).startswith(('DFF', 'SDF', 'ICG', 'TIE')):
+        if function_of(routed.cells[routed.driver[net][0]][0]).startswith(('DFF', 'SDF', 'ICG', 'TIE', 'MACRO')):
             continue
         reusable.setdefault(routed.structure(net), net)
         candidates.append(net)
@@ -463,7 +529,7 @@ def main():
     for port in routed.inputs:
         port_values.update((random_value(routed.leaf(port)), random_value(routed.leaf(port)) ^ mask))
     by_value = defaultdict(list)
-    for net in sorted(candidates, key=lambda net: (len(routed.loads[net]), net)):
+    for net in sorted(candidates, key=lambda net: (behind_buffer(net), len(routed.loads[net]), net)):
         value = routed_value(net)
         if value not in port_values:
             by_value[value].append(net)
@@ -478,16 +544,21 @@ def main():
             return True
         cell, _ = patched.driver[net]
         function = function_of(patched.cells[cell][0])
-        return function.startswith(('DFF', 'SDF', 'ICG', 'TIE')) or patched.structure(net) in reusable
+        return function.startswith(('DFF', 'SDF', 'ICG', 'TIE', 'MACRO')) or patched.structure(net) in reusable
 
     def match(net):
-        """First routed net, and polarity, not yet shown unequal to a patched node."""
+        """Routed net, and polarity, not yet shown unequal to a patched node, nearest its logic."""
         value = new_value(net)
+        found = []
         for inverted in (False, True):
             for other in by_value.get(value ^ mask if inverted else value, [])[:args.reuse_candidates]:
                 if (net, other, inverted) not in rejected:
-                    return (net, other, inverted)
-        return None
+                    found.append((behind_buffer(other) + inverted, len(routed.loads[other]), other, inverted))
+                    break
+        if not found:
+            return None
+        _, _, other, inverted = min(found)
+        return (net, other, inverted)
 
     def pending_matches():
         """Matches that a walk down the cones would take and that are not proved yet."""
@@ -563,6 +634,8 @@ def main():
             function = function_of(master)
             if function.startswith(('DFF', 'SDF')):
                 word = f'register {tcl_word(register_key(cell))}'
+            elif function == 'MACRO':
+                word = f'pin {tcl_word(cell)} {tcl_word(pin)}'
             elif function in TRANSPARENT:
                 word = reference(pins['A'])
             elif patched.structure(net) in reusable:
@@ -631,8 +704,14 @@ def main():
             lines.append(f'connect {tcl_word(target)} D {{{word}}}')
         elif kind == 'ENA':
             lines.append(f'connect {tcl_word(name)} ENA {{{word}}}')
+        elif kind == 'MACRO':
+            cell, pin = name.split(' ')
+            lines.append(f'connect {tcl_word(cell)} {tcl_word(pin)} {{{word}}}')
         else:
             lines.append(f'output {tcl_word(name)} {{{word}}}')
+
+    for key in dropped_registers:
+        lines.append(f'drop {tcl_word(release.registers[key])}')
 
     with open(args.out, 'w') as stream:
         stream.write('\n'.join(lines) + '\n')
@@ -648,7 +727,9 @@ def main():
         stream.write(f'changed register inputs {kinds["D"]}\n')
         stream.write(f'changed clock gate enables {kinds["ENA"]}\n')
         stream.write(f'changed output ports {kinds["PORT"]}\n')
+        stream.write(f'changed macro inputs {kinds["MACRO"]}\n')
         stream.write(f'new registers {len(new_registers)}\n')
+        stream.write(f'registers removed {len(dropped_registers)}\n')
         stream.write(f'gates copied {len(copied)}\n')
         stream.write(f'release nets reused {len(reused)}\n')
         stream.write(f'release nets reused by function {len(reused_by_function)}\n')
@@ -662,6 +743,9 @@ def main():
         stream.write('\nRestructured endpoints taken as unchanged\n')
         for kind, name in restructured:
             stream.write(f'{kind} {name}\n')
+        stream.write('\nRemoved registers\n')
+        for key in dropped_registers:
+            stream.write(f'{key}\n')
         stream.write('\nNew registers and their siblings\n')
         for line in report_siblings:
             stream.write(f'{line}\n')

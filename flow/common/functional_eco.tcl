@@ -1,4 +1,4 @@
-# Functional ECO of the routed partition, from the patch of the two synthesized netlists
+# Functional ECO of a routed level, from the patch of its two synthesized netlists
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -57,6 +57,13 @@ proc patch_net {word} {
       }
       set net [[[dict get $registers $name] findITerm QN] getNet]
     }
+    pin {
+      set inst [$block findInst [db_name $name]]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance $name in the database"
+      }
+      set net [[$inst findITerm [lindex $word 2]] getNet]
+    }
     port {
       set net [[$block findBTerm $name] getNet]
       set loads [lmap iterm [$net getITerms] {
@@ -82,6 +89,7 @@ set added {}
 set reconnected {}
 set touched_nets {}
 set freed {}
+set dropped {}
 set stream [open $::env(ECO_PATCH)]
 while {[gets $stream line] >= 0} {
   switch [lindex $line 0] {
@@ -132,6 +140,9 @@ while {[gets $stream line] >= 0} {
       lappend touched_nets [[$iterm getNet] getName]
       lappend reconnected $iterm
     }
+    drop {
+      lappend dropped [lindex $line 1]
+    }
     default {
       error "ECO: the patch line '[lindex $line 0]' is not handled"
     }
@@ -146,53 +157,104 @@ proc is_kept {inst} {
   return [expr {[$master isSequential] || [string match {ICG*} [$master getName]]}]
 }
 
-set removed {}
-set work [lsort -unique [lmap net $freed {$net getName}]]
-while {[llength $work] > 0} {
-  set net [$block findNet [lindex $work 0]]
-  set work [lrange $work 1 end]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    } elseif {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    }
-  }
-  if {$loads > 0} {
-    continue
-  }
-  foreach inst $drivers {
-    if {[is_kept $inst]} {
+proc sweep {names} {
+  global block removed
+  set work [lsort -unique $names]
+  while {[llength $work] > 0} {
+    set net [$block findNet [lindex $work 0]]
+    set work [lrange $work 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       continue
     }
-    set used 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
-        set used 1
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
       }
     }
-    if {$used} {
+    if {$loads > 0} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend work [[$iterm getNet] getName]
+    foreach inst $drivers {
+      if {[is_kept $inst]} {
+        continue
       }
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+          set used 1
+        }
+      }
+      if {$used} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend work [[$iterm getNet] getName]
+        }
+      }
+      lappend removed [$inst getName]
+      unset ::start_cell([$inst getName])
+      odb::dbInst_destroy $inst
     }
-    lappend removed [$inst getName]
-    unset ::start_cell([$inst getName])
-    odb::dbInst_destroy $inst
-  }
-  if {[llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
   }
 }
+
+set removed {}
+sweep [lmap net $freed {$net getName}]
 puts "ECO: [llength $removed] cells swept"
+
+# Registers that the patched RTL no longer has. Their inputs go first, so
+# that the cones behind them go, those that read other dropped registers
+# among them. An output then feeds at most the next scan input, which takes
+# the register's own scan input instead.
+set flops [lmap name $dropped {
+  set flop [$block findInst [db_name $name]]
+  if {$flop eq "NULL"} {
+    error "ECO: no register $name in the database"
+  }
+  set flop
+}]
+set inputs {}
+foreach flop $flops {
+  set input [$flop findITerm D]
+  lappend inputs [[$input getNet] getName]
+  $input disconnect
+}
+sweep $inputs
+foreach flop $flops {
+  set output [[$flop findITerm QN] getNet]
+  set chain_net [[$flop findITerm SI] getNet]
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $flop} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "SI"} {
+        error "ECO: [$flop getName] still drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      $iterm disconnect
+      $iterm connect $chain_net
+      lappend touched_nets [$chain_net getName]
+    }
+    if {[llength [$output getBTerms]] > 0} {
+      error "ECO: [$flop getName] still drives a port"
+    }
+  }
+  lappend removed [$flop getName]
+  unset ::start_cell([$flop getName])
+  odb::dbInst_destroy $flop
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+}
+puts "ECO: [llength $dropped] registers removed, [llength $removed] cells in all"
 
 # The swept cells are listed for the frozen check of sign-off
 set stream [open $::env(REPORTS_DIR)/eco_removed.txt w]
@@ -257,6 +319,22 @@ proc place_new_cells {block} {
   check_placement -verbose
 }
 
+# Thousands of new cells at the means of their neighbours crowd each other
+# out, and legalizing moved them up to 15 um. There the placer spreads them
+# among the release's cells, which stay where they are.
+if {$::env(ECO_PLACE) eq "global"} {
+  set held_cells {}
+  foreach inst [$block getInsts] {
+    if {[info exists ::start_cell([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held_cells $inst
+    }
+  }
+  global_placement -incremental -skip_io -density $::env(PLACE_DENSITY)
+  foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
 place_new_cells $block
 
 # Constraints again for the repairs
@@ -330,8 +408,47 @@ foreach name [lsort -unique $touched_nets] {
 puts "ECO: $rerouted nets to route again"
 
 global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+
+# A patch of thousands of gates in the crowded middle of the top left
+# thousands of violations around the old wires, so there every signal wire
+# goes and the level is routed again from a global route of its own
+if {$::env(ECO_ROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set route_options {}
+  if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+    set route_options $::env(GLOBAL_ROUTE_ARGS)
+  }
+  global_route {*}$route_options
+  puts "ECO: every net routed again"
+}
+set route_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+set route_args [list -output_drc $route_report -verbose 1]
+
+# The router stops a call once its count of violations no longer falls, and
+# a further call goes on from its wires, so it is called again while the
+# count falls
+proc route_violations {report} {
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
 detailed_route {*}$route_args
+set violations [route_violations $route_report]
+for {set call 2} {$call <= 6 && $violations > 0} {incr call} {
+  detailed_route {*}$route_args
+  set before $violations
+  set violations [route_violations $route_report]
+  puts "ECO: detailed route call $call, $violations violations"
+  if {$violations >= $before} {
+    break
+  }
+}
 
 # Rerouted wires can break antenna rules again
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
@@ -415,6 +532,6 @@ check_placement
 # The constraints trace the chains, so they are read again for the stages after
 set_mode func
 read_sdc $::env(FUNC_SDC_FILE)
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_RESULT).sdc
+write_db $::env(RESULTS_DIR)/$::env(ECO_RESULT).odb
 puts "ECO: [llength $added] cells added, [llength $removed] removed, [expr {[llength [$block getInsts]] - $start_cells}] more cells in all"
