@@ -1,2 +1,3 @@
 # Bench runs that the patches of eco/series add to both levels' benches, a
 # run name a line
+reset_phases

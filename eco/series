@@ -4,3 +4,5 @@ skew_run.patch
 header_check.patch
 mutant_tests.patch
 mutant_bench.patch
+lane_reset_counts.patch
+lane_reset_phases.patch
