@@ -6,3 +6,6 @@ mutant_tests.patch
 mutant_bench.patch
 lane_reset_counts.patch
 lane_reset_phases.patch
+held_release_tag.patch
+align_stale_headers.patch
+stale_tags_run.patch
