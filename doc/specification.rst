@@ -179,14 +179,14 @@ A header is taken at R only if the lane's input register sampled it at least
 latest lane's header.
 
 Along with the release strobe ``bx_release``, the top sends ``bx_tag[3:0]``
-in every cycle: the tag of the next BX that will be released. It moves on
-in the cycle after each release and then holds until the next one. During a
-hold ('BX timing') it names the first BX after the hold, from the write of
-``RELEASE_OFFSET`` or from the last release before the hold, whichever is
-later. For up to three cycles after each held strobe it shows the tag of the
-last held BX instead, which Align rides through because it keeps a header up
-to two BXs ahead. The deskew sees ``bx_tag`` and ``bx_release`` through the
-same number of registers.
+in every cycle: the tag of the BX whose release cycle comes next, whether
+that BX is released or held ('BX timing'), or, with no strobe waiting for its
+release cycle, the tag of the count that the next strobe will take. It moves
+on in the cycle after each release or held release cycle and otherwise holds.
+A ``BX_LOAD`` write moves it to the loaded BX's tag once the write has taken
+effect, or after the release already pending, if there is one. A write of
+``BX_LAST`` can move it in the same way. The deskew sees ``bx_tag`` and
+``bx_release`` through the same number of registers.
 
 Each lane's read side is in one of three states:
 
@@ -199,6 +199,21 @@ Each lane's read side is in one of three states:
   end, where the tag goes from 11 to 0, a lane in Align loses one more BX.
 - Run: at every release the head must be the expected header. The lane then
   reads the eight words on the schedule above.
+
+Two more rules keep Align from taking a frame of another BX whose tag happens
+to fall inside its window. When ``bx_tag`` moves in a cycle that follows no
+release, a held BX's release cycle or a load of the count has passed, and a
+lane in Align drops a header at its head that carries the previous tag. With
+an orbit of 18 BXs, for example, BX 16 carries BX 0's tag, and a lane drops
+BX 16's header at the cycle in which BX 16 would have been released. A lane
+in Align whose buffer is full also drops its head, so that while the strobes
+pause and ``bx_tag`` stands still, the buffer keeps the latest frames rather
+than the first one of the pause. A lane within the skew tolerance of 'Elastic
+buffer and frame lock' that waits for the header of the next BX released never
+fills its buffer, so the full rule costs nothing in Run or across a hold. A
+lane far ahead that enters Align after the next BX's header has gone by keeps
+a later header, can fill its buffer behind it, and then reads from a later BX
+still.
 
 A lane in Run leaves for Align, and counts the event, as follows:
 
@@ -213,12 +228,14 @@ Counter      Event
 ===========  ==================================================================
 
 The cells of the words read before a ``LATE`` or ``MISTAG`` word have already
-left, and the rest of that frame is lost. A lane in Run that sees no release
-for 32 cycles after the last one (it leaves Run at the end of cycle R+32) goes
-back to Align without counting, which keeps its buffer short while the top
-holds its releases. ``MODULE_SUM`` takes the header's module sum when the
-header is read. A counter takes an event at the end of the cycle after it,
-so a read sees the new count from the second cycle after the event.
+left, and the rest of that frame is lost. A lane in Run goes back to Align
+without counting when ``bx_tag`` moves without a release after the slot of
+word 7 (from R+28), and then drops the header of the passed BX as Align does.
+A lane that sees neither for 32 cycles after the last release (it leaves Run
+at the end of cycle R+32) also goes back to Align, which keeps its buffer
+short while the strobes pause. ``MODULE_SUM`` takes the header's module sum
+when the header is read. A counter takes an event at the end of the cycle
+after it, so a read sees the new count from the second cycle after the event.
 
 Unpacking and conversion
 ------------------------
@@ -464,11 +481,16 @@ when it writes the current value, and a write during a hold starts a new one. Th
 strobe and the two after it release nothing. They still advance the count and
 are counted in ``BX_SKIPPED``, and their BXs have no histogram. The next release
 comes at least 91 cycles after the last one, when all windows and readouts have
-ended, and uses the new offset. The lanes go back to Align during the hold.
-Because ``bx_tag`` already names the first BX after the hold, Align throws
-the held BXs' frames away as they arrive and keeps that BX's header. A
-leading lane therefore holds no more words than it would in Run, and every
-lane meets the first release after the hold with the right header.
+ended, and uses the new offset. A held strobe still waits for its release
+cycle, ``RELEASE_OFFSET`` + 6 cycles after it with the offset that applies
+from that strobe on, but that cycle sends no ``bx_release``, flips no BX
+parity and opens no window. ``bx_tag`` passes the held BX there as it would
+after a release. The lanes go back to Align at the first held release cycle
+after their last frame, or 32 cycles after the last release, and Align throws
+each held BX's frame away at its release cycle and keeps the header of the
+first BX after the hold. A leading lane therefore holds no more
+words than it would in Run, and every lane meets the first release after the
+hold with the right header.
 
 ``bx_timing`` is clocked on every edge, in idle too. It also gives the enable
 registers of the root gates the values that its column registers will show in
