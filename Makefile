@@ -1056,3 +1056,4 @@ include make/eco_checks.mk
 include make/eco_tcb_port.mk
 include make/eco_bassoon_tcb.mk
 include make/eco_release.mk
+include make/eco_defects.mk

@@ -1,0 +1,50 @@
+# The runs that test release 1.3's repairs, on the series without each repair
+
+ECO_DEFECTS = $(ECO_DIR)/defects
+
+# $(call eco_without,NAME,PATCHES): the trees of eco/series patched without
+# PATCHES in ECO_DEFECTS/NAME/src, and the testbench of design.json built from
+# them as eco_bench builds it. A patch that does not apply stops the target.
+define eco_without
+	@rm -rf $(ECO_DEFECTS)/$(1)
+	@mkdir -p $(ECO_DEFECTS)/$(1)/src/tests
+	cp -r rtl tb constraints $(ECO_DEFECTS)/$(1)/src/
+	cp -r tests/lane_rx $(ECO_DEFECTS)/$(1)/src/tests/
+	for patch_file in $(filter-out $(addprefix eco/,$(2)),$(ECO_PATCHES)); do \
+	  patch -p1 -s -d $(ECO_DEFECTS)/$(1)/src --batch --forward --fuzz=0 < $$patch_file \
+	    || { echo "eco_without: $$patch_file does not apply without $(2)"; exit 1; }; \
+	done
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  > $(ECO_DEFECTS)/$(1)/files.f
+	printf '%s\n' tb/icg_cell.sv $(ECO_CELL_MODELS) >> $(ECO_DEFECTS)/$(1)/files.f
+	cd $(ECO_DEFECTS)/$(1)/src && $(ECO_VERILATOR) -f ../files.f -Mdir ../obj -o bench > ../build.log 2>&1 \
+	  || { tail -20 ../build.log; exit 1; }
+endef
+
+# $(call eco_defect_run,NAME,RUN,LINES): RUN on the bench of NAME must fail and
+# print LINES (an extended expression). A failed run still ends with $$finish,
+# so the verdict is read from the log.
+define eco_defect_run
+	$(call eco_run,$(ECO_DEFECTS)/$(1),$(2)) || true
+	grep -q '^BENCH FAIL' $(ECO_DEFECTS)/$(1)/$(2).log && ! grep -q '^BENCH PASS' $(ECO_DEFECTS)/$(1)/$(2).log
+	grep -m 4 -E '$(strip $(3))' $(ECO_DEFECTS)/$(1)/$(2).log
+endef
+
+# A lane reset that meets a release or a word slot must count nothing
+.PHONY: eco-reset-counts-fault
+eco-reset-counts-fault: eco-sources
+	$(call eco_without,reset_counts,lane_reset_counts.patch)
+	$(call eco_defect_run,reset_counts,reset_phases,^BENCH ERROR lane [0-9]+: +(MISSING|LATE|MISTAG) moves from)
+	@echo "reset_phases fails without lane_reset_counts.patch, as it must"
+
+# The headers of held BXs must go at their release cycles, which needs both the
+# tag's move at a held release and the deskew's rule for it
+.PHONY: eco-stale-tags-fault
+eco-stale-tags-fault: eco-sources
+	$(call eco_without,held_release_tag,held_release_tag.patch)
+	$(call eco_defect_run,held_release_tag,stale_tags,\
+	  ^BENCH ERROR (histogram of BX [01] .* differs from the model|MODULE_SUM of lane [0-9]+ reads 1[567],))
+	$(call eco_without,align_stale_headers,align_stale_headers.patch)
+	$(call eco_defect_run,align_stale_headers,stale_tags,\
+	  ^BENCH ERROR (histogram of BX [01] .* differs from the model|MODULE_SUM of lane [0-9]+ reads 1[567],))
+	@echo "stale_tags fails without held_release_tag.patch and without align_stale_headers.patch, as it must"
