@@ -177,3 +177,31 @@
      .head_word    (head_word),
      .pop          (pop),
      .take         (take),
+--- a/tests/lane_rx/lane_rx_tb.sv
++++ b/tests/lane_rx/lane_rx_tb.sv
+@@ -100,6 +100,7 @@
+   logic        in_reset;
+   logic        locked;
+   logic        head_valid;
++  logic        head_full;
+   logic [32:0] head_word;
+ 
+   lane_rx #(
+@@ -115,6 +116,7 @@
+     .in_reset     (in_reset),
+     .locked       (locked),
+     .head_valid   (head_valid),
++    .head_full    (head_full),
+     .head_word    (head_word)
+   );
+ 
+@@ -601,6 +603,9 @@
+     if ((head_valid !== 1'b0) && (in_reset === 1'b1)) begin
+       fail(current, "head_valid is not low in reset");
+     end
++    if ((head_full === 1'b1) && (head_valid !== 1'b1)) begin
++      fail(current, "head_full is high with no word at the head");
++    end
+     if (take) begin
+       check_word(head_word);
+       words_read++;
