@@ -1057,3 +1057,4 @@ include make/eco_tcb_port.mk
 include make/eco_bassoon_tcb.mk
 include make/eco_release.mk
 include make/eco_crossbar.mk
+include make/eco_defects.mk

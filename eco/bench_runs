@@ -1,3 +1,5 @@
 # Bench runs that the patches of eco/series add to both levels' benches, a
 # run name a line
 full_queue
+reset_phases
+stale_tags

@@ -6,3 +6,8 @@ mutant_tests.patch
 mutant_bench.patch
 queue_same_cycle_slot.patch
 full_queue_run.patch
+lane_reset_counts.patch
+lane_reset_phases.patch
+held_release_tag.patch
+align_stale_headers.patch
+stale_tags_run.patch

@@ -43,7 +43,7 @@ $(ECO_TOP_DIR)/hash/func: $(ECO_TOP_NETLIST) $(bassoon_tcb_RESULTS)/6_final.odb 
 	$(call stamp,$(ECO_TOP_NETLIST) $(bassoon_tcb_DIR)/synth/bassoon_tcb.v $(bassoon_tcb_RESULTS)/6_final.odb \
 	  $(bassoon_tcb_RESULTS)/6_final.v $(ECO_VIEW_FILES) $(bassoon_tcb_CONFIG) $(SDC_bassoon_tcb) \
 	  $(SHIFT_SDC_bassoon_tcb) scripts/eco_patch.py flow/common/functional_eco.tcl flow/common/modes.tcl \
-	  make/eco_bassoon_tcb.mk,$(ECO_TOP_PATCH_OPTIONS) $(ECO_REPAIR_SETTINGS_bassoon_tcb))
+	  make/eco_bassoon_tcb.mk,$(ECO_TOP_PATCH_OPTIONS))
 
 $(ECO_TOP_RESULTS)/6_1_func.odb: $(ECO_TOP_DIR)/hash/func
 	@mkdir -p $(ECO_TOP_PATCH) $(@D)
