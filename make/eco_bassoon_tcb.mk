@@ -31,6 +31,10 @@ ECO_TOP_NETLIST = $(ECO_TOP_DIR)/synth/bassoon_tcb.v
 ECO_TOP_PATCH = $(ECO_TOP_DIR)/patch
 ECO_TOP_PATCH_OPTIONS ?= --reuse-loads 12
 
+# Registers at the ends that still miss by the placement estimates, with
+# time to spare on their own outputs, take a clock later by one buffer
+ECO_CLOCK_DELAY = ECO_CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_CLOCK_DELAY_MARGIN=10 ECO_CLOCK_DELAY_ROOM=20
+
 .PHONY: eco-synth-bassoon_tcb eco-func-bassoon_tcb
 eco-synth-bassoon_tcb: $(ECO_TOP_NETLIST)
 eco-func-bassoon_tcb: $(ECO_TOP_RESULTS)/6_1_func.odb
@@ -42,8 +46,8 @@ $(ECO_TOP_NETLIST): $(ECO_DESIGNS) FORCE
 $(ECO_TOP_DIR)/hash/func: $(ECO_TOP_NETLIST) $(bassoon_tcb_RESULTS)/6_final.odb $(ECO_VIEW_FILES) FORCE
 	$(call stamp,$(ECO_TOP_NETLIST) $(bassoon_tcb_DIR)/synth/bassoon_tcb.v $(bassoon_tcb_RESULTS)/6_final.odb \
 	  $(bassoon_tcb_RESULTS)/6_final.v $(ECO_VIEW_FILES) $(bassoon_tcb_CONFIG) $(SDC_bassoon_tcb) \
-	  $(SHIFT_SDC_bassoon_tcb) scripts/eco_patch.py flow/common/functional_eco.tcl flow/common/modes.tcl \
-	  make/eco_bassoon_tcb.mk,$(ECO_TOP_PATCH_OPTIONS))
+	  $(SHIFT_SDC_bassoon_tcb) scripts/eco_patch.py flow/common/functional_eco.tcl flow/common/thresholds.tcl flow/common/modes.tcl \
+	  make/eco_bassoon_tcb.mk,$(ECO_TOP_PATCH_OPTIONS) $(ECO_CLOCK_DELAY))
 
 $(ECO_TOP_RESULTS)/6_1_func.odb: $(ECO_TOP_DIR)/hash/func
 	@mkdir -p $(ECO_TOP_PATCH) $(@D)
@@ -53,12 +57,12 @@ $(ECO_TOP_RESULTS)/6_1_func.odb: $(ECO_TOP_DIR)/hash/func
 	  --macro-lef $(ECO_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(ECO_TOP_PATCH_OPTIONS) \
 	  --solver-script $(ECO_TOP_PATCH)/cones.smt2 --out $(ECO_TOP_PATCH)/patch.tcl --report $(ECO_TOP_PATCH)/report.txt
 	$(call timed,eco/bassoon_tcb/func,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/common/functional_eco.tcl) \
-	  RUN_LOG_NAME_STEM=functional_eco ECO_RESULT=6_1_func ECO_ROUTE=all ECO_PLACE=global ECO_START=$(abspath $(bassoon_tcb_RESULTS)/6_final.odb) \
+	  RUN_LOG_NAME_STEM=functional_eco ECO_RESULT=6_1_func ECO_ROUTE=all ECO_PLACE=global $(ECO_CLOCK_DELAY) ECO_START=$(abspath $(bassoon_tcb_RESULTS)/6_final.odb) \
 	  ECO_PATCH=$(ECO_TOP_PATCH)/patch.tcl > $(ECO_TOP_PATCH)/eco.log 2>&1 || { tail -20 $(ECO_TOP_PATCH)/eco.log; exit 1; })
 	grep '^ECO:' $(ECO_TOP_PATCH)/eco.log
 	test -f $@
 
-ECO_SCRIPTS = flow/bassoon_tcb/release_eco.tcl flow/common/modes.tcl
+ECO_SCRIPTS = flow/bassoon_tcb/release_eco.tcl flow/common/thresholds.tcl flow/common/modes.tcl
 ECO_INPUTS = $(ECO_TOP_RESULTS)/6_1_func.odb $(ECO_VIEW_FILES) $(ECO_VIEWS)/tcb_port_shift_latency.txt \
   $(bassoon_tcb_CONFIG) $(SDC_bassoon_tcb) $(SHIFT_SDC_bassoon_tcb) $(ECO_SCRIPTS)
 

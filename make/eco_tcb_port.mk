@@ -24,10 +24,15 @@ ECO_PATCH = $(ECO_PORT_DIR)/patch
 # decode of each lane drove 28, and with 13 more the worst setup path fell
 # from +19.9 ps to -5.9 ps on the flow's own extraction.
 ECO_PATCH_OPTIONS ?= --reuse-loads 12
+
+# Margins of the threshold swaps on the routed wires, as the release's
+# repairs took them
+ECO_PORT_SETUP_MARGIN = 10
+ECO_PORT_HOLD_MARGIN = 5
 $(ECO_HASH)/eco: $(ECO_NETLIST) $(tcb_port_RESULTS)/6_final.odb FORCE
 	$(call stamp,$(ECO_NETLIST) $(tcb_port_DIR)/synth/tcb_port.v $(tcb_port_RESULTS)/6_final.odb \
 	  $(tcb_port_RESULTS)/6_final.v $(tcb_port_CONFIG) $(SDC_tcb_port) $(SHIFT_SDC_tcb_port) scripts/eco_patch.py \
-	  flow/common/functional_eco.tcl flow/common/modes.tcl flow/common/wire_rc.tcl make/eco_tcb_port.mk,$(ECO_PATCH_OPTIONS))
+	  flow/common/functional_eco.tcl flow/common/thresholds.tcl flow/common/modes.tcl flow/common/wire_rc.tcl make/eco_tcb_port.mk,$(ECO_PATCH_OPTIONS) $(ECO_PORT_SETUP_MARGIN) $(ECO_PORT_HOLD_MARGIN))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_HASH)/eco
 	@mkdir -p $(ECO_PATCH) $(@D)
@@ -36,7 +41,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_HASH)/eco
 	  --routed $(tcb_port_RESULTS)/6_final.v --liberty $(SLOW_LIBS) $(ECO_PATCH_OPTIONS) \
 	  --solver-script $(ECO_PATCH)/cones.smt2 --out $(ECO_PATCH)/patch.tcl --report $(ECO_PATCH)/report.txt
 	$(call timed,eco/tcb_port/eco,$(ECO_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/common/functional_eco.tcl) \
-	  RUN_LOG_NAME_STEM=functional_eco ECO_RESULT=6_1_fill ECO_ROUTE=touched ECO_PLACE=mean ECO_START=$(abspath $(tcb_port_RESULTS)/6_final.odb) \
+	  RUN_LOG_NAME_STEM=functional_eco ECO_RESULT=6_1_fill ECO_ROUTE=touched ECO_PLACE=mean \
+	  ECO_SETUP_MARGIN=$(ECO_PORT_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) ECO_START=$(abspath $(tcb_port_RESULTS)/6_final.odb) \
 	  ECO_PATCH=$(ECO_PATCH)/patch.tcl > $(ECO_PATCH)/eco.log 2>&1 || { tail -20 $(ECO_PATCH)/eco.log; exit 1; })
 	grep '^ECO:' $(ECO_PATCH)/eco.log
 	test -f $@

@@ -497,19 +497,18 @@ set ::eco_cells(eco_repair) 0
 set ::eco_cells(eco_hold) 0
 set repaired {}
 lassign $branch_figures setup hold slew load
-if {$setup < 0 || $slew > 0 || $load > 0} {
+
+# Setup by thresholds alone, since the repair's resizing on the whole routed
+# top moved more cells than legalizing around fixed wires could place
+if {$setup < 0} {
+  source [file join [file dirname [info script]] ../common/thresholds.tcl]
+  set faster [faster_thresholds 0 $::env(ECO_HOLD_MARGIN)]
+  say_timing "[llength $faster] cells to a faster flavor" [timing_figures]
+}
+if {$slew > 0 || $load > 0} {
   lassign [layout_state $block] before_cells
   global_route -start_incremental
-  if {$slew > 0 || $load > 0} {
-    repair_design
-  }
-  if {$setup < 0} {
-    foreach mode {func shift} {
-      set_mode $mode
-      repair_timing -setup -setup_margin 0
-    }
-    set_mode func
-  }
+  repair_design
   set moving [take_changes $block $before_cells eco_repair]
   lappend repaired {*}$moving
   lassign [place_and_route $block $moving eco_repair] cleared rerouted

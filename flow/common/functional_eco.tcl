@@ -10,6 +10,7 @@ set db [ord::get_db]
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] ../common/modes.tcl]
 set_mode func
+source [file join [file dirname [info script]] thresholds.tcl]
 
 set start_cells [llength [$block getInsts]]
 remove_fillers
@@ -212,8 +213,9 @@ puts "ECO: [llength $removed] cells swept"
 
 # Registers that the patched RTL no longer has. Their inputs go first, so
 # that the cones behind them go, those that read other dropped registers
-# among them. An output then feeds at most the next scan input, which takes
-# the register's own scan input instead.
+# among them. An output then feeds at most the next scan input, directly or
+# through the chain's buffers, which take the register's own scan input
+# instead.
 set flops [lmap name $dropped {
   set flop [$block findInst [db_name $name]]
   if {$flop eq "NULL"} {
@@ -230,22 +232,26 @@ foreach flop $flops {
 sweep $inputs
 foreach flop $flops {
   set output [[$flop findITerm QN] getNet]
-  set chain_net [[$flop findITerm SI] getNet]
+  set input [$flop findITerm SI]
+  set chain_net [$input getNet]
+  $input disconnect
   if {$output ne "NULL"} {
     foreach iterm [$output getITerms] {
       if {[$iterm getInst] eq $flop} {
         continue
       }
-      if {[[$iterm getMTerm] getName] ne "SI"} {
-        error "ECO: [$flop getName] still drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$pin ne "SI" && ![regexp {^(BUF|HB)} $master]} {
+        error "ECO: [$flop getName] still drives [[$iterm getInst] getName]/$pin"
       }
       $iterm disconnect
       $iterm connect $chain_net
-      lappend touched_nets [$chain_net getName]
     }
     if {[llength [$output getBTerms]] > 0} {
       error "ECO: [$flop getName] still drives a port"
     }
+    lappend touched_nets [$chain_net getName]
   }
   lappend removed [$flop getName]
   unset ::start_cell([$flop getName])
@@ -380,6 +386,57 @@ dict for {inst place} $places {
   }
 }
 puts "ECO: $restored cells of the release moved back after the repairs"
+
+# Setup by a later capture clock
+# Paths from the partitions' streams into the queues' shown slots still
+# miss after the repairs, while the registers at their ends have time to
+# spare on their own outputs. Each such register gets a delay cell of its
+# own on its clock pin, where its hold slack in both modes leaves room for
+# the delay and the hold margin.
+set delayed {}
+if {[info exists ::env(ECO_CLOCK_DELAY_CELL)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set_mode func
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_CLOCK_DELAY_MARGIN)] {
+    set end [get_property $path_end endpoint]
+    if {[catch {get_full_name [get_cells -of_objects $end]} name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set launch [find_timing_paths -from [get_pins $name/QN] -path_delay max]
+    if {![llength $launch] || [get_property [lindex $launch 0] slack] < 2 * $::env(ECO_CLOCK_DELAY_ROOM)} {
+      continue
+    }
+    set hold ""
+    foreach mode {shift func} {
+      set_mode $mode
+      set mode_hold [pin_hold $inst]
+      if {$mode_hold ne "" && ($hold eq "" || $mode_hold < $hold)} {
+        set hold $mode_hold
+      }
+    }
+    set_mode func
+    if {$hold eq "" || $hold < $::env(ECO_CLOCK_DELAY_ROOM) + $::env(ECO_HOLD_MARGIN)} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins [list [get_pins $name/CLK]] -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+    lappend delayed $name
+  }
+  foreach net [$block getNets] {
+    if {[string match eco_clock_delay_net* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "ECO: %d registers on a later clock, setup %.1f ps" [llength $delayed] [sta::worst_slack -max]]
+}
 set added [lmap inst [$block getInsts] {
   if {[info exists ::start_cell([$inst getName])]} continue
   set inst
@@ -524,6 +581,14 @@ if {[llength [slew_drivers]] > 0} {
   error "ECO: slew still over the limit at the drivers [slew_drivers]"
 }
 puts "ECO: [llength $swapped] drivers to a faster flavor for slew: [lsort -unique $swapped]"
+
+# Setup on the extracted wires
+# The repairs above work on placement estimates and with the release's
+# cells held, so what misses on the routed wires takes faster thresholds.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set faster [faster_thresholds $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+  puts "ECO: [llength $faster] cells to a faster flavor for setup"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
