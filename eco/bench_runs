@@ -1,5 +1,4 @@
 # Bench runs that the patches of eco/series add to both levels' benches, a
 # run name a line
 full_queue
-reset_phases
 stale_tags

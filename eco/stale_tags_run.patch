@@ -17,10 +17,10 @@
  resets        ``rst`` at R+25 of a full BX, a soft reset set and cleared by two
                packets, ``rst`` between a write's header and body, ``rst`` after
                a response header, and a one-cycle ``rst`` whose first edge
-@@ -190,6 +186,18 @@
-               to Run, and ``MISSING``, ``LATE`` and ``MISTAG`` of each must
-               read as before the reset, since the rest of the frame that a
-               reset ends is counted nowhere.
+@@ -192,6 +188,18 @@
+               ``DROPS`` is read before ``rst`` and at the end, and so are the
+               ``FRAMES`` of every lane and all counters of lanes 10, 15, 21
+               and 29.
 +stale_tags    case A: an orbit of 18 BXs (``BX_LAST`` 17) from a load of 0,
 +              with ``RELEASE_OFFSET`` 2 and lanes up to 5 words apart, and an
 +              offset write 14 cycles before the strobe of BX 15, so that BXs
@@ -36,7 +36,7 @@
  ============  ==================================================================
  
  Checks in every run
-@@ -283,40 +291,20 @@
+@@ -285,40 +293,20 @@
  histograms that differ from the model, and so does a ``lane_rx`` that writes
  the words after a drop, because they slide into the dropped word's slot.
  
@@ -368,7 +368,7 @@
      end
  
      // Skew between the headers of one BX as they were driven, in whole lane words
-@@ -2134,6 +2101,72 @@
+@@ -2143,6 +2110,72 @@
    endtask
  
    // ---------------------------------------------------------------
@@ -441,7 +441,7 @@
    // Settings by run, then the run itself
    // ---------------------------------------------------------------
  
-@@ -2228,6 +2261,12 @@
+@@ -2241,6 +2274,12 @@
          model.crossbar_on = 1'b1;
          queue_tables = 1'b1;
        end
@@ -451,13 +451,13 @@
 +        foreach (skew_words[l]) skew_words[l] = l % 6;
 +        watchdog_cycles = 60000;
 +      end
-       "reset_phases": begin
-         watchdog_cycles = 80000;
-         lane_error_counters[PHASE_SOFT_LANE] = 1'b1;
-@@ -2278,6 +2317,7 @@
+       default: ;
+     endcase
+ 
+@@ -2284,6 +2323,7 @@
+       "crossbar": run_crossbar();
        "idle_data": run_idle_data();
        "full_queue": run_full_queue();
-       "reset_phases": run_reset_phases();
 +      "stale_tags": run_stale_tags();
        default: begin
          model.fail($sformatf("unknown run %s", test_name));

@@ -34,8 +34,8 @@ endef
 .PHONY: eco-reset-counts-fault
 eco-reset-counts-fault: eco-sources
 	$(call eco_without,reset_counts,lane_reset_counts.patch)
-	$(call eco_defect_run,reset_counts,reset_phases,^BENCH ERROR lane [0-9]+: +(MISSING|LATE|MISTAG) moves from)
-	@echo "reset_phases fails without lane_reset_counts.patch, as it must"
+	$(call eco_defect_run,reset_counts,resets,^BENCH ERROR lane [0-9]+: +(MISSING|LATE|MISTAG) moves from)
+	@echo "resets fails without lane_reset_counts.patch, as it must"
 
 # The headers of held BXs must go at their release cycles, which needs both the
 # tag's move at a held release and the deskew's rule for it
