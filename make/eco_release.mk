@@ -4,11 +4,27 @@
 # own scripts on the patched sources and the ECO's layouts. The release
 # itself is signed off by make signoff, which this target leaves alone.
 ECO_SIGNOFF_LOGS = $(SIGNOFF_DIR)/eco
-ECO_SIGNOFF_SCRIPTS = eco-test-lane-rx eco-skew-depths eco-own-checks eco-rst-window
+ECO_SIGNOFF_SCRIPTS = eco-test-lane-rx eco-skew-depths eco-reset-counts-fault eco-stale-tags-fault \
+  eco-crossbar-fault eco-own-checks eco-rst-window
+
+# The cells that each ECO removed stand in its configuration's [frozen]
+# except list: eco-frozen-except writes them there from the build, and
+# eco-frozen-check fails where a configuration lists others
+ECO_REMOVED_tcb_port = $(ECO_DIR)/tcb_port/orfs/reports/asap7/tcb_port/base/eco_removed.txt
+ECO_REMOVED_bassoon_tcb = $(ECO_TOP_DIR)/orfs/reports/asap7/bassoon_tcb/base/eco_removed.txt
+
+.PHONY: eco-frozen-except eco-frozen-check
+eco-frozen-except: $(ECO_TOP_RESULTS)/6_final.odb
+	python3 scripts/frozen_except.py signoff/tcb_port_eco.toml $(ECO_REMOVED_tcb_port)
+	python3 scripts/frozen_except.py signoff/bassoon_tcb_eco.toml $(ECO_REMOVED_bassoon_tcb)
+
+eco-frozen-check: $(ECO_TOP_RESULTS)/6_final.odb
+	python3 scripts/frozen_except.py --check signoff/tcb_port_eco.toml $(ECO_REMOVED_tcb_port)
+	python3 scripts/frozen_except.py --check signoff/bassoon_tcb_eco.toml $(ECO_REMOVED_bassoon_tcb)
 
 .PHONY: signoff-eco
 signoff-eco:
-	$(MAKE) --no-print-directory eco-sources eco-views-tcb_port eco-gds-bassoon_tcb
+	$(MAKE) --no-print-directory eco-sources eco-views-tcb_port eco-gds-bassoon_tcb eco-frozen-check
 	@mkdir -p $(ECO_SIGNOFF_LOGS)
 	@failed=""; \
 	for level in tcb_port bassoon_tcb; do \

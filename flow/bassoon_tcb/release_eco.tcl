@@ -500,8 +500,8 @@ lassign $branch_figures setup hold slew load
 
 # Setup by thresholds alone, since the repair's resizing on the whole routed
 # top moved more cells than legalizing around fixed wires could place
+source [file join [file dirname [info script]] ../common/thresholds.tcl]
 if {$setup < 0} {
-  source [file join [file dirname [info script]] ../common/thresholds.tcl]
   set faster [faster_thresholds 0 $::env(ECO_HOLD_MARGIN)]
   say_timing "[llength $faster] cells to a faster flavor" [timing_figures]
 }
@@ -524,7 +524,14 @@ for {set round 1} {$round <= 4} {incr round} {
   lassign [layout_state $block] before_cells
   global_route -start_incremental
   foreach end $ends {
-    lassign [[[sta::sta_to_db_pin $end] getInst] getLocation] x y
+    set db_pin [sta::sta_to_db_pin $end]
+    if {$db_pin ne "NULL"} {
+      lassign [[$db_pin getInst] getLocation] x y
+    } else {
+      set port_box [[$block findBTerm [get_full_name $end]] getBBox]
+      set x [$port_box xMin]
+      set y [$port_box yMin]
+    }
     insert_buffer -load_pins [list $end] -buffer_cell $::env(ECO_HOLD_CELL) \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_hold_new -net_name eco_hold_net
@@ -534,6 +541,11 @@ for {set round 1} {$round <= 4} {incr round} {
   lassign [place_and_route $block $moving eco_hold_$round] cleared rerouted
   set figures [timing_figures]
   say_timing "hold round $round, [llength $ends] ends under $::env(ECO_HOLD_MARGIN) ps, $cleared more fillers cleared" $figures
+  if {[lindex $figures 0] < 0} {
+    set faster [faster_thresholds 0 $::env(ECO_HOLD_MARGIN)]
+    set figures [timing_figures]
+    say_timing "[llength $faster] cells to a faster flavor" $figures
+  }
   if {[lindex $figures 0] < 0} {
     error "ECO: the hold cells leave setup at [lindex $figures 0] ps"
   }
@@ -550,7 +562,7 @@ global_connect
 set final_figures [timing_figures]
 say_timing "final" $final_figures
 puts "ECO: rst ends, final"
-puts [window $ends $reference]
+puts [window [rst_ends] $reference]
 puts [format "ECO: %d nets routed again, %d cells placed anew (chains %d, repairs %d), %d tree buffers removed" \
   [llength $rerouted] [expr {[llength $chain_cells] + $repaired}] [llength $chain_cells] $repaired [llength $removed]]
 
