@@ -626,13 +626,13 @@ and a write of ``RELEASE_OFFSET`` at a chosen cycle.
        count a cycle late. A lane in Align that holds a header two BXs ahead
        of the next release then throws it away and loses that BX.
      - minor
-     - None in release 1.3, whose RTL change is confined to the partition. A
-       fix is a change of ``bx_timing`` at the top. Only a lane that leads
-       by two BXs or more during a hold is affected, and it is counted
-       nowhere.
-     - Seen in the bench while the end of ``skew`` was built, which holds a
-       header only one BX ahead for that reason. No test shows the loss.
-     - open
+     - The repair of D2 below: held strobes pass the pending-release queue
+       like releasing ones, ``bx_tag`` is the tag of the pending head or of
+       the next count, and the look-ahead is gone, so the tag moves only at
+       a release, at a held BX's release cycle or at a write of the count.
+     - Assertions in ``bx_timing`` (``eco/held_release_tag.patch``) on every
+       move of the tag, in every RTL run of the bench.
+     - closed in release 1.3
 
 Review of release 1.2
 ---------------------
@@ -697,11 +697,15 @@ in release 1.3, except where a row says otherwise.
        with the enable low, and idle payload bits are never read (the
        testbench's README gives each). A new survivor of release 1.3, an
        entry group gate held open in a full buffer, is killed at the ports
-       by ``eco/mutant_bench.patch``: at the end of ``skew`` a hold leaves
-       every lane's buffer full behind an unread header (``make
-       eco-mutant-bench-kills``), though only the entry group that holds
-       that header is tested in each lane.
-     - open: four kills seen only in RTL runs with assertions
+       by ``eco/mutant_bench.patch`` only where a hold leaves a lane's
+       buffer full behind an unread header. Since the repair of D2 a lane
+       in Align drops its head when its buffer is full, before the write
+       side can overwrite an unread entry, so that case is gone and the
+       mutant survives again (``make eco-mutant-bench-kills`` fails). A
+       held header, a pause of 16 strobes and a lane two words beyond the
+       tolerance were tried and did not show it at the ports.
+     - open: four kills seen only in RTL runs with assertions, and the
+       entry group gate's survivor
    * - F4
      - The README named tags v1.0 to v1.2, which the repository does not
        hold, and the placed pictures showed an early floorplan.
@@ -711,3 +715,68 @@ in release 1.3, except where a row says otherwise.
      - Reading of the README and ``runs/README.rst``
      - closed
 
+Defects of release 1.3
+----------------------
+
+Three rules of the specification were found broken at the ports of release
+1.3. Each repair is a patch of the ECO series, with a run of the bench that
+fails without it (``make eco-reset-counts-fault``, ``make
+eco-stale-tags-fault``, ``make eco-crossbar-fault``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 23 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - D1
+     - A lane reset (soft reset bit set, or enable cleared) that reaches the
+       deskew in the cycle of a release counted ``MISSING``, and one that
+       reaches it in a word slot counted ``LATE``, for the frame that the
+       reset ends. The first cycle of the reset still finds the lane in Run
+       with an empty head.
+     - moderate
+     - ``lane_deskew`` clears the lane's events in the cycle that takes it
+       to Reset (``eco/lane_reset_counts.patch``).
+     - ``resets``: a soft reset and a disable at every phase from R-10 to
+       R+10, in three partitions at once, and every counter of those lanes
+       read before and after.
+     - closed in release 1.3
+   * - D2
+     - Align kept a header whose 4-bit tag fell within ``bx_tag`` to
+       ``bx_tag`` + 2, whatever BX it came from. With ``BX_LAST`` = 17 and a
+       hold across the orbit's end, lanes read BX 16's and BX 17's frames at
+       the releases of BX 0 and BX 1. After a pause of the strobes of 14 to
+       18 BXs (modulo 16) in the LHC orbit, a lane read a frame from before
+       the pause.
+     - serious
+     - ``bx_timing`` moves ``bx_tag`` at each held BX's release cycle as at
+       a release (``eco/held_release_tag.patch``). In the cycle after such a
+       move a lane in Align, or in Run after its last word, drops a head
+       header with the tag passed, and a lane in Align whose buffer is full
+       drops its head (``eco/align_stale_headers.patch``). ``BX_LAST`` 0 and
+       1, orbits shorter than Align's window, are forbidden.
+     - ``stale_tags``: case A with ``BX_LAST`` = 17, and pauses of 13 to 19
+       BXs in the LHC orbit with ``BX_LOAD`` written before the strobes
+       resume. It fails without either patch. A pause that ends within
+       three BXs of the end of an orbit whose ``BX_LAST`` modulo 16 is 0 to
+       4 is not tested.
+     - closed in release 1.3
+   * - D3
+     - A slot popped by a grant refused a cell that arrived in the same
+       cycle, so a full queue dropped cells that the specified crossbar
+       bins: one cell of banks 4 and 5 in every second BX with the
+       workload's table on 14 lanes, and bank 2's only cell in a masked
+       table.
+     - serious
+     - ``xbar_queue``: an arrival takes the lowest slot that is free or
+       popped in that cycle, and is shown from the next cycle
+       (``eco/queue_same_cycle_slot.patch``). Which popped slot qualifies
+       is known from registers, so the late pops only select.
+     - ``full_queue``: both tables, no drop and every histogram equal to the
+       model's. Assertions ``arrival_stored`` and ``full_refilled``.
+     - closed in release 1.3

@@ -35,6 +35,11 @@ ECO_TOP_PATCH_OPTIONS ?= --reuse-loads 12
 # time to spare on their own outputs, take a clock later by one buffer
 ECO_CLOCK_DELAY = ECO_CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_CLOCK_DELAY_MARGIN=10 ECO_CLOCK_DELAY_ROOM=20
 
+# Hold margin of the ECO's swaps and hold cells. With 5 ps the sign-off's
+# fast corner read a partition's stream into a queue 5.6 ps worse than the
+# flow's session, and missed by 0.5 ps.
+ECO_TOP_HOLD_MARGIN = 10
+
 .PHONY: eco-synth-bassoon_tcb eco-func-bassoon_tcb
 eco-synth-bassoon_tcb: $(ECO_TOP_NETLIST)
 eco-func-bassoon_tcb: $(ECO_TOP_RESULTS)/6_1_func.odb
@@ -47,7 +52,7 @@ $(ECO_TOP_DIR)/hash/func: $(ECO_TOP_NETLIST) $(bassoon_tcb_RESULTS)/6_final.odb 
 	$(call stamp,$(ECO_TOP_NETLIST) $(bassoon_tcb_DIR)/synth/bassoon_tcb.v $(bassoon_tcb_RESULTS)/6_final.odb \
 	  $(bassoon_tcb_RESULTS)/6_final.v $(ECO_VIEW_FILES) $(bassoon_tcb_CONFIG) $(SDC_bassoon_tcb) \
 	  $(SHIFT_SDC_bassoon_tcb) scripts/eco_patch.py flow/common/functional_eco.tcl flow/common/thresholds.tcl flow/common/modes.tcl \
-	  make/eco_bassoon_tcb.mk,$(ECO_TOP_PATCH_OPTIONS) $(ECO_CLOCK_DELAY))
+	  make/eco_bassoon_tcb.mk,$(ECO_TOP_PATCH_OPTIONS) $(ECO_CLOCK_DELAY) $(ECO_TOP_HOLD_MARGIN))
 
 $(ECO_TOP_RESULTS)/6_1_func.odb: $(ECO_TOP_DIR)/hash/func
 	@mkdir -p $(ECO_TOP_PATCH) $(@D)
@@ -57,7 +62,7 @@ $(ECO_TOP_RESULTS)/6_1_func.odb: $(ECO_TOP_DIR)/hash/func
 	  --macro-lef $(ECO_VIEWS)/tcb_port.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef $(ECO_TOP_PATCH_OPTIONS) \
 	  --solver-script $(ECO_TOP_PATCH)/cones.smt2 --out $(ECO_TOP_PATCH)/patch.tcl --report $(ECO_TOP_PATCH)/report.txt
 	$(call timed,eco/bassoon_tcb/func,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/common/functional_eco.tcl) \
-	  RUN_LOG_NAME_STEM=functional_eco ECO_RESULT=6_1_func ECO_ROUTE=all ECO_PLACE=global $(ECO_CLOCK_DELAY) ECO_START=$(abspath $(bassoon_tcb_RESULTS)/6_final.odb) \
+	  RUN_LOG_NAME_STEM=functional_eco ECO_RESULT=6_1_func ECO_ROUTE=all ECO_PLACE=global $(ECO_CLOCK_DELAY) ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) ECO_START=$(abspath $(bassoon_tcb_RESULTS)/6_final.odb) \
 	  ECO_PATCH=$(ECO_TOP_PATCH)/patch.tcl > $(ECO_TOP_PATCH)/eco.log 2>&1 || { tail -20 $(ECO_TOP_PATCH)/eco.log; exit 1; })
 	grep '^ECO:' $(ECO_TOP_PATCH)/eco.log
 	test -f $@
@@ -72,13 +77,13 @@ eco-gds-bassoon_tcb: $(ECO_TOP_RESULTS)/6_final.gds
 
 # The views come from eco-views-tcb_port, named here by its files
 $(ECO_TOP_DIR)/hash/final: $(ECO_TOP_RESULTS)/6_1_func.odb $(ECO_VIEW_FILES) FORCE
-	$(call stamp,$(ECO_INPUTS),$(RST_CLOCK_CELLS) $(ECO_HOLD_CELL))
+	$(call stamp,$(ECO_INPUTS),$(RST_CLOCK_CELLS) $(ECO_HOLD_CELL) $(ECO_TOP_HOLD_MARGIN))
 
 $(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_DIR)/hash/final
 	@mkdir -p $(@D)
 	$(call timed,eco/bassoon_tcb/final,$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/bassoon_tcb/release_eco.tcl) \
 	  RUN_LOG_NAME_STEM=release_eco ECO_START_ODB=$(abspath $(ECO_TOP_RESULTS))/6_1_func.odb \
-	  RST_CLOCK_CELLS=$(RST_CLOCK_CELLS) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+	  RST_CLOCK_CELLS=$(RST_CLOCK_CELLS) ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_MARGIN=$(ECO_TOP_HOLD_MARGIN) \
 	  > $(ECO_TOP_DIR)/release_eco.log 2>&1 || { grep -E '^ECO|ERROR' $(ECO_TOP_DIR)/release_eco.log | tail -20; exit 1; })
 	@grep -E '^ECO' $(ECO_TOP_DIR)/release_eco.log
 

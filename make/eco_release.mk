@@ -7,11 +7,12 @@ ECO_SIGNOFF_LOGS = $(SIGNOFF_DIR)/eco
 ECO_SIGNOFF_SCRIPTS = eco-test-lane-rx eco-skew-depths eco-reset-counts-fault eco-stale-tags-fault \
   eco-crossbar-fault eco-own-checks eco-rst-window
 
-# The cells that each ECO removed stand in its configuration's [frozen]
+# The cells that each ECO removed, and the registers that it moved onto a
+# clock buffer of their own, stand in its configuration's [frozen]
 # except list: eco-frozen-except writes them there from the build, and
 # eco-frozen-check fails where a configuration lists others
 ECO_REMOVED_tcb_port = $(ECO_DIR)/tcb_port/orfs/reports/asap7/tcb_port/base/eco_removed.txt
-ECO_REMOVED_bassoon_tcb = $(ECO_TOP_DIR)/orfs/reports/asap7/bassoon_tcb/base/eco_removed.txt
+ECO_REMOVED_bassoon_tcb = $(addprefix $(ECO_TOP_DIR)/orfs/reports/asap7/bassoon_tcb/base/,eco_removed.txt eco_clock_delay.txt)
 
 .PHONY: eco-frozen-except eco-frozen-check
 eco-frozen-except: $(ECO_TOP_RESULTS)/6_final.odb

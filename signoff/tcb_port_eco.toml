@@ -18,14 +18,15 @@ start = "$build/tcb_port/orfs/results/asap7/tcb_port/base/6_final.def"
 # Ports, pins and outline stay as the top was built with them. Only new cells
 # are placed, so placement names the gates that the ECO swept from the old
 # cones, and the clock tree the new registers (lap bits, their synchronizer
-# stages and the dropping flags) that it hangs on the leaf nets of their
-# siblings.
+# stages, the dropping flags and the deskew's last release and tag) that it
+# hangs on the leaf nets of their siblings.
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "g_lane[*].u_lane_rx.write_gray[5]*", "g_lane[*].u_lane_rx.read_gray[5]*",
   "g_lane[*].u_lane_rx.u_write_pointer_sync.stage*_reg[5]*",
   "g_lane[*].u_lane_rx.u_read_pointer_sync.stage*_reg[5]*", "g_lane[*].u_lane_rx.dropping*",
-  # Cells that the ECO removed, written by scripts/frozen_except.py from its list
+  "u_deskew.release_previous*", "u_deskew.tag_previous*",
+  # Cells that the ECO removed or moved, written by scripts/frozen_except.py from its lists
   "_15612_", "_15613_", "_15614_", "_15618_", "_15622_", "_15625_", "_15626_", "_15627_",
   "_15628_", "_15629_", "_15630_", "_15631_", "_15632_", "_15633_", "_15634_", "_15635_",
   "_15636_", "_15637_", "_15638_", "_15639_", "_15640_", "_15641_", "_15642_", "_15643_",
@@ -92,7 +93,7 @@ except = [
   "_22925_", "_22926_", "_22927_", "_22928_", "_22929_", "_22930_", "rebuffer1093", "rebuffer1101",
   "rebuffer1103", "rebuffer2536", "rebuffer669", "rebuffer952", "rebuffer953", "rebuffer954",
 ]
-reason = "the ECO adds the lap bit of each Gray pointer, its synchronizer stages and each lane's dropping flag to their lane clock trees, and sweeps the gates of the old cones that nothing reads any more"
+reason = "the ECO adds the lap bit of each Gray pointer, its synchronizer stages and each lane's dropping flag to their lane clock trees, and the deskew's registers of the last cycle's release and tag to the core clock's, and sweeps the gates of the old cones that nothing reads any more"
 
 # Modes
 [[mode]]

@@ -230,7 +230,9 @@ foreach flop $flops {
   $input disconnect
 }
 sweep $inputs
+set clock_nets {}
 foreach flop $flops {
+  lappend clock_nets [[[$flop findITerm CLK] getNet] getName]
   set output [[$flop findITerm QN] getNet]
   set input [$flop findITerm SI]
   set chain_net [$input getNet]
@@ -260,6 +262,8 @@ foreach flop $flops {
     odb::dbNet_destroy $output
   }
 }
+# A tree buffer whose sinks were all removed goes too
+sweep $clock_nets
 puts "ECO: [llength $dropped] registers removed, [llength $removed] cells in all"
 
 # The swept cells are listed for the frozen check of sign-off
@@ -437,6 +441,11 @@ if {[info exists ::env(ECO_CLOCK_DELAY_CELL)]} {
   estimate_parasitics -placement
   puts [format "ECO: %d registers on a later clock, setup %.1f ps" [llength $delayed] [sta::worst_slack -max]]
 }
+
+# The registers on a later clock are listed for the frozen check of sign-off
+set stream [open $::env(REPORTS_DIR)/eco_clock_delay.txt w]
+puts $stream [join [lsort $delayed] \n]
+close $stream
 set added [lmap inst [$block getInsts] {
   if {[info exists ::start_cell([$inst getName])]} continue
   set inst

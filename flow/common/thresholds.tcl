@@ -30,6 +30,16 @@ proc flavor_swap {inst from to} {
   return 1
 }
 
+# The tree's cells keep their flavors, which the clock's frozen check holds
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc faster_thresholds {setup_margin hold_margin} {
   set block [ord::get_db_block]
   set faster {}
@@ -44,7 +54,8 @@ proc faster_thresholds {setup_margin hold_margin} {
           continue
         }
         set inst [$block findInst $cell_name]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match {ICG*} [[$inst getMaster] getName]]} {
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [string match {ICG*} [[$inst getMaster] getName]]
+            || [drives_clock $inst]} {
           continue
         }
         foreach from {R L} {
