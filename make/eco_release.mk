@@ -25,7 +25,7 @@ eco-frozen-check: $(ECO_TOP_RESULTS)/6_final.odb
 
 .PHONY: signoff-eco
 signoff-eco:
-	$(MAKE) --no-print-directory eco-sources eco-views-tcb_port eco-gds-bassoon_tcb eco-frozen-check
+	$(MAKE) --no-print-directory eco-sources eco-final-tcb_port eco-views-tcb_port eco-gds-bassoon_tcb eco-frozen-check
 	@mkdir -p $(ECO_SIGNOFF_LOGS)
 	@failed=""; \
 	for level in tcb_port bassoon_tcb; do \
