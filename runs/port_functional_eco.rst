@@ -113,7 +113,7 @@ the release found by function, after 43 candidates failed their proofs).
 The ECO
 -------
 
-``flow/tcb_port/functional_eco.tcl`` reads the release's final database,
+``flow/common/functional_eco.tcl`` reads the release's final database,
 takes out the fillers and builds the patch. Each new register is a scan
 flop of its sibling's master on the sibling's clock net and scan enable,
 and enters the scan chain just ahead of the sibling, so chains keep their
@@ -267,3 +267,33 @@ Equivalence rests on sign-off's equiv and rtl checks of the final netlist,
 and the equivalence tool was not run on the two synthesized netlists. The
 495 exceptions of the frozen check come from this ECO's run, and a change
 of the patch that sweeps other cells needs them written again.
+
+The repairs of lane resets and stale headers
+--------------------------------------------
+
+The series later gained the repairs of design review cases D1 and D2
+(``lane_reset_counts``, ``align_stale_headers``), which change
+``lane_deskew`` and give ``lane_rx`` a full compare on the read side. The
+ECO now runs ``flow/common/functional_eco.tcl``, which serves both levels,
+and ends with threshold swaps on the extracted wires
+(``flow/common/thresholds.tcl``) with margins of 10 ps for setup and 5 ps
+for hold. The patch changes 181 register inputs and 125 clock gate
+enables, adds 33 registers (the lap bits and ``dropping`` flags as before,
+and the deskew's registers of the last cycle's release and tag), copies
+717 gates and reuses 426 release nets. The ECO adds 789 cells and removes
+518.
+
+=======================================  ===============  ===============
+Figure, partition's sign-off             reuse (bc9eb92)  repairs (263bc97)
+=======================================  ===============  ===============
+setup, func, slow                        +24.9 ps         +5.3 ps
+hold, both modes, fast                   +6.9 ps          +6.7 ps
+cell area                                3,973.2 um2      3,984.6 um2
+power                                    1.311 mW         1.391 mW
+=======================================  ===============  ===============
+
+The repairs' figures come from the clean run of 263bc97, which gave
+``SIGNOFF PASS tcb_port-eco: 28 passed``. The setup slack fell by
+19.6 ps: the deskew's counter root enable now waits for the tag's move
+and the full compare, and the worst path by the placement estimates of the ECO's repair was
+-15.2 ps, and +2.9 ps on the routed wires after one swap.
