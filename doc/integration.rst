@@ -342,8 +342,8 @@ have no supply ports.
 Release 1.3
 -----------
 
-Release 1.3 is made as an ECO on the layouts of release 1.2 and is not yet
-signed off. What changes for the chip:
+Release 1.3 is made as an ECO on the layouts of release 1.2. What changes
+for the chip:
 
 - Lane skew. The lanes tolerate ``EB_DEPTH`` less 4 words of skew, 20 words
   (2.5 BX) at the built depth of 24, with ``RELEASE_OFFSET`` set as early as
@@ -351,28 +351,41 @@ signed off. What changes for the chip:
   skewed further drops words: it ends the damaged frame at the first
   dropped word, counts ``LATE`` or ``MISTAG``, and reads its next frame
   whole. The other lanes are not affected.
-- Views. The partition's outline, pins and LEF stay as they are (its LEF
-  is equal byte for byte), and its Liberty views are written again from
-  its ECO layout. The top's outline, pins and pin order are unchanged.
-  The register map is unchanged.
-- Timing. In the working build of 3677845 the top's ``core_clk`` reaches
-  the RAMs after 571.9 ps (568.2 ps in release 1.2, limit 595 ps), and flat
-  timing across the hierarchy leaves +5.0 ps of setup and +6.1 ps of hold.
-  The registers of ``u_cfg_hub`` that capture ``rst`` now have a window of
-  117.6 ps between setup and hold, flat, where release 1.2 had 60.8 ps.
-- Power. Idle power of that build is 18.8% of full load for the block and
-  34.5% for the partitions, a point above release 1.2, because the
-  partition's ECO copied logic that its layout already held.
+- Lane resets. A soft reset or a cleared enable ends the frame that the
+  lane reads and counts nothing, in whatever cycle it reaches the deskew.
+- Holds and pauses. ``bx_tag`` moves at the release cycle of each held BX,
+  and a lane in Align drops the header of a BX whose cycle has passed, so
+  no lane reads another BX's frame after a ``RELEASE_OFFSET`` hold, also
+  across the end of a short orbit. During a pause of ``bx_strobe`` a lane
+  in Align drops its head whenever its buffer fills, so after the pause
+  it finds the first released BX's header. ``BX_LAST`` 0 and 1 are
+  forbidden.
+- Crossbar. A slot popped by a grant takes a cell that arrives in the same
+  cycle, so a full queue drops only what the specification's crossbar
+  drops.
+- Views. The partition's outline, pins and LEF stay as they are, and its
+  Liberty views are written again from its ECO layout. The top's outline,
+  pins and pin order are unchanged. The register map is unchanged.
+- Timing. In the release run of 263bc97 the top's ``core_clk`` reaches
+  the block's latest sink after 563.2 ps (limit 595 ps), flat timing across
+  the hierarchy leaves +7.7 ps of setup and +7.1 ps of hold, and the
+  registers of ``u_cfg_hub`` that capture ``rst`` have a window of
+  102.7 ps between setup and hold, flat, where release 1.2 had 60.8 ps.
+  The partition's setup slack is +5.3 ps, against +20.3 ps in release 1.2.
+- Power. Idle power is 19.2% of full load for the block and 34.1% for the
+  partitions, against 17.6% and 32.7% in release 1.2, and sign-off's power
+  of the top with its partitions is 97.3 mW.
 
 ``make eco-handoff`` writes the views of release 1.3 from the ECO's
 databases into ``build/eco/handoff``, as ``make handoff`` does for the
-release. It has not yet been run from a release build of 1.3.
+release.
 
 Open items
 ----------
 
 Both levels are signed off by the release run of 5cbabc5 (SIGNOFF PASS at
-both levels). These items stand open:
+both levels), and release 1.3 by the release run of 263bc97. These items
+stand open:
 
 - Idle power. After three attempts the block's standard cells draw 17.6%
   of their full-load power in idle (9.61 mW against 54.46 mW) and the

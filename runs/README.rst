@@ -52,6 +52,8 @@ Run                               Level        Stage reached     WNS (ps)  TNS (
 ``port_functional_eco``, first    tcb_port     final             +5.0      0         met          n/k       0    4,076.6
 ``port_functional_eco``, reuse    tcb_port     final             +21.7     0         met          n/k       0    3,973.2
 ``top_release_eco``               bassoon_tcb  final             +6.3      0         met          n/k       0    9,626.3
+``port_functional_eco``, repairs  tcb_port     final             +2.9      0         met          n/k       0    3,984.6
+``top_functional_eco``, final     bassoon_tcb  final             +4.9      0         met          n/k       0    9,727.4
 ================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
 
 Area is the area of the placed standard cells, taps, end caps, fill and

@@ -33,9 +33,12 @@ the idle power reports of both levels, so the run as a whole still ends
   `signoff/pending`.
 
 Release 1.3, an ECO on these layouts that gives the lanes the skew of the
-requirements (`EB_DEPTH` - 4 words) and fixes the findings of the review
-of release 1.2, is built and checked but not signed off (section Release
-1.3 below).
+requirements (`EB_DEPTH` - 4 words), fixes the findings of the review of
+release 1.2 and repairs three defects at the ports (D1 to D3), is signed
+off by the release run of 263bc97: `make signoff-eco THREADS=8 RECORD=1`
+from a clean clone gave `SIGNOFF PASS tcb_port-eco: 28 passed` and
+`SIGNOFF PASS bassoon_tcb-eco: 30 passed`, and every own script passes but
+idle power (section Release 1.3 below).
 
 Since release 1.1 the top's ECO sizes each RAM's clock buffer on the routed
 layout until its RAM sees `core_clk` by 575 ps at the slow corner. The RAMs
@@ -138,19 +141,22 @@ only in the top's ECO, which now sizes the RAM clock buffers.
 Release 1.3
 -----------
 
-Release 1.3 is in progress and not signed off. It gives the lanes the
-skew that the requirements ask for, `EB_DEPTH` - 4 words (20 words, 2.5 BX,
-at the built depth of 24), where release 1.2 tolerates `EB_DEPTH` - 5
-(design review case J8), and it fixes the findings of the review of
-release 1.2 (cases F1 to F4). It is made as an ECO on the signed-off
-layouts of release 1.2.
+Release 1.3 is an ECO on the signed-off layouts of release 1.2. It gives
+the lanes the skew that the requirements ask for, `EB_DEPTH` - 4 words (20
+words, 2.5 BX, at the built depth of 24), where release 1.2 tolerates
+`EB_DEPTH` - 5 (design review case J8), fixes the findings of the review of
+release 1.2 (cases F1 to F4), and repairs three rules of the specification
+that release 1.3 first broke at the ports (cases D1 to D3): a lane reset
+that counted `MISSING` or `LATE`, stale headers that Align kept after a hold
+or a pause of the strobes, and a crossbar slot freed a cycle late.
 
 The RTL, testbench and constraints of release 1.2 are locked, and `make
 signoff` still rebuilds and signs off release 1.2 exactly. Every change for
 release 1.3 is a patch in `eco/`, applied in the order of `eco/series` to a
 copy of `rtl/`, `tb/`, `tests/lane_rx/` and `constraints/` by `make
 eco-sources`, which also writes the design descriptions that sign-off reads
-and stops at a patch that does not apply cleanly:
+(with the bench runs of `eco/bench_runs`) and stops at a patch that does not
+apply cleanly:
 
 | Patch | Change |
 |---|---|
@@ -159,65 +165,84 @@ and stops at a patch that does not apply cleanly:
 | `skew_run.patch` | the testbench's `skew` run with lanes exactly `EB_DEPTH` - 4 words apart and one lane a word further, `FIGURE skew_words` |
 | `header_check.patch` | assertions in `lane_deskew` that every flagged word read in Run is a header at its place (F2) |
 | `mutant_tests.patch` | design assertions that catch the mutants that survived release 1.2 (F3) |
-| `mutant_bench.patch` | full buffers at the end of `skew`, which kill the new entry-gate mutant at the ports |
+| `mutant_bench.patch` | full buffers at the end of `skew` |
+| `queue_same_cycle_slot.patch` | an arrival takes the lowest queue slot that is free or popped in that cycle; the testbench's crossbar model follows (D3) |
+| `full_queue_run.patch` | run `full_queue`: the workload's table on 14 lanes and a masked table, no drop and every histogram as the model's |
+| `lane_reset_counts.patch` | a lane reset clears the deskew's events in the cycle that ends the frame (D1) |
+| `lane_reset_phases.patch` | run `resets` sets and clears soft resets and enables at every phase from R-10 to R+10 |
+| `held_release_tag.patch` | `bx_tag` moves at each held BX's release cycle (D2, and L11) |
+| `align_stale_headers.patch` | Align drops the header of a passed tag and its head at a full buffer (D2) |
+| `stale_tags_run.patch` | run `stale_tags`: a hold across the end of an 18-BX orbit, and pauses of 13 to 19 BXs |
 
-The partition takes the patched RTL as a functional ECO on its routed
-layout (`make eco-final-tcb_port eco-views-tcb_port`,
-`runs/port_functional_eco.rst`): `scripts/eco_patch.py` finds the changed
-register inputs and clock gate enables by comparing the two synthesized
-netlists and proving the rest equal, the ECO copies their cones in, sweeps
-the dead gates, places only the new cells and routes again. The top takes
-the partition's new views, gives the `u_cfg_hub` registers that capture
-`rst` clock chains of their own from the clock mux (F1), repairs only what
-that leaves short and routes again (`make eco-gds-bassoon_tcb`,
-`runs/top_release_eco.rst`). `signoff/tcb_port_eco.toml` and
-`signoff/bassoon_tcb_eco.toml` include the locked limits and hold each
-layout against the release's. `make signoff-eco` runs all of it with the
-sign-off command and the own scripts, and `make eco-handoff` writes the
-hand-off views from the ECO's databases.
+`make eco-reset-counts-fault`, `eco-stale-tags-fault` and
+`eco-crossbar-fault` build the series without each repair and pass only
+when its run fails. `BX_LAST` 0 and 1 are now forbidden
+([doc/interface.rst](doc/interface.rst)).
 
-Two builds of release 1.3 were made in the working checkout, not from a
-clean clone. The first, of 3677845, ran both ECO configurations whole. The
-second, of bc9eb92, reuses release nets in the partition's ECO wherever a
-copied node is proved equal to one, which is what main builds now. Its
-partition's whole sign-off run passes, and so do 29 checks of its top's. The first took the series up to `mutant_tests.patch`, the second
-the whole series.
+Both levels take the patched RTL as a functional ECO on their routed
+layouts (`runs/port_functional_eco.rst`, `runs/top_functional_eco.rst`):
+`scripts/eco_patch.py` finds the changed register inputs, clock gate
+enables and macro inputs by comparing the release's and the patched
+synthesized netlists and proving the rest equal, and
+`flow/common/functional_eco.tcl` copies their cones into the routed
+database, reusing release nets proved equal to a copied node, removes the
+registers that the RTL no longer has, sweeps the dead gates, places and
+routes the new cells and swaps thresholds on paths short of setup. The top
+then takes the partition's new views and the clock chains of F1
+(`flow/bassoon_tcb/release_eco.tcl`, `runs/top_release_eco.rst`).
+`signoff/tcb_port_eco.toml` and `signoff/bassoon_tcb_eco.toml` include the
+locked limits and hold each layout against the release's in a `[frozen]`
+table, whose lists of removed cells `make eco-frozen-except` writes from
+the build. `make signoff-eco` runs all of it with the sign-off command and
+the own scripts, and `make eco-handoff` writes the hand-off views from the
+ECO's databases. No ECO script or patch of the earlier builds is left
+unused: the partition's ECO script became `flow/common/functional_eco.tcl`,
+which both levels run.
 
-| Figure | Release 1.2 | 3677845 | bc9eb92 | State |
-|---|---|---|---|---|
-| lane skew tolerated, 24 entries | 19 words | 20 words (`bench_skew_words`) | 20 words | met |
-| lane_rx unit test, depths 12 to 24 | 224 of 224 | 238 of 238, skew 8 to 20 words | same sources | met |
-| `tcb_port-eco` sign-off | | 28 checks pass, `record` fails for want of a row (then recorded) | SIGNOFF PASS, 29 checks with `record` | met in bc9eb92 |
-| `tcb_port` setup / hold | +20.3 / +6.7 ps | +9.3 / +7.0 ps | +24.9 / +6.9 ps | met |
-| partition ECO: cells added / removed | | 1,821 / 866 | 653 / 495 | |
-| routed partition utilization 58% | 58.9% | 60.8% | 59.3% | met in bc9eb92 |
-| `bassoon_tcb-eco` sign-off | | 29 checks pass, `levels` fails on the partition's run | 29 checks pass, `levels` finds no partition run of this GDS | open |
-| `bassoon_tcb` setup / hold | +12.7 / +7.0 ps | +15.2 / +5.8 ps | +15.7 / +5.8 ps | met |
-| top ECO: cells added / removed, nets routed again | | 40 / 1, 61 | 40 / 1 | |
-| flat timing, setup / hold | +4.1 / +6.1 ps | +5.0 / +6.1 ps | +7.1 / +6.1 ps | met |
-| narrowest `rst` window at `u_cfg_hub`, flat | 60.8 ps | 117.6 ps | 117.7 ps | met |
-| Gray pointer bits, longest / widest spread | 156.0 / 32.1 ps | 235.8 / 89.1 ps | 178.4 / 36.3 ps | met |
-| core_clk insertion / boundary skew | 568.2 / 47.0 ps | 571.9 / 48.9 ps | 571.9 / 50.1 ps | met |
-| scan chains | 36 of 36 | 36 of 36, 63,850 flops | 36 of 36 | met |
-| reset tests | pass | pass | pass | met |
-| idle power, block / partitions | 17.6% / 32.7% | 18.8% / 34.5% | 18.2% / 33.7% | missed |
-| IR drop, top | 0.41% / 0.47% | 0.47% | not run | met |
+The release run of release 1.3 was made from a clean clone beside the
+working checkout, so that sign-off compares the locked limits. `make
+signoff THREADS=8 RECORD=1` ran on b6df742 and rebuilt release 1.2 with
+`SIGNOFF PASS tcb_port: 27 passed` and `SIGNOFF PASS bassoon_tcb: 29
+passed`, its figures equal to those of the release run of 5cbabc5. The same
+clone, brought forward to 263bc97 (which changes only the ECO's patches,
+scripts and configurations, the documents and CI, and no input of the
+release's stages), ran `make signoff-eco THREADS=8 RECORD=1` and `make
+eco-handoff` (`runs/release_1_3_signoff.rst`):
 
-In the first build the partition's copied cones repeated logic that its
-layout already held: 126 um2 more cells, utilization outside the 58 +- 2%
-that `make layout-figures` holds it to, and idle power a point higher at
-both levels. The top's `levels` check failed only because the partition's
-whole run had failed on its missing `record` row. Both runs of bc9eb92
-judged another build folder (`-D build=`), and there the top's `levels`
-check found no run of the partition that had judged its GDS, though the
-partition's whole run on that folder passes. Its power figure (86.5 mW)
-then leaves out the partitions' own, so it is not recorded. Both wait for
-the clean run, in which both levels share one build folder. The second build's
-reuse cut the copied gates from 1,713 to 596, which brings the partition
-back within its utilization and takes back about half of the idle power
-that the first build added. Release 1.3 is done when one clean run of `make signoff` and `make signoff-eco RECORD=1` gives SIGNOFF
-PASS at every level and every own script passes but idle power, with
-`make eco-handoff` beside it.
+| Figure | Release 1.2 (release run of 5cbabc5) | Release 1.3 (263bc97) | State |
+|---|---|---|---|
+| `tcb_port` sign-off | SIGNOFF PASS, 27 checks | `tcb_port-eco`: SIGNOFF PASS, 28 checks (frozen among them) | met |
+| `bassoon_tcb` sign-off | SIGNOFF PASS, 29 checks | `bassoon_tcb-eco`: SIGNOFF PASS, 30 checks (frozen, levels, DRC, LVS, IR, equiv, rtl, gatesim, mutants, clocks among them) | met |
+| bench runs on the RTL and both levels' netlists | 10 runs | 12 runs, gate level 24 of 24 items | met |
+| lane skew tolerated, 24 entries | 19 words | 20 words (`bench_skew_words`) | met |
+| `tcb_port` setup / hold | +20.3 / +6.7 ps | +5.3 / +6.7 ps | met |
+| `bassoon_tcb` setup / hold | +12.7 / +7.0 ps | +9.5 / +5.3 ps | met |
+| partition ECO: cells added / removed | | 789 / 518 | |
+| top ECO: cells added / removed | | 7,337 / 6,401, then 68 by F1's chains and hold cells | |
+| top power (sign-off, with the partitions) | 96.78 mW | 97.34 mW | |
+| flat timing across the hierarchy, setup / hold | +4.1 / +6.1 ps | +7.7 / +7.1 ps | met |
+| narrowest `rst` window at `u_cfg_hub`, flat | 60.8 ps | 102.7 ps | met |
+| Gray pointer bits, longest / widest spread | 156.0 / 32.1 ps | 184.9 / 36.6 ps | met |
+| core_clk insertion / boundary skew | 568.2 / 47.0 ps | 563.2 / 62.8 ps | met |
+| SLVT share, top's own cells / partition | 23.5% / 2.9% | 24.6% / 3.7% (limit 25%) | met |
+| routed partition utilization 58% | 58.9% | 59.5% | met (within 2%) |
+| scan chains, reset tests, lane_rx unit test (depths 12 to 24), skew at every even depth | pass | pass | met |
+| bench runs of the three repairs fail without their patches | | `eco-reset-counts-fault`, `eco-stale-tags-fault`, `eco-crossbar-fault` pass | met |
+| idle power, block / partitions | 17.6% / 32.7% | 19.2% / 34.1% | missed |
+
+The bench's twelve runs take about 57 s, over sign-off's 40 s guideline,
+which slows its gate-level and mutant checks. The mutants checks pass at
+both levels with survivors that their bars allow. One is new in release
+1.3: in queue 9 of the top, `take_popped[0]` inverted in the choice of the
+slot that takes an arrival survives every run, and wants a better test. The
+entry group gate held open in a full buffer survives again since Align
+drops its head at a full buffer (design review, F3).
+
+Every own script passes but idle power, so the run ends `make signoff-eco:
+FAIL: eco-own-checks`, as release 1.2's ends on the same reports. The
+repairs add 1.6 points of idle power at the block and 1.4 at the
+partitions over release 1.2, mostly the copied cones that the crossbar's
+queues and the deskew now hold.
 
 Documents
 ---------
