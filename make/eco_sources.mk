@@ -65,11 +65,14 @@ eco-test-lane-rx: $(ECO_DESIGNS)
 # patched bench at 24 entries must fail in both tools on the patched lane_rx
 # with PATCH applied, or on the release's lane_rx where PATCH is empty, and
 # print the lines (extended expressions)
+# The release's lane_rx has no head_full output, which the patched unit test
+# reads, so its copy drives it low
 define eco_lane_rx_fault
 	@rm -rf $(ECO_LANE_RX_DIR)/fault_$(1)
 	@mkdir -p $(ECO_LANE_RX_DIR)/fault_$(1)
 	$(if $(strip $(2)),patch -s -o $(ECO_LANE_RX_DIR)/fault_$(1)/lane_rx.sv $(ECO_SRC)/rtl/lane_rx.sv $(2),\
-	  cp rtl/lane_rx.sv $(ECO_LANE_RX_DIR)/fault_$(1)/lane_rx.sv)
+	  sed -e 's/^  output logic \[32:0\] head_word$$/&,\n  output logic        head_full/' \
+	    -e 's/^endmodule/  assign head_full = 1'"'"'b0;\n&/' rtl/lane_rx.sv > $(ECO_LANE_RX_DIR)/fault_$(1)/lane_rx.sv)
 	$(LANE_RX_VERILATOR) -GEB_DEPTH=24 -Mdir $(ECO_LANE_RX_DIR)/fault_$(1)/obj -o lane_rx_tb $(ECO_LANE_RX_RTL) \
 	  $(ECO_LANE_RX_DIR)/fault_$(1)/lane_rx.sv $(ECO_LANE_RX_BENCH) > $(ECO_LANE_RX_DIR)/fault_$(1)/build.log 2>&1
 	! $(ECO_LANE_RX_DIR)/fault_$(1)/obj/lane_rx_tb +verilator+error+limit+100000 > $(ECO_LANE_RX_DIR)/fault_$(1)/verilator.log 2>&1
