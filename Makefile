@@ -764,7 +764,7 @@ handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	@for summary in $(HANDOFF_CHECKS); do tail -n 1 $$summary; done
 	@for report in $(HANDOFF_REPORTS); do echo "$$report: $$(tail -n 1 $(HANDOFF_DIR)/reports/$$report/summary.txt)"; done
 	@echo "handoff: $$(grep -c '^  for ' $<) files in $(HANDOFF_DIR), listed in MANIFEST.txt"
-	@failed=$$(grep -l -E '^[a-z][a-z_ ]*: FAIL' $(HANDOFF_CHECKS) | xargs -r -n 1 basename); \
+	@failed=$$({ grep -l -E '^[a-z][a-z_ ]*: FAIL' $(HANDOFF_CHECKS) || true; } | xargs -r -n 1 basename); \
 	  if [ -n "$$failed" ]; then echo "handoff: FAIL, checks of the views:" $$failed; exit 1; fi; \
 	  echo "handoff: PASS, every check of the views passes"
 
