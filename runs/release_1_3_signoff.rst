@@ -52,7 +52,12 @@ enable and lane 1's ``data_frame_next``. Each wants a better test.
 
 What failed or went unchecked: idle power at both levels, as in release
 1.2 (``signoff/pending``). ``make eco-handoff`` first failed when it ran
-beside the own checks, which rebuilt the same activity files; it was run
-again after them. ``make eco-mutant-bench-kills`` fails, since the entry
+beside the own checks, which rebuilt the same activity files. Run again
+after them, it wrote all 36 files and every check of the views passed
+(view timing and LEF pins of both levels, the GDS merge), but the recipe's
+last line failed because its search for a failing check found none under
+``pipefail``. With that line mended in 24cf33f the same clone gave
+``handoff: PASS, every check of the views passes``, with the views made at
+263bc97. ``make eco-mutant-bench-kills`` fails, since the entry
 group gate's mutant survives the bench again (design review, F3). The RAM
 has a typical-only view, so the top's timing and power are estimates.
