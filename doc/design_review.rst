@@ -719,9 +719,10 @@ Defects of release 1.3
 ----------------------
 
 Three rules of the specification were found broken at the ports of release
-1.3. Each repair is a patch of the ECO series, with a run of the bench that
-fails without it (``make eco-reset-counts-fault``, ``make
-eco-stale-tags-fault``, ``make eco-crossbar-fault``).
+1.3, and a fourth (D4) in what the repair of D2 left. Each repair is a patch
+of the ECO series, with a run of the bench that fails without it (``make
+eco-reset-counts-fault``, ``make eco-stale-tags-fault``, ``make
+eco-crossbar-fault``, ``make eco-pause-jump-fault``).
 
 .. list-table::
    :header-rows: 1
@@ -762,10 +763,8 @@ eco-stale-tags-fault``, ``make eco-crossbar-fault``).
        1, orbits shorter than Align's window, are forbidden.
      - ``stale_tags``: case A with ``BX_LAST`` = 17, and pauses of 13 to 19
        BXs in the LHC orbit with ``BX_LOAD`` written before the strobes
-       resume. It fails without either patch. A pause that ends within
-       three BXs of the end of an orbit whose ``BX_LAST`` modulo 16 is 0 to
-       4 is not tested.
-     - closed in release 1.3
+       resume. It fails without either patch.
+     - closed in release 1.3, with D4
    * - D3
      - A slot popped by a grant refused a cell that arrived in the same
        cycle, so a full queue dropped cells that the specified crossbar
@@ -780,3 +779,28 @@ eco-stale-tags-fault``, ``make eco-crossbar-fault``).
      - ``full_queue``: both tables, no drop and every histogram equal to the
        model's. Assertions ``arrival_stored`` and ``full_refilled``.
      - closed in release 1.3
+   * - D4
+     - After a pause of the strobes, Align still took a frame sent in the
+       pause whose tag matched a BX released after it. With ``BX_LAST`` =
+       16 and a pause over BX 14 to 16 that ended with a load of 0, every
+       lane read BX 16's frame at the release of BX 0. Across a jump of the
+       front ends' numbering from BX 39 to 1589, lanes read BX 37's frame at
+       the release of 1589. During the pause ``bx_tag`` stands still and the
+       load moves it straight to the loaded BX's tag, so no passed tag drops
+       those headers.
+     - serious
+     - The first release after a pause (more than 32 cycles without a
+       release or a step of ``bx_tag``) or after a move of ``bx_tag`` by
+       other than one step clears the buffers of the lanes in Align: they
+       take nothing and pop as many words as the buffer held at R, which
+       ``lane_rx`` now gives as ``head_level`` (``eco/pause_flush.patch``).
+       The testbench's model follows, and the runs' setup writes its load
+       before the holds, while the lanes are still in reset.
+     - ``stale_tags``: case C with ``BX_LAST`` = 16 and a pause over BX 14
+       to 16 that ends at BX 0, and case D with jumps from BX 39 to 1589
+       and to 1271, each followed by a pause in which ``MODULE_SUM`` of four
+       lanes must not show a frame sent in the first pause
+       (``eco/pause_jump_run.patch``). It fails without the repair. The
+       lane_rx unit test holds the level to the words written and not read,
+       and fails on a level one word short (``eco/faults/lane_rx_level.patch``).
+     - closed in release 1.4

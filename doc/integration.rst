@@ -194,7 +194,11 @@ partition, where they take effect in order.
 ``BX_LOAD`` holds the BX number of the next accepted strobe. The pending load of
 0 after ``rst`` makes the write unnecessary when the first strobe after reset
 marks BX 0 of an orbit. Otherwise the simplest way is to hold ``bx_strobe`` off
-while ``BX_LOAD`` is written and read back.
+while ``BX_LOAD`` is written and read back, and to resume the strobes at least
+60 cycles after the write. The first release after such a pause clears the
+buffers of the lanes in Align, so a lane that is already enabled loses one to
+three BXs there, as many as its lead holds (specification, 'Release and
+deskew').
 
 ``RELEASE_OFFSET`` places the release R = S + ``RELEASE_OFFSET`` + 6 after the
 strobe sampled at cycle S. It should put R a few cycles after the header of the
@@ -353,13 +357,18 @@ for the chip:
   whole. The other lanes are not affected.
 - Lane resets. A soft reset or a cleared enable ends the frame that the
   lane reads and counts nothing, in whatever cycle it reaches the deskew.
-- Holds and pauses. ``bx_tag`` moves at the release cycle of each held BX,
-  and a lane in Align drops the header of a BX whose cycle has passed, so
-  no lane reads another BX's frame after a ``RELEASE_OFFSET`` hold, also
-  across the end of a short orbit. During a pause of ``bx_strobe`` a lane
-  in Align drops its head whenever its buffer fills, so after the pause
-  it finds the first released BX's header. ``BX_LAST`` 0 and 1 are
-  forbidden.
+- Holds, pauses and jumps. ``bx_tag`` moves at the release cycle of each
+  held BX, and a lane in Align drops the header of a BX whose cycle has
+  passed, so no lane reads another BX's frame after a ``RELEASE_OFFSET``
+  hold, also across the end of a short orbit. During a pause of
+  ``bx_strobe`` a lane in Align drops its head whenever its buffer fills.
+  The first release after a pause, or after a move of ``bx_tag`` by other
+  than one step, clears the buffers of the lanes in Align, so no lane reads
+  a frame sent in the pause, whatever tag the front ends' numbering gave
+  it. Each lane in Align then loses one to three BXs, as many as its lead
+  holds, and so does a lane in Align at the end of each orbit. A
+  ``BX_LOAD`` written in a pause must come at least 60 cycles before the
+  strobe that resumes. ``BX_LAST`` 0 and 1 are forbidden.
 - Crossbar. A slot popped by a grant takes a cell that arrives in the same
   cycle, so a full queue drops only what the specification's crossbar
   drops.

@@ -183,7 +183,11 @@ release-offset change           A write takes effect at an accepted strobe, whic
                                 second write before then replaces the pending value, and a
                                 strobe ignored as too early takes nothing. ``BX_LAST`` must be
                                 written before ``BX_LOAD``, because the count's path from a
-                                value above ``BX_LAST`` is not defined.
+                                value above ``BX_LAST`` is not defined. A load written while
+                                the strobes pause must come at least 60 cycles before the
+                                strobe that resumes, since a step of ``bx_tag`` less than 33
+                                cycles before the release looks to the deskew like a held BX,
+                                and the release would then not clear the lanes in Align.
 two banks and one queue         A slot holds one cell of one phi column, so only one bank can
                                 grant it. Two banks that grant in one cycle name different
                                 slots, and both slots are freed in the next cycle.

@@ -201,8 +201,8 @@ Each lane's read side is in one of three states:
   the head is a header whose tag is ``bx_tag``, ``bx_tag`` + 1 or ``bx_tag`` + 2
   (modulo 16). It keeps that header, so that a lane far ahead of the others
   does not throw away the frame that it will need. At a release with a header
-  of tag ``bx_tag`` present, it moves to Run and reads the frame. At the orbit's
-  end, where the tag goes from 11 to 0, a lane in Align loses one more BX.
+  of tag ``bx_tag`` present, it moves to Run and reads the frame, unless the
+  release clears the buffer (below).
 - Run: at every release the head must be the expected header. The lane then
   reads the eight words on the schedule above.
 
@@ -220,6 +220,29 @@ fills its buffer, so the full rule costs nothing in Run or across a hold. A
 lane far ahead that enters Align after the next BX's header has gone by keeps
 a later header, can fill its buffer behind it, and then reads from a later BX
 still.
+
+Neither rule helps where a frame sent while the strobes paused carries the
+tag of a BX released after the pause. The front ends go on sending while the
+strobes pause, and ``bx_tag`` then jumps with a load of the count. With
+``BX_LAST`` = 16, for example, a pause over BX 14 to 16 that ends with a load
+of 0 leaves BX 16's frame in the buffer with BX 0's tag, and a jump of the
+front ends' numbering from BX 39 to 1589 makes BX 37's frame look like
+1589's. So the first release after a pause or a jump clears the buffers of
+the lanes in Align. Each such lane takes nothing at that release and pops, one
+a cycle from R, as many words as its buffer held at R (``head_level`` of
+``lane_rx``). The header of the released BX is in the buffer by R, so every
+frame sent before it goes, and the lane aligns on the headers that come
+after R. A release clears the lanes in Align when:
+
+- ``bx_tag`` has moved since the last release by other than one step (a load
+  that changes the numbering, or the end of the orbit), or
+- more than 32 cycles have passed since the last release or the last step of
+  ``bx_tag`` without a release, so the strobes have paused. A held BX steps
+  the tag 29 cycles before the next release, so a hold does not clear.
+
+Lanes in Run are not affected, and a lane in Align loses the released BX and
+any BX whose header was already in its buffer: one BX after the pause where
+its lead is under 30 cycles, two or three where it is longer.
 
 A lane in Run leaves for Align, and counts the event, as follows:
 

@@ -11,3 +11,5 @@ lane_reset_phases.patch
 held_release_tag.patch
 align_stale_headers.patch
 stale_tags_run.patch
+pause_flush.patch
+pause_jump_run.patch

@@ -38,13 +38,24 @@ eco-reset-counts-fault: eco-sources
 	@echo "resets fails without lane_reset_counts.patch, as it must"
 
 # The headers of held BXs must go at their release cycles, which needs both the
-# tag's move at a held release and the deskew's rule for it
+# tag's move at a held release and the deskew's rule for it. The clearing of
+# the buffers after a pause builds on the second, so both runs leave it out.
 .PHONY: eco-stale-tags-fault
 eco-stale-tags-fault: eco-sources
-	$(call eco_without,held_release_tag,held_release_tag.patch)
+	$(call eco_without,held_release_tag,held_release_tag.patch pause_flush.patch pause_jump_run.patch)
 	$(call eco_defect_run,held_release_tag,stale_tags,\
 	  ^BENCH ERROR (histogram of BX [01] .* differs from the model|MODULE_SUM of lane [0-9]+ reads 1[567],))
-	$(call eco_without,align_stale_headers,align_stale_headers.patch)
+	$(call eco_without,align_stale_headers,align_stale_headers.patch pause_flush.patch pause_jump_run.patch)
 	$(call eco_defect_run,align_stale_headers,stale_tags,\
 	  ^BENCH ERROR (histogram of BX [01] .* differs from the model|MODULE_SUM of lane [0-9]+ reads 1[567],))
 	@echo "stale_tags fails without held_release_tag.patch and without align_stale_headers.patch, as it must"
+
+# After a pause, a lane in Align must not take a frame sent in it: at the start
+# of a short orbit (case C) and across a jump of the front ends' numbering
+# (case D). The run fails on the series without the clearing of the buffers.
+.PHONY: eco-pause-jump-fault
+eco-pause-jump-fault: eco-sources
+	$(call eco_without,pause_flush,pause_flush.patch)
+	$(call eco_defect_run,pause_flush,stale_tags,\
+	  ^BENCH ERROR MODULE_SUM of lane [0-9]+ reads (1[4-6]|3[5-9]), the sum of a frame sent in the pause)
+	@echo "stale_tags fails without pause_flush.patch, as it must"
