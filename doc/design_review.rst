@@ -792,15 +792,17 @@ eco-crossbar-fault``, ``make eco-pause-jump-fault``).
      - The first release after a pause (more than 32 cycles without a
        release or a step of ``bx_tag``) or after a move of ``bx_tag`` by
        other than one step clears the buffers of the lanes in Align: they
-       take nothing and pop as many words as the buffer held at R, which
-       ``lane_rx`` now gives as ``head_level`` (``eco/pause_flush.patch``).
+       take nothing, and ``lane_rx`` pops every word up to the write pointer
+       that its read side saw at R (``eco/pause_flush.patch``).
        The testbench's model follows, and the runs' setup writes its load
        before the holds, while the lanes are still in reset.
      - ``stale_tags``: case C with ``BX_LAST`` = 16 and a pause over BX 14
        to 16 that ends at BX 0, and case D with jumps from BX 39 to 1589
        and to 1271, each followed by a pause in which ``MODULE_SUM`` of four
        lanes must not show a frame sent in the first pause
-       (``eco/pause_jump_run.patch``). It fails without the repair. The
-       lane_rx unit test holds the level to the words written and not read,
-       and fails on a level one word short (``eco/faults/lane_rx_level.patch``).
+       (``eco/pause_jump_run.patch``). It fails without the repair.
+       Assertions ``flush_not_taken``, ``flush_cleared`` and
+       ``clearing_valid``, seen failing on ``eco/faults`` (``make
+       eco-clear-fault``). The lane_rx unit test does not drive the
+       clearing, which only the bench's runs cover.
      - closed in release 1.4

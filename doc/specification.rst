@@ -228,11 +228,11 @@ strobes pause, and ``bx_tag`` then jumps with a load of the count. With
 of 0 leaves BX 16's frame in the buffer with BX 0's tag, and a jump of the
 front ends' numbering from BX 39 to 1589 makes BX 37's frame look like
 1589's. So the first release after a pause or a jump clears the buffers of
-the lanes in Align. Each such lane takes nothing at that release and pops, one
-a cycle from R, as many words as its buffer held at R (``head_level`` of
-``lane_rx``). The header of the released BX is in the buffer by R, so every
-frame sent before it goes, and the lane aligns on the headers that come
-after R. A release clears the lanes in Align when:
+the lanes in Align. Each such lane takes nothing at that release, and its
+``lane_rx`` marks the write pointer that the read side sees at R and pops,
+one a cycle from R, every word up to that mark. The header of the released
+BX is in the buffer by R, so every frame sent before it goes, and the lane
+aligns on the headers that come after R. A release clears the lanes in Align when:
 
 - ``bx_tag`` has moved since the last release by other than one step (a load
   that changes the numbering, or the end of the orbit), or

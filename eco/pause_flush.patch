@@ -14,15 +14,18 @@
  module lane_deskew (
    input  logic                  clk,
    input  logic                  scan_en,
-@@ -15,6 +16,7 @@ module lane_deskew (
+@@ -15,8 +16,10 @@ module lane_deskew (
    input  logic [3:0]            lane_in_reset,
    input  logic [3:0]            head_valid,
    input  logic [3:0]            head_full,
-+  input  logic [3:0][4:0]       head_level,
++  input  logic [3:0]            clearing,
    input  logic [3:0][32:0]      head_word,
    output logic [3:0]            pop,
++  output logic [3:0]            clear,
    output logic [3:0]            take,
-@@ -55,6 +57,34 @@ module lane_deskew (
+   output logic [2:0]            word_index,
+   output logic                  cell_slot_a,
+@@ -55,6 +58,34 @@ module lane_deskew (
  
    assign tag_step = (expected_tag != tag_previous) && !release_previous;
  
@@ -57,27 +60,7 @@
    // Word slots 1 to 7, decoded a cycle ahead
    logic       slot_active;
    logic [2:0] slot_word;
-@@ -81,6 +111,9 @@ module lane_deskew (
-   logic [3:0]        mistag;
-   logic [3:0]        late;
-   logic [3:0]        frame_done;
-+  logic [3:0][4:0]   flush_count;
-+  logic [3:0][4:0]   flush_count_d;
-+  logic [3:0]        flushing;
- 
-   // Schedule gate of the slot registers and the lane states. A state moves
-   // only at a release, a slot, the timeout, or on entering or leaving a lane
-@@ -99,7 +132,8 @@ module lane_deskew (
-   assign cell_slot_b_d = !rst && slot_next && slot_word_next[0] && (slot_word_next <= 3'd5);
- 
-   assign schedule_enable = rst || release_now || release_previous || (expected_tag != tag_previous) || slot_next
--                           || slot_active || (cycle_count == 6'(RELEASE_IDLE_LIMIT)) || (|state_moves);
-+                           || slot_active || (cycle_count == 6'(RELEASE_IDLE_LIMIT)) || (|state_moves)
-+                           || (|flushing);
- 
-   clock_gate u_schedule_gate (
-     .clk        (clk),
-@@ -111,6 +145,7 @@ module lane_deskew (
+@@ -111,6 +142,7 @@ module lane_deskew (
    always_ff @(posedge schedule_clk) begin
      tag_previous <= expected_tag;
      release_previous <= release_now;
@@ -85,7 +68,7 @@
      slot_active <= slot_active_d;
      slot_word <= slot_word_d;
      cell_slot_a <= cell_slot_a_d;
-@@ -128,8 +163,14 @@ module lane_deskew (
+@@ -128,8 +160,14 @@ module lane_deskew (
    logic             counter_root_clk;
    logic [3:0][3:0]  count_enable;
  
@@ -101,12 +84,12 @@
    end
  
    // Event gate of the counters' event flags. A flag is set by its event and
-@@ -195,13 +236,14 @@ module lane_deskew (
+@@ -195,13 +233,14 @@ module lane_deskew (
        frame_done[l] = 1'b0;
        case (state[l])
          LANE_ALIGN: begin
 -          if (release_now && expected_header) begin
-+          if (release_now && expected_header && !flush_release && !flushing[l]) begin
++          if (release_now && expected_header && !flush_release && !clearing[l]) begin
              state_next[l] = LANE_RUN;
              take[l] = 1'b1;
            end
@@ -114,47 +97,30 @@
            // strobes pause does not hold back the frames behind it
 -          pop[l] = head_valid[l] && (!(is_header && (tag_match || tag_ahead)) || passed_header || head_full[l]);
 +          pop[l] = head_valid[l] && (!(is_header && (tag_match || tag_ahead)) || passed_header || head_full[l]
-+                                     || flush_release || flushing[l]);
++                                     || flush_release || clearing[l]);
          end
          LANE_RUN: begin
            if (release_now) begin
-@@ -254,11 +296,26 @@ module lane_deskew (
+@@ -254,6 +293,9 @@ module lane_deskew (
  
      assign state_d[l] = rst ? LANE_RESET : state_next[l];
  
-+    // Words left to clear, counted from the level at the release
-+    assign flushing[l] = (flush_count[l] != 5'd0);
-+
-+    always_comb begin
-+      flush_count_d[l] = flush_count[l];
-+      if (rst || lane_in_reset[l]) begin
-+        flush_count_d[l] = 5'd0;
-+      end else if (flush_release && (state[l] == LANE_ALIGN)) begin
-+        flush_count_d[l] = head_level[l] - 5'(pop[l]);
-+      end else if (flushing[l]) begin
-+        flush_count_d[l] = flush_count[l] - 5'(pop[l]);
-+      end
-+    end
++    // The buffer pops every word that it shows at the release
++    assign clear[l] = flush_release && (state[l] == LANE_ALIGN) && !lane_in_reset[l] && !rst;
 +
      // Only Reset and Align are left without a release or a slot
      assign state_moves[l] = lane_in_reset[l] ? (state[l] != LANE_RESET) : (state[l] != LANE_ALIGN) && (state[l] != LANE_RUN);
  
-     always_ff @(posedge schedule_clk) begin
-       state[l] <= state_d[l];
-+      flush_count[l] <= flush_count_d[l];
-     end
- 
-     assign in_run[l] = (state[l] == LANE_RUN);
-@@ -339,7 +396,7 @@ module lane_deskew (
+@@ -339,7 +381,7 @@ module lane_deskew (
      @(posedge clk) disable iff (!checks_armed)
      !schedule_enable |-> (state_d == state) && (slot_active_d == slot_active) && (slot_word_d == slot_word)
        && (cell_slot_a_d == cell_slot_a) && (cell_slot_b_d == cell_slot_b) && (tag_previous == expected_tag)
 -      && (release_previous == release_now)
-+      && (release_previous == release_now) && (jump_seen_d == jump_seen) && (flush_count_d == flush_count)
++      && (release_previous == release_now) && (jump_seen_d == jump_seen)
    );
  
    // Header check of every lane in Run. A lane entering its own reset is left
-@@ -388,6 +445,18 @@ module lane_deskew (
+@@ -388,6 +430,18 @@ module lane_deskew (
          |-> pop[l]
      );
  
@@ -162,12 +128,12 @@
 +    // clears every word that its buffer held then
 +    flush_not_taken : assert property (
 +      @(posedge clk) disable iff (!checks_armed)
-+      (state[l] == LANE_ALIGN) && (flush_release || flushing[l]) |-> !take[l]
++      (state[l] == LANE_ALIGN) && (flush_release || clearing[l]) |-> !take[l]
 +    );
 +
 +    flush_cleared : assert property (
 +      @(posedge clk) disable iff (!checks_armed)
-+      flushing[l] && !lane_in_reset[l] && !rst |-> head_valid[l] && pop[l]
++      clearing[l] && (state[l] == LANE_ALIGN) && !lane_in_reset[l] && !rst |-> pop[l]
 +    );
 +
      // Align never leaves a full buffer full
@@ -175,56 +141,67 @@
        @(posedge clk) disable iff (!checks_armed)
 --- a/rtl/lane_rx.sv
 +++ b/rtl/lane_rx.sv
-@@ -20,6 +20,7 @@ module lane_rx #(
+@@ -16,10 +16,12 @@ module lane_rx #(
+   input  logic        scan_en,
+   input  logic        reset_request,
+   input  logic        pop,
++  input  logic        clear,
+   output logic        in_reset,
    output logic        locked,
    output logic        head_valid,
    output logic        head_full,
-+  output logic [4:0]  head_level,
++  output logic        clearing,
    output logic [32:0] head_word
  );
  
-@@ -61,6 +62,16 @@ module lane_rx #(
-     return result;
-   endfunction
- 
-+  // Index and lap of a code
-+  function automatic pointer_t from_code(input code_t code);
-+    pointer_t shifted;
-+    shifted = code[POINTER_BITS-1:0] ^ (pointer_t'(code[POINTER_BITS]) << (POINTER_BITS - 1));
-+    for (int b = POINTER_BITS - 2; b >= 0; b--) begin
-+      shifted[b] = shifted[b] ^ shifted[b + 1];
-+    end
-+    return shifted - POINTER_BITS'(GRAY_OFFSET);
-+  endfunction
-+
-   function automatic code_t next_code(input pointer_t index, input code_t code);
-     return to_code(next_index(index), code[POINTER_BITS] ^ (index == LAST_INDEX));
-   endfunction
-@@ -392,6 +403,15 @@ module lane_rx #(
- 
-   // Full as the read side sees it, with the write pointer a lap ahead
-   assign head_full = !in_reset && ((read_gray ^ FULL_FLIP) == write_gray_sync);
-+  // Words in the buffer as the read side sees it
-+  pointer_t write_index_sync;
-+  logic [5:0] level_span;
-+
-+  assign write_index_sync = from_code(write_gray_sync);
-+  assign level_span = 6'(write_index_sync) - 6'(read_index)
-+                      + ((write_gray_sync[POINTER_BITS] != read_gray[POINTER_BITS]) ? 6'(EB_DEPTH) : 6'd0);
-+  assign head_level = in_reset ? 5'd0 : level_span[4:0];
-+
-   // An index past the last entry only exists before the first reset. Reading zero
-   // there keeps the read inside the array, so the word is never unknown.
-   if (EB_DEPTH == (1 << POINTER_BITS)) begin : g_head_full
-@@ -424,6 +444,13 @@ module lane_rx #(
+@@ -374,7 +376,28 @@ module lane_rx #(
      end
    end
  
-+  // The level agrees with the empty and full flags
-+  head_level_flags : assert property (
+-  assign pointer_enable = in_reset || pop;
++  // Clearing: every word that the read side sees at the request is popped.
++  // The mark is the synchronized write pointer at the request, and the lane
++  // is clearing until the read pointer reaches it.
++  code_t clear_mark;
++  code_t clear_mark_next;
++  logic  clear_armed;
++  logic  clear_armed_next;
++
++  assign clearing = clear_armed && (read_gray != clear_mark);
++
++  always_comb begin
++    clear_mark_next = clear_mark;
++    clear_armed_next = clear_armed && (read_gray != clear_mark);
++    if (in_reset) begin
++      clear_armed_next = 1'b0;
++    end else if (clear) begin
++      clear_mark_next = write_gray_sync;
++      clear_armed_next = (read_gray_next != write_gray_sync);
++    end
++  end
++
++  assign pointer_enable = in_reset || pop || clear;
+ 
+   clock_gate u_pointer_gate (
+     .clk        (clk),
+@@ -386,6 +409,8 @@ module lane_rx #(
+   always_ff @(posedge pointer_clk) begin
+     read_index <= read_index_next;
+     read_gray <= read_gray_next;
++    clear_mark <= clear_mark_next;
++    clear_armed <= clear_armed_next;
+   end
+ 
+   assign head_valid = !in_reset && (read_gray != write_gray_sync);
+@@ -424,6 +449,13 @@ module lane_rx #(
+     end
+   end
+ 
++  // A clearing lane has a word at its head, and its mark is never behind the
++  // words that it has read
++  clearing_valid : assert property (
 +    @(posedge clk) disable iff (!read_checks_armed)
-+    !in_reset |-> (head_valid == (head_level != 5'd0)) && (head_full == (head_level == 5'(EB_DEPTH)))
-+      && (head_level <= 5'(EB_DEPTH))
++    clearing |-> head_valid
 +  );
 +
    // Each pointer bus moves by at most one bit per edge, the wrap included
@@ -232,30 +209,39 @@
      @(posedge write_clk) disable iff (!write_checks_armed)
 --- a/rtl/tcb_port.sv
 +++ b/rtl/tcb_port.sv
-@@ -146,6 +146,7 @@ module tcb_port #(
+@@ -146,6 +146,8 @@ module tcb_port #(
    logic [3:0]       lane_frame;
    logic [3:0]       head_valid;
    logic [3:0]       head_full;
-+  logic [3:0][4:0]  head_level;
++  logic [3:0]       clearing;
++  logic [3:0]       clear;
    logic [3:0][32:0] head_word;
    logic [3:0]       pop;
  
-@@ -167,6 +168,7 @@ module tcb_port #(
+@@ -163,10 +165,12 @@ module tcb_port #(
+       .scan_en      (scan_en),
+       .reset_request(rst_q || !lane_enable[l] || lane_soft_reset[l]),
+       .pop          (pop[l]),
++      .clear        (clear[l]),
+       .in_reset     (lane_in_reset[l]),
        .locked       (lane_locked[l]),
        .head_valid   (head_valid[l]),
        .head_full    (head_full[l]),
-+      .head_level   (head_level[l]),
++      .clearing     (clearing[l]),
        .head_word    (head_word[l])
      );
    end
-@@ -193,6 +195,7 @@ module tcb_port #(
+@@ -193,8 +197,10 @@ module tcb_port #(
      .lane_in_reset(lane_in_reset),
      .head_valid   (head_valid),
      .head_full    (head_full),
-+    .head_level   (head_level),
++    .clearing     (clearing),
      .head_word    (head_word),
      .pop          (pop),
++    .clear        (clear),
      .take         (take),
+     .word_index   (word_index),
+     .cell_slot_a  (cell_slot_a),
 --- a/tb/tcb_model.sv
 +++ b/tb/tcb_model.sv
 @@ -418,6 +418,7 @@ package tcb_model_pkg;
@@ -415,45 +401,20 @@
    logic        locked;
    logic        head_valid;
    logic        head_full;
-+  logic [4:0]  head_level;
++  logic        clearing;
    logic [32:0] head_word;
  
    lane_rx #(
-@@ -117,6 +118,7 @@ module lane_rx_tb;
+@@ -113,10 +114,12 @@ module lane_rx_tb;
+     .scan_en      (1'b0),
+     .reset_request(reset_request),
+     .pop          (pop),
++    .clear        (1'b0),
+     .in_reset     (in_reset),
      .locked       (locked),
      .head_valid   (head_valid),
      .head_full    (head_full),
-+    .head_level   (head_level),
++    .clearing     (clearing),
      .head_word    (head_word)
    );
  
-@@ -220,6 +222,8 @@ module lane_rx_tb;
-   longint pops_seen = 0;
-   int     view_occupancy = 0;
-   int     max_view_occupancy = 0;
-+  bit     level_armed = 1'b0;
-+  bit     level_drops = 1'b0;
- 
-   always @(posedge core_clk) begin
-     pops_taken = pops_decided;
-@@ -550,6 +554,20 @@ module lane_rx_tb;
-       read_entry = 0;
-     end
- 
-+    // The level lags the writes by the write pointer's synchronizer, by a word at most. Words
-+    // that a full buffer may have dropped stay among those written until they are read.
-+    if (in_reset === 1'b1) begin
-+      level_armed = 1'b1;
-+      level_drops = 1'b0;
-+    end
-+    if (view_occupancy >= EB_DEPTH) begin
-+      level_drops = 1'b1;
-+    end
-+    if (level_armed && (in_reset === 1'b0) && ((int'(head_level) > expected.size())
-+        || (!level_drops && (int'(head_level) + 1 < expected.size())))) begin
-+      fail(current, $sformatf("level %0d with %0d words written and not read", head_level, expected.size()));
-+    end
-+
-     take = 1'b0;
-     case (read_mode)
-       READ_FREE: begin

@@ -38,11 +38,11 @@
 +other than one step, or after more than 32 cycles without a release or a step
 +of the tag. A held BX steps the tag in the cycle after its release cycle, and
 +the runs write ``BX_LOAD`` so early in a pause that its step leaves the pause
-+in force. The model pops every word that arrived by that release,
-+one a cycle from R, and a header that arrives within 2.5 cycles before R is an
-+error of the stimulus, since the design may or may not count it in the level.
-+A lane whose lock is still open at such a release after a pause is cleared the
-+same way.
++in force. The model pops every word that arrived by that release, one a
++cycle from R, and a header that arrives within 2.5 cycles before R is an
++error of the stimulus, since the design may or may not count it among the
++words that its buffer shows at R. A lane whose lock is still open at such a
++release after a pause is cleared the same way.
 +
  The write side still finds its buffer full in Align, in the pauses of
  ``stale_tags``, but by then the read side has already popped the entry at the

@@ -59,3 +59,16 @@ eco-pause-jump-fault: eco-sources
 	$(call eco_defect_run,pause_flush,stale_tags,\
 	  ^BENCH ERROR MODULE_SUM of lane [0-9]+ reads (1[4-6]|3[5-9]), the sum of a frame sent in the pause)
 	@echo "stale_tags fails without pause_flush.patch, as it must"
+
+# The clearing's assertions must stop stale_tags on a deskew that takes a
+# frame at a clearing release, and on a lane_rx that stays armed past its mark
+.PHONY: eco-clear-fault
+eco-clear-fault: eco-sources
+	$(call eco_bench,$(ECO_DEFECTS)/clear_taken,eco/faults/deskew_clear_taken.patch,--assert)
+	! $(call eco_run,$(ECO_DEFECTS)/clear_taken,stale_tags)
+	grep -m 1 -E 'Assertion failed in .*\.u_deskew\.g_header_check\[[0-3]\]\.flush_not_taken' \
+	  $(ECO_DEFECTS)/clear_taken/stale_tags.log
+	$(call eco_bench,$(ECO_DEFECTS)/clear_armed,eco/faults/lane_rx_clear_armed.patch,--assert)
+	! $(call eco_run,$(ECO_DEFECTS)/clear_armed,stale_tags)
+	grep -m 1 -E 'Assertion failed in .*\.u_lane_rx\.clearing_valid' $(ECO_DEFECTS)/clear_armed/stale_tags.log
+	@echo "the clearing's assertions fail on deskew_clear_taken.patch and lane_rx_clear_armed.patch, as they must"

@@ -65,16 +65,15 @@ eco-test-lane-rx: $(ECO_DESIGNS)
 # patched bench at 24 entries must fail in both tools on the patched lane_rx
 # with PATCH applied, or on the release's lane_rx where PATCH is empty, and
 # print the lines (extended expressions)
-# The release's lane_rx has no head_full or head_level output, which the
-# patched unit test reads, so its copy drives them low. Its level then fails
-# the level check first, which hides the first messages of the skew and full
-# buffer tests, so the release's case reads those tests' error counts.
+# The release's lane_rx has no head_full or clearing output and no clear
+# input, which the patched unit test connects, so its copy drives the outputs
+# low
 define eco_lane_rx_fault
 	@rm -rf $(ECO_LANE_RX_DIR)/fault_$(1)
 	@mkdir -p $(ECO_LANE_RX_DIR)/fault_$(1)
 	$(if $(strip $(2)),patch -s -o $(ECO_LANE_RX_DIR)/fault_$(1)/lane_rx.sv $(ECO_SRC)/rtl/lane_rx.sv $(2),\
-	  sed -e 's/^  output logic \[32:0\] head_word$$/&,\n  output logic        head_full,\n  output logic [4:0]  head_level/' \
-	    -e 's/^endmodule/  assign head_full = 1'"'"'b0;\n  assign head_level = 5'"'"'d0;\n&/' rtl/lane_rx.sv > $(ECO_LANE_RX_DIR)/fault_$(1)/lane_rx.sv)
+	  sed -e 's/^  output logic \[32:0\] head_word$$/&,\n  output logic        head_full,\n  input  logic        clear,\n  output logic        clearing/' \
+	    -e 's/^endmodule/  assign head_full = 1'"'"'b0;\n  assign clearing = 1'"'"'b0;\n&/' rtl/lane_rx.sv > $(ECO_LANE_RX_DIR)/fault_$(1)/lane_rx.sv)
 	$(LANE_RX_VERILATOR) -GEB_DEPTH=24 -Mdir $(ECO_LANE_RX_DIR)/fault_$(1)/obj -o lane_rx_tb $(ECO_LANE_RX_RTL) \
 	  $(ECO_LANE_RX_DIR)/fault_$(1)/lane_rx.sv $(ECO_LANE_RX_BENCH) > $(ECO_LANE_RX_DIR)/fault_$(1)/build.log 2>&1
 	! $(ECO_LANE_RX_DIR)/fault_$(1)/obj/lane_rx_tb +verilator+error+limit+100000 > $(ECO_LANE_RX_DIR)/fault_$(1)/verilator.log 2>&1
@@ -99,17 +98,14 @@ eco-test-lane-rx-fault: $(ECO_DESIGNS)
 	  ^FAIL full buffer at .* which was never due,\
 	  ^FAIL full buffer: [1-9][0-9]* errors)
 	$(call eco_lane_rx_fault,full_compare,eco/faults/lane_rx_full_compare.patch,\
-	  ^FAIL stream across the wrap at .* (words dropped ahead of|level [0-9]+ with [0-9]+ words written),\
+	  ^FAIL stream across the wrap at .* words dropped ahead of,\
 	  ^FAIL full buffer: [1-9][0-9]* errors)
 	$(call eco_lane_rx_fault,drop_any,eco/faults/lane_rx_drop_any.patch,\
 	  ^FAIL full buffer at .* only a header may follow a drop,\
 	  ^FAIL full buffer: [1-9][0-9]* errors)
-	$(call eco_lane_rx_fault,level,eco/faults/lane_rx_level.patch,\
-	  ^FAIL .*level [0-9]+ with [0-9]+ words written and not read,\
-	  ^FAIL .*level [0-9]+ with [0-9]+ words written and not read)
 	$(call eco_lane_rx_fault,release,,\
-	  ^FAIL skew at the limit: [1-9][0-9]* errors,\
-	  ^FAIL full buffer: [1-9][0-9]* errors)
+	  ^FAIL skew at the limit at .* words dropped ahead of,\
+	  ^FAIL full buffer at .* 23 words before the gap)
 
 # eco-sources must stop at a patch that does not apply: here the first
 # patch of the series, given twice

@@ -20,10 +20,15 @@ ECO_HASH = $(ECO_PORT_DIR)/hash
 ECO_PATCH = $(ECO_PORT_DIR)/patch
 
 # Patch and ECO on the release's routed database. The copied cones take no
-# net of the release that already drives more than 12 loads: the read
+# net of the release that already drives more than 24 loads: the read
 # decode of each lane drove 28, and with 13 more the worst setup path fell
-# from +19.9 ps to -5.9 ps on the flow's own extraction.
-ECO_PATCH_OPTIONS ?= --reuse-loads 12
+# from +19.9 ps to -5.9 ps on the flow's own extraction. The new cells are
+# placed by the global placer among the locked release cells, since placing
+# each at the mean of its pins took 126 repair buffers and left the
+# partition at 60.1% of its core, over the 58% +- 2 of the specification.
+ECO_PATCH_OPTIONS ?= --reuse-loads 24
+ECO_PORT_PLACE = global
+ECO_PORT_REPAIR_MARGIN = 10
 
 # Margins of the threshold swaps on the routed wires, as the release's
 # repairs took them
@@ -32,7 +37,7 @@ ECO_PORT_HOLD_MARGIN = 5
 $(ECO_HASH)/eco: $(ECO_NETLIST) $(tcb_port_RESULTS)/6_final.odb FORCE
 	$(call stamp,$(ECO_NETLIST) $(tcb_port_DIR)/synth/tcb_port.v $(tcb_port_RESULTS)/6_final.odb \
 	  $(tcb_port_RESULTS)/6_final.v $(tcb_port_CONFIG) $(SDC_tcb_port) $(SHIFT_SDC_tcb_port) scripts/eco_patch.py \
-	  flow/common/functional_eco.tcl flow/common/thresholds.tcl flow/common/modes.tcl flow/common/wire_rc.tcl make/eco_tcb_port.mk,$(ECO_PATCH_OPTIONS) $(ECO_PORT_SETUP_MARGIN) $(ECO_PORT_HOLD_MARGIN))
+	  flow/common/functional_eco.tcl flow/common/thresholds.tcl flow/common/modes.tcl flow/common/wire_rc.tcl make/eco_tcb_port.mk,$(ECO_PATCH_OPTIONS) $(ECO_PORT_SETUP_MARGIN) $(ECO_PORT_HOLD_MARGIN) $(ECO_PORT_PLACE) $(ECO_PORT_REPAIR_MARGIN))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_HASH)/eco
 	@mkdir -p $(ECO_PATCH) $(@D)
@@ -41,7 +46,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_HASH)/eco
 	  --routed $(tcb_port_RESULTS)/6_final.v --liberty $(SLOW_LIBS) $(ECO_PATCH_OPTIONS) \
 	  --solver-script $(ECO_PATCH)/cones.smt2 --out $(ECO_PATCH)/patch.tcl --report $(ECO_PATCH)/report.txt
 	$(call timed,eco/tcb_port/eco,$(ECO_PORT_FLOW) run RUN_SCRIPT=$(abspath flow/common/functional_eco.tcl) \
-	  RUN_LOG_NAME_STEM=functional_eco ECO_RESULT=6_1_fill ECO_ROUTE=touched ECO_PLACE=mean \
+	  RUN_LOG_NAME_STEM=functional_eco ECO_RESULT=6_1_fill ECO_ROUTE=touched ECO_PLACE=$(ECO_PORT_PLACE) SETUP_SLACK_MARGIN=$(ECO_PORT_REPAIR_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_PORT_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) ECO_START=$(abspath $(tcb_port_RESULTS)/6_final.odb) \
 	  ECO_PATCH=$(ECO_PATCH)/patch.tcl > $(ECO_PATCH)/eco.log 2>&1 || { tail -20 $(ECO_PATCH)/eco.log; exit 1; })
 	grep '^ECO:' $(ECO_PATCH)/eco.log

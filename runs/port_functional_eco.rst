@@ -297,3 +297,72 @@ The repairs' figures come from the clean run of 263bc97, which gave
 19.6 ps: the deskew's counter root enable now waits for the tag's move
 and the full compare, and the worst path by the placement estimates of the ECO's repair was
 -15.2 ps, and +2.9 ps on the routed wires after one swap.
+
+The clearing of the buffers after a pause (release 1.4)
+-------------------------------------------------------
+
+Design review case D4 adds ``eco/pause_flush.patch``: ``lane_deskew``
+clears the lanes in Align at the first release after a pause or a jump of
+``bx_tag``, and ``lane_rx`` then pops every word up to the write pointer
+that its read side saw at R. The patch adds 35 registers to those of
+release 1.3 (a six-bit mark and an armed flag in each lane, the jump flag
+and the six-bit quiet count) and changes the deskew's Align cones. The
+first two ECOs below took a level from each buffer instead, which the
+deskew counted down.
+
+The first ECO of this series missed setup. Repair ended at -51.8 ps on one
+endpoint, and the threshold swaps on the routed wires at -30.5 ps, at the
+deskew's counter root enable::
+
+    Startpoint: rst (input port clocked by core_clk)
+    Endpoint: u_deskew.deskew_root_enable_inverted$_SDFF_PP0_
+      785.59 v input178/A (BUFx6f_ASAP7_75t_SL)
+      835.68 ^ eco_cell_412/B (OA21x2_ASAP7_75t_SL)
+      866.70 ^ eco_cell_418/A (AND5x2_ASAP7_75t_SL)
+      937.39 v eco_cell_429/A (OR5x1_ASAP7_75t_SL)
+      975.09 v eco_cell_430/A (OR5x1_ASAP7_75t_SL)
+     1051.76 ^ u_deskew.deskew_root_enable_inverted$_SDFF_PP0_/D
+                                -29.42   slack (VIOLATED)
+
+Synthesis had folded ``rst``, which the port budget brings late, into the
+products of the lanes' events, eight gates before the register, where the
+release has it at the last gate. The events now reach the register through
+a net of their own with a keep attribute, and the next ECO met timing with
+no swap for setup.
+
+=======================================  ===============  ===============
+Figure                                   first ECO        with the kept net
+=======================================  ===============  ===============
+setup, func, slow (ECO's own estimate)   -30.5 ps         +19.9 ps
+cells added / removed                    1,197 / 521      1,193 / 543
+=======================================  ===============  ===============
+
+By ``signoff --only timing`` on the second layout the partition has
++21.2 ps of setup and +6.7 ps of hold, but the layout figures put its cells
+at 60.1% of the core (4,028.6 um2), over the 58% +- 2 that the own check
+holds it to. Release 1.3 stood at 59.5%. The clearing first took the level
+of each buffer from a Gray decode, and now marks the synchronized write
+pointer at R, which saved 1.3 um2 only. The rest of the growth is the
+copied cones: the repair changes ``take`` and ``pop`` of every lane, so the
+unpacker's loads and the read pointers' next states are copied too, and
+the new cells, each placed at the mean of its pins, took 126 repair
+buffers and 162 upsizings. Placed by the global placer among the locked
+release cells (``ECO_PORT_PLACE``), the same patch took 80 buffers and 61
+upsizings, and reusing release nets of up to 24 loads rather than 12
+copied 88 fewer gates:
+
+=======================================  ===========  ===========  ================
+Partition ECO                            mean, 12     global, 12   global, 24
+=======================================  ===========  ===========  ================
+placed cell area                         4,027.3 um2  4,022.4 um2  4,019.4 um2
+utilization of the core                  60.1%        60.0% (over) 59.97%
+repair buffers                           126          80           70
+worst setup, the flow's final report     +14.9 ps     +9.4 ps      +19.6 ps
+=======================================  ===========  ===========  ================
+
+The last column is the ECO of release 1.4. A repair margin of 5 ps in place
+of 10 saved nothing (4,022.7 um2), and reusing nets of up to 48 loads saved
+0.7 um2 more at 1.5 ps of setup, so neither was taken. The utilization
+passes with 0.03 points to spare, and any later growth of the partition's
+cells will miss it. The whole sign-off of the release run comes in
+``runs/release_1_4_signoff.rst``.

@@ -244,6 +244,39 @@ repairs add 1.6 points of idle power at the block and 1.4 at the
 partitions over release 1.2, mostly the copied cones that the crossbar's
 queues and the deskew now hold.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with one more repair, made the same way as an
+ECO on the layouts of release 1.2 (design review, case D4). After a pause
+of the strobes, Align could still take a frame sent in the pause whose tag
+matched a BX released after it: at the start of an orbit whose `BX_LAST`
+modulo 16 is 0 to 4, and across a jump of the front ends' numbering. The
+first release after a pause (more than 32 cycles without a release or a
+step of `bx_tag`) or after a move of `bx_tag` by other than one step now
+clears the buffers of the lanes in Align, which then lose one to three BXs
+([doc/specification.rst](doc/specification.rst), 'Release and deskew').
+A load written in a pause must come at least 60 cycles before the strobe
+that resumes ([doc/interface.rst](doc/interface.rst)).
+
+| Patch | Change |
+|---|---|
+| `pause_flush.patch` | `lane_deskew` clears the lanes in Align at the first release after a pause or a jump, and `lane_rx` then pops every word up to the write pointer that its read side saw at R; the testbench's model follows, and the runs' setup writes its load before the holds |
+| `pause_jump_run.patch` | run `stale_tags` gains case C (`BX_LAST` 16, a pause over BX 14 to 16 ending at BX 0) and case D (jumps of the numbering from BX 39 to 1589 and to 1271), each followed by a pause in which `MODULE_SUM` must not show a frame sent in the first one |
+
+`make eco-pause-jump-fault` builds the series without `pause_flush.patch`
+and passes only when `stale_tags` fails there, and `make eco-clear-fault`
+shows the clearing's assertions failing on two faults in `eco/faults`. The
+partition's first ECO of this
+series missed setup by 30.5 ps from `rst`, which synthesis had folded deep
+into the counter root enable's cone, and the events now reach that register
+through a kept net (`runs/port_functional_eco.rst`).
+
+Release 1.4 has no release run yet: its checks so far are the bench's
+twelve runs, the fault runs and the lane_rx unit test, the partition's
+mutants, and `signoff --only timing` on an earlier layout of the
+partition.
+
 Documents
 ---------
 
