@@ -18,14 +18,17 @@ start = "$build/tcb_port/orfs/results/asap7/tcb_port/base/6_final.def"
 # Ports, pins and outline stay as the top was built with them. Only new cells
 # are placed, so placement names the gates that the ECO swept from the old
 # cones, and the clock tree the new registers (lap bits, their synchronizer
-# stages, the dropping flags and the deskew's last release and tag) that it
-# hangs on the leaf nets of their siblings.
+# stages, the dropping flags, the deskew's last release and tag, and the
+# clearing's marks, armed flags, jump flag and quiet count) that it hangs on
+# the leaf nets of their siblings.
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "g_lane[*].u_lane_rx.write_gray[5]*", "g_lane[*].u_lane_rx.read_gray[5]*",
   "g_lane[*].u_lane_rx.u_write_pointer_sync.stage*_reg[5]*",
   "g_lane[*].u_lane_rx.u_read_pointer_sync.stage*_reg[5]*", "g_lane[*].u_lane_rx.dropping*",
   "u_deskew.release_previous*", "u_deskew.tag_previous*",
+  "g_lane[*].u_lane_rx.clear_mark*", "g_lane[*].u_lane_rx.clear_armed*",
+  "u_deskew.quiet_count*", "u_deskew.jump_seen*",
   # Cells that the ECO removed or moved, written by scripts/frozen_except.py from its lists
   "_15612_", "_15613_", "_15614_", "_15618_", "_15622_", "_15625_", "_15626_", "_15627_",
   "_15628_", "_15629_", "_15630_", "_15631_", "_15632_", "_15633_", "_15634_", "_15635_",
