@@ -343,11 +343,12 @@ within 1.2 ps, in both modes. The supply pins ``VDD`` and ``VSS`` and the
 voltage map are added to each view after it is written, since the netlists
 have no supply ports.
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is made as an ECO on the layouts of release 1.2. What changes
-for the chip:
+Release 1.4 is made as an ECO on the layouts of release 1.2. It carries the
+changes of release 1.3 and the clearing of the lanes after a pause (design
+review, case D4). What changes for the chip:
 
 - Lane skew. The lanes tolerate ``EB_DEPTH`` less 4 words of skew, 20 words
   (2.5 BX) at the built depth of 24, with ``RELEASE_OFFSET`` set as early as
@@ -385,7 +386,7 @@ for the chip:
   partitions, against 17.6% and 32.7% in release 1.2, and sign-off's power
   of the top with its partitions is 97.3 mW.
 
-``make eco-handoff`` writes the views of release 1.3 from the ECO's
+``make eco-handoff`` writes the views of release 1.4 from the ECO's
 databases into ``build/eco/handoff``, as ``make handoff`` does for the
 release.
 

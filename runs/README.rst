@@ -54,6 +54,9 @@ Run                               Level        Stage reached     WNS (ps)  TNS (
 ``top_release_eco``               bassoon_tcb  final             +6.3      0         met          n/k       0    9,626.3
 ``port_functional_eco``, repairs  tcb_port     final             +2.9      0         met          n/k       0    3,984.6
 ``top_functional_eco``, final     bassoon_tcb  final             +4.9      0         met          n/k       0    9,727.4
+``port_functional_eco``, rst      tcb_port     final             -29.4     -29.4     met          n/k       0    n/k
+``port_functional_eco``, mean     tcb_port     final             +14.9     0         met          n/k       0    4,027.3
+``port_functional_eco``, global   tcb_port     final             +19.6     0         met          n/k       0    4,019.4
 ================================  ===========  ================  ========  ========  ===========  ========  ===  ==========
 
 Area is the area of the placed standard cells, taps, end caps, fill and

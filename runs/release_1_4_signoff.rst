@@ -1,0 +1,67 @@
+Release run of release 1.4
+==========================
+
+Release 1.4 was signed off from the clean clone beside the working checkout
+that had signed off release 1.3, so that sign-off compares the locked
+limits. At 55f8e04 it ran ``make signoff THREADS=8 RECORD=1``, which rebuilt
+release 1.2 and left ``runs/signoff.csv`` unchanged. It was then brought
+forward to cefba3e, whose changes touch only the ECO's patches, make files
+and configurations, the documents, CI and the run records, and so reach no
+stage of release 1.2. There it ran ``make signoff-eco THREADS=8 RECORD=1``.
+
+A first attempt at 477ffd9 stopped at the partition::
+
+    FAIL  frozen       6 of 7 items passed, 51 s
+            fail clock_tree: 35 changes: g_lane[0].u_lane_rx.clear_armed$_DFF_P_ (added), ...
+    SIGNOFF FAIL tcb_port-eco (not signed off): 27 passed; failed: frozen
+
+The clearing's 35 new registers were missing from the clock tree's
+exceptions of ``signoff/tcb_port_eco.toml``, which cefba3e adds. The run was
+stopped there and started again from the built stages.
+
+Lines of the release 1.2 run::
+
+    SIGNOFF PASS tcb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS bassoon_tcb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    own checks: FAIL: idle-power-tcb_port idle-power-bassoon_tcb
+    make signoff: FAIL: own-checks
+
+Lines of the release 1.4 run::
+
+    signoff/tcb_port_eco.toml: 529 cells, as listed
+    signoff/bassoon_tcb_eco.toml: 6406 cells, as listed
+    SIGNOFF PASS tcb_port-eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    PASS  clocks       10 of 10 items passed, 4249 s
+    PASS  mutants      2 of 2 items passed, 2965 s
+    SIGNOFF PASS bassoon_tcb-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    eco-test-lane-rx: PASS
+
+=========================================  =====================  =====================
+Figure                                     release 1.3 (263bc97)  release 1.4 (cefba3e)
+=========================================  =====================  =====================
+``tcb_port`` setup / hold                  +5.3 / +6.7 ps         +20.2 / +6.7 ps
+``tcb_port`` cell area                     3,984.6 um2            4,019.4 um2
+``tcb_port`` power                         1.391 mW               1.440 mW
+``bassoon_tcb`` setup / hold               +9.5 / +5.3 ps         +11.9 / +5.1 ps
+``bassoon_tcb`` power, with partitions     97.34 mW               97.57 mW
+bench runs, partition's sign-off           57 s                   49 s
+=========================================  =====================  =====================
+
+The mutants checks pass with survivors that their bars allow. At the
+partition these are the four of release 1.3. At the top one is new:
+``tag_step && is_header`` stuck at 0 in ``u_port_2``'s deskew, the rule
+that drops the header of a passed tag. Every case of the bench that needed
+that rule, a hold across the end of a short orbit, now also moves the tag
+by other than one step, so the clearing drops the same headers, and the
+mutant wants a test that tells the two apart or a proof that the rule is
+no longer needed. The rest are as in release 1.3: ``take_popped[0]``
+inverted in queue 9, bank 1's clear gate, lane 3 of ``u_port_4``'s entry
+group gate held open in a full buffer, ``reply_step[1]`` of ``u_port_6``,
+and a parity bit of queue 0's flush.
+
+The own scripts after the two sign-offs were still running when this
+record was written, with the lane_rx unit test passed.
+
+What failed or went unchecked: idle power at both levels, as in release
+1.2 (``signoff/pending``). The RAM has a typical-only view, so the top's
+timing and power are estimates.

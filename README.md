@@ -34,11 +34,13 @@ the idle power reports of both levels, so the run as a whole still ends
 
 Release 1.3, an ECO on these layouts that gives the lanes the skew of the
 requirements (`EB_DEPTH` - 4 words), fixes the findings of the review of
-release 1.2 and repairs three defects at the ports (D1 to D3), is signed
-off by the release run of 263bc97: `make signoff-eco THREADS=8 RECORD=1`
-from a clean clone gave `SIGNOFF PASS tcb_port-eco: 28 passed` and
-`SIGNOFF PASS bassoon_tcb-eco: 30 passed`, and every own script passes but
-idle power (section Release 1.3 below).
+release 1.2 and repairs three defects at the ports (D1 to D3), was signed
+off by the release run of 263bc97. Release 1.4 adds a fourth repair (D4):
+the first release after a pause of the strobes or a jump of `bx_tag` clears
+the buffers of the lanes in Align. It is signed off by the release run of
+cefba3e: `make signoff-eco THREADS=8 RECORD=1` from a clean clone gave
+`SIGNOFF PASS tcb_port-eco: 28 passed` and `SIGNOFF PASS bassoon_tcb-eco:
+30 passed`. Its own scripts were still running when this status was written, with the lane_rx unit test passed (sections Release 1.3 and 1.4 below).
 
 Since release 1.1 the top's ECO sizes each RAM's clock buffer on the routed
 layout until its RAM sees `core_clk` by 575 ps at the slow corner. The RAMs
@@ -272,10 +274,34 @@ series missed setup by 30.5 ps from `rst`, which synthesis had folded deep
 into the counter root enable's cone, and the events now reach that register
 through a kept net (`runs/port_functional_eco.rst`).
 
-Release 1.4 has no release run yet: its checks so far are the bench's
-twelve runs, the fault runs and the lane_rx unit test, the partition's
-mutants, and `signoff --only timing` on an earlier layout of the
-partition.
+The release run of release 1.4 was made from the clean clone beside the
+working checkout: `make signoff THREADS=8 RECORD=1` at 55f8e04 rebuilt
+release 1.2 with `SIGNOFF PASS tcb_port: 27 passed` and `SIGNOFF PASS
+bassoon_tcb: 29 passed`, and the same clone, brought forward to cefba3e
+(which changes no input of release 1.2's stages), ran `make signoff-eco
+THREADS=8 RECORD=1` (`runs/release_1_4_signoff.rst`):
+
+| Figure | Release 1.3 (263bc97) | Release 1.4 (cefba3e) | State |
+|---|---|---|---|
+| `tcb_port` sign-off | `tcb_port-eco`: SIGNOFF PASS, 28 checks | `tcb_port-eco`: SIGNOFF PASS, 28 checks | met |
+| `bassoon_tcb` sign-off | `bassoon_tcb-eco`: SIGNOFF PASS, 30 checks | `bassoon_tcb-eco`: SIGNOFF PASS, 30 checks | met |
+| `tcb_port` setup / hold | +5.3 / +6.7 ps | +20.2 / +6.7 ps | met |
+| `bassoon_tcb` setup / hold | +9.5 / +5.3 ps | +11.9 / +5.1 ps | met |
+| top power (sign-off, with the partitions) | 97.34 mW | 97.57 mW | |
+| partition ECO: cells added / removed | 789 / 518 | 1,089 / 529 | |
+| top ECO: cells added / removed | 7,337 / 6,401 | 7,325 / 6,401 | |
+
+The mutants checks pass with survivors that their bars allow. One is new at
+the top: the rule that drops the header of a passed tag, stuck off in
+`u_port_2`, survives, since every case of the bench that needs it now also
+clears the lanes. It wants a test that tells the two apart, or a proof that
+the rule is no longer needed.
+Of the own scripts that `make signoff-eco` runs after the two sign-offs,
+only the patched lane_rx unit test (all depths, both simulators) had
+finished when this was written; the skew run at every depth, the five fault
+runs, the own checks and the `rst` window had not. The partition's
+utilization by the layout figures of the working build is 59.97%, against
+58% +- 2 (`runs/port_functional_eco.rst`).
 
 Documents
 ---------
