@@ -376,15 +376,15 @@ review, case D4). What changes for the chip:
 - Views. The partition's outline, pins and LEF stay as they are, and its
   Liberty views are written again from its ECO layout. The top's outline,
   pins and pin order are unchanged. The register map is unchanged.
-- Timing. In the release run of 263bc97 the top's ``core_clk`` reaches
-  the block's latest sink after 563.2 ps (limit 595 ps), flat timing across
-  the hierarchy leaves +7.7 ps of setup and +7.1 ps of hold, and the
+- Timing. In the release run of cefba3e the top's ``core_clk`` reaches
+  the block's latest sink after 565.2 ps (limit 595 ps), flat timing across
+  the hierarchy leaves +3.4 ps of setup and +7.1 ps of hold, and the
   registers of ``u_cfg_hub`` that capture ``rst`` have a window of
-  102.7 ps between setup and hold, flat, where release 1.2 had 60.8 ps.
-  The partition's setup slack is +5.3 ps, against +20.3 ps in release 1.2.
-- Power. Idle power is 19.2% of full load for the block and 34.1% for the
+  103.4 ps between setup and hold, flat, where release 1.2 had 60.8 ps.
+  The partition's setup slack is +20.2 ps, as in release 1.2 (+20.3 ps).
+- Power. Idle power is 19.7% of full load for the block and 35.1% for the
   partitions, against 17.6% and 32.7% in release 1.2, and sign-off's power
-  of the top with its partitions is 97.3 mW.
+  of the top with its partitions is 97.6 mW.
 
 ``make eco-handoff`` writes the views of release 1.4 from the ECO's
 databases into ``build/eco/handoff``, as ``make handoff`` does for the
@@ -394,7 +394,7 @@ Open items
 ----------
 
 Both levels are signed off by the release run of 5cbabc5 (SIGNOFF PASS at
-both levels), and release 1.3 by the release run of 263bc97. These items
+both levels), and release 1.4 by the release run of cefba3e. These items
 stand open:
 
 - Idle power. After three attempts the block's standard cells draw 17.6%

@@ -35,6 +35,19 @@ Lines of the release 1.4 run::
     PASS  mutants      2 of 2 items passed, 2965 s
     SIGNOFF PASS bassoon_tcb-eco: 30 passed; not applicable: antenna, rebuilt, faults, record
     eco-test-lane-rx: PASS
+    eco-skew-depths: PASS
+    eco-reset-counts-fault: PASS
+    eco-stale-tags-fault: PASS
+    eco-crossbar-fault: PASS
+    eco-pause-jump-fault: PASS
+    eco-clear-fault: PASS
+    flat timing: PASS, no negative slack in 138 groups
+    idle 8.111 mW, workload 23.119 mW: idle is 35.1% of full load (limit 15%)
+    idle 10.470 mW, workload 53.238 mW: idle is 19.7% of full load (limit 15%)
+    ECO own checks: FAIL: eco-power-checks
+    rst window: 103.4 ps at the narrowest of 7 ends
+    eco-rst-window: PASS
+    make signoff-eco: FAIL: eco-own-checks
 
 =========================================  =====================  =====================
 Figure                                     release 1.3 (263bc97)  release 1.4 (cefba3e)
@@ -45,6 +58,11 @@ Figure                                     release 1.3 (263bc97)  release 1.4 (c
 ``bassoon_tcb`` setup / hold               +9.5 / +5.3 ps         +11.9 / +5.1 ps
 ``bassoon_tcb`` power, with partitions     97.34 mW               97.57 mW
 bench runs, partition's sign-off           57 s                   49 s
+flat timing, setup / hold                  +7.7 / +7.1 ps         +3.4 / +7.1 ps
+narrowest ``rst`` window, flat             102.7 ps               103.4 ps
+core_clk insertion / boundary skew         563.2 / 62.8 ps        565.2 / 61.6 ps
+partition utilization                      59.5%                  59.97%
+idle power, block / partitions             19.2% / 34.1%          19.7% / 35.1%
 =========================================  =====================  =====================
 
 The mutants checks pass with survivors that their bars allow. At the
@@ -59,8 +77,7 @@ inverted in queue 9, bank 1's clear gate, lane 3 of ``u_port_4``'s entry
 group gate held open in a full buffer, ``reply_step[1]`` of ``u_port_6``,
 and a parity bit of queue 0's flush.
 
-The own scripts after the two sign-offs were still running when this
-record was written, with the lane_rx unit test passed.
+Every own script passes but idle power.
 
 What failed or went unchecked: idle power at both levels, as in release
 1.2 (``signoff/pending``). The RAM has a typical-only view, so the top's

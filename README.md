@@ -40,7 +40,7 @@ the first release after a pause of the strobes or a jump of `bx_tag` clears
 the buffers of the lanes in Align. It is signed off by the release run of
 cefba3e: `make signoff-eco THREADS=8 RECORD=1` from a clean clone gave
 `SIGNOFF PASS tcb_port-eco: 28 passed` and `SIGNOFF PASS bassoon_tcb-eco:
-30 passed`. Its own scripts were still running when this status was written, with the lane_rx unit test passed (sections Release 1.3 and 1.4 below).
+30 passed`, and every own script passes but idle power (sections Release 1.3 and 1.4 below).
 
 Since release 1.1 the top's ECO sizes each RAM's clock buffer on the routed
 layout until its RAM sees `core_clk` by 575 ps at the slow corner. The RAMs
@@ -290,18 +290,30 @@ THREADS=8 RECORD=1` (`runs/release_1_4_signoff.rst`):
 | top power (sign-off, with the partitions) | 97.34 mW | 97.57 mW | |
 | partition ECO: cells added / removed | 789 / 518 | 1,089 / 529 | |
 | top ECO: cells added / removed | 7,337 / 6,401 | 7,325 / 6,401 | |
+| flat timing across the hierarchy, setup / hold | +7.7 / +7.1 ps | +3.4 / +7.1 ps | met |
+| narrowest `rst` window at `u_cfg_hub`, flat | 102.7 ps | 103.4 ps | met |
+| Gray pointer bits, longest / widest spread | 184.9 / 36.6 ps | 203.3 / 38.4 ps | met |
+| core_clk insertion / boundary skew | 563.2 / 62.8 ps | 565.2 / 61.6 ps | met |
+| SLVT share, top's own cells / partition | 24.6% / 3.7% | 24.6% / 4.0% (limit 25%) | met |
+| routed partition utilization 58% | 59.5% | 59.97% (4,019.4 of 6,702.1 um2) | met (within 2%, 0.03 to spare) |
+| scan chains, reset tests, lane_rx unit test, skew at every even depth | pass | pass | met |
+| fault runs of the four repairs and the clearing's assertions | three pass | `eco-reset-counts-fault`, `eco-stale-tags-fault`, `eco-crossbar-fault`, `eco-pause-jump-fault`, `eco-clear-fault` pass | met |
+| idle power, block / partitions | 19.2% / 34.1% | 19.7% / 35.1% | missed |
 
 The mutants checks pass with survivors that their bars allow. One is new at
 the top: the rule that drops the header of a passed tag, stuck off in
 `u_port_2`, survives, since every case of the bench that needs it now also
 clears the lanes. It wants a test that tells the two apart, or a proof that
 the rule is no longer needed.
-Of the own scripts that `make signoff-eco` runs after the two sign-offs,
-only the patched lane_rx unit test (all depths, both simulators) had
-finished when this was written; the skew run at every depth, the five fault
-runs, the own checks and the `rst` window had not. The partition's
-utilization by the layout figures of the working build is 59.97%, against
-58% +- 2 (`runs/port_functional_eco.rst`).
+Every own script passes but idle power, so the run ends `make signoff-eco:
+FAIL: eco-own-checks`, as the earlier releases' runs end on the same
+reports. The clearing adds 0.5 points of idle power at the block and 1.0 at
+the partitions, the quiet count among them, which runs in every cycle. The
+partition's utilization passes with 0.03 points to spare, so any later
+growth of its cells will miss it (`runs/port_functional_eco.rst`). The
+stale_tags run keeps its lanes within 11 words of each other, since a
+header that reaches a lane within 2.5 cycles of a clearing release may or
+may not be cleared, and the bench's model cannot tell which.
 
 Documents
 ---------
