@@ -272,7 +272,11 @@ shows the clearing's assertions failing on two faults in `eco/faults`. The
 partition's first ECO of this
 series missed setup by 30.5 ps from `rst`, which synthesis had folded deep
 into the counter root enable's cone, and the events now reach that register
-through a kept net (`runs/port_functional_eco.rst`).
+through a kept net (`runs/port_functional_eco.rst`). A first form of the
+repair took each buffer's level from a Gray decode of its pointers
+(`eco/pause_flush.patch` at 4db2275, with a fault of the lane_rx unit test
+in `eco/faults/lane_rx_level.patch`). It was never signed off, and the
+patch was replaced in place by the mark, which needs no decode.
 
 The release run of release 1.4 was made from the clean clone beside the
 working checkout: `make signoff THREADS=8 RECORD=1` at 55f8e04 rebuilt
