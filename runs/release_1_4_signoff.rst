@@ -77,7 +77,12 @@ inverted in queue 9, bank 1's clear gate, lane 3 of ``u_port_4``'s entry
 group gate held open in a full buffer, ``reply_step[1]`` of ``u_port_6``,
 and a parity bit of queue 0's flush.
 
-Every own script passes but idle power.
+Every own script passes but idle power. The same clone then ran ``make
+eco-handoff``, which wrote the hand-off views of release 1.4 from the ECO's
+databases::
+
+    handoff: 36 files in build/eco/handoff, listed in MANIFEST.txt
+    handoff: PASS, every check of the views passes
 
 What failed or went unchecked: idle power at both levels, as in release
 1.2 (``signoff/pending``). The RAM has a typical-only view, so the top's

@@ -283,7 +283,8 @@ working checkout: `make signoff THREADS=8 RECORD=1` at 55f8e04 rebuilt
 release 1.2 with `SIGNOFF PASS tcb_port: 27 passed` and `SIGNOFF PASS
 bassoon_tcb: 29 passed`, and the same clone, brought forward to cefba3e
 (which changes no input of release 1.2's stages), ran `make signoff-eco
-THREADS=8 RECORD=1` (`runs/release_1_4_signoff.rst`):
+THREADS=8 RECORD=1` and then `make eco-handoff`, whose views of release 1.4
+pass every check (`runs/release_1_4_signoff.rst`):
 
 | Figure | Release 1.3 (263bc97) | Release 1.4 (cefba3e) | State |
 |---|---|---|---|
