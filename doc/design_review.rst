@@ -759,8 +759,9 @@ eco-crossbar-fault``, ``make eco-pause-jump-fault``).
        a release (``eco/held_release_tag.patch``). In the cycle after such a
        move a lane in Align, or in Run after its last word, drops a head
        header with the tag passed, and a lane in Align whose buffer is full
-       drops its head (``eco/align_stale_headers.patch``). ``BX_LAST`` 0 and
-       1, orbits shorter than Align's window, are forbidden.
+       drops its head (``eco/align_stale_headers.patch``). ``BX_LAST`` 0 to
+       2 are forbidden, since a lane in Align can lose three BXs at an
+       orbit's end.
      - ``stale_tags``: case A with ``BX_LAST`` = 17, and pauses of 13 to 19
        BXs in the LHC orbit with ``BX_LOAD`` written before the strobes
        resume. It fails without either patch.

@@ -367,9 +367,11 @@ review, case D4). What changes for the chip:
   than one step, clears the buffers of the lanes in Align, so no lane reads
   a frame sent in the pause, whatever tag the front ends' numbering gave
   it. Each lane in Align then loses one to three BXs, as many as its lead
-  holds, and so does a lane in Align at the end of each orbit. A
+  holds, and so does a lane in Align at the end of each orbit. A hold
+  across the end of the orbit can cost every lane one to three BXs at the
+  first release after it, since every lane is in Align through a hold. A
   ``BX_LOAD`` written in a pause must come at least 60 cycles before the
-  strobe that resumes. ``BX_LAST`` 0 and 1 are forbidden.
+  strobe that resumes. ``BX_LAST`` 0 to 2 are forbidden.
 - Crossbar. A slot popped by a grant takes a cell that arrives in the same
   cycle, so a full queue drops only what the specification's crossbar
   drops.

@@ -72,9 +72,9 @@ Address    Name                Access  Reset    Contents
 0x000      ``ID``              R       ---      0x54434201
 0x001      ``RELEASE_OFFSET``  RW      0        bits 4:0 as written; values above 29 act as 29
 0x002      ``BX_LOAD``         RW      0        bits 11:0, loaded at the next strobe
-0x003      ``BX_LAST``         RW      3563     bits 11:0, last count before 0; 0 and 1 are
-                                                forbidden (orbits shorter than Align's
-                                                window of three BXs)
+0x003      ``BX_LAST``         RW      3563     bits 11:0, last count before 0; 0 to 2 are
+                                                forbidden (a lane in Align can lose
+                                                three BXs at an orbit's end)
 0x004      ``BX_COUNT``        R       0        bits 11:0, count of the last strobe
 0x005      ``BX_SKIPPED``      R       0        bits 15:0, strobes held by offset changes
 0x006      ``STROBE_ERRORS``   R       0        bits 15:0, strobes ignored as too early

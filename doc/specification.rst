@@ -238,7 +238,8 @@ aligns on the headers that come after R. A release clears the lanes in Align whe
   that changes the numbering, or the end of the orbit), or
 - more than 32 cycles have passed since the last release or the last step of
   ``bx_tag`` without a release, so the strobes have paused. A held BX steps
-  the tag 29 cycles before the next release, so a hold does not clear.
+  the tag 29 cycles before the next release, so a hold alone does not make a
+  pause.
 
 Lanes in Run are not affected, and a lane in Align loses the released BX and
 any BX whose header was already in its buffer: one BX after the pause where
@@ -522,7 +523,8 @@ after their last frame, or 32 cycles after the last release, and Align throws
 each held BX's frame away at its release cycle and keeps the header of the
 first BX after the hold. A leading lane therefore holds no more
 words than it would in Run, and every lane meets the first release after the
-hold with the right header.
+hold with the right header, and reads it unless that release clears the lanes
+('Release and deskew'), as a hold across the end of the orbit can make it do.
 
 ``bx_timing`` is clocked on every edge, in idle too. It also gives the enable
 registers of the root gates the values that its column registers will show in

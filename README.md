@@ -178,7 +178,7 @@ apply cleanly:
 
 `make eco-reset-counts-fault`, `eco-stale-tags-fault` and
 `eco-crossbar-fault` build the series without each repair and pass only
-when its run fails. `BX_LAST` 0 and 1 are now forbidden
+when its run fails. `BX_LAST` 0 to 2 are forbidden
 ([doc/interface.rst](doc/interface.rst)).
 
 Both levels take the patched RTL as a functional ECO on their routed
