@@ -715,14 +715,16 @@ in release 1.3, except where a row says otherwise.
      - Reading of the README and ``runs/README.rst``
      - closed
 
-Defects of release 1.3
-----------------------
+Defects of releases 1.3 and 1.4
+-------------------------------
 
 Three rules of the specification were found broken at the ports of release
-1.3, and a fourth (D4) in what the repair of D2 left. Each repair is a patch
-of the ECO series, with a run of the bench that fails without it (``make
+1.3, and a fourth (D4) in what the repair of D2 left. A design assertion of
+the repair of D4 then failed on legal input (D5). Each repair is a patch of
+the ECO series, with a run of the bench that fails without it (``make
 eco-reset-counts-fault``, ``make eco-stale-tags-fault``, ``make
-eco-crossbar-fault``, ``make eco-pause-jump-fault``).
+eco-crossbar-fault``, ``make eco-pause-jump-fault``, ``make
+eco-clear-reset-fault``).
 
 .. list-table::
    :header-rows: 1
@@ -807,3 +809,23 @@ eco-crossbar-fault``, ``make eco-pause-jump-fault``).
        eco-clear-fault``). The lane_rx unit test does not drive the
        clearing, which only the bench's runs cover.
      - closed in release 1.4
+   * - D5
+     - Release 1.4's assertion ``clearing_valid`` of ``lane_rx``
+       (``clearing |-> head_valid``) failed on legal input and stopped
+       simulation when a soft reset, a cleared enable or ``rst`` reached a
+       lane that was still clearing. ``head_valid`` falls in the first cycle
+       of the reset, and ``clearing`` at the next edge of the pointer clock.
+       The lane's logic was right: the deskew's pop is gated by
+       ``head_valid``, and the lane goes to Reset.
+     - moderate
+     - The assertion holds out of reset, and a second one,
+       ``clearing_reset``, states that a lane reset ends the clearing at its
+       first edge (``eco/reset_clearing.patch``). The netlists are those of
+       release 1.4.
+     - ``clear_resets``: eight rounds of a pause and a clearing release,
+       with a soft reset and a cleared enable whose requests reach lanes of
+       three partitions from R-4 to R+12 (``eco/clear_reset_run.patch``). It
+       fails without the repair (``make eco-clear-reset-fault``), and
+       ``clearing_reset`` is seen failing on ``eco/faults`` (``make
+       eco-clear-fault``).
+     - closed in release 1.5

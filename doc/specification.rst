@@ -613,8 +613,8 @@ entered reset and then that it left it. A lane whose ``rx_clk_N`` is stopped
 therefore stays in reset and says so in ``LANE_STATUS``. A lane reset sets both
 pointers to index 0 and their code registers to the first code of lap 0,
 which is all zeros only at 16 entries (0_0011 at 12, 0_0001 at 14, 0_00110 at
-24). It also clears the lock and the read state, but not the lane's
-counters.
+24). It also clears the lock and the read state, and so ends a clearing in
+progress ('Release and deskew'), but not the lane's counters.
 
 A stopped ``rx_clk_N`` outside reset stops that lane's writes. The last word
 sampled before the stop stays in the input register until the clock returns,

@@ -2,3 +2,4 @@
 # run name a line
 full_queue
 stale_tags
+clear_resets

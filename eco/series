@@ -13,3 +13,5 @@ align_stale_headers.patch
 stale_tags_run.patch
 pause_flush.patch
 pause_jump_run.patch
+reset_clearing.patch
+clear_reset_run.patch

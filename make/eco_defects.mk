@@ -2,9 +2,10 @@
 
 ECO_DEFECTS = $(ECO_DIR)/defects
 
-# $(call eco_without,NAME,PATCHES): the trees of eco/series patched without
-# PATCHES in ECO_DEFECTS/NAME/src, and the testbench of design.json built from
-# them as eco_bench builds it. A patch that does not apply stops the target.
+# $(call eco_without,NAME,PATCHES,OPTIONS): the trees of eco/series patched
+# without PATCHES in ECO_DEFECTS/NAME/src, and the testbench of design.json
+# built from them as eco_bench builds it, with OPTIONS added to the build. A
+# patch that does not apply stops the target.
 define eco_without
 	@rm -rf $(ECO_DEFECTS)/$(1)
 	@mkdir -p $(ECO_DEFECTS)/$(1)/src/tests
@@ -17,7 +18,7 @@ define eco_without
 	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	  > $(ECO_DEFECTS)/$(1)/files.f
 	printf '%s\n' tb/icg_cell.sv $(ECO_CELL_MODELS) >> $(ECO_DEFECTS)/$(1)/files.f
-	cd $(ECO_DEFECTS)/$(1)/src && $(ECO_VERILATOR) -f ../files.f -Mdir ../obj -o bench > ../build.log 2>&1 \
+	cd $(ECO_DEFECTS)/$(1)/src && $(ECO_VERILATOR) $(3) -f ../files.f -Mdir ../obj -o bench > ../build.log 2>&1 \
 	  || { tail -20 ../build.log; exit 1; }
 endef
 
@@ -39,13 +40,16 @@ eco-reset-counts-fault: eco-sources
 
 # The headers of held BXs must go at their release cycles, which needs both the
 # tag's move at a held release and the deskew's rule for it. The clearing of
-# the buffers after a pause builds on the second, so both runs leave it out.
+# the buffers after a pause builds on the second, so both runs leave it out,
+# and the patches that build on the clearing with it.
+ECO_CLEARING_PATCHES = pause_flush.patch pause_jump_run.patch reset_clearing.patch clear_reset_run.patch
+
 .PHONY: eco-stale-tags-fault
 eco-stale-tags-fault: eco-sources
-	$(call eco_without,held_release_tag,held_release_tag.patch pause_flush.patch pause_jump_run.patch)
+	$(call eco_without,held_release_tag,held_release_tag.patch $(ECO_CLEARING_PATCHES))
 	$(call eco_defect_run,held_release_tag,stale_tags,\
 	  ^BENCH ERROR (histogram of BX [01] .* differs from the model|MODULE_SUM of lane [0-9]+ reads 1[567],))
-	$(call eco_without,align_stale_headers,align_stale_headers.patch pause_flush.patch pause_jump_run.patch)
+	$(call eco_without,align_stale_headers,align_stale_headers.patch $(ECO_CLEARING_PATCHES))
 	$(call eco_defect_run,align_stale_headers,stale_tags,\
 	  ^BENCH ERROR (histogram of BX [01] .* differs from the model|MODULE_SUM of lane [0-9]+ reads 1[567],))
 	@echo "stale_tags fails without held_release_tag.patch and without align_stale_headers.patch, as it must"
@@ -55,7 +59,7 @@ eco-stale-tags-fault: eco-sources
 # (case D). The run fails on the series without the clearing of the buffers.
 .PHONY: eco-pause-jump-fault
 eco-pause-jump-fault: eco-sources
-	$(call eco_without,pause_flush,pause_flush.patch)
+	$(call eco_without,pause_flush,pause_flush.patch reset_clearing.patch)
 	$(call eco_defect_run,pause_flush,stale_tags,\
 	  ^BENCH ERROR MODULE_SUM of lane [0-9]+ reads (1[4-6]|3[5-9]), the sum of a frame sent in the pause)
 	@echo "stale_tags fails without pause_flush.patch, as it must"
@@ -71,4 +75,17 @@ eco-clear-fault: eco-sources
 	$(call eco_bench,$(ECO_DEFECTS)/clear_armed,eco/faults/lane_rx_clear_armed.patch,--assert)
 	! $(call eco_run,$(ECO_DEFECTS)/clear_armed,stale_tags)
 	grep -m 1 -E 'Assertion failed in .*\.u_lane_rx\.clearing_valid' $(ECO_DEFECTS)/clear_armed/stale_tags.log
-	@echo "the clearing's assertions fail on deskew_clear_taken.patch and lane_rx_clear_armed.patch, as they must"
+	$(call eco_bench,$(ECO_DEFECTS)/reset_armed,eco/faults/lane_rx_reset_armed.patch,--assert)
+	! $(call eco_run,$(ECO_DEFECTS)/reset_armed,clear_resets)
+	grep -m 1 -E 'Assertion failed in .*\.u_lane_rx\.clearing_reset' $(ECO_DEFECTS)/reset_armed/clear_resets.log
+	@echo "the clearing's assertions fail on deskew_clear_taken.patch, lane_rx_clear_armed.patch and lane_rx_reset_armed.patch, as they must"
+
+# A lane reset that reaches a lane while it clears must stop no assertion:
+# clear_resets fails on the series without reset_clearing.patch, whose
+# clearing_valid then fails in the first cycle of the reset
+.PHONY: eco-clear-reset-fault
+eco-clear-reset-fault: eco-sources
+	$(call eco_without,reset_clearing,reset_clearing.patch,--assert)
+	! $(call eco_run,$(ECO_DEFECTS)/reset_clearing,clear_resets)
+	grep -m 1 -E 'Assertion failed in .*\.u_lane_rx\.clearing_valid' $(ECO_DEFECTS)/reset_clearing/clear_resets.log
+	@echo "clear_resets fails without reset_clearing.patch, as it must"

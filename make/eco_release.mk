@@ -5,7 +5,7 @@
 # itself is signed off by make signoff, which this target leaves alone.
 ECO_SIGNOFF_LOGS = $(SIGNOFF_DIR)/eco
 ECO_SIGNOFF_SCRIPTS = eco-test-lane-rx eco-skew-depths eco-reset-counts-fault eco-stale-tags-fault \
-  eco-crossbar-fault eco-pause-jump-fault eco-clear-fault eco-own-checks eco-rst-window
+  eco-crossbar-fault eco-pause-jump-fault eco-clear-fault eco-clear-reset-fault eco-own-checks eco-rst-window
 
 # The cells that each ECO removed, and the registers that it moved onto a
 # clock buffer of their own, stand in its configuration's [frozen]
