@@ -822,10 +822,10 @@ eco-clear-reset-fault``).
        ``clearing_reset``, states that a lane reset ends the clearing at its
        first edge (``eco/reset_clearing.patch``). The netlists are those of
        release 1.4.
-     - ``clear_resets``: eight rounds of a pause and a clearing release,
-       with a soft reset and a cleared enable whose requests reach lanes of
-       three partitions from R-4 to R+12 (``eco/clear_reset_run.patch``). It
-       fails without the repair (``make eco-clear-reset-fault``), and
-       ``clearing_reset`` is seen failing on ``eco/faults`` (``make
-       eco-clear-fault``).
+     - ``stale_tags``, case E: eight rounds of a pause and a clearing
+       release, with a soft reset and a cleared enable whose requests reach
+       lanes of two partitions from before R to just after their clearing
+       (``eco/clear_reset_run.patch``). It fails without the repair (``make
+       eco-clear-reset-fault``), and ``clearing_reset`` is seen failing on
+       ``eco/faults`` (``make eco-clear-fault``).
      - closed in release 1.5

@@ -343,12 +343,14 @@ within 1.2 ps, in both modes. The supply pins ``VDD`` and ``VSS`` and the
 voltage map are added to each view after it is written, since the netlists
 have no supply ports.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is made as an ECO on the layouts of release 1.2. It carries the
-changes of release 1.3 and the clearing of the lanes after a pause (design
-review, case D4). What changes for the chip:
+Release 1.5 is made as an ECO on the layouts of release 1.2. It carries the
+changes of release 1.3, the clearing of the lanes after a pause (design
+review, case D4) and the correction of the clearing's assertions (case D5),
+which leaves the netlists and layouts of release 1.4 as they were. What
+changes for the chip:
 
 - Lane skew. The lanes tolerate ``EB_DEPTH`` less 4 words of skew, 20 words
   (2.5 BX) at the built depth of 24, with ``RELEASE_OFFSET`` set as early as
@@ -358,6 +360,9 @@ review, case D4). What changes for the chip:
   whole. The other lanes are not affected.
 - Lane resets. A soft reset or a cleared enable ends the frame that the
   lane reads and counts nothing, in whatever cycle it reaches the deskew.
+  It also ends a clearing in progress, and the design's assertions hold
+  there, so a simulation of the RTL with its assertions on does not stop
+  when a lane reset meets a clearing release.
 - Holds, pauses and jumps. ``bx_tag`` moves at the release cycle of each
   held BX, and a lane in Align drops the header of a BX whose cycle has
   passed, so no lane reads another BX's frame after a ``RELEASE_OFFSET``
@@ -378,7 +383,7 @@ review, case D4). What changes for the chip:
 - Views. The partition's outline, pins and LEF stay as they are, and its
   Liberty views are written again from its ECO layout. The top's outline,
   pins and pin order are unchanged. The register map is unchanged.
-- Timing. In the release run of cefba3e the top's ``core_clk`` reaches
+- Timing. In the release run of @REL@ the top's ``core_clk`` reaches
   the block's latest sink after 565.2 ps (limit 595 ps), flat timing across
   the hierarchy leaves +3.4 ps of setup and +7.1 ps of hold, and the
   registers of ``u_cfg_hub`` that capture ``rst`` have a window of
@@ -388,7 +393,7 @@ review, case D4). What changes for the chip:
   partitions, against 17.6% and 32.7% in release 1.2, and sign-off's power
   of the top with its partitions is 97.6 mW.
 
-``make eco-handoff`` writes the views of release 1.4 from the ECO's
+``make eco-handoff`` writes the views of release 1.5 from the ECO's
 databases into ``build/eco/handoff``, as ``make handoff`` does for the
 release.
 
@@ -396,7 +401,7 @@ Open items
 ----------
 
 Both levels are signed off by the release run of 5cbabc5 (SIGNOFF PASS at
-both levels), and release 1.4 by the release run of cefba3e. These items
+both levels), and release 1.5 by the release run of @REL@. These items
 stand open:
 
 - Idle power. After three attempts the block's standard cells draw 17.6%

@@ -2,4 +2,3 @@
 # run name a line
 full_queue
 stale_tags
-clear_resets

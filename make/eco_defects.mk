@@ -76,16 +76,16 @@ eco-clear-fault: eco-sources
 	! $(call eco_run,$(ECO_DEFECTS)/clear_armed,stale_tags)
 	grep -m 1 -E 'Assertion failed in .*\.u_lane_rx\.clearing_valid' $(ECO_DEFECTS)/clear_armed/stale_tags.log
 	$(call eco_bench,$(ECO_DEFECTS)/reset_armed,eco/faults/lane_rx_reset_armed.patch,--assert)
-	! $(call eco_run,$(ECO_DEFECTS)/reset_armed,clear_resets)
-	grep -m 1 -E 'Assertion failed in .*\.u_lane_rx\.clearing_reset' $(ECO_DEFECTS)/reset_armed/clear_resets.log
+	! $(call eco_run,$(ECO_DEFECTS)/reset_armed,stale_tags)
+	grep -m 1 -E 'Assertion failed in .*\.u_lane_rx\.clearing_reset' $(ECO_DEFECTS)/reset_armed/stale_tags.log
 	@echo "the clearing's assertions fail on deskew_clear_taken.patch, lane_rx_clear_armed.patch and lane_rx_reset_armed.patch, as they must"
 
 # A lane reset that reaches a lane while it clears must stop no assertion:
-# clear_resets fails on the series without reset_clearing.patch, whose
-# clearing_valid then fails in the first cycle of the reset
+# stale_tags, in its case E, fails on the series without reset_clearing.patch,
+# whose clearing_valid then fails in the first cycle of the reset
 .PHONY: eco-clear-reset-fault
 eco-clear-reset-fault: eco-sources
 	$(call eco_without,reset_clearing,reset_clearing.patch,--assert)
-	! $(call eco_run,$(ECO_DEFECTS)/reset_clearing,clear_resets)
-	grep -m 1 -E 'Assertion failed in .*\.u_lane_rx\.clearing_valid' $(ECO_DEFECTS)/reset_clearing/clear_resets.log
-	@echo "clear_resets fails without reset_clearing.patch, as it must"
+	! $(call eco_run,$(ECO_DEFECTS)/reset_clearing,stale_tags)
+	grep -m 1 -E 'Assertion failed in .*\.u_lane_rx\.clearing_valid' $(ECO_DEFECTS)/reset_clearing/stale_tags.log
+	@echo "stale_tags fails without reset_clearing.patch, as it must"

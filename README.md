@@ -37,10 +37,14 @@ requirements (`EB_DEPTH` - 4 words), fixes the findings of the review of
 release 1.2 and repairs three defects at the ports (D1 to D3), was signed
 off by the release run of 263bc97. Release 1.4 adds a fourth repair (D4):
 the first release after a pause of the strobes or a jump of `bx_tag` clears
-the buffers of the lanes in Align. It is signed off by the release run of
-cefba3e: `make signoff-eco THREADS=8 RECORD=1` from a clean clone gave
-`SIGNOFF PASS tcb_port-eco: 28 passed` and `SIGNOFF PASS bassoon_tcb-eco:
-30 passed`, and every own script passes but idle power (sections Release 1.3 and 1.4 below).
+the buffers of the lanes in Align. It was signed off by the release run of
+cefba3e. Release 1.5 corrects a design assertion of that repair, which
+stopped simulation when a lane reset reached a lane still clearing (D5),
+and adds a bench run for it; its netlists and layouts are those of release
+1.4. It is signed off by the release run of @REL@: `make signoff-eco
+THREADS=8 RECORD=1` from a clean clone gave `SIGNOFF PASS tcb_port-eco:
+@PN@ passed` and `SIGNOFF PASS bassoon_tcb-eco: @TN@ passed`, and every own
+script passes but idle power (sections Release 1.3 to 1.5 below).
 
 Since release 1.1 the top's ECO sizes each RAM's clock buffer on the routed
 layout until its RAM sees `core_clk` by 575 ps at the slow corner. The RAMs
@@ -268,7 +272,7 @@ that resumes ([doc/interface.rst](doc/interface.rst)).
 
 `make eco-pause-jump-fault` builds the series without `pause_flush.patch`
 and passes only when `stale_tags` fails there, and `make eco-clear-fault`
-shows the clearing's assertions failing on two faults in `eco/faults`. The
+shows the clearing's assertions failing on faults in `eco/faults`. The
 partition's first ECO of this
 series missed setup by 30.5 ps from `rst`, which synthesis had folded deep
 into the counter root enable's cone, and the events now reach that register
@@ -319,6 +323,41 @@ growth of its cells will miss it (`runs/port_functional_eco.rst`). The
 stale_tags run keeps its lanes within 11 words of each other, since a
 header that reaches a lane within 2.5 cycles of a clearing release may or
 may not be cleared, and the bench's model cannot tell which.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with the clearing's assertion corrected (design
+review, case D5). `clearing_valid` of `lane_rx` (`clearing |->
+head_valid`) failed on legal input and stopped simulation when a soft
+reset, a cleared enable or `rst` reached a lane that was still clearing:
+`head_valid` falls in the first cycle of the reset, and `clearing` only at
+the next edge of the pointer clock. The lane's logic was right, so only the
+assertions change. Synthesis gives both levels' netlists bit for bit as in
+release 1.4, so the ECO leaves the layouts as they were
+(@SAME@).
+
+| Patch | Change |
+|---|---|
+| `reset_clearing.patch` | `clearing_valid` holds out of reset, and the new `clearing_reset` states that a lane reset ends the clearing at its first edge |
+| `clear_reset_run.patch` | run `stale_tags` gains case E: eight rounds of a pause of two strobes and a clearing release, each with a soft reset of lane 1 and a cleared enable of lane 2 in two partitions, whose requests reach the lanes from before R to just after their clearing, after which every lane must come back to Run |
+
+`make eco-clear-reset-fault` builds the series without
+`reset_clearing.patch` and passes only when `stale_tags` stops there on
+`clearing_valid`, and `make eco-clear-fault` shows `clearing_reset`
+failing on `eco/faults/lane_rx_reset_armed.patch`, beside the clearing's
+other two assertions on their faults.
+
+The release run of release 1.5 was made from a clean clone beside the
+working checkout: `make signoff RECORD=1` (four threads) at 56a6ca7 rebuilt
+release 1.2 with `SIGNOFF PASS tcb_port: 27 passed` and `SIGNOFF PASS
+bassoon_tcb: 29 passed`, every own script passing but idle power, and left
+`runs/signoff.csv` unchanged. The same clone, brought forward to @REL@
+(which changes no input of release 1.2's stages), ran `make signoff-eco
+THREADS=8 RECORD=1` and then `make eco-handoff`
+(`runs/release_1_5_signoff.rst`):
+
+@TABLE@
 
 Documents
 ---------
