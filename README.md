@@ -41,10 +41,8 @@ the buffers of the lanes in Align. It was signed off by the release run of
 cefba3e. Release 1.5 corrects a design assertion of that repair, which
 stopped simulation when a lane reset reached a lane still clearing (D5),
 and adds a bench run for it; its netlists and layouts are those of release
-1.4. It is signed off by the release run of @REL@: `make signoff-eco
-THREADS=8 RECORD=1` from a clean clone gave `SIGNOFF PASS tcb_port-eco:
-@PN@ passed` and `SIGNOFF PASS bassoon_tcb-eco: @TN@ passed`, and every own
-script passes but idle power (sections Release 1.3 to 1.5 below).
+1.4. It is not yet signed off: its release run from a clean clone has
+not finished (sections Release 1.3 to 1.5 below).
 
 Since release 1.1 the top's ECO sizes each RAM's clock buffer on the routed
 layout until its RAM sees `core_clk` by 575 ps at the slow corner. The RAMs
@@ -334,8 +332,7 @@ reset, a cleared enable or `rst` reached a lane that was still clearing:
 `head_valid` falls in the first cycle of the reset, and `clearing` only at
 the next edge of the pointer clock. The lane's logic was right, so only the
 assertions change. Synthesis gives both levels' netlists bit for bit as in
-release 1.4, so the ECO leaves the layouts as they were
-(@SAME@).
+release 1.4, so the ECO leaves the layouts as they were.
 
 | Patch | Change |
 |---|---|
@@ -348,16 +345,14 @@ release 1.4, so the ECO leaves the layouts as they were
 failing on `eco/faults/lane_rx_reset_armed.patch`, beside the clearing's
 other two assertions on their faults.
 
-The release run of release 1.5 was made from a clean clone beside the
-working checkout: `make signoff RECORD=1` (four threads) at 56a6ca7 rebuilt
-release 1.2 with `SIGNOFF PASS tcb_port: 27 passed` and `SIGNOFF PASS
-bassoon_tcb: 29 passed`, every own script passing but idle power, and left
-`runs/signoff.csv` unchanged. The same clone, brought forward to @REL@
-(which changes no input of release 1.2's stages), ran `make signoff-eco
-THREADS=8 RECORD=1` and then `make eco-handoff`
-(`runs/release_1_5_signoff.rst`):
-
-@TABLE@
+The release run of release 1.5 from a clean clone beside the working
+checkout has so far rebuilt release 1.2 at 56a6ca7 with `make signoff
+RECORD=1` (four threads): `SIGNOFF PASS tcb_port: 27 passed` and `SIGNOFF
+PASS bassoon_tcb: 29 passed`, every own script passing but idle power, and
+`runs/signoff.csv` unchanged. A first `make signoff-eco THREADS=8 RECORD=1`
+at e5584b6 failed `tcb_port-eco`'s design check on 13 bench runs (at most
+12), and the lane resets moved into `stale_tags` (cc831b1). The next run
+has not finished.
 
 Documents
 ---------
