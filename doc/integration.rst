@@ -383,8 +383,7 @@ changes for the chip:
 - Views. The partition's outline, pins and LEF stay as they are, and its
   Liberty views are written again from its ECO layout. The top's outline,
   pins and pin order are unchanged. The register map is unchanged.
-- Timing. In the release run of release 1.4 (cefba3e), whose layouts
-  release 1.5 keeps, the top's ``core_clk`` reaches
+- Timing. In the release run of 3556fce the top's ``core_clk`` reaches
   the block's latest sink after 565.2 ps (limit 595 ps), flat timing across
   the hierarchy leaves +3.4 ps of setup and +7.1 ps of hold, and the
   registers of ``u_cfg_hub`` that capture ``rst`` have a window of
@@ -402,8 +401,7 @@ Open items
 ----------
 
 Both levels are signed off by the release run of 5cbabc5 (SIGNOFF PASS at
-both levels), and release 1.4 by the release run of cefba3e. Release 1.5's
-release run has not finished. These items
+both levels), and release 1.5 by the release run of 3556fce. These items
 stand open:
 
 - Idle power. After three attempts the block's standard cells draw 17.6%
