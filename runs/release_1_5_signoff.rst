@@ -78,4 +78,12 @@ timing and power are estimates.
 Partition idle power, run again
 -------------------------------
 
-The rerun had not finished when this record was written.
+``make eco-power-checks THREADS=8`` in the same clone, alone, after the
+run and the hand-off had ended::
+
+    idle 8.111 mW, workload 23.119 mW: idle is 35.1% of full load (limit 15%)
+    idle 10.470 mW, workload 53.238 mW: idle is 19.7% of full load (limit 15%)
+    ECO power checks: FAIL: idle-power-tcb_port idle-power-bassoon_tcb
+
+Both figures are those of release 1.4, and both miss the specification's
+15%, as listed in ``signoff/pending``.

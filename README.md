@@ -365,7 +365,7 @@ THREADS=8 RECORD=1` and, beside its own scripts, `make eco-handoff`
 | flat timing, `rst` window | +3.4 / +7.1 ps, 103.4 ps | no negative slack in 138 groups, 103.4 ps | met |
 | fault runs of the five repairs and the clearing's assertions | five pass | `eco-reset-counts-fault`, `eco-stale-tags-fault`, `eco-crossbar-fault`, `eco-pause-jump-fault`, `eco-clear-reset-fault`, `eco-clear-fault` pass | met |
 | hand-off views | PASS, 36 files | PASS, 36 files | met |
-| idle power, block / partitions | 19.7% / 35.1% | 19.7% / not read: the report stopped on an activity file that `make eco-handoff`, run beside it, rewrote | missed |
+| idle power, block / partitions | 19.7% / 35.1% | 19.7% / 35.1% (the partitions' report run again alone, since `make eco-handoff` beside it had rewritten its activity file) | missed |
 
 The mutants checks pass with the survivors of release 1.4, among them the
 passed-tag rule stuck off in `u_port_2`, `take_popped[0]` in queue 9 and a
